@@ -1,0 +1,164 @@
+#!/usr/bin/env python3
+# ==============================================================================
+# test_model.py
+# Self-checks of the reference model
+# ==============================================================================
+
+import math
+import os
+import sys
+import tempfile
+import unittest
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import ventoux_model as vm
+from ventoux_model import Config, INVALID, MOVING, STATIC
+
+
+def phase_error(phase, i, q):
+    ideal = (math.atan2(q, i) / (2 * math.pi)) % 1.0 * 65536
+    return abs((phase - ideal + 32768) % 65536 - 32768)
+
+
+class Arithmetic(unittest.TestCase):
+    def test_rounding_ties_away_from_zero(self):
+        self.assertEqual(vm.round_divide(1, 2), 1)
+        self.assertEqual(vm.round_divide(-1, 2), -1)
+        self.assertEqual(vm.round_divide(3, 2), 2)
+        self.assertEqual(vm.round_divide(-3, 2), -2)
+        self.assertEqual(vm.round_divide(5, 4), 1)
+        self.assertEqual(vm.round_divide(-7, 4), -2)
+
+    def test_solver_half_mean_ties(self):
+        self.assertEqual(vm.weighted_half_mean(1, 1, 1, 1), 1)
+        self.assertEqual(vm.weighted_half_mean(1, -1, 1, -1), -1)
+        self.assertEqual(vm.weighted_half_mean(1, 1, 1, 0), 0)
+        self.assertEqual(vm.weighted_half_mean(0, 5, 0, 7), 0)
+
+    def test_full_scale_taps_fit_twelve_bits(self):
+        solved = vm.solve([4000, 1500, 100, 2600, 100, 2600, 4000, 1500], [64] * 16, 0)
+        self.assertEqual((solved.i, solved.q, solved.cls), (1950, -550, STATIC))
+        solved = vm.solve([0, 0, 4094, 4094, 4094, 4094, 0, 0], [64] * 16, 0)
+        self.assertEqual((solved.i, solved.q, solved.conf), (-2047, -2047, 255))
+
+    def test_classes(self):
+        thresholds = [64] * 16
+        self.assertEqual(vm.solve([1000] * 8, thresholds, 0).cls, STATIC)
+        self.assertEqual(vm.solve([4095] + [1000] * 7, thresholds, 0).cls, INVALID)
+        moving_first = [1200, 1200, 800, 800, 2200, 2200, 1800, 1800]
+        self.assertEqual(vm.classify(vm.consistency(moving_first, thresholds)), (MOVING, 0b0011))
+        first_only = [2000, 2100, 2000, 1900, 3000, 100, 200, 100]
+        self.assertEqual(vm.classify(vm.consistency(first_only, thresholds)), (MOVING, 0b0011))
+        neither = [4000, 0, 0, 100, 3000, 100, 200, 100]
+        self.assertEqual(vm.classify(vm.consistency(neither, thresholds)), (INVALID, 0))
+        first_broken = [3000, 100, 200, 100, 2000, 2100, 2000, 1900]
+        self.assertEqual(vm.classify(vm.consistency(first_broken, thresholds)), (MOVING, 0b1100))
+
+    def test_threshold_is_inclusive(self):
+        thresholds = [10] * 16
+        taps = [500, 505, 500, 505, 500, 500, 500, 500]
+        check = vm.consistency(taps, thresholds)
+        self.assertEqual((check.error_a, check.ok_a), (10, True))
+        taps[1] = 506
+        self.assertFalse(vm.consistency(taps, thresholds).ok_a)
+
+    def test_fill_weights_and_zero_sum(self):
+        half = 2
+        empty = [[(0, 0, 0)] * 9 for _ in range(5)]
+        empty[2][4] = (7, -3, 0)
+        self.assertEqual(vm.fill(empty, 4, 16, half), ((7, -3, 0), False))
+
+        window = [[(0, 0, 0)] * 9 for _ in range(5)]
+        window[2][4] = (0, 0, 3)
+        window[0][4] = (100, -100, 255)
+        window[4][4] = (-50, 50, 128)
+        values, filled = vm.fill(window, 4, 16, half)
+        self.assertTrue(filled)
+        self.assertEqual(values, (vm.round_divide(128 * 100 - 128 * 50, 256),
+                                  vm.round_divide(-128 * 100 + 128 * 50, 256), 64))
+        self.assertEqual(vm.fill_weight(1), 1)
+        self.assertEqual(vm.fill_weight(255), 128)
+
+    def test_cordic_axes(self):
+        for i, q in ((1000, 0), (0, 1000), (-1000, 0), (0, -1000)):
+            phase, amplitude = vm.cordic(i, q)
+            self.assertLessEqual(phase_error(phase, i, q), 2, (i, q, hex(phase)))
+            self.assertLessEqual(abs(amplitude - 1000), 1)
+
+    def test_cordic_accuracy_at_large_amplitude(self):
+        for i in range(-2048, 2048, 37):
+            for q in range(-2048, 2048, 41):
+                magnitude = math.hypot(i, q)
+                if magnitude < 1024:
+                    continue
+                phase, amplitude = vm.cordic(i, q)
+                self.assertLessEqual(phase_error(phase, i, q), 4, (i, q))
+                self.assertLessEqual(abs(amplitude - min(4095, magnitude)), 1, (i, q))
+
+
+class Interface(unittest.TestCase):
+    def setUp(self):
+        self.stimulus = vm.Stimulus()
+        self.stimulus.pixel_reset = [(0, 0), (4, 1)]
+        self.stimulus.axi_reset = [(0, 0), (4, 1)]
+        cycle = 8
+        for address, data in ((vm.REG_CTRL, 7), (vm.REG_FRAME_ROWS, 4), (vm.REG_APPLY, 1 << 31)):
+            self.stimulus.write(cycle, address, data)
+            cycle += 8
+
+    def frame(self, start, rows=4, period=176, last_length=vm.COLUMNS):
+        for row in range(rows):
+            length = last_length if row == rows - 1 else vm.COLUMNS
+            for column in range(length):
+                self.stimulus.pixel(start + row * period + column, vm.pack_taps([1000] * 8),
+                                    sof=int(row == 0 and column == 0), sol=int(column == 0))
+
+    def test_result_and_exchange_cycles(self):
+        self.frame(300)
+        outcome = vm.Model(5).run(self.stimulus)
+        self.assertEqual(outcome.hazards, [])
+        cycles = sorted(outcome.results)
+        self.assertEqual(cycles[0], 300 + 2 * 176 + vm.LATENCY_C)
+        self.assertEqual(cycles[-1], 300 + 3 * 176 + 2 * 176 + vm.LATENCY_C + 159)
+        self.assertEqual(outcome.results[cycles[0]][4:], (1, 1))
+        self.assertEqual(len(cycles), 4 * vm.COLUMNS)
+        self.assertEqual(sorted(outcome.west_out)[:2], [315, 316])
+        self.assertEqual(sorted(outcome.east_out)[:2], [315 + 158, 315 + 159])
+
+    def test_pixel_reset_cuts_results(self):
+        self.frame(300)
+        self.stimulus.pixel_reset += [(1000, 0), (1100, 1)]
+        outcome = vm.Model(5).run(self.stimulus)
+        self.assertEqual(max(outcome.results), 1001)
+
+    def test_short_line_abandons_frame(self):
+        self.frame(300, rows=3, last_length=100)
+        for column in range(vm.COLUMNS):
+            self.stimulus.pixel(300 + 2 * 176 + 100 + column, 0, sol=int(column == 0))
+        outcome = vm.Model(5).run(self.stimulus)
+        self.assertEqual(len(outcome.results), vm.COLUMNS)
+        self.assertEqual([bits for _, bits, _, _ in outcome.status_events], [vm.SHORT_LINE])
+
+    def test_register_port(self):
+        read_unmapped = self.stimulus.read(40, 0x020)
+        refused = self.stimulus.write(48, vm.REG_CONF_FLOOR, 5)
+        before = self.stimulus.read(56, vm.REG_CONF_FLOOR)
+        disarm = self.stimulus.write(56, vm.REG_APPLY, 0)
+        vm.Model(5).run(self.stimulus)
+        self.assertEqual((read_unmapped.read_data, read_unmapped.response), (0, vm.SLVERR))
+        self.assertEqual(refused.response, vm.SLVERR)
+        self.assertEqual(before.read_data, 16)
+        self.assertEqual(disarm.response, vm.OKAY)
+
+    def test_fill_width_from_package(self):
+        with tempfile.TemporaryDirectory() as folder:
+            path = os.path.join(folder, "ventoux_pkg.sv")
+            with open(path, "w") as handle:
+                handle.write("package ventoux_pkg;\n  localparam int FILL_WIDTH = 7;\nendpackage\n")
+            self.assertEqual(vm.read_fill_width(path), 7)
+            self.assertEqual(vm.read_fill_width(os.path.join(folder, "missing.sv")), 5)
+
+
+if __name__ == "__main__":
+    unittest.main()

@@ -1,0 +1,826 @@
+# ==============================================================================
+# ventoux_model.py
+# Bit-exact reference model of ventoux-mac
+# ==============================================================================
+
+import heapq
+import re
+from dataclasses import dataclass, field
+
+# ==============================================================================
+# Constants
+# ==============================================================================
+
+COLUMNS       = 160
+MIN_LINE      = 176
+LATENCY_C     = 216
+FRONT_LATENCY = 14
+MIN_ROWS      = 4
+FILL_WIDTH    = 5
+
+STATIC  = 0
+MOVING  = 1
+FILLED  = 2
+INVALID = 3
+
+CORDIC_ANGLES = [131072, 77376, 40884, 20753, 10417, 5213, 2607, 1304, 652, 326,
+                 163, 81, 41, 20]
+CORDIC_GAIN_INVERSE = 39797
+HALF_TURN           = 0x80000
+
+SHORT_LINE    = 0x01
+PERIOD_CHANGE = 0x02
+WEST_LINK     = 0x04
+EAST_LINK     = 0x08
+FRAME_OVERRUN = 0x10
+
+REG_CTRL        = 0x000
+REG_APPLY       = 0x004
+REG_STATUS      = 0x008
+REG_FRAME_ROWS  = 0x00C
+REG_CONF_FLOOR  = 0x010
+REG_PAIR_WEIGHT = 0x014
+REG_LATENCY     = 0x018
+REG_FRAME_COUNT = 0x01C
+REG_THRESHOLD   = 0x040
+
+OKAY   = 0
+SLVERR = 2
+
+# Pixel-domain events reach the AXI domain as two-cycle pulses whose exact
+# delay is left to the RTL, so the model only vouches for accesses outside
+# these windows around each event.
+EVENT_GUARD   = 24
+LINK_DECISION = FRONT_LATENCY + 163
+AXI_SPACING   = 8
+
+
+def read_fill_width(package_path):
+    pattern = re.compile(r"^\s*(?:parameter|localparam)\s+int\s+FILL_WIDTH\s*=\s*(\d+)\s*;")
+    try:
+        with open(package_path) as handle:
+            for line in handle:
+                match = pattern.match(line)
+                if match:
+                    return int(match.group(1))
+    except FileNotFoundError:
+        pass
+    return FILL_WIDTH
+
+
+# ==============================================================================
+# Configuration set
+# ==============================================================================
+
+@dataclass
+class Config:
+    enable: int = 0
+    west_end: int = 0
+    east_end: int = 0
+    frame_rows: int = 480
+    conf_floor: int = 16
+    pair_weight: int = 0
+    thresholds: list = field(default_factory=lambda: [64] * 16)
+
+    def copy(self):
+        return Config(self.enable, self.west_end, self.east_end, self.frame_rows,
+                      self.conf_floor, self.pair_weight, list(self.thresholds))
+
+    def rows(self):
+        return max(MIN_ROWS, self.frame_rows)
+
+
+STAGED_MASKS = {REG_CTRL: 0x7, REG_FRAME_ROWS: 0x3FF, REG_CONF_FLOOR: 0xFF,
+                REG_PAIR_WEIGHT: 0xFFFF}
+for _index in range(16):
+    STAGED_MASKS[REG_THRESHOLD + 4 * _index] = 0x1FFF
+
+
+def staged_value(config, address):
+    if address == REG_CTRL:
+        return config.enable | (config.west_end << 1) | (config.east_end << 2)
+    if address == REG_FRAME_ROWS:
+        return config.frame_rows
+    if address == REG_CONF_FLOOR:
+        return config.conf_floor
+    if address == REG_PAIR_WEIGHT:
+        return config.pair_weight
+    return config.thresholds[(address - REG_THRESHOLD) // 4]
+
+
+def set_staged_value(config, address, value):
+    value &= STAGED_MASKS[address]
+    if address == REG_CTRL:
+        config.enable = value & 1
+        config.west_end = (value >> 1) & 1
+        config.east_end = (value >> 2) & 1
+    elif address == REG_FRAME_ROWS:
+        config.frame_rows = value
+    elif address == REG_CONF_FLOOR:
+        config.conf_floor = value
+    elif address == REG_PAIR_WEIGHT:
+        config.pair_weight = value
+    else:
+        config.thresholds[(address - REG_THRESHOLD) // 4] = value
+
+
+def strobe_mask(strobe):
+    mask = 0
+    for lane in range(4):
+        if (strobe >> lane) & 1:
+            mask |= 0xFF << (8 * lane)
+    return mask
+
+
+# ==============================================================================
+# Arithmetic
+# ==============================================================================
+
+def unpack_taps(data):
+    return [(data >> (12 * k)) & 0xFFF for k in range(8)]
+
+
+def pack_taps(taps):
+    data = 0
+    for k, tap in enumerate(taps):
+        data |= (tap & 0xFFF) << (12 * k)
+    return data
+
+
+def round_divide(numerator, denominator):
+    magnitude = (2 * abs(numerator) + denominator) // (2 * denominator)
+    return -magnitude if numerator < 0 else magnitude
+
+
+def saturate(value, low, high):
+    return max(low, min(high, value))
+
+
+@dataclass
+class Consistency:
+    index: int
+    threshold: int
+    error_a: int
+    error_b: int
+    error_x: int
+    saturated: bool
+
+    @property
+    def ok_a(self):
+        return self.error_a <= self.threshold
+
+    @property
+    def ok_b(self):
+        return self.error_b <= self.threshold
+
+    @property
+    def ok_x(self):
+        return self.error_x <= self.threshold
+
+
+def consistency(taps, thresholds):
+    a0, a1, a2, a3, b0, b1, b2, b3 = taps
+    sums = (a0 + a2, a1 + a3, b2 + b0, b3 + b1)
+    index = sum(sums) >> 11
+    return Consistency(index=index,
+                       threshold=thresholds[index] & 0x1FFF,
+                       error_a=abs(sums[0] - sums[1]),
+                       error_b=abs(sums[2] - sums[3]),
+                       error_x=abs((sums[0] + sums[1]) - (sums[2] + sums[3])) >> 1,
+                       saturated=4095 in taps)
+
+
+def classify(check):
+    if check.saturated:
+        return INVALID, 0b0000
+    if check.ok_a and check.ok_b and check.ok_x:
+        return STATIC, 0b1111
+    if check.ok_a and (not check.ok_b or check.error_a <= check.error_b):
+        return MOVING, 0b0011
+    if check.ok_b:
+        return MOVING, 0b1100
+    return INVALID, 0b0000
+
+
+def pair_weights(pair_weight, mask):
+    return [((pair_weight >> (4 * p)) & 0xF) + 1 if (mask >> p) & 1 else 0 for p in range(4)]
+
+
+def weighted_half_mean(weight_first, difference_first, weight_second, difference_second):
+    denominator = weight_first + weight_second
+    if denominator == 0:
+        return 0
+    numerator = weight_first * difference_first + weight_second * difference_second
+    return saturate(round_divide(numerator, 2 * denominator), -2048, 2047)
+
+
+@dataclass
+class Solved:
+    i: int
+    q: int
+    conf: int
+    cls: int
+
+    def word(self):
+        return pack_word(self.i, self.q, self.conf)
+
+
+def solve(taps, thresholds, pair_weight):
+    cls, mask = classify(consistency(taps, thresholds))
+    a0, a1, a2, a3, b0, b1, b2, b3 = taps
+    differences = (a0 - a2, a1 - a3, b2 - b0, b3 - b1)
+    weights = pair_weights(pair_weight, mask)
+    i = weighted_half_mean(weights[0], differences[0], weights[2], differences[2])
+    q = weighted_half_mean(weights[1], differences[1], weights[3], differences[3])
+    if cls == STATIC:
+        conf = min(255, (abs(i) + abs(q)) >> 2)
+    elif cls == MOVING:
+        conf = min(255, (abs(i) + abs(q)) >> 3)
+    else:
+        conf = 0
+    return Solved(i, q, conf, cls)
+
+
+def pack_word(i, q, conf):
+    return ((conf & 0xFF) << 24) | ((q & 0xFFF) << 12) | (i & 0xFFF)
+
+
+def signed12(value):
+    value &= 0xFFF
+    return value - 0x1000 if value & 0x800 else value
+
+
+def unpack_word(word):
+    return signed12(word), signed12(word >> 12), (word >> 24) & 0xFF
+
+
+def fill_weight(conf):
+    return 0 if conf == 0 else 1 << (conf.bit_length() - 1)
+
+
+def fill(window, address, conf_floor, half):
+    """window holds five decoded rows (i, q, conf) by line-buffer address."""
+    centre = window[2][address]
+    if centre[2] >= conf_floor:
+        return centre, False
+    weight_sum = 0
+    sum_i = 0
+    sum_q = 0
+    for row_index, row in enumerate(window):
+        for position in range(address - half, address + half + 1):
+            if row_index == 2 and position == address:
+                continue
+            i, q, conf = row[position]
+            weight = fill_weight(conf)
+            weight_sum += weight
+            sum_i += weight * i
+            sum_q += weight * q
+    if weight_sum == 0:
+        return centre, False
+    filled = (round_divide(sum_i, weight_sum), round_divide(sum_q, weight_sum),
+              min(255, weight_sum >> 2))
+    return filled, True
+
+
+def cordic(i, q):
+    if i < 0:
+        x, y, z = -i, -q, HALF_TURN
+    else:
+        x, y, z = i, q, 0
+    x <<= 4
+    y <<= 4
+    for step, angle in enumerate(CORDIC_ANGLES):
+        if y >= 0:
+            x, y, z = x + (y >> step), y - (x >> step), z + angle
+        else:
+            x, y, z = x - (y >> step), y + (x >> step), z - angle
+    phase = (((z % (1 << 20)) + 8) >> 4) & 0xFFFF
+    amplitude = min(4095, (x * CORDIC_GAIN_INVERSE + (1 << 19)) >> 20)
+    return phase, amplitude
+
+
+# ==============================================================================
+# Stimulus
+# ==============================================================================
+
+@dataclass
+class AxiOp:
+    cycle: int
+    kind: str
+    address: int
+    data: int = 0
+    strobe: int = 0xF
+    response: int = None
+    read_data: int = None
+
+
+class Stimulus:
+    def __init__(self):
+        self.pixels = {}
+        self.west_in = {}
+        self.east_in = {}
+        self.pixel_reset = [(0, 0)]
+        self.axi_reset = [(0, 0)]
+        self.axi = []
+        self.end = 0
+
+    def pixel(self, cycle, data, sof=0, sol=0):
+        if cycle in self.pixels:
+            raise ValueError(f"two pixels in cycle {cycle}")
+        self.pixels[cycle] = (sof, sol, data)
+
+    def write(self, cycle, address, data, strobe=0xF):
+        op = AxiOp(cycle, "W", address, data, strobe)
+        self.axi.append(op)
+        return op
+
+    def read(self, cycle, address):
+        op = AxiOp(cycle, "R", address)
+        self.axi.append(op)
+        return op
+
+
+class ResetPin:
+    def __init__(self, changes):
+        self.changes = sorted(changes)
+
+    def level(self, cycle):
+        value = 0
+        for change_cycle, change_level in self.changes:
+            if change_cycle > cycle:
+                break
+            value = change_level
+        return value
+
+
+# ==============================================================================
+# Interface model
+# ==============================================================================
+
+@dataclass
+class Line:
+    start: int
+    west_halo: list = None
+    east_halo: list = None
+    west_error: bool = False
+    east_error: bool = False
+
+
+class Frame:
+    def __init__(self, number, config):
+        self.number = number
+        self.config = config
+        self.lines = []
+        self.state = "active"
+        self.last = None
+        self.rows = []
+
+
+@dataclass
+class Outcome:
+    results: dict
+    west_out: dict
+    east_out: dict
+    frames: list
+    status_events: list
+    hazards: list
+    count_changes: list
+
+
+class Registers:
+    def __init__(self):
+        self.reset()
+
+    def reset(self):
+        self.staged = Config()
+        self.active = Config()
+        self.arm = 0
+        self.apply_frame = 0
+        self.status = 0
+
+
+class Model:
+    def __init__(self, fill_width=FILL_WIDTH):
+        if fill_width not in (3, 5, 7):
+            raise ValueError(f"FILL_WIDTH {fill_width} not supported")
+        self.fill_width = fill_width
+        self.half = (fill_width - 1) // 2
+
+    def run(self, stimulus):
+        return _Simulation(self, stimulus).execute()
+
+
+class _Simulation:
+    def __init__(self, model, stimulus):
+        self.model = model
+        self.half = model.half
+        self.stimulus = stimulus
+        self.pixel_pin = ResetPin(stimulus.pixel_reset)
+        self.axi_pin = ResetPin(stimulus.axi_reset)
+        self.pixel_reset_starts = self._pixel_reset_starts()
+        self.axi_reset_starts = self._axi_reset_starts()
+        self.hazards = []
+
+        self.registers = Registers()
+        self.count = 0
+        self.current = None
+        self.previous_sol = None
+        self.period = None
+        self.pending = []
+        self.frames = []
+
+        self.status_events = []
+        self.sof_edges = []
+        self.match_edges = []
+        self.count_changes = []
+        self.queue = []
+        self.sequence = 0
+
+    # --------------------------------------------------------------------------
+    # Reset timing
+    # --------------------------------------------------------------------------
+
+    def pixel_in_reset(self, edge):
+        return edge < 2 or self.pixel_pin.level(edge - 2) == 0
+
+    def axi_in_reset(self, edge):
+        sample = edge - 4
+        if sample % 2:
+            sample -= 1
+        return sample < 0 or self.axi_pin.level(sample) == 0
+
+    def _pixel_reset_starts(self):
+        candidates = {0} | {cycle + 2 for cycle, _ in self.pixel_pin.changes}
+        return sorted(edge for edge in candidates
+                      if self.pixel_in_reset(edge) and (edge == 0 or not self.pixel_in_reset(edge - 1)))
+
+    def _axi_reset_starts(self):
+        candidates = {0}
+        for cycle, _ in self.axi_pin.changes:
+            candidates.add(cycle + 4 + (cycle % 2))
+        return sorted(edge for edge in candidates
+                      if self.axi_in_reset(edge) and (edge == 0 or not self.axi_in_reset(edge - 2)))
+
+    def next_pixel_reset(self, edge):
+        if self.pixel_in_reset(edge):
+            return edge
+        for start in self.pixel_reset_starts:
+            if start > edge:
+                return start
+        return 1 << 62
+
+    # --------------------------------------------------------------------------
+    # Event queue
+    # --------------------------------------------------------------------------
+
+    PRIORITY = {"pixel_reset": 0, "mark": 1, "read": 2, "write": 3, "transfer": 4,
+                "status": 5, "axi_reset": 6}
+
+    def schedule(self, edge, kind, payload=None):
+        heapq.heappush(self.queue, (edge, self.PRIORITY[kind], self.sequence, kind, payload))
+        self.sequence += 1
+
+    @staticmethod
+    def next_aclk_edge(edge):
+        return edge + 1 if edge % 2 else edge + 2
+
+    def execute(self):
+        for edge in self.pixel_reset_starts:
+            self.schedule(edge, "pixel_reset")
+        for edge in self.axi_reset_starts:
+            self.schedule(edge, "axi_reset")
+        for cycle, (sof, sol, data) in self.stimulus.pixels.items():
+            if sol and not self.pixel_in_reset(cycle):
+                self.schedule(cycle, "mark", sof)
+        for op in self.stimulus.axi:
+            self.schedule(op.cycle, "read" if op.kind == "R" else "write", op)
+
+        while self.queue:
+            edge, _, _, kind, payload = heapq.heappop(self.queue)
+            if kind == "pixel_reset":
+                self.on_pixel_reset(edge)
+            elif kind == "axi_reset":
+                self.registers.reset()
+            elif kind == "mark":
+                self.on_mark(edge, payload)
+            elif kind == "read":
+                self.on_read(payload)
+            elif kind == "write":
+                self.on_write(payload)
+            elif kind == "transfer":
+                self.on_transfer(edge)
+            elif kind == "status":
+                self.on_status(edge, payload)
+
+        for frame, row, start in self.pending:
+            frame.rows.append((row, start))
+        self.pending = []
+
+        results, west_out, east_out = self.outputs()
+        self.check_hazards()
+        return Outcome(results, west_out, east_out, self.frames, self.status_events,
+                       self.hazards, self.count_changes)
+
+    # --------------------------------------------------------------------------
+    # Pixel domain
+    # --------------------------------------------------------------------------
+
+    def on_pixel_reset(self, edge):
+        self.pending = [entry for entry in self.pending if entry[2] < edge]
+        for frame, row, start in self.pending:
+            frame.rows.append((row, start))
+        self.pending = []
+        if self.count != 0:
+            self.count_changes.append(edge)
+        self.count = 0
+        self.current = None
+        self.previous_sol = None
+        self.period = None
+
+    def cancel_pending(self, edge):
+        kept = []
+        for entry in self.pending:
+            if entry[2] <= edge:
+                kept.append(entry)
+        self.pending = kept
+
+    def event(self, edge, bits, window_start, window_end):
+        self.status_events.append((edge, bits, window_start, window_end))
+        self.schedule(self.next_aclk_edge(edge), "status", (bits, edge))
+        if self.next_pixel_reset(edge) <= edge + EVENT_GUARD:
+            self.hazards.append(f"status event {bits:#x} at {edge} meets a pixel reset")
+
+    def line_event(self, edge, bits):
+        self.event(edge, bits, edge - 1, edge + EVENT_GUARD)
+
+    def on_mark(self, edge, sof):
+        if sof:
+            self.on_frame_start(edge)
+            return
+        frame = self.current
+        if frame is None or frame.state != "active":
+            return
+        interval = edge - self.previous_sol
+        if interval < MIN_LINE:
+            self.line_event(edge, SHORT_LINE)
+            frame.state = "abandoned"
+            self.current = None
+            self.cancel_pending(edge)
+            return
+        if self.period is None:
+            self.period = interval
+        elif interval != self.period:
+            self.line_event(edge, PERIOD_CHANGE)
+            self.period = interval
+            self.cancel_pending(edge)
+        self.accept(frame, edge)
+
+    def on_frame_start(self, edge):
+        number = self.count
+        self.count = (self.count + 1) & 0xFFFF
+        self.count_changes.append(edge)
+        self.sof_edges.append(edge)
+        registers = self.registers
+        if registers.arm and registers.apply_frame == number:
+            config = registers.staged.copy()
+            self.match_edges.append(edge)
+            self.schedule(self.next_aclk_edge(edge), "transfer")
+        else:
+            config = registers.active.copy()
+
+        if not config.enable:
+            if self.current is not None and self.current.state == "active":
+                self.current.state = "replaced"
+            self.current = None
+            self.frames.append(Frame(number, config))
+            return
+
+        if self.previous_sol is not None and edge - self.previous_sol < MIN_LINE:
+            self.line_event(edge, SHORT_LINE)
+            if self.current is not None and self.current.state == "active":
+                self.current.state = "abandoned"
+            self.current = None
+            self.cancel_pending(edge)
+            return
+
+        previous = self.current
+        overrun = False
+        if previous is not None:
+            if previous.state == "active":
+                overrun = True
+                previous.state = "replaced"
+            elif previous.state == "complete" and edge - previous.last < self.period:
+                overrun = True
+        if overrun:
+            self.line_event(edge, FRAME_OVERRUN)
+            self.cancel_pending(edge)
+
+        frame = Frame(number, config)
+        self.frames.append(frame)
+        self.current = frame
+        self.accept(frame, edge)
+
+    def accept(self, frame, edge):
+        half = self.half
+        config = frame.config
+        line = Line(edge)
+        self.previous_sol = edge
+
+        if not config.west_end:
+            cycles = [edge + FRONT_LATENCY + 2 + COLUMNS - half + j for j in range(half)]
+            words = [self.stimulus.west_in.get(cycle, 0) for cycle in cycles]
+            if all((word >> 32) & 1 for word in words):
+                line.west_halo = [word & 0xFFFFFFFF for word in words]
+            else:
+                line.west_error = True
+        if not config.east_end:
+            cycles = [edge + FRONT_LATENCY + 2 + j for j in range(half)]
+            words = [self.stimulus.east_in.get(cycle, 0) for cycle in cycles]
+            if all((word >> 32) & 1 for word in words):
+                line.east_halo = [word & 0xFFFFFFFF for word in words]
+            else:
+                line.east_error = True
+        decision = edge + LINK_DECISION
+        killed = self.next_pixel_reset(edge)
+        for error, bits in ((line.west_error, WEST_LINK), (line.east_error, EAST_LINK)):
+            if not error:
+                continue
+            if killed <= decision + EVENT_GUARD:
+                self.hazards.append(f"link error of line {edge} meets a pixel reset")
+            if killed > decision:
+                self.event(decision, bits, edge + 2, decision + EVENT_GUARD)
+
+        frame.lines.append(line)
+        row = len(frame.lines) - 1
+        if row >= 2:
+            frame.rows.append((row - 2, edge))
+        if len(frame.lines) == config.rows():
+            frame.state = "complete"
+            frame.last = edge
+            rows = config.rows()
+            self.pending.append((frame, rows - 2, edge + self.period))
+            self.pending.append((frame, rows - 1, edge + 2 * self.period))
+
+    # --------------------------------------------------------------------------
+    # AXI domain
+    # --------------------------------------------------------------------------
+
+    def on_transfer(self, edge):
+        if self.axi_in_reset(edge):
+            self.hazards.append(f"APPLY transfer at {edge} meets an AXI reset")
+            return
+        self.registers.active = self.registers.staged.copy()
+        self.registers.arm = 0
+
+    def on_status(self, edge, payload):
+        bits, origin = payload
+        if self.axi_in_reset(edge):
+            self.hazards.append(f"status event {bits:#x} from {origin} meets an AXI reset")
+            return
+        self.registers.status |= bits
+
+    def on_read(self, op):
+        registers = self.registers
+        address = op.address
+        op.response = OKAY
+        if address in STAGED_MASKS:
+            op.read_data = staged_value(registers.staged, address)
+        elif address == REG_APPLY:
+            op.read_data = (registers.arm << 31) | registers.apply_frame
+        elif address == REG_STATUS:
+            op.read_data = registers.status
+        elif address == REG_LATENCY:
+            op.read_data = LATENCY_C
+        elif address == REG_FRAME_COUNT:
+            op.read_data = self.count
+        else:
+            op.read_data = 0
+            op.response = SLVERR
+
+    def on_write(self, op):
+        registers = self.registers
+        address = op.address
+        mask = strobe_mask(op.strobe)
+        op.response = OKAY
+        if address in STAGED_MASKS:
+            if registers.arm:
+                op.response = SLVERR
+                return
+            old = staged_value(registers.staged, address)
+            set_staged_value(registers.staged, address, (old & ~mask) | (op.data & mask))
+        elif address == REG_APPLY:
+            old = (registers.arm << 31) | registers.apply_frame
+            new = (old & ~mask) | (op.data & mask)
+            registers.arm = (new >> 31) & 1
+            registers.apply_frame = new & 0xFFFF
+        elif address == REG_STATUS:
+            registers.status &= ~(op.data & mask) & 0x1F
+        else:
+            op.response = SLVERR
+
+    # --------------------------------------------------------------------------
+    # Results and exchange outputs
+    # --------------------------------------------------------------------------
+
+    def solve_line(self, frame, line):
+        pixels = self.stimulus.pixels
+        config = frame.config
+        solved = []
+        for column in range(COLUMNS):
+            record = pixels.get(line.start + column)
+            data = record[2] if record else 0
+            solved.append(solve(unpack_taps(data), config.thresholds, config.pair_weight))
+        words = [pixel.word() for pixel in solved]
+        west = line.west_halo if line.west_halo is not None else [words[0]] * self.half
+        east = line.east_halo if line.east_halo is not None else [words[-1]] * self.half
+        extended = [unpack_word(word) for word in west + words + east]
+        return solved, words, extended
+
+    def outputs(self):
+        half = self.half
+        results = {}
+        west_out = {}
+        east_out = {}
+        for frame in self.frames:
+            if not frame.config.enable or not frame.lines:
+                continue
+            solved_lines = [self.solve_line(frame, line) for line in frame.lines]
+
+            for line, (_, words, _) in zip(frame.lines, solved_lines):
+                killed = self.next_pixel_reset(line.start)
+                for column in list(range(half)) + list(range(COLUMNS - half, COLUMNS)):
+                    cycle = line.start + FRONT_LATENCY + 1 + column
+                    if cycle >= killed:
+                        continue
+                    target = west_out if column < half else east_out
+                    if cycle in target:
+                        self.hazards.append(f"two exchange words in cycle {cycle}")
+                    target[cycle] = (1 << 32) | words[column]
+
+            last_row = frame.config.rows() - 1
+            conf_floor = frame.config.conf_floor
+            for row, start in frame.rows:
+                killed = self.next_pixel_reset(start)
+                window_lines = [min(max(row + offset, 0), last_row) for offset in range(-2, 3)]
+                window = [solved_lines[index][2] for index in window_lines]
+                centre_solved = solved_lines[row][0]
+                for column in range(COLUMNS):
+                    cycle = start + LATENCY_C + column
+                    if cycle >= killed:
+                        break
+                    values, filled = fill(window, column + half, conf_floor, half)
+                    i, q, conf = values
+                    cls = FILLED if filled else centre_solved[column].cls
+                    phase, amplitude = cordic(i, q)
+                    if cycle in results:
+                        self.hazards.append(f"two results in cycle {cycle}")
+                    results[cycle] = (phase, amplitude, conf, cls,
+                                      int(row == 0 and column == 0), int(column == 0))
+        return results, west_out, east_out
+
+    # --------------------------------------------------------------------------
+    # Accesses the model cannot time exactly
+    # --------------------------------------------------------------------------
+
+    def check_hazards(self):
+        last_cycle = {"R": None, "W": None}
+        for op in sorted(self.stimulus.axi, key=lambda item: item.cycle):
+            edge = op.cycle
+            where = f"{op.kind} {op.address:#05x} at {edge}"
+            if edge % 2:
+                self.hazards.append(f"{where}: not an aclk edge")
+            if self.axi_in_reset(edge):
+                self.hazards.append(f"{where}: AXI domain in reset")
+            for start in self.axi_reset_starts:
+                if 0 < start - edge <= AXI_SPACING:
+                    self.hazards.append(f"{where}: response meets an AXI reset")
+            previous = last_cycle[op.kind]
+            if previous is not None and edge - previous < AXI_SPACING:
+                self.hazards.append(f"{where}: too close to the previous {op.kind}")
+            last_cycle[op.kind] = edge
+
+            if op.address == REG_STATUS:
+                for event_edge, bits, window_start, window_end in self.status_events:
+                    if window_start <= edge <= window_end:
+                        self.hazards.append(f"{where}: status event {bits:#x} at {event_edge}")
+            if op.kind == "R" and op.address == REG_FRAME_COUNT:
+                for change in self.count_changes:
+                    if change - 1 <= edge <= change + EVENT_GUARD:
+                        self.hazards.append(f"{where}: frame count changes at {change}")
+            if op.address == REG_APPLY and op.kind == "W":
+                for sof in self.sof_edges:
+                    if sof - 3 <= edge <= sof:
+                        self.hazards.append(f"{where}: pix_sof at {sof}")
+            if op.address == REG_APPLY or (op.kind == "W" and op.address in STAGED_MASKS):
+                for match in self.match_edges:
+                    if match - 1 <= edge <= match + EVENT_GUARD:
+                        self.hazards.append(f"{where}: APPLY transfer at {match}")
+
+        for start in self.axi_reset_starts:
+            for sof in self.sof_edges:
+                if abs(sof - start) <= 4:
+                    self.hazards.append(f"pix_sof at {sof} meets the AXI reset at {start}")
+        for start in self.pixel_reset_starts:
+            for match in self.match_edges:
+                if match <= start <= match + EVENT_GUARD:
+                    self.hazards.append(f"APPLY transfer at {match} meets the pixel reset at {start}")
