@@ -681,7 +681,7 @@ class _Simulation:
 
     def on_read(self, op):
         registers = self.registers
-        address = op.address
+        address = op.address & ~3
         op.response = OKAY
         if address in STAGED_MASKS:
             op.read_data = staged_value(registers.staged, address)
@@ -699,7 +699,7 @@ class _Simulation:
 
     def on_write(self, op):
         registers = self.registers
-        address = op.address
+        address = op.address & ~3
         mask = strobe_mask(op.strobe)
         op.response = OKAY
         if address in STAGED_MASKS:

@@ -1,0 +1,92 @@
+.. ===========================================================================
+.. design_review.rst
+.. Review findings on the plan and their fixes
+.. ===========================================================================
+
+=========================
+ventoux-mac design review
+=========================
+
+The plan was reviewed against the requirements before design work began,
+by reviewers who had no part in it, and its revision was reviewed again.
+Every fault that the reviews showed with a failing case is listed in this
+table with its severity, the fix now in "ventoux-mac specification" and
+the testbench run (by its ``+test`` name) or layout run that covers it.
+Rows R1 to R10 come from the first review and S1 to S6 from the second.
+
+====  ==============================================  ===========  ==========================================  ============================
+ID    Failing case                                    Severity     Fix                                         Covered by
+====  ==============================================  ===========  ==========================================  ============================
+R1    The classifier decides a pixel's class about    high         A class store of flip-flops holds the       +test=classes
+      six cycles after it enters, but the result                   class of the last three rows (960 bits),
+      leaves 2L + C cycles later (568 at L = 176),                 written with the word and read with the
+      and the 32-bit line-buffer word has no room                  window.
+      for the class.
+R2    With no vertical blanking, one configuration    high         Each pipeline section keeps its own copy    +test=config
+      copy loaded at pix_sof changes the fill of the               of the frame's configuration.
+      previous frame's last two output rows, so a
+      lowered CONF_FLOOR leaves pixels unfilled that
+      the model fills.
+R3    Rewriting the 16 thresholds takes 16 writes in  medium       Writes go to a staged set that becomes      +test=config
+      each of four instances, so a frame start can                 active at the pix_sof of the frame armed
+      fall between them and mix old and new values                 in APPLY, in every instance at once.
+      within a frame or between strips.
+R4    Frame N at L = 198 followed without blanking    high         L must stay constant while the block is     +test=period
+      by frame N + 1 at L = 176 makes two results                  enabled. An early line or frame start sets
+      due in one cycle for six cycles, and row 2 of                a sticky error and cancels the rows not
+      frame N + 1 overwrites row 477 before the last               yet started, with defined results.
+      tail row reads it.
+R5    An asynchronous reset edge can corrupt a halo   medium       Each domain's reset passes two flip-flops   +test=pixreset,
+      word at the neighbor's capture or a                          and acts synchronously, rst_n is released   +test=axireset
+      configuration copy taken across domains, and                 synchronously at chip level, and the first
+      instances released by separate synchronizers                 accepted cycle after each reset is
+      can take a pix_sof in different cycles.                      specified.
+R6    The weighted mean of the pair differences       medium       I and Q are half the weighted mean,         +test=classes
+      needs 13 bits, so a static pixel with                        rounded to nearest with ties away from
+      subframe-0 taps 4000, 1500, 100 and 2600                     zero and saturated to 12 bits.
+      saturates I at 2047 and moves the phase by
+      2,276 LSB.
+R7    The outline was sized on the cell area before   medium-high  The outline is sized on the netlist that    floorplan rule check in CI
+      scan replacement and tie cells, which puts the               the floorplan places, scan flops and ties
+      placed utilization at 57 to 58% against 53%,                 included, at exactly 1.25:1 for the die.
+      and the ratio of 1.25 was applied to the core.
+R8    The SRAM inputs need about 1 ns of hold at the  medium       The ten SRAM clock pins are scheduled 0.3   clock tree run with the
+      slow corner against a flop clock-to-output of                to 0.4 ns ahead of the flops, inside the    insertion-delay script
+      0.33 ns, which with balanced clocks needs                    insertion-delay window.
+      about 0.8 ns of padding on each of 260 inputs.
+R9    A 40 um channel between two facing SRAMs        medium       Channels of about 75 um, one register for   global-route congestion map
+      serves 744 pins, and its registers, delay                    each common write and address bit of two    in the run records
+      cells, ties and repeaters fill 58 to 70% of it               facing macros, and shared tie cells.
+      before keep-outs and up to 94% after them.
+R10   The west and east exchange flops sit 1.2 mm     medium-low   The 132 exchange flops form one group       abutted-instance timing run
+      apart, and a skew of 0.27 ns between them at                 balanced within about 30 ps, and the
+      the fast corner makes the link of two abutted                exchange inputs take hold buffers at the
+      instances miss hold by about 0.24 ns.                        fast corner.
+S1    The staged set becomes active only after the    high         The pixel domain compares the frame number  +test=config
+      AXI domain sees the matching pix_sof, so the                 itself and loads the front-end copy
+      front end of the applied frame loads the old                 directly from the staged set at the
+      active set while its fill section later takes                matching pix_sof.
+      the new one.
+S2    Frames without vertical blanking were allowed,  high         A frame start exactly Lm after the last     +test=period
+      yet a frame that starts before the previous                  row is legal. An overrun is a frame start
+      frame's tail rows are timed was flagged, so                  before FRAME_ROWS lines have arrived or
+      every back-to-back frame was both legal and an               less than Lm after the last row.
+      error.
+S3    The frame number that APPLY names had no        medium       A 16-bit count of every pix_sof sampled     +test=config
+      definition, so software and the four instances               out of reset numbers the frames, disabled
+      could disagree on which frame takes the new                  ones included. Only rst_n clears it, and a
+      set.                                                         passed number waits for the wrap.
+S4    A reset of one instance that clears its         medium       Exchange flops and flops read by the other  +test=pixreset (partly),
+      exchange flops asynchronously changes their                  domain are reset synchronously through      timing constraints
+      outputs between clock edges, which can break                 their D input.                              (synchronous resets timed by
+      setup at the neighbor's capture flops.                                                                   setup and hold)
+S5    The release of rst_n had no timing budget, so   medium       rst_n is timed against clk to the first     timing constraints (input
+      the four instances could leave reset in                      reset_sync flop.                            delay on rst_n)
+      different cycles and number their frames
+      differently.
+S6    An AXI reset early in a frame returns the       medium       The fill section takes its copy from the    +test=axireset
+      active set to its reset values before the fill               front-end copy, not from the active set.
+      section takes its copy, so that frame's fill
+      runs with another configuration than its front
+      end.
+====  ==============================================  ===========  ==========================================  ============================

@@ -1,0 +1,420 @@
+.. ===========================================================================
+.. interface.rst
+.. Ports, registers and timing seen at the boundary
+.. ===========================================================================
+
+=====================
+ventoux-mac interface
+=====================
+
+
+1 Ports
+=======
+
+ventoux-mac has seven interfaces. Every port is synchronous to ``clk``
+except the AXI4-Lite port, which is synchronous to ``aclk``. ``clk``
+edges are numbered as in "ventoux-mac specification", section 3.2. An
+input in cycle N is sampled at edge N, an output in cycle N is the value
+that a flip-flop took at edge N, and ``aclk`` rises at every even ``clk``
+edge. The timing budgets of the ports are given in "ventoux-mac
+specification", section 15.
+
+1.1 Clocks and resets
+---------------------
+
+The clock and reset ports are listed in this table.
+
+===========  ===  =====  =====  ===================================================
+Name         Dir  Width  Clock  Description
+===========  ===  =====  =====  ===================================================
+clk          in       1         pixel clock, 137 MHz
+aclk         in       1         AXI clock, 68.5 MHz, rising with every even ``clk``
+                                edge
+rst_n        in       1  clk    pixel-domain reset, active low, asynchronous at the
+                                pin, released synchronously to ``clk``
+aresetn      in       1  aclk   AXI-domain reset, active low, asynchronous at the
+                                pin
+===========  ===  =====  =====  ===================================================
+
+1.2 Pixel input
+---------------
+
+The pixel input ports are listed in this table. ``pix_data`` holds tap k
+of subframe 0 in bits 12k + 11 to 12k and tap k of subframe 1 in bits
+12k + 59 to 12k + 48, as unsigned 12-bit values.
+
+===========  ===  =====  =====  ===================================================
+Name         Dir  Width  Clock  Description
+===========  ===  =====  =====  ===================================================
+pix_data     in      96  clk    eight taps of one pixel
+pix_valid    in       1  clk    qualifies ``pix_sol`` and ``pix_sof``
+pix_sof      in       1  clk    start of frame, counted only with ``pix_sol`` and
+                                ``pix_valid``
+pix_sol      in       1  clk    start of line, column 0
+===========  ===  =====  =====  ===================================================
+
+1.3 Results
+-----------
+
+The result ports are listed in this table. They are driven directly by the
+result registers.
+
+===========  ===  =====  =====  ===================================================
+Name         Dir  Width  Clock  Description
+===========  ===  =====  =====  ===================================================
+res_phase    out     16  clk    phase, unsigned fraction of a turn
+res_amp      out     12  clk    amplitude, unsigned
+res_conf     out      8  clk    confidence
+res_class    out      2  clk    class (0 static, 1 moving, 2 filled, 3 invalid)
+res_valid    out      1  clk    a result is present
+res_sof      out      1  clk    column 0 of output row 0
+res_sol      out      1  clk    column 0 of every output row
+===========  ===  =====  =====  ===================================================
+
+1.4 Exchange links
+------------------
+
+The exchange ports are listed in this table. Every one of them is driven
+or captured directly by a flip-flop, with only buffers between. Bit 32 is
+the valid bit and bits 31 to 0 are a line-buffer word, {confidence[7:0],
+Q[11:0], I[11:0]} with I and Q in two's complement.
+
+===========  ===  =====  =====  ===================================================
+Name         Dir  Width  Clock  Description
+===========  ===  =====  =====  ===================================================
+xw_out       out     33  clk    own first H words, to the west neighbor's
+                                ``xe_in``
+xw_in        in      33  clk    west neighbor's last H words, from its ``xe_out``
+xe_out       out     33  clk    own last H words, to the east neighbor's
+                                ``xw_in``
+xe_in        in      33  clk    east neighbor's first H words, from its ``xw_out``
+===========  ===  =====  =====  ===================================================
+
+1.5 AXI4-Lite
+-------------
+
+The AXI4-Lite ports are listed in this table. The address is a 12-bit
+byte address and the data are 32 bits wide.
+
+==============  ===  =====  =====  ================================================
+Name            Dir  Width  Clock  Description
+==============  ===  =====  =====  ================================================
+s_axi_awaddr    in      12  aclk   write address
+s_axi_awprot    in       3  aclk   ignored
+s_axi_awvalid   in       1  aclk   write address valid
+s_axi_awready   out      1  aclk   write address ready
+s_axi_wdata     in      32  aclk   write data
+s_axi_wstrb     in       4  aclk   byte-lane strobes, bit n for bits 8n + 7 to 8n
+s_axi_wvalid    in       1  aclk   write data valid
+s_axi_wready    out      1  aclk   write data ready
+s_axi_bresp     out      2  aclk   write response (0 OKAY, 2 SLVERR)
+s_axi_bvalid    out      1  aclk   write response valid
+s_axi_bready    in       1  aclk   write response ready
+s_axi_araddr    in      12  aclk   read address
+s_axi_arprot    in       3  aclk   ignored
+s_axi_arvalid   in       1  aclk   read address valid
+s_axi_arready   out      1  aclk   read address ready
+s_axi_rdata     out     32  aclk   read data
+s_axi_rresp     out      2  aclk   read response (0 OKAY, 2 SLVERR)
+s_axi_rvalid    out      1  aclk   read data valid
+s_axi_rready    in       1  aclk   read data ready
+==============  ===  =====  =====  ================================================
+
+1.6 Scan
+--------
+
+The scan ports are listed in this table. In functional operation
+``scan_en`` and ``test_mode`` must be 0.
+
+===========  ===  =====  ==========  ==============================================
+Name         Dir  Width  Clock       Description
+===========  ===  =====  ==========  ==============================================
+scan_en      in       1  clk, aclk   shift enable, and test enable of every clock
+                                     gate
+test_mode    in       1  clk, aclk   disables the SRAMs and bypasses the reset
+                                     synchronizers
+scan_in      in       8  clk, aclk   chain inputs, each chain in one clock domain
+scan_out     out      8  clk, aclk   chain outputs, tied low in the RTL and driven
+                                     by the chains after stitching
+===========  ===  =====  ==========  ==============================================
+
+
+2 Pixel input rules
+===================
+
+A line starts with ``pix_sol`` and ``pix_valid`` both 1 in cycle t0, which
+carries column 0. Columns 1 to 159 follow in cycles t0 + 1 to t0 + 159 and
+are taken whatever ``pix_valid`` is. ``pix_sof`` counts only in a cycle in
+which ``pix_sol`` and ``pix_valid`` are 1, and then marks row 0 of a frame.
+``pix_sol`` and ``pix_sof`` are ignored while ``pix_valid`` is 0, and
+``pix_data`` is ignored outside the 160 cycles of a line.
+
+The line period L, from one ``pix_sol`` to the next, must be at least 176
+cycles, and it must stay the same while the block is enabled, across frames
+too. All four instances must receive ``pix_sof`` and ``pix_sol`` in the
+same cycle. A frame has FRAME_ROWS lines. Further lines of a frame are
+ignored. The next frame may start exactly Lm cycles after the last row's
+``pix_sol`` (no vertical blanking) or later, where Lm is the measured line
+period. Lines that break these rules set a STATUS bit and have the results
+given in "ventoux-mac specification", section 10.
+
+Frames are numbered by the count of ``pix_sof`` that the pixel domain
+samples while out of reset, whether the frame is enabled and accepted or
+not. The first frame after a pixel-domain reset is frame 0, and the count
+has 16 bits and wraps. FRAME_COUNT reads the count of frames started.
+
+
+3 Results
+=========
+
+The result of output row r, column c is presented with ``res_valid`` 1 in
+cycle t0(r + 2) + 216 + c, where t0(k) is the ``pix_sol`` cycle of input
+row k. A row thus takes 160 consecutive cycles, D = 2L + 216 cycles after
+its pixels entered. ``res_sol`` is 1 with column 0 of every output row and
+``res_sof`` with column 0 of output row 0. The two marks are 1 only
+together with ``res_valid``, and ``res_valid`` is 0 in every cycle that
+does not carry a result. The data outputs have no meaning while
+``res_valid`` is 0.
+
+The last two rows of a frame, FRAME_ROWS - 2 and FRAME_ROWS - 1, leave as
+if input rows FRAME_ROWS and FRAME_ROWS + 1 had started at t_last + Lm and
+t_last + 2Lm, where t_last is the ``pix_sol`` cycle of the last row. A
+disabled frame produces no results. The values of every result are defined
+in "ventoux-mac specification", sections 6 and 7.
+
+
+4 Exchange links
+================
+
+In every row of an enabled frame the block sends its first H solved words
+on ``xw_out`` and its last H on ``xe_out``, one a cycle in column order,
+with bit 32 set to 1. H = (FILL_WIDTH - 1) / 2. The words are sent whatever
+the END flags are. In every other cycle the valid bit and the data bits
+are 0. The sending cycles and the cycles in which the neighbors' words are
+expected are given in this table.
+
+==========  ==============================  ==================================
+Port        Cycles (j = 0 to H - 1)         Word
+==========  ==============================  ==================================
+xw_out      t0 + 15 + j                     own column j
+xe_out      t0 + 175 - H + j                own column 160 - H + j
+xe_in       t0 + 16 + j                     east neighbor's column j
+xw_in       t0 + 176 - H + j                west neighbor's column 160 - H + j
+==========  ==============================  ==================================
+
+At FILL_WIDTH 5 (H = 2) this gives the cycles of this table.
+
+==========  ====================
+Port        Cycles
+==========  ====================
+xw_out      t0 + 15, t0 + 16
+xe_out      t0 + 173, t0 + 174
+xe_in       t0 + 16, t0 + 17
+xw_in       t0 + 174, t0 + 175
+==========  ====================
+
+A neighbor's word is used only if bit 32 is 1 in every one of that side's
+H expected cycles of the row. Otherwise the side's halo for the row is the
+replicated border column (own column 0 for the west, own column 159 for
+the east), and STATUS.WEST_LINK or STATUS.EAST_LINK is set. The check is
+made at edge t0 + 177. With CTRL.WEST_END or CTRL.EAST_END set, that side's
+input is ignored and the halo is the replicated border column, with no
+error. Valid words in other cycles are ignored. In a disabled frame no
+words are sent and the inputs are not checked.
+
+
+5 Registers
+===========
+
+5.1 Register map
+----------------
+
+The registers are listed in this table. Offsets are byte addresses.
+Staged registers are read-write registers of the staged set, which
+takes effect through APPLY (section 7).
+
+================  =============  ==========  ======  ==========================================
+Offset            Name           Access      Reset   Content
+================  =============  ==========  ======  ==========================================
+0x000             CTRL           RW, staged       0  enable and end flags
+0x004             APPLY          RW               0  frame number and arm bit of a transfer
+0x008             STATUS         RW1C             0  sticky errors
+0x00C             FRAME_ROWS     RW, staged     480  lines per frame
+0x010             CONF_FLOOR     RW, staged      16  confidence below which a pixel is filled
+0x014             PAIR_WEIGHT    RW, staged       0  per-pair weights of the solver
+0x018             LATENCY        RO             216  the constant C
+0x01C             FRAME_COUNT    RO               0  frames started
+0x040 + 4k        THRESHOLD k    RW, staged      64  shot-noise threshold for level k,
+                                                     k = 0 to 15
+================  =============  ==========  ======  ==========================================
+
+The fields are listed in this table. Bits that no field names read as 0
+and ignore writes.
+
+=============  =======  ===============  =====  ===================================================
+Register       Bits     Field            Reset  Description
+=============  =======  ===============  =====  ===================================================
+CTRL           0        ENABLE               0  frames started with this set are processed
+CTRL           1        WEST_END             0  west side is a chip edge, halo replicated
+CTRL           2        EAST_END             0  east side is a chip edge, halo replicated
+APPLY          15:0     FRAME                0  frame number at which the staged set takes
+                                                effect
+APPLY          31       ARM                  0  transfer pending, cleared by hardware at the
+                                                transfer
+STATUS         0        SHORT_LINE           0  a line or frame start came early
+STATUS         1        PERIOD_CHANGE        0  the line period changed
+STATUS         2        WEST_LINK            0  west halo words missing in a row
+STATUS         3        EAST_LINK            0  east halo words missing in a row
+STATUS         4        FRAME_OVERRUN        0  a frame started early
+FRAME_ROWS     9:0      FRAME_ROWS         480  lines per frame, 4 to 1023, values below 4 act
+                                                as 4
+CONF_FLOOR     7:0      CONF_FLOOR          16  a pixel with lower confidence is filled
+PAIR_WEIGHT    3:0      WEIGHT0              0  weight of pair 0 is WEIGHT0 + 1
+PAIR_WEIGHT    7:4      WEIGHT1              0  weight of pair 1 is WEIGHT1 + 1
+PAIR_WEIGHT    11:8     WEIGHT2              0  weight of pair 2 is WEIGHT2 + 1
+PAIR_WEIGHT    15:12    WEIGHT3              0  weight of pair 3 is WEIGHT3 + 1
+LATENCY        7:0      LATENCY            216  cycles from the start of input row r + 2 to
+                                                the first result of output row r
+FRAME_COUNT    15:0     FRAME_COUNT          0  pixel-domain frame count, cleared by ``rst_n``
+                                                only
+THRESHOLD k    12:0     THRESHOLD           64  threshold for threshold index k
+=============  =======  ===============  =====  ===================================================
+
+A read of a staged register returns the staged value. STATUS bits are set
+by the events of "ventoux-mac specification", section 10, and stay 1 until
+a write of 1 clears them. A bit is set by the second ``aclk`` edge after
+the ``clk`` edge at which its event is detected. A line-timing error is
+detected at the edge that samples the offending ``pix_sol`` or
+``pix_sof``, and a link error at edge t0 + 177 of the row.
+
+
+6 AXI4-Lite behavior
+====================
+
+The port accepts one write and one read at a time, with the timing
+described here. The register behavior relies on it.
+
+A write is presented with AW and W together. AWREADY and WREADY are both 1
+whenever the AXI domain is out of reset and no write response is pending.
+The write is performed at the ``aclk`` edge at which AWVALID, AWREADY,
+WVALID and WREADY are all 1. BVALID is 1 from that edge and holds until an
+edge with BREADY 1, and AWREADY and WREADY are 0 meanwhile. A master must
+not present AW without W.
+
+ARREADY is 1 whenever the AXI domain is out of reset and no read response
+is pending. A read samples the register values at the accepting edge, as
+they were before any write performed at that edge. RVALID is 1 from that
+edge and holds until an edge with RREADY 1, and ARREADY is 0 meanwhile.
+
+Address bits 1 and 0 are ignored, so an address that is not a multiple
+of 4 selects the register of the word that contains it. Each byte lane of
+a write changes only if its strobe is 1. A write with
+every strobe 0 to a writable register completes with OKAY and changes
+nothing. The following accesses complete with SLVERR and have no effect,
+and a read with SLVERR returns 0:
+
+* an address that is not in the register map, such as 0x020 to 0x03C,
+  or 0x080 and above,
+* a write to LATENCY or FRAME_COUNT,
+* a write to a staged register while APPLY.ARM is 1.
+
+Every other access completes with OKAY.
+
+
+7 Configuration transfer
+========================
+
+Writes to the staged registers take effect through APPLY. Software writes
+the staged set in every instance and then writes APPLY with ARM = 1 and
+FRAME set to the number of the frame that is to use it. Writing APPLY with
+ARM = 0 disarms.
+
+At a ``pix_sof`` edge whose frame number equals APPLY.FRAME while ARM is 1,
+both as registered before that edge, the front end of that frame uses the
+staged set. The AXI domain then copies the staged set into the active set
+and clears ARM, by the second ``aclk`` edge after the ``pix_sof`` edge. At
+every other ``pix_sof`` the frame uses the active set. Each frame keeps its
+configuration for all its results, its two tail rows included. A frame
+number that has passed is reached again only after the 16-bit count wraps.
+
+
+8 Resets
+========
+
+Each domain is reset by its own input and the other domain keeps running.
+The reset inputs are sampled by two flip-flops, so the logic enters and
+leaves reset on clock edges. The first accepted cycles are given in this
+table, where k is the ``clk`` edge and j the ``aclk`` edge at which the
+pin is first sampled in its new state.
+
+==========  =====================================  ======================================
+Reset       Asserted (sampled low at k or j)       Released (sampled high at k or j)
+==========  =====================================  ======================================
+rst_n       exchange valid bits and ``res_valid``  a ``pix_sof`` in cycle k + 2 is
+            0 from cycle k + 2, pixel and          accepted and is frame 0
+            exchange inputs ignored
+aresetn     ready and valid outputs 0 from edge    a request presented at edge j + 2 is
+            j + 2, a pending response dropped      accepted
+==========  =====================================  ======================================
+
+A pixel-domain reset returns the pipeline, the line timing, the frame
+count and the exchange links to idle, and the pixel and exchange inputs are
+ignored until the first ``pix_sof`` after it. The AXI port and every
+register keep working, and the neighbors see no halo words and set their
+link errors. An AXI-domain reset returns every register to its reset value.
+The pixel sections finish the frame in progress on their own copies, and
+the next ``pix_sof`` loads the reset values, which disable processing.
+FRAME_COUNT is not affected.
+
+
+9 Requests that meet
+====================
+
+The outcome wherever two requests meet on one address or resource is
+given in this table. An edge given in ``aclk`` is also a ``clk`` edge.
+
+===========================================  ================================================
+Case                                         Outcome
+===========================================  ================================================
+AXI read and write of one register accepted  the read returns the value before the write
+at the same edge
+STATUS write of 1 and an event of the same   the event wins and the bit stays 1, and the
+bit at the same ``aclk`` edge                other bits written 1 are cleared
+read of STATUS or FRAME_COUNT at the edge    the read returns the value before the edge
+at which it changes
+write to a staged register while ARM is 1    SLVERR, no effect, whatever the strobes
+APPLY write at the edge of a ``pix_sof``     the match uses ARM and FRAME as registered
+                                             before that edge, and the written values count
+                                             from the next ``pix_sof``
+APPLY write at the ``aclk`` edge at which    the write wins, and ARM and FRAME take the
+the transfer clears ARM                      written values, while the transfer completes
+read of APPLY or a staged register at the    the read returns the value before the edge
+transfer edge
+staging transfer and a ``pix_sof``           a matching ``pix_sof`` takes the staged set
+                                             itself and never waits for the transfer, and
+                                             any other ``pix_sof`` takes the active set as
+                                             registered before its edge, so one sampled
+                                             before the transfer edge takes the previous set
+APPLY match at an ignored (short)            the transfer is made and the front end is not
+``pix_sof``                                  loaded, so the next accepted frame takes the
+                                             new active set
+event or transfer pulse while the AXI        lost
+domain is in reset
+own and halo writes on SRAM port A           the own row first (t0 + 16 to t0 + 175), then
+                                             the 2H halo words from t0 + 179, west before
+                                             east, one word per edge and never two in one
+                                             cycle
+SRAM port B read and port A write of one     never in one cycle by schedule, and every word
+address                                      of the newest row is written at least one edge
+                                             before it is read
+exchange word outside the expected cycles    ignored
+tail row of one frame and output rows of     never overlap, because a clashing tail row is
+the next                                     cancelled by an overrun or a period change
+``pix_sof`` in cycle k + 2 after a            accepted as frame 0
+pixel-domain reset (section 8)
+AXI request at edge j + 2 after an           accepted
+AXI-domain reset (section 8)
+===========================================  ================================================
+
+The SRAM schedule behind the two port cases is derived in "ventoux-mac
+specification", section 5.

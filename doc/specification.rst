@@ -1,0 +1,902 @@
+.. ===========================================================================
+.. specification.rst
+.. Specification, floorplan and clocking of ventoux-mac
+.. ===========================================================================
+
+=========================
+ventoux-mac specification
+=========================
+
+
+1 Design
+========
+
+ventoux-mac detects and corrects motion artifacts in one 160-column strip
+of a 640 x 480 multi-tap iToF sensor. Each pixel enters as eight 12-bit
+unsigned tap samples, four from each of two subframes, and leaves as a
+16-bit phase, a 12-bit amplitude, an 8-bit confidence and a 2-bit class.
+The block takes one pixel per cycle of the 137 MHz pixel clock.
+
+The block is hardened once in IHP SG13G2 and placed four times side by
+side with no channel between the instances. Its pins, clock latency and
+timing are therefore the same in every instance. It is one hardened level,
+``ventoux_mac``, with no partitions. The only other timing view is a pair
+of abutted instances, timed from the block's Liberty models and from its
+netlists with parasitics.
+
+The requirements are those of the document "ventoux-mac requirements",
+which holds wherever this specification differs from it. The ports, the
+registers and the outcome of requests that meet on one address or resource
+are given in "ventoux-mac interface". Results are bit-exact against the
+reference model, which is written from this specification.
+Rounding is to nearest with ties away from zero, and results saturate.
+
+
+2 Data flow and units
+=====================
+
+The pixel stream enters on the north edge and the results leave on the
+south edge. The units are listed in data-flow order in this table. The cell
+counts are planning estimates at a fill width of 5 and will be replaced by
+the counts of the first synthesis.
+
+=================  =========================================================  ================
+Unit               Function                                                   Cells (estimate)
+=================  =========================================================  ================
+pixel_input        input registers, line and frame timing, line-period                     600
+                   measurement, line-timing errors, frame count
+consistency_check  opposite-tap-pair sums and differences, threshold lookup              2,500
+classifier         static or moving class, mask of consistent pairs                        500
+solver             I and Q from the consistent pairs with per-pair weights,              4,500
+                   confidence
+edge_exchange      halo words to and from both neighbors, replication at                  700
+                   the ends, link check
+line_buffer        five SRAM wrappers, write and read schedule, row                      2,700
+                   rotation, class store
+fill               5-row window, power-of-two weights, two adder trees and a            12,000
+                   weight sum, dividers, selection
+cordic             vectoring CORDIC, gain correction, rounding, saturation               5,500
+result_output      delay alignment, output registers and marks                             800
+register_file      AXI4-Lite slave and registers, in the AXI clock domain                2,400
+total                                                                                   32,200
+=================  =========================================================  ================
+
+Every library or macro cell that the RTL names sits in one of three
+wrappers. ``sram_2p_256x32`` holds one RM_IHPSG13_2P_256x32_c2_bm_bist
+macro with its BIST inputs tied inactive, A_BM and B_BM tied to all ones,
+A_DLY and B_DLY tied to 1, and the memory enables held off while
+``test_mode`` is 1. ``clock_gate`` holds sg13g2_slgcp_1 with its test
+enable on ``scan_en``. ``reset_sync`` holds the two reset flip-flops of a
+clock domain.
+
+The sizing parameter is FILL_WIDTH, the number of window columns. The
+window always has 5 rows. A line-buffer row holds H = (FILL_WIDTH - 1) / 2
+halo columns on each side, so it holds WORDS = 160 + 2H words. FILL_WIDTH
+may be 3, 5 or 7. It is chosen at the first synthesis from the cell counts
+of all three widths, which are kept in the run records, and is currently 5.
+FILL_WIDTH, the line constants and the latency of every unit are constants
+of the RTL package.
+
+
+3 Pixel input and line timing
+=============================
+
+3.1 Pixel format
+----------------
+
+``pix_data`` carries the eight taps of one pixel as listed in this table.
+Subframe 1 is taken with its taps swapped by 180 degrees, so its pairs are
+formed in the opposite order (section 6.1).
+
+=========  ====  =====================
+Bits       Tap   Sample
+=========  ====  =====================
+11:0       a0    subframe 0, tap 0
+23:12      a1    subframe 0, tap 1
+35:24      a2    subframe 0, tap 2
+47:36      a3    subframe 0, tap 3
+59:48      b0    subframe 1, tap 0
+71:60      b1    subframe 1, tap 1
+83:72      b2    subframe 1, tap 2
+95:84      b3    subframe 1, tap 3
+=========  ====  =====================
+
+3.2 Cycle numbering
+-------------------
+
+The rising edges of ``clk`` are numbered 0, 1, 2 and onwards. An input in
+cycle N is sampled at edge N, and an output in cycle N is the value that a
+flip-flop took at edge N. ``aclk`` rises at every even ``clk`` edge. In
+the rest of this specification t0 is the cycle of the ``pix_sol`` of an
+input row, and t0(k) that of input row k.
+
+3.3 Lines and frames
+--------------------
+
+A line starts with ``pix_sol`` and ``pix_valid`` both 1 in cycle t0,
+which carries column 0. Columns 1 to 159 follow in cycles t0 + 1 to
+t0 + 159 and are taken whatever ``pix_valid`` is, because ``pix_valid``
+only qualifies the marks. ``pix_sof`` counts only together with
+``pix_sol`` and ``pix_valid``, and marks row 0 of a frame. All four
+instances receive ``pix_sof`` and ``pix_sol`` in the same cycle.
+
+The line period L is the number of cycles from one ``pix_sol`` to the
+next. It must be at least MIN_LINE = 176, which leaves at least 16 cycles
+of horizontal blanking, and it must stay the same for as long as the block
+is enabled, across frames too. The pixel input measures it as Lm, the
+interval between consecutive accepted ``pix_sol`` of an enabled frame.
+After a pixel-domain reset Lm is unknown, and the first interval sets it.
+
+A frame has FRAME_ROWS lines (4 to 1023, reset value 480, and values below
+4 act as 4). Lines beyond FRAME_ROWS in a frame are ignored, with no check
+and no error. A disabled frame produces no results, no exchange words and
+no errors.
+
+3.4 Results and tail rows
+-------------------------
+
+The result of output row r, column c leaves in cycle t0(r + 2) + C + c,
+where C = 216 is the same in every instance and reads from the LATENCY
+register. A result therefore leaves exactly D = 2L + C cycles after its
+pixel entered. ``res_sol`` marks column 0 of every output row and
+``res_sof`` column 0 of output row 0.
+
+After the last row of a frame (row FRAME_ROWS - 1, received at t_last) the
+block times the two remaining output rows itself. Output rows
+FRAME_ROWS - 2 and FRAME_ROWS - 1 start as if input rows FRAME_ROWS and
+FRAME_ROWS + 1 had started at t_last + Lm and t_last + 2Lm. Frames can
+therefore follow each other with or without vertical blanking. With no
+blanking the next ``pix_sof`` comes exactly Lm after the last row's
+``pix_sol``, and the output is continuous. The window rows above the first
+row and below the last replicate the nearest row.
+
+The throughput of a full 480-row strip follows from these rules and is
+given in this table. The time to the last result is the strip figure that
+the testbench measures, from the first pixel to the last result, against
+the limit of 0.7 ms (95,899 cycles).
+
+=====  ============  ========  ===================  ==========
+L      Input cycles  Input     Last result after    Time
+=====  ============  ========  ===================  ==========
+176          84,480  0.617 ms  85,031 cycles        0.621 ms
+198          95,040  0.694 ms  95,613 cycles        0.698 ms
+=====  ============  ========  ===================  ==========
+
+The last result leaves 481L + 375 cycles after the first pixel, so the
+longest line period that meets 0.7 ms is 198 cycles.
+
+3.5 Frame numbers
+-----------------
+
+The pixel domain counts every ``pix_sof`` that it samples with ``pix_sol``
+and ``pix_valid`` while it is out of reset, whether the frame is enabled
+and accepted or not. The count has 16 bits and wraps. The number of a frame
+is the count before its own ``pix_sof`` is counted, so the first frame
+after a pixel-domain reset is frame 0. FRAME_COUNT reads the count, that
+is the number of frames started. ``rst_n`` clears it and ``aresetn`` does
+not. Because the four instances leave reset in the same cycle and see the
+same marks, they number every frame alike.
+
+
+4 Latency and pipeline
+======================
+
+Output row r needs the whole of input row r + 2 together with its halo
+words from both neighbors, so D is at least two line periods plus a
+constant. The requirement D <= 3L + 40 must hold for every legal L, which
+gives C <= L + 40, and C <= 216 at L = 176. C is set at this limit so that
+the pipeline gets the most room. At L = 176 the latency is 568 cycles,
+which equals 3L + 40, and every longer line period gains margin.
+
+The stages from the pixel input to the result register are listed in this
+table for column c of input row r + 2, with a the line-buffer address of a
+word (a = H + c for own column c). The edges are counted from t0 = t0(r+2).
+
+====================================================  ===================================
+Edge                                                  Register or event
+====================================================  ===================================
+t0 + c                                                input register takes column c
+t0 + 14 + c                                           solved word and class in the
+                                                      front-end output register (F = 14)
+t0 + 15 + c                                           exchange output flop (border
+                                                      columns), SRAM write register and
+                                                      class store
+t0 + 16 + c                                           SRAM port A writes address H + c,
+                                                      and the neighbor captures an
+                                                      exchange word
+t0 + 175                                              last own word written, last west
+                                                      halo word captured
+t0 + 177                                              halo words stable, replication
+                                                      applied, link check made
+t0 + 179 + k                                          SRAM port A writes halo word k
+                                                      (k = 0 to 2H - 1)
+t0 + 179 + a                                          SRAM read-address register
+t0 + 180 + a                                          SRAM port B reads address a
+t0 + 181 + a                                          SRAM output register
+t0 + 182 + a                                          window register
+t0 + 182 + 2H + c                                     last column of center c's window
+t0 + 182 + 2H + c + FILL_LATENCY                      fill output register
+t0 + 182 + 2H + c + FILL_LATENCY + CORDIC_LATENCY     CORDIC output register
+t0 + 216 + c                                          result output register (C = 216)
+====================================================  ===================================
+
+The front end (consistency check, classifier and solver with its dividers)
+takes F = 14 edges. The solved word passes one register, which is the
+exchange output flop for the first and last H columns and the SRAM write
+register for every column, and is written or sent at t0 + 16 + c.
+
+The west neighbor sends its column 159 in cycle t0 + 174, so the last west
+halo word is captured at t0 + 175. The link check and the replication take
+two more edges, and the halo words are stable from t0 + 177 until
+t0 + L + 15. They pass the SRAM write register from t0 + 178 and are
+written from t0 + 179, the west halo first. The read burst starts one edge
+later, with the read-address register at t0 + 179 and port B reading
+address a at t0 + 180 + a, so that every halo word of the newest row is
+written at least one edge before it is read. The SRAM read takes 5.3 ns of
+the 7.3 ns cycle, so the five SRAM outputs are registered beside the macros
+at t0 + 181 + a, and the window register takes address a at t0 + 182 + a,
+after the row selection and clamping. The window of center c spans
+addresses c to c + 2H and is complete at t0 + 182 + 2H + c.
+
+The fill and the CORDIC take FILL_LATENCY and CORDIC_LATENCY edges, and the
+result register one more. ``result_output`` adds P >= 0 delay stages to
+reach C exactly::
+
+    182 + 2H + FILL_LATENCY + CORDIC_LATENCY + 1 + P = 216
+
+    FILL_LATENCY + CORDIC_LATENCY + 1 <= 34 - 2H    (32, 30, 28 for H = 1, 2, 3)
+
+The budget is held at its tightest case, 28 at H = 3, so that any
+FILL_WIDTH fits. The exact values of F, FILL_LATENCY and CORDIC_LATENCY are
+constants of the RTL package, and P follows from them. The confidence and
+the class travel with the pixel through the fill and the CORDIC.
+
+
+5 Line buffer
+=============
+
+5.1 Organization
+----------------
+
+The input rows are written to the five SRAMs in turn, chosen by a running
+line counter modulo 5 that continues across frames. Each word is
+{confidence[7:0], Q[11:0], I[11:0]}, with I and Q in two's complement.
+Addresses 0 to H - 1 hold the west halo, H to H + 159 the own columns
+and H + 160 to WORDS - 1 the east halo. Port A writes and port B reads.
+The SRAM clocks are not gated.
+
+5.2 Write schedule
+------------------
+
+Port A writes the own row one word a cycle, column c at address H + c at
+edge t0 + 16 + c, from t0 + 16 to t0 + 175. The halo words follow. The
+east halo (the east neighbor's first H columns) arrives early in the line
+and waits in the exchange registers, and the west halo (the west
+neighbor's last H columns) arrives with the end of the own row. Both are
+stable from t0 + 177 until t0 + L + 15 and pass the SRAM write register, so
+the halo write window runs from edge t0 + 179 to edge t0 + L + 15. This
+write window holds L - 163 edges (13 at L = 176), of which 2H are used.
+The west halo word j is written at t0 + 179 + j to address j, and the east
+halo word j at t0 + 179 + H + j to address H + 160 + j.
+
+5.3 Read schedule
+-----------------
+
+For output row r, port B reads all five SRAMs in one burst, address a at
+t0 + 180 + a for a = 0 to WORDS - 1. The outputs are registered at
+t0 + 181 + a, and the window register takes the five words at
+t0 + 182 + a. The rows are r - 2 to r + 2, clamped to 0 to
+FRAME_ROWS - 1, and a clamped row is read from the SRAM of the nearest row.
+The burst ends at t0 + 179 + WORDS and the next one starts at
+t0 + L + 180, so bursts never overlap.
+
+The newest row, r + 2, is written in the same line. Its own words are
+written 164 + H cycles before they are read, its west halo word j one
+edge before (t0 + 179 + j against t0 + 180 + j), and its east halo
+161 cycles before.
+
+Port A and port B never address the same word in one cycle. Port A
+finishes the own row at t0 + 175, before the burst starts. At the halo
+edge t0 + 179 + k, port A writes address k (k < H) or 160 + k
+(H <= k < 2H), while port B reads address k - 1.
+
+5.4 Read before overwrite
+-------------------------
+
+Output row r reads row r - 2 from the SRAM that row r + 3 overwrites in
+the next line. Own address a is read at t0 + 180 + a and overwritten at
+t0 + L + 16 + a - H, so the read precedes the overwrite by
+L - 164 - H cycles. The east halo has L - 161 cycles and the west halo
+L - 1, so the own words set the margin. This table gives the schedule at
+L = 176 for the three fill widths.
+
+==========  ===  =====  ==================  ===================  ===================  ==================  ======
+FILL_WIDTH  H    WORDS  Own writes          West halo writes     East halo writes     Reads               Margin
+==========  ===  =====  ==================  ===================  ===================  ==================  ======
+3           1    162    t0+16 to t0+175     t0+179               t0+180               t0+180 to t0+341        11
+                        (1 to 160)          (0)                  (161)                (0 to 161)
+5           2    164    t0+16 to t0+175     t0+179 to t0+180     t0+181 to t0+182     t0+180 to t0+343        10
+                        (2 to 161)          (0 to 1)             (162 to 163)         (0 to 163)
+7           3    166    t0+16 to t0+175     t0+179 to t0+181     t0+182 to t0+184     t0+180 to t0+345         9
+                        (3 to 162)          (0 to 2)             (163 to 165)         (0 to 165)
+==========  ===  =====  ==================  ===================  ===================  ==================  ======
+
+The addresses are given in parentheses and the margin is in cycles. The
+margin stays positive for every L of 176 or more. The SRAM wrapper asserts
+in simulation that no read meets a write of the same address in one cycle.
+
+5.5 Class store
+---------------
+
+The SRAM word has no room for the class, so a class store of flip-flops
+holds the 2-bit class of the last three rows (3 x 160 x 2 = 960 bits),
+in slots chosen by the running line counter modulo 3. It is written with
+the line-buffer word and read with the window, so the class of own column
+c of row r reaches the fill with window address H + c. Three rows are
+needed because row r + 2 is written while output row r reads the class of
+row r, and the slot that row r + 2 overwrites held row r - 1, whose last
+read was one line earlier. The class then travels with the pixel through
+the fill and the CORDIC.
+
+
+6 Pixel arithmetic
+==================
+
+The reference model implements exactly the definitions below. Widths are
+chosen so that no intermediate value overflows.
+
+6.1 Consistency check
+---------------------
+
+The consistency check forms the sums and differences of the four
+opposite-tap pairs p0 = (a0, a2), p1 = (a1, a3), p2 = (b2, b0) and
+p3 = (b3, b1), and compares their mismatches with a threshold chosen by
+the signal level::
+
+    s0 = a0 + a2      s1 = a1 + a3      s2 = b2 + b0      s3 = b3 + b1
+    d0 = a0 - a2      d1 = a1 - a3      d2 = b2 - b0      d3 = b3 - b1
+
+    k    = (s0 + s1 + s2 + s3) >> 11         threshold index, 0 to 15
+    thr  = THRESHOLD k
+    ea   = |s0 - s1|
+    eb   = |s2 - s3|
+    ex   = |(s0 + s1) - (s2 + s3)| >> 1
+    ok_a = ea <= thr      ok_b = eb <= thr      ok_x = ex <= thr
+    sat  = one of the eight taps equals 4095
+
+The differences are 13-bit signed values.
+
+6.2 Classifier
+--------------
+
+The classifier gives each pixel a class and a mask of the pairs that the
+solver uses (bit p selects pair p). The first row of this table that
+matches applies.
+
+=====================================  ==========  ====
+Condition                              Class       Mask
+=====================================  ==========  ====
+sat                                    INVALID     0000
+ok_a and ok_b and ok_x                 STATIC      1111
+ok_a and (not ok_b or ea <= eb)        MOVING      0011
+ok_b                                   MOVING      1100
+otherwise                              INVALID     0000
+=====================================  ==========  ====
+
+The class codes are STATIC 0, MOVING 1, FILLED 2 and INVALID 3.
+
+6.3 Solver
+----------
+
+The solver re-estimates I and Q from the selected pairs with the per-pair
+weights of PAIR_WEIGHT. I and Q are half the weighted mean of the pair
+differences. The mean itself spans -4095 to 4095 and needs 13 bits, and
+half of it fits the 12 bits of the line-buffer word for full-scale taps of
+either sign::
+
+    w_p  = PAIR_WEIGHT[4p+3:4p] + 1                 1 to 16
+    we_p = w_p if mask bit p is 1, else 0
+
+    numI = we0 * d0 + we2 * d2        denI = we0 + we2
+    numQ = we1 * d1 + we3 * d3        denQ = we1 + we3
+
+    I = sign(numI) * ((|numI| + denI) div (2 * denI)), saturated to -2048 .. 2047
+    Q = sign(numQ) * ((|numQ| + denQ) div (2 * denQ)), saturated to -2048 .. 2047
+
+Here div is integer division, which gives the half mean rounded to
+nearest with ties away from zero. A denominator of 0 occurs only for an
+INVALID pixel, which takes I = Q = 0. The solver's confidence is
+``min(255, (|I| + |Q|) >> 2)`` for a STATIC pixel,
+``min(255, (|I| + |Q|) >> 3)`` for a MOVING pixel and 0 for an INVALID
+one.
+
+6.4 Edge exchange
+-----------------
+
+In every row of an enabled frame an instance sends its first H solved
+words west and its last H solved words east, one a cycle in column order,
+and receives the matching words of its neighbors. Bit 32 of a link is the
+valid bit and bits 31 to 0 are a line-buffer word. The cycles are given in
+"ventoux-mac interface". Every exchange pin is driven by a flip-flop or
+captured by one, with only buffers between.
+
+An end instance (CTRL.WEST_END or CTRL.EAST_END set) ignores that side's
+input and fills that halo with its own border column (column 0 for the
+west, 159 for the east), with no error. A live side whose valid bit is not
+1 in every one of its H expected cycles of a row is treated as an end for
+that row, and STATUS.WEST_LINK or STATUS.EAST_LINK is set. Valid words in
+other cycles are ignored.
+
+6.5 Fill
+--------
+
+A pixel whose confidence is below CONF_FLOOR takes the confidence-weighted
+mean of its 5 x FILL_WIDTH - 1 neighbors (14, 24 or 34). The window of
+center (r, c) holds rows r - 2 to r + 2 (clamped) and columns c - H to
+c + H of the halo-extended row. Every window position except the center is
+a neighbor, and a clamped row counts once for each position that it
+fills::
+
+    w    = 0 if conf = 0, else 2 ^ floor(log2(conf))      for each neighbor
+    SW   = sum of w      SI = sum of w * I      SQ = sum of w * Q
+
+    filled when conf_center < CONF_FLOOR and SW > 0:
+    I'    = sign(SI) * ((2|SI| + SW) div (2 * SW))
+    Q'    = sign(SQ) * ((2|SQ| + SW) div (2 * SW))
+    conf' = min(255, SW >> 2)
+    class'= FILLED
+
+Otherwise the center keeps its I, Q, confidence and class. A weight is the
+leading one of the neighbor's confidence, from 1 to 128. Two adder trees
+form SI and SQ and a third forms SW. At FILL_WIDTH 7, SW reaches
+34 x 128 = 4,352 (13 bits) and SI and SQ reach 4,352 x 2,048 in magnitude
+(24 bits and a sign). The quotient is a mean of 12-bit values and needs no
+saturation.
+
+6.6 CORDIC
+----------
+
+The phase and amplitude come from a vectoring CORDIC of 14 iterations with
+an angle unit of 2^-20 turn. Shifts written >>> are arithmetic and round
+towards minus infinity::
+
+    if I < 0:  x = -I,  y = -Q,  z = 0x80000       (half a turn)
+    else:      x =  I,  y =  Q,  z = 0
+    x = x << 4,  y = y << 4
+
+    for i = 0 to 13:
+        if y >= 0:  x, y, z = x + (y >>> i), y - (x >>> i), z + A[i]
+        else:       x, y, z = x - (y >>> i), y + (x >>> i), z - A[i]
+
+    A = 131072, 77376, 40884, 20753, 10417, 5213, 2607,
+        1304, 652, 326, 163, 81, 41, 20            (round(atan(2^-i) / 2pi * 2^20))
+
+    res_phase = (((z mod 2^20) + 8) >> 4) mod 2^16
+    res_amp   = min(4095, (x * 39797 + 2^19) >> 20)     (39797 = round(2^16 / K14))
+
+K14 = 1.6467602540312922 is the gain of the 14 iterations. x and y fit in
+20 signed bits, and z is kept modulo 2^20. Note that a zero vector
+(I = Q = 0) gives res_amp 0 and res_phase 18182, the rounded sum of the
+angle table, because every iteration then turns the same way. ``res_conf`` and
+``res_class`` are the fill's confidence and class.
+
+
+7 Confidence and class
+======================
+
+The confidence and class of a result follow from the classifier, the
+solver and the fill as listed in this table. A saturated tap makes a pixel
+INVALID whatever the consistency check gives.
+
+===================================  ===========================  ===============================  =======
+Case                                 I and Q                      Confidence                       Class
+===================================  ===========================  ===============================  =======
+static, not filled                   solver, pairs 0 to 3         ``min(255, (|I|+|Q|) >> 2)``     STATIC
+moving, not filled                   solver, pairs 0, 1 or 2, 3   ``min(255, (|I|+|Q|) >> 3)``     MOVING
+invalid, not filled                  0 and 0                      0                                INVALID
+saturated tap, not filled            0 and 0                      0                                INVALID
+filled (conf < CONF_FLOOR, SW > 0)   weighted mean of neighbors   min(255, SW >> 2)                FILLED
+zero weight sum (conf < CONF_FLOOR,  own values                   own value                        own
+SW = 0)
+===================================  ===========================  ===============================  =======
+
+An INVALID pixel has confidence 0, so it is filled whenever CONF_FLOOR is
+above 0 and a neighbor has a confidence above 0. With CONF_FLOOR = 0 no
+pixel is filled.
+
+
+8 Configuration
+===============
+
+8.1 Staged and active sets
+--------------------------
+
+Every register sits in the AXI clock domain. CTRL, FRAME_ROWS, CONF_FLOOR,
+PAIR_WEIGHT and THRESHOLD 0 to 15 form the staged set, which AXI writes
+reach. A second set of the same fields, the active set, is what the pixel
+sections load at an ordinary frame start. The APPLY register holds a frame
+number and an arm bit. While ARM is 1 a write to a staged register is
+refused, so the staged set stays fixed while a transfer is pending.
+
+8.2 APPLY
+---------
+
+At a ``pix_sof`` whose frame number equals APPLY.FRAME while ARM is 1, as
+both were registered before that ``pix_sof`` edge, the pixel domain loads
+its front-end copy directly from the staged set. It then raises a transfer
+pulse of two ``clk`` cycles, and the AXI domain, which samples the pulse,
+copies the staged set into the active set and clears ARM. Because the four
+instances number frames alike, a configuration written to all four and
+armed for one frame takes effect in every strip at the same ``pix_sof``. A
+frame number that has already passed is reached again only when the 16-bit
+count wraps.
+
+8.3 Section copies
+------------------
+
+Each pipeline section holds its own copy of the configuration, so that
+every result of a frame, its two tail rows included, is computed with that
+frame's configuration. The copies are listed in this table.
+
+================  ===============================  =================  ==========================
+Copy              Loaded                           From               Used by
+================  ===============================  =================  ==========================
+front-end copy    at every accepted ``pix_sof``    staged set on an   pixel_input,
+                                                   APPLY match, else  consistency_check,
+                                                   active set         classifier, solver,
+                                                                      edge_exchange, line-buffer
+                                                                      write
+fill copy         at the ``pix_sol`` of input      front-end copy     line-buffer read, fill,
+                  row 2 (start of output row 0)                       cordic, result_output
+================  ===============================  =================  ==========================
+
+The fill copy is loaded while the front-end copy still holds the frame's
+values, because FRAME_ROWS is at least 4 and the next accepted ``pix_sof``
+comes at least 176 cycles after the ``pix_sol`` of row 2. It is taken from
+the front-end copy rather than from the active set, so a later APPLY or an
+AXI-domain reset cannot change a frame that has started.
+
+When frames follow without blanking, the previous frame's last output row
+is still in the fill section at the ``pix_sol`` of row 2 (at L = 176 its
+reads start at t0(2) + 4). The new copy is therefore held until center 0
+of output row 0 enters the fill, at the window register of address 2H
+(t0(2) + 182 + 2H). The last center of the previous row entered the fill
+L - 159 cycles earlier, at least 17, and the fill compares with
+CONF_FLOOR in an earlier stage, so every center sees the floor of its own
+frame. CONF_FLOOR is the only field that the fill section uses. The row
+clamping of the read side is fixed for each output row when the row
+starts.
+
+
+9 Resets
+========
+
+Each clock domain has its own reset input, ``rst_n`` for the pixel domain
+and ``aresetn`` for the AXI domain, asynchronous at the pin. ``reset_sync``
+samples the pin through two flip-flops without an asynchronous clear, and
+the domain's logic uses its output as a synchronous active-low reset. The
+logic thus enters and leaves reset on clock edges and never changes between
+edges, which keeps a neighbor's exchange capture and the other domain's
+timed paths clean when one domain is reset alone. The clock must run while
+its reset is asserted. ``test_mode`` bypasses ``reset_sync``. At chip level
+``rst_n`` is released synchronously to ``clk`` and is timed against it, so
+all four instances leave reset in the same cycle.
+
+The effect of each reset alone is given in this table. Edges count in
+``clk`` for the pixel domain and in ``aclk`` for the AXI domain.
+
+===============  ====================================  ====================================
+                 Pixel domain (``rst_n``)              AXI domain (``aresetn``)
+===============  ====================================  ====================================
+Asserted         pin sampled low at edge k, logic      pin sampled low at edge j, logic
+                 held in reset from edge k + 2         held in reset from edge j + 2
+Released         pin first sampled high at edge k,     pin first sampled high at edge j,
+                 logic runs from edge k + 2            logic runs from edge j + 2
+First accepted   a ``pix_sof`` in cycle k + 2          a request presented at edge j + 2
+Returns to       pipeline, line timing and Lm, frame   staged set, active set, APPLY and
+reset            count, line-buffer control,           STATUS
+                 exchange, results, both copies
+                 (disabled)
+During reset     pixel and exchange inputs ignored,    ready and valid outputs 0
+                 exchange valid bits and
+                 ``res_valid`` 0
+Keeps running    AXI port and every register           pixel sections, which finish the
+                                                       frame on their copies, and
+                                                       FRAME_COUNT
+===============  ====================================  ====================================
+
+After a pixel-domain reset the pixel and exchange inputs are ignored until
+the first ``pix_sof``, Lm is unknown, and that frame is number 0 and loads
+the active set (or the staged set on an APPLY match). The neighbors see no
+halo words from an instance in reset and set their link errors. After an
+AXI-domain reset the next ``pix_sof`` loads the reset values, so the next
+frame is disabled until the configuration is written and applied again.
+
+The SRAMs, the class store and the datapath registers have no reset.
+Every word that a result uses is written in its own frame before it is
+read. Exchange-driving flops and flops read by the other clock domain are
+reset through their D input like every other register.
+
+
+10 Line-timing errors
+=====================
+
+The pixel input checks the lines and frame starts of an enabled frame,
+taking the enable from the configuration that the frame starts with. A
+disabled frame is not checked and its lines are not accepted lines for the
+checks of a later frame. The errors and their results are listed in this
+table. Every STATUS bit is sticky until it is cleared by a write of 1.
+
+===============  ======================================  ==============  ==========================================
+Error            Case                                    STATUS bit      Result
+===============  ======================================  ==============  ==========================================
+short line       a ``pix_sol`` or ``pix_sof`` less than  SHORT_LINE      the line or frame start is ignored, the
+                 176 cycles after the previous                           frame is abandoned, and every output row
+                 accepted ``pix_sol``, of this frame or                  not yet started is cancelled
+                 the previous one
+period change    an interval of 176 or more within a     PERIOD_CHANGE   the line is accepted, Lm takes the new
+                 frame that differs from a known Lm                      value, and the previous frame's output
+                                                                         rows not yet started are cancelled
+frame overrun    a ``pix_sof`` before FRAME_ROWS lines   FRAME_OVERRUN   the new frame starts normally, and the
+                 of the current frame have arrived, or                   previous frame's output rows not yet
+                 less than Lm cycles after the last                      started are cancelled
+                 row's ``pix_sol``
+link error       a live side's valid bit missing in one  WEST_LINK or    that side's halo for the row is the
+                 of its expected cycles of a row         EAST_LINK       replicated border column
+===============  ======================================  ==============  ==========================================
+
+An in-frame output row starts at the ``pix_sol`` of input row r + 2, and a
+tail row at its virtual line start (t_last + Lm or t_last + 2Lm). A row
+cancelled at edge e is one whose start is after e. A started row always
+completes, so two results never fall due in one cycle.
+
+After a short line no further lines are accepted until a ``pix_sof`` that
+is not itself short, and that frame start is not an overrun because the
+abandoned frame has ended. A short ``pix_sof`` sets SHORT_LINE only. For
+an incomplete frame cut off by an overrun nothing more is produced. The
+tail rows of an earlier enabled frame complete when a disabled frame
+follows it.
+
+As an example, frame N runs at L = 198 and frame N + 1 follows at L = 176
+with no blanking. Its ``pix_sof`` comes 176 cycles after frame N's last
+``pix_sol``, which is less than Lm = 198, so FRAME_OVERRUN is set and both
+tail rows of frame N are cancelled. Row 1 of frame N + 1 then sets
+PERIOD_CHANGE, and Lm becomes 176.
+
+
+11 Clocks and modes
+===================
+
+The two clocks come from one source at chip level, edge-aligned, and are
+timed together as synchronous. Their periods in each mode are given in this
+table.
+
+===========  ======  ====================  ====================
+Clock        Port    func                  shift
+===========  ======  ====================  ====================
+pixel clock  clk     7.299 ns (137 MHz)    40 ns (25 MHz)
+AXI clock    aclk    14.598 ns (68.5 MHz)  40 ns (25 MHz)
+===========  ======  ====================  ====================
+
+Paths between the two domains are single-cycle timed paths with no
+synchronizer. The pixel domain reports events to the AXI domain as pulses
+held for exactly two ``clk`` cycles, so one ``aclk`` edge samples each of
+them once. The AXI port is timed on ``aclk``, the clock of its own
+interface.
+
+The modes are ``func`` and ``shift``. In ``shift``, ``scan_en`` and
+``test_mode`` are 1, both clocks run at 40 ns from the tester, the SRAMs
+are disabled and ``reset_sync`` is bypassed. Clock gates with a test enable
+on ``scan_en`` gate the datapath registers by unit and stage group,
+enabled while valid data is present.
+
+Scan is full, in eight chains on ``scan_in[7:0]`` and ``scan_out[7:0]``.
+Every chain holds flops of one clock domain only, and the pixel-domain
+chains differ in length by at most 10%. The number of chains in each domain
+follows from the flop counts of the first synthesis. Flops are swapped to
+scan flops after the floorplan and stitched by location after the first
+global placement. The scan ports exist in the RTL, with ``scan_out`` tied
+low there.
+
+
+12 Floorplan
+============
+
+12.1 Outline
+------------
+
+The outline (the die) is a rectangle whose height is exactly 1.25 times its
+width, and the core is derived from it with fixed margins. It is sized for
+a starting utilization of 53%, counted as the standard cells of the netlist
+that the floorplan places, after scan replacement and with the tie cells,
+plus the five SRAMs, over the core area. This table derives the size from
+the planning estimates, which the first placed netlist replaces.
+
+=========================================  ===============================  =========
+Quantity                                   Value                            Basis
+=========================================  ===============================  =========
+standard cells placed, with scan flops     about 680,000 um2                estimate
+and tie cells
+five SRAMs of 702.83 x 136.97 um           481,333 um2                      macro
+placed area                                about 1,161,000 um2              estimate
+core area at 53% utilization               about 2,191,000 um2              estimate
+die at height 1.25 x width                 about 1.34 mm x 1.67 mm          estimate
+frozen outline                             to be recorded at RTL freeze
+=========================================  ===============================  =========
+
+The cell area includes the scan replacement of about 4,000 to 5,000 flops
+(16.3 um2 each) and the tie cells of the 254 tied inputs of each SRAM
+(about 9,000 um2). Sized without them the block would start at 57 to 58%.
+The outline is fixed at RTL freeze.
+
+12.2 SRAM column
+----------------
+
+The five SRAMs (702.83 x 136.97 um, all pins on one long edge on Metal2)
+form a column against the west core edge, directly below the north band.
+From the top they are placed as listed in this table.
+
+====  ===========  ==========================================
+SRAM  Orientation  Pin edge faces
+====  ===========  ==========================================
+S0    R0           channel 1, shared with S1
+S1    MX           channel 1, shared with S0
+S2    R0           channel 2, shared with S3
+S3    MX           channel 2, shared with S2
+S4    R0           south band
+====  ===========  ==========================================
+
+Each channel is about 75 um high and holds the SRAM-side registers of the
+two macros that face it. The write data, write address and read address
+are common to all five SRAMs, and the pins of two facing macros line up in
+x, so one register drives both. The BIST and delay inputs are tied from
+shared tie cells. The back edges of S1 and S2, and of S3 and S4, are
+separated by a halo only. The five macros (684.9 um) and the two channels
+(150 um) with these halos make a column of about 0.86 mm.
+
+A channel serves 744 pins and needs about 16,000 to 20,000 um2 of
+registers, delay cells, ties and repeaters (estimate). That fills 30 to 38%
+of a 75 um channel (52,700 um2) before keep-outs, where a 40 um channel
+would have been 58 to 70% full.
+
+12.3 Bands and pins
+-------------------
+
+The north band spans the width and holds the pixel input, the front end,
+the register file at its west end and the exchange registers at both ends.
+The window, the weights and the adder trees occupy the column east of the
+SRAMs. The dividers, the CORDIC and the result registers occupy the south
+band, with the result pins under the CORDIC. Placement, pins and macros
+are set by scripts that find objects by query.
+
+The pins are placed on the edges listed in this table.
+
+=====  ===================================================  ====
+Edge   Interfaces                                           Pins
+=====  ===================================================  ====
+north  clocks and resets, pixel input (middle), AXI4-Lite    233
+       (west part), scan (east part)
+south  results (east part, under the CORDIC)                  41
+west   west exchange, Metal3, above the SRAM column           66
+east   east exchange, Metal3, above the SRAM column           66
+=====  ===================================================  ====
+
+Every east output pin sits at exactly the offset of the west input pin of
+the same bit, and every east input pin at that of the west output pin, so
+two instances abut with no channel.
+
+12.4 Layers and power grid
+--------------------------
+
+Signals route on Metal1 to Metal5. The power grid uses Metal5 horizontal
+straps and TopMetal1 vertical straps, with the block's supply pins on
+TopMetal1. The Metal5 straps cross the SRAMs' Metal4 supply pins.
+TopMetal2 is left to the chip.
+
+
+13 Clock tree
+=============
+
+The clock tree targets are listed in this table. They hold at the slow
+corner for every sink of both clocks, the ten SRAM clock pins (A_CLK and
+B_CLK of each macro) included.
+
+==============================  ============================================
+Target                          Value
+==============================  ============================================
+insertion delay                 2.2 to 2.7 ns
+skew                            0.6 ns or less
+SRAM clock pins                 0.3 to 0.4 ns ahead of the flops, inside the
+                                insertion window
+exchange flops (132)            one group balanced within about 30 ps
+==============================  ============================================
+
+The insertion delay matches the frame assembler and the depth engine at
+chip level. The natural tree is shorter, so a delay stage at the root, near
+the clock pins, makes up the difference.
+
+The SRAM clock pins run early because the SRAM inputs need about 1 ns of
+hold at the slow corner (A_DIN 1.03 ns, addresses 0.93 ns) against a flop
+clock-to-output of 0.33 ns. The early clock reduces the hold padding
+that the 260 SRAM inputs would need with balanced clocks (about 0.8 ns
+each), and it adds to the 1.1 ns of slack of the read path, whose SRAM
+access takes 5.3 ns from its clock.
+
+With equal clock arrival at the launching and capturing flops, the hold
+slack of an exchange link between two abutted instances is about +0.03 ns
+at the fast corner. The west and east exchange flops sit 1.2 mm apart, and
+a skew of 0.27 ns between them at the fast corner would make the link miss
+hold by about 0.24 ns. They therefore form one balanced group, and the
+exchange inputs take hold buffers at the fast corner.
+
+
+14 IR drop
+==========
+
+Static IR drop must stay within 3% per rail. The block holds this limit
+from its own supply pins. The drops of the chip grid and of the block add,
+so the chip-level budget shares the total out between the two levels and
+counts the block's 3% as its share.
+
+
+15 Port budgets
+===============
+
+Timing budgets count from the mean clock arrival at the registers. This
+table gives the external delay of every interface at the slow corner and
+the time that remains inside the block after the setup uncertainty of
+0.22 ns. Minimum input and output delays are 0 ns, and the hold uncertainty
+is 50 ps. Every input is driven as by sg13g2_buf_4 and every output drives
+10 fF.
+
+=================  ======  ==============  ==============  ================
+Interface          Clock   Direction       External delay  Left in block
+=================  ======  ==============  ==============  ================
+pixel input        clk     input           3.65 ns         3.429 ns
+results            clk     output          2.9 ns          4.179 ns
+west exchange      clk     each way        2.55 ns         4.529 ns
+east exchange      clk     each way        2.55 ns         4.529 ns
+AXI4-Lite          aclk    each way        7.3 ns          7.078 ns
+scan (shift)       both    each way        16 ns           23.78 ns
+=================  ======  ==============  ==============  ================
+
+``rst_n`` is timed with an input delay against ``clk`` to the first
+``reset_sync`` flop, and ``aresetn`` against ``aclk``. Every exchange
+pin connects to its flop through buffers only. The Liberty models give port
+timing within 3% of the routed block's own timing.
+
+
+16 Sign-off and checks
+======================
+
+The sign-off command checks the level ``ventoux_mac`` with the block's
+configuration, which includes the locked limits of this specification. The
+corners are the kit's slow (1.08 V, 125 C), typical and fast, with 5% OCV.
+The command runs the testbench on the RTL and the netlists with coverage
+and mutants, equivalence, clock-domain crossings, setup and hold in both
+modes with extracted parasitics, port budgets and skew at the port
+registers, slew, capacitance and fanout, placement, routing, antennas, the
+power grid, static IR drop, DRC and LVS. The throughput figure is the
+testbench's strip figure of section 3.4.
+
+The project's own scripts cover what the command does not measure:
+
+* a scan shift simulation through every chain,
+* a four-state simulation in which no control output is unknown after
+  reset,
+* the clock insertion delay and skew over every sink, the ten SRAM clock
+  pins listed,
+* the exchange pins' flop-to-pin structure and their matched offsets,
+* the utilization and floorplan rules (outline ratio, keep-outs, pin sides,
+  macro orientation, scan chains, routing layers), also in CI,
+* the Liberty models against the routed block, within 3%,
+* the timing of two abutted instances from their models and from their
+  netlists with parasitics, at the slow and fast corners.
+
+CI runs the sign-off command's lock, design and bench checks, the flow
+through global placement with an equivalence check of its netlist, and the
+early check. The full sign-off rebuilds the block from a clean checkout to
+GDS and runs outside CI. A target that the full run misses is listed as
+pending with its figure until it is met. Figures that rest on an abstract
+or typical-only SRAM model are estimates, and the run records say which
+checks ran and which did not.
