@@ -11,7 +11,14 @@
 #     then class, sof and sol as single digits.
 #   - The second line of every file is '# FILL_WIDTH N', the fill width the
 #     case was built for.
-#   - Records of one cycle appear in the order RST, ARST, P, XW, XE, W, R, END.
+#   - Records of one cycle appear in the order RST, ARST, P, PN, XW, XE, W, WA,
+#     WD, R, END.
+#   - '<cyc> PN <sof> <sol> <pix_data>' drives the marks and data with pix_valid
+#     0 in that cycle. The marks must be ignored, and within a line the data is
+#     still taken.
+#   - '<cyc> WA <addr>' presents AW alone and '<cyc> WD <data> <strb> <resp>' W
+#     alone, each at the aclk edge cyc. The n-th WA and the n-th WD form one
+#     write, performed at the later of the two edges, whose BRESP must be resp.
 #   - A read of an unmapped address expects data 0 with SLVERR.
 #   - FIGURE strip_cycles is the cycle of the last result minus the cycle of the
 #     first pixel of the frame.
@@ -218,6 +225,10 @@ class Case:
         self.stimulus.read(cycle, address)
         return cycle + AXI_STEP
 
+    def split_write(self, address_cycle, data_cycle, address, data, strobe=0xF):
+        self.stimulus.split_write(address_cycle, data_cycle, address, data, strobe)
+        return max(address_cycle, data_cycle) + AXI_STEP
+
     def program(self, cycle, writes):
         for address, data in writes:
             cycle = self.write(cycle, address, data)
@@ -278,6 +289,11 @@ class Case:
 
     def mixed_rows(self, count, mixture=MIXED):
         return [mixed_row(self.generator, self.half, mixture) for _ in range(count)]
+
+
+def even(cycle):
+    """The aclk edge at or after cycle."""
+    return cycle + (cycle & 1)
 
 
 def config_writes(config, frame_rows=True):
@@ -352,6 +368,16 @@ def run_classes(fill_width):
             marks = (50,) if (number, index) == (0, 1) else ()
             case.line(line_start, row, sof=index == 0, config=config, gaps=gaps, marks=marks)
             starts.append(line_start)
+
+            # marks with pix_valid 0, inside a line and in blanking
+            if (number, index) == (0, 3):
+                for column, sof, sol in ((100, 0, 1), (101, 1, 1)):
+                    case.stimulus.idle_pixel(line_start + column, vm.pack_taps(row[half + column]),
+                                             sof=sof, sol=sol)
+            if (number, index) == (1, 2):
+                case.stimulus.idle_pixel(line_start + 168, vm.pack_taps(row[half]), sof=1, sol=1)
+            if (number, index) == (2, 0):
+                case.stimulus.idle_pixel(line_start - 6, vm.pack_taps(row[half + 1]), sol=1)
         if number + 1 < len(configs):
             case.program(starts[1] + 30,
                          config_writes(configs[number + 1]) + [(REG_APPLY, ARM | (number + 1))])
@@ -426,7 +452,10 @@ def run_period(fill_width):
     case = Case("period", fill_width, 4)
     config = Config(enable=1, frame_rows=5, conf_floor=40, pair_weight=0x3131,
                     thresholds=[80] * 16)
+    second = Config(enable=1, frame_rows=5, conf_floor=200, pair_weight=0x0F1E,
+                    thresholds=[120] * 16)
     case.program(8, config_writes(config) + [(REG_APPLY, ARM | 0)])
+    long_line = 199
 
     def frame(start, period, rows, lengths=None):
         starts = []
@@ -438,20 +467,20 @@ def run_period(fill_width):
             starts.append(line_start)
         return starts
 
-    # frame 0 at 198, frame 1 back to back at 176: period change cancels one tail row
-    starts = frame(400, 198, 5)
-    frame1 = starts[-1] + 198
+    # frame 0 at an odd period, frame 1 back to back at 176: period change cancels one tail row
+    starts = frame(400, long_line, 5)
+    frame1 = starts[-1] + long_line
     starts = frame(frame1, LINE, 5)
-    case.reads(frame1 + 320, [REG_STATUS])
-    case.write(frame1 + 340, REG_STATUS, vm.PERIOD_CHANGE)
-    case.read(frame1 + 360, REG_STATUS)
+    case.reads(even(frame1 + 320), [REG_STATUS])
+    case.write(even(frame1 + 340), REG_STATUS, vm.PERIOD_CHANGE)
+    case.read(even(frame1 + 360), REG_STATUS)
 
-    # frame 2 at 198 after blanking, frame 3 at 176 too early: overrun and period change
-    frame2 = starts[-1] + 198
-    starts = frame(frame2, 198, 5)
+    # frame 2 at the odd period after blanking, frame 3 at 176 too early: overrun and period change
+    frame2 = starts[-1] + long_line
+    starts = frame(frame2, long_line, 5)
     frame3 = starts[-1] + LINE
     starts = frame(frame3, LINE, 5)
-    cycle = frame3 + 340
+    cycle = even(frame3 + 340)
     cycle = case.read(cycle, REG_STATUS)
     cycle = case.write(cycle, REG_STATUS, vm.PERIOD_CHANGE)
     cycle = case.read(cycle, REG_STATUS)
@@ -466,28 +495,35 @@ def run_period(fill_width):
     short = starts[-1] + 100
     for index in range(3):
         case.line(short + index * LINE, case.mixed_rows(1)[0], config=config)
-    case.reads(short + 120, [REG_STATUS])
-    case.write(short + 140, REG_STATUS, vm.SHORT_LINE)
+    case.reads(even(short + 120), [REG_STATUS])
+    case.write(even(short + 140), REG_STATUS, vm.SHORT_LINE)
 
-    # frame 5 cut short by frame 6: overrun, frame 6 runs to its end
+    # frame 5 cut short by frame 6 on another set, in the row after output row 0
+    # started: that row keeps the floor of frame 5
     frame5 = short + 3 * LINE
     starts = frame(frame5, LINE, 3)
+    cycle = case.program(even(frame5 + 40), config_writes(second))
+    case.write(cycle, REG_APPLY, ARM | 6)
     frame6 = starts[-1] + LINE
     starts = frame(frame6, LINE, 5, lengths={4: 120})
-    case.reads(frame6 + 160, [REG_STATUS])
-    case.write(frame6 + 180, REG_STATUS, vm.FRAME_OVERRUN)
+    case.reads(even(frame6 + 160), [REG_STATUS, REG_CONF_FLOOR])
+    case.write(even(frame6 + 180), REG_STATUS, vm.FRAME_OVERRUN)
 
     # a short frame start cancels the tail rows of frame 6, frame 8 is normal
     short = starts[-1] + 120
     for index in range(3):
         case.line(short + index * LINE, case.mixed_rows(1)[0], sof=index == 0, config=config)
-    case.reads(short + 200, [REG_STATUS, REG_FRAME_COUNT])
-    case.write(short + 240, REG_STATUS, vm.SHORT_LINE)
+    case.reads(even(short + 200), [REG_STATUS, REG_FRAME_COUNT])
+    case.write(even(short + 240), REG_STATUS, vm.SHORT_LINE)
     frame8 = short + 3 * LINE
     starts = frame(frame8, LINE, 5)
 
+    # frame 9 after a vertical blanking longer than the line-gap counter
+    frame9 = starts[-1] + 4400
+    starts = frame(frame9, LINE, 5)
+
     last = starts[-1] + 2 * LINE + vm.LATENCY_C + COLUMNS
-    case.reads(last + 20, [REG_STATUS, REG_FRAME_COUNT])
+    case.reads(even(last + 20), [REG_STATUS, REG_FRAME_COUNT])
     return case
 
 
@@ -520,6 +556,15 @@ def run_pixreset(fill_width):
     frame1 = starts[-1] + LINE
     starts = case.frame(frame1, LINE, case.mixed_rows(8), second)
     case.reads(frame1 + 100, [REG_FRAME_COUNT, REG_APPLY])
+
+    # a reset of one cycle in row 3 of the next frame, with every pipeline busy
+    frame2 = starts[-1] + LINE
+    starts = case.frame(frame2, LINE, case.mixed_rows(5), second)
+    pulse = starts[3] + 100
+    case.stimulus.pixel_reset += [(pulse, 0), (pulse + 1, 1)]
+    frame3 = starts[-1] + 2 * LINE
+    starts = case.frame(frame3, LINE, case.mixed_rows(8), second)
+    case.reads(frame3 + 100, [REG_FRAME_COUNT, REG_STATUS])
 
     last = starts[-1] + 2 * LINE + vm.LATENCY_C + COLUMNS
     case.reads(last + 20, [REG_STATUS, REG_FRAME_COUNT])
@@ -576,19 +621,22 @@ def run_ends(fill_width):
     case.program(8, config_writes(ends) + [(REG_APPLY, ARM | 0)])
     mixture = (("static", 40), ("dark", 40), ("moving", 10), ("saturated", 10))
 
+    # An odd line period moves every line mark to the other aclk phase.
+    period = LINE + 1
+
     # both ends: west sends nothing, east sends words that must be ignored
     starts = []
     for index, row in enumerate(case.mixed_rows(5, mixture)):
-        line_start = 400 + index * LINE
+        line_start = 400 + index * period
         case.line(line_start, row, sof=index == 0, config=ends, west=False)
         starts.append(line_start)
-    case.program(starts[1], config_writes(live) + [(REG_APPLY, ARM | 1)])
-    case.read(starts[-1] + 60, REG_STATUS)
+    case.program(even(starts[1]), config_writes(live) + [(REG_APPLY, ARM | 1)])
+    case.read(even(starts[-1] + 60), REG_STATUS)
 
     # live neighbours that fail in rows 1 to 3
-    frame1 = starts[-1] + LINE
+    frame1 = starts[-1] + period
     for index, row in enumerate(case.mixed_rows(6, mixture)):
-        line_start = frame1 + index * LINE
+        line_start = frame1 + index * period
         case.line(line_start, row, sof=index == 0)
         west_words, east_words = case.neighbour_words(row, live)
         if index == 1:
@@ -609,15 +657,15 @@ def run_ends(fill_width):
                               (1 << 32) | 0x12345678)
         starts.append(line_start)
 
-    cycle = frame1 + 5 * LINE + 40
+    cycle = even(frame1 + 5 * period + 40)
     cycle = case.read(cycle, REG_STATUS)
     cycle = case.write(cycle, REG_STATUS, vm.WEST_LINK)
     cycle = case.read(cycle, REG_STATUS)
     cycle = case.write(cycle, REG_STATUS, vm.EAST_LINK)
     case.read(cycle, REG_STATUS)
 
-    last = frame1 + 5 * LINE + 2 * LINE + vm.LATENCY_C + COLUMNS
-    case.reads(last + 20, [REG_STATUS, REG_FRAME_COUNT])
+    last = frame1 + 5 * period + 2 * period + vm.LATENCY_C + COLUMNS
+    case.reads(even(last + 20), [REG_STATUS, REG_FRAME_COUNT])
     return case
 
 
@@ -633,6 +681,19 @@ def run_axi(fill_width):
     for address in (0x020, 0x080, 0xFFC, REG_LATENCY, REG_FRAME_COUNT):
         cycle = case.write(cycle, address, 0x12345678)
     cycle = case.reads(cycle, [REG_LATENCY, REG_FRAME_COUNT, REG_CTRL])
+
+    # one lane written over all ones, so every bit of the other lanes must stay
+    for address in (REG_CTRL, REG_FRAME_ROWS, REG_CONF_FLOOR, REG_PAIR_WEIGHT,
+                    REG_THRESHOLD + 24, REG_THRESHOLD + 60):
+        for strobe in (0x1, 0x2):
+            cycle = case.write(cycle, address, 0xFFFFFFFF)
+            cycle = case.write(cycle, address, 0, strobe)
+            cycle = case.read(cycle, address)
+    for strobe in (0x1, 0x2, 0x8):
+        cycle = case.write(cycle, REG_APPLY, 0xFFFFFFFF)
+        cycle = case.write(cycle, REG_APPLY, 0, strobe)
+        cycle = case.read(cycle, REG_APPLY)
+    cycle = case.write(cycle, REG_APPLY, 0)
 
     # partial strobes
     for address, data, strobe in ((REG_FRAME_ROWS, 0xFFFFFFFF, 0x1), (REG_FRAME_ROWS, 0, 0x2),
@@ -655,6 +716,25 @@ def run_axi(fill_width):
     case.write(cycle, REG_CONF_FLOOR, 0x77)
     cycle = case.read(cycle, REG_CONF_FLOOR)
     cycle = case.read(cycle, REG_CONF_FLOOR)
+
+    # AW and W in different edges, each order, the write in the later edge
+    case.read(cycle + 4, REG_CONF_FLOOR)
+    cycle = case.split_write(cycle, cycle + 4, REG_CONF_FLOOR, 0x3C)
+    cycle = case.read(cycle, REG_CONF_FLOOR)
+    cycle = case.split_write(cycle, cycle + 6, REG_FRAME_ROWS, 0xFFFF0155, strobe=0x3)
+    cycle = case.read(cycle, REG_FRAME_ROWS)
+    cycle = case.split_write(cycle + 6, cycle, REG_PAIR_WEIGHT, 0x12345AC3, strobe=0x1)
+    cycle = case.read(cycle, REG_PAIR_WEIGHT)
+    cycle = case.split_write(cycle + 2, cycle, REG_APPLY, ARM | 0x7FFF0042, strobe=0x9)
+    cycle = case.read(cycle, REG_APPLY)
+    cycle = case.split_write(cycle, cycle + 4, REG_CONF_FLOOR, 0x11)
+    cycle = case.split_write(cycle + 4, cycle, 0x024, 0xFFFFFFFF)
+    cycle = case.read(cycle, REG_CONF_FLOOR)
+    cycle = case.split_write(cycle, cycle + 2, REG_APPLY, 0, strobe=0x8)
+    cycle = case.read(cycle, REG_APPLY)
+    cycle = case.split_write(cycle + 4, cycle, REG_PAIR_WEIGHT, 0xBEEF, strobe=0x3)
+    cycle = case.split_write(cycle, cycle + 8, REG_CONF_FLOOR, 0x77)
+    cycle = case.reads(cycle, [REG_PAIR_WEIGHT, REG_CONF_FLOOR])
 
     # a four-row frame from FRAME_ROWS 2 with a silent east neighbour
     cycle = case.program(cycle, [(REG_FRAME_ROWS, 2), (REG_CTRL, 1), (REG_APPLY, ARM | 0)])
@@ -682,7 +762,8 @@ RUNS = [run_workload, run_classes, run_config, run_period, run_pixreset, run_axi
 # Output files
 # ==============================================================================
 
-STIM_ORDER = {"RST": 0, "ARST": 1, "P": 2, "XW": 3, "XE": 4, "W": 5, "R": 6, "END": 7}
+STIM_ORDER = {"RST": 0, "ARST": 1, "P": 2, "PN": 3, "XW": 4, "XE": 5, "W": 6, "WA": 7, "WD": 8,
+              "R": 9, "END": 10}
 
 
 def stimulus_records(stimulus, end):
@@ -693,11 +774,18 @@ def stimulus_records(stimulus, end):
         records.append((cycle, "ARST", f"{cycle} ARST {level}"))
     for cycle, (sof, sol, data) in stimulus.pixels.items():
         records.append((cycle, "P", f"{cycle} P {sof} {sol} {data:024x}"))
+    for cycle, (sof, sol, data) in stimulus.idle_pixels.items():
+        records.append((cycle, "PN", f"{cycle} PN {sof} {sol} {data:024x}"))
     for cycle, value in stimulus.west_in.items():
         records.append((cycle, "XW", f"{cycle} XW {value:09x}"))
     for cycle, value in stimulus.east_in.items():
         records.append((cycle, "XE", f"{cycle} XE {value:09x}"))
     for op in stimulus.axi:
+        if op.kind == "W" and op.address_cycle is not None:
+            records.append((op.address_cycle, "WA", f"{op.address_cycle} WA {op.address:03x}"))
+            records.append((op.data_cycle, "WD",
+                            f"{op.data_cycle} WD {op.data & 0xFFFFFFFF:08x} {op.strobe:x} {op.response}"))
+            continue
         if op.kind == "W":
             text = f"{op.cycle} W {op.address:03x} {op.data & 0xFFFFFFFF:08x} {op.strobe:x} {op.response}"
         else:

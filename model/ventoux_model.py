@@ -312,11 +312,19 @@ class AxiOp:
     strobe: int = 0xF
     response: int = None
     read_data: int = None
+    address_cycle: int = None
+    data_cycle: int = None
+
+    def first_cycle(self):
+        if self.address_cycle is None:
+            return self.cycle
+        return min(self.address_cycle, self.data_cycle)
 
 
 class Stimulus:
     def __init__(self):
         self.pixels = {}
+        self.idle_pixels = {}
         self.west_in = {}
         self.east_in = {}
         self.pixel_reset = [(0, 0)]
@@ -329,8 +337,21 @@ class Stimulus:
             raise ValueError(f"two pixels in cycle {cycle}")
         self.pixels[cycle] = (sof, sol, data)
 
+    def idle_pixel(self, cycle, data, sof=0, sol=0):
+        """Marks and data with pix_valid 0: the marks are ignored, the data is not."""
+        if cycle in self.pixels or cycle in self.idle_pixels:
+            raise ValueError(f"two pixels in cycle {cycle}")
+        self.idle_pixels[cycle] = (sof, sol, data)
+
     def write(self, cycle, address, data, strobe=0xF):
         op = AxiOp(cycle, "W", address, data, strobe)
+        self.axi.append(op)
+        return op
+
+    def split_write(self, address_cycle, data_cycle, address, data, strobe=0xF):
+        """AW and W in different aclk edges: the write is performed at the later one."""
+        op = AxiOp(max(address_cycle, data_cycle), "W", address, data, strobe,
+                   address_cycle=address_cycle, data_cycle=data_cycle)
         self.axi.append(op)
         return op
 
@@ -727,7 +748,7 @@ class _Simulation:
         config = frame.config
         solved = []
         for column in range(COLUMNS):
-            record = pixels.get(line.start + column)
+            record = pixels.get(line.start + column) or self.stimulus.idle_pixels.get(line.start + column)
             data = record[2] if record else 0
             solved.append(solve(unpack_taps(data), config.thresholds, config.pair_weight))
         words = [pixel.word() for pixel in solved]
@@ -794,8 +815,13 @@ class _Simulation:
             for start in self.axi_reset_starts:
                 if 0 < start - edge <= AXI_SPACING:
                     self.hazards.append(f"{where}: response meets an AXI reset")
+            first = op.first_cycle()
+            if first % 2:
+                self.hazards.append(f"{where}: first channel not on an aclk edge")
+            if self.axi_in_reset(first) or any(first < start <= edge for start in self.axi_reset_starts):
+                self.hazards.append(f"{where}: AXI reset while the first channel waits")
             previous = last_cycle[op.kind]
-            if previous is not None and edge - previous < AXI_SPACING:
+            if previous is not None and first - previous < AXI_SPACING:
                 self.hazards.append(f"{where}: too close to the previous {op.kind}")
             last_cycle[op.kind] = edge
 

@@ -1,0 +1,459 @@
+// -----------------------------------------------------------------------------
+// line_buffer.sv : five-row line buffer and window stream
+// -----------------------------------------------------------------------------
+
+module line_buffer
+  import ventoux_pkg::*;
+(
+  input  logic                 clk,
+  input  logic                 reset_n,
+  input  logic                 scan_en,
+  input  logic                 test_mode,
+
+  // solved words of the own row
+  input  logic                 solved_valid,
+  input  logic [31:0]          solved_word,
+  input  logic [1:0]           solved_class,
+  output logic [7:0]           solved_col,
+
+  // halo words from the exchange
+  input  logic [H*32-1:0]      halo_west,
+  input  logic [H*32-1:0]      halo_east,
+
+  // schedule from the line timing
+  input  logic                 write_start,
+  input  logic [2:0]           write_slot,
+  input  logic [1:0]           write_class_slot,
+  input  logic                 read_start,
+  input  logic [2:0]           read_slot,
+  input  logic [1:0]           read_class_slot,
+  input  logic [1:0]           read_offset,
+  input  logic [2:0]           read_depth,
+  input  logic                 read_frame_first,
+
+  // fill-section configuration copy
+  input  logic [7:0]           front_conf_floor,
+  output logic [7:0]           fill_conf_floor,
+
+  // window stream
+  output logic                 win_valid,
+  output logic [ROWS*32-1:0]   win_words,
+  output logic [1:0]           win_class,
+  output logic                 win_first,
+  output logic                 win_frame_first
+);
+
+  localparam int READ_DELAY  = FRONT_LATENCY + 162;
+  localparam int TIMER_WIDTH = $clog2(READ_DELAY + 1);
+  localparam int HALO_WORDS  = 2 * H;
+  localparam int HALO_LAST   = 3 + HALO_WORDS;
+
+  // ---------------------------------------------------------------------------
+  // Solved column
+  // ---------------------------------------------------------------------------
+  logic [7:0] column_q;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      column_q <= '0;
+    end else begin
+      column_q <= solved_valid ? column_q + 8'd1 : 8'd0;
+    end
+  end
+
+  assign solved_col = column_q;
+
+  // ---------------------------------------------------------------------------
+  // Write slot
+  // ---------------------------------------------------------------------------
+  // The slot of a line is taken at its start and moves to the write side with
+  // its first solved word, because the halo words of the previous line are
+  // still being written when the next line starts.
+  logic [2:0] pending_slot_q;
+  logic [1:0] pending_class_slot_q;
+  logic [2:0] active_slot_q;
+  logic [1:0] active_class_slot_q;
+  logic       first_word;
+  logic [2:0] own_slot;
+  logic [1:0] own_class_slot;
+
+  assign first_word     = solved_valid && (column_q == 8'd0);
+  assign own_slot       = first_word ? pending_slot_q : active_slot_q;
+  assign own_class_slot = first_word ? pending_class_slot_q : active_class_slot_q;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      pending_slot_q       <= '0;
+      pending_class_slot_q <= '0;
+      active_slot_q        <= '0;
+      active_class_slot_q  <= '0;
+    end else begin
+      if (write_start) begin
+        pending_slot_q       <= write_slot;
+        pending_class_slot_q <= write_class_slot;
+      end
+      if (first_word) begin
+        active_slot_q       <= pending_slot_q;
+        active_class_slot_q <= pending_class_slot_q;
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Halo phase
+  // ---------------------------------------------------------------------------
+  // Halo word k goes to the write register at edge t0+F+164+k, west words
+  // first, once the exchange has settled the west halo at edge t0+F+163.
+  // Each west word reaches its SRAM one cycle before the burst reads it.
+  logic [3:0] halo_phase_q;
+  logic       halo_write;
+  logic [3:0] halo_index;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      halo_phase_q <= '0;
+    end else if (solved_valid && (column_q == 8'(COLUMNS - 1))) begin
+      halo_phase_q <= 4'd1;
+    end else if (halo_phase_q == 4'(HALO_LAST)) begin
+      halo_phase_q <= '0;
+    end else if (halo_phase_q != '0) begin
+      halo_phase_q <= halo_phase_q + 4'd1;
+    end
+  end
+
+  assign halo_write = (halo_phase_q >= 4'd4) && (halo_phase_q <= 4'(HALO_LAST));
+  assign halo_index = halo_phase_q - 4'd4;
+
+  logic [31:0] halo_word;
+  logic [7:0]  halo_address;
+
+  always_comb begin
+    halo_word    = '0;
+    halo_address = '0;
+    for (int k = 0; k < HALO_WORDS; k++) begin
+      if (halo_index == 4'(k)) begin
+        if (k < H) begin
+          halo_word    = halo_west[k*32 +: 32];
+          halo_address = 8'(k);
+        end else begin
+          halo_word    = halo_east[(k-H)*32 +: 32];
+          halo_address = 8'(COLUMNS + k);
+        end
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Write registers
+  // ---------------------------------------------------------------------------
+  // Address and data are common to the five SRAMs, the enables are not.
+  logic [ROWS-1:0] write_enable_q;
+  logic [7:0]      write_address_q;
+  logic [31:0]     write_data_q;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      write_enable_q <= '0;
+    end else if (solved_valid) begin
+      write_enable_q <= ROWS'(1) << own_slot;
+    end else if (halo_write) begin
+      write_enable_q <= ROWS'(1) << active_slot_q;
+    end else begin
+      write_enable_q <= '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (solved_valid) begin
+      write_address_q <= 8'(H) + column_q;
+      write_data_q    <= solved_word;
+    end else if (halo_write) begin
+      write_address_q <= halo_address;
+      write_data_q    <= halo_word;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Window row selection
+  // ---------------------------------------------------------------------------
+  // Window row p holds row r-2+p, clamped into the frame. Its distance from
+  // the newest written row is offset+2-p, limited to the rows written.
+  logic [ROWS-1:0] start_newest;
+  logic [ROWS-1:0] start_select [ROWS];
+  logic [ROWS-1:0] start_banks;
+  logic [1:0]      start_class_slot;
+
+  assign start_newest = ROWS'(1) << read_slot;
+
+  always_comb begin
+    start_banks = '0;
+    for (int p = 0; p < ROWS; p++) begin
+      logic [2:0] distance;
+      distance = 3'(read_offset) + 3'(2) - 3'(p);
+      if (int'(read_offset) + 2 < p) begin
+        distance = 3'd0;
+      end else if (distance > read_depth) begin
+        distance = read_depth;
+      end
+      case (distance)
+        3'd1:    start_select[p] = {start_newest[0],   start_newest[4:1]};
+        3'd2:    start_select[p] = {start_newest[1:0], start_newest[4:2]};
+        3'd3:    start_select[p] = {start_newest[2:0], start_newest[4:3]};
+        3'd4:    start_select[p] = {start_newest[3:0], start_newest[4]};
+        default: start_select[p] = start_newest;
+      endcase
+      start_banks = start_banks | start_select[p];
+    end
+    case ({read_class_slot, read_offset})
+      4'b00_01, 4'b01_10: start_class_slot = 2'd2;
+      4'b01_01, 4'b10_10: start_class_slot = 2'd0;
+      4'b10_01, 4'b00_10: start_class_slot = 2'd1;
+      default:            start_class_slot = read_class_slot;
+    endcase
+  end
+
+  // ---------------------------------------------------------------------------
+  // Read timers
+  // ---------------------------------------------------------------------------
+  // A row start arrives one cycle after its line mark and the burst of the
+  // row starts F+165 cycles after the mark, later than the next row may
+  // start, so two timers take the rows in turn.
+  typedef struct packed {
+    logic [ROWS*ROWS-1:0] select;
+    logic [ROWS-1:0]      banks;
+    logic [1:0]           class_slot;
+    logic                 frame_first;
+  } row_t;
+
+  row_t                   timer_row_q [2];
+  logic [TIMER_WIDTH-1:0] timer_q     [2];
+  logic [1:0]             timer_busy_q;
+  logic                   timer_next_q;
+  logic [1:0]             timer_fire;
+  logic                   burst_fire;
+  row_t                   burst_row;
+
+  for (genvar t = 0; t < 2; t++) begin : gen_timer
+    assign timer_fire[t] = timer_busy_q[t] && (timer_q[t] == '0);
+
+    always_ff @(posedge clk) begin
+      if (!reset_n) begin
+        timer_busy_q[t] <= 1'b0;
+        timer_q[t]      <= '0;
+      end else if (read_start && (timer_next_q == 1'(t))) begin
+        timer_busy_q[t] <= 1'b1;
+        timer_q[t]      <= TIMER_WIDTH'(READ_DELAY);
+      end else if (timer_fire[t]) begin
+        timer_busy_q[t] <= 1'b0;
+      end else if (timer_busy_q[t]) begin
+        timer_q[t] <= timer_q[t] - TIMER_WIDTH'(1);
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (read_start && (timer_next_q == 1'(t))) begin
+        timer_row_q[t] <= '{select:      {start_select[4], start_select[3], start_select[2],
+                                          start_select[1], start_select[0]},
+                            banks:       start_banks,
+                            class_slot:  start_class_slot,
+                            frame_first: read_frame_first};
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      timer_next_q <= 1'b0;
+    end else if (read_start) begin
+      timer_next_q <= ~timer_next_q;
+    end
+  end
+
+  assign burst_fire = |timer_fire;
+  assign burst_row  = timer_fire[1] ? timer_row_q[1] : timer_row_q[0];
+
+  // ---------------------------------------------------------------------------
+  // Read burst
+  // ---------------------------------------------------------------------------
+  logic [ROWS*ROWS-1:0] select_q;
+  logic [ROWS-1:0]      read_bank_q;
+  logic [1:0]           burst_class_slot_q;
+  logic                 burst_frame_first_q;
+  logic                 read_enable_q;
+  logic [7:0]           read_address_q;
+
+  always_ff @(posedge clk) begin
+    if (burst_fire) begin
+      select_q            <= burst_row.select;
+      burst_class_slot_q  <= burst_row.class_slot;
+      burst_frame_first_q <= burst_row.frame_first;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      read_enable_q  <= 1'b0;
+      read_bank_q    <= '0;
+      read_address_q <= '0;
+    end else if (burst_fire) begin
+      read_enable_q  <= 1'b1;
+      read_bank_q    <= burst_row.banks;
+      read_address_q <= '0;
+    end else if (read_enable_q) begin
+      read_enable_q  <= (read_address_q != 8'(WORDS - 1));
+      read_bank_q    <= (read_address_q != 8'(WORDS - 1)) ? read_bank_q : '0;
+      read_address_q <= read_address_q + 8'd1;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // SRAMs
+  // ---------------------------------------------------------------------------
+  logic [31:0] read_data [ROWS];
+
+  for (genvar bank = 0; bank < ROWS; bank++) begin : gen_bank
+    sram_2p_256x32 u_sram (
+      .clk           (clk),
+      .test_mode     (test_mode),
+      .write_enable  (write_enable_q[bank]),
+      .write_address (write_address_q),
+      .write_data    (write_data_q),
+      .read_enable   (read_bank_q[bank]),
+      .read_address  (read_address_q),
+      .read_data     (read_data[bank])
+    );
+  end
+
+  // ---------------------------------------------------------------------------
+  // Address flags down the read pipeline
+  // ---------------------------------------------------------------------------
+  logic [2:0] flags;
+  logic [2:0] flags1_q;
+  logic [2:0] flags2_q;
+  logic       read1_q;
+  logic       read2_q;
+
+  assign flags = {read_address_q == 8'(2 * H),
+                  (read_address_q >= 8'(H)) && (read_address_q < 8'(H + COLUMNS)),
+                  read_address_q == 8'd0};
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      read1_q <= 1'b0;
+      read2_q <= 1'b0;
+    end else begin
+      read1_q <= read_enable_q;
+      read2_q <= read1_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    flags1_q <= flags;
+    flags2_q <= flags1_q;
+  end
+
+  // ---------------------------------------------------------------------------
+  // SRAM output registers
+  // ---------------------------------------------------------------------------
+  // The read takes most of the cycle, so every SRAM output is registered
+  // before the window rows are selected.
+  logic        capture_clk;
+  logic [31:0] capture_q [ROWS];
+
+  clock_gate u_capture_gate (
+    .clk       (clk),
+    .enable    (read1_q),
+    .scan_en   (scan_en),
+    .gated_clk (capture_clk)
+  );
+
+  always_ff @(posedge capture_clk) begin
+    capture_q <= read_data;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Window registers
+  // ---------------------------------------------------------------------------
+  logic window_clk;
+
+  clock_gate u_window_gate (
+    .clk       (clk),
+    .enable    (read2_q),
+    .scan_en   (scan_en),
+    .gated_clk (window_clk)
+  );
+
+  always_ff @(posedge window_clk) begin
+    for (int p = 0; p < ROWS; p++) begin
+      logic [31:0] word;
+      word = '0;
+      for (int bank = 0; bank < ROWS; bank++) begin
+        word = word | ({32{select_q[p*ROWS+bank]}} & capture_q[bank]);
+      end
+      win_words[p*32 +: 32] <= word;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Class store
+  // ---------------------------------------------------------------------------
+  logic [1:0] centre_class;
+  logic       class_read;
+
+  assign class_read = read2_q && flags2_q[1];
+
+  class_store u_class_store (
+    .clk          (clk),
+    .scan_en      (scan_en),
+    .write_enable (solved_valid),
+    .write_slot   (own_class_slot),
+    .write_class  (solved_class),
+    .read_enable  (class_read),
+    .read_slot    (burst_class_slot_q),
+    .read_class   (centre_class)
+  );
+
+  always_ff @(posedge clk) begin
+    if (class_read) begin
+      win_class <= centre_class;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Window marks
+  // ---------------------------------------------------------------------------
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      win_valid       <= 1'b0;
+      win_first       <= 1'b0;
+      win_frame_first <= 1'b0;
+    end else begin
+      win_valid       <= read2_q;
+      win_first       <= read2_q && flags2_q[0];
+      win_frame_first <= read2_q && flags2_q[0] && burst_frame_first_q;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Fill-section configuration
+  // ---------------------------------------------------------------------------
+  // The copy changes when the first centre of output row 0 enters the fill.
+  // The last centre of the previous frame entered at least MIN_LINE-159
+  // cycles before, so every fill stage up to that depth sees its own frame.
+  logic [7:0] pending_floor_q;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      pending_floor_q <= CONFIG_RESET.conf_floor;
+      fill_conf_floor <= CONFIG_RESET.conf_floor;
+    end else begin
+      if (read_start && read_frame_first) begin
+        pending_floor_q <= front_conf_floor;
+      end
+      if (read2_q && flags2_q[2] && burst_frame_first_q) begin
+        fill_conf_floor <= pending_floor_q;
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,269 @@
+// -----------------------------------------------------------------------------
+// line_timing.sv : line acceptance, period check and row scheduling
+// -----------------------------------------------------------------------------
+
+module line_timing
+  import ventoux_pkg::*;
+(
+  input  logic       clk,
+  input  logic       reset_n,
+
+  // registered line marks
+  input  logic       line_start,
+  input  logic       frame_start,
+  input  logic       new_enable,
+  input  logic [9:0] frame_rows,
+
+  // accepted line
+  output logic       line_accept,
+  output logic       frame_accept,
+  output logic       write_start,
+  output logic [2:0] write_slot,
+  output logic [1:0] write_class_slot,
+
+  // output row start
+  output logic       read_start,
+  output logic [2:0] read_slot,
+  output logic [1:0] read_class_slot,
+  output logic [1:0] read_offset,
+  output logic [2:0] read_depth,
+  output logic       read_frame_first,
+
+  // sticky error events
+  output logic       short_line,
+  output logic       period_change,
+  output logic       frame_overrun
+);
+
+  localparam int GAP_WIDTH = 12;
+  localparam int GAP_MAX   = (1 << GAP_WIDTH) - 1;
+
+  // ---------------------------------------------------------------------------
+  // State
+  // ---------------------------------------------------------------------------
+  logic [GAP_WIDTH-1:0] gap_q;
+  logic                 have_previous_q;
+  logic [GAP_WIDTH-1:0] period_q;
+  logic                 period_known_q;
+
+  logic                 receiving_q;
+  logic                 complete_q;
+  logic [9:0]           row_q;
+
+  logic [1:0]           tail_pending_q;
+  logic [GAP_WIDTH-1:0] tail_timer_q;
+  logic [2:0]           tail_slot_q;
+  logic [1:0]           tail_class_slot_q;
+
+  logic [2:0]           slot_q;
+  logic [1:0]           class_slot_q;
+
+  // ---------------------------------------------------------------------------
+  // Decisions in the cycle of a line mark
+  // ---------------------------------------------------------------------------
+  logic       too_short;
+  logic       frame_checked;
+  logic       line_checked;
+  logic       frame_short;
+  logic       frame_late;
+  logic       line_short;
+  logic       row_accept;
+  logic       period_differs;
+  logic       period_update;
+  logic       last_row;
+  logic [9:0] last_row_index_q;
+  logic       in_frame_output;
+  logic       tail_fire;
+  logic       cancel;
+
+  assign too_short     = have_previous_q && (gap_q < GAP_WIDTH'(MIN_LINE));
+  assign frame_checked = line_start && frame_start && new_enable;
+  assign line_checked  = line_start && !frame_start && receiving_q;
+
+  assign frame_short  = frame_checked && too_short;
+  assign frame_accept = frame_checked && !too_short;
+  assign frame_late   = receiving_q || (complete_q && (gap_q < period_q));
+
+  assign line_short = line_checked && too_short;
+  assign row_accept = line_checked && !too_short;
+
+  assign period_differs = period_known_q && (gap_q != period_q);
+  assign period_update  = !period_known_q || period_differs;
+  assign last_row       = (row_q == last_row_index_q);
+
+  assign in_frame_output = row_accept && (row_q >= 10'd2);
+
+  // A virtual row that starts in the same edge as a cancelling event has
+  // started, so it still completes.
+  assign tail_fire = (tail_pending_q != 2'b00) && (tail_timer_q == '0) && !in_frame_output;
+  assign cancel    = frame_short || line_short || (frame_accept && frame_late) ||
+                     (row_accept && period_differs);
+
+  assign line_accept = frame_accept || row_accept;
+
+  // ---------------------------------------------------------------------------
+  // Line period
+  // ---------------------------------------------------------------------------
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      gap_q           <= '0;
+      have_previous_q <= 1'b0;
+      period_q        <= '0;
+      period_known_q  <= 1'b0;
+    end else begin
+      if (line_accept) begin
+        gap_q           <= GAP_WIDTH'(1);
+        have_previous_q <= 1'b1;
+      end else if (gap_q != GAP_WIDTH'(GAP_MAX)) begin
+        gap_q <= gap_q + GAP_WIDTH'(1);
+      end
+
+      if (row_accept && period_update) begin
+        period_q       <= gap_q;
+        period_known_q <= 1'b1;
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Frame and row counting
+  // ---------------------------------------------------------------------------
+  // The frame's copy of FRAME_ROWS settles long before its row 1 arrives.
+  always_ff @(posedge clk) begin
+    if (frame_rows < 10'(MIN_ROWS)) begin
+      last_row_index_q <= 10'(MIN_ROWS - 1);
+    end else begin
+      last_row_index_q <= frame_rows - 10'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      receiving_q <= 1'b0;
+      complete_q  <= 1'b0;
+      row_q       <= '0;
+    end else begin
+      if (frame_accept) begin
+        receiving_q <= 1'b1;
+        complete_q  <= 1'b0;
+        row_q       <= 10'd1;
+      end else if (line_start && frame_start) begin
+        receiving_q <= 1'b0;
+        complete_q  <= 1'b0;
+      end else if (line_short) begin
+        receiving_q <= 1'b0;
+      end else if (row_accept) begin
+        row_q <= row_q + 10'd1;
+        if (last_row) begin
+          receiving_q <= 1'b0;
+          complete_q  <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Line-buffer slots
+  // ---------------------------------------------------------------------------
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      slot_q       <= '0;
+      class_slot_q <= '0;
+    end else if (line_accept) begin
+      slot_q       <= (slot_q == 3'd4) ? 3'd0 : slot_q + 3'd1;
+      class_slot_q <= (class_slot_q == 2'd2) ? 2'd0 : class_slot_q + 2'd1;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Tail rows
+  // ---------------------------------------------------------------------------
+  // The timer loads come from registers alone, so the line marks only select.
+  logic [GAP_WIDTH-1:0] first_tail_wait;
+  logic [GAP_WIDTH-1:0] next_tail_wait;
+
+  assign first_tail_wait = (period_update ? gap_q : period_q) - GAP_WIDTH'(1);
+  assign next_tail_wait  = period_q - GAP_WIDTH'(1);
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      tail_pending_q <= 2'b00;
+    end else if (row_accept && last_row) begin
+      tail_pending_q <= 2'b11;
+    end else if (cancel) begin
+      tail_pending_q <= 2'b00;
+    end else if (tail_fire) begin
+      tail_pending_q <= {tail_pending_q[1] & tail_pending_q[0], 1'b0};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      tail_timer_q      <= '0;
+      tail_slot_q       <= '0;
+      tail_class_slot_q <= '0;
+    end else if (row_accept && last_row) begin
+      tail_timer_q      <= first_tail_wait;
+      tail_slot_q       <= slot_q;
+      tail_class_slot_q <= class_slot_q;
+    end else if (tail_fire) begin
+      tail_timer_q <= next_tail_wait;
+    end else if (tail_pending_q != 2'b00) begin
+      tail_timer_q <= tail_timer_q - GAP_WIDTH'(1);
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Registered starts
+  // ---------------------------------------------------------------------------
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      write_start      <= 1'b0;
+      write_slot       <= '0;
+      write_class_slot <= '0;
+      read_start       <= 1'b0;
+      read_slot        <= '0;
+      read_class_slot  <= '0;
+      read_offset      <= '0;
+      read_depth       <= '0;
+      read_frame_first <= 1'b0;
+    end else begin
+      write_start <= line_accept;
+      if (line_accept) begin
+        write_slot       <= slot_q;
+        write_class_slot <= class_slot_q;
+      end
+
+      read_start <= in_frame_output || tail_fire;
+      if (in_frame_output) begin
+        read_slot        <= slot_q;
+        read_class_slot  <= class_slot_q;
+        read_offset      <= 2'd2;
+        read_depth       <= (row_q >= 10'd4) ? 3'd4 : 3'(row_q);
+        read_frame_first <= (row_q == 10'd2);
+      end else if (tail_fire) begin
+        read_slot        <= tail_slot_q;
+        read_class_slot  <= tail_class_slot_q;
+        read_offset      <= tail_pending_q[0] ? 2'd1 : 2'd0;
+        read_depth       <= 3'd4;
+        read_frame_first <= 1'b0;
+      end
+    end
+  end
+
+  // An in-frame row and a tail row never start together while L stays legal.
+  always_ff @(posedge clk) begin
+    if (reset_n) begin
+      assert (!(in_frame_output && (tail_pending_q != 2'b00) && (tail_timer_q == '0)))
+        else $error("line_timing: in-frame row and tail row start in one cycle");
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Events
+  // ---------------------------------------------------------------------------
+  assign short_line    = frame_short || line_short;
+  assign period_change = row_accept && period_differs;
+  assign frame_overrun = frame_accept && frame_late;
+
+endmodule

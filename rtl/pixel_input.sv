@@ -1,0 +1,198 @@
+// -----------------------------------------------------------------------------
+// pixel_input.sv : pixel port, frame count and front configuration
+// -----------------------------------------------------------------------------
+
+module pixel_input
+  import ventoux_pkg::*;
+(
+  input  logic        clk,
+  input  logic        reset_n,
+
+  // pixel port
+  input  logic [95:0] pix_data,
+  input  logic        pix_valid,
+  input  logic        pix_sof,
+  input  logic        pix_sol,
+
+  // register sets from the AXI domain
+  input  config_t     staged_cfg,
+  input  config_t     active_cfg,
+  input  logic        apply_armed,
+  input  logic [15:0] apply_frame,
+
+  // link errors from the exchange
+  input  logic        link_error_west,
+  input  logic        link_error_east,
+
+  // front end
+  output logic        front_valid,
+  output logic [95:0] front_taps,
+  output config_t     front_cfg,
+
+  // events to the AXI domain
+  output logic        apply_pulse,
+  output logic [4:0]  event_pulse,
+  output logic [15:0] frame_count,
+
+  // line buffer schedule
+  output logic        write_start,
+  output logic [2:0]  write_slot,
+  output logic [1:0]  write_class_slot,
+  output logic        read_start,
+  output logic [2:0]  read_slot,
+  output logic [1:0]  read_class_slot,
+  output logic [1:0]  read_offset,
+  output logic [2:0]  read_depth,
+  output logic        read_frame_first
+);
+
+  // ---------------------------------------------------------------------------
+  // Input register
+  // ---------------------------------------------------------------------------
+  // The pins feed registers only. Every decision on a line mark is taken in
+  // the cycle after, while its column 0 is in the input register.
+  logic line_pin;
+  logic frame_pin;
+  logic line_start_q;
+  logic frame_start_q;
+
+  assign line_pin  = pix_sol && pix_valid;
+  assign frame_pin = line_pin && pix_sof;
+
+  always_ff @(posedge clk) begin
+    front_taps <= pix_data;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      line_start_q  <= 1'b0;
+      frame_start_q <= 1'b0;
+    end else begin
+      line_start_q  <= line_pin;
+      frame_start_q <= frame_pin;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Frame count
+  // ---------------------------------------------------------------------------
+  // A frame mark is counted one edge after its input cycle, so the number of
+  // a frame is the count at its mark, plus one while an earlier mark is
+  // still being counted.
+  logic        apply_match_q;
+  logic [15:0] frame_number;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      frame_count <= 16'd0;
+    end else if (frame_start_q) begin
+      frame_count <= frame_count + 16'd1;
+    end
+  end
+
+  assign frame_number = frame_start_q ? frame_count + 16'd1 : frame_count;
+
+  // ARM and FRAME are compared as registered before the edge of the mark.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      apply_match_q <= 1'b0;
+    end else begin
+      apply_match_q <= apply_armed && (apply_frame == frame_number);
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Line timing
+  // ---------------------------------------------------------------------------
+  config_t next_cfg;
+  logic    line_accept;
+  logic    frame_accept;
+  logic    short_line;
+  logic    period_change;
+  logic    frame_overrun;
+
+  assign next_cfg = apply_match_q ? staged_cfg : active_cfg;
+
+  line_timing u_line_timing (
+    .clk              (clk),
+    .reset_n          (reset_n),
+    .line_start       (line_start_q),
+    .frame_start      (frame_start_q),
+    .new_enable       (next_cfg.enable),
+    .frame_rows       (front_cfg.frame_rows),
+    .line_accept      (line_accept),
+    .frame_accept     (frame_accept),
+    .write_start      (write_start),
+    .write_slot       (write_slot),
+    .write_class_slot (write_class_slot),
+    .read_start       (read_start),
+    .read_slot        (read_slot),
+    .read_class_slot  (read_class_slot),
+    .read_offset      (read_offset),
+    .read_depth       (read_depth),
+    .read_frame_first (read_frame_first),
+    .short_line       (short_line),
+    .period_change    (period_change),
+    .frame_overrun    (frame_overrun)
+  );
+
+  // ---------------------------------------------------------------------------
+  // Front-end configuration copy
+  // ---------------------------------------------------------------------------
+  // Only an accepted frame loads the copy, so a line still in the front end
+  // never sees the set of an ignored or disabled frame.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      front_cfg <= CONFIG_RESET;
+    end else if (frame_accept) begin
+      front_cfg <= next_cfg;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Column run of an accepted line
+  // ---------------------------------------------------------------------------
+  logic       run_q;
+  logic [7:0] column_q;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      run_q    <= 1'b0;
+      column_q <= '0;
+    end else if (line_accept) begin
+      run_q    <= 1'b1;
+      column_q <= 8'd1;
+    end else if (run_q) begin
+      run_q    <= (column_q != 8'(COLUMNS - 1));
+      column_q <= column_q + 8'd1;
+    end
+  end
+
+  assign front_valid = line_accept || run_q;
+
+  // ---------------------------------------------------------------------------
+  // Event pulses
+  // ---------------------------------------------------------------------------
+  // Every event is held for two pixel cycles, so exactly one AXI edge samples it.
+  logic [5:0] event_now;
+  logic [5:0] event_first_q;
+  logic [5:0] event_held_q;
+
+  assign event_now = {frame_start_q && apply_match_q,
+                      frame_overrun, link_error_east, link_error_west,
+                      period_change, short_line};
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      event_first_q <= '0;
+      event_held_q  <= '0;
+    end else begin
+      event_first_q <= event_now;
+      event_held_q  <= event_now | event_first_q;
+    end
+  end
+
+  assign apply_pulse = event_held_q[5];
+  assign event_pulse = event_held_q[4:0];
+
+endmodule

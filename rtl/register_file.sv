@@ -1,0 +1,333 @@
+// -----------------------------------------------------------------------------
+// register_file.sv : AXI4-Lite registers and configuration sets
+// -----------------------------------------------------------------------------
+
+module register_file
+  import ventoux_pkg::*;
+(
+  input  logic        clk,
+  input  logic        reset_n,
+
+  input  logic [11:0] s_axi_awaddr,
+  input  logic        s_axi_awvalid,
+  output logic        s_axi_awready,
+  input  logic [31:0] s_axi_wdata,
+  input  logic [3:0]  s_axi_wstrb,
+  input  logic        s_axi_wvalid,
+  output logic        s_axi_wready,
+  output logic [1:0]  s_axi_bresp,
+  output logic        s_axi_bvalid,
+  input  logic        s_axi_bready,
+  input  logic [11:0] s_axi_araddr,
+  input  logic        s_axi_arvalid,
+  output logic        s_axi_arready,
+  output logic [31:0] s_axi_rdata,
+  output logic [1:0]  s_axi_rresp,
+  output logic        s_axi_rvalid,
+  input  logic        s_axi_rready,
+
+  input  logic        apply_pulse,
+  input  logic [4:0]  event_pulse,
+  input  logic [15:0] frame_count,
+
+  output config_t     staged_cfg,
+  output config_t     active_cfg,
+  output logic        apply_armed,
+  output logic [15:0] apply_frame
+);
+
+  // ---------------------------------------------------------------------------
+  // Register map
+  // ---------------------------------------------------------------------------
+
+  localparam logic [9:0] CTRL_WORD        = 10'h000;
+  localparam logic [9:0] APPLY_WORD       = 10'h001;
+  localparam logic [9:0] STATUS_WORD      = 10'h002;
+  localparam logic [9:0] FRAME_ROWS_WORD  = 10'h003;
+  localparam logic [9:0] CONF_FLOOR_WORD  = 10'h004;
+  localparam logic [9:0] PAIR_WEIGHT_WORD = 10'h005;
+  localparam logic [9:0] LATENCY_WORD     = 10'h006;
+  localparam logic [9:0] FRAME_COUNT_WORD = 10'h007;
+  localparam logic [5:0] THRESHOLD_BLOCK  = 6'h01;
+
+  localparam logic [1:0] RESPONSE_OKAY   = 2'b00;
+  localparam logic [1:0] RESPONSE_SLVERR = 2'b10;
+
+  localparam int THRESHOLD_BITS = 13;
+  localparam int THRESHOLDS     = 16;
+
+  function automatic logic [31:0] merge_lanes(
+    input logic [31:0] old_value,
+    input logic [31:0] new_value,
+    input logic [31:0] lane_mask
+  );
+    merge_lanes = (old_value & ~lane_mask) | (new_value & lane_mask);
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Registers
+  // ---------------------------------------------------------------------------
+
+  config_t     staged_q;
+  config_t     active_q;
+  logic        apply_armed_q;
+  logic [15:0] apply_frame_q;
+  logic [4:0]  status_q;
+
+  assign staged_cfg  = staged_q;
+  assign active_cfg  = active_q;
+  assign apply_armed = apply_armed_q;
+  assign apply_frame = apply_frame_q;
+
+  // ---------------------------------------------------------------------------
+  // Write channels
+  // ---------------------------------------------------------------------------
+
+  logic        address_held_q;
+  logic [9:0]  address_q;
+  logic        data_held_q;
+  logic [16:0] data_q;
+  logic [2:0]  strobe_q;
+  logic        bvalid_q;
+  logic        bresp_error_q;
+
+  logic        address_taken;
+  logic        data_taken;
+  logic        write_fire;
+  logic [31:0] write_data;
+  logic [3:0]  write_strobe;
+  logic [31:0] write_mask;
+  logic [9:0]  write_word;
+
+  // Ready and valid outputs are gated by reset_n, because the registers
+  // reset one edge after reset_n falls and nothing may be accepted then.
+  assign s_axi_awready = reset_n & ~bvalid_q & ~address_held_q;
+  assign s_axi_wready  = reset_n & ~bvalid_q & ~data_held_q;
+  assign s_axi_bvalid  = reset_n & bvalid_q;
+  assign s_axi_bresp   = bresp_error_q ? RESPONSE_SLVERR : RESPONSE_OKAY;
+
+  assign address_taken = s_axi_awvalid & s_axi_awready;
+  assign data_taken    = s_axi_wvalid & s_axi_wready;
+  assign write_fire    = (address_held_q | address_taken) & (data_held_q | data_taken);
+
+  assign write_data    = data_held_q ? {data_q[16], 15'b0, data_q[15:0]} : s_axi_wdata;
+  assign write_strobe  = data_held_q ? {strobe_q[2], 1'b0, strobe_q[1:0]} : s_axi_wstrb;
+  assign write_word    = address_held_q ? address_q : s_axi_awaddr[11:2];
+
+  always_comb begin
+    for (int lane = 0; lane < 4; lane++) begin
+      write_mask[8*lane +: 8] = {8{write_strobe[lane]}};
+    end
+  end
+
+  // A channel that arrives alone is held until the other one comes.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      address_held_q <= 1'b0;
+      data_held_q    <= 1'b0;
+    end else begin
+      address_held_q <= (address_held_q | address_taken) & ~write_fire;
+      data_held_q    <= (data_held_q | data_taken) & ~write_fire;
+    end
+  end
+
+  // No register has a field in bits 30 to 16, so a held write keeps only
+  // bit 31, bits 15 to 0 and their strobes.
+  always_ff @(posedge clk) begin
+    if (address_taken) begin
+      address_q <= s_axi_awaddr[11:2];
+    end
+    if (data_taken) begin
+      data_q   <= {s_axi_wdata[31], s_axi_wdata[15:0]};
+      strobe_q <= {s_axi_wstrb[3], s_axi_wstrb[1:0]};
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Write decode
+  // ---------------------------------------------------------------------------
+
+  logic        threshold_write;
+  logic        staged_write;
+  logic        write_error;
+  logic [2:0]  ctrl_merged;
+  logic [15:0] apply_frame_merged;
+  logic        apply_armed_merged;
+  logic [9:0]  frame_rows_merged;
+  logic [7:0]  conf_floor_merged;
+  logic [15:0] pair_weight_merged;
+  logic [12:0] threshold_merged;
+  logic        armed_after_apply;
+
+  assign threshold_write = write_word[9:4] == THRESHOLD_BLOCK;
+
+  assign staged_write = threshold_write
+                      | write_word == CTRL_WORD
+                      | write_word == FRAME_ROWS_WORD
+                      | write_word == CONF_FLOOR_WORD
+                      | write_word == PAIR_WEIGHT_WORD;
+
+  assign write_error = (staged_write & apply_armed_q)
+                     | ~(staged_write | write_word == APPLY_WORD | write_word == STATUS_WORD);
+
+  assign armed_after_apply = apply_armed_q & ~apply_pulse;
+
+  assign ctrl_merged        = 3'(merge_lanes({29'b0, staged_q.east_end, staged_q.west_end, staged_q.enable},
+                                             write_data, write_mask));
+  assign apply_frame_merged = 16'(merge_lanes({16'b0, apply_frame_q}, write_data, write_mask));
+  assign apply_armed_merged = write_mask[31] ? write_data[31] : armed_after_apply;
+  assign frame_rows_merged  = 10'(merge_lanes({22'b0, staged_q.frame_rows}, write_data, write_mask));
+  assign conf_floor_merged  = 8'(merge_lanes({24'b0, staged_q.conf_floor}, write_data, write_mask));
+  assign pair_weight_merged = 16'(merge_lanes({16'b0, staged_q.pair_weight}, write_data, write_mask));
+  assign threshold_merged   = 13'(merge_lanes({19'b0, staged_q.threshold[THRESHOLD_BITS*write_word[3:0] +: THRESHOLD_BITS]},
+                                             write_data, write_mask));
+
+  // ---------------------------------------------------------------------------
+  // Staged set
+  // ---------------------------------------------------------------------------
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      staged_q <= CONFIG_RESET;
+    end else if (write_fire && !write_error) begin
+      case (write_word)
+        CTRL_WORD: begin
+          staged_q.enable   <= ctrl_merged[0];
+          staged_q.west_end <= ctrl_merged[1];
+          staged_q.east_end <= ctrl_merged[2];
+        end
+        FRAME_ROWS_WORD:  staged_q.frame_rows  <= frame_rows_merged;
+        CONF_FLOOR_WORD:  staged_q.conf_floor  <= conf_floor_merged;
+        PAIR_WEIGHT_WORD: staged_q.pair_weight <= pair_weight_merged;
+        default: begin
+          for (int index = 0; index < THRESHOLDS; index++) begin
+            if (threshold_write && write_word[3:0] == 4'(index)) begin
+              staged_q.threshold[THRESHOLD_BITS*index +: THRESHOLD_BITS] <= threshold_merged;
+            end
+          end
+        end
+      endcase
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Apply and active set
+  // ---------------------------------------------------------------------------
+
+  // The active set copies the staged set on every apply pulse, even when ARM
+  // was cleared meanwhile, because the pixel domain has already loaded it.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      active_q <= CONFIG_RESET;
+    end else if (apply_pulse) begin
+      active_q <= staged_q;
+    end
+  end
+
+  // A write of APPLY in the same edge as the pulse sets ARM from its data.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      apply_armed_q <= 1'b0;
+      apply_frame_q <= 16'b0;
+    end else if (write_fire && write_word == APPLY_WORD) begin
+      apply_armed_q <= apply_armed_merged;
+      apply_frame_q <= apply_frame_merged;
+    end else begin
+      apply_armed_q <= armed_after_apply;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Status
+  // ---------------------------------------------------------------------------
+
+  logic [4:0] status_clear;
+
+  assign status_clear = (write_fire && write_word == STATUS_WORD) ? write_data[4:0] & write_mask[4:0] : 5'b0;
+
+  // Events win over a clearing write in the same edge.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      status_q <= 5'b0;
+    end else begin
+      status_q <= (status_q & ~status_clear) | event_pulse;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Write response
+  // ---------------------------------------------------------------------------
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      bvalid_q      <= 1'b0;
+      bresp_error_q <= 1'b0;
+    end else if (write_fire) begin
+      bvalid_q      <= 1'b1;
+      bresp_error_q <= write_error;
+    end else if (s_axi_bready) begin
+      bvalid_q <= 1'b0;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Read channel
+  // ---------------------------------------------------------------------------
+
+  logic        rvalid_q;
+  logic        rresp_error_q;
+  logic        rdata_arm_q;
+  logic [15:0] rdata_q;
+  logic        read_accept;
+  logic [9:0]  read_word;
+  logic        read_arm;
+  logic [15:0] read_value;
+  logic        read_error;
+
+  assign s_axi_arready = reset_n & ~rvalid_q;
+  assign s_axi_rvalid  = reset_n & rvalid_q;
+  assign s_axi_rresp   = rresp_error_q ? RESPONSE_SLVERR : RESPONSE_OKAY;
+  assign s_axi_rdata   = {rdata_arm_q, 15'b0, rdata_q};
+
+  assign read_accept = s_axi_arvalid & s_axi_arready;
+  assign read_word   = s_axi_araddr[11:2];
+  assign read_arm    = read_word == APPLY_WORD && apply_armed_q;
+
+  always_comb begin
+    read_value = 16'b0;
+    read_error = 1'b0;
+    if (read_word[9:4] == THRESHOLD_BLOCK) begin
+      read_value[THRESHOLD_BITS-1:0] = staged_q.threshold[THRESHOLD_BITS*read_word[3:0] +: THRESHOLD_BITS];
+    end else begin
+      case (read_word)
+        CTRL_WORD:        read_value[2:0] = {staged_q.east_end, staged_q.west_end, staged_q.enable};
+        APPLY_WORD:       read_value      = apply_frame_q;
+        STATUS_WORD:      read_value[4:0] = status_q;
+        FRAME_ROWS_WORD:  read_value[9:0] = staged_q.frame_rows;
+        CONF_FLOOR_WORD:  read_value[7:0] = staged_q.conf_floor;
+        PAIR_WEIGHT_WORD: read_value      = staged_q.pair_weight;
+        LATENCY_WORD:     read_value[7:0] = 8'(LATENCY_C);
+        FRAME_COUNT_WORD: read_value      = frame_count;
+        default:          read_error      = 1'b1;
+      endcase
+    end
+  end
+
+  // Reads sample the registers before any write of the same edge.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      rvalid_q      <= 1'b0;
+      rresp_error_q <= 1'b0;
+      rdata_arm_q   <= 1'b0;
+      rdata_q       <= 16'b0;
+    end else if (read_accept) begin
+      rvalid_q      <= 1'b1;
+      rresp_error_q <= read_error;
+      rdata_arm_q   <= read_arm;
+      rdata_q       <= read_value;
+    end else if (s_axi_rready) begin
+      rvalid_q <= 1'b0;
+    end
+  end
+
+endmodule

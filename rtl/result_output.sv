@@ -1,0 +1,143 @@
+// -----------------------------------------------------------------------------
+// result_output.sv : result alignment, marks and output registers
+// -----------------------------------------------------------------------------
+
+module result_output
+  import ventoux_pkg::*;
+(
+  input  logic        clk,
+  input  logic        reset_n,
+  input  logic        scan_en,
+
+  // window marks
+  input  logic        win_valid,
+  input  logic        win_first,
+  input  logic        win_frame_first,
+
+  // phase unit
+  input  logic        cordic_valid,
+  input  logic [15:0] cordic_phase,
+  input  logic [11:0] cordic_amp,
+  input  logic [7:0]  cordic_conf,
+  input  logic [1:0]  cordic_class,
+
+  // result port
+  output logic [15:0] res_phase,
+  output logic [11:0] res_amp,
+  output logic [7:0]  res_conf,
+  output logic [1:0]  res_class,
+  output logic        res_valid,
+  output logic        res_sof,
+  output logic        res_sol
+);
+
+  localparam int MARK_DELAY  = LATENCY_C - WINDOW_EDGE - 2;
+  localparam int MARK_WIDTH  = $clog2(MARK_DELAY + 1);
+  localparam int RESULT_BITS = 16 + 12 + 8 + 2;
+
+  if (RESULT_PAD < 0) begin : gen_budget_check
+    $error("result_output: fill and phase latencies exceed the latency C");
+  end
+
+  // ---------------------------------------------------------------------------
+  // Result pad
+  // ---------------------------------------------------------------------------
+  logic                   pad_valid [RESULT_PAD+1];
+  logic [RESULT_BITS-1:0] pad_data  [RESULT_PAD+1];
+  logic                   pad_active;
+  logic                   pad_clk;
+
+  assign pad_valid[0] = cordic_valid;
+  assign pad_data[0]  = {cordic_phase, cordic_amp, cordic_conf, cordic_class};
+
+  always_comb begin
+    pad_active = 1'b0;
+    for (int stage = 0; stage < RESULT_PAD; stage++) begin
+      pad_active = pad_active | pad_valid[stage];
+    end
+  end
+
+  // The pad data runs on a clock gated by the valid bits.
+  clock_gate u_pad_gate (
+    .clk       (clk),
+    .enable    (pad_active),
+    .scan_en   (scan_en),
+    .gated_clk (pad_clk)
+  );
+
+  for (genvar stage = 1; stage <= RESULT_PAD; stage++) begin : gen_pad
+    always_ff @(posedge clk) begin
+      if (!reset_n) begin
+        pad_valid[stage] <= 1'b0;
+      end else begin
+        pad_valid[stage] <= pad_valid[stage-1];
+      end
+    end
+
+    always_ff @(posedge pad_clk) begin
+      pad_data[stage] <= pad_data[stage-1];
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Row marks
+  // ---------------------------------------------------------------------------
+  // Column 0 of a row leaves exactly C cycles after its line start, counted
+  // from the first window word, whatever the fill and phase latencies are.
+  logic [MARK_WIDTH-1:0] mark_timer_q;
+  logic                  mark_busy_q;
+  logic                  mark_frame_q;
+  logic                  mark_fire;
+
+  assign mark_fire = mark_busy_q && (mark_timer_q == '0);
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      mark_busy_q  <= 1'b0;
+      mark_timer_q <= '0;
+      mark_frame_q <= 1'b0;
+    end else if (win_valid && win_first) begin
+      mark_busy_q  <= 1'b1;
+      mark_timer_q <= MARK_WIDTH'(MARK_DELAY);
+      mark_frame_q <= win_frame_first;
+    end else if (mark_fire) begin
+      mark_busy_q <= 1'b0;
+    end else if (mark_busy_q) begin
+      mark_timer_q <= mark_timer_q - MARK_WIDTH'(1);
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Output registers
+  // ---------------------------------------------------------------------------
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      res_valid <= 1'b0;
+      res_sol   <= 1'b0;
+      res_sof   <= 1'b0;
+      res_phase <= '0;
+      res_amp   <= '0;
+      res_conf  <= '0;
+      res_class <= '0;
+    end else begin
+      res_valid <= pad_valid[RESULT_PAD];
+      res_sol   <= mark_fire;
+      res_sof   <= mark_fire && mark_frame_q;
+      if (pad_valid[RESULT_PAD]) begin
+        {res_phase, res_amp, res_conf, res_class} <= pad_data[RESULT_PAD];
+      end
+    end
+  end
+
+  // A row mark without its first result means a latency constant is wrong.
+  logic previous_valid_q;
+
+  always_ff @(posedge clk) begin
+    previous_valid_q <= pad_valid[RESULT_PAD];
+    if (reset_n && mark_fire) begin
+      assert (pad_valid[RESULT_PAD] && !previous_valid_q)
+        else $error("result_output: row mark and first result disagree");
+    end
+  end
+
+endmodule
