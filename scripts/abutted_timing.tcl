@@ -1,0 +1,127 @@
+# ==============================================================================
+# abutted_timing.tcl : exchange links between two abutted instances
+# ==============================================================================
+
+source [file join [file dirname [info script]] check_common.tcl]
+
+run_check abutted_timing {
+    set source [setting ABUT_SOURCE]
+    set corner [setting CHECK_CORNER]
+    set work   [setting CHECK_WORK]
+    set top    [setting DESIGN_TOP]
+    file mkdir $work
+
+    # --------------------------------------------------------------------------
+    # Pair of instances, west and east, joined pin to pin
+    # --------------------------------------------------------------------------
+
+    set pair_file [file join $work abutted_pair.v]
+    set pair [open $pair_file w]
+    puts $pair "module abutted_pair (clk, aclk, scan_en, test_mode);"
+    puts $pair "  input clk;"
+    puts $pair "  input aclk;"
+    puts $pair "  input scan_en;"
+    puts $pair "  input test_mode;"
+    puts $pair "  wire \[32:0\] west_to_east;"
+    puts $pair "  wire \[32:0\] east_to_west;"
+    foreach {instance links} {west {.xe_out(west_to_east), .xe_in(east_to_west)}
+                              east {.xw_out(east_to_west), .xw_in(west_to_east)}} {
+        puts $pair "  $top $instance (.clk(clk), .aclk(aclk), .scan_en(scan_en), .test_mode(test_mode), $links);"
+    }
+    puts $pair "endmodule"
+    close $pair
+
+    # --------------------------------------------------------------------------
+    # Block from its routed netlist, or from its Liberty view
+    # --------------------------------------------------------------------------
+
+    foreach library [corner_libraries $corner] {
+        read_liberty [require_file $library "Liberty"]
+    }
+    switch $source {
+        netlist {
+            set netlist [require_file [setting CHECK_NETLIST] "routed netlist"]
+            set spef [setting CHECK_SPEF]
+            set corner_spef [file rootname $spef].$corner.spef
+            if {[file exists $corner_spef]} { set spef $corner_spef }
+            require_file $spef "SPEF of the routed block"
+            read_verilog $netlist
+            read_verilog $pair_file
+            link_design abutted_pair
+            # Most ports of the two instances stay open in the pair, which the
+            # SPEF reader would report for every one of them.
+            suppress_msg 1655
+            foreach instance {west east} {
+                read_spef -path $instance $spef
+            }
+            puts "abutted_timing: $netlist with $spef, $corner corner"
+        }
+        liberty {
+            set view [setting ABUT_VIEW]
+            if {![file exists $view]} {
+                error "the $corner Liberty view $view is not built yet"
+            }
+            read_liberty $view
+            read_verilog $pair_file
+            link_design abutted_pair
+            puts "abutted_timing: Liberty view $view, $corner corner"
+        }
+        default {
+            error "ABUT_SOURCE is netlist or liberty, not $source"
+        }
+    }
+
+    # --------------------------------------------------------------------------
+    # Clocks from one source, functional mode, 5 % OCV
+    # --------------------------------------------------------------------------
+
+    # Clocks are propagated in both forms. A Liberty view's arcs count from
+    # its clock pin with the tree inside, and for an ideal clock the timer
+    # would take the tree's delay off again.
+    create_clock -name clk  -period 7.299  [get_ports clk]
+    create_clock -name aclk -period 14.598 [get_ports aclk]
+    set_clock_uncertainty -setup 0.22 [all_clocks]
+    set_clock_uncertainty -hold  0.05 [all_clocks]
+    set_propagated_clock [all_clocks]
+    set_driving_cell -lib_cell sg13g2_buf_4 -pin X [get_ports {clk aclk}]
+    set_case_analysis 0 [get_ports scan_en]
+    set_case_analysis 0 [get_ports test_mode]
+    set_timing_derate -early -cell_delay 0.95
+    set_timing_derate -late  -cell_delay 1.05
+    set_timing_derate -early -net_delay  0.95
+    set_timing_derate -late  -net_delay  1.05
+
+    # --------------------------------------------------------------------------
+    # Link slacks
+    # --------------------------------------------------------------------------
+
+    # Setup and hold are judged at the slow corner, hold also at the fast one.
+    set judged [expr {$corner eq "slow" ? {max min} : {min}}]
+    foreach {label net pins} {
+        "west xe_out to east xw_in" west_to_east east/xw_in[*]
+        "east xw_out to west xe_in" east_to_west west/xe_in[*]
+    } {
+        foreach delay {max min} {
+            set kind [expr {$delay eq "max" ? "setup" : "hold"}]
+            set paths [find_timing_paths -through [get_pins $pins] -path_delay $delay \
+                -group_path_count 100 -endpoint_path_count 1 -sort_by_slack]
+            if {[llength $paths] == 0} {
+                check 0 "$kind $net" "no timed path through $label"
+                continue
+            }
+            set worst [lindex $paths 0]
+            set slack [get_property $worst slack]
+            set text [format "%s, %d paths, worst slack %.3f ns from %s to %s" $label [llength $paths] $slack \
+                [get_full_name [get_property $worst startpoint]] [get_full_name [get_property $worst endpoint]]]
+
+            # A new report frees the paths found above, so it comes after them.
+            report_checks -through [get_pins $pins] -path_delay $delay -format full_clock_expanded -digits 3 \
+                > [file join $work $net.$kind.$source.$corner.rpt]
+            if {[lsearch $judged $delay] >= 0} {
+                check [expr {$slack >= 0.0}] "$kind $net" $text
+            } else {
+                note "$kind (not judged at this corner) $text"
+            }
+        }
+    }
+}

@@ -1,0 +1,122 @@
+# ==============================================================================
+# checks.mk : own layout and timing checks beside sign-off
+# ==============================================================================
+
+BUILD           ?= build/ventoux_mac
+CHECKS          ?= $(BUILD)/checks
+SETTINGS        ?= flow/config.mk
+PYTHON          ?= python3
+OPENROAD        ?= openroad
+STA             ?= sta
+CHECK_THREADS   ?= 4
+
+# ------------------------------------------------------------------------------
+# Databases
+# ------------------------------------------------------------------------------
+
+FLOORPLAN_DEF   ?= $(BUILD)/floorplan.def
+PLACED_DEF      ?= $(BUILD)/place.def
+FINAL_DEF       ?= $(BUILD)/final.def
+FINAL_NETLIST   ?= $(BUILD)/final.v
+FINAL_SPEF      ?= $(BUILD)/final.spef
+VIEW            ?= $(BUILD)/views/$(DESIGN_TOP).{corner}.lib
+CLOCK_DEF       ?= $(FINAL_DEF)
+CLOCK_SPEF      ?= $(FINAL_SPEF)
+CLOCK_CORNERS   ?= slow typical fast
+LIBERTY_CORNERS ?= slow typical fast
+
+OPENROAD_RUN    = $(OPENROAD) -no_init -no_splash -exit -threads $(CHECK_THREADS)
+STA_RUN         = $(STA) -no_init -no_splash -exit -threads $(CHECK_THREADS)
+
+.PHONY: check-floorplan check-floorplan-selftest check-clock check-clock-selftest \
+        check-exchange check-abutted check-liberty
+
+# ------------------------------------------------------------------------------
+# Floorplan, pins and scan chains
+# ------------------------------------------------------------------------------
+
+check-floorplan:
+	@mkdir -p $(CHECKS)
+	$(PYTHON) scripts/check_floorplan.py --def $(PLACED_DEF) --floorplan-def $(FLOORPLAN_DEF) \
+	    --settings $(SETTINGS) | tee $(CHECKS)/floorplan.log
+
+# The copy has one exchange pin moved and one SRAM turned, and the check must
+# fail on it with exactly those two findings among its failures.
+check-floorplan-selftest:
+	@mkdir -p $(CHECKS)
+	$(PYTHON) scripts/check_floorplan.py --def $(PLACED_DEF) --floorplan-def $(FLOORPLAN_DEF) \
+	    --settings $(SETTINGS) --write-broken $(CHECKS)/broken.def
+	if $(PYTHON) scripts/check_floorplan.py --def $(CHECKS)/broken.def --floorplan-def $(FLOORPLAN_DEF) \
+	    --settings $(SETTINGS) > $(CHECKS)/broken.log; then \
+	    echo "FAIL check-floorplan-selftest: the check passed the broken copy"; exit 1; fi
+	grep -E '^FAIL' $(CHECKS)/broken.log
+	if grep -q '^FAIL SRAM orientation' $(CHECKS)/broken.log && \
+	   grep -q '^FAIL exchange offsets' $(CHECKS)/broken.log; then \
+	    echo "PASS check-floorplan-selftest: the broken copy fails on the turned SRAM and the moved pin"; \
+	else \
+	    echo "FAIL check-floorplan-selftest: the check missed the turned SRAM or the moved pin"; exit 1; fi
+
+# ------------------------------------------------------------------------------
+# Clock insertion delay and skew, judged at the slow corner
+# ------------------------------------------------------------------------------
+
+# After the tree alone: make check-clock CLOCK_DEF=$(BUILD)/cts.def CLOCK_SPEF=
+# (without a SPEF the wires are estimated from placement)
+
+check-clock:
+	@mkdir -p $(CHECKS)
+	status=0; \
+	for corner in $(CLOCK_CORNERS); do \
+	    CHECK_CORNER=$$corner CHECK_DESIGN=$(CLOCK_DEF) CHECK_SPEF=$(CLOCK_SPEF) \
+	    $(OPENROAD_RUN) scripts/clock_tree.tcl > $(CHECKS)/clock_tree.$$corner.log 2>&1 || status=1; \
+	    grep -v -E '^\[(INFO|WARNING)|^  ' $(CHECKS)/clock_tree.$$corner.log || true; \
+	done; \
+	exit $$status
+
+# The placed design has no tree yet, so the check must fail on it.
+check-clock-selftest:
+	@mkdir -p $(CHECKS)
+	if CHECK_CORNER=slow CHECK_DESIGN=$(PLACED_DEF) \
+	    $(OPENROAD_RUN) scripts/clock_tree.tcl > $(CHECKS)/clock_tree.placed.log 2>&1; then \
+	    echo "FAIL check-clock-selftest: the check passed the placed design"; exit 1; fi
+	grep -E '^FAIL' $(CHECKS)/clock_tree.placed.log
+	if grep -q '^FAIL clk insertion delay' $(CHECKS)/clock_tree.placed.log; then \
+	    echo "PASS check-clock-selftest: the placed design fails the insertion-delay window"; \
+	else \
+	    echo "FAIL check-clock-selftest: the placed design failed for another reason"; exit 1; fi
+
+# ------------------------------------------------------------------------------
+# Exchange pins
+# ------------------------------------------------------------------------------
+
+check-exchange:
+	@mkdir -p $(CHECKS)
+	CHECK_DESIGN=$(FINAL_DEF) $(OPENROAD_RUN) scripts/check_exchange.tcl > $(CHECKS)/exchange.log 2>&1 \
+	    || { grep -v -E '^\[(INFO|WARNING)|^  ' $(CHECKS)/exchange.log; exit 1; }
+	grep -v -E '^\[(INFO|WARNING)|^  ' $(CHECKS)/exchange.log
+
+# ------------------------------------------------------------------------------
+# Two abutted instances, from netlists and from Liberty views
+# ------------------------------------------------------------------------------
+
+check-abutted:
+	@mkdir -p $(CHECKS)/abutted
+	status=0; \
+	for corner in slow fast; do \
+	    ABUT_SOURCE=netlist CHECK_CORNER=$$corner CHECK_WORK=$(CHECKS)/abutted \
+	    CHECK_NETLIST=$(FINAL_NETLIST) CHECK_SPEF=$(FINAL_SPEF) \
+	    $(STA_RUN) scripts/abutted_timing.tcl || status=1; \
+	    ABUT_SOURCE=liberty CHECK_CORNER=$$corner CHECK_WORK=$(CHECKS)/abutted \
+	    ABUT_VIEW=$$(echo '$(VIEW)' | sed "s/{corner}/$$corner/") \
+	    $(STA_RUN) scripts/abutted_timing.tcl || status=1; \
+	done; \
+	exit $$status
+
+# ------------------------------------------------------------------------------
+# Liberty views against the routed block
+# ------------------------------------------------------------------------------
+
+check-liberty:
+	@mkdir -p $(CHECKS)
+	$(PYTHON) scripts/check_liberty.py --netlist $(FINAL_NETLIST) --spef $(FINAL_SPEF) --view '$(VIEW)' \
+	    --corners $(LIBERTY_CORNERS) --work $(CHECKS)/liberty --sta $(STA)

@@ -1,0 +1,148 @@
+# ==============================================================================
+# clock_tree.tcl : insertion delay and skew over every clock sink
+# ==============================================================================
+
+source [file join [file dirname [info script]] check_common.tcl]
+
+run_check clock_tree {
+    set corner [setting CHECK_CORNER]
+    set design [setting CHECK_DESIGN]
+    set low    [optional_setting CLOCK_MIN_NS 2.2]
+    set high   [optional_setting CLOCK_MAX_NS 2.7]
+    set skew   [optional_setting CLOCK_SKEW_NS 0.6]
+    set judged [expr {$corner eq "slow"}]
+
+    read_block $corner $design
+    set ::clock_tree_built 1
+    read_sdc [setting SDC_FILE]
+    set_propagated_clock [all_clocks]
+
+    # Insertion delay is the tree's own delay at the corner, so the OCV
+    # derates of the timing constraints are taken off.
+    unset_timing_derate
+    set parasitics [read_parasitics $corner [optional_setting CHECK_SPEF ""]]
+    puts "clock_tree: $design at the $corner corner, $parasitics"
+
+    # --------------------------------------------------------------------------
+    # Sinks of each clock
+    # --------------------------------------------------------------------------
+
+    # Register clock pins are the flops' CLK and the SRAMs' A_CLK and B_CLK;
+    # a clock gate's CLK is none, while the flops behind it are.
+    set clocks {clk aclk}
+    set arrival {}
+    set clocked {}
+    foreach clock $clocks {
+        foreach pin [all_registers -clock $clock -clock_pins] {
+            set name [get_full_name $pin]
+            set value [get_property $pin arrival_max_rise]
+            if {$value eq "" || [string is alpha $value]} {
+                error "no clock arrival at $name"
+            }
+            dict set arrival $clock $name $value
+            dict set clocked $name $clock
+        }
+    }
+    set unclocked {}
+    foreach pin [all_registers -clock_pins] {
+        if {![dict exists $clocked [get_full_name $pin]]} { lappend unclocked [get_full_name $pin] }
+    }
+    check [expr {[llength $unclocked] == 0}] "sinks" [expr {[llength $unclocked] == 0
+        ? "[dict size $clocked] register clock pins, each on clk or aclk"
+        : "[llength $unclocked] register clock pins on neither clock, e.g. [join [lrange $unclocked 0 4] {, }]"}]
+
+    proc spread {values} {
+        set values [lsort -real $values]
+        set sum 0.0
+        foreach value $values { set sum [expr {$sum + $value}] }
+        return [list [lindex $values 0] [lindex $values end] [expr {$sum / [llength $values]}]]
+    }
+
+    puts [format "%-6s %6s %8s %8s %8s %8s" clock sinks min max mean skew]
+    foreach clock $clocks {
+        if {![dict exists $arrival $clock]} {
+            check 0 "$clock sinks" "no register is clocked by $clock"
+            continue
+        }
+        set values [dict values [dict get $arrival $clock]]
+        lassign [spread $values] minimum maximum mean
+        puts [format "%-6s %6d %8.3f %8.3f %8.3f %8.3f" $clock [llength $values] $minimum $maximum $mean \
+            [expr {$maximum - $minimum}]]
+        if {$judged} {
+            set outside {}
+            dict for {name value} [dict get $arrival $clock] {
+                if {$value < $low || $value > $high} { lappend outside [format "%s %.3f" $name $value] }
+            }
+            check [expr {[llength $outside] == 0}] "$clock insertion delay" [format \
+                "%d sinks from %.3f to %.3f ns, window %.2f to %.2f ns%s" [llength $values] $minimum $maximum \
+                $low $high [expr {[llength $outside] ? ", [llength $outside] outside, e.g. [join [lrange $outside 0 2] {, }]" : ""}]]
+            check [expr {$maximum - $minimum <= $skew}] "$clock skew" \
+                [format "%.3f ns, limit %.2f ns" [expr {$maximum - $minimum}] $skew]
+        }
+    }
+    set all_values [concat {*}[lmap clock $clocks {
+        expr {[dict exists $arrival $clock] ? [dict values [dict get $arrival $clock]] : {}}
+    }]]
+    if {[llength $all_values]} {
+        lassign [spread $all_values] minimum maximum mean
+        note [format "both clocks: %.3f to %.3f ns, mean %.3f, skew %.3f ns" $minimum $maximum $mean \
+            [expr {$maximum - $minimum}]]
+    }
+
+    # --------------------------------------------------------------------------
+    # SRAM clock pins
+    # --------------------------------------------------------------------------
+
+    set sram_master [setting SRAM_MASTER]
+    set sram_pins {}
+    foreach cell [get_cells -quiet -filter "ref_name == $sram_master" *] {
+        foreach pin_name {A_CLK B_CLK} {
+            lappend sram_pins [get_full_name $cell]/$pin_name
+        }
+    }
+    puts "SRAM clock pins"
+    set sram_values {}
+    foreach name [lsort -dictionary $sram_pins] {
+        set clock [expr {[dict exists $clocked $name] ? [dict get $clocked $name] : "none"}]
+        if {$clock eq "none"} {
+            note "$name on no clock"
+            continue
+        }
+        set value [dict get $arrival $clock $name]
+        lappend sram_values $value
+        note [format "%-44s %s %8.3f" $name $clock $value]
+    }
+    check [expr {[llength $sram_values] == 10}] "SRAM clock pins" \
+        "[llength $sram_values] of [llength $sram_pins] on a clock, 10 expected"
+    if {[llength $sram_values] && [dict exists $arrival clk]} {
+        lassign [spread $sram_values] sram_min sram_max sram_mean
+        set flop_values {}
+        dict for {name value} [dict get $arrival clk] {
+            if {[lsearch -exact $sram_pins $name] < 0} { lappend flop_values $value }
+        }
+        lassign [spread $flop_values] flop_min flop_max flop_mean
+        note [format "SRAM pins %.3f to %.3f ns, mean %.3f, %.3f ns ahead of the clk flops' mean %.3f" \
+            $sram_min $sram_max $sram_mean [expr {$flop_mean - $sram_mean}] $flop_mean]
+    }
+
+    # --------------------------------------------------------------------------
+    # Exchange flops
+    # --------------------------------------------------------------------------
+
+    set exchange {}
+    foreach flop [exchange_flops] {
+        set name [get_full_name $flop]/CLK
+        if {[dict exists $arrival clk $name]} {
+            lappend exchange [dict get $arrival clk $name]
+        } else {
+            note "exchange flop [get_full_name $flop] is not on clk"
+        }
+    }
+    check [expr {[llength $exchange] == 132}] "exchange flops" \
+        "[llength $exchange] flops on clk drive or capture the exchange pins, 132 expected"
+    if {[llength $exchange]} {
+        lassign [spread $exchange] minimum maximum mean
+        note [format "exchange flops %.3f to %.3f ns, mean %.3f, spread %.3f ns" $minimum $maximum $mean \
+            [expr {$maximum - $minimum}]]
+    }
+}
