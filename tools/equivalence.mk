@@ -1,0 +1,31 @@
+# ==============================================================================
+# equivalence.mk : equivalence of the flow's netlists to the RTL
+# ==============================================================================
+
+EQUIV_STAGE        ?= place
+EQUIV_NETLIST      ?= $(BUILD_DIR)/$(EQUIV_STAGE).odb
+EQUIV_WALL_S       ?= 900
+
+# Scan is held off and its outputs are left out, since the RTL ties them low.
+EQUIV_OPTIONS       = --clock $(PIXEL_CLOCK) --clock $(AXI_CLOCK) \
+                      --constant $(SCAN_ENABLE)=0 --constant test_mode=0 \
+                      --remove-port scan_out \
+                      --stages $(BUILD_DIR)/synth/stages \
+                      --work $(BUILD_DIR)/equivalence \
+                      --wall $(EQUIV_WALL_S) --threads $(NUM_THREADS)
+
+.PHONY: equivalence equivalence-synth
+
+# ------------------------------------------------------------------------------
+# Last layout netlist against the RTL
+# ------------------------------------------------------------------------------
+
+equivalence: $(EQUIV_NETLIST) $(BUILD_DIR)/synth.v
+	tools/equivalence.sh $(EQUIV_OPTIONS) $(EQUIV_NETLIST)
+
+# ------------------------------------------------------------------------------
+# Synthesized netlist against the RTL
+# ------------------------------------------------------------------------------
+
+equivalence-synth: $(BUILD_DIR)/synth.v
+	tools/equivalence.sh $(EQUIV_OPTIONS) $<
