@@ -1,0 +1,11 @@
+# ==============================================================================
+# backend.mk : tool options of the clock tree and routing stages
+# ==============================================================================
+
+# The tree builder spends skew on timing unless a limit bounds it
+CTS_TOOL_OPTIONS  = -max_skew $(CTS_MAX_SKEW)
+
+# Settings of the place-and-route tool read by each back-end stage
+PNR_SETTINGS_TCL := tools/pnr_settings.tcl
+
+export CTS_TOOL_OPTIONS PNR_SETTINGS_TCL
