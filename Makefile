@@ -1,0 +1,139 @@
+# ==============================================================================
+# Makefile : synthesis, layout and hand-off views of ventoux_mac
+# ==============================================================================
+
+SHELL        := /bin/bash
+.SHELLFLAGS  := -eo pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+DESIGN       := ventoux_mac
+NUM_THREADS  ?= 4
+FLOW_HOME    ?= /opt/orfs/flow
+PDK_ROOT     ?= /opt/pdk
+OPENROAD     ?= openroad
+
+export NUM_THREADS FLOW_HOME PDK_ROOT
+export BUILD_DIR := build/$(DESIGN)
+
+include flow/config.mk
+include tools/tools.mk
+
+RTL_FILES    := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+LOGS         := $(BUILD_DIR)/logs
+STAMPS       := $(BUILD_DIR)/stamps
+
+# ------------------------------------------------------------------------------
+# Content stamps
+# ------------------------------------------------------------------------------
+
+# A stamp holds the hash of a stage's inputs and settings, and is rewritten
+# only when that hash changes, so a stage reruns on new content, never on a
+# newer date alone.
+define stamp
+	@mkdir -p $(STAMPS)
+	@{ cat $(1); printf '%s\n' $(foreach name,$(2),'$(name)=$($(name))'); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+PLATFORM_SETTINGS := DESIGN_TOP SDC_FILE SRAM_MASTER TECH_LEF SC_LEF MACRO_LEF_FILES LIB_FILES \
+                     FAST_LIB_FILES TYP_LIB_FILES MACRO_LIB_FILES MACRO_FAST_LIB_FILES MACRO_TYP_LIB_FILES \
+                     DONT_USE_CELLS TIEHI_CELL_AND_PORT TIELO_CELL_AND_PORT CLOCK_GATE_CELL CORNERS \
+                     NUM_THREADS TOOL_VERSIONS
+LAYOUT_SCRIPTS    := flow/common.tcl $(SETRC_FILE) $(SDC_FILE)
+LAYOUT_SETTINGS   := PNR_RUN PIXEL_CLOCK SCAN_ENABLE
+
+SYNTH_INPUTS      := $(RTL_FILES) design.json $(SYNTH_SCRIPT) $(SDC_FILE)
+FLOORPLAN_INPUTS  := flow/floorplan.tcl flow/ties.tcl flow/scan_replace.tcl $(PDN_TCL) $(LAYOUT_SCRIPTS)
+PLACE_INPUTS      := flow/place.tcl flow/ties.tcl flow/scan_stitch.tcl $(LAYOUT_SCRIPTS)
+
+SYNTH_SETTINGS     := SYNTH_RUN SYNTH_EFFORT SDC_HELPER_DIR
+FLOORPLAN_SETTINGS := CORE_UTILIZATION DIE_ASPECT_RATIO CORE_MARGIN PLACE_SITE NORTH_BAND_SHARE \
+                      SRAM_CHANNEL SRAM_BACK_GAP MACRO_PLACE_HALO TIE_MAX_FANOUT PIN_TRACKS_NORTH \
+                      PIN_TRACKS_SOUTH PIN_TRACKS_SIDE
+PLACE_SETTINGS     := PLACE_DENSITY PIXEL_CLOCK AXI_CLOCK SCAN_ENABLE RESET_PORTS SCAN_CHAINS_PIXEL \
+                      SCAN_CHAINS_AXI MIN_ROUTING_LAYER MAX_ROUTING_LAYER
+
+.PHONY: FORCE
+FORCE:
+
+$(STAMPS)/synth: FORCE
+	$(call stamp,$(SYNTH_INPUTS),$(SYNTH_SETTINGS) $(PLATFORM_SETTINGS))
+
+$(STAMPS)/floorplan: FORCE
+	$(call stamp,$(FLOORPLAN_INPUTS),$(FLOORPLAN_SETTINGS) $(LAYOUT_SETTINGS) $(PLATFORM_SETTINGS))
+
+$(STAMPS)/place: FORCE
+	$(call stamp,$(PLACE_INPUTS),$(PLACE_SETTINGS) $(LAYOUT_SETTINGS) $(PLATFORM_SETTINGS))
+
+# ------------------------------------------------------------------------------
+# Stages
+# ------------------------------------------------------------------------------
+
+.PHONY: all synth floorplan place ci-flow ci bench early run clean
+
+all: place
+
+synth: $(BUILD_DIR)/synth.v
+floorplan: $(BUILD_DIR)/floorplan.odb
+place: $(BUILD_DIR)/place.odb $(BUILD_DIR)/place.png
+
+$(BUILD_DIR)/synth.files: design.json
+	@mkdir -p $(@D)
+	printf '%s\n' $(RTL_FILES) > $@
+
+$(BUILD_DIR)/synth.v: $(STAMPS)/synth $(BUILD_DIR)/synth.files
+	@mkdir -p $(LOGS)
+	SYNTH_FILE_LIST=$(BUILD_DIR)/synth.files SYNTH_SDC=$(SDC_FILE) SYNTH_NETLIST=$@ \
+	SYNTH_REPORTS=$(BUILD_DIR)/synth \
+	$(SYNTH_RUN) 2>&1 | tee $(LOGS)/synth.log
+
+$(BUILD_DIR)/floorplan.odb: $(BUILD_DIR)/synth.v $(STAMPS)/floorplan
+	@mkdir -p $(LOGS)
+	SYNTH_NETLIST=$< $(PNR_RUN) flow/floorplan.tcl 2>&1 | tee $(LOGS)/floorplan.log
+
+$(BUILD_DIR)/place.odb: $(BUILD_DIR)/floorplan.odb $(STAMPS)/place
+	@mkdir -p $(LOGS)
+	$(PNR_RUN) flow/place.tcl 2>&1 | tee $(LOGS)/place.log
+
+$(BUILD_DIR)/%.png: $(BUILD_DIR)/%.odb flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD_DIR)/$*.def PICTURE_FILE=$@ \
+	$(OPENROAD) -no_init -no_splash -exit flow/picture.tcl 2>&1 | tee $(LOGS)/$*.picture.log
+
+# Clock tree, routing, finish and hand-off views
+include flow/backend.mk
+
+# ------------------------------------------------------------------------------
+# Continuous integration
+# ------------------------------------------------------------------------------
+
+# The flow through placement fails on a constraint that names nothing, and
+# its stages fail on an unconstrained endpoint, an illegal placement or a
+# supply net in pieces.
+ci-flow: $(BUILD_DIR)/place.odb
+	@if grep -E '\[WARNING STA-(036[0-9]|0473)\]' $(LOGS)/floorplan.log $(LOGS)/place.log; then \
+	    echo "ci-flow: the constraints name objects that the design lacks"; exit 1; fi
+
+# Constraints and taps of the placed block, by the sign-off command
+early: $(BUILD_DIR)/place.odb
+	signoff run signoff/$(DESIGN).toml --early $(BUILD_DIR)/place.def
+
+# Own checks, equivalence and the simulations
+include scripts/checks.mk
+include tools/equivalence.mk
+include tools/simchecks.mk
+
+# Every check of a landing, counted; CI runs this target
+ci:
+	@bash scripts/ci.sh
+
+# The testbench alone
+bench:
+	bash tools/run_bench.sh
+
+# A layout script of one's own in the flow's settings: make run SCRIPT=file.tcl
+run:
+	$(PNR_RUN) $(SCRIPT)
+
+clean:
+	rm -rf $(BUILD_DIR)

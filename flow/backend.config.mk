@@ -1,0 +1,62 @@
+# ==============================================================================
+# backend.config.mk : settings of clock tree, routing and hand-off
+# ==============================================================================
+
+# ------------------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------------------
+
+export CTS_BUFFERS               := sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+export CTS_CLUSTER_SIZE          := 8
+export CTS_MAX_SKEW              := 0.15
+
+# Mean register arrival at the slow corner, in the 2.2 to 2.7 ns window
+export CLOCK_INSERTION           := 2.60
+export CLOCK_INSERTION_TOLERANCE := 0.05
+
+# Delay cells of the root and SRAM chains, longest first
+export ROOT_DELAY_CELLS          := sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 \
+                                    sg13g2_dlygate4sd1_1 sg13g2_buf_2
+
+# SRAM clock pins run ahead of the registers, on a branch that taps the tree
+# at a net arriving at least the reserve before them
+export SRAM_CLOCK_LEAD           := 0.35
+export SRAM_BRANCH_RESERVE       := 0.60
+export SRAM_CLOCK_DRIVER         := sg13g2_buf_8
+export SRAM_CLOCK_BUFFER         := sg13g2_buf_4
+
+# Exchange registers, balanced as one group
+export EXCHANGE_REGISTERS        := u_edge_exchange.xw_out_q* u_edge_exchange.xe_out_q* \
+                                    u_edge_exchange.xw_in_q* u_edge_exchange.xe_in_q*
+export EXCHANGE_SKEW             := 0.030
+
+# Repair behind the tree; the hold margin covers the SRAM inputs
+export SETUP_SLACK_MARGIN        := 0.0
+export HOLD_SLACK_MARGIN         := 0.10
+
+# ------------------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------------------
+
+# Share of each layer's tracks that global routing leaves free
+export GRT_LAYER_ADJUSTMENTS     := Metal1 0.80 Metal2 0.65 Metal3 0.50 Metal4 0.15 Metal5 0.15
+export ANTENNA_DIODE             := sg13g2_antennanp
+export ANTENNA_MARGIN            := 10
+export FILL_CELLS                := sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+
+# ------------------------------------------------------------------------------
+# Finish
+# ------------------------------------------------------------------------------
+
+export KLAYOUT_TECH_FILE         := $(PLATFORM_DIR)/sg13g2.lyt
+export GDS_FILES                 := $(KIT_DIR)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+                                    $(KIT_DIR)/sg13g2_sram/gds/$(SRAM).gds
+
+# Capacitance of each corner's parasitics against the extraction rules
+export SPEF_CORNERS              := slow 1.12 typical 1.00 fast 0.88
+
+# ------------------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------------------
+
+export VIEW_CORNERS              := slow typical fast

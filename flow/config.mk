@@ -1,0 +1,105 @@
+# ==============================================================================
+# config.mk : settings of the layout flow, by stage
+# ==============================================================================
+
+# ------------------------------------------------------------------------------
+# Design
+# ------------------------------------------------------------------------------
+
+export DESIGN_TOP        := ventoux_mac
+export SDC_FILE          := constraints/ventoux_mac.func.sdc
+export SDC_HELPER_DIR    := /opt/signoff
+
+# ------------------------------------------------------------------------------
+# Platform
+# ------------------------------------------------------------------------------
+
+export PLATFORM          := ihp-sg13g2
+export PLATFORM_DIR      ?= $(FLOW_HOME)/platforms/ihp-sg13g2
+KIT_DIR                  := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+export SRAM_MASTER       := RM_IHPSG13_2P_256x32_c2_bm_bist
+SRAM                     := $(SRAM_MASTER)
+
+# Cells and technology as the platform gives them, which sign-off reads too;
+# the two-port SRAM comes from the kit.
+export TECH_LEF          := $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+export SC_LEF            := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+export MACRO_LEF_FILES   := $(KIT_DIR)/sg13g2_sram/lef/$(SRAM).lef
+export LIB_FILES         := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+export FAST_LIB_FILES    := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+export TYP_LIB_FILES     := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+export MACRO_LIB_FILES   := $(KIT_DIR)/sg13g2_sram/lib/$(SRAM)_slow_1p08V_125C.lib
+export MACRO_FAST_LIB_FILES := $(KIT_DIR)/sg13g2_sram/lib/$(SRAM)_fast_1p32V_m55C.lib
+export MACRO_TYP_LIB_FILES  := $(KIT_DIR)/sg13g2_sram/lib/$(SRAM)_typ_1p20V_25C.lib
+export SETRC_FILE        := $(PLATFORM_DIR)/setRC.tcl
+export RCX_RULES         := $(PLATFORM_DIR)/rcx_patterns.rules
+
+# Scan flops come in after synthesis, the clock gate only where the RTL names
+# it, and sg13g2_dfrbp_2 is left out as in the platform's own list. Pads stay
+# barred, should a pad library ever be read beside the cells.
+export DONT_USE_CELLS    := sg13g2_sdf* sg13g2_slgcp_1 sg13g2_lgcp_1 sg13g2_dfrbp_2 \
+                            sg13g2_sighold sg13g2_antennanp sg13g2_fill_* sg13g2_decap_* \
+                            sg13g2_dlhq_* sg13g2_dlhr_* sg13g2_dlhrq_* sg13g2_dllr_* sg13g2_dllrq_* \
+                            sg13g2_ebufn_* sg13g2_einvn_* sg13g2_IOPad*
+export TIEHI_CELL_AND_PORT := sg13g2_tiehi L_HI
+export TIELO_CELL_AND_PORT := sg13g2_tielo L_LO
+export CLOCK_GATE_CELL   := sg13g2_slgcp_1
+
+# Slow corner for setup, fast corner for hold
+export CORNERS           := slow fast
+
+# ------------------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------------------
+
+export SYNTH_EFFORT      := medium
+
+# ------------------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------------------
+
+export CORE_UTILIZATION  := 53
+export DIE_ASPECT_RATIO  := 1.25
+export CORE_MARGIN       := 10.08 11.34
+export PLACE_SITE        := CoreSite
+
+# North band share of the core height, above the SRAM column
+export NORTH_BAND_SHARE  := 0.30
+export SRAM_CHANNEL      := 75.6
+export SRAM_BACK_GAP     := 7.56
+export MACRO_PLACE_HALO  := 5.04
+
+# Largest number of loads on one tie cell
+export TIE_MAX_FANOUT    := 8
+
+# Pin pitches in routing tracks
+export PIN_TRACKS_NORTH  := 8
+export PIN_TRACKS_SOUTH  := 8
+export PIN_TRACKS_SIDE   := 4
+
+# ------------------------------------------------------------------------------
+# Power grid
+# ------------------------------------------------------------------------------
+
+export PDN_TCL           := flow/pdn.tcl
+
+# ------------------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------------------
+
+export PLACE_DENSITY     := 0.60
+
+# Scan chains: 0 to 6 on the pixel clock, 7 on the AXI clock
+export PIXEL_CLOCK       := clk
+export AXI_CLOCK         := aclk
+export SCAN_ENABLE       := scan_en
+export RESET_PORTS       := rst_n aresetn
+export SCAN_CHAINS_PIXEL := 7
+export SCAN_CHAINS_AXI   := 1
+
+# ------------------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------------------
+
+export MIN_ROUTING_LAYER := Metal1
+export MAX_ROUTING_LAYER := Metal5

@@ -1,0 +1,52 @@
+#!/usr/bin/env bash
+# ==============================================================================
+# ci.sh : the checks of every landing, counted
+# ==============================================================================
+set -u
+cd "$(dirname "$0")/.."
+
+config=signoff/ventoux_mac.toml
+logs=build/ci
+mkdir -p "$logs"
+passed=0
+failed=0
+
+step() {
+  local name=$1
+  shift
+  local started=$SECONDS
+  if "$@" > "$logs/$name.log" 2>&1; then
+    passed=$((passed + 1))
+    echo "PASS $name ($((SECONDS - started)) s)"
+  else
+    failed=$((failed + 1))
+    echo "FAIL $name ($((SECONDS - started)) s), last lines of $logs/$name.log:"
+    tail -n 15 "$logs/$name.log" | sed 's/^/    /'
+  fi
+}
+
+# A sign-off run passes here with PASS, OPEN or PARTIAL as its verdict
+signoff_step() {
+  local name=$1
+  shift
+  signoff run "$config" "$@" > "$logs/$name.verdict" 2>&1
+  local code=$?
+  cat "$logs/$name.verdict"
+  [ $code -eq 0 ] && tail -n 1 "$logs/$name.verdict" | grep -Eq '^SIGNOFF (PASS|OPEN|PARTIAL)'
+}
+
+# Model and function
+step model-selftest python3 model/test_model.py
+step signoff-function signoff_step function --only lock,design,bench,mutants --out build/signoff/ci-function
+
+# Flow through placement, then its netlist
+step flow make ci-flow
+step equivalence make equivalence
+step reset-xcheck-netlist make reset-xcheck
+step scan-shift make scan-shift
+step signoff-early signoff_step early --early build/ventoux_mac/place.def
+step floorplan-rules make check-floorplan
+step floorplan-rules-selftest make check-floorplan-selftest
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
