@@ -16,6 +16,9 @@
 #   - '<cyc> PN <sof> <sol> <pix_data>' drives the marks and data with pix_valid
 #     0 in that cycle. The marks must be ignored, and within a line the data is
 #     still taken.
+#   - A W or R record may end with a decimal hold count, the number of aclk
+#     edges for which the master keeps BREADY or RREADY low while the response
+#     is valid. The response must not change meanwhile.
 #   - '<cyc> WA <addr>' presents AW alone and '<cyc> WD <data> <strb> <resp>' W
 #     alone, each at the aclk edge cyc. The n-th WA and the n-th WD form one
 #     write, performed at the later of the two edges, whose BRESP must be resp.
@@ -217,13 +220,13 @@ class Case:
         self.stimulus.axi_reset = [(0, 0), (4, 1)]
         self.first_pixel = None
 
-    def write(self, cycle, address, data, strobe=0xF):
-        self.stimulus.write(cycle, address, data, strobe)
-        return cycle + AXI_STEP
+    def write(self, cycle, address, data, strobe=0xF, hold=0):
+        self.stimulus.write(cycle, address, data, strobe, hold)
+        return cycle + AXI_STEP + 2 * hold
 
-    def read(self, cycle, address):
-        self.stimulus.read(cycle, address)
-        return cycle + AXI_STEP
+    def read(self, cycle, address, hold=0):
+        self.stimulus.read(cycle, address, hold)
+        return cycle + AXI_STEP + 2 * hold
 
     def split_write(self, address_cycle, data_cycle, address, data, strobe=0xF):
         self.stimulus.split_write(address_cycle, data_cycle, address, data, strobe)
@@ -475,10 +478,10 @@ def run_period(fill_width):
     case.write(even(frame1 + 340), REG_STATUS, vm.PERIOD_CHANGE)
     case.read(even(frame1 + 360), REG_STATUS)
 
-    # frame 2 at the odd period after blanking, frame 3 at 176 too early: overrun and period change
+    # frame 2 at 255 after blanking, frame 3 one cycle early at 176: overrun and period change
     frame2 = starts[-1] + long_line
-    starts = frame(frame2, long_line, 5)
-    frame3 = starts[-1] + LINE
+    starts = frame(frame2, 255, 5)
+    frame3 = starts[-1] + 254
     starts = frame(frame3, LINE, 5)
     cycle = even(frame3 + 340)
     cycle = case.read(cycle, REG_STATUS)
@@ -521,6 +524,16 @@ def run_period(fill_width):
     # frame 9 after a vertical blanking longer than the line-gap counter
     frame9 = starts[-1] + 4400
     starts = frame(frame9, LINE, 5)
+
+    # frame 10 at the odd period abandoned by a short line, so the frame start
+    # less than Lm after its row 1 is no overrun
+    frame10 = starts[-1] + long_line
+    starts = frame(frame10, long_line, 2)
+    case.line(starts[-1] + 166, case.mixed_rows(1)[0], length=10)
+    frame11 = starts[-1] + 180
+    starts = frame(frame11, long_line, 5)
+    cycle = case.reads(even(frame11 + 200), [REG_STATUS])
+    case.write(cycle, REG_STATUS, vm.SHORT_LINE | vm.PERIOD_CHANGE)
 
     last = starts[-1] + 2 * LINE + vm.LATENCY_C + COLUMNS
     case.reads(even(last + 20), [REG_STATUS, REG_FRAME_COUNT])
@@ -717,6 +730,15 @@ def run_axi(fill_width):
     cycle = case.read(cycle, REG_CONF_FLOOR)
     cycle = case.read(cycle, REG_CONF_FLOOR)
 
+    # responses held by the master, and a write to the register under a held read
+    cycle = case.read(cycle, REG_LATENCY, hold=3)
+    case.read(cycle, REG_CONF_FLOOR, hold=2)
+    case.write(cycle + 2, REG_CONF_FLOOR, 0x5E, hold=2)
+    cycle += 16
+    cycle = case.write(cycle, 0x030, 0x5A5A5A5A, hold=1)
+    cycle = case.reads(cycle, [REG_CONF_FLOOR, REG_THRESHOLD + 36])
+    cycle = case.write(cycle, REG_CONF_FLOOR, 0x77)
+
     # AW and W in different edges, each order, the write in the later edge
     case.read(cycle + 4, REG_CONF_FLOOR)
     cycle = case.split_write(cycle, cycle + 4, REG_CONF_FLOOR, 0x3C)
@@ -754,8 +776,25 @@ def run_axi(fill_width):
     return case
 
 
+def run_longline(fill_width):
+    case = Case("longline", fill_width, 9)
+    config = Config(enable=1, frame_rows=4, conf_floor=40, thresholds=[80] * 16)
+    case.program(8, config_writes(config) + [(REG_APPLY, ARM | 0)])
+
+    # row 3 comes 5000 cycles after row 2, so Lm becomes 5000 and times the tail rows
+    long_gap = 5000
+    starts = [400, 400 + LINE, 400 + 2 * LINE, 400 + 2 * LINE + long_gap]
+    for index, start in enumerate(starts):
+        case.line(start, case.mixed_rows(1)[0], sof=index == 0, config=config)
+    case.reads(even(starts[-1] + 400), [REG_STATUS])
+
+    last = starts[-1] + 2 * long_gap + vm.LATENCY_C + COLUMNS
+    case.reads(even(last + 20), [REG_STATUS, REG_FRAME_COUNT])
+    return case
+
+
 RUNS = [run_workload, run_classes, run_config, run_period, run_pixreset, run_axireset,
-        run_ends, run_axi]
+        run_ends, run_axi, run_longline]
 
 
 # ==============================================================================
@@ -790,6 +829,8 @@ def stimulus_records(stimulus, end):
             text = f"{op.cycle} W {op.address:03x} {op.data & 0xFFFFFFFF:08x} {op.strobe:x} {op.response}"
         else:
             text = f"{op.cycle} R {op.address:03x} {op.read_data:08x} {op.response}"
+        if op.hold:
+            text += f" {op.hold}"
         records.append((op.cycle, op.kind, text))
     records.append((end, "END", f"{end} END"))
     records.sort(key=lambda record: (record[0], STIM_ORDER[record[1]]))

@@ -314,6 +314,7 @@ class AxiOp:
     read_data: int = None
     address_cycle: int = None
     data_cycle: int = None
+    hold: int = 0
 
     def first_cycle(self):
         if self.address_cycle is None:
@@ -343,8 +344,9 @@ class Stimulus:
             raise ValueError(f"two pixels in cycle {cycle}")
         self.idle_pixels[cycle] = (sof, sol, data)
 
-    def write(self, cycle, address, data, strobe=0xF):
-        op = AxiOp(cycle, "W", address, data, strobe)
+    def write(self, cycle, address, data, strobe=0xF, hold=0):
+        """hold: aclk edges that BVALID waits for BREADY."""
+        op = AxiOp(cycle, "W", address, data, strobe, hold=hold)
         self.axi.append(op)
         return op
 
@@ -355,8 +357,9 @@ class Stimulus:
         self.axi.append(op)
         return op
 
-    def read(self, cycle, address):
-        op = AxiOp(cycle, "R", address)
+    def read(self, cycle, address, hold=0):
+        """hold: aclk edges that RVALID waits for RREADY."""
+        op = AxiOp(cycle, "R", address, hold=hold)
         self.axi.append(op)
         return op
 
@@ -813,7 +816,7 @@ class _Simulation:
             if self.axi_in_reset(edge):
                 self.hazards.append(f"{where}: AXI domain in reset")
             for start in self.axi_reset_starts:
-                if 0 < start - edge <= AXI_SPACING:
+                if 0 < start - edge <= AXI_SPACING + 2 * op.hold:
                     self.hazards.append(f"{where}: response meets an AXI reset")
             first = op.first_cycle()
             if first % 2:
@@ -823,7 +826,7 @@ class _Simulation:
             previous = last_cycle[op.kind]
             if previous is not None and first - previous < AXI_SPACING:
                 self.hazards.append(f"{where}: too close to the previous {op.kind}")
-            last_cycle[op.kind] = edge
+            last_cycle[op.kind] = edge + 2 * op.hold
 
             if op.address == REG_STATUS:
                 for event_edge, bits, window_start, window_end in self.status_events:
