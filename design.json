@@ -61,7 +61,8 @@
       "+test=pixreset",
       "+test=axireset",
       "+test=ends",
-      "+test=axi"
+      "+test=axi",
+      "+test=longline"
     ]
   },
   "spec": "doc/specification.rst",

@@ -13,6 +13,7 @@ from dataclasses import dataclass, field
 
 COLUMNS       = 160
 MIN_LINE      = 176
+MAX_LINE      = 4095
 LATENCY_C     = 216
 FRONT_LATENCY = 14
 MIN_ROWS      = 4
@@ -584,7 +585,7 @@ class _Simulation:
         frame = self.current
         if frame is None or frame.state != "active":
             return
-        interval = edge - self.previous_sol
+        interval = min(edge - self.previous_sol, MAX_LINE)
         if interval < MIN_LINE:
             self.line_event(edge, SHORT_LINE)
             frame.state = "abandoned"
