@@ -46,7 +46,7 @@ if ! verilator --binary --timing -j 4 --timescale 1ns/1ps \
 fi
 
 # runs
-tests=(workload classes config period pixreset axireset ends axi)
+tests=(workload classes config period pixreset axireset ends axi longline)
 if [ $# -gt 0 ]; then
   tests=("$@")
 fi
