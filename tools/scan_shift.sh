@@ -67,9 +67,9 @@ if [ -n "$def" ]; then
   if [ ! "$netlist" -nt "$def" ]; then
     command -v openroad > /dev/null || fail "openroad not found"
     cat > "$work/write_verilog.tcl" <<EOF
-read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
-read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
-read_lef $kit/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
+read_lef ${TECH_LEF:-$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef}
+read_lef ${SC_LEF:-$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef}
+read_lef ${MACRO_LEF_FILES:-$kit/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef}
 read_def $def
 write_verilog $netlist
 EOF
