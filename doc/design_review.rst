@@ -56,8 +56,8 @@ R8    The SRAM inputs need about 1 ns of hold at the  medium       The ten SRAM 
       about 0.8 ns of padding on each of 260 inputs.
 R9    A 40 um channel between two facing SRAMs        medium       Channels of about 75 um, one register for   global-route congestion map
       serves 744 pins, and its registers, delay                    each common write and address bit of two    in the run records
-      cells, ties and repeaters fill 58 to 70% of it               facing macros, and shared tie cells.
-      before keep-outs and up to 94% after them.
+      cells, ties and repeaters fill 58 to 70% of it               facing macros. Tie cells stay one per pin,
+      before keep-outs and up to 94% after them.                   as the layout repair splits shared ones.
 R10   The west and east exchange flops sit 1.2 mm     medium-low   The 132 exchange flops form one group       abutted-instance timing run
       apart, and a skew of 0.27 ns between them at                 balanced within about 30 ps, and the
       the fast corner makes the link of two abutted                exchange inputs take hold buffers at the

@@ -126,17 +126,22 @@ s_axi_rready    in       1  aclk   read data ready
 The scan ports are listed in this table. In functional operation
 ``scan_en`` and ``test_mode`` must be 0.
 
-===========  ===  =====  ==========  ==============================================
-Name         Dir  Width  Clock       Description
-===========  ===  =====  ==========  ==============================================
-scan_en      in       1  clk, aclk   shift enable, and test enable of every clock
-                                     gate
-test_mode    in       1  clk, aclk   disables the SRAMs and bypasses the reset
-                                     synchronizers
-scan_in      in       8  clk, aclk   chain inputs, each chain in one clock domain
-scan_out     out      8  clk, aclk   chain outputs, tied low in the RTL and driven
-                                     by the chains after stitching
-===========  ===  =====  ==========  ==============================================
+=============  ===  =====  ==========  ============================================
+Name           Dir  Width  Clock       Description
+=============  ===  =====  ==========  ============================================
+scan_en        in       1  clk, aclk   shift enable, and test enable of every clock
+                                       gate
+test_mode      in       1  clk, aclk   disables the SRAMs and bypasses the reset
+                                       synchronizers
+scan_in[6:0]   in       7  clk         inputs of chains 0 to 6
+scan_in[7]     in       1  aclk        input of chain 7
+scan_out[6:0]  out      7  clk         outputs of chains 0 to 6
+scan_out[7]    out      1  aclk        output of chain 7
+=============  ===  =====  ==========  ============================================
+
+Chains 0 to 6 hold the flops of ``clk`` and chain 7 those of ``aclk``.
+``scan_out`` is tied low in the RTL and is driven by the chains after
+stitching.
 
 
 2 Pixel input rules
@@ -157,6 +162,15 @@ ignored. The next frame may start exactly Lm cycles after the last row's
 ``pix_sol`` (no vertical blanking) or later, where Lm is the measured line
 period. Lines that break these rules set a STATUS bit and have the results
 given in "ventoux-mac specification", section 10.
+
+The line period is counted up to 4095 cycles. An interval longer than 4095
+cycles between two ``pix_sol`` of a frame is measured as 4095, so Lm
+saturates at 4095. Such a line is accepted, and it sets PERIOD_CHANGE only
+if 4095 differs from the Lm already known. With Lm at 4095 the two tail
+rows of a frame start 4095 and 8190 cycles after the last row's
+``pix_sol``, however long the lines really are. In-frame rows still start
+at the ``pix_sol`` of input row r + 2, so D = 2L + 216 holds for each of
+them.
 
 Frames are numbered by the count of ``pix_sof`` that the pixel domain
 samples while out of reset, whether the frame is enabled and accepted or
@@ -202,16 +216,17 @@ xe_in       t0 + 16 + j                     east neighbor's column j
 xw_in       t0 + 176 - H + j                west neighbor's column 160 - H + j
 ==========  ==============================  ==================================
 
-At FILL_WIDTH 5 (H = 2) this gives the cycles of this table.
+The block is built with FILL_WIDTH 7 (H = 3), which gives the cycles of
+this table.
 
-==========  ====================
+==========  =============================
 Port        Cycles
-==========  ====================
-xw_out      t0 + 15, t0 + 16
-xe_out      t0 + 173, t0 + 174
-xe_in       t0 + 16, t0 + 17
-xw_in       t0 + 174, t0 + 175
-==========  ====================
+==========  =============================
+xw_out      t0 + 15, t0 + 16, t0 + 17
+xe_out      t0 + 172, t0 + 173, t0 + 174
+xe_in       t0 + 16, t0 + 17, t0 + 18
+xw_in       t0 + 173, t0 + 174, t0 + 175
+==========  =============================
 
 A neighbor's word is used only if bit 32 is 1 in every one of that side's
 H expected cycles of the row. Otherwise the side's halo for the row is the
@@ -294,17 +309,30 @@ detected at the edge that samples the offending ``pix_sol`` or
 The port accepts one write and one read at a time, with the timing
 described here. The register behavior relies on it.
 
-A write is presented with AW and W together. AWREADY and WREADY are both 1
-whenever the AXI domain is out of reset and no write response is pending.
-The write is performed at the ``aclk`` edge at which AWVALID, AWREADY,
-WVALID and WREADY are all 1. BVALID is 1 from that edge and holds until an
-edge with BREADY 1, and AWREADY and WREADY are 0 meanwhile. A master must
-not present AW without W.
+AWREADY is 1 whenever the AXI domain is out of reset, no write response is
+pending and no write address is held. WREADY is 1 under the same
+conditions with no write data held. AW and W can be accepted at the same
+``aclk`` edge or at different edges, in either order. A channel that is
+accepted alone is held, and only its own READY falls until the other
+channel is accepted. The write is performed at the edge at which the
+second of the two channels is accepted, or at the edge that accepts both.
+BVALID is 1 from that edge and holds until an edge with BREADY 1, and
+AWREADY and WREADY are 0 meanwhile.
+
+Whether a write takes effect, and its response, are decided at the edge at
+which it is performed, from the registers as they were before that edge.
+For example, a write to a staged register whose address was accepted
+before ARM was set completes with SLVERR if ARM is 1 at the edge that
+accepts its data.
 
 ARREADY is 1 whenever the AXI domain is out of reset and no read response
 is pending. A read samples the register values at the accepting edge, as
 they were before any write performed at that edge. RVALID is 1 from that
 edge and holds until an edge with RREADY 1, and ARREADY is 0 meanwhile.
+
+BRESP is stable while BVALID is 1, and RDATA and RRESP are stable while
+RVALID is 1. The address, data and strobes of a channel are taken at its
+handshake, so the master can change them after it.
 
 Address bits 1 and 0 are ignored, so an address that is not a multiple
 of 4 selects the register of the word that contains it. Each byte lane of
@@ -353,8 +381,9 @@ Reset       Asserted (sampled low at k or j)       Released (sampled high at k o
 rst_n       exchange valid bits and ``res_valid``  a ``pix_sof`` in cycle k + 2 is
             0 from cycle k + 2, pixel and          accepted and is frame 0
             exchange inputs ignored
-aresetn     ready and valid outputs 0 from edge    a request presented at edge j + 2 is
-            j + 2, a pending response dropped      accepted
+aresetn     ready and valid outputs 0 from cycle   a request presented at edge j + 2 is
+            j + 1, a pending response and a held   accepted
+            write channel dropped
 ==========  =====================================  ======================================
 
 A pixel-domain reset returns the pipeline, the line timing, the frame
@@ -376,8 +405,11 @@ given in this table. An edge given in ``aclk`` is also a ``clk`` edge.
 ===========================================  ================================================
 Case                                         Outcome
 ===========================================  ================================================
-AXI read and write of one register accepted  the read returns the value before the write
-at the same edge
+AXI read accepted at the edge at which a     the read returns the value before the write
+write of the same register is performed
+AW and W of one write accepted at different  the write is performed at the later edge, and
+edges                                        a read accepted in between returns the value
+                                             before the write
 STATUS write of 1 and an event of the same   the event wins and the bit stays 1, and the
 bit at the same ``aclk`` edge                other bits written 1 are cleared
 read of STATUS or FRAME_COUNT at the edge    the read returns the value before the edge

@@ -37,8 +37,8 @@ Rounding is to nearest with ties away from zero, and results saturate.
 
 The pixel stream enters on the north edge and the results leave on the
 south edge. The units are listed in data-flow order in this table. The cell
-counts are planning estimates at a fill width of 5 and will be replaced by
-the counts of the first synthesis.
+counts are the planning estimates at a fill width of 5. The synthesized
+counts follow at the end of this section.
 
 =================  =========================================================  ================
 Unit               Function                                                   Cells (estimate)
@@ -72,10 +72,30 @@ clock domain.
 The sizing parameter is FILL_WIDTH, the number of window columns. The
 window always has 5 rows. A line-buffer row holds H = (FILL_WIDTH - 1) / 2
 halo columns on each side, so it holds WORDS = 160 + 2H words. FILL_WIDTH
-may be 3, 5 or 7. It is chosen at the first synthesis from the cell counts
-of all three widths, which are kept in the run records, and is currently 5.
-FILL_WIDTH, the line constants and the latency of every unit are constants
-of the RTL package.
+may be 3, 5 or 7. FILL_WIDTH, the line constants and the latency of every
+unit are constants of the RTL package.
+
+FILL_WIDTH was chosen by a trial synthesis of the whole block at each of
+the three widths, at the slow corner with the 7.299 ns clock and otherwise
+identical RTL. Its counts, from the run record "Run 001: trial synthesis
+and fill width", are given in this table. They are taken before scan
+replacement and tie cells, and the area includes the five SRAMs
+(481,333 um2).
+
+==========  ======  ==========  ==========
+FILL_WIDTH  Cells   Registers   Area (um2)
+==========  ======  ==========  ==========
+3           22,522       5,521     910,445
+5           23,916       5,732     931,525
+7           25,153       5,923     951,337
+==========  ======  ==========  ==========
+
+FILL_WIDTH is 7, the width that comes nearest the planned 31,000 cells, so
+H = 3 and WORDS = 166. Each step of two columns adds about 1,100 cells to
+the fill, because each window column's weighted sums are formed once and
+reused. The block lands below the plan mainly because the fill (about
+7,500 cells against 12,000) and the CORDIC (about 2,800 against 5,500) came
+out smaller than estimated. Nothing was added to reach a size.
 
 
 3 Pixel input and line timing
@@ -126,6 +146,8 @@ of horizontal blanking, and it must stay the same for as long as the block
 is enabled, across frames too. The pixel input measures it as Lm, the
 interval between consecutive accepted ``pix_sol`` of an enabled frame.
 After a pixel-domain reset Lm is unknown, and the first interval sets it.
+The interval is counted up to a limit, and the outcome of a longer one is
+given in "ventoux-mac interface", section 2.
 
 A frame has FRAME_ROWS lines (4 to 1023, reset value 480, and values below
 4 act as 4). Lines beyond FRAME_ROWS in a frame are ignored, with no check
@@ -248,8 +270,10 @@ reach C exactly::
 
 The budget is held at its tightest case, 28 at H = 3, so that any
 FILL_WIDTH fits. The exact values of F, FILL_LATENCY and CORDIC_LATENCY are
-constants of the RTL package, and P follows from them. The confidence and
-the class travel with the pixel through the fill and the CORDIC.
+constants of the RTL package, and P follows from them. With FILL_WIDTH 7
+the fill takes 10 edges and the CORDIC 8, so the three use 19 of the 28
+edges and ``result_output`` adds P = 9 stages. The confidence and the class
+travel with the pixel through the fill and the CORDIC.
 
 
 5 Line buffer
@@ -692,11 +716,13 @@ enabled while valid data is present.
 
 Scan is full, in eight chains on ``scan_in[7:0]`` and ``scan_out[7:0]``.
 Every chain holds flops of one clock domain only, and the pixel-domain
-chains differ in length by at most 10%. The number of chains in each domain
-follows from the flop counts of the first synthesis. Flops are swapped to
-scan flops after the floorplan and stitched by location after the first
-global placement. The scan ports exist in the RTL, with ``scan_out`` tied
-low there.
+chains differ in length by at most 10%. Chains 0 to 6 hold the ``clk``
+flops and chain 7 the ``aclk`` flops, a split that follows from the flop
+counts of the two domains. In the first placed run the seven ``clk``
+chains hold 766 or 767 flops each and chain 7 holds 567, 5,933 scan flops
+in all. Flops are swapped to scan flops before the floorplan sizes the
+outline and stitched by location after the first global placement. The
+scan ports exist in the RTL, with ``scan_out`` tied low there.
 
 
 12 Floorplan
@@ -709,25 +735,35 @@ The outline (the die) is a rectangle whose height is exactly 1.25 times its
 width, and the core is derived from it with fixed margins. It is sized for
 a starting utilization of 53%, counted as the standard cells of the netlist
 that the floorplan places, after scan replacement and with the tie cells,
-plus the five SRAMs, over the core area. This table derives the size from
-the planning estimates, which the first placed netlist replaces.
+plus the five SRAMs, over the core area. The die width w solves
+(w - 2mx)(1.25w - 2my) = placed area / 0.53 for the margins mx and my, and
+is rounded up to a multiple of 0.96 um so that both sides of the die lie on
+the routing grid. The core height is then cut down to a whole number of
+3.78 um rows.
 
-=========================================  ===============================  =========
+This table gives the sizes of the first placed run of the full netlist at
+FILL_WIDTH 7. They come from that run and are not yet the frozen outline,
+which is recorded at RTL freeze.
+
+=========================================  ===============================  ==================
 Quantity                                   Value                            Basis
-=========================================  ===============================  =========
-standard cells placed, with scan flops     about 680,000 um2                estimate
-and tie cells
+=========================================  ===============================  ==================
+standard cells placed, with 5,933 scan     570,692 um2                      first placed run
+flops and 2,016 tie cells
 five SRAMs of 702.83 x 136.97 um           481,333 um2                      macro
-placed area                                about 1,161,000 um2              estimate
-core area at 53% utilization               about 2,191,000 um2              estimate
-die at height 1.25 x width                 about 1.34 mm x 1.67 mm          estimate
+placed area                                1,052,025 um2                    first placed run
+margins, x and y                           10.08 um and 11.34 um            setting
+core                                       1259.52 x 1576.26 um (417 rows)  first placed run
+core area                                  1,985,331 um2                    first placed run
+utilization at the floorplan               53.0%                            first placed run
+die at height 1.25 x width                 1279.68 x 1599.60 um             first placed run
 frozen outline                             to be recorded at RTL freeze
-=========================================  ===============================  =========
+=========================================  ===============================  ==================
 
-The cell area includes the scan replacement of about 4,000 to 5,000 flops
-(16.3 um2 each) and the tie cells of the 254 tied inputs of each SRAM
-(about 9,000 um2). Sized without them the block would start at 57 to 58%.
-The outline is fixed at RTL freeze.
+Every flop is replaced by its scan twin (14.5 um2 larger for the
+sg13g2_dfrbpq flops that synthesis uses) and the tie nets are split before
+the outline is sized, so the 53% holds for the netlist that is actually
+placed. The outline is fixed at RTL freeze.
 
 12.2 SRAM column
 ----------------
@@ -746,18 +782,46 @@ S3    MX           channel 2, shared with S2
 S4    R0           south band
 ====  ===========  ==========================================
 
-Each channel is about 75 um high and holds the SRAM-side registers of the
-two macros that face it. The write data, write address and read address
-are common to all five SRAMs, and the pins of two facing macros line up in
-x, so one register drives both. The BIST and delay inputs are tied from
-shared tie cells. The back edges of S1 and S2, and of S3 and S4, are
-separated by a halo only. The five macros (684.9 um) and the two channels
-(150 um) with these halos make a column of about 0.86 mm.
+Each channel holds the SRAM-side registers of the two macros that face it.
+The write data, write address and read address are common to all five
+SRAMs, and the pins of two facing macros line up in x, so one register
+drives both. Every tied SRAM input (254 on each macro, for BIST, byte mask,
+delay and the unused port directions) has a tie cell of its own beside the
+pin, because the router's repair splits a shared tie net anyway. The
+asynchronous reset pins of the flops are unused, because every reset acts
+through the D input, and are tied high in groups of up to 8 neighboring
+flops, one tie cell to a group.
+
+The channels are set to 75.6 um and the back-to-back gaps to 7.56 um. Each
+macro is then placed on the row grid, rounded down, which widens every gap.
+This table gives the core from north to south as placed in the first
+placed run, in die coordinates.
+
+==========  ===================  ===========
+Part        y (um)               Height (um)
+==========  ===================  ===========
+north band  1114.72 to 1587.60        472.88
+S0          975.24 to 1112.21         136.97
+channel 1   896.75 to 975.24           78.49
+S1          759.78 to 896.75          136.97
+gap         749.33 to 759.78           10.45
+S2          612.36 to 749.33          136.97
+channel 2   533.87 to 612.36           78.49
+S3          396.90 to 533.87          136.97
+gap         386.45 to 396.90           10.45
+S4          249.48 to 386.45          136.97
+south band  11.34 to 249.48           238.14
+==========  ===================  ===========
+
+The north band is 30% of the core height, and S0 sits 2.51 um below it. A
+back-to-back gap holds little more than the two 5.04 um placement halos of
+the macros.
 
 A channel serves 744 pins and needs about 16,000 to 20,000 um2 of
 registers, delay cells, ties and repeaters (estimate). That fills 30 to 38%
 of a 75 um channel (52,700 um2) before keep-outs, where a 40 um channel
-would have been 58 to 70% full.
+would have been 58 to 70% full. As placed, a channel of 78.49 um offers
+55,200 um2.
 
 12.3 Bands and pins
 -------------------

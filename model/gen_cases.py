@@ -781,7 +781,7 @@ def run_longline(fill_width):
     config = Config(enable=1, frame_rows=4, conf_floor=40, thresholds=[80] * 16)
     case.program(8, config_writes(config) + [(REG_APPLY, ARM | 0)])
 
-    # row 3 comes 5000 cycles after row 2, so Lm becomes 5000 and times the tail rows
+    # row 3 comes 5000 cycles after row 2, which is measured as 4095 and times the tail rows
     long_gap = 5000
     starts = [400, 400 + LINE, 400 + 2 * LINE, 400 + 2 * LINE + long_gap]
     for index, start in enumerate(starts):
