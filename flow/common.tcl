@@ -50,7 +50,7 @@ proc read_constraints {} {
     read_sdc [setting SDC_FILE]
     set scan_enable [get_ports [setting SCAN_ENABLE]]
     unset_case_analysis $scan_enable
-    set_input_delay 0.0 -clock [get_clocks [setting PIXEL_CLOCK]] $scan_enable
+    set_input_delay 0.0 {*}[at_mean_arrival [setting PIXEL_CLOCK]] $scan_enable
     source [setting SETRC_FILE]
     set_dont_use [get_lib_cells -quiet [setting DONT_USE_CELLS]]
 }
