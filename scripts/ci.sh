@@ -37,7 +37,7 @@ signoff_step() {
 
 # Model and function
 step model-selftest python3 model/test_model.py
-step signoff-function signoff_step function --only lock,design,bench,mutants --out build/signoff/ci-function
+step signoff-function signoff_step function --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
 
 # Flow through placement, then its netlist
 step flow make ci-flow
