@@ -136,11 +136,12 @@ module solver
   // -------------------------------------------------------------------------
   // Each divider stage holds the partial remainder and a shift word. The shift
   // word starts as the low dividend bits and fills with quotient bits.
-  logic [5:0]  remainder  [0:DIVIDE_STAGES][2];
-  logic [11:0] shift      [0:DIVIDE_STAGES][2];
-  logic [5:0]  weight_sum [0:DIVIDE_STAGES][2];
-  logic        negative   [0:DIVIDE_STAGES][2];
-  logic [1:0]  code       [0:DIVIDE_STAGES];
+  // Packed, since stage 0 and the divider stages sit on different gated clocks
+  logic [0:DIVIDE_STAGES][1:0][5:0]  remainder;
+  logic [0:DIVIDE_STAGES][1:0][11:0] shift;
+  logic [0:DIVIDE_STAGES][1:0][5:0]  weight_sum;
+  logic [0:DIVIDE_STAGES][1:0]       negative;
+  logic [0:DIVIDE_STAGES][1:0]       code;
 
   logic [17:0] dividend [2];
 

@@ -105,11 +105,6 @@ from   = ["rst_n", "aresetn"]
 modes  = ["func"]
 reason = "reset pins, asserted asynchronously, each sampled by the two flops of reset_sync"
 
-[[crossing]]
-scheme = "other"
-from   = ["rst_n", "aresetn"]
-modes  = ["shift"]
-reason = "test_mode bypasses reset_sync, and the tester holds both reset pins while it shifts"
 
 # ------------------------------------------------------------------------------
 # Coverage
