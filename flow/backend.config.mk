@@ -10,18 +10,27 @@ export CTS_BUFFERS               := sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g
 export CTS_CLUSTER_SIZE          := 8
 export CTS_MAX_SKEW              := 0.15
 
-# Mean register arrival at the slow corner, in the 2.2 to 2.7 ns window
-export CLOCK_INSERTION           := 2.60
-export CLOCK_INSERTION_TOLERANCE := 0.05
+# Mean register arrival at the slow corner, in the 2.2 to 2.7 ns window, as
+# timed on global routes, which read about 0.05 ns later than the extracted
+# layout
+export CLOCK_INSERTION           := 2.63
+export CLOCK_INSERTION_TOLERANCE := 0.04
+# Latest register arrival kept within this of the clock's mean
+export CLOCK_SPREAD              := 0.08
 
-# Delay cells of the root and SRAM chains, longest first
-export ROOT_DELAY_CELLS          := sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 \
-                                    sg13g2_dlygate4sd1_1 sg13g2_buf_2
+# Delay cells of the root and SRAM chains, longest first, and the buffer
+# that ends a root chain. Chains of the shorter cells can be trimmed in
+# steps of 0.1 ns.
+export ROOT_DELAY_CELLS          := sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2
+export ROOT_BUFFER               := sg13g2_buf_8
 
-# SRAM clock pins run ahead of the registers, on a branch that taps the tree
-# at a net arriving at least the reserve before them
-export SRAM_CLOCK_LEAD           := 0.35
-export SRAM_BRANCH_RESERVE       := 0.60
+# SRAM clock pins run ahead of the registers, on branches that tap the tree
+# at a net arriving at least the reserve before them, and hold at least the
+# chain range in delay cells. On global routes the lead reads about 0.03 ns
+# above the extracted layout's.
+export SRAM_CLOCK_LEAD           := 0.33
+export SRAM_BRANCH_RESERVE       := 0.30
+export SRAM_CHAIN_RANGE          := 0.15
 export SRAM_CLOCK_DRIVER         := sg13g2_buf_8
 export SRAM_CLOCK_BUFFER         := sg13g2_buf_4
 
@@ -40,6 +49,10 @@ export HOLD_SLACK_MARGIN         := 0.10
 
 # Share of each layer's tracks that global routing leaves free
 export GRT_LAYER_ADJUSTMENTS     := Metal1 0.80 Metal2 0.65 Metal3 0.50 Metal4 0.15 Metal5 0.15
+# Worst slack at global route from which detailed routing starts
+export GRT_SETUP_LIMIT           := -0.05
+export GRT_HOLD_LIMIT            := -0.02
+
 export ANTENNA_DIODE             := sg13g2_antennanp
 export ANTENNA_MARGIN            := 10
 export FILL_CELLS                := sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1

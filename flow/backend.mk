@@ -13,35 +13,36 @@ REPORTS      := $(BUILD_DIR)/reports
 # Content stamps
 # ------------------------------------------------------------------------------
 
-BACKEND_SCRIPTS := flow/clocks.tcl flow/backend.config.mk tools/backend.mk $(PNR_SETTINGS_TCL) \
-                   $(LAYOUT_SCRIPTS)
+BACKEND_SCRIPTS := flow/clocks.tcl $(PNR_SETTINGS_TCL) $(LAYOUT_SCRIPTS)
 
 CTS_INPUTS      := flow/cts.tcl $(BACKEND_SCRIPTS)
 ROUTE_INPUTS    := flow/route.tcl $(BACKEND_SCRIPTS)
-FINISH_INPUTS   := flow/finish.tcl flow/merge_gds.py $(BACKEND_SCRIPTS)
+FINISH_INPUTS   := flow/finish.tcl $(BACKEND_SCRIPTS)
 VIEWS_INPUTS    := flow/views.tcl $(BACKEND_SCRIPTS)
 
-CTS_SETTINGS    := CTS_BUFFERS CTS_CLUSTER_SIZE CTS_MAX_SKEW CTS_TOOL_OPTIONS CLOCK_INSERTION \
-                   CLOCK_INSERTION_TOLERANCE ROOT_DELAY_CELLS SRAM_CLOCK_LEAD SRAM_BRANCH_RESERVE \
-                   SRAM_CLOCK_DRIVER SRAM_CLOCK_BUFFER EXCHANGE_REGISTERS EXCHANGE_SKEW \
-                   SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN PIXEL_CLOCK AXI_CLOCK SRAM_MASTER \
+CLOCK_SETTINGS  := CTS_BUFFERS CLOCK_INSERTION CLOCK_INSERTION_TOLERANCE CLOCK_SPREAD ROOT_DELAY_CELLS \
+                   SRAM_CLOCK_LEAD EXCHANGE_REGISTERS EXCHANGE_SKEW PIXEL_CLOCK AXI_CLOCK \
+                   GRT_LAYER_ADJUSTMENTS SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN \
                    MIN_ROUTING_LAYER MAX_ROUTING_LAYER
-ROUTE_SETTINGS  := GRT_LAYER_ADJUSTMENTS ANTENNA_DIODE ANTENNA_MARGIN FILL_CELLS \
-                   SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN MIN_ROUTING_LAYER MAX_ROUTING_LAYER
-FINISH_SETTINGS := RCX_RULES SPEF_CORNERS GDS_FILES KLAYOUT_TECH_FILE EXCHANGE_REGISTERS
+CTS_SETTINGS    := $(CLOCK_SETTINGS) CTS_CLUSTER_SIZE CTS_MAX_SKEW CTS_TOOL_OPTIONS ROOT_BUFFER \
+                   SRAM_BRANCH_RESERVE SRAM_CHAIN_RANGE SRAM_CLOCK_DRIVER SRAM_CLOCK_BUFFER \
+                   SRAM_CHANNEL MACRO_PLACE_HALO
+ROUTE_SETTINGS  := $(CLOCK_SETTINGS) GRT_SETUP_LIMIT GRT_HOLD_LIMIT ANTENNA_DIODE ANTENNA_MARGIN \
+                   FILL_CELLS
+FINISH_SETTINGS := RCX_RULES SPEF_CORNERS FILL_CELLS EXCHANGE_REGISTERS
 VIEWS_SETTINGS  := VIEW_CORNERS SPEF_CORNERS
 
 $(STAMPS)/cts: FORCE
-	$(call stamp,$(CTS_INPUTS),$(CTS_SETTINGS) $(PLATFORM_SETTINGS))
+	$(call stamp,$(CTS_INPUTS),$(CTS_SETTINGS) $(LAYOUT_SETTINGS) $(PLATFORM_SETTINGS))
 
 $(STAMPS)/route: FORCE
-	$(call stamp,$(ROUTE_INPUTS),$(ROUTE_SETTINGS) $(PLATFORM_SETTINGS))
+	$(call stamp,$(ROUTE_INPUTS),$(ROUTE_SETTINGS) $(LAYOUT_SETTINGS) $(PLATFORM_SETTINGS))
 
 $(STAMPS)/finish: FORCE
-	$(call stamp,$(FINISH_INPUTS),$(FINISH_SETTINGS) $(PLATFORM_SETTINGS))
+	$(call stamp,$(FINISH_INPUTS),$(FINISH_SETTINGS) $(LAYOUT_SETTINGS) $(PLATFORM_SETTINGS))
 
 $(STAMPS)/views: FORCE
-	$(call stamp,$(VIEWS_INPUTS),$(VIEWS_SETTINGS) $(PLATFORM_SETTINGS))
+	$(call stamp,$(VIEWS_INPUTS),$(VIEWS_SETTINGS) $(LAYOUT_SETTINGS) $(PLATFORM_SETTINGS))
 
 # ------------------------------------------------------------------------------
 # Stages
@@ -50,19 +51,24 @@ $(STAMPS)/views: FORCE
 .PHONY: cts route finish views
 
 cts: $(BUILD_DIR)/cts.odb $(BUILD_DIR)/cts.png
-route: $(BUILD_DIR)/route.odb $(BUILD_DIR)/route.png
+route: $(BUILD_DIR)/route.odb $(BUILD_DIR)/route.png $(BUILD_DIR)/route.congestion.png
 finish: $(BUILD_DIR)/final.gds $(BUILD_DIR)/final.png
-views: $(VIEWS)/$(DESIGN_TOP).lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN_TOP)_$(corner).lib)
+views: $(foreach suffix,.lef .v .gds .sdc $(foreach corner,$(VIEW_CORNERS),_$(corner).lib _$(corner).spef), \
+           $(VIEWS)/$(DESIGN_TOP)$(suffix))
 
 $(BUILD_DIR)/cts.odb: $(BUILD_DIR)/place.odb $(STAMPS)/cts
 	@mkdir -p $(LOGS)
 	$(PNR_RUN) flow/cts.tcl 2>&1 | tee $(LOGS)/cts.log
 
-# Global routing also leaves its congestion map, drawn from the DEF of the
-# tree by the picture tool's own global router with the same settings.
 $(BUILD_DIR)/route.odb: $(BUILD_DIR)/cts.odb $(STAMPS)/route
 	@mkdir -p $(LOGS)
 	$(PNR_RUN) flow/route.tcl 2>&1 | tee $(LOGS)/route.log
+
+# Gcells over capacity at the last global route, over the outline and SRAMs
+$(BUILD_DIR)/route.congestion.png: $(BUILD_DIR)/route.odb flow/congestion_map.py
+	$(KLAYOUT) -zz -r flow/congestion_map.py -rd def_file=$(BUILD_DIR)/route.def \
+	    -rd lef_files="$(MACRO_LEF_FILES)" -rd report=$(REPORTS)/route.congestion.rpt \
+	    -rd out=$@ 2>&1 | tee $(LOGS)/congestion_map.log
 
 $(BUILD_DIR)/final.odb: $(BUILD_DIR)/route.odb $(STAMPS)/finish
 	@mkdir -p $(LOGS)
@@ -70,10 +76,10 @@ $(BUILD_DIR)/final.odb: $(BUILD_DIR)/route.odb $(STAMPS)/finish
 
 $(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.odb flow/merge_gds.py
 	$(KLAYOUT) -zz -r flow/merge_gds.py \
-	    -rd tech=$(KLAYOUT_TECH_FILE) -rd map=$(PLATFORM_DIR)/sg13g2.map \
-	    -rd lefs="$(TECH_LEF) $(SC_LEF) $(MACRO_LEF_FILES)" -rd gds="$(GDS_FILES)" \
-	    -rd def=$(BUILD_DIR)/final.def -rd top=$(DESIGN_TOP) -rd out=$@ \
-	    2>&1 | tee $(LOGS)/gds.log
+	    -rd tech=$(KLAYOUT_TECH_FILE) -rd layer_map=$(PLATFORM_DIR)/sg13g2.map \
+	    -rd lef_files="$(abspath $(TECH_LEF) $(SC_LEF) $(MACRO_LEF_FILES))" \
+	    -rd gds_files="$(GDS_FILES)" -rd def_file=$(BUILD_DIR)/final.def \
+	    -rd top=$(DESIGN_TOP) -rd out=$@ 2>&1 | tee $(LOGS)/gds.log
 
 # ------------------------------------------------------------------------------
 # Hand-off views
@@ -85,7 +91,8 @@ $(VIEWS)/$(DESIGN_TOP).sdc: $(SDC_FILE)
 	@mkdir -p $(@D)
 	grep -v '^set_driving_cell' $< > $@
 
-# Each corner is written in a session of its own, with that corner alone loaded
+# Each corner's model is written in a session of its own, with that corner
+# alone loaded
 $(VIEWS)/$(DESIGN_TOP)_%.lib: $(BUILD_DIR)/final.odb $(VIEWS)/$(DESIGN_TOP).sdc $(STAMPS)/views
 	@mkdir -p $(LOGS)
 	CORNERS=$* SDC_FILE=$(VIEWS)/$(DESIGN_TOP).sdc VIEW_FILE=$@ \
@@ -94,3 +101,15 @@ $(VIEWS)/$(DESIGN_TOP)_%.lib: $(BUILD_DIR)/final.odb $(VIEWS)/$(DESIGN_TOP).sdc 
 $(VIEWS)/$(DESIGN_TOP).lef: $(BUILD_DIR)/final.odb $(STAMPS)/views
 	@mkdir -p $(LOGS) $(@D)
 	CORNERS=slow VIEW_FILE=$@ $(PNR_RUN) flow/views.tcl 2>&1 | tee $(LOGS)/views_lef.log
+
+$(VIEWS)/$(DESIGN_TOP)_%.spef: $(BUILD_DIR)/final.odb
+	@mkdir -p $(@D)
+	cp $(BUILD_DIR)/final_$*.spef $@
+
+$(VIEWS)/$(DESIGN_TOP).v: $(BUILD_DIR)/final.odb
+	@mkdir -p $(@D)
+	cp $(BUILD_DIR)/final.v $@
+
+$(VIEWS)/$(DESIGN_TOP).gds: $(BUILD_DIR)/final.gds
+	@mkdir -p $(@D)
+	cp $< $@

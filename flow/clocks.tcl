@@ -6,6 +6,14 @@
 # Sinks and arrivals
 # ------------------------------------------------------------------------------
 
+proc microns {point} {
+    return [lmap value $point { expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])} }]
+}
+
+proc mean {values} {
+    return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
 # Rising-edge arrival at a pin at one corner: {clock midway early late}. The
 # midway between early and late is what the port budgets count from.
 proc clock_arrival {pin corner} {
@@ -40,7 +48,7 @@ proc clock_sinks {} {
     set sinks {}
     foreach pin [all_registers -clock_pins -edge_triggered] {
         set cell [get_cells -of_objects $pin]
-        if {[get_property $cell ref_name] eq [setting CLOCK_GATE_CELL]} continue
+        if {[get_property $cell ref_name] in [list [setting CLOCK_GATE_CELL] [setting SRAM_MASTER]]} continue
         set group [expr {[is_exchange_register [get_full_name $cell]] ? "exchange" : "registers"}]
         lappend sinks [list $pin $group]
     }
@@ -65,6 +73,14 @@ proc sink_arrivals {corner {sinks {}}} {
         }
     }
     return $found
+}
+
+proc mean_pin_arrival {corner pins} {
+    set sum 0.0
+    foreach pin $pins {
+        set sum [expr {$sum + [lindex [clock_arrival $pin $corner] 1]}]
+    }
+    return [expr {$sum / [llength $pins]}]
 }
 
 proc mean_arrival {corner clock groups} {
@@ -117,8 +133,17 @@ proc report_clock_sinks {corners file} {
 }
 
 # ------------------------------------------------------------------------------
-# Delay chains
+# Tree edits
 # ------------------------------------------------------------------------------
+
+# Runs an edit of the clock nets and times it on global routes: the nets that
+# the edit touched are routed again, the rest keep their routes.
+proc on_routes {body} {
+    global_route -start_incremental
+    uplevel 1 $body
+    global_route -end_incremental
+    estimate_parasitics -global_routing
+}
 
 proc net_driver {net} {
     foreach iterm [$net getITerms] {
@@ -127,18 +152,101 @@ proc net_driver {net} {
     return NULL
 }
 
-# Takes out a cell that insert_buffer put behind a net, and gives the net its
-# loads back
-proc remove_chain_cell {inst} {
-    set input [[$inst findITerm A] getNet]
+proc is_tree_buffer {inst} {
+    return [expr {[[$inst getMaster] getName] in [setting CTS_BUFFERS]}]
+}
+
+# Nets of the buffer tree below a net, the net included, in order of depth
+proc tree_nets {net} {
+    set nets [list $net]
+    for {set i 0} {$i < [llength $nets]} {incr i} {
+        foreach iterm [[lindex $nets $i] getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm isInputSignal] && [is_tree_buffer $inst]} {
+                lappend nets [[$inst findITerm X] getNet]
+            }
+        }
+    }
+    return $nets
+}
+
+# Nets of the buffer tree above a net, nearest first, up to a clock port or
+# a gate
+proc tree_ancestors {net} {
+    set nets {}
+    while {[set source [net_driver $net]] ne "NULL" && [is_tree_buffer [$source getInst]]} {
+        set net [[[$source getInst] findITerm A] getNet]
+        lappend nets $net
+    }
+    return $nets
+}
+
+# Clock pins of the registers below a net, through the buffer tree
+proc tree_sinks {net} {
+    set pins {}
+    foreach tree_net [tree_nets $net] {
+        foreach iterm [$tree_net getITerms] {
+            set inst [$iterm getInst]
+            if {![$iterm isInputSignal] || [is_tree_buffer $inst]} continue
+            if {[[$inst getMaster] getName] eq [setting CLOCK_GATE_CELL]} continue
+            lappend pins [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+        }
+    }
+    return $pins
+}
+
+# Tree buffers from the driver of a pin's net up to a clock port or a gate
+proc tree_path {pin} {
+    set net [[ord::get_db_block] findNet [get_full_name [get_nets -of_objects $pin]]]
+    set buffers {}
+    foreach net [concat [list $net] [tree_ancestors $net]] {
+        set source [net_driver $net]
+        if {$source ne "NULL" && [is_tree_buffer [$source getInst]]} {
+            lappend buffers [$source getInst]
+        }
+    }
+    return $buffers
+}
+
+# {pin arrival} of the latest of the pins at one corner
+proc latest_pin {pins corner} {
+    set latest {}
+    foreach pin $pins {
+        set arrival [lindex [clock_arrival $pin $corner] 1]
+        if {![llength $latest] || $arrival > [lindex $latest 1]} {
+            set latest [list $pin $arrival]
+        }
+    }
+    return $latest
+}
+
+proc net_has_room {net} {
+    return [expr {[llength [$net getITerms]] <= [setting CTS_CLUSTER_SIZE]}]
+}
+
+# ------------------------------------------------------------------------------
+# Delay chains
+# ------------------------------------------------------------------------------
+
+# Takes out a cell that insert_buffer put on a net. The tool may leave the
+# net on either side of the new cell, so whatever the other side holds moves
+# back onto the net that is kept.
+proc remove_chain_cell {inst keep} {
+    set input  [[$inst findITerm A] getNet]
     set output [[$inst findITerm X] getNet]
-    foreach iterm [$output getITerms] {
-        if {[$iterm getInst] eq $inst} continue
+    set other  [expr {$input eq $keep ? $output : $input}]
+    [$inst findITerm A] disconnect
+    [$inst findITerm X] disconnect
+    foreach iterm [$other getITerms] {
         $iterm disconnect
-        $iterm connect $input
+        $iterm connect $keep
+    }
+    foreach bterm [$other getBTerms] {
+        $bterm disconnect
+        $bterm connect $keep
     }
     odb::dbInst_destroy $inst
-    odb::dbNet_destroy $output
+    odb::dbNet_destroy $other
 }
 
 # Puts delay cells right behind the driver of a net until the measured mean
@@ -147,18 +255,17 @@ proc remove_chain_cell {inst} {
 # shorter one is tried. Returns the cells kept.
 proc grow_delay_chain {net cells measure target tolerance location name} {
     set kept {}
-    estimate_parasitics -placement
     set arrival [{*}$measure]
     foreach cell $cells {
         while {$target - $arrival > $tolerance} {
-            set inserted [insert_buffer -buffer_cell $cell -net [get_nets [$net getName]] \
-                -location $location -buffer_name $name -net_name $name]
+            on_routes {
+                set inserted [insert_buffer -buffer_cell $cell -net [get_nets [$net getName]] \
+                    -location $location -buffer_name $name -net_name $name]
+            }
             set inst [[ord::get_db_block] findInst [$inserted getName]]
-            estimate_parasitics -placement
             set after [{*}$measure]
             if {$after > $target + $tolerance} {
-                remove_chain_cell $inst
-                estimate_parasitics -placement
+                on_routes { remove_chain_cell $inst $net }
                 break
             }
             lappend kept $inst
@@ -168,4 +275,247 @@ proc grow_delay_chain {net cells measure target tolerance location name} {
         }
     }
     return $kept
+}
+
+# Swaps the cells of a standing chain among the delay cells, one at a time,
+# while that brings the measured arrival nearer the target
+proc tune_delay_chain {insts cells measure target tolerance} {
+    set error [expr {[{*}$measure] - $target}]
+    while {abs($error) > $tolerance} {
+        set best [list $error {} {}]
+        foreach inst $insts {
+            set cell [[$inst getMaster] getName]
+            foreach size $cells {
+                $inst swapMaster [[ord::get_db] findMaster $size]
+                set trial [expr {[{*}$measure] - $target}]
+                if {abs($trial) < abs([lindex $best 0]) - 0.001} {
+                    set best [list $trial $inst $size]
+                }
+            }
+            $inst swapMaster [[ord::get_db] findMaster $cell]
+        }
+        if {![llength [lindex $best 1]]} break
+        lassign $best error inst size
+        $inst swapMaster [[ord::get_db] findMaster $size]
+    }
+    return $error
+}
+
+proc insts_named {pattern} {
+    set insts {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match $pattern [$inst getName]]} { lappend insts $inst }
+    }
+    return $insts
+}
+
+# ------------------------------------------------------------------------------
+# Exchange registers
+# ------------------------------------------------------------------------------
+
+# The larger of both corners' spread of arrivals over the pins
+proc arrival_spread {pins} {
+    set spread 0.0
+    foreach corner {slow fast} {
+        set arrivals [lmap pin $pins { lindex [clock_arrival $pin $corner] 1 }]
+        set spread [expr {max($spread, [tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals])}]
+    }
+    return $spread
+}
+
+# The exchange registers of both edges launch and capture the links of two
+# abutted instances, which hold at the fast corner only if the whole group is
+# clocked within the exchange skew. Their leaf buffers and the buffers that
+# drive these are sized, one at a time, wherever that narrows the spread at
+# the worse corner. Returns the buffers.
+proc balance_exchange_registers {} {
+    set block [ord::get_db_block]
+    set pins {}
+    set buffers {}
+    foreach sink [clock_sinks] {
+        lassign $sink pin group
+        if {$group ne "exchange"} continue
+        lappend pins $pin
+        set source [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+        set inst [$block findInst [get_full_name [get_cells -of_objects $source]]]
+        if {$inst ni $buffers} { lappend buffers $inst }
+    }
+    foreach inst $buffers {
+        set parent [[net_driver [[$inst findITerm A] getNet]] getInst]
+        if {[is_tree_buffer $parent] && $parent ni $buffers} {
+            lappend buffers $parent
+        }
+    }
+
+    set spread [arrival_spread $pins]
+    for {set round 0} {$round < 3 && $spread > [setting EXCHANGE_SKEW]} {incr round} {
+        set before $spread
+        foreach inst $buffers {
+            set best [list $spread [[$inst getMaster] getName]]
+            foreach cell [setting CTS_BUFFERS] {
+                $inst swapMaster [[ord::get_db] findMaster $cell]
+                set trial [arrival_spread $pins]
+                if {$trial < [lindex $best 0]} {
+                    set best [list $trial $cell]
+                }
+            }
+            $inst swapMaster [[ord::get_db] findMaster [lindex $best 1]]
+            set spread [lindex $best 0]
+        }
+        if {$spread >= $before} break
+    }
+    puts [format "Exchange registers: spread %.3f ns" $spread]
+    return $buffers
+}
+
+# ------------------------------------------------------------------------------
+# Late branches
+# ------------------------------------------------------------------------------
+
+# The builder balances gated branches against free ones only coarsely, and
+# branches into the SRAM channels come out late on routes. Below each gate,
+# and below each port for the free registers, the buffers on the way to the
+# latest register are sized, one at a time, while that brings the latest one
+# nearer the clock's mean. Returns the buffers sized.
+proc size_late_branches {} {
+    set block [ord::get_db_block]
+    set means {}
+    foreach clock [list [setting PIXEL_CLOCK] [setting AXI_CLOCK]] {
+        dict set means $clock [mean_arrival slow $clock {registers exchange}]
+    }
+    set registers {}
+    foreach sink [clock_sinks] {
+        lassign $sink pin group
+        if {$group ne "sram"} { dict set registers [get_full_name $pin] 1 }
+    }
+
+    # Free registers hang below the root chain's buffer once there is one
+    set roots {}
+    foreach clock [dict keys $means] {
+        set buffer [lindex [insts_named ${clock}_root_buffer*] 0]
+        lappend roots [expr {[llength $buffer] ? [[$buffer findITerm X] getNet] : [[$block findBTerm $clock] getNet]}]
+    }
+    foreach gate [$block getInsts] {
+        if {[[$gate getMaster] getName] eq [setting CLOCK_GATE_CELL]} {
+            lappend roots [[$gate findITerm GCLK] getNet]
+        }
+    }
+
+    set sized {}
+    foreach root $roots {
+        set pins [lmap pin [tree_sinks $root] {
+            expr {[dict exists $registers [get_full_name $pin]] ? $pin : [continue]}
+        }]
+        set clock [lindex [clock_arrival [lindex $pins 0] slow] 0]
+        set limit [expr {[dict get $means $clock] + [setting CLOCK_SPREAD]}]
+        lassign [latest_pin $pins slow] latest arrival
+        while {$arrival > $limit} {
+            set best [list $arrival {} {}]
+            foreach inst [tree_path $latest] {
+                set cell [[$inst getMaster] getName]
+                foreach size [setting CTS_BUFFERS] {
+                    $inst swapMaster [[ord::get_db] findMaster $size]
+                    set trial [lindex [latest_pin $pins slow] 1]
+                    if {$trial < [lindex $best 0] - 0.001} {
+                        set best [list $trial $inst $size]
+                    }
+                }
+                $inst swapMaster [[ord::get_db] findMaster $cell]
+            }
+            if {![llength [lindex $best 1]]} break
+            lassign $best arrival inst size
+            $inst swapMaster [[ord::get_db] findMaster $size]
+            lappend sized $inst
+            set latest [lindex [latest_pin $pins slow] 0]
+        }
+        puts [format "%s: latest register %+.3f ns from the mean" [$root getName] \
+            [expr {$arrival - [dict get $means $clock]}]]
+    }
+    return [lsort -unique $sized]
+}
+
+# ------------------------------------------------------------------------------
+# Trim of the built tree
+# ------------------------------------------------------------------------------
+
+# Brings the standing tree back to its targets on the present routes: the
+# late branches within the spread, the root chains to the insertion delay,
+# each SRAM group to its lead, and the exchange registers within their skew. Cells are swapped in place, and a
+# chain grows only where swaps fall short; moved cells are placed legally
+# and their nets routed again.
+proc trim_clock_tree {} {
+    set block [ord::get_db_block]
+    set cells [setting ROOT_DELAY_CELLS]
+    set tolerance [setting CLOCK_INSERTION_TOLERANCE]
+
+    # The hand-placed cells are held by dont_touch against repair, which
+    # also bars swaps: it is lifted for the trim and set again after.
+    set held [lmap inst [$block getInsts] { expr {[$inst isDoNotTouch] ? $inst : [continue]} }]
+    foreach inst $held {
+        $inst setDoNotTouch 0
+    }
+    set held [concat $held [size_late_branches]]
+
+    # Root chains
+    set target [setting CLOCK_INSERTION]
+    foreach clock [list [setting PIXEL_CLOCK] [setting AXI_CLOCK]] {
+        set measure [list mean_arrival slow $clock {registers exchange}]
+        set error [tune_delay_chain [insts_named ${clock}_root_delay*] $cells $measure $target $tolerance]
+        if {$error < -$tolerance} {
+            set port [$block findBTerm $clock]
+            set_dont_touch [lmap inst [grow_delay_chain [$port getNet] $cells $measure $target \
+                $tolerance [microns [lindex [[lindex [insts_named ${clock}_root_buffer*] 0] getLocation]]] \
+                ${clock}_root_delay] { get_cells [$inst getName] }]
+        }
+        set target [{*}$measure]
+        puts [format "%s: mean register arrival %.3f ns" $clock $target]
+    }
+
+    # SRAM groups, each ahead of the registers of its clock
+    foreach buffer [insts_named sram_clock_buffer_*] {
+        set index [string range [$buffer getName] [string length sram_clock_buffer_] end]
+        set pins {}
+        foreach iterm [[[$buffer findITerm X] getNet] getITerms] {
+            if {[$iterm getInst] eq $buffer} continue
+            lappend pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        }
+        set clock [lindex [clock_arrival [lindex $pins 0] slow] 0]
+        set target [expr {[mean_arrival slow $clock {registers exchange}] - [setting SRAM_CLOCK_LEAD]}]
+        set measure [list mean_pin_arrival slow $pins]
+        set error [tune_delay_chain [insts_named sram_clock_delay_${index}*] $cells $measure $target $tolerance]
+        if {$error < -$tolerance} {
+            set_dont_touch [lmap inst [grow_delay_chain [$block findNet sram_clock_head_$index] $cells \
+                $measure $target $tolerance [microns [$buffer getLocation]] sram_clock_delay_$index] {
+                    get_cells [$inst getName] }]
+        }
+        puts [format "SRAM group %s: mean arrival %.3f ns, lead %.3f ns" $index [{*}$measure] \
+            [expr {$target + [setting SRAM_CLOCK_LEAD] - [{*}$measure]}]]
+    }
+
+    set held [concat $held [balance_exchange_registers]]
+    foreach inst $held {
+        $inst setDoNotTouch 1
+    }
+
+    # Legalizing moves the other cells round the clock cells, which stay, so
+    # that no clock net but a swapped cell's own is routed anew: a clock net
+    # routed again on a crowded die can take a long way round an SRAM.
+    set clock_cells {}
+    foreach inst [$block getInsts] {
+        set output [lindex [lmap iterm [$inst getITerms] {
+            expr {[$iterm isOutputSignal] ? $iterm : [continue]}
+        }] 0]
+        if {$output eq "" || [[$inst getMaster] isBlock]} continue
+        set pin [get_pins "[$inst getName]/[[$output getMTerm] getName]"]
+        if {[llength $pin] && [sta::is_clock $pin] && [$inst getPlacementStatus] eq "PLACED"} {
+            lappend clock_cells $inst
+        }
+    }
+    foreach inst $clock_cells {
+        $inst setPlacementStatus FIRM
+    }
+    on_routes { detailed_placement }
+    foreach inst $clock_cells {
+        $inst setPlacementStatus PLACED
+    }
 }

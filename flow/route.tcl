@@ -1,0 +1,98 @@
+# ==============================================================================
+# route.tcl : global route, antennas, fill and detailed route
+# ==============================================================================
+
+source flow/common.tcl
+source flow/clocks.tcl
+
+set ::clock_tree_built 1
+load_stage cts
+set_routing_layers -signal [setting MIN_ROUTING_LAYER]-[setting MAX_ROUTING_LAYER]
+source [setting PNR_SETTINGS_TCL]
+
+set reports [file join [setting BUILD_DIR] reports]
+file mkdir $reports
+
+# ------------------------------------------------------------------------------
+# Global route
+# ------------------------------------------------------------------------------
+
+# Metal2 and Metal3 carry most pin access, so global routing leaves them
+# more room than the upper layers; the router then finishes far sooner.
+# Without -allow_congestion, a global route left with overflow stops here.
+foreach {layer adjustment} [setting GRT_LAYER_ADJUSTMENTS] {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -congestion_report_file [file join $reports route.congestion.rpt] -verbose
+estimate_parasitics -global_routing
+
+# ------------------------------------------------------------------------------
+# Repair on global routes
+# ------------------------------------------------------------------------------
+
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+
+global_route -start_incremental
+repair_timing -setup -setup_margin [setting SETUP_SLACK_MARGIN]
+repair_timing -hold -hold_margin [setting HOLD_SLACK_MARGIN]
+detailed_placement
+global_route -end_incremental -congestion_report_file [file join $reports route.congestion.rpt]
+
+# ------------------------------------------------------------------------------
+# Antennas
+# ------------------------------------------------------------------------------
+
+global_route -start_incremental
+repair_antennas [setting ANTENNA_DIODE] -ratio_margin [setting ANTENNA_MARGIN]
+detailed_placement
+global_route -end_incremental -congestion_report_file [file join $reports route.congestion.rpt]
+check_antennas -report_file [file join $reports route.global_antennas.rpt]
+
+# ------------------------------------------------------------------------------
+# Clock trim
+# ------------------------------------------------------------------------------
+
+# A fresh global route, the repairs and the antenna cells move the clock
+# nets, so the tree is brought back to its targets last, on the routes that
+# detailed routing follows.
+trim_clock_tree
+
+# ------------------------------------------------------------------------------
+# Judgement at global route
+# ------------------------------------------------------------------------------
+
+estimate_parasitics -global_routing
+report_clock_sinks {slow fast} [file join $reports route.global_clock_sinks.rpt]
+report_stage route_global
+
+# Detailed routing takes most of the run, so it starts only from a global
+# route that meets timing within the limits below.
+set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set hold_slack  [sta::time_sta_ui [sta::worst_slack_cmd min]]
+puts [format "Global route: worst setup slack %.3f ns, worst hold slack %.3f ns" $setup_slack $hold_slack]
+if {$setup_slack < [setting GRT_SETUP_LIMIT] || $hold_slack < [setting GRT_HOLD_LIMIT]} {
+    write_db [stage_file route_global odb]
+    error "timing at global route is too far from met for detailed routing"
+}
+
+# ------------------------------------------------------------------------------
+# Fill and detailed route
+# ------------------------------------------------------------------------------
+
+# Fill cells alone, without decap cells, which break the Metal1 spacing rule
+# M1.b beside some cells
+filler_placement [setting FILL_CELLS]
+global_connect
+check_placement
+
+detailed_route -output_drc [file join $reports route.drc.rpt] -verbose 1
+check_antennas -report_file [file join $reports route.antennas.rpt]
+
+# ------------------------------------------------------------------------------
+# Checkpoint and reports
+# ------------------------------------------------------------------------------
+
+save_stage route
+estimate_parasitics -global_routing
+report_stage route
