@@ -60,6 +60,8 @@ export SYNTH_EFFORT      := medium
 
 export CORE_UTILIZATION  := 53
 export DIE_ASPECT_RATIO  := 1.25
+# Frozen with the RTL at commit f97cb95: 53.0% of that netlist, 1279.68 x 1599.60 um
+export DIE_WIDTH         := 1279.68
 export CORE_MARGIN       := 10.08 11.34
 export PLACE_SITE        := CoreSite
 

@@ -60,6 +60,13 @@ set c [expr {4.0 * $margin_x * $margin_y - $core_need}]
 set width  [expr {(-$b + sqrt($b * $b - 4.0 * $a * $c)) / (2.0 * $a)}]
 set step   0.96
 set width  [expr {ceil($width / $step) * $step}]
+
+# The outline is frozen with the RTL: the width that the final netlist gave
+# stands from then on, and the utilization line below shows any drift.
+if {[info exists ::env(DIE_WIDTH)] && $::env(DIE_WIDTH) ne ""} {
+    puts [format "Outline frozen at width %.2f um (netlist alone gives %.2f um)" $::env(DIE_WIDTH) $width]
+    set width $::env(DIE_WIDTH)
+}
 set height [expr {$width * $ratio}]
 
 initialize_floorplan \
