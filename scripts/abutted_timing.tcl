@@ -42,7 +42,7 @@ run_check abutted_timing {
         netlist {
             set netlist [require_file [setting CHECK_NETLIST] "routed netlist"]
             set spef [setting CHECK_SPEF]
-            set corner_spef [file rootname $spef].$corner.spef
+            set corner_spef [file rootname $spef]_$corner.spef
             if {[file exists $corner_spef]} { set spef $corner_spef }
             require_file $spef "SPEF of the routed block"
             read_verilog $netlist

@@ -96,7 +96,7 @@ proc read_block {corner design} {
 # The SPEF of the corner is taken where it exists, else the corner-free one,
 # else the wires are estimated from placement.
 proc read_parasitics {corner spef} {
-    set corner_spef [file rootname $spef].$corner.spef
+    set corner_spef [file rootname $spef]_$corner.spef
     foreach file [list $corner_spef $spef] {
         if {$file ne "" && [file exists $file]} {
             read_spef $file
@@ -166,6 +166,8 @@ proc input_captures {name} {
     set flops {}
     set others {}
     foreach cell [leaf_cells [get_fanout -from $port -flat -only_cells]] {
+        # An antenna diode has no output, so it loads the net but passes nothing on
+        if {![llength [get_pins -quiet -of_objects $cell -filter "direction == output"]]} continue
         if {[is_flop $cell]} {
             lappend flops $cell
         } elseif {![get_property $cell is_buffer]} {
@@ -174,6 +176,8 @@ proc input_captures {name} {
     }
     set ends {}
     foreach pin [get_fanout -from $port -flat -endpoints_only] {
+        set cell [get_cells -of_objects $pin]
+        if {![llength [get_pins -quiet -of_objects $cell -filter "direction == output"]]} continue
         if {[get_property $pin lib_pin_name] ne "D"} { lappend ends [get_full_name $pin] }
     }
     return [dict create flops $flops others $others ends $ends]

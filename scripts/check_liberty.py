@@ -98,7 +98,7 @@ def compare(report, corner, netlist_table, view_table):
 def main():
     parser = argparse.ArgumentParser(description="Liberty views against the routed block")
     parser.add_argument("--netlist", required=True, help="routed netlist (Verilog)")
-    parser.add_argument("--spef", required=True, help="SPEF of the routed block; NAME.CORNER.spef wins")
+    parser.add_argument("--spef", required=True, help="SPEF of the routed block; NAME_CORNER.spef wins")
     parser.add_argument("--view", required=True, help="Liberty view, with {corner} in the name")
     parser.add_argument("--corners", nargs="+", default=["slow", "typical", "fast"])
     parser.add_argument("--work", required=True, help="folder for tables and logs")

@@ -22,7 +22,7 @@ run_check port_timing {
             read_verilog [require_file [setting CHECK_NETLIST] "routed netlist"]
             link_design [setting DESIGN_TOP]
             set spef [setting CHECK_SPEF]
-            set corner_spef [file rootname $spef].$corner.spef
+            set corner_spef [file rootname $spef]_$corner.spef
             if {[file exists $corner_spef]} { set spef $corner_spef }
             read_spef [require_file $spef "SPEF of the routed block"]
         }
