@@ -12,6 +12,10 @@ load_stage final
 set corner [setting CORNERS]
 read_spef [stage_file final_$corner spef]
 
+# The model carries the block's own delays; the chip applies its own
+# derates to it, so the block's are taken off here to avoid counting them twice.
+unset_timing_derate
+
 set view [setting VIEW_FILE]
 switch [file extension $view] {
     .lib {
