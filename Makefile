@@ -70,7 +70,7 @@ $(STAMPS)/place: FORCE
 # Stages
 # ------------------------------------------------------------------------------
 
-.PHONY: all synth floorplan place ci-flow ci bench early run clean
+.PHONY: all synth floorplan place ci-flow ci bench early signoff run clean
 
 all: place
 
@@ -126,6 +126,15 @@ include tools/simchecks.mk
 # Every check of a landing, counted; CI runs this target
 ci:
 	@bash scripts/ci.sh
+
+# Every level from the sources to GDS, the sign-off command on it, then the
+# project's own checks of what sign-off does not measure
+signoff: finish views
+	status=0; \
+	signoff run signoff/$(DESIGN).toml || status=1; \
+	$(MAKE) -k check-floorplan check-clock check-exchange check-abutted check-liberty \
+	    reset-xcheck scan-shift equivalence EQUIV_STAGE=final || status=1; \
+	exit $$status
 
 # The testbench alone
 bench:

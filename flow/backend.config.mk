@@ -28,7 +28,7 @@ export ROOT_BUFFER               := sg13g2_buf_8
 # at a net arriving at least the reserve before them, and hold at least the
 # chain range in delay cells. On global routes the lead reads about 0.03 ns
 # above the extracted layout's.
-export SRAM_CLOCK_LEAD           := 0.33
+export SRAM_CLOCK_LEAD           := 0.30
 export SRAM_BRANCH_RESERVE       := 0.30
 export SRAM_CHAIN_RANGE          := 0.15
 export SRAM_CLOCK_DRIVER         := sg13g2_buf_8
@@ -49,6 +49,10 @@ export HOLD_SLACK_MARGIN         := 0.10
 
 # Share of each layer's tracks that global routing leaves free
 export GRT_LAYER_ADJUSTMENTS     := Metal1 0.80 Metal2 0.65 Metal3 0.50 Metal4 0.15 Metal5 0.15
+# Share of the slew and load limits, in percent, that repair on global
+# routes keeps in hand for extraction
+export DESIGN_REPAIR_MARGIN      := 25
+
 # Worst slack at global route from which detailed routing starts
 export GRT_SETUP_LIMIT           := -0.05
 export GRT_HOLD_LIMIT            := -0.02

@@ -440,9 +440,9 @@ proc size_late_branches {} {
 
 # Brings the standing tree back to its targets on the present routes: the
 # late branches within the spread, the root chains to the insertion delay,
-# each SRAM group to its lead, and the exchange registers within their skew. Cells are swapped in place, and a
-# chain grows only where swaps fall short; moved cells are placed legally
-# and their nets routed again.
+# each SRAM group to its lead, and the exchange registers within their
+# skew. Cells are swapped in place, and a chain grows only where swaps fall
+# short; moved cells are placed legally and their nets routed again.
 proc trim_clock_tree {} {
     set block [ord::get_db_block]
     set cells [setting ROOT_DELAY_CELLS]
@@ -497,25 +497,5 @@ proc trim_clock_tree {} {
         $inst setDoNotTouch 1
     }
 
-    # Legalizing moves the other cells round the clock cells, which stay, so
-    # that no clock net but a swapped cell's own is routed anew: a clock net
-    # routed again on a crowded die can take a long way round an SRAM.
-    set clock_cells {}
-    foreach inst [$block getInsts] {
-        set output [lindex [lmap iterm [$inst getITerms] {
-            expr {[$iterm isOutputSignal] ? $iterm : [continue]}
-        }] 0]
-        if {$output eq "" || [[$inst getMaster] isBlock]} continue
-        set pin [get_pins "[$inst getName]/[[$output getMTerm] getName]"]
-        if {[llength $pin] && [sta::is_clock $pin] && [$inst getPlacementStatus] eq "PLACED"} {
-            lappend clock_cells $inst
-        }
-    }
-    foreach inst $clock_cells {
-        $inst setPlacementStatus FIRM
-    }
     on_routes { detailed_placement }
-    foreach inst $clock_cells {
-        $inst setPlacementStatus PLACED
-    }
 }

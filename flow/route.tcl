@@ -33,7 +33,10 @@ estimate_parasitics -global_routing
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
+# Long nets out of the SRAM channels break slew and load limits once
+# extracted, so design repair keeps a margin on both.
 global_route -start_incremental
+repair_design -slew_margin [setting DESIGN_REPAIR_MARGIN] -cap_margin [setting DESIGN_REPAIR_MARGIN]
 repair_timing -setup -setup_margin [setting SETUP_SLACK_MARGIN]
 repair_timing -hold -hold_margin [setting HOLD_SLACK_MARGIN]
 detailed_placement
