@@ -77,3 +77,11 @@ export SPEF_CORNERS              := slow 1.12 typical 1.00 fast 0.88
 # ------------------------------------------------------------------------------
 
 export VIEW_CORNERS              := slow typical fast
+
+# ------------------------------------------------------------------------------
+# ECO
+# ------------------------------------------------------------------------------
+
+# Margin on the slew and load limits, in percent, for the repair on the
+# routed and extracted wires
+export ECO_REPAIR_MARGIN         := 5

@@ -17,6 +17,7 @@ BACKEND_SCRIPTS := flow/clocks.tcl $(PNR_SETTINGS_TCL) $(LAYOUT_SCRIPTS)
 
 CTS_INPUTS      := flow/cts.tcl $(BACKEND_SCRIPTS)
 ROUTE_INPUTS    := flow/route.tcl $(BACKEND_SCRIPTS)
+ECO_INPUTS      := flow/eco.tcl $(BACKEND_SCRIPTS)
 FINISH_INPUTS   := flow/finish.tcl $(BACKEND_SCRIPTS)
 VIEWS_INPUTS    := flow/views.tcl $(BACKEND_SCRIPTS)
 
@@ -29,6 +30,7 @@ CTS_SETTINGS    := $(CLOCK_SETTINGS) CTS_CLUSTER_SIZE CTS_MAX_SKEW CTS_TOOL_OPTI
                    SRAM_CHANNEL MACRO_PLACE_HALO
 ROUTE_SETTINGS  := $(CLOCK_SETTINGS) DESIGN_REPAIR_MARGIN GRT_SETUP_LIMIT GRT_HOLD_LIMIT \
                    ANTENNA_DIODE ANTENNA_MARGIN FILL_CELLS
+ECO_SETTINGS    := RCX_RULES SPEF_CORNERS ECO_REPAIR_MARGIN HOLD_SLACK_MARGIN FILL_CELLS
 FINISH_SETTINGS := RCX_RULES SPEF_CORNERS FILL_CELLS EXCHANGE_REGISTERS
 VIEWS_SETTINGS  := VIEW_CORNERS SPEF_CORNERS
 
@@ -37,6 +39,9 @@ $(STAMPS)/cts: FORCE
 
 $(STAMPS)/route: FORCE
 	$(call stamp,$(ROUTE_INPUTS),$(ROUTE_SETTINGS) $(LAYOUT_SETTINGS) $(PLATFORM_SETTINGS))
+
+$(STAMPS)/eco: FORCE
+	$(call stamp,$(ECO_INPUTS),$(ECO_SETTINGS) $(LAYOUT_SETTINGS) $(PLATFORM_SETTINGS))
 
 $(STAMPS)/finish: FORCE
 	$(call stamp,$(FINISH_INPUTS),$(FINISH_SETTINGS) $(LAYOUT_SETTINGS) $(PLATFORM_SETTINGS))
@@ -48,10 +53,11 @@ $(STAMPS)/views: FORCE
 # Stages
 # ------------------------------------------------------------------------------
 
-.PHONY: cts route finish views
+.PHONY: cts route eco finish views
 
 cts: $(BUILD_DIR)/cts.odb $(BUILD_DIR)/cts.png
 route: $(BUILD_DIR)/route.odb $(BUILD_DIR)/route.png $(BUILD_DIR)/route.congestion.png
+eco: $(BUILD_DIR)/eco.odb
 finish: $(BUILD_DIR)/final.gds $(BUILD_DIR)/final.png
 views: $(foreach suffix,.lef .v .gds .sdc $(foreach corner,$(VIEW_CORNERS),_$(corner).lib _$(corner).spef), \
            $(VIEWS)/$(DESIGN_TOP)$(suffix))
@@ -70,7 +76,13 @@ $(BUILD_DIR)/route.congestion.png: $(BUILD_DIR)/route.odb flow/congestion_map.py
 	    -rd lef_files="$(MACRO_LEF_FILES)" -rd report=$(REPORTS)/route.congestion.rpt \
 	    -rd out=$@ 2>&1 | tee $(LOGS)/congestion_map.log
 
-$(BUILD_DIR)/final.odb: $(BUILD_DIR)/route.odb $(STAMPS)/finish
+# The last slew and load misses, found on the extracted wires, are repaired
+# on the routed database
+$(BUILD_DIR)/eco.odb: $(BUILD_DIR)/route.odb $(STAMPS)/eco
+	@mkdir -p $(LOGS)
+	$(PNR_RUN) flow/eco.tcl 2>&1 | tee $(LOGS)/eco.log
+
+$(BUILD_DIR)/final.odb: $(BUILD_DIR)/eco.odb $(STAMPS)/finish
 	@mkdir -p $(LOGS)
 	$(PNR_RUN) flow/finish.tcl 2>&1 | tee $(LOGS)/finish.log
 

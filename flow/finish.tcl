@@ -6,7 +6,7 @@ source flow/common.tcl
 source flow/clocks.tcl
 
 set ::clock_tree_built 1
-load_stage route
+load_stage eco
 
 set reports [file join [setting BUILD_DIR] reports]
 file mkdir $reports

@@ -1,0 +1,72 @@
+# ==============================================================================
+# eco.tcl : slew and load repair on the routed database
+# ==============================================================================
+
+source flow/common.tcl
+
+set ::clock_tree_built 1
+load_stage route
+set_routing_layers -signal [setting MIN_ROUTING_LAYER]-[setting MAX_ROUTING_LAYER]
+source [setting PNR_SETTINGS_TCL]
+
+set reports [file join [setting BUILD_DIR] reports]
+file mkdir $reports
+
+# ------------------------------------------------------------------------------
+# Extracted wires
+# ------------------------------------------------------------------------------
+
+# The nets are judged on the routed wires at each corner's capacitance, as
+# sign-off extracts them, since global-route estimates read a few percent low
+# on the long nets out of the SRAM channels.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file [setting RCX_RULES]
+set nominal [stage_file eco_nominal spef]
+write_spef $nominal
+set channel [open $nominal]
+set text [read $channel]
+close $channel
+file delete $nominal
+
+foreach {corner scale} [setting SPEF_CORNERS] {
+    if {$corner ni [setting CORNERS]} continue
+    regsub {\*C_UNIT 1 PF} $text "*C_UNIT $scale PF" scaled
+    set file [stage_file eco_$corner spef]
+    set channel [open $file w]
+    puts -nonewline $channel $scaled
+    close $channel
+    read_spef -corner $corner $file
+    file delete $file
+}
+
+report_check_types -max_slew -max_capacitance -max_fanout -violators \
+    > [file join $reports eco.before.rpt]
+
+# ------------------------------------------------------------------------------
+# Repair
+# ------------------------------------------------------------------------------
+
+# Only the drivers over a limit change: repair sizes them up or splits their
+# loads, the new cells are legalized beside them, and only the nets that
+# moved are routed again.
+remove_fillers
+global_route -start_incremental
+repair_design -slew_margin [setting ECO_REPAIR_MARGIN] -cap_margin [setting ECO_REPAIR_MARGIN]
+repair_timing -hold -hold_margin [setting HOLD_SLACK_MARGIN]
+detailed_placement
+global_route -end_incremental
+
+filler_placement [setting FILL_CELLS]
+global_connect
+check_placement
+
+detailed_route -output_drc [file join $reports eco.drc.rpt] -verbose 1
+check_antennas -report_file [file join $reports eco.antennas.rpt]
+
+# ------------------------------------------------------------------------------
+# Checkpoint and reports
+# ------------------------------------------------------------------------------
+
+save_stage eco
+estimate_parasitics -global_routing
+report_stage eco
