@@ -42,17 +42,15 @@ module result_output
   // ---------------------------------------------------------------------------
   // Result pad
   // ---------------------------------------------------------------------------
-  logic                   pad_valid [RESULT_PAD+1];
-  logic [RESULT_BITS-1:0] pad_data  [RESULT_PAD+1];
-  logic                   pad_active;
-  logic                   pad_clk;
-
-  assign pad_valid[0] = cordic_valid;
-  assign pad_data[0]  = {cordic_phase, cordic_amp, cordic_conf, cordic_class};
+  // Packed, so that each stage keeps its own register name
+  logic [RESULT_PAD:1]                  pad_valid;
+  logic [RESULT_PAD:1][RESULT_BITS-1:0] pad_data;
+  logic                                 pad_active;
+  logic                                 pad_clk;
 
   always_comb begin
-    pad_active = 1'b0;
-    for (int stage = 0; stage < RESULT_PAD; stage++) begin
+    pad_active = cordic_valid;
+    for (int stage = 1; stage < RESULT_PAD; stage++) begin
       pad_active = pad_active | pad_valid[stage];
     end
   end
@@ -65,16 +63,20 @@ module result_output
     .gated_clk (pad_clk)
   );
 
-  for (genvar stage = 1; stage <= RESULT_PAD; stage++) begin : gen_pad
-    always_ff @(posedge clk) begin
-      if (!reset_n) begin
-        pad_valid[stage] <= 1'b0;
-      end else begin
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      pad_valid <= '0;
+    end else begin
+      pad_valid[1] <= cordic_valid;
+      for (int stage = 2; stage <= RESULT_PAD; stage++) begin
         pad_valid[stage] <= pad_valid[stage-1];
       end
     end
+  end
 
-    always_ff @(posedge pad_clk) begin
+  always_ff @(posedge pad_clk) begin
+    pad_data[1] <= {cordic_phase, cordic_amp, cordic_conf, cordic_class};
+    for (int stage = 2; stage <= RESULT_PAD; stage++) begin
       pad_data[stage] <= pad_data[stage-1];
     end
   end
