@@ -195,11 +195,11 @@ TopMetal2                                              left to the chip
 The chip's grid on TopMetal2 connects down to the TopMetal1 straps wherever
 it crosses them.
 
-Static IR drop is limited to 3% per rail. The block holds this from its own
-supply pins, where its sign-off measures it. The drop of the chip's grid
-down to those pins adds to the drop inside the block, so the chip-level
-budget shares the total out between the two levels and must count 3% per
-rail for the block.
+Static IR drop is limited to 3% per rail at the cells. The drop of the
+chip's grid down to the block's TopMetal1 pins adds to the drop inside the
+block, so the budget is shared: the block takes 1.5% per rail from its own
+pins, and the chip's grid must hold its drop to those pins within the
+other 1.5%.
 
 
 7 Hand-off views
@@ -275,5 +275,5 @@ exchange links, hold slack at slow and   0 ns or more                     see th
 fast
 Liberty port timing against the routed   within 3%                        see the README
 block
-static IR drop per rail                  3% or less                       see the README
+static IR drop per rail, block's share  1.5% or less from its pins       see the README
 =======================================  ===============================  ==============

@@ -741,29 +741,30 @@ is rounded up to a multiple of 0.96 um so that both sides of the die lie on
 the routing grid. The core height is then cut down to a whole number of
 3.78 um rows.
 
-This table gives the sizes of the first placed run of the full netlist at
-FILL_WIDTH 7. They come from that run and are not yet the frozen outline,
-which is recorded at RTL freeze.
+The outline was frozen with the RTL, from the netlist of the frozen RTL
+at FILL_WIDTH 7. This table gives its sizes. From then on the die width is
+a setting, and the floorplan still reports the utilization of whatever
+netlist it places.
 
 =========================================  ===============================  ==================
 Quantity                                   Value                            Basis
 =========================================  ===============================  ==================
-standard cells placed, with 5,933 scan     570,692 um2                      first placed run
+standard cells placed, with 5,933 scan     570,391 um2                      frozen netlist
 flops and 2,016 tie cells
 five SRAMs of 702.83 x 136.97 um           481,333 um2                      macro
-placed area                                1,052,025 um2                    first placed run
+placed area                                1,051,724 um2                    frozen netlist
 margins, x and y                           10.08 um and 11.34 um            setting
-core                                       1259.52 x 1576.26 um (417 rows)  first placed run
-core area                                  1,985,331 um2                    first placed run
-utilization at the floorplan               53.0%                            first placed run
-die at height 1.25 x width                 1279.68 x 1599.60 um             first placed run
-frozen outline                             to be recorded at RTL freeze
+core                                       1259.52 x 1576.26 um (417 rows)  derived
+core area                                  1,985,331 um2                    derived
+utilization at the floorplan               53.0%                            frozen netlist
+frozen outline (die)                       1279.68 x 1599.60 um             frozen at RTL freeze
+die area                                   2,046,976 um2                    frozen at RTL freeze
 =========================================  ===============================  ==================
 
 Every flop is replaced by its scan twin (14.5 um2 larger for the
 sg13g2_dfrbpq flops that synthesis uses) and the tie nets are split before
 the outline is sized, so the 53% holds for the netlist that is actually
-placed. The outline is fixed at RTL freeze.
+placed.
 
 12.2 SRAM column
 ----------------
@@ -897,10 +898,12 @@ exchange inputs take hold buffers at the fast corner.
 14 IR drop
 ==========
 
-Static IR drop must stay within 3% per rail. The block holds this limit
-from its own supply pins. The drops of the chip grid and of the block add,
-so the chip-level budget shares the total out between the two levels and
-counts the block's 3% as its share.
+Static IR drop must stay within 3% per rail, counted at the cells. The
+drops of the chip grid and of the block add, so the 3% is shared out
+between the two levels: the block takes 1.5% per rail, measured from its
+own TopMetal1 supply pins, and the chip's grid down to those pins takes
+the other 1.5%. The sign-off command holds the block to the full 3% from
+its pins, so the tighter share is compared by hand in the run records.
 
 
 15 Port budgets
