@@ -275,5 +275,5 @@ exchange links, hold slack at slow and   0 ns or more                     see th
 fast
 Liberty port timing against the routed   within 3%                        see the README
 block
-static IR drop per rail, block's share  1.5% or less from its pins       see the README
+static IR drop per rail, block share     1.5% or less from its pins       see the README
 =======================================  ===============================  ==============
