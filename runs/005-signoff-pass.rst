@@ -96,3 +96,14 @@ flops spread 53 ps at the slow corner against about 30 ps (23 ps at the
 fast corner, where the link's hold is judged). The clk sinks end 6 ps
 inside the 2.7 ns limit, so a change of the tree or the floorplan must be
 checked against it.
+
+Global routing of this run left 750 gcells over the adjusted capacity (the
+share of tracks that the layer adjustments leave free) and none over the
+real capacity, so detailed routing finished with no violations. The
+congestion map (doc/images/congestion.png in the repository) shows the one
+crowded place: the east mouth of the channel between S2 and S3, where the
+write and read buses of four SRAMs meet the window logic, and the 10 um
+strip between the SRAM column and the west core edge, which the clock tree
+uses. This is the case of the design review's finding on the SRAM channels:
+the 78.5 um channels route, with the mouth of the second channel as the
+limit on any growth of the logic there.
