@@ -64,6 +64,10 @@ Weaknesses that are known and left as they are:
   window burst is continuous and a registered frame start implies a line
   start. Three uncovered lines of the solver's saturation are reached by no
   legal input either, and are excluded with that reason.
+- The four-state reset simulation runs on the RTL and the synthesized
+  netlist. On the stitched layout netlist, five scan_out pins stay unknown
+  after reset in the functional mode, because those chains end on datapath
+  flops without a reset; scan_out carries nothing in that mode.
 - The extra DRC rules of the kit are left out of routine runs, as a release of
   a block over 10,000 cells does; they passed once, in run 004a.
 
