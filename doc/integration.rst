@@ -223,12 +223,14 @@ SPEF            parasitics of the routed block at the slow, typical and fast
 SDC             functional-mode constraints with which the models are built,
                 without the driving cells of the inputs, because the
                 neighbors' own cells drive them at chip level
-pin-order file  every pin by edge, with its layer and offset, for the
-                neighbors
+pin-order file  every signal pin by edge, with its offset from the die's
+                south-west corner, layer and direction, for the neighbors
 ==============  =============================================================
 
 The project's own check compares the port timing of each Liberty model
-with the routed block's own timing before hand-over (section 9).
+with the routed block's own timing before hand-over (section 9). The LEF
+abstract carries no antenna figures, so the chip must protect the nets that
+cross the block's edge with antenna diodes of its own.
 
 
 8 Two-instance timing

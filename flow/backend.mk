@@ -59,7 +59,7 @@ cts: $(BUILD_DIR)/cts.odb $(BUILD_DIR)/cts.png
 route: $(BUILD_DIR)/route.odb $(BUILD_DIR)/route.png $(BUILD_DIR)/route.congestion.png
 eco: $(BUILD_DIR)/eco.odb
 finish: $(BUILD_DIR)/final.gds $(BUILD_DIR)/final.png
-views: $(foreach suffix,.lef .v .gds .sdc $(foreach corner,$(VIEW_CORNERS),_$(corner).lib _$(corner).spef), \
+views: $(foreach suffix,.lef .v .gds .sdc .pins $(foreach corner,$(VIEW_CORNERS),_$(corner).lib _$(corner).spef), \
            $(VIEWS)/$(DESIGN_TOP)$(suffix))
 
 $(BUILD_DIR)/cts.odb: $(BUILD_DIR)/place.odb $(STAMPS)/cts
@@ -121,6 +121,11 @@ $(VIEWS)/$(DESIGN_TOP)_%.spef: $(BUILD_DIR)/final.odb
 $(VIEWS)/$(DESIGN_TOP).v: $(BUILD_DIR)/final.odb
 	@mkdir -p $(@D)
 	cp $(BUILD_DIR)/final.v $@
+
+# Every signal pin by edge, offset and layer, for the neighbours' floorplans
+$(VIEWS)/$(DESIGN_TOP).pins: $(BUILD_DIR)/final.odb scripts/pin_order.py
+	@mkdir -p $(@D)
+	python3 scripts/pin_order.py --def $(BUILD_DIR)/final.def --out $@
 
 $(VIEWS)/$(DESIGN_TOP).gds: $(BUILD_DIR)/final.gds
 	@mkdir -p $(@D)
