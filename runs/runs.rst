@@ -20,4 +20,5 @@ run    commit     stage       WNS (ns)  TNS (ns)  hold WNS  overflow    DRC    a
 004a   739f3c2    sign-off    +0.732    0         +0.058    none        0      1,084,852    rtl, structure, crossings, load
 004b   f97cb95    sign-off    +0.855    0         +0.047    none        0      1,087,813    rtl, slew; SRAM clock 2.196 ns
 005    fc75779    sign-off    +0.879    0         +0.123    none        0      1,091,919    SIGNOFF PASS, own checks pass
+006    f2c9346    sign-off    +0.879    0         +0.123    none        0      1,091,919    make signoff from a clean checkout
 =====  =========  ==========  ========  ========  ========  ==========  =====  ===========  ==========================

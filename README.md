@@ -23,8 +23,10 @@ edge.
 The block is **signed off**: the sign-off command gave `SIGNOFF PASS` (29
 checks passed, both modes, slow, typical and fast corners) on a clean rebuild
 of commit fc75779 from synthesis to GDS, and every one of the project's own
-checks passed on the same build (run 005 in `runs/`). The later commits change
-only documents and records. The RTL and the outline are frozen.
+checks passed on the same build (run 005 in `runs/`). `make signoff` from a
+clean checkout of commit f2c9346 repeated it exactly, with the sign-off record
+check passing too (run 006). The later commits change only documents, records
+and the pin-order view. The RTL and the outline are frozen.
 
 The targets of the specification against the measured figures are given below.
 Every figure comes from run 005 (commit fc75779) unless the row says otherwise.
