@@ -6,29 +6,34 @@
 # Clock tree
 # ------------------------------------------------------------------------------
 
-export CTS_BUFFERS               := sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+# A buf_2 on a 400 um branch into the SRAM column came out 0.1 ns later on
+# the extracted wires than on the global routes
+export CTS_BUFFERS               := sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
 export CTS_CLUSTER_SIZE          := 8
 export CTS_MAX_SKEW              := 0.15
 
-# Mean register arrival at the slow corner, in the 2.2 to 2.7 ns window, as
-# timed on global routes, which read about 0.05 ns later than the extracted
-# layout
-export CLOCK_INSERTION           := 2.63
-export CLOCK_INSERTION_TOLERANCE := 0.04
+# Mean register arrival at the slow corner, on global routes at the tree
+# and on the extracted wires of the routed block. There the SRAM pins,
+# 0.20 ns ahead, and the latest registers end at least 0.05 ns inside the
+# 2.2 to 2.7 ns window.
+export CLOCK_INSERTION           := 2.52
+export CLOCK_INSERTION_ROUTED    := 2.50
+export CLOCK_INSERTION_TOLERANCE := 0.025
 # Latest register arrival kept within this of the clock's mean
-export CLOCK_SPREAD              := 0.08
+export CLOCK_SPREAD              := 0.06
 
 # Delay cells of the root and SRAM chains, longest first, and the buffer
 # that ends a root chain. Chains of the shorter cells can be trimmed in
 # steps of 0.1 ns.
 export ROOT_DELAY_CELLS          := sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2
 export ROOT_BUFFER               := sg13g2_buf_8
+# Sizes of the root and SRAM branch buffers for the last few picoseconds
+export CLOCK_TRIM_BUFFERS        := sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
 
 # SRAM clock pins run ahead of the registers, on branches that tap the tree
 # at a net arriving at least the reserve before them, and hold at least the
-# chain range in delay cells. On global routes the lead reads about 0.03 ns
-# above the extracted layout's.
-export SRAM_CLOCK_LEAD           := 0.30
+# chain range in delay cells
+export SRAM_CLOCK_LEAD           := 0.20
 export SRAM_BRANCH_RESERVE       := 0.30
 export SRAM_CHAIN_RANGE          := 0.15
 export SRAM_CLOCK_DRIVER         := sg13g2_buf_8

@@ -435,6 +435,76 @@ proc size_late_branches {} {
 }
 
 # ------------------------------------------------------------------------------
+# Late gates
+# ------------------------------------------------------------------------------
+
+# A gate whose registers come late as a group hangs one level too deep for
+# sizing to help. It moves to the net above its own, through a feed buffer
+# of its own, which the trim sizes so that its registers' mean comes back
+# to the clock's. Gates that already have a feed are left. Returns the
+# feed buffers.
+proc lift_late_gates {clock mean routed} {
+    set block [ord::get_db_block]
+    set spread [setting CLOCK_SPREAD]
+    set feeds {}
+    foreach gate [$block getInsts] {
+        if {[[$gate getMaster] getName] ne [setting CLOCK_GATE_CELL]} continue
+        set pins [tree_sinks [[$gate findITerm GCLK] getNet]]
+        if {![llength $pins]} continue
+        set gate_pin [get_pins "[$gate getName]/CLK"]
+        if {[lindex [clock_arrival $gate_pin slow] 0] ne $clock} continue
+        set latest [lindex [latest_pin $pins slow] 1]
+        if {$latest <= $mean + $spread} continue
+
+        set source [net_driver [[$gate findITerm CLK] getNet]]
+        if {$source eq "NULL" || ![is_tree_buffer [$source getInst]]
+            || [string match clock_gate_feed_* [[$source getInst] getName]]} {
+            puts [format "%s: latest register %+.3f ns from the mean, left in place" \
+                [$gate getName] [expr {$latest - $mean}]]
+            continue
+        }
+        set above [[[$source getInst] findITerm A] getNet]
+        if {![net_has_room $above]} {
+            puts [format "%s: latest register %+.3f ns from the mean, no room on %s" \
+                [$gate getName] [expr {$latest - $mean}] [$above getName]]
+            continue
+        }
+
+        set index [llength [insts_named clock_gate_feed_*]]
+        set feed [odb::dbInst_create $block [[ord::get_db] findMaster [lindex [setting CTS_BUFFERS] 0]] \
+            clock_gate_feed_$index]
+        set body {
+            set feed_net [odb::dbNet_create $block clock_gate_feed_$index]
+            $feed_net setSigType CLOCK
+            [$feed findITerm A] connect $above
+            [$feed findITerm X] connect $feed_net
+            [$gate findITerm CLK] disconnect
+            [$gate findITerm CLK] connect $feed_net
+            $feed setLocation {*}[$gate getLocation]
+            $feed setPlacementStatus PLACED
+        }
+        if {$routed} { eval $body } else { on_routes $body }
+        lappend feeds $feed
+        set trimmed [trim_feed $feed $mean]
+        puts [format "%s: latest register %+.3f ns from the mean, fed from %s, now %+.3f ns" \
+            [$gate getName] [expr {$latest - $mean}] [$above getName] [expr {$trimmed - $mean}]]
+    }
+    return $feeds
+}
+
+# Sizes a gate's feed buffer, among the tree buffers and the delay cells,
+# for its registers' mean arrival nearest the target. Returns that mean.
+proc trim_feed {feed target} {
+    set gate [[lindex [lmap iterm [[[$feed findITerm X] getNet] getITerms] {
+        expr {[$iterm isInputSignal] ? $iterm : [continue]} }] 0] getInst]
+    set pins [tree_sinks [[$gate findITerm GCLK] getNet]]
+    set measure [list mean_pin_arrival slow $pins]
+    tune_delay_chain [list $feed] [concat [setting CTS_BUFFERS] [setting ROOT_DELAY_CELLS]] $measure \
+        $target [setting CLOCK_INSERTION_TOLERANCE]
+    return [{*}$measure]
+}
+
+# ------------------------------------------------------------------------------
 # Trim of the built tree
 # ------------------------------------------------------------------------------
 
@@ -442,11 +512,14 @@ proc size_late_branches {} {
 # late branches within the spread, the root chains to the insertion delay,
 # each SRAM group to its lead, and the exchange registers within their
 # skew. Cells are swapped in place, and a chain grows only where swaps fall
-# short; moved cells are placed legally and their nets routed again.
-proc trim_clock_tree {} {
+# short; moved cells are placed legally and their nets routed again. On a
+# routed database (routed 1) the cells are only swapped, on the extracted
+# wires, and the caller legalizes them and routes their nets again.
+proc trim_clock_tree {{target ""} {routed 0}} {
     set block [ord::get_db_block]
     set cells [setting ROOT_DELAY_CELLS]
     set tolerance [setting CLOCK_INSERTION_TOLERANCE]
+    if {$target eq ""} { set target [setting CLOCK_INSERTION] }
 
     # The hand-placed cells are held by dont_touch against repair, which
     # also bars swaps: it is lifted for the trim and set again after.
@@ -454,19 +527,25 @@ proc trim_clock_tree {} {
     foreach inst $held {
         $inst setDoNotTouch 0
     }
+    set mean [mean_arrival slow [setting PIXEL_CLOCK] {registers exchange}]
+    foreach feed [insts_named clock_gate_feed_*] {
+        trim_feed $feed $mean
+    }
+    set held [concat $held [lift_late_gates [setting PIXEL_CLOCK] $mean $routed]]
     set held [concat $held [size_late_branches]]
 
     # Root chains
-    set target [setting CLOCK_INSERTION]
     foreach clock [list [setting PIXEL_CLOCK] [setting AXI_CLOCK]] {
         set measure [list mean_arrival slow $clock {registers exchange}]
         set error [tune_delay_chain [insts_named ${clock}_root_delay*] $cells $measure $target $tolerance]
-        if {$error < -$tolerance} {
+        if {$error < -$tolerance && !$routed} {
             set port [$block findBTerm $clock]
             set_dont_touch [lmap inst [grow_delay_chain [$port getNet] $cells $measure $target \
                 $tolerance [microns [lindex [[lindex [insts_named ${clock}_root_buffer*] 0] getLocation]]] \
                 ${clock}_root_delay] { get_cells [$inst getName] }]
         }
+        tune_delay_chain [insts_named ${clock}_root_buffer*] [setting CLOCK_TRIM_BUFFERS] $measure $target \
+            [expr {$tolerance / 2}]
         set target [{*}$measure]
         puts [format "%s: mean register arrival %.3f ns" $clock $target]
     }
@@ -483,11 +562,13 @@ proc trim_clock_tree {} {
         set target [expr {[mean_arrival slow $clock {registers exchange}] - [setting SRAM_CLOCK_LEAD]}]
         set measure [list mean_pin_arrival slow $pins]
         set error [tune_delay_chain [insts_named sram_clock_delay_${index}*] $cells $measure $target $tolerance]
-        if {$error < -$tolerance} {
+        if {$error < -$tolerance && !$routed} {
             set_dont_touch [lmap inst [grow_delay_chain [$block findNet sram_clock_head_$index] $cells \
                 $measure $target $tolerance [microns [$buffer getLocation]] sram_clock_delay_$index] {
                     get_cells [$inst getName] }]
         }
+        tune_delay_chain [list $buffer [lindex [insts_named sram_clock_tap_$index] 0]] \
+            [setting CLOCK_TRIM_BUFFERS] $measure $target [expr {[setting CLOCK_INSERTION_TOLERANCE] / 2}]
         puts [format "SRAM group %s: mean arrival %.3f ns, lead %.3f ns" $index [{*}$measure] \
             [expr {$target + [setting SRAM_CLOCK_LEAD] - [{*}$measure]}]]
     }
@@ -497,5 +578,7 @@ proc trim_clock_tree {} {
         $inst setDoNotTouch 1
     }
 
-    on_routes { detailed_placement }
+    if {!$routed} {
+        on_routes { detailed_placement }
+    }
 }

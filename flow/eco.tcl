@@ -3,6 +3,7 @@
 # ==============================================================================
 
 source flow/common.tcl
+source flow/clocks.tcl
 
 set ::clock_tree_built 1
 load_stage route
@@ -46,11 +47,19 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators \
 # Repair
 # ------------------------------------------------------------------------------
 
-# Only the drivers over a limit change: repair sizes them up or splits their
-# loads, the new cells are legalized beside them, and only the nets that
-# moved are routed again.
+# Only the clock cells and the drivers over a limit change: repair sizes
+# them up or splits their loads, the new cells are legalized beside them,
+# and only the nets that moved are routed again.
 remove_fillers
 global_route -start_incremental
+
+# The gated branches into the SRAM column come out up to 0.1 ns later on the
+# extracted wires than on the global routes that the tree was trimmed on,
+# so the tree is trimmed once more here, ahead of repair. Cells are swapped
+# in place, and a gate whose registers all come late gets a feed buffer.
+trim_clock_tree [setting CLOCK_INSERTION_ROUTED] 1
+report_clock_sinks {slow fast} [file join $reports eco.clock_sinks.rpt]
+
 repair_design -slew_margin [setting ECO_REPAIR_MARGIN] -cap_margin [setting ECO_REPAIR_MARGIN]
 repair_timing -hold -hold_margin [setting HOLD_SLACK_MARGIN]
 detailed_placement

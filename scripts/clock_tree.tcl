@@ -4,12 +4,74 @@
 
 source [file join [file dirname [info script]] check_common.tcl]
 
+# ------------------------------------------------------------------------------
+# Distribution and tree paths
+# ------------------------------------------------------------------------------
+
+proc print_distribution {clock values} {
+    set values [lsort -real $values]
+    set count [llength $values]
+    set line [format "%-6s arrivals by decile:" $clock]
+    foreach step {0 1 2 3 4 5 6 7 8 9 10} {
+        set index [expr {min($count - 1, int(round($step * ($count - 1) / 10.0)))}]
+        append line [format " %.3f" [lindex $values $index]]
+    }
+    note $line
+    set low [expr {floor([lindex $values 0] / 0.02) * 0.02}]
+    set bins {}
+    foreach value $values {
+        dict incr bins [expr {int(($value - $low) / 0.02 + 1e-9)}]
+    }
+    foreach bin [lsort -integer [dict keys $bins]] {
+        note [format "%-6s %.3f to %.3f ns %6d" $clock [expr {$low + $bin * 0.02}] \
+            [expr {$low + ($bin + 1) * 0.02}] [dict get $bins $bin]]
+    }
+}
+
+# Cells between the clock port and a sink, driver by driver, with the
+# Manhattan distance of the sink from the port
+proc tree_path {pin} {
+    set cells {}
+    set net [get_nets -of_objects $pin]
+    while {[llength $net]} {
+        if {[llength [get_ports -quiet -of_objects $net]]} break
+        set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+        if {![llength $driver]} break
+        set cell [get_cells -of_objects $driver]
+        lappend cells [get_property $cell ref_name]
+        set inputs [get_pins -quiet -of_objects $cell -filter "direction == input"]
+        set next {}
+        foreach input $inputs {
+            if {[get_property $input is_clock] || [llength $inputs] == 1} { set next $input; break }
+        }
+        if {$next eq ""} {
+            foreach input $inputs {
+                if {[lindex [split [get_full_name $input] /] end] in {CLK A}} { set next $input }
+            }
+        }
+        if {$next eq ""} break
+        set net [get_nets -of_objects $next]
+    }
+    set block [ord::get_db_block]
+    set port [$block findBTerm [get_full_name [get_ports -of_objects $net]]]
+    set distance 0
+    if {$port ne "NULL"} {
+        set box [[lindex [$port getBPins] 0] getBBox]
+        set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+        lassign [$inst getLocation] x y
+        set distance [expr {(abs($x - ([$box xMin] + [$box xMax]) / 2) + abs($y - [$box yMax])) \
+            / double([$block getDbUnitsPerMicron])}]
+    }
+    return [list [llength $cells] [lreverse $cells] $distance]
+}
+
 run_check clock_tree {
     set corner [setting CHECK_CORNER]
     set design [setting CHECK_DESIGN]
     set low    [optional_setting CLOCK_MIN_NS 2.2]
     set high   [optional_setting CLOCK_MAX_NS 2.7]
     set skew   [optional_setting CLOCK_SKEW_NS 0.6]
+    set margin [optional_setting CLOCK_MARGIN_NS 0.05]
     set judged [expr {$corner eq "slow"}]
 
     read_block $corner $design
@@ -78,7 +140,11 @@ run_check clock_tree {
                 $low $high [expr {[llength $outside] ? ", [llength $outside] outside, e.g. [join [lrange $outside 0 2] {, }]" : ""}]]
             check [expr {$maximum - $minimum <= $skew}] "$clock skew" \
                 [format "%.3f ns, limit %.2f ns" [expr {$maximum - $minimum}] $skew]
+            check [expr {$minimum >= $low + $margin - 1e-6 && $maximum <= $high - $margin + 1e-6}] \
+                "$clock insertion margin" [format "%.3f ns above %.2f and %.3f ns below %.2f, at least %.3f ns" \
+                [expr {$minimum - $low}] $low [expr {$high - $maximum}] $high $margin]
         }
+        print_distribution $clock $values
     }
     set all_values [concat {*}[lmap clock $clocks {
         expr {[dict exists $arrival $clock] ? [dict values [dict get $arrival $clock]] : {}}
@@ -144,5 +210,20 @@ run_check clock_tree {
         lassign [spread $exchange] minimum maximum mean
         note [format "exchange flops %.3f to %.3f ns, mean %.3f, spread %.3f ns" $minimum $maximum $mean \
             [expr {$maximum - $minimum}]]
+    }
+    # --------------------------------------------------------------------------
+    # Earliest and latest sinks
+    # --------------------------------------------------------------------------
+
+    if {[dict exists $arrival clk]} {
+        set pairs {}
+        foreach {name value} [dict get $arrival clk] { lappend pairs [list $name $value] }
+        set ordered [lsort -real -index 1 $pairs]
+        puts "earliest and latest clk sinks: arrival, levels, cells from the port, distance from the port"
+        foreach pair [concat [lrange $ordered 0 4] [lrange $ordered end-4 end]] {
+            lassign $pair name value
+            lassign [tree_path [get_pins $name]] levels cells distance
+            note [format "%-52s %7.3f %3d %5.0f um  %s" $name $value $levels $distance [join $cells " "]]
+        }
     }
 }
