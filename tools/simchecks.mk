@@ -2,17 +2,29 @@
 # simchecks.mk : reset and scan simulations of the block
 # ==============================================================================
 
-BUILD_DIR ?= build/ventoux_mac
-SIM_SEED  ?= 1
+BUILD_DIR   ?= build/ventoux_mac
+SIM_SEED    ?= 1
+XCHECK_WORK ?= build/simchecks/reset_xcheck
 
-.PHONY: reset-xcheck scan-shift
+.PHONY: reset-xcheck reset-xcheck-final reset-xcheck-selftest scan-shift
 
 # ------------------------------------------------------------------------------
-# Four-state reset check, RTL and synthesized netlist
+# Four-state reset check
 # ------------------------------------------------------------------------------
 
+# RTL and synthesized netlist, in CI
 reset-xcheck: $(BUILD_DIR)/synth.v
-	tools/reset_xcheck.sh --seed $(SIM_SEED) --netlist $< rtl netlist
+	tools/reset_xcheck.sh --seed $(SIM_SEED) --work $(XCHECK_WORK) --synth $< rtl synth
+
+# Routed netlist, in the full sign-off. scan_out is left out there, because
+# the stitched chains end on datapath flops that have no reset.
+reset-xcheck-final: $(BUILD_DIR)/final.odb
+	tools/reset_xcheck.sh --seed $(SIM_SEED) --work $(XCHECK_WORK) --final $(BUILD_DIR)/final.v final
+
+# Copies of the RTL and of the routed netlist with one control output broken,
+# each of which must fail on that output
+reset-xcheck-selftest: $(BUILD_DIR)/final.odb
+	tools/reset_xcheck.sh --seed $(SIM_SEED) --work $(XCHECK_WORK) --final $(BUILD_DIR)/final.v selftest
 
 # ------------------------------------------------------------------------------
 # Shift through every chain of the latest stitched layout
