@@ -63,6 +63,7 @@ export GRT_SETUP_LIMIT           := -0.05
 export GRT_HOLD_LIMIT            := -0.02
 
 export ANTENNA_DIODE             := sg13g2_antennanp
+export EXCHANGE_INPUTS           := x[we]_in*
 export ANTENNA_MARGIN            := 10
 export FILL_CELLS                := sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 

@@ -474,7 +474,7 @@ proc lift_late_gates {clock mean routed} {
         set feed [odb::dbInst_create $block [[ord::get_db] findMaster [lindex [setting CTS_BUFFERS] 0]] \
             clock_gate_feed_$index]
         set body {
-            set feed_net [odb::dbNet_create $block clock_gate_feed_$index]
+            set feed_net [odb::dbNet_create $block gate_feed_net_$index]
             $feed_net setSigType CLOCK
             [$feed findITerm A] connect $above
             [$feed findITerm X] connect $feed_net

@@ -14,6 +14,34 @@ set reports [file join [setting BUILD_DIR] reports]
 file mkdir $reports
 
 # ------------------------------------------------------------------------------
+# Exchange input diodes
+# ------------------------------------------------------------------------------
+
+# Once two instances abut, a neighbour's exchange output joins the input on
+# Metal3, while its own driver may come in only on Metal4 or Metal5. The
+# input gate then collects that wire's charge with no diffusion on the net,
+# which the block's own antenna check never sees. Each exchange input gets
+# a diode beside its pin.
+set block [ord::get_db_block]
+set diode [[ord::get_db] findMaster [setting ANTENNA_DIODE]]
+set core [$block getCoreArea]
+set index 0
+foreach bterm [$block getBTerms] {
+    if {![string match [setting EXCHANGE_INPUTS] [$bterm getName]]} continue
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [$diode getWidth])}]
+    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [$diode getHeight])}]
+    set inst [odb::dbInst_create $block $diode exchange_diode_$index]
+    [$inst findITerm A] connect [$bterm getNet]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    incr index
+}
+puts "Exchange inputs: $index diodes"
+detailed_placement
+global_connect
+
+# ------------------------------------------------------------------------------
 # Global route
 # ------------------------------------------------------------------------------
 
