@@ -120,6 +120,7 @@ early: $(BUILD_DIR)/place.odb
 
 # Own checks, equivalence and the simulations
 include scripts/checks.mk
+include scripts/abutted_selftest.mk
 include tools/equivalence.mk
 include tools/simchecks.mk
 
@@ -133,7 +134,8 @@ signoff: finish views
 	status=0; \
 	signoff run signoff/$(DESIGN).toml || status=1; \
 	$(MAKE) -k check-floorplan check-clock check-exchange check-abutted check-liberty \
-	    reset-xcheck scan-shift equivalence EQUIV_STAGE=final || status=1; \
+	    reset-xcheck reset-xcheck-final scan-shift equivalence EQUIV_STAGE=final \
+	    reset-xcheck-selftest check-abutted-selftest check-antenna-lef-selftest || status=1; \
 	exit $$status
 
 # The testbench alone

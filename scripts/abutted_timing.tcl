@@ -92,35 +92,78 @@ run_check abutted_timing {
     set_timing_derate -late  -net_delay  1.05
 
     # --------------------------------------------------------------------------
-    # Link slacks
+    # Link slacks, bit by bit
     # --------------------------------------------------------------------------
 
     # Setup and hold are judged at the slow corner, hold also at the fast one.
     set judged [expr {$corner eq "slow" ? {max min} : {min}}]
-    foreach {label net pins} {
-        "west xe_out to east xw_in" west_to_east east/xw_in[*]
-        "east xw_out to west xe_in" east_to_west west/xe_in[*]
+    foreach {net from_instance from_port to_instance to_port} {
+        west_to_east west xe_out east xw_in
+        east_to_west east xw_out west xe_in
     } {
         foreach delay {max min} {
             set kind [expr {$delay eq "max" ? "setup" : "hold"}]
-            set paths [find_timing_paths -through [get_pins $pins] -path_delay $delay \
-                -group_path_count 100 -endpoint_path_count 1 -sort_by_slack]
-            if {[llength $paths] == 0} {
-                check 0 "$kind $net" "no timed path through $label"
+            set table [open [file join $work $net.$kind.$source.$corner.links] w]
+            puts $table [format "%-4s %-16s %-16s %9s  %s" bit from to slack path]
+            set links   0
+            set missing {}
+            set failing {}
+            set worst   {}
+            foreach pin [get_pins $to_instance/$to_port\[*\]] {
+                if {![regexp {\[([0-9]+)\]$} [get_full_name $pin] -> bit]} {
+                    error "unexpected link pin [get_full_name $pin]"
+                }
+                incr links
+                set link "$from_instance/$from_port\[$bit\] to $to_instance/$to_port\[$bit\]"
+                set paths [find_timing_paths -through $pin -path_delay $delay \
+                    -group_path_count 1 -endpoint_path_count 1]
+                if {[llength $paths] == 0} {
+                    lappend missing $link
+                    continue
+                }
+                set path [lindex $paths 0]
+                set slack [get_property $path slack]
+                set ends "[get_full_name [get_property $path startpoint]] to [get_full_name [get_property $path endpoint]]"
+                # A view's path starts and ends at the link pins themselves.
+                set via [expr {$ends eq $link ? "" : ", from $ends"}]
+                puts $table [format "%-4d %-16s %-16s %9.3f  %s" $bit $from_port\[$bit\] $to_port\[$bit\] $slack $ends]
+                if {$slack < 0.0} {
+                    lappend failing [list $bit $link $slack $via]
+                }
+                if {$worst eq "" || $slack < [lindex $worst 2]} {
+                    set worst [list $bit $link $slack $via]
+                }
+            }
+            close $table
+
+            set is_judged [expr {[lsearch $judged $delay] >= 0}]
+            foreach link $missing {
+                check 0 "$kind $net" "no timed path through $link"
+            }
+            if {$links != 33} {
+                check 0 "$kind $net" "$links pins $to_instance/$to_port\[*\] where the link has 33"
                 continue
             }
-            set worst [lindex $paths 0]
-            set slack [get_property $worst slack]
-            set text [format "%s, %d paths, worst slack %.3f ns from %s to %s" $label [llength $paths] $slack \
-                [get_full_name [get_property $worst startpoint]] [get_full_name [get_property $worst endpoint]]]
+            if {$worst eq ""} continue
 
             # A new report frees the paths found above, so it comes after them.
-            report_checks -through [get_pins $pins] -path_delay $delay -format full_clock_expanded -digits 3 \
-                > [file join $work $net.$kind.$source.$corner.rpt]
-            if {[lsearch $judged $delay] >= 0} {
-                check [expr {$slack >= 0.0}] "$kind $net" $text
+            report_checks -through [get_pins $to_instance/$to_port\[*\]] -path_delay $delay \
+                -format full_clock_expanded -digits 3 > [file join $work $net.$kind.$source.$corner.rpt]
+
+            lassign $worst bit link slack via
+            set text [format "%d links, worst slack %.3f ns on %s%s" $links $slack $link $via]
+            if {!$is_judged} {
+                note "$kind (not judged at this corner) $net: $text"
+                continue
+            }
+            foreach failure [lsort -real -index 2 $failing] {
+                lassign $failure bit link slack via
+                check 0 "$kind $net\[$bit\]" [format "link %s, slack %.3f ns%s" $link $slack $via]
+            }
+            if {[llength $failing] > 0} {
+                check 0 "$kind $net" "[llength $failing] of $text"
             } else {
-                note "$kind (not judged at this corner) $text"
+                check 1 "$kind $net" $text
             }
         }
     }
