@@ -121,6 +121,7 @@ early: $(BUILD_DIR)/place.odb
 # Own checks, equivalence and the simulations
 include scripts/checks.mk
 include scripts/abutted_selftest.mk
+include scripts/power.mk
 include tools/equivalence.mk
 include tools/simchecks.mk
 
