@@ -56,6 +56,32 @@ proc read_constraints {} {
 }
 
 # ------------------------------------------------------------------------------
+# Extraction
+# ------------------------------------------------------------------------------
+
+# The platform's RC file leaves the cut layers at a thousandth of an ohm in
+# the database, in the estimator's units, so extraction would take every
+# via as a short. Sign-off extracts with the technology LEF's resistance per
+# cut, which the cut layers get back here ahead of extraction.
+proc restore_via_resistance {} {
+    set channel [open [setting TECH_LEF]]
+    set text [read $channel]
+    close $channel
+
+    set tech [ord::get_db_tech]
+    set layer NULL
+    foreach line [split $text "\n"] {
+        set line [string trim $line]
+        if {[regexp {^LAYER\s+(\S+)} $line -> name]} {
+            set layer [$tech findLayer $name]
+        } elseif {[regexp {^RESISTANCE\s+([0-9.eE+-]+)\s*;} $line -> ohms]
+                  && $layer ne "NULL" && [$layer getType] eq "CUT"} {
+            $layer setResistance $ohms
+        }
+    }
+}
+
+# ------------------------------------------------------------------------------
 # Checkpoints
 # ------------------------------------------------------------------------------
 

@@ -20,6 +20,7 @@ file mkdir $reports
 # The nets are judged on the routed wires at each corner's capacitance, as
 # sign-off extracts them, since global-route estimates read a few percent low
 # on the long nets out of the SRAM channels.
+restore_via_resistance
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file [setting RCX_RULES]
 set nominal [stage_file eco_nominal spef]
