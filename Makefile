@@ -121,6 +121,7 @@ early: $(BUILD_DIR)/place.odb
 # Own checks, equivalence and the simulations
 include scripts/checks.mk
 include scripts/abutted_selftest.mk
+include scripts/handoff.mk
 include scripts/power.mk
 include tools/equivalence.mk
 include tools/simchecks.mk
@@ -134,7 +135,8 @@ ci:
 signoff: finish views
 	status=0; \
 	signoff run signoff/$(DESIGN).toml || status=1; \
-	$(MAKE) -k check-floorplan check-clock check-exchange check-abutted check-liberty \
+	$(MAKE) -k check-floorplan check-clock check-clock-signoff check-exchange check-abutted check-liberty \
+	    check-handoff-sdc check-handoff-sdc-selftest \
 	    reset-xcheck reset-xcheck-final scan-shift equivalence EQUIV_STAGE=final \
 	    reset-xcheck-selftest check-abutted-selftest check-antenna-lef-selftest || status=1; \
 	exit $$status

@@ -59,8 +59,8 @@ cts: $(BUILD_DIR)/cts.odb $(BUILD_DIR)/cts.png
 route: $(BUILD_DIR)/route.odb $(BUILD_DIR)/route.png $(BUILD_DIR)/route.congestion.png
 eco: $(BUILD_DIR)/eco.odb
 finish: $(BUILD_DIR)/final.gds $(BUILD_DIR)/final.png
-views: $(foreach suffix,.lef .v .gds .sdc .pins $(foreach corner,$(VIEW_CORNERS),_$(corner).lib _$(corner).spef), \
-           $(VIEWS)/$(DESIGN_TOP)$(suffix))
+views: $(foreach suffix,.lef .v .gds .pins .func.sdc .shift.sdc \
+           $(foreach corner,$(VIEW_CORNERS),_$(corner).lib _$(corner).spef), $(VIEWS)/$(DESIGN_TOP)$(suffix))
 
 $(BUILD_DIR)/cts.odb: $(BUILD_DIR)/place.odb $(STAMPS)/cts
 	@mkdir -p $(LOGS)
@@ -98,16 +98,17 @@ $(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.odb flow/merge_gds.py
 # ------------------------------------------------------------------------------
 
 # The models come from constraints without the driving cell of the inputs,
-# since the neighbour's own cells drive them at the top.
-$(VIEWS)/$(DESIGN_TOP).sdc: $(SDC_FILE)
+# since the neighbour's own cells drive them at the top. The chip gets the
+# self-contained constraints of each mode instead (scripts/handoff.mk).
+$(BUILD_DIR)/views_func.sdc: $(SDC_FILE)
 	@mkdir -p $(@D)
 	grep -v '^set_driving_cell' $< > $@
 
 # Each corner's model is written in a session of its own, with that corner
 # alone loaded
-$(VIEWS)/$(DESIGN_TOP)_%.lib: $(BUILD_DIR)/final.odb $(VIEWS)/$(DESIGN_TOP).sdc $(STAMPS)/views
+$(VIEWS)/$(DESIGN_TOP)_%.lib: $(BUILD_DIR)/final.odb $(BUILD_DIR)/views_func.sdc $(STAMPS)/views
 	@mkdir -p $(LOGS)
-	CORNERS=$* SDC_FILE=$(VIEWS)/$(DESIGN_TOP).sdc VIEW_FILE=$@ \
+	CORNERS=$* SDC_FILE=$(BUILD_DIR)/views_func.sdc VIEW_FILE=$@ \
 	$(PNR_RUN) flow/views.tcl 2>&1 | tee $(LOGS)/views_$*.log
 
 # Abstract and its antenna figures

@@ -28,7 +28,7 @@ LIBERTY_CORNERS ?= slow typical fast
 OPENROAD_RUN    = $(OPENROAD) -no_init -no_splash -exit -threads $(CHECK_THREADS)
 STA_RUN         = $(STA) -no_init -no_splash -exit -threads $(CHECK_THREADS)
 
-.PHONY: check-floorplan check-floorplan-selftest check-clock check-clock-selftest \
+.PHONY: check-floorplan check-floorplan-selftest check-clock check-clock-signoff check-clock-selftest \
         check-exchange check-abutted check-liberty
 
 # ------------------------------------------------------------------------------
@@ -70,6 +70,26 @@ check-clock:
 	    CHECK_CORNER=$$corner CHECK_DESIGN=$(CLOCK_DEF) CHECK_SPEF=$(CLOCK_SPEF) \
 	    $(OPENROAD_RUN) scripts/clock_tree.tcl > $(CHECKS)/clock_tree.$$corner.log 2>&1 || status=1; \
 	    grep -v -E '^\[(INFO|WARNING)|^  ' $(CHECKS)/clock_tree.$$corner.log || true; \
+	done; \
+	exit $$status
+
+# The same on the parasitics that the sign-off command extracted, which is
+# the judgement of record; run after it
+SIGNOFF_PARASITICS ?= build/signoff/$(DESIGN_TOP)/parasitics
+
+check-clock-signoff:
+	@mkdir -p $(CHECKS)/signoff
+	status=0; \
+	for corner in $(CLOCK_CORNERS); do \
+	    case $$corner in \
+	        slow)    spef=$(SIGNOFF_PARASITICS)/slow_1p08V_125C.spef ;; \
+	        typical) spef=$(SIGNOFF_PARASITICS)/typ_1p20V_25C.spef ;; \
+	        fast)    spef=$(SIGNOFF_PARASITICS)/fast_1p32V_m40C.spef ;; \
+	    esac; \
+	    if [ ! -f $$spef ]; then echo "FAIL check-clock-signoff: no $$spef"; status=1; continue; fi; \
+	    CHECK_CORNER=$$corner CHECK_DESIGN=$(CLOCK_DEF) CHECK_SPEF=$$spef \
+	    $(OPENROAD_RUN) scripts/clock_tree.tcl > $(CHECKS)/signoff/clock_tree.$$corner.log 2>&1 || status=1; \
+	    grep -v -E '^\[(INFO|WARNING)|^  ' $(CHECKS)/signoff/clock_tree.$$corner.log || true; \
 	done; \
 	exit $$status
 
