@@ -91,3 +91,5 @@ export VIEW_CORNERS              := slow typical fast
 # Margin on the slew and load limits, in percent, for the repair on the
 # routed and extracted wires
 export ECO_REPAIR_MARGIN         := 5
+# Setup slack that the ECO repair leaves on the extracted wires, in ns
+export ECO_SETUP_MARGIN          := 0.30

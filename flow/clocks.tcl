@@ -440,9 +440,10 @@ proc size_late_branches {} {
 
 # A gate whose registers come late as a group hangs one level too deep for
 # sizing to help. It moves to the net above its own, through a feed buffer
-# of its own, which the trim sizes so that its registers' mean comes back
-# to the clock's. Gates that already have a feed are left. Returns the
-# feed buffers.
+# of its own, which the trim sizes so that the middle of its registers'
+# arrivals comes back to the clock's mean. A gate whose middle is still
+# late once its feed is at its fastest has the feed moved one level up.
+# Returns the feed buffers added.
 proc lift_late_gates {clock mean routed} {
     set block [ord::get_db_block]
     set spread [setting CLOCK_SPREAD]
@@ -454,11 +455,30 @@ proc lift_late_gates {clock mean routed} {
         set gate_pin [get_pins "[$gate getName]/CLK"]
         if {[lindex [clock_arrival $gate_pin slow] 0] ne $clock} continue
         set latest [lindex [latest_pin $pins slow] 1]
-        if {$latest <= $mean + $spread} continue
-
         set source [net_driver [[$gate findITerm CLK] getNet]]
-        if {$source eq "NULL" || ![is_tree_buffer [$source getInst]]
-            || [string match clock_gate_feed_* [[$source getInst] getName]]} {
+        set fed [expr {$source ne "NULL" && [string match clock_gate_feed_* [[$source getInst] getName]]}]
+        if {$fed} {
+            set late [expr {[midrange_pin_arrival slow $pins] > $mean + [setting CLOCK_INSERTION_TOLERANCE]}]
+        } else {
+            set late [expr {$latest > $mean + $spread}]
+        }
+        if {!$late} continue
+
+        # The cell that drives the gate, or its feed, moves to the net
+        # above that cell's input
+        if {$fed} {
+            set feed [$source getInst]
+            set source [net_driver [[$feed findITerm A] getNet]]
+        }
+        # On the routed block a feed stays where it is, since its new wire
+        # would have no parasitics to judge it by, and no feed hangs on the
+        # root buffer's net, whose load sets every register's arrival
+        set at_root 0
+        if {$source ne "NULL"} {
+            set upper [net_driver [[[$source getInst] findITerm A] getNet]]
+            set at_root [expr {$upper ne "NULL" && [string match *_root_buffer* [[$upper getInst] getName]]}]
+        }
+        if {$source eq "NULL" || ![is_tree_buffer [$source getInst]] || ($fed && $routed) || $at_root} {
             puts [format "%s: latest register %+.3f ns from the mean, left in place" \
                 [$gate getName] [expr {$latest - $mean}]]
             continue
@@ -470,35 +490,56 @@ proc lift_late_gates {clock mean routed} {
             continue
         }
 
-        set index [llength [insts_named clock_gate_feed_*]]
-        set feed [odb::dbInst_create $block [[ord::get_db] findMaster [lindex [setting CTS_BUFFERS] 0]] \
-            clock_gate_feed_$index]
-        set body {
-            set feed_net [odb::dbNet_create $block gate_feed_net_$index]
-            $feed_net setSigType CLOCK
-            [$feed findITerm A] connect $above
-            [$feed findITerm X] connect $feed_net
-            [$gate findITerm CLK] disconnect
-            [$gate findITerm CLK] connect $feed_net
-            $feed setLocation {*}[$gate getLocation]
-            $feed setPlacementStatus PLACED
+        # The feed stands beside the driver of the net above, so that the
+        # long wire to the gate hangs on the feed, not on the upper tree
+        set location [[$source getInst] getLocation]
+        if {$fed} {
+            set body {
+                [$feed findITerm A] disconnect
+                [$feed findITerm A] connect $above
+                $feed setLocation {*}$location
+                $feed setPlacementStatus PLACED
+            }
+        } else {
+            set index [llength [insts_named clock_gate_feed_*]]
+            set feed [odb::dbInst_create $block [[ord::get_db] findMaster [lindex [setting CTS_BUFFERS] 0]] \
+                clock_gate_feed_$index]
+            lappend feeds $feed
+            set body {
+                set feed_net [odb::dbNet_create $block gate_feed_net_$index]
+                $feed_net setSigType CLOCK
+                [$feed findITerm A] connect $above
+                [$feed findITerm X] connect $feed_net
+                [$gate findITerm CLK] disconnect
+                [$gate findITerm CLK] connect $feed_net
+                $feed setLocation {*}$location
+                $feed setPlacementStatus PLACED
+            }
         }
         if {$routed} { eval $body } else { on_routes $body }
-        lappend feeds $feed
         set trimmed [trim_feed $feed $mean]
-        puts [format "%s: latest register %+.3f ns from the mean, fed from %s, now %+.3f ns" \
+        set mean [mean_arrival slow $clock {registers exchange}]
+        puts [format "%s: latest register %+.3f ns from the mean, fed from %s, middle now %+.3f ns" \
             [$gate getName] [expr {$latest - $mean}] [$above getName] [expr {$trimmed - $mean}]]
     }
     return $feeds
 }
 
 # Sizes a gate's feed buffer, among the tree buffers and the delay cells,
-# for its registers' mean arrival nearest the target. Returns that mean.
+# so that the middle of its registers' arrivals comes nearest the target.
+# The capture registers of all five SRAMs spread 0.2 ns behind one gate,
+# so their middle, not their mean, is what keeps the latest of them inside
+# the window. Returns that middle.
+proc midrange_pin_arrival {corner pins} {
+    set arrivals [lmap pin $pins { lindex [clock_arrival $pin $corner] 1 }]
+    return [expr {([tcl::mathfunc::min {*}$arrivals] + [tcl::mathfunc::max {*}$arrivals]) / 2.0}]
+}
+
 proc trim_feed {feed target} {
     set gate [[lindex [lmap iterm [[[$feed findITerm X] getNet] getITerms] {
         expr {[$iterm isInputSignal] ? $iterm : [continue]} }] 0] getInst]
     set pins [tree_sinks [[$gate findITerm GCLK] getNet]]
-    set measure [list mean_pin_arrival slow $pins]
+    set measure [list midrange_pin_arrival slow $pins]
     tune_delay_chain [list $feed] [concat [setting CTS_BUFFERS] [setting ROOT_DELAY_CELLS]] $measure \
         $target [setting CLOCK_INSERTION_TOLERANCE]
     return [{*}$measure]

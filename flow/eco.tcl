@@ -62,6 +62,12 @@ trim_clock_tree [setting CLOCK_INSERTION_ROUTED] 1
 report_clock_sinks {slow fast} [file join $reports eco.clock_sinks.rpt]
 
 repair_design -slew_margin [setting ECO_REPAIR_MARGIN] -cap_margin [setting ECO_REPAIR_MARGIN]
+
+# The paths from the line timing in the north band to the line buffer's
+# timers cross 1 mm through small gates, and came out between -0.15 and
+# +0.8 ns once routed, for the same global-route slack. Their drivers are
+# sized up here, on the extracted wires, to a margin.
+repair_timing -setup -setup_margin [setting ECO_SETUP_MARGIN]
 repair_timing -hold -hold_margin [setting HOLD_SLACK_MARGIN]
 detailed_placement
 global_route -end_incremental

@@ -29,6 +29,35 @@ regroup_tie_loads
 buffer_ports
 global_placement -timing_driven -incremental -density [setting PLACE_DENSITY]
 
+# A port buffer that placement pulls towards a far load leaves a long wire
+# on the port's own net, which the Liberty view can only show as a pin
+# capacitance. A scan input's buffer 1.2 mm from its pin put that port's
+# arcs 3.4% off the routed block, so each port buffer beyond the distance
+# goes back beside its pin.
+set block [ord::get_db_block]
+set core  [$block getCoreArea]
+set limit [expr {round([setting PORT_BUFFER_DISTANCE] * [$block getDbUnitsPerMicron])}]
+set moved 0
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![regexp {^(input|output)[0-9]+$} [$inst getName]]} continue
+        lassign [$inst getLocation] x y
+        if {abs($x - $pin_x) + abs($y - $pin_y) <= $limit} continue
+        set master [$inst getMaster]
+        $inst setLocation \
+            [expr {min(max($pin_x, [$core xMin]), [$core xMax] - [$master getWidth])}] \
+            [expr {min(max($pin_y, [$core yMin]), [$core yMax] - [$master getHeight])}]
+        incr moved
+    }
+}
+puts "Port buffers: $moved moved back beside their pins"
+
 estimate_parasitics -placement
 repair_design
 detailed_placement

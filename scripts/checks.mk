@@ -28,7 +28,7 @@ LIBERTY_CORNERS ?= slow typical fast
 OPENROAD_RUN    = $(OPENROAD) -no_init -no_splash -exit -threads $(CHECK_THREADS)
 STA_RUN         = $(STA) -no_init -no_splash -exit -threads $(CHECK_THREADS)
 
-.PHONY: check-floorplan check-floorplan-selftest check-clock check-clock-signoff check-clock-selftest \
+.PHONY: check-floorplan check-floorplan-selftest check-clock check-clock-signoff check-clock-selftest report-sram-pins \
         check-exchange check-abutted check-liberty
 
 # ------------------------------------------------------------------------------
@@ -92,6 +92,17 @@ check-clock-signoff:
 	    grep -v -E '^\[(INFO|WARNING)|^  ' $(CHECKS)/signoff/clock_tree.$$corner.log || true; \
 	done; \
 	exit $$status
+
+# Setup and hold slack at the SRAM pins, for the clock lead; a report
+SRAM_SPEF ?= $(FINAL_SPEF)
+
+report-sram-pins:
+	@mkdir -p $(CHECKS)
+	for corner in slow fast; do \
+	    CHECK_CORNER=$$corner CHECK_DESIGN=$(FINAL_DEF) CHECK_SPEF=$(SRAM_SPEF) \
+	    $(OPENROAD_RUN) scripts/sram_pins.tcl > $(CHECKS)/sram_pins.$$corner.log 2>&1 || exit 1; \
+	    grep -v -E '^\[(INFO|WARNING)|^  ' $(CHECKS)/sram_pins.$$corner.log; \
+	done
 
 # The placed design has no tree yet, so the check must fail on it.
 check-clock-selftest:
