@@ -22,6 +22,8 @@ SIGNOFF_LAYOUT    ?= $(SIGNOFF_DIR)/layout/final.def
 SIGNOFF_DRIVER    ?= sg13g2_buf_4 X
 
 HANDOFF_CHECK      = $(STA_RUN) scripts/handoff_sdc.tcl
+HANDOFF_BLOCK      = $(HANDOFF_NETLIST) $(HANDOFF_SPEF_SLOW) $(HANDOFF_SPEF_FAST) scripts/handoff_sdc.tcl \
+                     scripts/check_common.tcl
 
 .PHONY: handoff-sdc check-handoff-sdc check-handoff-sdc-selftest
 
@@ -42,13 +44,13 @@ $(HANDOFF_DIR)/$(DESIGN_TOP).%.sdc: constraints/$(DESIGN_TOP).%.sdc $(BUILD_DIR)
 # ------------------------------------------------------------------------------
 
 # The flow's file is timed without driving cells, as the views read it
-$(HANDOFF_WORK)/%.flow.tsv: constraints/$(DESIGN_TOP).%.sdc scripts/handoff_sdc.tcl scripts/check_common.tcl
+$(HANDOFF_WORK)/%.flow.tsv: constraints/$(DESIGN_TOP).%.sdc $(HANDOFF_BLOCK)
 	@mkdir -p $(@D)
 	CHECK_ROLE=time CHECK_SDC=$< CHECK_DRIVERS=drop CHECK_RESULT=$@ \
 	CHECK_NETLIST=$(HANDOFF_NETLIST) CHECK_SPEF_SLOW=$(HANDOFF_SPEF_SLOW) CHECK_SPEF_FAST=$(HANDOFF_SPEF_FAST) \
 	$(HANDOFF_CHECK) > $(@:.tsv=.log) 2>&1 || { tail -5 $(@:.tsv=.log); exit 1; }
 
-$(HANDOFF_WORK)/%.handoff.tsv: $(HANDOFF_DIR)/$(DESIGN_TOP).%.sdc scripts/handoff_sdc.tcl scripts/check_common.tcl
+$(HANDOFF_WORK)/%.handoff.tsv: $(HANDOFF_DIR)/$(DESIGN_TOP).%.sdc $(HANDOFF_BLOCK)
 	@mkdir -p $(@D)
 	CHECK_ROLE=time CHECK_SDC=$< CHECK_RESULT=$@ \
 	CHECK_NETLIST=$(HANDOFF_NETLIST) CHECK_SPEF_SLOW=$(HANDOFF_SPEF_SLOW) CHECK_SPEF_FAST=$(HANDOFF_SPEF_FAST) \
@@ -56,7 +58,8 @@ $(HANDOFF_WORK)/%.handoff.tsv: $(HANDOFF_DIR)/$(DESIGN_TOP).%.sdc scripts/handof
 
 # The same generator on the sign-off's own layout and parasitics, whose
 # port slacks must match the sign-off's report
-$(HANDOFF_WORK)/signoff/$(DESIGN_TOP).%.sdc: constraints/$(DESIGN_TOP).%.sdc $(SIGNOFF_LAYOUT) flow/handoff_sdc.tcl
+$(HANDOFF_WORK)/signoff/$(DESIGN_TOP).%.sdc: constraints/$(DESIGN_TOP).%.sdc $(SIGNOFF_LAYOUT) $(SIGNOFF_SPEF_SLOW) \
+                                              $(SIGNOFF_SPEF_FAST) flow/handoff_sdc.tcl
 	@mkdir -p $(@D)
 	MODE_SDC=$< HANDOFF_FILE=$@ HANDOFF_DESIGN=$(SIGNOFF_LAYOUT) \
 	HANDOFF_SPEF_SLOW=$(SIGNOFF_SPEF_SLOW) HANDOFF_SPEF_FAST=$(SIGNOFF_SPEF_FAST) \
@@ -100,7 +103,7 @@ $(HANDOFF_BROKEN)/misspelled.sdc: $(HANDOFF_FUNC)
 	sed '/^set_output_delay -clock clk -max/,/^}\]/ s/ res_sol / res_sole /' $< > $@
 	grep -q ' res_sole ' $@
 
-$(HANDOFF_BROKEN)/%.tsv: $(HANDOFF_BROKEN)/%.sdc scripts/handoff_sdc.tcl scripts/check_common.tcl
+$(HANDOFF_BROKEN)/%.tsv: $(HANDOFF_BROKEN)/%.sdc $(HANDOFF_BLOCK)
 	CHECK_ROLE=time CHECK_SDC=$< CHECK_RESULT=$@ \
 	CHECK_NETLIST=$(HANDOFF_NETLIST) CHECK_SPEF_SLOW=$(HANDOFF_SPEF_SLOW) CHECK_SPEF_FAST=$(HANDOFF_SPEF_FAST) \
 	$(HANDOFF_CHECK) > $(@:.tsv=.log) 2>&1 || { tail -5 $(@:.tsv=.log); exit 1; }
