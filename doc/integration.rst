@@ -72,12 +72,32 @@ aligned at the pins of every instance. In scan shift both clocks run at
 25 MHz from the tester, edge-aligned.
 
 The clock tree of every instance has an insertion delay of 2.2 to 2.7 ns
-at the slow corner, for every sink of both clocks. This window matches the
-insertion delay of the frame assembler, which drives the pixel input, and
-of the depth engine, which takes the results, so that the chip can balance
-its clock to the three without padding. The timing models include the
-tree, so the chip's timer sees the block's insertion delay behind its clock
-pins.
+at the slow corner, for every sink of both clocks, with at least 50 ps to
+spare at both ends. This window matches the insertion delay of the frame
+assembler, which drives the pixel input, and of the depth engine, which
+takes the results, so that the chip can balance its clock to the three
+without padding. The timing models include the tree, so the chip's timer
+sees the block's insertion delay behind its clock pins.
+
+The insertion delay of each clock at each corner, from the clock pin to
+every register and SRAM clock pin, is given in this table in ns. It was
+measured in run 007 on the sign-off's parasitics, without derates and with
+no driving cell on the clock pins. The ten SRAM clock pins are the earliest
+clk sinks, 0.20 ns ahead of the flops' mean.
+
+=====  =======  =====  =====  =====  =====
+Clock  Corner   Min    Mean   Max    Skew
+=====  =======  =====  =====  =====  =====
+clk    slow     2.302  2.516  2.622  0.320
+clk    typical  1.467  1.619  1.683  0.216
+clk    fast     0.996  1.111  1.151  0.155
+aclk   slow     2.487  2.498  2.510  0.022
+aclk   typical  1.569  1.577  1.586  0.016
+aclk   fast     1.063  1.070  1.076  0.013
+=====  =======  =====  =====  =====  =====
+
+The clock pins' input capacitance is 4.1 fF on ``clk`` and 3.3 to 3.5 fF on
+``aclk`` in the Liberty models, depending on the corner.
 
 Skew between the ``clk`` pins of two neighbors adds to the exchange paths
 in one direction and takes from them in the other. The two-instance run of
@@ -140,32 +160,32 @@ While ARM is 1 the staged registers refuse writes with SLVERR.
 ==============
 
 This table gives the external delay of every port group, which is the
-time that the chip may use outside the block. It is taken from the block's
-sign-off limits and constraints and counts from the mean clock arrival at
-the block's registers at the slow corner. The minimum input and output
-delays are 0 ns. Every input is driven as by sg13g2_buf_4 and every output
-drives 10 fF. The setup uncertainty is 0.22 ns and the hold uncertainty
-50 ps, with 5% OCV.
+time that the chip may use outside the block. The specification counts it
+from the mean clock arrival at the block's registers, at the corner being
+timed. The minimum input and output delays are 0 ns. Every input is driven
+as by sg13g2_buf_4 and every output drives 10 fF. The setup uncertainty is
+0.22 ns and the hold uncertainty 50 ps, with 5% OCV.
 
 ===================================  =====  =====  ===========  ============
 Ports                                Clock  Mode   Input delay  Output delay
 ===================================  =====  =====  ===========  ============
-``pix_data``, ``pix_valid``,         clk    func   3.65 ns
+``pix_data``, ``pix_valid``,         clk    both   3.65 ns
 ``pix_sof``, ``pix_sol``
-``res_*``                            clk    func                2.9 ns
-``xw_in``, ``xe_in``,                clk    func   2.55 ns      2.55 ns
+``res_*``                            clk    both                2.9 ns
+``xw_in``, ``xe_in``,                clk    both   2.55 ns      2.55 ns
 ``xw_out``, ``xe_out``
-``s_axi_*``                          aclk   func   7.3 ns       7.3 ns
+``s_axi_*``                          aclk   both   7.3 ns       7.3 ns
 ``rst_n``                            clk    both   3.65 ns
 ``aresetn``                          aclk   both   7.3 ns
+``scan_in[6:0]``, ``scan_out[6:0]``  clk    func   2.9 ns       2.9 ns
+``scan_in[7]``, ``scan_out[7]``      aclk   func   2.9 ns       2.9 ns
 ``scan_in[6:0]``, ``scan_out[6:0]``  clk    shift  16 ns        16 ns
 ``scan_in[7]``, ``scan_out[7]``      aclk   shift  16 ns        16 ns
 ===================================  =====  =====  ===========  ============
 
 ``scan_en`` and ``test_mode`` are constant in each mode and have no budget.
-In the functional mode the chain ports carry no data, but the block's
-constraints still time them at 2.9 ns against their clock, so that the
-chain ends are constrained endpoints.
+In the functional mode the chain ports carry no data, but they are still
+timed, so that the chain ends are constrained endpoints.
 
 The exchange budgets are not a split of one cycle between two instances.
 Each leaves 4.529 ns inside the block (7.299 ns less the 0.22 ns of
@@ -173,6 +193,229 @@ uncertainty and the 2.55 ns outside), so two blocks that both used their
 share in full on one link would need 9.058 ns. The links close because
 each end is a flop with only buffers to its pin, and the two-instance run
 of section 8 checks them.
+
+
+5.1 Hand-off constraints
+------------------------
+
+``make views`` writes one constraint file for each mode beside the other
+views, ``ventoux_mac.func.sdc`` and ``ventoux_mac.shift.sdc``. They are
+generated on the routed block by ``flow/handoff_sdc.tcl`` from the block's
+own constraints of that mode, and say so in their first lines. Each file is
+self-contained. It holds plain SDC commands with numbers, names only ports
+and clocks, and reads no other file. The block's own constraints, by
+contrast, compute the budgets in the timing session from the routed clock
+tree and cannot be read without the sign-off tool's helper.
+
+Each file holds the items of this table, in this order.
+
+======================  ==================================================
+Item                    Content
+======================  ==================================================
+clocks                  ``clk`` 7.299 ns and ``aclk`` 14.598 ns (func), both
+                        40 ns (shift), rising at 0 and falling at half the
+                        period, propagated; setup uncertainty 0.22 ns, hold
+                        uncertainty 0.05 ns
+mode                    ``scan_en`` and ``test_mode`` held at 0 (func) or
+                        1 (shift) by case analysis
+derates and rules       0.95 early and 1.05 late on cells and nets; fanout
+                        of 8 at most
+loads                   10 fF on every output
+port delays             by clock, then by interface, ``-max`` and ``-min``
+======================  ==================================================
+
+The files hold no driving cell, as the Liberty models are built without
+one. At chip level each input is driven by the neighbor's or the chip's
+own cell.
+
+The clocks are propagated, for three reasons. Read flat, with the block's
+netlist and parasitics, the block's own tree then gives every register its
+real arrival, whereas an ideal clock with one ``set_clock_latency`` would
+give all of them the mean and move each port slack by its register's
+distance from the mean (up to 0.11 ns at the registers, and 0.21 ns at the
+SRAM clock pins, which run ahead). Used as the block's budget with the
+Liberty models, the insertion delay is already inside the models' arcs,
+which count from the clock pin, so a clock latency would be counted twice.
+The block's sign-off also times with propagated clocks, and the files are
+checked against it (section 5.4).
+
+
+5.2 Derivation of the port delays
+---------------------------------
+
+The block's constraints count each budget from the mean clock arrival at
+the registers. The timing session takes this as the arrival at one
+reference register: the clock pin of the rising-edge register whose
+arrival is nearest to the mean at every corner. A delay given against that
+pin starts at the clock's late arrival there for ``-max`` and its early
+arrival for ``-min``. In the hand-off files every delay counts from the
+clock edge at the clock port instead, so the reference arrival is written
+into the number. It is added to an input delay and taken off an output
+delay, because an input's data leaves the outside register that much later
+and an output's data is captured that much later:
+
+.. code-block:: text
+
+   input  -max = D + A_late(slow)     input  -min = 0 + A_early(fast)
+   output -max = D - A_late(slow)     output -min = 0 - A_early(fast)
+
+Here D is the budget of section 5. ``-max`` takes the slow corner's
+arrival and ``-min`` the fast corner's, because setup is judged at the slow
+corner and the hold limit binds at the fast one. The arrivals are taken
+with no driving cell on the clock ports, which is how the files are read.
+A driver on ``clk`` delays the whole tree, by about 28 ps with
+sg13g2_buf_4, and the block's registers with it, so the port slacks do not
+change.
+
+The reference registers and their arrivals, in ns, are listed in this
+table. The same figures stand in the header of each file.
+
+=====  =========================================================  ==========  =========  ==========  =========
+Clock  Reference register clock pin                               Slow early  Slow late  Fast early  Fast late
+=====  =========================================================  ==========  =========  ==========  =========
+clk    ``u_consistency_check.error_b[6]$_DFF_P_/CLK``             2.3784      2.6287     1.0520      1.1627
+aclk   ``u_register_file.active_q[242]$_DFFE_PP_/CLK``            2.3603      2.6088     1.0134      1.1201
+=====  =========================================================  ==========  =========  ==========  =========
+
+The functional-mode file then holds the delays of this table, in ns.
+
+===================================  =====  =======  =======  ========  ========
+Ports                                Clock  In -max  In -min  Out -max  Out -min
+===================================  =====  =======  =======  ========  ========
+``pix_*``, ``rst_n``                 clk    6.2787   1.0520
+``res_*``                            clk                      0.2713    -1.0520
+``xw_in``, ``xe_in``                 clk    5.1787   1.0520
+``xw_out``, ``xe_out``               clk                      -0.0787   -1.0520
+``s_axi_*``, ``aresetn``             aclk   9.9088   1.0134   4.6912    -1.0134
+``scan_in[6:0]``, ``scan_out[6:0]``  clk    5.5287   1.0520   0.2713    -1.0520
+``scan_in[7]``, ``scan_out[7]``      aclk   5.5088   1.0134   0.2912    -1.0134
+===================================  =====  =======  =======  ========  ========
+
+The shift-mode file holds the same delays but for the chain ports, which
+are 18.6287 ns in and 13.3713 ns out on ``clk`` and 18.6088 ns in and
+13.3912 ns out on ``aclk``, with the same ``-min`` values.
+
+A negative output delay is expected. The outside register that captures
+an exchange output is clocked at the mean arrival, 2.6287 ns after the edge
+at the clock port, so more than the 2.55 ns budget is already spent in
+the tree, and the file gives 2.55 - 2.6287 = -0.0787 ns. Likewise the
+``-min`` of -1.0520 ns says that an output must not change until
+1.0520 ns after the edge at the clock port, when the outside register is
+clocked at the fast corner.
+
+
+5.3 Other corners
+-----------------
+
+A file carries one number for each delay, while the tree's arrival depends
+on the corner. The numbers are exact for setup at the slow corner and hold
+at the fast corner. For setup at the fast corner and hold at the slow
+corner, the reference arrival moves by the difference of the columns of
+the table in 5.2, which for ``clk`` is 1.466 ns late and 1.326 ns early.
+The inputs are then pessimistic by that much and the outputs optimistic by
+that much, as the check of 5.4 shows. To time either case exactly, the
+chip must rewrite the delays with that corner's arrival by the formulas of
+5.2, for example an input ``-min`` of 2.3784 ns and an output ``-min`` of
+-2.3784 ns on ``clk`` for hold at the slow corner.
+
+The derates in the files are the block's sign-off derates. Read flat, they
+apply as in the block's sign-off. With the Liberty models, which are
+written without derates, the chip applies its own.
+
+
+5.4 Check
+---------
+
+``make check-handoff-sdc`` proves the two files against the block's own
+constraints and against the sign-off. For each mode it times the routed
+netlist with its slow and fast parasitics twice, once with the block's
+constraints (without the driving cells, as the views take them) and once
+with the hand-off file. It then writes the hand-off file afresh on the
+layout and parasitics of the sign-off run, with the same script, and times
+it there with sg13g2_buf_4 on the data inputs as the sign-off drives them.
+Each session reads the Liberty views of the cells and the SRAM at the slow
+and fast corners. The check fails when one of the rules of this table is
+broken.
+
+=================================  ==================================================
+Rule                               Requirement
+=================================  ==================================================
+plain commands                     every command of the hand-off file is an SDC
+                                   command, with no variable, file or computation
+names                              reading either file gives no warning, so every
+                                   object named exists
+constrained                        ``check_setup`` finds no unconstrained endpoint,
+                                   no port without a delay and no unclocked
+                                   register, and no port has a hold check without
+                                   a setup check or the reverse
+parasitics                         every net is annotated, so the parasitics belong
+                                   to the netlist
+port groups                        every port falls in one of the groups below
+port slacks                        for every port, the worst setup slack at slow and
+                                   the worst hold slack at fast from the hand-off
+                                   file are within 5 ps of those from the block's
+                                   constraints
+sign-off                           each group's worst setup slack at slow and hold
+                                   slack at fast on the sign-off's layout is within
+                                   5 ps of the sign-off's own report
+=================================  ==================================================
+
+The groups are ``pix_*``, ``rst_n`` and ``aresetn``, ``res_*``,
+``xw_in``, ``xe_in``, ``xw_out``, ``xe_out``, the AXI inputs and outputs,
+``scan_in`` and ``scan_out``, and the clocks and mode ports, which have
+no slack.
+
+The tolerance is 5 ps. On the same netlist and parasitics the files agree
+to the 0.1 ps to which the hand-off numbers are written. Against the
+sign-off the reference register can differ, because the sign-off chooses
+it in one session for each corner, and that moves a group by up to 3 ps. A
+budget or arrival taken at the wrong corner or edge moves a port by 100 ps
+or more.
+
+The sign-off lists only the worst path to each endpoint. A group's
+sign-off figure is therefore the worst of those paths that end at its ports
+(outputs) or start at them (inputs), and the hand-off session's paths are
+reduced in the same way before the two are compared.
+
+The shipped files take their arrivals from the block's own parasitics,
+which are also the hand-off SPEF views, so that a chip that reads the block
+flat gets delays that fit the tree it times. The sign-off extracts the
+layout again with its own rules. The check prints the difference between
+the delays of the two files, which is the difference of the two
+extractions at the reference register.
+
+``make check-handoff-sdc-selftest`` runs the check on two broken copies of
+the functional file, one with the setup delay of ``pix_data[5]`` raised by
+0.1 ns and one with ``res_sol`` misspelled in its setup delay. The check
+must fail on both, on that port.
+
+In run 007 every port of both modes agreed with the block's constraints
+to 0.4 ps, and the two broken copies failed as intended. The delays of the
+shipped files are 11.9 ps (``-max``) and 3.2 ps (``-min``) larger on the
+inputs of ``clk``, and 9.9 ps and 2.5 ps on those of ``aclk``, than those
+written on the sign-off's parasitics. The file written on the sign-off's
+layout agreed with the sign-off's report as this table shows, in ps
+(hand-off less sign-off, functional mode). The shift mode gave the same
+figures within 0.1 ps, but 0.0 ps for setup at the AXI outputs and the
+resets, whose worst paths there run from ``aresetn``, and no AXI input
+path is among the sign-off's worst paths of that mode, so that group is
+compared with the block's constraints alone.
+
+==============  ===========  ==========
+Group           Setup, slow  Hold, fast
+==============  ===========  ==========
+``pix_*``       +1.3         +0.8
+resets          +1.3         +0.9
+``res_*``       +1.3         -0.1
+``xw_in``       +1.2         +0.9
+``xe_in``       +1.2         +0.9
+``xw_out``      +1.2         -0.1
+``xe_out``      +1.2         -0.1
+AXI inputs      +2.7         +1.1
+AXI outputs     -0.5         -0.4
+``scan_in``     +1.3         +0.9
+``scan_out``    +1.2         -0.1
+==============  ===========  ==========
 
 
 6 Power
@@ -192,14 +435,19 @@ TopMetal1  vertical    4.00        60.48               straps and supply pins
 TopMetal2                                              left to the chip
 =========  ==========  ==========  ==================  =============================
 
-The chip's grid on TopMetal2 connects down to the TopMetal1 straps wherever
-it crosses them.
+The supply pins are the full-height TopMetal1 straps, 4.00 um wide, from
+11 um to 1,588 um above the die's south edge. Each net has a strap every
+60.48 um, and the two nets alternate every 30.24 um: the first VSS strap
+starts 38.32 um and the first VDD strap 68.56 um from the die's west edge
+(22 VSS and 21 VDD straps). The chip's grid on TopMetal2 connects down to
+the TopMetal1 straps wherever it crosses them, so its straps must run
+across them, east to west, at a pitch that gives every strap a via.
 
 Static IR drop is limited to 3% per rail at the cells. The drop of the
 chip's grid down to the block's TopMetal1 pins adds to the drop inside the
 block, so the budget is shared: the block takes 1.5% per rail from its own
-pins, and the chip's grid must hold its drop to those pins within the
-other 1.5%.
+pins, which its sign-off judges, and the chip's grid must hold its drop to
+those pins within the other 1.5%.
 
 
 7 Hand-off views
@@ -213,24 +461,83 @@ View            Content
 ==============  =============================================================
 GDS             complete layout, with the standard cells and the SRAMs
                 merged
-LEF             abstract of the outline, the pins and the supply pins
+LEF             abstract of the outline, the pins and the supply pins, with
+                the antenna figures of every signal pin (section 7.1)
 Liberty         timing models of the ports with the clock tree inside, at
                 slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast
                 (1.32 V, -40 C)
 netlist         routed netlist with the scan chains stitched
 SPEF            parasitics of the routed block at the slow, typical and fast
                 corners
-SDC             functional-mode constraints with which the models are built,
-                without the driving cells of the inputs, because the
-                neighbors' own cells drive them at chip level
+SDC             self-contained constraints of the functional and the scan
+                shift mode, ``ventoux_mac.func.sdc`` and
+                ``ventoux_mac.shift.sdc`` (section 5.1)
 pin-order file  every signal pin by edge, with its offset from the die's
                 south-west corner, layer and direction, for the neighbors
 ==============  =============================================================
 
 The project's own check compares the port timing of each Liberty model
-with the routed block's own timing before hand-over (section 9). The LEF
-abstract carries no antenna figures, so the chip must protect the nets that
-cross the block's edge with antenna diodes of its own.
+with the routed block's own timing before hand-over (section 9).
+
+
+7.1 Antenna figures
+-------------------
+
+Every signal pin of the LEF abstract carries the antenna figures of the
+block's side of its net, so that the chip's router can judge each net that
+crosses the edge as a whole. The statements are listed in this table.
+
+=======================================  ==================  ==================================
+Statement                                Pins                Content
+=======================================  ==================  ==================================
+``ANTENNAGATEAREA``, with                every input         sum of the gate areas of the cell
+``ANTENNAMODEL OXIDE1``                                      inputs on the pin's net
+``ANTENNADIFFAREA``                      every output, and   diffusion area of the driving cell
+                                         inputs with an      and of each antenna diode
+                                         antenna diode       (sg13g2_antennanp) on the net
+``ANTENNAPARTIALMETALAREA``,             every pin with a    area on each layer of the wires
+``ANTENNAPARTIALCUTAREA``                load                and vias that reach the pin
+                                                             through that layer and the layers
+                                                             below it
+``ANTENNAPARTIALMETALSIDEAREA``,         every pin with a    side areas, and the largest ratios
+``ANTENNAMAXAREACAR``,                   load                that the net reaches inside the
+``ANTENNAMAXSIDEAREACAR``,                                   block
+``ANTENNAMAXCUTCAR``
+=======================================  ==================  ==================================
+
+The router's abstract writer gives these figures. ``make views`` then
+recomputes the gate, diffusion, metal and cut areas of every pin from the
+routed block and the cells' own LEF, and stops if any of them differs from
+the abstract by more than 1% or 0.01 um2, whichever is larger (0.0001 um2
+for gate and diffusion areas). A pin that the writer leaves bare gets the
+recomputed figures instead. The partial areas are those of the metal and
+cuts that the chip's wire on a layer is joined to while that layer is made,
+so a layer counts only the shapes that reach the pin through it and the
+layers below. The writer leaves the pin shape itself (0.2 um2) out of them,
+while recomputed figures include it. Side areas and ratios are passed on as
+the writer gives them.
+
+The 26 AXI inputs that no register reads (``s_axi_awprot``,
+``s_axi_arprot``, address bits 1 and 0, data bits 16 to 30 and
+``s_axi_wstrb[2]``, see "ventoux-mac interface", sections 1.5 and 5) reach
+no cell and no wire inside the block, so they carry no figures.
+
+The chip's router must check every net that crosses the block's edge with
+its own wires and these figures together, layer by layer, and repair any
+violation on its side of the pin, with a diode or a change of layer. The
+block's side meets the kit's ratios on its own, but several inputs already
+come close to the cumulative ratio of 200 inside the block (see their
+``ANTENNAMAXAREACAR``), so a chip wire that joins such a pin before the
+chip's driver is joined to it can exceed the limit.
+
+The exchange links need no such check. Where an exchange output reaches
+its driving cell only through Metal4 or Metal5, the abutted pins join the
+output's Metal3 to the neighbor's input before any diffusion of the driver
+is joined to it. Every exchange input therefore has an antenna diode
+(sg13g2_antennanp) beside its pin, whose diffusion protects the joined
+wires as soon as Metal3 is made. The diode shows in the input's
+``ANTENNADIFFAREA``. The outer exchange inputs of the end instances are
+protected in the same way.
 
 
 8 Two-instance timing
@@ -254,28 +561,118 @@ Liberty model       fast    hold
 ==================  ======  ===============
 
 Every path through ``xw_in`` and ``xe_in`` of the pair, in both directions,
-must have a slack of 0 ns or more.
+must have a slack of 0 ns or more. Each of the 33 bits of both links is
+judged on its own, and a failing link is named by instance, port and bit
+(for example ``west/xe_out[12] to east/xw_in[12]``). ``make
+check-abutted-selftest`` plants one failing link in copies of the SPEF and
+of the views and passes only when the check fails on exactly that link.
 
 
 9 Measured figures
 ==================
 
 This table lists the figures of the finished block that the chip depends
-on, with their targets. The measured values are given in the README of the
-block.
+on, with their targets. Every figure comes from run 007 (``make signoff``
+at commit 232580b), from the sign-off command or from the project's
+own check named in the last column.
 
-=======================================  ===============================  ==============
-Figure                                   Target                           Measured
-=======================================  ===============================  ==============
-pixel latency D                          2L + 216 cycles, at most         see the README
-                                         3L + 40
-480-row strip at L = 176                 under 0.7 ms (95,899 cycles)     see the README
-clock insertion delay, clk and aclk      2.2 to 2.7 ns                    see the README
-clock skew                               0.6 ns or less                   see the README
-exchange links, setup slack at slow      0 ns or more                     see the README
-exchange links, hold slack at slow and   0 ns or more                     see the README
-fast
-Liberty port timing against the routed   within 3%                        see the README
+==========================================  =======================  ================================  ==================
+Figure                                      Target                   Measured                          Source
+==========================================  =======================  ================================  ==================
+pixel latency D                             3L + 40 cycles or less   2L + 216 cycles, on every result  testbench
+480-row strip at L = 176                    under 95,899 cycles      85,031 cycles (0.621 ms)          sign-off
+clk insertion delay, slow corner            2.2 to 2.7 ns, every     2.302 to 2.622 ns                 clock check
+                                            sink 50 ps inside
+aclk insertion delay, slow corner           as clk                   2.487 to 2.510 ns                 clock check
+clock skew, clk and aclk, slow corner       0.6 ns or less           0.320 ns and 0.022 ns             clock check
+exchange flops' spread, slow and fast                                30 ps and 19 ps                   clock check
+exchange links, setup at slow               0 ns or more             4.626 ns (netlists),              two-instance check
+                                                                     4.658 ns (models)
+exchange links, hold at fast                0 ns or more             0.412 ns (netlists),              two-instance check
+                                                                     0.503 ns (models)
+exchange links, hold at slow                0 ns or more             1.215 ns (netlists),              two-instance check
+                                                                     1.445 ns (models)
+Liberty port timing against the routed      within 3%                all 718 arcs at each corner       Liberty check
 block
-static IR drop per rail, block share     1.5% or less from its pins       see the README
-=======================================  ===============================  ==============
+static IR drop per rail, block share        1.5% or less             VDD 0.064%, VSS 0.071%            sign-off
+                                                                     (0.85 mV)
+power, workload, typical corner                                      66.4 mW                           sign-off
+==========================================  =======================  ================================  ==================
+
+The exchange-link figures are the worst of both links in both directions,
+from the routed netlists with their parasitics and from the Liberty
+models (section 8). The clock pins' capacitances and the supply pins are
+given in sections 2 and 6.
+
+
+9.1 Power by operating mode
+---------------------------
+
+Most of the block's power goes to its clock trees and the clock pins of its
+registers, so it depends mainly on which clock gates are open. The 13 clock
+gates of the datapath pass the clock only while pixels or results are in
+flight. The registers outside them, among them the register file, the
+pixel input, the exchange links and the line buffer's control, are clocked
+whenever clk and aclk run, whatever the mode. These registers and the
+clock trees set a floor of about 13 mW, which only stopping clk and aclk
+at chip level removes.
+
+The modes measured are listed in this table. In each of them clk runs at
+137 MHz and aclk at 68.5 MHz, and ``scan_en`` and ``test_mode`` are 0.
+
+=================  ===========  ===========================================
+Mode               clk / aclk   What runs
+=================  ===========  ===========================================
+workload           running      one 480-row frame at L = 176, rows 200 to
+                                219: pixels in 160 of every 176 cycles,
+                                results and exchange words out
+blanking           running      enabled and configured, after the frame's
+                                tail rows and the last register access,
+                                ``pix_valid`` 0
+disabled           running      configured with CTRL.ENABLE 0, resets
+                                released, ``pix_valid`` 0
+disabled, pixels   running      as disabled, with the same frame of pixels
+                                and exchange words arriving
+reset              running      ``rst_n`` and ``aresetn`` held low
+=================  ===========  ===========================================
+
+The power of each mode at the typical corner (1.20 V, 25 C) is given in this
+table. "Gates open" is the share of clk edges that the datapath clock gates
+pass, averaged over the 13 gates. The clock tree share counts the clock
+buffers and the clock gates, and the SRAM share counts the five SRAMs.
+
+=================  ==========  =====  ========  =========  =======  ==========  =====
+Mode               Gates open  Total  Internal  Switching  Leakage  Clock tree  SRAMs
+                   (%)         (mW)   (mW)      (mW)       (uW)     (%)         (%)
+=================  ==========  =====  ========  =========  =======  ==========  =====
+workload           79.4        68.14  56.72     11.42      8.3      18.7        25.3
+blanking           0.0         12.96  10.72     2.24       8.2      33.9        0.0
+disabled           0.0         12.96  10.71     2.24       8.4      33.9        0.0
+disabled, pixels   0.0         13.51  11.11     2.40       8.4      32.5        0.0
+reset              0.0         12.94  10.71     2.22       8.4      34.0        0.0
+=================  ==========  =====  ========  =========  =======  ==========  =====
+
+A vertical blanking interval starts with the frame's two tail rows, which
+leave within 2L + 376 cycles of the last row's ``pix_sol`` at about the
+workload's power. The rest of the interval draws the blanking figure.
+Pixels arriving at a disabled block add 0.55 mW, in its input registers.
+
+Each figure comes from a zero-delay simulation of the routed netlist with the
+kit's cell models (``make power-modes``). The testbench's own cases drive the
+block, and the simulation fails on any mismatch of the testbench up to the end
+of the window. The dump covers every cell pin over a window of 3,520 cycles
+(20 line periods), and the timing session annotates 100% of the 113,441 pins
+from it. Power is computed with the functional constraints, the typical
+Liberty models and the routed parasitics at the typical corner. Glitches are
+not counted. The SRAM figures rest on the kit's typical Liberty model of the
+SRAM and are estimates. The SRAM clocks run in every mode, but that model
+gives a clock edge no power while the SRAM's ports are disabled, so the idle
+modes show only the SRAMs' leakage (0.8 uW). The clock sources, the drivers
+of the inputs and the chip's grid are outside these figures.
+
+The figures are those of run 007 (``make power-modes``). Its workload window
+gives 68.14 mW, 2.6% above the 66.43 mW that sign-off measured on the same
+build over the whole workload run, which also holds the configuration, the
+pipeline fill and the tail rows at lower activity. Windows of rows 40, 200
+and 400 of an earlier build read between 1.9% and 2.6% above that build's
+sign-off figure.

@@ -641,6 +641,41 @@ Every word that a result uses is written in its own frame before it is
 read. Exchange-driving flops and flops read by the other clock domain are
 reset through their D input like every other register.
 
+A four-state simulation holds the control outputs to known values after
+reset. Every flip-flop and SRAM word starts unknown, the block runs in
+functional mode (``scan_en`` and ``test_mode`` 0), and no pixel or AXI
+request is offered. Both resets are asserted together and released, then
+``rst_n`` alone and ``aresetn`` alone, each changing at a random point of
+its clock period. The outputs of the pixel domain are sampled at every
+falling edge of ``clk`` from the first edge at which the domain is held in
+reset, and those of the AXI domain in the middle of every high phase of
+``aclk``. The simulation runs on the RTL, on the synthesized netlist and on
+the routed netlist, with the kit's cell, clock gate and SRAM models. The
+outputs that it checks are listed in this table.
+
+======================================================  =====  =========================  ========================
+Output                                                  Clock  Value after reset          Netlists
+======================================================  =====  =========================  ========================
+``res_valid``, ``res_sof``, ``res_sol``                 clk    0                          RTL, synthesized, routed
+``xw_out[32]``, ``xe_out[32]``                          clk    0                          RTL, synthesized, routed
+``xw_out[31:0]``, ``xe_out[31:0]``                      clk    0 (no word is sent)        RTL, synthesized, routed
+``s_axi_awready``, ``s_axi_wready``, ``s_axi_arready``  aclk   0 while the AXI domain is  RTL, synthesized, routed
+                                                               held in reset, 1 after it
+``s_axi_bvalid``, ``s_axi_rvalid``                      aclk   0                          RTL, synthesized, routed
+``s_axi_bresp``, ``s_axi_rresp``                        aclk   known                      RTL, synthesized, routed
+``scan_out[6:0]``                                       clk    known                      RTL, synthesized
+``scan_out[7]``                                         aclk   known                      RTL, synthesized
+======================================================  =====  =========================  ========================
+
+``scan_out`` is left out on the routed netlist in functional mode. The
+stitched chains end on datapath flip-flops that have no reset, so
+``scan_out`` stays unknown until the chains are shifted, and it has no
+meaning while ``scan_en`` is 0. The RTL and the synthesized netlist tie it
+low, and it is checked there. The chains themselves are covered by the
+scan shift simulation. The result data (``res_phase``, ``res_amp``,
+``res_conf``, ``res_class``) and ``s_axi_rdata`` have meaning only with
+their valid output and are not checked.
+
 
 10 Line-timing errors
 =====================
@@ -850,6 +885,12 @@ Every east output pin sits at exactly the offset of the west input pin of
 the same bit, and every east input pin at that of the west output pin, so
 two instances abut with no channel.
 
+Each exchange input has an antenna diode beside its pin. Once two
+instances abut, a neighbor's output wire joins the input on Metal3, and
+its driver may be joined to it only on Metal4 or Metal5, so the input gate
+would otherwise collect the charge of that wire with no diffusion on the
+net.
+
 12.4 Layers and power grid
 --------------------------
 
@@ -870,22 +911,37 @@ B_CLK of each macro) included.
 Target                          Value
 ==============================  ============================================
 insertion delay                 2.2 to 2.7 ns
+margin in the window            every sink at least 0.05 ns inside both ends
 skew                            0.6 ns or less
-SRAM clock pins                 0.3 to 0.4 ns ahead of the flops, inside the
-                                insertion window
+SRAM clock pins                 0.20 ns ahead of the flops' mean
 exchange flops (132)            one group balanced within about 30 ps
 ==============================  ============================================
 
 The insertion delay matches the frame assembler and the depth engine at
 chip level. The natural tree is shorter, so a delay stage at the root, near
-the clock pins, makes up the difference.
+the clock pins, makes up the difference. The margin covers what moves the
+sinks after hand-over: an ECO, the chip's own extraction, or a rebuild on
+another machine, which moved the latest flops by 0.07 ns in one case.
 
 The SRAM clock pins run early because the SRAM inputs need about 1 ns of
 hold at the slow corner (A_DIN 1.03 ns, addresses 0.93 ns) against a flop
 clock-to-output of 0.33 ns. The early clock reduces the hold padding
-that the 260 SRAM inputs would need with balanced clocks (about 0.8 ns
-each), and it adds to the 1.1 ns of slack of the read path, whose SRAM
-access takes 5.3 ns from its clock.
+that the 260 SRAM inputs would need with balanced clocks, and it adds to
+the slack of the read path, whose SRAM access takes 5.3 ns from its clock.
+The lead is limited by the window. The flops spread about 0.18 ns, so the
+SRAM pins and the latest flops both stay 0.05 ns inside the 0.5 ns window
+only with a lead of about 0.22 ns or less. At 0.20 ns the SRAM inputs still
+hold by 0.15 ns at the fast corner after hold repair, and the read path
+keeps 1.2 ns of slack at the slow corner.
+
+Two clock gates serve registers along the whole SRAM column (the capture
+and window registers of the line buffer), and their branches arrive up to
+0.17 ns after the other registers. Each such gate is fed from a net one or
+two levels above its own through a buffer of its own, beside that net's
+driver, which is sized so that the middle of its registers' arrivals
+meets the clock's mean. The tree is trimmed once more on the extracted
+wires of the routed block, by swapping root, branch, feed and delay cells
+in place.
 
 With equal clock arrival at the launching and capturing flops, the hold
 slack of an exchange link between two abutted instances is about +0.03 ns
@@ -902,8 +958,7 @@ Static IR drop must stay within 3% per rail, counted at the cells. The
 drops of the chip grid and of the block add, so the 3% is shared out
 between the two levels: the block takes 1.5% per rail, measured from its
 own TopMetal1 supply pins, and the chip's grid down to those pins takes
-the other 1.5%. The sign-off command holds the block to the full 3% from
-its pins, so the tighter share is compared by hand in the run records.
+the other 1.5%. The sign-off command holds the block to its 1.5% share.
 
 
 15 Port budgets

@@ -8,7 +8,8 @@ Run table
 ===========
 
 Each run is listed with the last stage it reached and its figures at that
-stage. Setup figures are at the slow corner in the func mode and hold
+stage. Runs marked "edits" were built from the work tree between commits,
+and their changes are described in the record of their run. Setup figures are at the slow corner in the func mode and hold
 figures at the fast corner. A record of each run that decided something
 is kept beside this table.
 
@@ -21,4 +22,13 @@ run    commit     stage       WNS (ns)  TNS (ns)  hold WNS  overflow    DRC    a
 004b   f97cb95    sign-off    +0.855    0         +0.047    none        0      1,087,813    rtl, slew; SRAM clock 2.196 ns
 005    fc75779    sign-off    +0.879    0         +0.123    none        0      1,091,919    SIGNOFF PASS, own checks pass
 006    f2c9346    sign-off    +0.879    0         +0.123    none        0      1,091,919    make signoff from a clean checkout
+007a   6d5a1f1    finish      +0.803    0         +0.139    none        0      1,092,124    rebuild here; clk to 2.762 ns
+007b   edits      finish      +0.719    0         +0.122    none        0      1,094,183    SRAM pins down to 2.168 ns
+007c   edits      finish      +0.635    0         +0.139    none        0      1,092,537    late gates fed directly
+007d   edits      finish      +0.293    0         +0.138    none        0      1,093,103    feed buffers at the gates
+007e   0587334    sign-off    +0.749    0         +0.115    none        0      1,094,190    SIGNOFF PASS; vias as shorts
+007f   2e3e6d5    sign-off    +0.747    0         +0.106    none        0      1,094,936    SIGNOFF PASS; Liberty 3.4%
+007g   edits      global rt   +0.844    0         -0.058    none        n/a    1,092,412    feed moved up; stopped
+007h   edits      finish      -0.152    -0.291    +0.127    none        0      1,095,987    line-timing paths; window ok
+007    232580b    sign-off    +0.539    0         +0.129    none        0      1,095,996    SIGNOFF PASS, own checks pass
 =====  =========  ==========  ========  ========  ========  ==========  =====  ===========  ==========================

@@ -13,65 +13,93 @@ columns with its neighbours over flop-to-flop links on its west and east edges.
 
 ![Routed layout](doc/images/routed.png)
 
-The picture is the routed block of run 005: the SRAM column on the west edge,
+The picture is the routed block of run 007: the SRAM column on the west edge,
 the pixel input, AXI4-Lite and scan pins on the north edge, the exchange pins
 at matched heights on the west and east edges, and the results on the south
 edge.
 
 ## Status
 
-The block is **signed off**: the sign-off command gave `SIGNOFF PASS` (29
-checks passed, both modes, slow, typical and fast corners) on a clean rebuild
-of commit fc75779 from synthesis to GDS, and every one of the project's own
-checks passed on the same build (run 005 in `runs/`). `make signoff` from a
-clean checkout of commit f2c9346 repeated it exactly, with the sign-off record
-check passing too (run 006). The later commits change only documents, records
-and the pin-order view. The RTL and the outline are frozen.
+This is the candidate for **release 1.0** of the block, and it is
+**signed off**. In run 007, on commit 232580b, the sign-off command gave
+`SIGNOFF PASS` (30 checks, both modes, slow, typical and fast corners) once
+the recorded figures were renewed, and every one of the project's own
+checks passed once the hand-off SDC check reran on the new layout. The
+release commit is rebuilt from a clean checkout with `make signoff` and
+must pass the release sign-off (`signoff run --release`) before it is
+tagged `v1.0`; that run is recorded as run 008. The RTL and the outline
+are frozen.
 
-The targets of the specification against the measured figures are given below.
-Every figure comes from run 005 (commit fc75779) unless the row says otherwise.
+Closed in this release: the clock insertion window with at least 50 ps to
+spare at both ends on the sign-off's parasitics, the IR-drop share of the
+block judged by sign-off, the four-state reset check on the routed netlist,
+the two-instance timing check seen to fail on planted links, the flow's
+extraction matched to sign-off's, self-contained hand-off constraints for
+each mode with their check, the antenna figures of the LEF checked and
+antenna diodes on the exchange inputs, and the integration notes' measured
+figures and power by mode.
+
+The targets of the specification against the measured figures are given
+below, from run 007 unless a row says otherwise.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| pixel clock, slow corner, 5% OCV, 0.22 ns uncertainty | 7.299 ns | setup slack +0.879 ns | sign-off |
-| hold, fast corner, 50 ps uncertainty | >= 0 | +0.123 ns | sign-off |
-| scan shift, 25 MHz | 40 ns | setup +21.85 ns, hold +0.123 ns | sign-off |
-| clock insertion delay, every sink incl. 10 SRAM pins | 2.2 to 2.7 ns | clk 2.227 to 2.694 ns, aclk 2.555 to 2.574 ns | own clock check |
-| clock skew | 0.6 ns | clk 0.467 ns, aclk 0.018 ns | own clock check |
-| input and output budgets (pix 3.65, res 2.9, exchange 2.55, AXI 7.3 ns) | met | met, port registers within 0.067 ns of the mean | sign-off |
-| exchange pins flop to pin, no logic | none | 66 outputs and 66 inputs, buffers only | own exchange check |
-| two abutted instances, exchange links | setup and hold met | hold +0.362 ns (netlists), +0.452 ns (views) at fast; setup +4.63 ns at slow | own abutted check |
+| pixel clock, slow corner, 5% OCV, 0.22 ns uncertainty | 7.299 ns | setup slack +0.539 ns | sign-off |
+| hold, fast corner, 50 ps uncertainty | >= 0 | +0.129 ns | sign-off |
+| scan shift, 25 MHz | 40 ns | setup +21.59 ns, hold +0.129 ns | sign-off |
+| clock insertion delay, every sink incl. 10 SRAM pins | 2.2 to 2.7 ns, 50 ps inside both ends | clk 2.302 to 2.622 ns, aclk 2.487 to 2.510 ns | own clock check on sign-off's parasitics |
+| clock skew | 0.6 ns | clk 0.320 ns, aclk 0.022 ns | own clock check |
+| input and output budgets (pix 3.65, res 2.9, exchange 2.55, AXI 7.3 ns) | met | met, port registers within 0.055 ns of the mean | sign-off |
+| exchange pins flop to pin, no logic | none | 66 outputs and 66 inputs, buffers only, a diode on each input | own exchange check |
+| two abutted instances, exchange links | setup and hold met | hold +0.412 ns (netlists), +0.503 ns (models) at fast; setup +4.626 ns at slow | own abutted check |
 | Liberty views against the routed block | within 3% | all 718 arcs within 3% at each corner | own Liberty check |
-| static IR drop | 3% per rail (block share 1.5%) | 0.062% (0.75 mV) | sign-off |
+| static IR drop | 1.5% per rail, the block's share of 3% | 0.071% (0.85 mV) | sign-off |
 | throughput, one 480-row strip at L = 176 | < 95,899 cycles (0.7 ms) | 85,031 cycles (0.621 ms) | bench workload |
 | pixel latency, fixed, every instance | <= 3L + 40 | 2L + 216, checked on every result | bench, all runs |
-| outline | height 1.25 x width, 53% start | 1279.68 x 1599.60 um, 53.0% | floorplan check |
+| outline | height 1.25 x width, 53% start | 1279.68 x 1599.60 um, 53.0% | floorplan check, sign-off goal |
 | standard cells (planned about 31,000, bar 93,000) | | 25,124 synthesized, fill width 7 | sign-off, run 001 |
-| power, workload at 137 MHz | | 66.0 mW | sign-off |
+| power at 137 MHz, typical corner | | 66.4 mW workload; 13.0 mW blanking or disabled | sign-off; `make power-modes` |
 | coverage, lines and branches | 90% / 90% | 99.65% / 99.05%, with two listed exclusions | sign-off |
 | mutants caught | 85% / 70% in control | 29 of 30 / 19 of 20 | sign-off |
-| DRC, LVS, antennas, routing | clean | clean (kit's main DRC rules; the extra rules passed in run 004a) | sign-off |
+| DRC, LVS, antennas, routing | clean | clean (kit's main DRC rules) | sign-off |
 
-Weaknesses that are known and left as they are:
+Known misses and weaknesses, left as they are:
 
 - Two figures of the plan are missed, with no target of the requirements
-  depending on them: the SRAM clock pins lead the flops by 0.29 to 0.32 ns
-  against a planned 0.3 to 0.4 ns, and the 132 exchange flops spread 53 ps at
-  the slow corner against about 30 ps (23 ps at the fast corner).
-- The clk sinks end 6 ps inside the 2.7 ns insertion limit.
-- The sign-off command holds the block to 3% of IR drop; the 1.5% share of the
-  block is compared by hand in run 005.
-- Two mutants of the draw survive (a term of the fill's clock-gate enable and
-  a redundant line-start term); no legal input reaches either, since the
+  depending on them. The SRAM clock pins lead the flops' mean by 0.20 ns,
+  against the plan's 0.3 to 0.4 ns, because a larger lead does not fit the
+  window with the flops' spread. The plan's exchange group of about 30 ps
+  is met (30 ps at the slow corner, 19 ps at the fast one).
+- Two mutants of the draw survive: a term of the fill's clock-gate enable
+  and a redundant line-start term. No legal input reaches either, since the
   window burst is continuous and a registered frame start implies a line
   start. Three uncovered lines of the solver's saturation are reached by no
   legal input either, and are excluded with that reason.
-- The four-state reset simulation runs on the RTL and the synthesized
-  netlist. On the stitched layout netlist, five scan_out pins stay unknown
-  after reset in the functional mode, because those chains end on datapath
-  flops without a reset; scan_out carries nothing in that mode.
-- The extra DRC rules of the kit are left out of routine runs, as a release of
-  a block over 10,000 cells does; they passed once, in run 004a.
+- The CORDIC is exactly as specified, with 4 guard bits, so its phase error
+  grows at small amplitude: at most 2.6 LSB of a 2^-16 turn above an
+  amplitude of 2,048, 36.7 LSB between 64 and 127, and up to 805 LSB
+  (4.4 degrees) at amplitudes below 8 (`python3 model/cordic_error.py`). A
+  normalized CORDIC would be more accurate but would change the bit-exact
+  definition.
+- In functional mode some scan_out pins of the routed netlist stay unknown
+  after reset, because the stitched chains end on datapath flops without
+  a reset. scan_out carries nothing in that mode, so the four-state check
+  leaves it out on the routed netlist, and checks it on the RTL and the
+  synthesized netlist.
+- Equivalence is proved with scan_en and test_mode held at 0. Scan capture
+  mode is not proved; the shift through every chain is simulated.
+- The Liberty views give one clock-to-output arc per output, which is exact
+  for the flop-driven exchange outputs and pessimistic on the minimum delay
+  of outputs behind logic (the AXI ready and valid outputs).
+- The hand-off SDC files are exact for setup at the slow corner and hold at
+  the fast corner; for the other two cases the chip must rewrite the port
+  delays (integration notes, section 5.3).
+- The capture registers of the five SRAMs spread about 0.18 ns behind one
+  clock gate, which sets the late end of the insertion window.
+- The extra DRC rules of the kit are left out, as a release of a block over
+  10,000 cells does; they passed once, in run 004a.
+- The antenna ratio of abutted exchange pairs was estimated once, by a
+  script outside the project; the exchange inputs now carry diodes.
 
 ## Building and testing
 
@@ -88,7 +116,9 @@ run of the placed constraints and the floorplan rule check, and prints
 | `make signoff` | the flow to GDS and the views, the sign-off command, then the own checks |
 | `make bench` | the testbench's runs on the RTL |
 | `make place`, `make cts route eco finish` | the flow by stages |
-| `make views` | GDS, LEF, Liberty at slow, typical and fast, netlist, SPEF, SDC |
+| `make views` | GDS, LEF with antenna figures, Liberty at slow, typical and fast, netlist, SPEF, SDC of each mode, pin order |
+| `make power-modes` | power of the routed block in workload, blanking, disabled and reset |
+| `make report-sram-pins` | setup and hold slack at the SRAM pins |
 | `python3 model/gen_cases.py` | regenerates the bench cases from the reference model |
 
 Build output goes to `build/`. The tools that run each step, and their
