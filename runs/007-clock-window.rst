@@ -218,6 +218,40 @@ a goal holds the die to 2,046,977 um2. The sign-off judged both in run
 007 (drop 0.064% on VDD and 0.071% on VSS, at most 1.5%; die 2,046,976 um2).
 
 
+Antenna figures of the LEF
+==========================
+
+The router's abstract writer already gives every signal pin with a load
+its antenna figures, so ``make views`` now recomputes the gate,
+diffusion, metal and cut areas of each pin from the routed DEF and the
+cell LEFs, stops on any difference, and fills in pins left bare. On run
+007 it kept the abstract's figures of all 380 pins with a load, each within
+the check's tolerance of 1% or 0.01 um2 per layer once the 0.2 um2 of the
+pin shape is counted (``build/ventoux_mac/reports/antenna_lef.rpt``); the
+26 AXI inputs that nothing reads have none. The figures were checked once by
+hand, on an earlier routed build before 007a, from the DEF's pin, net and
+wire lines and the cell LEF's areas, as this table shows in um2. The
+writer leaves the pin shape itself out of the metal area, and the
+figures in brackets are those without it.
+
+============  =======================  ===================  ===========  ==========
+Pin           Figure                   By hand              Recomputed   Abstract
+============  =======================  ===================  ===========  ==========
+pix_data[0]   gate area                0.1092               0.1092       0.1092
+pix_data[0]   metal area, Metal2       8.2039 (8.0039)      8.2039       8.0039
+pix_data[0]   metal area, Metal3       1.498                1.498        1.498
+pix_data[0]   cut area, Via2           0.0361               0.0361       0.0361
+xe_out[5]     diffusion area           0.7086               0.7086       0.7086
+xe_out[5]     metal area, Metal3       0.221 (0.021)        0.221        0.021
+res_phase[3]  diffusion area           0.7086               0.7086       0.7086
+res_phase[3]  metal area, Metal2       2.465 (2.265)        2.465        2.265
+============  =======================  ===================  ===========  ==========
+
+On bad inputs it failed each time with its own message (run 003): a cell
+LEF without the gate area of one cell pin, a DEF with a pin's only cell
+taken off its net, and an abstract with one gate area changed to 9.999999.
+
+
 Not run or not checked
 ======================
 
