@@ -31,4 +31,5 @@ run    commit     stage       WNS (ns)  TNS (ns)  hold WNS  overflow    DRC    a
 007g   edits      global rt   +0.844    0         -0.058    none        n/a    1,092,412    feed moved up; stopped
 007h   edits      finish      -0.152    -0.291    +0.127    none        0      1,095,987    line-timing paths; window ok
 007    232580b    sign-off    +0.539    0         +0.129    none        0      1,095,996    SIGNOFF PASS, own checks pass
+008    b83656c    sign-off    +0.539    0         +0.129    none        0      1,095,996    release 1.0, clean checkout
 =====  =========  ==========  ========  ========  ========  ==========  =====  ===========  ==========================

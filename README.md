@@ -20,15 +20,14 @@ edge.
 
 ## Status
 
-This is the candidate for **release 1.0** of the block, and it is
-**signed off**. In run 007, on commit 232580b, the sign-off command gave
-`SIGNOFF PASS` (30 checks, both modes, slow, typical and fast corners) once
-the recorded figures were renewed, and every one of the project's own
-checks passed once the hand-off SDC check reran on the new layout. The
-release commit is rebuilt from a clean checkout with `make signoff` and
-must pass the release sign-off (`signoff run --release`) before it is
-tagged `v1.0`; that run is recorded as run 008. The RTL and the outline
-are frozen.
+This is **release 1.0** of the block, commit b83656c, tagged `v1.0`, and it
+is **signed off**. A clean checkout of that commit rebuilt everything with
+`make signoff`, which gave `SIGNOFF PASS` (30 checks, both modes, slow,
+typical and fast corners) and passed every one of the project's own checks,
+and the release sign-off (`signoff run --release`) passed on the same build
+(run 008). Its figures equal those of run 007 on commit 232580b, whose
+layout it rebuilt exactly. Later commits change only documents and run
+records. The RTL and the outline are frozen.
 
 Closed in this release: the clock insertion window with at least 50 ps to
 spare at both ends on the sign-off's parasitics, the IR-drop share of the
@@ -40,7 +39,8 @@ antenna diodes on the exchange inputs, and the integration notes' measured
 figures and power by mode.
 
 The targets of the specification against the measured figures are given
-below, from run 007 unless a row says otherwise.
+below, from runs 007 and 008 (the same figures) unless a row says
+otherwise.
 
 | target | limit | measured | source |
 |---|---|---|---|
@@ -65,11 +65,12 @@ below, from run 007 unless a row says otherwise.
 
 Known misses and weaknesses, left as they are:
 
-- Two figures of the plan are missed, with no target of the requirements
-  depending on them. The SRAM clock pins lead the flops' mean by 0.20 ns,
+- One figure of the plan is missed, with no target of the requirements
+  depending on it. The SRAM clock pins lead the flops' mean by 0.21 ns,
   against the plan's 0.3 to 0.4 ns, because a larger lead does not fit the
-  window with the flops' spread. The plan's exchange group of about 30 ps
-  is met (30 ps at the slow corner, 19 ps at the fast one).
+  window with the flops' spread. The plan's other figure missed before,
+  the exchange flops within about 30 ps, is now met (30 ps at the slow
+  corner, 19 ps at the fast one).
 - Two mutants of the draw survive: a term of the fill's clock-gate enable
   and a redundant line-start term. No legal input reaches either, since the
   window burst is continuous and a registered frame start implies a line
