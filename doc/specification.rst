@@ -928,9 +928,9 @@ hold at the slow corner (A_DIN 1.03 ns, addresses 0.93 ns) against a flop
 clock-to-output of 0.33 ns. The early clock reduces the hold padding
 that the 260 SRAM inputs would need with balanced clocks, and it adds to
 the slack of the read path, whose SRAM access takes 5.3 ns from its clock.
-The lead is limited by the window. The flops spread about 0.18 ns, so the
-SRAM pins and the latest flops both stay 0.05 ns inside the 0.5 ns window
-only with a lead of about 0.22 ns or less. At 0.20 ns the SRAM inputs still
+The SRAM clock lead is limited by the window. The flops spread about
+0.18 ns, so the SRAM pins and the latest flops both stay 0.05 ns inside
+the 0.5 ns window only with a lead of about 0.22 ns or less. At 0.20 ns the SRAM inputs still
 hold by 0.15 ns at the fast corner after hold repair, and the read path
 keeps 1.2 ns of slack at the slow corner.
 
