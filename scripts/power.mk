@@ -41,3 +41,29 @@ power-modes-selftest:
 	grep -E '^FAIL' $(POWER_WORK)/selftest/reset.power.log
 	grep -q '^FAIL reset annotation' $(POWER_WORK)/selftest/reset.power.log
 	@echo "PASS power-modes-selftest: the VCD without the block fails on annotation"
+
+# ------------------------------------------------------------------------------
+# Power by unit, register group and clock level
+# ------------------------------------------------------------------------------
+
+POWER_SPLIT_WORK   ?= build/power_split
+POWER_SPLIT_MODES  ?= $(POWER_MODES)
+POWER_SPLIT_TOP    ?= 25
+
+.PHONY: power-split
+
+# One timing session a mode on the windows in POWER_WORK, then the tables of
+# every mode; make -j2 power-split runs two sessions at once.
+power-split: $(foreach mode,$(POWER_SPLIT_MODES),$(POWER_SPLIT_WORK)/$(mode).instances)
+	$(PYTHON) scripts/power_split.py --work $(POWER_SPLIT_WORK) --top $(POWER_SPLIT_TOP) $(POWER_SPLIT_MODES) \
+	    | tee $(POWER_SPLIT_WORK)/power_split.log
+
+$(POWER_SPLIT_WORK)/%.instances: FORCE
+	@mkdir -p $(@D)
+	status=0; \
+	POWER_MODE=$* POWER_WORK=$(POWER_WORK) POWER_SPLIT_WORK=$(@D) POWER_NETLIST=$(POWER_NETLIST) \
+	    POWER_SPEF=$(POWER_SPEF) $(POWER_STA) -no_init -no_splash -exit -threads $(POWER_THREADS) \
+	    scripts/power_split.tcl > $(@D)/$*.split.log 2>&1 || status=$$?; \
+	grep -E '^(PASS|FAIL) ' $(@D)/$*.split.log || true; \
+	if [ $$status -ne 0 ]; then echo "FAIL power-split $*: timing session exited $$status, see $(@D)/$*.split.log"; \
+	    exit 1; fi
