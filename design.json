@@ -62,7 +62,12 @@
       "+test=axireset",
       "+test=ends",
       "+test=axi",
-      "+test=longline"
+      "+test=longline",
+      "+test=idle_axi",
+      "+test=idle_apply",
+      "+test=idle_reset",
+      "+test=idle_halo",
+      "+test=idle_enable"
     ]
   },
   "spec": "doc/specification.rst",

@@ -219,6 +219,12 @@ class Case:
         self.stimulus.pixel_reset = [(0, 0), (4, 1)]
         self.stimulus.axi_reset = [(0, 0), (4, 1)]
         self.first_pixel = None
+        self.accepted = set()
+
+    def accept(self, hazard):
+        """A hazard of the model that the case accepts, because the specification
+        fixes the outcome whatever edge the RTL picks within the model's window."""
+        self.accepted.add(hazard)
 
     def write(self, cycle, address, data, strobe=0xF, hold=0):
         self.stimulus.write(cycle, address, data, strobe, hold)
@@ -793,8 +799,369 @@ def run_longline(fill_width):
     return case
 
 
+# ==============================================================================
+# Runs after long idle stretches
+# ==============================================================================
+
+IDLE = 600
+MAPPED = [REG_CTRL, REG_APPLY, REG_STATUS, REG_FRAME_ROWS, REG_CONF_FLOOR, REG_PAIR_WEIGHT,
+          REG_LATENCY, REG_FRAME_COUNT] + [REG_THRESHOLD + 4 * k for k in range(16)]
+
+
+def tail_end(starts, period=LINE):
+    """The cycle after the last result of a frame whose last row starts at starts[-1]."""
+    return starts[-1] + 2 * period + vm.LATENCY_C + COLUMNS
+
+
+def run_idle_axi(fill_width):
+    case = Case("idle_axi", fill_width, 10)
+
+    # some traffic first, then every mapped register after the idle stretch
+    cycle = case.program(8, [(REG_CONF_FLOOR, 0x5A), (REG_THRESHOLD + 28, 0x0ABC),
+                             (REG_APPLY, 0x00C0)])
+    cycle = case.reads(cycle + IDLE, MAPPED)
+
+    # Each staged register after its own idle stretch: a read at the aclk edge
+    # after the accepting edge, then a read in the accepting edge itself.
+    for address, first, second in ((REG_CTRL, (0x7, 0xF), (0xFFFFFFFA, 0x1)),
+                                   (REG_FRAME_ROWS, (0x2A5, 0x1), (0x0301, 0x2)),
+                                   (REG_CONF_FLOOR, (0xC3, 0xF), (0x3C, 0x1)),
+                                   (REG_PAIR_WEIGHT, (0x9E17, 0x3), (0x5A00, 0x2)),
+                                   (REG_THRESHOLD, (0x1ABC, 0xF), (0x0055, 0x1)),
+                                   (REG_THRESHOLD + 60, (0x0F0F, 0x2), (0x1FFF, 0xF))):
+        cycle += IDLE
+        case.write(cycle, address, *first)
+        case.read(cycle + 2, address)
+        cycle += IDLE
+        case.write(cycle, address, *second)
+        case.read(cycle, address)
+        cycle = case.read(cycle + AXI_STEP, address)
+
+    # no lane enabled, and APPLY, each read at the next edge
+    cycle += IDLE
+    case.write(cycle, REG_CONF_FLOOR, 0xFF, strobe=0)
+    case.read(cycle + 2, REG_CONF_FLOOR)
+    cycle += IDLE
+    case.write(cycle, REG_APPLY, 0x8000ABCD, strobe=0x1)
+    case.read(cycle + 2, REG_APPLY)
+
+    # AW and W apart, each order, read at the edge after the later channel
+    cycle += IDLE
+    case.split_write(cycle, cycle + 6, REG_CONF_FLOOR, 0x96)
+    case.read(cycle + 8, REG_CONF_FLOOR)
+    cycle += IDLE
+    case.split_write(cycle + 6, cycle, REG_THRESHOLD + 60, 0x0123, strobe=0x1)
+    case.read(cycle + 8, REG_THRESHOLD + 60)
+
+    # the same with a read between the two channels
+    cycle += IDLE
+    case.split_write(cycle, cycle + 10, REG_PAIR_WEIGHT, 0x00C3, strobe=0x1)
+    case.read(cycle + 2, REG_PAIR_WEIGHT)
+    case.read(cycle + 12, REG_PAIR_WEIGHT)
+    cycle += IDLE
+    case.split_write(cycle + 10, cycle, REG_FRAME_ROWS, 0x0004, strobe=0x3)
+    case.read(cycle + 4, REG_FRAME_ROWS)
+    case.read(cycle + 12, REG_FRAME_ROWS)
+    cycle += IDLE
+    case.split_write(cycle, cycle + 8, REG_CTRL, 0x0, strobe=0x1)
+    case.read(cycle + 10, REG_CTRL)
+
+    case.reads(cycle + IDLE, MAPPED)
+    return case
+
+
+def run_idle_apply(fill_width):
+    case = Case("idle_apply", fill_width, 11)
+    sets = [
+        Config(enable=1, frame_rows=4, conf_floor=40, pair_weight=0x2143,
+               thresholds=[60 + 3 * k for k in range(16)]),
+        Config(enable=1, frame_rows=5, conf_floor=120, pair_weight=0xA05F,
+               thresholds=[30 + 5 * k for k in range(16)]),
+        Config(enable=1, west_end=1, frame_rows=4, conf_floor=8, pair_weight=0x0F3C,
+               thresholds=[90] * 16),
+        Config(enable=1, east_end=1, frame_rows=5, conf_floor=200, pair_weight=0x7777,
+               thresholds=[45 + 2 * k for k in range(16)]),
+    ]
+    number = 0
+
+    def frames(start, config, count):
+        """Frame N and N + 1 back to back, any later frame after an idle stretch."""
+        nonlocal number
+        for index in range(count):
+            if index == 2:
+                start = tail_end(starts) + IDLE
+            starts = case.frame(start, LINE, case.mixed_rows(config.rows()), config)
+            start = starts[-1] + LINE
+        number += count
+        return even(tail_end(starts) + 20)
+
+    def arm(cycle, writes):
+        cycle = case.program(cycle, writes + [(REG_APPLY, ARM | number)])
+        return even(cycle + IDLE)
+
+    # Frame 0 takes the set armed long before it. Frames 1 and 2 see no AXI
+    # traffic and must run on the active copy, not on the reset set.
+    sof = arm(8, config_writes(sets[0]))
+    cycle = frames(sof, sets[0], 3)
+    cycle = case.reads(cycle, [REG_APPLY, REG_FRAME_COUNT, REG_CONF_FLOOR])
+
+    # ARM cleared at the last aclk edge before an even pix_sof: no match, and
+    # both frames stay on the active set
+    sof = arm(cycle, config_writes(sets[1]))
+    case.write(sof - 2, REG_APPLY, number)
+    case.accept(f"W 0x004 at {sof - 2}: pix_sof at {sof}")
+    cycle = frames(sof, sets[0], 2)
+    cycle = case.reads(cycle, [REG_APPLY, REG_FRAME_COUNT, REG_CONF_FLOOR])
+
+    # ARM cleared in the edge of an even pix_sof. The match uses ARM as it was
+    # before that edge, so the frame takes the staged set and the transfer
+    # still copies it, although ARM is already 0.
+    sof = arm(cycle, config_writes(sets[2]))
+    case.write(sof, REG_APPLY, number)
+    case.accept(f"W 0x004 at {sof}: pix_sof at {sof}")
+    case.accept(f"W 0x004 at {sof}: APPLY transfer at {sof}")
+    cycle = frames(sof, sets[2], 3)
+    cycle = case.reads(cycle, [REG_APPLY, REG_FRAME_COUNT, REG_CONF_FLOOR])
+
+    # ARM cleared through its own lane at the first aclk edge after an even
+    # pix_sof, where the transfer may take place
+    sof = arm(cycle, config_writes(sets[3]))
+    case.write(sof + 2, REG_APPLY, 0, strobe=0x8)
+    case.accept(f"W 0x004 at {sof + 2}: APPLY transfer at {sof}")
+    cycle = frames(sof, sets[3], 3)
+    cycle = case.reads(cycle, [REG_APPLY, REG_FRAME_COUNT, REG_CONF_FLOOR])
+
+    # odd pix_sof, ARM cleared at the aclk edge just before it: no match
+    sof = arm(cycle, config_writes(sets[1])) + 1
+    case.write(sof - 1, REG_APPLY, 0x1200 | number)
+    case.accept(f"W 0x004 at {sof - 1}: pix_sof at {sof}")
+    cycle = frames(sof, sets[3], 2)
+    cycle = case.reads(cycle, [REG_APPLY, REG_FRAME_COUNT, REG_CONF_FLOOR])
+
+    # odd pix_sof, ARM cleared at the aclk edge just after it: match and copy
+    changed = sets[1].copy()
+    changed.conf_floor = 90
+    sof = arm(cycle, [(REG_CONF_FLOOR, changed.conf_floor)]) + 1
+    case.write(sof + 1, REG_APPLY, 0)
+    case.accept(f"W 0x004 at {sof + 1}: APPLY transfer at {sof}")
+    cycle = frames(sof, changed, 3)
+    cycle = case.reads(cycle, [REG_APPLY, REG_FRAME_COUNT, REG_CONF_FLOOR])
+
+    # ARM cleared at the second aclk edge after the pix_sof, the last edge at
+    # which the transfer may take place, for an odd and an even pix_sof
+    for config, offset in ((sets[0], 3), (sets[2], 4)):
+        sof = arm(cycle, config_writes(config)) + offset % 2
+        case.write(sof + offset, REG_APPLY, 0x00A5, strobe=0x9)
+        case.accept(f"W 0x004 at {sof + offset}: APPLY transfer at {sof}")
+        cycle = frames(sof, config, 3)
+        cycle = case.reads(cycle, [REG_APPLY, REG_FRAME_COUNT, REG_CONF_FLOOR])
+    case.read(cycle, REG_STATUS)
+    return case
+
+
+def run_idle_reset(fill_width):
+    case = Case("idle_reset", fill_width, 12)
+    sets = {
+        "X": Config(enable=1, frame_rows=4, conf_floor=50, pair_weight=0x3D1E,
+                    thresholds=[55 + k for k in range(16)]),
+        "Y": Config(enable=0, west_end=1, east_end=1, frame_rows=9, conf_floor=7,
+                    pair_weight=0xBEEF, thresholds=[0x1A5A - 3 * k for k in range(16)]),
+        "V": Config(enable=1, frame_rows=4, conf_floor=180, pair_weight=0x0C0C,
+                    thresholds=[100] * 16),
+        "W": Config(enable=1, west_end=1, frame_rows=5, conf_floor=24, pair_weight=0x9361,
+                    thresholds=[40 + 6 * k for k in range(16)]),
+    }
+
+    # Lines before the first pixel reset run at a period of their own, so an
+    # Lm that survives that reset shows as PERIOD_CHANGE.
+    early = LINE + 2
+
+    def frame(start, config, period=LINE, rows=None, halo=True):
+        return case.frame(start, period, case.mixed_rows(rows or config.rows()), config, halo)
+
+    def axi_reset(low, high):
+        case.stimulus.axi_reset += [(low, 0), (high, 1)]
+        return high + 4 + (high & 1)
+
+    def pixel_reset(low, high):
+        case.stimulus.pixel_reset += [(low, 0), (high, 1)]
+        return high + 2
+
+    # frame 0 on X, west neighbour silent in row 0 so STATUS holds a bit
+    cycle = case.program(8, config_writes(sets["X"]) + [(REG_APPLY, ARM | 0)])
+    start = cycle + 200
+    starts = []
+    for index, row in enumerate(case.mixed_rows(4)):
+        case.line(start + index * early, row, sof=index == 0, config=sets["X"], west=index != 0)
+        starts.append(start + index * early)
+
+    # every register away from its reset value, ARM 0 so that no clock is
+    # held open by it
+    cycle = case.program(even(starts[-1] + 100),
+                         config_writes(sets["Y"]) + [(REG_APPLY, 0x1234)])
+    cycle = case.reads(even(tail_end(starts, early)), [REG_STATUS, REG_APPLY, REG_CTRL])
+
+    # AXI reset alone after a long idle, access in the first accepted edge
+    low = cycle + IDLE
+    first = axi_reset(low, low + 20)
+    case.write(first, REG_CONF_FLOOR, 0x33)
+    case.read(first, REG_CONF_FLOOR)
+    cycle = case.reads(first + AXI_STEP, MAPPED)
+
+    # the next frame loads the reset values and is disabled
+    starts = frame(cycle + 100, sets["X"], early, rows=4)
+    case.program(even(starts[1] + 40), config_writes(sets["X"]) + [(REG_APPLY, ARM | 2)])
+
+    # AXI reset alone in frame 2 while its results leave, with a set armed
+    # for frame 3 that the reset must remove
+    starts = frame(starts[-1] + early, sets["X"], early)
+    case.program(even(starts[0] + 100), config_writes(sets["V"]) + [(REG_APPLY, ARM | 3)])
+    low = starts[2] + vm.LATENCY_C + 41
+    first = axi_reset(low, low + 30)
+    case.write(first, REG_CTRL, 1)
+    case.read(first, REG_CTRL)
+    case.reads(first + AXI_STEP, [REG_APPLY, REG_STATUS, REG_CONF_FLOOR, REG_FRAME_COUNT])
+
+    # frame 3 is disabled, frame 4 on X again
+    starts = frame(starts[-1] + early, sets["X"], early, rows=4)
+    case.program(even(starts[0] + 100), config_writes(sets["X"]) + [(REG_APPLY, ARM | 4)])
+    starts = frame(starts[-1] + early, sets["X"], early)
+
+    # shortest AXI reset, one aclk edge low, after a long idle with the active
+    # set enabled and every other register away from its reset value
+    cycle = case.program(even(tail_end(starts, early)),
+                         [(REG_CTRL, 6), (REG_FRAME_ROWS, 11), (REG_PAIR_WEIGHT, 0x4444),
+                          (REG_THRESHOLD + 36, 0x0777), (REG_APPLY, 0x0042)])
+    low = even(cycle + IDLE)
+    first = axi_reset(low, low + 1)
+    case.write(first, REG_PAIR_WEIGHT, 0x0101, strobe=0x1)
+    case.read(first, REG_CTRL)
+    cycle = case.reads(first + AXI_STEP, MAPPED)
+
+    # frame 5 disabled, then W armed for frame 0 of the pixel domain
+    starts = frame(cycle + 100, sets["X"], early, rows=4)
+    cycle = case.program(even(tail_end(starts, early)),
+                         config_writes(sets["W"]) + [(REG_APPLY, ARM | 0)])
+
+    # pixel reset alone after a long idle, pix_sof in the first accepted cycle
+    low = cycle + IDLE
+    first = pixel_reset(low, low + 30)
+    case.read(even(low + 28), REG_FRAME_COUNT)
+    starts = case.frame(first, LINE, case.mixed_rows(5), sets["W"])
+    case.reads(even(starts[0] + 100), [REG_FRAME_COUNT, REG_APPLY])
+    case.program(even(starts[1] + 60), config_writes(sets["V"]) + [(REG_APPLY, ARM | 0)])
+
+    # frame 1 cut by a pixel reset in row 2, and frame 0 again from cycle k + 2,
+    # 142 cycles after the last accepted pix_sol
+    frame1 = starts[-1] + LINE
+    starts = case.frame(frame1, LINE, case.mixed_rows(2), sets["W"])
+    row2 = starts[-1] + LINE
+    low = row2 + 100
+    first = pixel_reset(low, low + 40)
+    case.line(row2, case.mixed_rows(1)[0], config=sets["W"], length=first - row2)
+    starts = case.frame(first, LINE, case.mixed_rows(4), sets["V"])
+    case.reads(even(starts[0] + 100), [REG_FRAME_COUNT, REG_APPLY])
+    case.program(even(starts[0] + 200), [(REG_CONF_FLOOR, sets["W"].conf_floor), (REG_APPLY, ARM | 0)])
+    shortest = sets["V"].copy()
+    shortest.conf_floor = sets["W"].conf_floor
+
+    # shortest pixel reset, one clk edge low, after a long idle
+    low = tail_end(starts) + IDLE
+    first = pixel_reset(low, low + 1)
+    starts = case.frame(first, LINE, case.mixed_rows(4), shortest)
+    case.reads(even(starts[0] + 100), [REG_FRAME_COUNT, REG_APPLY])
+    case.program(even(starts[0] + 200), [(REG_CONF_FLOOR, 150), (REG_APPLY, ARM | 0)])
+    last = shortest.copy()
+    last.conf_floor = 150
+
+    # the same in row 3 of the next frame, pix_sof 63 cycles after that row's pix_sol
+    frame1 = starts[-1] + LINE
+    starts = case.frame(frame1, LINE, case.mixed_rows(3), shortest)
+    row3 = starts[-1] + LINE
+    low = row3 + 60
+    first = pixel_reset(low, low + 1)
+    case.line(row3, case.mixed_rows(1)[0], config=shortest, length=first - row3)
+    starts = case.frame(first, LINE, case.mixed_rows(4), last)
+    case.reads(even(starts[0] + 100), [REG_FRAME_COUNT, REG_APPLY])
+
+    case.reads(even(tail_end(starts) + 20), [REG_STATUS, REG_FRAME_COUNT, REG_APPLY])
+    return case
+
+
+def run_idle_halo(fill_width):
+    case = Case("idle_halo", fill_width, 13)
+    half = case.half
+
+    # Every pixel below the floor of 255 is filled, so each halo word reaches
+    # the results of the border columns.
+    config = Config(enable=1, frame_rows=4, conf_floor=255, pair_weight=0x3421,
+                    thresholds=shot_noise_thresholds())
+    mixture = (("static", 70), ("moving", 20), ("dark", 10))
+    cycle = case.program(8, config_writes(config) + [(REG_APPLY, ARM | 0)])
+
+    # frames 0 and 1 back to back after a long idle
+    start = cycle + IDLE
+    for number in range(2):
+        starts = case.frame(start, LINE, case.mixed_rows(4, mixture), config)
+        start = starts[-1] + LINE
+
+    # frame 2 after a long idle, with valid words just outside the expected
+    # cycles of its row 0
+    start = tail_end(starts) + IDLE
+    rows = case.mixed_rows(4, mixture)
+    starts = case.frame(start, LINE, rows, config)
+    for cycle, table in ((start + EXCHANGE_IN - 1, case.stimulus.east_in),
+                         (start + EXCHANGE_IN + half, case.stimulus.east_in),
+                         (start + EXCHANGE_IN + COLUMNS - half - 1, case.stimulus.west_in),
+                         (start + EXCHANGE_IN + COLUMNS, case.stimulus.west_in)):
+        case.exchange(table, cycle, (1 << 32) | (case.generator.getrandbits(32) | 0x40000000))
+
+    # frame 3 at a long line period, so that every row starts after an idle
+    # stretch; its row 1 sets PERIOD_CHANGE
+    period = 640
+    start = tail_end(starts) + IDLE
+    starts = case.frame(start, period, case.mixed_rows(4, mixture), config)
+    case.reads(even(tail_end(starts, period) + 20), [REG_STATUS, REG_FRAME_COUNT])
+    return case
+
+
+def run_idle_enable(fill_width):
+    case = Case("idle_enable", fill_width, 14)
+    on = Config(enable=1, frame_rows=4, conf_floor=60, pair_weight=0x1C2B,
+                thresholds=[50 + 4 * k for k in range(16)])
+    cycle = case.program(8, config_writes(on) + [(REG_APPLY, ARM | 0)])
+
+    # frame 0 after a long idle, disabled from frame 1 on while it runs
+    starts = case.frame(cycle + IDLE, LINE, case.mixed_rows(4), on)
+    cycle = case.program(starts[1] + 30, [(REG_CTRL, 0), (REG_APPLY, ARM | 1)])
+
+    # frames 1 and 2 disabled and back to back: the tail rows of frame 0 leave
+    # in frame 1, and a silent west neighbour sets no error
+    frame1 = starts[-1] + LINE
+    for index, row in enumerate(case.mixed_rows(4)):
+        case.line(frame1 + index * LINE, row, sof=index == 0, config=on, west=False)
+    frame2 = frame1 + 4 * LINE
+    starts = case.frame(frame2, LINE, case.mixed_rows(4), on)
+    case.reads(frame1 + 300, [REG_STATUS, REG_CTRL])
+    case.program(frame2 + 100, [(REG_CTRL, 1), (REG_APPLY, ARM | 3)])
+
+    # frame 3 enabled right after the disabled frame 2
+    starts = case.frame(starts[-1] + LINE, LINE, case.mixed_rows(4), on)
+    cycle = even(tail_end(starts) + 20)
+    cycle = case.reads(cycle, [REG_STATUS, REG_FRAME_COUNT, REG_APPLY])
+
+    # frame 4 on the active set after a long idle, then disabled again for a
+    # frame 5 that follows after its tail rows
+    starts = case.frame(cycle + IDLE, LINE, case.mixed_rows(4), on)
+    case.program(starts[1] + 30, [(REG_CTRL, 0), (REG_APPLY, ARM | 5)])
+    starts = case.frame(tail_end(starts) + IDLE, LINE, case.mixed_rows(4), on)
+    case.reads(even(tail_end(starts) + 20), [REG_STATUS, REG_FRAME_COUNT, REG_APPLY, REG_CTRL])
+    return case
+
+
 RUNS = [run_workload, run_classes, run_config, run_period, run_pixreset, run_axireset,
-        run_ends, run_axi, run_longline]
+        run_ends, run_axi, run_longline, run_idle_axi, run_idle_apply, run_idle_reset,
+        run_idle_halo, run_idle_enable]
 
 
 # ==============================================================================
@@ -851,8 +1218,12 @@ def expected_records(outcome):
 
 def build(case, model):
     outcome = model.run(case.stimulus)
-    if outcome.hazards:
-        raise SystemExit(f"{case.name}: " + "\n  ".join(outcome.hazards))
+    unused = sorted(case.accepted - set(outcome.hazards))
+    if unused:
+        raise SystemExit(f"{case.name}: accepted hazards not met: " + "\n  ".join(unused))
+    hazards = [hazard for hazard in outcome.hazards if hazard not in case.accepted]
+    if hazards:
+        raise SystemExit(f"{case.name}: " + "\n  ".join(hazards))
     last = max([op.cycle for op in case.stimulus.axi] + list(outcome.results)
                + list(outcome.west_out) + list(outcome.east_out) + list(case.stimulus.pixels))
     end = last + 64
@@ -881,7 +1252,7 @@ def main(arguments):
         classes = [0, 0, 0, 0]
         for result in outcome.results.values():
             classes[result[3]] += 1
-        print(f"{case.name:9s} cycles {end:6d}  results {len(outcome.results):6d}  "
+        print(f"{case.name:11s} cycles {end:6d}  results {len(outcome.results):6d}  "
               f"exchange {len(outcome.west_out) + len(outcome.east_out):5d}  "
               f"classes {'/'.join(str(count) for count in classes)}")
 
