@@ -46,7 +46,15 @@ if ! verilator --binary --timing -j 4 --timescale 1ns/1ps \
 fi
 
 # runs
-tests=(workload classes config period pixreset axireset ends axi longline)
+# the cases of the sign-off's bench runs, from the design description
+mapfile -t tests < <(python3 -c 'import json
+for arg in json.load(open("design.json"))["bench"]["plusargs"]:
+    if arg.startswith("+test="):
+        print(arg[len("+test="):])')
+if [ ${#tests[@]} -eq 0 ]; then
+  echo "no +test= plusargs in design.json"
+  exit 1
+fi
 if [ $# -gt 0 ]; then
   tests=("$@")
 fi
