@@ -13,6 +13,10 @@ Every fault that the reviews showed with a failing case is listed in this
 table with its severity, the fix now in "ventoux-mac specification" and
 the testbench run (by its ``+test`` name) or layout run that covers it.
 Rows R1 to R10 come from the first review and S1 to S6 from the second.
+Rows G1 to G6 come from the review of the clock gates of release 1.1
+(specification section 11.1), which worked the plan's gates edge by edge
+through resets, the apply transfer, AXI reads, halo columns, enables and
+scan.
 
 ====  ==============================================  ===========  ==========================================  ============================
 ID    Failing case                                    Severity     Fix                                         Covered by
@@ -89,4 +93,30 @@ S6    An AXI reset early in a frame returns the       medium       The fill sect
       section takes its copy, so that frame's fill
       runs with another configuration than its front
       end.
+G1    The timers' row registers read as gated by an   high         The registered row start itself drives the  every +test run (each row
+      open register that copies the registered row                 gate's enable, beside the gate, and the     passes the timers),
+      start, so the gate passes the edge after the                 line-buffer control gate takes the row      +test=idle_halo
+      load and every output row reads stale slots.                 start one edge earlier.
+G2    The plan's own estimate missed the idle         target       Valid bits, result marks, the exchange      make power-modes
+      targets (blanking 4.5 against 4.0 mW, disabled               row state and the column run were gated     (runs 009 and 010)
+      3.7 against 3.0 mW); ARM held the active set's               too, and the active set's clock opens from
+      clock open while a frame was awaited.                        a twin of the transfer pulse, not from ARM.
+                                                                   The exchange pin registers stay free, as
+                                                                   required, and the misses left are listed.
+G3    It was not said whether a read in the edge      medium       RDATA is registered at the accepting edge,  +test=idle_axi
+      after a staged write returns the old or the                  a read in that edge returns the old value,
+      new value, nor whether new hold registers were               and a read in the edge after returns the
+      needed for the delayed write.                                new one through a bypass. The address,
+                                                                   data and strobes were already held.
+G4    With test_mode, a reset of one edge misses      low          A reset in test mode must last two edges    none; test mode is not
+      every gated register that resets, because the                (specification section 11.1).               simulated with resets
+      open registers see the pin one edge late.
+G5    Gates stay open for the whole of a reset, so    power        Opening only the first reset edge was not   make power-modes
+      the reset mode draws more than an idle block.                taken: the synchronizer's second register   (reset mode)
+                                                                   can power up low, and the gates would then
+                                                                   never pass a reset edge.
+G6    The active set's copy holds only while the      medium       An assertion in the register file fails a   every +test run,
+      transfer pulse rises one clk edge after the                  transfer pulse that finds the active clock  +test=idle_apply (ARM
+      frame mark is registered; the plan did not say               closed.                                     cleared at each edge)
+      so.
 ====  ==============================================  ===========  ==========================================  ============================

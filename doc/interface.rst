@@ -381,10 +381,16 @@ Reset       Asserted (sampled low at k or j)       Released (sampled high at k o
 rst_n       exchange valid bits and ``res_valid``  a ``pix_sof`` in cycle k + 2 is
             0 from cycle k + 2, pixel and          accepted and is frame 0
             exchange inputs ignored
-aresetn     ready and valid outputs 0 from cycle   a request presented at edge j + 2 is
-            j + 1, a pending response and a held   accepted
+aresetn     ready and valid outputs 0 from the     a request presented at edge j + 2 is
+            ``aclk`` cycle after edge j + 1, a     accepted
+            pending response and a held
             write channel dropped
 ==========  =====================================  ======================================
+
+A reset is taken when its pin is low at one sampling edge of its clock.
+With ``test_mode`` at 1 the pin must stay low for two edges, because the
+clock gates of the registers that reset then open one edge after the
+logic enters reset (specification section 11.1).
 
 A pixel-domain reset returns the pipeline, the line timing, the frame
 count and the exchange links to idle, and the pixel and exchange inputs are

@@ -745,9 +745,8 @@ interface.
 
 The modes are ``func`` and ``shift``. In ``shift``, ``scan_en`` and
 ``test_mode`` are 1, both clocks run at 40 ns from the tester, the SRAMs
-are disabled and ``reset_sync`` is bypassed. Clock gates with a test enable
-on ``scan_en`` gate the datapath registers by unit and stage group,
-enabled while valid data is present.
+are disabled and ``reset_sync`` is bypassed. Every clock gate has a test
+enable on ``scan_en``, so every gate is open during scan shift.
 
 Scan is full, in eight chains on ``scan_in[7:0]`` and ``scan_out[7:0]``.
 Every chain holds flops of one clock domain only, and the pixel-domain
@@ -758,6 +757,81 @@ chains hold 766 or 767 flops each and chain 7 holds 567, 5,933 scan flops
 in all. Flops are swapped to scan flops before the floorplan sizes the
 outline and stitched by location after the first global placement. The
 scan ports exist in the RTL, with ``scan_out`` tied low there.
+
+11.1 Clock gates
+----------------
+
+Registers that hold their value for most cycles run on gated clocks, so
+that an idle block clocks little more than the exchange pins and the
+registers that watch the pixel port. Every gate is a ``clock_gate``
+(sg13g2_slgcp_1, latch based). The datapath gates take their enable from
+the valid bits of their stage group. Every other gate takes it from an
+open register of the gate's own clock, placed beside the gate, whose input
+is one edge ahead of every change of the registers behind the gate, so no
+path crosses the die to a gate enable within a cycle. A gate passes edge
+E when its open register was set at edge E - 1. The gates are listed in
+this table.
+
+====================  =====  =====  ====================================  ==========================================
+Gate                  Clock  Flops  Registers                             Open one edge ahead of
+====================  =====  =====  ====================================  ==========================================
+datapath (13 gates)   clk    4,202  consistency check, classifier,        the valid bits of the stage group
+                                    solver, line-buffer capture and
+                                    window, class store rows, fill,
+                                    CORDIC, result pad
+staged                aclk   245    staged set                            a staged write accepted, reset
+active                aclk   245    active set                            the transfer pulse (a ``clk`` register
+                                                                          one cycle ahead of it), reset
+frame                 clk    261    front-end copy, frame count           a frame mark at the pins, reset
+taps                  clk    105    tap input register, column run        an enabled front-end copy, active set or
+                                                                          staged set, a running line, reset
+schedule              clk    about  line period, rows, slots, tail rows,  a line mark at the pins or registered,
+                             85     registered row starts                 a pending tail row, reset
+halo                  clk    192    west and east halo words              row positions 1 to 3 and 158 to 161
+border                clk    32     west border word                      a solved word after an empty cycle
+exchange row          clk    14     row position, END flags, link checks  a solved word next edge, a row in
+                                                                          progress, reset
+valid (solver, fill,  clk    36     valid bits and the fill's address     the stage before the unit, any valid bit
+CORDIC)                             count                                 of the unit, reset
+timer row             clk    66     row registers of both read timers     the line buffer's registered row start
+                                                                          (its own open register)
+write                 clk    40     SRAM write address and data           a solved word next edge, halo phase 3 to 8
+burst                 clk    28     burst select and class slot           a busy timer at 1
+line-buffer control   clk    about  column, halo phase, write enables,    a row start, a busy timer, a read or its
+                             90     timers, read address and pipeline,    two pipeline stages, a solved word this or
+                                    window marks and class, floor copies  next edge, halo phase not 0, reset
+result                clk    38     result data outputs                   the pad stage before the last, reset
+result control        clk    22     pad valid bits, row marks,            a CORDIC result next edge or in the pad,
+                                    ``res_valid``, ``res_sol``,           a window word next edge, a pending mark,
+                                    ``res_sof``                           ``res_valid`` or ``res_sol`` at 1, reset
+====================  =====  =====  ====================================  ==========================================
+
+The exchange pin registers (``xw_in_q``, ``xe_in_q``, ``xw_out_q``,
+``xe_out_q``) stay on the free clock, as do the line marks at the pins, the
+line gap count, the event pulses, the open registers themselves, the AXI
+channel, APPLY and STATUS registers, and the reset synchronizers. No gate
+enable depends on an exchange pin. The SRAM clocks are not gated.
+
+Registers behind a gate that reset through their D input need the gate
+open in every reset edge. ``reset_sync`` gives its first register's output,
+one edge ahead of the domain's reset, to their open registers, so the gate
+passes every edge from the first reset edge on, a reset of a single edge
+included. The gates stay open for the whole reset, because the second
+register of the synchronizer can power up low, and a gate opened only for
+the first reset edge would then never pass one. With ``test_mode`` the
+reset pin drives both, so a reset in test mode must last two edges.
+
+Three changes come with the gates. A staged write accepted at ``aclk``
+edge t is written into the staged set at edge t + 1 from the held address,
+data and strobes, and a read accepted at edge t + 1 returns the new value
+through a bypass, so the registers read exactly as in section 8. A read
+accepted in edge t returns the old value, as before. The line buffer
+registers the row start and its fields beside its read timers, one cycle
+after the line timing, and the timers count one cycle less, so the burst,
+the window and the latency keep their cycles. The active set's copy relies
+on the transfer pulse rising one ``clk`` edge after the frame mark is
+registered, and an assertion in the register file fails any transfer pulse
+that finds the active clock closed.
 
 
 12 Floorplan

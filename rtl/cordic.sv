@@ -5,13 +5,16 @@
 module cordic (
   input  logic        clk,
   input  logic        reset_n,
+  input  logic        reset_ahead,
   input  logic        scan_en,
   input  logic        fill_valid,
+  input  logic        fill_valid_early,
   input  logic [11:0] fill_i,
   input  logic [11:0] fill_q,
   input  logic [7:0]  fill_conf,
   input  logic [1:0]  fill_class,
   output logic        cordic_valid,
+  output logic        cordic_valid_early,
   output logic [15:0] cordic_phase,
   output logic [11:0] cordic_amp,
   output logic [7:0]  cordic_conf,
@@ -61,14 +64,29 @@ module cordic (
   logic             datapath_enable;
   logic             datapath_clock;
 
+  logic valid_open_q;
+  logic valid_clk;
+
   always_ff @(posedge clk) begin
+    valid_open_q <= reset_ahead | fill_valid_early | fill_valid | (|valid_pipe);
+  end
+
+  clock_gate u_valid_gate (
+    .clk       (clk),
+    .enable    (valid_open_q),
+    .scan_en   (scan_en),
+    .gated_clk (valid_clk)
+  );
+
+  always_ff @(posedge valid_clk) begin
     if (!reset_n)
       valid_pipe <= '0;
     else
       valid_pipe <= {valid_pipe[LATENCY-1:1], fill_valid};
   end
 
-  assign cordic_valid = valid_pipe[LATENCY];
+  assign cordic_valid       = valid_pipe[LATENCY];
+  assign cordic_valid_early = valid_pipe[LATENCY-1];
 
   assign datapath_enable = fill_valid | (|valid_pipe[LATENCY-1:1]);
 

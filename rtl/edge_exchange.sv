@@ -7,8 +7,11 @@ module edge_exchange
 (
   input  logic            clk,
   input  logic            reset_n,
+  input  logic            reset_ahead,
+  input  logic            scan_en,
 
   input  logic            solved_valid,
+  input  logic            solved_valid_early,
   input  logic [31:0]     solved_word,
   input  logic [7:0]      solved_col,
 
@@ -24,7 +27,8 @@ module edge_exchange
   output logic [H*32-1:0] halo_west,
   output logic [H*32-1:0] halo_east,
   output logic            link_error_west,
-  output logic            link_error_east
+  output logic            link_error_east,
+  output logic            link_decision
 );
 
   // ---------------------------------------------------------------------------
@@ -45,7 +49,23 @@ module edge_exchange
 
   assign row_start = solved_valid && solved_col == 8'd0 && cfg_enable;
 
+  // The row state changes only from a row start to the decision, in the
+  // edge after it, and in reset.
+  logic row_open_q;
+  logic row_clk;
+
   always_ff @(posedge clk) begin
+    row_open_q <= reset_ahead | solved_valid_early | (position_q != 8'd0);
+  end
+
+  clock_gate u_row_gate (
+    .clk       (clk),
+    .enable    (row_open_q),
+    .scan_en   (scan_en),
+    .gated_clk (row_clk)
+  );
+
+  always_ff @(posedge row_clk) begin
     if (!reset_n) begin
       position_q <= 8'd0;
     end else if (row_start) begin
@@ -59,7 +79,7 @@ module edge_exchange
 
   // The END flags are held for the row because the next frame's pix_sof can
   // reload the front-end copy before the west decision at L = 176.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge row_clk) begin
     if (!reset_n) begin
       row_west_end_q <= 1'b0;
       row_east_end_q <= 1'b0;
@@ -116,7 +136,7 @@ module edge_exchange
   assign west_expected = position_q >= 8'(WEST_FIRST) && position_q < 8'(DECISION);
   assign east_expected = position_q >= 8'(EAST_FIRST) && position_q < 8'(EAST_FIRST + H);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge row_clk) begin
     if (!reset_n) begin
       west_good_q <= 1'b0;
       east_good_q <= 1'b0;
@@ -129,10 +149,12 @@ module edge_exchange
     end
   end
 
+  assign link_decision = position_q == 8'(DECISION);
+
   assign west_replicate = row_west_end_q | ~west_good_q;
   assign east_replicate = row_east_end_q | ~east_good_q;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge row_clk) begin
     if (!reset_n) begin
       link_error_west <= 1'b0;
       link_error_east <= 1'b0;
@@ -146,18 +168,57 @@ module edge_exchange
   // Halo words
   // ---------------------------------------------------------------------------
 
+  // Column 0 is the first solved word after a gap, so the border clock
+  // opens when a solved word follows an empty cycle.
   logic [31:0] west_border_q;
+  logic        border_open_q;
+  logic        border_clk;
 
   always_ff @(posedge clk) begin
+    border_open_q <= solved_valid_early & ~solved_valid;
+  end
+
+  clock_gate u_border_gate (
+    .clk       (clk),
+    .enable    (border_open_q),
+    .scan_en   (scan_en),
+    .gated_clk (border_clk)
+  );
+
+  always_ff @(posedge border_clk) begin
     if (row_start) begin
       west_border_q <= solved_word;
     end
   end
 
+  // The halo registers change only at the row positions below, so their
+  // clock opens for the edges that end those positions. The enable is taken
+  // from the position one edge earlier, which a new row start can only move
+  // to position 1, outside the list.
+  logic halo_open_q;
+  logic halo_clk;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      halo_open_q <= 1'b0;
+    end else begin
+      halo_open_q <= (position_q >= 8'(EAST_FIRST - 1) && position_q < 8'(EAST_FIRST + H - 1))
+                   || (position_q >= 8'(LAST_COLUMN - 1) && position_q < 8'(DECISION))
+                   || (position_q >= 8'(WEST_FIRST - 1) && position_q < 8'(DECISION));
+    end
+  end
+
+  clock_gate u_halo_gate (
+    .clk       (clk),
+    .enable    (halo_open_q),
+    .scan_en   (scan_en),
+    .gated_clk (halo_clk)
+  );
+
   // West words are replaced by the own column 0 at the decision when the
   // side is an end or its link failed. East words are replaced by column 159
   // as it passes, which comes after the last expected east word.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge halo_clk) begin
     for (int word = 0; word < H; word++) begin
       if (position_q == 8'(DECISION) && west_replicate) begin
         halo_west[32*word +: 32] <= west_border_q;

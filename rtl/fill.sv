@@ -7,13 +7,16 @@ module fill
 (
   input  logic            clk,
   input  logic            reset_n,
+  input  logic            reset_ahead,
   input  logic            scan_en,
   input  logic [7:0]      cfg_conf_floor,
   input  logic            win_valid,
+  input  logic            win_valid_early,
   input  logic            win_first,
   input  logic [5*32-1:0] win_words,
   input  logic [1:0]      win_class,
   output logic            fill_valid,
+  output logic            fill_valid_early,
   output logic [11:0]     fill_i,
   output logic [11:0]     fill_q,
   output logic [7:0]      fill_conf,
@@ -105,7 +108,23 @@ module fill
   assign address = win_first ? 8'd0 : next_address;
   assign centre_valid = win_valid && address >= 8'(2 * H) && address < 8'(2 * H + COLUMNS);
 
+  // The count and the valid bits change only while a window word or a
+  // centre is in flight, and in reset.
+  logic valid_open_q;
+  logic valid_clk;
+
   always_ff @(posedge clk) begin
+    valid_open_q <= reset_ahead | win_valid_early | win_valid | (|valid_pipe);
+  end
+
+  clock_gate u_valid_gate (
+    .clk       (clk),
+    .enable    (valid_open_q),
+    .scan_en   (scan_en),
+    .gated_clk (valid_clk)
+  );
+
+  always_ff @(posedge valid_clk) begin
     if (!reset_n) begin
       next_address <= '0;
       valid_pipe <= '0;
@@ -116,7 +135,8 @@ module fill
     end
   end
 
-  assign fill_valid = valid_pipe[LATENCY];
+  assign fill_valid       = valid_pipe[LATENCY];
+  assign fill_valid_early = valid_pipe[LATENCY-1];
 
   // datapath registers load only while a word or a centre is in flight
   assign datapath_enable = win_valid | (|valid_pipe[LATENCY-1:1]);

@@ -7,11 +7,13 @@ module line_buffer
 (
   input  logic                 clk,
   input  logic                 reset_n,
+  input  logic                 reset_ahead,
   input  logic                 scan_en,
   input  logic                 test_mode,
 
   // solved words of the own row
   input  logic                 solved_valid,
+  input  logic                 solved_valid_early,
   input  logic [31:0]          solved_word,
   input  logic [1:0]           solved_class,
   output logic [7:0]           solved_col,
@@ -37,6 +39,7 @@ module line_buffer
 
   // window stream
   output logic                 win_valid,
+  output logic                 win_valid_early,
   output logic [ROWS*32-1:0]   win_words,
   output logic [1:0]           win_class,
   output logic                 win_first,
@@ -49,11 +52,38 @@ module line_buffer
   localparam int HALO_LAST   = 3 + HALO_WORDS;
 
   // ---------------------------------------------------------------------------
+  // Control clock
+  // ---------------------------------------------------------------------------
+  // The column, halo, timer, burst and window registers change only while
+  // solved words, halo words, row starts or reads are under way, and in
+  // reset. Each term below is one edge ahead of the changes it covers.
+  logic [1:0] timer_busy_q;
+  logic       read_enable_q;
+  logic       read1_q;
+  logic       read2_q;
+  logic [3:0] halo_phase_q;
+  logic       start_q;
+  logic       control_open_q;
+  logic       control_clk;
+
+  always_ff @(posedge clk) begin
+    control_open_q <= read_start | start_q | (|timer_busy_q) | read_enable_q | read1_q | read2_q
+                    | solved_valid_early | solved_valid | (halo_phase_q != '0) | reset_ahead;
+  end
+
+  clock_gate u_control_gate (
+    .clk       (clk),
+    .enable    (control_open_q),
+    .scan_en   (scan_en),
+    .gated_clk (control_clk)
+  );
+
+  // ---------------------------------------------------------------------------
   // Solved column
   // ---------------------------------------------------------------------------
   logic [7:0] column_q;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge control_clk) begin
     if (!reset_n) begin
       column_q <= '0;
     end else begin
@@ -105,11 +135,10 @@ module line_buffer
   // Halo word k goes to the write register at edge t0+F+164+k, west words
   // first, once the exchange has settled the west halo at edge t0+F+163.
   // Each west word reaches its SRAM one cycle before the burst reads it.
-  logic [3:0] halo_phase_q;
   logic       halo_write;
   logic [3:0] halo_index;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge control_clk) begin
     if (!reset_n) begin
       halo_phase_q <= '0;
     end else if (solved_valid && (column_q == 8'(COLUMNS - 1))) begin
@@ -151,7 +180,7 @@ module line_buffer
   logic [7:0]      write_address_q;
   logic [31:0]     write_data_q;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge control_clk) begin
     if (!reset_n) begin
       write_enable_q <= '0;
     end else if (solved_valid) begin
@@ -163,7 +192,23 @@ module line_buffer
     end
   end
 
+  // Address and data change only for a solved word or a halo word, both
+  // known one edge ahead.
+  logic write_open_q;
+  logic write_clk;
+
   always_ff @(posedge clk) begin
+    write_open_q <= solved_valid_early | (halo_phase_q >= 4'd3 && halo_phase_q < 4'(HALO_LAST));
+  end
+
+  clock_gate u_write_gate (
+    .clk       (clk),
+    .enable    (write_open_q),
+    .scan_en   (scan_en),
+    .gated_clk (write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
     if (solved_valid) begin
       write_address_q <= 8'(H) + column_q;
       write_data_q    <= solved_word;
@@ -171,6 +216,34 @@ module line_buffer
       write_address_q <= halo_address;
       write_data_q    <= halo_word;
     end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Row start
+  // ---------------------------------------------------------------------------
+  // The line timing sits in the north band, about 1 mm away, so its row
+  // start is registered here before any logic. The timers count one cycle
+  // less to keep the burst in its cycle.
+  logic [2:0] start_slot_q;
+  logic [1:0] start_class_slot_q;
+  logic [1:0] start_offset_q;
+  logic [2:0] start_depth_q;
+  logic       start_frame_first_q;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      start_q <= 1'b0;
+    end else begin
+      start_q <= read_start;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    start_slot_q        <= read_slot;
+    start_class_slot_q  <= read_class_slot;
+    start_offset_q      <= read_offset;
+    start_depth_q       <= read_depth;
+    start_frame_first_q <= read_frame_first;
   end
 
   // ---------------------------------------------------------------------------
@@ -183,17 +256,17 @@ module line_buffer
   logic [ROWS-1:0] start_banks;
   logic [1:0]      start_class_slot;
 
-  assign start_newest = ROWS'(1) << read_slot;
+  assign start_newest = ROWS'(1) << start_slot_q;
 
   always_comb begin
     start_banks = '0;
     for (int p = 0; p < ROWS; p++) begin
       logic [2:0] distance;
-      distance = 3'(read_offset) + 3'(2) - 3'(p);
-      if (int'(read_offset) + 2 < p) begin
+      distance = 3'(start_offset_q) + 3'(2) - 3'(p);
+      if (int'(start_offset_q) + 2 < p) begin
         distance = 3'd0;
-      end else if (distance > read_depth) begin
-        distance = read_depth;
+      end else if (distance > start_depth_q) begin
+        distance = start_depth_q;
       end
       case (distance)
         3'd1:    start_select[p] = {start_newest[0],   start_newest[4:1]};
@@ -204,20 +277,21 @@ module line_buffer
       endcase
       start_banks = start_banks | start_select[p];
     end
-    case ({read_class_slot, read_offset})
+    case ({start_class_slot_q, start_offset_q})
       4'b00_01, 4'b01_10: start_class_slot = 2'd2;
       4'b01_01, 4'b10_10: start_class_slot = 2'd0;
       4'b10_01, 4'b00_10: start_class_slot = 2'd1;
-      default:            start_class_slot = read_class_slot;
+      default:            start_class_slot = start_class_slot_q;
     endcase
   end
 
   // ---------------------------------------------------------------------------
   // Read timers
   // ---------------------------------------------------------------------------
-  // A row start arrives one cycle after its line mark and the burst of the
+  // A row start arrives two cycles after its line mark and the burst of the
   // row starts F+165 cycles after the mark, later than the next row may
-  // start, so two timers take the rows in turn.
+  // start, so two timers take the rows in turn. The row registers run on a
+  // clock that opens with the registered start.
   typedef struct packed {
     logic [ROWS*ROWS-1:0] select;
     logic [ROWS-1:0]      banks;
@@ -227,22 +301,30 @@ module line_buffer
 
   row_t                   timer_row_q [2];
   logic [TIMER_WIDTH-1:0] timer_q     [2];
-  logic [1:0]             timer_busy_q;
   logic                   timer_next_q;
   logic [1:0]             timer_fire;
   logic                   burst_fire;
   row_t                   burst_row;
 
+  logic timer_row_clk;
+
+  clock_gate u_timer_row_gate (
+    .clk       (clk),
+    .enable    (start_q),
+    .scan_en   (scan_en),
+    .gated_clk (timer_row_clk)
+  );
+
   for (genvar t = 0; t < 2; t++) begin : gen_timer
     assign timer_fire[t] = timer_busy_q[t] && (timer_q[t] == '0);
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge control_clk) begin
       if (!reset_n) begin
         timer_busy_q[t] <= 1'b0;
         timer_q[t]      <= '0;
-      end else if (read_start && (timer_next_q == 1'(t))) begin
+      end else if (start_q && (timer_next_q == 1'(t))) begin
         timer_busy_q[t] <= 1'b1;
-        timer_q[t]      <= TIMER_WIDTH'(READ_DELAY);
+        timer_q[t]      <= TIMER_WIDTH'(READ_DELAY - 1);
       end else if (timer_fire[t]) begin
         timer_busy_q[t] <= 1'b0;
       end else if (timer_busy_q[t]) begin
@@ -250,21 +332,21 @@ module line_buffer
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (read_start && (timer_next_q == 1'(t))) begin
+    always_ff @(posedge timer_row_clk) begin
+      if (start_q && (timer_next_q == 1'(t))) begin
         timer_row_q[t] <= '{select:      {start_select[4], start_select[3], start_select[2],
                                           start_select[1], start_select[0]},
                             banks:       start_banks,
                             class_slot:  start_class_slot,
-                            frame_first: read_frame_first};
+                            frame_first: start_frame_first_q};
       end
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge control_clk) begin
     if (!reset_n) begin
       timer_next_q <= 1'b0;
-    end else if (read_start) begin
+    end else if (start_q) begin
       timer_next_q <= ~timer_next_q;
     end
   end
@@ -279,10 +361,25 @@ module line_buffer
   logic [ROWS-1:0]      read_bank_q;
   logic [1:0]           burst_class_slot_q;
   logic                 burst_frame_first_q;
-  logic                 read_enable_q;
   logic [7:0]           read_address_q;
 
+  // A timer fires one edge after it reads 1.
+  logic burst_open_q;
+  logic burst_clk;
+
   always_ff @(posedge clk) begin
+    burst_open_q <= (timer_busy_q[0] && timer_q[0] == TIMER_WIDTH'(1))
+                 || (timer_busy_q[1] && timer_q[1] == TIMER_WIDTH'(1));
+  end
+
+  clock_gate u_burst_gate (
+    .clk       (clk),
+    .enable    (burst_open_q),
+    .scan_en   (scan_en),
+    .gated_clk (burst_clk)
+  );
+
+  always_ff @(posedge burst_clk) begin
     if (burst_fire) begin
       select_q            <= burst_row.select;
       burst_class_slot_q  <= burst_row.class_slot;
@@ -290,7 +387,7 @@ module line_buffer
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge control_clk) begin
     if (!reset_n) begin
       read_enable_q  <= 1'b0;
       read_bank_q    <= '0;
@@ -330,14 +427,12 @@ module line_buffer
   logic [2:0] flags;
   logic [2:0] flags1_q;
   logic [2:0] flags2_q;
-  logic       read1_q;
-  logic       read2_q;
 
   assign flags = {read_address_q == 8'(2 * H),
                   (read_address_q >= 8'(H)) && (read_address_q < 8'(H + COLUMNS)),
                   read_address_q == 8'd0};
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge control_clk) begin
     if (!reset_n) begin
       read1_q <= 1'b0;
       read2_q <= 1'b0;
@@ -347,7 +442,7 @@ module line_buffer
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge control_clk) begin
     flags1_q <= flags;
     flags2_q <= flags1_q;
   end
@@ -413,7 +508,7 @@ module line_buffer
     .read_class   (centre_class)
   );
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge control_clk) begin
     if (class_read) begin
       win_class <= centre_class;
     end
@@ -422,7 +517,9 @@ module line_buffer
   // ---------------------------------------------------------------------------
   // Window marks
   // ---------------------------------------------------------------------------
-  always_ff @(posedge clk) begin
+  assign win_valid_early = read2_q;
+
+  always_ff @(posedge control_clk) begin
     if (!reset_n) begin
       win_valid       <= 1'b0;
       win_first       <= 1'b0;
@@ -442,12 +539,12 @@ module line_buffer
   // cycles before, so every fill stage up to that depth sees its own frame.
   logic [7:0] pending_floor_q;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge control_clk) begin
     if (!reset_n) begin
       pending_floor_q <= CONFIG_RESET.conf_floor;
       fill_conf_floor <= CONFIG_RESET.conf_floor;
     end else begin
-      if (read_start && read_frame_first) begin
+      if (start_q && start_frame_first_q) begin
         pending_floor_q <= front_conf_floor;
       end
       if (read2_q && flags2_q[2] && burst_frame_first_q) begin

@@ -7,8 +7,11 @@ module line_timing
 (
   input  logic       clk,
   input  logic       reset_n,
+  input  logic       reset_ahead,
+  input  logic       scan_en,
 
-  // registered line marks
+  // line mark at the pins, and registered
+  input  logic       line_pin,
   input  logic       line_start,
   input  logic       frame_start,
   input  logic       new_enable,
@@ -102,26 +105,64 @@ module line_timing
   assign line_accept = frame_accept || row_accept;
 
   // ---------------------------------------------------------------------------
+  // Schedule clock
+  // ---------------------------------------------------------------------------
+  // Apart from the gap count, the state changes only in the edge after a
+  // line mark, while tail rows are pending, and in reset. The registered
+  // starts fall back in the edge after a mark or a tail row, which the same
+  // terms cover.
+  logic schedule_open_q;
+  logic schedule_clk;
+
+  always_ff @(posedge clk) begin
+    schedule_open_q <= line_pin | line_start | (tail_pending_q != 2'b00) | reset_ahead;
+  end
+
+  clock_gate u_schedule_gate (
+    .clk       (clk),
+    .enable    (schedule_open_q),
+    .scan_en   (scan_en),
+    .gated_clk (schedule_clk)
+  );
+
+  // ---------------------------------------------------------------------------
   // Line period
   // ---------------------------------------------------------------------------
+  // The gap is read only once a line has been accepted, so it counts from
+  // then on, up to its limit.
+  logic gap_open_q;
+  logic gap_clk;
+
   always_ff @(posedge clk) begin
+    gap_open_q <= line_pin | line_start | (have_previous_q && gap_q != GAP_WIDTH'(GAP_MAX)) | reset_ahead;
+  end
+
+  clock_gate u_gap_gate (
+    .clk       (clk),
+    .enable    (gap_open_q),
+    .scan_en   (scan_en),
+    .gated_clk (gap_clk)
+  );
+
+  always_ff @(posedge gap_clk) begin
     if (!reset_n) begin
       gap_q           <= '0;
       have_previous_q <= 1'b0;
-      period_q        <= '0;
-      period_known_q  <= 1'b0;
-    end else begin
-      if (line_accept) begin
-        gap_q           <= GAP_WIDTH'(1);
-        have_previous_q <= 1'b1;
-      end else if (gap_q != GAP_WIDTH'(GAP_MAX)) begin
-        gap_q <= gap_q + GAP_WIDTH'(1);
-      end
+    end else if (line_accept) begin
+      gap_q           <= GAP_WIDTH'(1);
+      have_previous_q <= 1'b1;
+    end else if (gap_q != GAP_WIDTH'(GAP_MAX)) begin
+      gap_q <= gap_q + GAP_WIDTH'(1);
+    end
+  end
 
-      if (row_accept && period_update) begin
-        period_q       <= gap_q;
-        period_known_q <= 1'b1;
-      end
+  always_ff @(posedge schedule_clk) begin
+    if (!reset_n) begin
+      period_q       <= '0;
+      period_known_q <= 1'b0;
+    end else if (row_accept && period_update) begin
+      period_q       <= gap_q;
+      period_known_q <= 1'b1;
     end
   end
 
@@ -129,7 +170,7 @@ module line_timing
   // Frame and row counting
   // ---------------------------------------------------------------------------
   // The frame's copy of FRAME_ROWS settles long before its row 1 arrives.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge schedule_clk) begin
     if (frame_rows < 10'(MIN_ROWS)) begin
       last_row_index_q <= 10'(MIN_ROWS - 1);
     end else begin
@@ -137,7 +178,7 @@ module line_timing
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge schedule_clk) begin
     if (!reset_n) begin
       receiving_q <= 1'b0;
       complete_q  <= 1'b0;
@@ -165,7 +206,7 @@ module line_timing
   // ---------------------------------------------------------------------------
   // Line-buffer slots
   // ---------------------------------------------------------------------------
-  always_ff @(posedge clk) begin
+  always_ff @(posedge schedule_clk) begin
     if (!reset_n) begin
       slot_q       <= '0;
       class_slot_q <= '0;
@@ -185,7 +226,7 @@ module line_timing
   assign first_tail_wait = (period_update ? gap_q : period_q) - GAP_WIDTH'(1);
   assign next_tail_wait  = period_q - GAP_WIDTH'(1);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge schedule_clk) begin
     if (!reset_n) begin
       tail_pending_q <= 2'b00;
     end else if (row_accept && last_row) begin
@@ -197,7 +238,7 @@ module line_timing
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge schedule_clk) begin
     if (!reset_n) begin
       tail_timer_q      <= '0;
       tail_slot_q       <= '0;
@@ -216,7 +257,7 @@ module line_timing
   // ---------------------------------------------------------------------------
   // Registered starts
   // ---------------------------------------------------------------------------
-  always_ff @(posedge clk) begin
+  always_ff @(posedge schedule_clk) begin
     if (!reset_n) begin
       write_start      <= 1'b0;
       write_slot       <= '0;

@@ -7,6 +7,8 @@ module pixel_input
 (
   input  logic        clk,
   input  logic        reset_n,
+  input  logic        reset_ahead,
+  input  logic        scan_en,
 
   // pixel port
   input  logic [95:0] pix_data,
@@ -23,6 +25,7 @@ module pixel_input
   // link errors from the exchange
   input  logic        link_error_west,
   input  logic        link_error_east,
+  input  logic        link_decision,
 
   // front end
   output logic        front_valid,
@@ -31,6 +34,7 @@ module pixel_input
 
   // events to the AXI domain
   output logic        apply_pulse,
+  output logic        apply_pulse_early,
   output logic [4:0]  event_pulse,
   output logic [15:0] frame_count,
 
@@ -59,7 +63,31 @@ module pixel_input
   assign line_pin  = pix_sol && pix_valid;
   assign frame_pin = line_pin && pix_sof;
 
+  // The taps and the column run change only while a line can be accepted
+  // or runs, that is while the front-end copy, the active set or the staged
+  // set is enabled, and in reset.
+  // The staged enable counts whether or not ARM is set, because ARM can
+  // rise one cycle before a frame mark that loads the staged set, and a
+  // staged write always comes at least four cycles before ARM.
+  logic taps_open_q;
+  logic taps_clk;
+  logic run_q;
+  logic may_accept;
+
+  assign may_accept = front_cfg.enable | active_cfg.enable | staged_cfg.enable;
+
   always_ff @(posedge clk) begin
+    taps_open_q <= may_accept | run_q | reset_ahead;
+  end
+
+  clock_gate u_taps_gate (
+    .clk       (clk),
+    .enable    (taps_open_q),
+    .scan_en   (scan_en),
+    .gated_clk (taps_clk)
+  );
+
+  always_ff @(posedge taps_clk) begin
     front_taps <= pix_data;
   end
 
@@ -74,6 +102,26 @@ module pixel_input
   end
 
   // ---------------------------------------------------------------------------
+  // Frame clock
+  // ---------------------------------------------------------------------------
+  // The frame count and the front-end copy change only in the edge after a
+  // frame mark, and in reset, so their clock opens with a copy of
+  // frame_start_q kept beside the gate.
+  logic frame_open_q;
+  logic frame_clk;
+
+  always_ff @(posedge clk) begin
+    frame_open_q <= frame_pin | reset_ahead;
+  end
+
+  clock_gate u_frame_gate (
+    .clk       (clk),
+    .enable    (frame_open_q),
+    .scan_en   (scan_en),
+    .gated_clk (frame_clk)
+  );
+
+  // ---------------------------------------------------------------------------
   // Frame count
   // ---------------------------------------------------------------------------
   // A frame mark is counted one edge after its input cycle, so the number of
@@ -82,7 +130,7 @@ module pixel_input
   logic        apply_match_q;
   logic [15:0] frame_number;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge frame_clk) begin
     if (!reset_n) begin
       frame_count <= 16'd0;
     end else if (frame_start_q) begin
@@ -116,6 +164,9 @@ module pixel_input
   line_timing u_line_timing (
     .clk              (clk),
     .reset_n          (reset_n),
+    .reset_ahead      (reset_ahead),
+    .scan_en          (scan_en),
+    .line_pin         (line_pin),
     .line_start       (line_start_q),
     .frame_start      (frame_start_q),
     .new_enable       (next_cfg.enable),
@@ -141,7 +192,7 @@ module pixel_input
   // ---------------------------------------------------------------------------
   // Only an accepted frame loads the copy, so a line still in the front end
   // never sees the set of an ignored or disabled frame.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge frame_clk) begin
     if (!reset_n) begin
       front_cfg <= CONFIG_RESET;
     end else if (frame_accept) begin
@@ -152,10 +203,9 @@ module pixel_input
   // ---------------------------------------------------------------------------
   // Column run of an accepted line
   // ---------------------------------------------------------------------------
-  logic       run_q;
   logic [7:0] column_q;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge taps_clk) begin
     if (!reset_n) begin
       run_q    <= 1'b0;
       column_q <= '0;
@@ -182,7 +232,24 @@ module pixel_input
                       frame_overrun, link_error_east, link_error_west,
                       period_change, short_line};
 
+  // Events come from a line mark or from a link decision of the exchange,
+  // and a pulse lasts two more edges.
+  logic event_open_q;
+  logic event_clk;
+
   always_ff @(posedge clk) begin
+    event_open_q <= line_pin | line_start_q | link_decision | link_error_west | link_error_east
+                  | (|event_first_q) | (|event_held_q) | reset_ahead;
+  end
+
+  clock_gate u_event_gate (
+    .clk       (clk),
+    .enable    (event_open_q),
+    .scan_en   (scan_en),
+    .gated_clk (event_clk)
+  );
+
+  always_ff @(posedge event_clk) begin
     if (!reset_n) begin
       event_first_q <= '0;
       event_held_q  <= '0;
@@ -192,7 +259,8 @@ module pixel_input
     end
   end
 
-  assign apply_pulse = event_held_q[5];
+  assign apply_pulse       = event_held_q[5];
+  assign apply_pulse_early = event_now[5] | event_first_q[5];
   assign event_pulse = event_held_q[4:0];
 
 endmodule

@@ -7,6 +7,9 @@ module register_file
 (
   input  logic        clk,
   input  logic        reset_n,
+  input  logic        reset_ahead,
+  input  logic        scan_en,
+  input  logic        pixel_clk,
 
   input  logic [11:0] s_axi_awaddr,
   input  logic        s_axi_awvalid,
@@ -27,6 +30,7 @@ module register_file
   input  logic        s_axi_rready,
 
   input  logic        apply_pulse,
+  input  logic        apply_pulse_early,
   input  logic [4:0]  event_pulse,
   input  logic [15:0] frame_count,
 
@@ -147,21 +151,13 @@ module register_file
   // Write decode
   // ---------------------------------------------------------------------------
 
-  logic        threshold_write;
   logic        staged_write;
   logic        write_error;
-  logic [2:0]  ctrl_merged;
   logic [15:0] apply_frame_merged;
   logic        apply_armed_merged;
-  logic [9:0]  frame_rows_merged;
-  logic [7:0]  conf_floor_merged;
-  logic [15:0] pair_weight_merged;
-  logic [12:0] threshold_merged;
   logic        armed_after_apply;
 
-  assign threshold_write = write_word[9:4] == THRESHOLD_BLOCK;
-
-  assign staged_write = threshold_write
+  assign staged_write = write_word[9:4] == THRESHOLD_BLOCK
                       | write_word == CTRL_WORD
                       | write_word == FRAME_ROWS_WORD
                       | write_word == CONF_FLOOR_WORD
@@ -172,55 +168,133 @@ module register_file
 
   assign armed_after_apply = apply_armed_q & ~apply_pulse;
 
-  assign ctrl_merged        = 3'(merge_lanes({29'b0, staged_q.east_end, staged_q.west_end, staged_q.enable},
-                                             write_data, write_mask));
   assign apply_frame_merged = 16'(merge_lanes({16'b0, apply_frame_q}, write_data, write_mask));
   assign apply_armed_merged = write_mask[31] ? write_data[31] : armed_after_apply;
-  assign frame_rows_merged  = 10'(merge_lanes({22'b0, staged_q.frame_rows}, write_data, write_mask));
-  assign conf_floor_merged  = 8'(merge_lanes({24'b0, staged_q.conf_floor}, write_data, write_mask));
-  assign pair_weight_merged = 16'(merge_lanes({16'b0, staged_q.pair_weight}, write_data, write_mask));
-  assign threshold_merged   = 13'(merge_lanes({19'b0, staged_q.threshold[THRESHOLD_BITS*write_word[3:0] +: THRESHOLD_BITS]},
-                                             write_data, write_mask));
 
   // ---------------------------------------------------------------------------
   // Staged set
   // ---------------------------------------------------------------------------
+  // A staged write is accepted at edge t and written at edge t+1 from the
+  // held address and data, so the enable of the set's clock gate comes from
+  // a register. Reads in the edge between see the written value.
+
+  logic        commit_q;
+  logic [31:0] commit_data;
+  logic [31:0] commit_mask;
+  logic        commit_threshold;
+  config_t     staged_next;
+  config_t     staged_view;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      staged_q <= CONFIG_RESET;
-    end else if (write_fire && !write_error) begin
-      case (write_word)
-        CTRL_WORD: begin
-          staged_q.enable   <= ctrl_merged[0];
-          staged_q.west_end <= ctrl_merged[1];
-          staged_q.east_end <= ctrl_merged[2];
-        end
-        FRAME_ROWS_WORD:  staged_q.frame_rows  <= frame_rows_merged;
-        CONF_FLOOR_WORD:  staged_q.conf_floor  <= conf_floor_merged;
-        PAIR_WEIGHT_WORD: staged_q.pair_weight <= pair_weight_merged;
-        default: begin
-          for (int index = 0; index < THRESHOLDS; index++) begin
-            if (threshold_write && write_word[3:0] == 4'(index)) begin
-              staged_q.threshold[THRESHOLD_BITS*index +: THRESHOLD_BITS] <= threshold_merged;
-            end
+      commit_q <= 1'b0;
+    end else begin
+      commit_q <= write_fire & staged_write & ~write_error;
+    end
+  end
+
+  assign commit_data      = {data_q[16], 15'b0, data_q[15:0]};
+  assign commit_threshold = address_q[9:4] == THRESHOLD_BLOCK;
+
+  always_comb begin
+    for (int lane = 0; lane < 4; lane++) begin
+      commit_mask[8*lane +: 8] = {8{lane == 2 ? 1'b0 : strobe_q[lane == 3 ? 2 : lane]}};
+    end
+  end
+
+  always_comb begin
+    logic [31:0] ctrl_merged;
+    staged_next = staged_q;
+    ctrl_merged = merge_lanes({29'b0, staged_q.east_end, staged_q.west_end, staged_q.enable},
+                              commit_data, commit_mask);
+    case (address_q)
+      CTRL_WORD: begin
+        staged_next.enable   = ctrl_merged[0];
+        staged_next.west_end = ctrl_merged[1];
+        staged_next.east_end = ctrl_merged[2];
+      end
+      FRAME_ROWS_WORD:  staged_next.frame_rows  = 10'(merge_lanes({22'b0, staged_q.frame_rows}, commit_data, commit_mask));
+      CONF_FLOOR_WORD:  staged_next.conf_floor  = 8'(merge_lanes({24'b0, staged_q.conf_floor}, commit_data, commit_mask));
+      PAIR_WEIGHT_WORD: staged_next.pair_weight = 16'(merge_lanes({16'b0, staged_q.pair_weight}, commit_data, commit_mask));
+      default: begin
+        for (int index = 0; index < THRESHOLDS; index++) begin
+          if (commit_threshold && address_q[3:0] == 4'(index)) begin
+            staged_next.threshold[THRESHOLD_BITS*index +: THRESHOLD_BITS] =
+              13'(merge_lanes({19'b0, staged_q.threshold[THRESHOLD_BITS*index +: THRESHOLD_BITS]},
+                              commit_data, commit_mask));
           end
         end
-      endcase
+      end
+    endcase
+  end
+
+  assign staged_view = commit_q ? staged_next : staged_q;
+
+  // Staged clock, open in the edge of a commit and through reset
+  logic staged_open_q;
+  logic staged_clk;
+
+  always_ff @(posedge clk) begin
+    staged_open_q <= reset_ahead | (write_fire & staged_write & ~write_error);
+  end
+
+  clock_gate u_staged_gate (
+    .clk       (clk),
+    .enable    (staged_open_q),
+    .scan_en   (scan_en),
+    .gated_clk (staged_clk)
+  );
+
+  always_ff @(posedge staged_clk) begin
+    if (!reset_n) begin
+      staged_q <= CONFIG_RESET;
+    end else if (commit_q) begin
+      staged_q <= staged_next;
     end
   end
 
   // ---------------------------------------------------------------------------
   // Apply and active set
   // ---------------------------------------------------------------------------
+  // The active clock opens for the aclk edge that samples the transfer
+  // pulse, from a pixel-clock twin of the pulse register, which leads the
+  // pulse by one pixel cycle and so covers the low phase of aclk before
+  // that edge. A second open flop on aclk passes the reset edges.
+
+  logic active_reset_open_q;
+  logic active_pulse_open_q;
+  logic active_clk;
+
+  always_ff @(posedge clk) begin
+    active_reset_open_q <= reset_ahead;
+  end
+
+  always_ff @(posedge pixel_clk) begin
+    active_pulse_open_q <= apply_pulse_early;
+  end
+
+  clock_gate u_active_gate (
+    .clk       (clk),
+    .enable    (active_reset_open_q | active_pulse_open_q),
+    .scan_en   (scan_en),
+    .gated_clk (active_clk)
+  );
 
   // The active set copies the staged set on every apply pulse, even when ARM
   // was cleared meanwhile, because the pixel domain has already loaded it.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge active_clk) begin
     if (!reset_n) begin
       active_q <= CONFIG_RESET;
     end else if (apply_pulse) begin
       active_q <= staged_q;
+    end
+  end
+
+  // The copy relies on the pulse timing of the pixel domain.
+  always_ff @(posedge clk) begin
+    if (reset_n && apply_pulse) begin
+      assert (active_reset_open_q | active_pulse_open_q)
+        else $error("register_file: transfer pulse with the active clock closed");
     end
   end
 
@@ -297,15 +371,15 @@ module register_file
     read_value = 16'b0;
     read_error = 1'b0;
     if (read_word[9:4] == THRESHOLD_BLOCK) begin
-      read_value[THRESHOLD_BITS-1:0] = staged_q.threshold[THRESHOLD_BITS*read_word[3:0] +: THRESHOLD_BITS];
+      read_value[THRESHOLD_BITS-1:0] = staged_view.threshold[THRESHOLD_BITS*read_word[3:0] +: THRESHOLD_BITS];
     end else begin
       case (read_word)
-        CTRL_WORD:        read_value[2:0] = {staged_q.east_end, staged_q.west_end, staged_q.enable};
+        CTRL_WORD:        read_value[2:0] = {staged_view.east_end, staged_view.west_end, staged_view.enable};
         APPLY_WORD:       read_value      = apply_frame_q;
         STATUS_WORD:      read_value[4:0] = status_q;
-        FRAME_ROWS_WORD:  read_value[9:0] = staged_q.frame_rows;
-        CONF_FLOOR_WORD:  read_value[7:0] = staged_q.conf_floor;
-        PAIR_WEIGHT_WORD: read_value      = staged_q.pair_weight;
+        FRAME_ROWS_WORD:  read_value[9:0] = staged_view.frame_rows;
+        CONF_FLOOR_WORD:  read_value[7:0] = staged_view.conf_floor;
+        PAIR_WEIGHT_WORD: read_value      = staged_view.pair_weight;
         LATENCY_WORD:     read_value[7:0] = 8'(LATENCY_C);
         FRAME_COUNT_WORD: read_value      = frame_count;
         default:          read_error      = 1'b1;

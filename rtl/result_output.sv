@@ -7,15 +7,18 @@ module result_output
 (
   input  logic        clk,
   input  logic        reset_n,
+  input  logic        reset_ahead,
   input  logic        scan_en,
 
   // window marks
   input  logic        win_valid,
+  input  logic        win_valid_early,
   input  logic        win_first,
   input  logic        win_frame_first,
 
   // phase unit
   input  logic        cordic_valid,
+  input  logic        cordic_valid_early,
   input  logic [15:0] cordic_phase,
   input  logic [11:0] cordic_amp,
   input  logic [7:0]  cordic_conf,
@@ -40,10 +43,32 @@ module result_output
   end
 
   // ---------------------------------------------------------------------------
+  // Control clock
+  // ---------------------------------------------------------------------------
+  // The pad valid bits, the row marks and the valid and mark outputs change
+  // only while results or window words are in flight, a mark is pending or
+  // an output is 1, and in reset.
+  logic [RESULT_PAD:1] pad_valid;
+  logic                control_open_q;
+  logic                control_clk;
+  logic                mark_busy_q;
+
+  always_ff @(posedge clk) begin
+    control_open_q <= reset_ahead | cordic_valid_early | cordic_valid | (|pad_valid)
+                    | win_valid_early | win_valid | mark_busy_q | res_valid | res_sol;
+  end
+
+  clock_gate u_control_gate (
+    .clk       (clk),
+    .enable    (control_open_q),
+    .scan_en   (scan_en),
+    .gated_clk (control_clk)
+  );
+
+  // ---------------------------------------------------------------------------
   // Result pad
   // ---------------------------------------------------------------------------
   // Packed, so that each stage keeps its own register name
-  logic [RESULT_PAD:1]                  pad_valid;
   logic [RESULT_PAD:1][RESULT_BITS-1:0] pad_data;
   logic                                 pad_active;
   logic                                 pad_clk;
@@ -63,7 +88,7 @@ module result_output
     .gated_clk (pad_clk)
   );
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge control_clk) begin
     if (!reset_n) begin
       pad_valid <= '0;
     end else begin
@@ -87,13 +112,12 @@ module result_output
   // Column 0 of a row leaves exactly C cycles after its line start, counted
   // from the first window word, whatever the fill and phase latencies are.
   logic [MARK_WIDTH-1:0] mark_timer_q;
-  logic                  mark_busy_q;
   logic                  mark_frame_q;
   logic                  mark_fire;
 
   assign mark_fire = mark_busy_q && (mark_timer_q == '0);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge control_clk) begin
     if (!reset_n) begin
       mark_busy_q  <= 1'b0;
       mark_timer_q <= '0;
@@ -112,22 +136,41 @@ module result_output
   // ---------------------------------------------------------------------------
   // Output registers
   // ---------------------------------------------------------------------------
-  always_ff @(posedge clk) begin
+  always_ff @(posedge control_clk) begin
     if (!reset_n) begin
       res_valid <= 1'b0;
       res_sol   <= 1'b0;
       res_sof   <= 1'b0;
-      res_phase <= '0;
-      res_amp   <= '0;
-      res_conf  <= '0;
-      res_class <= '0;
     end else begin
       res_valid <= pad_valid[RESULT_PAD];
       res_sol   <= mark_fire;
       res_sof   <= mark_fire && mark_frame_q;
-      if (pad_valid[RESULT_PAD]) begin
-        {res_phase, res_amp, res_conf, res_class} <= pad_data[RESULT_PAD];
-      end
+    end
+  end
+
+  // The result data change only with a valid result and in reset.
+  logic result_open_q;
+  logic result_clk;
+
+  always_ff @(posedge clk) begin
+    result_open_q <= pad_valid[RESULT_PAD-1] | reset_ahead;
+  end
+
+  clock_gate u_result_gate (
+    .clk       (clk),
+    .enable    (result_open_q),
+    .scan_en   (scan_en),
+    .gated_clk (result_clk)
+  );
+
+  always_ff @(posedge result_clk) begin
+    if (!reset_n) begin
+      res_phase <= '0;
+      res_amp   <= '0;
+      res_conf  <= '0;
+      res_class <= '0;
+    end else if (pad_valid[RESULT_PAD]) begin
+      {res_phase, res_amp, res_conf, res_class} <= pad_data[RESULT_PAD];
     end
   end
 

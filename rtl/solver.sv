@@ -7,13 +7,16 @@ module solver
 (
   input  logic        clk,
   input  logic        reset_n,
+  input  logic        reset_ahead,
   input  logic        scan_en,
+  input  logic        class_valid_early,
   input  logic        class_valid,
   input  logic [1:0]  class_code,
   input  logic [3:0]  class_mask,
   input  logic [51:0] class_difference,
   input  logic [15:0] cfg_pair_weight,
   output logic        solved_valid,
+  output logic        solved_valid_early,
   output logic [31:0] solved_word,
   output logic [1:0]  solved_class
 );
@@ -30,7 +33,22 @@ module solver
   logic                     valid_dividend;
   logic [DIVIDE_STAGES:1]   valid_divide;
 
+  logic valid_open_q;
+  logic valid_clk;
+
   always_ff @(posedge clk) begin
+    valid_open_q <= reset_ahead | class_valid_early | class_valid | valid_product | valid_numerator
+                  | valid_dividend | (|valid_divide) | solved_valid;
+  end
+
+  clock_gate u_valid_gate (
+    .clk       (clk),
+    .enable    (valid_open_q),
+    .scan_en   (scan_en),
+    .gated_clk (valid_clk)
+  );
+
+  always_ff @(posedge valid_clk) begin
     if (!reset_n) begin
       valid_product   <= 1'b0;
       valid_numerator <= 1'b0;
@@ -45,6 +63,8 @@ module solver
       solved_valid    <= valid_divide[DIVIDE_STAGES];
     end
   end
+
+  assign solved_valid_early = valid_divide[DIVIDE_STAGES];
 
   // -------------------------------------------------------------------------
   // Datapath clocks by stage group

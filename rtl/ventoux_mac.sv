@@ -70,20 +70,24 @@ module ventoux_mac
   // Resets
   // ---------------------------------------------------------------------------
   logic pixel_reset_n;
+  logic pixel_reset_ahead;
   logic axi_reset_n;
+  logic axi_reset_ahead;
 
   reset_sync u_pixel_reset (
     .clk         (clk),
     .reset_pin_n (rst_n),
     .test_mode   (test_mode),
-    .reset_n     (pixel_reset_n)
+    .reset_n     (pixel_reset_n),
+    .reset_ahead (pixel_reset_ahead)
   );
 
   reset_sync u_axi_reset (
     .clk         (aclk),
     .reset_pin_n (aresetn),
     .test_mode   (test_mode),
-    .reset_n     (axi_reset_n)
+    .reset_n     (axi_reset_n),
+    .reset_ahead (axi_reset_ahead)
   );
 
   // Chains are stitched after placement.
@@ -97,36 +101,41 @@ module ventoux_mac
   logic        apply_armed;
   logic [15:0] apply_frame;
   logic        apply_pulse;
+  logic        apply_pulse_early;
   logic [4:0]  event_pulse;
   logic [15:0] frame_count;
 
   register_file u_register_file (
-    .clk           (aclk),
-    .reset_n       (axi_reset_n),
-    .s_axi_awaddr  (s_axi_awaddr),
-    .s_axi_awvalid (s_axi_awvalid),
-    .s_axi_awready (s_axi_awready),
-    .s_axi_wdata   (s_axi_wdata),
-    .s_axi_wstrb   (s_axi_wstrb),
-    .s_axi_wvalid  (s_axi_wvalid),
-    .s_axi_wready  (s_axi_wready),
-    .s_axi_bresp   (s_axi_bresp),
-    .s_axi_bvalid  (s_axi_bvalid),
-    .s_axi_bready  (s_axi_bready),
-    .s_axi_araddr  (s_axi_araddr),
-    .s_axi_arvalid (s_axi_arvalid),
-    .s_axi_arready (s_axi_arready),
-    .s_axi_rdata   (s_axi_rdata),
-    .s_axi_rresp   (s_axi_rresp),
-    .s_axi_rvalid  (s_axi_rvalid),
-    .s_axi_rready  (s_axi_rready),
-    .staged_cfg    (staged_cfg),
-    .active_cfg    (active_cfg),
-    .apply_armed   (apply_armed),
-    .apply_frame   (apply_frame),
-    .apply_pulse   (apply_pulse),
-    .event_pulse   (event_pulse),
-    .frame_count   (frame_count)
+    .clk               (aclk),
+    .reset_n           (axi_reset_n),
+    .reset_ahead       (axi_reset_ahead),
+    .scan_en           (scan_en),
+    .pixel_clk         (clk),
+    .s_axi_awaddr      (s_axi_awaddr),
+    .s_axi_awvalid     (s_axi_awvalid),
+    .s_axi_awready     (s_axi_awready),
+    .s_axi_wdata       (s_axi_wdata),
+    .s_axi_wstrb       (s_axi_wstrb),
+    .s_axi_wvalid      (s_axi_wvalid),
+    .s_axi_wready      (s_axi_wready),
+    .s_axi_bresp       (s_axi_bresp),
+    .s_axi_bvalid      (s_axi_bvalid),
+    .s_axi_bready      (s_axi_bready),
+    .s_axi_araddr      (s_axi_araddr),
+    .s_axi_arvalid     (s_axi_arvalid),
+    .s_axi_arready     (s_axi_arready),
+    .s_axi_rdata       (s_axi_rdata),
+    .s_axi_rresp       (s_axi_rresp),
+    .s_axi_rvalid      (s_axi_rvalid),
+    .s_axi_rready      (s_axi_rready),
+    .staged_cfg        (staged_cfg),
+    .active_cfg        (active_cfg),
+    .apply_armed       (apply_armed),
+    .apply_frame       (apply_frame),
+    .apply_pulse       (apply_pulse),
+    .apply_pulse_early (apply_pulse_early),
+    .event_pulse       (event_pulse),
+    .frame_count       (frame_count)
   );
 
   // ---------------------------------------------------------------------------
@@ -139,6 +148,7 @@ module ventoux_mac
   /* verilator lint_on UNUSEDSIGNAL */
   logic        link_error_west;
   logic        link_error_east;
+  logic        link_decision;
 
   logic        write_start;
   logic [2:0]  write_slot;
@@ -152,39 +162,44 @@ module ventoux_mac
   logic        read_frame_first;
 
   pixel_input u_pixel_input (
-    .clk              (clk),
-    .reset_n          (pixel_reset_n),
-    .pix_data         (pix_data),
-    .pix_valid        (pix_valid),
-    .pix_sof          (pix_sof),
-    .pix_sol          (pix_sol),
-    .staged_cfg       (staged_cfg),
-    .active_cfg       (active_cfg),
-    .apply_armed      (apply_armed),
-    .apply_frame      (apply_frame),
-    .link_error_west  (link_error_west),
-    .link_error_east  (link_error_east),
-    .front_valid      (front_valid),
-    .front_taps       (front_taps),
-    .front_cfg        (front_cfg),
-    .apply_pulse      (apply_pulse),
-    .event_pulse      (event_pulse),
-    .frame_count      (frame_count),
-    .write_start      (write_start),
-    .write_slot       (write_slot),
-    .write_class_slot (write_class_slot),
-    .read_start       (read_start),
-    .read_slot        (read_slot),
-    .read_class_slot  (read_class_slot),
-    .read_offset      (read_offset),
-    .read_depth       (read_depth),
-    .read_frame_first (read_frame_first)
+    .clk               (clk),
+    .reset_n           (pixel_reset_n),
+    .reset_ahead       (pixel_reset_ahead),
+    .scan_en           (scan_en),
+    .pix_data          (pix_data),
+    .pix_valid         (pix_valid),
+    .pix_sof           (pix_sof),
+    .pix_sol           (pix_sol),
+    .staged_cfg        (staged_cfg),
+    .active_cfg        (active_cfg),
+    .apply_armed       (apply_armed),
+    .apply_frame       (apply_frame),
+    .link_error_west   (link_error_west),
+    .link_error_east   (link_error_east),
+    .link_decision     (link_decision),
+    .front_valid       (front_valid),
+    .front_taps        (front_taps),
+    .front_cfg         (front_cfg),
+    .apply_pulse       (apply_pulse),
+    .apply_pulse_early (apply_pulse_early),
+    .event_pulse       (event_pulse),
+    .frame_count       (frame_count),
+    .write_start       (write_start),
+    .write_slot        (write_slot),
+    .write_class_slot  (write_class_slot),
+    .read_start        (read_start),
+    .read_slot         (read_slot),
+    .read_class_slot   (read_class_slot),
+    .read_offset       (read_offset),
+    .read_depth        (read_depth),
+    .read_frame_first  (read_frame_first)
   );
 
   // ---------------------------------------------------------------------------
   // Front end
   // ---------------------------------------------------------------------------
   logic        solved_valid;
+  logic        solved_valid_early;
   logic [31:0] solved_word;
   logic [1:0]  solved_class;
   logic [7:0]  solved_col;
@@ -235,17 +250,20 @@ module ventoux_mac
   );
 
   solver u_solver (
-    .clk              (clk),
-    .reset_n          (pixel_reset_n),
-    .scan_en          (scan_en),
-    .class_valid      (class_valid),
-    .class_code       (class_code),
-    .class_mask       (class_mask),
-    .class_difference (class_difference),
-    .cfg_pair_weight  (front_cfg.pair_weight),
-    .solved_valid     (solved_valid),
-    .solved_word      (solved_word),
-    .solved_class     (solved_class)
+    .clk                (clk),
+    .reset_n            (pixel_reset_n),
+    .scan_en            (scan_en),
+    .reset_ahead        (pixel_reset_ahead),
+    .class_valid_early  (check_valid),
+    .class_valid        (class_valid),
+    .class_code         (class_code),
+    .class_mask         (class_mask),
+    .class_difference   (class_difference),
+    .cfg_pair_weight    (front_cfg.pair_weight),
+    .solved_valid       (solved_valid),
+    .solved_valid_early (solved_valid_early),
+    .solved_word        (solved_word),
+    .solved_class       (solved_class)
   );
 
   // ---------------------------------------------------------------------------
@@ -255,28 +273,33 @@ module ventoux_mac
   logic [H*32-1:0] halo_east;
 
   edge_exchange u_edge_exchange (
-    .clk             (clk),
-    .reset_n         (pixel_reset_n),
-    .solved_valid    (solved_valid),
-    .solved_word     (solved_word),
-    .solved_col      (solved_col),
-    .cfg_enable      (front_cfg.enable),
-    .cfg_west_end    (front_cfg.west_end),
-    .cfg_east_end    (front_cfg.east_end),
-    .xw_in           (xw_in),
-    .xe_in           (xe_in),
-    .xw_out          (xw_out),
-    .xe_out          (xe_out),
-    .halo_west       (halo_west),
-    .halo_east       (halo_east),
-    .link_error_west (link_error_west),
-    .link_error_east (link_error_east)
+    .clk                (clk),
+    .reset_n            (pixel_reset_n),
+    .reset_ahead        (pixel_reset_ahead),
+    .scan_en            (scan_en),
+    .solved_valid       (solved_valid),
+    .solved_valid_early (solved_valid_early),
+    .solved_word        (solved_word),
+    .solved_col         (solved_col),
+    .cfg_enable         (front_cfg.enable),
+    .cfg_west_end       (front_cfg.west_end),
+    .cfg_east_end       (front_cfg.east_end),
+    .xw_in              (xw_in),
+    .xe_in              (xe_in),
+    .xw_out             (xw_out),
+    .xe_out             (xe_out),
+    .halo_west          (halo_west),
+    .halo_east          (halo_east),
+    .link_error_west    (link_error_west),
+    .link_error_east    (link_error_east),
+    .link_decision      (link_decision)
   );
 
   // ---------------------------------------------------------------------------
   // Line buffer
   // ---------------------------------------------------------------------------
   logic                 win_valid;
+  logic                 win_valid_early;
   logic [ROWS*32-1:0]   win_words;
   logic [1:0]           win_class;
   logic                 win_first;
@@ -284,106 +307,120 @@ module ventoux_mac
   logic [7:0]           fill_conf_floor;
 
   line_buffer u_line_buffer (
-    .clk              (clk),
-    .reset_n          (pixel_reset_n),
-    .scan_en          (scan_en),
-    .test_mode        (test_mode),
-    .solved_valid     (solved_valid),
-    .solved_word      (solved_word),
-    .solved_class     (solved_class),
-    .solved_col       (solved_col),
-    .halo_west        (halo_west),
-    .halo_east        (halo_east),
-    .write_start      (write_start),
-    .write_slot       (write_slot),
-    .write_class_slot (write_class_slot),
-    .read_start       (read_start),
-    .read_slot        (read_slot),
-    .read_class_slot  (read_class_slot),
-    .read_offset      (read_offset),
-    .read_depth       (read_depth),
-    .read_frame_first (read_frame_first),
-    .front_conf_floor (front_cfg.conf_floor),
-    .fill_conf_floor  (fill_conf_floor),
-    .win_valid        (win_valid),
-    .win_words        (win_words),
-    .win_class        (win_class),
-    .win_first        (win_first),
-    .win_frame_first  (win_frame_first)
+    .clk                (clk),
+    .reset_n            (pixel_reset_n),
+    .reset_ahead        (pixel_reset_ahead),
+    .scan_en            (scan_en),
+    .test_mode          (test_mode),
+    .solved_valid       (solved_valid),
+    .solved_valid_early (solved_valid_early),
+    .solved_word        (solved_word),
+    .solved_class       (solved_class),
+    .solved_col         (solved_col),
+    .halo_west          (halo_west),
+    .halo_east          (halo_east),
+    .write_start        (write_start),
+    .write_slot         (write_slot),
+    .write_class_slot   (write_class_slot),
+    .read_start         (read_start),
+    .read_slot          (read_slot),
+    .read_class_slot    (read_class_slot),
+    .read_offset        (read_offset),
+    .read_depth         (read_depth),
+    .read_frame_first   (read_frame_first),
+    .front_conf_floor   (front_cfg.conf_floor),
+    .fill_conf_floor    (fill_conf_floor),
+    .win_valid          (win_valid),
+    .win_valid_early    (win_valid_early),
+    .win_words          (win_words),
+    .win_class          (win_class),
+    .win_first          (win_first),
+    .win_frame_first    (win_frame_first)
   );
 
   // ---------------------------------------------------------------------------
   // Fill
   // ---------------------------------------------------------------------------
   logic        fill_valid;
+  logic        fill_valid_early;
   logic [11:0] fill_i;
   logic [11:0] fill_q;
   logic [7:0]  fill_conf;
   logic [1:0]  fill_class;
 
   fill u_fill (
-    .clk            (clk),
-    .reset_n        (pixel_reset_n),
-    .scan_en        (scan_en),
-    .win_valid      (win_valid),
-    .win_words      (win_words),
-    .win_class      (win_class),
-    .win_first      (win_first),
-    .cfg_conf_floor (fill_conf_floor),
-    .fill_valid     (fill_valid),
-    .fill_i         (fill_i),
-    .fill_q         (fill_q),
-    .fill_conf      (fill_conf),
-    .fill_class     (fill_class)
+    .clk              (clk),
+    .reset_n          (pixel_reset_n),
+    .reset_ahead      (pixel_reset_ahead),
+    .scan_en          (scan_en),
+    .win_valid        (win_valid),
+    .win_valid_early  (win_valid_early),
+    .win_words        (win_words),
+    .win_class        (win_class),
+    .win_first        (win_first),
+    .cfg_conf_floor   (fill_conf_floor),
+    .fill_valid       (fill_valid),
+    .fill_valid_early (fill_valid_early),
+    .fill_i           (fill_i),
+    .fill_q           (fill_q),
+    .fill_conf        (fill_conf),
+    .fill_class       (fill_class)
   );
 
   // ---------------------------------------------------------------------------
   // Phase and amplitude
   // ---------------------------------------------------------------------------
   logic        cordic_valid;
+  logic        cordic_valid_early;
   logic [15:0] cordic_phase;
   logic [11:0] cordic_amp;
   logic [7:0]  cordic_conf;
   logic [1:0]  cordic_class;
 
   cordic u_cordic (
-    .clk          (clk),
-    .reset_n      (pixel_reset_n),
-    .scan_en      (scan_en),
-    .fill_valid   (fill_valid),
-    .fill_i       (fill_i),
-    .fill_q       (fill_q),
-    .fill_conf    (fill_conf),
-    .fill_class   (fill_class),
-    .cordic_valid (cordic_valid),
-    .cordic_phase (cordic_phase),
-    .cordic_amp   (cordic_amp),
-    .cordic_conf  (cordic_conf),
-    .cordic_class (cordic_class)
+    .clk                (clk),
+    .reset_n            (pixel_reset_n),
+    .reset_ahead        (pixel_reset_ahead),
+    .scan_en            (scan_en),
+    .fill_valid         (fill_valid),
+    .fill_valid_early   (fill_valid_early),
+    .fill_i             (fill_i),
+    .fill_q             (fill_q),
+    .fill_conf          (fill_conf),
+    .fill_class         (fill_class),
+    .cordic_valid       (cordic_valid),
+    .cordic_valid_early (cordic_valid_early),
+    .cordic_phase       (cordic_phase),
+    .cordic_amp         (cordic_amp),
+    .cordic_conf        (cordic_conf),
+    .cordic_class       (cordic_class)
   );
 
   // ---------------------------------------------------------------------------
   // Results
   // ---------------------------------------------------------------------------
   result_output u_result_output (
-    .clk             (clk),
-    .reset_n         (pixel_reset_n),
-    .scan_en         (scan_en),
-    .win_valid       (win_valid),
-    .win_first       (win_first),
-    .win_frame_first (win_frame_first),
-    .cordic_valid    (cordic_valid),
-    .cordic_phase    (cordic_phase),
-    .cordic_amp      (cordic_amp),
-    .cordic_conf     (cordic_conf),
-    .cordic_class    (cordic_class),
-    .res_phase       (res_phase),
-    .res_amp         (res_amp),
-    .res_conf        (res_conf),
-    .res_class       (res_class),
-    .res_valid       (res_valid),
-    .res_sof         (res_sof),
-    .res_sol         (res_sol)
+    .clk                (clk),
+    .reset_n            (pixel_reset_n),
+    .reset_ahead        (pixel_reset_ahead),
+    .scan_en            (scan_en),
+    .win_valid          (win_valid),
+    .win_valid_early    (win_valid_early),
+    .win_first          (win_first),
+    .win_frame_first    (win_frame_first),
+    .cordic_valid       (cordic_valid),
+    .cordic_valid_early (cordic_valid_early),
+    .cordic_phase       (cordic_phase),
+    .cordic_amp         (cordic_amp),
+    .cordic_conf        (cordic_conf),
+    .cordic_class       (cordic_class),
+    .res_phase          (res_phase),
+    .res_amp            (res_amp),
+    .res_conf           (res_conf),
+    .res_class          (res_class),
+    .res_valid          (res_valid),
+    .res_sof            (res_sof),
+    .res_sol            (res_sol)
   );
 
 endmodule
