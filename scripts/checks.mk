@@ -28,7 +28,7 @@ LIBERTY_CORNERS ?= slow typical fast
 OPENROAD_RUN    = $(OPENROAD) -no_init -no_splash -exit -threads $(CHECK_THREADS)
 STA_RUN         = $(STA) -no_init -no_splash -exit -threads $(CHECK_THREADS)
 
-.PHONY: check-floorplan check-floorplan-selftest check-clock check-clock-signoff check-clock-selftest report-sram-pins \
+.PHONY: check-floorplan check-floorplan-selftest check-clock check-clock-signoff check-clock-selftest report-sram-pins report-gate-enables \
         check-exchange check-abutted check-liberty
 
 # ------------------------------------------------------------------------------
@@ -102,6 +102,16 @@ report-sram-pins:
 	    CHECK_CORNER=$$corner CHECK_DESIGN=$(FINAL_DEF) CHECK_SPEF=$(SRAM_SPEF) \
 	    $(OPENROAD_RUN) scripts/sram_pins.tcl > $(CHECKS)/sram_pins.$$corner.log 2>&1 || exit 1; \
 	    grep -v -E '^\[(INFO|WARNING)|^  ' $(CHECKS)/sram_pins.$$corner.log; \
+	done
+
+# Setup at the slow corner and hold at the fast corner at every clock-gate
+# enable, with the register that drives it
+report-gate-enables:
+	@mkdir -p $(CHECKS)
+	for corner in slow fast; do \
+	    CHECK_CORNER=$$corner CHECK_DESIGN=$(FINAL_DEF) CHECK_SPEF=$(SRAM_SPEF) \
+	    $(OPENROAD_RUN) scripts/gate_enables.tcl > $(CHECKS)/gate_enables.$$corner.log 2>&1 || exit 1; \
+	    grep -v -E '^\[(INFO|WARNING)|^  ' $(CHECKS)/gate_enables.$$corner.log; \
 	done
 
 # The placed design has no tree yet, so the check must fail on it.

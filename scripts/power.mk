@@ -16,8 +16,14 @@ POWER_STA          ?= sta
 # workload window: make power-modes POWER_REFERENCE_MW=66.0
 POWER_REFERENCE_MW ?=
 
+# Targets by mode, in mW at the typical corner. The workload target is a
+# goal of the sign-off configuration, on its own figure of the whole run,
+# and reset has none.
+POWER_TARGETS      ?= blanking=4.0 disabled=3.0 disabled_pixels=3.5
+
 POWER_SESSION       = POWER_WORK=$(1) POWER_NETLIST=$(POWER_NETLIST) POWER_SPEF=$(POWER_SPEF) \
                       POWER_MODES="$(2)" POWER_THREADS=$(POWER_THREADS) POWER_REFERENCE_MW=$(POWER_REFERENCE_MW) \
+                      POWER_TARGETS="$(POWER_TARGETS)" \
                       $(POWER_STA) -no_init -no_splash -exit -threads $(POWER_THREADS) scripts/power_modes.tcl
 
 .PHONY: power-modes power-modes-selftest

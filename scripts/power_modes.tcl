@@ -163,6 +163,20 @@ proc run_modes {script} {
         }
     }
 
+    # Each mode against its target
+    foreach target [optional_setting POWER_TARGETS ""] {
+        if {![regexp {^([a-z_]+)=([0-9.]+)$} $target -> mode limit]} {
+            error "target $target is not MODE=MW"
+        }
+        if {$mode ni $modes} {
+            continue
+        }
+        set measured [dict get [read_values [file join $work $mode.power] "figures of mode $mode"] total_mw]
+        puts $file [format "target %-16s %6.2f mW, measured %6.2f mW" $mode $limit $measured]
+        check [expr {$measured <= $limit}] "$mode target" \
+            [format "%.2f mW against at most %.2f mW" $measured $limit]
+    }
+
     # Workload window against the sign-off figure of the whole workload run
     set reference [optional_setting POWER_REFERENCE_MW ""]
     if {$reference ne "" && "workload" in $modes} {
