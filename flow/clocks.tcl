@@ -327,7 +327,8 @@ proc arrival_spread {pins} {
 # abutted instances, which hold at the fast corner only if the whole group is
 # clocked within the exchange skew. Their leaf buffers and the buffers that
 # drive these are sized, one at a time, wherever that narrows the spread at
-# the worse corner. Returns the buffers.
+# the worse corner. A whole side that comes early can only be slowed, so the
+# delay cells are tried as well. Returns the buffers.
 proc balance_exchange_registers {} {
     set block [ord::get_db_block]
     set pins {}
@@ -352,7 +353,7 @@ proc balance_exchange_registers {} {
         set before $spread
         foreach inst $buffers {
             set best [list $spread [[$inst getMaster] getName]]
-            foreach cell [setting CTS_BUFFERS] {
+            foreach cell [concat [setting CTS_BUFFERS] [setting ROOT_DELAY_CELLS]] {
                 $inst swapMaster [[ord::get_db] findMaster $cell]
                 set trial [arrival_spread $pins]
                 if {$trial < [lindex $best 0]} {
