@@ -140,8 +140,17 @@ reason = "a quotient of 2048 needs a tap difference of 4095, so a tap at 4095, a
 
 [[coverage.exclude]]
 module = "reset_sync"
-text   = ["test_mode ? reset_pin_n : second_q"]
+text   = ["test_mode ? reset_pin_n : second_q", "test_mode ? ~reset_pin_n : ~first_q"]
 reason = "test_mode is 0 in functional operation; the scan shift simulation covers the bypass"
+
+# ------------------------------------------------------------------------------
+# Goals of release 1.1
+# ------------------------------------------------------------------------------
+
+# workload power at the typical corner, 5% below release 1.0's 66.4 mW
+[[goal]]
+figure = "power_mw"
+max = 63.1
 
 # ------------------------------------------------------------------------------
 # Decks
