@@ -64,10 +64,8 @@
       "+test=axi",
       "+test=longline",
       "+test=idle_axi",
-      "+test=idle_apply",
       "+test=idle_reset",
-      "+test=idle_halo",
-      "+test=idle_enable"
+      "+test=idle_frames"
     ]
   },
   "spec": "doc/specification.rst",

@@ -95,7 +95,7 @@ S6    An AXI reset early in a frame returns the       medium       The fill sect
       end.
 G1    The timers' row registers read as gated by an   high         The registered row start itself drives the  every +test run (each row
       open register that copies the registered row                 gate's enable, beside the gate, and the     passes the timers),
-      start, so the gate passes the edge after the                 line-buffer control gate takes the row      +test=idle_halo
+      start, so the gate passes the edge after the                 line-buffer control gate takes the row      +test=idle_frames
       load and every output row reads stale slots.                 start one edge earlier.
 G2    The plan's own estimate missed the idle         target       Valid bits, result marks, the exchange      make power-modes
       targets (blanking 4.5 against 4.0 mW, disabled               row state and the column run were gated     (runs 009 and 010)
@@ -116,7 +116,7 @@ G5    Gates stay open for the whole of a reset, so    power        Opening only 
                                                                    can power up low, and the gates would then
                                                                    never pass a reset edge.
 G6    The active set's copy holds only while the      medium       An assertion in the register file fails a   every +test run,
-      transfer pulse rises one clk edge after the                  transfer pulse that finds the active clock  +test=idle_apply (ARM
+      transfer pulse rises one clk edge after the                  transfer pulse that finds the active clock  +test=idle_axi (ARM
       frame mark is registered; the plan did not say               closed.                                     cleared at each edge)
       so.
 ====  ==============================================  ===========  ==========================================  ============================

@@ -813,12 +813,10 @@ def tail_end(starts, period=LINE):
     return starts[-1] + 2 * period + vm.LATENCY_C + COLUMNS
 
 
-def run_idle_axi(fill_width):
-    case = Case("idle_axi", fill_width, 10)
-
+def axi_after_idle(case, cycle):
     # some traffic first, then every mapped register after the idle stretch
-    cycle = case.program(8, [(REG_CONF_FLOOR, 0x5A), (REG_THRESHOLD + 28, 0x0ABC),
-                             (REG_APPLY, 0x00C0)])
+    cycle = case.program(cycle, [(REG_CONF_FLOOR, 0x5A), (REG_THRESHOLD + 28, 0x0ABC),
+                                 (REG_APPLY, 0x00C0)])
     cycle = case.reads(cycle + IDLE, MAPPED)
 
     # Each staged register after its own idle stretch: a read at the aclk edge
@@ -866,12 +864,10 @@ def run_idle_axi(fill_width):
     case.split_write(cycle, cycle + 8, REG_CTRL, 0x0, strobe=0x1)
     case.read(cycle + 10, REG_CTRL)
 
-    case.reads(cycle + IDLE, MAPPED)
-    return case
+    return case.reads(cycle + IDLE, MAPPED)
 
 
-def run_idle_apply(fill_width):
-    case = Case("idle_apply", fill_width, 11)
+def apply_after_idle(case, cycle, number):
     sets = [
         Config(enable=1, frame_rows=4, conf_floor=40, pair_weight=0x2143,
                thresholds=[60 + 3 * k for k in range(16)]),
@@ -882,7 +878,6 @@ def run_idle_apply(fill_width):
         Config(enable=1, east_end=1, frame_rows=5, conf_floor=200, pair_weight=0x7777,
                thresholds=[45 + 2 * k for k in range(16)]),
     ]
-    number = 0
 
     def frames(start, config, count):
         """Frame N and N + 1 back to back, any later frame after an idle stretch."""
@@ -899,9 +894,9 @@ def run_idle_apply(fill_width):
         cycle = case.program(cycle, writes + [(REG_APPLY, ARM | number)])
         return even(cycle + IDLE)
 
-    # Frame 0 takes the set armed long before it. Frames 1 and 2 see no AXI
-    # traffic and must run on the active copy, not on the reset set.
-    sof = arm(8, config_writes(sets[0]))
+    # Frame N takes the set armed long before it. Frames N + 1 and N + 2 see
+    # no AXI traffic and must run on the active copy, not on the reset set.
+    sof = arm(cycle, config_writes(sets[0]))
     cycle = frames(sof, sets[0], 3)
     cycle = case.reads(cycle, [REG_APPLY, REG_FRAME_COUNT, REG_CONF_FLOOR])
 
@@ -955,7 +950,13 @@ def run_idle_apply(fill_width):
         case.accept(f"W 0x004 at {sof + offset}: APPLY transfer at {sof}")
         cycle = frames(sof, config, 3)
         cycle = case.reads(cycle, [REG_APPLY, REG_FRAME_COUNT, REG_CONF_FLOOR])
-    case.read(cycle, REG_STATUS)
+    return case.read(cycle, REG_STATUS)
+
+
+def run_idle_axi(fill_width):
+    case = Case("idle_axi", fill_width, 11)
+    cycle = axi_after_idle(case, 8)
+    apply_after_idle(case, cycle, 0)
     return case
 
 
@@ -1088,8 +1089,7 @@ def run_idle_reset(fill_width):
     return case
 
 
-def run_idle_halo(fill_width):
-    case = Case("idle_halo", fill_width, 13)
+def halo_after_idle(case, cycle, number):
     half = case.half
 
     # Every pixel below the floor of 255 is filled, so each halo word reaches
@@ -1097,15 +1097,15 @@ def run_idle_halo(fill_width):
     config = Config(enable=1, frame_rows=4, conf_floor=255, pair_weight=0x3421,
                     thresholds=shot_noise_thresholds())
     mixture = (("static", 70), ("moving", 20), ("dark", 10))
-    cycle = case.program(8, config_writes(config) + [(REG_APPLY, ARM | 0)])
+    cycle = case.program(cycle, config_writes(config) + [(REG_APPLY, ARM | number)])
 
-    # frames 0 and 1 back to back after a long idle
+    # frames N and N + 1 back to back after a long idle
     start = cycle + IDLE
-    for number in range(2):
+    for _ in range(2):
         starts = case.frame(start, LINE, case.mixed_rows(4, mixture), config)
         start = starts[-1] + LINE
 
-    # frame 2 after a long idle, with valid words just outside the expected
+    # frame N + 2 after a long idle, with valid words just outside the expected
     # cycles of its row 0
     start = tail_end(starts) + IDLE
     rows = case.mixed_rows(4, mixture)
@@ -1116,52 +1116,61 @@ def run_idle_halo(fill_width):
                          (start + EXCHANGE_IN + COLUMNS, case.stimulus.west_in)):
         case.exchange(table, cycle, (1 << 32) | (case.generator.getrandbits(32) | 0x40000000))
 
-    # frame 3 at a long line period, so that every row starts after an idle
+    # frame N + 3 at a long line period, so that every row starts after an idle
     # stretch; its row 1 sets PERIOD_CHANGE
     period = 640
     start = tail_end(starts) + IDLE
     starts = case.frame(start, period, case.mixed_rows(4, mixture), config)
-    case.reads(even(tail_end(starts, period) + 20), [REG_STATUS, REG_FRAME_COUNT])
-    return case
+    return case.reads(even(tail_end(starts, period) + 20), [REG_STATUS, REG_FRAME_COUNT])
 
 
-def run_idle_enable(fill_width):
-    case = Case("idle_enable", fill_width, 14)
+def enable_after_idle(case, cycle, number):
     on = Config(enable=1, frame_rows=4, conf_floor=60, pair_weight=0x1C2B,
                 thresholds=[50 + 4 * k for k in range(16)])
-    cycle = case.program(8, config_writes(on) + [(REG_APPLY, ARM | 0)])
+    cycle = case.program(cycle, config_writes(on) + [(REG_APPLY, ARM | number)])
 
-    # frame 0 after a long idle, disabled from frame 1 on while it runs
+    # frame N after a long idle, disabled from frame N + 1 on while it runs
     starts = case.frame(cycle + IDLE, LINE, case.mixed_rows(4), on)
-    cycle = case.program(starts[1] + 30, [(REG_CTRL, 0), (REG_APPLY, ARM | 1)])
+    cycle = case.program(starts[1] + 30, [(REG_CTRL, 0), (REG_APPLY, ARM | (number + 1))])
 
-    # frames 1 and 2 disabled and back to back: the tail rows of frame 0 leave
-    # in frame 1, and a silent west neighbour sets no error
+    # frames N + 1 and N + 2 disabled and back to back: the tail rows of frame
+    # N leave in frame N + 1, and a silent west neighbour sets no error
     frame1 = starts[-1] + LINE
     for index, row in enumerate(case.mixed_rows(4)):
         case.line(frame1 + index * LINE, row, sof=index == 0, config=on, west=False)
     frame2 = frame1 + 4 * LINE
     starts = case.frame(frame2, LINE, case.mixed_rows(4), on)
     case.reads(frame1 + 300, [REG_STATUS, REG_CTRL])
-    case.program(frame2 + 100, [(REG_CTRL, 1), (REG_APPLY, ARM | 3)])
+    case.program(frame2 + 100, [(REG_CTRL, 1), (REG_APPLY, ARM | (number + 3))])
 
-    # frame 3 enabled right after the disabled frame 2
+    # frame N + 3 enabled right after the disabled frame N + 2
     starts = case.frame(starts[-1] + LINE, LINE, case.mixed_rows(4), on)
     cycle = even(tail_end(starts) + 20)
     cycle = case.reads(cycle, [REG_STATUS, REG_FRAME_COUNT, REG_APPLY])
 
-    # frame 4 on the active set after a long idle, then disabled again for a
-    # frame 5 that follows after its tail rows
+    # frame N + 4 on the active set after a long idle, then disabled again for
+    # a frame N + 5 that follows after its tail rows
     starts = case.frame(cycle + IDLE, LINE, case.mixed_rows(4), on)
-    case.program(starts[1] + 30, [(REG_CTRL, 0), (REG_APPLY, ARM | 5)])
+    case.program(starts[1] + 30, [(REG_CTRL, 0), (REG_APPLY, ARM | (number + 5))])
     starts = case.frame(tail_end(starts) + IDLE, LINE, case.mixed_rows(4), on)
-    case.reads(even(tail_end(starts) + 20), [REG_STATUS, REG_FRAME_COUNT, REG_APPLY, REG_CTRL])
+    cycle = case.reads(even(tail_end(starts) + 20),
+                       [REG_STATUS, REG_FRAME_COUNT, REG_APPLY, REG_CTRL])
+    return cycle, number + 6
+
+
+def run_idle_frames(fill_width):
+    case = Case("idle_frames", fill_width, 14)
+
+    # The enable steps come first, so that their frames meet no line period
+    # but their own. The halo steps then change it only in their last frame.
+    cycle, number = enable_after_idle(case, 8, 0)
+    case.generator.seed(13)
+    halo_after_idle(case, cycle, number)
     return case
 
 
 RUNS = [run_workload, run_classes, run_config, run_period, run_pixreset, run_axireset,
-        run_ends, run_axi, run_longline, run_idle_axi, run_idle_apply, run_idle_reset,
-        run_idle_halo, run_idle_enable]
+        run_ends, run_axi, run_longline, run_idle_axi, run_idle_reset, run_idle_frames]
 
 
 # ==============================================================================
