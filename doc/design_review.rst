@@ -108,13 +108,16 @@ G3    It was not said whether a read in the edge      medium       RDATA is regi
       new value, nor whether new hold registers were               and a read in the edge after returns the
       needed for the delayed write.                                new one through a bypass. The address,
                                                                    data and strobes were already held.
-G4    With test_mode, a reset of one edge misses      low          A reset in test mode must last two edges    none; test mode is not
-      every gated register that resets, because the                (specification section 11.1).               simulated with resets
-      open registers see the pin one edge late.
+G4    With test_mode, a reset of one edge misses      low          The enable of every gate in front of reset  none; test mode is not
+      every gated register that resets, because the                registers is its open register or the       simulated with resets
+      open registers see the pin one edge late.                    domain's reset itself, which the gate's
+                                                                   latch takes in the cycle before the reset
+                                                                   edge, in test mode too.
 G5    Gates stay open for the whole of a reset, so    power        Opening only the first reset edge was not   make power-modes
-      the reset mode draws more than an idle block.                taken: the synchronizer's second register   (reset mode)
-                                                                   can power up low, and the gates would then
-                                                                   never pass a reset edge.
+      the reset mode draws more than an idle block.                taken: it needs the synchronizer's first    (reset mode)
+                                                                   stage, which may feed nothing but its
+                                                                   second, and a second stage that powers up
+                                                                   low would never let the gates pass.
 G6    The active set's copy holds only while the      medium       An assertion in the register file fails a   every +test run,
       transfer pulse rises one clk edge after the                  transfer pulse that finds the active clock  +test=idle_axi (ARM
       frame mark is registered; the plan did not say               closed.                                     cleared at each edge)

@@ -388,9 +388,6 @@ aresetn     ready and valid outputs 0 from the     a request presented at edge j
 ==========  =====================================  ======================================
 
 A reset is taken when its pin is low at one sampling edge of its clock.
-With ``test_mode`` at 1 the pin must stay low for two edges, because the
-clock gates of the registers that reset then open one edge after the
-logic enters reset (specification section 11.1).
 
 A pixel-domain reset returns the pipeline, the line timing, the frame
 count and the exchange links to idle, and the pixel and exchange inputs are

@@ -768,7 +768,7 @@ registers that watch the pixel port. Every gate is a ``clock_gate``
 the valid bits of their stage group. Every other gate takes it from an
 open register of the gate's own clock, placed beside the gate, whose input
 is one edge ahead of every change of the registers behind the gate, so no
-path crosses the die to a gate enable within a cycle. A gate passes edge
+logic path crosses the die to a gate enable. A gate passes edge
 E when its open register was set at edge E - 1. The gates are listed in
 this table.
 
@@ -813,13 +813,14 @@ channel, APPLY and STATUS registers, and the reset synchronizers. No gate
 enable depends on an exchange pin. The SRAM clocks are not gated.
 
 Registers behind a gate that reset through their D input need the gate
-open in every reset edge. ``reset_sync`` gives its first register's output,
-one edge ahead of the domain's reset, to their open registers, so the gate
-passes every edge from the first reset edge on, a reset of a single edge
-included. The gates stay open for the whole reset, because the second
-register of the synchronizer can power up low, and a gate opened only for
-the first reset edge would then never pass one. With ``test_mode`` the
-reset pin drives both, so a reset in test mode must last two edges.
+open in every reset edge, so the enable of such a gate is its open
+register or the domain's reset. This is the one enable term that comes
+from afar: the reset output of ``reset_sync`` is the earliest synchronized
+form of the reset, and the synchronizer's first register may feed nothing
+but its second. The latch of the gate takes the reset in the low half of
+the cycle before the first reset edge, so the gate passes every reset
+edge, a reset of a single edge included, and stays open for the whole
+reset.
 
 Three changes come with the gates. A staged write accepted at ``aclk``
 edge t is written into the staged set at edge t + 1 from the held address,

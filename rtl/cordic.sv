@@ -5,7 +5,6 @@
 module cordic (
   input  logic        clk,
   input  logic        reset_n,
-  input  logic        reset_ahead,
   input  logic        scan_en,
   input  logic        fill_valid,
   input  logic        fill_valid_early,
@@ -68,12 +67,12 @@ module cordic (
   logic valid_clk;
 
   always_ff @(posedge clk) begin
-    valid_open_q <= reset_ahead | fill_valid_early | fill_valid | (|valid_pipe);
+    valid_open_q <= fill_valid_early | fill_valid | (|valid_pipe);
   end
 
   clock_gate u_valid_gate (
     .clk       (clk),
-    .enable    (valid_open_q),
+    .enable    (valid_open_q | ~reset_n),
     .scan_en   (scan_en),
     .gated_clk (valid_clk)
   );

@@ -7,7 +7,6 @@ module edge_exchange
 (
   input  logic            clk,
   input  logic            reset_n,
-  input  logic            reset_ahead,
   input  logic            scan_en,
 
   input  logic            solved_valid,
@@ -55,12 +54,12 @@ module edge_exchange
   logic row_clk;
 
   always_ff @(posedge clk) begin
-    row_open_q <= reset_ahead | solved_valid_early | (position_q != 8'd0);
+    row_open_q <= solved_valid_early | (position_q != 8'd0);
   end
 
   clock_gate u_row_gate (
     .clk       (clk),
-    .enable    (row_open_q),
+    .enable    (row_open_q | ~reset_n),
     .scan_en   (scan_en),
     .gated_clk (row_clk)
   );

@@ -7,7 +7,6 @@ module fill
 (
   input  logic            clk,
   input  logic            reset_n,
-  input  logic            reset_ahead,
   input  logic            scan_en,
   input  logic [7:0]      cfg_conf_floor,
   input  logic            win_valid,
@@ -114,12 +113,12 @@ module fill
   logic valid_clk;
 
   always_ff @(posedge clk) begin
-    valid_open_q <= reset_ahead | win_valid_early | win_valid | (|valid_pipe);
+    valid_open_q <= win_valid_early | win_valid | (|valid_pipe);
   end
 
   clock_gate u_valid_gate (
     .clk       (clk),
-    .enable    (valid_open_q),
+    .enable    (valid_open_q | ~reset_n),
     .scan_en   (scan_en),
     .gated_clk (valid_clk)
   );

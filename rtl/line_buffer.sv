@@ -7,7 +7,6 @@ module line_buffer
 (
   input  logic                 clk,
   input  logic                 reset_n,
-  input  logic                 reset_ahead,
   input  logic                 scan_en,
   input  logic                 test_mode,
 
@@ -68,12 +67,12 @@ module line_buffer
 
   always_ff @(posedge clk) begin
     control_open_q <= read_start | start_q | (|timer_busy_q) | read_enable_q | read1_q | read2_q
-                    | solved_valid_early | solved_valid | (halo_phase_q != '0) | reset_ahead;
+                    | solved_valid_early | solved_valid | (halo_phase_q != '0);
   end
 
   clock_gate u_control_gate (
     .clk       (clk),
-    .enable    (control_open_q),
+    .enable    (control_open_q | ~reset_n),
     .scan_en   (scan_en),
     .gated_clk (control_clk)
   );

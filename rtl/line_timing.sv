@@ -7,7 +7,6 @@ module line_timing
 (
   input  logic       clk,
   input  logic       reset_n,
-  input  logic       reset_ahead,
   input  logic       scan_en,
 
   // line mark at the pins, and registered
@@ -115,12 +114,12 @@ module line_timing
   logic schedule_clk;
 
   always_ff @(posedge clk) begin
-    schedule_open_q <= line_pin | line_start | (tail_pending_q != 2'b00) | reset_ahead;
+    schedule_open_q <= line_pin | line_start | (tail_pending_q != 2'b00);
   end
 
   clock_gate u_schedule_gate (
     .clk       (clk),
-    .enable    (schedule_open_q),
+    .enable    (schedule_open_q | ~reset_n),
     .scan_en   (scan_en),
     .gated_clk (schedule_clk)
   );
@@ -134,12 +133,12 @@ module line_timing
   logic gap_clk;
 
   always_ff @(posedge clk) begin
-    gap_open_q <= line_pin | line_start | (have_previous_q && gap_q != GAP_WIDTH'(GAP_MAX)) | reset_ahead;
+    gap_open_q <= line_pin | line_start | (have_previous_q && gap_q != GAP_WIDTH'(GAP_MAX));
   end
 
   clock_gate u_gap_gate (
     .clk       (clk),
-    .enable    (gap_open_q),
+    .enable    (gap_open_q | ~reset_n),
     .scan_en   (scan_en),
     .gated_clk (gap_clk)
   );

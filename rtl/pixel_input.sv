@@ -7,7 +7,6 @@ module pixel_input
 (
   input  logic        clk,
   input  logic        reset_n,
-  input  logic        reset_ahead,
   input  logic        scan_en,
 
   // pixel port
@@ -77,12 +76,12 @@ module pixel_input
   assign may_accept = front_cfg.enable | active_cfg.enable | staged_cfg.enable;
 
   always_ff @(posedge clk) begin
-    taps_open_q <= may_accept | run_q | reset_ahead;
+    taps_open_q <= may_accept | run_q;
   end
 
   clock_gate u_taps_gate (
     .clk       (clk),
-    .enable    (taps_open_q),
+    .enable    (taps_open_q | ~reset_n),
     .scan_en   (scan_en),
     .gated_clk (taps_clk)
   );
@@ -111,12 +110,12 @@ module pixel_input
   logic frame_clk;
 
   always_ff @(posedge clk) begin
-    frame_open_q <= frame_pin | reset_ahead;
+    frame_open_q <= frame_pin;
   end
 
   clock_gate u_frame_gate (
     .clk       (clk),
-    .enable    (frame_open_q),
+    .enable    (frame_open_q | ~reset_n),
     .scan_en   (scan_en),
     .gated_clk (frame_clk)
   );
@@ -164,7 +163,6 @@ module pixel_input
   line_timing u_line_timing (
     .clk              (clk),
     .reset_n          (reset_n),
-    .reset_ahead      (reset_ahead),
     .scan_en          (scan_en),
     .line_pin         (line_pin),
     .line_start       (line_start_q),
@@ -239,12 +237,12 @@ module pixel_input
 
   always_ff @(posedge clk) begin
     event_open_q <= line_pin | line_start_q | link_decision | link_error_west | link_error_east
-                  | (|event_first_q) | (|event_held_q) | reset_ahead;
+                  | (|event_first_q) | (|event_held_q);
   end
 
   clock_gate u_event_gate (
     .clk       (clk),
-    .enable    (event_open_q),
+    .enable    (event_open_q | ~reset_n),
     .scan_en   (scan_en),
     .gated_clk (event_clk)
   );

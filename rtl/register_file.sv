@@ -7,7 +7,6 @@ module register_file
 (
   input  logic        clk,
   input  logic        reset_n,
-  input  logic        reset_ahead,
   input  logic        scan_en,
   input  logic        pixel_clk,
 
@@ -235,12 +234,12 @@ module register_file
   logic staged_clk;
 
   always_ff @(posedge clk) begin
-    staged_open_q <= reset_ahead | (write_fire & staged_write & ~write_error);
+    staged_open_q <= (write_fire & staged_write & ~write_error);
   end
 
   clock_gate u_staged_gate (
     .clk       (clk),
-    .enable    (staged_open_q),
+    .enable    (staged_open_q | ~reset_n),
     .scan_en   (scan_en),
     .gated_clk (staged_clk)
   );
@@ -259,23 +258,18 @@ module register_file
   // The active clock opens for the aclk edge that samples the transfer
   // pulse, from a pixel-clock twin of the pulse register, which leads the
   // pulse by one pixel cycle and so covers the low phase of aclk before
-  // that edge. A second open flop on aclk passes the reset edges.
+  // that edge.
 
-  logic active_reset_open_q;
-  logic active_pulse_open_q;
+  logic active_open_q;
   logic active_clk;
 
-  always_ff @(posedge clk) begin
-    active_reset_open_q <= reset_ahead;
-  end
-
   always_ff @(posedge pixel_clk) begin
-    active_pulse_open_q <= apply_pulse_early;
+    active_open_q <= apply_pulse_early;
   end
 
   clock_gate u_active_gate (
     .clk       (clk),
-    .enable    (active_reset_open_q | active_pulse_open_q),
+    .enable    (active_open_q | ~reset_n),
     .scan_en   (scan_en),
     .gated_clk (active_clk)
   );
@@ -293,7 +287,7 @@ module register_file
   // The copy relies on the pulse timing of the pixel domain.
   always_ff @(posedge clk) begin
     if (reset_n && apply_pulse) begin
-      assert (active_reset_open_q | active_pulse_open_q)
+      assert (active_open_q)
         else $error("register_file: transfer pulse with the active clock closed");
     end
   end

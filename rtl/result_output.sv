@@ -7,7 +7,6 @@ module result_output
 (
   input  logic        clk,
   input  logic        reset_n,
-  input  logic        reset_ahead,
   input  logic        scan_en,
 
   // window marks
@@ -54,13 +53,13 @@ module result_output
   logic                mark_busy_q;
 
   always_ff @(posedge clk) begin
-    control_open_q <= reset_ahead | cordic_valid_early | cordic_valid | (|pad_valid)
+    control_open_q <= cordic_valid_early | cordic_valid | (|pad_valid)
                     | win_valid_early | win_valid | mark_busy_q | res_valid | res_sol;
   end
 
   clock_gate u_control_gate (
     .clk       (clk),
-    .enable    (control_open_q),
+    .enable    (control_open_q | ~reset_n),
     .scan_en   (scan_en),
     .gated_clk (control_clk)
   );
@@ -153,12 +152,12 @@ module result_output
   logic result_clk;
 
   always_ff @(posedge clk) begin
-    result_open_q <= pad_valid[RESULT_PAD-1] | reset_ahead;
+    result_open_q <= pad_valid[RESULT_PAD-1];
   end
 
   clock_gate u_result_gate (
     .clk       (clk),
-    .enable    (result_open_q),
+    .enable    (result_open_q | ~reset_n),
     .scan_en   (scan_en),
     .gated_clk (result_clk)
   );

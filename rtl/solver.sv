@@ -7,7 +7,6 @@ module solver
 (
   input  logic        clk,
   input  logic        reset_n,
-  input  logic        reset_ahead,
   input  logic        scan_en,
   input  logic        class_valid_early,
   input  logic        class_valid,
@@ -37,13 +36,13 @@ module solver
   logic valid_clk;
 
   always_ff @(posedge clk) begin
-    valid_open_q <= reset_ahead | class_valid_early | class_valid | valid_product | valid_numerator
+    valid_open_q <= class_valid_early | class_valid | valid_product | valid_numerator
                   | valid_dividend | (|valid_divide) | solved_valid;
   end
 
   clock_gate u_valid_gate (
     .clk       (clk),
-    .enable    (valid_open_q),
+    .enable    (valid_open_q | ~reset_n),
     .scan_en   (scan_en),
     .gated_clk (valid_clk)
   );

@@ -70,24 +70,20 @@ module ventoux_mac
   // Resets
   // ---------------------------------------------------------------------------
   logic pixel_reset_n;
-  logic pixel_reset_ahead;
   logic axi_reset_n;
-  logic axi_reset_ahead;
 
   reset_sync u_pixel_reset (
     .clk         (clk),
     .reset_pin_n (rst_n),
     .test_mode   (test_mode),
-    .reset_n     (pixel_reset_n),
-    .reset_ahead (pixel_reset_ahead)
+    .reset_n     (pixel_reset_n)
   );
 
   reset_sync u_axi_reset (
     .clk         (aclk),
     .reset_pin_n (aresetn),
     .test_mode   (test_mode),
-    .reset_n     (axi_reset_n),
-    .reset_ahead (axi_reset_ahead)
+    .reset_n     (axi_reset_n)
   );
 
   // Chains are stitched after placement.
@@ -108,7 +104,6 @@ module ventoux_mac
   register_file u_register_file (
     .clk               (aclk),
     .reset_n           (axi_reset_n),
-    .reset_ahead       (axi_reset_ahead),
     .scan_en           (scan_en),
     .pixel_clk         (clk),
     .s_axi_awaddr      (s_axi_awaddr),
@@ -164,7 +159,6 @@ module ventoux_mac
   pixel_input u_pixel_input (
     .clk               (clk),
     .reset_n           (pixel_reset_n),
-    .reset_ahead       (pixel_reset_ahead),
     .scan_en           (scan_en),
     .pix_data          (pix_data),
     .pix_valid         (pix_valid),
@@ -253,7 +247,6 @@ module ventoux_mac
     .clk                (clk),
     .reset_n            (pixel_reset_n),
     .scan_en            (scan_en),
-    .reset_ahead        (pixel_reset_ahead),
     .class_valid_early  (check_valid),
     .class_valid        (class_valid),
     .class_code         (class_code),
@@ -275,7 +268,6 @@ module ventoux_mac
   edge_exchange u_edge_exchange (
     .clk                (clk),
     .reset_n            (pixel_reset_n),
-    .reset_ahead        (pixel_reset_ahead),
     .scan_en            (scan_en),
     .solved_valid       (solved_valid),
     .solved_valid_early (solved_valid_early),
@@ -309,7 +301,6 @@ module ventoux_mac
   line_buffer u_line_buffer (
     .clk                (clk),
     .reset_n            (pixel_reset_n),
-    .reset_ahead        (pixel_reset_ahead),
     .scan_en            (scan_en),
     .test_mode          (test_mode),
     .solved_valid       (solved_valid),
@@ -351,7 +342,6 @@ module ventoux_mac
   fill u_fill (
     .clk              (clk),
     .reset_n          (pixel_reset_n),
-    .reset_ahead      (pixel_reset_ahead),
     .scan_en          (scan_en),
     .win_valid        (win_valid),
     .win_valid_early  (win_valid_early),
@@ -380,7 +370,6 @@ module ventoux_mac
   cordic u_cordic (
     .clk                (clk),
     .reset_n            (pixel_reset_n),
-    .reset_ahead        (pixel_reset_ahead),
     .scan_en            (scan_en),
     .fill_valid         (fill_valid),
     .fill_valid_early   (fill_valid_early),
@@ -402,7 +391,6 @@ module ventoux_mac
   result_output u_result_output (
     .clk                (clk),
     .reset_n            (pixel_reset_n),
-    .reset_ahead        (pixel_reset_ahead),
     .scan_en            (scan_en),
     .win_valid          (win_valid),
     .win_valid_early    (win_valid_early),

@@ -140,7 +140,7 @@ reason = "a quotient of 2048 needs a tap difference of 4095, so a tap at 4095, a
 
 [[coverage.exclude]]
 module = "reset_sync"
-text   = ["test_mode ? reset_pin_n : second_q", "test_mode ? ~reset_pin_n : ~first_q"]
+text   = ["test_mode ? reset_pin_n : second_q"]
 reason = "test_mode is 0 in functional operation; the scan shift simulation covers the bypass"
 
 # ------------------------------------------------------------------------------
