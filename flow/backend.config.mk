@@ -15,8 +15,11 @@ export CTS_MAX_SKEW              := 0.15
 # Mean register arrival at the slow corner, on global routes at the tree
 # and on the extracted wires of the routed block. There the SRAM pins,
 # 0.20 ns ahead, and the latest registers end at least 0.05 ns inside the
-# 2.2 to 2.7 ns window.
-export CLOCK_INSERTION           := 2.52
+# 2.2 to 2.7 ns window. Global routes count more vias than the router
+# makes, so with the LEF's 20 ohms a cut they read the tree 0.02 to 0.06 ns
+# late. The tree aims above the routed mean, because the routed trim can
+# shorten a root chain by swaps but not lengthen it much.
+export CLOCK_INSERTION           := 2.56
 export CLOCK_INSERTION_ROUTED    := 2.50
 export CLOCK_INSERTION_TOLERANCE := 0.025
 # Latest register arrival kept within this of the clock's mean

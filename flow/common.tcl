@@ -52,18 +52,30 @@ proc read_constraints {} {
     unset_case_analysis $scan_enable
     set_input_delay 0.0 {*}[at_mean_arrival [setting PIXEL_CLOCK]] $scan_enable
     source [setting SETRC_FILE]
+    set_via_resistance
+
+    # The platform's fit leaves Metal1 at no capacitance, so a global route
+    # that runs along an SRAM edge on Metal1 costs nothing in the estimates:
+    # a nor2_1 net of 0.10 pF around S0 was estimated at 0.026 pF. Metal1
+    # gets the LEF's area and edge capacitance, scaled by 1.9 as the fits of
+    # Metal2 and Metal3 are.
+    set_layer_rc -layer Metal1 -capacitance 1.31E-04
+
+    # The flow's own slew limit keeps long data nets buffered, so that their
+    # delay depends little on the layers that the router takes
+    set_max_transition [setting DATA_MAX_TRANSITION] [current_design]
     set_dont_use [get_lib_cells -quiet [setting DONT_USE_CELLS]]
 }
 
 # ------------------------------------------------------------------------------
-# Extraction
+# Via resistance
 # ------------------------------------------------------------------------------
 
-# The platform's RC file leaves the cut layers at a thousandth of an ohm in
-# the database, in the estimator's units, so extraction would take every
-# via as a short. Sign-off extracts with the technology LEF's resistance per
-# cut, which the cut layers get back here ahead of extraction.
-proc restore_via_resistance {} {
+# The platform's RC file gives each cut 2 ohms, a tenth of the technology
+# LEF's 20 ohms, which extraction and sign-off use. Every cut layer gets the
+# LEF's figure back, both for the estimates of placement, clock tree and
+# global routing and in the database for extraction.
+proc set_via_resistance {} {
     set channel [open [setting TECH_LEF]]
     set text [read $channel]
     close $channel
@@ -76,6 +88,7 @@ proc restore_via_resistance {} {
             set layer [$tech findLayer $name]
         } elseif {[regexp {^RESISTANCE\s+([0-9.eE+-]+)\s*;} $line -> ohms]
                   && $layer ne "NULL" && [$layer getType] eq "CUT"} {
+            set_layer_rc -via [$layer getName] -resistance [sta::resistance_sta_ui $ohms]
             $layer setResistance $ohms
         }
     }

@@ -90,6 +90,9 @@ export PDN_TCL           := flow/pdn.tcl
 # ------------------------------------------------------------------------------
 
 export PLACE_DENSITY     := 0.60
+# Largest transition of data nets at the slow corner, in ns, held by every
+# repair from placement on; the Liberty allows 2.51
+export DATA_MAX_TRANSITION  := 0.60
 # Farthest a port buffer may sit from its pin, in um; port nets of up to
 # 170 um kept the Liberty views within 1% of the block
 export PORT_BUFFER_DISTANCE := 200

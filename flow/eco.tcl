@@ -20,7 +20,6 @@ file mkdir $reports
 # The nets are judged on the routed wires at each corner's capacitance, as
 # sign-off extracts them, since global-route estimates read a few percent low
 # on the long nets out of the SRAM channels.
-restore_via_resistance
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file [setting RCX_RULES]
 set nominal [stage_file eco_nominal spef]
@@ -63,11 +62,16 @@ report_clock_sinks {slow fast} [file join $reports eco.clock_sinks.rpt]
 
 repair_design -slew_margin [setting ECO_REPAIR_MARGIN] -cap_margin [setting ECO_REPAIR_MARGIN]
 
-# The paths from the line timing in the north band to the line buffer's
-# timers cross 1 mm through small gates, and came out between -0.15 and
-# +0.8 ns once routed, for the same global-route slack. Their drivers are
-# sized up here, on the extracted wires, to a margin.
+# A net whose route detours round an SRAM can still come out slower on the
+# extracted wires than on the global routes, so drivers are sized up here,
+# on the extracted wires, to a margin.
 repair_timing -setup -setup_margin [setting ECO_SETUP_MARGIN]
+repair_timing -hold -hold_margin [setting HOLD_SLACK_MARGIN]
+
+# Hold buffers can land at the driver's end of a long net, where a buf_1
+# then drives the whole wire, so slew and load are repaired once more, and
+# hold after that.
+repair_design -slew_margin [setting ECO_REPAIR_MARGIN] -cap_margin [setting ECO_REPAIR_MARGIN]
 repair_timing -hold -hold_margin [setting HOLD_SLACK_MARGIN]
 detailed_placement
 global_route -end_incremental

@@ -55,7 +55,6 @@ write_db [stage_file final odb]
 
 # One extraction by the platform's rules; each corner's file scales its
 # capacitance by the corner's factor, through the unit line of the SPEF.
-restore_via_resistance
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file [setting RCX_RULES]
 set nominal [stage_file final_nominal spef]
