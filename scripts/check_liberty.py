@@ -10,7 +10,6 @@ import subprocess
 import sys
 
 TOLERANCE = 0.03
-FLOOR_NS = 0.010
 
 
 def port_declarations(netlist, top):
@@ -81,15 +80,16 @@ def compare(report, corner, netlist_table, view_table):
             continue
         compared += 1
         error = abs(view - block)
-        allowed = max(TOLERANCE * abs(block), FLOOR_NS)
-        if error / allowed > worst[0]:
-            worst = (error / allowed, f"{port} {kind} block {block:.4f} ns, view {view:.4f} ns")
+        allowed = TOLERANCE * abs(block)
+        share = error / abs(block) if block else (0.0 if error == 0 else float("inf"))
+        if share / TOLERANCE > worst[0] or worst[1] is None:
+            worst = (share / TOLERANCE, f"{port} {kind} block {block:.4f} ns, view {view:.4f} ns")
         if error > allowed:
-            faults.append(f"{port} {kind}: block {block:.4f} ns, view {view:.4f} ns")
+            faults.append(f"{port} {kind}: block {block:.4f} ns, view {view:.4f} ns, {100 * share:.1f} %")
     if worst[1]:
         print(f"     {corner}: largest error against its limit at {worst[1]}, {worst[0]:.2f} times the allowed")
     report.result(compared > 0 and not faults, f"liberty {corner}",
-                  f"{compared} arcs within {100 * TOLERANCE:g} % or {1000 * FLOOR_NS:g} ps of the routed block"
+                  f"{compared} arcs within {100 * TOLERANCE:g} % of the routed block"
                   if compared and not faults else
                   f"{len(faults)} of {compared} arcs apart, e.g. {'; '.join(faults[:5])}" if faults
                   else "no arc to compare")
