@@ -1062,6 +1062,25 @@ scan (shift)       both    each way        16 ns           23.78 ns
 pin connects to its flop through buffers only. The Liberty models give port
 timing within 3% of the routed block's own timing.
 
+15.1 Data transition
+--------------------
+
+Every repair of the flow, from placement on, holds the transition of data
+nets to 0.60 ns at the slow corner, a quarter of the Liberty's 2.51 ns. The
+limit bounds how far a path can move when the router's wiring differs from
+the estimate that placement and global routing planned with. At the slow
+corner a gate's delay grows 0.73 to 1.09 times as fast as its output
+transition when its load changes, and the next gate adds 0.33 to 0.47 ns
+of delay per ns of input transition, so a relative error e in a net's
+capacitance moves a path by about 1.25 x e x S, where S is the net's
+transition. Extracted capacitance lay within 0.74 to 1.37 times the
+global-route estimate for 90% of the nets over 80 fF, so e = 0.3. One net
+may move a path by no more than the setup uncertainty of 0.22 ns, which
+gives S at most 0.59 ns. In release 1.0, which had no such limit, the worst
+setup path (line timing to the line buffer's timers, across the SRAM
+column) moved between -0.15 and +0.8 ns from build to build through nets
+of 1.45 ns transition.
+
 
 16 Sign-off and checks
 ======================

@@ -19,6 +19,15 @@ module reset_sync (
     second_q <= first_q;
   end
 
-  assign reset_n = test_mode ? reset_pin_n : second_q;
+  // The test bypass is a kit multiplexer, which synthesis keeps as it is, so
+  // case analysis on test_mode takes the pin off every functional path.
+  // Merged into other logic, it left a path from the pin through the AXI
+  // ready outputs that case analysis could not remove.
+  sg13g2_mux2_1 u_bypass (
+    .A0 (second_q),
+    .A1 (reset_pin_n),
+    .S  (test_mode),
+    .X  (reset_n)
+  );
 
 endmodule

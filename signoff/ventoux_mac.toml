@@ -138,11 +138,6 @@ module = "solver"
 text   = ["12'h800 : 12'h7ff"]
 reason = "a quotient of 2048 needs a tap difference of 4095, so a tap at 4095, and such a pixel is invalid with no pair weight"
 
-[[coverage.exclude]]
-module = "reset_sync"
-text   = ["test_mode ? reset_pin_n : second_q"]
-reason = "test_mode is 0 in functional operation; the scan shift simulation covers the bypass"
-
 # ------------------------------------------------------------------------------
 # Goals of release 1.1
 # ------------------------------------------------------------------------------
