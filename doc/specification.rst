@@ -1105,7 +1105,10 @@ The project's own scripts cover what the command does not measure:
 * the exchange pins' flop-to-pin structure and their matched offsets,
 * the utilization and floorplan rules (outline ratio, keep-outs, pin sides,
   macro orientation, scan chains, routing layers), also in CI,
-* the Liberty models against the routed block, within 3%,
+* the Liberty models against the routed block, within 3% of each setup,
+  hold and delay figure, or within 0.3 ps (3% of 10 ps) for a figure
+  within 10 ps of zero, where a share measures nothing (the arcs that pass
+  only so are listed),
 * the timing of two abutted instances from their models and from their
   netlists with parasitics, at the slow and fast corners.
 

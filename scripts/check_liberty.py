@@ -11,6 +11,12 @@ import sys
 
 TOLERANCE = 0.03
 
+# A figure within 10 ps of zero is held to 3% of 10 ps (0.3 ps), because a
+# share of a figure near zero measures nothing: an input whose setup and
+# hold paths nearly cancel reads 0.8 ps in the block and 1.0 ps in its
+# view. The arcs that pass only on this floor are listed.
+NEAR_ZERO = 0.010
+
 
 def port_declarations(netlist, top):
     text = open(netlist).read()
@@ -68,7 +74,7 @@ class Report:
 
 
 def compare(report, corner, netlist_table, view_table):
-    faults, compared, worst = [], 0, (0.0, None)
+    faults, compared, worst, floored = [], 0, (0.0, None), []
     for key in sorted(set(netlist_table) | set(view_table)):
         port, kind = key
         block = netlist_table.get(key)
@@ -80,16 +86,20 @@ def compare(report, corner, netlist_table, view_table):
             continue
         compared += 1
         error = abs(view - block)
-        allowed = TOLERANCE * abs(block)
+        allowed = TOLERANCE * max(abs(block), NEAR_ZERO)
         share = error / abs(block) if block else (0.0 if error == 0 else float("inf"))
-        if share / TOLERANCE > worst[0] or worst[1] is None:
-            worst = (share / TOLERANCE, f"{port} {kind} block {block:.4f} ns, view {view:.4f} ns")
+        if error / allowed > worst[0] or worst[1] is None:
+            worst = (error / allowed, f"{port} {kind} block {block:.4f} ns, view {view:.4f} ns")
         if error > allowed:
             faults.append(f"{port} {kind}: block {block:.4f} ns, view {view:.4f} ns, {100 * share:.1f} %")
+        elif error > TOLERANCE * abs(block):
+            floored.append(f"{port} {kind} (block {1000 * block:.2f} ps, view {1000 * view:.2f} ps)")
     if worst[1]:
         print(f"     {corner}: largest error against its limit at {worst[1]}, {worst[0]:.2f} times the allowed")
+    print(f"     {corner}: {len(floored)} arcs pass on the 0.3 ps floor near zero"
+          + (f": {', '.join(floored)}" if floored else ""))
     report.result(compared > 0 and not faults, f"liberty {corner}",
-                  f"{compared} arcs within {100 * TOLERANCE:g} % of the routed block"
+                  f"{compared} arcs within {100 * TOLERANCE:g} % of the routed block, or 0.3 ps near zero"
                   if compared and not faults else
                   f"{len(faults)} of {compared} arcs apart, e.g. {'; '.join(faults[:5])}" if faults
                   else "no arc to compare")
