@@ -100,7 +100,7 @@ G1    The timers' row registers read as gated by an   high         The registere
 G2    The plan's own estimate missed the idle         target       Valid bits, result marks, the exchange      make power-modes
       targets (blanking 4.5 against 4.0 mW, disabled               row state and the column run were gated     (runs 009 and 010)
       3.7 against 3.0 mW); ARM held the active set's               too, and the active set's clock opens from
-      clock open while a frame was awaited.                        a twin of the transfer pulse, not from ARM.
+      clock open while a frame was awaited.                        a twin of the transfer pulse, not ARM.
                                                                    The exchange pin registers stay free, as
                                                                    required, and the misses left are listed.
 G3    It was not said whether a read in the edge      medium       RDATA is registered at the accepting edge,  +test=idle_axi

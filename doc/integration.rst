@@ -81,23 +81,26 @@ sees the block's insertion delay behind its clock pins.
 
 The insertion delay of each clock at each corner, from the clock pin to
 every register and SRAM clock pin, is given in this table in ns. It was
-measured in run 007 on the sign-off's parasitics, without derates and with
+measured in run 010 on the sign-off's parasitics, without derates and with
 no driving cell on the clock pins. The ten SRAM clock pins are the earliest
-clk sinks, 0.20 ns ahead of the flops' mean.
+clk sinks, 0.20 ns ahead of the flops' mean at the slow corner. Gated
+registers are balanced with the free ones, so the figures hold for every
+register whether its gate is open or not.
 
 =====  =======  =====  =====  =====  =====
 Clock  Corner   Min    Mean   Max    Skew
 =====  =======  =====  =====  =====  =====
-clk    slow     2.302  2.516  2.622  0.320
-clk    typical  1.467  1.619  1.683  0.216
-clk    fast     0.996  1.111  1.151  0.155
-aclk   slow     2.487  2.498  2.510  0.022
-aclk   typical  1.569  1.577  1.586  0.016
-aclk   fast     1.063  1.070  1.076  0.013
+clk    slow     2.305  2.514  2.580  0.275
+clk    typical  1.450  1.591  1.638  0.188
+clk    fast     0.973  1.069  1.109  0.136
+aclk   slow     2.500  2.525  2.544  0.044
+aclk   typical  1.575  1.599  1.611  0.035
+aclk   fast     1.066  1.079  1.087  0.021
 =====  =======  =====  =====  =====  =====
 
-The clock pins' input capacitance is 4.1 fF on ``clk`` and 3.3 to 3.5 fF on
-``aclk`` in the Liberty models, depending on the corner.
+The clock pins' input capacitance is 2.8 to 2.9 fF on ``clk`` and 3.4 to
+3.7 fF on ``aclk`` in the Liberty models of run 010, depending on the
+corner (release 1.0: 4.1 fF and 3.3 to 3.5 fF).
 
 Skew between the ``clk`` pins of two neighbors adds to the exchange paths
 in one direction and takes from them in the other. The two-instance run of
@@ -389,32 +392,27 @@ the functional file, one with the setup delay of ``pix_data[5]`` raised by
 0.1 ns and one with ``res_sol`` misspelled in its setup delay. The check
 must fail on both, on that port.
 
-In run 007 every port of both modes agreed with the block's constraints
-to 0.4 ps, and the two broken copies failed as intended. The delays of the
-shipped files are 11.9 ps (``-max``) and 3.2 ps (``-min``) larger on the
-inputs of ``clk``, and 9.9 ps and 2.5 ps on those of ``aclk``, than those
-written on the sign-off's parasitics. The file written on the sign-off's
-layout agreed with the sign-off's report as this table shows, in ps
-(hand-off less sign-off, functional mode). The shift mode gave the same
-figures within 0.1 ps, but 0.0 ps for setup at the AXI outputs and the
-resets, whose worst paths there run from ``aresetn``, and no AXI input
-path is among the sign-off's worst paths of that mode, so that group is
-compared with the block's constraints alone.
+In run 010 every port of both modes agreed with the block's constraints
+to 1.1 ps, and the two broken copies failed as intended. The file written
+on the sign-off's layout agreed with the sign-off's report as this table
+shows, in ps (hand-off less sign-off, functional mode). The shift mode
+gave the same figures within 0.1 ps for setup, but 0.0 ps at the AXI
+outputs, whose worst paths there run from ``aresetn``.
 
 ==============  ===========  ==========
 Group           Setup, slow  Hold, fast
 ==============  ===========  ==========
-``pix_*``       +1.3         +0.8
-resets          +1.3         +0.9
-``res_*``       +1.3         -0.1
-``xw_in``       +1.2         +0.9
-``xe_in``       +1.2         +0.9
-``xw_out``      +1.2         -0.1
-``xe_out``      +1.2         -0.1
-AXI inputs      +2.7         +1.1
-AXI outputs     -0.5         -0.4
-``scan_in``     +1.3         +0.9
-``scan_out``    +1.2         -0.1
+``pix_*``       +1.3         +0.1
+resets          +1.3         +0.1
+``res_*``       +0.9         +0.5
+``xw_in``       +1.3         +0.1
+``xe_in``       +1.3         +0.0
+``xw_out``      +0.9         +0.5
+``xe_out``      +0.8         +0.5
+AXI inputs      +3.0         +2.3
+AXI outputs     -0.7         -1.5
+``scan_in``     +1.3         +2.2
+``scan_out``    +0.9         +0.6
 ==============  ===========  ==========
 
 
@@ -572,31 +570,31 @@ of the views and passes only when the check fails on exactly that link.
 ==================
 
 This table lists the figures of the finished block that the chip depends
-on, with their targets. Every figure comes from run 007 (``make signoff``
-at commit 232580b), from the sign-off command or from the project's
-own check named in the last column.
+on, with their targets. Every figure comes from run 010, the build of
+release 1.1 (commit 5e755f4), from the sign-off command or from the
+project's own check named in the last column.
 
 ==========================================  =======================  ================================  ==================
 Figure                                      Target                   Measured                          Source
 ==========================================  =======================  ================================  ==================
 pixel latency D                             3L + 40 cycles or less   2L + 216 cycles, on every result  testbench
 480-row strip at L = 176                    under 95,899 cycles      85,031 cycles (0.621 ms)          sign-off
-clk insertion delay, slow corner            2.2 to 2.7 ns, every     2.302 to 2.622 ns                 clock check
+clk insertion delay, slow corner            2.2 to 2.7 ns, every     2.305 to 2.580 ns                 clock check
                                             sink 50 ps inside
-aclk insertion delay, slow corner           as clk                   2.487 to 2.510 ns                 clock check
-clock skew, clk and aclk, slow corner       0.6 ns or less           0.320 ns and 0.022 ns             clock check
-exchange flops' spread, slow and fast                                30 ps and 19 ps                   clock check
-exchange links, setup at slow               0 ns or more             4.626 ns (netlists),              two-instance check
-                                                                     4.658 ns (models)
-exchange links, hold at fast                0 ns or more             0.412 ns (netlists),              two-instance check
-                                                                     0.503 ns (models)
-exchange links, hold at slow                0 ns or more             1.215 ns (netlists),              two-instance check
-                                                                     1.445 ns (models)
-Liberty port timing against the routed      within 3%                all 718 arcs at each corner       Liberty check
+aclk insertion delay, slow corner           as clk                   2.500 to 2.544 ns                 clock check
+clock skew, clk and aclk, slow corner       0.6 ns or less           0.275 ns and 0.044 ns             clock check
+exchange flops' spread, slow and fast                                43 ps and 22 ps                   clock check
+exchange links, setup at slow               0 ns or more             4.333 ns (netlists),              two-instance check
+                                                                     4.403 ns (models)
+exchange links, hold at fast                0 ns or more             0.400 ns (netlists),              two-instance check
+                                                                     0.491 ns (models)
+exchange links, hold at slow                0 ns or more             1.141 ns (netlists),              two-instance check
+                                                                     1.357 ns (models)
+Liberty port timing against the routed      within 3%                716 of 718 at each corner         Liberty check
 block
-static IR drop per rail, block share        1.5% or less             VDD 0.064%, VSS 0.071%            sign-off
-                                                                     (0.85 mV)
-power, workload, typical corner                                      66.4 mW                           sign-off
+static IR drop per rail, block share        1.5% or less             0.064%, worse rail                sign-off
+                                                                     (0.77 mV)
+power, workload, typical corner                                      59.6 mW                           sign-off
 ==========================================  =======================  ================================  ==================
 
 The exchange-link figures are the worst of both links in both directions,
@@ -609,13 +607,14 @@ given in sections 2 and 6.
 ---------------------------
 
 Most of the block's power goes to its clock trees and the clock pins of its
-registers, so it depends mainly on which clock gates are open. The 13 clock
-gates of the datapath pass the clock only while pixels or results are in
-flight. The registers outside them, among them the register file, the
-pixel input, the exchange links and the line buffer's control, are clocked
-whenever clk and aclk run, whatever the mode. These registers and the
-clock trees set a floor of about 13 mW, which only stopping clk and aclk
-at chip level removes.
+registers, so it depends mainly on which clock gates are open. The 32
+clock gates (specification section 11.1) pass the clock only while their
+registers can change: pixels, results or halo words in flight, a register
+write, a frame mark, or a reset. Of the 5,964 registers, 259 run on the
+free clocks, among them the 132 exchange pin registers, and the tap input
+register runs while any configuration is enabled. These registers and the
+clock trees set a floor of about 3 to 4 mW when the block idles, which
+only stopping clk and aclk at chip level removes.
 
 The modes measured are listed in this table. In each of them clk runs at
 137 MHz and aclk at 68.5 MHz, and ``scan_en`` and ``test_mode`` are 0.
@@ -637,31 +636,39 @@ reset              running      ``rst_n`` and ``aresetn`` held low
 =================  ===========  ===========================================
 
 The power of each mode at the typical corner (1.20 V, 25 C) is given in this
-table. "Gates open" is the share of clk edges that the datapath clock gates
-pass, averaged over the 13 gates. The clock tree share counts the clock
+table, with the targets of release 1.1. "Gates open" is the share of clk
+edges that the clock gates pass, averaged over the 32 gates. The clock tree share counts the clock
 buffers and the clock gates, and the SRAM share counts the five SRAMs.
 
-=================  ==========  =====  ========  =========  =======  ==========  =====
-Mode               Gates open  Total  Internal  Switching  Leakage  Clock tree  SRAMs
-                   (%)         (mW)   (mW)      (mW)       (uW)     (%)         (%)
-=================  ==========  =====  ========  =========  =======  ==========  =====
-workload           79.4        68.14  56.72     11.42      8.3      18.7        25.3
-blanking           0.0         12.96  10.72     2.24       8.2      33.9        0.0
-disabled           0.0         12.96  10.71     2.24       8.4      33.9        0.0
-disabled, pixels   0.0         13.51  11.11     2.40       8.4      32.5        0.0
-reset              0.0         12.94  10.71     2.22       8.4      34.0        0.0
-=================  ==========  =====  ========  =========  =======  ==========  =====
+=================  ==========  =====  ========  =========  =======  ==========  =====  ======  ===========
+Mode               Gates open  Total  Internal  Switching  Leakage  Clock tree  SRAMs  Target  Release 1.0
+                   (%)         (mW)   (mW)      (mW)       (uW)     (%)         (%)    (mW)    (mW)
+=================  ==========  =====  ========  =========  =======  ==========  =====  ======  ===========
+workload           62.9        61.13  50.72     10.40      8.6      17.1        28.2           68.14
+blanking           5.8         4.14   3.21      0.93       8.6      51.6        0.0    4.0     12.96
+disabled           0.0         3.17   2.39      0.77       8.7      58.9        0.0    3.0     12.96
+disabled, pixels   0.1         3.44   2.63      0.80       8.7      54.3        0.0    3.5     13.51
+reset              43.8        11.09  9.06      2.02       8.7      40.4        0.0            12.94
+=================  ==========  =====  ========  =========  =======  ==========  =====  ======  ===========
+
+Blanking and disabled miss their targets by 0.14 and 0.17 mW. In blanking
+the tap register clocks, because a frame mark and its column 0 can come in
+any cycle while the block is enabled. In every mode the exchange pin
+registers and the tree trunk that brings both clocks to the insertion
+window run. In reset every gate in front of registers that reset is open
+for the whole reset.
 
 A vertical blanking interval starts with the frame's two tail rows, which
 leave within 2L + 376 cycles of the last row's ``pix_sol`` at about the
 workload's power. The rest of the interval draws the blanking figure.
-Pixels arriving at a disabled block add 0.55 mW, in its input registers.
+Pixels arriving at a disabled block add 0.27 mW, in the line marks and
+the gates' open registers that watch them.
 
 Each figure comes from a zero-delay simulation of the routed netlist with the
 kit's cell models (``make power-modes``). The testbench's own cases drive the
 block, and the simulation fails on any mismatch of the testbench up to the end
 of the window. The dump covers every cell pin over a window of 3,520 cycles
-(20 line periods), and the timing session annotates 100% of the 113,441 pins
+(20 line periods), and the timing session annotates 100% of the 118,841 pins
 from it. Power is computed with the functional constraints, the typical
 Liberty models and the routed parasitics at the typical corner. Glitches are
 not counted. The SRAM figures rest on the kit's typical Liberty model of the
@@ -670,8 +677,8 @@ gives a clock edge no power while the SRAM's ports are disabled, so the idle
 modes show only the SRAMs' leakage (0.8 uW). The clock sources, the drivers
 of the inputs and the chip's grid are outside these figures.
 
-The figures are those of run 007 (``make power-modes``). Its workload window
-gives 68.14 mW, 2.6% above the 66.43 mW that sign-off measured on the same
+The figures are those of run 010 (``make power-modes``). Its workload window
+gives 61.13 mW, 2.6% above the 59.55 mW that sign-off measured on the same
 build over the whole workload run, which also holds the configuration, the
 pipeline fill and the tail rows at lower activity. Windows of rows 40, 200
 and 400 of an earlier build read between 1.9% and 2.6% above that build's

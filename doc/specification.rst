@@ -752,9 +752,9 @@ Scan is full, in eight chains on ``scan_in[7:0]`` and ``scan_out[7:0]``.
 Every chain holds flops of one clock domain only, and the pixel-domain
 chains differ in length by at most 10%. Chains 0 to 6 hold the ``clk``
 flops and chain 7 the ``aclk`` flops, a split that follows from the flop
-counts of the two domains. In the first placed run the seven ``clk``
-chains hold 766 or 767 flops each and chain 7 holds 567, 5,933 scan flops
-in all. Flops are swapped to scan flops before the floorplan sizes the
+counts of the two domains. In release 1.1 the seven ``clk`` chains hold
+770 or 771 flops each and chain 7 holds 569, 5,964 scan flops in all (the
+first placed run had 5,933). Flops are swapped to scan flops before the floorplan sizes the
 outline and stitched by location after the first global placement. The
 scan ports exist in the RTL, with ``scan_out`` tied low there.
 
@@ -779,37 +779,46 @@ datapath (13 gates)   clk    4,202  consistency check, classifier,        the va
                                     solver, line-buffer capture and
                                     window, class store rows, fill,
                                     CORDIC, result pad
-staged                aclk   245    staged set                            a staged write accepted, reset
+staged                aclk   245    staged set                            a staged write accepted
 active                aclk   245    active set                            the transfer pulse (a ``clk`` register
-                                                                          one cycle ahead of it), reset
-frame                 clk    261    front-end copy, frame count           a frame mark at the pins, reset
+                                                                          one cycle ahead of it)
+frame                 clk    261    front-end copy, frame count           a frame mark at the pins
 taps                  clk    105    tap input register, column run        an enabled front-end copy, active set or
-                                                                          staged set, a running line, reset
-schedule              clk    about  line period, rows, slots, tail rows,  a line mark at the pins or registered,
-                             85     registered row starts                 a pending tail row, reset
+                                                                          staged set, a running line
+schedule              clk    77     line period, rows, slots, tail rows,  a line mark at the pins or registered,
+                                    registered row starts                 a pending tail row
+gap                   clk    13     line gap count                        a line mark, a gap below its limit once a
+                                                                          line has been accepted
+event                 clk    12     event pulses                          a line mark, a link decision or error, a
+                                                                          pulse in progress
 halo                  clk    192    west and east halo words              row positions 1 to 3 and 158 to 161
 border                clk    32     west border word                      a solved word after an empty cycle
 exchange row          clk    14     row position, END flags, link checks  a solved word next edge, a row in
-                                                                          progress, reset
-valid (solver, fill,  clk    36     valid bits and the fill's address     the stage before the unit, any valid bit
-CORDIC)                             count                                 of the unit, reset
+                                                                          progress
+valid                 clk    36     valid bits of the solver (10), fill   the stage before the unit, any valid bit
+                                    (18, with its address count) and      of the unit
+                                    CORDIC (8)
 timer row             clk    66     row registers of both read timers     the line buffer's registered row start
                                                                           (its own open register)
 write                 clk    40     SRAM write address and data           a solved word next edge, halo phase 3 to 8
 burst                 clk    28     burst select and class slot           a busy timer at 1
-line-buffer control   clk    about  column, halo phase, write enables,    a row start, a busy timer, a read or its
-                             90     timers, read address and pipeline,    two pipeline stages, a solved word this or
-                                    window marks and class, floor copies  next edge, halo phase not 0, reset
-result                clk    38     result data outputs                   the pad stage before the last, reset
-result control        clk    22     pad valid bits, row marks,            a CORDIC result next edge or in the pad,
+line-buffer control   clk    79     column, halo phase, write enables,    a row start, a busy timer, a read or its
+                                    timers, read address and pipeline,    two pipeline stages, a solved word this or
+                                    window marks and class, floor copies  next edge, halo phase not 0
+result                clk    38     result data outputs                   the pad stage before the last
+result control        clk    20     pad valid bits, row marks,            a CORDIC result next edge or in the pad,
                                     ``res_valid``, ``res_sol``,           a window word next edge, a pending mark,
-                                    ``res_sof``                           ``res_valid`` or ``res_sol`` at 1, reset
+                                    ``res_sof``                           ``res_valid`` or ``res_sol`` at 1
 ====================  =====  =====  ====================================  ==========================================
+
+Every new gate but halo, border, timer row, write and burst also opens
+for every edge of its domain's reset, as described below. Of the 5,964
+registers, 180 on ``clk`` and 79 on ``aclk`` stay on the free clocks.
 
 The exchange pin registers (``xw_in_q``, ``xe_in_q``, ``xw_out_q``,
 ``xe_out_q``) stay on the free clock, as do the line marks at the pins, the
-line gap count, the event pulses, the open registers themselves, the AXI
-channel, APPLY and STATUS registers, and the reset synchronizers. No gate
+open registers themselves, the line buffer's row-start copy and slots, the
+AXI channel, APPLY and STATUS registers, and the reset synchronizers. No gate
 enable depends on an exchange pin. The SRAM clocks are not gated.
 
 Registers behind a gate that reset through their D input need the gate
@@ -974,6 +983,26 @@ straps and TopMetal1 vertical straps, with the block's supply pins on
 TopMetal1. The Metal5 straps cross the SRAMs' Metal4 supply pins.
 TopMetal2 is left to the chip.
 
+12.5 Pictures
+-------------
+
+The placed block and the global-route congestion of release 1.1 are shown
+below. The congestion map marks the gcells whose demand exceeds their
+adjusted capacity, by how far; the crowded places are the mouth of the
+channel between S2 and S3 and the strip along the west edge of the SRAM
+column.
+
+.. figure:: images/placed.png
+   :width: 60%
+
+   Placed block, run 010 (release 1.1): the SRAM column on the west edge,
+   the north band with the pixel input, register file and line timing.
+
+.. figure:: images/congestion.png
+   :width: 50%
+
+   Global-route congestion, run 010 (release 1.1).
+
 
 13 Clock tree
 =============
@@ -1007,7 +1036,7 @@ The SRAM clock lead is limited by the window. The flops spread about
 0.18 ns, so the SRAM pins and the latest flops both stay 0.05 ns inside
 the 0.5 ns window only with a lead of about 0.22 ns or less. At 0.20 ns the SRAM inputs still
 hold by 0.15 ns at the fast corner after hold repair, and the read path
-keeps 1.2 ns of slack at the slow corner.
+keeps 1.1 ns of slack at the slow corner (release 1.1).
 
 Two clock gates serve registers along the whole SRAM column (the capture
 and window registers of the line buffer), and their branches arrive up to

@@ -69,15 +69,15 @@ ARM, which the disabled window holds at 1 because its frame never comes.
 009c added the event pulses and the line gap count, and let the exchange
 clock balance use delay cells. The power by mode is given in this table.
 
-===============  ========  =====  =====  =====  =====  ======
-Mode (mW)        Target    007    009a   009b   009c   Figure
-===============  ========  =====  =====  =====  =====  ======
-workload window            68.14  61.68  60.97  61.94
-blanking         4.0       12.96  4.83   4.15   4.32
-disabled         3.0       12.96  5.18   3.29   3.20
-disabled, pixels 3.5       13.51  4.29   3.51   3.45
-reset                      12.94  10.20  10.82  11.38
-===============  ========  =====  =====  =====  =====  ======
+================  ========  =====  =====  =====  =====
+Mode (mW)         Target    007    009a   009b   009c
+================  ========  =====  =====  =====  =====
+workload window             68.14  61.68  60.97  61.94
+blanking          4.0       12.96  4.83   4.15   4.32
+disabled          3.0       12.96  5.18   3.29   3.20
+disabled, pixels  3.5       13.51  4.29   3.51   3.45
+reset                       12.94  10.20  10.82  11.38
+================  ========  =====  =====  =====  =====
 
 Sign-off on 009c gave 60.37 mW for the workload run (goal 63.1 mW), setup
 slack +0.817 ns at the slow corner, hold slack +0.138 ns at the fast corner,

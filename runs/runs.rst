@@ -32,4 +32,9 @@ run    commit     stage       WNS (ns)  TNS (ns)  hold WNS  overflow    DRC    a
 007h   edits      finish      -0.152    -0.291    +0.127    none        0      1,095,987    line-timing paths; window ok
 007    232580b    sign-off    +0.539    0         +0.129    none        0      1,095,996    SIGNOFF PASS, own checks pass
 008    b83656c    sign-off    +0.539    0         +0.129    none        0      1,095,996    release 1.0, clean checkout
+009a   edits      finish      +0.694    0         +0.140    none        0      1,103,736    gates; blanking 4.83 mW
+009b   edits      finish      +0.599    0         +0.137    none        0      1,101,403    more gates; 4.15 mW
+009c   c7129f2    sign-off    +0.817    0         +0.138    none        0      1,103,337    crossings fail; 4.32 mW
+010    5e755f4    sign-off    +0.616    0         +0.136    none        0      1,117,977    release 1.1; 59.6 mW
+011    5e755f4    sign-off    +0.616    0         +0.136    none        0      1,117,977    release 1.1, clean checkout
 =====  =========  ==========  ========  ========  ========  ==========  =====  ===========  ==========================
