@@ -35,7 +35,8 @@ Release 1.1 cuts the block's power while it idles. In release 1.0 the 13
 datapath clock gates closed between frames, but 1,731 registers outside them
 and their clock trees still drew 12.96 mW when the block was enabled but
 idle, disabled or in reset (run 009 has the split). Release 1.1 adds 19
-clock gates, each with its enable registered beside it, over the register
+clock gates, each with its enable registered beside it (and the domain's
+reset, where its registers reset), over the register
 sets, the front end, the exchange halo, the line buffer's and the results'
 control and the valid bits, and keeps the exchange pin registers on the free
 clock (specification section 11.1). The pins, the outline and the pixel
@@ -66,8 +67,9 @@ because a frame mark and its column 0 can come in any cycle (about 0.9 mW
 with its subtree, in blanking only), and the tree trunk that brings both
 clocks to the 2.2 ns insertion window and to the 32 gates runs in every
 mode. The reset mode draws 11.09 mW because every gate in front of registers
-that reset stays open for the whole reset, which a reset synchronizer that
-powers up low requires.
+that reset takes the domain's reset as an enable and stays open for the
+whole reset; passing only the first reset edge would need the
+synchronizer's first stage, which may feed nothing but its second.
 
 The targets of the specification against the measured figures of run 010
 are given below.
@@ -119,12 +121,13 @@ Known misses and weaknesses, left as they are:
 - The SRAM clock pins lead the flops' mean by 0.20 ns, against the plan's
   0.3 to 0.4 ns, because a larger lead does not fit the window with the
   flops' spread.
-- Five mutants of the draw survive. Three are new with the gates and change
-  no output: the two read timers swapped (symmetric), the border word's gate
-  open on every solved word, and the CORDIC's valid gate with one redundant
-  term inverted, which the valid pipeline's other bits cover while words
-  come in runs. Two are from release 1.0: a term of the fill's clock-gate
-  enable and a redundant line-start term, which no legal input reaches.
+- Five mutants of the draw survive, and no legal input reaches any of
+  them. Three are new with the gates: the two read timers swapped, which is
+  symmetric; the border word's gate opened on every solved word, which only
+  costs power; and one term of the CORDIC's valid gate inverted, which the
+  other valid bits cover because the fill sends its words in runs of 160.
+  Two are from release 1.0: a term of the fill's clock-gate enable and a
+  redundant line-start term.
 - The CORDIC is exactly as specified, with 4 guard bits, so its phase error
   grows at small amplitude: at most 2.6 LSB of a 2^-16 turn above an
   amplitude of 2,048, 36.7 LSB between 64 and 127, and up to 805 LSB
