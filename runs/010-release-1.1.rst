@@ -84,6 +84,17 @@ These excerpts are taken from the sign-off's timing reports of run 010.
     22.0626 u_result_output.res_amp[8]                scan_out[6]
 
 
+Run 011
+=======
+
+``make signoff`` from a clean checkout of 5e755f4, with the build folder
+empty, took 43 minutes on 4 threads. It rebuilt the layout of run 010
+exactly (the final DEF is byte-identical), and sign-off gave ``SIGNOFF
+PASS`` (30 checks) with every figure of run 010. Its own checks gave the
+same results as those below: all passed but the Liberty check, which failed
+on the same two arcs, so ``make signoff`` ended with exit status 2.
+
+
 Own checks
 ==========
 
