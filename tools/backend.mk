@@ -8,4 +8,7 @@ CTS_TOOL_OPTIONS  = -max_skew $(CTS_MAX_SKEW)
 # Settings of the place-and-route tool read by each back-end stage
 PNR_SETTINGS_TCL := tools/pnr_settings.tcl
 
-export CTS_TOOL_OPTIONS PNR_SETTINGS_TCL
+# Its timer settings for the session that writes the timing models
+PNR_VIEW_SETTINGS_TCL := tools/view_settings.tcl
+
+export CTS_TOOL_OPTIONS PNR_SETTINGS_TCL PNR_VIEW_SETTINGS_TCL
