@@ -16,6 +16,11 @@ read_spef [stage_file final_$corner spef]
 # derates to it, so the block's are taken off here to avoid counting them twice.
 unset_timing_derate
 
+# The router's timer lets two inputs of a gate that carry one signal switch
+# together, which sign-off's timer does not. Its settings for the models
+# time each input alone, so that the arcs keep the block's own timing.
+source [setting PNR_VIEW_SETTINGS_TCL]
+
 set view [setting VIEW_FILE]
 switch [file extension $view] {
     .lib {
