@@ -60,19 +60,22 @@ global_route -start_incremental
 trim_clock_tree [setting CLOCK_INSERTION_ROUTED] 1
 report_clock_sinks {slow fast} [file join $reports eco.clock_sinks.rpt]
 
+# Port budgets count from the clock's mean arrival, which the trim moved
+read_constraints
+
 repair_design -slew_margin [setting ECO_REPAIR_MARGIN] -cap_margin [setting ECO_REPAIR_MARGIN]
 
 # A net whose route detours round an SRAM can still come out slower on the
 # extracted wires than on the global routes, so drivers are sized up here,
 # on the extracted wires, to a margin.
 repair_timing -setup -setup_margin [setting ECO_SETUP_MARGIN]
-repair_timing -hold -hold_margin [setting HOLD_SLACK_MARGIN]
+repair_timing -hold -hold_margin [setting ECO_HOLD_MARGIN] {*}[setting HOLD_REPAIR_OPTIONS]
 
 # Hold buffers can land at the driver's end of a long net, where a buf_1
 # then drives the whole wire, so slew and load are repaired once more, and
 # hold after that.
 repair_design -slew_margin [setting ECO_REPAIR_MARGIN] -cap_margin [setting ECO_REPAIR_MARGIN]
-repair_timing -hold -hold_margin [setting HOLD_SLACK_MARGIN]
+repair_timing -hold -hold_margin [setting ECO_HOLD_MARGIN] {*}[setting HOLD_REPAIR_OPTIONS]
 detailed_placement
 global_route -end_incremental
 
