@@ -42,10 +42,20 @@ export SRAM_CHAIN_RANGE          := 0.15
 export SRAM_CLOCK_DRIVER         := sg13g2_buf_8
 export SRAM_CLOCK_BUFFER         := sg13g2_buf_4
 
-# Exchange registers, balanced as one group
+# Exchange registers on their mirrored branch: leaves of three rows, cells
+# stepping inwards from the registers' inner edge
 export EXCHANGE_REGISTERS        := u_edge_exchange.xw_out_q* u_edge_exchange.xe_out_q* \
                                     u_edge_exchange.xw_in_q* u_edge_exchange.xe_in_q*
 export EXCHANGE_SKEW             := 0.030
+export EXCHANGE_LEAF_ROWS        := 3
+export EXCHANGE_TREE_STEP        := 12
+export EXCHANGE_LEAF_BUFFER      := sg13g2_buf_4
+export EXCHANGE_MID_BUFFER       := sg13g2_buf_8
+export EXCHANGE_TRUNK_BUFFER     := sg13g2_buf_16
+# Layers of the branch, trunk and side nets, and the length by which twin
+# nets of the two halves may differ, in um
+export EXCHANGE_TRUNK_LAYERS     := Metal4-Metal5
+export EXCHANGE_MATCH_TOLERANCE  := 2
 
 # Repair behind the tree; the hold margin covers the SRAM inputs
 export SETUP_SLACK_MARGIN        := 0.0

@@ -152,7 +152,10 @@ proc net_driver {net} {
     return NULL
 }
 
+# The exchange branch is built and trimmed as a whole, so it is no part of
+# the tree that the other edits walk
 proc is_tree_buffer {inst} {
+    if {[string match exchange_clock_* [$inst getName]]} { return 0 }
     return [expr {[[$inst getMaster] getName] in [setting CTS_BUFFERS]}]
 }
 
@@ -323,50 +326,19 @@ proc arrival_spread {pins} {
     return $spread
 }
 
-# The exchange registers of both edges launch and capture the links of two
-# abutted instances, which hold at the fast corner only if the whole group is
-# clocked within the exchange skew. Their leaf buffers and the buffers that
-# drive these are sized, one at a time, wherever that narrows the spread at
-# the worse corner. A whole side that comes early can only be slowed, so the
-# delay cells are tried as well. Returns the buffers.
-proc balance_exchange_registers {} {
-    set block [ord::get_db_block]
-    set pins {}
-    set buffers {}
-    foreach sink [clock_sinks] {
-        lassign $sink pin group
-        if {$group ne "exchange"} continue
-        lappend pins $pin
-        set source [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
-        set inst [$block findInst [get_full_name [get_cells -of_objects $source]]]
-        if {$inst ni $buffers} { lappend buffers $inst }
-    }
-    foreach inst $buffers {
-        set parent [[net_driver [[$inst findITerm A] getNet]] getInst]
-        if {[is_tree_buffer $parent] && $parent ni $buffers} {
-            lappend buffers $parent
-        }
-    }
-
-    set spread [arrival_spread $pins]
-    for {set round 0} {$round < 3 && $spread > [setting EXCHANGE_SKEW]} {incr round} {
-        set before $spread
-        foreach inst $buffers {
-            set best [list $spread [[$inst getMaster] getName]]
-            foreach cell [concat [setting CTS_BUFFERS] [setting ROOT_DELAY_CELLS]] {
-                $inst swapMaster [[ord::get_db] findMaster $cell]
-                set trial [arrival_spread $pins]
-                if {$trial < [lindex $best 0]} {
-                    set best [list $trial $cell]
-                }
-            }
-            $inst swapMaster [[ord::get_db] findMaster [lindex $best 1]]
-            set spread [lindex $best 0]
-        }
-        if {$spread >= $before} break
-    }
-    puts [format "Exchange registers: spread %.3f ns" $spread]
-    return $buffers
+# The exchange branch keeps its halves as built; only its delay chain and
+# its tap and branch buffers are swapped, to bring the registers' mean back
+# to the clock's mean. Returns the cells of the branch.
+proc trim_exchange_branch {target} {
+    set pins [lmap inst [exchange_registers] { get_pins "[$inst getName]/CLK" }]
+    set measure [list mean_pin_arrival slow $pins]
+    set tolerance [setting CLOCK_INSERTION_TOLERANCE]
+    tune_delay_chain [insts_named exchange_clock_delay*] [setting ROOT_DELAY_CELLS] $measure $target $tolerance
+    tune_delay_chain [concat [insts_named exchange_clock_tap] [insts_named exchange_clock_branch]] \
+        [setting CLOCK_TRIM_BUFFERS] $measure $target [expr {$tolerance / 2}]
+    report_exchange_branch slow
+    report_exchange_branch fast
+    return [insts_named exchange_clock_*]
 }
 
 # ------------------------------------------------------------------------------
@@ -615,7 +587,7 @@ proc trim_clock_tree {{target ""} {routed 0}} {
             [expr {$target + [setting SRAM_CLOCK_LEAD] - [{*}$measure]}]]
     }
 
-    set held [concat $held [balance_exchange_registers]]
+    set held [concat $held [trim_exchange_branch [mean_arrival slow [setting PIXEL_CLOCK] {registers}]]]
     foreach inst $held {
         $inst setDoNotTouch 1
     }
@@ -624,3 +596,5 @@ proc trim_clock_tree {{target ""} {routed 0}} {
         on_routes { detailed_placement }
     }
 }
+
+source flow/exchange.tcl

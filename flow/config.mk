@@ -96,6 +96,10 @@ export DATA_MAX_TRANSITION  := 0.60
 # Farthest a port buffer may sit from its pin, in um; port nets of up to
 # 170 um kept the Liberty views within 1% of the block
 export PORT_BUFFER_DISTANCE := 200
+# The exchange registers stand in two columns this far inside the core's
+# west and east edges, which leaves room for the port buffers and the
+# antenna diodes beside the pins
+export EXCHANGE_EDGE_GAP    := 12
 
 # Scan chains: 0 to 6 on the pixel clock, 7 on the AXI clock
 export PIXEL_CLOCK       := clk

@@ -33,6 +33,11 @@ foreach iterm $sram_pins {
     $iterm disconnect
 }
 
+# The exchange registers leave it too, for a mirrored branch of their own
+foreach inst [exchange_registers] {
+    [$inst findITerm CLK] disconnect
+}
+
 estimate_parasitics -placement
 clock_tree_synthesis \
     -sink_clustering_size [setting CTS_CLUSTER_SIZE] \
@@ -178,6 +183,12 @@ foreach group $groups {
 }
 
 # ------------------------------------------------------------------------------
+# Exchange branch
+# ------------------------------------------------------------------------------
+
+set exchange_cells [build_exchange_tree [mean_arrival slow $clock_name {registers}] $tolerance]
+
+# ------------------------------------------------------------------------------
 # Root delay
 # ------------------------------------------------------------------------------
 
@@ -205,17 +216,11 @@ foreach clock [list [setting PIXEL_CLOCK] [setting AXI_CLOCK]] {
 }
 
 # ------------------------------------------------------------------------------
-# Exchange registers
-# ------------------------------------------------------------------------------
-
-set exchange_buffers [balance_exchange_registers]
-
-# ------------------------------------------------------------------------------
 # Legal places
 # ------------------------------------------------------------------------------
 
 # Cells placed or sized by hand stay as they are through repair
-set hand_cells [lsort -unique [concat $root_cells $sram_cells $exchange_buffers $sized_buffers]]
+set hand_cells [lsort -unique [concat $root_cells $sram_cells $exchange_cells $sized_buffers]]
 set_dont_touch [lmap inst $hand_cells { get_cells [$inst getName] }]
 
 # A full global route takes other ways than the edits' own, so the tree is

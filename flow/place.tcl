@@ -5,6 +5,7 @@
 source flow/common.tcl
 source flow/ties.tcl
 source flow/scan_stitch.tcl
+source flow/clocks.tcl
 
 load_stage floorplan
 set_routing_layers -signal [setting MIN_ROUTING_LAYER]-[setting MAX_ROUTING_LAYER]
@@ -13,6 +14,7 @@ set_routing_layers -signal [setting MIN_ROUTING_LAYER]-[setting MAX_ROUTING_LAYE
 # First global placement
 # ------------------------------------------------------------------------------
 
+place_exchange_registers
 global_placement -density [setting PLACE_DENSITY]
 
 # ------------------------------------------------------------------------------

@@ -9,6 +9,7 @@ set ::clock_tree_built 1
 load_stage cts
 set_routing_layers -signal [setting MIN_ROUTING_LAYER]-[setting MAX_ROUTING_LAYER]
 source [setting PNR_SETTINGS_TCL]
+match_exchange_routes
 
 set reports [file join [setting BUILD_DIR] reports]
 file mkdir $reports
