@@ -5,7 +5,7 @@
 module class_store
   import ventoux_pkg::*;
 (
-  input  logic       clk,
+  input  logic       core_clk,
   input  logic       scan_en,
 
   // own row, one column a cycle
@@ -16,13 +16,17 @@ module class_store
   // centre row, one column a cycle
   input  logic       read_enable,
   input  logic [1:0] read_slot,
-  output logic [1:0] read_class
+  output logic [1:0] read_class,
+  output logic       core_gates_open
 );
 
   // Each row is a shift register on its own gated clock. A write and a read
   // of one row may overlap only when the write starts no earlier than the
   // read, which the line schedule gives for every period of MIN_LINE or more.
   logic [1:0] head [3];
+  logic [2:0] row_shift;
+
+  assign core_gates_open = |row_shift;
 
   for (genvar slot = 0; slot < 3; slot++) begin : gen_row
     logic                 shift;
@@ -32,8 +36,10 @@ module class_store
     assign shift = (write_enable && (write_slot == 2'(slot))) ||
                    (read_enable && (read_slot == 2'(slot)));
 
+    assign row_shift[slot] = shift;
+
     clock_gate u_gate (
-      .clk       (clk),
+      .clk       (core_clk),
       .enable    (shift),
       .scan_en   (scan_en),
       .gated_clk (row_clk)

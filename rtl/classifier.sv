@@ -6,6 +6,7 @@ module classifier
   import ventoux_pkg::*;
 (
   input  logic        clk,
+  input  logic        core_clk,
   input  logic        reset_n,
   input  logic        scan_en,
   input  logic        check_valid,
@@ -18,7 +19,8 @@ module classifier
   output logic        class_valid,
   output logic [1:0]  class_code,
   output logic [3:0]  class_mask,
-  output logic [51:0] class_difference
+  output logic [51:0] class_difference,
+  output logic        core_gates_open
 );
 
   // Valid
@@ -33,8 +35,10 @@ module classifier
   // Datapath clock
   logic datapath_clk;
 
+  assign core_gates_open = check_valid;
+
   clock_gate gate_datapath (
-    .clk       (clk),
+    .clk       (core_clk),
     .enable    (check_valid),
     .scan_en   (scan_en),
     .gated_clk (datapath_clk)

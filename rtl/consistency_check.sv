@@ -4,6 +4,7 @@
 
 module consistency_check (
   input  logic         clk,
+  input  logic         core_clk,
   input  logic         reset_n,
   input  logic         scan_en,
   input  logic         front_valid,
@@ -15,7 +16,9 @@ module consistency_check (
   output logic         check_ok_b,
   output logic         check_ok_cross,
   output logic         check_a_first,
-  output logic [51:0]  check_difference
+  output logic [51:0]  check_difference,
+  output logic         core_wake,
+  output logic         core_gates_open
 );
 
   // -------------------------------------------------------------------------
@@ -41,8 +44,12 @@ module consistency_check (
   // -------------------------------------------------------------------------
   logic datapath_clk;
 
+  // The valid inputs one edge ahead, the classifier's check_valid included
+  assign core_wake       = front_valid | valid_sum | valid_error;
+  assign core_gates_open = front_valid | valid_sum | valid_error;
+
   clock_gate gate_datapath (
-    .clk       (clk),
+    .clk       (core_clk),
     .enable    (front_valid | valid_sum | valid_error),
     .scan_en   (scan_en),
     .gated_clk (datapath_clk)

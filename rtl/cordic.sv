@@ -4,6 +4,7 @@
 
 module cordic (
   input  logic        clk,
+  input  logic        core_clk,
   input  logic        reset_n,
   input  logic        scan_en,
   input  logic        fill_valid,
@@ -17,7 +18,9 @@ module cordic (
   output logic [15:0] cordic_phase,
   output logic [11:0] cordic_amp,
   output logic [7:0]  cordic_conf,
-  output logic [1:0]  cordic_class
+  output logic [1:0]  cordic_class,
+  output logic        core_wake,
+  output logic        core_gates_open
 );
 
   // ---------------------------------------------------------------------------
@@ -63,15 +66,18 @@ module cordic (
   logic             datapath_enable;
   logic             datapath_clock;
 
+  logic valid_open_next;
   logic valid_open_q;
   logic valid_clk;
 
+  assign valid_open_next = fill_valid_early | fill_valid | (|valid_pipe);
+
   always_ff @(posedge clk) begin
-    valid_open_q <= fill_valid_early | fill_valid | (|valid_pipe);
+    valid_open_q <= valid_open_next;
   end
 
   clock_gate u_valid_gate (
-    .clk       (clk),
+    .clk       (core_clk),
     .enable    (valid_open_q | ~reset_n),
     .scan_en   (scan_en),
     .gated_clk (valid_clk)
@@ -89,8 +95,11 @@ module cordic (
 
   assign datapath_enable = fill_valid | (|valid_pipe[LATENCY-1:1]);
 
+  assign core_wake       = valid_open_next;
+  assign core_gates_open = valid_open_q | ~reset_n | datapath_enable;
+
   clock_gate u_clock_gate (
-    .clk       (clk),
+    .clk       (core_clk),
     .enable    (datapath_enable),
     .scan_en   (scan_en),
     .gated_clk (datapath_clock)

@@ -6,6 +6,7 @@ module edge_exchange
   import ventoux_pkg::*;
 (
   input  logic            clk,
+  input  logic            core_clk,
   input  logic            reset_n,
   input  logic            scan_en,
 
@@ -27,7 +28,11 @@ module edge_exchange
   output logic [H*32-1:0] halo_east,
   output logic            link_error_west,
   output logic            link_error_east,
-  output logic            link_decision
+  output logic            link_decision,
+
+  // root gate terms
+  output logic            core_wake,
+  output logic            core_gates_open
 );
 
   // ---------------------------------------------------------------------------
@@ -50,15 +55,18 @@ module edge_exchange
 
   // The row state changes only from a row start to the decision, in the
   // edge after it, and in reset.
+  logic row_open_next;
   logic row_open_q;
   logic row_clk;
 
+  assign row_open_next = solved_valid_early | (position_q != 8'd0);
+
   always_ff @(posedge clk) begin
-    row_open_q <= solved_valid_early | (position_q != 8'd0);
+    row_open_q <= row_open_next;
   end
 
   clock_gate u_row_gate (
-    .clk       (clk),
+    .clk       (core_clk),
     .enable    (row_open_q | ~reset_n),
     .scan_en   (scan_en),
     .gated_clk (row_clk)
@@ -170,15 +178,18 @@ module edge_exchange
   // Column 0 is the first solved word after a gap, so the border clock
   // opens when a solved word follows an empty cycle.
   logic [31:0] west_border_q;
+  logic        border_open_next;
   logic        border_open_q;
   logic        border_clk;
 
+  assign border_open_next = solved_valid_early & ~solved_valid;
+
   always_ff @(posedge clk) begin
-    border_open_q <= solved_valid_early & ~solved_valid;
+    border_open_q <= border_open_next;
   end
 
   clock_gate u_border_gate (
-    .clk       (clk),
+    .clk       (core_clk),
     .enable    (border_open_q),
     .scan_en   (scan_en),
     .gated_clk (border_clk)
@@ -194,21 +205,24 @@ module edge_exchange
   // clock opens for the edges that end those positions. The enable is taken
   // from the position one edge earlier, which a new row start can only move
   // to position 1, outside the list.
+  logic halo_open_next;
   logic halo_open_q;
   logic halo_clk;
+
+  assign halo_open_next = (position_q >= 8'(EAST_FIRST - 1) && position_q < 8'(EAST_FIRST + H - 1))
+                        || (position_q >= 8'(LAST_COLUMN - 1) && position_q < 8'(DECISION))
+                        || (position_q >= 8'(WEST_FIRST - 1) && position_q < 8'(DECISION));
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       halo_open_q <= 1'b0;
     end else begin
-      halo_open_q <= (position_q >= 8'(EAST_FIRST - 1) && position_q < 8'(EAST_FIRST + H - 1))
-                   || (position_q >= 8'(LAST_COLUMN - 1) && position_q < 8'(DECISION))
-                   || (position_q >= 8'(WEST_FIRST - 1) && position_q < 8'(DECISION));
+      halo_open_q <= halo_open_next;
     end
   end
 
   clock_gate u_halo_gate (
-    .clk       (clk),
+    .clk       (core_clk),
     .enable    (halo_open_q),
     .scan_en   (scan_en),
     .gated_clk (halo_clk)
@@ -232,5 +246,11 @@ module edge_exchange
       end
     end
   end
+
+  // ---------------------------------------------------------------------------
+  // Root gate terms
+  // ---------------------------------------------------------------------------
+  assign core_wake       = row_open_next | border_open_next | halo_open_next;
+  assign core_gates_open = row_open_q | ~reset_n | border_open_q | halo_open_q;
 
 endmodule

@@ -6,6 +6,7 @@ module fill
   import ventoux_pkg::*;
 (
   input  logic            clk,
+  input  logic            core_clk,
   input  logic            reset_n,
   input  logic            scan_en,
   input  logic [7:0]      cfg_conf_floor,
@@ -19,7 +20,9 @@ module fill
   output logic [11:0]     fill_i,
   output logic [11:0]     fill_q,
   output logic [7:0]      fill_conf,
-  output logic [1:0]      fill_class
+  output logic [1:0]      fill_class,
+  output logic            core_wake,
+  output logic            core_gates_open
 );
 
   // ---------------------------------------------------------------------------
@@ -109,15 +112,18 @@ module fill
 
   // The count and the valid bits change only while a window word or a
   // centre is in flight, and in reset.
+  logic valid_open_next;
   logic valid_open_q;
   logic valid_clk;
 
+  assign valid_open_next = win_valid_early | win_valid | (|valid_pipe);
+
   always_ff @(posedge clk) begin
-    valid_open_q <= win_valid_early | win_valid | (|valid_pipe);
+    valid_open_q <= valid_open_next;
   end
 
   clock_gate u_valid_gate (
-    .clk       (clk),
+    .clk       (core_clk),
     .enable    (valid_open_q | ~reset_n),
     .scan_en   (scan_en),
     .gated_clk (valid_clk)
@@ -140,8 +146,11 @@ module fill
   // datapath registers load only while a word or a centre is in flight
   assign datapath_enable = win_valid | (|valid_pipe[LATENCY-1:1]);
 
+  assign core_wake       = valid_open_next;
+  assign core_gates_open = valid_open_q | ~reset_n | datapath_enable;
+
   clock_gate u_clock_gate (
-    .clk       (clk),
+    .clk       (core_clk),
     .enable    (datapath_enable),
     .scan_en   (scan_en),
     .gated_clk (datapath_clock)

@@ -6,6 +6,7 @@ module line_buffer
   import ventoux_pkg::*;
 (
   input  logic                 clk,
+  input  logic                 core_clk,
   input  logic                 reset_n,
   input  logic                 scan_en,
   input  logic                 test_mode,
@@ -42,7 +43,11 @@ module line_buffer
   output logic [ROWS*32-1:0]   win_words,
   output logic [1:0]           win_class,
   output logic                 win_first,
-  output logic                 win_frame_first
+  output logic                 win_frame_first,
+
+  // root gate terms
+  output logic                 core_wake,
+  output logic                 core_gates_open
 );
 
   localparam int READ_DELAY  = FRONT_LATENCY + 162;
@@ -62,16 +67,19 @@ module line_buffer
   logic       read2_q;
   logic [3:0] halo_phase_q;
   logic       start_q;
+  logic       control_open_next;
   logic       control_open_q;
   logic       control_clk;
 
+  assign control_open_next = read_start | start_q | (|timer_busy_q) | read_enable_q | read1_q | read2_q
+                           | solved_valid_early | solved_valid | (halo_phase_q != '0);
+
   always_ff @(posedge clk) begin
-    control_open_q <= read_start | start_q | (|timer_busy_q) | read_enable_q | read1_q | read2_q
-                    | solved_valid_early | solved_valid | (halo_phase_q != '0);
+    control_open_q <= control_open_next;
   end
 
   clock_gate u_control_gate (
-    .clk       (clk),
+    .clk       (core_clk),
     .enable    (control_open_q | ~reset_n),
     .scan_en   (scan_en),
     .gated_clk (control_clk)
@@ -193,15 +201,18 @@ module line_buffer
 
   // Address and data change only for a solved word or a halo word, both
   // known one edge ahead.
+  logic write_open_next;
   logic write_open_q;
   logic write_clk;
 
+  assign write_open_next = solved_valid_early | (halo_phase_q >= 4'd3 && halo_phase_q < 4'(HALO_LAST));
+
   always_ff @(posedge clk) begin
-    write_open_q <= solved_valid_early | (halo_phase_q >= 4'd3 && halo_phase_q < 4'(HALO_LAST));
+    write_open_q <= write_open_next;
   end
 
   clock_gate u_write_gate (
-    .clk       (clk),
+    .clk       (core_clk),
     .enable    (write_open_q),
     .scan_en   (scan_en),
     .gated_clk (write_clk)
@@ -308,7 +319,7 @@ module line_buffer
   logic timer_row_clk;
 
   clock_gate u_timer_row_gate (
-    .clk       (clk),
+    .clk       (core_clk),
     .enable    (start_q),
     .scan_en   (scan_en),
     .gated_clk (timer_row_clk)
@@ -363,16 +374,19 @@ module line_buffer
   logic [7:0]           read_address_q;
 
   // A timer fires one edge after it reads 1.
+  logic burst_open_next;
   logic burst_open_q;
   logic burst_clk;
 
+  assign burst_open_next = (timer_busy_q[0] && timer_q[0] == TIMER_WIDTH'(1))
+                        || (timer_busy_q[1] && timer_q[1] == TIMER_WIDTH'(1));
+
   always_ff @(posedge clk) begin
-    burst_open_q <= (timer_busy_q[0] && timer_q[0] == TIMER_WIDTH'(1))
-                 || (timer_busy_q[1] && timer_q[1] == TIMER_WIDTH'(1));
+    burst_open_q <= burst_open_next;
   end
 
   clock_gate u_burst_gate (
-    .clk       (clk),
+    .clk       (core_clk),
     .enable    (burst_open_q),
     .scan_en   (scan_en),
     .gated_clk (burst_clk)
@@ -455,7 +469,7 @@ module line_buffer
   logic [31:0] capture_q [ROWS];
 
   clock_gate u_capture_gate (
-    .clk       (clk),
+    .clk       (core_clk),
     .enable    (read1_q),
     .scan_en   (scan_en),
     .gated_clk (capture_clk)
@@ -471,7 +485,7 @@ module line_buffer
   logic window_clk;
 
   clock_gate u_window_gate (
-    .clk       (clk),
+    .clk       (core_clk),
     .enable    (read2_q),
     .scan_en   (scan_en),
     .gated_clk (window_clk)
@@ -493,18 +507,20 @@ module line_buffer
   // ---------------------------------------------------------------------------
   logic [1:0] centre_class;
   logic       class_read;
+  logic       class_gates_open;
 
   assign class_read = read2_q && flags2_q[1];
 
   class_store u_class_store (
-    .clk          (clk),
-    .scan_en      (scan_en),
-    .write_enable (solved_valid),
-    .write_slot   (own_class_slot),
-    .write_class  (solved_class),
-    .read_enable  (class_read),
-    .read_slot    (burst_class_slot_q),
-    .read_class   (centre_class)
+    .core_clk        (core_clk),
+    .scan_en         (scan_en),
+    .write_enable    (solved_valid),
+    .write_slot      (own_class_slot),
+    .write_class     (solved_class),
+    .read_enable     (class_read),
+    .read_slot       (burst_class_slot_q),
+    .read_class      (centre_class),
+    .core_gates_open (class_gates_open)
   );
 
   always_ff @(posedge control_clk) begin
@@ -551,5 +567,14 @@ module line_buffer
       end
     end
   end
+
+  // ---------------------------------------------------------------------------
+  // Root gate terms
+  // ---------------------------------------------------------------------------
+  // The control term also leads the row, capture, window and class store
+  // enables by one edge.
+  assign core_wake       = control_open_next | write_open_next | burst_open_next;
+  assign core_gates_open = control_open_q | ~reset_n | write_open_q | burst_open_q | start_q
+                         | read1_q | read2_q | class_gates_open;
 
 endmodule

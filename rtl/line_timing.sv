@@ -6,6 +6,7 @@ module line_timing
   import ventoux_pkg::*;
 (
   input  logic       clk,
+  input  logic       core_clk,
   input  logic       reset_n,
   input  logic       scan_en,
 
@@ -34,7 +35,11 @@ module line_timing
   // sticky error events
   output logic       short_line,
   output logic       period_change,
-  output logic       frame_overrun
+  output logic       frame_overrun,
+
+  // root gate terms
+  output logic       core_wake,
+  output logic       core_gates_open
 );
 
   localparam int GAP_WIDTH = 12;
@@ -110,15 +115,18 @@ module line_timing
   // line mark, while tail rows are pending, and in reset. The registered
   // starts fall back in the edge after a mark or a tail row, which the same
   // terms cover.
+  logic schedule_open_next;
   logic schedule_open_q;
   logic schedule_clk;
 
+  assign schedule_open_next = line_pin | line_start | (tail_pending_q != 2'b00);
+
   always_ff @(posedge clk) begin
-    schedule_open_q <= line_pin | line_start | (tail_pending_q != 2'b00);
+    schedule_open_q <= schedule_open_next;
   end
 
   clock_gate u_schedule_gate (
-    .clk       (clk),
+    .clk       (core_clk),
     .enable    (schedule_open_q | ~reset_n),
     .scan_en   (scan_en),
     .gated_clk (schedule_clk)
@@ -129,15 +137,18 @@ module line_timing
   // ---------------------------------------------------------------------------
   // The gap is read only once a line has been accepted, so it counts from
   // then on, up to its limit.
+  logic gap_open_next;
   logic gap_open_q;
   logic gap_clk;
 
+  assign gap_open_next = line_pin | line_start | (have_previous_q && gap_q != GAP_WIDTH'(GAP_MAX));
+
   always_ff @(posedge clk) begin
-    gap_open_q <= line_pin | line_start | (have_previous_q && gap_q != GAP_WIDTH'(GAP_MAX));
+    gap_open_q <= gap_open_next;
   end
 
   clock_gate u_gap_gate (
-    .clk       (clk),
+    .clk       (core_clk),
     .enable    (gap_open_q | ~reset_n),
     .scan_en   (scan_en),
     .gated_clk (gap_clk)
@@ -305,5 +316,11 @@ module line_timing
   assign short_line    = frame_short || line_short;
   assign period_change = row_accept && period_differs;
   assign frame_overrun = frame_accept && frame_late;
+
+  // ---------------------------------------------------------------------------
+  // Root gate terms
+  // ---------------------------------------------------------------------------
+  assign core_wake       = schedule_open_next | gap_open_next;
+  assign core_gates_open = schedule_open_q | gap_open_q | ~reset_n;
 
 endmodule

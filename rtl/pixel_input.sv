@@ -6,6 +6,7 @@ module pixel_input
   import ventoux_pkg::*;
 (
   input  logic        clk,
+  input  logic        core_clk,
   input  logic        reset_n,
   input  logic        scan_en,
 
@@ -46,7 +47,12 @@ module pixel_input
   output logic [1:0]  read_class_slot,
   output logic [1:0]  read_offset,
   output logic [2:0]  read_depth,
-  output logic        read_frame_first
+  output logic        read_frame_first,
+
+  // root gate terms
+  output logic        core_wake,
+  output logic        core_gates_open,
+  output logic        tap_needed
 );
 
   // ---------------------------------------------------------------------------
@@ -68,25 +74,27 @@ module pixel_input
   // The staged enable counts whether or not ARM is set, because ARM can
   // rise one cycle before a frame mark that loads the staged set, and a
   // staged write always comes at least four cycles before ARM.
-  logic taps_open_q;
-  logic taps_clk;
+  logic column_open_next;
+  logic column_open_q;
+  logic column_clk;
   logic run_q;
   logic may_accept;
 
-  assign may_accept = front_cfg.enable | active_cfg.enable | staged_cfg.enable;
+  assign may_accept       = front_cfg.enable | active_cfg.enable | staged_cfg.enable;
+  assign column_open_next = may_accept | run_q;
 
   always_ff @(posedge clk) begin
-    taps_open_q <= may_accept | run_q;
+    column_open_q <= column_open_next;
   end
 
-  clock_gate u_taps_gate (
-    .clk       (clk),
-    .enable    (taps_open_q | ~reset_n),
+  clock_gate u_column_gate (
+    .clk       (core_clk),
+    .enable    (column_open_q | ~reset_n),
     .scan_en   (scan_en),
-    .gated_clk (taps_clk)
+    .gated_clk (column_clk)
   );
 
-  always_ff @(posedge taps_clk) begin
+  always_ff @(posedge column_clk) begin
     front_taps <= pix_data;
   end
 
@@ -114,7 +122,7 @@ module pixel_input
   end
 
   clock_gate u_frame_gate (
-    .clk       (clk),
+    .clk       (core_clk),
     .enable    (frame_open_q | ~reset_n),
     .scan_en   (scan_en),
     .gated_clk (frame_clk)
@@ -157,11 +165,14 @@ module pixel_input
   logic    short_line;
   logic    period_change;
   logic    frame_overrun;
+  logic    timing_wake;
+  logic    timing_gates_open;
 
   assign next_cfg = apply_match_q ? staged_cfg : active_cfg;
 
   line_timing u_line_timing (
     .clk              (clk),
+    .core_clk         (core_clk),
     .reset_n          (reset_n),
     .scan_en          (scan_en),
     .line_pin         (line_pin),
@@ -182,7 +193,9 @@ module pixel_input
     .read_frame_first (read_frame_first),
     .short_line       (short_line),
     .period_change    (period_change),
-    .frame_overrun    (frame_overrun)
+    .frame_overrun    (frame_overrun),
+    .core_wake        (timing_wake),
+    .core_gates_open  (timing_gates_open)
   );
 
   // ---------------------------------------------------------------------------
@@ -203,7 +216,7 @@ module pixel_input
   // ---------------------------------------------------------------------------
   logic [7:0] column_q;
 
-  always_ff @(posedge taps_clk) begin
+  always_ff @(posedge column_clk) begin
     if (!reset_n) begin
       run_q    <= 1'b0;
       column_q <= '0;
@@ -232,16 +245,19 @@ module pixel_input
 
   // Events come from a line mark or from a link decision of the exchange,
   // and a pulse lasts two more edges.
+  logic event_open_next;
   logic event_open_q;
   logic event_clk;
 
+  assign event_open_next = line_pin | line_start_q | link_decision | link_error_west | link_error_east
+                         | (|event_first_q) | (|event_held_q);
+
   always_ff @(posedge clk) begin
-    event_open_q <= line_pin | line_start_q | link_decision | link_error_west | link_error_east
-                  | (|event_first_q) | (|event_held_q);
+    event_open_q <= event_open_next;
   end
 
   clock_gate u_event_gate (
-    .clk       (clk),
+    .clk       (core_clk),
     .enable    (event_open_q | ~reset_n),
     .scan_en   (scan_en),
     .gated_clk (event_clk)
@@ -260,5 +276,17 @@ module pixel_input
   assign apply_pulse       = event_held_q[5];
   assign apply_pulse_early = event_now[5] | event_first_q[5];
   assign event_pulse = event_held_q[4:0];
+
+  // ---------------------------------------------------------------------------
+  // Root gate terms
+  // ---------------------------------------------------------------------------
+  // A line mark at the pins, registered or running sets front_valid one edge
+  // later.
+  assign core_wake = column_open_next | frame_pin | event_open_next | timing_wake
+                   | line_pin | line_start_q | run_q;
+
+  assign core_gates_open = column_open_q | frame_open_q | event_open_q | timing_gates_open
+                         | ~reset_n;
+  assign tap_needed      = 1'b0;
 
 endmodule

@@ -6,6 +6,7 @@ module result_output
   import ventoux_pkg::*;
 (
   input  logic        clk,
+  input  logic        core_clk,
   input  logic        reset_n,
   input  logic        scan_en,
 
@@ -30,7 +31,11 @@ module result_output
   output logic [1:0]  res_class,
   output logic        res_valid,
   output logic        res_sof,
-  output logic        res_sol
+  output logic        res_sol,
+
+  // root gate terms
+  output logic        core_wake,
+  output logic        core_gates_open
 );
 
   localparam int MARK_DELAY  = LATENCY_C - WINDOW_EDGE - 2;
@@ -48,17 +53,20 @@ module result_output
   // only while results or window words are in flight, a mark is pending or
   // an output is 1, and in reset.
   logic [RESULT_PAD:1] pad_valid;
+  logic                control_open_next;
   logic                control_open_q;
   logic                control_clk;
   logic                mark_busy_q;
 
+  assign control_open_next = cordic_valid_early | cordic_valid | (|pad_valid)
+                           | win_valid_early | win_valid | mark_busy_q | res_valid | res_sol;
+
   always_ff @(posedge clk) begin
-    control_open_q <= cordic_valid_early | cordic_valid | (|pad_valid)
-                    | win_valid_early | win_valid | mark_busy_q | res_valid | res_sol;
+    control_open_q <= control_open_next;
   end
 
   clock_gate u_control_gate (
-    .clk       (clk),
+    .clk       (core_clk),
     .enable    (control_open_q | ~reset_n),
     .scan_en   (scan_en),
     .gated_clk (control_clk)
@@ -81,7 +89,7 @@ module result_output
 
   // The pad data runs on a clock gated by the valid bits.
   clock_gate u_pad_gate (
-    .clk       (clk),
+    .clk       (core_clk),
     .enable    (pad_active),
     .scan_en   (scan_en),
     .gated_clk (pad_clk)
@@ -155,8 +163,12 @@ module result_output
     result_open_q <= pad_valid[RESULT_PAD-1];
   end
 
+  // The control term also leads the pad enable by one edge.
+  assign core_wake       = control_open_next | pad_valid[RESULT_PAD-1];
+  assign core_gates_open = control_open_q | result_open_q | ~reset_n | pad_active;
+
   clock_gate u_result_gate (
-    .clk       (clk),
+    .clk       (core_clk),
     .enable    (result_open_q | ~reset_n),
     .scan_en   (scan_en),
     .gated_clk (result_clk)

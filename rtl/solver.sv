@@ -6,6 +6,7 @@ module solver
   import ventoux_pkg::*;
 (
   input  logic        clk,
+  input  logic        core_clk,
   input  logic        reset_n,
   input  logic        scan_en,
   input  logic        class_valid_early,
@@ -17,7 +18,9 @@ module solver
   output logic        solved_valid,
   output logic        solved_valid_early,
   output logic [31:0] solved_word,
-  output logic [1:0]  solved_class
+  output logic [1:0]  solved_class,
+  output logic        core_wake,
+  output logic        core_gates_open
 );
 
   // Two quotient bits per divider stage, twelve in all
@@ -32,16 +35,19 @@ module solver
   logic                     valid_dividend;
   logic [DIVIDE_STAGES:1]   valid_divide;
 
+  logic valid_open_next;
   logic valid_open_q;
   logic valid_clk;
 
+  assign valid_open_next = class_valid_early | class_valid | valid_product | valid_numerator
+                         | valid_dividend | (|valid_divide) | solved_valid;
+
   always_ff @(posedge clk) begin
-    valid_open_q <= class_valid_early | class_valid | valid_product | valid_numerator
-                  | valid_dividend | (|valid_divide) | solved_valid;
+    valid_open_q <= valid_open_next;
   end
 
   clock_gate u_valid_gate (
-    .clk       (clk),
+    .clk       (core_clk),
     .enable    (valid_open_q | ~reset_n),
     .scan_en   (scan_en),
     .gated_clk (valid_clk)
@@ -72,22 +78,27 @@ module solver
   logic divide_clk;
   logic output_clk;
 
+  // The valid open term also leads every datapath enable by one edge.
+  assign core_wake       = valid_open_next;
+  assign core_gates_open = valid_open_q | ~reset_n | class_valid | valid_product | valid_numerator
+                         | valid_dividend | (|valid_divide);
+
   clock_gate gate_front (
-    .clk       (clk),
+    .clk       (core_clk),
     .enable    (class_valid | valid_product | valid_numerator),
     .scan_en   (scan_en),
     .gated_clk (front_clk)
   );
 
   clock_gate gate_divide (
-    .clk       (clk),
+    .clk       (core_clk),
     .enable    (valid_dividend | (|valid_divide[DIVIDE_STAGES-1:1])),
     .scan_en   (scan_en),
     .gated_clk (divide_clk)
   );
 
   clock_gate gate_output (
-    .clk       (clk),
+    .clk       (core_clk),
     .enable    (valid_divide[DIVIDE_STAGES]),
     .scan_en   (scan_en),
     .gated_clk (output_clk)

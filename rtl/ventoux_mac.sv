@@ -90,6 +90,70 @@ module ventoux_mac
   assign scan_out = 8'h00;
 
   // ---------------------------------------------------------------------------
+  // Root gate of the pixel clock
+  // ---------------------------------------------------------------------------
+  // core_clk feeds the clock gates of the pixel domain and nothing else. The
+  // pin registers, the open registers, the reset synchronizer and the other
+  // free registers stay on clk. The root passes edge E whenever a gate below
+  // it may pass E, because its open register takes the OR of every gate's
+  // open term one edge ahead.
+  logic core_clk;
+  logic root_open_next;
+  logic root_open_q;
+  logic root_enable;
+
+  logic input_wake;
+  logic check_wake;
+  logic solver_wake;
+  logic exchange_wake;
+  logic buffer_wake;
+  logic fill_wake;
+  logic cordic_wake;
+  logic result_wake;
+
+  assign root_open_next = input_wake | check_wake | solver_wake | exchange_wake
+                        | buffer_wake | fill_wake | cordic_wake | result_wake;
+
+  always_ff @(posedge clk) begin
+    root_open_q <= root_open_next;
+  end
+
+  assign root_enable = root_open_q | ~pixel_reset_n;
+
+  clock_gate u_root_gate (
+    .clk       (clk),
+    .enable    (root_enable),
+    .scan_en   (scan_en),
+    .gated_clk (core_clk)
+  );
+
+  // Every gate below the root must find it open.
+  logic input_gates_open;
+  logic check_gates_open;
+  logic classifier_gates_open;
+  logic solver_gates_open;
+  logic exchange_gates_open;
+  logic buffer_gates_open;
+  logic fill_gates_open;
+  logic cordic_gates_open;
+  logic result_gates_open;
+  logic tap_needed;
+  logic core_gates_open;
+
+  assign core_gates_open = input_gates_open | check_gates_open | classifier_gates_open
+                         | solver_gates_open | exchange_gates_open | buffer_gates_open
+                         | fill_gates_open | cordic_gates_open | result_gates_open;
+
+  // The check covers reset too. It waits for a known reset, which a
+  // four-state simulation only has once the synchronizer has filled.
+  always_ff @(posedge clk) begin
+    if (!scan_en && (pixel_reset_n == 1'b1 || pixel_reset_n == 1'b0)) begin
+      assert (root_enable || !(core_gates_open || tap_needed))
+        else $error("ventoux_mac: clock gate enabled below a closed root gate");
+    end
+  end
+
+  // ---------------------------------------------------------------------------
   // Registers
   // ---------------------------------------------------------------------------
   config_t     staged_cfg;
@@ -158,6 +222,7 @@ module ventoux_mac
 
   pixel_input u_pixel_input (
     .clk               (clk),
+    .core_clk          (core_clk),
     .reset_n           (pixel_reset_n),
     .scan_en           (scan_en),
     .pix_data          (pix_data),
@@ -186,7 +251,10 @@ module ventoux_mac
     .read_class_slot   (read_class_slot),
     .read_offset       (read_offset),
     .read_depth        (read_depth),
-    .read_frame_first  (read_frame_first)
+    .read_frame_first  (read_frame_first),
+    .core_wake         (input_wake),
+    .core_gates_open   (input_gates_open),
+    .tap_needed        (tap_needed)
   );
 
   // ---------------------------------------------------------------------------
@@ -212,6 +280,7 @@ module ventoux_mac
 
   consistency_check u_consistency_check (
     .clk              (clk),
+    .core_clk         (core_clk),
     .reset_n          (pixel_reset_n),
     .scan_en          (scan_en),
     .front_valid      (front_valid),
@@ -223,11 +292,14 @@ module ventoux_mac
     .check_ok_b       (check_ok_b),
     .check_ok_cross   (check_ok_cross),
     .check_a_first    (check_a_first),
-    .check_difference (check_difference)
+    .check_difference (check_difference),
+    .core_wake        (check_wake),
+    .core_gates_open  (check_gates_open)
   );
 
   classifier u_classifier (
     .clk              (clk),
+    .core_clk         (core_clk),
     .reset_n          (pixel_reset_n),
     .scan_en          (scan_en),
     .check_valid      (check_valid),
@@ -240,11 +312,13 @@ module ventoux_mac
     .class_valid      (class_valid),
     .class_code       (class_code),
     .class_mask       (class_mask),
-    .class_difference (class_difference)
+    .class_difference (class_difference),
+    .core_gates_open  (classifier_gates_open)
   );
 
   solver u_solver (
     .clk                (clk),
+    .core_clk           (core_clk),
     .reset_n            (pixel_reset_n),
     .scan_en            (scan_en),
     .class_valid_early  (check_valid),
@@ -256,7 +330,9 @@ module ventoux_mac
     .solved_valid       (solved_valid),
     .solved_valid_early (solved_valid_early),
     .solved_word        (solved_word),
-    .solved_class       (solved_class)
+    .solved_class       (solved_class),
+    .core_wake          (solver_wake),
+    .core_gates_open    (solver_gates_open)
   );
 
   // ---------------------------------------------------------------------------
@@ -267,6 +343,7 @@ module ventoux_mac
 
   edge_exchange u_edge_exchange (
     .clk                (clk),
+    .core_clk           (core_clk),
     .reset_n            (pixel_reset_n),
     .scan_en            (scan_en),
     .solved_valid       (solved_valid),
@@ -284,7 +361,9 @@ module ventoux_mac
     .halo_east          (halo_east),
     .link_error_west    (link_error_west),
     .link_error_east    (link_error_east),
-    .link_decision      (link_decision)
+    .link_decision      (link_decision),
+    .core_wake          (exchange_wake),
+    .core_gates_open    (exchange_gates_open)
   );
 
   // ---------------------------------------------------------------------------
@@ -300,6 +379,7 @@ module ventoux_mac
 
   line_buffer u_line_buffer (
     .clk                (clk),
+    .core_clk           (core_clk),
     .reset_n            (pixel_reset_n),
     .scan_en            (scan_en),
     .test_mode          (test_mode),
@@ -326,7 +406,9 @@ module ventoux_mac
     .win_words          (win_words),
     .win_class          (win_class),
     .win_first          (win_first),
-    .win_frame_first    (win_frame_first)
+    .win_frame_first    (win_frame_first),
+    .core_wake          (buffer_wake),
+    .core_gates_open    (buffer_gates_open)
   );
 
   // ---------------------------------------------------------------------------
@@ -341,6 +423,7 @@ module ventoux_mac
 
   fill u_fill (
     .clk              (clk),
+    .core_clk         (core_clk),
     .reset_n          (pixel_reset_n),
     .scan_en          (scan_en),
     .win_valid        (win_valid),
@@ -354,7 +437,9 @@ module ventoux_mac
     .fill_i           (fill_i),
     .fill_q           (fill_q),
     .fill_conf        (fill_conf),
-    .fill_class       (fill_class)
+    .fill_class       (fill_class),
+    .core_wake        (fill_wake),
+    .core_gates_open  (fill_gates_open)
   );
 
   // ---------------------------------------------------------------------------
@@ -369,6 +454,7 @@ module ventoux_mac
 
   cordic u_cordic (
     .clk                (clk),
+    .core_clk           (core_clk),
     .reset_n            (pixel_reset_n),
     .scan_en            (scan_en),
     .fill_valid         (fill_valid),
@@ -382,7 +468,9 @@ module ventoux_mac
     .cordic_phase       (cordic_phase),
     .cordic_amp         (cordic_amp),
     .cordic_conf        (cordic_conf),
-    .cordic_class       (cordic_class)
+    .cordic_class       (cordic_class),
+    .core_wake          (cordic_wake),
+    .core_gates_open    (cordic_gates_open)
   );
 
   // ---------------------------------------------------------------------------
@@ -390,6 +478,7 @@ module ventoux_mac
   // ---------------------------------------------------------------------------
   result_output u_result_output (
     .clk                (clk),
+    .core_clk           (core_clk),
     .reset_n            (pixel_reset_n),
     .scan_en            (scan_en),
     .win_valid          (win_valid),
@@ -408,7 +497,9 @@ module ventoux_mac
     .res_class          (res_class),
     .res_valid          (res_valid),
     .res_sof            (res_sof),
-    .res_sol            (res_sol)
+    .res_sol            (res_sol),
+    .core_wake          (result_wake),
+    .core_gates_open    (result_gates_open)
   );
 
 endmodule
