@@ -68,9 +68,9 @@ module pixel_input
   assign line_pin  = pix_sol && pix_valid;
   assign frame_pin = line_pin && pix_sof;
 
-  // The taps and the column run change only while a line can be accepted
-  // or runs, that is while the front-end copy, the active set or the staged
-  // set is enabled, and in reset.
+  // The column run changes only while a line can be accepted or runs, that
+  // is while the front-end copy, the active set or the staged set is
+  // enabled, and in reset.
   // The staged enable counts whether or not ARM is set, because ARM can
   // rise one cycle before a frame mark that loads the staged set, and a
   // staged write always comes at least four cycles before ARM.
@@ -94,7 +94,22 @@ module pixel_input
     .gated_clk (column_clk)
   );
 
-  always_ff @(posedge column_clk) begin
+  // The tap gate takes pix_valid straight from the pin, the one gate enable
+  // that is not registered, so column 0 loads in its own edge. Columns 1 to
+  // 159 load whatever pix_valid is, which line_start_q and run_q cover.
+  logic tap_enable;
+  logic tap_clk;
+
+  assign tap_enable = pix_valid | line_start_q | run_q;
+
+  clock_gate u_tap_gate (
+    .clk       (core_clk),
+    .enable    (tap_enable),
+    .scan_en   (scan_en),
+    .gated_clk (tap_clk)
+  );
+
+  always_ff @(posedge tap_clk) begin
     front_taps <= pix_data;
   end
 
@@ -280,13 +295,16 @@ module pixel_input
   // ---------------------------------------------------------------------------
   // Root gate terms
   // ---------------------------------------------------------------------------
-  // A line mark at the pins, registered or running sets front_valid one edge
-  // later.
+  // A line mark at the pins, registered or running sets front_valid and the
+  // tap hold one edge later.
   assign core_wake = column_open_next | frame_pin | event_open_next | timing_wake
                    | line_pin | line_start_q | run_q;
 
   assign core_gates_open = column_open_q | frame_open_q | event_open_q | timing_gates_open
                          | ~reset_n;
-  assign tap_needed      = 1'b0;
+
+  // The tap loads that an accepted line can use: column 0 while the column
+  // run may start, and the held columns.
+  assign tap_needed = (pix_valid & column_open_q) | line_start_q | run_q;
 
 endmodule
