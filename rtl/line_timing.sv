@@ -20,6 +20,7 @@ module line_timing
   // accepted line
   output logic       line_accept,
   output logic       frame_accept,
+  output logic       frame_receiving,
   output logic       write_start,
   output logic [2:0] write_slot,
   output logic [1:0] write_class_slot,
@@ -106,7 +107,8 @@ module line_timing
   assign cancel    = frame_short || line_short || (frame_accept && frame_late) ||
                      (row_accept && period_differs);
 
-  assign line_accept = frame_accept || row_accept;
+  assign line_accept     = frame_accept || row_accept;
+  assign frame_receiving = receiving_q;
 
   // ---------------------------------------------------------------------------
   // Schedule clock

@@ -69,8 +69,9 @@ module pixel_input
   assign frame_pin = line_pin && pix_sof;
 
   // The column run changes only while a line can be accepted or runs, that
-  // is while the front-end copy, the active set or the staged set is
-  // enabled, and in reset.
+  // is while a frame is being received or the active or staged set is
+  // enabled, and in reset. The front-end copy stays enabled after the last
+  // enabled frame, so it would hold the gate and the root open for good.
   // The staged enable counts whether or not ARM is set, because ARM can
   // rise one cycle before a frame mark that loads the staged set, and a
   // staged write always comes at least four cycles before ARM.
@@ -79,8 +80,9 @@ module pixel_input
   logic column_clk;
   logic run_q;
   logic may_accept;
+  logic frame_receiving;
 
-  assign may_accept       = front_cfg.enable | active_cfg.enable | staged_cfg.enable;
+  assign may_accept       = frame_receiving | active_cfg.enable | staged_cfg.enable;
   assign column_open_next = may_accept | run_q;
 
   always_ff @(posedge clk) begin
@@ -197,6 +199,7 @@ module pixel_input
     .frame_rows       (front_cfg.frame_rows),
     .line_accept      (line_accept),
     .frame_accept     (frame_accept),
+    .frame_receiving  (frame_receiving),
     .write_start      (write_start),
     .write_slot       (write_slot),
     .write_class_slot (write_class_slot),
