@@ -843,6 +843,13 @@ def axi_after_idle(case, cycle):
     case.write(cycle, REG_APPLY, 0x8000ABCD, strobe=0x1)
     case.read(cycle + 2, REG_APPLY)
 
+    # STATUS cleared and the read-only registers written, each read after
+    for address, data in ((REG_STATUS, 0xFFFFFFFF), (REG_LATENCY, 0x5A5A5A5A),
+                          (REG_FRAME_COUNT, 0xFFFF)):
+        cycle += IDLE
+        case.write(cycle, address, data)
+        case.read(cycle + 2, address)
+
     # AW and W apart, each order, read at the edge after the later channel
     cycle += IDLE
     case.split_write(cycle, cycle + 6, REG_CONF_FLOOR, 0x96)
@@ -956,7 +963,14 @@ def apply_after_idle(case, cycle, number):
 def run_idle_axi(fill_width):
     case = Case("idle_axi", fill_width, 11)
     cycle = axi_after_idle(case, 8)
-    apply_after_idle(case, cycle, 0)
+
+    # The accesses above meet disabled frames with pix_valid toggling, which
+    # the block only counts.
+    number = 0
+    for start in range(1001, cycle - 2 * LINE, 1500):
+        toggled_frame(case, start, case.mixed_rows(2))
+        number += 1
+    apply_after_idle(case, cycle, number)
     return case
 
 
@@ -1085,6 +1099,37 @@ def run_idle_reset(fill_width):
     starts = case.frame(first, LINE, case.mixed_rows(4), last)
     case.reads(even(starts[0] + 100), [REG_FRAME_COUNT, REG_APPLY])
 
+    cycle = case.reads(even(tail_end(starts) + 20), [REG_STATUS, REG_FRAME_COUNT, REG_APPLY])
+
+    # Each reset alone once every set is disabled and the block idles. An AXI
+    # reset first returns the sets to their disabled reset values.
+    low = even(cycle + IDLE)
+    first = axi_reset(low, low + 10)
+    cycle = case.read(first, REG_CTRL)
+    starts = toggled_frame(case, cycle + IDLE + 1, case.mixed_rows(2))
+
+    # AXI reset alone, write and read in the first accepted edge
+    low = even(starts[-1] + LINE + IDLE)
+    first = axi_reset(low, low + 20)
+    case.write(first, REG_CONF_FLOOR, 0x44)
+    case.read(first, REG_CONF_FLOOR)
+    cycle = case.reads(first + AXI_STEP, [REG_FRAME_COUNT, REG_STATUS, REG_CTRL])
+
+    # pixel reset alone, a disabled frame from the first accepted cycle
+    low = cycle + IDLE
+    first = pixel_reset(low, low + 30)
+    starts = toggled_frame(case, first, case.mixed_rows(2))
+    cycle = case.reads(even(starts[-1] + 100), [REG_FRAME_COUNT, REG_STATUS])
+
+    # shortest pixel reset at an odd cycle, a disabled frame from the first
+    # accepted cycle, and frame 1 enabled after it
+    low = even(cycle + IDLE) + 1
+    first = pixel_reset(low, low + 1)
+    starts = toggled_frame(case, first, case.mixed_rows(2))
+    enabled = sets["V"].copy()
+    enabled.conf_floor = 0x44
+    case.program(even(starts[0] + 40), config_writes(enabled) + [(REG_APPLY, ARM | 1)])
+    starts = toggled_frame(case, starts[-1] + IDLE, case.mixed_rows(4), config=enabled)
     case.reads(even(tail_end(starts) + 20), [REG_STATUS, REG_FRAME_COUNT, REG_APPLY])
     return case
 
@@ -1158,6 +1203,92 @@ def enable_after_idle(case, cycle, number):
     return cycle, number + 6
 
 
+def toggled_line(case, start, row, sof=False, config=None):
+    """A line and its blanking with pix_valid toggling every cycle: valid on even
+    columns, not on odd ones, whose data is still taken, and marks with pix_valid
+    0 in the blanking."""
+    half = case.half
+    for column in range(COLUMNS):
+        data = vm.pack_taps(row[half + column])
+        if column % 2:
+            case.stimulus.idle_pixel(start + column, data)
+        else:
+            case.stimulus.pixel(start + column, data, sof=int(sof and column == 0),
+                                sol=int(column == 0))
+    for offset in range(COLUMNS, LINE):
+        data = vm.pack_taps(row[half + offset - COLUMNS])
+        if offset % 2:
+            marks = (1, 1) if offset == COLUMNS + 5 else (0, int(offset == COLUMNS + 9))
+            case.stimulus.idle_pixel(start + offset, data, sof=marks[0], sol=marks[1])
+        else:
+            case.stimulus.pixel(start + offset, data)
+    if config is not None:
+        west_words, east_words = case.neighbour_words(row, config)
+        case.send_west(start, west_words)
+        case.send_east(start, east_words)
+
+
+def toggled_frame(case, start, rows, config=None, period=LINE):
+    starts = []
+    for index, row in enumerate(rows):
+        cycle = start + index * period
+        toggled_line(case, cycle, row, sof=index == 0, config=config)
+        starts.append(cycle)
+    return starts
+
+
+def toggle_after_idle(case, cycle, number):
+    on = Config(enable=1, frame_rows=4, conf_floor=70, pair_weight=0x2D1C,
+                thresholds=[48 + 5 * k for k in range(16)])
+    off = on.copy()
+    off.enable = 0
+
+    # frame N disabled, so that every set is disabled and the block idles
+    cycle = case.program(cycle, config_writes(off) + [(REG_APPLY, ARM | number)])
+    starts = toggled_frame(case, cycle + IDLE, case.mixed_rows(4))
+    number += 1
+
+    # disabled frames at odd and even cycles after long idles, one at an odd
+    # period, and marks with pix_valid 0 alone
+    start = starts[-1] + IDLE + 1
+    for period in (LINE + 1, LINE):
+        starts = toggled_frame(case, start, case.mixed_rows(3), period=period)
+        number += 1
+        start = starts[-1] + IDLE
+    for offset in range(4):
+        case.stimulus.idle_pixel(start + 3 * offset, 0, sof=1, sol=1)
+    cycle = case.reads(even(start + 100), [REG_FRAME_COUNT, REG_STATUS])
+
+    # enabled again at a frame start: the staged set and ARM are written from
+    # the idle state, the pix_sof follows the APPLY write by four cycles
+    cycle = case.program(even(cycle + IDLE), config_writes(on))
+    sof = case.write(cycle, REG_APPLY, ARM | number) - AXI_STEP + 4
+    starts = toggled_frame(case, sof, case.mixed_rows(4), config=on)
+    number += 1
+
+    # frame N + 5 disabled from row 1 of the enabled frame on, its tail rows
+    # leave in the disabled frame, and frame N + 6 is enabled from row 1 of
+    # frame N + 5 and starts at an odd cycle
+    case.program(starts[1] + 30, [(REG_CTRL, 0), (REG_APPLY, ARM | number)])
+    starts = toggled_frame(case, starts[-1] + LINE, case.mixed_rows(4))
+    number += 1
+    case.program(starts[1] + 30, [(REG_CTRL, 1), (REG_APPLY, ARM | number)])
+    starts = toggled_frame(case, starts[-1] + LINE + 1, case.mixed_rows(4), config=on, period=LINE)
+    number += 1
+
+    # an odd pix_sof four cycles after an APPLY write, again from the idle state
+    case.program(even(starts[1] + 30), [(REG_CTRL, 0), (REG_APPLY, ARM | number)])
+    starts = toggled_frame(case, starts[-1] + LINE, case.mixed_rows(4))
+    number += 1
+    cycle = case.program(even(tail_end(starts) + IDLE), [(REG_CTRL, 1)])
+    sof = case.write(cycle, REG_APPLY, ARM | number) - AXI_STEP + 5
+    starts = toggled_frame(case, sof, case.mixed_rows(4), config=on)
+    number += 1
+    cycle = case.reads(even(tail_end(starts) + 20),
+                       [REG_STATUS, REG_FRAME_COUNT, REG_APPLY, REG_CTRL])
+    return cycle, number
+
+
 def run_idle_frames(fill_width):
     case = Case("idle_frames", fill_width, 14)
 
@@ -1165,7 +1296,9 @@ def run_idle_frames(fill_width):
     # but their own. The halo steps then change it only in their last frame.
     cycle, number = enable_after_idle(case, 8, 0)
     case.generator.seed(13)
-    halo_after_idle(case, cycle, number)
+    cycle = halo_after_idle(case, cycle, number)
+    case.generator.seed(15)
+    toggle_after_idle(case, even(cycle + IDLE), number + 4)
     return case
 
 
