@@ -1286,6 +1286,18 @@ def toggle_after_idle(case, cycle, number):
     number += 1
     cycle = case.reads(even(tail_end(starts) + 20),
                        [REG_STATUS, REG_FRAME_COUNT, REG_APPLY, REG_CTRL])
+
+    # A frame at a line period of 2,100, disabled from the next frame on,
+    # which starts before the second tail row. That row is read out after the
+    # line gap count has stopped, so the read-out alone keeps the clock running.
+    period = 2100
+    starts = case.frame(cycle + IDLE, period, case.mixed_rows(4), on)
+    number += 1
+    case.program(even(starts[1] + 30), [(REG_CTRL, 0), (REG_APPLY, ARM | number)])
+    toggled_frame(case, starts[-1] + period + 100, case.mixed_rows(2))
+    number += 1
+    cycle = case.reads(even(tail_end(starts, period) + 20),
+                       [REG_STATUS, REG_FRAME_COUNT, REG_APPLY, REG_CTRL])
     return cycle, number
 
 
