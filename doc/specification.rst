@@ -746,7 +746,8 @@ interface.
 The modes are ``func`` and ``shift``. In ``shift``, ``scan_en`` and
 ``test_mode`` are 1, both clocks run at 40 ns from the tester, the SRAMs
 are disabled and ``reset_sync`` is bypassed. Every clock gate has a test
-enable on ``scan_en``, so every gate is open during scan shift.
+enable on ``scan_en``, the root and tap gates included, so every gate is
+open during scan shift.
 
 Scan is full, in eight chains on ``scan_in[7:0]`` and ``scan_out[7:0]``.
 Every chain holds flops of one clock domain only, and the pixel-domain
@@ -764,62 +765,108 @@ scan ports exist in the RTL, with ``scan_out`` tied low there.
 Registers that hold their value for most cycles run on gated clocks, so
 that an idle block clocks little more than the exchange pins and the
 registers that watch the pixel port. Every gate is a ``clock_gate``
-(sg13g2_slgcp_1, latch based). The datapath gates take their enable from
-the valid bits of their stage group. Every other gate takes it from an
-open register of the gate's own clock, placed beside the gate, whose input
-is one edge ahead of every change of the registers behind the gate, so no
-logic path crosses the die to a gate enable. A gate passes edge
-E when its open register was set at edge E - 1. The gates are listed in
-this table.
+(sg13g2_slgcp_1, latch based). The ``clk`` tree is split at its root. One
+root gate is placed at the root of ``clk``, after the root delay chain, and
+its output ``core_clk`` feeds every other ``clk`` gate and nothing else. The
+rest of the ``clk`` tree, the free branch, feeds the registers that must run
+while the block is disabled. ``aclk`` is not split.
 
-====================  =====  =====  ====================================  ==========================================
-Gate                  Clock  Flops  Registers                             Open one edge ahead of
-====================  =====  =====  ====================================  ==========================================
-datapath (13 gates)   clk    4,202  consistency check, classifier,        the valid bits of the stage group
-                                    solver, line-buffer capture and
-                                    window, class store rows, fill,
-                                    CORDIC, result pad
-staged                aclk   245    staged set                            a staged write accepted
-active                aclk   245    active set                            the transfer pulse (a ``clk`` register
-                                                                          one cycle ahead of it)
-frame                 clk    261    front-end copy, frame count           a frame mark at the pins
-taps                  clk    105    tap input register, column run        an enabled front-end copy, active set or
-                                                                          staged set, a running line
-schedule              clk    77     line period, rows, slots, tail rows,  a line mark at the pins or registered,
-                                    registered row starts                 a pending tail row
-gap                   clk    13     line gap count                        a line mark, a gap below its limit once a
-                                                                          line has been accepted
-event                 clk    12     event pulses                          a line mark, a link decision or error, a
-                                                                          pulse in progress
-halo                  clk    192    west and east halo words              row positions 1 to 3 and 158 to 161
-border                clk    32     west border word                      a solved word after an empty cycle
-exchange row          clk    14     row position, END flags, link checks  a solved word next edge, a row in
-                                                                          progress
-valid                 clk    36     valid bits of the solver (10), fill   the stage before the unit, any valid bit
-                                    (18, with its address count) and      of the unit
-                                    CORDIC (8)
-timer row             clk    66     row registers of both read timers     the line buffer's registered row start
-                                                                          (its own open register)
-write                 clk    40     SRAM write address and data           a solved word next edge, halo phase 3 to 8
-burst                 clk    28     burst select and class slot           a busy timer at 1
-line-buffer control   clk    79     column, halo phase, write enables,    a row start, a busy timer, a read or its
-                                    timers, read address and pipeline,    two pipeline stages, a solved word this or
-                                    window marks and class, floor copies  next edge, halo phase not 0
-result                clk    38     result data outputs                   the pad stage before the last
-result control        clk    20     pad valid bits, row marks,            a CORDIC result next edge or in the pad,
-                                    ``res_valid``, ``res_sol``,           a window word next edge, a pending mark,
-                                    ``res_sof``                           ``res_valid`` or ``res_sol`` at 1
-====================  =====  =====  ====================================  ==========================================
+The datapath gates take their enable from the valid bits of their stage
+group. Every other gate takes it from an open register of the gate's own
+clock, placed beside the gate, whose input is one edge ahead of every change
+of the registers behind the gate, so no logic path crosses the die to a gate
+enable. A gate passes edge E when its open register was set at edge E - 1.
+The tap gate is the one exception and is described below. The gates are
+listed in this table, with the flop counts of the synthesized netlist.
 
-Every new gate but halo, border, timer row, write and burst also opens
-for every edge of its domain's reset, as described below. Of the 5,964
-registers, 180 on ``clk`` and 79 on ``aclk`` stay on the free clocks.
+====================  ==========  =====  ====================================  ==========================================
+Gate                  Clock       Flops  Registers                             Open one edge ahead of
+====================  ==========  =====  ====================================  ==========================================
+root                  clk         0      the 31 gates below it                 any gate below it, as described below
+datapath (13 gates)   core_clk    4,202  consistency check, classifier,        the valid bits of the stage group
+                                         solver, line-buffer capture and
+                                         window, class store rows, fill,
+                                         CORDIC, result pad
+staged                aclk        245    staged set                            a staged write accepted
+active                aclk        245    active set                            the transfer pulse (a ``clk`` register
+                                                                               one cycle ahead of it)
+frame                 core_clk    261    front-end copy, frame count           a frame mark at the pins
+tap                   core_clk    96     tap input register                    none (``pix_valid`` at the pin, a
+                                                                               registered line mark, a running line)
+column                core_clk    9      column run                            a frame being received, an enabled active
+                                                                               or staged set, a running line
+schedule              core_clk    77     line period, rows, slots, tail rows,  a line mark at the pins or registered,
+                                         registered row starts                 a pending tail row
+gap                   core_clk    13     line gap count                        a line mark, a gap below its limit once a
+                                                                               line has been accepted
+event                 core_clk    12     event pulses                          a line mark, a link decision or error, a
+                                                                               pulse in progress
+halo                  core_clk    192    west and east halo words              row positions 1 to 3 and 158 to 161
+border                core_clk    32     west border word                      a solved word after an empty cycle
+exchange row          core_clk    14     row position, END flags, link checks  a solved word next edge, a row in
+                                                                               progress
+valid                 core_clk    36     valid bits of the solver (10), fill   the stage before the unit, any valid bit
+                                         (18, with its address count) and      of the unit
+                                         CORDIC (8)
+timer row             core_clk    66     row registers of both read timers     the line buffer's registered row start
+                                                                               (its own open register)
+write                 core_clk    40     SRAM write address and data           a solved word next edge, halo phase 3 to 8
+burst                 core_clk    28     burst select and class slot           a busy timer at 1
+line-buffer control   core_clk    79     column, halo phase, write enables,    a row start, a busy timer, a read or its
+                                         timers, read address and pipeline,    two pipeline stages, a solved word this or
+                                         window marks and class, floor copies  next edge, halo phase not 0
+result                core_clk    38     result data outputs                   the pad stage before the last
+result control        core_clk    20     pad valid bits, row marks,            a CORDIC result next edge or in the pad,
+                                         ``res_valid``, ``res_sol``,           a window word next edge, a pending mark,
+                                         ``res_sof``                           ``res_valid`` or ``res_sol`` at 1
+====================  ==========  =====  ====================================  ==========================================
 
-The exchange pin registers (``xw_in_q``, ``xe_in_q``, ``xw_out_q``,
-``xe_out_q``) stay on the free clock, as do the line marks at the pins, the
-open registers themselves, the line buffer's row-start copy and slots, the
-AXI channel, APPLY and STATUS registers, and the reset synchronizers. No gate
-enable depends on an exchange pin. The SRAM clocks are not gated.
+Every gate but halo, border, timer row, write, burst and tap also opens
+for every edge of its domain's reset, the root gate included, as described
+below. Of the 5,965 registers, 181 on ``clk`` and 79 on ``aclk`` stay on the
+free clocks. The ``clk`` registers of the free branch are listed in this
+table.
+
+========================  =====  ===============================================
+Registers                 Flops  Content and reason
+========================  =====  ===============================================
+exchange pin registers    132    ``xw_in_q``, ``xe_in_q``, ``xw_out_q`` and
+                                 ``xe_out_q``, driven and captured at the pins
+                                 and balanced as one group
+open registers            18     of the 16 gates on ``core_clk``, of the root
+                                 gate and of the active gate, which sample
+                                 their terms in every edge
+line marks, APPLY match   3      a mark or an ARM write can come in any cycle
+pixel reset synchronizer  2      runs while the domain is in reset
+row-start copy and slots  22     line buffer registers (12 and 10) that load in
+                                 the cycle that the line timing or the solver
+                                 gives
+datapath valid bits       4      consistency check (3) and classifier (1), which
+                                 change only while the root is open
+========================  =====  ===============================================
+
+The SRAM clocks stay on the free branch and are not gated. No gate enable
+depends on an exchange pin.
+
+The open register of the root gate takes the OR of the open-register inputs
+of every gate below it, the terms that set the valid bits of the datapath
+gates one edge later, the line mark at the pins, the registered line mark
+and the column run, and the column gate's term for a line that may be
+accepted (a frame being received, or an enabled active or staged set). The
+root therefore passes every edge that a gate below it may pass. It stays
+open while the block is enabled, because a frame mark and its column 0 can
+come in any cycle. It closes once every set is disabled, the last frame's
+tail rows have left and the line gap count has reached its limit, at most
+4,095 cycles after the last accepted line. From then on it opens only for
+the two edges after each line mark.
+
+The tap gate takes ``pix_valid`` from the pin through no more than the
+input's own buffer, so the tap register loads column 0 in the edge that
+samples it. The path stays inside the north band. Columns 1 to 159 are
+taken whatever ``pix_valid`` is (section 3.3), so the enable also holds the
+registered line mark and the column run. While no line can be accepted the
+root gate is closed and the tap register does not load, whatever
+``pix_valid`` does.
 
 Registers behind a gate that reset through their D input need the gate
 open in every reset edge, so the enable of such a gate is its open
@@ -829,7 +876,7 @@ form of the reset, and the synchronizer's first register may feed nothing
 but its second. The latch of the gate takes the reset in the low half of
 the cycle before the first reset edge, so the gate passes every reset
 edge, a reset of a single edge included, and stays open for the whole
-reset.
+reset. The root gate takes the same term.
 
 Three changes come with the gates. A staged write accepted at ``aclk``
 edge t is written into the staged set at edge t + 1 from the held address,
@@ -841,7 +888,10 @@ after the line timing, and the timers count one cycle less, so the burst,
 the window and the latency keep their cycles. The active set's copy relies
 on the transfer pulse rising one ``clk`` edge after the frame mark is
 registered, and an assertion in the register file fails any transfer pulse
-that finds the active clock closed.
+that finds the active clock closed. A second assertion, in the top level,
+fails any ``clk`` edge at which a gate below the root is enabled, or the
+tap register must load for a line that may be accepted, while the root
+gate's enable is 0.
 
 
 12 Floorplan
