@@ -37,4 +37,5 @@ run    commit     stage       WNS (ns)  TNS (ns)  hold WNS  overflow    DRC    a
 009c   c7129f2    sign-off    +0.817    0         +0.138    none        0      1,103,337    crossings fail; 4.32 mW
 010    5e755f4    sign-off    +0.616    0         +0.136    none        0      1,117,977    release 1.1; 59.6 mW
 011    5e755f4    sign-off    +0.616    0         +0.136    none        0      1,117,977    release 1.1, clean checkout
+012    1477794    synthesis   n/a       n/a       n/a       n/a         n/a    959,940      root and tap gates, RTL runs
 =====  =========  ==========  ========  ========  ========  ==========  =====  ===========  ==========================
