@@ -379,6 +379,8 @@ proc size_late_branches {} {
         set pins [lmap pin [tree_sinks $root] {
             expr {[dict exists $registers [get_full_name $pin]] ? $pin : [continue]}
         }]
+        # The root gate of the pixel clock drives gates only
+        if {![llength $pins]} continue
         set clock [lindex [clock_arrival [lindex $pins 0] slow] 0]
         set limit [expr {[dict get $means $clock] + [setting CLOCK_SPREAD]}]
         lassign [latest_pin $pins slow] latest arrival
