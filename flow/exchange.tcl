@@ -208,8 +208,8 @@ proc build_exchange_tree {target tolerance} {
         set ys [lmap inst $west_group { lindex [$inst getLocation] 1 }]
         set west [new_cell [setting EXCHANGE_LEAF_BUFFER] exchange_clock_leaf_w_$index]
         set east [new_cell [setting EXCHANGE_LEAF_BUFFER] exchange_clock_leaf_e_$index]
-        set west_net [odb::dbNet_create $block exchange_clock_leaf_w_$index]
-        set east_net [odb::dbNet_create $block exchange_clock_leaf_e_$index]
+        set west_net [odb::dbNet_create $block exchange_net_leaf_w_$index]
+        set east_net [odb::dbNet_create $block exchange_net_leaf_e_$index]
         [$west findITerm X] connect $west_net
         [$east findITerm X] connect $east_net
         foreach inst $west_group { [$inst findITerm CLK] connect $west_net }
@@ -229,8 +229,8 @@ proc build_exchange_tree {target tolerance} {
         set to   [expr {($index + 1) * $leaf_count / $mid_count - 1}]
         set west [new_cell [setting EXCHANGE_MID_BUFFER] exchange_clock_mid_w_$index]
         set east [new_cell [setting EXCHANGE_MID_BUFFER] exchange_clock_mid_e_$index]
-        set west_net [odb::dbNet_create $block exchange_clock_mid_w_$index]
-        set east_net [odb::dbNet_create $block exchange_clock_mid_e_$index]
+        set west_net [odb::dbNet_create $block exchange_net_mid_w_$index]
+        set east_net [odb::dbNet_create $block exchange_net_mid_e_$index]
         [$west findITerm X] connect $west_net
         [$east findITerm X] connect $east_net
         set ys {}
@@ -261,11 +261,11 @@ proc build_exchange_tree {target tolerance} {
     }
     foreach side {w e} position {0 1} {
         set driver [lindex [dict get $drivers side] $position]
-        set net [odb::dbNet_create $block exchange_clock_side_$side]
+        set net [odb::dbNet_create $block exchange_net_side_$side]
         [$driver findITerm X] connect $net
         foreach mid [dict get $mids $side] { [$mid findITerm A] connect $net }
         set repeater [lindex [dict get $drivers repeater] $position]
-        set net [odb::dbNet_create $block exchange_clock_trunk_$side]
+        set net [odb::dbNet_create $block exchange_net_trunk_$side]
         [$repeater findITerm X] connect $net
         [$driver findITerm A] connect $net
     }
@@ -277,14 +277,14 @@ proc build_exchange_tree {target tolerance} {
     $branch setOrient [row_orient $band_row]
     $branch setLocation $x $band_row
     $branch setPlacementStatus FIRM
-    set net [odb::dbNet_create $block exchange_clock_branch]
+    set net [odb::dbNet_create $block exchange_net_branch]
     [$branch findITerm X] connect $net
     foreach repeater [dict get $drivers repeater] { [$repeater findITerm A] connect $net }
     lappend cells $branch
 
     # Tap on the port's net, and the head net into the branch buffer
     set tap [new_cell [setting SRAM_CLOCK_DRIVER] exchange_clock_tap]
-    set head [odb::dbNet_create $block exchange_clock_head]
+    set head [odb::dbNet_create $block exchange_net_head]
     [$tap findITerm X] connect $head
     [$branch findITerm A] connect $head
     set source [net_driver $clock_net]
@@ -314,7 +314,7 @@ proc exchange_twin_nets {} {
     set pairs {}
     foreach net [$block getNets] {
         set name [$net getName]
-        if {![regexp {^(exchange_clock_[a-z]+)_w(.*)$} $name -> stem rest]} continue
+        if {![regexp {^(exchange_net_[a-z]+)_w(.*)$} $name -> stem rest]} continue
         lappend pairs [list $name ${stem}_e$rest]
     }
     return $pairs
@@ -334,7 +334,7 @@ proc match_exchange_routes {} {
         set layers [expr {[regexp {_(trunk|side)_} [lindex $pair 0]] ? $upper : ""}]
         match_net_routes $layers $tolerance $pair
     }
-    match_net_routes $upper $tolerance exchange_clock_branch
+    match_net_routes $upper $tolerance exchange_net_branch
     puts "Exchange branch: [llength [exchange_twin_nets]] twin nets routed alike"
 }
 
