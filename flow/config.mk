@@ -93,9 +93,10 @@ export PLACE_DENSITY     := 0.60
 # Largest transition of data nets at the slow corner, in ns, held by every
 # repair from placement on; the Liberty allows 2.51
 export DATA_MAX_TRANSITION  := 0.60
-# Farthest a port buffer may sit from its pin, in um; port nets of up to
-# 170 um kept the Liberty views within 1% of the block
-export PORT_BUFFER_DISTANCE := 200
+# Farthest a port buffer may sit from its pin, in um. A Liberty view carries
+# the port's own net only as a pin capacitance, and a 165 um net put the
+# fast setup arc of s_axi_araddr[6] 2.1 ps (7%) off the block at 29 ps.
+export PORT_BUFFER_DISTANCE := 40
 # The exchange registers stand in two columns this far inside the core's
 # west and east edges, which leaves room for the port buffers and the
 # antenna diodes beside the pins
