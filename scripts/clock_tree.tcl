@@ -211,6 +211,47 @@ run_check clock_tree {
         note [format "exchange flops %.3f to %.3f ns, mean %.3f, spread %.3f ns" $minimum $maximum $mean \
             [expr {$maximum - $minimum}]]
     }
+
+    # --------------------------------------------------------------------------
+    # Free and gated branches of clk
+    # --------------------------------------------------------------------------
+
+    # Sinks below the root gate, through buffers, delay cells and gates
+    set block [ord::get_db_block]
+    set root [$block findInst [optional_setting ROOT_GATE u_root_gate.u_cell]]
+    if {$root ne "NULL" && [dict exists $arrival clk]} {
+        set nets [list [[$root findITerm GCLK] getNet]]
+        set gated {}
+        for {set index 0} {$index < [llength $nets]} {incr index} {
+            foreach iterm [[lindex $nets $index] getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set inst [$iterm getInst]
+                set output NULL
+                foreach other [$inst getITerms] {
+                    if {[$other isOutputSignal]} { set output [$other getNet] }
+                }
+                if {[regexp {^sg13g2_(buf|dly|slgcp|inv)} [[$inst getMaster] getName]] && $output ne "NULL"} {
+                    lappend nets $output
+                } else {
+                    dict set gated "[$inst getName]/[[$iterm getMTerm] getName]" 1
+                }
+            }
+        }
+        set branches {free {} gated {}}
+        dict for {name value} [dict get $arrival clk] {
+            if {[lsearch -exact $sram_pins $name] >= 0} continue
+            set iterm [sta::sta_to_db_pin [get_pins $name]]
+            set branch [expr {[dict exists $gated "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+                ? "gated" : "free"}]
+            dict lappend branches $branch $value
+        }
+        dict for {branch values} $branches {
+            if {![llength $values]} continue
+            lassign [spread $values] minimum maximum mean
+            note [format "clk %s branch: %d flops from %.3f to %.3f ns, mean %.3f" $branch [llength $values] \
+                $minimum $maximum $mean]
+        }
+    }
     # --------------------------------------------------------------------------
     # Earliest and latest sinks
     # --------------------------------------------------------------------------
