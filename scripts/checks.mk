@@ -28,7 +28,7 @@ LIBERTY_CORNERS ?= slow typical fast
 OPENROAD_RUN    = $(OPENROAD) -no_init -no_splash -exit -threads $(CHECK_THREADS)
 STA_RUN         = $(STA) -no_init -no_splash -exit -threads $(CHECK_THREADS)
 
-.PHONY: check-floorplan check-floorplan-selftest check-clock check-clock-signoff check-clock-selftest report-sram-pins report-gate-enables \
+.PHONY: check-floorplan check-floorplan-selftest check-clock check-clock-signoff check-clock-selftest report-sram-pins report-gate-enables report-liberty-paths \
         check-exchange check-abutted check-liberty
 
 # ------------------------------------------------------------------------------
@@ -156,6 +156,17 @@ check-abutted:
 # ------------------------------------------------------------------------------
 # Liberty views against the routed block
 # ------------------------------------------------------------------------------
+
+# The hold path of s_axi_araddr[2] and the setup path of s_axi_wstrb[0] at
+# the slow corner, in the model writer's session (with the timer's defaults
+# and with the models' settings) and in the Liberty check's netlist session
+report-liberty-paths: $(BUILD)/views_func.sdc
+	@mkdir -p $(CHECKS)
+	CORNERS=slow SDC_FILE=$(BUILD)/views_func.sdc \
+	$(PNR_RUN) scripts/liberty_paths_view.tcl > $(CHECKS)/liberty_paths.view.log 2>&1
+	CHECK_CORNER=slow CHECK_NETLIST=$(FINAL_NETLIST) CHECK_SPEF=$(FINAL_SPEF) \
+	$(STA_RUN) scripts/liberty_paths_netlist.tcl > $(CHECKS)/liberty_paths.netlist.log 2>&1
+	grep -v -E '^\[(INFO|WARNING)' $(CHECKS)/liberty_paths.view.log $(CHECKS)/liberty_paths.netlist.log
 
 check-liberty:
 	@mkdir -p $(CHECKS)
