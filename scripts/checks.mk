@@ -28,7 +28,7 @@ LIBERTY_CORNERS ?= slow typical fast
 OPENROAD_RUN    = $(OPENROAD) -no_init -no_splash -exit -threads $(CHECK_THREADS)
 STA_RUN         = $(STA) -no_init -no_splash -exit -threads $(CHECK_THREADS)
 
-.PHONY: check-floorplan check-floorplan-selftest check-clock check-clock-signoff check-clock-selftest report-sram-pins report-gate-enables report-liberty-paths \
+.PHONY: check-floorplan check-floorplan-selftest check-clock check-clock-signoff check-clock-selftest report-sram-pins report-gate-enables report-liberty-paths report-data-slew \
         check-exchange check-abutted check-liberty
 
 # ------------------------------------------------------------------------------
@@ -167,6 +167,14 @@ report-liberty-paths: $(BUILD)/views_func.sdc
 	CHECK_CORNER=slow CHECK_NETLIST=$(FINAL_NETLIST) CHECK_SPEF=$(FINAL_SPEF) \
 	$(STA_RUN) scripts/liberty_paths_netlist.tcl > $(CHECKS)/liberty_paths.netlist.log 2>&1
 	grep -v -E '^\[(INFO|WARNING)' $(CHECKS)/liberty_paths.view.log $(CHECKS)/liberty_paths.netlist.log
+
+# Worst input transition of the routed block at the slow corner against the
+# flow's data transition limit, on the flow's extraction
+report-data-slew:
+	@mkdir -p $(CHECKS)
+	CHECK_CORNER=slow CHECK_NETLIST=$(FINAL_NETLIST) CHECK_SPEF=$(FINAL_SPEF) \
+	$(STA_RUN) scripts/data_slew.tcl > $(CHECKS)/data_slew.log 2>&1 || status=1; \
+	grep -v -E '^\[(INFO|WARNING)|^Warning' $(CHECKS)/data_slew.log; exit $${status:-0}
 
 check-liberty:
 	@mkdir -p $(CHECKS)
