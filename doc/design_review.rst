@@ -16,7 +16,11 @@ Rows R1 to R10 come from the first review and S1 to S6 from the second.
 Rows G1 to G6 come from the review of the clock gates of release 1.1
 (specification section 11.1), which worked the plan's gates edge by edge
 through resets, the apply transfer, AXI reads, halo columns, enables and
-scan.
+scan. Rows C1 to C3 come from the review of the root gate, the tap gate and
+the mirrored exchange branch of release 1.2 (specification sections 11.1
+and 13), which worked disabling and enabling, AXI accesses and resets
+while disabled, scan shift, ``pix_valid`` toggling, and both branches of
+the pixel clock in the insertion window.
 
 ====  ==============================================  ===========  ==========================================  ============================
 ID    Failing case                                    Severity     Fix                                         Covered by
@@ -122,4 +126,22 @@ G6    The active set's copy holds only while the      medium       An assertion 
       transfer pulse rises one clk edge after the                  transfer pulse that finds the active clock  +test=idle_axi (ARM
       frame mark is registered; the plan did not say               closed.                                     cleared at each edge)
       so.
+C1    The proposal opened the tap gate on             high         The tap gate's enable is ``pix_valid`` at   +test=classes,
+      ``pix_valid`` alone. Columns 1 to 159 are                    the pin, the registered line mark or the    +test=idle_frames
+      taken whatever ``pix_valid`` is, so with                     column run.                                 (toggling every cycle)
+      ``pix_valid`` toggling in a line the register
+      keeps column 0 and the front end solves it as
+      column 1.
+C2    The free branch reaches the open registers      power        Taken as planned for release 1.2: the free  make power-split and
+      beside their gates, the exchange flops and the               branch keeps the open registers, and the    make power-modes
+      SRAM pins, so it may run nearly as far as the                saving is measured on the layout. Run 013c  (run 013c)
+      release 1.1 trunk, and the disabled mode could               put the disabled tree at 1.27 mW (release
+      save little more than the gates' clock pins.                 1.1: 1.80 mW) and the disabled mode at
+                                                                   2.58 mW, within its 3.0 mW.
+C3    With the tap gate's enable from the pin, the    medium       The root's open term holds the column       assertion in ventoux_mac
+      root must already be open at column 0 of an                  gate's term for a line that may be          on every +test run,
+      enabled frame; the root term did not say so,                 accepted (a frame being received, an        +test=idle_frames
+      and an assertion on the raw ``pix_valid``                    enabled active or staged set). The          (enable at a frame start)
+      fails on a disabled frame with pixels.                       assertion checks only tap loads that an
+                                                                   accepted line could use.
 ====  ==============================================  ===========  ==========================================  ============================

@@ -81,26 +81,40 @@ sees the block's insertion delay behind its clock pins.
 
 The insertion delay of each clock at each corner, from the clock pin to
 every register and SRAM clock pin, is given in this table in ns. It was
-measured in run 010 on the sign-off's parasitics, without derates and with
-no driving cell on the clock pins. The ten SRAM clock pins are the earliest
-clk sinks, 0.20 ns ahead of the flops' mean at the slow corner. Gated
-registers are balanced with the free ones, so the figures hold for every
-register whether its gate is open or not.
+measured in run 013c, the build of release 1.2, on the sign-off's
+parasitics, without derates and with no driving cell on the clock pins.
+The ten SRAM clock pins are the earliest clk sinks, 0.18 ns ahead of the
+flops' mean at the slow corner. The clk tree is split at its root into a
+free branch and a branch behind the root gate (specification section
+11.1); both are balanced on one mean, and gated registers are balanced
+with the free ones, so the figures hold for every register whether its
+gates are open or not.
 
 =====  =======  =====  =====  =====  =====
 Clock  Corner   Min    Mean   Max    Skew
 =====  =======  =====  =====  =====  =====
-clk    slow     2.305  2.514  2.580  0.275
-clk    typical  1.450  1.591  1.638  0.188
-clk    fast     0.973  1.069  1.109  0.136
-aclk   slow     2.500  2.525  2.544  0.044
-aclk   typical  1.575  1.599  1.611  0.035
-aclk   fast     1.066  1.079  1.087  0.021
+clk    slow     2.309  2.495  2.575  0.266
+clk    typical  1.458  1.578  1.635  0.177
+clk    fast     0.979  1.053  1.099  0.120
+aclk   slow     2.481  2.510  2.528  0.047
+aclk   typical  1.567  1.593  1.606  0.039
+aclk   fast     1.059  1.073  1.082  0.023
 =====  =======  =====  =====  =====  =====
 
-The clock pins' input capacitance is 2.8 to 2.9 fF on ``clk`` and 3.4 to
-3.7 fF on ``aclk`` in the Liberty models of run 010, depending on the
-corner (release 1.0: 4.1 fF and 3.3 to 3.5 fF).
+The two branches of clk and the exchange registers are given in this
+table, in ns, from the same run.
+
+=======  ======================  ======================  ====================
+Corner   Free branch, 181 flops  Gated branch, 5,215     Exchange flops, 132
+=======  ======================  ======================  ====================
+slow     2.484 to 2.527          2.397 to 2.575          2.484 to 2.498
+typical  1.559 to 1.578          1.509 to 1.635          1.565 to 1.574
+fast     1.051 to 1.068          1.001 to 1.099          1.063 to 1.068
+=======  ======================  ======================  ====================
+
+The clock pins' input capacitance is 3.1 to 3.3 fF on ``clk`` and 3.3 to
+3.5 fF on ``aclk`` in the Liberty models of run 013c, depending on the
+corner (release 1.1: 2.8 to 2.9 fF and 3.4 to 3.7 fF).
 
 Skew between the ``clk`` pins of two neighbors adds to the exchange paths
 in one direction and takes from them in the other. The two-instance run of
@@ -392,27 +406,27 @@ the functional file, one with the setup delay of ``pix_data[5]`` raised by
 0.1 ns and one with ``res_sol`` misspelled in its setup delay. The check
 must fail on both, on that port.
 
-In run 010 every port of both modes agreed with the block's constraints
-to 1.1 ps, and the two broken copies failed as intended. The file written
-on the sign-off's layout agreed with the sign-off's report as this table
-shows, in ps (hand-off less sign-off, functional mode). The shift mode
-gave the same figures within 0.1 ps for setup, but 0.0 ps at the AXI
-outputs, whose worst paths there run from ``aresetn``.
+In run 013c, the build of release 1.2, every port of both modes agreed
+with the block's constraints to 0.1 ps, and the two broken copies failed
+as intended. The file written on the sign-off's layout agreed with the
+sign-off's report as this table shows, in ps (hand-off less sign-off,
+functional mode). The shift mode gave the same figures within 0.1 ps,
+but 0.0 ps for the setup of the AXI outputs and the resets.
 
 ==============  ===========  ==========
 Group           Setup, slow  Hold, fast
 ==============  ===========  ==========
-``pix_*``       +1.3         +0.1
-resets          +1.3         +0.1
-``res_*``       +0.9         +0.5
-``xw_in``       +1.3         +0.1
-``xe_in``       +1.3         +0.0
-``xw_out``      +0.9         +0.5
-``xe_out``      +0.8         +0.5
-AXI inputs      +3.0         +2.3
-AXI outputs     -0.7         -1.5
-``scan_in``     +1.3         +2.2
-``scan_out``    +0.9         +0.6
+``pix_*``       +2.4         +0.8
+resets          +2.4         +1.2
+``res_*``       -0.1         -0.1
+``xw_in``       +2.4         +0.7
+``xe_in``       +2.4         +0.7
+``xw_out``      -0.1         -0.1
+``xe_out``      -0.2         -0.1
+AXI inputs      +2.7         +1.2
+AXI outputs     -0.5         -0.5
+``scan_in``     +2.4         +1.1
+``scan_out``    -0.2         -0.1
 ==============  ===========  ==========
 
 
@@ -570,8 +584,8 @@ of the views and passes only when the check fails on exactly that link.
 ==================
 
 This table lists the figures of the finished block that the chip depends
-on, with their targets. Every figure comes from run 010, the build of
-release 1.1 (commit 5e755f4), from the sign-off command or from the
+on, with their targets. Every figure comes from run 013c, the build of
+release 1.2 (tag ``v1.2``), from the sign-off command or from the
 project's own check named in the last column.
 
 ==========================================  =======================  ================================  ==================
@@ -579,22 +593,22 @@ Figure                                      Target                   Measured   
 ==========================================  =======================  ================================  ==================
 pixel latency D                             3L + 40 cycles or less   2L + 216 cycles, on every result  testbench
 480-row strip at L = 176                    under 95,899 cycles      85,031 cycles (0.621 ms)          sign-off
-clk insertion delay, slow corner            2.2 to 2.7 ns, every     2.305 to 2.580 ns                 clock check
+clk insertion delay, slow corner            2.2 to 2.7 ns, every     2.309 to 2.575 ns                 clock check
                                             sink 50 ps inside
-aclk insertion delay, slow corner           as clk                   2.500 to 2.544 ns                 clock check
-clock skew, clk and aclk, slow corner       0.6 ns or less           0.275 ns and 0.044 ns             clock check
-exchange flops' spread, slow and fast                                43 ps and 22 ps                   clock check
-exchange links, setup at slow               0 ns or more             4.333 ns (netlists),              two-instance check
-                                                                     4.403 ns (models)
-exchange links, hold at fast                0 ns or more             0.400 ns (netlists),              two-instance check
-                                                                     0.491 ns (models)
-exchange links, hold at slow                0 ns or more             1.141 ns (netlists),              two-instance check
-                                                                     1.357 ns (models)
-Liberty port timing against the routed      within 3%                716 of 718 at each corner         Liberty check
+aclk insertion delay, slow corner           as clk                   2.481 to 2.528 ns                 clock check
+clock skew, clk and aclk, slow corner       0.6 ns or less           0.266 ns and 0.047 ns             clock check
+exchange flops' spread, slow and fast       about 30 ps              14 ps and 6 ps                    clock check
+exchange links, setup at slow               0 ns or more             4.316 ns (netlists),              two-instance check
+                                                                     4.437 ns (models)
+exchange links, hold at fast                0 ns or more             0.608 ns (netlists),              two-instance check
+                                                                     0.691 ns (models)
+exchange links, hold at slow                0 ns or more             1.565 ns (netlists),              two-instance check
+                                                                     1.774 ns (models)
+Liberty port timing against the routed      within 3%                718 of 718 at each corner         Liberty check
 block
-static IR drop per rail, block share        1.5% or less             0.064%, worse rail                sign-off
-                                                                     (0.77 mV)
-power, workload, typical corner                                      59.6 mW                           sign-off
+static IR drop per rail, block share        1.5% or less             0.068%, worse rail                sign-off
+                                                                     (0.81 mV)
+power, workload, typical corner                                      60.4 mW                           sign-off
 ==========================================  =======================  ================================  ==================
 
 The exchange-link figures are the worst of both links in both directions,
@@ -602,19 +616,29 @@ from the routed netlists with their parasitics and from the Liberty
 models (section 8). The clock pins' capacitances and the supply pins are
 given in sections 2 and 6.
 
+Every arc of the Liberty models lies within 3% of the routed block's own
+timing at the three corners. The largest errors are 0.07, 0.10 and 0.14
+of the 3% allowed at slow, typical and fast, and no arc needs the 0.3 ps
+floor near zero. The models are written with each input of a gate timed
+alone, as the chip's timer times it, and with the port buffers within
+40 um of their pins, since a model carries a port's own net as a lumped
+pin capacitance.
+
 
 9.1 Power by operating mode
 ---------------------------
 
 Most of the block's power goes to its clock trees and the clock pins of its
-registers, so it depends mainly on which clock gates are open. The 32
+registers, so it depends mainly on which clock gates are open. The 34
 clock gates (specification section 11.1) pass the clock only while their
 registers can change: pixels, results or halo words in flight, a register
-write, a frame mark, or a reset. Of the 5,964 registers, 259 run on the
-free clocks, among them the 132 exchange pin registers, and the tap input
-register runs while any configuration is enabled. These registers and the
-clock trees set a floor of about 3 to 4 mW when the block idles, which
-only stopping clk and aclk at chip level removes.
+write, a frame mark, or a reset. The root gate of clk closes while the
+block is disabled, and with it every clk gate below it; the tap input
+register clocks only for a line that may be accepted. Of the 5,965
+registers, 260 run on the free clocks, among them the 132 exchange pin
+registers. These registers and the free branches of the clock trees set a
+floor of about 2.6 mW when the block is disabled, which only stopping clk
+and aclk at chip level removes.
 
 The modes measured are listed in this table. In each of them clk runs at
 137 MHz and aclk at 68.5 MHz, and ``scan_en`` and ``test_mode`` are 0.
@@ -636,39 +660,44 @@ reset              running      ``rst_n`` and ``aresetn`` held low
 =================  ===========  ===========================================
 
 The power of each mode at the typical corner (1.20 V, 25 C) is given in this
-table, with the targets of release 1.1. "Gates open" is the share of clk
-edges that the clock gates pass, averaged over the 32 gates. The clock tree share counts the clock
-buffers and the clock gates, and the SRAM share counts the five SRAMs.
+table, with the idle targets. "Gates open" is the share of the edges at
+its clock input that a clock gate passes, averaged over the 34 gates; a
+gate behind the closed root sees no edge and counts as closed. The clock
+tree share counts the clock buffers and the clock gates, and the SRAM
+share counts the five SRAMs.
 
 =================  ==========  =====  ========  =========  =======  ==========  =====  ======  ===========
-Mode               Gates open  Total  Internal  Switching  Leakage  Clock tree  SRAMs  Target  Release 1.0
+Mode               Gates open  Total  Internal  Switching  Leakage  Clock tree  SRAMs  Target  Release 1.1
                    (%)         (mW)   (mW)      (mW)       (uW)     (%)         (%)    (mW)    (mW)
 =================  ==========  =====  ========  =========  =======  ==========  =====  ======  ===========
-workload           62.9        61.13  50.72     10.40      8.6      17.1        28.2           68.14
-blanking           5.8         4.14   3.21      0.93       8.6      51.6        0.0    4.0     12.96
-disabled           0.0         3.17   2.39      0.77       8.7      58.9        0.0    3.0     12.96
-disabled, pixels   0.1         3.44   2.63      0.80       8.7      54.3        0.0    3.5     13.51
-reset              43.8        11.09  9.06      2.02       8.7      40.4        0.0            12.94
+workload           64.8        61.95  51.25     10.69      8.8      17.9        27.8           61.13
+blanking           8.4         3.77   2.82      0.94       8.7      61.6        0.0    4.0     4.14
+disabled           0.0         2.58   2.05      0.53       8.9      49.3        0.0    3.0     3.17
+disabled, pixels   11.8        2.86   2.29      0.56       8.9      45.1        0.0    3.5     3.44
+reset              44.1        10.68  8.65      2.02       8.8      43.3        0.0            11.09
 =================  ==========  =====  ========  =========  =======  ==========  =====  ======  ===========
 
-Blanking and disabled miss their targets by 0.14 and 0.17 mW. In blanking
-the tap register clocks, because a frame mark and its column 0 can come in
-any cycle while the block is enabled. In every mode the exchange pin
-registers and the tree trunk that brings both clocks to the insertion
-window run. In reset every gate in front of registers that reset is open
-for the whole reset.
+Every idle target is met. In blanking the root gate stays open, because a
+frame mark and its column 0 can come in any cycle while the block is
+enabled, and the clock tree below it runs. In the disabled modes the free
+branch of clk, the aclk tree, the exchange pin registers and the gates'
+open registers run; in the disabled mode the clock tree draws 1.27 mW
+(1.80 mW in release 1.1) and the exchange pin registers 0.80 mW. In reset
+every gate in front of registers that reset is open for the whole reset.
 
 A vertical blanking interval starts with the frame's two tail rows, which
 leave within 2L + 376 cycles of the last row's ``pix_sol`` at about the
 workload's power. The rest of the interval draws the blanking figure.
-Pixels arriving at a disabled block add 0.27 mW, in the line marks and
-the gates' open registers that watch them.
+Pixels arriving at a disabled block add 0.28 mW: 0.15 mW in the tap
+input register, whose gate passes only the edges after each line mark
+there, and the rest in the input logic, the line marks and the gates'
+open registers that watch the pins.
 
 Each figure comes from a zero-delay simulation of the routed netlist with the
 kit's cell models (``make power-modes``). The testbench's own cases drive the
 block, and the simulation fails on any mismatch of the testbench up to the end
 of the window. The dump covers every cell pin over a window of 3,520 cycles
-(20 line periods), and the timing session annotates 100% of the 118,841 pins
+(20 line periods), and the timing session annotates 100% of the 118,941 pins
 from it. Power is computed with the functional constraints, the typical
 Liberty models and the routed parasitics at the typical corner. Glitches are
 not counted. The SRAM figures rest on the kit's typical Liberty model of the
@@ -677,9 +706,9 @@ gives a clock edge no power while the SRAM's ports are disabled, so the idle
 modes show only the SRAMs' leakage (0.8 uW). The clock sources, the drivers
 of the inputs and the chip's grid are outside these figures.
 
-The figures are those of run 010 (``make power-modes``). Its workload window
-gives 61.13 mW, 2.6% above the 59.55 mW that sign-off measured on the same
-build over the whole workload run, which also holds the configuration, the
+The figures are those of run 013c (``make power-modes``). Its workload
+window gives 61.95 mW, 2.6% above the 60.37 mW that sign-off measured on the
+same build over the whole workload run, which also holds the configuration, the
 pipeline fill and the tail rows at lower activity. Windows of rows 40, 200
 and 400 of an earlier build read between 1.9% and 2.6% above that build's
 sign-off figure.

@@ -753,8 +753,8 @@ Scan is full, in eight chains on ``scan_in[7:0]`` and ``scan_out[7:0]``.
 Every chain holds flops of one clock domain only, and the pixel-domain
 chains differ in length by at most 10%. Chains 0 to 6 hold the ``clk``
 flops and chain 7 the ``aclk`` flops, a split that follows from the flop
-counts of the two domains. In release 1.1 the seven ``clk`` chains hold
-770 or 771 flops each and chain 7 holds 569, 5,964 scan flops in all (the
+counts of the two domains. In release 1.2 the seven ``clk`` chains hold
+770 or 771 flops each and chain 7 holds 569, 5,965 scan flops in all (the
 first placed run had 5,933). Flops are swapped to scan flops before the floorplan sizes the
 outline and stitched by location after the first global placement. The
 scan ports exist in the RTL, with ``scan_out`` tied low there.
@@ -998,6 +998,10 @@ would have been 58 to 70% full. As placed, a channel of 78.49 um offers
 
 The north band spans the width and holds the pixel input, the front end,
 the register file at its west end and the exchange registers at both ends.
+Each exchange bit's input and output registers stand in the row level with
+its two pins, in two columns that start 12 um inside the core's edge, the
+input register nearer the edge. The east registers are the west ones
+mirrored about the die's vertical center line, cell for cell.
 The window, the weights and the adder trees occupy the column east of the
 SRAMs. The dividers, the CORDIC and the result registers occupy the south
 band, with the result pins under the CORDIC. Placement, pins and macros
@@ -1036,7 +1040,7 @@ TopMetal2 is left to the chip.
 12.5 Pictures
 -------------
 
-The placed block and the global-route congestion of release 1.1 are shown
+The placed block and the global-route congestion of release 1.2 are shown
 below. The congestion map marks the gcells whose demand exceeds their
 adjusted capacity, by how far; the crowded places are the mouth of the
 channel between S2 and S3 and the strip along the west edge of the SRAM
@@ -1045,13 +1049,13 @@ column.
 .. figure:: images/placed.png
    :width: 60%
 
-   Placed block, run 010 (release 1.1): the SRAM column on the west edge,
+   Placed block, run 013c (release 1.2): the SRAM column on the west edge,
    the north band with the pixel input, register file and line timing.
 
 .. figure:: images/congestion.png
    :width: 50%
 
-   Global-route congestion, run 010 (release 1.1).
+   Global-route congestion, run 013c (release 1.2).
 
 
 13 Clock tree
@@ -1073,7 +1077,17 @@ exchange flops (132)            one group balanced within about 30 ps
 
 The insertion delay matches the frame assembler and the depth engine at
 chip level. The natural tree is shorter, so a delay stage at the root, near
-the clock pins, makes up the difference. The margin covers what moves the
+the clock pins, makes up the difference. It stands ahead of every split of
+the tree, where it switches the fewest cells: behind it the ``clk`` tree
+divides into the free branch, the root gate and the tap of the exchange
+branch (section 11.1). The free branch feeds the registers that run while
+the block is disabled and the ten SRAM clock pins; the root gate feeds the
+other 31 ``clk`` gates and, below them, every other ``clk`` register. Both
+branches are balanced on the same mean, so the window holds for every
+register whether the root gate is open or not. In release 1.2, on
+sign-off's parasitics at the slow corner, the free branch's 181 flops
+arrive from 2.484 to 2.527 ns and the gated branch's 5,215 from 2.397 to
+2.575 ns. The margin covers what moves the
 sinks after hand-over: an ECO, the chip's own extraction, or a rebuild on
 another machine, which moved the latest flops by 0.07 ns in one case.
 
@@ -1084,9 +1098,10 @@ that the 260 SRAM inputs would need with balanced clocks, and it adds to
 the slack of the read path, whose SRAM access takes 5.3 ns from its clock.
 The SRAM clock lead is limited by the window. The flops spread about
 0.18 ns, so the SRAM pins and the latest flops both stay 0.05 ns inside
-the 0.5 ns window only with a lead of about 0.22 ns or less. At 0.20 ns the SRAM inputs still
-hold by 0.15 ns at the fast corner after hold repair, and the read path
-keeps 1.1 ns of slack at the slow corner (release 1.1).
+the 0.5 ns window only with a lead of about 0.22 ns or less. In release 1.2
+the lead is 0.18 ns on sign-off's parasitics; the SRAM inputs hold by
+0.13 ns at the fast corner after hold repair, and the read path keeps
+1.06 ns of slack at the slow corner.
 
 Two clock gates serve registers along the whole SRAM column (the capture
 and window registers of the line buffer), and their branches arrive up to
@@ -1096,6 +1111,20 @@ driver, which is sized so that the middle of its registers' arrivals
 meets the clock's mean. The tree is trimmed once more on the extracted
 wires of the routed block, by swapping root, branch, feed and delay cells
 in place.
+
+The exchange flops hang on a branch of their own, built as two mirrored
+halves so that they match by construction. A tap on the ``clk`` port's
+net, behind the root delay chain, feeds delay cells and a branch buffer on
+the die's vertical center line in the north band. The branch buffer drives
+one net to a repeater in each half, and each half continues through a side
+driver, three mid buffers and eleven leaf buffers, each leaf driving the
+six flops of three rows. Every cell of the east half is the mirror image of
+its west twin, with the same cell, load and placement, and every pair of
+twin nets is routed to equal length, the branch, trunk and side nets on
+Metal4 and Metal5. The delay cells set the branch's mean on the other
+registers' mean, and the later trims swap only those cells and the tap and
+branch buffers, never one half alone. In release 1.2 the 132 flops spread 14 ps at
+the slow corner and 6 ps at the fast corner on sign-off's parasitics.
 
 With equal clock arrival at the launching and capturing flops, the hold
 slack of an exchange link between two abutted instances is about +0.03 ns

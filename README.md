@@ -13,121 +13,112 @@ columns with its neighbours over flop-to-flop links on its west and east edges.
 
 ![Routed layout](doc/images/routed.png)
 
-The picture is the routed block of run 010: the SRAM column on the west edge,
-the pixel input, AXI4-Lite and scan pins on the north edge, the exchange pins
-at matched heights on the west and east edges, and the results on the south
-edge.
+The picture is the routed block of run 013c, the build of release 1.2: the
+SRAM column on the west edge, the pixel input, AXI4-Lite and scan pins on
+the north edge, the exchange pins and their registers at matched heights on
+the west and east edges, and the results on the south edge.
 
 ## Status
 
-This is **release 1.1** of the block, commit 5e755f4 (tag `v1.1`). The
-sign-off command passes it: `signoff run --release` on the release build
-and `make signoff` from a clean checkout of that commit both gave `SIGNOFF
-PASS` (30 checks, both modes, slow, typical and fast corners; runs 010 and
-011). It is **not signed off in full**, because three items of the
-project's own checks stand open in `signoff/pending`: two idle power
-targets of this release, two arcs of the Liberty check, and the spread of
-the exchange registers (see below). Every other own check of `make
-signoff` passed. Release 1.0 is commit b83656c (tag `v1.0`) and rebuilds
-from it (run 008).
+This is **release 1.2** of the block (tag `v1.2`). Its figures come from
+run 013c, built from an empty build folder, and `signoff run --record` on
+that build gave `SIGNOFF PASS` (record "Runs 013 and 014: release 1.2"). Every own check of
+`make signoff` passed on it, and no item is pending, so the project has no
+`signoff/pending` file.
+Release 1.1 is commit 5e755f4 (tag `v1.1`) and release 1.0 is commit
+b83656c (tag `v1.0`); both rebuild from their commits (same record, section "Earlier
+releases").
 
-Release 1.1 cuts the block's power while it idles. In release 1.0 the 13
-datapath clock gates closed between frames, but 1,731 registers outside them
-and their clock trees still drew 12.96 mW when the block was enabled but
-idle, disabled or in reset (run 009 has the split). Release 1.1 adds 19
-clock gates, each with its enable registered beside it (and the domain's
-reset, where its registers reset), over the register
-sets, the front end, the exchange halo, the line buffer's and the results'
-control and the valid bits, and keeps the exchange pin registers on the free
-clock (specification section 11.1). The pins, the outline and the pixel
-latency are unchanged. With the gates came three fixes of the closure:
-the line buffer registers its row start beside its timers, which removes
-release 1.0's worst setup path, the flow keeps data nets to a transition of
-0.60 ns, and every stage estimates vias with the technology LEF's
-resistance.
+Release 1.2 closes what release 1.1 left open:
 
-The targets of this release against their figures, from run 010
-(`make power-modes` on the release build, typical corner), are given in
-this table.
+- **Idle power, by the clock tree.** The `clk` tree is split at its root:
+  a free branch feeds the registers that must run while the block is
+  disabled (the 132 exchange registers, the gates' open registers, the line
+  marks and the reset synchronizer), and a root gate, with its enable
+  registered beside it, feeds the 31 other `clk` gates and closes while the
+  block is disabled. The tap input register has a gate of its own, opened
+  by `pix_valid` at the pin, the registered line mark or the running line
+  (specification section 11.1). Blanking fell from 4.14 to 3.77 mW and a
+  disabled block from 3.17 to 2.58 mW.
+- **Exchange registers within 30 ps.** Each exchange bit's two registers
+  stand in the row of its pins, and their clock is a branch of its own
+  built as two mirrored halves, cell for cell and routed alike
+  (specification section 13). Their spread at the slow corner fell from 43
+  to 14 ps.
+- **Liberty views within 3%.** The router's timer, when writing the models,
+  took two inputs of a gate that carry one signal as switching together;
+  the models are now written with each input timed alone. A port buffer
+  165 um from its pin put one fast arc 7.3% off, and port buffers now stand
+  within 40 um. All 718 arcs lie within 3% at the three corners.
+- **ECO hold repair to its margin.** The router's hold repair padded every
+  endpoint to about 0.14 ns; the ECO now repairs only those below its own
+  margin of 0.115 ns, which cut its hold buffers from 531 to 74.
 
-| target of release 1.1 | limit | release 1.0 | release 1.1 | state |
+The pins, the outline, the pin-order file and the pixel latency are
+unchanged.
+
+The targets of release 1.2 against their figures, from run 013c, are given
+in this table.
+
+| target | limit | release 1.1 (run 010) | release 1.2 (run 013c) | state |
 |---|---|---|---|---|
-| workload power, sign-off's figure | 63.1 mW | 66.4 mW | 59.55 mW | met |
-| blanking (enabled, no frame) | 4.0 mW | 12.96 mW | 4.14 mW | missed, pending |
-| disabled | 3.0 mW | 12.96 mW | 3.17 mW | missed, pending |
-| disabled, pixels arriving | 3.5 mW | 13.51 mW | 3.44 mW | met |
-| reset | reported | 12.94 mW | 11.09 mW | gates stay open through reset |
+| workload power, sign-off's figure | 63.1 mW | 59.55 mW | 60.37 mW | met |
+| blanking (enabled, no frame), `make power-modes` | 4.0 mW | 4.14 mW | 3.77 mW | met |
+| disabled | 3.0 mW | 3.17 mW | 2.58 mW | met |
+| disabled, pixels arriving | 3.5 mW | 3.44 mW | 2.86 mW | met |
+| reset | reported | 11.09 mW | 10.68 mW | gates stay open through reset |
+| Liberty views against the routed block, three corners | within 3% | 716 of 718 | 718 of 718 | met |
+| exchange registers' spread, slow corner | about 30 ps | 43 ps | 14 ps (6 ps at fast) | met |
+| ECO hold buffers | only below the margin | 490 + 41 | 74 | met |
 
-The two idle targets were missed in three builds that each gated more (run
-009: blanking 4.83, 4.15 and 4.32 mW, disabled 5.18, 3.29 and 3.20 mW).
-What remains is set by the requirements and the interface: the 132 exchange
-pin registers must run on the free clock (about 1.0 mW with their leaf
-buffers), the tap input register must clock while the block is enabled,
-because a frame mark and its column 0 can come in any cycle (about 0.9 mW
-with its subtree, in blanking only), and the tree trunk that brings both
-clocks to the 2.2 ns insertion window and to the 32 gates runs in every
-mode. The reset mode draws 11.09 mW because every gate in front of registers
-that reset takes the domain's reset as an enable and stays open for the
-whole reset; passing only the first reset edge would need the
-synchronizer's first stage, which may feed nothing but its second.
-
-The targets of the specification against the measured figures of run 010
+The targets of the specification against the measured figures of run 013c
 are given below.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| pixel clock, slow corner, 5% OCV, 0.22 ns uncertainty | 7.299 ns | setup slack +0.616 ns | sign-off |
-| hold, fast corner, 50 ps uncertainty | >= 0 | +0.136 ns | sign-off |
-| scan shift, 25 MHz | 40 ns | setup +22.06 ns, hold +0.136 ns | sign-off |
-| clock insertion delay, every sink incl. 10 SRAM pins | 2.2 to 2.7 ns, 50 ps inside both ends | clk 2.305 to 2.580 ns, aclk 2.500 to 2.544 ns (105 and 120 ps inside) | own clock check on sign-off's parasitics |
-| clock skew | 0.6 ns | clk 0.275 ns, aclk 0.044 ns | own clock check |
+| pixel clock, slow corner, 5% OCV, 0.22 ns uncertainty | 7.299 ns | setup slack +0.591 ns | sign-off |
+| hold, fast corner, 50 ps uncertainty | >= 0, +0.1 ns kept | +0.115 ns | sign-off |
+| scan shift, 25 MHz | 40 ns | setup +21.93 ns, hold +0.115 ns | sign-off |
+| clock insertion delay, every sink incl. 10 SRAM pins | 2.2 to 2.7 ns, 50 ps inside both ends | clk 2.309 to 2.575 ns, aclk 2.481 to 2.528 ns (109 and 125 ps inside) | own clock check on sign-off's parasitics |
+| both branches of clk in the window | as above | free 2.484 to 2.527 ns, gated 2.397 to 2.575 ns | own clock check |
+| clock skew | 0.6 ns | clk 0.266 ns, aclk 0.047 ns | own clock check |
 | input and output budgets (pix 3.65, res 2.9, exchange 2.55, AXI 7.3 ns) | met | met | sign-off |
-| exchange pins flop to pin, no logic | none | 66 outputs and 66 inputs, buffers only, a diode on each input | own exchange check |
-| two abutted instances, exchange links | setup and hold met | hold +0.400 ns (netlists), +0.491 ns (models) at fast; setup +4.333 ns at slow | own abutted check |
-| Liberty views against the routed block | within 3% | 716 of 718 arcs within 3% at each corner; 2 AXI input arcs 3.6 to 5.8% pessimistic (missed, below) | own Liberty check |
-| static IR drop | 1.5% per rail, the block's share of 3% | 0.064% (0.77 mV), worst rail | sign-off |
+| exchange pins flop to pin, no logic | none | 66 outputs and 66 inputs, buffers only | own exchange check |
+| two abutted instances, exchange links | setup and hold met | hold +0.608 ns (netlists), +0.691 ns (models) at fast; setup +4.316 ns at slow | own abutted check |
+| tap gate enable from `pix_valid` | met at slow and fast | setup +1.650 / +2.748 ns, hold +1.085 / +0.355 ns | own gate-enable report |
+| data transition | 0.60 ns | 0.592 ns worst input pin | own transition report |
+| static IR drop | 1.5% per rail, the block's share of 3% | 0.068% (0.81 mV), worst rail | sign-off |
 | throughput, one 480-row strip at L = 176 | < 95,899 cycles (0.7 ms) | 85,031 cycles (0.621 ms) | bench workload |
 | pixel latency, fixed, every instance | <= 3L + 40 | 2L + 216, checked on every result | bench, all runs |
 | outline | height 1.25 x width, 53% start | 1279.68 x 1599.60 um, unchanged | floorplan check, sign-off goal |
-| standard cells (planned about 31,000, bar 93,000) | | 25,706 synthesized | sign-off |
-| coverage, lines and branches | 90% / 90% | 99.68% / 97.55%, with one listed exclusion | sign-off |
+| standard cells (planned about 31,000, bar 93,000) | | 25,623 synthesized | sign-off |
+| coverage, lines and branches | 90% / 90% | 99.68% / 97.25%, with one listed exclusion | sign-off |
 | mutants caught | 26 of 30 / 14 of 20 in control | 28 of 30 / 17 of 20 | sign-off |
 | DRC, LVS, antennas, routing | clean | clean (kit's main DRC rules) | sign-off |
 
 Known misses and weaknesses, left as they are:
 
-- Blanking draws 4.14 mW against the release's target of 4.0 mW, and a
-  disabled block 3.17 mW against 3.0 mW, after three builds that each
-  gated more (run 009). The limits are described above; both stand as
-  pending.
-- The Liberty check, without its former 10 ps floor, fails two arcs of 718
-  at each corner: the hold of `s_axi_araddr[2]` (view 1.177 ns against
-  1.113 ns in the block at the slow corner, 5.8%) and the setup of
-  `s_axi_wstrb[0]` (-0.598 ns against -0.629 ns, 4.8%). Both views are
-  pessimistic, so the chip's timer pads more than needed. The block's own
-  timer, reading the same parasitics with the kit's Liberty instead of the
-  platform's copy, gives 1.164 ns for the first, 1.1% from the view; a
-  model written by the open timer from the netlist was further off (7
-  arcs). Release 1.0 had every arc within 3%. This stands as pending.
-- The exchange registers spread 43 ps at the slow corner (22 ps at the
-  fast one, where the links' hold is judged), against the plan's "about
-  30 ps" and release 1.0's 30 ps. The balance of their leaf buffers by
-  swaps cannot move a whole side by less than one cell size; the links
-  hold by +0.400 ns between two instances.
-- The ECO still adds about 530 hold buffers (509 in release 1.0). Estimating
-  vias with the LEF's resistance in every stage did not lower the count on
-  the gated design: the repair also pads endpoints that already meet the
-  margin (run 010).
-- The SRAM clock pins lead the flops' mean by 0.20 ns, against the plan's
+- The reset mode draws 10.68 mW, because every gate in front of registers
+  that reset takes the domain's reset as an enable and stays open for the
+  whole reset; passing only the first reset edge would need the
+  synchronizer's first stage, which may feed nothing but its second.
+- The tree stage's hold repair still pads endpoints to the router's reserve
+  (696 buffers in run 013c); only the ECO's repair was held to its margin.
+- The models read the exchange links' hold about 0.08 ns better than the
+  routed netlists at the fast corner (+0.691 against +0.608 ns), as in
+  release 1.1; the two-instance check judges both.
+- The exchange inputs take delay cells as their port buffers, placed by the
+  hold repair; the exchange check accepts them as buffers.
+- The SRAM clock pins lead the flops' mean by 0.18 ns, against the plan's
   0.3 to 0.4 ns, because a larger lead does not fit the window with the
   flops' spread.
-- Five mutants of the draw survive, and no legal input reaches any of
-  them. Three are new with the gates: the two read timers swapped, which is
-  symmetric; the border word's gate opened on every solved word, which only
-  costs power; and one term of the CORDIC's valid gate inverted, which the
-  other valid bits cover because the fill sends its words in runs of 160.
-  Two are from release 1.0: a term of the fill's clock-gate enable and a
-  redundant line-start term.
+- Five mutants of sign-off's draw survive (run 013c), and the bench
+  cannot tell any of them from the design: the two read timers swapped
+  (`timer_next_q` inverted), which is symmetric; the line buffer's control
+  gate held open (`control_open_q` stuck at 1) and its write gate opened
+  in every halo phase, which only cost power; a term of the fill's
+  clock-gate enable (`valid_pipe[7]`), which the other valid bits cover;
+  and a redundant line-start term of the frame check.
 - The CORDIC is exactly as specified, with 4 guard bits, so its phase error
   grows at small amplitude: at most 2.6 LSB of a 2^-16 turn above an
   amplitude of 2,048, 36.7 LSB between 64 and 127, and up to 805 LSB
@@ -169,10 +160,12 @@ run of the placed constraints and the floorplan rule check, and prints
 | `make bench` | the testbench's runs on the RTL |
 | `make place`, `make cts route eco finish` | the flow by stages |
 | `make views` | GDS, LEF with antenna figures, Liberty at slow, typical and fast, netlist, SPEF, SDC of each mode, pin order |
-| `make power-modes` | power of the routed block in workload, blanking, disabled and reset, against the targets of release 1.1 |
+| `make power-modes` | power of the routed block in workload, blanking, disabled and reset, against the idle targets |
 | `make power-split` | power of each mode by unit, clock gate, register group and clock-tree level |
 | `make report-gate-enables` | setup and hold slack at every clock-gate enable |
 | `make report-sram-pins` | setup and hold slack at the SRAM pins |
+| `make report-data-slew` | worst input transition of the routed block against the flow's 0.60 ns |
+| `make report-liberty-paths` | the two AXI input paths of the Liberty check, in the model writer's and the check's sessions |
 | `python3 model/gen_cases.py` | regenerates the bench cases from the reference model |
 
 Build output goes to `build/`. The tools that run each step, and their
