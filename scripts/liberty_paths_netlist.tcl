@@ -25,7 +25,11 @@ set_load 0.010 [all_outputs]
 set_input_delay 0.0 -clock aclk [get_ports {s_axi_araddr[2] s_axi_wstrb[0]}]
 
 puts "=== check session, routed netlist"
-report_checks -from [get_ports {s_axi_araddr[2]}] -path_delay min \
+report_checks -rise_from [get_ports {s_axi_araddr[2]}] -path_delay min \
     -fields {slew capacitance input_pins fanout} -digits 4
-report_checks -from [get_ports {s_axi_wstrb[0]}] -path_delay max \
+report_checks -fall_from [get_ports {s_axi_araddr[2]}] -path_delay min \
+    -fields {slew capacitance input_pins fanout} -digits 4
+report_checks -rise_from [get_ports {s_axi_wstrb[0]}] -path_delay max \
+    -fields {slew capacitance input_pins fanout} -digits 4
+report_checks -fall_from [get_ports {s_axi_wstrb[0]}] -path_delay max \
     -fields {slew capacitance input_pins fanout} -digits 4

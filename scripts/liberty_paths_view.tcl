@@ -16,9 +16,13 @@ unset_timing_derate
 
 proc print_paths {title} {
     puts "=== $title"
-    report_checks -from [get_ports {s_axi_araddr[2]}] -path_delay min \
+    report_checks -rise_from [get_ports {s_axi_araddr[2]}] -path_delay min \
         -fields {slew capacitance input_pins nets fanout} -digits 4
-    report_checks -from [get_ports {s_axi_wstrb[0]}] -path_delay max \
+    report_checks -fall_from [get_ports {s_axi_araddr[2]}] -path_delay min \
+        -fields {slew capacitance input_pins nets fanout} -digits 4
+    report_checks -rise_from [get_ports {s_axi_wstrb[0]}] -path_delay max \
+        -fields {slew capacitance input_pins nets fanout} -digits 4
+    report_checks -fall_from [get_ports {s_axi_wstrb[0]}] -path_delay max \
         -fields {slew capacitance input_pins nets fanout} -digits 4
 }
 
