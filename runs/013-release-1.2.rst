@@ -20,7 +20,10 @@ from a clean checkout of the release commit (section "Run 014").
 
 All figures are on sign-off's parasitics at the slow corner (setup) and
 the fast corner (hold) unless a row says otherwise; power is at the typical
-corner. The release 1.1 figures are those of run 010.
+corner. The release 1.1 figures are those of run 010; those that run 010
+did not keep (the spread at typical, cell counts, the tree by level) come
+from release 1.1 rebuilt from its commit for this record, which gave run
+010's sign-off figures exactly (section "Earlier releases").
 
 
 Changes from release 1.1
@@ -54,31 +57,63 @@ of ``s_axi_wstrb[0]`` -0.5982 against -0.6286 ns (4.8%). Both sessions
 read the same netlist, parasitics and libraries. What differed is a timer
 setting. The router's timer, in the session that writes each corner's
 model, takes two inputs of one gate that carry one signal as switching
-together; the check's timer, and sign-off's, time each input alone. In
-the address decoder a gate has both polarities of ``s_axi_araddr[2]`` on
-its inputs, and switching them together took 0.061 ns off its early
-delay. The views are now written with the timer's joint switching off
-(the tool notes give the setting and the timer's delay calculation of that
-gate). On the release 1.1 build, with only the views rewritten, every
-arc of the three corners came within 3%: worst 1.8% at slow, 1.6% at
-typical, and at fast one arc (``s_axi_araddr[5]`` setup, 0.76 against
-0.98 ps) passed on the 0.3 ps floor near zero.
+together; the check's timer, and sign-off's, time each input alone. The
+views are now written with that joint switching off (the tool notes give
+the setting and the timer's delay calculation of the gate below).
 
-The two paths of run 013c are shown below, from ``make
-report-liberty-paths``: the model writer's session with the timer's
-defaults and with the models' settings, and the Liberty check's session on
-the routed netlist. The model session runs from the hand-off constraints
-without a driving cell, so its times start at the launching clock's
-latency of 2.5044 ns; the check's session gives the port the kit's
-``sg13g2_buf_4`` and no input delay. With the defaults the writer's
-earliest path of ``s_axi_araddr[2]`` runs through three inverters into an
-``a221oi`` of the decoder and ends at ``rdata_q[11]``; with the models'
-settings it is the check's path cell for cell, to ``rdata_q[12]``. On this netlist the
-two differ by 3 ps, against 64 ps on release 1.1's.
+The paths below come from ``make report-liberty-paths`` on the release
+1.1 build, rebuilt from 5e755f4 for this record (section "Earlier
+releases"): the model writer's session with the timer's defaults and with
+the models' settings, and the Liberty check's session on the routed
+netlist, at the slow corner. The model session runs from the hand-off
+constraints without a driving cell and starts at the launching clock's
+latency (2.5089 ns, taken off below); the check's session gives the port
+the kit's ``sg13g2_buf_4`` and no input delay. The earliest path of
+``s_axi_araddr[2]`` (rising) is the same chain of cells in all three; in
+the decoder, ``_37352_`` (``a221oi_1``) has both polarities of the
+address bit on its inputs A1 and B1, and with the defaults its delay is
+0.061 ns shorter.
 
 .. code-block:: text
 
-    s_axi_araddr[2], hold, slow: data path from the port (ns)
+    s_axi_araddr[2] rise, hold, slow, release 1.1: cell delays (ns)
+
+    cell                        model, defaults  model, settings  check, netlist
+    input104/X     buf_1        0.0779           0.0779           0.1039
+    rebuffer2630/Y inv_1        0.1392           0.1392           0.1401
+    _37352_/Y      a221oi_1     0.1143           0.1756           0.1756
+    _37353_/X      or4_1        0.1585           0.1631           0.1631
+    _37359_/Y      a22oi_1      0.1145           0.1146           0.1146
+    rebuffer3959/X buf_2        0.1574           0.1574           0.1574
+    _37360_/Y      nand4_1      0.0932           0.0932           0.0932
+    _37361_/Y      a221oi_1     0.0672           0.0672           0.0672
+    _37363_/Y      o21ai_1      0.1244           0.1244           0.1244
+    to rdata_q[7]/D             1.0523           1.1181           1.1662
+
+The last two columns differ by the port's driver and the slew it gives
+(0.048 ns), which the check's session on the view applies to the view's
+pin as well. For ``s_axi_wstrb[0]`` the worst setup path, to
+``apply_frame_q[0]``, and its capture clock are the same cells with the same delays in both settings of the model session
+(1.5071 ns from the port) and in the check's (1.5259 ns with the driver);
+the 30 ps of the release 1.1 view arose inside the model writer's own
+characterization, which the same setting governs.
+
+With the models of the release 1.1 build written again by release 1.2's
+view script (``make run SCRIPT=flow/views.tcl`` with that build's
+folder), ``make check-liberty`` passed all 718 arcs at the slow corner:
+the hold of ``s_axi_araddr[2]`` read 1.1112 ns in the view against 1.1127
+ns in the block, the setup of ``s_axi_wstrb[0]`` -0.6287 against -0.6286
+ns, and the largest error was 0.61 of the allowed (``s_axi_awaddr[10]``
+setup). Before, on the same build, it failed these two arcs as in run 010.
+
+On run 013c the model session with the models' settings follows the
+check's path cell for cell. With the defaults the earliest path of
+``s_axi_araddr[2]`` takes another branch of the decoder, and the two
+differ by 3 ps:
+
+.. code-block:: text
+
+    s_axi_araddr[2], hold, slow, run 013c: data path from the port (ns)
 
     model session, defaults          model session, models' settings  check session, netlist
     input104/X   buf_8    0.0894     input104/X   buf_8    0.0982     input104/X   buf_8    0.1168
@@ -92,22 +127,14 @@ two differ by 3 ps, against 64 ps on release 1.1's.
     _36902_/Y    a21oi_1  0.0618     _36924_/Y    a21oi_1  0.0548     _36924_/Y    a21oi_1  0.0547
     _36904_/Y    o21ai_1  0.1282     _36926_/Y    o21ai_1  0.1331     _36926_/Y    o21ai_1  0.1331
     rdata_q[11]/D         1.0348     rdata_q[12]/D         1.0380     rdata_q[12]/D         1.0683
-    port slew 0.000, load 10.6 fF    port slew 0.000, load 10.3 fF    port slew 0.036 (buf_4 driver)
-
-The difference between the last two columns, 0.030 ns, is the port's
-driver: the check's session gives the port the kit's buffer, and its
-session on the view gives the view's pin that same driver, so the two
-arcs compare like with like. The setup path of ``s_axi_wstrb[0]`` to
-``apply_frame_q[5]`` runs through the same nine cells in all three
-sessions of run 013c: 1.4669 ns from the port in the model session with
-either setting, 1.4890 ns in the check's session, where the kit's driver
-gives the port a slew of 0.034 ns.
 
 Exchange arcs and ``s_axi_araddr[6]``
 -------------------------------------
 
-Run 013a failed 132 arcs of the Liberty check, every exchange port, by
-about 65 ps: the new branch named its nets like the cells that drive them
+Run 013a failed 132 arcs of the Liberty check at the slow and typical
+corners, the setup and hold of every exchange input, by about 66 ps at
+slow (``xe_in[0]`` hold 1.3923 ns in the view against 1.3262 ns), and 133
+at the fast corner with ``s_axi_araddr[6]`` below: the new branch named its nets like the cells that drive them
 (``exchange_clock_leaf_w_0`` and the rest), and the routed netlist then
 read two objects of one name. The same clash stopped sign-off's power, IR
 drop and gate-level simulation steps and its parasitics check (31 nets
@@ -139,9 +166,9 @@ and after are given in this table.
 Figure                                 1.1 (run 010)       1.2 (run 013c)
 =====================================  ==================  ==================
 spread, slow                           43 ps               14 ps
-spread, typical                        not measured        9 ps
+spread, typical                        30 ps               9 ps
 spread, fast                           22 ps               6 ps
-exchange flops' arrival, slow          not kept            2.484 to 2.498 ns
+exchange flops' arrival, slow          2.514 to 2.557 ns   2.484 to 2.498 ns
 link hold at fast, netlists            +0.400 ns           +0.608 ns
 link hold at fast, models              +0.491 ns           +0.691 ns
 link hold at slow, netlists / models   +1.141 / +1.357 ns  +1.565 / +1.774 ns
@@ -180,30 +207,35 @@ All three idle targets are met in each build. Sign-off's workload figure
 of run 013c is 60.37 mW, within the goal of 63.1 mW (release 1.1: 59.55
 mW).
 
-``make power-split`` gave the clock tree by level. The insertion delay to
-the window is built before the tree fans out: levels 1 to 4 of ``clk``
-are one or two cells each (the root delay cell, the root buffer and the
-first branch buffers) and draw 0.075 mW in every mode; the root gate
-stands at level 5. Below it, in the disabled mode, the gated branch draws
-0.02 mW or less per level down to level 9. The tree's share in each mode
+``make power-split`` gave the clock tree by level, on run 013c and on the
+release 1.1 build rebuilt for this record. The insertion delay to the
+window was already built before the tree fans out in release 1.1: levels
+1 to 6 of ``clk`` were one cell each and drew 0.10 mW in every mode. In
+run 013c levels 1 to 4 are one or two cells each (the root delay cell,
+the root buffer and the first branch buffers) and draw 0.075 mW, and the
+root gate stands at level 5. Nothing was moved, since no branch below the
+fan-out carries delay cells for the window. The tree's share in each mode
 is given in this table.
 
 =================  ============  =============
 Mode               Tree, 1.1     Tree, 013c
 =================  ============  =============
-blanking           not split     2.240 mW
-disabled           1.80 mW       1.270 mW
-disabled, pixels   not split     1.287 mW
-reset              not split     4.496 mW
+blanking           2.065 mW      2.240 mW
+disabled           1.802 mW      1.270 mW
+disabled, pixels   1.806 mW      1.287 mW
+reset              4.359 mW      4.496 mW
 =================  ============  =============
 
-The release 1.1 figure comes from ``make power-split`` on the build of run
-010. In the disabled mode of run 013c the tree's 1.270 mW is the free
-branch and the gates' own clock pins, 0.45 mW of it at levels 14 to 16,
-and the 260 ungated flops draw 1.30 mW, 0.80 mW of which are the 135
-ungated flops of the edge exchange. The tap register, which run 009 put
-at about 0.9 mW with its subtree in blanking, draws 0.0001 mW in
-blanking and 0.146 mW in the disabled mode with pixels arriving.
+In the disabled mode the tree draws 0.53 mW less than in release 1.1. Below the root gate the
+gated branch draws 0.02 mW or less per level down to level 9. The rest of
+run 013c's 1.270 mW is the free branch and the gates' own clock pins,
+0.45 mW of it at levels 14 to 16. The 260 ungated flops draw 1.30 mW,
+0.80 mW of which are the 135 ungated flops of the edge exchange, as in
+release 1.1. In blanking the saving is the tap register's: its gate
+passed 0.618 mW of flop power in release 1.1 (105 flops) and passes
+0.0001 mW in run 013c (96 flops), while the tree draws 0.18 mW more. With
+pixels arriving at a disabled block the tap register draws 0.146 mW
+(release 1.1: 0.139 mW).
 
 The gate enables of ``make report-gate-enables`` are given in this table,
 at the slow and fast corners.
@@ -247,7 +279,7 @@ hold buffers, tree stage           401                     696 (1 + 695)
 hold buffers, routing              10                      66 (1 + 65)
 hold buffers, ECO                  490 + 41                74 + 0
 endpoints below the ECO's margin   62 below 0.1 ns         112 below 0.115 ns
-cells before and after the ECO     not kept                33,484 and 33,564
+cells before and after the ECO     32,989 and 33,520       33,484 and 33,564
 design area after the ECO          1,117,977 um2           1,122,083 um2
 hold at fast, flow / sign-off      +0.128 / +0.136 ns      +0.112 / +0.115 ns
 =================================  ======================  ======================
@@ -281,7 +313,7 @@ power, workload (sign-off)            59.55 mW              60.37 mW
 power, blanking / disabled            4.14 / 3.17 mW        3.77 / 2.58 mW
 power, disabled with pixels / reset   3.44 / 11.09 mW       2.86 / 10.68 mW
 static IR drop, worst rail            0.064%                0.068% (0.81 mV)
-worst input transition (flow, slow)   0.541 ns              0.592 ns
+worst input transition (flow, slow)   0.538 ns              0.592 ns
 Liberty arcs within 3%                716 of 718            718 of 718
 synthesized cells                     25,706                25,623
 design area (flow)                    1,117,977 um2         1,122,083 um2
@@ -293,7 +325,10 @@ The insertion delays come from the own clock check on sign-off's
 parasitics. The worst input transition comes from ``make
 report-data-slew`` on the flow's final extraction, over every input pin
 of the block, against the flow's limit of 0.60 ns; the release 1.1 figure
-was read over data pins only.
+comes from the same report on the release 1.1 build rebuilt for this
+record (run 010 read 0.541 ns over data pins by another script). On the
+release 1.0 build, which had no transition limit, the report fails on
+1,314 pins.
 
 These excerpts are taken from the sign-off's timing reports of run 013c.
 
@@ -345,6 +380,54 @@ SRAM pins                                 input hold at least +0.130 ns at fast,
                                           at slow
 gate enables                              worst setup +1.650 ns at slow, worst hold +0.269 ns at fast
 ========================================  ==========================================================
+
+
+Release and run 014
+===================
+
+The release commit is d60cf83 (tag ``v1.2``). ``signoff run
+signoff/ventoux_mac.toml --record`` on the build of run 013c gave
+``SIGNOFF PASS`` and renewed the recorded figures, and ``signoff run
+signoff/ventoux_mac.toml --release`` on the same build, at the release
+commit, gave ``SIGNOFF PASS`` with exit status 0:
+
+.. code-block:: text
+
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  slack        30 of 30 items passed, 189 s
+    PASS  power        4 of 4 items passed, 390 s
+    PASS  lvs          10 of 10 items passed, 950 s
+    PASS  drc          3 of 3 items passed, 1084 s
+    PASS  record       15 of 15 items passed, 0 s
+    SIGNOFF PASS ventoux_mac: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Run 014 is ``make signoff`` from a clean clone of d60cf83, with an empty
+build folder, on 4 threads. It took 44 minutes, beside two other builds,
+and ended with exit status 0. It rebuilt run 013c exactly: the final DEF,
+the slow and fast Liberty models and the pin-order file are byte for byte
+those of run 013c, and the GDS has the same 247 cells and shapes (a
+layout comparison found no difference; only the dates in its headers
+differ). Sign-off gave ``SIGNOFF PASS`` (29 checks) with every figure of
+run 013c and the record passing 15 of 15; its lock check was not
+applicable there, because the clone's folder has no locked copy beside it.
+Every own check passed, and each self-test failed its planted copies as
+intended.
+
+
+Earlier releases
+================
+
+Releases 1.1 and 1.0 were rebuilt with ``make signoff`` from clean clones
+of 5e755f4 (tag ``v1.1``) and b83656c (tag ``v1.0``), each with an empty
+build folder, beside run 014. Both gave ``SIGNOFF PASS`` with the figures
+recorded at their commits (1.1: setup +0.616 ns, hold +0.136 ns, 59.55
+mW, wire 1.6919e6 um; 1.0: setup +0.539 ns, hold +0.129 ns, 66.43 mW,
+wire 1.6371e6 um). Release 1.0's ``make signoff`` ended with exit status
+0, as in run 008. Release 1.1's ended with exit status 2, as in run 011,
+on the two Liberty arcs that this release closes (``s_axi_araddr[2]``
+hold 1.1771 against 1.1127 ns, ``s_axi_wstrb[0]`` setup -0.5982 against
+-0.6286 ns at slow); every other own check passed. The lock check was not
+applicable in either clone, as in run 014.
 
 
 Misses

@@ -20,14 +20,20 @@ the west and east edges, and the results on the south edge.
 
 ## Status
 
-This is **release 1.2** of the block (tag `v1.2`). Its figures come from
-run 013c, built from an empty build folder, and `signoff run --record` on
-that build gave `SIGNOFF PASS` (record "Runs 013 and 014: release 1.2"). Every own check of
-`make signoff` passed on it, and no item is pending, so the project has no
-`signoff/pending` file.
+This is **release 1.2** of the block, commit d60cf83 (tag `v1.2`). It is
+signed off: `signoff run --release` on the release build (run 013c, built
+from an empty build folder) gave `SIGNOFF PASS` with exit status 0, and
+`make signoff` from a clean checkout of d60cf83 (run 014) rebuilt the same
+layout, gave `SIGNOFF PASS` and ended with exit status 0, every own check
+passing. No item is pending, so the project has no `signoff/pending`
+file. The runs are recorded in "Runs 013 and 014: release 1.2" under
+`runs/`.
+
 Release 1.1 is commit 5e755f4 (tag `v1.1`) and release 1.0 is commit
-b83656c (tag `v1.0`); both rebuild from their commits (same record, section "Earlier
-releases").
+b83656c (tag `v1.0`). Both were rebuilt from their commits beside run 014
+and gave `SIGNOFF PASS` with their recorded figures; release 1.1's `make
+signoff` still ends with exit status 2 on the two Liberty arcs that this
+release closes, as it did when it was released.
 
 Release 1.2 closes what release 1.1 left open:
 
