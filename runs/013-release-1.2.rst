@@ -379,6 +379,8 @@ antenna figures of the LEF, self-test     passed
 SRAM pins                                 input hold at least +0.130 ns at fast, read path +1.061 ns
                                           at slow
 gate enables                              worst setup +1.650 ns at slow, worst hold +0.269 ns at fast
+input transition, slow                    passed, worst 0.592 ns against 0.60 ns
+pin-order file                            byte for byte that of releases 1.1 and 1.0 (their rebuilds)
 ========================================  ==========================================================
 
 
