@@ -118,8 +118,9 @@ Known misses and weaknesses, left as they are:
 - The SRAM clock pins lead the flops' mean by 0.18 ns, against the plan's
   0.3 to 0.4 ns, because a larger lead does not fit the window with the
   flops' spread.
-- Five mutants of sign-off's draw survive (run 013c), and the bench
-  cannot tell any of them from the design: the two read timers swapped
+- Five mutants of sign-off's draw survive (run 013c). The bench observes
+  the block at its ports only, and no sequence at the ports tells any of
+  them from the design: the two read timers swapped
   (`timer_next_q` inverted), which is symmetric; the line buffer's control
   gate held open (`control_open_q` stuck at 1) and its write gate opened
   in every halo phase, which only cost power; a term of the fill's
