@@ -14,6 +14,7 @@
     "rtl/pixel_input.sv",
     "rtl/register_file.sv",
     "rtl/reset_sync.sv",
+    "rtl/revision_bit.sv",
     "rtl/result_output.sv",
     "rtl/solver.sv",
     "rtl/sram_2p_256x32.sv",

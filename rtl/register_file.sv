@@ -51,6 +51,7 @@ module register_file
   localparam logic [9:0] PAIR_WEIGHT_WORD = 10'h005;
   localparam logic [9:0] LATENCY_WORD     = 10'h006;
   localparam logic [9:0] FRAME_COUNT_WORD = 10'h007;
+  localparam logic [9:0] REVISION_WORD    = 10'h008;
   localparam logic [5:0] THRESHOLD_BLOCK  = 6'h01;
 
   localparam logic [1:0] RESPONSE_OKAY   = 2'b00;
@@ -58,6 +59,8 @@ module register_file
 
   localparam int THRESHOLD_BITS = 13;
   localparam int THRESHOLDS     = 16;
+  localparam int METAL_BITS     = 4;
+  localparam logic [METAL_BITS-1:0] METAL_REVISION = 4'd0;
 
   function automatic logic [31:0] merge_lanes(
     input logic [31:0] old_value,
@@ -351,6 +354,7 @@ module register_file
   logic        read_arm;
   logic [15:0] read_value;
   logic        read_error;
+  logic [METAL_BITS-1:0] metal_value;
 
   assign s_axi_arready = reset_n & ~rvalid_q;
   assign s_axi_rvalid  = reset_n & rvalid_q;
@@ -360,6 +364,12 @@ module register_file
   assign read_accept = s_axi_arvalid & s_axi_arready;
   assign read_word   = s_axi_araddr[11:2];
   assign read_arm    = read_word == APPLY_WORD && apply_armed_q;
+
+  // Metal revision, one tie pair a bit
+  revision_bit #(.VALUE(METAL_REVISION[0])) u_revision_0 (.select(read_word == REVISION_WORD), .value(metal_value[0]));
+  revision_bit #(.VALUE(METAL_REVISION[1])) u_revision_1 (.select(read_word == REVISION_WORD), .value(metal_value[1]));
+  revision_bit #(.VALUE(METAL_REVISION[2])) u_revision_2 (.select(read_word == REVISION_WORD), .value(metal_value[2]));
+  revision_bit #(.VALUE(METAL_REVISION[3])) u_revision_3 (.select(read_word == REVISION_WORD), .value(metal_value[3]));
 
   always_comb begin
     read_value = 16'b0;
@@ -376,6 +386,7 @@ module register_file
         PAIR_WEIGHT_WORD: read_value      = staged_view.pair_weight;
         LATENCY_WORD:     read_value[7:0] = 8'(LATENCY_C);
         FRAME_COUNT_WORD: read_value      = frame_count;
+        REVISION_WORD:    read_value[METAL_BITS-1:0] = metal_value;
         default:          read_error      = 1'b1;
       endcase
     end
