@@ -62,6 +62,14 @@ if {[llength $clock_gates]} {
     set_dont_touch $clock_gates
 }
 
+# The metal-revision tie pairs and their read gates stay cell for cell, the
+# unread tie of each pair too, so that a later revision is a metal change.
+set revision_bits [get_cells -quiet u_register_file.u_revision_?]
+if {[llength $revision_bits] != 4} {
+    error "synth.tcl: expected 4 metal-revision bits, found [llength $revision_bits]"
+}
+set_dont_touch $revision_bits
+
 # ------------------------------------------------------------------------------
 # Synthesis
 # ------------------------------------------------------------------------------
