@@ -45,15 +45,16 @@ LAYOUT_SETTINGS   := PNR_RUN PIXEL_CLOCK SCAN_ENABLE DATA_MAX_TRANSITION
 
 SYNTH_INPUTS      := $(RTL_FILES) design.json $(SYNTH_SCRIPT) $(SDC_FILE)
 FLOORPLAN_INPUTS  := flow/floorplan.tcl flow/ties.tcl flow/scan_replace.tcl $(PDN_TCL) $(LAYOUT_SCRIPTS)
-PLACE_INPUTS      := flow/place.tcl flow/ties.tcl flow/scan_stitch.tcl flow/clocks.tcl flow/exchange.tcl \
+PLACE_INPUTS      := flow/place.tcl flow/ties.tcl flow/scan_stitch.tcl flow/clocks.tcl flow/exchange.tcl flow/spares.tcl \
                      $(LAYOUT_SCRIPTS)
 
 SYNTH_SETTINGS     := SYNTH_RUN SYNTH_EFFORT SDC_HELPER_DIR
 FLOORPLAN_SETTINGS := CORE_UTILIZATION DIE_ASPECT_RATIO DIE_WIDTH CORE_MARGIN PLACE_SITE NORTH_BAND_SHARE \
                       SRAM_CHANNEL SRAM_BACK_GAP MACRO_PLACE_HALO TIE_MAX_FANOUT PIN_TRACKS_NORTH \
-                      PIN_TRACKS_SOUTH PIN_TRACKS_SIDE
+                      PIN_TRACKS_SOUTH PIN_TRACKS_SIDE REVISION_CELLS
 PLACE_SETTINGS     := PLACE_DENSITY PORT_BUFFER_DISTANCE EXCHANGE_REGISTERS EXCHANGE_EDGE_GAP PIXEL_CLOCK AXI_CLOCK SCAN_ENABLE RESET_PORTS SCAN_CHAINS_PIXEL \
-                      SCAN_CHAINS_AXI MIN_ROUTING_LAYER MAX_ROUTING_LAYER
+                      SCAN_CHAINS_AXI MIN_ROUTING_LAYER MAX_ROUTING_LAYER REVISION_CELLS SPARE_REACH SPARE_CELLS \
+                      SPARE_FLOP CLOCKED_SPARES TIE_MAX_FANOUT
 
 .PHONY: FORCE
 FORCE:
@@ -77,7 +78,7 @@ all: place
 
 synth: $(BUILD_DIR)/synth.v
 floorplan: $(BUILD_DIR)/floorplan.odb
-place: $(BUILD_DIR)/place.odb $(BUILD_DIR)/place.png
+place: $(BUILD_DIR)/place.odb $(BUILD_DIR)/place.png $(BUILD_DIR)/spares.png
 
 $(BUILD_DIR)/synth.files: design.json
 	@mkdir -p $(@D)
@@ -96,6 +97,11 @@ $(BUILD_DIR)/floorplan.odb: $(BUILD_DIR)/synth.v $(STAMPS)/floorplan
 $(BUILD_DIR)/place.odb: $(BUILD_DIR)/floorplan.odb $(STAMPS)/place
 	@mkdir -p $(LOGS)
 	$(PNR_RUN) flow/place.tcl 2>&1 | tee $(LOGS)/place.log
+
+# Spare groups, clocked spares and revision cells, each group with its reach
+$(BUILD_DIR)/spares.png: $(BUILD_DIR)/place.odb flow/spares_map.py
+	python3 flow/spares_map.py --def $(BUILD_DIR)/place.def --lef $(SC_LEF) $(MACRO_LEF_FILES) \
+	    --reach $(SPARE_REACH) --out $@ 2>&1 | tee $(LOGS)/spares.picture.log
 
 $(BUILD_DIR)/%.png: $(BUILD_DIR)/%.odb flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD_DIR)/$*.def PICTURE_FILE=$@ \

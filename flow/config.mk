@@ -102,6 +102,20 @@ export PORT_BUFFER_DISTANCE := 40
 # antenna diodes beside the pins
 export EXCHANGE_EDGE_GAP    := 12
 
+# Metal-revision tie pairs and read gates, kept cell for cell
+export REVISION_CELLS    := u_register_file.u_revision_*
+
+# Spare groups: every point of the standard-cell area lies within the reach
+# of a group's centre. Each group holds these masters and counts, its tie
+# cells aside.
+export SPARE_REACH       := 150
+export SPARE_CELLS       := sg13g2_nand2_1 2 sg13g2_nor2_1 2 sg13g2_inv_1 2 sg13g2_a21oi_1 1 \
+                            sg13g2_o21ai_1 1 sg13g2_mux2_1 1 sg13g2_buf_4 2 sg13g2_sdfrbpq_1 1 \
+                            sg13g2_antennanp 2
+# Clocked spare flops: clock, the instances they stand beside, count
+export SPARE_FLOP        := sg13g2_sdfrbpq_1
+export CLOCKED_SPARES    := aclk u_register_file 2 clk u_pixel_input.u_line_timing 2
+
 # Scan chains: 0 to 6 on the pixel clock, 7 on the AXI clock
 export PIXEL_CLOCK       := clk
 export AXI_CLOCK         := aclk

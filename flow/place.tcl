@@ -6,6 +6,7 @@ source flow/common.tcl
 source flow/ties.tcl
 source flow/scan_stitch.tcl
 source flow/clocks.tcl
+source flow/spares.tcl
 
 load_stage floorplan
 set_routing_layers -signal [setting MIN_ROUTING_LAYER]-[setting MAX_ROUTING_LAYER]
@@ -18,9 +19,11 @@ place_exchange_registers
 global_placement -density [setting PLACE_DENSITY]
 
 # ------------------------------------------------------------------------------
-# Scan chains and tie cells by place
+# Revision cells, clocked spares, scan chains and tie cells by place
 # ------------------------------------------------------------------------------
 
+place_revision_cells
+add_clocked_spares
 stitch_scan_chains
 regroup_tie_loads
 
@@ -59,6 +62,14 @@ foreach bterm [$block getBTerms] {
     }
 }
 puts "Port buffers: $moved moved back beside their pins"
+
+# ------------------------------------------------------------------------------
+# Spare groups
+# ------------------------------------------------------------------------------
+
+# Placed once the logic has its places, as FIRM cells that legalization
+# works round and no later stage moves
+add_spare_groups
 
 estimate_parasitics -placement
 repair_design

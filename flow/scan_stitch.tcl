@@ -153,7 +153,7 @@ proc connect_chain {block chain index scan_enable} {
 proc remove_idle_ties {block} {
     foreach {cell port} [tie_masters] {
         foreach inst [$block getInsts] {
-            if {[[$inst getMaster] getName] ne $cell} continue
+            if {[[$inst getMaster] getName] ne $cell || [is_kept_tie $inst]} continue
             set net [[$inst findITerm $port] getNet]
             if {$net eq "NULL" || ([llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0)} {
                 odb::dbInst_destroy $inst

@@ -11,6 +11,17 @@ proc tie_masters {} {
     return $masters
 }
 
+# The metal-revision tie pairs stay as synthesis left them, the unread tie
+# of each pair too
+proc is_revision_cell {inst} {
+    return [string match [setting REVISION_CELLS] [$inst getName]]
+}
+
+# Tie cells placed FIRM beside their loads (the spares') keep them
+proc is_kept_tie {inst} {
+    return [expr {[is_revision_cell $inst] || [$inst getPlacementStatus] eq "FIRM"}]
+}
+
 # Tie cells of one master and the cell pins that they drive
 proc tie_loads {cell port} {
     set block [ord::get_db_block]
@@ -18,6 +29,7 @@ proc tie_loads {cell port} {
     set loads {}
     foreach inst [$block getInsts] {
         if {[[$inst getMaster] getName] ne $cell} continue
+        if {[is_kept_tie $inst]} continue
         lappend ties $inst
         set net [[$inst findITerm $port] getNet]
         if {$net eq "NULL"} continue
