@@ -241,7 +241,7 @@ read_constraints
 estimate_parasitics -global_routing
 
 repair_timing -setup -setup_margin [setting SETUP_SLACK_MARGIN]
-repair_timing -hold -hold_margin [setting HOLD_SLACK_MARGIN]
+repair_timing -hold -hold_margin [setting HOLD_SLACK_MARGIN] {*}[setting HOLD_REPAIR_OPTIONS]
 detailed_placement
 check_placement
 

@@ -67,7 +67,7 @@ report_worst_slack -min -digits 3
 global_route -start_incremental
 repair_design -slew_margin [setting DESIGN_REPAIR_MARGIN] -cap_margin [setting DESIGN_REPAIR_MARGIN]
 repair_timing -setup -setup_margin [setting SETUP_SLACK_MARGIN]
-repair_timing -hold -hold_margin [setting HOLD_SLACK_MARGIN]
+repair_timing -hold -hold_margin [setting HOLD_SLACK_MARGIN] {*}[setting HOLD_REPAIR_OPTIONS]
 detailed_placement
 global_route -end_incremental -congestion_report_file [file join $reports route.congestion.rpt]
 
