@@ -9,8 +9,9 @@ CTS_TOOL_OPTIONS  = -max_skew $(CTS_MAX_SKEW)
 PNR_SETTINGS_TCL := tools/pnr_settings.tcl
 
 # Hold repair by default also pads endpoints that already meet its margin,
-# to about 0.14 ns, as a reserve for coupling (RSZ-9495). The ECO's margin
-# is that reserve, so only the endpoints below it are repaired.
+# to about 0.14 ns, as a reserve for coupling (RSZ-9495). Every stage's
+# margin already covers what it needs, so only the endpoints below it are
+# repaired, at the tree and at global route as in the ECO.
 HOLD_REPAIR_OPTIONS := -hold_missed_only
 
 # Its timer settings for the session that writes the timing models
