@@ -36,7 +36,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import ventoux_model as vm
 from ventoux_model import (COLUMNS, Config, REG_APPLY, REG_CONF_FLOOR, REG_CTRL,
                            REG_FRAME_COUNT, REG_FRAME_ROWS, REG_LATENCY, REG_PAIR_WEIGHT,
-                           REG_STATUS, REG_THRESHOLD)
+                           REG_REVISION, REG_STATUS, REG_THRESHOLD)
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 PACKAGE = os.path.join(ROOT, "rtl", "ventoux_pkg.sv")
@@ -303,6 +303,10 @@ class Case:
 def even(cycle):
     """The aclk edge at or after cycle."""
     return cycle + (cycle & 1)
+
+
+MAPPED = [REG_CTRL, REG_APPLY, REG_STATUS, REG_FRAME_ROWS, REG_CONF_FLOOR, REG_PAIR_WEIGHT,
+          REG_LATENCY, REG_FRAME_COUNT, REG_REVISION] + [REG_THRESHOLD + 4 * k for k in range(16)]
 
 
 def config_writes(config, frame_rows=True):
@@ -693,13 +697,21 @@ def run_axi(fill_width):
     cycle = 8
 
     # reset values, unmapped addresses and read-only registers
-    mapped = [REG_CTRL, REG_APPLY, REG_STATUS, REG_FRAME_ROWS, REG_CONF_FLOOR, REG_PAIR_WEIGHT,
-              REG_LATENCY, REG_FRAME_COUNT] + [REG_THRESHOLD + 4 * k for k in range(16)]
-    cycle = case.reads(cycle, mapped)
-    cycle = case.reads(cycle, [0x020, 0x03C, 0x080, 0x400, 0xFFC])
-    for address in (0x020, 0x080, 0xFFC, REG_LATENCY, REG_FRAME_COUNT):
+    cycle = case.reads(cycle, MAPPED)
+    cycle = case.reads(cycle, [0x024, 0x028, 0x03C, 0x080, 0x400, 0xFFC])
+    for address in (0x024, 0x03C, 0x080, 0xFFC, REG_LATENCY, REG_FRAME_COUNT):
         cycle = case.write(cycle, address, 0x12345678)
     cycle = case.reads(cycle, [REG_LATENCY, REG_FRAME_COUNT, REG_CTRL])
+
+    # REVISION written over every bit and through each lane, read in the same
+    # edge and after, and by its other byte addresses
+    for strobe in (0xF, 0x1, 0x8, 0x0):
+        case.write(cycle, REG_REVISION, 0xFFFFFFFF, strobe)
+        cycle = case.read(cycle, REG_REVISION)
+        cycle = case.read(cycle, REG_REVISION)
+    cycle = case.reads(cycle, [REG_REVISION + 1, REG_REVISION + 3, REG_REVISION + 4, 0x027])
+    case.write(cycle, REG_REVISION + 2, 0x0000000F, 0x1)
+    cycle = case.read(cycle + 2, REG_REVISION)
 
     # one lane written over all ones, so every bit of the other lanes must stay
     for address in (REG_CTRL, REG_FRAME_ROWS, REG_CONF_FLOOR, REG_PAIR_WEIGHT,
@@ -804,8 +816,6 @@ def run_longline(fill_width):
 # ==============================================================================
 
 IDLE = 600
-MAPPED = [REG_CTRL, REG_APPLY, REG_STATUS, REG_FRAME_ROWS, REG_CONF_FLOOR, REG_PAIR_WEIGHT,
-          REG_LATENCY, REG_FRAME_COUNT] + [REG_THRESHOLD + 4 * k for k in range(16)]
 
 
 def tail_end(starts, period=LINE):

@@ -43,10 +43,13 @@ REG_CONF_FLOOR  = 0x010
 REG_PAIR_WEIGHT = 0x014
 REG_LATENCY     = 0x018
 REG_FRAME_COUNT = 0x01C
+REG_REVISION    = 0x020
 REG_THRESHOLD   = 0x040
 
 OKAY   = 0
 SLVERR = 2
+
+METAL_REVISION = 0
 
 # Pixel-domain events reach the AXI domain as two-cycle pulses whose exact
 # delay is left to the RTL, so the model only vouches for accesses outside
@@ -718,6 +721,8 @@ class _Simulation:
             op.read_data = LATENCY_C
         elif address == REG_FRAME_COUNT:
             op.read_data = self.count
+        elif address == REG_REVISION:
+            op.read_data = METAL_REVISION & 0xF
         else:
             op.read_data = 0
             op.response = SLVERR
