@@ -219,12 +219,6 @@ class Case:
         self.stimulus.pixel_reset = [(0, 0), (4, 1)]
         self.stimulus.axi_reset = [(0, 0), (4, 1)]
         self.first_pixel = None
-        self.accepted = set()
-
-    def accept(self, hazard):
-        """A hazard of the model that the case accepts, because the specification
-        fixes the outcome whatever edge the RTL picks within the model's window."""
-        self.accepted.add(hazard)
 
     def write(self, cycle, address, data, strobe=0xF, hold=0):
         self.stimulus.write(cycle, address, data, strobe, hold)
@@ -457,8 +451,59 @@ def run_config(fill_width):
     starts = frame(frame6, 7, sets["E"])
 
     last = starts[-1] + 2 * LINE + vm.LATENCY_C + COLUMNS
-    case.reads(last + 20, [REG_FRAME_COUNT, REG_STATUS, REG_APPLY, REG_CTRL])
+    cycle = case.reads(last + 20, [REG_FRAME_COUNT, REG_STATUS, REG_APPLY, REG_CTRL])
+    transfer_edges(case, cycle, 7)
     return case
+
+
+def transfer_edges(case, cycle, number):
+    """Frames N onwards, each armed for its own number, with one access at the
+    transfer edge of its pix_sof or at the aclk edge just before or after it."""
+    sets = [
+        Config(enable=1, frame_rows=4, conf_floor=70, pair_weight=0x4B2D,
+               thresholds=[40 + 3 * k for k in range(16)]),
+        Config(enable=1, frame_rows=4, conf_floor=150, pair_weight=0xD2B4,
+               thresholds=[90 - 2 * k for k in range(16)]),
+    ]
+
+    # Every access comes once for a pix_sof on an aclk edge (even frames of
+    # the list) and once for one between two, whose transfer is one edge later.
+    accesses = [(kind, offset) for kind in ("staged", "apply") for offset in (-2, 0, 2)
+                for _ in range(2)]
+    accesses.append(("apply_low_lanes", 0))
+
+    cycle = case.program(cycle, config_writes(sets[0]) + [(REG_APPLY, ARM | number)])
+    start = even(cycle + 100)
+    for index, (kind, offset) in enumerate(accesses):
+        starts = case.frame(start, LINE, case.mixed_rows(4), sets[index % 2])
+        edge = start + 2 + start % 2 + offset
+
+        # a staged write and a read of APPLY in the same edge, and the
+        # staged register read back
+        if kind == "staged":
+            case.write(edge, REG_CONF_FLOOR, 0xC6)
+            case.read(edge, REG_APPLY)
+            case.read(edge + AXI_STEP, REG_CONF_FLOOR)
+
+        # APPLY armed for the next frame, read back
+        elif kind == "apply":
+            case.write(edge, REG_APPLY, ARM | (number + 1))
+            case.read(edge + AXI_STEP, REG_APPLY)
+
+        # FRAME alone written at the transfer edge, so the transfer clears ARM
+        else:
+            case.write(edge, REG_APPLY, ARM | 0x3C00 | (number + 1), strobe=0x3)
+            case.read(edge + AXI_STEP, REG_APPLY)
+        number += 1
+
+        # the next frame's set staged and armed from row 1
+        if index + 1 < len(accesses):
+            case.program(even(starts[1] + 30), [(REG_APPLY, 0)]
+                         + config_writes(sets[(index + 1) % 2]) + [(REG_APPLY, ARM | number)])
+        start = starts[-1] + LINE + 1
+
+    cycle = even(tail_end(starts) + 20)
+    return case.reads(cycle, [REG_APPLY, REG_FRAME_COUNT, REG_CONF_FLOOR, REG_STATUS])
 
 
 def run_period(fill_width):
@@ -921,7 +966,6 @@ def apply_after_idle(case, cycle, number):
     # both frames stay on the active set
     sof = arm(cycle, config_writes(sets[1]))
     case.write(sof - 2, REG_APPLY, number)
-    case.accept(f"W 0x004 at {sof - 2}: pix_sof at {sof}")
     cycle = frames(sof, sets[0], 2)
     cycle = case.reads(cycle, [REG_APPLY, REG_FRAME_COUNT, REG_CONF_FLOOR])
 
@@ -930,23 +974,19 @@ def apply_after_idle(case, cycle, number):
     # still copies it, although ARM is already 0.
     sof = arm(cycle, config_writes(sets[2]))
     case.write(sof, REG_APPLY, number)
-    case.accept(f"W 0x004 at {sof}: pix_sof at {sof}")
-    case.accept(f"W 0x004 at {sof}: APPLY transfer at {sof}")
     cycle = frames(sof, sets[2], 3)
     cycle = case.reads(cycle, [REG_APPLY, REG_FRAME_COUNT, REG_CONF_FLOOR])
 
-    # ARM cleared through its own lane at the first aclk edge after an even
-    # pix_sof, where the transfer may take place
+    # ARM cleared through its own lane at the transfer edge of an even
+    # pix_sof, the first aclk edge after it
     sof = arm(cycle, config_writes(sets[3]))
     case.write(sof + 2, REG_APPLY, 0, strobe=0x8)
-    case.accept(f"W 0x004 at {sof + 2}: APPLY transfer at {sof}")
     cycle = frames(sof, sets[3], 3)
     cycle = case.reads(cycle, [REG_APPLY, REG_FRAME_COUNT, REG_CONF_FLOOR])
 
     # odd pix_sof, ARM cleared at the aclk edge just before it: no match
     sof = arm(cycle, config_writes(sets[1])) + 1
     case.write(sof - 1, REG_APPLY, 0x1200 | number)
-    case.accept(f"W 0x004 at {sof - 1}: pix_sof at {sof}")
     cycle = frames(sof, sets[3], 2)
     cycle = case.reads(cycle, [REG_APPLY, REG_FRAME_COUNT, REG_CONF_FLOOR])
 
@@ -955,16 +995,15 @@ def apply_after_idle(case, cycle, number):
     changed.conf_floor = 90
     sof = arm(cycle, [(REG_CONF_FLOOR, changed.conf_floor)]) + 1
     case.write(sof + 1, REG_APPLY, 0)
-    case.accept(f"W 0x004 at {sof + 1}: APPLY transfer at {sof}")
     cycle = frames(sof, changed, 3)
     cycle = case.reads(cycle, [REG_APPLY, REG_FRAME_COUNT, REG_CONF_FLOOR])
 
-    # ARM cleared at the second aclk edge after the pix_sof, the last edge at
-    # which the transfer may take place, for an odd and an even pix_sof
+    # ARM and FRAME written at the second aclk edge after the pix_sof, which
+    # is the transfer edge of an odd pix_sof and the edge after the transfer
+    # for an even one
     for config, offset in ((sets[0], 3), (sets[2], 4)):
         sof = arm(cycle, config_writes(config)) + offset % 2
         case.write(sof + offset, REG_APPLY, 0x00A5, strobe=0x9)
-        case.accept(f"W 0x004 at {sof + offset}: APPLY transfer at {sof}")
         cycle = frames(sof, config, 3)
         cycle = case.reads(cycle, [REG_APPLY, REG_FRAME_COUNT, REG_CONF_FLOOR])
     return case.read(cycle, REG_STATUS)
@@ -1382,12 +1421,8 @@ def expected_records(outcome):
 
 def build(case, model):
     outcome = model.run(case.stimulus)
-    unused = sorted(case.accepted - set(outcome.hazards))
-    if unused:
-        raise SystemExit(f"{case.name}: accepted hazards not met: " + "\n  ".join(unused))
-    hazards = [hazard for hazard in outcome.hazards if hazard not in case.accepted]
-    if hazards:
-        raise SystemExit(f"{case.name}: " + "\n  ".join(hazards))
+    if outcome.hazards:
+        raise SystemExit(f"{case.name}: " + "\n  ".join(outcome.hazards))
     last = max([op.cycle for op in case.stimulus.axi] + list(outcome.results)
                + list(outcome.west_out) + list(outcome.east_out) + list(case.stimulus.pixels))
     end = last + 64

@@ -151,6 +151,33 @@ class Interface(unittest.TestCase):
         self.assertEqual(before.read_data, 16)
         self.assertEqual(disarm.response, vm.OKAY)
 
+    def transfer_access(self, sof, offset, address, data, strobe=0xF):
+        """One write near the transfer edge of a frame armed at sof, a read of
+        APPLY in its edge and a read of its register after it."""
+        self.setUp()
+        self.frame(sof)
+        edge = sof + 2 + sof % 2 + offset
+        write = self.stimulus.write(edge, address, data, strobe)
+        same_edge = self.stimulus.read(edge, vm.REG_APPLY)
+        after = self.stimulus.read(edge + 8, address)
+        outcome = vm.Model(5).run(self.stimulus)
+        self.assertEqual(outcome.hazards, [])
+        return write.response, same_edge.read_data, after.read_data
+
+    def test_transfer_edge(self):
+        arm = 1 << 31
+        floor = vm.REG_CONF_FLOOR
+        apply = vm.REG_APPLY
+        for sof in (300, 301):
+            with self.subTest(sof=sof):
+                self.assertEqual(self.transfer_access(sof, -2, floor, 0x99), (vm.SLVERR, arm, 16))
+                self.assertEqual(self.transfer_access(sof, 0, floor, 0x99), (vm.SLVERR, arm, 16))
+                self.assertEqual(self.transfer_access(sof, 2, floor, 0x99), (vm.OKAY, 0, 0x99))
+                self.assertEqual(self.transfer_access(sof, -2, apply, arm | 1), (vm.OKAY, arm, 1))
+                self.assertEqual(self.transfer_access(sof, 0, apply, arm | 1), (vm.OKAY, arm, arm | 1))
+                self.assertEqual(self.transfer_access(sof, 0, apply, arm | 1, 0x3), (vm.OKAY, arm, 1))
+                self.assertEqual(self.transfer_access(sof, 2, apply, arm | 1), (vm.OKAY, 0, arm | 1))
+
     def test_revision_register(self):
         written = self.stimulus.write(40, vm.REG_REVISION, 0xFFFFFFFF)
         same_edge = self.stimulus.read(40, vm.REG_REVISION)

@@ -51,9 +51,9 @@ SLVERR = 2
 
 METAL_REVISION = 0
 
-# Pixel-domain events reach the AXI domain as two-cycle pulses whose exact
-# delay is left to the RTL, so the model only vouches for accesses outside
-# these windows around each event.
+# Status events reach the AXI domain as two-cycle pulses whose exact delay
+# is left to the RTL, so the model only vouches for accesses outside these
+# windows around each event.
 EVENT_GUARD   = 24
 LINK_DECISION = FRONT_LATENCY + 163
 AXI_SPACING   = 8
@@ -425,6 +425,7 @@ class Registers:
         self.arm = 0
         self.apply_frame = 0
         self.status = 0
+        self.cleared_at = None
 
 
 class Model:
@@ -501,7 +502,9 @@ class _Simulation:
     # Event queue
     # --------------------------------------------------------------------------
 
-    PRIORITY = {"pixel_reset": 0, "mark": 1, "read": 2, "write": 3, "transfer": 4,
+    # Reads see every register as it was before their edge. The transfer goes
+    # before the writes of its edge, so a write of APPLY.ARM there wins.
+    PRIORITY = {"pixel_reset": 0, "mark": 1, "read": 2, "transfer": 3, "write": 4,
                 "status": 5, "axi_reset": 6}
 
     def schedule(self, edge, kind, payload=None):
@@ -511,6 +514,11 @@ class _Simulation:
     @staticmethod
     def next_aclk_edge(edge):
         return edge + 1 if edge % 2 else edge + 2
+
+    @staticmethod
+    def transfer_edge(edge):
+        """The aclk edge that samples the transfer pulse of a match at edge."""
+        return edge + 2 + edge % 2
 
     def execute(self):
         for edge in self.pixel_reset_starts:
@@ -612,7 +620,7 @@ class _Simulation:
         if registers.arm and registers.apply_frame == number:
             config = registers.staged.copy()
             self.match_edges.append(edge)
-            self.schedule(self.next_aclk_edge(edge), "transfer")
+            self.schedule(self.transfer_edge(edge), "transfer")
         else:
             config = registers.active.copy()
 
@@ -697,8 +705,13 @@ class _Simulation:
         if self.axi_in_reset(edge):
             self.hazards.append(f"APPLY transfer at {edge} meets an AXI reset")
             return
-        self.registers.active = self.registers.staged.copy()
-        self.registers.arm = 0
+        registers = self.registers
+        registers.active = registers.staged.copy()
+
+        # A staged write performed at this edge still sees ARM as it was before it.
+        if registers.arm:
+            registers.cleared_at = edge
+        registers.arm = 0
 
     def on_status(self, edge, payload):
         bits, origin = payload
@@ -733,7 +746,7 @@ class _Simulation:
         mask = strobe_mask(op.strobe)
         op.response = OKAY
         if address in STAGED_MASKS:
-            if registers.arm:
+            if registers.arm or registers.cleared_at == op.cycle:
                 op.response = SLVERR
                 return
             old = staged_value(registers.staged, address)
@@ -842,14 +855,6 @@ class _Simulation:
                 for change in self.count_changes:
                     if change - 1 <= edge <= change + EVENT_GUARD:
                         self.hazards.append(f"{where}: frame count changes at {change}")
-            if op.address == REG_APPLY and op.kind == "W":
-                for sof in self.sof_edges:
-                    if sof - 3 <= edge <= sof:
-                        self.hazards.append(f"{where}: pix_sof at {sof}")
-            if op.address == REG_APPLY or (op.kind == "W" and op.address in STAGED_MASKS):
-                for match in self.match_edges:
-                    if match - 1 <= edge <= match + EVENT_GUARD:
-                        self.hazards.append(f"{where}: APPLY transfer at {match}")
 
         for start in self.axi_reset_starts:
             for sof in self.sof_edges:
