@@ -259,6 +259,7 @@ Offset            Name           Access      Reset   Content
 0x014             PAIR_WEIGHT    RW, staged       0  per-pair weights of the solver
 0x018             LATENCY        RO             216  the constant C
 0x01C             FRAME_COUNT    RO               0  frames started
+0x020             REVISION       RO               0  metal revision of the layout
 0x040 + 4k        THRESHOLD k    RW, staged      64  shot-noise threshold for level k,
                                                      k = 0 to 15
 ================  =============  ==========  ======  ==========================================
@@ -292,6 +293,8 @@ LATENCY        7:0      LATENCY            216  cycles from the start of input r
                                                 the first result of output row r
 FRAME_COUNT    15:0     FRAME_COUNT          0  pixel-domain frame count, cleared by ``rst_n``
                                                 only
+REVISION       3:0      METAL                0  metal revision, 0 in release 1.3, set by
+                                                tie cells
 THRESHOLD k    12:0     THRESHOLD           64  threshold for threshold index k
 =============  =======  ===============  =====  ===================================================
 
@@ -341,9 +344,9 @@ every strobe 0 to a writable register completes with OKAY and changes
 nothing. The following accesses complete with SLVERR and have no effect,
 and a read with SLVERR returns 0:
 
-* an address that is not in the register map, such as 0x020 to 0x03C,
+* an address that is not in the register map, such as 0x024 to 0x03C,
   or 0x080 and above,
-* a write to LATENCY or FRAME_COUNT,
+* a write to LATENCY, FRAME_COUNT or REVISION,
 * a write to a staged register while APPLY.ARM is 1.
 
 Every other access completes with OKAY.

@@ -591,6 +591,20 @@ frame. CONF_FLOOR is the only field that the fill section uses. The row
 clamping of the read side is fixed for each output row when the row
 starts.
 
+8.4 Metal revision
+------------------
+
+REVISION (0x020) is read-only, and its field METAL in bits 3 to 0 gives
+the metal revision of the layout. Release 1.3 reads METAL = 0. Each bit n
+is the instance ``u_register_file.u_revision_n`` of module
+``revision_bit``. It holds a tie-high cell ``u_high`` (sg13g2_tiehi) and a
+tie-low cell ``u_low`` (sg13g2_tielo) placed side by side, and a read gate
+``u_read`` (sg13g2_and2_1) whose input A is the REVISION read select and
+whose input B takes ``u_low`` for a 0 or ``u_high`` for a 1. A later
+metal revision can then flip any bit by a change of Metal1, Metal2 and
+vias alone, with the base layers untouched. Synthesis and every layout
+stage keep these twelve cells, the unread tie of each pair included.
+
 
 9 Resets
 ========
