@@ -20,7 +20,9 @@ scan. Rows C1 to C3 come from the review of the root gate, the tap gate and
 the mirrored exchange branch of release 1.2 (specification sections 11.1
 and 13), which worked disabling and enabling, AXI accesses and resets
 while disabled, scan shift, ``pix_valid`` toggling, and both branches of
-the pixel clock in the insertion window.
+the pixel clock in the insertion window. Row T1 comes from release 1.3 and
+records where the reference model and the RTL disagreed at the
+configuration transfer (specification section 8.2).
 
 ====  ==============================================  ===========  ==========================================  ============================
 ID    Failing case                                    Severity     Fix                                         Covered by
@@ -144,4 +146,12 @@ C3    With the tap gate's enable from the pin, the    medium       The root's op
       and an assertion on the raw ``pix_valid``                    enabled active or staged set). The          (enable at a frame start)
       fails on a disabled frame with pixels.                       assertion checks only tap loads that an
                                                                    accepted line could use.
+T1    After a matching pix_sof at an odd clk edge e,  medium       The specification fixes the transfer edge   +test=config (staged and
+      the model copied the staged set and cleared                  for each phase of the pix_sof, e + 2 for    APPLY accesses at the
+      ARM at edge e + 1, the RTL at edge e + 3. A                  an even e and e + 3 for an odd e, which     transfer edge and the edges
+      staged write at edge e + 3 completed with                    the RTL already took. The model takes it,   beside it, both phases),
+      SLVERR in the RTL and OKAY in the model, and a               and the cases no longer avoid the edges     +test=idle_axi, the model's
+      read of APPLY there returned ARM 1 against 0.                around it.                                  self-checks
+      The interface allowed both edges, and the
+      bench cases avoided them.
 ====  ==============================================  ===========  ==========================================  ============================

@@ -360,13 +360,24 @@ the staged set in every instance and then writes APPLY with ARM = 1 and
 FRAME set to the number of the frame that is to use it. Writing APPLY with
 ARM = 0 disarms.
 
-At a ``pix_sof`` edge whose frame number equals APPLY.FRAME while ARM is 1,
-both as registered before that edge, the front end of that frame uses the
-staged set. The AXI domain then copies the staged set into the active set
-and clears ARM, by the second ``aclk`` edge after the ``pix_sof`` edge. At
-every other ``pix_sof`` the frame uses the active set. Each frame keeps its
-configuration for all its results, its two tail rows included. A frame
+At a ``pix_sof`` edge e whose frame number equals APPLY.FRAME while ARM is
+1, both as registered before that edge, the front end of that frame uses
+the staged set. The AXI domain then copies the staged set into the active
+set and clears ARM at one ``aclk`` edge, the transfer edge, which depends
+on the phase of e as given in this table.
+
+==================================  =============  =====================
+``pix_sof`` edge e                  Transfer edge  ``aclk`` edge after e
+==================================  =============  =====================
+on an ``aclk`` edge (e even)        e + 2          first
+between two ``aclk`` edges (e odd)  e + 3          second
+==================================  =============  =====================
+
+At every other ``pix_sof`` the frame uses the active set. Each frame keeps
+its configuration for all its results, its two tail rows included. A frame
 number that has passed is reached again only after the 16-bit count wraps.
+Accesses to APPLY and the staged registers near the transfer edge have the
+outcomes of section 9.
 
 
 8 Resets
@@ -423,9 +434,19 @@ at which it changes
 write to a staged register while ARM is 1    SLVERR, no effect, whatever the strobes
 APPLY write at the edge of a ``pix_sof``     the match uses ARM and FRAME as registered
                                              before that edge, and the written values count
-                                             from the next ``pix_sof``
-APPLY write at the ``aclk`` edge at which    the write wins, and ARM and FRAME take the
-the transfer clears ARM                      written values, while the transfer completes
+                                             from the next ``pix_sof``, except that the
+                                             transfer of a match clears ARM (next row)
+APPLY write at the ``aclk`` edge before the  FRAME takes the written bytes, and the
+transfer edge of a matching ``pix_sof``      transfer then clears ARM whatever was written,
+(edge e for an even e, edge e + 1 for an     so ARM for a later frame must be written after
+odd e)                                       the transfer edge
+APPLY write at the transfer edge             the write wins and the transfer completes.
+                                             FRAME takes the written bytes, and ARM takes
+                                             bit 31 of the data if byte lane 3 is written
+                                             and is cleared otherwise
+write to a staged register at the transfer   decided on ARM as registered before the
+edge or at the ``aclk`` edge before it       edge, which is still 1 unless an APPLY write
+                                             cleared it, so SLVERR and no effect
 read of APPLY or a staged register at the    the read returns the value before the edge
 transfer edge
 staging transfer and a ``pix_sof``           a matching ``pix_sof`` takes the staged set

@@ -547,13 +547,22 @@ refused, so the staged set stays fixed while a transfer is pending.
 
 At a ``pix_sof`` whose frame number equals APPLY.FRAME while ARM is 1, as
 both were registered before that ``pix_sof`` edge, the pixel domain loads
-its front-end copy directly from the staged set. It then raises a transfer
-pulse of two ``clk`` cycles, and the AXI domain, which samples the pulse,
-copies the staged set into the active set and clears ARM. Because the four
+its front-end copy directly from the staged set. Because the four
 instances number frames alike, a configuration written to all four and
 armed for one frame takes effect in every strip at the same ``pix_sof``. A
 frame number that has already passed is reached again only when the 16-bit
 count wraps.
+
+The match is registered at the ``pix_sof`` edge e, and the transfer pulse
+that follows is high at ``clk`` edges e + 2 and e + 3. The AXI domain
+samples it at the one of the two that is an ``aclk`` edge, the transfer
+edge, and there copies the staged set into the active set and clears ARM.
+For a ``pix_sof`` on an ``aclk`` edge (e even) the transfer edge is
+e + 2, the first ``aclk`` edge after e. For a ``pix_sof`` between two
+``aclk`` edges (e odd) it is e + 3, the second ``aclk`` edge after e.
+An access performed at the transfer edge is decided on the registers as
+they were before it, and the outcome of every access near that edge is
+given in "ventoux-mac interface", section 9.
 
 8.3 Section copies
 ------------------
