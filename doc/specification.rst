@@ -547,13 +547,22 @@ refused, so the staged set stays fixed while a transfer is pending.
 
 At a ``pix_sof`` whose frame number equals APPLY.FRAME while ARM is 1, as
 both were registered before that ``pix_sof`` edge, the pixel domain loads
-its front-end copy directly from the staged set. It then raises a transfer
-pulse of two ``clk`` cycles, and the AXI domain, which samples the pulse,
-copies the staged set into the active set and clears ARM. Because the four
+its front-end copy directly from the staged set. Because the four
 instances number frames alike, a configuration written to all four and
 armed for one frame takes effect in every strip at the same ``pix_sof``. A
 frame number that has already passed is reached again only when the 16-bit
 count wraps.
+
+The match is registered at the ``pix_sof`` edge e, and the transfer pulse
+that follows is high at ``clk`` edges e + 2 and e + 3. The AXI domain
+samples it at the one of the two that is an ``aclk`` edge, the transfer
+edge, and there copies the staged set into the active set and clears ARM.
+For a ``pix_sof`` on an ``aclk`` edge (e even) the transfer edge is
+e + 2, the first ``aclk`` edge after e. For a ``pix_sof`` between two
+``aclk`` edges (e odd) it is e + 3, the second ``aclk`` edge after e.
+An access performed at the transfer edge is decided on the registers as
+they were before it, and the outcome of every access near that edge is
+given in "ventoux-mac interface", section 9.
 
 8.3 Section copies
 ------------------
@@ -590,6 +599,20 @@ CONF_FLOOR in an earlier stage, so every center sees the floor of its own
 frame. CONF_FLOOR is the only field that the fill section uses. The row
 clamping of the read side is fixed for each output row when the row
 starts.
+
+8.4 Metal revision
+------------------
+
+REVISION (0x020) is read-only, and its field METAL in bits 3 to 0 gives
+the metal revision of the layout. Release 1.3 reads METAL = 0. Each bit n
+is the instance ``u_register_file.u_revision_n`` of module
+``revision_bit``. It holds a tie-high cell ``u_high`` (sg13g2_tiehi) and a
+tie-low cell ``u_low`` (sg13g2_tielo) placed side by side, and a read gate
+``u_read`` (sg13g2_and2_1) whose input A is the REVISION read select and
+whose input B takes ``u_low`` for a 0 or ``u_high`` for a 1. A later
+metal revision can then flip any bit by a change of Metal1, Metal2 and
+vias alone, with the base layers untouched. Synthesis and every layout
+stage keep these twelve cells, the unread tie of each pair included.
 
 
 9 Resets

@@ -141,7 +141,7 @@ class Interface(unittest.TestCase):
         self.assertEqual([bits for _, bits, _, _ in outcome.status_events], [vm.SHORT_LINE])
 
     def test_register_port(self):
-        read_unmapped = self.stimulus.read(40, 0x020)
+        read_unmapped = self.stimulus.read(40, 0x024)
         refused = self.stimulus.write(48, vm.REG_CONF_FLOOR, 5)
         before = self.stimulus.read(56, vm.REG_CONF_FLOOR)
         disarm = self.stimulus.write(56, vm.REG_APPLY, 0)
@@ -150,6 +150,47 @@ class Interface(unittest.TestCase):
         self.assertEqual(refused.response, vm.SLVERR)
         self.assertEqual(before.read_data, 16)
         self.assertEqual(disarm.response, vm.OKAY)
+
+    def transfer_access(self, sof, offset, address, data, strobe=0xF):
+        """One write near the transfer edge of a frame armed at sof, a read of
+        APPLY in its edge and a read of its register after it."""
+        self.setUp()
+        self.frame(sof)
+        edge = sof + 2 + sof % 2 + offset
+        write = self.stimulus.write(edge, address, data, strobe)
+        same_edge = self.stimulus.read(edge, vm.REG_APPLY)
+        after = self.stimulus.read(edge + 8, address)
+        outcome = vm.Model(5).run(self.stimulus)
+        self.assertEqual(outcome.hazards, [])
+        return write.response, same_edge.read_data, after.read_data
+
+    def test_transfer_edge(self):
+        arm = 1 << 31
+        floor = vm.REG_CONF_FLOOR
+        apply = vm.REG_APPLY
+        for sof in (300, 301):
+            with self.subTest(sof=sof):
+                self.assertEqual(self.transfer_access(sof, -2, floor, 0x99), (vm.SLVERR, arm, 16))
+                self.assertEqual(self.transfer_access(sof, 0, floor, 0x99), (vm.SLVERR, arm, 16))
+                self.assertEqual(self.transfer_access(sof, 2, floor, 0x99), (vm.OKAY, 0, 0x99))
+                self.assertEqual(self.transfer_access(sof, -2, apply, arm | 1), (vm.OKAY, arm, 1))
+                self.assertEqual(self.transfer_access(sof, 0, apply, arm | 1), (vm.OKAY, arm, arm | 1))
+                self.assertEqual(self.transfer_access(sof, 0, apply, arm | 1, 0x3), (vm.OKAY, arm, 1))
+                self.assertEqual(self.transfer_access(sof, 2, apply, arm | 1), (vm.OKAY, 0, arm | 1))
+
+    def test_revision_register(self):
+        written = self.stimulus.write(40, vm.REG_REVISION, 0xFFFFFFFF)
+        same_edge = self.stimulus.read(40, vm.REG_REVISION)
+        after = self.stimulus.read(48, vm.REG_REVISION + 3)
+        unmapped = [self.stimulus.read(56 + 8 * k, address)
+                    for k, address in enumerate((0x024, 0x03C, 0x080))]
+        outcome = vm.Model(5).run(self.stimulus)
+        self.assertEqual(outcome.hazards, [])
+        self.assertEqual(written.response, vm.SLVERR)
+        self.assertEqual((same_edge.read_data, same_edge.response), (0, vm.OKAY))
+        self.assertEqual((after.read_data, after.response), (vm.METAL_REVISION, vm.OKAY))
+        for read in unmapped:
+            self.assertEqual((read.read_data, read.response), (0, vm.SLVERR), hex(read.address))
 
     def test_fill_width_from_package(self):
         with tempfile.TemporaryDirectory() as folder:
