@@ -17,6 +17,7 @@ CHECK_THREADS   ?= 4
 FLOORPLAN_DEF   ?= $(BUILD)/floorplan.def
 PLACED_DEF      ?= $(BUILD)/place.def
 FINAL_DEF       ?= $(BUILD)/final.def
+FINAL_GDS       ?= $(BUILD)/final.gds
 FINAL_NETLIST   ?= $(BUILD)/final.v
 FINAL_SPEF      ?= $(BUILD)/final.spef
 VIEW            ?= $(BUILD)/views/$(DESIGN_TOP)_{corner}.lib
@@ -29,7 +30,7 @@ OPENROAD_RUN    = $(OPENROAD) -no_init -no_splash -exit -threads $(CHECK_THREADS
 STA_RUN         = $(STA) -no_init -no_splash -exit -threads $(CHECK_THREADS)
 
 .PHONY: check-floorplan check-floorplan-selftest check-clock check-clock-signoff check-clock-selftest report-sram-pins report-gate-enables report-liberty-paths report-data-slew \
-        check-exchange check-abutted check-liberty
+        check-exchange check-abutted check-liberty base-fingerprint check-base check-base-selftest
 
 # ------------------------------------------------------------------------------
 # Floorplan, pins and scan chains
@@ -180,3 +181,45 @@ check-liberty:
 	@mkdir -p $(CHECKS)
 	$(PYTHON) scripts/check_liberty.py --netlist $(FINAL_NETLIST) --spef $(FINAL_SPEF) --view '$(VIEW)' \
 	    --corners $(LIBERTY_CORNERS) --work $(CHECKS)/liberty --sta $(STA)
+
+# ------------------------------------------------------------------------------
+# Base of metal-only ECOs
+# ------------------------------------------------------------------------------
+
+BASE_FINGERPRINT ?= eco/base.fingerprint
+BASE_RUN         = $(PYTHON) scripts/base_fingerprint.py --layer-map $(PLATFORM_DIR)/sg13g2.map \
+                   --layer-names $(PLATFORM_DIR)/sg13g2.lyp
+
+base-fingerprint:
+	@mkdir -p $(dir $(BASE_FINGERPRINT))
+	$(BASE_RUN) --def $(FINAL_DEF) --gds $(FINAL_GDS) --out $(BASE_FINGERPRINT)
+
+check-base:
+	@mkdir -p $(CHECKS)
+	$(BASE_RUN) --def $(FINAL_DEF) --gds $(FINAL_GDS) --check $(BASE_FINGERPRINT) | tee $(CHECKS)/base.log
+
+# The pair must match its own fingerprint, a DEF with one cell moved by a
+# site must fail on the cells alone, and a GDS with one Activ shape moved
+# must fail on Activ alone.
+check-base-selftest:
+	@mkdir -p $(CHECKS)/base
+	$(BASE_RUN) --def $(FINAL_DEF) --gds $(FINAL_GDS) --out $(CHECKS)/base/base.fingerprint
+	$(BASE_RUN) --def $(FINAL_DEF) --write-moved-def $(CHECKS)/base/moved.def
+	$(BASE_RUN) --gds $(FINAL_GDS) --write-changed-gds $(CHECKS)/base/changed.gds
+	if ! $(BASE_RUN) --def $(FINAL_DEF) --gds $(FINAL_GDS) --check $(CHECKS)/base/base.fingerprint \
+	    > $(CHECKS)/base/unchanged.log; then \
+	    grep -E '^FAIL' $(CHECKS)/base/unchanged.log; \
+	    echo "FAIL check-base-selftest: the unchanged pair fails"; exit 1; fi
+	if $(BASE_RUN) --def $(CHECKS)/base/moved.def --gds $(FINAL_GDS) --check $(CHECKS)/base/base.fingerprint \
+	    > $(CHECKS)/base/moved.log; then \
+	    echo "FAIL check-base-selftest: the check passed the moved cell"; exit 1; fi
+	if $(BASE_RUN) --def $(FINAL_DEF) --gds $(CHECKS)/base/changed.gds --check $(CHECKS)/base/base.fingerprint \
+	    > $(CHECKS)/base/changed.log; then \
+	    echo "FAIL check-base-selftest: the check passed the changed Activ shape"; exit 1; fi
+	grep -E '^FAIL' $(CHECKS)/base/moved.log $(CHECKS)/base/changed.log
+	if [ "$$(grep -c '^FAIL' $(CHECKS)/base/moved.log)" = 1 ] && grep -q '^FAIL base cells:' $(CHECKS)/base/moved.log && \
+	   [ "$$(grep -c '^FAIL' $(CHECKS)/base/changed.log)" = 1 ] && \
+	   grep -q '^FAIL base Activ.drawing:' $(CHECKS)/base/changed.log; then \
+	    echo "PASS check-base-selftest: the unchanged pair passes, the moved cell and the Activ shape fail alone"; \
+	else \
+	    echo "FAIL check-base-selftest: a broken copy failed on another section"; exit 1; fi
