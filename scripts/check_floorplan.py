@@ -5,6 +5,7 @@
 
 import argparse
 import fnmatch
+import math
 import re
 import subprocess
 import sys
@@ -25,6 +26,24 @@ SRAM_ORIENTATIONS = ["N", "FS", "N", "FS", "N"]
 SCAN_CHAINS = 8
 PIXEL_CHAIN_SPREAD = 0.10
 
+# Spare groups hold the masters and counts of SPARE_CELLS and these ties,
+# and each instance is spare_g<N>_<kind>, with a _<i> suffix on kinds of
+# more than one cell.
+SPARE_TIES = [("sg13g2_tielo", 4), ("sg13g2_tiehi", 1)]
+SPARE_KINDS = {"sg13g2_nand2_1": "nand2", "sg13g2_nor2_1": "nor2", "sg13g2_inv_1": "inv",
+               "sg13g2_a21oi_1": "a21oi", "sg13g2_o21ai_1": "o21ai", "sg13g2_mux2_1": "mux2",
+               "sg13g2_buf_4": "buf", "sg13g2_sdfrbpq_1": "flop", "sg13g2_antennanp": "diode",
+               "sg13g2_tielo": "tielo", "sg13g2_tiehi": "tiehi"}
+SPARE_GRID_UM = 10.0
+SPARE_GROUP = re.compile(r"spare_g(\d+)_(.+)")
+
+# Clocked spare flops by clock port, beside the instances of a prefix
+CLOCKED_SPARES = [("aclk", "u_register_file.", 2), ("clk", "u_pixel_input.u_line_timing.", 2)]
+SCAN_ENABLE_PORT = "scan_en"
+
+REVISION_BITS = 4
+REVISION_CELLS = {"u_high": "sg13g2_tiehi", "u_low": "sg13g2_tielo", "u_read": "sg13g2_and2_1"}
+
 PIN_SIDES = {
     "north": ["clk", "aclk", "rst_n", "aresetn", "pix_*", "s_axi_*", "scan_*", "test_mode"],
     "south": ["res_*"],
@@ -38,7 +57,7 @@ DEF_ORIENTATION_NAMES = {"N": "R0", "S": "R180", "FN": "MY", "FS": "MX",
 SETTINGS = ["TECH_LEF", "SC_LEF", "MACRO_LEF_FILES", "SRAM_MASTER", "CORE_UTILIZATION",
             "DIE_ASPECT_RATIO", "NORTH_BAND_SHARE", "SRAM_CHANNEL", "SRAM_BACK_GAP",
             "MACRO_PLACE_HALO", "MIN_ROUTING_LAYER", "MAX_ROUTING_LAYER", "PIXEL_CLOCK",
-            "AXI_CLOCK", "SCAN_CHAINS_PIXEL", "SCAN_CHAINS_AXI"]
+            "AXI_CLOCK", "SCAN_CHAINS_PIXEL", "SCAN_CHAINS_AXI", "SPARE_REACH", "SPARE_CELLS"]
 
 
 class Report:
@@ -148,6 +167,10 @@ class Library:
     def is_inverter(self, master):
         return sorted(self.signal_pins(master, "INPUT")) == ["A"] and \
             self.signal_pins(master, "OUTPUT") == ["Y"]
+
+    def is_tie(self, master):
+        return not self.signal_pins(master, "INPUT") and \
+            self.signal_pins(master, "OUTPUT") in (["L_HI"], ["L_LO"])
 
 
 # ------------------------------------------------------------------------------
@@ -655,6 +678,52 @@ class Netlist:
                         pending.extend(self.output_nets(inst))
         return domain
 
+    def driver(self, net):
+        for inst, pin in self.design.nets.get(net, []):
+            if inst == "PIN":
+                if self.design.pins.get(pin, {}).get("direction") == "INPUT":
+                    return inst, pin
+            elif self.library.pins[self.master(inst)].get(pin, {}).get("direction") == "OUTPUT":
+                return inst, pin
+        return None
+
+    # The first driver behind buffers and inverters, with the number of
+    # inverters passed
+    def source(self, net):
+        seen, inversions = set(), 0
+        while net is not None and net not in seen:
+            seen.add(net)
+            found = self.driver(net)
+            if found is None or found[0] == "PIN":
+                return found, inversions
+            master = self.master(found[0])
+            if self.library.is_buffer(master):
+                net = self.net_of.get((found[0], "A"))
+            elif self.library.is_inverter(master):
+                net = self.net_of.get((found[0], "A"))
+                inversions += 1
+            else:
+                return found, inversions
+        return None, inversions
+
+    # Clock pins that a port reaches through buffers and inverters alone
+    def free_clock_pins(self, port):
+        pins, pending, seen = set(), [self.port_net.get(port)], set()
+        while pending:
+            net = pending.pop()
+            if net is None or net in seen:
+                continue
+            seen.add(net)
+            for inst, pin in self.loads(net):
+                if inst == "PIN":
+                    continue
+                master = self.master(inst)
+                if self.library.is_buffer(master) or self.library.is_inverter(master):
+                    pending.extend(self.output_nets(inst))
+                elif pin == "CLK":
+                    pins.add(inst)
+        return pins
+
     # Repair can put buffers and inverter pairs into a chain, so both are
     # followed from one flop's Q to the next flop's SCD.
     def next_scan_stage(self, net):
@@ -677,12 +746,12 @@ class Netlist:
         return sorted(stages)
 
 
-def check_scan(report, design, library, settings):
-    netlist = Netlist(design, library)
+def check_scan(report, design, library, settings, netlist):
     pixel_clock, axi_clock = settings["PIXEL_CLOCK"], settings["AXI_CLOCK"]
     domains = netlist.clock_domains([pixel_clock, axi_clock])
     scan_flops = {name for name, component in design.components.items()
                   if library.is_scan_flop(component["master"])}
+    tied_spares = {name for name in scan_flops if SPARE_GROUP.fullmatch(name)}
     plain = [name for name, component in design.components.items()
              if library.is_flop(component["master"]) and name not in scan_flops]
 
@@ -714,15 +783,17 @@ def check_scan(report, design, library, settings):
     stitched = sum(len(chain) for chain in chains.values())
     if not report.result(stitched > 0, "scan stitched", f"{stitched} flops on chains from "
                          f"{len(inputs)} scan inputs"):
-        return
+        return chains
     report.result(not broken and len(chains) == SCAN_CHAINS, "scan chains",
                   f"{len(chains)} chains from scan_in to scan_out" if not broken else "; ".join(broken))
 
+    # The flops of the spare groups have every input tied and stay off the
+    # chains.
     on_chains = [inst for chain in chains.values() for inst in chain]
-    missing = scan_flops - set(on_chains)
+    missing = scan_flops - tied_spares - set(on_chains)
     report.result(not missing and not plain and len(on_chains) == len(set(on_chains)), "scan coverage",
-                  f"{len(set(on_chains))} of {len(scan_flops)} scan flops stitched, "
-                  f"{len(plain)} flops without scan")
+                  f"{len(set(on_chains))} of {len(scan_flops - tied_spares)} scan flops stitched, "
+                  f"{len(tied_spares)} tied spare flops left out, {len(plain)} flops without scan")
 
     mixed, counts = [], {pixel_clock: [], axi_clock: []}
     for index, chain in sorted(chains.items()):
@@ -748,6 +819,238 @@ def check_scan(report, design, library, settings):
         report.result(spread <= PIXEL_CHAIN_SPREAD, "scan balance",
                       f"{pixel_clock} chains {min(lengths)} to {max(lengths)} flops, "
                       f"longest {100 * spread:.1f} % over shortest, limit {100 * PIXEL_CHAIN_SPREAD:.0f} %")
+    return chains
+
+
+# ------------------------------------------------------------------------------
+# Spare cells and metal-revision cells
+# ------------------------------------------------------------------------------
+
+def spare_group_layout(settings):
+    words = settings["SPARE_CELLS"].split()
+    pairs = list(zip(words[0::2], words[1::2]))
+    if len(words) % 2 or not all(count.isdigit() and int(count) > 0 for _, count in pairs):
+        return None, f"SPARE_CELLS is not a list of master and count: {settings['SPARE_CELLS']}"
+    unknown = [master for master, _ in pairs if master not in SPARE_KINDS]
+    if unknown:
+        return None, f"no instance name for {', '.join(unknown)}"
+    cells = {}
+    for master, count in [(master, int(count)) for master, count in pairs] + SPARE_TIES:
+        kind = SPARE_KINDS[master]
+        for index in range(count):
+            cells[kind if count == 1 else f"{kind}_{index}"] = master
+    return cells, None
+
+
+def box_gap(a, b):
+    dx = max(0, b[0] - a[2], a[0] - b[2])
+    dy = max(0, b[1] - a[3], a[1] - b[3])
+    return math.hypot(dx, dy)
+
+
+def sample_points(design, library, settings, sites):
+    rows = row_rectangles(design, sites)
+    halo = round(float(settings["MACRO_PLACE_HALO"]) * design.dbu)
+    zones = [grow(component_box(design, library, name), halo) for name, component in design.components.items()
+             if library.is_block(component["master"]) and component["location"] is not None]
+    core = rows_extent(design, sites)
+    step = SPARE_GRID_UM * design.dbu
+
+    def grid(low, high):
+        count = max(1, math.ceil((high - low) / step))
+        return [low + (high - low) * index / count for index in range(count + 1)]
+
+    points = []
+    xs = grid(core[0], core[2])
+    for y in grid(core[1], core[3]):
+        spans = [(row[0], row[2]) for row in rows if row[1] <= y <= row[3]]
+        for x in xs:
+            if not any(low <= x <= high for low, high in spans):
+                continue
+            if any(zone[0] < x < zone[2] and zone[1] < y < zone[3] for zone in zones):
+                continue
+            points.append((x, y))
+    return points, (xs[1] - xs[0]) / design.dbu
+
+
+def check_spare_groups(report, design, library, settings, sites, netlist):
+    wanted, error = spare_group_layout(settings)
+    if not report.result(wanted is not None, "spare settings", error or
+                         f"{len(wanted)} cells a group with the ties, SPARE_REACH {settings['SPARE_REACH']} um"):
+        return
+
+    groups = defaultdict(dict)
+    for name in design.components:
+        match = SPARE_GROUP.fullmatch(name)
+        if match:
+            groups[int(match.group(1))][match.group(2)] = name
+
+    faults = []
+    for index, cells in sorted(groups.items()):
+        missing = sorted(set(wanted) - set(cells), key=natural_key)
+        extra = sorted(set(cells) - set(wanted), key=natural_key)
+        wrong = [f"{kind} as {design.components[name]['master']}" for kind, name in sorted(cells.items())
+                 if kind in wanted and design.components[name]["master"] != wanted[kind]]
+        unplaced = [kind for kind, name in sorted(cells.items()) if design.components[name]["location"] is None]
+        for label, kinds in (("lacks", missing), ("has extra", extra), ("has", wrong), ("has unplaced", unplaced)):
+            if kinds:
+                faults.append(f"g{index} {label} {', '.join(kinds)}")
+    gaps = sorted(set(range(max(groups) + 1)) - set(groups)) if groups else []
+    if gaps:
+        faults.append(f"no group {', '.join(f'g{index}' for index in gaps[:6])}")
+    if not groups:
+        faults.append("no spare_g* instance")
+    report.result(not faults, "spare groups",
+                  f"{len(groups)} groups spare_g0 to spare_g{max(groups)}, each with its {len(wanted)} cells"
+                  if not faults else f"{len(faults)} faults: {'; '.join(faults[:4])}")
+    if not groups:
+        return
+
+    loose = []
+    for index, cells in sorted(groups.items()):
+        ties = {netlist.net_of.get((name, pin)) for name in cells.values()
+                if library.is_tie(design.components[name]["master"])
+                for pin in library.signal_pins(design.components[name]["master"], "OUTPUT")} - {None}
+        for name in sorted(cells.values(), key=natural_key):
+            master = design.components[name]["master"]
+            if library.is_tie(master):
+                continue
+            for pin in library.signal_pins(master, "INPUT"):
+                if netlist.net_of.get((name, pin)) not in ties:
+                    loose.append(f"{name}/{pin} not on its group's ties")
+            for net in netlist.output_nets(name):
+                if netlist.loads(net):
+                    loose.append(f"{name} drives {net}")
+    report.result(not loose, "spare ties", "every input on its own group's tie cells, every output open"
+                  if not loose else f"{len(loose)} pins, e.g. {'; '.join(loose[:4])}")
+
+    centres = {}
+    for index, cells in groups.items():
+        boxes = [component_box(design, library, name) for name in cells.values()
+                 if design.components[name]["location"] is not None]
+        if boxes:
+            centres[index] = ((min(box[0] for box in boxes) + max(box[2] for box in boxes)) / 2,
+                              (min(box[1] for box in boxes) + max(box[3] for box in boxes)) / 2)
+    points, pitch = sample_points(design, library, settings, sites)
+    if not points or not centres:
+        report.result(False, "spare coverage", f"{len(points)} points of the rows sampled, "
+                      f"{len(centres)} groups placed")
+        return
+    worst, where = -1.0, None
+    for x, y in points:
+        nearest = min(math.hypot(x - cx, y - cy) for cx, cy in centres.values())
+        if nearest > worst:
+            worst, where = nearest, (x, y)
+    reach = float(settings["SPARE_REACH"])
+    report.result(design.um(worst) <= reach, "spare coverage",
+                  f"largest distance to the nearest group centre {design.um(worst):.1f} um at "
+                  f"({design.um(where[0]):.1f}, {design.um(where[1]):.1f}), SPARE_REACH {reach:g} um, "
+                  f"{len(points)} points {pitch:.2f} um apart")
+    if len(centres) > 1:
+        neighbours = [min(math.hypot(x - ox, y - oy) for other, (ox, oy) in centres.items() if other != index)
+                      for index, (x, y) in centres.items()]
+        report.info(f"spare pitch: mean {design.um(sum(neighbours) / len(neighbours)):.1f} um to the nearest "
+                    f"group, {design.um(min(neighbours)):.1f} to {design.um(max(neighbours)):.1f} um")
+
+
+def check_clocked_spares(report, design, library, settings, netlist, chains):
+    expected = [(f"spare_{clock}_{index}", clock, prefix)
+                for clock, prefix, count in CLOCKED_SPARES for index in range(count)]
+    missing = [name for name, _, _ in expected if name not in design.components]
+    plain = [name for name, _, _ in expected if name in design.components
+             and not library.is_scan_flop(design.components[name]["master"])]
+    if not report.result(not missing and not plain, "clocked spares",
+                         f"{', '.join(name for name, _, _ in expected)} present as scan flops"
+                         if not missing and not plain else
+                         " and ".join(text for text in (missing and f"missing: {', '.join(missing)}",
+                                                        plain and f"not scan flops: {', '.join(plain)}") if text)):
+        return
+
+    pixel_clock = settings["PIXEL_CLOCK"]
+    domains = netlist.clock_domains(sorted({clock for clock, _, _ in CLOCKED_SPARES}))
+    free = netlist.free_clock_pins(pixel_clock)
+    chain_of = {inst: index for index, chain in chains.items() for inst in chain}
+    clocks, scan, data = [], [], []
+    for name, clock, prefix in expected:
+        reached = domains.get(name, set())
+        if reached != {clock}:
+            clocks.append(f"{name} CLK reached from {'/'.join(sorted(reached)) or 'no clock port'}")
+        elif clock == pixel_clock and name not in free:
+            clocks.append(f"{name} CLK behind a clock gate")
+
+        enable, inversions = netlist.source(netlist.net_of.get((name, "SCE")))
+        if enable != ("PIN", SCAN_ENABLE_PORT) or inversions % 2:
+            scan.append(f"{name} SCE from {enable} through {inversions} inverters")
+        previous, _ = netlist.source(netlist.net_of.get((name, "SCD")))
+        if previous is None or not (previous[0] == "PIN" and previous[1].startswith("scan_in")
+                                    or previous[0] != "PIN" and previous[1] == "Q"):
+            scan.append(f"{name} SCD from {previous}")
+        if name not in chain_of:
+            scan.append(f"{name} on no chain")
+
+        tie = netlist.driver(netlist.net_of.get((name, "D")))
+        if tie is None or tie[0] == "PIN" or not library.is_tie(design.components[tie[0]]["master"]):
+            data.append(f"{name} D from {tie}")
+
+        box = component_box(design, library, name)
+        near = min(((box_gap(box, component_box(design, library, other)), other)
+                    for other, component in design.components.items()
+                    if other.startswith(prefix) and component["location"] is not None),
+                   default=(None, None))
+        report.info(f"{name} at ({design.um(box[0]):.2f}, {design.um(box[1]):.2f}), "
+                    + (f"{design.um(near[0]):.2f} um from {unescape(near[1])}" if near[1]
+                       else f"no {prefix}* cell placed"))
+
+    report.result(not clocks, "clocked spare clocks",
+                  f"CLK on the nets of {' and '.join(sorted({clock for clock, _, _ in CLOCKED_SPARES}))}, "
+                  f"{pixel_clock} spares on its free branch" if not clocks else "; ".join(clocks))
+    report.result(not scan, "clocked spare scan",
+                  f"SCE on {SCAN_ENABLE_PORT}, SCD driven, on chains "
+                  f"{', '.join(str(chain_of[name]) for name, _, _ in expected)}" if not scan else "; ".join(scan))
+    report.result(not data, "clocked spare data", "D of each on a tie cell" if not data else "; ".join(data))
+
+
+def check_revision_cells(report, design, library, netlist, sites):
+    names = {(bit, role): f"u_register_file.u_revision_{bit}.{role}"
+             for bit in range(REVISION_BITS) for role in REVISION_CELLS}
+    faults = []
+    for (bit, role), name in sorted(names.items()):
+        component = design.components.get(name)
+        if component is None:
+            faults.append(f"{name} missing")
+        elif component["master"] != REVISION_CELLS[role]:
+            faults.append(f"{name} is {component['master']}")
+        elif component["location"] is None:
+            faults.append(f"{name} unplaced")
+    if not report.result(not faults, "revision cells", f"{len(names)} cells of {REVISION_BITS} bits"
+                         if not faults else "; ".join(faults[:4])):
+        return
+
+    row_height = max(size[1] for size in sites.values())
+    apart, far, values = [], [], []
+    for bit in range(REVISION_BITS):
+        high = component_box(design, library, names[(bit, "u_high")])
+        low = component_box(design, library, names[(bit, "u_low")])
+        read = component_box(design, library, names[(bit, "u_read")])
+        if (high[1], high[3]) != (low[1], low[3]) or not (high[2] == low[0] or low[2] == high[0]):
+            apart.append(f"bit {bit} u_high at ({design.um(high[0]):.2f}, {design.um(high[1]):.2f}), "
+                         f"u_low at ({design.um(low[0]):.2f}, {design.um(low[1]):.2f})")
+        pair = (min(high[0], low[0]), min(high[1], low[1]), max(high[2], low[2]), max(high[3], low[3]))
+        gap = box_gap(read, pair)
+        if gap > row_height:
+            far.append(f"bit {bit} u_read {design.um(gap):.2f} um from its pair")
+        tie = netlist.driver(netlist.net_of.get((names[(bit, "u_read")], "B")))
+        if tie == (names[(bit, "u_low")], "L_LO"):
+            values.append("0")
+        elif tie == (names[(bit, "u_high")], "L_HI"):
+            values.append("1")
+        else:
+            far.append(f"bit {bit} u_read B from {tie}")
+    report.result(not apart, "revision pairs", "each u_high and u_low abut in one row"
+                  if not apart else "; ".join(apart))
+    report.result(not far, "revision read gates",
+                  f"each u_read within {design.um(row_height):.2f} um of its pair and on one of its ties, "
+                  f"METAL reads {''.join(reversed(values))}" if not far else "; ".join(far))
 
 
 # ------------------------------------------------------------------------------
@@ -830,7 +1133,11 @@ def main():
             check_keepouts(report, design, library, settings, sites, srams[1], "placed")
         check_pins(report, design, srams)
         check_layers(report, design, library, settings)
-        check_scan(report, design, library, settings)
+        netlist = Netlist(design, library)
+        chains = check_scan(report, design, library, settings, netlist)
+        check_spare_groups(report, design, library, settings, sites, netlist)
+        check_clocked_spares(report, design, library, settings, netlist, chains)
+        check_revision_cells(report, design, library, netlist, sites)
     except (ValueError, IndexError, KeyError, ZeroDivisionError) as error:
         report.result(False, "design", f"cannot complete the checks: {error!r}")
 
