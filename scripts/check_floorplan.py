@@ -1057,8 +1057,10 @@ def check_revision_cells(report, design, library, netlist, sites):
 # Broken copy for the check's own test
 # ------------------------------------------------------------------------------
 
-# One exchange pin moves four tracks up and the second SRAM from the top turns
-# to R0, so the offset and orientation checks must both fail on the copy.
+# One exchange pin moves four tracks up, the second SRAM from the top turns
+# to R0 and the first logic cell of the first spare group is deleted with its
+# connections, so the offset, orientation and spare group checks must all
+# fail on the copy.
 def write_broken(design, library, settings, output):
     srams = find_srams(design, settings)
     boxes = {name: component_box(design, library, name) for name in srams}
@@ -1066,14 +1068,27 @@ def write_broken(design, library, settings, output):
     moved = "xe_out[5]"
     shift = 4 * 420
 
+    spares = sorted((int(SPARE_GROUP.fullmatch(name).group(1)), natural_key(name), name)
+                    for name, component in design.components.items()
+                    if SPARE_GROUP.fullmatch(name) and not library.is_tie(component["master"]))
+    if not spares:
+        raise RuntimeError("the design has no spare group to break")
+    deleted = spares[0][2]
+    connection = re.compile(r"\(\s*" + re.escape(deleted) + r"\s+\S+\s*\)\s*")
+
     with open(design.path) as source, open(output, "w") as target:
-        section, current = None, None
+        section, current, skipping = None, None, False
         for line in source:
             words = line.split()
-            if words[:1] in (["COMPONENTS"], ["PINS"]):
+            if words[:1] in (["COMPONENTS"], ["PINS"], ["NETS"]):
                 section = words[0]
+                if section == "COMPONENTS":
+                    line = line.replace(f"COMPONENTS {words[1]}", f"COMPONENTS {int(words[1]) - 1}", 1)
             elif words[:1] == ["END"]:
                 section = None
+            if section == "COMPONENTS" and (skipping or words[:2] == ["-", deleted]):
+                skipping = ";" not in words
+                continue
             if section == "COMPONENTS" and words[:2] == ["-", flipped]:
                 line = line.replace(") FS ;", ") N ;")
             if section == "PINS" and words[:1] == ["-"]:
@@ -1081,8 +1096,10 @@ def write_broken(design, library, settings, output):
             if section == "PINS" and current == moved and re.search(r"\+ (PLACED|FIXED) \(", line):
                 line = re.sub(r"\(\s*(-?\d+)\s+(-?\d+)\s*\)",
                               lambda m: f"( {m.group(1)} {int(m.group(2)) + shift} )", line, count=1)
+            if section == "NETS":
+                line = connection.sub("", line)
             target.write(line)
-    print(f"wrote {output}: {moved} moved up {shift} dbu, {unescape(flipped)} turned to N")
+    print(f"wrote {output}: {moved} moved up {shift} dbu, {unescape(flipped)} turned to N, {deleted} deleted")
 
 
 # ------------------------------------------------------------------------------
@@ -1114,7 +1131,11 @@ def main():
         return 1
 
     if args.write_broken:
-        write_broken(design, library, settings, args.write_broken)
+        try:
+            write_broken(design, library, settings, args.write_broken)
+        except (OSError, RuntimeError) as error:
+            report.result(False, "broken copy", str(error))
+            return 1
         return 0
 
     print(f"placed DEF {args.def_file}, settings {args.settings}")

@@ -41,8 +41,9 @@ check-floorplan:
 	$(PYTHON) scripts/check_floorplan.py --def $(PLACED_DEF) --floorplan-def $(FLOORPLAN_DEF) \
 	    --settings $(SETTINGS) | tee $(CHECKS)/floorplan.log
 
-# The copy has one exchange pin moved and one SRAM turned, and the check must
-# fail on it with exactly those two findings among its failures.
+# The copy has one exchange pin moved, one SRAM turned and one cell of a
+# spare group deleted, and the check must fail on it with those three
+# findings among its failures.
 check-floorplan-selftest:
 	@mkdir -p $(CHECKS)
 	$(PYTHON) scripts/check_floorplan.py --def $(PLACED_DEF) --floorplan-def $(FLOORPLAN_DEF) \
@@ -52,10 +53,11 @@ check-floorplan-selftest:
 	    echo "FAIL check-floorplan-selftest: the check passed the broken copy"; exit 1; fi
 	grep -E '^FAIL' $(CHECKS)/broken.log
 	if grep -q '^FAIL SRAM orientation' $(CHECKS)/broken.log && \
-	   grep -q '^FAIL exchange offsets' $(CHECKS)/broken.log; then \
-	    echo "PASS check-floorplan-selftest: the broken copy fails on the turned SRAM and the moved pin"; \
+	   grep -q '^FAIL exchange offsets' $(CHECKS)/broken.log && \
+	   grep -q '^FAIL spare groups' $(CHECKS)/broken.log; then \
+	    echo "PASS check-floorplan-selftest: the broken copy fails on the turned SRAM, the moved pin and the spare group"; \
 	else \
-	    echo "FAIL check-floorplan-selftest: the check missed the turned SRAM or the moved pin"; exit 1; fi
+	    echo "FAIL check-floorplan-selftest: the check missed the turned SRAM, the moved pin or the spare group"; exit 1; fi
 
 # ------------------------------------------------------------------------------
 # Clock insertion delay and skew, judged at the slow corner
