@@ -162,12 +162,17 @@ in the following steps:
    at least one whole frame for the next step.
 3. Write APPLY with ARM = 1 and FRAME = F in every instance.
 4. Once frame F has started, read APPLY in every instance and check that
-   ARM has returned to 0.
+   ARM has returned to 0. ARM still reads 1 until the transfer edge, the
+   second or third ``clk`` edge after the ``pix_sof`` of frame F
+   ("ventoux-mac interface", section 7), so the read is made at least two
+   ``aclk`` cycles after that ``pix_sof``.
 
 Because the four instances number frames alike, their staged sets take
-effect at the same ``pix_sof``. An APPLY write that arrives after frame F
-has started leaves ARM at 1 in that instance, which would then wait for
-the 16-bit count to wrap. That instance must be disarmed by a write of
+effect at the same ``pix_sof``. An APPLY write with ARM = 1 that is
+performed after frame F has started, from the transfer edge on, leaves ARM
+at 1 in that instance, which would then wait for the 16-bit count to wrap.
+One performed at the ``aclk`` edge just before the transfer edge loses its
+ARM to the transfer. That instance must be disarmed by a write of
 APPLY with ARM = 0, and the transfer repeated in all four with a later
 frame number. Until then its strip runs with the previous configuration.
 While ARM is 1 the staged registers refuse writes with SLVERR.

@@ -1060,7 +1060,85 @@ straps and TopMetal1 vertical straps, with the block's supply pins on
 TopMetal1. The Metal5 straps cross the SRAMs' Metal4 supply pins.
 TopMetal2 is left to the chip.
 
-12.5 Pictures
+12.5 Spare cells
+----------------
+
+The block carries spare cells so that a fault found after the base masks
+are made can be fixed by a change of metal and via layers alone. They are
+placed in groups, one at the centre of each tile of a regular grid over the
+core, and every group holds the cells listed in this table.
+
+=================  =====  ==========================================
+Cell               Count  Use in a metal fix
+=================  =====  ==========================================
+sg13g2_nand2_1         2  logic, or an inverter with inputs joined
+sg13g2_nor2_1          2  logic, or an inverter with inputs joined
+sg13g2_inv_1           2  inversion
+sg13g2_a21oi_1         1  and-or, set and hold terms
+sg13g2_o21ai_1         1  or-and, clear and hold terms
+sg13g2_mux2_1          1  select
+sg13g2_buf_4           2  a wire of about 200 um, or hold delay
+sg13g2_sdfrbpq_1       1  a register, with its scan pins
+sg13g2_antennanp       2  antenna diodes
+sg13g2_tielo           4  ties the inputs above, 8 at most on each
+sg13g2_tiehi           1  ties the flop's reset inactive
+=================  =====  ==========================================
+
+Every input is tied and every output is open. The cells are placed FIRM
+and, the flop aside, dont-touch, so no later stage moves, resizes or
+removes them. The flop is left free of dont-touch, because the tree
+builder stops on a dont-touch flop, and its clock is tied low.
+
+A fix should find a group within about 150 um of any point of the
+standard-cell area (SPARE_REACH). A tile of side a x b has its farthest
+point at half its diagonal from the centre, so the tiles are made at most
+0.9 x sqrt(2) x 150 = 190.9 um on a side, and the tenth left over covers
+groups that move off an SRAM. The core of 1259.52 x 1576.26 um then takes
+7 x 9 tiles of 179.93 x 175.14 um, whose farthest point lies 125.6 um from
+the centre. A group whose centre falls on an SRAM moves up or down into the
+nearest free rows of its own tile, which puts it into a channel wherever
+the tile holds one. Eight tiles have no free rows under their centre and
+get no group, because the tiles beside them reach their rows. The figures
+of run 015 are given in this table.
+
+=================================================  ====================
+Quantity                                           Value
+=================================================  ====================
+groups                                             55 of 63 tiles
+cells in a group, ties included                    19
+spare cells                                        1,045 (3.0% of 34,571)
+spare cell area                                    11,875 um2 (1.8%)
+largest distance to the nearest group              133.3 um
+nearest-neighbour pitch, mean and range            170.3 um, 139.9 to 180.0 um
+=================================================  ====================
+
+The floorplan check holds the number of groups, the contents of each, and
+the largest distance of a point of the rows (outside the SRAMs and their
+halos, on a 10 um grid) to the nearest group centre against SPARE_REACH.
+
+Four more spare scan flops are clocked. A tied spare flop cannot simply
+take a clock: joining a leaf can add a ninth sink against the fanout limit
+of 8, or a stage that the tree was not balanced for. Two stand on the free
+``aclk`` net beside the register file (``spare_aclk_0`` and
+``spare_aclk_1``) and two on the free ``clk`` net beside the line timing
+(``spare_clk_0`` and ``spare_clk_1``). They are added before the scan chains
+are stitched, so the tree builds and balances them as sinks and the chains
+hold them. Each has its D input tied low and its reset tied inactive, and
+in functional mode its output reaches only the scan input of the next flop
+of its chain.
+
+The twelve metal-revision cells of section 8.4 are packed in four adjacent
+rows where synthesis's read gates were placed, each tie-low and tie-high
+pair abutting with its read gate beside it, so a revision moves one gate
+input from one tie to the other on Metal1 and Metal2.
+
+.. figure:: images/spares.png
+   :width: 50%
+
+   Spare groups (red) with their 150 um reach, clocked spares (blue) and
+   revision cells (green), run 015 (release 1.3).
+
+12.6 Pictures
 -------------
 
 The placed block and the global-route congestion of release 1.2 are shown
