@@ -51,6 +51,17 @@ proc ns {value} {
     return [format %.4f $value]
 }
 
+# A register clock pin whose net a cell without inputs (a tie cell) drives
+proc clock_pin_tied {pin} {
+    set net [get_nets -quiet -of_objects $pin]
+    if {![llength $net]} { return 0 }
+    foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+        set inputs [get_pins -quiet -of_objects [get_cells -of_objects $driver] -filter "direction == input"]
+        if {![llength $inputs]} { return 1 }
+    }
+    return 0
+}
+
 proc log_lines {path pattern} {
     set source [open $path]
     set lines [lsearch -all -inline -regexp [split [read $source] \n] $pattern]
@@ -137,7 +148,20 @@ proc time_constraints {} {
     log_begin $log
     check_setup -verbose -unconstrained_endpoints -no_input_delay -no_output_delay -no_clock
     log_end
-    foreach line [log_lines $log {\S}] { puts $out [join [list unconstrained [string trim $line]] \t] }
+    # A register whose clock pin a tie cell holds (a spare flop) has no clock
+    # to be timed by and no path, so it is listed apart, not as unconstrained.
+    set tied 0
+    foreach line [log_lines $log {\S}] {
+        set line [string trim $line]
+        if {[regexp {^Warning: There are [0-9]+ unclocked register/latch pins\.$} $line]} continue
+        set pin [get_pins -quiet $line]
+        if {[llength $pin] == 1 && [clock_pin_tied $pin]} {
+            incr tied
+            continue
+        }
+        puts $out [join [list unconstrained $line] \t]
+    }
+    puts $out [join [list tied $tied] \t]
 
     # Worst setup at slow and hold at fast of each port, and the other two
     # pairings for information
@@ -193,13 +217,14 @@ proc read_result {path} {
     set source [open $path]
     set text [read $source]
     close $source
-    set found [dict create parasitics {} warning {} unconstrained {} port {} endpoint {} complete 0]
+    set found [dict create parasitics {} warning {} unconstrained {} tied {} port {} endpoint {} complete 0]
     foreach line [split $text \n] {
         set fields [split $line \t]
         switch -- [lindex $fields 0] {
             parasitics    { dict lappend found parasitics [lindex $fields 1] }
             warning       { dict lappend found warning [lindex $fields 1] }
             unconstrained { dict lappend found unconstrained [lindex $fields 1] }
+            tied          { dict set found tied [lindex $fields 1] }
             port          { dict set found port [lindex $fields 1] [lrange $fields 2 end] }
             endpoint      { dict lappend found endpoint [lrange $fields 1 end] }
             end           { dict set found complete 1 }
@@ -267,8 +292,9 @@ proc compare_results {} {
         check [expr {![llength $lines]}] "$mode $label names" \
             [expr {[llength $lines] ? "[llength $lines] warnings: [join [lrange $lines 0 2] { | }]" : "every object named is found"}]
         set lines [dict get $result unconstrained]
+        if {[dict get $result tied] eq ""} { error "$label result has no count of tied clock pins" }
         check [expr {![llength $lines]}] "$mode $label constrained" \
-            [expr {[llength $lines] ? "[join [lrange $lines 0 4] { | }]" : "check_setup finds no unconstrained endpoint or port"}]
+            [expr {[llength $lines] ? "[join [lrange $lines 0 4] { | }]" : "check_setup finds no unconstrained endpoint or port, [dict get $result tied] registers with a tied clock pin left out"}]
     }
 
     # Each port and each group against the flow's file
