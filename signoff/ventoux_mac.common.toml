@@ -1,0 +1,149 @@
+# ==============================================================================
+# ventoux_mac.common.toml : sign-off settings shared by every build of the block
+# ==============================================================================
+
+# clk and aclk come from one source, edge-aligned, and are timed together
+related_clocks = [["clk", "aclk"]]
+
+# ------------------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/ventoux_mac.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/ventoux_mac.shift.sdc"]
+
+# ------------------------------------------------------------------------------
+# Port budgets beyond the specification's
+# ------------------------------------------------------------------------------
+
+# Reset pins, timed like the interface of their clock
+[[timing.port]]
+name     = "rst_n"
+input_ns = [0.0, 3.65]
+
+[[timing.port]]
+name     = "aresetn"
+input_ns = [0.0, 7.3]
+
+# Scan ports in functional mode, where they carry no data
+[[timing.port]]
+name      = "scan_in*"
+modes     = ["func"]
+input_ns  = [0.0, 2.9]
+
+[[timing.port]]
+name      = "scan_out*"
+modes     = ["func"]
+output_ns = [0.0, 2.9]
+
+# Functional ports in scan shift, with their functional budgets
+[[timing.port]]
+name      = "pix_*"
+modes     = ["shift"]
+input_ns  = [0.0, 3.65]
+
+[[timing.port]]
+name      = "res_*"
+modes     = ["shift"]
+output_ns = [0.0, 2.9]
+
+[[timing.port]]
+name      = "xw_*"
+modes     = ["shift"]
+input_ns  = [0.0, 2.55]
+output_ns = [0.0, 2.55]
+
+[[timing.port]]
+name      = "xe_*"
+modes     = ["shift"]
+input_ns  = [0.0, 2.55]
+output_ns = [0.0, 2.55]
+
+[[timing.port]]
+name      = "s_axi_*"
+modes     = ["shift"]
+input_ns  = [0.0, 7.3]
+output_ns = [0.0, 7.3]
+
+# ------------------------------------------------------------------------------
+# Macros
+# ------------------------------------------------------------------------------
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+# ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops and chains are put in after the floorplan, and the RTL ties scan_out low"
+
+# ------------------------------------------------------------------------------
+# Crossings
+# ------------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["rst_n", "aresetn"]
+modes  = ["func"]
+reason = "reset pins, asserted asynchronously, each sampled by the two flops of reset_sync"
+
+
+# ------------------------------------------------------------------------------
+# Structure
+# ------------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["s_axi_arprot", "s_axi_awprot", "s_axi_araddr[0]", "s_axi_araddr[1]",
+          "s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_wdata[16]", "s_axi_wdata[17]",
+          "s_axi_wdata[18]", "s_axi_wdata[19]", "s_axi_wdata[20]", "s_axi_wdata[21]",
+          "s_axi_wdata[22]", "s_axi_wdata[23]", "s_axi_wdata[24]", "s_axi_wdata[25]",
+          "s_axi_wdata[26]", "s_axi_wdata[27]", "s_axi_wdata[28]", "s_axi_wdata[29]",
+          "s_axi_wdata[30]", "s_axi_wstrb[2]"]
+reason = "AXI4-Lite protection is not used, address bits 1 and 0 select no register, and no register has a bit from 16 to 30, so byte lane 2 and those data bits are never stored"
+
+[[allow]]
+what   = "constant_output"
+names  = ["s_axi_bresp[0]", "s_axi_rresp[0]", "s_axi_rdata[16]", "s_axi_rdata[17]",
+          "s_axi_rdata[18]", "s_axi_rdata[19]", "s_axi_rdata[20]", "s_axi_rdata[21]",
+          "s_axi_rdata[22]", "s_axi_rdata[23]", "s_axi_rdata[24]", "s_axi_rdata[25]",
+          "s_axi_rdata[26]", "s_axi_rdata[27]", "s_axi_rdata[28]", "s_axi_rdata[29]",
+          "s_axi_rdata[30]"]
+reason = "responses are OKAY or SLVERR only, and no register has a bit from 16 to 30, so those read data bits are always 0"
+
+# ------------------------------------------------------------------------------
+# Coverage
+# ------------------------------------------------------------------------------
+
+[[coverage.exclude]]
+module = "solver"
+text   = ["12'h800 : 12'h7ff"]
+reason = "a quotient of 2048 needs a tap difference of 4095, so a tap at 4095, and such a pixel is invalid with no pair weight"
+
+# ------------------------------------------------------------------------------
+# Goals of release 1.1
+# ------------------------------------------------------------------------------
+
+# workload power at the typical corner, 5% below release 1.0's 66.4 mW
+[[goal]]
+figure = "power_mw"
+max = 63.1
+
+# ------------------------------------------------------------------------------
+# Decks
+# ------------------------------------------------------------------------------
+
+# The kit's extra DRC rules run on one core and take over half an hour on this
+# die; a release of a block over 10,000 cells leaves them out as well.
+[decks]
+extra_rules = false
