@@ -195,3 +195,14 @@ proc exchange_flops {} {
     foreach flop $flops { dict set unique [get_full_name $flop] $flop }
     return [dict values $unique]
 }
+
+# A register clock pin whose net a cell without inputs (a tie cell) drives
+proc clock_pin_tied {pin} {
+    set net [get_nets -quiet -of_objects $pin]
+    if {![llength $net]} { return 0 }
+    foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+        set inputs [get_pins -quiet -of_objects [get_cells -of_objects $driver] -filter "direction == input"]
+        if {![llength $inputs]} { return 1 }
+    }
+    return 0
+}

@@ -105,12 +105,19 @@ run_check clock_tree {
             dict set clocked $name $clock
         }
     }
+    # A clock pin that a tie cell holds (a spare flop's) belongs to no tree
     set unclocked {}
+    set tied 0
     foreach pin [all_registers -clock_pins] {
-        if {![dict exists $clocked [get_full_name $pin]]} { lappend unclocked [get_full_name $pin] }
+        if {[dict exists $clocked [get_full_name $pin]]} continue
+        if {[clock_pin_tied $pin]} {
+            incr tied
+        } else {
+            lappend unclocked [get_full_name $pin]
+        }
     }
     check [expr {[llength $unclocked] == 0}] "sinks" [expr {[llength $unclocked] == 0
-        ? "[dict size $clocked] register clock pins, each on clk or aclk"
+        ? "[dict size $clocked] register clock pins, each on clk or aclk, and $tied tied low"
         : "[llength $unclocked] register clock pins on neither clock, e.g. [join [lrange $unclocked 0 4] {, }]"}]
 
     proc spread {values} {

@@ -51,17 +51,6 @@ proc ns {value} {
     return [format %.4f $value]
 }
 
-# A register clock pin whose net a cell without inputs (a tie cell) drives
-proc clock_pin_tied {pin} {
-    set net [get_nets -quiet -of_objects $pin]
-    if {![llength $net]} { return 0 }
-    foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
-        set inputs [get_pins -quiet -of_objects [get_cells -of_objects $driver] -filter "direction == input"]
-        if {![llength $inputs]} { return 1 }
-    }
-    return 0
-}
-
 proc log_lines {path pattern} {
     set source [open $path]
     set lines [lsearch -all -inline -regexp [split [read $source] \n] $pattern]
