@@ -4,7 +4,7 @@
 
 ANTENNA_SCRIPT   := flow/antenna_lef.py
 ANTENNA_LEFS      = $(TECH_LEF) $(SC_LEF) $(MACRO_LEF_FILES)
-ANTENNA_UNREAD   := signoff/$(DESIGN).toml
+ANTENNA_UNREAD   := signoff/$(DESIGN).common.toml
 ANTENNA_RUN       = python3 $(ANTENNA_SCRIPT) --lef $(ANTENNA_LEFS) --unread $(ANTENNA_UNREAD)
 ABSTRACT_LEF     := $(BUILD_DIR)/abstract.lef
 
