@@ -143,7 +143,7 @@ signoff: finish views
 	status=0; \
 	signoff run signoff/$(DESIGN).toml || status=1; \
 	$(MAKE) -k check-floorplan check-clock check-clock-signoff check-exchange check-abutted check-liberty \
-	    check-handoff-sdc check-handoff-sdc-selftest \
+	    check-handoff-sdc check-handoff-sdc-selftest check-base check-base-selftest \
 	    reset-xcheck reset-xcheck-final scan-shift equivalence EQUIV_STAGE=final \
 	    reset-xcheck-selftest check-abutted-selftest check-antenna-lef-selftest || status=1; \
 	exit $$status

@@ -22,7 +22,12 @@ and 13), which worked disabling and enabling, AXI accesses and resets
 while disabled, scan shift, ``pix_valid`` toggling, and both branches of
 the pixel clock in the insertion window. Row T1 comes from release 1.3 and
 records where the reference model and the RTL disagreed at the
-configuration transfer (specification section 8.2).
+configuration transfer (specification section 8.2). Rows V1 to V10 come
+from the review of release 1.3's spare cells, metal revision and transfer
+edge (specification sections 8.2, 8.4 and 12.5), which worked fixes at
+the far corners and in the channels, the clock leaves' fanout, REVISION
+writes with each strobe pattern, accesses at every edge around the
+transfer for both phases, and resets near it.
 
 ====  ==============================================  ===========  ==========================================  ============================
 ID    Failing case                                    Severity     Fix                                         Covered by
@@ -154,4 +159,41 @@ T1    After a matching pix_sof at an odd clk edge e,  medium       The specifica
       read of APPLY there returned ARM 1 against 0.                around it.                                  self-checks
       The interface allowed both edges, and the
       bench cases avoided them.
+V1    ``rst_n`` sampled low at edge k near a          medium       No change to the design. The outcome is     not tested: the cases keep
+      matching ``pix_sof`` at edge e cuts the                      stated in the interface (section 9) and     ``rst_n`` away from a
+      transfer pulse: for k = e - 1 the transfer is                the integration notes (sections 3 and 4):   transfer, and the model
+      lost, for k = e it is made at an even e and                  software applies again after every pixel-   flags it as a hazard
+      lost at an odd e. ARM stays 1, and the                       domain reset.
+      restarted frame count reaches F again.
+V2    A fix that needs a register away from the       medium       The specification gives the limit: the      run 015, leaf fanout and
+      north band has no clocked spare within 150 um,               four clocked spares stand at two sites,     distances
+      and a group flop cannot join a full leaf.                    and a group flop can take a clock from one
+                                                                   of the 456 leaves with 7 sinks or fewer,
+                                                                   41 um away at the median.
+V3    An ``aresetn`` edge at an even ``pix_sof``      low          Open: the interface does not yet give the   not tested
+      edge loads the front-end copy with the reset                 load edge of the front-end copy (e + 1) or
+      values at e + 1, which the rule "active set as               the edge at which FRAME_COUNT changes.
+      registered before its edge" does not say.
+V4    The spare-grid margin does not cover a group    low          The rule reads "on an SRAM or its halo",    floorplan check, run 015
+      moved 35 um off S4, and a tile centre in S0's                and the floorplan check's measurement, not  (133.3 um)
+      halo fell outside the rule's wording.                        the margin, is the proof of the reach.
+V5    The reach check measures to a group's centre    low          The specification states that a group's     floorplan check
+      on a 10 um grid, which can read up to 7 um                   cells lie within about 15 um of its
+      short and leaves out the group's extent.                     centre; the check and the reach are kept.
+V6    The tied group flops are not dont-touch, so     low          Kept free of the mark, because the tree     ``make check-base``, run 015
+      the claim that no stage removes them did not                 builder stops on a dont-touch flop; the
+      cover them.                                                  base fingerprint holds every cell of the
+                                                                   released layout.
+V7    Counts of free-clock registers, chains and      low          Updated to release 1.3: 5,969 registers,    run 015
+      registers were those of release 1.2.                         264 on the free clocks, chains of 771 or
+                                                                   772 and 571, the 55 tied flops off them.
+V8    The specification listed three wrappers of      low          Four wrappers, ``revision_bit`` among       specification section 2
+      library cells, without ``revision_bit``.                     them.
+V9    The integration notes said an APPLY write just  low          The notes say that any arming write         +test=config
+      before the transfer loses ARM, which holds                   performed from the ``pix_sof`` edge of
+      only for an armed instance; a late instance                  frame F on misses it and leaves ARM at 1.
+      keeps ARM at 1.
+V10   The clock-gate counts disagree: 32 gates in     low          Open; the counts predate release 1.3.       not changed
+      the table, "31 below the root" and "34 clock
+      gates" elsewhere.
 ====  ==============================================  ===========  ==========================================  ============================

@@ -81,9 +81,9 @@ sees the block's insertion delay behind its clock pins.
 
 The insertion delay of each clock at each corner, from the clock pin to
 every register and SRAM clock pin, is given in this table in ns. It was
-measured in run 013c, the build of release 1.2, on the sign-off's
+measured in run 015, the build of release 1.3, on the sign-off's
 parasitics, without derates and with no driving cell on the clock pins.
-The ten SRAM clock pins are the earliest clk sinks, 0.18 ns ahead of the
+The ten SRAM clock pins are the earliest clk sinks, 0.19 ns ahead of the
 flops' mean at the slow corner. The clk tree is split at its root into a
 free branch and a branch behind the root gate (specification section
 11.1); both are balanced on one mean, and gated registers are balanced
@@ -93,28 +93,28 @@ gates are open or not.
 =====  =======  =====  =====  =====  =====
 Clock  Corner   Min    Mean   Max    Skew
 =====  =======  =====  =====  =====  =====
-clk    slow     2.309  2.495  2.575  0.266
-clk    typical  1.458  1.578  1.635  0.177
-clk    fast     0.979  1.053  1.099  0.120
-aclk   slow     2.481  2.510  2.528  0.047
-aclk   typical  1.567  1.593  1.606  0.039
-aclk   fast     1.059  1.073  1.082  0.023
+clk    slow     2.284  2.483  2.613  0.329
+clk    typical  1.445  1.582  1.664  0.219
+clk    fast     0.976  1.066  1.118  0.143
+aclk   slow     2.446  2.469  2.483  0.037
+aclk   typical  1.534  1.553  1.566  0.031
+aclk   fast     1.024  1.039  1.050  0.026
 =====  =======  =====  =====  =====  =====
 
 The two branches of clk and the exchange registers are given in this
 table, in ns, from the same run.
 
 =======  ======================  ======================  ====================
-Corner   Free branch, 181 flops  Gated branch, 5,215     Exchange flops, 132
+Corner   Free branch, 183 flops  Gated branch, 5,215     Exchange flops, 132
 =======  ======================  ======================  ====================
-slow     2.484 to 2.527          2.397 to 2.575          2.484 to 2.498
-typical  1.559 to 1.578          1.509 to 1.635          1.565 to 1.574
-fast     1.051 to 1.068          1.001 to 1.099          1.063 to 1.068
+slow     2.471 to 2.527          2.426 to 2.613          2.471 to 2.483
+typical  1.558 to 1.593          1.548 to 1.664          1.558 to 1.565
+fast     1.051 to 1.083          1.044 to 1.118          1.051 to 1.057
 =======  ======================  ======================  ====================
 
-The clock pins' input capacitance is 3.1 to 3.3 fF on ``clk`` and 3.3 to
-3.5 fF on ``aclk`` in the Liberty models of run 013c, depending on the
-corner (release 1.1: 2.8 to 2.9 fF and 3.4 to 3.7 fF).
+The clock pins' input capacitance is 2.8 to 2.9 fF on ``clk`` and 3.4 to
+3.7 fF on ``aclk`` in the Liberty models of run 015, depending on the
+corner (release 1.2: 3.1 to 3.3 fF and 3.3 to 3.5 fF).
 
 Skew between the ``clk`` pins of two neighbors adds to the exchange paths
 in one direction and takes from them in the other. The two-instance run of
@@ -169,10 +169,11 @@ in the following steps:
 
 Because the four instances number frames alike, their staged sets take
 effect at the same ``pix_sof``. An APPLY write with ARM = 1 that is
-performed after frame F has started, from the transfer edge on, leaves ARM
-at 1 in that instance, which would then wait for the 16-bit count to wrap.
-One performed at the ``aclk`` edge just before the transfer edge loses its
-ARM to the transfer. That instance must be disarmed by a write of
+performed from the ``pix_sof`` edge of frame F on misses frame F and leaves
+ARM at 1 in that instance, which would then wait for the 16-bit count to
+wrap. A pixel-domain reset also restarts the frame count at 0, and one
+asserted within two ``clk`` edges before a transfer can cut its pulse
+(section 3), so the transfer is repeated after any pixel-domain reset. That instance must be disarmed by a write of
 APPLY with ARM = 0, and the transfer repeated in all four with a later
 frame number. Until then its strip runs with the previous configuration.
 While ARM is 1 the staged registers refuse writes with SLVERR.
@@ -411,27 +412,28 @@ the functional file, one with the setup delay of ``pix_data[5]`` raised by
 0.1 ns and one with ``res_sol`` misspelled in its setup delay. The check
 must fail on both, on that port.
 
-In run 013c, the build of release 1.2, every port of both modes agreed
-with the block's constraints to 0.1 ps, and the two broken copies failed
-as intended. The file written on the sign-off's layout agreed with the
-sign-off's report as this table shows, in ps (hand-off less sign-off,
-functional mode). The shift mode gave the same figures within 0.1 ps,
-but 0.0 ps for the setup of the AXI outputs and the resets.
+In run 015, the build of release 1.3, every port of both modes agreed
+with the block's constraints to 2.0 ps at setup and 0.4 ps at hold, and
+the two broken copies failed as intended. The file written on the
+sign-off's layout agreed with the sign-off's report as this table shows,
+in ps (hand-off less sign-off, functional mode). The shift mode gave the
+same figures within 0.1 ps, but 0.0 ps for the setup of the AXI outputs
+and the resets.
 
 ==============  ===========  ==========
 Group           Setup, slow  Hold, fast
 ==============  ===========  ==========
-``pix_*``       +2.4         +0.8
-resets          +2.4         +1.2
-``res_*``       -0.1         -0.1
-``xw_in``       +2.4         +0.7
-``xe_in``       +2.4         +0.7
-``xw_out``      -0.1         -0.1
-``xe_out``      -0.2         -0.1
-AXI inputs      +2.7         +1.2
-AXI outputs     -0.5         -0.5
-``scan_in``     +2.4         +1.1
-``scan_out``    -0.2         -0.1
+``pix_*``       +1.7         +0.6
+resets          +1.7         +0.2
+``res_*``       +0.4         +0.0
+``xw_in``       +1.7         +0.6
+``xe_in``       +1.7         +0.6
+``xw_out``      +0.4         -0.0
+``xe_out``      +0.4         +0.0
+AXI inputs      +1.9         +0.2
+AXI outputs     +0.3         +0.3
+``scan_in``     +1.7         +0.6
+``scan_out``    +0.4         +0.0
 ==============  ===========  ==========
 
 
@@ -589,8 +591,8 @@ of the views and passes only when the check fails on exactly that link.
 ==================
 
 This table lists the figures of the finished block that the chip depends
-on, with their targets. Every figure comes from run 013c, the build of
-release 1.2 (tag ``v1.2``), from the sign-off command or from the
+on, with their targets. Every figure comes from run 015, the build of
+release 1.3 (tag ``v1.3``), from the sign-off command or from the
 project's own check named in the last column.
 
 ==========================================  =======================  ================================  ==================
@@ -598,22 +600,22 @@ Figure                                      Target                   Measured   
 ==========================================  =======================  ================================  ==================
 pixel latency D                             3L + 40 cycles or less   2L + 216 cycles, on every result  testbench
 480-row strip at L = 176                    under 95,899 cycles      85,031 cycles (0.621 ms)          sign-off
-clk insertion delay, slow corner            2.2 to 2.7 ns, every     2.309 to 2.575 ns                 clock check
+clk insertion delay, slow corner            2.2 to 2.7 ns, every     2.284 to 2.613 ns                 clock check
                                             sink 50 ps inside
-aclk insertion delay, slow corner           as clk                   2.481 to 2.528 ns                 clock check
-clock skew, clk and aclk, slow corner       0.6 ns or less           0.266 ns and 0.047 ns             clock check
-exchange flops' spread, slow and fast       about 30 ps              14 ps and 6 ps                    clock check
-exchange links, setup at slow               0 ns or more             4.316 ns (netlists),              two-instance check
-                                                                     4.437 ns (models)
-exchange links, hold at fast                0 ns or more             0.608 ns (netlists),              two-instance check
-                                                                     0.691 ns (models)
-exchange links, hold at slow                0 ns or more             1.565 ns (netlists),              two-instance check
-                                                                     1.774 ns (models)
-Liberty port timing against the routed      within 3%                718 of 718 at each corner         Liberty check
-block
-static IR drop per rail, block share        1.5% or less             0.068%, worse rail                sign-off
-                                                                     (0.81 mV)
-power, workload, typical corner                                      60.4 mW                           sign-off
+aclk insertion delay, slow corner           as clk                   2.446 to 2.483 ns                 clock check
+clock skew, clk and aclk, slow corner       0.6 ns or less           0.329 ns and 0.037 ns             clock check
+exchange flops' spread, slow and fast       about 30 ps              12 ps and 5 ps                    clock check
+exchange links, setup at slow               0 ns or more             4.695 ns (netlists),              two-instance check
+                                                                     4.811 ns (models)
+exchange links, hold at fast                0 ns or more             0.485 ns (netlists),              two-instance check
+                                                                     0.566 ns (models)
+exchange links, hold at slow                0 ns or more             1.264 ns (netlists),              two-instance check
+                                                                     1.474 ns (models)
+Liberty port timing against the routed      within 3%                717, 718 and 717 of 718 at        Liberty check
+block                                                                slow, typical and fast
+static IR drop per rail, block share        1.5% or less             0.081%, worse rail                sign-off
+                                                                     (0.98 mV)
+power, workload, typical corner                                      61.4 mW                           sign-off
 ==========================================  =======================  ================================  ==================
 
 The exchange-link figures are the worst of both links in both directions,
@@ -621,13 +623,17 @@ from the routed netlists with their parasitics and from the Liberty
 models (section 8). The clock pins' capacitances and the supply pins are
 given in sections 2 and 6.
 
-Every arc of the Liberty models lies within 3% of the routed block's own
-timing at the three corners. The largest errors are 0.07, 0.10 and 0.14
-of the 3% allowed at slow, typical and fast, and no arc needs the 0.3 ps
-floor near zero. The models are written with each input of a gate timed
-alone, as the chip's timer times it, and with the port buffers within
-40 um of their pins, since a model carries a port's own net as a lumped
-pin capacitance.
+Of the 2,154 arcs of the Liberty models, 2,152 lie within 3% of the
+routed block's own timing. Two setup arcs of address inputs lie within
+60 ps of zero and read later in the models than in the block, by 0.8 ps
+(``s_axi_awaddr[11]``, slow) and 1.7 ps (``s_axi_araddr[5]``, fast). The
+model writer times each input with every other input at the 0.60 ns
+transition limit, and in the address decoders another bit's slow edge
+reaches the same gate. The models are therefore pessimistic by at most
+2.1 ps on the address inputs' setup. They are written with each input of a
+gate timed alone, as the chip's timer times it, and with the port buffers
+within 40 um of their pins, since a model carries a port's own net as a
+lumped pin capacitance.
 
 
 9.1 Power by operating mode
@@ -639,8 +645,8 @@ clock gates (specification section 11.1) pass the clock only while their
 registers can change: pixels, results or halo words in flight, a register
 write, a frame mark, or a reset. The root gate of clk closes while the
 block is disabled, and with it every clk gate below it; the tap input
-register clocks only for a line that may be accepted. Of the 5,965
-registers, 260 run on the free clocks, among them the 132 exchange pin
+register clocks only for a line that may be accepted. Of the 5,969
+registers, 264 run on the free clocks, among them the 132 exchange pin
 registers. These registers and the free branches of the clock trees set a
 floor of about 2.6 mW when the block is disabled, which only stopping clk
 and aclk at chip level removes.
@@ -672,22 +678,22 @@ tree share counts the clock buffers and the clock gates, and the SRAM
 share counts the five SRAMs.
 
 =================  ==========  =====  ========  =========  =======  ==========  =====  ======  ===========
-Mode               Gates open  Total  Internal  Switching  Leakage  Clock tree  SRAMs  Target  Release 1.1
+Mode               Gates open  Total  Internal  Switching  Leakage  Clock tree  SRAMs  Target  Release 1.2
                    (%)         (mW)   (mW)      (mW)       (uW)     (%)         (%)    (mW)    (mW)
 =================  ==========  =====  ========  =========  =======  ==========  =====  ======  ===========
-workload           64.8        61.95  51.25     10.69      8.8      17.9        27.8           61.13
-blanking           8.4         3.77   2.82      0.94       8.7      61.6        0.0    4.0     4.14
-disabled           0.0         2.58   2.05      0.53       8.9      49.3        0.0    3.0     3.17
-disabled, pixels   11.8        2.86   2.29      0.56       8.9      45.1        0.0    3.5     3.44
-reset              44.1        10.68  8.65      2.02       8.8      43.3        0.0            11.09
+workload           64.8        63.04  52.20     10.84      8.9      19.0        27.3           61.95
+blanking           8.4         3.46   2.66      0.79       8.9      57.6        0.0    4.0     3.77
+disabled           0.0         2.53   2.03      0.49       9.0      47.6        0.0    3.0     2.58
+disabled, pixels   11.8        2.80   2.27      0.53       9.0      43.5        0.0    3.5     2.86
+reset              44.1        10.28  8.40      1.86       9.0      40.9        0.0            10.68
 =================  ==========  =====  ========  =========  =======  ==========  =====  ======  ===========
 
 Every idle target is met. In blanking the root gate stays open, because a
 frame mark and its column 0 can come in any cycle while the block is
 enabled, and the clock tree below it runs. In the disabled modes the free
 branch of clk, the aclk tree, the exchange pin registers and the gates'
-open registers run; in the disabled mode the clock tree draws 1.27 mW
-(1.80 mW in release 1.1) and the exchange pin registers 0.80 mW. In reset
+open registers run; in the disabled mode the clock tree draws 1.21 mW.
+The spare cells' leakage is part of every figure. In reset
 every gate in front of registers that reset is open for the whole reset.
 
 A vertical blanking interval starts with the frame's two tail rows, which
@@ -711,9 +717,30 @@ gives a clock edge no power while the SRAM's ports are disabled, so the idle
 modes show only the SRAMs' leakage (0.8 uW). The clock sources, the drivers
 of the inputs and the chip's grid are outside these figures.
 
-The figures are those of run 013c (``make power-modes``). Its workload
-window gives 61.95 mW, 2.6% above the 60.37 mW that sign-off measured on the
+The figures are those of run 015 (``make power-modes``). Its workload
+window gives 63.04 mW, 2.6% above the 61.42 mW that sign-off measured on the
 same build over the whole workload run, which also holds the configuration, the
 pipeline fill and the tail rows at lower activity. Windows of rows 40, 200
 and 400 of an earlier build read between 1.9% and 2.6% above that build's
 sign-off figure.
+
+
+10 Metal revisions
+==================
+
+Release 1.3 is a base for changes in metal and via layers alone, so that
+a fault found after the base masks are made can be fixed without new base
+masks. Software tells the revisions apart by REVISION.METAL at 0x020,
+which reads 0 in release 1.3 ("ventoux-mac interface", section 5).
+
+A metal revision changes only Metal1 to Metal5 and Via1 to Via4. No cell
+of the base is added, removed, moved or resized, the power grid is
+untouched, and the pins, the outline and the pin-order file stay as they
+are. It connects spare cells, which stand in 55 groups within about
+150 um of every point of the standard-cell area, and the four clocked
+spare flops on the free ``aclk`` and ``clk`` nets ("ventoux-mac
+specification", section 12.5). ``eco/base.fingerprint`` holds checksums of
+the base's cells and of every base layer of its GDS, and a metal revision
+is made only on a rebuilt base that matches it, so its GDS fits the base
+masks of release 1.3. Each revision's record gives the masks that it
+changes, from a layer-by-layer comparison of its GDS with the base's.

@@ -459,6 +459,10 @@ APPLY match at an ignored (short)            the transfer is made and the front 
                                              new active set
 event or transfer pulse while the AXI        lost
 domain is in reset
+``rst_n`` sampled low at ``clk`` edge k      for k = e - 1 the transfer is lost; for k = e it
+near a matching ``pix_sof`` at edge e        is made for an even e and lost for an odd e; from
+                                             k = e + 1 on it is made. A lost transfer leaves
+                                             ARM at 1 and the active set as it was
 own and halo writes on SRAM port A           the own row first (t0 + 16 to t0 + 175), then
                                              the 2H halo words from t0 + 179, west before
                                              east, one word per edge and never two in one

@@ -61,13 +61,14 @@ register_file      AXI4-Lite slave and registers, in the AXI clock domain       
 total                                                                                   32,200
 =================  =========================================================  ================
 
-Every library or macro cell that the RTL names sits in one of three
+Every library or macro cell that the RTL names sits in one of four
 wrappers. ``sram_2p_256x32`` holds one RM_IHPSG13_2P_256x32_c2_bm_bist
 macro with its BIST inputs tied inactive, A_BM and B_BM tied to all ones,
 A_DLY and B_DLY tied to 1, and the memory enables held off while
 ``test_mode`` is 1. ``clock_gate`` holds sg13g2_slgcp_1 with its test
 enable on ``scan_en``. ``reset_sync`` holds the two reset flip-flops of a
-clock domain.
+clock domain. ``revision_bit`` holds the tie pair and the read gate of one
+METAL bit (section 8.4).
 
 The sizing parameter is FILL_WIDTH, the number of window columns. The
 window always has 5 rows. A line-buffer row holds H = (FILL_WIDTH - 1) / 2
@@ -776,9 +777,11 @@ Scan is full, in eight chains on ``scan_in[7:0]`` and ``scan_out[7:0]``.
 Every chain holds flops of one clock domain only, and the pixel-domain
 chains differ in length by at most 10%. Chains 0 to 6 hold the ``clk``
 flops and chain 7 the ``aclk`` flops, a split that follows from the flop
-counts of the two domains. In release 1.2 the seven ``clk`` chains hold
-770 or 771 flops each and chain 7 holds 569, 5,965 scan flops in all (the
-first placed run had 5,933). Flops are swapped to scan flops before the floorplan sizes the
+counts of the two domains. In release 1.3 the seven ``clk`` chains hold
+771 or 772 flops each and chain 7 holds 571, 5,969 scan flops in all with
+the four clocked spares (section 12.5). The 55 flops of the spare groups
+stay off the chains: their clocks are tied low and they hold nothing until
+a metal fix connects one. Flops are swapped to scan flops before the floorplan sizes the
 outline and stitched by location after the first global placement. The
 scan ports exist in the RTL, with ``scan_out`` tied low there.
 
@@ -846,8 +849,8 @@ result control        core_clk    20     pad valid bits, row marks,            a
 
 Every gate but halo, border, timer row, write, burst and tap also opens
 for every edge of its domain's reset, the root gate included, as described
-below. Of the 5,965 registers, 181 on ``clk`` and 79 on ``aclk`` stay on the
-free clocks. The ``clk`` registers of the free branch are listed in this
+below. Of the 5,969 registers, 183 on ``clk`` and 81 on ``aclk`` stay on the
+free clocks, the four clocked spares among them. The ``clk`` registers of the free branch are listed in this
 table.
 
 ========================  =====  ===============================================
@@ -866,6 +869,8 @@ row-start copy and slots  22     line buffer registers (12 and 10) that load in
                                  gives
 datapath valid bits       4      consistency check (3) and classifier (1), which
                                  change only while the root is open
+clocked spares            2      ``spare_clk_0`` and ``spare_clk_1``, sinks for a
+                                 metal fix (section 12.5)
 ========================  =====  ===============================================
 
 The SRAM clocks stay on the free branch and are not gated. No gate enable
@@ -1084,33 +1089,37 @@ sg13g2_tielo           4  ties the inputs above, 8 at most on each
 sg13g2_tiehi           1  ties the flop's reset inactive
 =================  =====  ==========================================
 
-Every input is tied and every output is open. The cells are placed FIRM
-and, the flop aside, dont-touch, so no later stage moves, resizes or
-removes them. The flop is left free of dont-touch, because the tree
-builder stops on a dont-touch flop, and its clock is tied low.
+Every input is tied and every output is open. The cells are placed FIRM,
+so no later stage moves them, and all but the flop are dont-touch, so no
+repair resizes or removes them. The router's tree builder stops on a
+dont-touch flop, so the flops are left free of the mark; they have no
+path to repair, and the base fingerprint (section 16) holds every cell's
+name, master and place in the released layout.
 
 A fix should find a group within about 150 um of any point of the
-standard-cell area (SPARE_REACH). A tile of side a x b has its farthest
-point at half its diagonal from the centre, so the tiles are made at most
-0.9 x sqrt(2) x 150 = 190.9 um on a side, and the tenth left over covers
-groups that move off an SRAM. The core of 1259.52 x 1576.26 um then takes
-7 x 9 tiles of 179.93 x 175.14 um, whose farthest point lies 125.6 um from
-the centre. A group whose centre falls on an SRAM moves up or down into the
-nearest free rows of its own tile, which puts it into a channel wherever
-the tile holds one. Eight tiles have no free rows under their centre and
-get no group, because the tiles beside them reach their rows. The figures
-of run 015 are given in this table.
+standard-cell area (SPARE_REACH). A tile has its farthest point at half
+its diagonal from the centre, so the tiles are made at most
+0.9 x sqrt(2) x 150 = 190.9 um on a side. The core of 1259.52 x 1576.26 um
+then takes 7 x 9 tiles of 179.93 x 175.14 um, whose farthest point lies
+125.6 um from the centre. A group whose centre falls on an SRAM or its
+halo moves up or down into the nearest free rows of its own tile, which
+puts it into a channel wherever the tile holds one, and may move 35 um or
+more. Eight tiles have no free rows under their centre and get no group.
+The margin is therefore not a proof of the reach: the floorplan check
+measures it. A group fills two rows of about 29 um, so its cells lie
+within about 15 um of its centre. The figures of run 015 are given in
+this table.
 
-=================================================  ====================
-Quantity                                           Value
-=================================================  ====================
-groups                                             55 of 63 tiles
-cells in a group, ties included                    19
-spare cells                                        1,045 (3.0% of 34,571)
-spare cell area                                    11,875 um2 (1.8%)
-largest distance to the nearest group              133.3 um
-nearest-neighbour pitch, mean and range            170.3 um, 139.9 to 180.0 um
-=================================================  ====================
+==============================================  ===============================
+Quantity                                        Value
+==============================================  ===============================
+groups                                          55 of 63 tiles
+cells in a group, ties included                 19
+spare cells                                     1,045 (3.0% of 34,571)
+spare cell area, share of placed cell area      11,875 um2 (1.8%)
+largest distance to the nearest group           133.3 um
+nearest-neighbour pitch, mean and range         170.3 um, 139.9 to 180.0 um
+==============================================  ===============================
 
 The floorplan check holds the number of groups, the contents of each, and
 the largest distance of a point of the rows (outside the SRAMs and their
@@ -1118,7 +1127,11 @@ halos, on a 10 um grid) to the nearest group centre against SPARE_REACH.
 
 Four more spare scan flops are clocked. A tied spare flop cannot simply
 take a clock: joining a leaf can add a ninth sink against the fanout limit
-of 8, or a stage that the tree was not balanced for. Two stand on the free
+of 8, or a stage that the tree was not balanced for. In run 015, 456 of the
+844 leaves of the tree drive 7 sinks or fewer, and the nearest such leaf
+driver lies 41 um from a group's flop at the median and 408 um at most, so
+a group flop can still take a clock by metal where the fix allows for the
+leaf's added load in its timing. Two stand on the free
 ``aclk`` net beside the register file (``spare_aclk_0`` and
 ``spare_aclk_1``) and two on the free ``clk`` net beside the line timing
 (``spare_clk_0`` and ``spare_clk_1``). They are added before the scan chains
@@ -1141,7 +1154,7 @@ input from one tie to the other on Metal1 and Metal2.
 12.6 Pictures
 -------------
 
-The placed block and the global-route congestion of release 1.2 are shown
+The placed block and the global-route congestion of release 1.3 are shown
 below. The congestion map marks the gcells whose demand exceeds their
 adjusted capacity, by how far; the crowded places are the mouth of the
 channel between S2 and S3 and the strip along the west edge of the SRAM
@@ -1150,13 +1163,13 @@ column.
 .. figure:: images/placed.png
    :width: 60%
 
-   Placed block, run 013c (release 1.2): the SRAM column on the west edge,
+   Placed block, run 015 (release 1.3): the SRAM column on the west edge,
    the north band with the pixel input, register file and line timing.
 
 .. figure:: images/congestion.png
    :width: 50%
 
-   Global-route congestion, run 013c (release 1.2).
+   Global-route congestion, run 015 (release 1.3).
 
 
 13 Clock tree
@@ -1185,10 +1198,10 @@ branch (section 11.1). The free branch feeds the registers that run while
 the block is disabled and the ten SRAM clock pins; the root gate feeds the
 other 31 ``clk`` gates and, below them, every other ``clk`` register. Both
 branches are balanced on the same mean, so the window holds for every
-register whether the root gate is open or not. In release 1.2, on
-sign-off's parasitics at the slow corner, the free branch's 181 flops
-arrive from 2.484 to 2.527 ns and the gated branch's 5,215 from 2.397 to
-2.575 ns. The margin covers what moves the
+register whether the root gate is open or not. In release 1.3, on
+sign-off's parasitics at the slow corner, the free branch's 183 flops
+arrive from 2.471 to 2.527 ns and the gated branch's 5,215 from 2.426 to
+2.613 ns. The margin covers what moves the
 sinks after hand-over: an ECO, the chip's own extraction, or a rebuild on
 another machine, which moved the latest flops by 0.07 ns in one case.
 
@@ -1319,7 +1332,14 @@ The project's own scripts cover what the command does not measure:
   within 10 ps of zero, where a share measures nothing (the arcs that pass
   only so are listed),
 * the timing of two abutted instances from their models and from their
-  netlists with parasitics, at the slow and fast corners.
+  netlists with parasitics, at the slow and fast corners,
+* the spare groups, their reach, the clocked spares and the revision cells
+  (section 12.5), in the floorplan check,
+* the base fingerprint: checksums of every cell's name, master, place and
+  orientation in the final DEF, and of the shapes of each base layer of the
+  GDS (every layer but Metal1 to Metal5, TopMetal1, TopMetal2 and their
+  vias), kept in ``eco/base.fingerprint`` for the released layout. A metal
+  change starts only from a rebuilt base that matches it.
 
 CI runs the sign-off command's lock, design and bench checks, the flow
 through global placement with an equivalence check of its netlist, and the

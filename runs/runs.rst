@@ -42,4 +42,5 @@ run    commit     stage       WNS (ns)  TNS (ns)  hold WNS  overflow    DRC    a
 013b   c179b95    sign-off    +0.600    0         +0.114    none        0      1,122,021    araddr[6] fast arc 7.3%
 013c   f069cbe    sign-off    +0.591    0         +0.115    none        0      1,122,083    release 1.2; 3.77/2.58 mW
 014    d60cf83    sign-off    +0.591    0         +0.115    none        0      1,122,083    release 1.2, clean checkout
+015    8fc608f    sign-off    +0.580    0         +0.116    none        0      1,133,840    release 1.3; spares, 2 arcs
 =====  =========  ==========  ========  ========  ========  ==========  =====  ===========  ==========================

@@ -13,119 +13,131 @@ columns with its neighbours over flop-to-flop links on its west and east edges.
 
 ![Routed layout](doc/images/routed.png)
 
-The picture is the routed block of run 013c, the build of release 1.2: the
+The picture is the routed block of run 015, the build of release 1.3: the
 SRAM column on the west edge, the pixel input, AXI4-Lite and scan pins on
 the north edge, the exchange pins and their registers at matched heights on
 the west and east edges, and the results on the south edge.
 
 ## Status
 
-This is **release 1.2** of the block, commit d60cf83 (tag `v1.2`). It is
-signed off: `signoff run --release` on the release build (run 013c, built
-from an empty build folder) gave `SIGNOFF PASS` with exit status 0, and
-`make signoff` from a clean checkout of d60cf83 (run 014) rebuilt the same
-layout, gave `SIGNOFF PASS` and ended with exit status 0, every own check
-passing. No item is pending, so the project has no `signoff/pending`
-file. The runs are recorded in "Runs 013 and 014: release 1.2" under
-`runs/`.
+This is **release 1.3** of the block (tag `v1.3`), a base made ready for
+metal-only changes. `signoff run --release` on the release build (run 015,
+built from an empty build folder) gave `SIGNOFF PASS` with exit status 0.
+One target of the project's own checks is missed: two of the 2,154 arcs of
+the Liberty views lie a picosecond or two outside the 3% of the routed
+block's timing (below), which `signoff/pending` lists, so `make signoff`
+ends with a non-zero exit status on that check alone. The runs are
+recorded in "Runs 015 and 016: release 1.3" under `runs/`.
 
-Release 1.1 is commit 5e755f4 (tag `v1.1`) and release 1.0 is commit
-b83656c (tag `v1.0`). Both were rebuilt from their commits beside run 014
-and gave `SIGNOFF PASS` with their recorded figures; release 1.1's `make
-signoff` still ends with exit status 2 on the two Liberty arcs that this
-release closes, as it did when it was released.
+Release 1.2 is commit d60cf83 (tag `v1.2`), release 1.1 is commit 5e755f4
+(tag `v1.1`) and release 1.0 is commit b83656c (tag `v1.0`). Each is
+rebuilt from its commit with `git checkout v1.2` (or `v1.1`, `v1.0`) in a
+clean clone and `make signoff`; release 1.2 gave `SIGNOFF PASS` and exit
+status 0 that way (run 014), release 1.1 `SIGNOFF PASS` and exit status 2
+on its two Liberty arcs, release 1.0 `SIGNOFF PASS` and exit status 0.
 
-Release 1.2 closes what release 1.1 left open:
+Release 1.3 adds what a block needs to be changed after its base masks are
+made:
 
-- **Idle power, by the clock tree.** The `clk` tree is split at its root:
-  a free branch feeds the registers that must run while the block is
-  disabled (the 132 exchange registers, the gates' open registers, the line
-  marks and the reset synchronizer), and a root gate, with its enable
-  registered beside it, feeds the 31 other `clk` gates and closes while the
-  block is disabled. The tap input register has a gate of its own, opened
-  by `pix_valid` at the pin, the registered line mark or the running line
-  (specification section 11.1). Blanking fell from 4.14 to 3.77 mW and a
-  disabled block from 3.17 to 2.58 mW.
-- **Exchange registers within 30 ps.** Each exchange bit's two registers
-  stand in the row of its pins, and their clock is a branch of its own
-  built as two mirrored halves, cell for cell and routed alike
-  (specification section 13). Their spread at the slow corner fell from 43
-  to 14 ps.
-- **Liberty views within 3%.** The router's timer, when writing the models,
-  took two inputs of a gate that carry one signal as switching together;
-  the models are now written with each input timed alone. A port buffer
-  165 um from its pin put one fast arc 7.3% off, and port buffers now stand
-  within 40 um. All 718 arcs lie within 3% at the three corners.
-- **ECO hold repair to its margin.** The router's hold repair padded every
-  endpoint to about 0.14 ns; the ECO now repairs only those below its own
-  margin of 0.115 ns, which cut its hold buffers from 531 to 74.
+- **Spare cells.** 55 groups of 19 cells (two nand2, two nor2, two
+  inverters, an a21oi, an o21ai, a mux2, two buf_4, a scan flop with reset,
+  two antenna diodes and their ties) stand at the centres of a 7 x 9 tile
+  grid, so every point of the standard-cell area lies within 133 um of a
+  group (specification section 12.5, `doc/images/spares.png`). Four more
+  spare scan flops are clocked: two on the free `aclk` net beside the
+  register file and two on the free `clk` net beside the line timing, built
+  and balanced by the tree and stitched into the scan chains.
+- **Metal revision.** REVISION at 0x020 reads METAL = 0. Each METAL bit is a
+  tie-high and a tie-low cell side by side with a read gate on one of them,
+  so a later revision flips a bit in Metal1, Metal2 and vias
+  (specification section 8.4).
+- **Base fingerprint.** `eco/base.fingerprint`, written by
+  `make base-fingerprint` from the release build, holds checksums of every
+  cell's name, master, place and orientation and of every base (non-metal)
+  layer of the GDS. A metal ECO first runs `make check-base`, which stops
+  unless the rebuilt base matches it.
+- **Exact transfer edge.** The staged set is transferred at e + 2 for a
+  frame mark on an `aclk` edge and at e + 3 for one between two, in the
+  specification, the model and the RTL alike, and the cases now test the
+  edges around it (specification section 8.2, review row T1).
+- **Tree-stage hold repair to its margin.** The tree and route stages now
+  repair only the endpoints below their hold margin, as the ECO did in
+  release 1.2: 298 and 40 hold buffers in place of 696 and 66, with 35 in
+  the ECO (74 in release 1.2), and hold at the fast corner +0.116 ns.
 
 The pins, the outline, the pin-order file and the pixel latency are
-unchanged.
+unchanged from release 1.2.
 
-The targets of release 1.2 against their figures, from run 013c, are given
-in this table.
-
-| target | limit | release 1.1 (run 010) | release 1.2 (run 013c) | state |
-|---|---|---|---|---|
-| workload power, sign-off's figure | 63.1 mW | 59.55 mW | 60.37 mW | met |
-| blanking (enabled, no frame), `make power-modes` | 4.0 mW | 4.14 mW | 3.77 mW | met |
-| disabled | 3.0 mW | 3.17 mW | 2.58 mW | met |
-| disabled, pixels arriving | 3.5 mW | 3.44 mW | 2.86 mW | met |
-| reset | reported | 11.09 mW | 10.68 mW | gates stay open through reset |
-| Liberty views against the routed block, three corners | within 3% | 716 of 718 | 718 of 718 | met |
-| exchange registers' spread, slow corner | about 30 ps | 43 ps | 14 ps (6 ps at fast) | met |
-| ECO hold buffers | only below the margin | 490 + 41 | 74 | met |
-
-The targets of the specification against the measured figures of run 013c
+The targets of the specification against the measured figures of run 015
 are given below.
 
-| target | limit | measured | source |
-|---|---|---|---|
-| pixel clock, slow corner, 5% OCV, 0.22 ns uncertainty | 7.299 ns | setup slack +0.591 ns | sign-off |
-| hold, fast corner, 50 ps uncertainty | >= 0, +0.1 ns kept | +0.115 ns | sign-off |
-| scan shift, 25 MHz | 40 ns | setup +21.93 ns, hold +0.115 ns | sign-off |
-| clock insertion delay, every sink incl. 10 SRAM pins | 2.2 to 2.7 ns, 50 ps inside both ends | clk 2.309 to 2.575 ns, aclk 2.481 to 2.528 ns (109 and 125 ps inside) | own clock check on sign-off's parasitics |
-| both branches of clk in the window | as above | free 2.484 to 2.527 ns, gated 2.397 to 2.575 ns | own clock check |
-| clock skew | 0.6 ns | clk 0.266 ns, aclk 0.047 ns | own clock check |
-| input and output budgets (pix 3.65, res 2.9, exchange 2.55, AXI 7.3 ns) | met | met | sign-off |
-| exchange pins flop to pin, no logic | none | 66 outputs and 66 inputs, buffers only | own exchange check |
-| two abutted instances, exchange links | setup and hold met | hold +0.608 ns (netlists), +0.691 ns (models) at fast; setup +4.316 ns at slow | own abutted check |
-| tap gate enable from `pix_valid` | met at slow and fast | setup +1.650 / +2.748 ns, hold +1.085 / +0.355 ns | own gate-enable report |
-| data transition | 0.60 ns | 0.592 ns worst input pin | own transition report |
-| static IR drop | 1.5% per rail, the block's share of 3% | 0.068% (0.81 mV), worst rail | sign-off |
-| throughput, one 480-row strip at L = 176 | < 95,899 cycles (0.7 ms) | 85,031 cycles (0.621 ms) | bench workload |
-| pixel latency, fixed, every instance | <= 3L + 40 | 2L + 216, checked on every result | bench, all runs |
-| outline | height 1.25 x width, 53% start | 1279.68 x 1599.60 um, unchanged | floorplan check, sign-off goal |
-| standard cells (planned about 31,000, bar 93,000) | | 25,623 synthesized | sign-off |
-| coverage, lines and branches | 90% / 90% | 99.68% / 97.25%, with one listed exclusion | sign-off |
-| mutants caught | 26 of 30 / 14 of 20 in control | 28 of 30 / 17 of 20 | sign-off |
-| DRC, LVS, antennas, routing | clean | clean (kit's main DRC rules) | sign-off |
+| target | limit | release 1.2 (run 013c) | release 1.3 (run 015) | source |
+|---|---|---|---|---|
+| pixel clock, slow corner, 5% OCV, 0.22 ns uncertainty | 7.299 ns, setup slack +0.5 ns kept | +0.591 ns | +0.580 ns | sign-off |
+| hold, fast corner, 50 ps uncertainty | >= 0, +0.1 ns kept | +0.115 ns | +0.116 ns | sign-off |
+| scan shift, 25 MHz | 40 ns | setup +21.93 ns | setup +22.31 ns, hold +0.116 ns | sign-off |
+| clock insertion delay, every sink incl. 10 SRAM pins | 2.2 to 2.7 ns, 50 ps inside both ends | clk 2.309 to 2.575 ns, aclk 2.481 to 2.528 ns | clk 2.284 to 2.613 ns, aclk 2.446 to 2.483 ns (84 and 87 ps inside) | own clock check on sign-off's parasitics |
+| both branches of clk in the window | as above | free 2.484 to 2.527, gated 2.397 to 2.575 ns | free 2.471 to 2.527, gated 2.426 to 2.613 ns | own clock check on sign-off's parasitics |
+| clock skew | 0.6 ns | clk 0.266 ns, aclk 0.047 ns | clk 0.329 ns, aclk 0.037 ns | own clock check |
+| exchange registers' spread, slow | about 30 ps | 14 ps | 12 ps (5 ps at fast) | own clock check |
+| exchange pins flop to pin, no logic | none | buffers only | 66 outputs and 66 inputs, buffers only | own exchange check |
+| two abutted instances, exchange links | setup and hold met | hold +0.608 / +0.691 ns, setup +4.316 / +4.437 ns | hold +0.485 ns (netlists), +0.566 ns (models) at fast; setup +4.695 / +4.811 ns at slow | own abutted check |
+| Liberty views against the routed block, three corners | within 3% | 718 of 718 | 717, 718 and 717 of 718 (missed, below) | own Liberty check |
+| workload power, sign-off's figure | 63.1 mW | 60.37 mW | 61.42 mW | sign-off |
+| blanking, disabled, disabled with pixels | 4.0, 3.0, 3.5 mW | 3.77, 2.58, 2.86 mW | 3.46, 2.53, 2.80 mW (spares' leakage counted) | `make power-modes` |
+| data transition | 0.60 ns | 0.592 ns | 0.566 ns worst input pin | own transition report |
+| static IR drop | 1.5% per rail, the block's share of 3% | 0.068% | 0.081% (0.98 mV), worst rail | sign-off |
+| throughput, one 480-row strip at L = 176 | < 95,899 cycles (0.7 ms) | 85,031 cycles | 85,031 cycles (0.621 ms) | bench workload |
+| pixel latency, fixed, every instance | <= 3L + 40 | 2L + 216 | 2L + 216, checked on every result | bench, all runs |
+| outline | height 1.25 x width, 53% start | 1279.68 x 1599.60 um | unchanged | floorplan check, sign-off goal |
+| spare groups within reach | about 150 um | none | 55 groups, farthest point 133.3 um | own floorplan check |
+| standard cells (planned about 31,000, bar 62,000) | | 25,623 synthesized | 26,030 synthesized, 34,571 placed with spares and repair | sign-off |
+| coverage, lines and branches | 90% / 90% | 99.68% / 97.25% | 99.68% / 97.26% | sign-off |
+| mutants caught | 26 of 30 / 14 of 20 in control | 28 of 30 / 17 of 20 | 26 of 30 / 17 of 20 | sign-off |
+| four-state reset, scan shift, equivalence | pass | pass | pass on RTL, synthesized and routed netlists | own checks |
+| DRC, LVS, antennas, routing | clean | clean | clean (kit's main DRC rules) | sign-off |
 
 Known misses and weaknesses, left as they are:
 
-- The reset mode draws 10.68 mW, because every gate in front of registers
+- **Liberty views, two arcs.** The setup arc of `s_axi_awaddr[11]` at the
+  slow corner reads -0.0097 ns in the routed block and -0.0089 ns in its
+  view (0.8 ps apart, against the 0.3 ps allowed within 10 ps of zero),
+  and that of `s_axi_araddr[5]` at the fast corner 0.0373 against
+  0.0390 ns (4.4%). The model writer characterizes each input with every
+  other input held at the design's transition limit of 0.60 ns; where two
+  address bits meet in one decoder gate, the other bit's slow edge carries
+  on through that gate and puts the rest of the path 0.5 to 1.7 ps later
+  than the block timed with every input driven by sg13g2_buf_4, as the
+  specification's port budgets drive them. Only arcs that lie within about
+  60 ps of zero exceed 3% by it. Three attempts missed: the sign-off
+  timer's own model writer (7 arcs apart at fast), the writer session's
+  timer settings (joint inputs, case analysis, input transitions and
+  drivers, port transition limits; none moved these arcs), and a 0.30 ns
+  transition limit in the model session (typical and fast pass, slow still
+  0.5 ps apart). The views keep the 0.60 ns limit and are pessimistic by
+  at most 2.1 ps on the address inputs (run 015 record, section "Liberty
+  views").
+- Two new mutants of sign-off's draw survive, both on the REVISION read
+  gates (`u_revision_3.select` stuck at 0, and the REVISION word compare
+  of `u_revision_1` moved to 0x024): with every METAL bit tied to 0 the
+  read gate gives 0 whatever its select, so no sequence at the ports can
+  show them. The five survivors of release 1.2 remain: the two read timers
+  swapped (`timer_next_q` inverted), the line buffer's control gate held
+  open (`control_open_q` stuck at 1) and its write gate opened in every
+  halo phase, a term of the fill's clock-gate enable (`valid_pipe[7]`),
+  and a redundant line-start term of the frame check. The bars are met at
+  26 of 30 and 17 of 20.
+- The reset mode draws 10.28 mW, because every gate in front of registers
   that reset takes the domain's reset as an enable and stays open for the
-  whole reset; passing only the first reset edge would need the
-  synchronizer's first stage, which may feed nothing but its second.
-- The tree stage's hold repair still pads endpoints to the router's reserve
-  (696 buffers in run 013c); only the ECO's repair was held to its margin.
+  whole reset.
 - The models read the exchange links' hold about 0.08 ns better than the
-  routed netlists at the fast corner (+0.691 against +0.608 ns), as in
-  release 1.1; the two-instance check judges both.
-- The exchange inputs take delay cells as their port buffers, placed by the
-  hold repair; the exchange check accepts them as buffers.
-- The SRAM clock pins lead the flops' mean by 0.18 ns, against the plan's
-  0.3 to 0.4 ns, because a larger lead does not fit the window with the
-  flops' spread.
-- Five mutants of sign-off's draw survive (run 013c). The bench observes
-  the block at its ports only, and no sequence at the ports tells any of
-  them from the design: the two read timers swapped
-  (`timer_next_q` inverted), which is symmetric; the line buffer's control
-  gate held open (`control_open_q` stuck at 1) and its write gate opened
-  in every halo phase, which only cost power; a term of the fill's
-  clock-gate enable (`valid_pipe[7]`), which the other valid bits cover;
-  and a redundant line-start term of the frame check.
+  routed netlists at the fast corner (+0.566 against +0.485 ns); the
+  two-instance check judges both.
+- The exchange inputs take delay cells as their port buffers, placed by
+  the hold repair; the exchange check accepts them as buffers.
+- The SRAM clock pins lead the flops' mean by about 0.2 ns, against the
+  plan's 0.3 to 0.4 ns, because a larger lead does not fit the window with
+  the flops' spread.
 - The CORDIC is exactly as specified, with 4 guard bits, so its phase error
   grows at small amplitude: at most 2.6 LSB of a 2^-16 turn above an
   amplitude of 2,048, 36.7 LSB between 64 and 127, and up to 805 LSB
@@ -142,10 +154,9 @@ Known misses and weaknesses, left as they are:
   outputs), and their input pins carry the flow's 0.60 ns transition limit.
 - The hand-off SDC files are exact for setup at the slow corner and hold at
   the fast corner (integration notes, section 5.3).
-- The model's transfer of the staged set takes the first aclk edge after a
-  frame mark, where the RTL takes the second for a mark on an odd pixel
-  cycle; both are inside the specification, and the bench cases avoid the
-  edges where the two differ.
+- The 55 spare flops of the groups have their clock pins on tie cells. The
+  timer lists them as unclocked registers; the project's clock and hand-off
+  checks count them apart and fail on any other unclocked register.
 - The idle power figures rest on the kit's typical SRAM model, which gives a
   disabled SRAM's clock no power, so the idle figures are estimates.
 - The extra DRC rules of the kit are left out, as a release of a block over
@@ -173,6 +184,7 @@ run of the placed constraints and the floorplan rule check, and prints
 | `make report-sram-pins` | setup and hold slack at the SRAM pins |
 | `make report-data-slew` | worst input transition of the routed block against the flow's 0.60 ns |
 | `make report-liberty-paths` | the two AXI input paths of the Liberty check, in the model writer's and the check's sessions |
+| `make base-fingerprint`, `make check-base` | checksums of the routed base's cells and base layers into `eco/base.fingerprint`, and the rebuilt base against them |
 | `python3 model/gen_cases.py` | regenerates the bench cases from the reference model |
 
 Build output goes to `build/`. The tools that run each step, and their
@@ -193,6 +205,7 @@ the installed sign-off command `signoff`, which judges the design from
 | `flow/` | floorplan, power grid, scan, placement, clock tree, routing, ECO and finish scripts |
 | `scripts/` | the project's own layout, timing and floorplan checks |
 | `signoff/` | sign-off configuration and the locked limits |
+| `eco/` | fingerprint of the released base for metal-only changes |
 | `doc/` | specification, interface, integration notes and design review |
 | `runs/` | table of runs and a record of each run that decided something |
 | `tools/` | tool commands, synthesis script and tool notes |
