@@ -5,11 +5,12 @@
 EQUIV_STAGE        ?= place
 EQUIV_NETLIST      ?= $(BUILD_DIR)/$(EQUIV_STAGE).odb
 EQUIV_WALL_S       ?= 900
+EQUIV_DESIGN       ?= design.json
 
 # Scan is held off and its outputs are left out, since the RTL ties them low.
 EQUIV_OPTIONS       = --clock $(PIXEL_CLOCK) --clock $(AXI_CLOCK) \
                       --constant $(SCAN_ENABLE)=0 --constant test_mode=0 \
-                      --remove-port scan_out \
+                      --remove-port scan_out --design $(EQUIV_DESIGN) \
                       --stages $(BUILD_DIR)/synth/stages \
                       --work $(BUILD_DIR)/equivalence \
                       --wall $(EQUIV_WALL_S) --threads $(NUM_THREADS)

@@ -6,7 +6,8 @@ set -u
 
 usage() {
   echo "usage: $0 --clock NAME... [--constant NAME=VALUE]... [--remove-port NAME]..."
-  echo "       [--stages DIR] [--work DIR] [--wall SECONDS] [--threads N] NETLIST.v|LAYOUT.odb"
+  echo "       [--design FILE.json] [--stages DIR] [--work DIR] [--wall SECONDS] [--threads N]"
+  echo "       NETLIST.v|LAYOUT.odb"
   exit 2
 }
 
@@ -22,6 +23,7 @@ cd "$root" || exit 1
 clocks=()
 constants=()
 scan_outputs=()
+design=design.json
 stages=
 work=build/equivalence
 wall=900
@@ -32,6 +34,7 @@ while [ $# -gt 0 ]; do
     --clock)       clocks+=("$2"); shift 2 ;;
     --constant)    constants+=("$2"); shift 2 ;;
     --remove-port) scan_outputs+=("$2"); shift 2 ;;
+    --design)      design=$2; shift 2 ;;
     --stages)      stages=$2; shift 2 ;;
     --work)        work=$2; shift 2 ;;
     --wall)        wall=$2; shift 2 ;;
@@ -54,8 +57,9 @@ done
 command -v gatesyn > /dev/null || fail "gatesyn not found"
 command -v eqcheck > /dev/null || fail "eqcheck not found"
 
-top=$(python3 -c 'import json; print(json.load(open("design.json"))["top"])') || fail "design.json unreadable"
-mapfile -t sources < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))')
+[ -f "$design" ] || fail "missing $design"
+top=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["top"])' "$design") || fail "$design unreadable"
+mapfile -t sources < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "$design")
 
 libraries=()
 for library in $LIB_FILES $MACRO_LIB_FILES; do

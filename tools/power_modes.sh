@@ -5,7 +5,8 @@
 set -u
 
 usage() {
-  echo "usage: $0 [--netlist FILE.v] [--work DIR] [--seed N] [--period NS] [--lines N] [--row N] [MODE ...]"
+  echo "usage: $0 [--netlist FILE.v] [--cases DIR] [--work DIR] [--seed N] [--period NS] [--lines N]"
+  echo "          [--row N] [MODE ...]"
   echo "modes: workload blanking disabled disabled_pixels reset"
   exit 2
 }
@@ -14,6 +15,7 @@ root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root" || exit 1
 
 netlist=build/ventoux_mac/final.v
+cases=tests/cases
 work=build/power
 seed=1
 period_ns=7.299
@@ -23,6 +25,7 @@ modes=()
 while [ $# -gt 0 ]; do
   case $1 in
     --netlist) netlist=$2; shift 2 ;;
+    --cases)   cases=$2; shift 2 ;;
     --work)    work=$2; shift 2 ;;
     --seed)    seed=$2; shift 2 ;;
     --period)  period_ns=$2; shift 2 ;;
@@ -44,8 +47,8 @@ fail() {
 command -v poppy > /dev/null || fail "poppy not found"
 
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
-stim=tests/cases/workload.stim
-expected=tests/cases/workload.exp
+stim=$cases/workload.stim
+expected=$cases/workload.exp
 sources=(
   "$netlist"
   "$kit/sg13g2_stdcell/verilog/sg13g2_udp.v"
