@@ -4,6 +4,7 @@
 
 POWER_WORK         ?= build/power
 POWER_NETLIST      ?= $(BUILD_DIR)/final.v
+POWER_CASES        ?= tests/cases
 POWER_SPEF         ?= $(BUILD_DIR)/final_typical.spef
 POWER_MODES        ?= workload blanking disabled disabled_pixels reset
 POWER_PERIOD_NS    ?= 7.299
@@ -31,7 +32,7 @@ POWER_SESSION       = POWER_WORK=$(1) POWER_NETLIST=$(POWER_NETLIST) POWER_SPEF=
 # Activity windows of the routed netlist, then one timing session a mode at
 # the typical corner with the routed parasitics
 power-modes:
-	tools/power_modes.sh --netlist $(POWER_NETLIST) --work $(POWER_WORK) --seed $(POWER_SEED) \
+	tools/power_modes.sh --netlist $(POWER_NETLIST) --cases $(POWER_CASES) --work $(POWER_WORK) --seed $(POWER_SEED) \
 	    --period $(POWER_PERIOD_NS) --lines $(POWER_LINES) $(POWER_MODES)
 	$(call POWER_SESSION,$(POWER_WORK),$(POWER_MODES)) 2>&1 | tee $(POWER_WORK)/power_modes.log
 
