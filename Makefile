@@ -110,6 +110,9 @@ $(BUILD_DIR)/%.png: $(BUILD_DIR)/%.odb flow/picture.tcl
 # Clock tree, routing, finish and hand-off views
 include flow/backend.mk
 
+# Release 1.3.1: the metal-only change on the routed base
+include flow/eco.mk
+
 # ------------------------------------------------------------------------------
 # Continuous integration
 # ------------------------------------------------------------------------------
@@ -137,15 +140,18 @@ include tools/simchecks.mk
 ci:
 	@bash scripts/ci.sh
 
-# Every level from the sources to GDS, the sign-off command on it, then the
-# project's own checks of what sign-off does not measure
-signoff: finish views
+# Every level from the sources to GDS, the metal ECO of release 1.3.1 on it,
+# the sign-off command on both, then the project's own checks of what
+# sign-off does not measure
+signoff: finish views eco-views
 	status=0; \
 	signoff run signoff/$(DESIGN).toml || status=1; \
 	$(MAKE) -k check-floorplan check-clock check-clock-signoff check-exchange check-abutted check-liberty \
 	    check-handoff-sdc check-handoff-sdc-selftest check-base check-base-selftest \
 	    reset-xcheck reset-xcheck-final scan-shift equivalence EQUIV_STAGE=final \
 	    reset-xcheck-selftest check-abutted-selftest check-antenna-lef-selftest || status=1; \
+	$(MAKE) eco-signoff || status=1; \
+	$(MAKE) -k eco-checks eco-masks eco-picture || status=1; \
 	exit $$status
 
 # The testbench alone

@@ -1,0 +1,46 @@
+# ==============================================================================
+# ventoux_mac_eco.toml : sign-off configuration of release 1.3.1
+# ==============================================================================
+
+include = ["signoff/ventoux_mac.limits.toml", "signoff/ventoux_mac.common.toml"]
+name    = "ventoux_mac-eco"
+design  = "build/ventoux_mac_eco/source/design.json"
+
+[files]
+synth = "build/ventoux_mac_eco/synth.v"
+def   = "build/ventoux_mac_eco/final.def"
+gds   = "build/ventoux_mac_eco/final.gds"
+
+# ------------------------------------------------------------------------------
+# Frozen base
+# ------------------------------------------------------------------------------
+
+# A metal-only change on the routed base of release 1.3: no cell is added,
+# removed, moved or resized, and only the wires and vias of Metal1 to
+# Metal5 change. The clock tree is not frozen, because the new register is
+# a clocked spare that was already its sink.
+[frozen]
+start  = "build/ventoux_mac/final.def"
+keep   = ["ports", "pins", "pin_order", "outline", "placement", "base_layers"]
+layers = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "Via1", "Via2", "Via3", "Via4"]
+reason = "release 1.3.1 rewires spare cells and one revision read gate on the base of release 1.3"
+
+# ------------------------------------------------------------------------------
+# Targets of the change
+# ------------------------------------------------------------------------------
+
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
