@@ -371,6 +371,33 @@ def write_changed_gds(path, output, names):
 # Main
 # ------------------------------------------------------------------------------
 
+# ------------------------------------------------------------------------------
+# Masks of two layouts
+# ------------------------------------------------------------------------------
+
+# Every layer of both files, metal and vias included, each with its shape
+# count in both and whether its shapes are the same
+def compare_masks(args):
+    names = read_layer_names(args.layer_names)
+    metal_numbers = read_metal_numbers(args.layer_map)
+    sections = []
+    for path in (args.gds, args.compare_gds):
+        layout, top = read_layout(path)
+        sections.append(layer_sections(layout, top, set(), names))
+    changed = 0
+    print(f"{'layer':<28} {'kind':<6} {'shapes, first':>14} {'shapes, second':>15}  result")
+    for name in sorted(set(sections[0]) | set(sections[1])):
+        first = sections[0].get(name, (0, None))
+        second = sections[1].get(name, (0, None))
+        number = int(name.rsplit(":", 1)[1].split("/")[0])
+        kind = "metal" if number in metal_numbers else "base"
+        same = first[1] == second[1]
+        changed += not same
+        print(f"{name:<28} {kind:<6} {first[0]:>14} {second[0]:>15}  {'same' if same else 'changed'}")
+    print(f"{changed} of {len(set(sections[0]) | set(sections[1]))} layers changed")
+    return 0
+
+
 def main():
     parser = argparse.ArgumentParser(description="Checksums of the placement and base layers of a routed block")
     parser.add_argument("--def", dest="def_file", help="final DEF")
@@ -381,11 +408,17 @@ def main():
                         help="kit's stream layer map, for the metal and via layer numbers")
     parser.add_argument("--layer-names", default=os.path.join(PLATFORM_DIR, "sg13g2.lyp"),
                         help="kit's layer properties, for the layer names")
+    parser.add_argument("--compare-gds", metavar="GDS",
+                        help="report, layer by layer over every layer, which differ between --gds and this GDS")
     parser.add_argument("--write-moved-def", metavar="DEF", help="write a copy of --def with one cell moved")
     parser.add_argument("--write-changed-gds", metavar="GDS", help="write a copy of --gds with one Activ shape moved")
     args = parser.parse_args()
 
     try:
+        if args.compare_gds:
+            if not args.gds:
+                parser.error("give --gds with --compare-gds")
+            return compare_masks(args)
         if args.write_moved_def or args.write_changed_gds:
             if args.write_moved_def:
                 write_moved_def(args.def_file, args.write_moved_def)
