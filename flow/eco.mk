@@ -70,10 +70,18 @@ $(ECO_DIR)/final.gds: $(ECO_DIR)/final.odb flow/merge_gds.py
 	    -rd top=$(DESIGN_TOP) -rd out=$@ 2>&1 | tee $(ECO_LOGS)/gds.log
 
 # The views of the ECO build come from the base's rules in its own folder;
-# they are written anew whenever the finished layout changes.
-$(ECO_DIR)/views.done: $(ECO_DIR)/final.odb $(ECO_DIR)/final.gds
+# they are written anew whenever the finished layout changes. A metal
+# change leaves the chip's constraints as they are, so the hand-off SDC of
+# each mode is the base's, and the hand-off check times it on the ECO's
+# layout.
+ECO_HANDOFF_SDC := $(foreach mode,func shift,$(DESIGN_TOP).$(mode).sdc)
+
+$(ECO_DIR)/views.done: $(ECO_DIR)/final.odb $(ECO_DIR)/final.gds $(addprefix $(VIEWS)/,$(ECO_HANDOFF_SDC))
 	rm -rf $(ECO_DIR)/views
-	$(MAKE) BUILD_DIR=$(ECO_DIR) -o $(ECO_DIR)/final.odb -o $(ECO_DIR)/final.gds views
+	mkdir -p $(ECO_DIR)/views
+	cp $(addprefix $(VIEWS)/,$(ECO_HANDOFF_SDC)) $(ECO_DIR)/views/
+	$(MAKE) BUILD_DIR=$(ECO_DIR) -o $(ECO_DIR)/final.odb -o $(ECO_DIR)/final.gds \
+	    $(addprefix -o $(ECO_DIR)/views/,$(ECO_HANDOFF_SDC)) views
 	touch $@
 
 # ------------------------------------------------------------------------------
