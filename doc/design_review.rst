@@ -170,10 +170,12 @@ V2    A fix that needs a register away from the       medium       The specifica
       and a group flop cannot join a full leaf.                    and a group flop can take a clock from one
                                                                    of the 456 leaves with 7 sinks or fewer,
                                                                    41 um away at the median.
-V3    An ``aresetn`` edge at an even ``pix_sof``      low          Open: the interface does not yet give the   not tested
-      edge loads the front-end copy with the reset                 load edge of the front-end copy (e + 1) or
-      values at e + 1, which the rule "active set as               the edge at which FRAME_COUNT changes.
-      registered before its edge" does not say.
+V3    An ``aresetn`` edge at an even ``pix_sof``      low          The interface (section 9) now gives both:   not tested: no case resets
+      edge loads the front-end copy with the reset                 the copy loads at e + 1 from the sets as    the AXI domain at a frame
+      values at e + 1, which the rule "active set as               registered before that edge, and            mark
+      registered before its edge" did not say; the                 FRAME_COUNT changes at e + 1. The
+      edge at which FRAME_COUNT changes was not                    integration notes say what a read at e + 1
+      given.                                                       returns.
 V4    The spare-grid margin does not cover a group    low          The rule reads "on an SRAM or its halo",    floorplan check, run 015
       moved 35 um off S4, and a tile centre in S0's                and the floorplan check's measurement, not  (133.3 um)
       halo fell outside the rule's wording.                        the margin, is the proof of the reach.
@@ -193,7 +195,7 @@ V9    The integration notes said an APPLY write just  low          The notes say
       before the transfer loses ARM, which holds                   performed from the ``pix_sof`` edge of
       only for an armed instance; a late instance                  frame F on misses it and leaves ARM at 1.
       keeps ARM at 1.
-V10   The clock-gate counts disagree: 32 gates in     low          Open; the counts predate release 1.3.       not changed
-      the table, "31 below the root" and "34 clock
-      gates" elsewhere.
+V10   The clock-gate counts disagreed: the table      low          The table's valid row stands for three      ``make report-gate-enables``
+      seemed to list 32 gates against "31 below the                gates (solver, fill, CORDIC) and now says   (34 gates)
+      root" and "34 clock gates" elsewhere.                        so: 31 gates below the root, 34 in all.
 ====  ==============================================  ===========  ==========================================  ============================

@@ -157,9 +157,11 @@ in the following steps:
 
 1. Write the staged set (CTRL, FRAME_ROWS, CONF_FLOOR, PAIR_WEIGHT and
    THRESHOLD 0 to 15) in every instance.
-2. Read FRAME_COUNT, which equals the number of the next frame, and choose
-   a frame number F ahead of it, modulo 65,536. F = FRAME_COUNT + 1 leaves
-   at least one whole frame for the next step.
+2. Read FRAME_COUNT, which equals the number of the next frame (a read
+   accepted at the edge after a frame mark returns the number of the frame
+   that started there), and choose a frame number F ahead of it, modulo
+   65,536. F = FRAME_COUNT + 1 leaves at least one whole frame for the next
+   step.
 3. Write APPLY with ARM = 1 and FRAME = F in every instance.
 4. Once frame F has started, read APPLY in every instance and check that
    ARM has returned to 0. ARM still reads 1 until the transfer edge, the

@@ -246,7 +246,9 @@ words are sent and the inputs are not checked.
 
 The registers are listed in this table. Offsets are byte addresses.
 Staged registers are read-write registers of the staged set, which
-takes effect through APPLY (section 7).
+takes effect through APPLY (section 7). Release 1.3.1 is release 1.3 with
+one metal revision, which adds STATUS bit 5 (STAGED_LOCKED) and reads
+REVISION.METAL = 1. Everything else at the ports is the same.
 
 ================  =============  ==========  ======  ==========================================
 Offset            Name           Access      Reset   Content
@@ -282,6 +284,8 @@ STATUS         1        PERIOD_CHANGE        0  the line period changed
 STATUS         2        WEST_LINK            0  west halo words missing in a row
 STATUS         3        EAST_LINK            0  east halo words missing in a row
 STATUS         4        FRAME_OVERRUN        0  a frame started early
+STATUS         5        STAGED_LOCKED        0  a staged write was refused because ARM was
+                                                1 (release 1.3.1; reads 0 in release 1.3)
 FRAME_ROWS     9:0      FRAME_ROWS         480  lines per frame, 4 to 1023, values below 4 act
                                                 as 4
 CONF_FLOOR     7:0      CONF_FLOOR          16  a pixel with lower confidence is filled
@@ -293,8 +297,8 @@ LATENCY        7:0      LATENCY            216  cycles from the start of input r
                                                 the first result of output row r
 FRAME_COUNT    15:0     FRAME_COUNT          0  pixel-domain frame count, cleared by ``rst_n``
                                                 only
-REVISION       3:0      METAL                0  metal revision, 0 in release 1.3, set by
-                                                tie cells
+REVISION       3:0      METAL                0  metal revision, set by tie cells: 0 in
+                                                release 1.3, 1 in release 1.3.1
 THRESHOLD k    12:0     THRESHOLD           64  threshold for threshold index k
 =============  =======  ===============  =====  ===================================================
 
@@ -303,7 +307,12 @@ by the events of "ventoux-mac specification", section 10, and stay 1 until
 a write of 1 clears them. A bit is set by the second ``aclk`` edge after
 the ``clk`` edge at which its event is detected. A line-timing error is
 detected at the edge that samples the offending ``pix_sol`` or
-``pix_sof``, and a link error at edge t0 + 177 of the row.
+``pix_sof``, and a link error at edge t0 + 177 of the row. In release
+1.3.1, STAGED_LOCKED is set at the ``aclk`` edge at which a write to a
+staged register is performed and completes with SLVERR because ARM is 1,
+whatever its strobes. It is cleared by a write of 1 with the strobe of
+byte lane 0, and reset by ``aresetn`` only. No write to another register,
+and no accepted staged write, sets it.
 
 
 6 AXI4-Lite behavior
@@ -347,7 +356,8 @@ and a read with SLVERR returns 0:
 * an address that is not in the register map, such as 0x024 to 0x03C,
   or 0x080 and above,
 * a write to LATENCY, FRAME_COUNT or REVISION,
-* a write to a staged register while APPLY.ARM is 1.
+* a write to a staged register while APPLY.ARM is 1, which in release
+  1.3.1 also sets STATUS.STAGED_LOCKED.
 
 Every other access completes with OKAY.
 
@@ -431,7 +441,8 @@ STATUS write of 1 and an event of the same   the event wins and the bit stays 1,
 bit at the same ``aclk`` edge                other bits written 1 are cleared
 read of STATUS or FRAME_COUNT at the edge    the read returns the value before the edge
 at which it changes
-write to a staged register while ARM is 1    SLVERR, no effect, whatever the strobes
+write to a staged register while ARM is 1    SLVERR, no effect, whatever the strobes; in
+                                             release 1.3.1 STAGED_LOCKED is set at that edge
 APPLY write at the edge of a ``pix_sof``     the match uses ARM and FRAME as registered
                                              before that edge, and the written values count
                                              from the next ``pix_sof``, except that the
@@ -459,6 +470,13 @@ APPLY match at an ignored (short)            the transfer is made and the front 
                                              new active set
 event or transfer pulse while the AXI        lost
 domain is in reset
+AXI-domain reset in effect from the          the front-end copy, loaded at ``clk`` edge e + 1
+``aclk`` edge of a ``pix_sof`` edge e        from the sets as registered before that edge,
+                                             takes the reset values, and the frame is disabled
+read of FRAME_COUNT after a ``pix_sof``      the count changes at ``clk`` edge e + 1, so a
+edge e                                       read accepted at e + 1 returns the number of the
+                                             frame that started at e, and one from e + 2 on
+                                             the number of the next frame
 ``rst_n`` sampled low at ``clk`` edge k      for k = e - 1 the transfer is lost; for k = e it
 near a matching ``pix_sof`` at edge e        is made for an even e and lost for an odd e; from
                                              k = e + 1 on it is made. A lost transfer leaves

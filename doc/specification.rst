@@ -615,6 +615,48 @@ metal revision can then flip any bit by a change of Metal1, Metal2 and
 vias alone, with the base layers untouched. Synthesis and every layout
 stage keep these twelve cells, the unread tie of each pair included.
 
+8.5 Release 1.3.1
+-----------------
+
+Release 1.3.1 is release 1.3 with one metal revision. STATUS bit 5,
+STAGED_LOCKED, tells software that a write to the staged set was refused
+because a transfer was pending ("ventoux-mac interface", section 5), and
+REVISION.METAL reads 1. In the RTL, ``status_q`` grows to six bits, its
+bit 5 is set by ``write_fire & staged_write & apply_armed_q`` and cleared
+like the other bits, and ``revision_bit`` 0 takes its tie-high cell.
+
+The change is made on the routed layout of release 1.3 in metal and vias
+alone. The new register is the clocked spare ``spare_aclk_0``, already a
+balanced sink of the ``aclk`` tree and a flop of scan chain 7, whose D
+input leaves its tie cell. Its logic takes twelve gates of the two spare
+groups nearest the cells it joins, and one spare buffer takes a load off
+a base net that already drives eight, the library's limit. The gates are
+listed in this table, where ``wf``, ``sw``, ``arm``, ``clr``, ``rn``,
+``acc`` and ``sel`` are the base's nets of the write performed, the staged
+write, ARM, the STATUS clear, the AXI-domain reset, the read accepted and
+the STATUS read select.
+
+=============  ==========================================================
+Spare cell     Function
+=============  ==========================================================
+nand2, nor2    set = wf & sw & arm
+inv            ~set
+nand2, inv,    the write data of bit 5 with the strobe of lane 0, from the
+a21oi          pins or from the held channel
+o21ai          ~(bit 5 & ~(clear of bit 5))
+a21oi          next bit 5 = rn & (set | (bit 5 & ~clear))
+nand2, nor2    acc & sel & bit 5, the read of bit 5
+nor2, inv      read data bit 5 = its base logic OR the read of bit 5
+buf_4          one load of the base's lane-0 strobe net, within the fanout
+               limit
+=============  ==========================================================
+
+The bit's read joins the D input of ``rdata_q[5]``, whose base logic gives
+0 for a STATUS read, so every other read is unchanged. Metal bit 0 moves
+input B of ``u_register_file.u_revision_0.u_read`` from ``u_low`` to
+``u_high``. No base cell is added, removed, moved or resized, and the
+power grid is untouched.
+
 
 9 Resets
 ========
@@ -831,7 +873,7 @@ halo                  core_clk    192    west and east halo words              r
 border                core_clk    32     west border word                      a solved word after an empty cycle
 exchange row          core_clk    14     row position, END flags, link checks  a solved word next edge, a row in
                                                                                progress
-valid                 core_clk    36     valid bits of the solver (10), fill   the stage before the unit, any valid bit
+valid (3 gates)       core_clk    36     valid bits of the solver (10), fill   the stage before the unit, any valid bit
                                          (18, with its address count) and      of the unit
                                          CORDIC (8)
 timer row             core_clk    66     row registers of both read timers     the line buffer's registered row start
