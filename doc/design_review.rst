@@ -27,7 +27,14 @@ from the review of release 1.3's spare cells, metal revision and transfer
 edge (specification sections 8.2, 8.4 and 12.5), which worked fixes at
 the far corners and in the channels, the clock leaves' fanout, REVISION
 writes with each strobe pattern, accesses at every edge around the
-transfer for both phases, and resets near it.
+transfer for both phases, and resets near it. Rows W1 to W4 come from the
+review of release 1.3.1 (specification section 8.5), which worked a
+refused write with a STATUS read at the same edge and the clear at the
+earliest edge after it, a refused write at the transfer edge for both
+phases, each reset alone while STAGED_LOCKED is 1, the scan shift with the
+new register on its chain, a refused write while the block is disabled,
+and the gate-level change against the patched RTL, in simulation and by
+an equivalence proof, and found no fault in the function.
 
 ====  ==============================================  ===========  ==========================================  ============================
 ID    Failing case                                    Severity     Fix                                         Covered by
@@ -198,4 +205,21 @@ V9    The integration notes said an APPLY write just  low          The notes say
 V10   The clock-gate counts disagreed: the table      low          The table's valid row stands for three      ``make report-gate-enables``
       seemed to list 32 gates against "31 below the                gates (solver, fill, CORDIC) and now says   (34 gates)
       root" and "34 clock gates" elsewhere.                        so: 31 gates below the root, 34 in all.
+W1    After both resets a read of REVISION returns 1  low          Both tables give 1 for release 1.3.1.       +test=axi, +test=idle_reset
+      in release 1.3.1, while the register map and                                                             of release 1.3.1 (REVISION
+      field tables gave its reset value as 0.                                                                  reads 1)
+W2    A write with every strobe 0 to a staged         low          The strobe rule excepts the listed          +test=axi of release 1.3.1
+      register while ARM is 1 completes with SLVERR                accesses, which leave the addressed         (refused writes with every
+      and sets STAGED_LOCKED, while the interface                  register unchanged.                         strobe 0)
+      said that such a write completes with OKAY and
+      that the SLVERR accesses have no effect.
+W3    Specification section 12.5 said every spare     low          Section 12.5 names the spares that release  ``eco_metal.changes.rpt`` of
+      input is tied and that the clocked spares feed               1.3.1 connects.                             run 017
+      only their chains, which release 1.3.1 no
+      longer holds for spare_aclk_0 and 13 cells of
+      two groups.
+W4    The tie pairs' routes reach Metal3, so          low          The documents say metal and vias, and give  ``make eco-masks``, routes
+      flipping METAL bit 0 changed Metal3 and Via2                 the layers that bit 0 took in release       of ``_17555_`` and
+      as well, where the documents said Metal1 and                 1.3.1.                                      ``_20295_``
+      Metal2 alone.
 ====  ==============================================  ===========  ==========================================  ============================

@@ -261,7 +261,8 @@ Offset            Name           Access      Reset   Content
 0x014             PAIR_WEIGHT    RW, staged       0  per-pair weights of the solver
 0x018             LATENCY        RO             216  the constant C
 0x01C             FRAME_COUNT    RO               0  frames started
-0x020             REVISION       RO               0  metal revision of the layout
+0x020             REVISION       RO               0  metal revision of the layout (1 in
+                                                     release 1.3.1)
 0x040 + 4k        THRESHOLD k    RW, staged      64  shot-noise threshold for level k,
                                                      k = 0 to 15
 ================  =============  ==========  ======  ==========================================
@@ -297,7 +298,7 @@ LATENCY        7:0      LATENCY            216  cycles from the start of input r
                                                 the first result of output row r
 FRAME_COUNT    15:0     FRAME_COUNT          0  pixel-domain frame count, cleared by ``rst_n``
                                                 only
-REVISION       3:0      METAL                0  metal revision, set by tie cells: 0 in
+REVISION       3:0      METAL             0, 1  metal revision, set by tie cells: 0 in
                                                 release 1.3, 1 in release 1.3.1
 THRESHOLD k    12:0     THRESHOLD           64  threshold for threshold index k
 =============  =======  ===============  =====  ===================================================
@@ -350,8 +351,9 @@ Address bits 1 and 0 are ignored, so an address that is not a multiple
 of 4 selects the register of the word that contains it. Each byte lane of
 a write changes only if its strobe is 1. A write with
 every strobe 0 to a writable register completes with OKAY and changes
-nothing. The following accesses complete with SLVERR and have no effect,
-and a read with SLVERR returns 0:
+nothing, except for the accesses listed below. These complete with SLVERR
+and leave the addressed register unchanged, and a read with SLVERR
+returns 0:
 
 * an address that is not in the register map, such as 0x024 to 0x03C,
   or 0x080 and above,
@@ -441,8 +443,9 @@ STATUS write of 1 and an event of the same   the event wins and the bit stays 1,
 bit at the same ``aclk`` edge                other bits written 1 are cleared
 read of STATUS or FRAME_COUNT at the edge    the read returns the value before the edge
 at which it changes
-write to a staged register while ARM is 1    SLVERR, no effect, whatever the strobes; in
-                                             release 1.3.1 STAGED_LOCKED is set at that edge
+write to a staged register while ARM is 1    SLVERR, the register unchanged, whatever the
+                                             strobes; in release 1.3.1 STAGED_LOCKED is set
+                                             at that edge
 APPLY write at the edge of a ``pix_sof``     the match uses ARM and FRAME as registered
                                              before that edge, and the written values count
                                              from the next ``pix_sof``, except that the

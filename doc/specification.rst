@@ -611,8 +611,10 @@ is the instance ``u_register_file.u_revision_n`` of module
 tie-low cell ``u_low`` (sg13g2_tielo) placed side by side, and a read gate
 ``u_read`` (sg13g2_and2_1) whose input A is the REVISION read select and
 whose input B takes ``u_low`` for a 0 or ``u_high`` for a 1. A later
-metal revision can then flip any bit by a change of Metal1, Metal2 and
-vias alone, with the base layers untouched. Synthesis and every layout
+metal revision can then flip any bit by a change of metal and via layers
+alone, with the base layers untouched. The routes of the pair reach
+Metal3, so flipping bit 0 in release 1.3.1 changed Metal1 to Metal3 and
+Via1 and Via2 on its own. Synthesis and every layout
 stage keep these twelve cells, the unread tie of each pair included.
 
 8.5 Release 1.3.1
@@ -1185,7 +1187,12 @@ of its chain.
 The twelve metal-revision cells of section 8.4 are packed in four adjacent
 rows where synthesis's read gates were placed, each tie-low and tie-high
 pair abutting with its read gate beside it, so a revision moves one gate
-input from one tie to the other on Metal1 and Metal2.
+input from one tie to the other in the lower metal layers.
+
+In release 1.3.1 (section 8.5) ``spare_aclk_0`` holds STATUS bit 5, its D
+input on the new logic and its output also on two spare gates, and 13
+cells of ``spare_g48`` and ``spare_g49`` are connected. Every other spare
+stays as described here.
 
 .. figure:: images/spares.png
    :width: 50%
