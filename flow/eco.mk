@@ -89,8 +89,13 @@ $(ECO_DIR)/views.done: $(ECO_DIR)/final.odb $(ECO_DIR)/final.gds $(addprefix $(V
 # ------------------------------------------------------------------------------
 
 # The checks of the base, on the ECO's folder, with the ECO's RTL, cases and
-# sign-off parasitics where they read them
-ECO_CHECKS = $(MAKE) -k BUILD=$(ECO_DIR) BUILD_DIR=$(ECO_DIR) SIGNOFF_PARASITICS=$(ECO_SIGNOFF)/parasitics \
+# sign-off parasitics where they read them. The ECO's built files are taken
+# as they are, since the base's rules in that folder would build them anew
+# from the patched synthesis.
+ECO_BUILT  = $(ECO_DIR)/synth.v $(ECO_DIR)/eco.odb $(ECO_DIR)/final.odb $(ECO_DIR)/final.gds \
+             $(wildcard $(ECO_DIR)/views/*)
+ECO_CHECKS = $(MAKE) -k $(addprefix -o ,$(ECO_BUILT)) \
+             BUILD=$(ECO_DIR) BUILD_DIR=$(ECO_DIR) SIGNOFF_PARASITICS=$(ECO_SIGNOFF)/parasitics \
              EQUIV_DESIGN=$(ECO_SOURCE)/design.json POWER_CASES=$(ECO_SOURCE)/tests/cases \
              POWER_WORK=build/power_eco XCHECK_WORK=build/simchecks/reset_xcheck_eco
 
