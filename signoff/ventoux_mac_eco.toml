@@ -16,13 +16,14 @@ gds   = "build/ventoux_mac_eco/final.gds"
 # ------------------------------------------------------------------------------
 
 # A metal-only change on the routed base of release 1.3: no cell is added,
-# removed, moved or resized, and only the wires and vias of Metal1 to
-# Metal5 change. The clock tree is not frozen, because the new register is
-# a clocked spare that was already its sink.
+# removed, moved or resized, and the wires and vias change on Metal1 to
+# Metal5 alone. The grid's TopMetal1 straps and their vias are frozen. The
+# clock tree is not, because the new register is a clocked spare that was
+# already one of its sinks, and the netlist is not, since spares join it.
 [frozen]
 start  = "build/ventoux_mac/final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "base_layers"]
-layers = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "Via1", "Via2", "Via3", "Via4"]
+layers = ["TopMetal1", "TopVia1"]
 reason = "release 1.3.1 rewires spare cells and one revision read gate on the base of release 1.3"
 
 # ------------------------------------------------------------------------------
