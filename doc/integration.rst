@@ -746,3 +746,16 @@ the base's cells and of every base layer of its GDS, and a metal revision
 is made only on a rebuilt base that matches it, so its GDS fits the base
 masks of release 1.3. Each revision's record gives the masks that it
 changes, from a layer-by-layer comparison of its GDS with the base's.
+
+Release 1.3.1 is the first metal revision. It changes the masks of Metal1
+to Metal5 and Via1 to Via4, and no other (``make eco-masks``, run 017).
+Its hand-off views are written again from its own layout: the GDS, the
+netlist, the three Liberty models and the SPEF files. The LEF and the
+pin-order file come out byte-identical to release 1.3's, and the hand-off
+SDC files are release 1.3's, since a metal revision leaves the chip's
+constraints as they are; the hand-off check times them on the new layout
+within its 5 ps. The figures of section 9 hold for release 1.3.1 as
+measured in run 017, with two differences: ``aclk`` reaches its sinks
+from 2.447 to 2.484 ns at the slow corner, and every arc of its Liberty
+models lies within 3% of its routed block, because the change's paths
+move the two address arcs of release 1.3 away from zero.

@@ -249,6 +249,24 @@ DEF and one Activ shape in a copy of the GDS; the check failed on the
 cells alone and on Activ alone, and passed the unchanged pair.
 
 
+Run 016
+=======
+
+``make signoff`` from a clean clone of tag ``v1.3`` (commit 3dcb352),
+with an empty build folder, ran from 15:10 to 15:56 UTC (46 minutes). It
+rebuilt the same layout: the final DEF, the pin-order file, the LEF and
+the Liberty models are byte-identical to run 015's, and ``make
+check-base`` matched all 11 sections of ``eco/base.fingerprint``. The
+sign-off command gave::
+
+    SIGNOFF PASS ventoux_mac: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
+(the lock check has no ``../shared/lock`` beside a clone outside the
+project folder). Every own check passed but the Liberty check, which
+failed on the two arcs of section "Liberty views", so ``make signoff``
+ended with exit status 2.
+
+
 Not run or not checked
 ======================
 

@@ -43,4 +43,6 @@ run    commit     stage       WNS (ns)  TNS (ns)  hold WNS  overflow    DRC    a
 013c   f069cbe    sign-off    +0.591    0         +0.115    none        0      1,122,083    release 1.2; 3.77/2.58 mW
 014    d60cf83    sign-off    +0.591    0         +0.115    none        0      1,122,083    release 1.2, clean checkout
 015    8fc608f    sign-off    +0.580    0         +0.116    none        0      1,133,840    release 1.3; spares, 2 arcs
+016    3dcb352    sign-off    +0.580    0         +0.116    none        0      1,133,840    release 1.3, clean checkout
+017    1948097    sign-off    +0.580    0         +0.116    none        0      1,133,840    release 1.3.1, metal ECO
 =====  =========  ==========  ========  ========  ========  ==========  =====  ===========  ==========================

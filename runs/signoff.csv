@@ -12,3 +12,16 @@ ventoux_mac,setup_slack_ns,0.580363
 ventoux_mac,synth_cells,26030
 ventoux_mac,timed_endpoints,24474
 ventoux_mac,wire_length_um,1.70722e+06
+ventoux_mac-eco,bench_strip_cycles,85031
+ventoux_mac-eco,cell_area_um2,652507
+ventoux_mac-eco,core_area_um2,1.98533e+06
+ventoux_mac-eco,die_area_um2,2.04698e+06
+ventoux_mac-eco,excepted_endpoints,0
+ventoux_mac-eco,exceptions,4
+ventoux_mac-eco,hold_slack_ns,0.116295
+ventoux_mac-eco,period_ns,7.299
+ventoux_mac-eco,power_mw,61.4196
+ventoux_mac-eco,setup_slack_ns,0.580363
+ventoux_mac-eco,synth_cells,25756
+ventoux_mac-eco,timed_endpoints,24476
+ventoux_mac-eco,wire_length_um,1.70996e+06

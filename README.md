@@ -20,21 +20,47 @@ the west and east edges, and the results on the south edge.
 
 ## Status
 
-This is **release 1.3** of the block (tag `v1.3`), a base made ready for
-metal-only changes. `signoff run --release` on the release build (run 015,
-built from an empty build folder) gave `SIGNOFF PASS` with exit status 0.
-One target of the project's own checks is missed: two of the 2,154 arcs of
-the Liberty views lie a picosecond or two outside the 3% of the routed
-block's timing (below), which `signoff/pending` lists, so `make signoff`
-ends with a non-zero exit status on that check alone. The runs are
-recorded in "Runs 015 and 016: release 1.3" under `runs/`.
+This is **release 1.3.1** of the block (tag `v1.3.1`), made from release
+1.3 by a metal-only ECO. It adds STATUS bit 5, STAGED_LOCKED, which tells
+software that a write to the staged set was refused while a transfer was
+pending, and reads REVISION.METAL = 1. `make signoff` rebuilds release
+1.3's layout from the committed base, checks it against
+`eco/base.fingerprint`, applies the RTL, model and case changes of
+`eco/release-1.3.1.patch` to a copy of the sources, rewires spare cells on
+the routed base with `eco/release-1.3.1.tcl`, writes the views again, and
+signs off both builds, the ECO with `signoff/ventoux_mac_eco.toml` (the
+same locked limits and a frozen table of ports, pins, pin order, outline,
+placement and base layers). `signoff run --release` gave `SIGNOFF PASS` on
+the ECO's build (run 017) as on the base (run 015). Only Metal1 to Metal5
+and Via1 to Via4 change; no cell is added, removed, moved or resized. The
+one miss of release 1.3 stands (the Liberty views, below), so `make
+signoff` ends with a non-zero exit status on that check alone. The runs
+are recorded in "Runs 015 and 016: release 1.3" and "Runs 017 and 018:
+release 1.3.1" under `runs/`.
 
-Release 1.2 is commit d60cf83 (tag `v1.2`), release 1.1 is commit 5e755f4
-(tag `v1.1`) and release 1.0 is commit b83656c (tag `v1.0`). Each is
-rebuilt from its commit with `git checkout v1.2` (or `v1.1`, `v1.0`) in a
-clean clone and `make signoff`; release 1.2 gave `SIGNOFF PASS` and exit
-status 0 that way (run 014), release 1.1 `SIGNOFF PASS` and exit status 2
-on its two Liberty arcs, release 1.0 `SIGNOFF PASS` and exit status 0.
+Release 1.3 is commit 3dcb352 (tag `v1.3`), the base that release 1.3.1
+changes in metal. Release 1.2 is commit d60cf83 (tag `v1.2`), release 1.1
+is commit 5e755f4 (tag `v1.1`) and release 1.0 is commit b83656c (tag
+`v1.0`). Each is rebuilt from its commit with `git checkout v1.3` (or
+`v1.2`, `v1.1`, `v1.0`) in a clean clone and `make signoff`; release 1.2
+gave `SIGNOFF PASS` and exit status 0 that way (run 014), release 1.1
+`SIGNOFF PASS` and exit status 2 on its two Liberty arcs, release 1.0
+`SIGNOFF PASS` and exit status 0.
+
+Release 1.3.1 closes this:
+
+- **STATUS.STAGED_LOCKED.** RW1C, reset 0, set at the `aclk` edge at which
+  a write to a staged register completes with SLVERR because APPLY.ARM was
+  1, whatever its strobes, cleared by a write of 1, reset by `aresetn`
+  alone (interface section 5, specification section 8.5). The bench
+  covers it in five of its runs, among them the review's cases.
+- **Metal-only change.** The new register is the clocked spare
+  `spare_aclk_0`, already a balanced sink of the `aclk` tree and on scan
+  chain 7; twelve gates of `spare_g48` and `spare_g49` form its logic and
+  the read of bit 5, a spare buffer keeps a base net within the fanout
+  limit, and METAL bit 0's read gate moves to its tie-high cell. 40 nets
+  are routed again. The routed netlist is proved equivalent to the patched
+  RTL.
 
 Release 1.3 adds what a block needs to be changed after its base masks are
 made:
@@ -69,54 +95,61 @@ The pins, the outline, the pin-order file and the pixel latency are
 unchanged from release 1.2.
 
 The targets of the specification against the measured figures of run 015
-are given below.
+(release 1.3) and run 017 (release 1.3.1) are given below.
 
-| target | limit | release 1.2 (run 013c) | release 1.3 (run 015) | source |
+| target | limit | release 1.3 (run 015) | release 1.3.1 (run 017) | source |
 |---|---|---|---|---|
-| pixel clock, slow corner, 5% OCV, 0.22 ns uncertainty | 7.299 ns, setup slack +0.5 ns kept | +0.591 ns | +0.580 ns | sign-off |
-| hold, fast corner, 50 ps uncertainty | >= 0, +0.1 ns kept | +0.115 ns | +0.116 ns | sign-off |
-| scan shift, 25 MHz | 40 ns | setup +21.93 ns | setup +22.31 ns, hold +0.116 ns | sign-off |
-| clock insertion delay, every sink incl. 10 SRAM pins | 2.2 to 2.7 ns, 50 ps inside both ends | clk 2.309 to 2.575 ns, aclk 2.481 to 2.528 ns | clk 2.284 to 2.613 ns, aclk 2.446 to 2.483 ns (84 and 87 ps inside) | own clock check on sign-off's parasitics |
-| both branches of clk in the window | as above | free 2.484 to 2.527, gated 2.397 to 2.575 ns | free 2.471 to 2.527, gated 2.426 to 2.613 ns | own clock check on sign-off's parasitics |
-| clock skew | 0.6 ns | clk 0.266 ns, aclk 0.047 ns | clk 0.329 ns, aclk 0.037 ns | own clock check |
-| exchange registers' spread, slow | about 30 ps | 14 ps | 12 ps (5 ps at fast) | own clock check |
-| exchange pins flop to pin, no logic | none | buffers only | 66 outputs and 66 inputs, buffers only | own exchange check |
-| two abutted instances, exchange links | setup and hold met | hold +0.608 / +0.691 ns, setup +4.316 / +4.437 ns | hold +0.485 ns (netlists), +0.566 ns (models) at fast; setup +4.695 / +4.811 ns at slow | own abutted check |
-| Liberty views against the routed block, three corners | within 3% | 718 of 718 | 717, 718 and 717 of 718 (missed, below) | own Liberty check |
-| workload power, sign-off's figure | 63.1 mW | 60.37 mW | 61.42 mW | sign-off |
-| blanking, disabled, disabled with pixels | 4.0, 3.0, 3.5 mW | 3.77, 2.58, 2.86 mW | 3.46, 2.53, 2.80 mW (spares' leakage counted) | `make power-modes` |
-| data transition | 0.60 ns | 0.592 ns | 0.566 ns worst input pin | own transition report |
-| static IR drop | 1.5% per rail, the block's share of 3% | 0.068% | 0.081% (0.98 mV), worst rail | sign-off |
-| throughput, one 480-row strip at L = 176 | < 95,899 cycles (0.7 ms) | 85,031 cycles | 85,031 cycles (0.621 ms) | bench workload |
-| pixel latency, fixed, every instance | <= 3L + 40 | 2L + 216 | 2L + 216, checked on every result | bench, all runs |
-| outline | height 1.25 x width, 53% start | 1279.68 x 1599.60 um | unchanged | floorplan check, sign-off goal |
-| spare groups within reach | about 150 um | none | 55 groups, farthest point 133.3 um | own floorplan check |
-| standard cells (planned about 31,000, bar 62,000) | | 25,623 synthesized | 26,030 synthesized, 34,571 placed with spares and repair | sign-off |
-| coverage, lines and branches | 90% / 90% | 99.68% / 97.25% | 99.68% / 97.26% | sign-off |
-| mutants caught | 26 of 30 / 14 of 20 in control | 28 of 30 / 17 of 20 | 26 of 30 / 17 of 20 | sign-off |
-| four-state reset, scan shift, equivalence | pass | pass | pass on RTL, synthesized and routed netlists | own checks |
-| DRC, LVS, antennas, routing | clean | clean | clean (kit's main DRC rules) | sign-off |
+| pixel clock, slow corner, 5% OCV, 0.22 ns uncertainty | 7.299 ns, setup slack +0.5 ns kept | +0.580 ns | +0.580 ns | sign-off |
+| hold, fast corner, 50 ps uncertainty | >= 0, +0.1 ns kept | +0.116 ns | +0.116 ns | sign-off |
+| scan shift, 25 MHz | 40 ns | setup +22.31 ns, hold +0.116 ns | setup +22.31 ns, hold +0.116 ns | sign-off |
+| clock insertion delay, every sink incl. 10 SRAM pins | 2.2 to 2.7 ns, 50 ps inside both ends | clk 2.284 to 2.613 ns, aclk 2.446 to 2.483 ns (84 and 87 ps inside) | clk 2.284 to 2.613 ns, aclk 2.447 to 2.484 ns | own clock check on sign-off's parasitics |
+| both branches of clk in the window | as above | free 2.471 to 2.527, gated 2.426 to 2.613 ns | as release 1.3 | own clock check on sign-off's parasitics |
+| clock skew | 0.6 ns | clk 0.329 ns, aclk 0.037 ns | clk 0.329 ns, aclk 0.037 ns | own clock check |
+| exchange registers' spread, slow | about 30 ps | 12 ps (5 ps at fast) | 12 ps (5 ps at fast) | own clock check |
+| exchange pins flop to pin, no logic | none | 66 outputs and 66 inputs, buffers only | as release 1.3 | own exchange check |
+| two abutted instances, exchange links | setup and hold met | hold +0.485 ns (netlists), +0.566 ns (models) at fast; setup +4.695 / +4.811 ns at slow | the same | own abutted check |
+| Liberty views against the routed block, three corners | within 3% | 717, 718 and 717 of 718 (missed, below) | 718 of 718 at each corner | own Liberty check |
+| workload power, sign-off's figure | 63.1 mW | 61.42 mW | 61.42 mW | sign-off |
+| blanking, disabled, disabled with pixels | 4.0, 3.0, 3.5 mW | 3.46, 2.53, 2.80 mW (spares' leakage counted) | 3.46, 2.53, 2.81 mW | `make power-modes` |
+| data transition | 0.60 ns | 0.566 ns worst input pin | 0.566 ns | own transition report |
+| static IR drop | 1.5% per rail, the block's share of 3% | 0.081% (0.98 mV), worst rail | 0.081% (0.98 mV) | sign-off |
+| throughput, one 480-row strip at L = 176 | < 95,899 cycles (0.7 ms) | 85,031 cycles (0.621 ms) | 85,031 cycles | bench workload |
+| pixel latency, fixed, every instance | <= 3L + 40 | 2L + 216, checked on every result | the same | bench, all runs |
+| outline, pins, pin-order file | unchanged, height 1.25 x width | 1279.68 x 1599.60 um, as release 1.2 | unchanged (frozen) | floorplan check, sign-off |
+| spare groups within reach | about 150 um | 55 groups, farthest point 133.3 um | 13 cells of two groups used | own floorplan check, ECO report |
+| metal-only change | only metal and via layers | none | no cell added, removed, moved or resized; 40 nets routed again; Metal1 to Metal5 and Via1 to Via4 changed | sign-off frozen check, `make eco-masks` |
+| standard cells (planned about 31,000, bar 62,000) | | 26,030 synthesized, 34,571 placed | 25,756 synthesized from the patched RTL, 34,571 placed | sign-off |
+| coverage, lines and branches | 90% / 90% | 99.68% / 97.26% | 99.68% / 97.27% | sign-off |
+| mutants caught | 26 of 30 / 14 of 20 in control | 26 of 30 / 17 of 20 | 26 of 30 / 17 of 20 | sign-off |
+| equivalence | proved | routed netlist to the RTL | routed netlist to the patched RTL (sign-off and own proof) | sign-off, `make equivalence` |
+| four-state reset, scan shift | pass | RTL, synthesized and routed netlists; 8 chains | RTL, synthesized and routed netlists of the patched design; 8 chains, `spare_aclk_0` on chain 7 | own checks |
+| DRC, LVS, antennas, routing | clean | clean (kit's main DRC rules) | clean | sign-off |
 
 Known misses and weaknesses, left as they are:
 
-- **Liberty views, two arcs.** The setup arc of `s_axi_awaddr[11]` at the
-  slow corner reads -0.0097 ns in the routed block and -0.0089 ns in its
-  view (0.8 ps apart, against the 0.3 ps allowed within 10 ps of zero),
-  and that of `s_axi_araddr[5]` at the fast corner 0.0373 against
-  0.0390 ns (4.4%). The model writer characterizes each input with every
-  other input held at the design's transition limit of 0.60 ns; where two
-  address bits meet in one decoder gate, the other bit's slow edge carries
-  on through that gate and puts the rest of the path 0.5 to 1.7 ps later
-  than the block timed with every input driven by sg13g2_buf_4, as the
-  specification's port budgets drive them. Only arcs that lie within about
-  60 ps of zero exceed 3% by it. Three attempts missed: the sign-off
-  timer's own model writer (7 arcs apart at fast), the writer session's
-  timer settings (joint inputs, case analysis, input transitions and
-  drivers, port transition limits; none moved these arcs), and a 0.30 ns
-  transition limit in the model session (typical and fast pass, slow still
-  0.5 ps apart). The views keep the 0.60 ns limit and are pessimistic by
-  at most 2.1 ps on the address inputs (run 015 record, section "Liberty
-  views").
+- **Liberty views of release 1.3, two arcs.** The setup arc of
+  `s_axi_awaddr[11]` at the slow corner reads -0.0097 ns in the routed
+  block of release 1.3 and -0.0089 ns in its view (0.8 ps apart, against
+  the 0.3 ps allowed within 10 ps of zero), and that of `s_axi_araddr[5]`
+  at the fast corner 0.0373 against 0.0390 ns (4.4%). The model writer
+  characterizes each input with every other input held at the design's
+  transition limit of 0.60 ns; where two address bits meet in one decoder
+  gate, the other bit's slow edge carries on through that gate and puts
+  the rest of the path 0.5 to 1.7 ps later than the block timed with every
+  input driven by sg13g2_buf_4, as the specification's port budgets drive
+  them. Only arcs that lie within about 60 ps of zero exceed 3% by it.
+  Three attempts missed: the sign-off timer's own model writer (7 arcs
+  apart at fast), the writer session's timer settings (joint inputs, case
+  analysis, input transitions and drivers, port transition limits; none
+  moved these arcs), and a 0.30 ns transition limit in the model session
+  (typical and fast pass, slow still 0.5 ps apart). The views keep the
+  0.60 ns limit and are pessimistic by at most 2.1 ps on the address
+  inputs (run 015 record, section "Liberty views"). In release 1.3.1 the
+  worst setup paths of both inputs run through the change's spare gates,
+  which moves their arcs away from zero (0.439 ns and 0.215 ns), and every
+  arc passes at all three corners; the writer's error is unchanged. `make
+  signoff` still checks the base's views, so it ends with a non-zero exit
+  status on this check of the base alone.
 - Two new mutants of sign-off's draw survive, both on the REVISION read
   gates (`u_revision_3.select` stuck at 0, and the REVISION word compare
   of `u_revision_1` moved to 0x024): with every METAL bit tied to 0 the
@@ -185,6 +218,10 @@ run of the placed constraints and the floorplan rule check, and prints
 | `make report-data-slew` | worst input transition of the routed block against the flow's 0.60 ns |
 | `make report-liberty-paths` | the two AXI input paths of the Liberty check, in the model writer's and the check's sessions |
 | `make base-fingerprint`, `make check-base` | checksums of the routed base's cells and base layers into `eco/base.fingerprint`, and the rebuilt base against them |
+| `make eco-bench` | the patched copy of the sources of release 1.3.1 and the bench on it |
+| `make eco-metal eco-views` | the metal ECO of release 1.3.1 on the routed base, after `check-base`, and its views in `build/ventoux_mac_eco/` |
+| `make eco-signoff eco-checks` | the sign-off command with `signoff/ventoux_mac_eco.toml`, and the own checks on the ECO's build |
+| `make eco-masks eco-picture` | every layer of the base's GDS against the ECO's, and a picture of the changed nets |
 | `python3 model/gen_cases.py` | regenerates the bench cases from the reference model |
 
 Build output goes to `build/`. The tools that run each step, and their
@@ -205,7 +242,7 @@ the installed sign-off command `signoff`, which judges the design from
 | `flow/` | floorplan, power grid, scan, placement, clock tree, routing, ECO and finish scripts |
 | `scripts/` | the project's own layout, timing and floorplan checks |
 | `signoff/` | sign-off configuration and the locked limits |
-| `eco/` | fingerprint of the released base for metal-only changes |
+| `eco/` | fingerprint of the released base, and release 1.3.1's function patch and metal ECO script |
 | `doc/` | specification, interface, integration notes and design review |
 | `runs/` | table of runs and a record of each run that decided something |
 | `tools/` | tool commands, synthesis script and tool notes |
