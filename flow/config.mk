@@ -109,6 +109,9 @@ export REVISION_CELLS    := u_register_file.u_revision_*
 # of a group's centre. Each group holds these masters and counts, its tie
 # cells aside.
 export SPARE_REACH       := 150
+# Groups that the tile grid of that reach leaves on this floorplan, held by
+# the floorplan check (specification section 12.5)
+export SPARE_GROUPS      := 55
 export SPARE_CELLS       := sg13g2_nand2_1 2 sg13g2_nor2_1 2 sg13g2_inv_1 2 sg13g2_a21oi_1 1 \
                             sg13g2_o21ai_1 1 sg13g2_mux2_1 1 sg13g2_buf_4 2 sg13g2_sdfrbpq_1 1 \
                             sg13g2_antennanp 2

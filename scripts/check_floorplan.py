@@ -57,7 +57,8 @@ DEF_ORIENTATION_NAMES = {"N": "R0", "S": "R180", "FN": "MY", "FS": "MX",
 SETTINGS = ["TECH_LEF", "SC_LEF", "MACRO_LEF_FILES", "SRAM_MASTER", "CORE_UTILIZATION",
             "DIE_ASPECT_RATIO", "NORTH_BAND_SHARE", "SRAM_CHANNEL", "SRAM_BACK_GAP",
             "MACRO_PLACE_HALO", "MIN_ROUTING_LAYER", "MAX_ROUTING_LAYER", "PIXEL_CLOCK",
-            "AXI_CLOCK", "SCAN_CHAINS_PIXEL", "SCAN_CHAINS_AXI", "SPARE_REACH", "SPARE_CELLS"]
+            "AXI_CLOCK", "SCAN_CHAINS_PIXEL", "SCAN_CHAINS_AXI", "SPARE_REACH", "SPARE_CELLS",
+            "SPARE_GROUPS"]
 
 
 class Report:
@@ -905,6 +906,8 @@ def check_spare_groups(report, design, library, settings, sites, netlist):
                   if not faults else f"{len(faults)} faults: {'; '.join(faults[:4])}")
     if not groups:
         return
+    report.result(len(groups) == int(settings["SPARE_GROUPS"]), "spare count",
+                  f"{len(groups)} groups, SPARE_GROUPS {settings['SPARE_GROUPS']}")
 
     loose = []
     for index, cells in sorted(groups.items()):
@@ -946,11 +949,16 @@ def check_spare_groups(report, design, library, settings, sites, netlist):
                   f"largest distance to the nearest group centre {design.um(worst):.1f} um at "
                   f"({design.um(where[0]):.1f}, {design.um(where[1]):.1f}), SPARE_REACH {reach:g} um, "
                   f"{len(points)} points {pitch:.2f} um apart")
-    if len(centres) > 1:
-        neighbours = [min(math.hypot(x - ox, y - oy) for other, (ox, oy) in centres.items() if other != index)
-                      for index, (x, y) in centres.items()]
-        report.info(f"spare pitch: mean {design.um(sum(neighbours) / len(neighbours)):.1f} um to the nearest "
-                    f"group, {design.um(min(neighbours)):.1f} to {design.um(max(neighbours)):.1f} um")
+    # The grid's tiles are at most 0.9 x sqrt(2) x SPARE_REACH on a side, so
+    # no group may stand farther than that from its nearest neighbour
+    limit = 0.9 * math.sqrt(2.0) * reach
+    neighbours = [min((math.hypot(x - ox, y - oy) for other, (ox, oy) in centres.items() if other != index),
+                      default=float("inf"))
+                  for index, (x, y) in centres.items()]
+    report.result(design.um(max(neighbours)) <= limit, "spare pitch",
+                  f"nearest group mean {design.um(sum(neighbours) / len(neighbours)):.1f} um, "
+                  f"{design.um(min(neighbours)):.1f} to {design.um(max(neighbours)):.1f} um, "
+                  f"tile limit {limit:.1f} um")
 
 
 def check_clocked_spares(report, design, library, settings, netlist, chains):

@@ -160,6 +160,11 @@ Known misses and weaknesses, left as they are:
   halo phase, a term of the fill's clock-gate enable (`valid_pipe[7]`),
   and a redundant line-start term of the frame check. The bars are met at
   26 of 30 and 17 of 20.
+- A pixel-domain reset sampled at a matching frame mark, or one edge
+  before it, can cut the transfer pulse, which leaves ARM at 1 (interface
+  section 9, review row V1); software applies again after every
+  pixel-domain reset. No bench case resets the pixel domain at a
+  transfer, and none resets the AXI domain at a frame mark (row V3).
 - The reset mode draws 10.28 mW, because every gate in front of registers
   that reset takes the domain's reset as an enable and stays open for the
   whole reset.
