@@ -1165,9 +1165,11 @@ largest distance to the nearest group           133.3 um
 nearest-neighbour pitch, mean and range         170.3 um, 139.9 to 180.0 um
 ==============================================  ===============================
 
-The floorplan check holds the number of groups, the contents of each, and
-the largest distance of a point of the rows (outside the SRAMs and their
-halos, on a 10 um grid) to the nearest group centre against SPARE_REACH.
+The floorplan check holds the number of groups (SPARE_GROUPS, 55), the
+contents of each, the largest distance of a point of the rows (outside
+the SRAMs and their halos, on a 10 um grid) to the nearest group centre
+against SPARE_REACH, and the distance from each group to its nearest
+neighbour against the tile limit of 190.9 um.
 
 Four more spare scan flops are clocked. A tied spare flop cannot simply
 take a clock: joining a leaf can add a ninth sink against the fanout limit
