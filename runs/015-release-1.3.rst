@@ -70,6 +70,12 @@ clocked spares                             ``spare_aclk_0/1`` on chain 7,
                                            ``spare_clk_0/1`` on chain 2
 =========================================  ==================================
 
+.. figure:: ../doc/images/spares.png
+   :width: 50%
+
+   Spare groups (red) with their 150 um reach, clocked spares (blue) and
+   revision cells (green), run 015.
+
 The floorplan check's lines on run 015::
 
     PASS spare groups: 55 groups spare_g0 to spare_g54, each with its 19 cells
