@@ -212,7 +212,7 @@ run of the placed constraints and the floorplan rule check, and prints
 | command | what it does |
 |---|---|
 | `make ci` | the checks of every landing |
-| `make signoff` | the flow to GDS and the views, the sign-off command, then the own checks |
+| `make signoff` | the flow to GDS and the views, the metal ECO of release 1.3.1 on it, the sign-off command on both, then the own checks of both |
 | `make bench` | the testbench's runs on the RTL |
 | `make place`, `make cts route eco finish` | the flow by stages |
 | `make views` | GDS, LEF with antenna figures, Liberty at slow, typical and fast, netlist, SPEF, SDC of each mode, pin order |
