@@ -188,6 +188,27 @@ the equivalence proof of the routed netlist against the patched RTL
 passed in 28 s.
 
 
+Run 018
+=======
+
+``make signoff`` from a clean clone of tag ``v1.3.1`` (commit 20d1b7e),
+with an empty build folder, ran from 16:10 to 17:24 UTC (74 minutes). It
+rebuilt the base of run 015 (final DEF byte-identical, fingerprint
+matched) and the ECO of run 017 (final DEF, pin-order file and Liberty
+models byte-identical), and the sign-off command gave::
+
+    SIGNOFF PASS ventoux_mac: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+    SIGNOFF PASS ventoux_mac-eco: 30 passed; not applicable: lock, rebuilt, levels, faults
+
+(the lock check has no ``../shared/lock`` beside a clone outside the
+project folder). Every own check of the ECO's build passed, the Liberty
+check at 718 of 718 arcs at each corner among them, and every own check
+of the base passed but its Liberty check, on release 1.3's two arcs, so
+``make signoff`` ended with exit status 2. The ECO's hand-off SDC check,
+run again on run 017 with the ECO's own sign-off layout, passed 58 of 58
+items in each mode.
+
+
 Not run or not checked
 ======================
 

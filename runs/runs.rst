@@ -45,4 +45,5 @@ run    commit     stage       WNS (ns)  TNS (ns)  hold WNS  overflow    DRC    a
 015    8fc608f    sign-off    +0.580    0         +0.116    none        0      1,133,840    release 1.3; spares, 2 arcs
 016    3dcb352    sign-off    +0.580    0         +0.116    none        0      1,133,840    release 1.3, clean checkout
 017    1948097    sign-off    +0.580    0         +0.116    none        0      1,133,840    release 1.3.1, metal ECO
+018    20d1b7e    sign-off    +0.580    0         +0.116    none        0      1,133,840    release 1.3.1, clean checkout
 =====  =========  ==========  ========  ========  ========  ==========  =====  ===========  ==========================

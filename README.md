@@ -32,9 +32,12 @@ signs off both builds, the ECO with `signoff/ventoux_mac_eco.toml` (the
 same locked limits and a frozen table of ports, pins, pin order, outline,
 placement and base layers). `signoff run --release` gave `SIGNOFF PASS` on
 the ECO's build (run 017) as on the base (run 015). Only Metal1 to Metal5
-and Via1 to Via4 change; no cell is added, removed, moved or resized. The
-one miss of release 1.3 stands (the Liberty views, below), so `make
-signoff` ends with a non-zero exit status on that check alone. The runs
+and Via1 to Via4 change; no cell is added, removed, moved or resized.
+`make signoff` from a clean checkout of the release commit 20d1b7e
+(run 018) rebuilt both layouts byte for byte and gave `SIGNOFF PASS` for
+both. Every own check of the ECO's build passes; the base's Liberty check
+still fails on release 1.3's two arcs (below), so `make signoff` ended
+with exit status 2 on that check alone. The runs
 are recorded in "Runs 015 and 016: release 1.3" and "Runs 017 and 018:
 release 1.3.1" under `runs/`.
 
