@@ -24,13 +24,13 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 7.299,
-      "target_ns": 7.299
+      "period_ns": 6.666,
+      "target_ns": 6.666
     },
     {
       "port": "aclk",
-      "period_ns": 14.598,
-      "target_ns": 14.598
+      "period_ns": 13.332,
+      "target_ns": 13.332
     }
   ],
   "reset": {

@@ -8,8 +8,8 @@
 
 # clk and aclk come from one source at chip level, edge-aligned, so they are
 # timed together as synchronous clocks with no clock groups.
-create_clock -name clk  -period 7.299  [get_ports clk]
-create_clock -name aclk -period 14.598 [get_ports aclk]
+create_clock -name clk  -period 6.666  [get_ports clk]
+create_clock -name aclk -period 13.332 [get_ports aclk]
 
 set_clock_uncertainty -setup 0.22 [all_clocks]
 set_clock_uncertainty -hold  0.05 [all_clocks]

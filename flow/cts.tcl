@@ -91,12 +91,16 @@ foreach net [lrange [tree_nets $sram_clock] 1 end] {
 }
 
 # Wires cannot cross an SRAM below Metal5, so a group's tap lies in its own
-# channel or east of the column.
-set column_east 0
+# channel, east of the column or north of it, from where the branch runs
+# down the column's east side.
+set column_east  0
+set column_north 0
 foreach iterm $sram_pins {
-    set column_east [expr {max($column_east, [[[$iterm getInst] getBBox] xMax])}]
+    set column_east  [expr {max($column_east, [[[$iterm getInst] getBBox] xMax])}]
+    set column_north [expr {max($column_north, [[[$iterm getInst] getBBox] yMax])}]
 }
-set column_east [expr {$column_east + round([setting MACRO_PLACE_HALO] * $dbu)}]
+set column_east  [expr {$column_east + round([setting MACRO_PLACE_HALO] * $dbu)}]
+set column_north [expr {$column_north + round([setting MACRO_PLACE_HALO] * $dbu)}]
 set half_channel [expr {round([setting SRAM_CHANNEL] * $dbu / 2)}]
 
 # Each group gets a branch of its own: a buffer beside the tap, delay cells
@@ -119,7 +123,7 @@ foreach group $groups {
         lassign $entry net source arrival
         if {$arrival > $sram_target - [setting SRAM_BRANCH_RESERVE]} continue
         lassign [$source getLocation] tap_x tap_y
-        if {$tap_x < $column_east && ($tap_y < $low || $tap_y > $high)} continue
+        if {$tap_x < $column_east && $tap_y < $column_north && ($tap_y < $low || $tap_y > $high)} continue
         lappend candidates [list [expr {abs($tap_x - $x) + abs($tap_y - $y)}] $net $source $arrival]
     }
 
