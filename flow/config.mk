@@ -10,6 +10,12 @@ export DESIGN_TOP        := ventoux_mac
 export SDC_FILE          := constraints/ventoux_mac.func.sdc
 export SDC_HELPER_DIR    := /opt/signoff
 
+# Functional clock periods, as design.json gives them to the testbench; the
+# own checks that build their clocks without the SDC take them from here
+CLOCK_PERIOD             = $(shell python3 -c 'import json, sys; print([c["period_ns"] for c in json.load(open("design.json"))["clocks"] if c["port"] == sys.argv[1]][0])' $(1))
+export CLK_PERIOD_NS     := $(call CLOCK_PERIOD,clk)
+export ACLK_PERIOD_NS    := $(call CLOCK_PERIOD,aclk)
+
 # ------------------------------------------------------------------------------
 # Platform
 # ------------------------------------------------------------------------------

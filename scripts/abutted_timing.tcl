@@ -78,8 +78,8 @@ run_check abutted_timing {
     # Clocks are propagated in both forms. A Liberty view's arcs count from
     # its clock pin with the tree inside, and for an ideal clock the timer
     # would take the tree's delay off again.
-    create_clock -name clk  -period 7.299  [get_ports clk]
-    create_clock -name aclk -period 14.598 [get_ports aclk]
+    create_clock -name clk  -period [setting CLK_PERIOD_NS]  [get_ports clk]
+    create_clock -name aclk -period [setting ACLK_PERIOD_NS] [get_ports aclk]
     set_clock_uncertainty -setup 0.22 [all_clocks]
     set_clock_uncertainty -hold  0.05 [all_clocks]
     set_propagated_clock [all_clocks]

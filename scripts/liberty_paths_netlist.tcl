@@ -15,8 +15,8 @@ read_verilog [setting CHECK_NETLIST]
 link_design [setting DESIGN_TOP]
 read_spef [file rootname [setting CHECK_SPEF]]_$corner.spef
 
-create_clock -name clk  -period 7.299  [get_ports clk]
-create_clock -name aclk -period 14.598 [get_ports aclk]
+create_clock -name clk  -period [setting CLK_PERIOD_NS]  [get_ports clk]
+create_clock -name aclk -period [setting ACLK_PERIOD_NS] [get_ports aclk]
 set_propagated_clock [all_clocks]
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]

@@ -44,7 +44,7 @@ run_check port_timing {
     # A view's arcs count from its clock pin with the tree inside, which the
     # timer takes as given only for a propagated clock. For an ideal one it
     # takes the tree's delay off again.
-    set periods {clk 7.299 aclk 14.598}
+    set periods [list clk [setting CLK_PERIOD_NS] aclk [setting ACLK_PERIOD_NS]]
     dict for {clock period} $periods {
         create_clock -name $clock -period $period [get_ports $clock]
     }
