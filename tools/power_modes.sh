@@ -18,7 +18,7 @@ netlist=build/ventoux_mac/final.v
 cases=tests/cases
 work=build/power
 seed=1
-period_ns=7.299
+period_ns=${CLK_PERIOD_NS:-}
 lines=20
 row=200
 modes=()
@@ -36,6 +36,7 @@ while [ $# -gt 0 ]; do
   esac
 done
 [ ${#modes[@]} -gt 0 ] || modes=(workload blanking disabled disabled_pixels reset)
+[ -n "$period_ns" ] || { echo "no clock period: give --period or set CLK_PERIOD_NS"; exit 2; }
 
 fail() {
   echo "$1"

@@ -58,7 +58,9 @@ fi
 if [ $# -gt 0 ]; then
   tests=("$@")
 fi
-period_ns=7.299
+# the pixel clock of design.json, as the sign-off's runs take it
+period_ns=$(python3 -c 'import json
+print([c["period_ns"] for c in json.load(open("design.json"))["clocks"] if c["port"] == "clk"][0])') || exit 1
 passed=0
 failed=0
 for test in "${tests[@]}"; do

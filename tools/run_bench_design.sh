@@ -69,7 +69,8 @@ if ! verilator --binary --timing -j 4 --timescale 1ns/1ps \
 fi
 
 # runs, each entry's words as plusargs, optionally only the named tests
-period_ns=7.299
+period_ns=$(python3 -c 'import json, sys
+print([c["period_ns"] for c in json.load(open(sys.argv[1]))["clocks"] if c["port"] == "clk"][0])' "$design") || exit 1
 passed=0
 failed=0
 for entry in "${runs[@]}"; do
