@@ -140,18 +140,22 @@ include tools/simchecks.mk
 ci:
 	@bash scripts/ci.sh
 
-# Every level from the sources to GDS, the metal ECO of release 1.3.1 on it,
-# the sign-off command on both, then the project's own checks of what
-# sign-off does not measure
-signoff: finish views eco-views
+# Every level from the sources to GDS, the sign-off command on it, then the
+# project's own checks of what sign-off does not measure. A metal revision
+# named by METAL_ECO is built on the routed base and signed off as well.
+SIGNOFF_TARGETS := finish views $(if $(METAL_ECO),eco-views)
+
+signoff: $(SIGNOFF_TARGETS)
 	status=0; \
 	signoff run signoff/$(DESIGN).toml || status=1; \
 	$(MAKE) -k check-floorplan check-clock check-clock-signoff check-exchange check-abutted check-liberty \
 	    check-handoff-sdc check-handoff-sdc-selftest check-base check-base-selftest \
-	    reset-xcheck reset-xcheck-final scan-shift equivalence EQUIV_STAGE=final \
+	    reset-xcheck reset-xcheck-final scan-shift equivalence EQUIV_STAGE=final power-modes \
 	    reset-xcheck-selftest check-abutted-selftest check-antenna-lef-selftest || status=1; \
-	$(MAKE) eco-signoff || status=1; \
-	$(MAKE) -k eco-checks eco-masks eco-picture || status=1; \
+	if [ -n "$(METAL_ECO)" ]; then \
+	    $(MAKE) eco-signoff || status=1; \
+	    $(MAKE) -k eco-checks eco-masks eco-picture || status=1; \
+	fi; \
 	exit $$status
 
 # The testbench alone

@@ -1,5 +1,5 @@
 # ==============================================================================
-# eco.mk : release 1.3.1, a metal-only change on the routed base of 1.3
+# eco.mk : a metal-only revision on the routed base
 # ==============================================================================
 
 # The patched sources, their synthesis, the metal change on the base's
@@ -7,7 +7,7 @@
 # ECO's build folder.
 include scripts/eco_source.mk
 
-ECO_SCRIPT   := eco/release-1.3.1.tcl
+ECO_SCRIPT   := eco/$(METAL_ECO).tcl
 ECO_LOGS     := $(ECO_DIR)/logs
 METAL_ECO_SETTINGS := ECO_HOLD_LIMIT FILL_CELLS RCX_RULES SPEF_CORNERS
 ECO_SIGNOFF  := build/signoff/ventoux_mac-eco
@@ -45,8 +45,10 @@ $(ECO_DIR)/synth.v: $(ECO_SOURCE)/design.json $(ECO_STAMPS)/synth
 # ------------------------------------------------------------------------------
 
 $(ECO_STAMPS)/eco: FORCE
+	@if [ ! -f "$(ECO_SCRIPT)" ]; then \
+	    echo "no metal revision: name one whose script is in eco/, as METAL_ECO=NAME"; exit 1; fi
 	@mkdir -p $(@D)
-	$(call stamp,$(ECO_SCRIPT) eco/base.fingerprint $(LAYOUT_SCRIPTS) $(PNR_SETTINGS_TCL),$(METAL_ECO_SETTINGS) $(LAYOUT_SETTINGS) $(PLATFORM_SETTINGS))
+	$(call stamp,$(ECO_SCRIPT) eco/base.fingerprint $(LAYOUT_SCRIPTS) $(PNR_SETTINGS_TCL),METAL_ECO $(METAL_ECO_SETTINGS) $(LAYOUT_SETTINGS) $(PLATFORM_SETTINGS))
 
 # The base that make rebuilt must be the released one, cell for cell and in
 # every base layer, or the change would not fit the masks already made.

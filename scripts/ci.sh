@@ -39,9 +39,6 @@ signoff_step() {
 step model-selftest python3 model/test_model.py
 step signoff-function signoff_step function --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
 
-# Release 1.3.1: the patched copy of the sources and the bench on it
-step eco-bench make eco-bench
-
 # Flow through placement, then its netlist
 step flow make ci-flow
 step equivalence make equivalence

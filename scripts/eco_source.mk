@@ -1,10 +1,14 @@
 # ==============================================================================
-# eco_source.mk : patched sources and bench of release 1.3.1
+# eco_source.mk : patched sources and bench of a metal revision
 # ==============================================================================
 
+# A metal revision is named on the command line (METAL_ECO=release-1.4.1) and
+# consists of eco/NAME.tcl, the change on the routed base, and eco/NAME.patch,
+# its RTL, model and case changes.
+METAL_ECO   ?=
 ECO_DIR     := build/ventoux_mac_eco
 ECO_SOURCE  := $(ECO_DIR)/source
-ECO_PATCH   := eco/release-1.3.1.patch
+ECO_PATCH   := eco/$(METAL_ECO).patch
 ECO_STAMPS  := $(ECO_DIR)/stamps
 ECO_TRACKED := $(shell git ls-files rtl model tests tb design.json 2>/dev/null)
 
@@ -17,8 +21,10 @@ eco-source: $(ECO_SOURCE)/design.json
 # ------------------------------------------------------------------------------
 
 $(ECO_STAMPS)/source: FORCE
+	@if [ -z "$(METAL_ECO)" ] || [ ! -f "$(ECO_PATCH)" ]; then \
+	    echo "no metal revision: name one whose patch is in eco/, as METAL_ECO=NAME"; exit 1; fi
 	@mkdir -p $(@D)
-	$(call stamp,$(ECO_TRACKED) $(ECO_PATCH) scripts/eco_source.mk,ECO_SOURCE)
+	$(call stamp,$(ECO_TRACKED) $(ECO_PATCH) scripts/eco_source.mk,ECO_SOURCE METAL_ECO)
 
 # The copy holds the tracked files alone, so nothing built or cached in the
 # working tree reaches it. A patch that needs an offset or fuzz fails, because

@@ -1,5 +1,5 @@
 # ==============================================================================
-# ventoux_mac_eco.toml : sign-off configuration of release 1.3.1
+# ventoux_mac_eco.toml : sign-off configuration of a metal revision
 # ==============================================================================
 
 include = ["signoff/ventoux_mac.limits.toml", "signoff/ventoux_mac.common.toml"]
@@ -15,16 +15,16 @@ gds   = "build/ventoux_mac_eco/final.gds"
 # Frozen base
 # ------------------------------------------------------------------------------
 
-# A metal-only change on the routed base of release 1.3: no cell is added,
-# removed, moved or resized, and the wires and vias change on Metal1 to
-# Metal5 alone. The grid's TopMetal1 straps and their vias are frozen. The
-# clock tree is not, because the new register is a clocked spare that was
-# already one of its sinks, and the netlist is not, since spares join it.
+# A metal-only change on the routed base: no cell is added, removed, moved
+# or resized, and the wires and vias change on Metal1 to Metal5 alone. The
+# grid's TopMetal1 straps and their vias are frozen. The clock tree is not,
+# because a new register is a clocked spare that is already one of its
+# sinks, and the netlist is not, since spares join it.
 [frozen]
 start  = "build/ventoux_mac/final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "base_layers"]
 layers = ["TopMetal1", "TopVia1"]
-reason = "release 1.3.1 rewires spare cells and one revision read gate on the base of release 1.3"
+reason = "a metal revision rewires spare cells and revision read gates on the released base"
 
 # ------------------------------------------------------------------------------
 # Targets of the change
