@@ -131,13 +131,32 @@ text   = ["12'h800 : 12'h7ff"]
 reason = "a quotient of 2048 needs a tap difference of 4095, so a tap at 4095, and such a pixel is invalid with no pair weight"
 
 # ------------------------------------------------------------------------------
-# Goals of release 1.1
+# Goals of the 150 MHz grade (release 1.4)
 # ------------------------------------------------------------------------------
 
-# workload power at the typical corner, 5% below release 1.0's 66.4 mW
+# clocks of the grade, below the specification's 7.299 and 14.598 ns
+[[goal]]
+figure = "period_clk_ns"
+max = 6.666
+
+[[goal]]
+figure = "period_aclk_ns"
+max = 13.332
+
+# setup slack of 3% of the period at the slow corner, hold slack at the fast corner
+[[goal]]
+figure = "setup_slack_func_slow_1p08V_125C_ns"
+min = 0.2
+
+[[goal]]
+figure = "hold_slack_func_fast_1p32V_m40C_ns"
+min = 0.1
+
+# workload power at the typical corner: release 1.1's goal of 63.1 mW at
+# 137 MHz, at the same energy per pixel
 [[goal]]
 figure = "power_mw"
-max = 63.1
+max = 69.1
 
 # ------------------------------------------------------------------------------
 # Decks
