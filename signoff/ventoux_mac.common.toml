@@ -6,18 +6,6 @@
 related_clocks = [["clk", "aclk"]]
 
 # ------------------------------------------------------------------------------
-# Modes
-# ------------------------------------------------------------------------------
-
-[[mode]]
-name = "func"
-sdc  = ["constraints/ventoux_mac.func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc  = ["constraints/ventoux_mac.shift.sdc"]
-
-# ------------------------------------------------------------------------------
 # Port budgets beyond the specification's
 # ------------------------------------------------------------------------------
 

@@ -9,3 +9,15 @@ design  = "design.json"
 synth = "build/ventoux_mac/synth.v"
 def   = "build/ventoux_mac/final.def"
 gds   = "build/ventoux_mac/final.gds"
+
+# ------------------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/ventoux_mac.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/ventoux_mac.shift.sdc"]

@@ -12,6 +12,18 @@ def   = "build/ventoux_mac_eco/final.def"
 gds   = "build/ventoux_mac_eco/final.gds"
 
 # ------------------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/ventoux_mac.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/ventoux_mac.shift.sdc"]
+
+# ------------------------------------------------------------------------------
 # Frozen base
 # ------------------------------------------------------------------------------
 

@@ -1,0 +1,27 @@
+# ==============================================================================
+# ventoux_mac_137mhz.toml : timing of the block at the 137 MHz clocks
+# ==============================================================================
+
+# The same layout as signoff/ventoux_mac.toml, timed at 7.299 and 14.598 ns
+# to show which chips the release serves. Run with --only timing.
+include = ["signoff/ventoux_mac.limits.toml", "signoff/ventoux_mac.common.toml"]
+name    = "ventoux_mac-137mhz"
+design  = "design.json"
+
+[files]
+synth = "build/ventoux_mac/synth.v"
+def   = "build/ventoux_mac/final.def"
+gds   = "build/ventoux_mac/final.gds"
+
+# ------------------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/ventoux_mac.func.sdc", "constraints/ventoux_mac.func_137mhz.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/ventoux_mac.shift.sdc"]
+
