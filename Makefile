@@ -80,9 +80,11 @@ synth: $(BUILD_DIR)/synth.v
 floorplan: $(BUILD_DIR)/floorplan.odb
 place: $(BUILD_DIR)/place.odb $(BUILD_DIR)/place.png $(BUILD_DIR)/spares.png
 
-$(BUILD_DIR)/synth.files: design.json
+# Rewritten only when the list changes, so a newer date alone rebuilds nothing
+$(BUILD_DIR)/synth.files: FORCE
 	@mkdir -p $(@D)
-	printf '%s\n' $(RTL_FILES) > $@
+	@printf '%s\n' $(RTL_FILES) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(BUILD_DIR)/synth.v: $(STAMPS)/synth $(BUILD_DIR)/synth.files
 	@mkdir -p $(LOGS)
