@@ -472,7 +472,8 @@ def transfer_edges(case, cycle, number):
                 for _ in range(2)]
     accesses.append(("apply_low_lanes", 0))
 
-    cycle = case.program(cycle, config_writes(sets[0]) + [(REG_APPLY, ARM | number)])
+    cycle = case.program(cycle, [(REG_STATUS, vm.STAGED_LOCKED)] + config_writes(sets[0])
+                         + [(REG_APPLY, ARM | number)])
     start = even(cycle + 100)
     for index, (kind, offset) in enumerate(accesses):
         starts = case.frame(start, LINE, case.mixed_rows(4), sets[index % 2])
@@ -484,6 +485,8 @@ def transfer_edges(case, cycle, number):
             case.write(edge, REG_CONF_FLOOR, 0xC6)
             case.read(edge, REG_APPLY)
             case.read(edge + AXI_STEP, REG_CONF_FLOOR)
+            case.read(edge + 2 * AXI_STEP, REG_STATUS)
+            case.write(edge + 2 * AXI_STEP, REG_STATUS, vm.STAGED_LOCKED)
 
         # APPLY armed for the next frame, read back
         elif kind == "apply":
@@ -601,7 +604,11 @@ def run_pixreset(fill_width):
                    thresholds=[60] * 16)
     second = Config(enable=1, frame_rows=8, conf_floor=90, pair_weight=0x4321,
                     thresholds=[60] * 16)
-    case.program(8, config_writes(first) + [(REG_APPLY, ARM | 0)])
+    cycle = case.program(8, config_writes(first) + [(REG_APPLY, ARM | 0)])
+
+    # a staged write refused before the transfer, which the pixel reset keeps
+    case.write(cycle, REG_THRESHOLD + 8, 0x0777)
+    case.read(cycle + AXI_STEP, REG_STATUS)
 
     # five lines of frame 0, reset edge in row 4 at the second west exchange word
     starts = case.frame(400, LINE, case.mixed_rows(5), first)
@@ -647,7 +654,10 @@ def run_axireset(fill_width):
                    thresholds=[70] * 16)
     case.program(8, config_writes(first) + [(REG_APPLY, ARM | 0)])
 
-    # frame 0, west neighbour silent in row 0 so STATUS has a bit to lose
+    # frame 0, west neighbour silent in row 0 and a staged write refused
+    # before its transfer, so STATUS has bits to lose
+    case.write(200, REG_PAIR_WEIGHT, 0x1111)
+    case.read(208, REG_STATUS)
     rows = case.mixed_rows(6)
     starts = []
     for index, row in enumerate(rows):
@@ -737,6 +747,55 @@ def run_ends(fill_width):
     return case
 
 
+def staged_locked(case, cycle):
+    """STATUS.STAGED_LOCKED with the block disabled and no frame arriving."""
+    locked = vm.STAGED_LOCKED
+
+    # an accepted staged write leaves the bit at 0
+    cycle = case.write(cycle, REG_CTRL, 0)
+    cycle = case.read(cycle, REG_STATUS)
+    cycle = case.write(cycle, REG_APPLY, ARM | 0x0055)
+
+    # Each kind of staged register refused with every strobe and with none.
+    # A read in the edge of the refused write returns the bit before it.
+    for address in (REG_CTRL, REG_FRAME_ROWS, REG_CONF_FLOOR, REG_PAIR_WEIGHT,
+                    REG_THRESHOLD, REG_THRESHOLD + 60, REG_THRESHOLD + 23):
+        for strobe in (0xF, 0x0):
+            case.write(cycle, address, 0xFFFFFFFF, strobe)
+            cycle = case.read(cycle, REG_STATUS)
+            case.write(cycle, REG_STATUS, locked)
+            cycle = case.read(cycle, REG_STATUS)
+
+    # the clear in the earliest edge after the refused write, with BREADY at 1
+    case.write(cycle, REG_PAIR_WEIGHT, 0x1234)
+    case.read(cycle, REG_STATUS)
+    case.write(cycle + 4, REG_STATUS, locked)
+    case.read(cycle + 4, REG_STATUS)
+    cycle = case.read(cycle + 8, REG_STATUS)
+
+    # writes that keep the bit: 0 in bit 5, and bit 5 without byte lane 0
+    cycle = case.write(cycle, REG_FRAME_ROWS, 0x155)
+    for data, strobe in ((0xFFFFFFDF, 0xF), (locked, 0xE), (locked, 0x1)):
+        case.write(cycle, REG_STATUS, data, strobe)
+        cycle = case.read(cycle + 2, REG_STATUS)
+
+    # writes that fail for another reason while ARM is 1
+    for address in (0x03C, 0x080, REG_REVISION, REG_LATENCY, REG_FRAME_COUNT):
+        cycle = case.write(cycle, address, 0xFFFFFFFF)
+        cycle = case.read(cycle, REG_STATUS)
+
+    # AW before W, refused at the edge of W, and a read between the two
+    case.split_write(cycle, cycle + 6, REG_THRESHOLD + 40, 0x0ABC, strobe=0x3)
+    case.read(cycle + 2, REG_STATUS)
+    cycle = case.read(cycle + 8, REG_STATUS)
+    cycle = case.write(cycle, REG_STATUS, locked)
+
+    # disarmed, a staged write is accepted and sets nothing
+    cycle = case.write(cycle, REG_APPLY, 0x0055)
+    cycle = case.write(cycle, REG_CONF_FLOOR, 16)
+    return case.reads(cycle, [REG_STATUS, REG_CONF_FLOOR, REG_REVISION])
+
+
 def run_axi(fill_width):
     case = Case("axi", fill_width, 8)
     cycle = 8
@@ -757,6 +816,7 @@ def run_axi(fill_width):
     cycle = case.reads(cycle, [REG_REVISION + 1, REG_REVISION + 3, REG_REVISION + 4, 0x027])
     case.write(cycle, REG_REVISION + 2, 0x0000000F, 0x1)
     cycle = case.read(cycle + 2, REG_REVISION)
+    cycle = staged_locked(case, cycle)
 
     # one lane written over all ones, so every bit of the other lanes must stay
     for address in (REG_CTRL, REG_FRAME_ROWS, REG_CONF_FLOOR, REG_PAIR_WEIGHT,
@@ -897,6 +957,14 @@ def axi_after_idle(case, cycle):
     cycle += IDLE
     case.write(cycle, REG_APPLY, 0x8000ABCD, strobe=0x1)
     case.read(cycle + 2, REG_APPLY)
+
+    # armed, a staged write refused after an idle stretch, then cleared and
+    # disarmed, each read at the next edge
+    for address, data in ((REG_APPLY, ARM | 0x00CD), (REG_THRESHOLD + 28, 0x0555),
+                          (REG_STATUS, vm.STAGED_LOCKED), (REG_APPLY, 0x00CD)):
+        cycle += IDLE
+        case.write(cycle, address, data)
+        case.read(cycle + 2, REG_STATUS)
 
     # STATUS cleared and the read-only registers written, each read after
     for address, data in ((REG_STATUS, 0xFFFFFFFF), (REG_LATENCY, 0x5A5A5A5A),

@@ -153,30 +153,82 @@ class Interface(unittest.TestCase):
 
     def transfer_access(self, sof, offset, address, data, strobe=0xF):
         """One write near the transfer edge of a frame armed at sof, a read of
-        APPLY in its edge and a read of its register after it."""
+        APPLY in its edge, a read of its register after it and one of STATUS."""
         self.setUp()
         self.frame(sof)
         edge = sof + 2 + sof % 2 + offset
         write = self.stimulus.write(edge, address, data, strobe)
         same_edge = self.stimulus.read(edge, vm.REG_APPLY)
         after = self.stimulus.read(edge + 8, address)
+        status = self.stimulus.read(edge + 16, vm.REG_STATUS)
         outcome = vm.Model(5).run(self.stimulus)
         self.assertEqual(outcome.hazards, [])
-        return write.response, same_edge.read_data, after.read_data
+        return write.response, same_edge.read_data, after.read_data, status.read_data
 
     def test_transfer_edge(self):
         arm = 1 << 31
+        locked = vm.STAGED_LOCKED
         floor = vm.REG_CONF_FLOOR
         apply = vm.REG_APPLY
         for sof in (300, 301):
             with self.subTest(sof=sof):
-                self.assertEqual(self.transfer_access(sof, -2, floor, 0x99), (vm.SLVERR, arm, 16))
-                self.assertEqual(self.transfer_access(sof, 0, floor, 0x99), (vm.SLVERR, arm, 16))
-                self.assertEqual(self.transfer_access(sof, 2, floor, 0x99), (vm.OKAY, 0, 0x99))
-                self.assertEqual(self.transfer_access(sof, -2, apply, arm | 1), (vm.OKAY, arm, 1))
-                self.assertEqual(self.transfer_access(sof, 0, apply, arm | 1), (vm.OKAY, arm, arm | 1))
-                self.assertEqual(self.transfer_access(sof, 0, apply, arm | 1, 0x3), (vm.OKAY, arm, 1))
-                self.assertEqual(self.transfer_access(sof, 2, apply, arm | 1), (vm.OKAY, 0, arm | 1))
+                self.assertEqual(self.transfer_access(sof, -2, floor, 0x99), (vm.SLVERR, arm, 16, locked))
+                self.assertEqual(self.transfer_access(sof, 0, floor, 0x99), (vm.SLVERR, arm, 16, locked))
+                self.assertEqual(self.transfer_access(sof, 0, floor, 0x99, 0x0), (vm.SLVERR, arm, 16, locked))
+                self.assertEqual(self.transfer_access(sof, 2, floor, 0x99), (vm.OKAY, 0, 0x99, 0))
+                self.assertEqual(self.transfer_access(sof, -2, apply, arm | 1), (vm.OKAY, arm, 1, 0))
+                self.assertEqual(self.transfer_access(sof, 0, apply, arm | 1), (vm.OKAY, arm, arm | 1, 0))
+                self.assertEqual(self.transfer_access(sof, 0, apply, arm | 1, 0x3), (vm.OKAY, arm, 1, 0))
+                self.assertEqual(self.transfer_access(sof, 2, apply, arm | 1), (vm.OKAY, 0, arm | 1, 0))
+
+    def test_staged_locked(self):
+        locked = vm.STAGED_LOCKED
+        refused = self.stimulus.write(40, vm.REG_THRESHOLD + 60, 0x123, strobe=0x0)
+        same_edge = self.stimulus.read(40, vm.REG_STATUS)
+        cleared = self.stimulus.write(44, vm.REG_STATUS, locked)
+        before_clear = self.stimulus.read(44, vm.REG_STATUS)
+        after_clear = self.stimulus.read(48, vm.REG_STATUS)
+
+        # failed for another reason, or not a clear of bit 5
+        others = [self.stimulus.write(52 + 8 * k, address, 0xFFFFFFFF, strobe)
+                  for k, (address, strobe) in enumerate(((0x03C, 0xF), (0x080, 0xF),
+                                                         (vm.REG_REVISION, 0xF),
+                                                         (vm.REG_LATENCY, 0xF)))]
+        untouched = self.stimulus.read(84, vm.REG_STATUS)
+        self.stimulus.write(84, vm.REG_CTRL, 0)
+        keeps = [self.stimulus.write(92 + 8 * k, vm.REG_STATUS, data, strobe)
+                 for k, (data, strobe) in enumerate(((0xFFFFFFDF, 0xF), (locked, 0xE)))]
+        kept = self.stimulus.read(108, vm.REG_STATUS)
+
+        # pixel reset alone keeps it, AXI reset alone clears it
+        self.stimulus.pixel_reset += [(120, 0), (140, 1)]
+        after_pixel_reset = self.stimulus.read(160, vm.REG_STATUS)
+        self.stimulus.axi_reset += [(200, 0), (220, 1)]
+        after_axi_reset = self.stimulus.read(230, vm.REG_STATUS)
+        accepted = self.stimulus.write(230, vm.REG_CTRL, 1)
+        after_accepted = self.stimulus.read(238, vm.REG_STATUS)
+
+        outcome = vm.Model(5).run(self.stimulus)
+        self.assertEqual(outcome.hazards, [])
+        self.assertEqual(refused.response, vm.SLVERR)
+        self.assertEqual(cleared.response, vm.OKAY)
+        self.assertEqual([same_edge.read_data, before_clear.read_data, after_clear.read_data],
+                         [0, locked, 0])
+        self.assertEqual([write.response for write in others], [vm.SLVERR] * 4)
+        self.assertEqual(untouched.read_data, 0)
+        self.assertEqual([write.response for write in keeps], [vm.OKAY] * 2)
+        self.assertEqual(kept.read_data, locked)
+        self.assertEqual(after_pixel_reset.read_data, locked)
+        self.assertEqual(after_axi_reset.read_data, 0)
+        self.assertEqual((accepted.response, after_accepted.read_data), (vm.OKAY, 0))
+
+    def test_turnaround(self):
+        self.stimulus.read(40, vm.REG_STATUS)
+        self.stimulus.read(44, vm.REG_STATUS)
+        self.stimulus.write(48, vm.REG_STATUS, 0, hold=1)
+        self.stimulus.write(52, vm.REG_STATUS, 0)
+        hazards = vm.Model(5).run(self.stimulus).hazards
+        self.assertEqual(hazards, ["W 0x008 at 52: too close to the previous W"])
 
     def test_revision_register(self):
         written = self.stimulus.write(40, vm.REG_REVISION, 0xFFFFFFFF)
@@ -187,7 +239,7 @@ class Interface(unittest.TestCase):
         outcome = vm.Model(5).run(self.stimulus)
         self.assertEqual(outcome.hazards, [])
         self.assertEqual(written.response, vm.SLVERR)
-        self.assertEqual((same_edge.read_data, same_edge.response), (0, vm.OKAY))
+        self.assertEqual((same_edge.read_data, same_edge.response), (vm.METAL_REVISION, vm.OKAY))
         self.assertEqual((after.read_data, after.response), (vm.METAL_REVISION, vm.OKAY))
         for read in unmapped:
             self.assertEqual((read.read_data, read.response), (0, vm.SLVERR), hex(read.address))

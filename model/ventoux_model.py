@@ -34,6 +34,8 @@ PERIOD_CHANGE = 0x02
 WEST_LINK     = 0x04
 EAST_LINK     = 0x08
 FRAME_OVERRUN = 0x10
+STAGED_LOCKED = 0x20
+STATUS_BITS   = 0x3F
 
 REG_CTRL        = 0x000
 REG_APPLY       = 0x004
@@ -57,6 +59,11 @@ METAL_REVISION = 0
 EVENT_GUARD   = 24
 LINK_DECISION = FRONT_LATENCY + 163
 AXI_SPACING   = 8
+
+# With BREADY or RREADY at 1 a response ends at the next aclk edge, so an
+# access is accepted 4 cycles after the previous one on its channel at the
+# earliest, plus two for every edge of hold.
+AXI_TURNAROUND = 4
 
 
 def read_fill_width(package_path):
@@ -748,6 +755,7 @@ class _Simulation:
         if address in STAGED_MASKS:
             if registers.arm or registers.cleared_at == op.cycle:
                 op.response = SLVERR
+                registers.status |= STAGED_LOCKED
                 return
             old = staged_value(registers.staged, address)
             set_staged_value(registers.staged, address, (old & ~mask) | (op.data & mask))
@@ -757,7 +765,7 @@ class _Simulation:
             registers.arm = (new >> 31) & 1
             registers.apply_frame = new & 0xFFFF
         elif address == REG_STATUS:
-            registers.status &= ~(op.data & mask) & 0x1F
+            registers.status &= ~(op.data & mask) & STATUS_BITS
         else:
             op.response = SLVERR
 
@@ -843,7 +851,7 @@ class _Simulation:
             if self.axi_in_reset(first) or any(first < start <= edge for start in self.axi_reset_starts):
                 self.hazards.append(f"{where}: AXI reset while the first channel waits")
             previous = last_cycle[op.kind]
-            if previous is not None and first - previous < AXI_SPACING:
+            if previous is not None and first - previous < AXI_TURNAROUND:
                 self.hazards.append(f"{where}: too close to the previous {op.kind}")
             last_cycle[op.kind] = edge + 2 * op.hold
 

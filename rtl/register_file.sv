@@ -78,7 +78,7 @@ module register_file
   config_t     active_q;
   logic        apply_armed_q;
   logic [15:0] apply_frame_q;
-  logic [4:0]  status_q;
+  logic [5:0]  status_q;
 
   assign staged_cfg  = staged_q;
   assign active_cfg  = active_q;
@@ -312,16 +312,20 @@ module register_file
   // Status
   // ---------------------------------------------------------------------------
 
-  logic [4:0] status_clear;
+  logic [5:0] status_clear;
+  logic       staged_locked;
 
-  assign status_clear = (write_fire && write_word == STATUS_WORD) ? write_data[4:0] & write_mask[4:0] : 5'b0;
+  assign status_clear  = (write_fire && write_word == STATUS_WORD) ? write_data[5:0] & write_mask[5:0] : 6'b0;
+  assign staged_locked = write_fire & staged_write & apply_armed_q;
 
-  // Events win over a clearing write in the same edge.
+  // Events win over a clearing write in the same edge. STAGED_LOCKED is set
+  // by a write, and one write is performed per edge, so its set and clear
+  // never meet.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      status_q <= 5'b0;
+      status_q <= 6'b0;
     end else begin
-      status_q <= (status_q & ~status_clear) | event_pulse;
+      status_q <= (status_q & ~status_clear) | {staged_locked, event_pulse};
     end
   end
 
@@ -380,7 +384,7 @@ module register_file
       case (read_word)
         CTRL_WORD:        read_value[2:0] = {staged_view.east_end, staged_view.west_end, staged_view.enable};
         APPLY_WORD:       read_value      = apply_frame_q;
-        STATUS_WORD:      read_value[4:0] = status_q;
+        STATUS_WORD:      read_value[5:0] = status_q;
         FRAME_ROWS_WORD:  read_value[9:0] = staged_view.frame_rows;
         CONF_FLOOR_WORD:  read_value[7:0] = staged_view.conf_floor;
         PAIR_WEIGHT_WORD: read_value      = staged_view.pair_weight;
