@@ -239,8 +239,9 @@ class Interface(unittest.TestCase):
         outcome = vm.Model(5).run(self.stimulus)
         self.assertEqual(outcome.hazards, [])
         self.assertEqual(written.response, vm.SLVERR)
-        self.assertEqual((same_edge.read_data, same_edge.response), (vm.METAL_REVISION, vm.OKAY))
-        self.assertEqual((after.read_data, after.response), (vm.METAL_REVISION, vm.OKAY))
+        self.assertEqual(vm.REVISION, 0x10)
+        self.assertEqual((same_edge.read_data, same_edge.response), (0x10, vm.OKAY))
+        self.assertEqual((after.read_data, after.response), (0x10, vm.OKAY))
         for read in unmapped:
             self.assertEqual((read.read_data, read.response), (0, vm.SLVERR), hex(read.address))
 

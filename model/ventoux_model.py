@@ -51,7 +51,9 @@ REG_THRESHOLD   = 0x040
 OKAY   = 0
 SLVERR = 2
 
+BASE_REVISION  = 1
 METAL_REVISION = 0
+REVISION       = (BASE_REVISION & 0xF) << 4 | (METAL_REVISION & 0xF)
 
 # Status events reach the AXI domain as two-cycle pulses whose exact delay
 # is left to the RTL, so the model only vouches for accesses outside these
@@ -742,7 +744,7 @@ class _Simulation:
         elif address == REG_FRAME_COUNT:
             op.read_data = self.count
         elif address == REG_REVISION:
-            op.read_data = METAL_REVISION & 0xF
+            op.read_data = REVISION
         else:
             op.read_data = 0
             op.response = SLVERR

@@ -59,7 +59,12 @@ module register_file
 
   localparam int THRESHOLD_BITS = 13;
   localparam int THRESHOLDS     = 16;
+  localparam int BASE_BITS      = 4;
   localparam int METAL_BITS     = 4;
+
+  // BASE changes only with a new base built from the RTL, so it is a plain
+  // constant. METAL sits on tie pairs, because a metal revision changes it.
+  localparam logic [BASE_BITS-1:0]  BASE_REVISION  = 4'd1;
   localparam logic [METAL_BITS-1:0] METAL_REVISION = 4'd0;
 
   function automatic logic [31:0] merge_lanes(
@@ -390,7 +395,7 @@ module register_file
         PAIR_WEIGHT_WORD: read_value      = staged_view.pair_weight;
         LATENCY_WORD:     read_value[7:0] = 8'(LATENCY_C);
         FRAME_COUNT_WORD: read_value      = frame_count;
-        REVISION_WORD:    read_value[METAL_BITS-1:0] = metal_value;
+        REVISION_WORD:    read_value[BASE_BITS+METAL_BITS-1:0] = {BASE_REVISION, metal_value};
         default:          read_error      = 1'b1;
       endcase
     end
