@@ -727,13 +727,37 @@ and 400 of an earlier build read between 1.9% and 2.6% above that build's
 sign-off figure.
 
 
-10 Metal revisions
-==================
+10 Revisions
+============
 
-Release 1.3 is a base for changes in metal and via layers alone, so that
-a fault found after the base masks are made can be fixed without new base
-masks. Software tells the revisions apart by REVISION.METAL at 0x020,
-which reads 0 in release 1.3 ("ventoux-mac interface", section 5).
+10.1 Reading REVISION
+---------------------
+
+Software tells the releases of the block apart by REVISION at 0x020
+("ventoux-mac interface", section 5). BASE, in bits 7 to 4, counts the
+bases built from the RTL on new base masks, and METAL, in bits 3 to 0,
+counts the metal revisions of one base. A METAL value names a layout only
+together with its BASE, so software should compare the whole byte. The
+releases read the values given in this table.
+
+=======  ========  ====  =====  ===================================
+Release  REVISION  BASE  METAL  Made as
+=======  ========  ====  =====  ===================================
+1.3      0x00      0     0      base
+1.3.1    0x01      0     1      metal revision of release 1.3
+1.4      0x10      1     0      base
+=======  ========  ====  =====  ===================================
+
+STATUS.STAGED_LOCKED is present in release 1.3.1 and from release 1.4 on,
+and reads 0 in release 1.3. Releases 1.2 and earlier have no REVISION
+register, and a read of 0x020 completes with SLVERR and returns 0.
+
+10.2 Metal revisions
+--------------------
+
+Every base from release 1.3 on is made for changes in metal and via
+layers alone, so that a fault found after its base masks are made can be
+fixed without new base masks.
 
 A metal revision changes only Metal1 to Metal5 and Via1 to Via4. No cell
 of the base is added, removed, moved or resized, the power grid is

@@ -246,9 +246,7 @@ words are sent and the inputs are not checked.
 
 The registers are listed in this table. Offsets are byte addresses.
 Staged registers are read-write registers of the staged set, which
-takes effect through APPLY (section 7). Release 1.3.1 is release 1.3 with
-one metal revision, which adds STATUS bit 5 (STAGED_LOCKED) and reads
-REVISION.METAL = 1. Everything else at the ports is the same.
+takes effect through APPLY (section 7).
 
 ================  =============  ==========  ======  ==========================================
 Offset            Name           Access      Reset   Content
@@ -261,8 +259,7 @@ Offset            Name           Access      Reset   Content
 0x014             PAIR_WEIGHT    RW, staged       0  per-pair weights of the solver
 0x018             LATENCY        RO             216  the constant C
 0x01C             FRAME_COUNT    RO               0  frames started
-0x020             REVISION       RO               0  metal revision of the layout (1 in
-                                                     release 1.3.1)
+0x020             REVISION       RO            0x10  base and metal revision of the layout
 0x040 + 4k        THRESHOLD k    RW, staged      64  shot-noise threshold for level k,
                                                      k = 0 to 15
 ================  =============  ==========  ======  ==========================================
@@ -286,7 +283,7 @@ STATUS         2        WEST_LINK            0  west halo words missing in a row
 STATUS         3        EAST_LINK            0  east halo words missing in a row
 STATUS         4        FRAME_OVERRUN        0  a frame started early
 STATUS         5        STAGED_LOCKED        0  a staged write was refused because ARM was
-                                                1 (release 1.3.1; reads 0 in release 1.3)
+                                                1
 FRAME_ROWS     9:0      FRAME_ROWS         480  lines per frame, 4 to 1023, values below 4 act
                                                 as 4
 CONF_FLOOR     7:0      CONF_FLOOR          16  a pixel with lower confidence is filled
@@ -298,8 +295,9 @@ LATENCY        7:0      LATENCY            216  cycles from the start of input r
                                                 the first result of output row r
 FRAME_COUNT    15:0     FRAME_COUNT          0  pixel-domain frame count, cleared by ``rst_n``
                                                 only
-REVISION       3:0      METAL             0, 1  metal revision, set by tie cells: 0 in
-                                                release 1.3, 1 in release 1.3.1
+REVISION       3:0      METAL                0  metal revision of the base, set by tie
+                                                cells
+REVISION       7:4      BASE                 1  base revision, a constant of the RTL
 THRESHOLD k    12:0     THRESHOLD           64  threshold for threshold index k
 =============  =======  ===============  =====  ===================================================
 
@@ -308,12 +306,12 @@ by the events of "ventoux-mac specification", section 10, and stay 1 until
 a write of 1 clears them. A bit is set by the second ``aclk`` edge after
 the ``clk`` edge at which its event is detected. A line-timing error is
 detected at the edge that samples the offending ``pix_sol`` or
-``pix_sof``, and a link error at edge t0 + 177 of the row. In release
-1.3.1, STAGED_LOCKED is set at the ``aclk`` edge at which a write to a
-staged register is performed and completes with SLVERR because ARM is 1,
-whatever its strobes. It is cleared by a write of 1 with the strobe of
-byte lane 0, and reset by ``aresetn`` only. No write to another register,
-and no accepted staged write, sets it.
+``pix_sof``, and a link error at edge t0 + 177 of the row. STAGED_LOCKED
+is set at the ``aclk`` edge at which a write to a staged register is
+performed and completes with SLVERR because ARM is 1, whatever its
+strobes. It is cleared by a write of 1 with the strobe of byte lane 0,
+and reset by ``aresetn`` only. No write to another register, and no
+accepted staged write, sets it.
 
 
 6 AXI4-Lite behavior
@@ -358,8 +356,8 @@ returns 0:
 * an address that is not in the register map, such as 0x024 to 0x03C,
   or 0x080 and above,
 * a write to LATENCY, FRAME_COUNT or REVISION,
-* a write to a staged register while APPLY.ARM is 1, which in release
-  1.3.1 also sets STATUS.STAGED_LOCKED.
+* a write to a staged register while APPLY.ARM is 1, which also sets
+  STATUS.STAGED_LOCKED.
 
 Every other access completes with OKAY.
 
@@ -441,11 +439,13 @@ edges                                        a read accepted in between returns 
                                              before the write
 STATUS write of 1 and an event of the same   the event wins and the bit stays 1, and the
 bit at the same ``aclk`` edge                other bits written 1 are cleared
+STATUS write of 1 to STAGED_LOCKED and a     never at one edge, because one write is
+refused staged write                         performed per edge. A clear at a later edge
+                                             clears the bit
 read of STATUS or FRAME_COUNT at the edge    the read returns the value before the edge
 at which it changes
-write to a staged register while ARM is 1    SLVERR, the register unchanged, whatever the
-                                             strobes; in release 1.3.1 STAGED_LOCKED is set
-                                             at that edge
+write to a staged register while ARM is 1    SLVERR and the register unchanged, whatever
+                                             the strobes, and STAGED_LOCKED set at that edge
 APPLY write at the edge of a ``pix_sof``     the match uses ARM and FRAME as registered
                                              before that edge, and the written values count
                                              from the next ``pix_sof``, except that the
@@ -460,7 +460,8 @@ APPLY write at the transfer edge             the write wins and the transfer com
                                              and is cleared otherwise
 write to a staged register at the transfer   decided on ARM as registered before the
 edge or at the ``aclk`` edge before it       edge, which is still 1 unless an APPLY write
-                                             cleared it, so SLVERR and no effect
+                                             cleared it, so SLVERR, no effect and
+                                             STAGED_LOCKED set
 read of APPLY or a staged register at the    the read returns the value before the edge
 transfer edge
 staging transfer and a ``pix_sof``           a matching ``pix_sof`` takes the staged set

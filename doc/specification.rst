@@ -601,63 +601,41 @@ frame. CONF_FLOOR is the only field that the fill section uses. The row
 clamping of the read side is fixed for each output row when the row
 starts.
 
-8.4 Metal revision
-------------------
+8.4 Revision
+------------
 
-REVISION (0x020) is read-only, and its field METAL in bits 3 to 0 gives
-the metal revision of the layout. Release 1.3 reads METAL = 0. Each bit n
-is the instance ``u_register_file.u_revision_n`` of module
-``revision_bit``. It holds a tie-high cell ``u_high`` (sg13g2_tiehi) and a
-tie-low cell ``u_low`` (sg13g2_tielo) placed side by side, and a read gate
-``u_read`` (sg13g2_and2_1) whose input A is the REVISION read select and
-whose input B takes ``u_low`` for a 0 or ``u_high`` for a 1. A later
-metal revision can then flip any bit by a change of metal and via layers
-alone, with the base layers untouched. The routes of the pair reach
-Metal3, so flipping bit 0 in release 1.3.1 changed Metal1 to Metal3 and
-Via1 and Via2 on its own. Synthesis and every layout
-stage keep these twelve cells, the unread tie of each pair included.
+REVISION (0x020) is read-only and holds two fields. BASE, in bits 7 to 4,
+numbers the bases built from the RTL, and METAL, in bits 3 to 0, numbers
+the metal revisions of one base. Release 1.4 is a new base and reads
+BASE = 1 and METAL = 0. BASE is the constant ``BASE_REVISION`` of
+``register_file`` on the ordinary read path, because it changes only with
+new base masks.
 
-8.5 Release 1.3.1
+Each METAL bit n is the instance ``u_register_file.u_revision_n`` of
+module ``revision_bit``. It holds a tie-high cell ``u_high``
+(sg13g2_tiehi) and a tie-low cell ``u_low`` (sg13g2_tielo) placed side by
+side, and a read gate ``u_read`` (sg13g2_and2_1) whose input A is the
+REVISION read select and whose input B takes ``u_low`` for a 0 or
+``u_high`` for a 1. A metal revision can then flip any bit by a change of
+metal and via layers alone, with the base layers untouched. The routes of
+the pair reach Metal3, so flipping bit 0 in release 1.3.1 changed Metal1
+to Metal3 and Via1 and Via2 on its own. Synthesis and every layout stage
+keep these twelve cells, the unread tie of each pair included.
+
+8.5 STAGED_LOCKED
 -----------------
 
-Release 1.3.1 is release 1.3 with one metal revision. STATUS bit 5,
-STAGED_LOCKED, tells software that a write to the staged set was refused
-because a transfer was pending ("ventoux-mac interface", section 5), and
-REVISION.METAL reads 1. In the RTL, ``status_q`` grows to six bits, its
-bit 5 is set by ``write_fire & staged_write & apply_armed_q`` and cleared
-like the other bits, and ``revision_bit`` 0 takes its tie-high cell.
+STATUS bit 5, STAGED_LOCKED, tells software that a write to the staged
+set was refused because a transfer was pending ("ventoux-mac interface",
+section 5). In ``register_file`` it is bit 5 of ``status_q``, set by
+``write_fire & staged_write & apply_armed_q`` and cleared like the other
+bits. Only a write sets it, and one write is performed per edge, so its
+set and its clear never meet.
 
-The change is made on the routed layout of release 1.3 in metal and vias
-alone. The new register is the clocked spare ``spare_aclk_0``, already a
-balanced sink of the ``aclk`` tree and a flop of scan chain 7, whose D
-input leaves its tie cell. Its logic takes twelve gates of the two spare
-groups nearest the cells it joins, and one spare buffer takes a load off
-a base net that already drives eight, the library's limit. The gates are
-listed in this table, where ``wf``, ``sw``, ``arm``, ``clr``, ``rn``,
-``acc`` and ``sel`` are the base's nets of the write performed, the staged
-write, ARM, the STATUS clear, the AXI-domain reset, the read accepted and
-the STATUS read select.
-
-=============  ==========================================================
-Spare cell     Function
-=============  ==========================================================
-nand2, nor2    set = wf & sw & arm
-inv            ~set
-nand2, inv,    the write data of bit 5 with the strobe of lane 0, from the
-a21oi          pins or from the held channel
-o21ai          ~(bit 5 & ~(clear of bit 5))
-a21oi          next bit 5 = rn & (set | (bit 5 & ~clear))
-nand2, nor2    acc & sel & bit 5, the read of bit 5
-nor2, inv      read data bit 5 = its base logic OR the read of bit 5
-buf_4          one load of the base's lane-0 strobe net, within the fanout
-               limit
-=============  ==========================================================
-
-The bit's read joins the D input of ``rdata_q[5]``, whose base logic gives
-0 for a STATUS read, so every other read is unchanged. Metal bit 0 moves
-input B of ``u_register_file.u_revision_0.u_read`` from ``u_low`` to
-``u_high``. No base cell is added, removed, moved or resized, and the
-power grid is untouched.
+Release 1.3.1 added the bit to release 1.3 as a metal ECO, with a clocked
+spare flop and spare gates, and read METAL = 1. Its cells are recorded in
+"Runs 017 and 018: release 1.3.1". From release 1.4 on the bit is part of
+the RTL of the base.
 
 
 9 Resets
@@ -1191,10 +1169,11 @@ rows where synthesis's read gates were placed, each tie-low and tie-high
 pair abutting with its read gate beside it, so a revision moves one gate
 input from one tie to the other in the lower metal layers.
 
-In release 1.3.1 (section 8.5) ``spare_aclk_0`` holds STATUS bit 5, its D
+In release 1.3.1 (section 8.5) ``spare_aclk_0`` held STATUS bit 5, its D
 input on the new logic and its output also on two spare gates, and 13
-cells of ``spare_g48`` and ``spare_g49`` are connected. Every other spare
-stays as described here.
+cells of ``spare_g48`` and ``spare_g49`` were connected. From release 1.4
+on the bit is an ordinary register, and every spare stays as described
+here.
 
 .. figure:: images/spares.png
    :width: 50%
