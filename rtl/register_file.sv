@@ -59,7 +59,12 @@ module register_file
 
   localparam int THRESHOLD_BITS = 13;
   localparam int THRESHOLDS     = 16;
+  localparam int BASE_BITS      = 4;
   localparam int METAL_BITS     = 4;
+
+  // BASE changes only with a new base built from the RTL, so it is a plain
+  // constant. METAL sits on tie pairs, because a metal revision changes it.
+  localparam logic [BASE_BITS-1:0]  BASE_REVISION  = 4'd1;
   localparam logic [METAL_BITS-1:0] METAL_REVISION = 4'd0;
 
   function automatic logic [31:0] merge_lanes(
@@ -78,7 +83,7 @@ module register_file
   config_t     active_q;
   logic        apply_armed_q;
   logic [15:0] apply_frame_q;
-  logic [4:0]  status_q;
+  logic [5:0]  status_q;
 
   assign staged_cfg  = staged_q;
   assign active_cfg  = active_q;
@@ -312,16 +317,20 @@ module register_file
   // Status
   // ---------------------------------------------------------------------------
 
-  logic [4:0] status_clear;
+  logic [5:0] status_clear;
+  logic       staged_locked;
 
-  assign status_clear = (write_fire && write_word == STATUS_WORD) ? write_data[4:0] & write_mask[4:0] : 5'b0;
+  assign status_clear  = (write_fire && write_word == STATUS_WORD) ? write_data[5:0] & write_mask[5:0] : 6'b0;
+  assign staged_locked = write_fire & staged_write & apply_armed_q;
 
-  // Events win over a clearing write in the same edge.
+  // Events win over a clearing write in the same edge. STAGED_LOCKED is set
+  // by a write, and one write is performed per edge, so its set and clear
+  // never meet.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      status_q <= 5'b0;
+      status_q <= 6'b0;
     end else begin
-      status_q <= (status_q & ~status_clear) | event_pulse;
+      status_q <= (status_q & ~status_clear) | {staged_locked, event_pulse};
     end
   end
 
@@ -380,13 +389,13 @@ module register_file
       case (read_word)
         CTRL_WORD:        read_value[2:0] = {staged_view.east_end, staged_view.west_end, staged_view.enable};
         APPLY_WORD:       read_value      = apply_frame_q;
-        STATUS_WORD:      read_value[4:0] = status_q;
+        STATUS_WORD:      read_value[5:0] = status_q;
         FRAME_ROWS_WORD:  read_value[9:0] = staged_view.frame_rows;
         CONF_FLOOR_WORD:  read_value[7:0] = staged_view.conf_floor;
         PAIR_WEIGHT_WORD: read_value      = staged_view.pair_weight;
         LATENCY_WORD:     read_value[7:0] = 8'(LATENCY_C);
         FRAME_COUNT_WORD: read_value      = frame_count;
-        REVISION_WORD:    read_value[METAL_BITS-1:0] = metal_value;
+        REVISION_WORD:    read_value[BASE_BITS+METAL_BITS-1:0] = {BASE_REVISION, metal_value};
         default:          read_error      = 1'b1;
       endcase
     end
