@@ -99,6 +99,13 @@ export PLACE_DENSITY     := 0.60
 # Largest transition of data nets at the slow corner, in ns, held by every
 # repair from placement on; the Liberty allows 2.51
 export DATA_MAX_TRANSITION  := 0.60
+# Each AXI input path, with setup, uncertainty and derates, ends within this
+# many ns of the clock's mean arrival, in the layout stages only. With the
+# 7.3 ns budget alone the address paths came out as long as the insertion
+# delay (2.45 ns), and their setup arcs lay within 10 ps of zero, where the
+# model writer's error of up to 2 ps exceeds 3% (run 019). Built this short,
+# they lie about 0.2 ns below zero at every corner.
+export AXI_INPUT_PATH       := 2.9
 # Farthest a port buffer may sit from its pin, in um. A Liberty view carries
 # the port's own net only as a pin capacitance, and a 165 um net put the
 # fast setup arc of s_axi_araddr[6] 2.1 ps (7%) off the block at 29 ps.

@@ -10,8 +10,11 @@ if {$stage ne "place"} {
 }
 load_stage $stage
 
-# Extracted stages are timed on their own parasitics at the slow corner
-if {[file exists [stage_file ${stage}_slow spef]]} {
+# Extracted stages are timed on the sign-off's parasitics where given, else
+# on their own, at the slow corner
+if {[info exists ::env(UNIT_SPEF)] && $::env(UNIT_SPEF) ne ""} {
+    read_spef -corner slow [setting UNIT_SPEF]
+} elseif {[file exists [stage_file ${stage}_slow spef]]} {
     read_spef -corner slow [stage_file ${stage}_slow spef]
 } else {
     estimate_parasitics -placement

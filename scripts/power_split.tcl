@@ -130,6 +130,7 @@ run_check power-split-[optional_setting POWER_MODE mode] {
     set sums {flop 0.0 gate 0.0 buffer 0.0 sram 0.0 logic 0.0}
     set counts {flop 0 gate 0 buffer 0 sram 0 logic 0}
     set untraced {}
+    set tied_flops 0
     set instance_sum 0.0
     set lines {}
     foreach cell [get_cells -hierarchical *] {
@@ -158,7 +159,19 @@ run_check power-split-[optional_setting POWER_MODE mode] {
                 lassign [dict get $::sinks $name] clock gate level pin
                 set rate [rate_mhz $pin]
             } elseif {$kind eq "flop"} {
-                lappend untraced $name
+                # A spare flop's clock pin is held by a tie cell
+                set tied 0
+                foreach pin [get_pins -quiet -of_objects $cell -filter "direction == input"] {
+                    if {[get_property $pin is_register_clock] && [clock_pin_tied $pin]} {
+                        set tied 1
+                    }
+                }
+                if {$tied} {
+                    set clock tied
+                    incr tied_flops
+                } else {
+                    lappend untraced $name
+                }
             }
         }
         lassign [sta::instance_power $cell $scene] internal switching leakage total
@@ -169,7 +182,7 @@ run_check power-split-[optional_setting POWER_MODE mode] {
             $internal $switching $leakage $total] \t]
     }
     check [expr {[llength $untraced] == 0}] "$mode clock tracing" [expr {[llength $untraced] == 0
-        ? "[dict get $counts flop] flops, [dict get $counts gate] gates and [dict size $::tree] tree cells traced to [join [dict values $ports] { and }]"
+        ? "[dict get $counts flop] flops ($tied_flops with a tied clock pin), [dict get $counts gate] gates and [dict size $::tree] tree cells traced to [join [dict values $ports] { and }]"
         : "[llength $untraced] flops or gates reach no clock port through buffers and gates, e.g. [join [lrange $untraced 0 4] {, }]"}]
 
     # --------------------------------------------------------------------------
