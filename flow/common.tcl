@@ -66,8 +66,9 @@ proc read_constraints {} {
     set_max_transition [setting DATA_MAX_TRANSITION] [current_design]
     set_dont_use [get_lib_cells -quiet [setting DONT_USE_CELLS]]
 
-    # The hand-off views are written under the hand-off SDC alone
-    if {![info exists ::hand_off_views]} {
+    # The hand-off views and the reports that judge the block as sign-off
+    # does keep the SDC's budgets alone
+    if {![info exists ::sdc_budgets_only]} {
         set axi_clock [get_clocks [setting AXI_CLOCK]]
         set axi_delay [expr {[get_property $axi_clock period] - [setting AXI_INPUT_PATH]}]
         set_input_delay -max $axi_delay {*}[at_mean_arrival [setting AXI_CLOCK]] \

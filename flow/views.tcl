@@ -7,7 +7,7 @@ source flow/common.tcl
 # One corner is loaded at a time: with several, a model takes the slow
 # corner's clock-to-output at the fast one too, which hides hold at the top.
 set ::clock_tree_built 1
-set ::hand_off_views 1
+set ::sdc_budgets_only 1
 load_stage final
 
 set corner [setting CORNERS]

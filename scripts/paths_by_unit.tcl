@@ -8,6 +8,7 @@ set stage [setting UNIT_STAGE]
 if {$stage ne "place"} {
     set ::clock_tree_built 1
 }
+set ::sdc_budgets_only 1
 load_stage $stage
 
 # Extracted stages are timed on the sign-off's parasitics where given, else
