@@ -24,3 +24,12 @@ if {[info exists ::env(UNIT_SPEF)] && $::env(UNIT_SPEF) ne ""} {
 report_worst_slack -max -digits 3
 report_checks -path_delay max -corner slow -group_path_count 20000 -endpoint_path_count 1 \
     -slack_max [setting UNIT_SLACK_LIMIT] -format summary -digits 3 > [setting UNIT_REPORT]
+
+# Clock of every register, for the transfers between clocks
+set table [open [setting UNIT_REPORT].clocks w]
+foreach clock [all_clocks] {
+    foreach register [all_registers -cells -clock $clock] {
+        puts $table "[get_full_name $register] [get_name $clock]"
+    }
+}
+close $table
