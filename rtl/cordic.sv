@@ -2,7 +2,9 @@
 // cordic.sv : vectoring CORDIC for phase and amplitude
 // -----------------------------------------------------------------------------
 
-module cordic (
+module cordic
+  import ventoux_pkg::*;
+(
   input  logic        clk,
   input  logic        core_clk,
   input  logic        reset_n,
@@ -29,14 +31,25 @@ module cordic (
 
   // x and y are scaled by 16. Over all 2^24 inputs x stays within 0 to
   // 76,312 and the amplitude within 2,896, so neither needs saturation.
-  localparam int ITERATIONS           = 14;
-  localparam int ITERATIONS_PER_STAGE = 2;
-  localparam int ROTATE_STAGES        = ITERATIONS / ITERATIONS_PER_STAGE;
-  localparam int LATENCY              = ROTATE_STAGES + 1;
-  localparam int WIDTH                = 18;
-  localparam int X_WIDTH              = 17;
-  localparam int ANGLE_WIDTH          = 20;
-  localparam int GAIN                 = 39797;
+  localparam int ITERATIONS    = 14;
+  localparam int ROTATE_STAGES = 10;
+  localparam int LATENCY       = ROTATE_STAGES + 3;
+  localparam int WIDTH         = 18;
+  localparam int X_WIDTH       = 17;
+  localparam int ANGLE_WIDTH   = 20;
+  localparam int ANGLE_SPLIT   = 7;
+  localparam int GAIN          = 39797;
+  localparam int GAIN_SPLIT    = 8;
+  localparam int GAIN_HIGH     = GAIN >> GAIN_SPLIT;
+  localparam int GAIN_LOW      = GAIN % (1 << GAIN_SPLIT);
+
+  if (LATENCY != CORDIC_LATENCY) begin : g_latency_check
+    $error("cordic: the pipeline has %0d stages but CORDIC_LATENCY is %0d", LATENCY, CORDIC_LATENCY);
+  end
+
+  // Rotation stage s runs iterations STAGE_END[s-1] to STAGE_END[s] - 1.
+  // Iterations 1 to 7 take a stage each and the later, narrower ones two.
+  localparam int STAGE_END [ROTATE_STAGES+1] = '{1, 2, 3, 4, 5, 6, 7, 8, 10, 12, 14};
 
   localparam logic [ANGLE_WIDTH-1:0] ANGLE [ITERATIONS] = '{
     20'd131072, 20'd77376, 20'd40884, 20'd20753, 20'd10417, 20'd5213, 20'd2607,
@@ -56,7 +69,14 @@ module cordic (
       angle_base = angle_base - ANGLE[i];
   endfunction
 
-  localparam logic [ANGLE_WIDTH-1:0] ANGLE_BASE = angle_base();
+  function automatic int angle_span(input int first, input int last);
+    angle_span = 0;
+    for (int i = first; i <= last; i++)
+      angle_span = angle_span + 2 * int'(ANGLE[i]);
+  endfunction
+
+  localparam logic [ANGLE_WIDTH-1:0] ANGLE_BASE   = angle_base();
+  localparam int                     SECOND_WIDTH = $clog2(angle_span(ANGLE_SPLIT, ITERATIONS - 1) + 1);
 
   // ---------------------------------------------------------------------------
   // Valid pipeline and clock gate
@@ -106,7 +126,7 @@ module cordic (
   );
 
   // ---------------------------------------------------------------------------
-  // Rotation stages
+  // Pre-rotation
   // ---------------------------------------------------------------------------
 
   logic [7:0] conf_stage  [1:LATENCY-1];
@@ -121,26 +141,39 @@ module cordic (
                + 14'(negate_a) + 14'(negate_b);
   endfunction
 
-  logic                    flip;
-  logic                    down;
-  logic signed [13:0]      x_sum;
-  logic signed [13:0]      y_sum;
-  logic signed [WIDTH-1:0] x_one;
-  logic signed [WIDTH-1:0] y_one;
+  logic               flip;
+  logic               down;
+  logic signed [13:0] x_sum;
+  logic signed [13:0] y_sum;
 
   always_comb begin
     flip = fill_i[11];
     down = flip ? fill_q[11] || fill_q == '0 : !fill_q[11];
     x_sum = signed_sum(fill_i, flip, fill_q, flip ^ !down);
     y_sum = signed_sum(fill_q, flip, fill_i, flip ^ down);
-    x_one = WIDTH'(x_sum) <<< 4;
-    y_one = WIDTH'(y_sum) <<< 4;
   end
+
+  // x_sum lies within 0 to 4,096 and y_sum within -2,048 to 2,047.
+  logic [12:0]        x_start;
+  logic signed [11:0] y_start;
+  logic               flip_start;
+  logic               down_start;
+
+  always_ff @(posedge datapath_clock) begin
+    x_start <= x_sum[12:0];
+    y_start <= y_sum[11:0];
+    flip_start <= flip;
+    down_start <= down;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Rotation stages
+  // ---------------------------------------------------------------------------
 
   // Bit i of a direction word is set where iteration i added its angle.
   for (genvar s = 1; s <= ROTATE_STAGES; s++) begin : g_rotate
-    localparam int FIRST      = s == 1 ? 1 : (s - 1) * ITERATIONS_PER_STAGE;
-    localparam int NEXT       = s * ITERATIONS_PER_STAGE;
+    localparam int FIRST      = STAGE_END[s-1];
+    localparam int NEXT       = STAGE_END[s];
     localparam int Y_OUT_BITS = Y_BITS[NEXT-1];
     localparam int X_DROPPED  = s == 1 ? 3 : 0;
     localparam int Y_DROPPED  = s == 1 ? 4 : 0;
@@ -157,10 +190,10 @@ module cordic (
     logic                         flip_register;
 
     if (s == 1) begin : g_start
-      assign x_in = x_one;
-      assign y_in = y_one;
-      assign direction_in = down;
-      assign flip_in = flip;
+      assign x_in = WIDTH'(x_start) <<< 4;
+      assign y_in = WIDTH'(y_start) <<< 4;
+      assign direction_in = down_start;
+      assign flip_in = flip_start;
     end else if (s == 2) begin : g_second
       assign x_in = WIDTH'({g_rotate[1].x_register, 3'b000});
       assign y_in = WIDTH'($signed({g_rotate[1].g_y.y_register, g_rotate[1].x_register[0], 3'b000}));
@@ -218,26 +251,62 @@ module cordic (
   end
 
   // ---------------------------------------------------------------------------
-  // Gain correction and phase
+  // Partial angles and gain products
   // ---------------------------------------------------------------------------
 
-  logic [31:0]            gain_product;
-  logic [ANGLE_WIDTH-1:0] angle;
+  // The angle is summed in two halves of the direction word, and x times
+  // the gain as x times its high and low bytes. Only bits 8 and up of the
+  // low product reach the amplitude.
+  logic [X_WIDTH-1:0]      x_last;
+  logic [ITERATIONS-1:0]   direction_last;
+  logic [ANGLE_WIDTH-1:0]  angle_first_next;
+  logic [SECOND_WIDTH-1:0] angle_second_next;
+  logic [23:0]             gain_high_next;
+  logic [23:0]             gain_low_next;
 
-  assign gain_product = 32'(g_rotate[ROTATE_STAGES].x_register) * 32'(GAIN) + 32'(1 << 19);
+  assign x_last = g_rotate[ROTATE_STAGES].x_register;
+  assign direction_last = g_rotate[ROTATE_STAGES].direction_register;
 
   always_comb begin
-    angle = ANGLE_BASE;
+    angle_first_next = ANGLE_BASE;
     if (g_rotate[ROTATE_STAGES].flip_register)
-      angle = angle + ANGLE_WIDTH'(20'h80000);
-    for (int i = 0; i < ITERATIONS; i++)
-      if (g_rotate[ROTATE_STAGES].direction_register[i])
-        angle = angle + (ANGLE[i] << 1);
+      angle_first_next = angle_first_next + ANGLE_WIDTH'(20'h80000);
+    for (int i = 0; i < ANGLE_SPLIT; i++)
+      if (direction_last[i])
+        angle_first_next = angle_first_next + (ANGLE[i] << 1);
+    angle_second_next = '0;
+    for (int i = ANGLE_SPLIT; i < ITERATIONS; i++)
+      if (direction_last[i])
+        angle_second_next = angle_second_next + SECOND_WIDTH'(ANGLE[i] << 1);
+    gain_high_next = 24'(x_last) * 24'(GAIN_HIGH);
+    gain_low_next = 24'(x_last) * 24'(GAIN_LOW) + 24'(1 << 19);
   end
+
+  logic [ANGLE_WIDTH-1:0]  angle_first;
+  logic [SECOND_WIDTH-1:0] angle_second;
+  logic [23:0]             gain_high;
+  logic [23-GAIN_SPLIT:0]  gain_low;
+
+  always_ff @(posedge datapath_clock) begin
+    angle_first <= angle_first_next;
+    angle_second <= angle_second_next;
+    gain_high <= gain_high_next;
+    gain_low <= gain_low_next[23:GAIN_SPLIT];
+  end
+
+  // ---------------------------------------------------------------------------
+  // Phase and amplitude
+  // ---------------------------------------------------------------------------
+
+  logic [ANGLE_WIDTH-1:0] angle;
+  logic [23:0]            gain_product;
+
+  assign angle = angle_first + ANGLE_WIDTH'(angle_second);
+  assign gain_product = gain_high + 24'(gain_low);
 
   always_ff @(posedge datapath_clock) begin
     cordic_phase <= angle[19:4];
-    cordic_amp <= gain_product[31:20];
+    cordic_amp <= gain_product[23:12];
     cordic_conf <= conf_stage[LATENCY-1];
     cordic_class <= class_stage[LATENCY-1];
   end

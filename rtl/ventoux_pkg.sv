@@ -25,7 +25,7 @@ package ventoux_pkg;
   // -------------------------------------------------------------------------
   localparam int FRONT_LATENCY  = 14;
   localparam int FILL_LATENCY   = 10;
-  localparam int CORDIC_LATENCY = 8;
+  localparam int CORDIC_LATENCY = 13;
 
   // window register of address 0, in edges after the line start
   localparam int WINDOW_EDGE = FRONT_LATENCY + 168;
