@@ -42,8 +42,11 @@ module result_output
   localparam int MARK_WIDTH  = $clog2(MARK_DELAY + 1);
   localparam int RESULT_BITS = 16 + 12 + 8 + 2;
 
-  if (RESULT_PAD < 0) begin : gen_budget_check
-    $error("result_output: fill and phase latencies exceed the latency C");
+  // The result gate and the root wake term take pad_valid[RESULT_PAD-1],
+  // so the pad needs at least two stages.
+  if (RESULT_PAD < 2) begin : gen_budget_check
+    $error("result_output: RESULT_PAD = %0d, and the result gate needs at least 2 pad stages",
+           RESULT_PAD);
   end
 
   // ---------------------------------------------------------------------------
