@@ -45,6 +45,12 @@ if ! verilator --binary --timing -j 4 --timescale 1ns/1ps \
   exit 1
 fi
 
+# -Wno-fatal turns the RTL's elaboration errors into warnings, so they stop the run here.
+if grep -E '%Warning-USER(ERROR|FATAL)' "$build/build.log"; then
+  echo "elaboration errors, see $build/build.log"
+  exit 1
+fi
+
 # runs
 # the cases of the sign-off's bench runs, from the design description
 mapfile -t tests < <(python3 -c 'import json
