@@ -262,19 +262,34 @@ after the row selection and clamping. The window of center c spans
 addresses c to c + 2H and is complete at t0 + 182 + 2H + c.
 
 The fill and the CORDIC take FILL_LATENCY and CORDIC_LATENCY edges, and the
-result register one more. ``result_output`` adds P >= 0 delay stages to
-reach C exactly::
+result register one more. ``result_output`` adds P delay stages to reach C
+exactly. The result gate's open term and the root gate's wake term are taken
+from pad stage P - 1, so P must be at least 2::
 
-    182 + 2H + FILL_LATENCY + CORDIC_LATENCY + 1 + P = 216
+    182 + 2H + FILL_LATENCY + CORDIC_LATENCY + 1 + P = 216,    P >= 2
 
-    FILL_LATENCY + CORDIC_LATENCY + 1 <= 34 - 2H    (32, 30, 28 for H = 1, 2, 3)
+    FILL_LATENCY + CORDIC_LATENCY + 1 <= 32 - 2H    (30, 28, 26 for H = 1, 2, 3)
 
-The budget is held at its tightest case, 28 at H = 3, so that any
+The budget is held at its tightest case, 26 at H = 3, so that any
 FILL_WIDTH fits. The exact values of F, FILL_LATENCY and CORDIC_LATENCY are
-constants of the RTL package, and P follows from them. With FILL_WIDTH 7
-the fill takes 10 edges and the CORDIC 8, so the three use 19 of the 28
-edges and ``result_output`` adds P = 9 stages. The confidence and the class
-travel with the pixel through the fill and the CORDIC.
+constants of the RTL package, and P follows from them. The fill and the
+CORDIC each check their own stage count against their constant, and
+``result_output`` stops elaboration when P is below 2. The pipeline budget
+is given in this table for FILL_WIDTH 7.
+
+==============================  ======  =====================================
+Term                            Edges   Stages
+==============================  ======  =====================================
+F                               14      consistency check, classifier, solver
+FILL_LATENCY                    11      section 6.5
+CORDIC_LATENCY                  13      section 6.6
+result register                 1       ``res_*`` outputs
+P                               3       result pad, at least 2
+==============================  ======  =====================================
+
+The fill, the CORDIC and the result register take 25 edges, one below the
+budget, so P = 3. The confidence and the class travel with the pixel through
+the fill and the CORDIC.
 
 
 5 Line buffer
@@ -478,6 +493,30 @@ form SI and SQ and a third forms SW. At FILL_WIDTH 7, SW reaches
 (24 bits and a sign). The quotient is a mean of 12-bit values and needs no
 saturation.
 
+The fill takes FILL_LATENCY = 11 edges, counted from the window register
+that holds the last column of the window. Its stages are listed in this
+table.
+
+=======  ====================================================================
+Stage    Registers
+=======  ====================================================================
+1        weight and weighed I and Q of each of the five rows
+2        column sums of the five rows and outer sums without the middle row,
+         shifted along the FILL_WIDTH columns
+3        SW, SI and SQ over the window, the center column taking its outer
+         sums
+4        fill decision, rounding numerators and divisor (the floor compare
+         is made one stage earlier)
+5 to 10  restoring division, two quotient bits per stage
+11       signs of I' and Q', fill output register
+=======  ====================================================================
+
+The center word and class are delayed by H + 3 edges, so that they meet the
+window sums at stage 4, and the confidence and class of the result then
+follow the quotient through stages 5 to 11. The columns shift at every
+gated edge, so the words of a row burst must come in consecutive cycles, as
+the read schedule of section 5.3 gives them.
+
 6.6 CORDIC
 ----------
 
@@ -504,6 +543,28 @@ K14 = 1.6467602540312922 is the gain of the 14 iterations. x and y fit in
 (I = Q = 0) gives res_amp 0 and res_phase 18182, the rounded sum of the
 angle table, because every iteration then turns the same way. ``res_conf`` and
 ``res_class`` are the fill's confidence and class.
+
+The CORDIC takes CORDIC_LATENCY = 13 edges. Iteration 0 is folded into the
+pre-rotation, and z is not accumulated. Each iteration records its
+direction bit, which selects +A[i] or -A[i], and the angle is summed from
+the direction word at the end. The stages are listed in this table.
+
+=======  ====================================================================
+Stage    Registers
+=======  ====================================================================
+1        pre-rotation and iteration 0 (x and y as sums of I and Q, the
+         flip, the direction of iteration 0)
+2 to 8   iterations 1 to 7, one per stage
+9 to 11  iterations 8 and 9, 10 and 11, 12 and 13
+12       angle of the flip and directions 0 to 6, angle of directions 7 to
+         13, and the products x * 155 and x * 117 + 2^19
+13       phase and amplitude, CORDIC output register
+=======  ====================================================================
+
+The two products split the gain 39797 = 155 * 256 + 117, and only bits 8
+and up of the second one are kept, so the amplitude is
+(x * 155 + ((x * 117 + 2^19) >> 8)) >> 12, bit-exact with the formula
+above.
 
 
 7 Confidence and class
@@ -847,13 +908,15 @@ clock, placed beside the gate, whose input is one edge ahead of every change
 of the registers behind the gate, so no logic path crosses the die to a gate
 enable. A gate passes edge E when its open register was set at edge E - 1.
 The tap gate is the one exception and is described below. The gates are
-listed in this table, with the flop counts of the synthesized netlist.
+listed in this table, with the flop counts of the netlist synthesized at
+6.666 ns from the release 1.4 pipeline (FILL_LATENCY 11, CORDIC_LATENCY 13,
+P = 3).
 
 ====================  ==========  =====  ====================================  ==========================================
 Gate                  Clock       Flops  Registers                             Open one edge ahead of
 ====================  ==========  =====  ====================================  ==========================================
 root                  clk         0      the 31 gates below it                 any gate below it, as described below
-datapath (13 gates)   core_clk    4,202  consistency check, classifier,        the valid bits of the stage group
+datapath (13 gates)   core_clk    4,498  consistency check, classifier,        the valid bits of the stage group
                                          solver, line-buffer capture and
                                          window, class store rows, fill,
                                          CORDIC, result pad
@@ -875,9 +938,9 @@ halo                  core_clk    192    west and east halo words              r
 border                core_clk    32     west border word                      a solved word after an empty cycle
 exchange row          core_clk    14     row position, END flags, link checks  a solved word next edge, a row in
                                                                                progress
-valid (3 gates)       core_clk    36     valid bits of the solver (10), fill   the stage before the unit, any valid bit
-                                         (18, with its address count) and      of the unit
-                                         CORDIC (8)
+valid (3 gates)       core_clk    42     valid bits of the solver (10), fill   the stage before the unit, any valid bit
+                                         (19, with its address count) and      of the unit
+                                         CORDIC (13)
 timer row             core_clk    66     row registers of both read timers     the line buffer's registered row start
                                                                                (its own open register)
 write                 core_clk    40     SRAM write address and data           a solved word next edge, halo phase 3 to 8
@@ -886,14 +949,14 @@ line-buffer control   core_clk    79     column, halo phase, write enables,    a
                                          timers, read address and pipeline,    two pipeline stages, a solved word this or
                                          window marks and class, floor copies  next edge, halo phase not 0
 result                core_clk    38     result data outputs                   the pad stage before the last
-result control        core_clk    20     pad valid bits, row marks,            a CORDIC result next edge or in the pad,
+result control        core_clk    14     pad valid bits, row marks,            a CORDIC result next edge or in the pad,
                                          ``res_valid``, ``res_sol``,           a window word next edge, a pending mark,
                                          ``res_sof``                           ``res_valid`` or ``res_sol`` at 1
 ====================  ==========  =====  ====================================  ==========================================
 
 Every gate but halo, border, timer row, write, burst and tap also opens
 for every edge of its domain's reset, the root gate included, as described
-below. Of the 5,969 registers, 183 on ``clk`` and 81 on ``aclk`` stay on the
+below. Of the 6,265 registers, 183 on ``clk`` and 81 on ``aclk`` stay on the
 free clocks, the four clocked spares among them. The ``clk`` registers of the free branch are listed in this
 table.
 
