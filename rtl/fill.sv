@@ -14,6 +14,7 @@ module fill
   input  logic            win_valid_early,
   input  logic            win_first,
   input  logic [5*32-1:0] win_words,
+  input  logic [7:0]      win_centre_conf,
   input  logic [1:0]      win_class,
   output logic            fill_valid,
   output logic            fill_valid_early,
@@ -40,8 +41,8 @@ module fill
   localparam int HIGH_WIDTH       = NUMERATOR_WIDTH - QUOTIENT_WIDTH;
   localparam int STEPS_PER_STAGE  = 2;
   localparam int DIVIDE_STAGES    = QUOTIENT_WIDTH / STEPS_PER_STAGE;
-  localparam int CENTRE_DELAY     = H + 3;
-  localparam int LATENCY          = DIVIDE_STAGES + 5;
+  localparam int CENTRE_DELAY     = H + 2;
+  localparam int LATENCY          = DIVIDE_STAGES + 4;
 
   if (LATENCY != FILL_LATENCY) begin : g_latency_check
     $error("fill: the pipeline has %0d stages but FILL_LATENCY is %0d", LATENCY, FILL_LATENCY);
@@ -50,15 +51,6 @@ module fill
   // ---------------------------------------------------------------------------
   // Arithmetic helpers
   // ---------------------------------------------------------------------------
-
-  function automatic logic [7:0] power_weight(input logic [7:0] conf);
-    logic seen;
-    seen = 1'b0;
-    for (int k = 7; k >= 0; k--) begin
-      power_weight[k] = conf[k] & !seen;
-      seen = seen | conf[k];
-    end
-  endfunction
 
   // weight is one-hot or zero, so the product is a selected shift
   function automatic logic signed [PRODUCT_WIDTH-1:0] weigh(input logic [11:0] value,
@@ -164,21 +156,16 @@ module fill
   // Weights and products
   // ---------------------------------------------------------------------------
 
-  logic [7:0]                      weight_next [5];
-  logic [7:0]                      row_weight  [5];
-  logic signed [PRODUCT_WIDTH-1:0] row_i       [5];
-  logic signed [PRODUCT_WIDTH-1:0] row_q       [5];
+  // The window words carry each row's weight in place of its confidence.
+  logic [7:0]                      row_weight [5];
+  logic signed [PRODUCT_WIDTH-1:0] row_i      [5];
+  logic signed [PRODUCT_WIDTH-1:0] row_q      [5];
 
   always_comb begin
-    for (int row = 0; row < 5; row++)
-      weight_next[row] = power_weight(win_words[32*row+24 +: 8]);
-  end
-
-  always_ff @(posedge datapath_clock) begin
     for (int row = 0; row < 5; row++) begin
-      row_weight[row] <= weight_next[row];
-      row_i[row] <= weigh(win_words[32*row +: 12], weight_next[row]);
-      row_q[row] <= weigh(win_words[32*row+12 +: 12], weight_next[row]);
+      row_weight[row] = win_words[32*row+24 +: 8];
+      row_i[row] = weigh(win_words[32*row +: 12], row_weight[row]);
+      row_q[row] = weigh(win_words[32*row+12 +: 12], row_weight[row]);
     end
   end
 
@@ -188,9 +175,6 @@ module fill
 
   // Position 0 holds the newest column and position FILL_WIDTH-1 the oldest.
   // The outer sums leave out the middle row and are kept up to the centre.
-  // The columns shift at every gated edge, once for each word of a burst,
-  // whose words come in consecutive cycles. The edge after the last word is
-  // opened by that word's valid bit, because the last word is a centre.
   logic [9:0]                     column_weight [FILL_WIDTH];
   logic signed [COLUMN_WIDTH-1:0] column_i      [FILL_WIDTH];
   logic signed [COLUMN_WIDTH-1:0] column_q      [FILL_WIDTH];
@@ -262,15 +246,14 @@ module fill
   // ---------------------------------------------------------------------------
 
   // The centre is the middle row of address c+H, which arrives H cycles
-  // before the last column of its window and then waits for the row, column
-  // and window sums. The floor is compared a stage early to keep it off the
-  // numerator path.
+  // before the last column of its window. The floor is compared a stage
+  // early to keep it off the numerator path.
   logic [31:0] centre_word  [1:CENTRE_DELAY];
   logic [1:0]  centre_class [1:CENTRE_DELAY];
   logic        below_floor;
 
   always_ff @(posedge datapath_clock) begin
-    centre_word[1] <= win_words[64 +: 32];
+    centre_word[1] <= {win_centre_conf, win_words[64 +: 24]};
     centre_class[1] <= win_class;
     for (int k = 2; k <= CENTRE_DELAY; k++) begin
       centre_word[k] <= centre_word[k-1];

@@ -41,6 +41,7 @@ module line_buffer
   output logic                 win_valid,
   output logic                 win_valid_early,
   output logic [ROWS*32-1:0]   win_words,
+  output logic [7:0]           win_centre_conf,
   output logic [1:0]           win_class,
   output logic                 win_first,
   output logic                 win_frame_first,
@@ -482,6 +483,19 @@ module line_buffer
   // ---------------------------------------------------------------------------
   // Window registers
   // ---------------------------------------------------------------------------
+  // The confidence field of a window word holds the fill weight of the
+  // row, the leading one of its confidence, so that the fill's adder trees
+  // start from registered weights. The middle row's confidence is kept
+  // beside the words for the centre.
+  function automatic logic [7:0] power_weight(input logic [7:0] conf);
+    logic seen;
+    seen = 1'b0;
+    for (int k = 7; k >= 0; k--) begin
+      power_weight[k] = conf[k] & !seen;
+      seen = seen | conf[k];
+    end
+  endfunction
+
   logic window_clk;
 
   clock_gate u_window_gate (
@@ -498,7 +512,10 @@ module line_buffer
       for (int bank = 0; bank < ROWS; bank++) begin
         word = word | ({32{select_q[p*ROWS+bank]}} & capture_q[bank]);
       end
-      win_words[p*32 +: 32] <= word;
+      win_words[p*32 +: 24] <= word[23:0];
+      win_words[p*32+24 +: 8] <= power_weight(word[31:24]);
+      if (p == ROWS / 2)
+        win_centre_conf <= word[31:24];
     end
   end
 

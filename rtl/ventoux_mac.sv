@@ -372,6 +372,7 @@ module ventoux_mac
   logic                 win_valid;
   logic                 win_valid_early;
   logic [ROWS*32-1:0]   win_words;
+  logic [7:0]           win_centre_conf;
   logic [1:0]           win_class;
   logic                 win_first;
   logic                 win_frame_first;
@@ -404,6 +405,7 @@ module ventoux_mac
     .win_valid          (win_valid),
     .win_valid_early    (win_valid_early),
     .win_words          (win_words),
+    .win_centre_conf    (win_centre_conf),
     .win_class          (win_class),
     .win_first          (win_first),
     .win_frame_first    (win_frame_first),
@@ -429,6 +431,7 @@ module ventoux_mac
     .win_valid        (win_valid),
     .win_valid_early  (win_valid_early),
     .win_words        (win_words),
+    .win_centre_conf  (win_centre_conf),
     .win_class        (win_class),
     .win_first        (win_first),
     .cfg_conf_floor   (fill_conf_floor),

@@ -24,7 +24,7 @@ package ventoux_pkg;
   // Pipeline latencies
   // -------------------------------------------------------------------------
   localparam int FRONT_LATENCY  = 14;
-  localparam int FILL_LATENCY   = 11;
+  localparam int FILL_LATENCY   = 10;
   localparam int CORDIC_LATENCY = 13;
 
   // window register of address 0, in edges after the line start
