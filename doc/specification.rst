@@ -281,14 +281,14 @@ is given in this table for FILL_WIDTH 7.
 Term                            Edges   Stages
 ==============================  ======  =====================================
 F                               14      consistency check, classifier, solver
-FILL_LATENCY                    11      section 6.5
+FILL_LATENCY                    10      section 6.5
 CORDIC_LATENCY                  13      section 6.6
 result register                 1       ``res_*`` outputs
-P                               3       result pad, at least 2
+P                               4       result pad, at least 2
 ==============================  ======  =====================================
 
-The fill, the CORDIC and the result register take 25 edges, one below the
-budget, so P = 3. The confidence and the class travel with the pixel through
+The fill, the CORDIC and the result register take 24 edges, two below the
+budget, so P = 4. The confidence and the class travel with the pixel through
 the fill and the CORDIC.
 
 
@@ -329,6 +329,12 @@ t0 + 182 + a. The rows are r - 2 to r + 2, clamped to 0 to
 FRAME_ROWS - 1, and a clamped row is read from the SRAM of the nearest row.
 The burst ends at t0 + 179 + WORDS and the next one starts at
 t0 + L + 180, so bursts never overlap.
+
+The window register holds the fill weight of each row (section 6.5) in
+place of its confidence, and the confidence of the middle row beside the
+five words. The weights are formed after the row selection, where the
+stage has room for them, so that the fill's column sums start from
+registered weights.
 
 The newest row, r + 2, is written in the same line. Its own words are
 written 164 + H cycles before they are read, its west halo word j one
@@ -493,27 +499,26 @@ form SI and SQ and a third forms SW. At FILL_WIDTH 7, SW reaches
 (24 bits and a sign). The quotient is a mean of 12-bit values and needs no
 saturation.
 
-The fill takes FILL_LATENCY = 11 edges, counted from the window register
-that holds the last column of the window. Its stages are listed in this
-table.
+The fill takes FILL_LATENCY = 10 edges, counted from the window register
+that holds the last column of the window, whose words carry the weights
+(section 5.3). Its stages are listed in this table.
 
 =======  ====================================================================
 Stage    Registers
 =======  ====================================================================
-1        weight and weighed I and Q of each of the five rows
-2        column sums of the five rows and outer sums without the middle row,
-         shifted along the FILL_WIDTH columns
-3        SW, SI and SQ over the window, the center column taking its outer
+1        column sums of the five weighed rows and outer sums without the
+         middle row, shifted along the FILL_WIDTH columns
+2        SW, SI and SQ over the window, the center column taking its outer
          sums
-4        fill decision, rounding numerators and divisor (the floor compare
+3        fill decision, rounding numerators and divisor (the floor compare
          is made one stage earlier)
-5 to 10  restoring division, two quotient bits per stage
-11       signs of I' and Q', fill output register
+4 to 9   restoring division, two quotient bits per stage
+10       signs of I' and Q', fill output register
 =======  ====================================================================
 
-The center word and class are delayed by H + 3 edges, so that they meet the
-window sums at stage 4, and the confidence and class of the result then
-follow the quotient through stages 5 to 11. The columns shift at every
+The center word and class are delayed by H + 2 edges, so that they meet the
+window sums at stage 3, and the confidence and class of the result then
+follow the quotient through stages 4 to 10. The columns shift at every
 gated edge, so the words of a row burst must come in consecutive cycles, as
 the read schedule of section 5.3 gives them.
 
@@ -909,14 +914,14 @@ of the registers behind the gate, so no logic path crosses the die to a gate
 enable. A gate passes edge E when its open register was set at edge E - 1.
 The tap gate is the one exception and is described below. The gates are
 listed in this table, with the flop counts of the netlist synthesized at
-6.666 ns from the release 1.4 pipeline (FILL_LATENCY 11, CORDIC_LATENCY 13,
-P = 3).
+6.666 ns from the release 1.4 pipeline (FILL_LATENCY 10, CORDIC_LATENCY 13,
+P = 4).
 
 ====================  ==========  =====  ====================================  ==========================================
 Gate                  Clock       Flops  Registers                             Open one edge ahead of
 ====================  ==========  =====  ====================================  ==========================================
 root                  clk         0      the 31 gates below it                 any gate below it, as described below
-datapath (13 gates)   core_clk    4,498  consistency check, classifier,        the valid bits of the stage group
+datapath (13 gates)   core_clk    4,280  consistency check, classifier,        the valid bits of the stage group
                                          solver, line-buffer capture and
                                          window, class store rows, fill,
                                          CORDIC, result pad
@@ -938,8 +943,8 @@ halo                  core_clk    192    west and east halo words              r
 border                core_clk    32     west border word                      a solved word after an empty cycle
 exchange row          core_clk    14     row position, END flags, link checks  a solved word next edge, a row in
                                                                                progress
-valid (3 gates)       core_clk    42     valid bits of the solver (10), fill   the stage before the unit, any valid bit
-                                         (19, with its address count) and      of the unit
+valid (3 gates)       core_clk    41     valid bits of the solver (10), fill   the stage before the unit, any valid bit
+                                         (18, with its address count) and      of the unit
                                          CORDIC (13)
 timer row             core_clk    66     row registers of both read timers     the line buffer's registered row start
                                                                                (its own open register)
@@ -949,14 +954,14 @@ line-buffer control   core_clk    79     column, halo phase, write enables,    a
                                          timers, read address and pipeline,    two pipeline stages, a solved word this or
                                          window marks and class, floor copies  next edge, halo phase not 0
 result                core_clk    38     result data outputs                   the pad stage before the last
-result control        core_clk    14     pad valid bits, row marks,            a CORDIC result next edge or in the pad,
+result control        core_clk    15     pad valid bits, row marks,            a CORDIC result next edge or in the pad,
                                          ``res_valid``, ``res_sol``,           a window word next edge, a pending mark,
                                          ``res_sof``                           ``res_valid`` or ``res_sol`` at 1
 ====================  ==========  =====  ====================================  ==========================================
 
 Every gate but halo, border, timer row, write, burst and tap also opens
 for every edge of its domain's reset, the root gate included, as described
-below. Of the 6,265 registers, 183 on ``clk`` and 81 on ``aclk`` stay on the
+below. Of the 6,047 registers, 183 on ``clk`` and 81 on ``aclk`` stay on the
 free clocks, the four clocked spares among them. The ``clk`` registers of the free branch are listed in this
 table.
 
