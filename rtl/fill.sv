@@ -14,6 +14,7 @@ module fill
   input  logic            win_valid_early,
   input  logic            win_first,
   input  logic [5*32-1:0] win_words,
+  input  logic [7:0]      win_centre_conf,
   input  logic [1:0]      win_class,
   output logic            fill_valid,
   output logic            fill_valid_early,
@@ -43,18 +44,13 @@ module fill
   localparam int CENTRE_DELAY     = H + 2;
   localparam int LATENCY          = DIVIDE_STAGES + 4;
 
+  if (LATENCY != FILL_LATENCY) begin : g_latency_check
+    $error("fill: the pipeline has %0d stages but FILL_LATENCY is %0d", LATENCY, FILL_LATENCY);
+  end
+
   // ---------------------------------------------------------------------------
   // Arithmetic helpers
   // ---------------------------------------------------------------------------
-
-  function automatic logic [7:0] power_weight(input logic [7:0] conf);
-    logic seen;
-    seen = 1'b0;
-    for (int k = 7; k >= 0; k--) begin
-      power_weight[k] = conf[k] & !seen;
-      seen = seen | conf[k];
-    end
-  endfunction
 
   // weight is one-hot or zero, so the product is a selected shift
   function automatic logic signed [PRODUCT_WIDTH-1:0] weigh(input logic [11:0] value,
@@ -160,13 +156,14 @@ module fill
   // Weights and products
   // ---------------------------------------------------------------------------
 
+  // The window words carry each row's weight in place of its confidence.
   logic [7:0]                      row_weight [5];
   logic signed [PRODUCT_WIDTH-1:0] row_i      [5];
   logic signed [PRODUCT_WIDTH-1:0] row_q      [5];
 
   always_comb begin
     for (int row = 0; row < 5; row++) begin
-      row_weight[row] = power_weight(win_words[32*row+24 +: 8]);
+      row_weight[row] = win_words[32*row+24 +: 8];
       row_i[row] = weigh(win_words[32*row +: 12], row_weight[row]);
       row_q[row] = weigh(win_words[32*row+12 +: 12], row_weight[row]);
     end
@@ -256,7 +253,7 @@ module fill
   logic        below_floor;
 
   always_ff @(posedge datapath_clock) begin
-    centre_word[1] <= win_words[64 +: 32];
+    centre_word[1] <= {win_centre_conf, win_words[64 +: 24]};
     centre_class[1] <= win_class;
     for (int k = 2; k <= CENTRE_DELAY; k++) begin
       centre_word[k] <= centre_word[k-1];
