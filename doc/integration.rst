@@ -63,7 +63,7 @@ every other field does (section 4).
 2 Clocks
 ========
 
-``clk`` (137 MHz) and ``aclk`` (68.5 MHz) must come from one source, with
+``clk`` (150 MHz) and ``aclk`` (75 MHz) must come from one source, with
 ``aclk`` divided from ``clk`` and edge-aligned with it, so that ``aclk``
 rises with every even ``clk`` edge. The block times the two as synchronous
 clocks, with single-cycle paths and no synchronizer between its pixel
@@ -213,9 +213,9 @@ In the functional mode the chain ports carry no data, but they are still
 timed, so that the chain ends are constrained endpoints.
 
 The exchange budgets are not a split of one cycle between two instances.
-Each leaves 4.529 ns inside the block (7.299 ns less the 0.22 ns of
+Each leaves 3.896 ns inside the block (6.666 ns less the 0.22 ns of
 uncertainty and the 2.55 ns outside), so two blocks that both used their
-share in full on one link would need 9.058 ns. The links close because
+share in full on one link would need 7.792 ns. The links close because
 each end is a flop with only buffers to its pin, and the two-instance run
 of section 8 checks them.
 
@@ -237,7 +237,7 @@ Each file holds the items of this table, in this order.
 ======================  ==================================================
 Item                    Content
 ======================  ==================================================
-clocks                  ``clk`` 7.299 ns and ``aclk`` 14.598 ns (func), both
+clocks                  ``clk`` 6.666 ns and ``aclk`` 13.332 ns (func), both
                         40 ns (shift), rising at 0 and falling at half the
                         period, propagated; setup uncertainty 0.22 ns, hold
                         uncertainty 0.05 ns

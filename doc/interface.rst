@@ -27,9 +27,10 @@ The clock and reset ports are listed in this table.
 ===========  ===  =====  =====  ===================================================
 Name         Dir  Width  Clock  Description
 ===========  ===  =====  =====  ===================================================
-clk          in       1         pixel clock, 137 MHz
-aclk         in       1         AXI clock, 68.5 MHz, rising with every even ``clk``
-                                edge
+clk          in       1         pixel clock, 150 MHz, or 137 MHz in a chip of
+                                that grade
+aclk         in       1         AXI clock, half of ``clk`` (75 or 68.5 MHz), rising
+                                with every even ``clk`` edge
 rst_n        in       1  clk    pixel-domain reset, active low, asynchronous at the
                                 pin, released synchronously to ``clk``
 aresetn      in       1  aclk   AXI-domain reset, active low, asynchronous at the

@@ -15,7 +15,8 @@ ventoux-mac detects and corrects motion artifacts in one 160-column strip
 of a 640 x 480 multi-tap iToF sensor. Each pixel enters as eight 12-bit
 unsigned tap samples, four from each of two subframes, and leaves as a
 16-bit phase, a 12-bit amplitude, an 8-bit confidence and a 2-bit class.
-The block takes one pixel per cycle of the 137 MHz pixel clock.
+The block takes one pixel per cycle of the 150 MHz pixel clock. The same
+layout also serves the 137 MHz chips of releases 1.0 to 1.3.1 (section 11).
 
 The block is hardened once in IHP SG13G2 and placed four times side by
 side with no channel between the instances. Its pins, clock latency and
@@ -176,17 +177,18 @@ row and below the last replicate the nearest row.
 The throughput of a full 480-row strip follows from these rules and is
 given in this table. The time to the last result is the strip figure that
 the testbench measures, from the first pixel to the last result, against
-the limit of 0.7 ms (95,899 cycles).
+the limit of 95,899 cycles, which is 0.7 ms at 137 MHz. Times are given at
+150 MHz.
 
 =====  ============  ========  ===================  ==========
 L      Input cycles  Input     Last result after    Time
 =====  ============  ========  ===================  ==========
-176          84,480  0.617 ms  85,031 cycles        0.621 ms
-198          95,040  0.694 ms  95,613 cycles        0.698 ms
+176          84,480  0.563 ms  85,031 cycles        0.567 ms
+198          95,040  0.634 ms  95,613 cycles        0.638 ms
 =====  ============  ========  ===================  ==========
 
 The last result leaves 481L + 375 cycles after the first pixel, so the
-longest line period that meets 0.7 ms is 198 cycles.
+longest line period that meets the limit is 198 cycles.
 
 3.5 Frame numbers
 -----------------
@@ -256,7 +258,7 @@ written from t0 + 179, the west halo first. The read burst starts one edge
 later, with the read-address register at t0 + 179 and port B reading
 address a at t0 + 180 + a, so that every halo word of the newest row is
 written at least one edge before it is read. The SRAM read takes 5.3 ns of
-the 7.3 ns cycle, so the five SRAM outputs are registered beside the macros
+the 6.666 ns cycle, so the five SRAM outputs are registered beside the macros
 at t0 + 181 + a, and the window register takes address a at t0 + 182 + a,
 after the row selection and clamping. The window of center c spans
 addresses c to c + 2H and is complete at t0 + 182 + 2H + c.
@@ -845,9 +847,16 @@ table.
 ===========  ======  ====================  ====================
 Clock        Port    func                  shift
 ===========  ======  ====================  ====================
-pixel clock  clk     7.299 ns (137 MHz)    40 ns (25 MHz)
-AXI clock    aclk    14.598 ns (68.5 MHz)  40 ns (25 MHz)
+pixel clock  clk     6.666 ns (150 MHz)    40 ns (25 MHz)
+AXI clock    aclk    13.332 ns (75 MHz)    40 ns (25 MHz)
 ===========  ======  ====================  ====================
+
+The specification's own limits are 7.299 and 14.598 ns (137 and 68.5 MHz),
+the clocks of releases 1.0 to 1.3.1. Release 1.4 is built and signed off at
+the faster grade above, with the same pins, outline, insertion-delay window
+and pixel latency in cycles, and the same layout is also timed at the
+137 MHz clocks (``signoff/ventoux_mac_137mhz.toml``), so one chip floorplan
+takes either grade.
 
 Paths between the two domains are single-cycle timed paths with no
 synchronizer. The pixel domain reports events to the AXI domain as pulses
