@@ -1247,8 +1247,80 @@ def run_idle_reset(fill_width):
     enabled.conf_floor = 0x44
     case.program(even(starts[0] + 40), config_writes(enabled) + [(REG_APPLY, ARM | 1)])
     starts = toggled_frame(case, starts[-1] + IDLE, case.mixed_rows(4), config=enabled)
-    case.reads(even(tail_end(starts) + 20), [REG_STATUS, REG_FRAME_COUNT, REG_APPLY])
+    cycle = case.reads(even(tail_end(starts) + 20), [REG_STATUS, REG_FRAME_COUNT, REG_APPLY])
+    resets_in_traffic(case, cycle, enabled)
     return case
+
+
+def resets_in_traffic(case, cycle, config):
+    """REVISION and STATUS.STAGED_LOCKED around a pixel reset, an AXI reset and
+    both at once, each in row 3 of an enabled frame while output row 0 leaves,
+    with accesses in the first accepted edge after each."""
+    def pixel_reset(low, high):
+        case.stimulus.pixel_reset += [(low, 0), (high, 1)]
+        return high + 2
+
+    def axi_reset(low, high):
+        case.stimulus.axi_reset += [(low, 0), (high, 1)]
+        return high + 4 + (high & 1)
+
+    def cut_frame(start, reset_offset, pixel=False, axi=False):
+        """Rows 0 to 2 and row 3 up to the first accepted cycle after the resets."""
+        starts = case.frame(start, LINE, case.mixed_rows(3), config)
+        row3 = starts[-1] + LINE
+        low = row3 + reset_offset
+        pixel_first = pixel_reset(low, low + 20) if pixel else None
+        axi_first = axi_reset(low, low + 20) if axi else None
+        length = (pixel_first - row3) if pixel else COLUMNS
+        case.line(row3, case.mixed_rows(1)[0], config=config, length=length)
+        return low, pixel_first, axi_first
+
+    # ARM held for a frame that never comes, so a staged write is refused
+    cycle = case.write(cycle, REG_APPLY, ARM | 0x7FFF)
+    cycle = case.write(cycle, REG_CONF_FLOOR, 0x99)
+    cycle = case.read(cycle, REG_STATUS)
+
+    # Pixel reset alone. The AXI port reads REVISION and the kept
+    # STAGED_LOCKED during the reset and in the first accepted cycle, where
+    # frame 0 starts and a staged write is refused again.
+    low, first, _ = cut_frame(even(cycle + IDLE), 100, pixel=True)
+    case.read(even(low + 4), REG_REVISION)
+    case.read(even(low + 12), REG_STATUS)
+    case.read(even(first), REG_STATUS)
+    case.write(even(first), REG_PAIR_WEIGHT, 0x0F0F)
+    cycle = case.read(even(first) + AXI_STEP, REG_REVISION)
+    cycle = case.read(cycle, REG_STATUS)
+
+    # AXI reset alone in row 3 of frame 0: REVISION in the first accepted
+    # edge with an accepted staged write, STAGED_LOCKED read back at 0
+    starts = case.frame(first, LINE, case.mixed_rows(3), config)
+    row3 = starts[-1] + LINE
+    case.line(row3, case.mixed_rows(1)[0], config=config)
+    first = axi_reset(row3 + 100, row3 + 120)
+    case.read(first, REG_REVISION)
+    case.write(first, REG_CONF_FLOOR, 0x66)
+    case.reads(first + AXI_STEP, [REG_STATUS, REG_CONF_FLOOR, REG_APPLY, REG_REVISION])
+
+    # frame 1 on the reset values and disabled, frame 2 enabled again, then
+    # ARM held and a refused write, so STAGED_LOCKED is 1 when both resets
+    # come in row 3 of frame 3
+    starts = case.frame(row3 + LINE, LINE, case.mixed_rows(4), config)
+    enabled = config.copy()
+    enabled.conf_floor = 0x66
+    case.program(even(starts[1] + 30), config_writes(enabled) + [(REG_APPLY, ARM | 2)])
+    starts = case.frame(starts[-1] + LINE, LINE, case.mixed_rows(4), enabled)
+    cycle = case.write(even(starts[2]), REG_APPLY, ARM | 0x7FFF)
+    cycle = case.write(cycle, REG_THRESHOLD + 4, 0x0123)
+    case.read(cycle, REG_STATUS)
+
+    # both resets in the same cycles, REVISION and a staged write in the
+    # first accepted aclk edge, frame 0 from the first accepted clk cycle
+    _, pixel_first, axi_first = cut_frame(starts[-1] + LINE, 100, pixel=True, axi=True)
+    case.read(axi_first, REG_REVISION)
+    case.write(axi_first, REG_CTRL, 1)
+    starts = case.frame(pixel_first, LINE, case.mixed_rows(4), config, halo=False)
+    case.reads(axi_first + AXI_STEP, [REG_STATUS, REG_CTRL, REG_REVISION])
+    return case.reads(even(tail_end(starts) + 20), [REG_STATUS, REG_FRAME_COUNT, REG_REVISION])
 
 
 def halo_after_idle(case, cycle, number):
