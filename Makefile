@@ -150,7 +150,7 @@ SIGNOFF_TARGETS := finish views $(if $(METAL_ECO),eco-views)
 signoff: $(SIGNOFF_TARGETS)
 	status=0; \
 	signoff run signoff/$(DESIGN).toml || status=1; \
-	$(MAKE) -k check-floorplan check-clock check-clock-signoff check-exchange check-abutted check-liberty \
+	$(MAKE) -k check-floorplan check-clock check-clock-signoff check-exchange check-abutted check-liberty check-constant-flops \
 	    check-handoff-sdc check-handoff-sdc-selftest check-base check-base-selftest \
 	    reset-xcheck reset-xcheck-final scan-shift equivalence EQUIV_STAGE=final power-modes \
 	    reset-xcheck-selftest check-abutted-selftest check-antenna-lef-selftest || status=1; \

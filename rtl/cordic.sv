@@ -175,8 +175,8 @@ module cordic
     localparam int FIRST      = STAGE_END[s-1];
     localparam int NEXT       = STAGE_END[s];
     localparam int Y_OUT_BITS = Y_BITS[NEXT-1];
-    localparam int X_DROPPED  = s == 1 ? 3 : 0;
-    localparam int Y_DROPPED  = s == 1 ? 4 : 0;
+    localparam int X_DROPPED  = s == 1 ? 3 : s == 2 ? 1 : 0;
+    localparam int Y_DROPPED  = s == 1 ? 4 : s == 2 ? 1 : 0;
 
     logic signed [WIDTH-1:0]      x_in;
     logic signed [WIDTH-1:0]      y_in;
@@ -199,6 +199,11 @@ module cordic
       assign y_in = WIDTH'($signed({g_rotate[1].g_y.y_register, g_rotate[1].x_register[0], 3'b000}));
       assign direction_in = g_rotate[1].direction_register;
       assign flip_in = g_rotate[1].flip_register;
+    end else if (s == 3) begin : g_third
+      assign x_in = WIDTH'({g_rotate[2].x_register, 1'b0});
+      assign y_in = WIDTH'($signed({g_rotate[2].g_y.y_register, 1'b0}));
+      assign direction_in = g_rotate[2].direction_register;
+      assign flip_in = g_rotate[2].flip_register;
     end else begin : g_chain
       assign x_in = WIDTH'(g_rotate[s-1].x_register);
       assign y_in = WIDTH'(g_rotate[s-1].g_y.y_register);
@@ -227,6 +232,7 @@ module cordic
 
     // Stage 1 results are multiples of 8, and bit 3 of y equals bit 3 of x
     // (x1 and y1 are both sums of I and Q), so those bits are not kept.
+    // Stage 2 shifts them by 2 alone, so its results are even.
     always_ff @(posedge datapath_clock) begin
       x_register <= x_out[X_WIDTH-1:X_DROPPED];
       direction_register <= direction_out;
@@ -256,7 +262,9 @@ module cordic
 
   // The angle is summed in two halves of the direction word, and x times
   // the gain as x times its high and low bytes. Only bits 8 and up of the
-  // low product reach the amplitude.
+  // low product reach the amplitude. Bit 0 of the first half is always 1
+  // (ANGLE_BASE is odd and every other term even) and of the second always
+  // 0, so neither is kept and no carry leaves bit 0.
   logic [X_WIDTH-1:0]      x_last;
   logic [ITERATIONS-1:0]   direction_last;
   logic [ANGLE_WIDTH-1:0]  angle_first_next;
@@ -282,14 +290,14 @@ module cordic
     gain_low_next = 24'(x_last) * 24'(GAIN_LOW) + 24'(1 << 19);
   end
 
-  logic [ANGLE_WIDTH-1:0]  angle_first;
-  logic [SECOND_WIDTH-1:0] angle_second;
+  logic [ANGLE_WIDTH-1:1]  angle_first;
+  logic [SECOND_WIDTH-1:1] angle_second;
   logic [23:0]             gain_high;
   logic [23-GAIN_SPLIT:0]  gain_low;
 
   always_ff @(posedge datapath_clock) begin
-    angle_first <= angle_first_next;
-    angle_second <= angle_second_next;
+    angle_first <= angle_first_next[ANGLE_WIDTH-1:1];
+    angle_second <= angle_second_next[SECOND_WIDTH-1:1];
     gain_high <= gain_high_next;
     gain_low <= gain_low_next[23:GAIN_SPLIT];
   end
@@ -298,10 +306,10 @@ module cordic
   // Phase and amplitude
   // ---------------------------------------------------------------------------
 
-  logic [ANGLE_WIDTH-1:0] angle;
+  logic [ANGLE_WIDTH-1:1] angle;
   logic [23:0]            gain_product;
 
-  assign angle = angle_first + ANGLE_WIDTH'(angle_second);
+  assign angle = angle_first + (ANGLE_WIDTH-1)'(angle_second);
   assign gain_product = gain_high + 24'(gain_low);
 
   always_ff @(posedge datapath_clock) begin

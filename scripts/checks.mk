@@ -225,3 +225,23 @@ check-base-selftest:
 	    echo "PASS check-base-selftest: the unchanged pair passes, the moved cell and the Activ shape fail alone"; \
 	else \
 	    echo "FAIL check-base-selftest: a broken copy failed on another section"; exit 1; fi
+
+# ------------------------------------------------------------------------------
+# CORDIC against release 1.3.1's
+# ------------------------------------------------------------------------------
+
+# Every (I, Q) input and a random stream with gaps, result for result, with
+# the latency of each
+.PHONY: cordic-compare
+cordic-compare:
+	bash scripts/cordic_compare.sh build/cordic_compare
+
+# ------------------------------------------------------------------------------
+# Registers that load a constant
+# ------------------------------------------------------------------------------
+
+# A register whose D input is a tie cell serves no function; synthesis
+# keeps it and scan stitches it. The spares come in after synthesis.
+.PHONY: check-constant-flops
+check-constant-flops: $(BUILD_DIR)/synth.v
+	python3 scripts/check_constant_flops.py $<

@@ -37,11 +37,13 @@ signoff_step() {
 
 # Model and function
 step model-selftest python3 model/test_model.py
+step cordic-compare make cordic-compare
 step signoff-function signoff_step function --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
 
 # Flow through placement, then its netlist
 step flow make ci-flow
 step equivalence make equivalence
+step constant-flops make check-constant-flops
 step reset-xcheck-netlist make reset-xcheck
 step scan-shift make scan-shift
 step signoff-early signoff_step early --early build/ventoux_mac/place.def
