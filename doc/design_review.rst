@@ -34,7 +34,18 @@ earliest edge after it, a refused write at the transfer edge for both
 phases, each reset alone while STAGED_LOCKED is 1, the scan shift with the
 new register on its chain, a refused write while the block is disabled,
 and the gate-level change against the patched RTL, in simulation and by
-an equivalence proof, and found no fault in the function.
+an equivalence proof, and found no fault in the function. Rows E1 to E5
+come from the review of the plan of releases 1.3 and 1.3.1, and rows F1
+to F4 from the review of the plan of release 1.4 (a 150 MHz grade), which
+worked the result pad's room, the screen of paths at placement, blanking
+power at the faster clock and the Liberty arcs of the AXI inputs. Rows X1
+to X3 come from the review of release 1.4's RTL (specification sections
+4, 5.3, 6.5, 6.6, 8.4, 8.5 and 11.1), which worked pixels through the new
+fill, CORDIC and result pad cycle by cycle (the first and last column of a
+row, rows at L = 176, a row after an idle stretch), every input of the
+CORDIC against release 1.3.1's, the clock gates and resets of the new
+stages, their scan flops, and REVISION and STAGED_LOCKED around each
+reset, and found no fault in the function.
 
 ====  ==============================================  ===========  ==========================================  ============================
 ID    Failing case                                    Severity     Fix                                         Covered by
@@ -222,4 +233,76 @@ W4    The tie pairs' routes reach Metal3, so          low          The documents
       flipping METAL bit 0 changed Metal3 and Via2                 the layers that bit 0 took in release       of ``_17555_`` and
       as well, where the documents said Metal1 and                 1.3.1.                                      ``_20295_``
       Metal2 alone.
+E1    A spare flop with a tied clock cannot be        high         Four clocked spare scan flops in the base,  run 015 (clock check, scan
+      clocked in metal only: the nearest free aclk                 two on the free aclk net beside the         shift), run 017
+      leaf already drives eight sinks, a spare                     register file and two on the free clk net   (spare_aclk_0 became
+      buffer as a new leaf is unbalanced, and the                  beside the line timing, balanced by the     STAGED_LOCKED)
+      window trim swaps cells.                                     tree and on the chains. A metal revision
+                                                                   rewires only their data pins.
+E2    Antenna repair of a net rerouted to a spare     high         Two antenna diodes in every spare group. A  floorplan check (group
+      gate places a new diode, a base-layer cell,                  metal revision repairs antennas only with   contents), run 017 (no
+      which breaks the frozen placement and base                   them or by a change of layer.               repair needed)
+      layers.
+E3    A refused write and the write that clears       medium       The case is a refused write at edge t and   +test=axi
+      STAGED_LOCKED cannot fall on consecutive aclk                the clear at t + 2 with BREADY held at 1,
+      edges, because AWREADY and WREADY stay 0 while               with reads at t, t + 2 and after.
+      BVALID is 1.
+E4    A reach of 100 um and a share of 1 to 2% of     medium       Reach of 150 um, with the pitch, count (55  floorplan check (55 groups,
+      the cells contradict each other: 48 to 80                    groups) and share derived in specification  farthest point), run 015
+      groups would take 3 to 4%.                                   section 12.5.
+E5    The frozen check compares a metal revision      medium       A committed fingerprint of the released     ``make check-base`` and its
+      with its own rebuild of the base, which can                  base (``eco/base.fingerprint``). The ECO    self-test, runs 017 and 018
+      differ from the released base on another                     stage stops unless the rebuilt base
+      machine.                                                     matches it.
+F1    The result pad leaves 7 stages of room, not 9:  high         The room is counted as P - 2. The CORDIC    every bench run at the new
+      ``result_output`` takes the result gate's open               takes 5 of it (13 stages) and P = 4. The    depth (latency on every
+      term and the root wake term from                             guard stops elaboration at P < 2, and the   result), the guard seen to
+      ``pad_valid[RESULT_PAD-1]``, so at P = 1 the                 fill and CORDIC check their own stage       fail at P = 1, ``make
+      gate never opens, and the guard stopped only                 counts against the package.                 cordic-compare``
+      at P < 0.
+F2    A +0.2 ns screen at placement passes paths      medium       Paths are screened at +0.6 ns at placement  tables of placed and
+      that fail at sign-off, since runs 002 and 013c               and each change is confirmed through the    signed-off slack by unit in
+      lost 0.34 to 0.37 ns from placement to                       tree and extraction. In run 019 the CORDIC  the records of runs 019 to
+      sign-off on the CORDIC and the fill.                         and the fill read +0.374 and +0.433 ns      023
+                                                                   placed and +0.490 and +0.484 ns at
+                                                                   sign-off.
+F3    Blanking at 150 MHz has about 0.2 mW of room    medium       The drop was the tree builder's sizing of   ``make power-modes`` and
+      under 4.0 mW, and no record explained the 0.31               the open tree below the root gate, which    ``make power-split`` at
+      mW that release 1.3 dropped against release                  follows the placement. Run 019 left 0.10    6.666 ns on runs 019 and 023
+      1.2.                                                         mW of room; the tree below the root gate
+                                                                   is now built for power (record of release
+                                                                   1.4).
+F4    The Liberty check fails on AXI address setup    medium       Run 019 listed 24 such arcs on 16 inputs.   Liberty check on runs 019 (9
+      arcs within about 60 ps of zero, where the                   The layout stages now build every AXI       arcs missed), 020, 021 and
+      model writer's error of 0.5 to 1.7 ps exceeds                input path within 2.9 ns of the clock's     023 (all pass)
+      3%.                                                          mean arrival, and every AXI setup arc lies
+                                                                   0.18 ns or more below zero.
+X1    Four CORDIC registers hold one value for every  low          Stage 2 drops bit 0 of x and y as stage 1   ``make
+      input. Stage 2 runs iteration 2 alone on                     drops its low bits, and stage 3 restores    check-constant-flops`` in CI
+      multiples of 8, so bit 0 of x_register and                   it as 0. The partial angles keep bits 19    and make signoff, seen to
+      y_register of ``g_rotate[2]`` is always 0.                   to 1 and 12 to 1. The datapath gates then   fail on the four; ``make
+      Every term of ``angle_first`` is even except                 hold 4,276 flops.                           cordic-compare``
+      ANGLE_BASE, which is odd, so its bit 0 is
+      always 1, and bit 0 of ``angle_second`` is
+      always 0. Synthesis keeps all four with D on a
+      tie cell, as scan flops that serve no
+      function, and the 4,280 of section 11.1 counts
+      them.
+X2    Section 11.1 gives 6,047 registers and 81 on    low          The counts read 6,048 registers, 82 on the  ``make check-floorplan``
+      the free ``aclk`` for release 1.4, without                   free ``aclk``, 265 on the free clocks, and  (scan coverage 6,048 flops),
+      STAGED_LOCKED, which is now a register of the                chains of 782 or 783 flops and 572 (4       ``make scan-shift`` (chain 7
+      RTL. Synthesis gives 6,044 flops, so 6,048                   fewer on the clk chains after X1).          of 572)
+      with the four clocked spares and 82 on the
+      free ``aclk``, and the chains hold 782 or 783
+      and 572. Section 11 still quotes only release
+      1.3's chains, and the integration notes
+      (section 9.1) 5,969 registers and 264 on the
+      free clocks.
+X3    No run read REVISION in the first accepted      low          The idle_reset run ends with a pixel reset  +test=idle_reset
+      ``aclk`` edge after a reset, and no run had                  alone, an AXI reset alone and both at
+      both resets at once in traffic. A read path                  once, each in row 3 of an enabled frame
+      that held BASE at 0 for one edge after                       with STAGED_LOCKED at 1. REVISION is read
+      ``aresetn`` passed all twelve runs.                          during the pixel reset and in the first
+                                                                   accepted edge after each reset, beside a
+                                                                   staged write, and STATUS after each.
 ====  ==============================================  ===========  ==========================================  ============================
