@@ -768,10 +768,25 @@ spare flops on the free ``aclk`` and ``clk`` nets ("ventoux-mac
 specification", section 12.5). ``eco/base.fingerprint`` holds checksums of
 the base's cells and of every base layer of its GDS, and a metal revision
 is made only on a rebuilt base that matches it, so its GDS fits the base
-masks of release 1.3. Each revision's record gives the masks that it
+masks already made. Each revision's record gives the masks that it
 changes, from a layer-by-layer comparison of its GDS with the base's.
 
-Release 1.3.1 is the first metal revision. It changes the masks of Metal1
+A metal revision of release 1.4 is written as two files, ``eco/NAME.tcl``
+(the change on the routed database) and ``eco/NAME.patch`` (its RTL, model
+and case changes), and built with ``make signoff METAL_ECO=NAME``. That
+rebuilds the base, checks it against ``eco/base.fingerprint``, applies the
+patch to a copy of the sources, runs the script on the base's routed
+database, writes the views again and signs off the result with
+``signoff/ventoux_mac_eco.toml`` (the same limits, with ports, pins, pin
+order, outline, placement and base layers frozen). The
+``eco-bench``, ``eco-metal``, ``eco-views``, ``eco-signoff``,
+``eco-checks`` and ``eco-masks`` targets run the steps one by one. Release
+1.4 has no metal revision yet.
+
+Release 1.3.1 is the first metal revision, on the base of release 1.3. Its
+patch and script are in the commit of tag ``v1.3.1``, from which
+``make signoff`` rebuilds both layouts, and they left the head when its
+function became part of the RTL of release 1.4. It changes the masks of Metal1
 to Metal5 and Via1 to Via4, and no other (``make eco-masks``, run 017).
 Its hand-off views are written again from its own layout: the GDS, the
 netlist, the three Liberty models and the SPEF files. The LEF and the
