@@ -683,8 +683,14 @@ Each METAL bit n is the instance ``u_register_file.u_revision_n`` of
 module ``revision_bit``. It holds a tie-high cell ``u_high``
 (sg13g2_tiehi) and a tie-low cell ``u_low`` (sg13g2_tielo) placed side by
 side, and a read gate ``u_read`` (sg13g2_and2_1) whose input A is the
-REVISION read select and whose input B takes ``u_low`` for a 0 or
-``u_high`` for a 1. A metal revision can then flip any bit by a change of
+register ``revision_read_q`` and whose input B takes ``u_low`` for a 0 or
+``u_high`` for a 1. ``revision_read_q`` is loaded with the read data
+register at every accepted read, with 1 for a read of REVISION, and the
+four read gates are ORed into bits 3 to 0 of ``s_axi_rdata`` after that
+register. The tie cells thus stand on no path from an AXI input. In
+release 1.3 the read gates stood inside the address decode, where a
+constant from a tie cell masks other gate inputs, which the sign-off
+timer and the model writer treat differently (run 022). A metal revision can then flip any bit by a change of
 metal and via layers alone, with the base layers untouched. The routes of
 the pair reach Metal3, so flipping bit 0 in release 1.3.1 changed Metal1
 to Metal3 and Via1 and Via2 on its own. Synthesis and every layout stage

@@ -363,22 +363,27 @@ module register_file
   logic        read_arm;
   logic [15:0] read_value;
   logic        read_error;
+  logic        revision_read_q;
   logic [METAL_BITS-1:0] metal_value;
 
   assign s_axi_arready = reset_n & ~rvalid_q;
   assign s_axi_rvalid  = reset_n & rvalid_q;
   assign s_axi_rresp   = rresp_error_q ? RESPONSE_SLVERR : RESPONSE_OKAY;
-  assign s_axi_rdata   = {rdata_arm_q, 15'b0, rdata_q};
+  assign s_axi_rdata   = {rdata_arm_q, 15'b0, rdata_q[15:METAL_BITS], rdata_q[METAL_BITS-1:0] | metal_value};
 
   assign read_accept = s_axi_arvalid & s_axi_arready;
   assign read_word   = s_axi_araddr[11:2];
   assign read_arm    = read_word == APPLY_WORD && apply_armed_q;
 
-  // Metal revision, one tie pair a bit
-  revision_bit #(.VALUE(METAL_REVISION[0])) u_revision_0 (.select(read_word == REVISION_WORD), .value(metal_value[0]));
-  revision_bit #(.VALUE(METAL_REVISION[1])) u_revision_1 (.select(read_word == REVISION_WORD), .value(metal_value[1]));
-  revision_bit #(.VALUE(METAL_REVISION[2])) u_revision_2 (.select(read_word == REVISION_WORD), .value(metal_value[2]));
-  revision_bit #(.VALUE(METAL_REVISION[3])) u_revision_3 (.select(read_word == REVISION_WORD), .value(metal_value[3]));
+  // Metal revision, one tie pair a bit, read after the read data register.
+  // A tie cell inside the address decode is a constant that the timers
+  // treat apart: the sign-off timer still carries slews through the gate
+  // input that it masks, the model writer does not, and the two put an
+  // address input's setup arc up to 20 ps apart.
+  revision_bit #(.VALUE(METAL_REVISION[0])) u_revision_0 (.select(revision_read_q), .value(metal_value[0]));
+  revision_bit #(.VALUE(METAL_REVISION[1])) u_revision_1 (.select(revision_read_q), .value(metal_value[1]));
+  revision_bit #(.VALUE(METAL_REVISION[2])) u_revision_2 (.select(revision_read_q), .value(metal_value[2]));
+  revision_bit #(.VALUE(METAL_REVISION[3])) u_revision_3 (.select(revision_read_q), .value(metal_value[3]));
 
   always_comb begin
     read_value = 16'b0;
@@ -395,7 +400,7 @@ module register_file
         PAIR_WEIGHT_WORD: read_value      = staged_view.pair_weight;
         LATENCY_WORD:     read_value[7:0] = 8'(LATENCY_C);
         FRAME_COUNT_WORD: read_value      = frame_count;
-        REVISION_WORD:    read_value[BASE_BITS+METAL_BITS-1:0] = {BASE_REVISION, metal_value};
+        REVISION_WORD:    read_value[BASE_BITS+METAL_BITS-1:METAL_BITS] = BASE_REVISION;
         default:          read_error      = 1'b1;
       endcase
     end
@@ -408,11 +413,13 @@ module register_file
       rresp_error_q <= 1'b0;
       rdata_arm_q   <= 1'b0;
       rdata_q       <= 16'b0;
+      revision_read_q <= 1'b0;
     end else if (read_accept) begin
       rvalid_q      <= 1'b1;
       rresp_error_q <= read_error;
       rdata_arm_q   <= read_arm;
       rdata_q       <= read_value;
+      revision_read_q <= read_word == REVISION_WORD;
     end else if (s_axi_rready) begin
       rvalid_q <= 1'b0;
     end
