@@ -90,6 +90,15 @@ check_antennas -report_file [file join $reports route.global_antennas.rpt]
 # detailed routing follows.
 trim_clock_tree
 
+# The trim moves clock arrivals after the hold repair above. Endpoints that
+# it left below the hold margin, such as a scan shift path between two gated
+# branches, are repaired again on the trimmed tree.
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_timing -hold -hold_margin [setting HOLD_SLACK_MARGIN] {*}[setting HOLD_REPAIR_OPTIONS]
+detailed_placement
+global_route -end_incremental -congestion_report_file [file join $reports route.congestion.rpt]
+
 # ------------------------------------------------------------------------------
 # Judgement at global route
 # ------------------------------------------------------------------------------
