@@ -45,7 +45,8 @@ LAYOUT_SETTINGS   := PNR_RUN PIXEL_CLOCK AXI_CLOCK SCAN_ENABLE DATA_MAX_TRANSITI
 
 SYNTH_INPUTS      := $(RTL_FILES) design.json $(SYNTH_SCRIPT) $(SDC_FILE)
 FLOORPLAN_INPUTS  := flow/floorplan.tcl flow/ties.tcl flow/scan_replace.tcl $(PDN_TCL) $(LAYOUT_SCRIPTS)
-PLACE_INPUTS      := flow/place.tcl flow/ties.tcl flow/scan_stitch.tcl flow/clocks.tcl flow/exchange.tcl flow/spares.tcl \
+PLACE_INPUTS      := flow/place.tcl flow/ties.tcl flow/scan_stitch.tcl flow/clocks.tcl flow/exchange.tcl flow/gate_tree.tcl \
+                     flow/spares.tcl \
                      $(LAYOUT_SCRIPTS)
 
 SYNTH_SETTINGS     := SYNTH_RUN SYNTH_EFFORT SDC_HELPER_DIR

@@ -33,6 +33,16 @@ export ROOT_BUFFER               := sg13g2_buf_8
 # Sizes of the root and SRAM branch buffers for the last few picoseconds
 export CLOCK_TRIM_BUFFERS        := sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
 
+# Buffers between the root gate and the gates below it: one beside the root
+# gate and one for each group of gates
+export GATE_TREE_TRUNK_BUFFER    := sg13g2_buf_8
+export GATE_TREE_GROUP_BUFFER    := sg13g2_buf_8
+# Delay cells behind the gates, longest first. The buffers give the short
+# steps for the trims, since a buf_2 driving the deep tree of a gate can add
+# 0.1 ns.
+export GATE_DELAY_CELLS          := sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2 sg13g2_buf_4 \
+                                    sg13g2_buf_8
+
 # SRAM clock pins run ahead of the registers, on branches that tap the tree
 # at a net arriving at least the reserve before them, and hold at least the
 # chain range in delay cells

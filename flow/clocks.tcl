@@ -96,6 +96,14 @@ proc mean_arrival {corner clock groups} {
     return [expr {$sum / $count}]
 }
 
+# Middle of the pins' arrivals at one corner. The capture registers of all
+# five SRAMs spread 0.2 ns behind one gate, so their middle, not their mean,
+# is what keeps the latest of them inside the window.
+proc midrange_pin_arrival {corner pins} {
+    set arrivals [lmap pin $pins { lindex [clock_arrival $pin $corner] 1 }]
+    return [expr {([tcl::mathfunc::min {*}$arrivals] + [tcl::mathfunc::max {*}$arrivals]) / 2.0}]
+}
+
 # ------------------------------------------------------------------------------
 # Reports
 # ------------------------------------------------------------------------------
@@ -153,9 +161,10 @@ proc net_driver {net} {
 }
 
 # The exchange branch is built and trimmed as a whole, so it is no part of
-# the tree that the other edits walk
+# the tree that the other edits walk. The delay cells behind a gate are.
 proc is_tree_buffer {inst} {
     if {[string match exchange_clock_* [$inst getName]]} { return 0 }
+    if {[is_gate_delay $inst]} { return 1 }
     return [expr {[[$inst getMaster] getName] in [setting CTS_BUFFERS]}]
 }
 
@@ -198,13 +207,14 @@ proc tree_sinks {net} {
     return $pins
 }
 
-# Tree buffers from the driver of a pin's net up to a clock port or a gate
+# Tree buffers from the driver of a pin's net up to a clock port or a gate,
+# without the gate's delay cells
 proc tree_path {pin} {
     set net [[ord::get_db_block] findNet [get_full_name [get_nets -of_objects $pin]]]
     set buffers {}
     foreach net [concat [list $net] [tree_ancestors $net]] {
         set source [net_driver $net]
-        if {$source ne "NULL" && [is_tree_buffer [$source getInst]]} {
+        if {$source ne "NULL" && [is_tree_buffer [$source getInst]] && ![is_gate_delay [$source getInst]]} {
             lappend buffers [$source getInst]
         }
     }
@@ -410,127 +420,17 @@ proc size_late_branches {} {
 }
 
 # ------------------------------------------------------------------------------
-# Late gates
-# ------------------------------------------------------------------------------
-
-# A gate whose registers come late as a group hangs one level too deep for
-# sizing to help. It moves to the net above its own, through a feed buffer
-# of its own, which the trim sizes so that the middle of its registers'
-# arrivals comes back to the clock's mean. A gate whose middle is still
-# late once its feed is at its fastest has the feed moved one level up.
-# Returns the feed buffers added.
-proc lift_late_gates {clock mean routed} {
-    set block [ord::get_db_block]
-    set spread [setting CLOCK_SPREAD]
-    set feeds {}
-    foreach gate [$block getInsts] {
-        if {[[$gate getMaster] getName] ne [setting CLOCK_GATE_CELL]} continue
-        set pins [tree_sinks [[$gate findITerm GCLK] getNet]]
-        if {![llength $pins]} continue
-        set gate_pin [get_pins "[$gate getName]/CLK"]
-        if {[lindex [clock_arrival $gate_pin slow] 0] ne $clock} continue
-        set latest [lindex [latest_pin $pins slow] 1]
-        set source [net_driver [[$gate findITerm CLK] getNet]]
-        set fed [expr {$source ne "NULL" && [string match clock_gate_feed_* [[$source getInst] getName]]}]
-        if {$fed} {
-            set late [expr {[midrange_pin_arrival slow $pins] > $mean + [setting CLOCK_INSERTION_TOLERANCE]}]
-        } else {
-            set late [expr {$latest > $mean + $spread}]
-        }
-        if {!$late} continue
-
-        # The cell that drives the gate, or its feed, moves to the net
-        # above that cell's input
-        if {$fed} {
-            set feed [$source getInst]
-            set source [net_driver [[$feed findITerm A] getNet]]
-        }
-        # On the routed block a feed stays where it is, since its new wire
-        # would have no parasitics to judge it by, and no feed hangs on the
-        # root buffer's net, whose load sets every register's arrival
-        set at_root 0
-        if {$source ne "NULL"} {
-            set upper [net_driver [[[$source getInst] findITerm A] getNet]]
-            set at_root [expr {$upper ne "NULL" && [string match *_root_buffer* [[$upper getInst] getName]]}]
-        }
-        if {$source eq "NULL" || ![is_tree_buffer [$source getInst]] || ($fed && $routed) || $at_root} {
-            puts [format "%s: latest register %+.3f ns from the mean, left in place" \
-                [$gate getName] [expr {$latest - $mean}]]
-            continue
-        }
-        set above [[[$source getInst] findITerm A] getNet]
-        if {![net_has_room $above]} {
-            puts [format "%s: latest register %+.3f ns from the mean, no room on %s" \
-                [$gate getName] [expr {$latest - $mean}] [$above getName]]
-            continue
-        }
-
-        # The feed stands beside the driver of the net above, so that the
-        # long wire to the gate hangs on the feed, not on the upper tree
-        set location [[$source getInst] getLocation]
-        if {$fed} {
-            set body {
-                [$feed findITerm A] disconnect
-                [$feed findITerm A] connect $above
-                $feed setLocation {*}$location
-                $feed setPlacementStatus PLACED
-            }
-        } else {
-            set index [llength [insts_named clock_gate_feed_*]]
-            set feed [odb::dbInst_create $block [[ord::get_db] findMaster [lindex [setting CTS_BUFFERS] 0]] \
-                clock_gate_feed_$index]
-            lappend feeds $feed
-            set body {
-                set feed_net [odb::dbNet_create $block gate_feed_net_$index]
-                $feed_net setSigType CLOCK
-                [$feed findITerm A] connect $above
-                [$feed findITerm X] connect $feed_net
-                [$gate findITerm CLK] disconnect
-                [$gate findITerm CLK] connect $feed_net
-                $feed setLocation {*}$location
-                $feed setPlacementStatus PLACED
-            }
-        }
-        if {$routed} { eval $body } else { on_routes $body }
-        set trimmed [trim_feed $feed $mean]
-        set mean [mean_arrival slow $clock {registers exchange}]
-        puts [format "%s: latest register %+.3f ns from the mean, fed from %s, middle now %+.3f ns" \
-            [$gate getName] [expr {$latest - $mean}] [$above getName] [expr {$trimmed - $mean}]]
-    }
-    return $feeds
-}
-
-# Sizes a gate's feed buffer, among the tree buffers and the delay cells,
-# so that the middle of its registers' arrivals comes nearest the target.
-# The capture registers of all five SRAMs spread 0.2 ns behind one gate,
-# so their middle, not their mean, is what keeps the latest of them inside
-# the window. Returns that middle.
-proc midrange_pin_arrival {corner pins} {
-    set arrivals [lmap pin $pins { lindex [clock_arrival $pin $corner] 1 }]
-    return [expr {([tcl::mathfunc::min {*}$arrivals] + [tcl::mathfunc::max {*}$arrivals]) / 2.0}]
-}
-
-proc trim_feed {feed target} {
-    set gate [[lindex [lmap iterm [[[$feed findITerm X] getNet] getITerms] {
-        expr {[$iterm isInputSignal] ? $iterm : [continue]} }] 0] getInst]
-    set pins [tree_sinks [[$gate findITerm GCLK] getNet]]
-    set measure [list midrange_pin_arrival slow $pins]
-    tune_delay_chain [list $feed] [concat [setting CTS_BUFFERS] [setting ROOT_DELAY_CELLS]] $measure \
-        $target [setting CLOCK_INSERTION_TOLERANCE]
-    return [{*}$measure]
-}
-
-# ------------------------------------------------------------------------------
 # Trim of the built tree
 # ------------------------------------------------------------------------------
 
-# Brings the standing tree back to its targets on the present routes: the
-# late branches within the spread, the root chains to the insertion delay,
-# each SRAM group to its lead, and the exchange registers within their
-# skew. Cells are swapped in place, and a chain grows only where swaps fall
-# short; moved cells are placed legally and their nets routed again. On a
-# routed database (routed 1) the cells are only swapped, on the extracted
-# wires, and the caller legalizes them and routes their nets again.
+# Brings the standing tree back to its targets on the present routes: each
+# gate's registers to the mean, the late branches within the spread, the
+# root chains to the insertion delay, each SRAM group to its lead, and the
+# exchange registers within their skew. Cells are swapped in place, and a
+# chain grows only where swaps fall short; moved cells are placed legally
+# and their nets routed again. On a routed database (routed 1) the cells
+# are only swapped, on the extracted wires, and the caller legalizes them
+# and routes their nets again.
 proc trim_clock_tree {{target ""} {routed 0}} {
     set block [ord::get_db_block]
     set cells [setting ROOT_DELAY_CELLS]
@@ -538,16 +438,17 @@ proc trim_clock_tree {{target ""} {routed 0}} {
     if {$target eq ""} { set target [setting CLOCK_INSERTION] }
 
     # The hand-placed cells are held by dont_touch against repair, which
-    # also bars swaps: it is lifted for the trim and set again after.
-    set held [lmap inst [$block getInsts] { expr {[$inst isDoNotTouch] ? $inst : [continue]} }]
-    foreach inst $held {
+    # also bars swaps: it is lifted for the trim and set again after. The
+    # cells of the gate tree come back from their own trim, which may remove
+    # some.
+    set held {}
+    foreach inst [$block getInsts] {
+        if {![$inst isDoNotTouch]} continue
         $inst setDoNotTouch 0
+        if {![is_gate_tree_cell $inst]} { lappend held $inst }
     }
     set mean [mean_arrival slow [setting PIXEL_CLOCK] {registers exchange}]
-    foreach feed [insts_named clock_gate_feed_*] {
-        trim_feed $feed $mean
-    }
-    set held [concat $held [lift_late_gates [setting PIXEL_CLOCK] $mean $routed]]
+    set held [concat $held [trim_gate_chains $mean $routed]]
     set held [concat $held [size_late_branches]]
 
     # Root chains
@@ -600,3 +501,4 @@ proc trim_clock_tree {{target ""} {routed 0}} {
 }
 
 source flow/exchange.tcl
+source flow/gate_tree.tcl

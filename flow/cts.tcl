@@ -53,6 +53,12 @@ global_route -allow_congestion
 estimate_parasitics -global_routing
 
 # ------------------------------------------------------------------------------
+# Gate tree
+# ------------------------------------------------------------------------------
+
+set gate_cells [build_gate_tree]
+
+# ------------------------------------------------------------------------------
 # Late registers
 # ------------------------------------------------------------------------------
 
@@ -224,7 +230,7 @@ foreach clock [list [setting PIXEL_CLOCK] [setting AXI_CLOCK]] {
 # ------------------------------------------------------------------------------
 
 # Cells placed or sized by hand stay as they are through repair
-set hand_cells [lsort -unique [concat $root_cells $sram_cells $exchange_cells $sized_buffers]]
+set hand_cells [lsort -unique [concat $root_cells $sram_cells $exchange_cells $gate_cells $sized_buffers]]
 set_dont_touch [lmap inst $hand_cells { get_cells [$inst getName] }]
 
 # A full global route takes other ways than the edits' own, so the tree is
