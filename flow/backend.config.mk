@@ -117,7 +117,7 @@ export ECO_REPAIR_MARGIN         := 5
 # Setup slack that the ECO repair leaves on the extracted wires, in ns
 export ECO_SETUP_MARGIN          := 0.30
 # Hold slack at the fast corner that the ECO repair leaves on the extracted
-# wires, in ns. Sign-off's extraction reads the SRAM input pins up to 11 ps
-# earlier than the flow's, so the margin stands 0.015 ns above the 0.1 ns
-# required.
-export ECO_HOLD_MARGIN           := 0.115
+# wires, in ns. Sign-off's extraction reads some paths up to 20 ps below the
+# flow's, the SRAM input pins among them, so the margin stands 0.025 ns
+# above the 0.1 ns required.
+export ECO_HOLD_MARGIN           := 0.125
