@@ -1247,14 +1247,32 @@ the lead is 0.18 ns on sign-off's parasitics; the SRAM inputs hold by
 0.13 ns at the fast corner after hold repair, and the read path keeps
 1.06 ns of slack at the slow corner.
 
-Two clock gates serve registers along the whole SRAM column (the capture
-and window registers of the line buffer), and their branches arrive up to
-0.17 ns after the other registers. Each such gate is fed from a net one or
-two levels above its own through a buffer of its own, beside that net's
-driver, which is sized so that the middle of its registers' arrivals
-meets the clock's mean. The tree is trimmed once more on the extracted
-wires of the routed block, by swapping root, branch, feed and delay cells
-in place.
+The root gate stays open in blanking (section 11.1), so every cell between
+it and the 31 gates below it switches in every cycle. That part of the tree
+is built by script from the gates' placement, in place of the tree
+builder's buffers, whose number and sizes followed the placement. The root
+gate drives one trunk buffer beside it, and the trunk drives a group buffer
+for each group of at most eight gates, the fanout limit. The gates are
+halved across the longer side of their bounding box until no group holds
+more than eight, which gives four groups, and each group buffer stands
+beside the gate of its group nearest the root gate. All five buffers are
+sg13g2_buf_8, so the power of this part depends on the placement only
+through the wire to the gates. The builder's trees below the gates are
+kept.
+
+Behind the group buffers the gates take their clock within about 0.1 ns of
+each other, but the trees below them differ in depth by more than 0.5 ns.
+A gate whose registers come late behind its group buffer hangs on the trunk
+itself, as the fill, capture and CORDIC gates do in run 020. A gate whose
+registers come early gets delay cells right behind its output, which
+switch only while that gate is open, sized so that the middle of its
+registers' arrivals meets the clock's mean. The capture registers of the
+line buffer spread along the whole SRAM column behind one gate, so their
+middle, not their mean, keeps the latest of them inside the window. The
+tree is trimmed once more on the extracted wires of the routed block, by
+swapping root, branch and delay cells in place. In run 020 the part
+between the root gate and the gates drew 0.33 mW in blanking at 150 MHz,
+against 0.91 mW with the builder's 38 buffers on the same placement.
 
 The exchange flops hang on a branch of their own, built as two mirrored
 halves so that they match by construction. A tap on the ``clk`` port's
