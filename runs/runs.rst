@@ -46,8 +46,12 @@ run    commit     stage       WNS (ns)  TNS (ns)  hold WNS  overflow    DRC    a
 016    3dcb352    sign-off    +0.580    0         +0.116    none        0      1,133,840    release 1.3, clean checkout
 017    1948097    sign-off    +0.580    0         +0.116    none        0      1,133,840    release 1.3.1, metal ECO
 018    20d1b7e    sign-off    +0.580    0         +0.116    none        0      1,133,840    release 1.3.1, clean checkout
+019    5a1de89    sign-off    +0.449    0         +0.113    none        n/a    1,132,167    150 MHz trial; 9 arcs apart
 020a   8500471    sign-off    +0.535    0         +0.109    none        0      1,142,433    150 MHz; blanking 3.95 mW
 020b   39476eb    sign-off    +0.517    0         +0.125    none        0      1,136,854    gate tree; blanking 3.34 mW
 020c   8500471    finish      +0.085    0         +0.116    none        0      1,137,491    density 0.62; 3.95 mW
 020d   39476eb    finish      +0.066    0         +0.126    none        0      1,136,878    gate tree, 0.62; 3.39 mW
+021    8c3f1a3    sign-off    +0.486    0         +0.112    none        n/a    1,140,015    CORDIC in 13 stages
+022    8bdae9b    sign-off    +0.522    0         +0.114    none        0      1,138,928    tie in read decode; 13 arcs
+023    054c026    sign-off    +0.542    0         +0.114    none        0      1,135,729    METAL after rdata; arcs pass
 =====  =========  ==========  ========  ========  ========  ==========  =====  ===========  ==========================
