@@ -268,10 +268,12 @@ F2    A +0.2 ns screen at placement passes paths      medium       Paths are scr
                                                                    sign-off.
 F3    Blanking at 150 MHz has about 0.2 mW of room    medium       The drop was the tree builder's sizing of   ``make power-modes`` and
       under 4.0 mW, and no record explained the 0.31               the open tree below the root gate, which    ``make power-split`` at
-      mW that release 1.3 dropped against release                  follows the placement. Run 019 left 0.10    6.666 ns on runs 019 and 023
-      1.2.                                                         mW of room; the tree below the root gate
-                                                                   is now built for power (record of release
-                                                                   1.4).
+      mW that release 1.3 dropped against release                  follows the placement; run 019 left 0.10    6.666 ns on runs 019, 020a
+      1.2.                                                         mW of room. That part is now built by       to 020d and 024
+                                                                   script, a trunk and four group buffers
+                                                                   with delay cells behind early gates, 0.33
+                                                                   against 0.91 mW on one placement
+                                                                   (specification section 13).
 F4    The Liberty check fails on AXI address setup    medium       Run 019 listed 24 such arcs on 16 inputs.   Liberty check on runs 019 (9
       arcs within about 60 ps of zero, where the                   The layout stages now build every AXI       arcs missed), 020, 021 and
       model writer's error of 0.5 to 1.7 ps exceeds                input path within 2.9 ns of the clock's     023 (all pass)
