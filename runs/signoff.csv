@@ -1,17 +1,17 @@
 name,figure,value
 ventoux_mac,bench_strip_cycles,85031
-ventoux_mac,cell_area_um2,652507
+ventoux_mac,cell_area_um2,655407
 ventoux_mac,core_area_um2,1.98533e+06
 ventoux_mac,die_area_um2,2.04698e+06
 ventoux_mac,excepted_endpoints,0
 ventoux_mac,exceptions,4
-ventoux_mac,hold_slack_ns,0.116295
-ventoux_mac,period_ns,7.299
-ventoux_mac,power_mw,61.4193
-ventoux_mac,setup_slack_ns,0.580363
-ventoux_mac,synth_cells,26030
-ventoux_mac,timed_endpoints,24474
-ventoux_mac,wire_length_um,1.70722e+06
+ventoux_mac,hold_slack_ns,0.119535
+ventoux_mac,period_ns,6.666
+ventoux_mac,power_mw,66.2167
+ventoux_mac,setup_slack_ns,0.383334
+ventoux_mac,synth_cells,26042
+ventoux_mac,timed_endpoints,24778
+ventoux_mac,wire_length_um,1.68239e+06
 ventoux_mac-eco,bench_strip_cycles,85031
 ventoux_mac-eco,cell_area_um2,652507
 ventoux_mac-eco,core_area_um2,1.98533e+06
