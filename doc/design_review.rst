@@ -45,7 +45,12 @@ fill, CORDIC and result pad cycle by cycle (the first and last column of a
 row, rows at L = 176, a row after an idle stretch), every input of the
 CORDIC against release 1.3.1's, the clock gates and resets of the new
 stages, their scan flops, and REVISION and STAGED_LOCKED around each
-reset, and found no fault in the function.
+reset, and found no fault in the function. Rows Y1 to Y3 come from the review of the tree
+between the root gate and its gates (specification section 13), which
+worked the insertion window and skew of every gate at the three corners,
+hold between every pair of gated branches at the fast corner, the
+construction's failure modes on other placements, and the cells that
+switch in blanking, and found no fault in the built layout.
 
 ====  ==============================================  ===========  ==========================================  ============================
 ID    Failing case                                    Severity     Fix                                         Covered by
@@ -307,4 +312,25 @@ X3    No run read REVISION in the first accepted      low          The idle_rese
       ``aresetn`` passed all twelve runs.                          during the pixel reset and in the first
                                                                    accepted edge after each reset, beside a
                                                                    staged write, and STATUS after each.
+Y1    A gate that reads late while it already         medium       No change in release 1.4, whose registers   ``make check-clock`` on the
+      carries a delay cell has no remedy in the tree               end within the window with 93 and 148 ps    flow's and sign-off's
+      stage: the trim lifts only gates with no delay               to spare. A build that leaves the window    parasitics, run 024
+      cell, never takes a cell out, and the shortest               fails ``make check-clock``, and the routed
+      cell is buf_8. In run 024's tree stage the                   stages stop on timing; the tree stage
+      capture gate stayed 0.113 ns late and the                    itself goes on with a log line. Listed as
+      capture registers reached 2.723 ns before                    a weakness in the README.
+      later stages brought them back to 2.551 ns.
+Y2    At most four late gates can hang on the trunk,  low          No change in release 1.4, where two gates   ``make check-clock``, run
+      which holds its driver and four group buffers;               hang on the trunk. The same checks as for   024
+      a fifth is refused, the loop stops at the                    Y1 stop a build that this leaves outside
+      first refusal, and a lift is never checked for               the window.
+      gain, so a far gate can move onto a longer
+      wire.
+Y3    Section 13 said that the power of the tree      low          Section 13 names those delay cells as the   ``make power-split`` on run
+      below the root gate depends on the placement                 part that follows the placement, and the    024
+      only through the wire to the gates, while the                release record gives their count and power
+      number of delay cells behind the column and                  (six cells, 0.026 mW in run 024).
+      gap gates, the two open in blanking, also
+      follows the placement: four in run 020b, six
+      in run 024.
 ====  ==============================================  ===========  ==========================================  ============================

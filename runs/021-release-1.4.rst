@@ -181,13 +181,108 @@ figures of release 1.3.1 in ``runs/signoff.csv``.
 Run 024: release build
 ======================
 
-RELEASE_BUILD_TEXT
+Run 024 is the release build, made from an empty build folder with ``make
+finish views`` at commit 1a6b167 (the merge of the tree below the root
+gate), followed by ``signoff run signoff/ventoux_mac.toml --record``, the
+own checks of ``make signoff``, ``make power-modes``, ``make power-split``,
+``make report-data-slew`` and ``make base-fingerprint``. Its figures went
+into ``runs/signoff.csv`` and ``eco/base.fingerprint`` at commit 5e98d9a,
+which changed nothing else that the build reads, and ``signoff run
+signoff/ventoux_mac.toml --release`` on that commit gave
+RELEASE_VERDICT. The sign-off summary of the record run::
+
+    figures: ... power_mw=66.217 period_ns=6.666 setup_slack_ns=0.38333 hold_slack_ns=0.11954 ...
+    SIGNOFF PASS ventoux_mac: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+The worst path of each unit on sign-off's parasitics is given in this
+table, placed and signed off.
+
+==========================  ==============  ==============
+Unit                        placed          sign-off
+==========================  ==============  ==============
+front end                   +0.749 (0)      +0.832 (0)
+line buffer and SRAM read   +0.457 (160)    +0.383 (149)
+fill                        +0.464 (2)      +0.613 (0)
+CORDIC                      +0.516 (3)      +0.753 (0)
+result output               +2.133 (0)      +2.109 (0)
+register file               +3.458 (0)      +3.290 (0)
+aclk to clk transfers       +3.104 (0)      +2.873 (0)
+clock-gate enables          +1.980 (0)      +0.922 (0)
+ports and top level         +0.776 (0)      +0.735 (0)
+==========================  ==============  ==============
+
+The SRAM read lost 0.17 ns against run 023 (+0.550 ns) with the new tree
+below the root gate: the SRAM pins lead the flops' mean by 0.195 ns, and
+the capture registers, latest of all at 2.551 ns, are not late enough to
+give back what the shorter path from the SRAM branch's tap took. It stays
+0.18 ns above the goal.
+
+The release's figures against run 019 and release 1.3.1 are given in this
+table.
+
+=======================================  ====================  ====================  ====================
+Figure                                   1.3.1 (run 017)       run 019               1.4 (run 024)
+=======================================  ====================  ====================  ====================
+clock (ns)                               7.299                 6.666                 6.666
+setup slack, slow (ns)                   +0.580                +0.449                +0.383
+hold slack, fast (ns)                    +0.116                +0.113                +0.120
+clk arrivals, slow (ns)                  2.284 to 2.613        not measured          2.293 to 2.552
+aclk arrivals, slow (ns)                 2.447 to 2.484        not measured          2.462 to 2.488
+skew clk / aclk (ns)                     0.329 / 0.037         not measured          0.259 / 0.026
+exchange registers' spread (ps)          12                    not measured          13
+SRAM lead (ns)                           about 0.2             not measured          0.195
+two instances, hold netlists / models    +0.485 / +0.566       not measured          +0.446 / +0.521
+workload power (mW)                      61.42                 65.86                 66.22
+blanking / disabled / with pixels (mW)   3.46 / 2.53 / 2.81    3.90 / 2.70 / 3.00    3.24 / 2.69 / 2.98
+tree below the root gate, blanking (mW)  not split             0.999                 0.304
+Liberty arcs within 3%                   2,154 of 2,154        2,145 of 2,154        2,154 of 2,154
+data transition, worst (ns)              0.566                 not measured          0.535
+static IR drop                           0.081%                not measured          0.086%
+synthesized / placed cells               25,756 / 34,571       not measured          26,042 / 34,597
+coverage, lines / branches               99.68% / 97.27%       not measured          99.69% / 97.30%
+mutants, all / control                   26 of 30 / 17/20      not measured          27 of 30 / 17/20
+=======================================  ====================  ====================  ====================
+
+Every own check of ``make signoff`` passed on the build: the floorplan
+rules (utilization 53.80% at the floorplan, 55 spare groups, farthest point
+133.3 um), the clock check on the flow's and on sign-off's parasitics, the
+exchange check, the two-instance check from netlists and from models, the
+Liberty check, the constant-register check, the hand-off SDC check and its
+self-test, the four-state reset check on the RTL, the synthesized and the
+routed netlists and its self-test, the scan shift through the eight chains
+(782 or 781 flops on ``clk``, 573 on ``aclk``), the equivalence proof of the
+routed netlist, the base check and its self-test on the new fingerprint,
+and the antenna and abutted self-tests. The power modes passed their
+targets, and the tree below the root gate drew 0.304 mW in blanking, its
+five buffers and 31 gates, with six delay cells behind the column and gap
+gates (0.026 mW) that follow the placement. The pin-order file is
+byte-identical to release 1.3.1's and the LEF's outline and 408 pin shapes
+are the same; its antenna figures and obstructions follow the new routing.
+
+.. figure:: ../doc/images/routed.png
+   :width: 60%
+
+   The routed block of run 024, release 1.4.
 
 
 Run 025: timing at 137 MHz
 ==========================
 
-RUN_025_TEXT
+Run 025 times run 024's layout with ``signoff run
+signoff/ventoux_mac_137mhz.toml --only timing --out`` a folder of its own,
+whose functional mode reads the block's SDC and then
+``constraints/ventoux_mac.func_137mhz.sdc``, which defines ``clk`` and
+``aclk`` again at 7.299 and 14.598 ns. Setup slack reads +1.016 ns at the
+slow corner and hold +0.120 ns at the fast corner, and every slack,
+clock, constraint and electrical check passed. Its ``sdc`` check failed on
+two items alone::
+
+    fail target/clk: 7.299 ns (at most 6.666), the shortest period of any mode, against the design's target_ns
+    fail target/aclk: 14.598 ns (at most 13.332), the shortest period of any mode, against the design's target_ns
+
+The check holds the SDC's periods to the targets of design.json, which
+names the 150 MHz grade; the run times the slower clocks on purpose. Power
+and the idle modes were not measured at 137 MHz.
 
 
 Run 026
