@@ -295,11 +295,11 @@ X1    Four CORDIC registers hold one value for every  low          Stage 2 drops
       tie cell, as scan flops that serve no
       function, and the 4,280 of section 11.1 counts
       them.
-X2    Section 11.1 gives 6,047 registers and 81 on    low          The counts read 6,048 registers, 82 on the  ``make check-floorplan``
-      the free ``aclk`` for release 1.4, without                   free ``aclk``, 265 on the free clocks, and  (scan coverage 6,048 flops),
-      STAGED_LOCKED, which is now a register of the                chains of 782 or 783 flops and 572 (4       ``make scan-shift`` (chain 7
-      RTL. Synthesis gives 6,044 flops, so 6,048                   fewer on the clk chains after X1).          of 572)
-      with the four clocked spares and 82 on the
+X2    Section 11.1 gives 6,047 registers and 81 on    low          The counts follow the release build (run    ``make check-floorplan``
+      the free ``aclk`` for release 1.4, without                   024): 6,041 registers and the four clocked  (6,045 scan flops), ``make
+      STAGED_LOCKED, which is now a register of the                spares, 183 on the free clk and 83 on the   scan-shift`` (chain 7 of
+      RTL. Synthesis gives 6,044 flops, so 6,048                   free aclk, chains of 781 or 782 flops and   573), run 024
+      with the four clocked spares and 82 on the                   573, after X1 and the METAL read register.
       free ``aclk``, and the chains hold 782 or 783
       and 572. Section 11 still quotes only release
       1.3's chains, and the integration notes

@@ -64,12 +64,20 @@ every other field does (section 4).
 ========
 
 ``clk`` (150 MHz) and ``aclk`` (75 MHz) must come from one source, with
-``aclk`` divided from ``clk`` and edge-aligned with it, so that ``aclk``
+``aclk`` always half of ``clk`` and edge-aligned with it, so that ``aclk``
 rises with every even ``clk`` edge. The block times the two as synchronous
 clocks, with single-cycle paths and no synchronizer between its pixel
 domain and its AXI domain. The chip must therefore keep their edges
 aligned at the pins of every instance. In scan shift both clocks run at
 25 MHz from the tester, edge-aligned.
+
+Release 1.4 is signed off at 6.666 ns on ``clk`` and 13.332 ns on ``aclk``
+(run 024). Run 025 timed the same layout at 7.299 and 14.598 ns, the
+specification's own 137 MHz limits, with a worst setup slack of +1.016 ns
+and a worst hold slack of +0.120 ns, so chips of either speed grade can
+use the block. The only item that run 025 fails is the one that holds
+the periods to the block's own 6.666 ns target. The figures of release 1.4
+in these notes are measured at 150 MHz.
 
 The clock tree of every instance has an insertion delay of 2.2 to 2.7 ns
 at the slow corner, for every sink of both clocks, with at least 50 ps to
@@ -81,40 +89,41 @@ sees the block's insertion delay behind its clock pins.
 
 The insertion delay of each clock at each corner, from the clock pin to
 every register and SRAM clock pin, is given in this table in ns. It was
-measured in run 015, the build of release 1.3, on the sign-off's
+measured in run 024, the build of release 1.4, on the sign-off's
 parasitics, without derates and with no driving cell on the clock pins.
-The ten SRAM clock pins are the earliest clk sinks, 0.19 ns ahead of the
-flops' mean at the slow corner. The clk tree is split at its root into a
-free branch and a branch behind the root gate (specification section
-11.1); both are balanced on one mean, and gated registers are balanced
-with the free ones, so the figures hold for every register whether its
-gates are open or not.
+At the slow corner the clk sinks stay 0.093 ns above the window's lower
+end and 0.148 ns below its upper end. The ten SRAM clock pins are the
+earliest clk sinks, 0.195 ns ahead of the flops' mean at the slow corner.
+The clk tree is split at its root into a free branch and a branch behind
+the root gate (specification section 11.1). Both are balanced on one mean,
+and gated registers are balanced with the free ones, so the figures hold
+for every register whether its gates are open or not.
 
 =====  =======  =====  =====  =====  =====
 Clock  Corner   Min    Mean   Max    Skew
 =====  =======  =====  =====  =====  =====
-clk    slow     2.284  2.483  2.613  0.329
-clk    typical  1.445  1.582  1.664  0.219
-clk    fast     0.976  1.066  1.118  0.143
-aclk   slow     2.446  2.469  2.483  0.037
-aclk   typical  1.534  1.553  1.566  0.031
-aclk   fast     1.024  1.039  1.050  0.026
+clk    slow     2.293  2.492  2.552  0.259
+clk    typical  1.429  1.562  1.627  0.198
+clk    fast     0.962  1.038  1.105  0.142
+aclk   slow     2.462  2.477  2.488  0.026
+aclk   typical  1.541  1.557  1.565  0.024
+aclk   fast     1.028  1.040  1.048  0.020
 =====  =======  =====  =====  =====  =====
 
 The two branches of clk and the exchange registers are given in this
 table, in ns, from the same run.
 
 =======  ======================  ======================  ====================
-Corner   Free branch, 183 flops  Gated branch, 5,215     Exchange flops, 132
+Corner   Free branch, 183 flops  Gated branch, 5,289     Exchange flops, 132
 =======  ======================  ======================  ====================
-slow     2.471 to 2.527          2.426 to 2.613          2.471 to 2.483
-typical  1.558 to 1.593          1.548 to 1.664          1.558 to 1.565
-fast     1.051 to 1.083          1.044 to 1.118          1.051 to 1.057
+slow     2.464 to 2.496          2.399 to 2.552          2.464 to 2.477
+typical  1.544 to 1.558          1.496 to 1.627          1.550 to 1.558
+fast     1.042 to 1.051          0.986 to 1.105          1.046 to 1.051
 =======  ======================  ======================  ====================
 
-The clock pins' input capacitance is 2.8 to 2.9 fF on ``clk`` and 3.4 to
-3.7 fF on ``aclk`` in the Liberty models of run 015, depending on the
-corner (release 1.2: 3.1 to 3.3 fF and 3.3 to 3.5 fF).
+The clock pins' input capacitance is 4.2 to 4.3 fF on ``clk`` and 3.2 to
+3.5 fF on ``aclk`` in the Liberty models of run 024, depending on the
+corner and the edge (release 1.3: 2.8 to 2.9 fF and 3.4 to 3.7 fF).
 
 Skew between the ``clk`` pins of two neighbors adds to the exchange paths
 in one direction and takes from them in the other. The two-instance run of
@@ -257,10 +266,11 @@ The clocks are propagated, for three reasons. Read flat, with the block's
 netlist and parasitics, the block's own tree then gives every register its
 real arrival, whereas an ideal clock with one ``set_clock_latency`` would
 give all of them the mean and move each port slack by its register's
-distance from the mean (up to 0.11 ns at the registers, and 0.21 ns at the
-SRAM clock pins, which run ahead). Used as the block's budget with the
-Liberty models, the insertion delay is already inside the models' arcs,
-which count from the clock pin, so a clock latency would be counted twice.
+distance from the mean (in run 024 up to 0.10 ns at the registers, and
+0.21 ns at the SRAM clock pins, which run ahead). Used as the block's
+budget with the Liberty models, the insertion delay is already inside the
+models' arcs, which count from the clock pin, so a clock latency would be
+counted twice.
 The block's sign-off also times with propagated clocks, and the files are
 checked against it (section 5.4).
 
@@ -292,14 +302,14 @@ A driver on ``clk`` delays the whole tree, by about 28 ps with
 sg13g2_buf_4, and the block's registers with it, so the port slacks do not
 change.
 
-The reference registers and their arrivals, in ns, are listed in this
-table. The same figures stand in the header of each file.
+The reference registers of run 024 and their arrivals, in ns, are listed
+in this table. The same figures stand in the header of each file.
 
 =====  =========================================================  ==========  =========  ==========  =========
 Clock  Reference register clock pin                               Slow early  Slow late  Fast early  Fast late
 =====  =========================================================  ==========  =========  ==========  =========
-clk    ``u_consistency_check.error_b[6]$_DFF_P_/CLK``             2.3784      2.6287     1.0520      1.1627
-aclk   ``u_register_file.active_q[242]$_DFFE_PP_/CLK``            2.3603      2.6088     1.0134      1.1201
+clk    ``u_classifier.class_difference[31]$_DFF_P_/CLK``          2.3565      2.6046     0.9821      1.0855
+aclk   ``u_register_file.staged_q[23]$_SDFFE_PP0P_/CLK``          2.3460      2.5929     0.9861      1.0899
 =====  =========================================================  ==========  =========  ==========  =========
 
 The functional-mode file then holds the delays of this table, in ns.
@@ -307,25 +317,25 @@ The functional-mode file then holds the delays of this table, in ns.
 ===================================  =====  =======  =======  ========  ========
 Ports                                Clock  In -max  In -min  Out -max  Out -min
 ===================================  =====  =======  =======  ========  ========
-``pix_*``, ``rst_n``                 clk    6.2787   1.0520
-``res_*``                            clk                      0.2713    -1.0520
-``xw_in``, ``xe_in``                 clk    5.1787   1.0520
-``xw_out``, ``xe_out``               clk                      -0.0787   -1.0520
-``s_axi_*``, ``aresetn``             aclk   9.9088   1.0134   4.6912    -1.0134
-``scan_in[6:0]``, ``scan_out[6:0]``  clk    5.5287   1.0520   0.2713    -1.0520
-``scan_in[7]``, ``scan_out[7]``      aclk   5.5088   1.0134   0.2912    -1.0134
+``pix_*``, ``rst_n``                 clk    6.2546   0.9821
+``res_*``                            clk                      0.2954    -0.9821
+``xw_in``, ``xe_in``                 clk    5.1546   0.9821
+``xw_out``, ``xe_out``               clk                      -0.0546   -0.9821
+``s_axi_*``, ``aresetn``             aclk   9.8929   0.9861   4.7071    -0.9861
+``scan_in[6:0]``, ``scan_out[6:0]``  clk    5.5046   0.9821   0.2954    -0.9821
+``scan_in[7]``, ``scan_out[7]``      aclk   5.4929   0.9861   0.3071    -0.9861
 ===================================  =====  =======  =======  ========  ========
 
 The shift-mode file holds the same delays but for the chain ports, which
-are 18.6287 ns in and 13.3713 ns out on ``clk`` and 18.6088 ns in and
-13.3912 ns out on ``aclk``, with the same ``-min`` values.
+are 18.6046 ns in and 13.3954 ns out on ``clk`` and 18.5929 ns in and
+13.4071 ns out on ``aclk``, with the same ``-min`` values.
 
 A negative output delay is expected. The outside register that captures
-an exchange output is clocked at the mean arrival, 2.6287 ns after the edge
+an exchange output is clocked at the mean arrival, 2.6046 ns after the edge
 at the clock port, so more than the 2.55 ns budget is already spent in
-the tree, and the file gives 2.55 - 2.6287 = -0.0787 ns. Likewise the
-``-min`` of -1.0520 ns says that an output must not change until
-1.0520 ns after the edge at the clock port, when the outside register is
+the tree, and the file gives 2.55 - 2.6046 = -0.0546 ns. Likewise the
+``-min`` of -0.9821 ns says that an output must not change until
+0.9821 ns after the edge at the clock port, when the outside register is
 clocked at the fast corner.
 
 
@@ -336,12 +346,12 @@ A file carries one number for each delay, while the tree's arrival depends
 on the corner. The numbers are exact for setup at the slow corner and hold
 at the fast corner. For setup at the fast corner and hold at the slow
 corner, the reference arrival moves by the difference of the columns of
-the table in 5.2, which for ``clk`` is 1.466 ns late and 1.326 ns early.
+the table in 5.2, which for ``clk`` is 1.519 ns late and 1.374 ns early.
 The inputs are then pessimistic by that much and the outputs optimistic by
 that much, as the check of 5.4 shows. To time either case exactly, the
 chip must rewrite the delays with that corner's arrival by the formulas of
-5.2, for example an input ``-min`` of 2.3784 ns and an output ``-min`` of
--2.3784 ns on ``clk`` for hold at the slow corner.
+5.2, for example an input ``-min`` of 2.3565 ns and an output ``-min`` of
+-2.3565 ns on ``clk`` for hold at the slow corner.
 
 The derates in the files are the block's sign-off derates. Read flat, they
 apply as in the block's sign-off. With the Liberty models, which are
@@ -414,28 +424,30 @@ the functional file, one with the setup delay of ``pix_data[5]`` raised by
 0.1 ns and one with ``res_sol`` misspelled in its setup delay. The check
 must fail on both, on that port.
 
-In run 015, the build of release 1.3, every port of both modes agreed
-with the block's constraints to 2.0 ps at setup and 0.4 ps at hold, and
-the two broken copies failed as intended. The file written on the
+In run 024, the build of release 1.4, every port of both modes agreed
+with the block's constraints to 0.1 ps at setup and at hold, and the two
+broken copies failed as intended. The file written on the
 sign-off's layout agreed with the sign-off's report as this table shows,
 in ps (hand-off less sign-off, functional mode). The shift mode gave the
 same figures within 0.1 ps, but 0.0 ps for the setup of the AXI outputs
-and the resets.
+and the resets. In the shift mode the check compared no setup figure of
+the AXI inputs with the sign-off, because the sign-off's report lists no
+worst path that starts at them.
 
 ==============  ===========  ==========
 Group           Setup, slow  Hold, fast
 ==============  ===========  ==========
-``pix_*``       +1.7         +0.6
-resets          +1.7         +0.2
-``res_*``       +0.4         +0.0
-``xw_in``       +1.7         +0.6
-``xe_in``       +1.7         +0.6
-``xw_out``      +0.4         -0.0
-``xe_out``      +0.4         +0.0
-AXI inputs      +1.9         +0.2
-AXI outputs     +0.3         +0.3
-``scan_in``     +1.7         +0.6
-``scan_out``    +0.4         +0.0
+``pix_*``       +2.5         +0.8
+resets          +2.5         +0.9
+``res_*``       +0.0         -0.0
+``xw_in``       +2.5         +0.8
+``xe_in``       +2.5         +0.7
+``xw_out``      -0.0         +0.0
+``xe_out``      +0.0         -0.0
+AXI inputs      +2.4         +0.9
+AXI outputs     -0.2         -0.3
+``scan_in``     +2.5         +0.9
+``scan_out``    -0.0         -0.0
 ==============  ===========  ==========
 
 
@@ -593,31 +605,31 @@ of the views and passes only when the check fails on exactly that link.
 ==================
 
 This table lists the figures of the finished block that the chip depends
-on, with their targets. Every figure comes from run 015, the build of
-release 1.3 (tag ``v1.3``), from the sign-off command or from the
-project's own check named in the last column.
+on, with their targets. Every figure comes from run 024, the build of
+release 1.4 at 150 MHz, from the sign-off command or from the project's
+own check named in the last column.
 
 ==========================================  =======================  ================================  ==================
 Figure                                      Target                   Measured                          Source
 ==========================================  =======================  ================================  ==================
 pixel latency D                             3L + 40 cycles or less   2L + 216 cycles, on every result  testbench
-480-row strip at L = 176                    under 95,899 cycles      85,031 cycles (0.621 ms)          sign-off
-clk insertion delay, slow corner            2.2 to 2.7 ns, every     2.284 to 2.613 ns                 clock check
+480-row strip at L = 176                    under 95,899 cycles      85,031 cycles (0.567 ms)          sign-off
+clk insertion delay, slow corner            2.2 to 2.7 ns, every     2.293 to 2.552 ns                 clock check
                                             sink 50 ps inside
-aclk insertion delay, slow corner           as clk                   2.446 to 2.483 ns                 clock check
-clock skew, clk and aclk, slow corner       0.6 ns or less           0.329 ns and 0.037 ns             clock check
-exchange flops' spread, slow and fast       about 30 ps              12 ps and 5 ps                    clock check
-exchange links, setup at slow               0 ns or more             4.695 ns (netlists),              two-instance check
-                                                                     4.811 ns (models)
-exchange links, hold at fast                0 ns or more             0.485 ns (netlists),              two-instance check
-                                                                     0.566 ns (models)
-exchange links, hold at slow                0 ns or more             1.264 ns (netlists),              two-instance check
-                                                                     1.474 ns (models)
-Liberty port timing against the routed      within 3%                717, 718 and 717 of 718 at        Liberty check
-block                                                                slow, typical and fast
-static IR drop per rail, block share        1.5% or less             0.081%, worse rail                sign-off
-                                                                     (0.98 mV)
-power, workload, typical corner                                      61.4 mW                           sign-off
+aclk insertion delay, slow corner           as clk                   2.462 to 2.488 ns                 clock check
+clock skew, clk and aclk, slow corner       0.6 ns or less           0.259 ns and 0.026 ns             clock check
+exchange flops' spread, slow and fast       about 30 ps              13 ps and 6 ps                    clock check
+exchange links, setup at slow               0 ns or more             4.139 ns (netlists),              two-instance check
+                                                                     4.236 ns (models)
+exchange links, hold at fast                0 ns or more             0.446 ns (netlists),              two-instance check
+                                                                     0.521 ns (models)
+exchange links, hold at slow                0 ns or more             1.153 ns (netlists),              two-instance check
+                                                                     1.338 ns (models)
+Liberty port timing against the routed      within 3%                718 of 718 at slow, typical       Liberty check
+block                                                                and fast
+static IR drop per rail, block share        1.5% or less             0.086%, worse rail                sign-off
+                                                                     (1.03 mV)
+power, workload, typical corner                                      66.2 mW                           sign-off
 ==========================================  =======================  ================================  ==================
 
 The exchange-link figures are the worst of both links in both directions,
@@ -625,17 +637,13 @@ from the routed netlists with their parasitics and from the Liberty
 models (section 8). The clock pins' capacitances and the supply pins are
 given in sections 2 and 6.
 
-Of the 2,154 arcs of the Liberty models, 2,152 lie within 3% of the
-routed block's own timing. Two setup arcs of address inputs lie within
-60 ps of zero and read later in the models than in the block, by 0.8 ps
-(``s_axi_awaddr[11]``, slow) and 1.7 ps (``s_axi_araddr[5]``, fast). The
-model writer times each input with every other input at the 0.60 ns
-transition limit, and in the address decoders another bit's slow edge
-reaches the same gate. The models are therefore pessimistic by at most
-2.1 ps on the address inputs' setup. They are written with each input of a
-gate timed alone, as the chip's timer times it, and with the port buffers
-within 40 um of their pins, since a model carries a port's own net as a
-lumped pin capacitance.
+Every one of the 2,154 arcs of the Liberty models lies within 3% of the
+routed block's own timing. The largest error is 0.38 times the allowed
+one, on the setup of ``s_axi_araddr[3]`` at the typical corner, and no
+arc passes only on the 0.3 ps floor near zero. The models are written with
+each input of a gate timed alone, as the chip's timer times it, and with
+the port buffers within 40 um of their pins, since a model carries a
+port's own net as a lumped pin capacitance.
 
 
 9.1 Power by operating mode
@@ -647,14 +655,15 @@ clock gates (specification section 11.1) pass the clock only while their
 registers can change: pixels, results or halo words in flight, a register
 write, a frame mark, or a reset. The root gate of clk closes while the
 block is disabled, and with it every clk gate below it; the tap input
-register clocks only for a line that may be accepted. Of the 5,969
-registers, 264 run on the free clocks, among them the 132 exchange pin
-registers. These registers and the free branches of the clock trees set a
-floor of about 2.6 mW when the block is disabled, which only stopping clk
+register clocks only for a line that may be accepted. Of the 6,041
+registers and the four clocked spares, 266 run on the free clocks (183 on
+clk and 83 on aclk), among them the 132 exchange pin registers and the
+spares. These registers and the free branches of the clock trees set a
+floor of about 2.7 mW when the block is disabled, which only stopping clk
 and aclk at chip level removes.
 
 The modes measured are listed in this table. In each of them clk runs at
-137 MHz and aclk at 68.5 MHz, and ``scan_en`` and ``test_mode`` are 0.
+150 MHz and aclk at 75 MHz, and ``scan_en`` and ``test_mode`` are 0.
 
 =================  ===========  ===========================================
 Mode               clk / aclk   What runs
@@ -677,40 +686,43 @@ table, with the idle targets. "Gates open" is the share of the edges at
 its clock input that a clock gate passes, averaged over the 34 gates; a
 gate behind the closed root sees no edge and counts as closed. The clock
 tree share counts the clock buffers and the clock gates, and the SRAM
-share counts the five SRAMs.
+share counts the five SRAMs. The last column gives release 1.3 at 137 MHz
+(run 015) for comparison.
 
 =================  ==========  =====  ========  =========  =======  ==========  =====  ======  ===========
-Mode               Gates open  Total  Internal  Switching  Leakage  Clock tree  SRAMs  Target  Release 1.2
+Mode               Gates open  Total  Internal  Switching  Leakage  Clock tree  SRAMs  Target  Release 1.3
                    (%)         (mW)   (mW)      (mW)       (uW)     (%)         (%)    (mW)    (mW)
 =================  ==========  =====  ========  =========  =======  ==========  =====  ======  ===========
-workload           64.8        63.04  52.20     10.84      8.9      19.0        27.3           61.95
-blanking           8.4         3.46   2.66      0.79       8.9      57.6        0.0    4.0     3.77
-disabled           0.0         2.53   2.03      0.49       9.0      47.6        0.0    3.0     2.58
-disabled, pixels   11.8        2.80   2.27      0.53       9.0      43.5        0.0    3.5     2.86
-reset              44.1        10.28  8.40      1.86       9.0      40.9        0.0            10.68
+workload           64.9        68.00  56.50     11.48      8.9      17.4        27.7           63.04
+blanking           8.4         3.24   2.48      0.76       8.9      50.3        0.0    4.0     3.46
+disabled           0.0         2.69   2.15      0.54       9.0      45.8        0.0    3.0     2.53
+disabled, pixels   11.8        2.98   2.41      0.57       9.0      41.7        0.0    3.5     2.80
+reset              44.1        10.91  8.90      2.00       9.0      39.0        0.0            10.28
 =================  ==========  =====  ========  =========  =======  ==========  =====  ======  ===========
 
 Every idle target is met. In blanking the root gate stays open, because a
 frame mark and its column 0 can come in any cycle while the block is
 enabled, and the clock tree below it runs. In the disabled modes the free
 branch of clk, the aclk tree, the exchange pin registers and the gates'
-open registers run; in the disabled mode the clock tree draws 1.21 mW.
+open registers run; in the disabled mode the clock tree draws 1.24 mW.
 The spare cells' leakage is part of every figure. In reset
 every gate in front of registers that reset is open for the whole reset.
 
 A vertical blanking interval starts with the frame's two tail rows, which
 leave within 2L + 376 cycles of the last row's ``pix_sol`` at about the
 workload's power. The rest of the interval draws the blanking figure.
-Pixels arriving at a disabled block add 0.28 mW: 0.15 mW in the tap
+Pixels arriving at a disabled block add 0.29 mW. It is drawn by the tap
 input register, whose gate passes only the edges after each line mark
-there, and the rest in the input logic, the line marks and the gates'
-open registers that watch the pins.
+there, and by the input logic, the line marks and the gates' open
+registers that watch the pins. How it divides between them was not
+measured in release 1.4. In release 1.3 the tap input register drew
+0.15 mW of 0.28 mW.
 
 Each figure comes from a zero-delay simulation of the routed netlist with the
 kit's cell models (``make power-modes``). The testbench's own cases drive the
 block, and the simulation fails on any mismatch of the testbench up to the end
 of the window. The dump covers every cell pin over a window of 3,520 cycles
-(20 line periods), and the timing session annotates 100% of the 118,941 pins
+(20 line periods), and the timing session annotates 100% of the 121,927 pins
 from it. Power is computed with the functional constraints, the typical
 Liberty models and the routed parasitics at the typical corner. Glitches are
 not counted. The SRAM figures rest on the kit's typical Liberty model of the
@@ -719,8 +731,8 @@ gives a clock edge no power while the SRAM's ports are disabled, so the idle
 modes show only the SRAMs' leakage (0.8 uW). The clock sources, the drivers
 of the inputs and the chip's grid are outside these figures.
 
-The figures are those of run 015 (``make power-modes``). Its workload
-window gives 63.04 mW, 2.6% above the 61.42 mW that sign-off measured on the
+The figures are those of run 024 (``make power-modes``). Its workload
+window gives 68.00 mW, 2.7% above the 66.22 mW that sign-off measured on the
 same build over the whole workload run, which also holds the configuration, the
 pipeline fill and the tail rows at lower activity. Windows of rows 40, 200
 and 400 of an earlier build read between 1.9% and 2.6% above that build's
@@ -793,8 +805,10 @@ netlist, the three Liberty models and the SPEF files. The LEF and the
 pin-order file come out byte-identical to release 1.3's, and the hand-off
 SDC files are release 1.3's, since a metal revision leaves the chip's
 constraints as they are; the hand-off check times them on the new layout
-within its 5 ps. The figures of section 9 hold for release 1.3.1 as
-measured in run 017, with two differences: ``aclk`` reaches its sinks
-from 2.447 to 2.484 ns at the slow corner, and every arc of its Liberty
-models lies within 3% of its routed block, because the change's paths
-move the two address arcs of release 1.3 away from zero.
+within its 5 ps. The figures of release 1.3.1, measured at 137 MHz in
+run 017, are given beside those of release 1.3 in its run record ("Runs
+017 and 018: release 1.3.1", section Figures). They match release 1.3's
+to 0.01 mW but for two: ``aclk`` reaches its sinks from 2.447 to
+2.484 ns at the slow corner, and every arc of the Liberty models lies
+within 3% of the routed block, because the change's paths move the two
+address arcs that release 1.3 had outside 3% away from zero.

@@ -880,11 +880,11 @@ Scan is full, in eight chains on ``scan_in[7:0]`` and ``scan_out[7:0]``.
 Every chain holds flops of one clock domain only, and the pixel-domain
 chains differ in length by at most 10%. Chains 0 to 6 hold the ``clk``
 flops and chain 7 the ``aclk`` flops, a split that follows from the flop
-counts of the two domains. In release 1.3 the seven ``clk`` chains hold
-771 or 772 flops each and chain 7 holds 571, 5,969 scan flops in all with
-the four clocked spares (section 12.5). The 55 flops of the spare groups
-stay off the chains: their clocks are tied low and they hold nothing until
-a metal fix connects one. Flops are swapped to scan flops before the floorplan sizes the
+counts of the two domains. In release 1.4 (run 024) the seven ``clk``
+chains hold 781 or 782 flops each and chain 7 holds 573, 6,045 scan flops
+in all with the four clocked spares (section 12.5). The 55 flops of the
+spare groups stay off the chains: their clocks are tied low and they hold
+nothing until a metal fix connects one. Flops are swapped to scan flops before the floorplan sizes the
 outline and stitched by location after the first global placement. The
 scan ports exist in the RTL, with ``scan_out`` tied low there.
 
@@ -906,15 +906,14 @@ clock, placed beside the gate, whose input is one edge ahead of every change
 of the registers behind the gate, so no logic path crosses the die to a gate
 enable. A gate passes edge E when its open register was set at edge E - 1.
 The tap gate is the one exception and is described below. The gates are
-listed in this table, with the flop counts of the netlist synthesized at
-6.666 ns from the release 1.4 pipeline (FILL_LATENCY 10, CORDIC_LATENCY 13,
-P = 4).
+listed in this table, with the flop counts of run 024's synthesized
+netlist (release 1.4: FILL_LATENCY 10, CORDIC_LATENCY 13, P = 4).
 
 ====================  ==========  =====  ====================================  ==========================================
 Gate                  Clock       Flops  Registers                             Open one edge ahead of
 ====================  ==========  =====  ====================================  ==========================================
 root                  clk         0      the 31 gates below it                 any gate below it, as described below
-datapath (13 gates)   core_clk    4,280  consistency check, classifier,        the valid bits of the stage group
+datapath (13 gates)   core_clk    4,276  consistency check, classifier,        the valid bits of the stage group
                                          solver, line-buffer capture and
                                          window, class store rows, fill,
                                          CORDIC, result pad
@@ -954,9 +953,9 @@ result control        core_clk    15     pad valid bits, row marks,            a
 
 Every gate but halo, border, timer row, write, burst and tap also opens
 for every edge of its domain's reset, the root gate included, as described
-below. Of the 6,047 registers, 183 on ``clk`` and 81 on ``aclk`` stay on the
-free clocks, the four clocked spares among them. The ``clk`` registers of the free branch are listed in this
-table.
+below. Of the 6,041 registers and the four clocked spares, 183 on ``clk``
+and 83 on ``aclk`` stay on the free clocks, the spares among them. The
+``clk`` registers of the free branch are listed in this table.
 
 ========================  =====  ===============================================
 Registers                 Flops  Content and reason
@@ -1212,15 +1211,15 @@ puts it into a channel wherever the tile holds one, and may move 35 um or
 more. Eight tiles have no free rows under their centre and get no group.
 The margin is therefore not a proof of the reach: the floorplan check
 measures it. A group fills two rows of about 29 um, so its cells lie
-within about 15 um of its centre. The figures of run 015 are given in
-this table.
+within about 15 um of its centre. The figures of run 024 (release 1.4)
+are given in this table.
 
 ==============================================  ===============================
 Quantity                                        Value
 ==============================================  ===============================
 groups                                          55 of 63 tiles
 cells in a group, ties included                 19
-spare cells                                     1,045 (3.0% of 34,571)
+spare cells                                     1,045 (3.0% of 34,597)
 spare cell area, share of placed cell area      11,875 um2 (1.8%)
 largest distance to the nearest group           133.3 um
 nearest-neighbour pitch, mean and range         170.3 um, 139.9 to 180.0 um
@@ -1234,10 +1233,11 @@ neighbour against the tile limit of 190.9 um.
 
 Four more spare scan flops are clocked. A tied spare flop cannot simply
 take a clock: joining a leaf can add a ninth sink against the fanout limit
-of 8, or a stage that the tree was not balanced for. In run 015, 456 of the
-844 leaves of the tree drive 7 sinks or fewer, and the nearest such leaf
-driver lies 41 um from a group's flop at the median and 408 um at most, so
-a group flop can still take a clock by metal where the fix allows for the
+of 8, or a stage that the tree was not balanced for. In run 015
+(release 1.3), 456 of the 844 leaves of the tree drove 7 sinks or fewer,
+and the nearest such leaf driver lay 41 um from a group's flop at the
+median and 408 um at most. These figures were not measured in release 1.4.
+A group flop can still take a clock by metal where the fix allows for the
 leaf's added load in its timing. Two stand on the free
 ``aclk`` net beside the register file (``spare_aclk_0`` and
 ``spare_aclk_1``) and two on the free ``clk`` net beside the line timing
@@ -1262,12 +1262,12 @@ here.
    :width: 50%
 
    Spare groups (red) with their 150 um reach, clocked spares (blue) and
-   revision cells (green), run 015 (release 1.3).
+   revision cells (green), run 024 (release 1.4).
 
 12.6 Pictures
 -------------
 
-The placed block and the global-route congestion of release 1.3 are shown
+The placed block and the global-route congestion of release 1.4 are shown
 below. The congestion map marks the gcells whose demand exceeds their
 adjusted capacity, by how far; the crowded places are the mouth of the
 channel between S2 and S3 and the strip along the west edge of the SRAM
@@ -1276,13 +1276,13 @@ column.
 .. figure:: images/placed.png
    :width: 60%
 
-   Placed block, run 015 (release 1.3): the SRAM column on the west edge,
+   Placed block, run 024 (release 1.4): the SRAM column on the west edge,
    the north band with the pixel input, register file and line timing.
 
 .. figure:: images/congestion.png
    :width: 50%
 
-   Global-route congestion, run 015 (release 1.3).
+   Global-route congestion, run 024 (release 1.4).
 
 
 13 Clock tree
@@ -1290,17 +1290,19 @@ column.
 
 The clock tree targets are listed in this table. They hold at the slow
 corner for every sink of both clocks, the ten SRAM clock pins (A_CLK and
-B_CLK of each macro) included.
+B_CLK of each macro) included. The last column gives the values of run 024
+(release 1.4), measured by the clock check on sign-off's parasitics.
 
-==============================  ============================================
-Target                          Value
-==============================  ============================================
-insertion delay                 2.2 to 2.7 ns
-margin in the window            every sink at least 0.05 ns inside both ends
-skew                            0.6 ns or less
-SRAM clock pins                 0.20 ns ahead of the flops' mean
-exchange flops (132)            one group balanced within about 30 ps
-==============================  ============================================
+====================  ============================================  ====================================
+Target                Value                                         Run 024
+====================  ============================================  ====================================
+insertion delay       2.2 to 2.7 ns                                 ``clk`` 2.293 to 2.552 ns,
+                                                                    ``aclk`` 2.462 to 2.488 ns
+margin in the window  every sink at least 0.05 ns inside both ends  0.093 ns above, 0.148 ns below
+skew                  0.6 ns or less                                ``clk`` 0.259 ns, ``aclk`` 0.026 ns
+SRAM clock pins       0.20 ns ahead of the flops' mean              0.195 ns ahead
+exchange flops (132)  one group balanced within about 30 ps         13 ps
+====================  ============================================  ====================================
 
 The insertion delay matches the frame assembler and the depth engine at
 chip level. The natural tree is shorter, so a delay stage at the root, near
@@ -1311,10 +1313,10 @@ branch (section 11.1). The free branch feeds the registers that run while
 the block is disabled and the ten SRAM clock pins; the root gate feeds the
 other 31 ``clk`` gates and, below them, every other ``clk`` register. Both
 branches are balanced on the same mean, so the window holds for every
-register whether the root gate is open or not. In release 1.3, on
+register whether the root gate is open or not. In run 024, on
 sign-off's parasitics at the slow corner, the free branch's 183 flops
-arrive from 2.471 to 2.527 ns and the gated branch's 5,215 from 2.426 to
-2.613 ns. The margin covers what moves the
+arrive from 2.464 to 2.496 ns and the gated branch's 5,289 from 2.399 to
+2.552 ns. The margin covers what moves the
 sinks after hand-over: an ECO, the chip's own extraction, or a rebuild on
 another machine, which moved the latest flops by 0.07 ns in one case.
 
@@ -1325,10 +1327,11 @@ that the 260 SRAM inputs would need with balanced clocks, and it adds to
 the slack of the read path, whose SRAM access takes 5.3 ns from its clock.
 The SRAM clock lead is limited by the window. The flops spread about
 0.18 ns, so the SRAM pins and the latest flops both stay 0.05 ns inside
-the 0.5 ns window only with a lead of about 0.22 ns or less. In release 1.2
-the lead is 0.18 ns on sign-off's parasitics; the SRAM inputs hold by
-0.13 ns at the fast corner after hold repair, and the read path keeps
-1.06 ns of slack at the slow corner.
+the 0.5 ns window only with a lead of about 0.22 ns or less. In run 024
+the lead is 0.195 ns on sign-off's parasitics. The SRAM inputs hold by
+0.120 ns at the fast corner after hold repair, and the read path keeps
+0.383 ns of setup slack at the slow corner at 150 MHz, where it is the
+block's worst setup path.
 
 The root gate stays open in blanking (section 11.1), so every cell between
 it and the 31 gates below it switches in every cycle. That part of the tree
@@ -1346,16 +1349,22 @@ kept.
 Behind the group buffers the gates take their clock within about 0.1 ns of
 each other, but the trees below them differ in depth by more than 0.5 ns.
 A gate whose registers come late behind its group buffer hangs on the trunk
-itself, as the fill, capture and CORDIC gates do in run 020. A gate whose
-registers come early gets delay cells right behind its output, which
-switch only while that gate is open, sized so that the middle of its
-registers' arrivals meets the clock's mean. The capture registers of the
-line buffer spread along the whole SRAM column behind one gate, so their
-middle, not their mean, keeps the latest of them inside the window. The
+itself, as the fill, capture and CORDIC gates do in run 020 and the fill
+and capture gates in run 024. A gate whose registers come early gets delay
+cells right behind its output, which switch only while that gate is open,
+sized so that the middle of its registers' arrivals meets the clock's
+mean. The number of these cells follows the placement. In run 024 the 31
+gates carry 55 of them, and the column and gap gates, the two that stay
+open in blanking, carry three each (four between them in run 020). Those
+six draw 0.026 mW in blanking. The capture registers of the line buffer
+spread along the whole SRAM column behind one gate, so their middle, not
+their mean, keeps the latest of them inside the window. The
 tree is trimmed once more on the extracted wires of the routed block, by
 swapping root, branch and delay cells in place. In run 020 the part
 between the root gate and the gates drew 0.33 mW in blanking at 150 MHz,
-against 0.91 mW with the builder's 38 buffers on the same placement.
+against 0.91 mW with the builder's 38 buffers on the same placement. In
+run 024 it draws 0.30 mW, of which 0.23 mW in the five buffers and
+0.07 mW in the 31 gates.
 
 The exchange flops hang on a branch of their own, built as two mirrored
 halves so that they match by construction. A tap on the ``clk`` port's
@@ -1368,8 +1377,9 @@ its west twin, with the same cell, load and placement, and every pair of
 twin nets is routed to equal length, the branch, trunk and side nets on
 Metal4 and Metal5. The delay cells set the branch's mean on the other
 registers' mean, and the later trims swap only those cells and the tap and
-branch buffers, never one half alone. In release 1.2 the 132 flops spread 14 ps at
-the slow corner and 6 ps at the fast corner on sign-off's parasitics.
+branch buffers, never one half alone. In run 024 the 132 flops spread
+13 ps at the slow corner and 6 ps at the fast corner on sign-off's
+parasitics.
 
 With equal clock arrival at the launching and capturing flops, the hold
 slack of an exchange link between two abutted instances is about +0.03 ns
