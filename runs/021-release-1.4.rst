@@ -189,7 +189,8 @@ own checks of ``make signoff``, ``make power-modes``, ``make power-split``,
 into ``runs/signoff.csv`` and ``eco/base.fingerprint`` at commit 5e98d9a,
 which changed nothing else that the build reads, and ``signoff run
 signoff/ventoux_mac.toml --release`` on that commit gave
-RELEASE_VERDICT. The sign-off summary of the record run::
+``SIGNOFF PASS ventoux_mac: 30 passed; not applicable: frozen, rebuilt,
+levels, faults`` with exit status 0. The sign-off summary of the record run::
 
     figures: ... power_mw=66.217 period_ns=6.666 setup_slack_ns=0.38333 hold_slack_ns=0.11954 ...
     SIGNOFF PASS ventoux_mac: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
@@ -288,7 +289,8 @@ and the idle modes were not measured at 137 MHz.
 Run 026
 =======
 
-RUN_026_TEXT
+Run 026 is ``make signoff`` from a clean checkout of the tag ``v1.4``; its
+result is recorded after the tag.
 
 
 Not run or not checked

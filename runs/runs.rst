@@ -54,4 +54,6 @@ run    commit     stage       WNS (ns)  TNS (ns)  hold WNS  overflow    DRC    a
 021    8c3f1a3    sign-off    +0.486    0         +0.112    none        n/a    1,140,015    CORDIC in 13 stages
 022    8bdae9b    sign-off    +0.522    0         +0.114    none        0      1,138,928    tie in read decode; 13 arcs
 023    054c026    sign-off    +0.542    0         +0.114    none        0      1,135,729    METAL after rdata; arcs pass
+024    1a6b167    sign-off    +0.383    0         +0.120    none        0      1,136,740    release 1.4; SIGNOFF PASS
+025    1a6b167    timing      +1.016    0         +0.120    none        n/a    1,136,740    run 024 at 137 MHz
 =====  =========  ==========  ========  ========  ========  ==========  =====  ===========  ==========================

@@ -3,7 +3,7 @@
 ventoux-mac detects and corrects motion artifacts in one 160-column strip of a
 640 x 480 multi-tap iToF sensor. Each pixel arrives as eight 12-bit tap samples
 from two subframes and leaves as a 16-bit phase, a 12-bit amplitude, an 8-bit
-confidence and a 2-bit class, one pixel per cycle of the 137 MHz pixel clock.
+confidence and a 2-bit class, one pixel per cycle of the 150 MHz pixel clock.
 A consistency check and a classifier mark each pixel static or moving, a
 weighted solver re-estimates I and Q from the consistent tap pairs, five
 line-buffer SRAMs hold a 5 x 7 window in which low-confidence pixels are filled
@@ -13,172 +13,126 @@ columns with its neighbours over flop-to-flop links on its west and east edges.
 
 ![Routed layout](doc/images/routed.png)
 
-The picture is the routed block of run 015, the build of release 1.3: the
+The picture is the routed block of run 024, the build of release 1.4: the
 SRAM column on the west edge, the pixel input, AXI4-Lite and scan pins on
 the north edge, the exchange pins and their registers at matched heights on
 the west and east edges, and the results on the south edge.
 
 ## Status
 
-This is **release 1.3.1** of the block (tag `v1.3.1`), made from release
-1.3 by a metal-only ECO. It adds STATUS bit 5, STAGED_LOCKED, which tells
-software that a write to the staged set was refused while a transfer was
-pending, and reads REVISION.METAL = 1. `make signoff` rebuilds release
-1.3's layout from the committed base, checks it against
-`eco/base.fingerprint`, applies the RTL, model and case changes of
-`eco/release-1.3.1.patch` to a copy of the sources, rewires spare cells on
-the routed base with `eco/release-1.3.1.tcl`, writes the views again, and
-signs off both builds, the ECO with `signoff/ventoux_mac_eco.toml` (the
-same locked limits and a frozen table of ports, pins, pin order, outline,
-placement and base layers). `signoff run --release` gave `SIGNOFF PASS` on
-the ECO's build (run 017) as on the base (run 015). Only Metal1 to Metal5
-and Via1 to Via4 change; no cell is added, removed, moved or resized.
-`make signoff` from a clean checkout of the release commit 20d1b7e
-(run 018) rebuilt both layouts byte for byte and gave `SIGNOFF PASS` for
-both. Every own check of the ECO's build passes; the base's Liberty check
-still fails on release 1.3's two arcs (below), so `make signoff` ended
-with exit status 2 on that check alone. The runs
-are recorded in "Runs 015 and 016: release 1.3" and "Runs 017 and 018:
-release 1.3.1" under `runs/`.
+This is **release 1.4** of the block (tag `v1.4`), a new base built from
+the RTL at a 150 MHz pixel clock (6.666 ns) and a 75 MHz AXI clock
+(13.332 ns). It keeps the pins, the outline, the pin-order file, the
+insertion-delay window and the pixel latency of release 1.3.1, so the same
+chip floorplan takes either grade, and the same layout meets timing at the
+137 MHz clocks too (run 025). Its release build, run 024, was made from an
+empty build folder at commit 1a6b167, and `signoff run
+signoff/ventoux_mac.toml --release` gave `SIGNOFF PASS` on it (30 checks,
+exit 0) with nothing pending. Every own check of `make signoff` passed on
+it. The runs are recorded in "Run 019: first trial at 150 MHz", "Run 020:
+clock tree below the root gate" and "Runs 021 to 026: release 1.4" under
+`runs/`.
 
-Release 1.3 is commit 3dcb352 (tag `v1.3`), the base that release 1.3.1
-changes in metal. Release 1.2 is commit d60cf83 (tag `v1.2`), release 1.1
-is commit 5e755f4 (tag `v1.1`) and release 1.0 is commit b83656c (tag
-`v1.0`). Each is rebuilt from its commit with `git checkout v1.3` (or
-`v1.2`, `v1.1`, `v1.0`) in a clean clone and `make signoff`; release 1.2
-gave `SIGNOFF PASS` and exit status 0 that way (run 014), release 1.1
-`SIGNOFF PASS` and exit status 2 on its two Liberty arcs, release 1.0
-`SIGNOFF PASS` and exit status 0.
+Release 1.4 closes this:
 
-Release 1.3.1 closes this:
+- **150 MHz grade.** The CORDIC runs in 13 stages in place of 8, paid for by
+  five of the result pad's nine stages, so the latency C stays 216 cycles
+  (specification section 4). The fill takes each row's weight from the
+  window register. The pad's guard now stops at fewer than two stages, the
+  smallest that the result gate allows (review row F1). Every path meets
+  +0.2 ns; the SRAM read is the ceiling.
+- **STATUS.STAGED_LOCKED and REVISION.BASE.** Release 1.3.1's status bit is
+  now part of the RTL, and REVISION reads 0x10: BASE = 1 in bits 7 to 4 from
+  the RTL, METAL = 0 on its tie pairs, whose read gates now follow the read
+  data register (interface section 5, integration notes section 10).
+- **Liberty views at three corners.** Every AXI input path is built within
+  2.9 ns of the clock's mean arrival in the layout stages, which keeps every
+  AXI setup arc at least 0.18 ns below zero, and no tie cell stands on a
+  path from an AXI input (review row F4).
+- **Blanking power.** The tree between the root gate and its 31 gates, which
+  runs in every cycle of blanking, is built by script: a trunk buffer and a
+  buffer for each group of gates, with delay cells behind early gates
+  (specification section 13, review row F3).
+- **ECO readiness** as release 1.3: 55 spare groups, four clocked spares,
+  the REVISION tie pairs and a new `eco/base.fingerprint`. A metal revision
+  is named with `METAL_ECO=NAME`; release 1.3.1's patch and script left
+  the head and stay in the commit of `v1.3.1`.
 
-- **STATUS.STAGED_LOCKED.** RW1C, reset 0, set at the `aclk` edge at which
-  a write to a staged register completes with SLVERR because APPLY.ARM was
-  1, whatever its strobes, cleared by a write of 1, reset by `aresetn`
-  alone (interface section 5, specification section 8.5). The bench
-  covers it in five of its runs, among them the review's cases.
-- **Metal-only change.** The new register is the clocked spare
-  `spare_aclk_0`, already a balanced sink of the `aclk` tree and on scan
-  chain 7; twelve gates of `spare_g48` and `spare_g49` form its logic and
-  the read of bit 5, a spare buffer keeps a base net within the fanout
-  limit, and METAL bit 0's read gate moves to its tie-high cell. 40 nets
-  are routed again. The routed netlist is proved equivalent to the patched
-  RTL.
+The targets of the release against the measured figures of run 024 are
+given below; the 137 MHz column is run 025 on the same layout.
 
-Release 1.3 adds what a block needs to be changed after its base masks are
-made:
-
-- **Spare cells.** 55 groups of 19 cells (two nand2, two nor2, two
-  inverters, an a21oi, an o21ai, a mux2, two buf_4, a scan flop with reset,
-  two antenna diodes and their ties) stand at the centres of a 7 x 9 tile
-  grid, so every point of the standard-cell area lies within 133 um of a
-  group (specification section 12.5, `doc/images/spares.png`). Four more
-  spare scan flops are clocked: two on the free `aclk` net beside the
-  register file and two on the free `clk` net beside the line timing, built
-  and balanced by the tree and stitched into the scan chains.
-- **Metal revision.** REVISION at 0x020 reads METAL = 0. Each METAL bit is a
-  tie-high and a tie-low cell side by side with a read gate on one of them,
-  so a later revision flips a bit in Metal1, Metal2 and vias
-  (specification section 8.4).
-- **Base fingerprint.** `eco/base.fingerprint`, written by
-  `make base-fingerprint` from the release build, holds checksums of every
-  cell's name, master, place and orientation and of every base (non-metal)
-  layer of the GDS. A metal ECO first runs `make check-base`, which stops
-  unless the rebuilt base matches it.
-- **Exact transfer edge.** The staged set is transferred at e + 2 for a
-  frame mark on an `aclk` edge and at e + 3 for one between two, in the
-  specification, the model and the RTL alike, and the cases now test the
-  edges around it (specification section 8.2, review row T1).
-- **Tree-stage hold repair to its margin.** The tree and route stages now
-  repair only the endpoints below their hold margin, as the ECO did in
-  release 1.2: 298 and 40 hold buffers in place of 696 and 66, with 35 in
-  the ECO (74 in release 1.2), and hold at the fast corner +0.116 ns.
-
-The pins, the outline, the pin-order file and the pixel latency are
-unchanged from release 1.2.
-
-The targets of the specification against the measured figures of run 015
-(release 1.3) and run 017 (release 1.3.1) are given below.
-
-| target | limit | release 1.3 (run 015) | release 1.3.1 (run 017) | source |
+| target | limit | release 1.4 (run 024) | at 137 MHz (run 025) | source |
 |---|---|---|---|---|
-| pixel clock, slow corner, 5% OCV, 0.22 ns uncertainty | 7.299 ns, setup slack +0.5 ns kept | +0.580 ns | +0.580 ns | sign-off |
-| hold, fast corner, 50 ps uncertainty | >= 0, +0.1 ns kept | +0.116 ns | +0.116 ns | sign-off |
-| scan shift, 25 MHz | 40 ns | setup +22.31 ns, hold +0.116 ns | setup +22.31 ns, hold +0.116 ns | sign-off |
-| clock insertion delay, every sink incl. 10 SRAM pins | 2.2 to 2.7 ns, 50 ps inside both ends | clk 2.284 to 2.613 ns, aclk 2.446 to 2.483 ns (84 and 87 ps inside) | clk 2.284 to 2.613 ns, aclk 2.447 to 2.484 ns | own clock check on sign-off's parasitics |
-| both branches of clk in the window | as above | free 2.471 to 2.527, gated 2.426 to 2.613 ns | as release 1.3 | own clock check on sign-off's parasitics |
-| clock skew | 0.6 ns | clk 0.329 ns, aclk 0.037 ns | clk 0.329 ns, aclk 0.037 ns | own clock check |
-| exchange registers' spread, slow | about 30 ps | 12 ps (5 ps at fast) | 12 ps (5 ps at fast) | own clock check |
-| exchange pins flop to pin, no logic | none | 66 outputs and 66 inputs, buffers only | as release 1.3 | own exchange check |
-| two abutted instances, exchange links | setup and hold met | hold +0.485 ns (netlists), +0.566 ns (models) at fast; setup +4.695 / +4.811 ns at slow | the same | own abutted check |
-| Liberty views against the routed block, three corners | within 3% | 717, 718 and 717 of 718 (missed, below) | 718 of 718 at each corner | own Liberty check |
-| workload power, sign-off's figure | 63.1 mW | 61.42 mW | 61.42 mW | sign-off |
-| blanking, disabled, disabled with pixels | 4.0, 3.0, 3.5 mW | 3.46, 2.53, 2.80 mW (spares' leakage counted) | 3.46, 2.53, 2.81 mW | `make power-modes` |
-| data transition | 0.60 ns | 0.566 ns worst input pin | 0.566 ns | own transition report |
-| static IR drop | 1.5% per rail, the block's share of 3% | 0.081% (0.98 mV), worst rail | 0.081% (0.98 mV) | sign-off |
-| throughput, one 480-row strip at L = 176 | < 95,899 cycles (0.7 ms) | 85,031 cycles (0.621 ms) | 85,031 cycles | bench workload |
-| pixel latency, fixed, every instance | <= 3L + 40 | 2L + 216, checked on every result | the same | bench, all runs |
-| outline, pins, pin-order file | unchanged, height 1.25 x width | 1279.68 x 1599.60 um, as release 1.2 | unchanged (frozen) | floorplan check, sign-off |
-| spare groups within reach | about 150 um | 55 groups, farthest point 133.3 um | 13 cells of two groups used | own floorplan check, ECO report |
-| metal-only change | only metal and via layers | none | no cell added, removed, moved or resized; 40 nets routed again; Metal1 to Metal5 and Via1 to Via4 changed | sign-off frozen check, `make eco-masks` |
-| standard cells (planned about 31,000, bar 62,000) | | 26,030 synthesized, 34,571 placed | 25,756 synthesized from the patched RTL, 34,571 placed | sign-off |
-| coverage, lines and branches | 90% / 90% | 99.68% / 97.26% | 99.68% / 97.27% | sign-off |
-| mutants caught | 26 of 30 / 14 of 20 in control | 26 of 30 / 17 of 20 | 26 of 30 / 17 of 20 | sign-off |
-| equivalence | proved | routed netlist to the RTL | routed netlist to the patched RTL (sign-off and own proof) | sign-off, `make equivalence` |
-| four-state reset, scan shift | pass | RTL, synthesized and routed netlists; 8 chains | RTL, synthesized and routed netlists of the patched design; 8 chains, `spare_aclk_0` on chain 7 | own checks |
-| DRC, LVS, antennas, routing | clean | clean (kit's main DRC rules) | clean | sign-off |
+| pixel clock, slow corner, 5% OCV, 0.22 ns uncertainty | 6.666 ns (150 MHz), setup slack +0.2 ns kept | +0.383 ns (SRAM read; CORDIC +0.753, fill +0.613) | 7.299 ns, +1.016 ns | sign-off |
+| AXI clock | 13.332 ns, half of clk, edge-aligned | timed with clk | 14.598 ns | sign-off |
+| hold, fast corner, 50 ps uncertainty | >= 0, +0.1 ns kept | +0.120 ns | +0.120 ns | sign-off |
+| scan shift, 25 MHz | 40 ns | setup +20.93 ns, hold +0.122 ns | the same | sign-off |
+| clock insertion delay, every sink incl. 10 SRAM pins | 2.2 to 2.7 ns, 50 ps inside both ends | clk 2.293 to 2.552 ns, aclk 2.462 to 2.488 ns (93 and 148 ps inside) | the same layout | own clock check on sign-off's parasitics |
+| both branches of clk in the window | as above | free 2.464 to 2.496, gated 2.399 to 2.552 ns | | own clock check |
+| clock skew | 0.6 ns | clk 0.259 ns, aclk 0.026 ns | | own clock check |
+| exchange registers' spread, slow | about 30 ps | 13 ps | | own clock check |
+| exchange pins flop to pin, no logic | none | 66 outputs and 66 inputs, buffers only | | own exchange check |
+| two abutted instances, exchange links | setup and hold met at 150 MHz | hold +0.446 ns (netlists), +0.521 ns (models) at fast; setup +4.139 / +4.236 ns at slow | | own abutted check |
+| Liberty views against the routed block, three corners | within 3% | 718 of 718 at each corner; every AXI setup arc 0.18 ns or more below zero | | own Liberty check |
+| workload power, sign-off's figure | 69.1 mW at 150 MHz | 66.22 mW | | sign-off |
+| blanking, disabled, disabled with pixels | 4.0, 3.0, 3.5 mW at 150 MHz | 3.24, 2.69, 2.98 mW | | `make power-modes` |
+| data transition | 0.60 ns | 0.535 ns worst input pin | | own transition report |
+| static IR drop | 1.5% per rail, the block's share of 3% | 0.086% (1.03 mV), worst rail | | sign-off |
+| throughput, one 480-row strip at L = 176 | < 95,899 cycles | 85,031 cycles (0.567 ms at 150 MHz) | | bench workload |
+| pixel latency, fixed, every instance | <= 3L + 40, C = 216 | 2L + 216, checked on every result; LATENCY reads 216 | | bench, all runs |
+| outline, pins, pin-order file | identical to release 1.3.1 | 1279.68 x 1599.60 um; LEF pins and pin-order file unchanged | | floorplan check, release 1.3.1's views |
+| ECO readiness | as release 1.3 | 55 spare groups, farthest point 133.3 um; 4 clocked spares on chains 7 and 1; 4 REVISION tie pairs; `eco/base.fingerprint` of run 024 | | own floorplan check, `make check-base` |
+| standard cells (planned about 31,000, bar 62,000) | | 26,042 synthesized, 34,597 placed | | sign-off |
+| coverage, lines and branches | no lower than 1.3.1's 99.68% / 97.27% | 99.69% / 97.30% | | sign-off |
+| mutants caught | no lower than 1.3.1's 26 of 30 / 17 of 20 | 27 of 30 / 17 of 20 | | sign-off |
+| equivalence | proved | routed netlist to the RTL (sign-off and own proof) | | sign-off, `make equivalence` |
+| four-state reset, scan shift | pass | RTL, synthesized and routed netlists; 8 chains of 781 to 782 and 573 flops | | own checks |
+| DRC, LVS, antennas, routing | clean | clean (kit's main DRC rules) | | sign-off |
 
 Known misses and weaknesses, left as they are:
 
-- **Liberty views of release 1.3, two arcs.** The setup arc of
-  `s_axi_awaddr[11]` at the slow corner reads -0.0097 ns in the routed
-  block of release 1.3 and -0.0089 ns in its view (0.8 ps apart, against
-  the 0.3 ps allowed within 10 ps of zero), and that of `s_axi_araddr[5]`
-  at the fast corner 0.0373 against 0.0390 ns (4.4%). The model writer
-  characterizes each input with every other input held at the design's
-  transition limit of 0.60 ns; where two address bits meet in one decoder
-  gate, the other bit's slow edge carries on through that gate and puts
-  the rest of the path 0.5 to 1.7 ps later than the block timed with every
-  input driven by sg13g2_buf_4, as the specification's port budgets drive
-  them. Only arcs that lie within about 60 ps of zero exceed 3% by it.
-  Three attempts missed: the sign-off timer's own model writer (7 arcs
-  apart at fast), the writer session's timer settings (joint inputs, case
-  analysis, input transitions and drivers, port transition limits; none
-  moved these arcs), and a 0.30 ns transition limit in the model session
-  (typical and fast pass, slow still 0.5 ps apart). The views keep the
-  0.60 ns limit and are pessimistic by at most 2.1 ps on the address
-  inputs (run 015 record, section "Liberty views"). In release 1.3.1 the
-  worst setup paths of both inputs run through the change's spare gates,
-  which moves their arcs away from zero (0.439 ns and 0.215 ns), and every
-  arc passes at all three corners; the writer's error is unchanged. `make
-  signoff` still checks the base's views, so it ends with a non-zero exit
-  status on this check of the base alone.
-- Two new mutants of sign-off's draw survive, both on the REVISION read
-  gates (`u_revision_3.select` stuck at 0, and the REVISION word compare
-  of `u_revision_1` moved to 0x024): with every METAL bit tied to 0 the
-  read gate gives 0 whatever its select, so no sequence at the ports can
-  show them. The five survivors of release 1.2 remain: the two read timers
-  swapped (`timer_next_q` inverted), the line buffer's control gate held
-  open (`control_open_q` stuck at 1) and its write gate opened in every
-  halo phase, a term of the fill's clock-gate enable (`valid_pipe[7]`),
+- **The SRAM read is the ceiling of the grade.** Its capture registers read
+  +0.383 ns at the slow corner in run 024, the worst path of the block; the
+  CORDIC and the fill keep +0.75 and +0.61 ns. No pipeline change in the
+  logic moves it, and the placement and the clock tree moved it between
+  +0.38 and +0.55 ns over runs 020a to 024.
+- **The tree below the root gate.** A gate that reads late while it
+  already carries a delay cell has no remedy in the tree stage, and at most
+  four late gates can hang on the trunk; the later trims brought run 024's
+  capture gate back, and `make check-clock` fails any build whose
+  registers leave the window, but the stage itself goes on with a log line
+  (review rows Y1 and Y2).
+- **The 137 MHz run** (run 025, `signoff/ventoux_mac_137mhz.toml --only
+  timing`) passes every slack check; its `sdc` check fails on the clock
+  targets alone, because design.json names the 150 MHz grade's
+  6.666 ns as the design's target.
+- **The fill's first stage was not split.** A stage for the row products
+  (265 flops) put the floorplan at 54.6%, outside the frozen outline's
+  53 +/- 1%; the row weights come from the window register instead.
+- **Mutant survivors.** Six of sign-off's draw survive, three of 30 over all
+  modules and three of 20 in control logic: the REVISION read gate's select
+  stuck at 0 (`u_revision_3`, invisible while every METAL bit reads 0), the
+  fill's clock-gate enable term `valid_pipe[7]`, the line buffer's control
+  gate held open (`control_open_q` stuck at 1) and its write gate opened in
+  every halo phase, the two read timers swapped (`timer_next_q` inverted),
   and a redundant line-start term of the frame check. The bars are met at
-  26 of 30 and 17 of 20.
+  27 of 30 and 17 of 20.
 - A pixel-domain reset sampled at a matching frame mark, or one edge
   before it, can cut the transfer pulse, which leaves ARM at 1 (interface
   section 9, review row V1); software applies again after every
   pixel-domain reset. No bench case resets the pixel domain at a
   transfer, and none resets the AXI domain at a frame mark (row V3).
-- The reset mode draws 10.28 mW, because every gate in front of registers
+- The reset mode draws 10.91 mW, because every gate in front of registers
   that reset takes the domain's reset as an enable and stays open for the
   whole reset.
 - The models read the exchange links' hold about 0.08 ns better than the
-  routed netlists at the fast corner (+0.566 against +0.485 ns); the
+  routed netlists at the fast corner (+0.521 against +0.446 ns); the
   two-instance check judges both.
 - The exchange inputs take delay cells as their port buffers, placed by
   the hold repair; the exchange check accepts them as buffers.
-- The SRAM clock pins lead the flops' mean by about 0.2 ns, against the
-  plan's 0.3 to 0.4 ns, because a larger lead does not fit the window with
-  the flops' spread.
+- The SRAM clock pins lead the flops' mean by about 0.2 ns (0.195 ns in run
+  024), against the plan's 0.3 to 0.4 ns, because a larger lead does not
+  fit the window with the flops' spread.
 - The CORDIC is exactly as specified, with 4 guard bits, so its phase error
   grows at small amplitude: at most 2.6 LSB of a 2^-16 turn above an
   amplitude of 2,048, 36.7 LSB between 64 and 127, and up to 805 LSB
@@ -190,6 +144,9 @@ Known misses and weaknesses, left as they are:
 - Equivalence is proved with scan_en and test_mode held at 0. Scan capture
   mode is not proved, and resets in test mode are not simulated; the shift
   through every chain is simulated with every gate forced open.
+- The AXI input paths are built to 2.9 ns inside the block, which the
+  hand-off views and SDC do not carry: the chip sees the specification's
+  7.3 ns budget.
 - The Liberty views give one clock-to-output arc per output, pessimistic
   on the minimum delay of outputs behind logic (the AXI ready and valid
   outputs), and their input pins carry the flow's 0.60 ns transition limit.
@@ -203,19 +160,29 @@ Known misses and weaknesses, left as they are:
 - The extra DRC rules of the kit are left out, as a release of a block over
   10,000 cells does; they passed once, in run 004a.
 
+Earlier releases are rebuilt from their tags in a clean clone with
+`git checkout TAG` and `make signoff`: release 1.3.1 is commit 20d1b7e
+(`v1.3.1`, a metal ECO on 1.3; `make signoff` there rebuilds both layouts),
+release 1.3 commit 3dcb352 (`v1.3`), release 1.2 commit d60cf83 (`v1.2`),
+release 1.1 commit 5e755f4 (`v1.1`) and release 1.0 commit b83656c
+(`v1.0`). Releases 1.0 and 1.2 gave `SIGNOFF PASS` and exit status 0 that
+way; 1.1, 1.3 and 1.3.1 gave `SIGNOFF PASS` and exit status 2 on their
+Liberty arcs (runs 011, 016 and 018).
+
 ## Building and testing
 
-The test command is `make ci`. It runs the model's self-checks, the sign-off
-command on the design, the testbench, its coverage and mutants, the flow
-through global placement, the equivalence proof of the placed netlist against
-the RTL, the four-state reset and scan shift simulations, the early sign-off
-run of the placed constraints and the floorplan rule check, and prints
-`N passed, N failed`.
+The test command is `make ci`. It runs the model's self-checks, the CORDIC
+comparison, the sign-off command on the design, the testbench, its coverage
+and mutants, the flow through global placement, the equivalence proof of the
+placed netlist against the RTL, the check for registers that load a
+constant, the four-state reset and scan shift simulations, the early
+sign-off run of the placed constraints and the floorplan rule check, and
+prints `N passed, N failed`.
 
 | command | what it does |
 |---|---|
 | `make ci` | the checks of every landing |
-| `make signoff` | the flow to GDS and the views, the metal ECO of release 1.3.1 on it, the sign-off command on both, then the own checks of both |
+| `make signoff` | the flow to GDS and the views, the sign-off command, then the own checks; with `METAL_ECO=NAME` also that metal revision on the routed base |
 | `make bench` | the testbench's runs on the RTL |
 | `make place`, `make cts route eco finish` | the flow by stages |
 | `make views` | GDS, LEF with antenna figures, Liberty at slow, typical and fast, netlist, SPEF, SDC of each mode, pin order |
@@ -226,8 +193,10 @@ run of the placed constraints and the floorplan rule check, and prints
 | `make report-data-slew` | worst input transition of the routed block against the flow's 0.60 ns |
 | `make report-liberty-paths` | the two AXI input paths of the Liberty check, in the model writer's and the check's sessions |
 | `make base-fingerprint`, `make check-base` | checksums of the routed base's cells and base layers into `eco/base.fingerprint`, and the rebuilt base against them |
-| `make eco-bench` | the patched copy of the sources of release 1.3.1 and the bench on it |
-| `make eco-metal eco-views` | the metal ECO of release 1.3.1 on the routed base, after `check-base`, and its views in `build/ventoux_mac_eco/` |
+| `make cordic-compare` | the CORDIC against release 1.3.1's on every input and a random stream |
+| `make check-constant-flops` | no register of the synthesized netlist loads a constant |
+| `make eco-bench METAL_ECO=NAME` | the sources patched with `eco/NAME.patch` and the bench on them |
+| `make eco-metal eco-views METAL_ECO=NAME` | the metal revision `eco/NAME.tcl` on the routed base, after `check-base`, and its views in `build/ventoux_mac_eco/` |
 | `make eco-signoff eco-checks` | the sign-off command with `signoff/ventoux_mac_eco.toml`, and the own checks on the ECO's build |
 | `make eco-masks eco-picture` | every layer of the base's GDS against the ECO's, and a picture of the changed nets |
 | `python3 model/gen_cases.py` | regenerates the bench cases from the reference model |
@@ -243,14 +212,14 @@ the installed sign-off command `signoff`, which judges the design from
 | folder | content |
 |---|---|
 | `rtl/` | SystemVerilog of the block, one module per file |
-| `tb/` | top-level testbench, reset and scan benches |
+| `tb/` | top-level testbench, reset, scan and power-mode benches, CORDIC comparison |
 | `model/` | bit-exact reference model and the case generator |
 | `tests/cases/` | generated stimulus and expected results |
 | `constraints/` | SDC of the func and shift modes |
 | `flow/` | floorplan, power grid, scan, placement, clock tree, routing, ECO and finish scripts |
 | `scripts/` | the project's own layout, timing and floorplan checks |
 | `signoff/` | sign-off configuration and the locked limits |
-| `eco/` | fingerprint of the released base, and release 1.3.1's function patch and metal ECO script |
+| `eco/` | fingerprint of the released base; a metal revision's patch and script go here |
 | `doc/` | specification, interface, integration notes and design review |
 | `runs/` | table of runs and a record of each run that decided something |
 | `tools/` | tool commands, synthesis script and tool notes |
