@@ -267,8 +267,8 @@ sign-off command gave::
 
     SIGNOFF PASS ventoux_mac: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
 
-(the lock check has no ``../shared/lock`` beside a clone outside the
-project folder). Every own check passed but the Liberty check, which
+(the lock check had nothing to compare, since no locked files stood
+beside that clone). Every own check passed but the Liberty check, which
 failed on the two arcs of section "Liberty views", so ``make signoff``
 ended with exit status 2.
 

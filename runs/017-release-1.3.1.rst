@@ -200,8 +200,8 @@ models byte-identical), and the sign-off command gave::
     SIGNOFF PASS ventoux_mac: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
     SIGNOFF PASS ventoux_mac-eco: 30 passed; not applicable: lock, rebuilt, levels, faults
 
-(the lock check has no ``../shared/lock`` beside a clone outside the
-project folder). Every own check of the ECO's build passed, the Liberty
+(the lock check had nothing to compare, since no locked files stood
+beside that clone). Every own check of the ECO's build passed, the Liberty
 check at 718 of 718 arcs at each corner among them, and every own check
 of the base passed but its Liberty check, on release 1.3's two arcs, so
 ``make signoff`` ended with exit status 2. The ECO's hand-off SDC check,
