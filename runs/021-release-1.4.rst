@@ -289,8 +289,25 @@ and the idle modes were not measured at 137 MHz.
 Run 026
 =======
 
-Run 026 is ``make signoff`` from a clean checkout of the tag ``v1.4``; its
-result is recorded after the tag.
+Run 026 is ``make signoff`` from a clean checkout of the tag ``v1.4``
+(commit d07a588), with an empty build folder. It took 44 minutes and ended
+with exit status 0. The final DEF, the LEF, the three Liberty models and
+the pin-order file came out byte-identical to run 024's, and ``make
+check-base`` matched all 11 sections of ``eco/base.fingerprint``. The
+sign-off command gave::
+
+    SIGNOFF PASS ventoux_mac: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
+(the lock check had nothing to compare, since no locked files stood beside
+that clone). Every own check passed: the floorplan rules, the clock check
+at three corners on the flow's and on sign-off's parasitics, the exchange
+and two-instance checks, the Liberty check at 718 of 718 arcs at each
+corner, the constant-register check, the hand-off SDC check, the base
+check, the four-state reset check on the RTL, the synthesized and the
+routed netlists, the scan shift through the eight chains, the equivalence
+proof, the power modes (blanking 3.24, disabled 2.69, disabled with pixels
+2.98 mW) and the self-tests of the hand-off, reset, two-instance, antenna
+and base checks, each of whose planted faults failed as intended.
 
 
 Not run or not checked

@@ -56,4 +56,5 @@ run    commit     stage       WNS (ns)  TNS (ns)  hold WNS  overflow    DRC    a
 023    054c026    sign-off    +0.542    0         +0.114    none        0      1,135,729    METAL after rdata; arcs pass
 024    1a6b167    sign-off    +0.383    0         +0.120    none        0      1,136,740    release 1.4; SIGNOFF PASS
 025    1a6b167    timing      +1.016    0         +0.120    none        n/a    1,136,740    run 024 at 137 MHz
+026    d07a588    sign-off    +0.383    0         +0.120    none        0      1,136,740    release 1.4, clean checkout
 =====  =========  ==========  ========  ========  ========  ==========  =====  ===========  ==========================

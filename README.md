@@ -29,9 +29,12 @@ chip floorplan takes either grade, and the same layout meets timing at the
 empty build folder at commit 1a6b167, and `signoff run
 signoff/ventoux_mac.toml --release` gave `SIGNOFF PASS` on it (30 checks,
 exit 0) with nothing pending. Every own check of `make signoff` passed on
-it. The runs are recorded in "Run 019: first trial at 150 MHz", "Run 020:
-clock tree below the root gate" and "Runs 021 to 026: release 1.4" under
-`runs/`.
+it. `make signoff` from a clean checkout of the tag (run 026, 44 minutes)
+rebuilt the same layout byte for byte, gave `SIGNOFF PASS` and passed every
+own check, with exit status 0. The runs are recorded in "Run 019: first
+trial at 150 MHz", "Run 020: clock tree below the root gate" and "Runs 021
+to 026: release 1.4" under `runs/`. The tag is commit d07a588; the commits
+after it change records and documents only.
 
 Release 1.4 closes this:
 
