@@ -11,7 +11,7 @@ EQUIV_DESIGN       ?= design.json
 EQUIV_OPTIONS       = --clock $(PIXEL_CLOCK) --clock $(AXI_CLOCK) \
                       --constant $(SCAN_ENABLE)=0 --constant test_mode=0 \
                       --remove-port scan_out --design $(EQUIV_DESIGN) \
-                      --stages $(BUILD_DIR)/synth/stages \
+                      --stages $(SYNTH_DIR)/synth/stages \
                       --work $(BUILD_DIR)/equivalence \
                       --wall $(EQUIV_WALL_S) --threads $(NUM_THREADS)
 
@@ -21,12 +21,12 @@ EQUIV_OPTIONS       = --clock $(PIXEL_CLOCK) --clock $(AXI_CLOCK) \
 # Last layout netlist against the RTL
 # ------------------------------------------------------------------------------
 
-equivalence: $(EQUIV_NETLIST) $(BUILD_DIR)/synth.v
+equivalence: $(EQUIV_NETLIST) $(SYNTH_DIR)/synth.v
 	tools/equivalence.sh $(EQUIV_OPTIONS) $(EQUIV_NETLIST)
 
 # ------------------------------------------------------------------------------
 # Synthesized netlist against the RTL
 # ------------------------------------------------------------------------------
 
-equivalence-synth: $(BUILD_DIR)/synth.v
+equivalence-synth: $(SYNTH_DIR)/synth.v
 	tools/equivalence.sh $(EQUIV_OPTIONS) $<

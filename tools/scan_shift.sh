@@ -36,8 +36,8 @@ fail() {
 command -v poppy > /dev/null || fail "poppy not found"
 
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
-build=build/ventoux_mac
-work=build/simchecks/scan_shift
+build=${BUILD_DIR:-build/ventoux_mac}
+work=$build/simchecks/scan_shift
 mkdir -p "$work"
 
 # ------------------------------------------------------------------------------

@@ -4,7 +4,7 @@
 
 BUILD_DIR   ?= build/ventoux_mac
 SIM_SEED    ?= 1
-XCHECK_WORK ?= build/simchecks/reset_xcheck
+XCHECK_WORK ?= $(BUILD_DIR)/simchecks/reset_xcheck
 
 .PHONY: reset-xcheck reset-xcheck-final reset-xcheck-selftest scan-shift
 
@@ -13,7 +13,7 @@ XCHECK_WORK ?= build/simchecks/reset_xcheck
 # ------------------------------------------------------------------------------
 
 # RTL and synthesized netlist, in CI
-reset-xcheck: $(BUILD_DIR)/synth.v
+reset-xcheck: $(SYNTH_DIR)/synth.v
 	tools/reset_xcheck.sh --seed $(SIM_SEED) --work $(XCHECK_WORK) --synth $< rtl synth
 
 # Routed netlist, in the full sign-off. scan_out is left out there, because
