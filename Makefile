@@ -14,7 +14,27 @@ PDK_ROOT     ?= /opt/pdk
 OPENROAD     ?= openroad
 
 export NUM_THREADS FLOW_HOME PDK_ROOT
-export BUILD_DIR := build/$(DESIGN)
+
+# Two layouts of the one cell from one synthesized netlist: the drop-in
+# layout of the specification's outline (section 12) and the compact
+# derivative (section 12.7), each in a build folder and sign-off
+# configuration of its own: make LAYOUT=compact ...
+LAYOUT       ?= dropin
+LAYOUTS      := dropin compact
+ifeq ($(filter $(LAYOUT),$(LAYOUTS)),)
+$(error LAYOUT is $(LAYOUT); it must be one of: $(LAYOUTS))
+endif
+LAYOUT_NAME_dropin   := $(DESIGN)
+LAYOUT_NAME_compact  := $(DESIGN)-compact
+CONFIG_NAME_dropin   := $(DESIGN)
+CONFIG_NAME_compact  := $(DESIGN)_compact
+export LAYOUT
+export SYNTH_DIR     := build/$(DESIGN)
+export BUILD_DIR     := build/$(LAYOUT_NAME_$(LAYOUT))
+SIGNOFF_CONFIG       := signoff/$(CONFIG_NAME_$(LAYOUT)).toml
+BASE_FINGERPRINT_dropin  := eco/base.fingerprint
+BASE_FINGERPRINT_compact := eco/compact.fingerprint
+SIGNOFF_NAME         := $(LAYOUT_NAME_$(LAYOUT))
 
 include flow/config.mk
 include tools/tools.mk
@@ -31,7 +51,7 @@ STAMPS       := $(BUILD_DIR)/stamps
 # only when that hash changes, so a stage reruns on new content, never on a
 # newer date alone.
 define stamp
-	@mkdir -p $(STAMPS)
+	@mkdir -p $(@D)
 	@{ cat $(1); printf '%s\n' $(foreach name,$(2),'$(name)=$($(name))'); } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
@@ -60,7 +80,7 @@ PLACE_SETTINGS     := PLACE_DENSITY PORT_BUFFER_DISTANCE EXCHANGE_REGISTERS EXCH
 .PHONY: FORCE
 FORCE:
 
-$(STAMPS)/synth: FORCE
+$(SYNTH_DIR)/stamps/synth: FORCE
 	$(call stamp,$(SYNTH_INPUTS),$(SYNTH_SETTINGS) $(PLATFORM_SETTINGS))
 
 $(STAMPS)/floorplan: FORCE
@@ -77,23 +97,24 @@ $(STAMPS)/place: FORCE
 
 all: place
 
-synth: $(BUILD_DIR)/synth.v
+synth: $(SYNTH_DIR)/synth.v
 floorplan: $(BUILD_DIR)/floorplan.odb
 place: $(BUILD_DIR)/place.odb $(BUILD_DIR)/place.png $(BUILD_DIR)/spares.png
 
 # Rewritten only when the list changes, so a newer date alone rebuilds nothing
-$(BUILD_DIR)/synth.files: FORCE
+$(SYNTH_DIR)/synth.files: FORCE
 	@mkdir -p $(@D)
 	@printf '%s\n' $(RTL_FILES) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-$(BUILD_DIR)/synth.v: $(STAMPS)/synth $(BUILD_DIR)/synth.files
-	@mkdir -p $(LOGS)
-	SYNTH_FILE_LIST=$(BUILD_DIR)/synth.files SYNTH_SDC=$(SDC_FILE) SYNTH_NETLIST=$@ \
-	SYNTH_REPORTS=$(BUILD_DIR)/synth \
-	$(SYNTH_RUN) 2>&1 | tee $(LOGS)/synth.log
+# The one synthesized netlist of both layouts
+$(SYNTH_DIR)/synth.v: $(SYNTH_DIR)/stamps/synth $(SYNTH_DIR)/synth.files
+	@mkdir -p $(SYNTH_DIR)/logs
+	SYNTH_FILE_LIST=$(SYNTH_DIR)/synth.files SYNTH_SDC=$(SDC_FILE) SYNTH_NETLIST=$@ \
+	SYNTH_REPORTS=$(SYNTH_DIR)/synth \
+	$(SYNTH_RUN) 2>&1 | tee $(SYNTH_DIR)/logs/synth.log
 
-$(BUILD_DIR)/floorplan.odb: $(BUILD_DIR)/synth.v $(STAMPS)/floorplan
+$(BUILD_DIR)/floorplan.odb: $(SYNTH_DIR)/synth.v $(STAMPS)/floorplan
 	@mkdir -p $(LOGS)
 	SYNTH_NETLIST=$< $(PNR_RUN) flow/floorplan.tcl 2>&1 | tee $(LOGS)/floorplan.log
 
@@ -113,6 +134,11 @@ $(BUILD_DIR)/%.png: $(BUILD_DIR)/%.odb flow/picture.tcl
 # Clock tree, routing, finish and hand-off views
 include flow/backend.mk
 
+# Settings of the compact layout over those of the drop-in layout
+ifeq ($(LAYOUT),compact)
+include flow/compact.mk
+endif
+
 # Release 1.3.1: the metal-only change on the routed base
 include flow/eco.mk
 
@@ -129,7 +155,7 @@ ci-flow: $(BUILD_DIR)/place.odb
 
 # Constraints and taps of the placed block, by the sign-off command
 early: $(BUILD_DIR)/place.odb
-	signoff run signoff/$(DESIGN).toml --early $(BUILD_DIR)/place.def
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/place.def
 
 # Own checks, equivalence and the simulations
 include scripts/checks.mk
@@ -144,18 +170,28 @@ ci:
 	@bash scripts/ci.sh
 
 # Every level from the sources to GDS, the sign-off command on it, then the
-# project's own checks of what sign-off does not measure. A metal revision
-# named by METAL_ECO is built on the routed base and signed off as well.
-SIGNOFF_TARGETS := finish views $(if $(METAL_ECO),eco-views)
+# project's own checks of what sign-off does not measure, for each layout in
+# turn. A metal revision named by METAL_ECO is built on the drop-in layout's
+# routed base and signed off as well.
+SIGNOFF_TARGETS := finish views $(if $(and $(METAL_ECO),$(filter dropin,$(LAYOUT))),eco-views)
 
-signoff: $(SIGNOFF_TARGETS)
+.PHONY: signoff-layout
+signoff:
 	status=0; \
-	signoff run signoff/$(DESIGN).toml || status=1; \
-	$(MAKE) -k check-floorplan check-clock check-clock-signoff check-exchange check-abutted check-liberty check-constant-flops \
+	for layout in $(LAYOUTS); do \
+	    $(MAKE) LAYOUT=$$layout signoff-layout || status=1; \
+	done; \
+	exit $$status
+
+signoff-layout: $(SIGNOFF_TARGETS)
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) || status=1; \
+	$(MAKE) -k check-floorplan check-floorplan-target-selftest check-clock check-clock-signoff check-exchange \
+	    check-abutted check-liberty check-constant-flops \
 	    check-handoff-sdc check-handoff-sdc-selftest check-base check-base-selftest \
 	    reset-xcheck reset-xcheck-final scan-shift equivalence EQUIV_STAGE=final power-modes \
 	    reset-xcheck-selftest check-abutted-selftest check-antenna-lef-selftest || status=1; \
-	if [ -n "$(METAL_ECO)" ]; then \
+	if [ -n "$(METAL_ECO)" ] && [ "$(LAYOUT)" = dropin ]; then \
 	    $(MAKE) eco-signoff || status=1; \
 	    $(MAKE) -k eco-checks eco-masks eco-picture || status=1; \
 	fi; \

@@ -97,7 +97,7 @@ $(ECO_DIR)/views.done: $(ECO_DIR)/final.odb $(ECO_DIR)/final.gds $(addprefix $(V
 ECO_BUILT  = $(ECO_DIR)/synth.v $(ECO_DIR)/eco.odb $(ECO_DIR)/final.odb $(ECO_DIR)/final.gds \
              $(wildcard $(ECO_DIR)/views/*)
 ECO_CHECKS = $(MAKE) -k $(addprefix -o ,$(ECO_BUILT)) \
-             BUILD=$(ECO_DIR) BUILD_DIR=$(ECO_DIR) SIGNOFF_PARASITICS=$(ECO_SIGNOFF)/parasitics SIGNOFF_DIR=$(ECO_SIGNOFF) \
+             BUILD=$(ECO_DIR) BUILD_DIR=$(ECO_DIR) SYNTH_DIR=$(ECO_DIR) SIGNOFF_PARASITICS=$(ECO_SIGNOFF)/parasitics SIGNOFF_DIR=$(ECO_SIGNOFF) \
              EQUIV_DESIGN=$(ECO_SOURCE)/design.json POWER_CASES=$(ECO_SOURCE)/tests/cases \
              POWER_WORK=build/power_eco XCHECK_WORK=build/simchecks/reset_xcheck_eco
 

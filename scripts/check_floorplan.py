@@ -16,8 +16,14 @@ from collections import defaultdict
 # ------------------------------------------------------------------------------
 
 ASPECT_RATIO = 1.25
-UTILIZATION_PCT = 53.0
 UTILIZATION_TOLERANCE_PCT = 1.0
+
+# Each layout's starting utilization, and the distance within which every
+# point of its rows must find a spare group (None: SPARE_REACH)
+LAYOUT_TARGETS = {
+    "dropin": {"utilization": 53.0, "spare_distance": None},
+    "compact": {"utilization": 70.0, "spare_distance": 135.0},
+}
 SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
 EXCHANGE_LAYER = "Metal3"
 EXCHANGE_BITS = 33
@@ -82,13 +88,15 @@ class Report:
 # Settings, read by make itself so that every assignment form is honoured
 # ------------------------------------------------------------------------------
 
-def read_settings(path):
+def read_settings(paths):
     recipe = "; ".join(f"echo '{name}=$({name})'" for name in SETTINGS)
-    command = ["make", "-s", "--no-print-directory", "-f", path,
-               "--eval", f"check-floorplan-settings: ; @{recipe}", "check-floorplan-settings"]
+    command = ["make", "-s", "--no-print-directory"]
+    for path in paths:
+        command += ["-f", path]
+    command += ["--eval", f"check-floorplan-settings: ; @{recipe}", "check-floorplan-settings"]
     result = subprocess.run(command, capture_output=True, text=True)
     if result.returncode != 0:
-        raise RuntimeError(f"make cannot read {path}: {result.stderr.strip()}")
+        raise RuntimeError(f"make cannot read {' '.join(paths)}: {result.stderr.strip()}")
     settings = {}
     for line in result.stdout.splitlines():
         name, _, value = line.partition("=")
@@ -398,10 +406,10 @@ def rows_extent(design, sites):
             max(r[2] for r in rectangles), max(r[3] for r in rectangles))
 
 
-def check_utilization(report, design, library, settings, sites):
+def check_utilization(report, design, library, settings, sites, target):
     setting = float(settings["CORE_UTILIZATION"])
-    report.result(setting == UTILIZATION_PCT, "utilization setting",
-                  f"CORE_UTILIZATION {setting:g} %, specification {UTILIZATION_PCT:g} %")
+    report.result(setting == target, "utilization setting",
+                  f"CORE_UTILIZATION {setting:g} %, specification {target:g} %")
 
     cells = macros = 0.0
     scan_flops = plain_flops = ties = 0
@@ -433,8 +441,8 @@ def check_utilization(report, design, library, settings, sites):
                 f"{ties} tie cells), macros {macros:.0f} um2, core {core_area:.0f} um2")
     report.result(plain_flops == 0 and scan_flops > 0, "scan flops at floorplan",
                   f"{scan_flops} scan flops, {plain_flops} flops without scan")
-    report.result(abs(utilization - UTILIZATION_PCT) <= UTILIZATION_TOLERANCE_PCT, "utilization",
-                  f"{utilization:.2f} % at the floorplan, target {UTILIZATION_PCT:g} "
+    report.result(abs(utilization - target) <= UTILIZATION_TOLERANCE_PCT, "utilization",
+                  f"{utilization:.2f} % at the floorplan, target {target:g} "
                   f"+/- {UTILIZATION_TOLERANCE_PCT:g} points")
 
 
@@ -874,7 +882,7 @@ def sample_points(design, library, settings, sites):
     return points, (xs[1] - xs[0]) / design.dbu
 
 
-def check_spare_groups(report, design, library, settings, sites, netlist):
+def check_spare_groups(report, design, library, settings, sites, netlist, distance):
     wanted, error = spare_group_layout(settings)
     if not report.result(wanted is not None, "spare settings", error or
                          f"{len(wanted)} cells a group with the ties, SPARE_REACH {settings['SPARE_REACH']} um"):
@@ -945,9 +953,11 @@ def check_spare_groups(report, design, library, settings, sites, netlist):
         if nearest > worst:
             worst, where = nearest, (x, y)
     reach = float(settings["SPARE_REACH"])
-    report.result(design.um(worst) <= reach, "spare coverage",
+    bound = reach if distance is None else min(reach, distance)
+    report.result(design.um(worst) <= bound, "spare coverage",
                   f"largest distance to the nearest group centre {design.um(worst):.1f} um at "
-                  f"({design.um(where[0]):.1f}, {design.um(where[1]):.1f}), SPARE_REACH {reach:g} um, "
+                  f"({design.um(where[0]):.1f}, {design.um(where[1]):.1f}), limit {bound:g} um "
+                  f"(SPARE_REACH {reach:g} um), "
                   f"{len(points)} points {pitch:.2f} um apart")
     # The grid's tiles are at most 0.9 x sqrt(2) x SPARE_REACH on a side, so
     # no group may stand farther than that from its nearest neighbour
@@ -1118,7 +1128,9 @@ def main():
     parser = argparse.ArgumentParser(description="Floorplan and scan rules of the placed design")
     parser.add_argument("--def", dest="def_file", required=True, help="placed DEF")
     parser.add_argument("--floorplan-def", required=True, help="DEF written at the floorplan")
-    parser.add_argument("--settings", required=True, help="flow settings (make syntax)")
+    parser.add_argument("--settings", required=True, nargs="+", help="flow settings (make syntax), later ones standing")
+    parser.add_argument("--layout", required=True, choices=sorted(LAYOUT_TARGETS),
+                        help="layout whose targets the design is held to")
     parser.add_argument("--write-broken", metavar="DEF", help="write a broken copy of --def and stop")
     args = parser.parse_args()
 
@@ -1146,12 +1158,13 @@ def main():
             return 1
         return 0
 
-    print(f"placed DEF {args.def_file}, settings {args.settings}")
+    target = LAYOUT_TARGETS[args.layout]
+    print(f"placed DEF {args.def_file}, settings {' '.join(args.settings)}, targets of the {args.layout} layout")
     sites = {row["site"]: tuple(round(size * design.dbu) for size in library.sites[row["site"]])
              for row in design.rows}
     try:
         floorplan = Design(args.floorplan_def)
-        check_utilization(report, floorplan, library, settings, sites)
+        check_utilization(report, floorplan, library, settings, sites, target["utilization"])
     except (OSError, ValueError, IndexError, KeyError) as error:
         report.result(False, "utilization", f"cannot read {args.floorplan_def}: {error}")
 
@@ -1164,7 +1177,7 @@ def main():
         check_layers(report, design, library, settings)
         netlist = Netlist(design, library)
         chains = check_scan(report, design, library, settings, netlist)
-        check_spare_groups(report, design, library, settings, sites, netlist)
+        check_spare_groups(report, design, library, settings, sites, netlist, target["spare_distance"])
         check_clocked_spares(report, design, library, settings, netlist, chains)
         check_revision_cells(report, design, library, netlist, sites)
     except (ValueError, IndexError, KeyError, ZeroDivisionError) as error:

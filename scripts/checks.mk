@@ -2,9 +2,9 @@
 # checks.mk : own layout and timing checks beside sign-off
 # ==============================================================================
 
-BUILD           ?= build/ventoux_mac
+BUILD           ?= $(BUILD_DIR)
 CHECKS          ?= $(BUILD)/checks
-SETTINGS        ?= flow/config.mk
+SETTINGS        ?= flow/config.mk $(if $(filter compact,$(LAYOUT)),flow/compact.mk)
 PYTHON          ?= python3
 OPENROAD        ?= openroad
 STA             ?= sta
@@ -29,7 +29,7 @@ LIBERTY_CORNERS ?= slow typical fast
 OPENROAD_RUN    = $(OPENROAD) -no_init -no_splash -exit -threads $(CHECK_THREADS)
 STA_RUN         = $(STA) -no_init -no_splash -exit -threads $(CHECK_THREADS)
 
-.PHONY: check-floorplan check-floorplan-selftest check-clock check-clock-signoff check-clock-selftest report-sram-pins report-gate-enables report-liberty-paths report-data-slew \
+.PHONY: check-floorplan check-floorplan-selftest check-floorplan-target-selftest check-clock check-clock-signoff check-clock-selftest report-sram-pins report-gate-enables report-liberty-paths report-data-slew \
         check-exchange check-abutted check-liberty base-fingerprint check-base check-base-selftest
 
 # ------------------------------------------------------------------------------
@@ -39,7 +39,7 @@ STA_RUN         = $(STA) -no_init -no_splash -exit -threads $(CHECK_THREADS)
 check-floorplan:
 	@mkdir -p $(CHECKS)
 	$(PYTHON) scripts/check_floorplan.py --def $(PLACED_DEF) --floorplan-def $(FLOORPLAN_DEF) \
-	    --settings $(SETTINGS) | tee $(CHECKS)/floorplan.log
+	    --settings $(SETTINGS) --layout $(LAYOUT) | tee $(CHECKS)/floorplan.log
 
 # The copy has one exchange pin moved, one SRAM turned and one cell of a
 # spare group deleted, and the check must fail on it with those three
@@ -47,9 +47,9 @@ check-floorplan:
 check-floorplan-selftest:
 	@mkdir -p $(CHECKS)
 	$(PYTHON) scripts/check_floorplan.py --def $(PLACED_DEF) --floorplan-def $(FLOORPLAN_DEF) \
-	    --settings $(SETTINGS) --write-broken $(CHECKS)/broken.def
+	    --settings $(SETTINGS) --layout $(LAYOUT) --write-broken $(CHECKS)/broken.def
 	if $(PYTHON) scripts/check_floorplan.py --def $(CHECKS)/broken.def --floorplan-def $(FLOORPLAN_DEF) \
-	    --settings $(SETTINGS) > $(CHECKS)/broken.log; then \
+	    --settings $(SETTINGS) --layout $(LAYOUT) > $(CHECKS)/broken.log; then \
 	    echo "FAIL check-floorplan-selftest: the check passed the broken copy"; exit 1; fi
 	grep -E '^FAIL' $(CHECKS)/broken.log
 	if grep -q '^FAIL SRAM orientation' $(CHECKS)/broken.log && \
@@ -58,6 +58,20 @@ check-floorplan-selftest:
 	    echo "PASS check-floorplan-selftest: the broken copy fails on the turned SRAM, the moved pin and the spare group"; \
 	else \
 	    echo "FAIL check-floorplan-selftest: the check missed the turned SRAM, the moved pin or the spare group"; exit 1; fi
+
+# Each layout held to the other's targets must fail on its utilization
+OTHER_LAYOUT    = $(firstword $(filter-out $(LAYOUT),$(LAYOUTS)))
+
+check-floorplan-target-selftest:
+	@mkdir -p $(CHECKS)
+	if $(PYTHON) scripts/check_floorplan.py --def $(PLACED_DEF) --floorplan-def $(FLOORPLAN_DEF) \
+	    --settings $(SETTINGS) --layout $(OTHER_LAYOUT) > $(CHECKS)/other_target.log; then \
+	    echo "FAIL check-floorplan-target-selftest: the $(LAYOUT) layout passed the $(OTHER_LAYOUT) layout's targets"; exit 1; fi
+	grep -E '^FAIL' $(CHECKS)/other_target.log
+	if grep -q '^FAIL utilization:' $(CHECKS)/other_target.log; then \
+	    echo "PASS check-floorplan-target-selftest: the $(LAYOUT) layout fails the $(OTHER_LAYOUT) layout's utilization"; \
+	else \
+	    echo "FAIL check-floorplan-target-selftest: the $(LAYOUT) layout failed for another reason"; exit 1; fi
 
 # ------------------------------------------------------------------------------
 # Clock insertion delay and skew, judged at the slow corner
@@ -78,7 +92,7 @@ check-clock:
 
 # The same on the parasitics that the sign-off command extracted, which is
 # the judgement of record; run after it
-SIGNOFF_PARASITICS ?= build/signoff/$(DESIGN_TOP)/parasitics
+SIGNOFF_PARASITICS ?= build/signoff/$(SIGNOFF_NAME)/parasitics
 
 check-clock-signoff:
 	@mkdir -p $(CHECKS)/signoff
@@ -188,7 +202,7 @@ check-liberty:
 # Base of metal-only ECOs
 # ------------------------------------------------------------------------------
 
-BASE_FINGERPRINT ?= eco/base.fingerprint
+BASE_FINGERPRINT ?= $(BASE_FINGERPRINT_$(LAYOUT))
 BASE_RUN         = $(PYTHON) scripts/base_fingerprint.py --layer-map $(PLATFORM_DIR)/sg13g2.map \
                    --layer-names $(PLATFORM_DIR)/sg13g2.lyp
 
@@ -243,5 +257,5 @@ cordic-compare:
 # A register whose D input is a tie cell serves no function; synthesis
 # keeps it and scan stitches it. The spares come in after synthesis.
 .PHONY: check-constant-flops
-check-constant-flops: $(BUILD_DIR)/synth.v
+check-constant-flops: $(SYNTH_DIR)/synth.v
 	python3 scripts/check_constant_flops.py $<

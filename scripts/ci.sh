@@ -49,6 +49,16 @@ step scan-shift make scan-shift
 step signoff-early signoff_step early --early build/ventoux_mac/place.def
 step floorplan-rules make check-floorplan
 step floorplan-rules-selftest make check-floorplan-selftest
+step floorplan-targets-selftest make check-floorplan-target-selftest
+
+# The compact layout through placement, from the same netlist
+config=signoff/ventoux_mac_compact.toml
+step compact-flow make LAYOUT=compact ci-flow
+step compact-equivalence make LAYOUT=compact equivalence
+step compact-scan-shift make LAYOUT=compact scan-shift
+step compact-signoff-early signoff_step compact-early --early build/ventoux_mac-compact/place.def
+step compact-floorplan-rules make LAYOUT=compact check-floorplan
+step compact-floorplan-targets-selftest make LAYOUT=compact check-floorplan-target-selftest
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -2,7 +2,7 @@
 # power.mk : power of the routed block by operating mode
 # ==============================================================================
 
-POWER_WORK         ?= build/power
+POWER_WORK         ?= $(BUILD_DIR)/power
 POWER_NETLIST      ?= $(BUILD_DIR)/final.v
 POWER_CASES        ?= tests/cases
 POWER_SPEF         ?= $(BUILD_DIR)/final_typical.spef
@@ -53,7 +53,7 @@ power-modes-selftest:
 # Power by unit, register group and clock level
 # ------------------------------------------------------------------------------
 
-POWER_SPLIT_WORK   ?= build/power_split
+POWER_SPLIT_WORK   ?= $(BUILD_DIR)/power_split
 POWER_SPLIT_MODES  ?= $(POWER_MODES)
 POWER_SPLIT_TOP    ?= 25
 

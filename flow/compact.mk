@@ -1,0 +1,34 @@
+# ==============================================================================
+# compact.mk : settings of the compact layout (specification section 12.7)
+# ==============================================================================
+
+# Read after the drop-in layout's settings, over which these stand. The cell,
+# its netlist, clocks, constraints and pins are those of the drop-in layout.
+
+# ------------------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------------------
+
+# 70% starting utilization of release 1.4's netlist, height 1.25 times the
+# width, the drop-in layout's margins. The outline is that which the netlist
+# gives at 70% (70.1%), frozen: 1124.16 x 1405.20 um.
+export CORE_UTILIZATION  := 70
+export DIE_WIDTH         := 1124.16
+
+# The two bands share the 517 um of core height that the SRAM column leaves,
+# so that each is filled alike by release 1.4's logic: the north band's
+# 282,000 um2 and the south band's 103,000 um2 at 69% and 65%
+export NORTH_BAND_SHARE  := 0.27
+
+# ------------------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------------------
+
+# The rows outside the SRAM halos fill to 59% at the floorplan and about 66%
+# at the end (release 1.4's cells); the target stands above that final fill,
+# so that each band keeps its units
+export PLACE_DENSITY     := 0.72
+
+# Groups that the tile grid of SPARE_REACH leaves on this floorplan: 6 x 8
+# tiles, eight of them over the SRAM column without free rows
+export SPARE_GROUPS      := 40
