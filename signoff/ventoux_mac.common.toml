@@ -145,12 +145,3 @@ min = 0.1
 [[goal]]
 figure = "power_mw"
 max = 69.1
-
-# ------------------------------------------------------------------------------
-# Decks
-# ------------------------------------------------------------------------------
-
-# The kit's extra DRC rules run on one core and take over half an hour on this
-# die; a release of a block over 10,000 cells leaves them out as well.
-[decks]
-extra_rules = false

@@ -21,3 +21,13 @@ sdc  = ["constraints/ventoux_mac.func.sdc"]
 [[mode]]
 name = "shift"
 sdc  = ["constraints/ventoux_mac.shift.sdc"]
+
+# ------------------------------------------------------------------------------
+# Decks
+# ------------------------------------------------------------------------------
+
+# The kit's extra DRC rules run on one core and take over half an hour on this
+# die; a release of a block over 10,000 cells leaves them out as well. They
+# run once on each release GDS (signoff/ventoux_mac_extra_rules.toml).
+[decks]
+extra_rules = false

@@ -57,3 +57,13 @@ max = 0
 [[goal]]
 figure = "cells_resized"
 max = 0
+
+# ------------------------------------------------------------------------------
+# Decks
+# ------------------------------------------------------------------------------
+
+# The kit's extra DRC rules run on one core and take over half an hour on this
+# die; a release of a block over 10,000 cells leaves them out as well. They
+# run once on each release GDS (signoff/ventoux_mac_extra_rules.toml).
+[decks]
+extra_rules = false
