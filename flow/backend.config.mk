@@ -37,6 +37,9 @@ export CLOCK_TRIM_BUFFERS        := sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
 # gate and one for each group of gates
 export GATE_TREE_TRUNK_BUFFER    := sg13g2_buf_8
 export GATE_TREE_GROUP_BUFFER    := sg13g2_buf_8
+# Trunk buffers beside the root gate for the gates that come late behind
+# their group buffer; the first one drives the group buffers too
+export GATE_TREE_TRUNKS          := 1
 # Delay cells behind the gates, longest first. The buffers give the short
 # steps for the trims, since a buf_2 driving the deep tree of a gate can add
 # 0.1 ns.

@@ -32,3 +32,12 @@ export PLACE_DENSITY     := 0.72
 # Groups that the tile grid of SPARE_REACH leaves on this floorplan: 6 x 8
 # tiles, eight of them over the SRAM column without free rows
 export SPARE_GROUPS      := 40
+
+# ------------------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------------------
+
+# Five gates came late behind their group buffers on the first compact
+# layout, and the first trunk takes four: the window gate's registers stayed
+# 0.24 ns late and reached 2.77 ns
+export GATE_TREE_TRUNKS  := 2

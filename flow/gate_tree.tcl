@@ -82,15 +82,60 @@ proc gate_middle {gate} {
     return [midrange_pin_arrival slow [tree_sinks [[$gate findITerm GCLK] getNet]]]
 }
 
-# Moves a gate from its group onto the trunk net, one buffer nearer the
-# root gate. A group buffer left without gates is taken out.
+proc trunks {} {
+    set named [lmap inst [insts_named gate_clock_trunk*] { list [$inst getName] $inst }]
+    return [lmap pair [lsort -dictionary -index 0 $named] { lindex $pair 1 }]
+}
+
+proc is_trunk_net {net} {
+    set source [net_driver $net]
+    return [expr {$source ne "NULL" && [string match gate_clock_trunk* [[$source getInst] getName]]}]
+}
+
+# The net of a trunk buffer with room for one more gate, or NULL
+proc trunk_with_room {} {
+    foreach trunk [trunks] {
+        set net [[$trunk findITerm X] getNet]
+        if {[net_has_room $net]} {
+            return $net
+        }
+    }
+    return NULL
+}
+
+# Once every trunk is full, a further trunk buffer beside the first, on the
+# root gate's net, takes the next late gate, up to GATE_TREE_TRUNKS buffers
+# in all
+proc can_add_trunk {} {
+    set first [lindex [trunks] 0]
+    return [expr {[llength [trunks]] < [setting GATE_TREE_TRUNKS] && [net_has_room [[$first findITerm A] getNet]]}]
+}
+
+proc add_trunk {} {
+    set first [lindex [trunks] 0]
+    set index [llength [trunks]]
+    set trunk [new_cell [setting GATE_TREE_TRUNK_BUFFER] gate_clock_trunk_$index]
+    set net [odb::dbNet_create [ord::get_db_block] gate_net_trunk_$index]
+    $net setSigType CLOCK
+    connect_cell $trunk [[$first findITerm A] getNet] $net
+    $trunk setLocation {*}[$first getLocation]
+    $trunk setPlacementStatus PLACED
+    puts "Gate tree: trunk buffer [$trunk getName] added beside [$first getName]"
+    return $net
+}
+
+# Moves a gate from its group onto a trunk net, one buffer nearer the root
+# gate. A group buffer left without gates is taken out.
 proc lift_gate {gate} {
-    set trunk_net [[[[ord::get_db_block] findInst gate_clock_trunk] findITerm X] getNet]
     set group_net [[$gate findITerm CLK] getNet]
-    if {$group_net eq $trunk_net || ![net_has_room $trunk_net]} {
+    set trunk_net [trunk_with_room]
+    if {[is_trunk_net $group_net] || ($trunk_net eq "NULL" && ![can_add_trunk])} {
         return 0
     }
     on_routes {
+        if {$trunk_net eq "NULL"} {
+            set trunk_net [add_trunk]
+        }
         [$gate findITerm CLK] disconnect
         [$gate findITerm CLK] connect $trunk_net
         if {[llength [$group_net getITerms]] == 1} {
@@ -224,7 +269,7 @@ proc build_gate_tree {} {
         puts [format "%s: middle %+.3f ns from the mean, %d delay cells, now %+.3f ns" [$gate getName] \
             [expr {$before - $target}] [llength $chain] [expr {[{*}$measure] - $target}]]
     }
-    return [concat [insts_named gate_clock_trunk] [insts_named gate_clock_group_*] $cells]
+    return [concat [insts_named gate_clock_trunk*] [insts_named gate_clock_group_*] $cells]
 }
 
 # Brings the middle of each gate's registers back to the clock's mean by
@@ -260,5 +305,5 @@ proc trim_gate_chains {mean routed} {
         }
         lappend kept {*}$chain
     }
-    return [concat [insts_named gate_clock_trunk] [insts_named gate_clock_group_*] $kept]
+    return [concat [insts_named gate_clock_trunk*] [insts_named gate_clock_group_*] $kept]
 }
