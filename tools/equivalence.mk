@@ -15,7 +15,7 @@ EQUIV_OPTIONS       = --clock $(PIXEL_CLOCK) --clock $(AXI_CLOCK) \
                       --work $(BUILD_DIR)/equivalence \
                       --wall $(EQUIV_WALL_S) --threads $(NUM_THREADS)
 
-.PHONY: equivalence equivalence-synth
+.PHONY: equivalence equivalence-synth mutant-proofs
 
 # ------------------------------------------------------------------------------
 # Last layout netlist against the RTL
@@ -30,3 +30,10 @@ equivalence: $(EQUIV_NETLIST) $(SYNTH_DIR)/synth.v
 
 equivalence-synth: $(SYNTH_DIR)/synth.v
 	tools/equivalence.sh $(EQUIV_OPTIONS) $<
+
+# ------------------------------------------------------------------------------
+# Mutant survivors that no output shows, proved on their units
+# ------------------------------------------------------------------------------
+
+mutant-proofs:
+	tools/mutant_proofs.sh $(BUILD_DIR)/mutant_proofs

@@ -6,7 +6,8 @@ BUILD_DIR   ?= build/ventoux_mac
 SIM_SEED    ?= 1
 XCHECK_WORK ?= $(BUILD_DIR)/simchecks/reset_xcheck
 
-.PHONY: reset-xcheck reset-xcheck-final reset-xcheck-selftest scan-shift
+.PHONY: reset-xcheck reset-xcheck-final reset-xcheck-selftest scan-shift reset-cases \
+        reset-cases-verilator mutant-tests
 
 # ------------------------------------------------------------------------------
 # Four-state reset check
@@ -32,3 +33,18 @@ reset-xcheck-selftest: $(BUILD_DIR)/final.odb
 
 scan-shift: $(BUILD_DIR)/place.odb
 	tools/scan_shift.sh --seed $(SIM_SEED)
+
+# ------------------------------------------------------------------------------
+# Resets at a frame mark, line-buffer gates and read timers
+# ------------------------------------------------------------------------------
+
+reset-cases:
+	tools/reset_cases.sh --work build/simchecks/reset_cases poppy
+
+# The same bench built and run in Verilator, as the sign-off runs benches
+reset-cases-verilator:
+	tools/reset_cases.sh --work build/simchecks/reset_cases_verilator verilator
+
+# Release 1.4's mutant survivors, each on a copy of the RTL, against the cases
+mutant-tests:
+	tools/mutant_tests.sh build/simchecks/mutant_tests
