@@ -40,6 +40,12 @@ step model-selftest python3 model/test_model.py
 step cordic-compare make cordic-compare
 step signoff-function signoff_step function --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
 
+# Resets at a frame mark, and release 1.4's mutant survivors
+step reset-cases make reset-cases
+step reset-cases-verilator make reset-cases-verilator
+step mutant-tests make mutant-tests
+step mutant-proofs make mutant-proofs
+
 # Flow through placement, then its netlist
 step flow make ci-flow
 step equivalence make equivalence
