@@ -182,10 +182,10 @@ T1    After a matching pix_sof at an odd clk edge e,  medium       The specifica
       read of APPLY there returned ARM 1 against 0.                around it.                                  self-checks
       The interface allowed both edges, and the
       bench cases avoided them.
-V1    ``rst_n`` sampled low at edge k near a          medium       No change to the design. The outcome is     not tested: the cases keep
-      matching ``pix_sof`` at edge e cuts the                      stated in the interface (section 9) and     ``rst_n`` away from a
-      transfer pulse: for k = e - 1 the transfer is                the integration notes (sections 3 and 4):   transfer, and the model
-      lost, for k = e it is made at an even e and                  software applies again after every pixel-   flags it as a hazard
+V1    ``rst_n`` sampled low at edge k near a          medium       No change to the design. The outcome is     ``make reset-cases``, its
+      matching ``pix_sof`` at edge e cuts the                      stated in the interface (section 9) and     six pixel_reset cases (k =
+      transfer pulse: for k = e - 1 the transfer is                the integration notes (sections 3 and 4):   e - 1, e and e + 1, both
+      lost, for k = e it is made at an even e and                  software applies again after every pixel-   phases of e)
       lost at an odd e. ARM stays 1, and the                       domain reset.
       restarted frame count reaches F again.
 V2    A fix that needs a register away from the       medium       The specification gives the limit: the      run 015, leaf fanout and
@@ -193,12 +193,12 @@ V2    A fix that needs a register away from the       medium       The specifica
       and a group flop cannot join a full leaf.                    and a group flop can take a clock from one
                                                                    of the 456 leaves with 7 sinks or fewer,
                                                                    41 um away at the median.
-V3    An ``aresetn`` edge at an even ``pix_sof``      low          The interface (section 9) now gives both:   not tested: no case resets
-      edge loads the front-end copy with the reset                 the copy loads at e + 1 from the sets as    the AXI domain at a frame
-      values at e + 1, which the rule "active set as               registered before that edge, and            mark
-      registered before its edge" did not say; the                 FRAME_COUNT changes at e + 1. The
-      edge at which FRAME_COUNT changes was not                    integration notes say what a read at e + 1
-      given.                                                       returns.
+V3    An ``aresetn`` edge at an even ``pix_sof``      low          The interface (section 9) now gives both:   ``make reset-cases``, its
+      edge loads the front-end copy with the reset                 the copy loads at e + 1 from the sets as    four axi_reset cases (in
+      values at e + 1, which the rule "active set as               registered before that edge, and            effect from e at an even e,
+      registered before its edge" did not say; the                 FRAME_COUNT changes at e + 1. The           matching or not, from
+      edge at which FRAME_COUNT changes was not                    integration notes say what a read at e + 1  e - 1 at an odd e, and from
+      given.                                                       returns.                                    e + 2)
 V4    The spare-grid margin does not cover a group    low          The rule reads "on an SRAM or its halo",    floorplan check, run 015
       moved 35 um off S4, and a tile centre in S0's                and the floorplan check's measurement, not  (133.3 um)
       halo fell outside the rule's wording.                        the margin, is the proof of the reach.
