@@ -30,7 +30,7 @@ OPENROAD_RUN    = $(OPENROAD) -no_init -no_splash -exit -threads $(CHECK_THREADS
 STA_RUN         = $(STA) -no_init -no_splash -exit -threads $(CHECK_THREADS)
 
 .PHONY: check-floorplan check-floorplan-selftest check-floorplan-target-selftest check-clock check-clock-signoff check-clock-selftest report-sram-pins report-gate-enables report-liberty-paths report-data-slew \
-        check-exchange check-abutted check-liberty base-fingerprint check-base check-base-selftest
+        check-exchange check-pin-order check-pin-order-selftest check-abutted check-liberty base-fingerprint check-base check-base-selftest
 
 # ------------------------------------------------------------------------------
 # Floorplan, pins and scan chains
@@ -152,6 +152,30 @@ check-exchange:
 	CHECK_DESIGN=$(FINAL_DEF) $(OPENROAD_RUN) scripts/check_exchange.tcl > $(CHECKS)/exchange.log 2>&1 \
 	    || { grep -v -E '^\[(INFO|WARNING)|^  ' $(CHECKS)/exchange.log; exit 1; }
 	grep -v -E '^\[(INFO|WARNING)|^  ' $(CHECKS)/exchange.log
+
+# ------------------------------------------------------------------------------
+# Pin order of the compact layout against the drop-in layout's
+# ------------------------------------------------------------------------------
+
+PIN_ORDER_REFERENCE ?= build/$(DESIGN)/views/$(DESIGN_TOP).pins
+
+check-pin-order:
+	$(PYTHON) scripts/pin_order.py --compare $(BUILD)/views/$(DESIGN_TOP).pins $(PIN_ORDER_REFERENCE)
+
+# A copy with two neighbouring east pins swapped must fail on the east edge
+check-pin-order-selftest:
+	@mkdir -p $(CHECKS)
+	awk '$$1 == "east" && !done { if (held) { print; print held; done = 1; next } held = $$0; next } \
+	     held && !done { print held; held = "" } { print }' $(BUILD)/views/$(DESIGN_TOP).pins \
+	    > $(CHECKS)/swapped.pins
+	if $(PYTHON) scripts/pin_order.py --compare $(CHECKS)/swapped.pins $(PIN_ORDER_REFERENCE) \
+	    > $(CHECKS)/swapped.log; then \
+	    echo "FAIL check-pin-order-selftest: the swapped copy passed"; exit 1; fi
+	grep -E '^FAIL' $(CHECKS)/swapped.log
+	if [ "$$(grep -c '^FAIL' $(CHECKS)/swapped.log)" = 1 ] && grep -q '^FAIL pin order east' $(CHECKS)/swapped.log; then \
+	    echo "PASS check-pin-order-selftest: the copy with two east pins swapped fails on the east edge alone"; \
+	else \
+	    echo "FAIL check-pin-order-selftest: the swapped copy failed elsewhere"; exit 1; fi
 
 # ------------------------------------------------------------------------------
 # Two abutted instances, from netlists and from Liberty views
