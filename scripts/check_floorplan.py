@@ -869,11 +869,16 @@ def sample_points(design, library, settings, sites):
         count = max(1, math.ceil((high - low) / step))
         return [low + (high - low) * index / count for index in range(count + 1)]
 
+    # The grid alone can step over a strip of rows narrower than its pitch
+    # beside an SRAM, so both ends of every row segment and the bottom and
+    # top of every row are sampled too
     points = []
     xs = grid(core[0], core[2])
-    for y in grid(core[1], core[3]):
+    ys = sorted(set(grid(core[1], core[3])) | {row[1] for row in rows} | {row[3] for row in rows})
+    for y in ys:
         spans = [(row[0], row[2]) for row in rows if row[1] <= y <= row[3]]
-        for x in xs:
+        ends = {end for span in spans for end in span}
+        for x in sorted(set(xs) | ends):
             if not any(low <= x <= high for low, high in spans):
                 continue
             if any(zone[0] < x < zone[2] and zone[1] < y < zone[3] for zone in zones):
@@ -958,7 +963,7 @@ def check_spare_groups(report, design, library, settings, sites, netlist, distan
                   f"largest distance to the nearest group centre {design.um(worst):.1f} um at "
                   f"({design.um(where[0]):.1f}, {design.um(where[1]):.1f}), limit {bound:g} um "
                   f"(SPARE_REACH {reach:g} um), "
-                  f"{len(points)} points {pitch:.2f} um apart")
+                  f"{len(points)} points on a {pitch:.2f} um grid and the rows' ends and edges")
     # The grid's tiles are at most 0.9 x sqrt(2) x SPARE_REACH on a side, so
     # no group may stand farther than that from its nearest neighbour
     limit = 0.9 * math.sqrt(2.0) * reach
