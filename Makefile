@@ -52,8 +52,8 @@ STAMPS       := $(BUILD_DIR)/stamps
 # newer date alone.
 define stamp
 	@mkdir -p $(@D)
-	@{ cat $(1); printf '%s\n' $(foreach name,$(2),'$(name)=$($(name))'); } | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@{ cat $(1); printf '%s\n' $(foreach name,$(2),'$(name)=$($(name))'); } | sha256sum > $@.new.$$$$; \
+	if cmp -s $@.new.$$$$ $@; then rm $@.new.$$$$; else mv $@.new.$$$$ $@; fi
 endef
 
 PLATFORM_SETTINGS := DESIGN_TOP SDC_FILE SRAM_MASTER TECH_LEF SC_LEF MACRO_LEF_FILES LIB_FILES \
@@ -104,8 +104,8 @@ place: $(BUILD_DIR)/place.odb $(BUILD_DIR)/place.png $(BUILD_DIR)/spares.png
 # Rewritten only when the list changes, so a newer date alone rebuilds nothing
 $(SYNTH_DIR)/synth.files: FORCE
 	@mkdir -p $(@D)
-	@printf '%s\n' $(RTL_FILES) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@printf '%s\n' $(RTL_FILES) > $@.new.$$$$; \
+	if cmp -s $@.new.$$$$ $@; then rm $@.new.$$$$; else mv $@.new.$$$$ $@; fi
 
 # The one synthesized netlist of both layouts
 $(SYNTH_DIR)/synth.v: $(SYNTH_DIR)/stamps/synth $(SYNTH_DIR)/synth.files
