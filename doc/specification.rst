@@ -1221,15 +1221,18 @@ groups                                          55 of 63 tiles
 cells in a group, ties included                 19
 spare cells                                     1,045 (3.0% of 34,597)
 spare cell area, share of placed cell area      11,875 um2 (1.8%)
-largest distance to the nearest group           133.3 um
+largest distance to the nearest group           134.6 um
 nearest-neighbour pitch, mean and range         170.3 um, 139.9 to 180.0 um
 ==============================================  ===============================
 
 The floorplan check holds the number of groups (SPARE_GROUPS, 55), the
 contents of each, the largest distance of a point of the rows (outside
-the SRAMs and their halos, on a 10 um grid) to the nearest group centre
-against SPARE_REACH, and the distance from each group to its nearest
-neighbour against the tile limit of 190.9 um.
+the SRAMs and their halos, on a 10 um grid and at both ends and edges of
+every row) to the nearest group centre against SPARE_REACH, and the
+distance from each group to its nearest neighbour against the tile limit
+of 190.9 um. The grid alone gave 133.3 um on run 024's layout, because it
+stepped over the 5 um of rows between the SRAM halos and x = 723 um; the
+ends of the rows give 134.6 um at (718.1, 360.5) um.
 
 Four more spare scan flops are clocked. A tied spare flop cannot simply
 take a clock: joining a leaf can add a ninth sink against the fanout limit
@@ -1283,6 +1286,108 @@ column.
    :width: 50%
 
    Global-route congestion, run 024 (release 1.4).
+
+
+12.7 Compact layout
+-------------------
+
+The compact layout is a derivative of the block for a cost-reduced chip at
+150 MHz, on which four compact instances abut. It is a second layout of
+the same cell, ``ventoux_mac``, from the same synthesized netlist, with
+the same clocks, constraints, pins, port budgets and latency, and REVISION
+reads 0x10 in both layouts. Its outline is sized for a starting
+utilization of 70%, counted as in section 12.1, and it is not the block of
+the requirements, whose outline stays as in section 12.1. Every target of
+the drop-in layout holds for the compact layout, which adds a goal on its
+die area. The flow builds it with ``make LAYOUT=compact``, and
+``signoff/ventoux_mac_compact.toml`` judges it.
+
+The outline is derived from release 1.4's netlist as in section 12.1,
+with 0.70 in place of 0.53 and the same margins. This table gives its
+sizes.
+
+=========================================  ===============================  ==================
+Quantity                                   Value                            Basis
+=========================================  ===============================  ==================
+standard cells placed, with 6,041 scan     586,766 um2                      release 1.4 netlist
+flops and 2,038 tie cells
+five SRAMs                                 481,333 um2                      macro
+placed area                                1,068,099 um2                    release 1.4 netlist
+outline (die)                              1124.16 x 1405.20 um             derived at 70%
+die area                                   1,579,670 um2                    derived at 70%
+core                                       1104.00 x 1379.70 um (365 rows)  derived
+core area                                  1,523,189 um2                    derived
+utilization at the floorplan               70.1%                            release 1.4 netlist
+=========================================  ===============================  ==================
+
+The die is 22.8% smaller than the drop-in layout's 2,046,976 um2. The SRAM
+column, its two channels and its back-to-back gaps keep their sizes and
+their place on the west core edge, so the column takes 862.7 um of the
+core's height, as in the drop-in layout, and leaves 517 um for the two
+bands, against 711 um there. The column east of the SRAMs narrows from
+557 um to 401 um.
+
+The free rows, outside the SRAMs and their halos, are divided into the
+regions of this table. The planned cells are the cells that release 1.4's
+routed layout (run 024) holds in the same region, 655,407 um2 in all, and
+the density is their share of the region's rows. The north band is set to
+27% of the core height so that the two bands fill alike.
+
+===========  ============  ==========================================  ===========  =========
+Region       Rows (um2)    Units                                       Planned      Density
+                                                                       (um2)
+===========  ============  ==========================================  ===========  =========
+north band   406,290       pixel input, consistency check, classifier,  282,453      69.5%
+                           solver, register file, exchange registers
+channel 1    45,164        SRAM-side registers of S0 and S1             23,386       51.8%
+channel 2    45,164        SRAM-side registers of S2 and S3             25,683       56.9%
+east column  343,450       window register, fill, line buffer control   221,081      64.4%
+south band   153,226       CORDIC, result output, last fill stages      102,804      67.1%
+all rows     993,293                                                    655,407      66.0%
+===========  ============  ==========================================  ===========  =========
+
+The cells fill 59% of the rows at the floorplan and about 66% at the end,
+against 40% and 45% in the drop-in layout. The placement density is
+therefore 0.72, above that final fill, where the drop-in layout uses 0.60,
+so that each band keeps its units and no unit spreads over every free row.
+The SRAM column from the north, in die coordinates, is given in this
+table.
+
+==========  ===================  ===========
+Part        y (um)               Height (um)
+==========  ===================  ===========
+north band  1018.52 to 1391.04        372.52
+S0          880.74 to 1017.71         136.97
+channel 1   802.25 to 880.74           78.49
+S1          665.28 to 802.25          136.97
+gap         654.83 to 665.28           10.45
+S2          517.86 to 654.83          136.97
+channel 2   439.37 to 517.86           78.49
+S3          302.40 to 439.37          136.97
+gap         291.95 to 302.40           10.45
+S4          154.98 to 291.95          136.97
+south band  11.34 to 154.98           143.64
+==========  ===================  ===========
+
+The pins keep the drop-in layout's edges, layers, counts and order along
+each edge. Their groups span the same fractions of each edge, so only
+their offsets differ, and each east output again sits at exactly the
+offset of the west input of its bit and the reverse. The compact layout
+has a pin-order file of its own, which the pin-order check compares with
+the drop-in layout's edge by edge.
+
+The north band is 27% of the core height, and S0 sits 0.81 um below it.
+
+Spare groups are tiled as in section 12.5, from SPARE_REACH 150 um. The
+core takes 6 x 8 tiles of 184.0 x 172.5 um. Two tiles of the column
+x = 562.1 to 746.1 um hold free rows over the SRAMs only in the 28.0 um
+strip east of the SRAM halos, narrower than a group (29.3 um), so each
+takes its group in that strip with the group's middle inside the tile.
+Six tiles have no free rows and get no group, so the compact layout holds
+42 groups. Every point of its rows must lie within 135 um of a group
+centre, which the floorplan check measures. Without the two strip groups
+a point at the west end of the east column's rows beside S1 lay 139.6 um
+from the nearest group.
 
 
 13 Clock tree

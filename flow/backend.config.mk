@@ -40,6 +40,9 @@ export GATE_TREE_GROUP_BUFFER    := sg13g2_buf_8
 # Trunk buffers beside the root gate for the gates that come late behind
 # their group buffer; the first one drives the group buffers too
 export GATE_TREE_TRUNKS          := 1
+# A gate still late behind its delay cells keeps them (lift), or takes them
+# out before the block is routed and then moves onto a trunk (chains)
+export GATE_LATE_REPAIR          := lift
 # Delay cells behind the gates, longest first. The buffers give the short
 # steps for the trims, since a buf_2 driving the deep tree of a gate can add
 # 0.1 ns.

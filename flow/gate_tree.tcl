@@ -275,10 +275,12 @@ proc build_gate_tree {} {
 # Brings the middle of each gate's registers back to the clock's mean by
 # swapping the delay cells behind the gate. On a block not yet routed, a gate
 # still early gets more cells, and one still late without any moves onto
-# the trunk. Cells are never taken out, so that every chain keeps a range
-# for the trim on the extracted wires, where cells are only swapped: gates
-# whose chains were emptied on global routes came up to 0.09 ns early there.
-# Returns the cells of the gate tree.
+# a trunk. With GATE_LATE_REPAIR set to chains, a gate still late takes its
+# delay cells out first, nearest its registers first, and then moves onto
+# a trunk if it is late without any. Otherwise cells are never taken out, so
+# that every chain keeps a range for the trim on the extracted wires, where
+# cells are only swapped: gates whose chains were emptied on global routes
+# came up to 0.09 ns early there. Returns the cells of the gate tree.
 proc trim_gate_chains {mean routed} {
     set cells [setting GATE_DELAY_CELLS]
     set tolerance [setting CLOCK_INSERTION_TOLERANCE]
@@ -288,8 +290,20 @@ proc trim_gate_chains {mean routed} {
         set measure [list midrange_pin_arrival slow [tree_sinks $net]]
         set chain [gate_chain $gate]
         set error [tune_delay_chain $chain $cells $measure $mean $tolerance]
+        if {!$routed && $error > $tolerance && [llength $chain] && [setting GATE_LATE_REPAIR] eq "chains"} {
+            set before $error
+            while {$error > $tolerance && [llength $chain]} {
+                set inst [lindex $chain end]
+                on_routes { remove_chain_cell $inst [[$inst findITerm A] getNet] }
+                set chain [lrange $chain 0 end-1]
+                set error [expr {[{*}$measure] - $mean}]
+            }
+            puts [format "%s: middle %+.3f ns from the mean, delay cells taken out down to %d, now %+.3f ns" \
+                [$gate getName] $before [llength $chain] $error]
+        }
         if {!$routed && $error > $tolerance && ![llength $chain] && [lift_gate $gate]} {
             set error [expr {[{*}$measure] - $mean}]
+            puts [format "%s: moved onto a trunk, now %+.3f ns from the mean" [$gate getName] $error]
         }
         if {!$routed && $error < -$tolerance} {
             lappend chain {*}[grow_delay_chain [[$gate findITerm GCLK] getNet] $cells $measure $mean \

@@ -120,7 +120,9 @@ proc nearest_place {insts x y width segments blocked limit} {
 
 # Place for a packed set of cells in a tile: the row nearest the tile's
 # centre, tried outwards, that holds the set centred on the same x, within
-# the tile. Returns {x y} or an empty list.
+# the tile. A tile whose free rows lie only in a strip beside an SRAM,
+# narrower than the set, takes the set nearest its centre with the set's
+# middle inside the tile. Returns {x y} or an empty list.
 proc tile_place {insts x y width segments blocked tile} {
     lassign $tile x_min y_min x_max y_max
     set site [site_width]
@@ -134,14 +136,33 @@ proc tile_place {insts x y width segments blocked tile} {
             lappend rows [list [expr {abs($row_y + $height - $y)}] $row_y]
         }
     }
-    foreach entry [lsort -integer -index 0 $rows] {
+    set rows [lsort -integer -index 0 $rows]
+    foreach entry $rows {
         set row_y [lindex $entry 1]
         if {$start < $x_min || $start + $width > $x_max} continue
         if {[llength [pack_cells $insts $start $row_y $width $segments $blocked 0]]} {
             return [list $start $row_y]
         }
     }
-    return {}
+
+    set best {}
+    foreach entry $rows {
+        set row_y [lindex $entry 1]
+        foreach segment [dict get $segments $row_y] {
+            lassign $segment segment_min segment_max
+            set low  [expr {max($segment_min, $x_min - $width / 2)}]
+            set high [expr {min($segment_max, $x_max + $width / 2) - $width}]
+            set start [expr {min(max($x - $width / 2, $low), $high)}]
+            set start [expr {[$core xMin] + (($start - [$core xMin] + $site - 1) / $site) * $site}]
+            if {$start > $high || $start + $width / 2 < $x_min || $start + $width / 2 >= $x_max} continue
+            if {![llength [pack_cells $insts $start $row_y $width $segments $blocked 0]]} continue
+            set distance [expr {abs($start + $width / 2 - $x) + [lindex $entry 0]}]
+            if {![llength $best] || $distance < [lindex $best 0]} {
+                set best [list $distance $start $row_y]
+            }
+        }
+    }
+    return [lrange $best 1 2]
 }
 
 # ------------------------------------------------------------------------------
