@@ -95,6 +95,10 @@ export ANTENNA_DIODE             := sg13g2_antennanp
 export EXCHANGE_INPUTS           := x[we]_in*
 export ANTENNA_MARGIN            := 10
 export FILL_CELLS                := sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+# Buffer of the nets that the ECO leads round the SRAM column, and the
+# load transition at slow above which such a net is buffered
+export SRAM_ROUND_BUFFER         := sg13g2_buf_4
+export SRAM_ROUND_SLEW           := 0.60
 
 # ------------------------------------------------------------------------------
 # Finish

@@ -47,3 +47,13 @@ export GATE_TREE_TRUNKS  := 2
 # group came late while they held delay cells, and their registers reached
 # 2.68 ns, 0.02 ns inside the window
 export GATE_LATE_REPAIR  := chains
+
+# ------------------------------------------------------------------------------
+# ECO
+# ------------------------------------------------------------------------------
+
+# Nets between the west ends of the two channels run round the SRAM column
+# more often here, and scan hops among them reached 0.79 ns at slow on the
+# extracted wires, against 0.60 ns; every such net over 0.30 ns by the
+# flow's timer is buffered at the column's east edge
+export SRAM_ROUND_SLEW   := 0.30
