@@ -198,6 +198,21 @@ signoff-layout: $(SIGNOFF_TARGETS)
 	fi; \
 	exit $$status
 
+# Pictures of the documents from both layouts' builds, at one scale
+# (ImageMagick): make pictures after both layouts' finish and route
+PICTURE_SCALE := 42.64%
+DROPIN_BUILD  := build/$(LAYOUT_NAME_dropin)
+COMPACT_BUILD := build/$(LAYOUT_NAME_compact)
+
+.PHONY: pictures
+pictures:
+	convert $(DROPIN_BUILD)/final.png -resize $(PICTURE_SCALE) \( -size 24x1 xc:black \) \
+	    \( $(COMPACT_BUILD)/final.png -resize $(PICTURE_SCALE) \) -background black -gravity south \
+	    +append -colors 256 PNG8:doc/images/layouts.png
+	convert $(COMPACT_BUILD)/place.png -resize $(PICTURE_SCALE) -colors 256 PNG8:doc/images/compact_placed.png
+	convert $(COMPACT_BUILD)/route.congestion.png -resize 50% doc/images/compact_congestion.png
+	cp $(COMPACT_BUILD)/spares.png doc/images/compact_spares.png
+
 # The testbench alone
 bench:
 	bash tools/run_bench.sh
