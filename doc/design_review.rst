@@ -50,7 +50,15 @@ between the root gate and its gates (specification section 13), which
 worked the insertion window and skew of every gate at the three corners,
 hold between every pair of gated branches at the fast corner, the
 construction's failure modes on other placements, and the cells that
-switch in blanking, and found no fault in the built layout.
+switch in blanking, and found no fault in the built layout. Rows K1 to K5
+come from the review of the plan of release 1.5 (a compact layout beside
+the drop-in layout), and rows Z1 to Z4 from the review of the compact
+floorplan and its clock tree (specification sections 12.7 and 13), which
+worked each region's fill, the pin groups on the shorter edges, the spare
+reach beside the SRAM halos, the exchange columns and their branch, the
+SRAM branch taps, the gate tree with its second trunk, hold on the
+abutted links at the fast corner, the supply drop and the congestion at
+the channel mouths.
 
 ====  ==============================================  ===========  ==========================================  ============================
 ID    Failing case                                    Severity     Fix                                         Covered by
@@ -333,4 +341,54 @@ Y3    Section 13 said that the power of the tree      low          Section 13 na
       gap gates, the two open in blanking, also
       follows the placement: four in run 020b, six
       in run 024.
+K1    A tree stage that stops on a late gate stops    high         The tree stage goes on past a late gate,    make check-clock on both
+      the drop-in layout's own build: in run 024's                 and the clock check judges the final build  layouts, make check-base on
+      tree stage the capture gate stayed 0.113 ns                  of each layout. The drop-in keeps release   the drop-in's rebuild (runs
+      late, and only the later trims brought its                   1.4's repair. The compact layout's record   031, 032, 034)
+      registers from 2.723 to 2.551 ns.                            gives the gates that the stage left late
+                                                                   and what brought them back (row Z2, and
+                                                                   run 031 in its record).
+K2    The compact rows fill to about 66% at the end   high         Specification section 12.7 gives the        the table in section 12.7,
+      (655,407 of 993,293 um2), while the placement                floorplan table by region, and the compact  the first placement's
+      density stays at the drop-in's 0.60, which                   layout places at 0.72, above the final      regions, congestion map and
+      leaves no room for port buffers and spares and               fill.                                       paths by unit (run 027)
+      spreads each unit over every free row.
+K3    The floorplan check requires CORE_UTILIZATION   high         The drop-in layout stays the block of the   make check-floorplan and its
+      = 53 and a measured 53 +/- 1%, so the compact                requirements at 53%. The compact layout is  target self-test on both
+      layout (70.1%) fails it in CI and in make                    a derivative with a target of its own, and  layouts, each failing with
+      signoff.                                                     the check takes the target of the layout    the other's target (CI)
+                                                                   that it judges.
+K4    A placement screen at the target plus run       medium       The screen stays at about +0.6 ns placed    the table of placed and
+      024's gain passes a placed CORDIC at about                   on every unit (row F2), and each accepted   signed-off slack by unit for
+      -0.04 ns, which can sign off near -0.4 ns,                   change is confirmed through the tree and    runs 027 and 032
+      since runs 002 and 013c lost 0.34 to 0.37 ns                 extraction.
+      from placement to sign-off.
+K5    Spare groups: the count was fixed at 55, and    medium       The 150 um tiling stays, SPARE_GROUPS is    make check-floorplan on the
+      the 150 um tiling of the compact core gives                  set for each layout (55 and 42), and the    compact layout (126.9 um in
+      about 40 groups; a reach of 135 um is not                    compact's floorplan check bounds the        run 032)
+      checked.                                                     farthest point at 135 um.
+Z1    The floorplan check read the compact layout's   medium       The check also samples both ends and edges  make check-floorplan on runs
+      farthest point at 134.5 um, but its 10 um grid               of every row, and fails run 029 at 139.6    029 (fails) and 032
+      stepped over the 8 um of rows at the west end                um. A tile with no room under its centre
+      of the east column beside S1, where a point                  takes its group in such a strip, with the
+      lay 139.6 um from the nearest group. The two                 group's middle inside the tile: 42 groups,
+      tiles above it hold rows only in a 28.0 um                   126.9 um. The drop-in reads 134.6 um in
+      strip, narrower than a group, and got none.                  place of 133.3 um.
+Z2    After the lifts, a group buffer stays where     low          Late gates that hold delay cells are        make check-clock, make
+      the lifted gate stood: in run 029                            mended before routing on the compact        power-modes and make
+      gate_clock_group_0 drove only the result gate,               layout (GATE_LATE_REPAIR, run 031). The     power-split on run 032
+      617 um away, and the gate-tree nets held 1.17                group buffers are not moved, which would
+      pF against 0.80 pF in the drop-in. Class-store               change the drop-in's layout; the compact
+      rows 0 and 1 came +0.22 and +0.20 ns late at                 layout's blanking power is given against
+      the tree stage with delay cells and were not                 its 4.0 mW limit.
+      lifted (row Y1).
+Z3    Section 13 described one trunk and five         low          Sections 12.7 and 13 give the compact       the documents
+      buffers, which the compact layout does not                   layout's tree and the corrected band line.
+      have, and section 12.7 put the north band's
+      line at 1017.71 um (S0's top) in place of
+      1018.52 um.
+Z4    make signoff ran check-base on the compact      low          The fingerprint is written from the         make LAYOUT=compact
+      layout against eco/compact.fingerprint, which                release build of the compact layout and     check-base and
+      did not exist yet.                                           committed.                                  check-base-selftest (runs
+                                                                                                               032, 034)
 ====  ==============================================  ===========  ==========================================  ============================

@@ -60,6 +60,32 @@ The END flags belong to the staged set and take effect through APPLY, as
 every other field does (section 4).
 
 
+1.3 Layouts
+-----------
+
+The block comes in two layouts of the one cell ``ventoux_mac``, built from
+the same RTL and the same synthesized netlist, so their function, ports,
+registers, latency and constraints are the same, and REVISION reads the
+same value in both (section 10). They differ in outline, and a chip
+uses one of them for all four instances. This table gives which layout
+serves which chip.
+
+=========  ======================  ===================  =====================================
+Layout     Outline (um)            Die area (mm2)       Chip
+=========  ======================  ===================  =====================================
+drop-in    1279.68 x 1599.60       2.047                the 137 MHz and 150 MHz chips
+compact    1124.16 x 1405.20       1.580                the cost-reduced 150 MHz chip
+=========  ======================  ===================  =====================================
+
+Both keep the pins on the same edges and layers, in the same order along
+each edge, and each east output at exactly the offset of the west input of
+its bit. The offsets themselves differ, because the pin groups span the
+same fractions of the shorter edges, so the two layouts cannot abut each
+other. Each has its own pin-order file and hand-off views (section 7).
+The drop-in layout is release 1.4's, unchanged: its final DEF, LEF,
+Liberty models and pin-order file are byte-identical to those of release
+1.4.
+
 2 Clocks
 ========
 
@@ -472,7 +498,9 @@ The supply pins are the full-height TopMetal1 straps, 4.00 um wide, from
 11 um to 1,588 um above the die's south edge. Each net has a strap every
 60.48 um, and the two nets alternate every 30.24 um: the first VSS strap
 starts 38.32 um and the first VDD strap 68.56 um from the die's west edge
-(22 VSS and 21 VDD straps). The chip's grid on TopMetal2 connects down to
+(22 VSS and 21 VDD straps). The compact layout has the same grid on its
+own outline, with 18 straps of each net from 11 um to 1,392 um above the
+die's south edge. The chip's grid on TopMetal2 connects down to
 the TopMetal1 straps wherever it crosses them, so its straps must run
 across them, east to west, at a pitch that gives every strap a via.
 
@@ -486,8 +514,12 @@ those pins within the other 1.5%.
 7 Hand-off views
 ================
 
-``make views`` builds the hand-off views from the finished block and writes
-them under ``build/ventoux_mac/views/``. They are listed in this table.
+``make views`` builds the hand-off views of the drop-in layout from the
+finished block and writes them under ``build/ventoux_mac/views/``, and
+``make LAYOUT=compact views`` those of the compact layout under
+``build/ventoux_mac-compact/views/``, with the same file names. They are
+listed in this table. The hand-off SDC files are the same for both
+layouts, since neither the ports nor the budgets differ.
 
 ==============  =============================================================
 View            Content
@@ -605,9 +637,11 @@ of the views and passes only when the check fails on exactly that link.
 ==================
 
 This table lists the figures of the finished block that the chip depends
-on, with their targets. Every figure comes from run 024, the build of
-release 1.4 at 150 MHz, from the sign-off command or from the project's
-own check named in the last column.
+on, with their targets. Every figure of the drop-in layout comes from run
+024, the build of release 1.4 at 150 MHz, whose layout release 1.5's
+drop-in layout repeats byte for byte, from the sign-off command or from the
+project's own check named in the last column. The compact layout's figures
+follow the table.
 
 ==========================================  =======================  ================================  ==================
 Figure                                      Target                   Measured                          Source
@@ -631,6 +665,28 @@ static IR drop per rail, block share        1.5% or less             0.086%, wor
                                                                      (1.03 mV)
 power, workload, typical corner                                      66.2 mW                           sign-off
 ==========================================  =======================  ================================  ==================
+
+The compact layout's figures come from run 032, its release build, by the
+same checks. They are given in this table where they differ from the
+drop-in layout's; the pixel latency, the strip's cycles and the Liberty
+arcs (718 of 718 within 3% at each corner) are the same.
+
+==========================================  ================================
+Figure                                      Compact layout (run 032)
+==========================================  ================================
+clk insertion delay, slow corner            2.299 to 2.631 ns
+aclk insertion delay, slow corner           2.500 to 2.519 ns
+clock skew, clk and aclk, slow corner       0.333 ns and 0.019 ns
+exchange flops' spread, slow and fast       14 ps and 5 ps
+exchange links, setup at slow               3.806 ns (netlists),
+                                            3.933 ns (models)
+exchange links, hold at fast                0.550 ns (netlists),
+                                            0.628 ns (models)
+static IR drop per rail, block share        0.086%, worse rail (1.03 mV)
+power, workload, typical corner             67.0 mW
+data transition, worst input, slow          0.623 ns, over the 0.60 ns
+                                            limit at one load
+==========================================  ================================
 
 The exchange-link figures are the worst of both links in both directions,
 from the routed netlists with their parasitics and from the Liberty
@@ -738,6 +794,13 @@ pipeline fill and the tail rows at lower activity. Windows of rows 40, 200
 and 400 of an earlier build read between 1.9% and 2.6% above that build's
 sign-off figure.
 
+The compact layout (run 032) draws 3.49 mW in blanking, 2.87 mW disabled
+and 3.16 mW disabled with pixels, against the same limits of 4.0, 3.0 and
+3.5 mW. Its free-running part of the clock tree between the root delay
+and the gates draws about 0.3 mW more than the drop-in layout's, and its
+workload power is 0.76 mW higher (66.98 against 66.22 mW by sign-off),
+mostly in switching on its longer wires.
+
 
 10 Revisions
 ============
@@ -758,7 +821,13 @@ Release  REVISION  BASE  METAL  Made as
 1.3      0x00      0     0      base
 1.3.1    0x01      0     1      metal revision of release 1.3
 1.4      0x10      1     0      base
+1.5      0x10      1     0      base, drop-in and compact layouts
 =======  ========  ====  =====  ===================================
+
+Release 1.5's drop-in layout is release 1.4's layout, and its compact
+layout is built from the same RTL, so both read 0x10. REVISION tells the
+function of a part, not its layout; the chip's own identification tells
+the layouts apart.
 
 STATUS.STAGED_LOCKED is present in release 1.3.1 and from release 1.4 on,
 and reads 0 in release 1.3. Releases 1.2 and earlier have no REVISION
@@ -783,7 +852,17 @@ is made only on a rebuilt base that matches it, so its GDS fits the base
 masks already made. Each revision's record gives the masks that it
 changes, from a layer-by-layer comparison of its GDS with the base's.
 
-A metal revision of release 1.4 is written as two files, ``eco/NAME.tcl``
+Metal revisions of base 1 are numbered in one sequence across both
+layouts. A change made in both layouts takes one METAL number, the same in
+both, so that REVISION names the same function in either; a change made
+in one layout alone takes the next free number, which the other layout
+then never uses. Each layout has its own base masks and its own
+fingerprint, ``eco/base.fingerprint`` for the drop-in layout and
+``eco/compact.fingerprint`` for the compact layout (``make LAYOUT=compact
+check-base``), and the compact layout's 42 spare groups lie within 135 um
+of every point of its rows.
+
+A metal revision of the drop-in layout is written as two files, ``eco/NAME.tcl``
 (the change on the routed database) and ``eco/NAME.patch`` (its RTL, model
 and case changes), and built with ``make signoff METAL_ECO=NAME``. That
 rebuilds the base, checks it against ``eco/base.fingerprint``, applies the
@@ -792,8 +871,11 @@ database, writes the views again and signs off the result with
 ``signoff/ventoux_mac_eco.toml`` (the same limits, with ports, pins, pin
 order, outline, placement and base layers frozen). The
 ``eco-bench``, ``eco-metal``, ``eco-views``, ``eco-signoff``,
-``eco-checks`` and ``eco-masks`` targets run the steps one by one. Release
-1.4 has no metal revision yet.
+``eco-checks`` and ``eco-masks`` targets run the steps one by one. The
+flow builds metal revisions on the drop-in layout only; one of the
+compact layout needs its own configuration beside
+``signoff/ventoux_mac_eco.toml``, with the compact layout's fingerprint
+and frozen base. Neither layout of base 1 has a metal revision yet.
 
 Release 1.3.1 is the first metal revision, on the base of release 1.3. Its
 patch and script are in the commit of tag ``v1.3.1``, from which

@@ -1337,8 +1337,9 @@ the density is their share of the region's rows. The north band is set to
 Region       Rows (um2)    Units                                       Planned      Density
                                                                        (um2)
 ===========  ============  ==========================================  ===========  =========
-north band   406,290       pixel input, consistency check, classifier,  282,453      69.5%
-                           solver, register file, exchange registers
+north band   406,290       pixel input, consistency check,             282,453      69.5%
+                           classifier, solver, register file,
+                           exchange registers
 channel 1    45,164        SRAM-side registers of S0 and S1             23,386       51.8%
 channel 2    45,164        SRAM-side registers of S2 and S3             25,683       56.9%
 east column  343,450       window register, fill, line buffer control   221,081      64.4%
@@ -1388,6 +1389,32 @@ Six tiles have no free rows and get no group, so the compact layout holds
 centre, which the floorplan check measures. Without the two strip groups
 a point at the west end of the east column's rows beside S1 lay 139.6 um
 from the nearest group.
+
+In run 032, the compact layout's release build, the placed cells filled
+the regions about as the table planned, and each unit stayed in its band.
+Nets between the west ends of the two channels have no way over the SRAMs
+between them and run round the column's east edge, up to 2.7 mm for pins
+350 um apart, so the ECO gives each such net a buffer beside the column's
+east edge level with each end (200 nets in run 032). The placed block, the
+global-route congestion and the spare groups of run 032 are shown below.
+As in the drop-in layout, the crowded places are the mouth of channel 2
+and the strip along the west edge of the SRAM column.
+
+.. figure:: images/compact_placed.png
+   :width: 50%
+
+   Placed compact layout, run 032 (release 1.5).
+
+.. figure:: images/compact_congestion.png
+   :width: 40%
+
+   Global-route congestion of the compact layout, run 032 (release 1.5).
+
+.. figure:: images/compact_spares.png
+   :width: 45%
+
+   Spare groups of the compact layout (red) with their 150 um reach, clocked
+   spares (blue) and revision cells (green), run 032 (release 1.5).
 
 
 13 Clock tree
@@ -1470,6 +1497,19 @@ between the root gate and the gates drew 0.33 mW in blanking at 150 MHz,
 against 0.91 mW with the builder's 38 buffers on the same placement. In
 run 024 it draws 0.30 mW, of which 0.23 mW in the five buffers and
 0.07 mW in the 31 gates.
+
+The compact layout (section 12.7) builds the same tree on a shorter die,
+where more gates come late behind their group buffers. Two settings,
+which the drop-in layout leaves at release 1.4's values, serve it. With
+GATE_TREE_TRUNKS at 2, a second trunk buffer beside the first, on the
+root gate's net, takes the late gates for which the first trunk, at its
+fanout limit with four group buffers and four gates, has no room. With
+GATE_LATE_REPAIR at chains, a gate that stays late behind its delay cells
+takes them out, nearest its registers first, before the block is routed,
+and moves onto a trunk if it is still late without any. In run 032 the
+fill, capture, CORDIC and window gates hang on the first trunk and the
+result pad gate on the second, and the group buffers stay where the tree
+stage placed them.
 
 The exchange flops hang on a branch of their own, built as two mirrored
 halves so that they match by construction. A tap on the ``clk`` port's

@@ -57,4 +57,12 @@ run    commit     stage       WNS (ns)  TNS (ns)  hold WNS  overflow    DRC    a
 024    1a6b167    sign-off    +0.383    0         +0.120    none        0      1,136,740    release 1.4; SIGNOFF PASS
 025    1a6b167    timing      +1.016    0         +0.120    none        n/a    1,136,740    run 024 at 137 MHz
 026    d07a588    sign-off    +0.383    0         +0.120    none        0      1,136,740    release 1.4, clean checkout
+027    932d3c2    placement   +0.446    0         -0.381    n/a         n/a    1,103,273    compact; first placement
+028    274241b    sign-off    +0.404    0         +0.118    none        0      1,136,633    compact; clk to 2.770 ns
+029    fa536ef    sign-off    +0.510    0         +0.119    none        0      1,141,390    two trunks; spares 139.6
+030    274241b    DRC         n/a       n/a       n/a       n/a         0      1,136,740    drop-in; kit's extra rules
+031a   edits      finish      +0.228    0         +0.124    none        0      n/a          42 groups; clk to 2.681 ns
+031b   0f5ae43    finish      +0.224    0         +0.096    none        0      n/a          compact, late gates mended
+032    0f5ae43    sign-off    +0.383    0         +0.120    none        0      1,136,740    release 1.5 drop-in; PASS
+032    9e53deb    sign-off    +0.296    0         +0.117    none        0      1,145,140    release 1.5 compact; PASS
 =====  =========  ==========  ========  ========  ========  ==========  =====  ===========  ==========================

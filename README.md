@@ -11,100 +11,125 @@ from their neighbours, and a CORDIC gives phase and amplitude. The block is
 hardened once in IHP SG13G2 and abutted four times on the chip, exchanging halo
 columns with its neighbours over flop-to-flop links on its west and east edges.
 
-![Routed layout](doc/images/routed.png)
+![The two layouts at one scale](doc/images/layouts.png)
 
-The picture is the routed block of run 024, the build of release 1.4: the
-SRAM column on the west edge, the pixel input, AXI4-Lite and scan pins on
-the north edge, the exchange pins and their registers at matched heights on
-the west and east edges, and the results on the south edge.
+The picture shows the two routed layouts of release 1.5 at one scale: the
+drop-in layout of run 032 on the left and the compact layout of run 032 on
+the right. Each has the SRAM column on the west edge, the pixel input,
+AXI4-Lite and scan pins on the north edge, the exchange pins and their
+registers at matched heights on the west and east edges, and the results
+on the south edge.
 
 ## Status
 
-This is **release 1.4** of the block (tag `v1.4`), a new base built from
-the RTL at a 150 MHz pixel clock (6.666 ns) and a 75 MHz AXI clock
-(13.332 ns). It keeps the pins, the outline, the pin-order file, the
-insertion-delay window and the pixel latency of release 1.3.1, so the same
-chip floorplan takes either grade, and the same layout meets timing at the
-137 MHz clocks too (run 025). Its release build, run 024, was made from an
-empty build folder at commit 1a6b167, and `signoff run
-signoff/ventoux_mac.toml --release` gave `SIGNOFF PASS` on it (30 checks,
-exit 0) with nothing pending. Every own check of `make signoff` passed on
-it. `make signoff` from a clean checkout of the tag (run 026, 44 minutes)
-rebuilt the same layout byte for byte, gave `SIGNOFF PASS` and passed every
-own check, with exit status 0. The runs are recorded in "Run 019: first
-trial at 150 MHz", "Run 020: clock tree below the root gate" and "Runs 021
-to 026: release 1.4" under `runs/`. The tag is commit d07a588; the commits
-after it change records and documents only.
+This is **release 1.5** of the block (tag `v1.5`). It holds two layouts of
+the one cell `ventoux_mac`, built from release 1.4's RTL and synthesized
+netlist, so REVISION reads 0x10 and the pixel latency C is 216 in both.
 
-Release 1.4 closes this:
+- The **drop-in layout** (`make`, `signoff/ventoux_mac.toml`) is release
+  1.4's block in the outline of the requirements, 1279.68 x 1599.60 um at
+  53% starting utilization, for the 137 MHz and 150 MHz chips. It rebuilds
+  byte for byte as release 1.4: final DEF, LEF, the three Liberty models
+  and the pin-order file are identical, and `make check-base` passes
+  against `eco/base.fingerprint`.
+- The **compact layout** (`make LAYOUT=compact`,
+  `signoff/ventoux_mac_compact.toml`) is a derivative at 70% starting
+  utilization, 1124.16 x 1405.20 um (1.580 mm2, 22.8% below 2.047 mm2),
+  for a cost-reduced 150 MHz chip with four compact instances abutted
+  (specification section 12.7). It keeps the drop-in's clocks,
+  constraints, port budgets, pin edges, layers and pin order.
 
-- **150 MHz grade.** The CORDIC runs in 13 stages in place of 8, paid for by
-  five of the result pad's nine stages, so the latency C stays 216 cycles
-  (specification section 4). The fill takes each row's weight from the
-  window register. The pad's guard now stops at fewer than two stages, the
-  smallest that the result gate allows (review row F1). Every path meets
-  +0.2 ns; the SRAM read is the ceiling.
-- **STATUS.STAGED_LOCKED and REVISION.BASE.** Release 1.3.1's status bit is
-  now part of the RTL, and REVISION reads 0x10: BASE = 1 in bits 7 to 4 from
-  the RTL, METAL = 0 on its tie pairs, whose read gates now follow the read
-  data register (interface section 5, integration notes section 10).
-- **Liberty views at three corners.** Every AXI input path is built within
-  2.9 ns of the clock's mean arrival in the layout stages, which keeps every
-  AXI setup arc at least 0.18 ns below zero, and no tie cell stands on a
-  path from an AXI input (review row F4).
-- **Blanking power.** The tree between the root gate and its 31 gates, which
-  runs in every cycle of blanking, is built by script: a trunk buffer and a
-  buffer for each group of gates, with delay cells behind early gates
-  (specification section 13, review row F3).
-- **ECO readiness** as release 1.3: 55 spare groups, four clocked spares,
-  the REVISION tie pairs and a new `eco/base.fingerprint`. A metal revision
-  is named with `METAL_ECO=NAME`; release 1.3.1's patch and script left
-  the head and stay in the commit of `v1.3.1`.
+The release build, run 032, was made from an empty build folder at commit
+0f5ae43 for the drop-in layout and at commit 9e53deb for the compact
+layout (the commits between them change the compact layout's ECO only).
+`signoff run ... --record` gave `SIGNOFF PASS` on both configurations and
+wrote `runs/signoff.csv`. The compact layout misses one target of its own,
+the data transition (0.623 ns at one load against 0.60 ns), which stands
+in `signoff/pending`; every other target of both layouts is met. The
+release verdicts and `make signoff` from a clean checkout are given below
+with their runs. The runs are recorded in "Runs 027 to 034: release 1.5"
+under `runs/`.
 
-The targets of the release against the measured figures of run 024 are
-given below; the 137 MHz column is run 025 on the same layout.
+Release 1.5 adds this:
 
-| target | limit | release 1.4 (run 024) | at 137 MHz (run 025) | source |
+- **The compact layout**, with its floorplan table by region (section
+  12.7), a placement density of 0.72 above its final fill, 42 spare
+  groups, a second trunk buffer for late gates and the removal of delay
+  cells behind gates that stay late, and buffers at the SRAM column's east
+  edge for the nets that run round it.
+- **Checks by layout.** The floorplan check holds each layout to its own
+  utilization (53% or 70%) and spare distance (150 or 135 um), and fails
+  each layout on the other's target. It now samples both ends of every row,
+  which found a point 139.6 um from a spare group that its grid had missed
+  (review row Z1). `make check-pin-order` compares the compact layout's pin
+  order with the drop-in's.
+- **The kit's extra DRC rules**, once on each layout's release GDS
+  (`signoff/ventoux_mac_extra_rules.toml`).
+- **Tests owed by release 1.4.** `tb/reset_cases_tb.sv` resets the pixel
+  domain at a transfer's frame mark and the AXI domain at a frame mark
+  (review rows V1 and V3); `make mutant-tests` kills three of release
+  1.4's mutant survivors on copies of the RTL and `make mutant-proofs`
+  proves two equivalent; all run in `make ci`.
+
+The targets against the measured figures of run 032 are given below. The
+drop-in's figures equal release 1.4's run 024, since the layout is the
+same.
+
+| target | limit | drop-in (run 032) | compact (run 032) | source |
 |---|---|---|---|---|
-| pixel clock, slow corner, 5% OCV, 0.22 ns uncertainty | 6.666 ns (150 MHz), setup slack +0.2 ns kept | +0.383 ns (SRAM read; CORDIC +0.753, fill +0.613) | 7.299 ns, +1.016 ns | sign-off |
-| AXI clock | 13.332 ns, half of clk, edge-aligned | timed with clk | 14.598 ns | sign-off |
-| hold, fast corner, 50 ps uncertainty | >= 0, +0.1 ns kept | +0.120 ns | +0.120 ns | sign-off |
-| scan shift, 25 MHz | 40 ns | setup +20.93 ns, hold +0.122 ns | the same | sign-off |
-| clock insertion delay, every sink incl. 10 SRAM pins | 2.2 to 2.7 ns, 50 ps inside both ends | clk 2.293 to 2.552 ns, aclk 2.462 to 2.488 ns (93 and 148 ps inside) | the same layout | own clock check on sign-off's parasitics |
-| both branches of clk in the window | as above | free 2.464 to 2.496, gated 2.399 to 2.552 ns | | own clock check |
-| clock skew | 0.6 ns | clk 0.259 ns, aclk 0.026 ns | | own clock check |
-| exchange registers' spread, slow | about 30 ps | 13 ps | | own clock check |
-| exchange pins flop to pin, no logic | none | 66 outputs and 66 inputs, buffers only | | own exchange check |
-| two abutted instances, exchange links | setup and hold met at 150 MHz | hold +0.446 ns (netlists), +0.521 ns (models) at fast; setup +4.139 / +4.236 ns at slow | | own abutted check |
-| Liberty views against the routed block, three corners | within 3% | 718 of 718 at each corner; every AXI setup arc 0.18 ns or more below zero | | own Liberty check |
-| workload power, sign-off's figure | 69.1 mW at 150 MHz | 66.22 mW | | sign-off |
-| blanking, disabled, disabled with pixels | 4.0, 3.0, 3.5 mW at 150 MHz | 3.24, 2.69, 2.98 mW | | `make power-modes` |
-| data transition | 0.60 ns | 0.535 ns worst input pin | | own transition report |
-| static IR drop | 1.5% per rail, the block's share of 3% | 0.086% (1.03 mV), worst rail | | sign-off |
-| throughput, one 480-row strip at L = 176 | < 95,899 cycles | 85,031 cycles (0.567 ms at 150 MHz) | | bench workload |
-| pixel latency, fixed, every instance | <= 3L + 40, C = 216 | 2L + 216, checked on every result; LATENCY reads 216 | | bench, all runs |
-| outline, pins, pin-order file | identical to release 1.3.1 | 1279.68 x 1599.60 um; LEF pins and pin-order file unchanged | | floorplan check, release 1.3.1's views |
-| ECO readiness | as release 1.3 | 55 spare groups, farthest point 133.3 um; 4 clocked spares on chains 7 and 1; 4 REVISION tie pairs; `eco/base.fingerprint` of run 024 | | own floorplan check, `make check-base` |
-| standard cells (planned about 31,000, bar 62,000) | | 26,042 synthesized, 34,597 placed | | sign-off |
-| coverage, lines and branches | no lower than 1.3.1's 99.68% / 97.27% | 99.69% / 97.30% | | sign-off |
-| mutants caught | no lower than 1.3.1's 26 of 30 / 17 of 20 | 27 of 30 / 17 of 20 | | sign-off |
-| equivalence | proved | routed netlist to the RTL (sign-off and own proof) | | sign-off, `make equivalence` |
-| four-state reset, scan shift | pass | RTL, synthesized and routed netlists; 8 chains of 781 to 782 and 573 flops | | own checks |
-| DRC, LVS, antennas, routing | clean | clean (kit's main DRC rules) | | sign-off |
+| outline, starting utilization | drop-in as frozen; compact 70 +/- 1% | 1279.68 x 1599.60 um, 53.80% | 1124.16 x 1405.20 um, 70.12%; die 1,579,670 um2 (goal met) | floorplan check, sign-off |
+| pixel clock, slow corner, 5% OCV, 0.22 ns uncertainty | 6.666 ns, setup slack +0.2 ns kept | +0.383 ns (SRAM read) | +0.296 ns (window register to fill) | sign-off |
+| hold, fast corner, 50 ps uncertainty | >= 0, +0.1 ns kept | +0.120 ns | +0.117 ns | sign-off |
+| clock insertion delay, every sink incl. 10 SRAM pins | 2.2 to 2.7 ns, 50 ps inside both ends | clk 2.293 to 2.552, aclk 2.462 to 2.488 ns | clk 2.299 to 2.631, aclk 2.500 to 2.519 ns (69 ps inside) | own clock check on sign-off's parasitics |
+| clock skew | 0.6 ns | clk 0.259, aclk 0.026 ns | clk 0.333, aclk 0.019 ns | own clock check |
+| exchange registers' spread, slow | about 30 ps | 13 ps | 14 ps | own clock check |
+| pins | drop-in's edges, layers, counts, order; exchange offsets matched | as release 1.4 | same edges, layers, order; offsets matched | floorplan and pin-order checks |
+| two abutted instances, exchange links, 150 MHz | setup and hold met | hold +0.446 / +0.521 ns; setup +4.139 / +4.236 ns | hold +0.550 / +0.628 ns; setup +3.806 / +3.933 ns | own abutted check (netlists / models) |
+| Liberty views, three corners | within 3% | 718 of 718 at each corner | 718 of 718 at each corner | own Liberty check |
+| workload power, sign-off's figure | 69.1 mW | 66.22 mW | 66.98 mW (0.76 mW above the drop-in, no saving) | sign-off |
+| blanking, disabled, disabled with pixels | 4.0, 3.0, 3.5 mW | 3.24, 2.69, 2.98 mW | 3.49, 2.87, 3.16 mW | `make power-modes` |
+| static IR drop | 1.5% per rail | 0.086% | 0.086% | sign-off |
+| data transition | 0.60 ns | 0.535 ns | **0.623 ns at one load (pending)** | own transition report |
+| throughput, latency | < 95,899 cycles; C = 216 | 85,031 cycles; 2L + 216 | the same netlist | bench |
+| cells | at most 62,000 | 26,042 synthesized, 34,597 placed | 26,042 synthesized, 35,055 placed | sign-off |
+| ECO readiness | groups within 150 / 135 um; 4 clocked spares; 4 tie pairs; fingerprint | 55 groups, 134.6 um; `eco/base.fingerprint` | 42 groups, 126.9 um; `eco/compact.fingerprint` | floorplan check, `make check-base` and its self-test |
+| DRC with the kit's extra rules | clean | 0 markers (run 030) | see run 033 | sign-off, `--only drc` |
+| coverage, mutants | 99.68 / 97.27%; 26 of 30 / 17 of 20 | 99.69 / 97.30%; 27 of 30 / 17 of 20 | the same | sign-off |
+| equivalence, reset, scan shift | pass | pass | pass | own checks, sign-off |
+| DRC, LVS, antennas, routing | clean | clean | clean | sign-off |
 
 Known misses and weaknesses, left as they are:
 
-- **The SRAM read is the ceiling of the grade.** Its capture registers read
-  +0.383 ns at the slow corner in run 024, the worst path of the block; the
-  CORDIC and the fill keep +0.75 and +0.61 ns. No pipeline change in the
-  logic moves it, and the placement and the clock tree moved it between
-  +0.38 and +0.55 ns over runs 020a to 024.
-- **The tree below the root gate.** A gate that reads late while it
-  already carries a delay cell has no remedy in the tree stage, and at most
-  four late gates can hang on the trunk; the later trims brought run 024's
-  capture gate back, and `make check-clock` fails any build whose
-  registers leave the window, but the stage itself goes on with a log line
-  (review rows Y1 and Y2).
+- **The compact layout's data transition (pending).** One load,
+  `u_line_buffer.win_words[25]$_DFF_P_/D` behind a nor2b_1 on 172 um,
+  reads 0.623 ns at the slow corner against the 0.60 ns limit
+  (`make LAYOUT=compact report-data-slew`, run 032). The router's timer
+  reads some long extracted nets far lower than the report's timer on the
+  same SPEF (0.437 against 0.794 ns on one net), so its repairs leave them.
+  Four attempts (runs 031 and 032): buffers at the SRAM column's east edge
+  for nets over the limit (0.794 ns left), for every such net over 0.30 ns
+  (0.623 ns, kept), a wider repair margin (up to 1.374 ns) and sizing the
+  drivers that the report's timer names (0.682 ns). The drop-in layout
+  reads 0.535 ns.
+- **The compact layout saves area, not power.** It draws 66.98 mW against
+  the drop-in's 66.22 mW (+0.76 mW, +1.1%): its wires are longer (1.73
+  against 1.68 m, 306 against 275 pF at slow), because the SRAM column
+  and its channels keep their size while the logic packs round them and
+  nets between the channels run round the column, and it holds 458 more
+  placed cells, among them 400 buffers at the column's edge.
+- **The SRAM read and the fill set the slack.** The drop-in's SRAM read
+  reads +0.383 ns (run 024, unchanged). On the compact layout the fill's
+  path from the window register reads +0.295 ns signed off against
+  +0.550 ns placed, a loss of 0.255 ns that the +0.6 ns screen of review
+  rows F2 and K4 allowed for.
+- **The tree below the root gate.** On the drop-in layout a gate that
+  reads late while it already carries a delay cell has no remedy in the
+  tree stage, and at most four late gates can hang on the trunk (review
+  rows Y1 and Y2); its build is release 1.4's and passes `make check-clock`.
+  The compact layout mends both (a second trunk and `GATE_LATE_REPAIR`),
+  but a group buffer stays where a lifted gate stood, far from its
+  remaining gates (review row Z2), and its latest registers arrive at
+  2.631 ns, 69 ps inside the window.
 - **The 137 MHz run** (run 025, `signoff/ventoux_mac_137mhz.toml --only
   timing`) passes every slack check; its `sdc` check fails on the clock
   targets alone, because design.json names the 150 MHz grade's
@@ -112,19 +137,27 @@ Known misses and weaknesses, left as they are:
 - **The fill's first stage was not split.** A stage for the row products
   (265 flops) put the floorplan at 54.6%, outside the frozen outline's
   53 +/- 1%; the row weights come from the window register instead.
-- **Mutant survivors.** Six of sign-off's draw survive, three of 30 over all
-  modules and three of 20 in control logic: the REVISION read gate's select
-  stuck at 0 (`u_revision_3`, invisible while every METAL bit reads 0), the
-  fill's clock-gate enable term `valid_pipe[7]`, the line buffer's control
-  gate held open (`control_open_q` stuck at 1) and its write gate opened in
-  every halo phase, the two read timers swapped (`timer_next_q` inverted),
-  and a redundant line-start term of the frame check. The bars are met at
-  27 of 30 and 17 of 20.
+- **Mutant survivors.** Sign-off's draw still leaves six survivors (27 of
+  30 and 17 of 20), because its bench does not run the project's own
+  reset cases, and an extra bench does not count at a release. `make
+  mutant-tests` catches three of them on copies of the RTL: the line
+  buffer's control gate held open and its write gate opened in every halo
+  phase (by the gate checks of `tb/reset_cases_tb.sv`), and the swapped
+  read timers (by the alternation check at an odd line period). `make
+  mutant-proofs` proves two equivalent: the REVISION read select of
+  `u_revision_3` while every METAL bit is 0, and the frame check's
+  line-start term after a reset. The fill's enable term `valid_pipe[7]`
+  changes nothing because a centre never travels alone, but that rests on
+  reasoning, not on a proof.
 - A pixel-domain reset sampled at a matching frame mark, or one edge
   before it, can cut the transfer pulse, which leaves ARM at 1 (interface
   section 9, review row V1); software applies again after every
-  pixel-domain reset. No bench case resets the pixel domain at a
-  transfer, and none resets the AXI domain at a frame mark (row V3).
+  pixel-domain reset. `make reset-cases` now resets the pixel domain one
+  edge before, at and after a transfer's frame mark in both phases, and the
+  AXI domain at a frame mark (row V3), and every outcome matches the
+  interface. The interface does not define the `aclk` edge of an odd
+  `pix_sof` edge, so an AXI reset taking effect one edge after an odd frame
+  mark is not asserted.
 - The reset mode draws 10.91 mW, because every gate in front of registers
   that reset takes the domain's reset as an enable and stays open for the
   whole reset.
@@ -155,16 +188,22 @@ Known misses and weaknesses, left as they are:
   outputs), and their input pins carry the flow's 0.60 ns transition limit.
 - The hand-off SDC files are exact for setup at the slow corner and hold at
   the fast corner (integration notes, section 5.3).
-- The 55 spare flops of the groups have their clock pins on tie cells. The
+- The 55 and 42 spare flops of the groups have their clock pins on tie cells. The
   timer lists them as unclocked registers; the project's clock and hand-off
   checks count them apart and fail on any other unclocked register.
 - The idle power figures rest on the kit's typical SRAM model, which gives a
   disabled SRAM's clock no power, so the idle figures are estimates.
-- The extra DRC rules of the kit are left out, as a release of a block over
-  10,000 cells does; they passed once, in run 004a.
+- The extra DRC rules of the kit are left out of the release runs, as a
+  release of a block over 10,000 cells does; they run once a release on
+  each layout's GDS (runs 030 and 033).
+- Metal revisions are built on the drop-in layout only; one of the compact
+  layout would need a configuration of its own with its fingerprint
+  (integration notes, section 10.2).
 
 Earlier releases are rebuilt from their tags in a clean clone with
-`git checkout TAG` and `make signoff`: release 1.3.1 is commit 20d1b7e
+`git checkout TAG` and `make signoff`: release 1.4 is commit d07a588
+(`v1.4`, the drop-in layout alone; run 026 gave `SIGNOFF PASS` and exit
+status 0 that way), release 1.3.1 is commit 20d1b7e
 (`v1.3.1`, a metal ECO on 1.3; `make signoff` there rebuilds both layouts),
 release 1.3 commit 3dcb352 (`v1.3`), release 1.2 commit d60cf83 (`v1.2`),
 release 1.1 commit 5e755f4 (`v1.1`) and release 1.0 commit b83656c
@@ -176,16 +215,21 @@ Liberty arcs (runs 011, 016 and 018).
 
 The test command is `make ci`. It runs the model's self-checks, the CORDIC
 comparison, the sign-off command on the design, the testbench, its coverage
-and mutants, the flow through global placement, the equivalence proof of the
-placed netlist against the RTL, the check for registers that load a
-constant, the four-state reset and scan shift simulations, the early
-sign-off run of the placed constraints and the floorplan rule check, and
+and mutants, the reset cases, the mutant copies and proofs, the flow through
+global placement of both layouts, the equivalence proof of each placed
+netlist against the RTL, the check for registers that load a constant, the
+four-state reset and scan shift simulations, the early sign-off run of the
+placed constraints and the floorplan rule checks with their self-tests, and
 prints `N passed, N failed`.
+
+Every target builds or judges the drop-in layout in `build/ventoux_mac/`
+unless `LAYOUT=compact` names the compact layout, which builds in
+`build/ventoux_mac-compact/` from the same synthesized netlist.
 
 | command | what it does |
 |---|---|
 | `make ci` | the checks of every landing |
-| `make signoff` | the flow to GDS and the views, the sign-off command, then the own checks; with `METAL_ECO=NAME` also that metal revision on the routed base |
+| `make signoff` | for each layout in turn, the flow to GDS and the views, the sign-off command, then the own checks; with `METAL_ECO=NAME` also that metal revision on the drop-in's routed base |
 | `make bench` | the testbench's runs on the RTL |
 | `make place`, `make cts route eco finish` | the flow by stages |
 | `make views` | GDS, LEF with antenna figures, Liberty at slow, typical and fast, netlist, SPEF, SDC of each mode, pin order |
@@ -195,7 +239,11 @@ prints `N passed, N failed`.
 | `make report-sram-pins` | setup and hold slack at the SRAM pins |
 | `make report-data-slew` | worst input transition of the routed block against the flow's 0.60 ns |
 | `make report-liberty-paths` | the two AXI input paths of the Liberty check, in the model writer's and the check's sessions |
-| `make base-fingerprint`, `make check-base` | checksums of the routed base's cells and base layers into `eco/base.fingerprint`, and the rebuilt base against them |
+| `make base-fingerprint`, `make check-base` | checksums of the routed base's cells and base layers into `eco/base.fingerprint` (`eco/compact.fingerprint` with `LAYOUT=compact`), and the rebuilt base against them |
+| `make check-floorplan`, `make check-floorplan-target-selftest` | the placed layout against its floorplan, scan and spare targets, and against the other layout's, which must fail |
+| `make LAYOUT=compact check-pin-order` | the compact layout's pin order against the drop-in's, edge by edge |
+| `make reset-cases`, `make mutant-tests`, `make mutant-proofs` | resets at a frame mark with the line buffer's gate checks; release 1.4's mutant survivors on copies of the RTL; the two equivalent survivors proved |
+| `make pictures` | the pictures of the documents from both layouts' builds |
 | `make cordic-compare` | the CORDIC against release 1.3.1's on every input and a random stream |
 | `make check-constant-flops` | no register of the synthesized netlist loads a constant |
 | `make eco-bench METAL_ECO=NAME` | the sources patched with `eco/NAME.patch` and the bench on them |
@@ -206,23 +254,25 @@ prints `N passed, N failed`.
 
 Build output goes to `build/`. The tools that run each step, and their
 versions, are listed in [tools/README.rst](tools/README.rst). The project needs
-the installed sign-off command `signoff`, which judges the design from
-`signoff/ventoux_mac.toml` and the locked limits in
-`signoff/ventoux_mac.limits.toml`.
+the installed sign-off command `signoff`, which judges the drop-in layout
+from `signoff/ventoux_mac.toml` and the compact layout from
+`signoff/ventoux_mac_compact.toml`, both with the locked limits in
+`signoff/ventoux_mac.limits.toml`; `signoff/ventoux_mac_extra_rules.toml`
+runs the kit's extra DRC rules on either layout's GDS.
 
 ## Contents
 
 | folder | content |
 |---|---|
 | `rtl/` | SystemVerilog of the block, one module per file |
-| `tb/` | top-level testbench, reset, scan and power-mode benches, CORDIC comparison |
+| `tb/` | top-level testbench, reset, reset-case, scan and power-mode benches, CORDIC comparison |
 | `model/` | bit-exact reference model and the case generator |
 | `tests/cases/` | generated stimulus and expected results |
 | `constraints/` | SDC of the func and shift modes |
-| `flow/` | floorplan, power grid, scan, placement, clock tree, routing, ECO and finish scripts |
+| `flow/` | floorplan, power grid, scan, placement, clock tree, routing, ECO and finish scripts; `compact.mk` holds the compact layout's settings |
 | `scripts/` | the project's own layout, timing and floorplan checks |
-| `signoff/` | sign-off configuration and the locked limits |
-| `eco/` | fingerprint of the released base; a metal revision's patch and script go here |
+| `signoff/` | sign-off configurations of both layouts, the locked limits and the pending list |
+| `eco/` | fingerprints of both layouts' released bases; a metal revision's patch and script go here |
 | `doc/` | specification, interface, integration notes and design review |
 | `runs/` | table of runs and a record of each run that decided something |
 | `tools/` | tool commands, synthesis script and tool notes |
