@@ -225,7 +225,7 @@ byte for byte as release 1.4's run 026 (final DEF, LEF, the three Liberty
 models and the pin-order file) and matched ``eco/base.fingerprint``. The
 compact layout's ECO and finish were then taken again at commit 9e53deb
 with the buffers round the SRAM column. ``signoff run ... --record`` gave
-``SIGNOFF PASS`` on both configurations (29 checks each, 13 and 12
+``SIGNOFF PASS`` on both configurations (29 checks each, 14 and 12
 minutes), and ``make LAYOUT=compact base-fingerprint`` wrote
 ``eco/compact.fingerprint``. The figures of both are given in this table.
 
@@ -272,3 +272,46 @@ window register to the fill's column sums, which read +0.509 ns in run
 029 before the ECO's buffers round the column; the screen of +0.6 ns kept
 it above the +0.2 ns goal. Every own check passed on both layouts, but the compact layout's
 transition report.
+
+The release runs, ``signoff run signoff/ventoux_mac.toml --release`` and
+``signoff run signoff/ventoux_mac_compact.toml --release`` on the builds
+of run 032, both gave ``SIGNOFF PASS`` (30 checks each, exit status 0, 16
+and 19 minutes with other runs beside them). The own row of
+``signoff/pending`` is listed but is none of sign-off's checks.
+
+
+Run 033: the kit's extra DRC rules on the compact layout
+========================================================
+
+``signoff run signoff/ventoux_mac_extra_rules.toml --only drc -D
+layout=ventoux_mac-compact --out build/signoff/extra-rules-compact`` ran
+the kit's full deck on the compact layout of run 032: 862 rules, no marker,
+in 2,377 s (40 minutes)::
+
+    PASS  drc          3 of 3 items passed, 2377 s
+            note: black boxes, not checked inside: RM_IHPSG13_2P_256x32_c2_bm_bist (the kit's)
+            note: density was not checked
+
+An earlier run on run 029's compact layout was stopped after 4 minutes,
+when the review changed the layout.
+
+
+Run 034: make signoff from a clean checkout
+===========================================
+
+``make signoff`` in a clean clone of commit 746eac4, with an empty build
+folder, built and judged both layouts in turn in 6,642 s (111 minutes,
+beside other runs). Both layouts came out byte for byte as run 032 (final
+DEF, LEF, Liberty models and pin-order files; the drop-in's also as
+release 1.4's), and ``make check-base`` passed on each against its
+fingerprint. Sign-off gave ``SIGNOFF PASS`` on both (29 checks each; the
+lock check is not applicable outside the project's own folder). Every own
+check and self-test passed on both layouts but the compact layout's
+transition report, the pending row, so make ended with exit status 2::
+
+    worst input transition 0.623 ns at u_line_buffer.win_words[25]$_DFF_P_/D, limit 0.60 ns
+    FAIL transition limit: 1 input pins over 0.60 ns at the slow corner
+    make[2]: *** [scripts/checks.mk:216: report-data-slew] Error 1
+
+Not run in this release: the 137 MHz timing of the compact layout, which
+serves only the 150 MHz chip, and a metal revision of either layout.

@@ -65,4 +65,7 @@ run    commit     stage       WNS (ns)  TNS (ns)  hold WNS  overflow    DRC    a
 031b   0f5ae43    finish      +0.224    0         +0.096    none        0      n/a          compact, late gates mended
 032    0f5ae43    sign-off    +0.383    0         +0.120    none        0      1,136,740    release 1.5 drop-in; PASS
 032    9e53deb    sign-off    +0.296    0         +0.117    none        0      1,145,140    release 1.5 compact; PASS
+033    9e53deb    DRC         n/a       n/a       n/a       n/a         0      1,145,140    compact; kit's extra rules
+034    746eac4    sign-off    +0.383    0         +0.120    none        0      1,136,740    clean checkout, drop-in
+034    746eac4    sign-off    +0.296    0         +0.117    none        0      1,145,140    clean checkout, compact
 =====  =========  ==========  ========  ========  ========  ==========  =====  ===========  ==========================

@@ -40,15 +40,21 @@ netlist, so REVISION reads 0x10 and the pixel latency C is 216 in both.
   constraints, port budgets, pin edges, layers and pin order.
 
 The release build, run 032, was made from an empty build folder at commit
-0f5ae43 for the drop-in layout and at commit 9e53deb for the compact
-layout (the commits between them change the compact layout's ECO only).
-`signoff run ... --record` gave `SIGNOFF PASS` on both configurations and
-wrote `runs/signoff.csv`. The compact layout misses one target of its own,
+0f5ae43, and the compact layout's ECO and finish again at commit 9e53deb
+(the commits between them change the compact layout's ECO only).
+`signoff run ... --record` wrote `runs/signoff.csv`, and `signoff run
+signoff/ventoux_mac.toml --release` and `signoff run
+signoff/ventoux_mac_compact.toml --release` both gave `SIGNOFF PASS` (30
+checks each, exit 0). The compact layout misses one target of its own,
 the data transition (0.623 ns at one load against 0.60 ns), which stands
-in `signoff/pending`; every other target of both layouts is met. The
-release verdicts and `make signoff` from a clean checkout are given below
-with their runs. The runs are recorded in "Runs 027 to 034: release 1.5"
-under `runs/`.
+in `signoff/pending`; every other target of both layouts is met, so the
+compact layout is not signed off on that target. `make signoff` from a
+clean checkout of commit 746eac4 (run 034, 111 minutes) rebuilt both
+layouts byte for byte, gave `SIGNOFF PASS` on both and passed every own
+check but that transition report, and ended with exit status 2. The tag
+`v1.5` is the commit that records run 034; it and the commits after 746eac4
+change records and documents only. The runs are recorded in "Runs 027 to
+034: release 1.5" under `runs/`.
 
 Release 1.5 adds this:
 
@@ -93,7 +99,7 @@ same.
 | throughput, latency | < 95,899 cycles; C = 216 | 85,031 cycles; 2L + 216 | the same netlist | bench |
 | cells | at most 62,000 | 26,042 synthesized, 34,597 placed | 26,042 synthesized, 35,055 placed | sign-off |
 | ECO readiness | groups within 150 / 135 um; 4 clocked spares; 4 tie pairs; fingerprint | 55 groups, 134.6 um; `eco/base.fingerprint` | 42 groups, 126.9 um; `eco/compact.fingerprint` | floorplan check, `make check-base` and its self-test |
-| DRC with the kit's extra rules | clean | 0 markers (run 030) | see run 033 | sign-off, `--only drc` |
+| DRC with the kit's extra rules | clean | 0 markers, 862 rules (run 030) | 0 markers, 862 rules (run 033) | sign-off, `--only drc` |
 | coverage, mutants | 99.68 / 97.27%; 26 of 30 / 17 of 20 | 99.69 / 97.30%; 27 of 30 / 17 of 20 | the same | sign-off |
 | equivalence, reset, scan shift | pass | pass | pass | own checks, sign-off |
 | DRC, LVS, antennas, routing | clean | clean | clean | sign-off |
