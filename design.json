@@ -11,6 +11,7 @@
     "rtl/fill.sv",
     "rtl/line_buffer.sv",
     "rtl/line_timing.sv",
+    "rtl/mbist.sv",
     "rtl/pixel_input.sv",
     "rtl/register_file.sv",
     "rtl/reset_sync.sv",

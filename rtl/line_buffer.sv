@@ -46,6 +46,21 @@ module line_buffer
   output logic                 win_first,
   output logic                 win_frame_first,
 
+  // memory self-test
+  input  logic                 test_wake,
+  input  logic                 test_busy,
+  input  logic                 test_address_load,
+  input  logic                 test_address_step,
+  input  logic                 test_address_down,
+  input  logic                 test_read,
+  input  logic                 test_write,
+  input  logic [1:0]           test_pattern,
+  input  logic                 test_capture,
+  output logic [7:0]           test_address,
+  output logic [7:0]           test_compare_address,
+  output logic                 test_read_pending,
+  output logic [ROWS*32-1:0]   test_words,
+
   // root gate terms
   output logic                 core_wake,
   output logic                 core_gates_open
@@ -68,12 +83,16 @@ module line_buffer
   logic       read2_q;
   logic [3:0] halo_phase_q;
   logic       start_q;
+  logic       control_work_next;
   logic       control_open_next;
   logic       control_open_q;
   logic       control_clk;
 
-  assign control_open_next = read_start | start_q | (|timer_busy_q) | read_enable_q | read1_q | read2_q
+  // The self-test's term stays out of core_wake, which tells the self-test
+  // whether the pipeline is idle.
+  assign control_work_next = read_start | start_q | (|timer_busy_q) | read_enable_q | read1_q | read2_q
                            | solved_valid_early | solved_valid | (halo_phase_q != '0);
+  assign control_open_next = control_work_next | test_wake;
 
   always_ff @(posedge clk) begin
     control_open_q <= control_open_next;
@@ -196,20 +215,20 @@ module line_buffer
     end else if (halo_write) begin
       write_enable_q <= ROWS'(1) << active_slot_q;
     end else begin
-      write_enable_q <= '0;
+      write_enable_q <= {ROWS{test_write}};
     end
   end
 
   // Address and data change only for a solved word or a halo word, both
   // known one edge ahead.
-  logic write_open_next;
+  logic write_work_next;
   logic write_open_q;
   logic write_clk;
 
-  assign write_open_next = solved_valid_early | (halo_phase_q >= 4'd3 && halo_phase_q < 4'(HALO_LAST));
+  assign write_work_next = solved_valid_early | (halo_phase_q >= 4'd3 && halo_phase_q < 4'(HALO_LAST));
 
   always_ff @(posedge clk) begin
-    write_open_q <= write_open_next;
+    write_open_q <= write_work_next | test_wake;
   end
 
   clock_gate u_write_gate (
@@ -226,6 +245,9 @@ module line_buffer
     end else if (halo_write) begin
       write_address_q <= halo_address;
       write_data_q    <= halo_word;
+    end else if (test_busy) begin
+      write_address_q <= read_address_q;
+      write_data_q    <= {16{test_pattern}};
     end
   end
 
@@ -373,6 +395,7 @@ module line_buffer
   logic [1:0]           burst_class_slot_q;
   logic                 burst_frame_first_q;
   logic [7:0]           read_address_q;
+  logic [7:0]           read_address_next;
 
   // A timer fires one edge after it reads 1.
   logic burst_open_next;
@@ -401,6 +424,10 @@ module line_buffer
     end
   end
 
+  // The self-test counts its addresses in the read address register, down
+  // as well as up.
+  assign read_address_next = read_address_q + {{7{test_address_down}}, 1'b1};
+
   always_ff @(posedge control_clk) begin
     if (!reset_n) begin
       read_enable_q  <= 1'b0;
@@ -413,9 +440,20 @@ module line_buffer
     end else if (read_enable_q) begin
       read_enable_q  <= (read_address_q != 8'(WORDS - 1));
       read_bank_q    <= (read_address_q != 8'(WORDS - 1)) ? read_bank_q : '0;
-      read_address_q <= read_address_q + 8'd1;
+      read_address_q <= read_address_next;
+    end else begin
+      read_bank_q <= {ROWS{test_read}};
+      if (test_address_load) begin
+        read_address_q <= {8{~test_address_down}};
+      end else if (test_address_step) begin
+        read_address_q <= read_address_next;
+      end
     end
   end
+
+  assign test_address         = read_address_q;
+  assign test_compare_address = write_address_q;
+  assign test_read_pending    = read_bank_q[0];
 
   // ---------------------------------------------------------------------------
   // SRAMs
@@ -471,13 +509,17 @@ module line_buffer
 
   clock_gate u_capture_gate (
     .clk       (core_clk),
-    .enable    (read1_q),
+    .enable    (read1_q | test_capture),
     .scan_en   (scan_en),
     .gated_clk (capture_clk)
   );
 
   always_ff @(posedge capture_clk) begin
     capture_q <= read_data;
+  end
+
+  for (genvar bank = 0; bank < ROWS; bank++) begin : gen_test_words
+    assign test_words[bank*32 +: 32] = capture_q[bank];
   end
 
   // ---------------------------------------------------------------------------
@@ -590,7 +632,7 @@ module line_buffer
   // ---------------------------------------------------------------------------
   // The control term also leads the row, capture, window and class store
   // enables by one edge.
-  assign core_wake       = control_open_next | write_open_next | burst_open_next;
+  assign core_wake       = control_work_next | write_work_next | burst_open_next;
   assign core_gates_open = control_open_q | ~reset_n | write_open_q | burst_open_q | start_q
                          | read1_q | read2_q | class_gates_open;
 

@@ -21,6 +21,7 @@ module line_timing
   output logic       line_accept,
   output logic       frame_accept,
   output logic       frame_receiving,
+  output logic       tail_pending,
   output logic       write_start,
   output logic [2:0] write_slot,
   output logic [1:0] write_class_slot,
@@ -109,6 +110,7 @@ module line_timing
 
   assign line_accept     = frame_accept || row_accept;
   assign frame_receiving = receiving_q;
+  assign tail_pending    = tail_pending_q != 2'b00;
 
   // ---------------------------------------------------------------------------
   // Schedule clock

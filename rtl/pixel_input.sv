@@ -49,6 +49,11 @@ module pixel_input
   output logic [2:0]  read_depth,
   output logic        read_frame_first,
 
+  // memory self-test
+  input  logic        test_busy,
+  output logic        frame_mark,
+  output logic        frame_active,
+
   // root gate terms
   output logic        core_wake,
   output logic        core_gates_open,
@@ -182,6 +187,7 @@ module pixel_input
   logic    short_line;
   logic    period_change;
   logic    frame_overrun;
+  logic    tail_pending;
   logic    timing_wake;
   logic    timing_gates_open;
 
@@ -195,11 +201,12 @@ module pixel_input
     .line_pin         (line_pin),
     .line_start       (line_start_q),
     .frame_start      (frame_start_q),
-    .new_enable       (next_cfg.enable),
+    .new_enable       (next_cfg.enable & ~test_busy),
     .frame_rows       (front_cfg.frame_rows),
     .line_accept      (line_accept),
     .frame_accept     (frame_accept),
     .frame_receiving  (frame_receiving),
+    .tail_pending     (tail_pending),
     .write_start      (write_start),
     .write_slot       (write_slot),
     .write_class_slot (write_class_slot),
@@ -294,6 +301,14 @@ module pixel_input
   assign apply_pulse       = event_held_q[5];
   assign apply_pulse_early = event_now[5] | event_first_q[5];
   assign event_pulse = event_held_q[4:0];
+
+  // ---------------------------------------------------------------------------
+  // Self-test terms
+  // ---------------------------------------------------------------------------
+  // A frame mark during the self-test is taken as the mark of a disabled
+  // frame.
+  assign frame_mark   = frame_pin;
+  assign frame_active = frame_start_q | frame_receiving | tail_pending;
 
   // ---------------------------------------------------------------------------
   // Root gate terms

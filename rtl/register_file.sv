@@ -36,7 +36,18 @@ module register_file
   output config_t     staged_cfg,
   output config_t     active_cfg,
   output logic        apply_armed,
-  output logic [15:0] apply_frame
+  output logic [15:0] apply_frame,
+
+  // memory self-test
+  input  logic        test_busy,
+  input  logic        test_done,
+  input  logic [4:0]  test_fail,
+  input  logic [2:0]  test_first_macro,
+  input  logic [7:0]  test_first_address,
+  output logic        test_start,
+  output logic        test_inject,
+  output logic [2:0]  test_inject_macro,
+  output logic [7:0]  test_inject_address
 );
 
   // ---------------------------------------------------------------------------
@@ -52,6 +63,7 @@ module register_file
   localparam logic [9:0] LATENCY_WORD     = 10'h006;
   localparam logic [9:0] FRAME_COUNT_WORD = 10'h007;
   localparam logic [9:0] REVISION_WORD    = 10'h008;
+  localparam logic [9:0] MBIST_WORD       = 10'h009;
   localparam logic [5:0] THRESHOLD_BLOCK  = 6'h01;
 
   localparam logic [1:0] RESPONSE_OKAY   = 2'b00;
@@ -64,7 +76,7 @@ module register_file
 
   // BASE changes only with a new base built from the RTL, so it is a plain
   // constant. METAL sits on tie pairs, because a metal revision changes it.
-  localparam logic [BASE_BITS-1:0]  BASE_REVISION  = 4'd1;
+  localparam logic [BASE_BITS-1:0]  BASE_REVISION  = 4'd2;
   localparam logic [METAL_BITS-1:0] METAL_REVISION = 4'd0;
 
   function automatic logic [31:0] merge_lanes(
@@ -171,7 +183,8 @@ module register_file
                       | write_word == PAIR_WEIGHT_WORD;
 
   assign write_error = (staged_write & apply_armed_q)
-                     | ~(staged_write | write_word == APPLY_WORD | write_word == STATUS_WORD);
+                     | ~(staged_write | write_word == APPLY_WORD | write_word == STATUS_WORD
+                         | write_word == MBIST_WORD);
 
   assign armed_after_apply = apply_armed_q & ~apply_pulse;
 
@@ -335,6 +348,38 @@ module register_file
   end
 
   // ---------------------------------------------------------------------------
+  // Self-test request
+  // ---------------------------------------------------------------------------
+  // START is held for one aclk cycle and the pixel domain decides it at the
+  // pixel edge after the write. Its answer is read at the next aclk edge.
+  // The injection fields stay in the held write data until the pixel domain
+  // copies them at the start of the test.
+  logic start_write;
+  logic start_q;
+  logic refused_q;
+
+  assign start_write = write_fire & (write_word == MBIST_WORD) & write_data[0] & write_strobe[0];
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      start_q   <= 1'b0;
+      refused_q <= 1'b0;
+    end else begin
+      start_q <= start_write & ~test_busy;
+      if (start_write & test_busy) begin
+        refused_q <= 1'b1;
+      end else if (start_q) begin
+        refused_q <= ~test_busy;
+      end
+    end
+  end
+
+  assign test_start          = start_q;
+  assign test_inject         = data_q[1];
+  assign test_inject_macro   = data_q[4:2];
+  assign test_inject_address = data_q[15:8] & {8{strobe_q[1]}};
+
+  // ---------------------------------------------------------------------------
   // Write response
   // ---------------------------------------------------------------------------
 
@@ -357,11 +402,11 @@ module register_file
   logic        rvalid_q;
   logic        rresp_error_q;
   logic        rdata_arm_q;
-  logic [15:0] rdata_q;
+  logic [18:0] rdata_q;
   logic        read_accept;
   logic [9:0]  read_word;
   logic        read_arm;
-  logic [15:0] read_value;
+  logic [18:0] read_value;
   logic        read_error;
   logic        revision_read_q;
   logic [METAL_BITS-1:0] metal_value;
@@ -369,7 +414,7 @@ module register_file
   assign s_axi_arready = reset_n & ~rvalid_q;
   assign s_axi_rvalid  = reset_n & rvalid_q;
   assign s_axi_rresp   = rresp_error_q ? RESPONSE_SLVERR : RESPONSE_OKAY;
-  assign s_axi_rdata   = {rdata_arm_q, 15'b0, rdata_q[15:METAL_BITS], rdata_q[METAL_BITS-1:0] | metal_value};
+  assign s_axi_rdata   = {rdata_arm_q, 12'b0, rdata_q[18:METAL_BITS], rdata_q[METAL_BITS-1:0] | metal_value};
 
   assign read_accept = s_axi_arvalid & s_axi_arready;
   assign read_word   = s_axi_araddr[11:2];
@@ -386,22 +431,25 @@ module register_file
   revision_bit #(.VALUE(METAL_REVISION[3])) u_revision_3 (.select(revision_read_q), .value(metal_value[3]));
 
   always_comb begin
-    read_value = 16'b0;
+    read_value = 19'b0;
     read_error = 1'b0;
     if (read_word[9:4] == THRESHOLD_BLOCK) begin
       read_value[THRESHOLD_BITS-1:0] = staged_view.threshold[THRESHOLD_BITS*read_word[3:0] +: THRESHOLD_BITS];
     end else begin
       case (read_word)
-        CTRL_WORD:        read_value[2:0] = {staged_view.east_end, staged_view.west_end, staged_view.enable};
-        APPLY_WORD:       read_value      = apply_frame_q;
-        STATUS_WORD:      read_value[5:0] = status_q;
-        FRAME_ROWS_WORD:  read_value[9:0] = staged_view.frame_rows;
-        CONF_FLOOR_WORD:  read_value[7:0] = staged_view.conf_floor;
-        PAIR_WEIGHT_WORD: read_value      = staged_view.pair_weight;
-        LATENCY_WORD:     read_value[7:0] = 8'(LATENCY_C);
-        FRAME_COUNT_WORD: read_value      = frame_count;
+        CTRL_WORD:        read_value[2:0]   = {staged_view.east_end, staged_view.west_end, staged_view.enable};
+        APPLY_WORD:       read_value[15:0]  = apply_frame_q;
+        STATUS_WORD:      read_value[5:0]   = status_q;
+        FRAME_ROWS_WORD:  read_value[9:0]   = staged_view.frame_rows;
+        CONF_FLOOR_WORD:  read_value[7:0]   = staged_view.conf_floor;
+        PAIR_WEIGHT_WORD: read_value[15:0]  = staged_view.pair_weight;
+        LATENCY_WORD:     read_value[7:0]   = 8'(LATENCY_C);
+        FRAME_COUNT_WORD: read_value[15:0]  = frame_count;
         REVISION_WORD:    read_value[BASE_BITS+METAL_BITS-1:METAL_BITS] = BASE_REVISION;
-        default:          read_error      = 1'b1;
+        MBIST_WORD:       read_value        = test_busy ? {11'b0, refused_q, 7'b1}
+                                                        : {test_first_macro, test_first_address, refused_q,
+                                                           test_fail, test_done, 1'b0};
+        default:          read_error        = 1'b1;
       endcase
     end
   end
@@ -412,7 +460,7 @@ module register_file
       rvalid_q      <= 1'b0;
       rresp_error_q <= 1'b0;
       rdata_arm_q   <= 1'b0;
-      rdata_q       <= 16'b0;
+      rdata_q       <= 19'b0;
       revision_read_q <= 1'b0;
     end else if (read_accept) begin
       rvalid_q      <= 1'b1;

@@ -110,9 +110,10 @@ module ventoux_mac
   logic fill_wake;
   logic cordic_wake;
   logic result_wake;
+  logic test_wake;
 
   assign root_open_next = input_wake | check_wake | solver_wake | exchange_wake
-                        | buffer_wake | fill_wake | cordic_wake | result_wake;
+                        | buffer_wake | fill_wake | cordic_wake | result_wake | test_wake;
 
   always_ff @(posedge clk) begin
     root_open_q <= root_open_next;
@@ -137,12 +138,13 @@ module ventoux_mac
   logic fill_gates_open;
   logic cordic_gates_open;
   logic result_gates_open;
+  logic test_gates_open;
   logic tap_needed;
   logic core_gates_open;
 
   assign core_gates_open = input_gates_open | check_gates_open | classifier_gates_open
                          | solver_gates_open | exchange_gates_open | buffer_gates_open
-                         | fill_gates_open | cordic_gates_open | result_gates_open;
+                         | fill_gates_open | cordic_gates_open | result_gates_open | test_gates_open;
 
   // The check covers reset too. It waits for a known reset, which a
   // four-state simulation only has once the synchronizer has filled.
@@ -164,6 +166,16 @@ module ventoux_mac
   logic        apply_pulse_early;
   logic [4:0]  event_pulse;
   logic [15:0] frame_count;
+
+  logic        test_start;
+  logic        test_inject;
+  logic [2:0]  test_inject_macro;
+  logic [7:0]  test_inject_address;
+  logic        test_busy;
+  logic        test_done;
+  logic [4:0]  test_fail;
+  logic [2:0]  test_first_macro;
+  logic [7:0]  test_first_address;
 
   register_file u_register_file (
     .clk               (aclk),
@@ -194,7 +206,16 @@ module ventoux_mac
     .apply_pulse       (apply_pulse),
     .apply_pulse_early (apply_pulse_early),
     .event_pulse       (event_pulse),
-    .frame_count       (frame_count)
+    .frame_count       (frame_count),
+    .test_busy           (test_busy),
+    .test_done           (test_done),
+    .test_fail           (test_fail),
+    .test_first_macro    (test_first_macro),
+    .test_first_address  (test_first_address),
+    .test_start          (test_start),
+    .test_inject         (test_inject),
+    .test_inject_macro   (test_inject_macro),
+    .test_inject_address (test_inject_address)
   );
 
   // ---------------------------------------------------------------------------
@@ -208,6 +229,8 @@ module ventoux_mac
   logic        link_error_west;
   logic        link_error_east;
   logic        link_decision;
+  logic        frame_mark;
+  logic        frame_active;
 
   logic        write_start;
   logic [2:0]  write_slot;
@@ -252,6 +275,9 @@ module ventoux_mac
     .read_offset       (read_offset),
     .read_depth        (read_depth),
     .read_frame_first  (read_frame_first),
+    .test_busy         (test_busy),
+    .frame_mark        (frame_mark),
+    .frame_active      (frame_active),
     .core_wake         (input_wake),
     .core_gates_open   (input_gates_open),
     .tap_needed        (tap_needed)
@@ -376,6 +402,18 @@ module ventoux_mac
   logic [1:0]           win_class;
   logic                 win_first;
   logic                 win_frame_first;
+
+  logic                 test_address_load;
+  logic                 test_address_step;
+  logic                 test_address_down;
+  logic                 test_read;
+  logic                 test_write;
+  logic [1:0]           test_pattern;
+  logic                 test_capture;
+  logic [7:0]           test_address;
+  logic [7:0]           test_compare_address;
+  logic                 test_read_pending;
+  logic [ROWS*32-1:0]   test_words;
   logic [7:0]           fill_conf_floor;
 
   line_buffer u_line_buffer (
@@ -409,8 +447,61 @@ module ventoux_mac
     .win_class          (win_class),
     .win_first          (win_first),
     .win_frame_first    (win_frame_first),
+    .test_wake            (test_wake),
+    .test_busy            (test_busy),
+    .test_address_load    (test_address_load),
+    .test_address_step    (test_address_step),
+    .test_address_down    (test_address_down),
+    .test_read            (test_read),
+    .test_write           (test_write),
+    .test_pattern         (test_pattern),
+    .test_capture         (test_capture),
+    .test_address         (test_address),
+    .test_compare_address (test_compare_address),
+    .test_read_pending    (test_read_pending),
+    .test_words           (test_words),
     .core_wake          (buffer_wake),
     .core_gates_open    (buffer_gates_open)
+  );
+
+  // ---------------------------------------------------------------------------
+  // Memory self-test
+  // ---------------------------------------------------------------------------
+  // A test may start only once no row is left anywhere in the pipeline.
+  logic pipeline_idle;
+
+  assign pipeline_idle = ~(frame_active | check_wake | solver_wake | exchange_wake | buffer_wake
+                         | fill_wake | cordic_wake | result_wake);
+
+  mbist u_mbist (
+    .clk             (clk),
+    .core_clk        (core_clk),
+    .reset_n         (pixel_reset_n),
+    .scan_en         (scan_en),
+    .start_pulse     (test_start),
+    .inject          (test_inject),
+    .inject_macro    (test_inject_macro),
+    .inject_address  (test_inject_address),
+    .pipeline_idle   (pipeline_idle),
+    .frame_pin       (frame_mark),
+    .address         (test_address),
+    .compare_address (test_compare_address),
+    .read_pending    (test_read_pending),
+    .capture_words   (test_words),
+    .address_load    (test_address_load),
+    .address_step    (test_address_step),
+    .address_down    (test_address_down),
+    .read_issue      (test_read),
+    .write_issue     (test_write),
+    .write_pattern   (test_pattern),
+    .capture_next    (test_capture),
+    .test_wake       (test_wake),
+    .busy            (test_busy),
+    .done            (test_done),
+    .fail            (test_fail),
+    .first_macro     (test_first_macro),
+    .first_address   (test_first_address),
+    .core_gates_open (test_gates_open)
   );
 
   // ---------------------------------------------------------------------------
