@@ -873,7 +873,7 @@ def run_axi(fill_width):
     cycle = case.split_write(cycle + 2, cycle, REG_APPLY, ARM | 0x7FFF0042, strobe=0x9)
     cycle = case.read(cycle, REG_APPLY)
     cycle = case.split_write(cycle, cycle + 4, REG_CONF_FLOOR, 0x11)
-    cycle = case.split_write(cycle + 4, cycle, 0x024, 0xFFFFFFFF)
+    cycle = case.split_write(cycle + 4, cycle, 0x028, 0xFFFFFFFF)
     cycle = case.read(cycle, REG_CONF_FLOOR)
     cycle = case.split_write(cycle, cycle + 2, REG_APPLY, 0, strobe=0x8)
     cycle = case.read(cycle, REG_APPLY)

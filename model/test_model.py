@@ -141,7 +141,7 @@ class Interface(unittest.TestCase):
         self.assertEqual([bits for _, bits, _, _ in outcome.status_events], [vm.SHORT_LINE])
 
     def test_register_port(self):
-        read_unmapped = self.stimulus.read(40, 0x024)
+        read_unmapped = self.stimulus.read(40, 0x028)
         refused = self.stimulus.write(48, vm.REG_CONF_FLOOR, 5)
         before = self.stimulus.read(56, vm.REG_CONF_FLOOR)
         disarm = self.stimulus.write(56, vm.REG_APPLY, 0)
@@ -235,13 +235,13 @@ class Interface(unittest.TestCase):
         same_edge = self.stimulus.read(40, vm.REG_REVISION)
         after = self.stimulus.read(48, vm.REG_REVISION + 3)
         unmapped = [self.stimulus.read(56 + 8 * k, address)
-                    for k, address in enumerate((0x024, 0x03C, 0x080))]
+                    for k, address in enumerate((0x028, 0x03C, 0x080))]
         outcome = vm.Model(5).run(self.stimulus)
         self.assertEqual(outcome.hazards, [])
         self.assertEqual(written.response, vm.SLVERR)
-        self.assertEqual(vm.REVISION, 0x10)
-        self.assertEqual((same_edge.read_data, same_edge.response), (0x10, vm.OKAY))
-        self.assertEqual((after.read_data, after.response), (0x10, vm.OKAY))
+        self.assertEqual(vm.REVISION, 0x20)
+        self.assertEqual((same_edge.read_data, same_edge.response), (0x20, vm.OKAY))
+        self.assertEqual((after.read_data, after.response), (0x20, vm.OKAY))
         for read in unmapped:
             self.assertEqual((read.read_data, read.response), (0, vm.SLVERR), hex(read.address))
 

@@ -46,12 +46,13 @@ REG_PAIR_WEIGHT = 0x014
 REG_LATENCY     = 0x018
 REG_FRAME_COUNT = 0x01C
 REG_REVISION    = 0x020
+REG_MBIST       = 0x024
 REG_THRESHOLD   = 0x040
 
 OKAY   = 0
 SLVERR = 2
 
-BASE_REVISION  = 1
+BASE_REVISION  = 2
 METAL_REVISION = 0
 REVISION       = (BASE_REVISION & 0xF) << 4 | (METAL_REVISION & 0xF)
 
@@ -66,6 +67,41 @@ AXI_SPACING   = 8
 # access is accepted 4 cycles after the previous one on its channel at the
 # earliest, plus two for every edge of hold.
 AXI_TURNAROUND = 4
+
+
+# Memory self-test
+MACROS       = 5
+WORDS        = 256
+START        = 0x1
+INJECT       = 0x2
+BUSY         = 0x1
+DONE         = 0x2
+REFUSED      = 0x80
+FAIL_SHIFT   = 2
+ADDRESS_SHIFT = 8
+MACRO_SHIFT  = 16
+
+# March C-: direction and operations of each element, a read of value v as
+# ("r", v) and a write as ("w", v).
+MARCH = [
+    (+1, (("w", 0),)),
+    (+1, (("r", 0), ("w", 1))),
+    (+1, (("r", 1), ("w", 0))),
+    (-1, (("r", 0), ("w", 1))),
+    (-1, (("r", 1), ("w", 0))),
+    (-1, (("r", 0),)),
+]
+
+# Element 0 takes one edge an address and every later element two, a read
+# then a write or an idle edge. One idle edge comes at the start, at each
+# reversal to element 3, at the background change and at the end, and BUSY
+# falls at the edge after the last.
+TEST_EDGES   = 2 * (WORDS + 2 * WORDS * (len(MARCH) - 1)) + 5
+BUSY_CYCLES  = TEST_EDGES + 1
+
+# A START is accepted once the last result of the previous frame is this
+# many cycles behind the decision edge.
+IDLE_OFFSET  = 0
 
 
 def read_fill_width(package_path):
@@ -143,6 +179,53 @@ def strobe_mask(strobe):
         if (strobe >> lane) & 1:
             mask |= 0xFF << (8 * lane)
     return mask
+
+
+def background_word(value, background, address):
+    """Solid background 0, or background 1 whose bit i is value ^ i[0] ^ address[0]."""
+    word = 0xFFFFFFFF if value else 0
+    if background:
+        word ^= 0x55555555 if address & 1 else 0xAAAAAAAA
+    return word
+
+
+def march(inject=False, inject_macro=0, inject_address=0, faults=None):
+    """March C- on the five macros in parallel. faults maps (macro, address) to
+    (mask, value), bits stuck at value. Returns FAIL, FIRST_MACRO and
+    FIRST_ADDRESS as the test leaves them."""
+    faults = faults or {}
+    memory = [[0] * WORDS for _ in range(MACROS)]
+    fail = 0
+    first_macro = inject_macro if inject else 0
+    first_address = inject_address if inject else 0
+
+    def store(macro, address, word):
+        mask, value = faults.get((macro, address), (0, 0))
+        memory[macro][address] = (word & ~mask) | (value & mask)
+
+    for background in (0, 1):
+        for direction, operations in MARCH:
+            addresses = range(WORDS) if direction > 0 else range(WORDS - 1, -1, -1)
+            for address in addresses:
+                for kind, value in operations:
+                    word = background_word(value, background, address)
+                    if kind == "w":
+                        for macro in range(MACROS):
+                            store(macro, address, word)
+                        continue
+                    failing = []
+                    for macro in range(MACROS):
+                        expected = word
+                        if inject and macro == inject_macro and address == first_address:
+                            expected ^= 0xFFFFFFFF
+                        if memory[macro][address] != expected:
+                            failing.append(macro)
+                    if failing and fail == 0:
+                        first_macro = failing[0]
+                        first_address = address
+                    for macro in failing:
+                        fail |= 1 << macro
+    return fail, first_macro, first_address
 
 
 # ==============================================================================
@@ -435,6 +518,7 @@ class Registers:
         self.apply_frame = 0
         self.status = 0
         self.cleared_at = None
+        self.refused = 0
 
 
 class Model:
@@ -473,6 +557,7 @@ class _Simulation:
         self.count_changes = []
         self.queue = []
         self.sequence = 0
+        self.tests = []
 
     # --------------------------------------------------------------------------
     # Reset timing
@@ -513,8 +598,8 @@ class _Simulation:
 
     # Reads see every register as it was before their edge. The transfer goes
     # before the writes of its edge, so a write of APPLY.ARM there wins.
-    PRIORITY = {"pixel_reset": 0, "mark": 1, "read": 2, "transfer": 3, "write": 4,
-                "status": 5, "axi_reset": 6}
+    PRIORITY = {"pixel_reset": 0, "mark": 1, "test_start": 2, "read": 3, "transfer": 4,
+                "write": 5, "status": 6, "test_answer": 6, "axi_reset": 7}
 
     def schedule(self, edge, kind, payload=None):
         heapq.heappush(self.queue, (edge, self.PRIORITY[kind], self.sequence, kind, payload))
@@ -556,6 +641,10 @@ class _Simulation:
                 self.on_transfer(edge)
             elif kind == "status":
                 self.on_status(edge, payload)
+            elif kind == "test_start":
+                self.on_test_start(edge, payload)
+            elif kind == "test_answer":
+                self.on_test_answer(edge, payload)
 
         for frame, row, start in self.pending:
             frame.rows.append((row, start))
@@ -632,6 +721,10 @@ class _Simulation:
             self.schedule(self.transfer_edge(edge), "transfer")
         else:
             config = registers.active.copy()
+
+        # A frame that starts while the self-test runs is taken as disabled.
+        if self.test_state(edge)[0]:
+            config.enable = 0
 
         if not config.enable:
             if self.current is not None and self.current.state == "active":
@@ -745,6 +838,8 @@ class _Simulation:
             op.read_data = self.count
         elif address == REG_REVISION:
             op.read_data = REVISION
+        elif address == REG_MBIST:
+            op.read_data = self.test_status(op.cycle)
         else:
             op.read_data = 0
             op.response = SLVERR
@@ -768,8 +863,88 @@ class _Simulation:
             registers.apply_frame = new & 0xFFFF
         elif address == REG_STATUS:
             registers.status &= ~(op.data & mask) & STATUS_BITS
+        elif address == REG_MBIST:
+            if op.data & START and op.strobe & 0x1:
+                if self.test_state(op.cycle - 1)[0]:
+                    registers.refused = 1
+                else:
+                    self.schedule(op.cycle + 1, "test_start", op)
         else:
             op.response = SLVERR
+
+    # --------------------------------------------------------------------------
+    # Memory self-test
+    # --------------------------------------------------------------------------
+
+    def test_state(self, edge):
+        """(busy, done, fail, first macro, first address) as registered at edge."""
+        idle = (0, 0, 0, 0, 0)
+        started = [test for test in self.tests if test["start"] <= edge]
+        if not started:
+            return idle
+        test = started[-1]
+        if any(test["start"] < start <= edge for start in self.pixel_reset_starts):
+            return idle
+        if edge < test["start"] + BUSY_CYCLES:
+            return (1, 0, 0, 0, 0)
+        return (0, 1) + test["result"]
+
+    def test_status(self, edge):
+        """The MBIST register read at aclk edge edge."""
+        busy, done, fail, first_macro, first_address = self.test_state(edge - 1)
+        return (busy | done << 1 | fail << FAIL_SHIFT | self.registers.refused << 7
+                | first_address << ADDRESS_SHIFT | first_macro << MACRO_SHIFT)
+
+    def frame_mark_at(self, edge):
+        record = self.stimulus.pixels.get(edge)
+        return record is not None and record[0] and record[1] and not self.pixel_in_reset(edge)
+
+    def pipeline_idle(self, edge):
+        """No accepted frame receiving rows or with tail rows pending, and no
+        row left in the pipeline."""
+        if self.current is not None and self.current.state == "active":
+            return False
+
+        def alive(start):
+            return not any(start < reset <= edge for reset in self.pixel_reset_starts)
+
+        last_result = None
+        for frame in self.frames:
+            for _, start in frame.rows:
+                if start <= edge and alive(start):
+                    last_result = max(last_result or 0, start + LATENCY_C + COLUMNS - 1)
+        for _, _, start in self.pending:
+            if start > edge:
+                return False
+            if alive(start):
+                last_result = max(last_result or 0, start + LATENCY_C + COLUMNS - 1)
+        if last_result is not None and edge < last_result + IDLE_OFFSET:
+            return False
+
+        # Rows of abandoned frames hold the front end without results.
+        for frame in self.frames:
+            for line in frame.lines:
+                if line.start <= edge < line.start + LATENCY_C + COLUMNS + IDLE_OFFSET and alive(line.start):
+                    if last_result is None or line.start > last_result - LATENCY_C - COLUMNS:
+                        self.hazards.append(f"START decision at {edge} meets the line of {line.start}")
+        return True
+
+    def on_test_start(self, edge, op):
+        accepted = (not self.pixel_in_reset(edge) and not self.frame_mark_at(edge)
+                    and not self.frame_mark_at(edge - 1) and self.pipeline_idle(edge))
+        if accepted:
+            inject = bool(op.data & INJECT)
+            macro = (op.data >> 2) & 0x7
+            address = (op.data >> 8) & 0xFF if op.strobe & 0x2 else 0
+            self.tests.append({"start": edge, "result": march(inject, macro, address)})
+        self.schedule(edge + 1, "test_answer", (accepted, op.cycle))
+
+    def on_test_answer(self, edge, payload):
+        accepted, origin = payload
+        if self.axi_in_reset(edge):
+            self.hazards.append(f"START of {origin} answered in an AXI reset")
+            return
+        self.registers.refused = 0 if accepted else 1
 
     # --------------------------------------------------------------------------
     # Results and exchange outputs
