@@ -35,8 +35,8 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import ventoux_model as vm
 from ventoux_model import (COLUMNS, Config, REG_APPLY, REG_CONF_FLOOR, REG_CTRL,
-                           REG_FRAME_COUNT, REG_FRAME_ROWS, REG_LATENCY, REG_PAIR_WEIGHT,
-                           REG_REVISION, REG_STATUS, REG_THRESHOLD)
+                           REG_FRAME_COUNT, REG_FRAME_ROWS, REG_LATENCY, REG_MBIST,
+                           REG_PAIR_WEIGHT, REG_REVISION, REG_STATUS, REG_THRESHOLD)
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 PACKAGE = os.path.join(ROOT, "rtl", "ventoux_pkg.sv")
@@ -452,7 +452,8 @@ def run_config(fill_width):
 
     last = starts[-1] + 2 * LINE + vm.LATENCY_C + COLUMNS
     cycle = case.reads(last + 20, [REG_FRAME_COUNT, REG_STATUS, REG_APPLY, REG_CTRL])
-    transfer_edges(case, cycle, 7)
+    cycle = transfer_edges(case, cycle, 7)
+    self_test_frame_marks(case, cycle, sets["A"])
     return case
 
 
@@ -642,7 +643,8 @@ def run_pixreset(fill_width):
     case.reads(frame3 + 100, [REG_FRAME_COUNT, REG_STATUS])
 
     last = starts[-1] + 2 * LINE + vm.LATENCY_C + COLUMNS
-    case.reads(last + 20, [REG_STATUS, REG_FRAME_COUNT])
+    cycle = case.reads(last + 20, [REG_STATUS, REG_FRAME_COUNT])
+    self_test_pixel_reset(case, cycle, second)
     return case
 
 
@@ -686,7 +688,8 @@ def run_axireset(fill_width):
     starts = case.frame(frame2, LINE, case.mixed_rows(4), third)
 
     last = starts[-1] + 2 * LINE + vm.LATENCY_C + COLUMNS
-    case.reads(last + 20, [REG_STATUS, REG_FRAME_COUNT, REG_APPLY])
+    cycle = case.reads(last + 20, [REG_STATUS, REG_FRAME_COUNT, REG_APPLY])
+    self_test_axi_reset(case, cycle, third)
     return case
 
 
@@ -896,6 +899,7 @@ def run_axi(fill_width):
     case.write(cycle, REG_STATUS, vm.EAST_LINK)
     cycle = case.read(cycle, REG_STATUS)
     cycle = case.reads(cycle, [REG_STATUS, REG_FRAME_ROWS, REG_FRAME_COUNT, REG_LATENCY])
+    self_test_register(case, cycle)
     return case
 
 
@@ -1248,7 +1252,8 @@ def run_idle_reset(fill_width):
     case.program(even(starts[0] + 40), config_writes(enabled) + [(REG_APPLY, ARM | 1)])
     starts = toggled_frame(case, starts[-1] + IDLE, case.mixed_rows(4), config=enabled)
     cycle = case.reads(even(tail_end(starts) + 20), [REG_STATUS, REG_FRAME_COUNT, REG_APPLY])
-    resets_in_traffic(case, cycle, enabled)
+    cycle = resets_in_traffic(case, cycle, enabled)
+    self_test_after_resets(case, cycle)
     return case
 
 
@@ -1499,8 +1504,214 @@ def run_idle_frames(fill_width):
     case.generator.seed(13)
     cycle = halo_after_idle(case, cycle, number)
     case.generator.seed(15)
-    toggle_after_idle(case, even(cycle + IDLE), number + 4)
+    cycle, _ = toggle_after_idle(case, even(cycle + IDLE), number + 4)
+    self_test_idle_offset(case, cycle)
     return case
+
+
+# ==============================================================================
+# Memory self-test
+# ==============================================================================
+
+# From the write of an accepted START, the first read that sees DONE
+TEST_END = vm.BUSY_CYCLES + 2
+
+
+def test_word(inject=False, macro=0, address=0):
+    word = vm.START
+    if inject:
+        word |= vm.INJECT | (macro << 2) | (address << 8)
+    return word
+
+
+def next_frame(case):
+    """The number of the next frame: the frame marks since the last pixel reset."""
+    release = 0
+    for cycle, level in case.stimulus.pixel_reset:
+        if level:
+            release = cycle
+    return sum(1 for cycle, (sof, sol, _) in case.stimulus.pixels.items()
+               if sof and sol and cycle >= release + 2) & 0xFFFF
+
+
+def arm_for_next(case, cycle, config):
+    return case.program(cycle, config_writes(config) + [(REG_APPLY, ARM | next_frame(case))])
+
+
+def self_test_register(case, cycle):
+    """The MBIST register with the block idle: writes that start nothing, three
+    tests back to back with START refused while BUSY, and the injection fields
+    at their limits."""
+    # bit 0 clear, then byte lane 0 not written
+    cycle = case.write(cycle, REG_MBIST, 0xFFFFFFFE)
+    cycle = case.read(cycle, REG_MBIST)
+    cycle = case.write(cycle, REG_MBIST, 0xFFFFFFFF, strobe=0xE)
+    cycle = case.read(cycle, REG_MBIST)
+
+    # Macro 0 at address 0, with START refused at the second edge and at the
+    # last that sees BUSY, and DONE read at the first edge that sees it
+    start = cycle
+    case.write(start, REG_MBIST, test_word(True, 0, 0))
+    case.read(start, REG_MBIST)
+    case.read(start + 4, REG_MBIST)
+    case.write(start + 4, REG_MBIST, vm.START)
+    case.reads(start + 8, [REG_MBIST, REG_MBIST + 3, REG_REVISION])
+    case.write(start + vm.BUSY_CYCLES, REG_MBIST, test_word(True, 1, 1))
+    case.read(start + TEST_END, REG_MBIST)
+
+    # macro 4 at address 255, read after REFUSED clears
+    start += TEST_END + 4
+    case.write(start, REG_MBIST, test_word(True, 4, 255))
+    case.read(start + 4, REG_MBIST + 1)
+
+    # No macro selected and the address lane not written, from the first
+    # edge with BUSY at 0, and BUSY read at the last edge that shows it
+    start += TEST_END
+    case.read(start, REG_MBIST)
+    case.write(start, REG_MBIST, test_word(True, 6, 0xA5), strobe=0x1)
+    case.read(start + 4, REG_MBIST)
+    case.read(start + vm.BUSY_CYCLES, REG_MBIST)
+    cycle = case.reads(start + TEST_END + 2, [REG_MBIST, 0x028, REG_STATUS, REG_FRAME_COUNT])
+    return case.write(cycle, 0x028, vm.START)
+
+
+def self_test_pixel_reset(case, cycle, config):
+    """A test stopped by a pixel reset, START refused in the reset and taken in
+    its first accepted cycle, a frame ignored while BUSY and a frame right
+    after the test."""
+    start = even(cycle)
+    case.write(start, REG_MBIST, test_word(True, 1, 0x3C))
+    case.read(start + 4, REG_MBIST)
+
+    # pin low at an odd cycle, so the registers clear at the odd edge low + 2
+    low = start + 2001
+    high = low + 40
+    case.stimulus.pixel_reset += [(low, 0), (high, 1)]
+    case.read(low - 1, REG_MBIST)
+    case.read(low + 3, REG_MBIST)
+
+    # decided at edge high - 2, still in reset, then at high + 2, the first
+    # edge out of it
+    case.write(high - 3, REG_MBIST, test_word(True, 1, 0x3C))
+    case.read(high - 1, REG_MBIST)
+    start = high + 1
+    case.write(start, REG_MBIST, test_word(True, 1, 0xC3))
+    case.reads(high + 3, [REG_MBIST, REG_MBIST])
+
+    # Frame 0 while BUSY: counted, with no result, no exchange word and no
+    # error from a silent west neighbour or a short line.
+    frame = start + 400
+    rows = case.mixed_rows(4)
+    for index, row in enumerate(rows[:3]):
+        case.line(frame + index * LINE, row, sof=index == 0, config=config, west=False,
+                  length=100 if index == 2 else COLUMNS)
+    case.line(frame + 2 * LINE + 100, rows[3], config=config)
+    case.reads(frame + 3 * LINE, [REG_FRAME_COUNT, REG_STATUS, REG_MBIST])
+
+    # frame 1 from the edge at which BUSY falls
+    frame = start + 1 + vm.BUSY_CYCLES
+    starts = case.frame(frame, LINE, case.mixed_rows(config.rows()), config)
+    case.read(start + TEST_END, REG_MBIST)
+    return case.reads(even(tail_end(starts) + 20), [REG_STATUS, REG_FRAME_COUNT, REG_MBIST])
+
+
+def self_test_axi_reset(case, cycle, config):
+    """AXI resets during a test and after it, each with a START in its first
+    accepted aclk edge, and a frame mark in the last cycle of BUSY."""
+    def axi_reset(low, high):
+        case.stimulus.axi_reset += [(low, 0), (high, 1)]
+        return high + 4 + (high & 1)
+
+    # START refused while BUSY, so REFUSED has a value to lose
+    start = even(cycle)
+    case.write(start, REG_MBIST, test_word(True, 2, 0x80))
+    case.write(start + 8, REG_MBIST, vm.START)
+    case.read(start + 12, REG_MBIST)
+
+    # AXI reset alone in element 2, START refused in the first accepted edge
+    first = axi_reset(start + 1200, start + 1230)
+    case.read(first, REG_MBIST)
+    case.write(first, REG_MBIST, test_word(True, 3, 0x11))
+    case.read(first + 4, REG_MBIST)
+    case.program(first + 8, config_writes(config))
+
+    # A pix_sof in the last cycle of BUSY is counted and ignored, and the
+    # next frame runs on the set armed for it.
+    frame = start + vm.BUSY_CYCLES
+    rows = case.mixed_rows(2 * config.rows())
+    case.frame(frame, LINE, rows[:config.rows()], config)
+    case.write(frame - 100, REG_APPLY, ARM | (next_frame(case)))
+    case.read(start + TEST_END, REG_MBIST)
+    case.reads(frame + 200, [REG_FRAME_COUNT, REG_APPLY])
+    starts = case.frame(frame + config.rows() * LINE, LINE, rows[config.rows():], config)
+    cycle = case.reads(even(tail_end(starts) + 20), [REG_STATUS, REG_FRAME_COUNT, REG_MBIST])
+
+    # AXI reset alone after the test: the results stay, REFUSED clears, and a
+    # START in the first accepted edge runs
+    first = axi_reset(cycle + 100, cycle + 121)
+    case.read(first, REG_MBIST)
+    case.write(first, REG_MBIST, test_word(True, 3, 0x11))
+    case.reads(first + 4, [REG_MBIST, REG_CTRL])
+    return case.reads(first + TEST_END, [REG_MBIST, REG_FRAME_COUNT])
+
+
+def self_test_after_resets(case, cycle):
+    """A clean test from the first accepted aclk edge after both resets, with
+    ENABLE at 0 and no pixels, then a pixel reset alone that clears DONE."""
+    low = even(cycle + IDLE)
+    high = low + 20
+    case.stimulus.pixel_reset += [(low, 0), (high, 1)]
+    case.stimulus.axi_reset += [(low, 0), (high, 1)]
+    first = high + 4
+    case.read(first, REG_MBIST)
+    case.write(first, REG_MBIST, vm.START)
+    case.reads(first + 4, [REG_MBIST, REG_CTRL])
+    cycle = case.reads(first + TEST_END, [REG_MBIST, REG_FRAME_COUNT, REG_STATUS])
+
+    # pin low at an odd cycle, read at the last edge before it acts and in
+    # the first aclk edge after release
+    low = cycle + 201
+    high = low + 30
+    case.stimulus.pixel_reset += [(low, 0), (high, 1)]
+    case.read(low + 1, REG_MBIST)
+    case.read(low + 5, REG_MBIST)
+    return case.reads(high + 3, [REG_MBIST, REG_FRAME_COUNT])
+
+
+def self_test_frame_marks(case, cycle, config):
+    """START decided at the edge of a pix_sof, one and two edges after it, and
+    one and two edges before it."""
+    cycle = arm_for_next(case, cycle, config)
+    for offset in (0, 1, 2, -1, -2):
+        decision = even(cycle + 200) + 1
+        case.write(decision - 1, REG_MBIST, vm.START)
+        case.read(decision + 3, REG_MBIST)
+        starts = case.frame(decision - offset, LINE, case.mixed_rows(config.rows()), config)
+        if offset < 0:
+            cycle = case.reads(decision - 1 + TEST_END, [REG_MBIST, REG_FRAME_COUNT, REG_STATUS])
+        else:
+            cycle = case.reads(even(tail_end(starts) + 20), [REG_MBIST, REG_FRAME_COUNT])
+    return cycle
+
+
+def self_test_idle_offset(case, cycle):
+    """START decided one edge before the pipeline is idle after a frame, and at
+    the first edge at which it is."""
+    config = Config(enable=1, frame_rows=4, conf_floor=45, pair_weight=0x6B2C,
+                    thresholds=[52 + 4 * k for k in range(16)])
+    cycle = arm_for_next(case, cycle, config)
+
+    # the last result of a frame started at an odd cycle is in an even cycle
+    starts = case.frame(cycle + IDLE + 1, LINE, case.mixed_rows(4), config)
+    decision = tail_end(starts) - 1 + vm.IDLE_OFFSET - 1
+    case.write(decision - 1, REG_MBIST, vm.START)
+    cycle = case.reads(decision + 3, [REG_MBIST, REG_FRAME_COUNT])
+
+    starts = case.frame(even(cycle + IDLE), LINE, case.mixed_rows(4), config)
+    decision = tail_end(starts) - 1 + vm.IDLE_OFFSET
+    case.write(decision - 1, REG_MBIST, vm.START)
+    case.read(decision + 3, REG_MBIST)
+    return case.reads(decision - 1 + TEST_END, [REG_MBIST, REG_STATUS])
 
 
 RUNS = [run_workload, run_classes, run_config, run_period, run_pixreset, run_axireset,

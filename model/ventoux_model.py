@@ -101,7 +101,7 @@ BUSY_CYCLES  = TEST_EDGES + 1
 
 # A START is accepted once the last result of the previous frame is this
 # many cycles behind the decision edge.
-IDLE_OFFSET  = 0
+IDLE_OFFSET  = 2
 
 
 def read_fill_width(package_path):
