@@ -899,7 +899,7 @@ def run_axi(fill_width):
     case.write(cycle, REG_STATUS, vm.EAST_LINK)
     cycle = case.read(cycle, REG_STATUS)
     cycle = case.reads(cycle, [REG_STATUS, REG_FRAME_ROWS, REG_FRAME_COUNT, REG_LATENCY])
-    self_test_register(case, cycle)
+    self_test_register(case, cycle, frame_config)
     return case
 
 
@@ -1538,10 +1538,10 @@ def arm_for_next(case, cycle, config):
     return case.program(cycle, config_writes(config) + [(REG_APPLY, ARM | next_frame(case))])
 
 
-def self_test_register(case, cycle):
+def self_test_register(case, cycle, config):
     """The MBIST register with the block idle: writes that start nothing, three
-    tests back to back with START refused while BUSY, and the injection fields
-    at their limits."""
+    tests back to back with START refused while BUSY, the injection fields at
+    their limits, and frames in the last cycle of BUSY and the first after."""
     # bit 0 clear, then byte lane 0 not written
     cycle = case.write(cycle, REG_MBIST, 0xFFFFFFFE)
     cycle = case.read(cycle, REG_MBIST)
@@ -1571,8 +1571,16 @@ def self_test_register(case, cycle):
     case.write(start, REG_MBIST, test_word(True, 6, 0xA5), strobe=0x1)
     case.read(start + 4, REG_MBIST)
     case.read(start + vm.BUSY_CYCLES, REG_MBIST)
-    cycle = case.reads(start + TEST_END + 2, [REG_MBIST, 0x028, REG_STATUS, REG_FRAME_COUNT])
-    return case.write(cycle, 0x028, vm.START)
+    case.reads(start + TEST_END + 2, [REG_MBIST, 0x028])
+    case.write(start + TEST_END + 2, 0x028, vm.START)
+
+    # On the enabled active set, a pix_sof in the last cycle of BUSY is
+    # counted and ignored, and one in the next cycle would be taken.
+    frame = start + vm.BUSY_CYCLES
+    starts = case.frame(frame, LINE, case.mixed_rows(4), config)
+    case.reads(frame + 200, [REG_FRAME_COUNT, REG_STATUS])
+    starts = case.frame(starts[-1] + LINE, LINE, case.mixed_rows(4), config)
+    return case.reads(even(tail_end(starts) + 20), [REG_FRAME_COUNT, REG_STATUS, REG_MBIST])
 
 
 def self_test_pixel_reset(case, cycle, config):
@@ -1635,15 +1643,11 @@ def self_test_axi_reset(case, cycle, config):
     case.read(first + 4, REG_MBIST)
     case.program(first + 8, config_writes(config))
 
-    # A pix_sof in the last cycle of BUSY is counted and ignored, and the
-    # next frame runs on the set armed for it.
-    frame = start + vm.BUSY_CYCLES
-    rows = case.mixed_rows(2 * config.rows())
-    case.frame(frame, LINE, rows[:config.rows()], config)
-    case.write(frame - 100, REG_APPLY, ARM | (next_frame(case)))
+    # the frame after the test on the set armed for it
+    case.write(first + 200, REG_APPLY, ARM | next_frame(case))
     case.read(start + TEST_END, REG_MBIST)
-    case.reads(frame + 200, [REG_FRAME_COUNT, REG_APPLY])
-    starts = case.frame(frame + config.rows() * LINE, LINE, rows[config.rows():], config)
+    starts = case.frame(start + TEST_END + 1, LINE, case.mixed_rows(config.rows()), config)
+    case.reads(start + TEST_END + 200, [REG_FRAME_COUNT, REG_APPLY])
     cycle = case.reads(even(tail_end(starts) + 20), [REG_STATUS, REG_FRAME_COUNT, REG_MBIST])
 
     # AXI reset alone after the test: the results stay, REFUSED clears, and a

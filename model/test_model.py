@@ -254,5 +254,131 @@ class Interface(unittest.TestCase):
             self.assertEqual(vm.read_fill_width(os.path.join(folder, "missing.sv")), 5)
 
 
+class SelfTest(unittest.TestCase):
+    def setUp(self):
+        self.stimulus = vm.Stimulus()
+        self.stimulus.pixel_reset = [(0, 0), (4, 1)]
+        self.stimulus.axi_reset = [(0, 0), (4, 1)]
+        for cycle, (address, data) in zip((8, 16, 24), ((vm.REG_CTRL, 7), (vm.REG_FRAME_ROWS, 4),
+                                                        (vm.REG_APPLY, 1 << 31))):
+            self.stimulus.write(cycle, address, data)
+
+    def frame(self, start):
+        for row in range(4):
+            for column in range(vm.COLUMNS):
+                self.stimulus.pixel(start + row * 176 + column, vm.pack_taps([1000] * 8),
+                                    sof=int(row == 0 and column == 0), sol=int(column == 0))
+        return start + 5 * 176 + vm.LATENCY_C + vm.COLUMNS - 1
+
+    def start(self, cycle, data=vm.START, strobe=0xF):
+        return self.stimulus.write(cycle, vm.REG_MBIST, data, strobe)
+
+    def reads(self, *cycles):
+        return [self.stimulus.read(cycle, vm.REG_MBIST) for cycle in cycles]
+
+    def run_model(self):
+        outcome = vm.Model(5).run(self.stimulus)
+        self.assertEqual(outcome.hazards, [])
+        return outcome
+
+    def test_cycle_count(self):
+        self.assertEqual((vm.TEST_EDGES, vm.BUSY_CYCLES), (5637, 5638))
+        values = []
+        for last in (40 + 5638, 40 + 5640):
+            self.setUp()
+            write = self.start(40)
+            reads = self.reads(40, 44, last)
+            self.run_model()
+            self.assertEqual(write.response, vm.OKAY)
+            values.append([read.read_data for read in reads])
+        self.assertEqual(values, [[0, vm.BUSY, vm.BUSY], [0, vm.BUSY, vm.DONE]])
+
+    def test_injection_outcome(self):
+        self.assertEqual(vm.march(), (0, 0, 0))
+        for macro in range(vm.MACROS):
+            for address in (0, 0x5A, 255):
+                self.assertEqual(vm.march(True, macro, address), (1 << macro, macro, address))
+        for macro in (5, 6, 7):
+            self.assertEqual(vm.march(True, macro, 0x81), (0, macro, 0x81))
+
+        # through the register, and with the address lane not written
+        self.start(40, vm.START | vm.INJECT | 3 << 2 | 0xC4 << 8)
+        self.start(40 + 5640, vm.START | vm.INJECT | 3 << 2 | 0xC4 << 8, strobe=0x1)
+        first, second = self.reads(40 + 5640, 40 + 2 * 5640)
+        self.run_model()
+        self.assertEqual(first.read_data, vm.DONE | 1 << (vm.FAIL_SHIFT + 3) | 0xC4 << 8 | 3 << 16)
+        self.assertEqual(second.read_data, vm.DONE | 1 << (vm.FAIL_SHIFT + 3) | 3 << 16)
+
+    def test_stuck_bits_in_march_order(self):
+        # A bit stuck at 1 fails the first read of element 1, and one stuck at
+        # 0 only the read of 1 in element 2, which comes after every address
+        # of element 1.
+        faults = {(2, 9): (1, 0), (1, 200): (1 << 31, 1 << 31), (4, 200): (2, 2)}
+        self.assertEqual(vm.march(faults=faults), (0b10110, 1, 200))
+        self.assertEqual(vm.march(faults={(2, 9): (1, 0)}), (0b100, 2, 9))
+        self.assertEqual(vm.march(True, 0, 3, faults={(2, 9): (1, 0)}), (0b101, 0, 3))
+
+    def test_refused_while_busy(self):
+        self.start(40)
+        self.start(44)
+        self.start(40 + 5636)
+        accepted = self.start(40 + 5640)
+        reads = self.reads(44, 48, 40 + 5640, 40 + 5646)
+        self.run_model()
+        self.assertEqual(accepted.response, vm.OKAY)
+        self.assertEqual([read.read_data for read in reads],
+                         [vm.BUSY, vm.BUSY | vm.REFUSED, vm.DONE | vm.REFUSED, vm.BUSY])
+
+    def test_frame_marks(self):
+        """START decided at T against a pix_sof at T + 2 down to T - 2."""
+        outcomes = {}
+        for offset in (-2, -1, 0, 1, 2):
+            self.setUp()
+            decision = 1001
+            self.start(decision - 1)
+            read = self.reads(decision + 3)[0]
+            self.frame(decision - offset)
+            count = self.stimulus.read(decision + 999, vm.REG_FRAME_COUNT)
+            outcome = self.run_model()
+            outcomes[offset] = (read.read_data, count.read_data, len(outcome.results),
+                                len(outcome.west_out))
+        ignored = (vm.BUSY, 1, 0, 0)
+        taken = (vm.REFUSED, 1, 4 * vm.COLUMNS, 8)
+        self.assertEqual(outcomes, {-2: ignored, -1: ignored, 0: taken, 1: taken, 2: taken})
+
+    def test_pipeline_idle_offset(self):
+        values = []
+        for start, offset in ((401, 1), (400, 2)):
+            self.setUp()
+            last = self.frame(start)
+            self.start(last + offset - 1)
+            read = self.reads(last + offset + 3)[0]
+            self.run_model()
+            values.append(read.read_data)
+        self.assertEqual(vm.IDLE_OFFSET, 2)
+        self.assertEqual(values, [vm.REFUSED, vm.BUSY])
+
+    def test_pixel_reset(self):
+        # stops the test, and a START decided in the reset is refused
+        self.start(40)
+        self.stimulus.pixel_reset += [(1001, 0), (1041, 1)]
+        self.start(1038)
+        self.start(1042)
+        reads = self.reads(1002, 1006, 1040, 1044, 1048)
+        self.run_model()
+        self.assertEqual([read.read_data for read in reads],
+                         [vm.BUSY, 0, 0, vm.BUSY | vm.REFUSED, vm.BUSY])
+
+    def test_axi_reset(self):
+        # the test runs on and REFUSED clears
+        self.start(40, vm.START | vm.INJECT | 2 << 2 | 0x77 << 8)
+        self.start(44)
+        self.stimulus.axi_reset += [(1000, 0), (1020, 1)]
+        reads = self.reads(1024, 40 + 5640)
+        self.run_model()
+        self.assertEqual([read.read_data for read in reads],
+                         [vm.BUSY, vm.DONE | 1 << (vm.FAIL_SHIFT + 2) | 0x77 << 8 | 2 << 16])
+
+
 if __name__ == "__main__":
     unittest.main()

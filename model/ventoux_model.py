@@ -69,17 +69,17 @@ AXI_SPACING   = 8
 AXI_TURNAROUND = 4
 
 
-# Memory self-test
-MACROS       = 5
-WORDS        = 256
-START        = 0x1
-INJECT       = 0x2
-BUSY         = 0x1
-DONE         = 0x2
-REFUSED      = 0x80
-FAIL_SHIFT   = 2
+# Memory self-test: MBIST write and read fields
+MACROS        = 5
+WORDS         = 256
+START         = 0x1
+INJECT        = 0x2
+BUSY          = 0x1
+DONE          = 0x2
+REFUSED       = 0x80
+FAIL_SHIFT    = 2
 ADDRESS_SHIFT = 8
-MACRO_SHIFT  = 16
+MACRO_SHIFT   = 16
 
 # March C-: direction and operations of each element, a read of value v as
 # ("r", v) and a write as ("w", v).
@@ -96,12 +96,12 @@ MARCH = [
 # then a write or an idle edge. One idle edge comes at the start, at each
 # reversal to element 3, at the background change and at the end, and BUSY
 # falls at the edge after the last.
-TEST_EDGES   = 2 * (WORDS + 2 * WORDS * (len(MARCH) - 1)) + 5
-BUSY_CYCLES  = TEST_EDGES + 1
+TEST_EDGES    = 2 * (WORDS + 2 * WORDS * (len(MARCH) - 1)) + 5
+BUSY_CYCLES   = TEST_EDGES + 1
 
 # A START is accepted once the last result of the previous frame is this
 # many cycles behind the decision edge.
-IDLE_OFFSET  = 2
+IDLE_OFFSET   = 2
 
 
 def read_fill_width(package_path):
@@ -892,7 +892,7 @@ class _Simulation:
     def test_status(self, edge):
         """The MBIST register read at aclk edge edge."""
         busy, done, fail, first_macro, first_address = self.test_state(edge - 1)
-        return (busy | done << 1 | fail << FAIL_SHIFT | self.registers.refused << 7
+        return (busy * BUSY | done * DONE | fail << FAIL_SHIFT | self.registers.refused * REFUSED
                 | first_address << ADDRESS_SHIFT | first_macro << MACRO_SHIFT)
 
     def frame_mark_at(self, edge):
@@ -921,7 +921,8 @@ class _Simulation:
         if last_result is not None and edge < last_result + IDLE_OFFSET:
             return False
 
-        # Rows of abandoned frames hold the front end without results.
+        # A line with no output row of its own, as in an abandoned frame,
+        # holds the pipeline for a time that the model does not give.
         for frame in self.frames:
             for line in frame.lines:
                 if line.start <= edge < line.start + LATENCY_C + COLUMNS + IDLE_OFFSET and alive(line.start):
