@@ -915,6 +915,12 @@ def run_longline(fill_width):
         case.line(start, case.mixed_rows(1)[0], sof=index == 0, config=config)
     case.reads(even(starts[-1] + 400), [REG_STATUS])
 
+    # START refused with no row in the pipeline, while the frame waits for
+    # row 3 and while it waits for its first tail row
+    for cycle in (even(starts[2] + 1000), even(starts[3] + 2000)):
+        case.write(cycle, REG_MBIST, vm.START)
+        case.read(cycle + 4, REG_MBIST)
+
     last = starts[-1] + 2 * long_gap + vm.LATENCY_C + COLUMNS
     case.reads(even(last + 20), [REG_STATUS, REG_FRAME_COUNT])
     return case
