@@ -1580,8 +1580,8 @@ def self_test_register(case, cycle, config):
     case.reads(start + TEST_END + 2, [REG_MBIST, 0x028])
     case.write(start + TEST_END + 2, 0x028, vm.START)
 
-    # On the enabled active set, a pix_sof in the last cycle of BUSY is
-    # counted and ignored, and one in the next cycle would be taken.
+    # On the enabled active set, a frame marked in the last cycle of BUSY is
+    # counted and ignored, and the next frame runs.
     frame = start + vm.BUSY_CYCLES
     starts = case.frame(frame, LINE, case.mixed_rows(4), config)
     case.reads(frame + 200, [REG_FRAME_COUNT, REG_STATUS])
@@ -1631,7 +1631,7 @@ def self_test_pixel_reset(case, cycle, config):
 
 def self_test_axi_reset(case, cycle, config):
     """AXI resets during a test and after it, each with a START in its first
-    accepted aclk edge, and a frame mark in the last cycle of BUSY."""
+    accepted aclk edge, and a frame after the test."""
     def axi_reset(low, high):
         case.stimulus.axi_reset += [(low, 0), (high, 1)]
         return high + 4 + (high & 1)
