@@ -58,7 +58,7 @@ export CORNERS           := slow fast
 # Synthesis
 # ------------------------------------------------------------------------------
 
-export SYNTH_EFFORT      := medium
+export SYNTH_EFFORT      := high
 
 # ------------------------------------------------------------------------------
 # Floorplan

@@ -206,6 +206,7 @@ module line_buffer
   logic [ROWS-1:0] write_enable_q;
   logic [7:0]      write_address_q;
   logic [31:0]     write_data_q;
+  logic [7:0]      read_address_q;
 
   always_ff @(posedge control_clk) begin
     if (!reset_n) begin
@@ -394,7 +395,6 @@ module line_buffer
   logic [ROWS-1:0]      read_bank_q;
   logic [1:0]           burst_class_slot_q;
   logic                 burst_frame_first_q;
-  logic [7:0]           read_address_q;
   logic [7:0]           read_address_next;
 
   // A timer fires one edge after it reads 1.
