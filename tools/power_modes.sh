@@ -7,7 +7,7 @@ set -u
 usage() {
   echo "usage: $0 [--netlist FILE.v] [--cases DIR] [--work DIR] [--seed N] [--period NS] [--lines N]"
   echo "          [--row N] [MODE ...]"
-  echo "modes: workload blanking disabled disabled_pixels reset"
+  echo "modes: workload blanking disabled disabled_pixels reset selftest"
   exit 2
 }
 
@@ -35,7 +35,7 @@ while [ $# -gt 0 ]; do
     *)         modes+=("$1"); shift ;;
   esac
 done
-[ ${#modes[@]} -gt 0 ] || modes=(workload blanking disabled disabled_pixels reset)
+[ ${#modes[@]} -gt 0 ] || modes=(workload blanking disabled disabled_pixels reset selftest)
 [ -n "$period_ns" ] || { echo "no clock period: give --period or set CLK_PERIOD_NS"; exit 2; }
 
 fail() {
@@ -90,11 +90,17 @@ frame_start=$((first_line + row * line_period))
 idle_start=$(( (workload_end + 256) & ~1 ))
 setup_start=400
 
+# The memory self-test starts after the configuration writes, with the block
+# disabled, and runs over the whole window. START at an aclk edge, and a read
+# inside the window that expects BUSY.
+selftest_start=200
+selftest_busy_read=$((setup_start + 200))
+
 window_start() {
   case $1 in
     workload|disabled_pixels) echo $frame_start ;;
     blanking)                 echo $idle_start ;;
-    disabled|reset)           echo $setup_start ;;
+    disabled|reset|selftest)  echo $setup_start ;;
   esac
 }
 
@@ -135,6 +141,16 @@ write_case() {
       printf '%s\n' "$header" "0 RST 0" "0 ARST 0" "$end END" > "$case_stim"
       printf '%s\n' "$header" > "$case_exp"
       ;;
+    selftest)
+      { awk -v header="$header" 'NR == 1 { print header; next } /^#/ { print }' "$stim"
+        { awk '/^#/ { next } $2 == "RST" || $2 == "ARST" { print; next }
+            $2 == "W" && $3 == "000" { $4 = "00000000"; print; next }
+            $2 == "W" { print }' "$stim"
+          echo "$selftest_start W 024 00000001 f 0"
+          echo "$selftest_busy_read R 024 00000001 0"
+          echo "$end END"; } | sort -s -n -k 1,1; } > "$case_stim"
+      printf '%s\n' "$header" > "$case_exp"
+      ;;
     *)
       fail "unknown mode $mode"
       ;;
@@ -147,7 +163,7 @@ mode_rule() {
   case $mode in
     workload)
       [ "$pixels" -gt 0 ] && [ "$results" -gt 0 ] && [ "$pixel_reset" -eq 0 ] && [ "$axi_reset" -eq 0 ] ;;
-    blanking|disabled)
+    blanking|disabled|selftest)
       [ "$pixels" -eq 0 ] && [ "$results" -eq 0 ] && [ "$pixel_reset" -eq 0 ] && [ "$axi_reset" -eq 0 ] ;;
     disabled_pixels)
       [ "$pixels" -gt 0 ] && [ "$results" -eq 0 ] && [ "$pixel_reset" -eq 0 ] && [ "$axi_reset" -eq 0 ] ;;
