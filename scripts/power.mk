@@ -6,7 +6,7 @@ POWER_WORK         ?= $(BUILD_DIR)/power
 POWER_NETLIST      ?= $(BUILD_DIR)/final.v
 POWER_CASES        ?= tests/cases
 POWER_SPEF         ?= $(BUILD_DIR)/final_typical.spef
-POWER_MODES        ?= workload blanking disabled disabled_pixels reset
+POWER_MODES        ?= workload blanking disabled disabled_pixels reset selftest
 POWER_PERIOD_NS    ?= $(CLK_PERIOD_NS)
 POWER_LINES        ?= 20
 POWER_SEED         ?= 1
@@ -20,7 +20,7 @@ POWER_REFERENCE_MW ?=
 # Targets by mode, in mW at the typical corner. The workload target is a
 # goal of the sign-off configuration, on its own figure of the whole run,
 # and reset has none.
-POWER_TARGETS      ?= blanking=4.0 disabled=3.0 disabled_pixels=3.5
+POWER_TARGETS      ?= blanking=4.0 disabled=3.0 disabled_pixels=3.5 selftest=69.1
 
 POWER_SESSION       = POWER_WORK=$(1) POWER_NETLIST=$(POWER_NETLIST) POWER_SPEF=$(POWER_SPEF) \
                       POWER_MODES="$(2)" POWER_THREADS=$(POWER_THREADS) POWER_REFERENCE_MW=$(POWER_REFERENCE_MW) \
