@@ -283,3 +283,21 @@ cordic-compare:
 .PHONY: check-constant-flops
 check-constant-flops: $(SYNTH_DIR)/synth.v
 	python3 scripts/check_constant_flops.py $<
+
+# ------------------------------------------------------------------------------
+# Worst setup path of each unit
+# ------------------------------------------------------------------------------
+
+# At placement on estimated parasitics by default. Each unit's count is of
+# its endpoints under the +0.6 ns screen of ideas judged at placement.
+UNIT_STAGE       ?= place
+UNIT_SLACK_LIMIT ?= 20
+UNIT_WORK         = $(CHECKS)/units_$(UNIT_STAGE)
+
+.PHONY: paths-by-unit
+paths-by-unit:
+	@mkdir -p $(UNIT_WORK)
+	UNIT_STAGE=$(UNIT_STAGE) UNIT_SLACK_LIMIT=$(UNIT_SLACK_LIMIT) UNIT_REPORT=$(UNIT_WORK)/ends.rpt \
+	$(PNR_RUN) scripts/paths_by_unit.tcl > $(UNIT_WORK)/paths.log 2>&1
+	$(PYTHON) scripts/paths_by_unit.py --clocks $(UNIT_WORK)/ends.rpt.clocks $(UNIT_STAGE)=$(UNIT_WORK)/ends.rpt \
+	    | tee $(UNIT_WORK)/units.txt

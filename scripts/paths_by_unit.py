@@ -13,6 +13,7 @@ UNITS = [
     ("fill", ("u_fill",)),
     ("CORDIC", ("u_cordic",)),
     ("result output", ("u_result_output",)),
+    ("memory self-test", ("u_mbist",)),
     ("register file", ("u_register_file", "u_axi_reset")),
 ]
 
