@@ -1678,13 +1678,14 @@ def self_test_after_resets(case, cycle):
     case.reads(first + 4, [REG_MBIST, REG_CTRL])
     cycle = case.reads(first + TEST_END, [REG_MBIST, REG_FRAME_COUNT, REG_STATUS])
 
-    # pin low at an odd cycle, read at the last edge before it acts and in
-    # the first aclk edge after release
-    low = cycle + 201
-    high = low + 30
+    # Pin low at an even cycle, so a read at low + 2 returns the last cycle
+    # before the clear at edge low + 2. Read again in the first aclk edge
+    # after release.
+    low = cycle + 200
+    high = low + 31
     case.stimulus.pixel_reset += [(low, 0), (high, 1)]
-    case.read(low + 1, REG_MBIST)
-    case.read(low + 5, REG_MBIST)
+    case.read(low + 2, REG_MBIST)
+    case.read(low + 6, REG_MBIST)
     return case.reads(high + 3, [REG_MBIST, REG_FRAME_COUNT])
 
 
