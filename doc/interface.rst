@@ -260,7 +260,8 @@ Offset            Name           Access      Reset   Content
 0x014             PAIR_WEIGHT    RW, staged       0  per-pair weights of the solver
 0x018             LATENCY        RO             216  the constant C
 0x01C             FRAME_COUNT    RO               0  frames started
-0x020             REVISION       RO            0x10  base and metal revision of the layout
+0x020             REVISION       RO            0x20  base and metal revision of the layout
+0x024             MBIST          RW               0  memory self-test of the line-buffer SRAMs
 0x040 + 4k        THRESHOLD k    RW, staged      64  shot-noise threshold for level k,
                                                      k = 0 to 15
 ================  =============  ==========  ======  ==========================================
@@ -298,7 +299,20 @@ FRAME_COUNT    15:0     FRAME_COUNT          0  pixel-domain frame count, cleare
                                                 only
 REVISION       3:0      METAL                0  metal revision of the base, set by tie
                                                 cells
-REVISION       7:4      BASE                 1  base revision, a constant of the RTL
+REVISION       7:4      BASE                 2  base revision, a constant of the RTL
+MBIST          0        START                0  write: 1 starts a self-test (section 5.2)
+MBIST          1        INJECT               0  write: the test expects the inverted word at
+                                                one macro and address
+MBIST          4:2      INJECT_MACRO         0  write: macro of the injected fault, 0 to 4 (5
+                                                to 7 select none)
+MBIST          15:8     INJECT_ADDRESS       0  write: address of the injected fault
+MBIST          0        BUSY                 0  read: a self-test is running
+MBIST          1        DONE                 0  read: the last self-test ran to its end
+MBIST          6:2      FAIL                 0  read: bit 2 + m is set when macro m failed
+MBIST          7        REFUSED              0  read: a START was refused, sticky
+MBIST          15:8     FIRST_ADDRESS        0  read: address of the first failing compare
+MBIST          18:16    FIRST_MACRO          0  read: lowest failing macro at the first
+                                                failing compare
 THRESHOLD k    12:0     THRESHOLD           64  threshold for threshold index k
 =============  =======  ===============  =====  ===================================================
 
@@ -313,6 +327,73 @@ performed and completes with SLVERR because ARM is 1, whatever its
 strobes. It is cleared by a write of 1 with the strobe of byte lane 0,
 and reset by ``aresetn`` only. No write to another register, and no
 accepted staged write, sets it.
+
+5.2 Memory self-test
+--------------------
+
+MBIST runs the memory self-test of "ventoux-mac specification", section
+5.6, over the five line-buffer SRAMs. Its writes and reads see different
+fields. A write with START = 1 and the strobe of byte lane 0 requests a
+test, and carries INJECT, INJECT_MACRO and INJECT_ADDRESS with it
+(INJECT_ADDRESS is taken as 0 when the strobe of lane 1 is 0). A write with
+START = 0 changes nothing, and every write to MBIST completes with OKAY.
+
+A START written at ``aclk`` edge w is decided as this table gives. The
+pixel domain decides it at ``clk`` edge w + 1, and REFUSED shows the
+decision from ``aclk`` edge w + 2.
+
+=================================================  =====================================================
+State when the START is decided                    Outcome
+=================================================  =====================================================
+BUSY read 1 before edge w                          refused, REFUSED set at edge w
+pixel domain in reset at edge w + 1                refused, REFUSED set at edge w + 2
+a frame mark (``pix_sof`` with ``pix_sol`` and     refused, REFUSED set at edge w + 2. A mark at
+``pix_valid``) sampled at edge w or w + 1          w + 1 wins and its frame is taken as usual
+a frame being received, a tail row pending, or     refused, REFUSED set at edge w + 2
+the last result of the previous frame in cycle w
+or later
+any other                                          accepted: BUSY from ``clk`` edge w + 1, REFUSED
+                                                   cleared at edge w + 2
+=================================================  =====================================================
+
+A frame is being received from its accepted ``pix_sof`` until its last row
+(FRAME_ROWS) is accepted, however long its lines are, and its tail rows are
+pending until the second has started. An enabled frame that stops short of
+FRAME_ROWS rows therefore refuses every START until the next frame mark or
+a pixel-domain reset. The pipeline is idle from the first edge after a
+pixel-domain reset.
+
+An accepted test runs for 5,638 ``clk`` cycles. BUSY falls at ``clk``
+edge w + 5,639, where DONE rises and FAIL, FIRST_MACRO and FIRST_ADDRESS
+hold the result, so a read accepted at ``aclk`` edge w + 5,640 or later
+returns it. While BUSY reads 1, DONE, FAIL, FIRST_MACRO and FIRST_ADDRESS
+read 0. At the start FAIL and DONE clear, and FIRST_MACRO and
+FIRST_ADDRESS take INJECT_MACRO and INJECT_ADDRESS when INJECT is 1, else
+0. A compare that finds a mismatch sets the FAIL bit of its macro, and the
+first such compare of the test also sets FIRST_ADDRESS to its address and
+FIRST_MACRO to the lowest macro that failed in it.
+
+With INJECT = 1 the test expects the inverted word at macro INJECT_MACRO in
+every compare whose address equals FIRST_ADDRESS. In a block without
+faults the first read of INJECT_ADDRESS therefore fails, and the test ends
+with only FAIL bit INJECT_MACRO set, FIRST_MACRO = INJECT_MACRO and
+FIRST_ADDRESS = INJECT_ADDRESS. A real fault found earlier takes FIRST_MACRO
+and FIRST_ADDRESS, and the injection then follows them. An INJECT_MACRO of 5
+to 7 injects nothing. FIRST_MACRO and FIRST_ADDRESS carry a failure only
+when some FAIL bit is 1.
+
+While BUSY is 1 a frame mark is counted in FRAME_COUNT and can transfer
+the staged set (section 7) like any other, but its frame is taken as a
+disabled one: its lines are ignored, and it gives no results, no exchange
+words and no errors. The block then sends no halo words and writes none
+that arrive.
+
+A pixel-domain reset during a test stops it: BUSY, DONE, FAIL, FIRST_MACRO
+and FIRST_ADDRESS read 0 from the first read after the reset acts, and the
+SRAM contents are undefined. An AXI-domain reset alone leaves a running
+test to finish with the injection it started with, and resets REFUSED to 0.
+The results of a test stay readable until the next accepted START or
+pixel-domain reset.
 
 
 6 AXI4-Lite behavior
@@ -354,7 +435,7 @@ nothing, except for the accesses listed below. These complete with SLVERR
 and leave the addressed register unchanged, and a read with SLVERR
 returns 0:
 
-* an address that is not in the register map, such as 0x024 to 0x03C,
+* an address that is not in the register map, such as 0x028 to 0x03C,
   or 0x080 and above,
 * a write to LATENCY, FRAME_COUNT or REVISION,
 * a write to a staged register while APPLY.ARM is 1, which also sets
@@ -500,6 +581,18 @@ the next                                     cancelled by an overrun or a period
 pixel-domain reset (section 8)
 AXI request at edge j + 2 after an           accepted
 AXI-domain reset (section 8)
+MBIST START decided at the ``clk`` edge of   the frame mark wins: START refused, frame
+a frame mark                                 taken as usual
+MBIST START decided one or two edges before  START accepted, frame taken as disabled
+a frame mark
+frame mark in the last BUSY cycle, or after  ignored in cycle w + 5,638 (the last with
+it                                           BUSY 1), taken as usual from w + 5,639
+MBIST START while BUSY, or in the cycle      refused, REFUSED set; a START written at
+that BUSY falls                              ``aclk`` edge w + 5,638 is refused, one
+                                             written at w + 5,640 is decided as any other
+MBIST read while a test starts or ends       returns the value before the edge: BUSY 1
+                                             with the other fields 0 from edge w + 2 to
+                                             w + 5,638, the result from w + 5,640
 ===========================================  ================================================
 
 The SRAM schedule behind the two port cases is derived in "ventoux-mac

@@ -386,6 +386,86 @@ row r, and the slot that row r + 2 overwrites held row r - 1, whose last
 read was one line earlier. The class then travels with the pixel through
 the fill and the CORDIC.
 
+5.6 Memory self-test
+--------------------
+
+The five SRAMs have a built-in self-test (MBIST) for the production test,
+since scan reaches neither the arrays nor the paths between the line
+buffer's registers and the macros. It is started and read through the
+MBIST register ("ventoux-mac interface", section 5.2) while the pixel
+pipeline is idle, and runs March C- on all five macros at once, at the
+pixel clock, through the functional ports: port A writes through the
+shared write address and write data registers, port B reads through the
+shared read address register, and each macro's word is compared after the
+capture register that the window reads. The test therefore also covers,
+at speed, the register-to-macro paths that scan cannot observe. The
+macros' own BIST inputs stay tied: they would add a clock pin per port
+outside the insertion-delay plan of section 13, and the kit's Liberty gives
+BIST_EN no timing arc.
+
+The elements run twice, first with a solid background (every bit of a
+word holds the written value v) and then with a checkerboard, in which bit
+i of the word at address a holds v XOR i[0] XOR a[0], so that adjacent bits
+and adjacent addresses differ (address 0 holds 0xAAAAAAAA for v = 0). The
+schedule of one background is given in this table.
+
+=======  =========  ==========  ======  ====================================
+Element  Order      Operations  Cycles  Per address
+=======  =========  ==========  ======  ====================================
+0        up         w0             256  one write
+1        up         r0, w1         512  a read, then a write
+2        up         r1, w0         512  a read, then a write
+3        down       r0, w1         512  a read, then a write
+4        down       r1, w0         512  a read, then a write
+5        down       r0             512  a read, then an idle cycle
+=======  =========  ==========  ======  ====================================
+
+One idle cycle starts the test, one lies at the reversal between elements
+2 and 3, one at the background change and one after the last element, and
+the last compare takes one more edge, so a test takes 2 x 2,817 + 4 =
+5,638 cycles (37.6 us at 150 MHz). The idle cycles load the read address
+register with the next element's first address less one step. The read
+address register counts the addresses, up or down, and the write address
+register copies it one edge later, so element 0 writes address a one edge
+after counting it, and its last write (address 255) shares the first edge
+of element 1, which reads address 0. Apart from that edge, no edge both
+reads and writes, and no address is ever read and written in one cycle,
+which the SRAM wrapper's assertion checks in every simulation.
+
+A word read at edge k is taken by the capture register at k + 2 and
+compared in the cycle after, while the write address register still holds
+its address. Each compare is a reduction of the macro's even and of its
+odd bits against the expected value of each (an AND or a NOR of 16 bits),
+so no word of expected data is stored. The expected value and background
+of a read are kept from the second edge of its address, since the element
+may move on before the compare. A mismatch sets the macro's FAIL bit, and
+the first one of the test sets FIRST_ADDRESS and FIRST_MACRO. The
+registers of the first failure also hold the injection target from the
+start of the test, so fault injection needs no register of its own beyond
+its enable.
+
+A START is decided in the pixel domain in one register, the self-test's
+BUSY, at the ``clk`` edge after the AXI write, together with the frame
+mark at the pins, so a ``pix_sof`` in that edge wins. It is accepted only
+when no frame is being received, no tail row is pending and no row is left
+in the pipeline, that is when the wake terms of the line timing, the front
+end, the exchange, the line buffer, the fill, the CORDIC and the result
+output are all 0 and the pixel domain is out of reset. While BUSY is 1 the
+line timing takes every frame mark as that of a disabled frame, so no
+result, exchange word or halo write can meet the test. The frame after a
+test therefore starts as after a reset, and the SRAM words that the test
+leaves are never read, because every window row is written before it is
+read.
+
+The unit, ``mbist``, has 31 flip-flops. BUSY and the register that takes
+the AXI domain's request once are on the free branch of ``clk``, and the
+other 29 behind a clock gate of their own, opened by BUSY or the pixel
+domain's reset (section 11.1). The test's wake term, an accepted START one
+edge ahead or BUSY, opens the root gate and the line buffer's control,
+write and capture gates, and stays out of the window gate, so the window
+and the results stay idle. Every flip-flop of the unit is on the scan
+chains, and ``test_mode`` keeps the macros disabled as before.
+
 
 6 Pixel arithmetic
 ==================
@@ -949,13 +1029,16 @@ result                core_clk    38     result data outputs                   t
 result control        core_clk    15     pad valid bits, row marks,            a CORDIC result next edge or in the pad,
                                          ``res_valid``, ``res_sol``,           a window word next edge, a pending mark,
                                          ``res_sof``                           ``res_valid`` or ``res_sol`` at 1
+self-test             core_clk    29     self-test sequence, compare stages,   BUSY, which rises one edge ahead of the
+                                         expected value, results               test's first change (section 5.6)
 ====================  ==========  =====  ====================================  ==========================================
 
 Every gate but halo, border, timer row, write, burst and tap also opens
 for every edge of its domain's reset, the root gate included, as described
-below. Of the 6,041 registers and the four clocked spares, 183 on ``clk``
-and 83 on ``aclk`` stay on the free clocks, the spares among them. The
-``clk`` registers of the free branch are listed in this table.
+below. Release 1.6 adds the self-test gate and 36 registers, 29 of them
+behind that gate. Of its 6,077 registers and the four clocked spares, 185
+on ``clk`` and 88 on ``aclk`` stay on the free clocks, the spares among
+them. The ``clk`` registers of the free branch are listed in this table.
 
 ========================  =====  ===============================================
 Registers                 Flops  Content and reason
@@ -975,6 +1058,8 @@ datapath valid bits       4      consistency check (3) and classifier (1), which
                                  change only while the root is open
 clocked spares            2      ``spare_clk_0`` and ``spare_clk_1``, sinks for a
                                  metal fix (section 12.5)
+self-test start           2      BUSY and the copy of the AXI domain's request,
+                                 which decide a START in any cycle
 ========================  =====  ===============================================
 
 The SRAM clocks stay on the free branch and are not gated. No gate enable
