@@ -7,7 +7,8 @@ SIM_SEED    ?= 1
 XCHECK_WORK ?= $(BUILD_DIR)/simchecks/reset_xcheck
 
 .PHONY: reset-xcheck reset-xcheck-final reset-xcheck-selftest scan-shift reset-cases \
-        reset-cases-verilator mutant-tests
+        reset-cases-verilator mutant-tests mbist-faults mbist-faults-selftest mbist-faults-synth \
+        mbist-faults-final
 
 # ------------------------------------------------------------------------------
 # Four-state reset check
@@ -48,3 +49,22 @@ reset-cases-verilator:
 # Release 1.4's mutant survivors, each on a copy of the RTL, against the cases
 mutant-tests:
 	tools/mutant_tests.sh build/simchecks/mutant_tests
+
+# ------------------------------------------------------------------------------
+# Memory self-test against faulty SRAM cores
+# ------------------------------------------------------------------------------
+
+mbist-faults:
+	tools/mbist_faults.sh --seed $(SIM_SEED) --work build/simchecks/mbist_faults rtl
+
+# A run told to expect a wrong FIRST_ADDRESS, which must fail
+mbist-faults-selftest:
+	tools/mbist_faults.sh --seed $(SIM_SEED) --work build/simchecks/mbist_faults selftest
+
+mbist-faults-synth: $(SYNTH_DIR)/synth.v
+	tools/mbist_faults.sh --seed $(SIM_SEED) --work $(SYNTH_DIR)/simchecks/mbist_faults --synth $< synth
+
+# Routed netlist of the current LAYOUT
+mbist-faults-final: $(BUILD_DIR)/final.odb
+	tools/mbist_faults.sh --seed $(SIM_SEED) --work $(BUILD_DIR)/simchecks/mbist_faults \
+	    --final $(BUILD_DIR)/final.v final
