@@ -46,11 +46,16 @@ step reset-cases-verilator make reset-cases-verilator
 step mutant-tests make mutant-tests
 step mutant-proofs make mutant-proofs
 
+# Memory self-test against faulty SRAMs, and its check seen to fail
+step mbist-faults make mbist-faults
+step mbist-faults-selftest make mbist-faults-selftest
+
 # Flow through placement, then its netlist
 step flow make ci-flow
 step equivalence make equivalence
 step constant-flops make check-constant-flops
 step reset-xcheck-netlist make reset-xcheck
+step mbist-faults-synth make mbist-faults-synth
 step scan-shift make scan-shift
 step signoff-early signoff_step early --early build/ventoux_mac/place.def
 step floorplan-rules make check-floorplan
