@@ -5,7 +5,7 @@
 set -u
 
 usage() {
-  echo "usage: $0 [--work DIR] [--seed N] [--synth FILE] [--final FILE] [--case NAME]"
+  echo "usage: $0 [--work DIR] [--seed N] [--synth FILE] [--final FILE] [--case NAME] [--verilator]"
   echo "          [rtl] [synth] [final] [selftest]"
   exit 2
 }
@@ -18,6 +18,7 @@ seed=1
 synth=build/ventoux_mac/synth.v
 final=build/ventoux_mac/final.v
 only=""
+simulator=poppy
 targets=()
 while [ $# -gt 0 ]; do
   case $1 in
@@ -26,6 +27,7 @@ while [ $# -gt 0 ]; do
     --synth) synth=$2; shift 2 ;;
     --final) final=$2; shift 2 ;;
     --case)  only=$2; shift 2 ;;
+    --verilator) simulator=verilator; shift ;;
     rtl|synth|final|selftest) targets+=("$1"); shift ;;
     *) usage ;;
   esac
@@ -39,7 +41,7 @@ fail() {
 }
 
 [ -n "${PDK_ROOT:-}" ] || fail "PDK_ROOT is not set"
-command -v poppy > /dev/null || fail "poppy not found"
+command -v "$simulator" > /dev/null || fail "$simulator not found"
 
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
 cells=("$kit/sg13g2_stdcell/verilog/sg13g2_udp.v" "$kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v")
@@ -84,12 +86,32 @@ mkdir -p "$work"
 # One run: file list, simulation, verdict
 # ------------------------------------------------------------------------------
 
+# build_verilator LIST OBJ: the kit's cells are read as libraries, so only
+# the cells in use are built
+build_verilator() {
+  local list=$1
+  local obj=$2
+  local file
+  local -a options=()
+  while read -r file; do
+    case $file in
+      "$kit"/sg13g2_stdcell/*) options+=(-v "$file") ;;
+      *)                       options+=("$file") ;;
+    esac
+  done < "$list"
+  verilator --binary --timing -j 4 --timescale 1ns/1ps \
+    -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -Wno-ZERODLY \
+    --x-initial unique --x-assign unique -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" \
+    --top-module mbist_fault_tb --Mdir "$obj" -o mbist_fault_tb "${options[@]}" > "$obj.build.log" 2>&1
+}
+
 # run_case LEVEL ENTRY DESIGN_FILES...: prints one line and returns the verdict
+declare -A built
 run_case() {
   local level=$1
   local entry=$2
   shift 2
-  local name model rest core log list code seconds last start
+  local name model rest core log list code seconds last start obj
   local -a plusargs
 
   read -r name model rest <<< "$entry"
@@ -101,9 +123,29 @@ run_case() {
   printf '%s\n' "$@" "$macro" tb/sram_fault_pkg.sv "$core" tb/mbist_fault_tb.sv > "$list"
 
   start=$(date +%s)
-  timeout 900 poppy sim -f "$list" --top mbist_fault_tb --seed "$seed" -nospecify \
-    --threads 4 --build-threads 4 +period_ns="$period_ns" +model="$model" "${plusargs[@]}" > "$log" 2>&1
-  code=$?
+  case $simulator in
+    poppy)
+      timeout 900 poppy sim -f "$list" --top mbist_fault_tb --seed "$seed" -nospecify \
+        --threads 4 --build-threads 4 +period_ns="$period_ns" +model="$model" "${plusargs[@]}" > "$log" 2>&1
+      code=$?
+      ;;
+    verilator)
+      # Built afresh once a call for each level and core model
+      obj=$work/$level.$model.obj
+      if [ -z "${built[$level.$model]:-}" ]; then
+        rm -rf "$obj"
+        if ! build_verilator "$list" "$obj"; then
+          grep -m 5 '%Error' "$obj.build.log"
+          printf '%-6s %-17s FAIL  build failed, see %s\n' "$level" "$name" "$obj.build.log"
+          return 1
+        fi
+        built[$level.$model]=1
+      fi
+      timeout 600 "$obj/mbist_fault_tb" +verilator+seed+"$seed" +verilator+rand+reset+2 \
+        +period_ns="$period_ns" +model="$model" "${plusargs[@]}" > "$log" 2>&1
+      code=$?
+      ;;
+  esac
   seconds=$(( $(date +%s) - start ))
 
   last=$(grep -E '^(BENCH PASS|BENCH FAIL)$' "$log" | tail -n 1)

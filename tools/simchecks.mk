@@ -8,7 +8,7 @@ XCHECK_WORK ?= $(BUILD_DIR)/simchecks/reset_xcheck
 
 .PHONY: reset-xcheck reset-xcheck-final reset-xcheck-selftest scan-shift reset-cases \
         reset-cases-verilator mutant-tests mbist-faults mbist-faults-selftest mbist-faults-synth \
-        mbist-faults-final
+        mbist-faults-final mbist-faults-verilator
 
 # ------------------------------------------------------------------------------
 # Four-state reset check
@@ -56,6 +56,10 @@ mutant-tests:
 
 mbist-faults:
 	tools/mbist_faults.sh --seed $(SIM_SEED) --work build/simchecks/mbist_faults rtl
+
+# The RTL cases in Verilator, as sign-off runs benches, from a random start
+mbist-faults-verilator:
+	tools/mbist_faults.sh --verilator --seed $(SIM_SEED) --work build/simchecks/mbist_faults_verilator rtl
 
 # A run told to expect a wrong FIRST_ADDRESS, which must fail
 mbist-faults-selftest:
