@@ -48,6 +48,7 @@ step mutant-proofs make mutant-proofs
 
 # Memory self-test against faulty SRAMs, and its check seen to fail
 step mbist-faults make mbist-faults
+step mbist-faults-verilator make mbist-faults-verilator
 step mbist-faults-selftest make mbist-faults-selftest
 
 # Flow through placement, then its netlist
