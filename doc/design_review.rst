@@ -58,7 +58,12 @@ worked each region's fill, the pin groups on the shorter edges, the spare
 reach beside the SRAM halos, the exchange columns and their branch, the
 SRAM branch taps, the gate tree with its second trunk, hold on the
 abutted links at the fast corner, the supply drop and the congestion at
-the channel mouths.
+the channel mouths. Rows M1 to M5 come from the review of the plan of
+release 1.6 (a memory self-test of the line-buffer SRAMs), which worked
+the plan against the specification, the interface, the line buffer, the
+SRAM wrapper, the register file, the top level, the locked testbench and
+the sign-off configurations, and sign-off's rules for coverage and
+mutants.
 
 ====  ==============================================  ===========  ==========================================  ============================
 ID    Failing case                                    Severity     Fix                                         Covered by
@@ -391,4 +396,35 @@ Z4    make signoff ran check-base on the compact      low          The fingerpri
       layout against eco/compact.fingerprint, which                release build of the compact layout and     check-base and
       did not exist yet.                                           committed.                                  check-base-selftest (runs
                                                                                                                032, 034)
+M1    The self-test does not fit the drop-in's 53     high         The unit is synthesized alone first (4,515  the unit's trial synthesis
+      +/- 1% band: 0.20 points (3,971 um2) remain,                 um2 before scan replacement, 31 flops),     and make check-floorplan on
+      the smallest unit that does the plan's work                  with injection in the first-failure         both layouts (run 035:
+      takes about 5,000 um2, and the tie cells are                 registers and the address count in the      53.67% and 69.95%)
+      no reserve.                                                  read address register. It took the drop-in
+                                                                   to 54.04%; synthesis at high effort then
+                                                                   recovers 7,306 um2, with a better
+                                                                   estimated slack. The outline stays.
+M2    A gate over registers that reset through D      high         The self-test gate opens on BUSY or the     MBIST reads in the first
+      must open on the domain's reset, and the line                pixel-domain reset. The test's wake term    cycle after each reset
+      buffer's gates open only on frame activity, so               opens the root, control, write and capture  (+test=idle_reset,
+      a START after reset with ENABLE = 0 never                    gates, and not the window gate.             +test=axireset), on the RTL
+      raised BUSY and good macros read stale                                                                   and at gate level from
+      captures.                                                                                                random starts; a clean test
+                                                                                                               after reset with ENABLE = 0
+                                                                                                               (+test=idle_reset)
+M3    A START taken at the edge of a frame mark lets  medium       START and the frame mark are decided in     START decided two edges
+      the frame in too, and a START written during a               one pixel-domain register, BUSY, and the    before to two after a
+      pixel reset is lost with DONE never rising.                  mark wins. A START during a pixel reset is  pix_sof (+test=config), and
+                                                                   refused and shows in the sticky REFUSED     in and after a pixel reset
+                                                                   bit, kept in the AXI domain.                (+test=pixreset)
+M4    The locked bench never sees a mismatch, so a    medium       INJECT makes the test expect the inverted   injection at each macro and
+      mutant that holds FAIL at 0 or sticks an                     word at one macro and address, with the     at addresses 0 and 255
+      address-counter bit survives, and the fail                   target held in the first-failure            (+test=axi, pixreset,
+      branches stay uncovered.                                     registers.                                  axireset), sign-off's
+                                                                                                               coverage and mutant draw
+M5    Taken literally, element 2's last write and     low          Each address's read and write take          the SRAM wrapper's assertion
+      element 3's first read meet at address 255,                  separate edges, and an idle edge lies at    in every self-test run on
+      and the SRAM returns the old or the new word.                each reversal and background change. The    the RTL and in the faulty-
+                                                                   one edge that both reads and writes         SRAM bench
+                                                                   (element 1's first) addresses 0 and 255.
 ====  ==============================================  ===========  ==========================================  ============================

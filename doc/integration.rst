@@ -822,15 +822,18 @@ Release  REVISION  BASE  METAL  Made as
 1.3.1    0x01      0     1      metal revision of release 1.3
 1.4      0x10      1     0      base
 1.5      0x10      1     0      base, drop-in and compact layouts
+1.6      0x20      2     0      base, drop-in and compact layouts
 =======  ========  ====  =====  ===================================
 
 Release 1.5's drop-in layout is release 1.4's layout, and its compact
-layout is built from the same RTL, so both read 0x10. REVISION tells the
-function of a part, not its layout; the chip's own identification tells
-the layouts apart.
+layout is built from the same RTL, so both read 0x10. Release 1.6 adds the
+memory self-test to the RTL and rebuilds both layouts from the new
+netlist, so both read 0x20. REVISION tells the function of a part, not its
+layout; the chip's own identification tells the layouts apart.
 
 STATUS.STAGED_LOCKED is present in release 1.3.1 and from release 1.4 on,
-and reads 0 in release 1.3. Releases 1.2 and earlier have no REVISION
+and reads 0 in release 1.3. MBIST at 0x024 is present from release 1.6
+on, and a read of it in earlier releases completes with SLVERR. Releases 1.2 and earlier have no REVISION
 register, and a read of 0x020 completes with SLVERR and returns 0.
 
 10.2 Metal revisions
@@ -852,7 +855,9 @@ is made only on a rebuilt base that matches it, so its GDS fits the base
 masks already made. Each revision's record gives the masks that it
 changes, from a layer-by-layer comparison of its GDS with the base's.
 
-Metal revisions of base 1 are numbered in one sequence across both
+Metal revisions of base 2, release 1.6's, start from its two new bases,
+and a metal revision of base 1 applies to release 1.5's masks only. Metal
+revisions of one base are numbered in one sequence across both
 layouts. A change made in both layouts takes one METAL number, the same in
 both, so that REVISION names the same function in either; a change made
 in one layout alone takes the next free number, which the other layout
@@ -875,7 +880,8 @@ order, outline, placement and base layers frozen). The
 flow builds metal revisions on the drop-in layout only; one of the
 compact layout needs its own configuration beside
 ``signoff/ventoux_mac_eco.toml``, with the compact layout's fingerprint
-and frozen base. Neither layout of base 1 has a metal revision yet.
+and frozen base. Neither layout of base 1 or base 2 has a metal revision
+yet.
 
 Release 1.3.1 is the first metal revision, on the base of release 1.3. Its
 patch and script are in the commit of tag ``v1.3.1``, from which
@@ -894,3 +900,41 @@ to 0.01 mW but for two: ``aclk`` reaches its sinks from 2.447 to
 2.484 ns at the slow corner, and every arc of the Liberty models lies
 within 3% of the routed block, because the change's paths move the two
 address arcs that release 1.3 had outside 3% away from zero.
+
+
+11 Production test
+==================
+
+Scan does not reach the five line-buffer SRAMs, so the production test
+runs the block's memory self-test ("ventoux-mac specification", section
+5.6) in every instance, after the scan patterns, with ``scan_en`` and
+``test_mode`` at 0 and both clocks running in ``func`` mode. The test runs
+at the pixel clock, so it also checks the paths between the line buffer's
+registers and the macros at speed. The sequence for each instance is
+given in this table.
+
+====  =====================================================  ======================================
+Step  Action                                                 Expected
+====  =====================================================  ======================================
+1     hold ``rst_n`` and ``aresetn`` low for at least four   every register at its reset value
+      cycles of each clock, then release them (section 3)
+2     keep the pixel inputs idle and CTRL.ENABLE at 0, its   no frame in progress
+      reset value
+3     write 0x0000_0001 to MBIST (0x024), START alone        OKAY
+4     wait at least 5,640 ``clk`` cycles (37.6 us at
+      150 MHz, 41.2 us at 137 MHz)
+5     read MBIST                                             0x0000_0002: DONE, no FAIL bit, BUSY
+                                                             and REFUSED 0
+====  =====================================================  ======================================
+
+Any other value in step 5 fails the part: a FAIL bit names the failing
+macro, and FIRST_MACRO and FIRST_ADDRESS give the first failing compare
+("ventoux-mac interface", section 5.2). REFUSED set means that the START
+met a frame or a pixel-domain reset and no test ran. The four instances
+can run the test at once, from one AXI write each.
+
+The test's fail path is checked by repeating steps 3 to 5 with an
+injected fault. A write of 0x0000_FF13 (START, INJECT, INJECT_MACRO 4,
+INJECT_ADDRESS 255) must end with 0x0004_FF42 (DONE, FAIL bit 4,
+FIRST_ADDRESS 255, FIRST_MACRO 4), and a write of 0x0000_0003 (macro 0,
+address 0) with 0x0000_0006.
