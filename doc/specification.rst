@@ -755,7 +755,8 @@ starts.
 REVISION (0x020) is read-only and holds two fields. BASE, in bits 7 to 4,
 numbers the bases built from the RTL, and METAL, in bits 3 to 0, numbers
 the metal revisions of one base. Release 1.4 is a new base and reads
-BASE = 1 and METAL = 0. BASE is the constant ``BASE_REVISION`` of
+BASE = 1 and METAL = 0, and release 1.6, which adds the memory self-test,
+is the next base and reads BASE = 2 and METAL = 0. BASE is the constant ``BASE_REVISION`` of
 ``register_file`` on the ordinary read path, because it changes only with
 new base masks.
 
@@ -1068,10 +1069,11 @@ depends on an exchange pin.
 The open register of the root gate takes the OR of the open-register inputs
 of every gate below it, the terms that set the valid bits of the datapath
 gates one edge later, the line mark at the pins, the registered line mark
-and the column run, and the column gate's term for a line that may be
-accepted (a frame being received, or an enabled active or staged set). The
-root therefore passes every edge that a gate below it may pass. It stays
-open while the block is enabled, because a frame mark and its column 0 can
+and the column run, the column gate's term for a line that may be
+accepted (a frame being received, or an enabled active or staged set),
+and the self-test's wake term (section 5.6). The root therefore passes
+every edge that a gate below it may pass. It stays open while the block
+is enabled, because a frame mark and its column 0 can
 come in any cycle. It closes once every set is disabled, the last frame's
 tail rows have left and the line gap count has reached its limit, at most
 4,095 cycles after the last accepted line. From then on it opens only for
@@ -1151,6 +1153,25 @@ Every flop is replaced by its scan twin (14.5 um2 larger for the
 sg13g2_dfrbpq flops that synthesis uses) and the tie nets are split before
 the outline is sized, so the 53% holds for the netlist that is actually
 placed.
+
+Release 1.6's netlist, with the memory self-test and synthesized at high
+effort, keeps both outlines. This table gives its figures at the
+floorplan of each layout (run 035).
+
+=========================================  ==============================  ==============================
+Quantity                                   Drop-in layout                  Compact layout
+=========================================  ==============================  ==============================
+standard cells placed, with 6,077 scan     584,137 um2                     584,137 um2
+flops and 2,041 tie cells
+five SRAMs                                 481,333 um2                     481,333 um2
+placed area                                1,065,470 um2                   1,065,470 um2
+core area                                  1,985,331 um2                   1,523,189 um2
+utilization at the floorplan               53.67%                          69.95%
+=========================================  ==============================  ==============================
+
+The self-test added 4,678 um2 to release 1.5's netlist (54.04% on the
+drop-in layout), and synthesis at high effort took 7,306 um2 off the
+whole netlist, so both layouts stay inside their bands of one point.
 
 12.2 SRAM column
 ----------------
@@ -1380,7 +1401,7 @@ The compact layout is a derivative of the block for a cost-reduced chip at
 150 MHz, on which four compact instances abut. It is a second layout of
 the same cell, ``ventoux_mac``, from the same synthesized netlist, with
 the same clocks, constraints, pins, port budgets and latency, and REVISION
-reads 0x10 in both layouts. Its outline is sized for a starting
+reads the same value in both layouts (0x20 from release 1.6). Its outline is sized for a starting
 utilization of 70%, counted as in section 12.1, and it is not the block of
 the requirements, whose outline stays as in section 12.1. Every target of
 the drop-in layout holds for the compact layout, which adds a goal on its
