@@ -29,7 +29,7 @@ LIBERTY_CORNERS ?= slow typical fast
 OPENROAD_RUN    = $(OPENROAD) -no_init -no_splash -exit -threads $(CHECK_THREADS)
 STA_RUN         = $(STA) -no_init -no_splash -exit -threads $(CHECK_THREADS)
 
-.PHONY: check-floorplan check-floorplan-selftest check-floorplan-target-selftest check-clock check-clock-signoff check-clock-selftest report-sram-pins report-gate-enables report-liberty-paths report-data-slew \
+.PHONY: check-floorplan check-floorplan-selftest check-floorplan-target-selftest check-clock check-clock-signoff check-clock-selftest report-sram-pins report-gate-enables report-liberty-paths report-data-slew report-long-nets \
         check-exchange check-pin-order check-pin-order-selftest check-abutted check-liberty base-fingerprint check-base check-base-selftest
 
 # ------------------------------------------------------------------------------
@@ -216,6 +216,16 @@ report-data-slew:
 	CHECK_CORNER=slow CHECK_NETLIST=$(FINAL_NETLIST) CHECK_SPEF=$(FINAL_SPEF) \
 	$(STA_RUN) scripts/data_slew.tcl > $(CHECKS)/data_slew.log 2>&1 || status=1; \
 	grep -v -E '^\[(INFO|WARNING)|^Warning' $(CHECKS)/data_slew.log; exit $${status:-0}
+
+# Routed nets over 800 um, beside the span of their pins
+LONG_NET_DEF    ?= $(FINAL_DEF)
+
+report-long-nets:
+	@mkdir -p $(CHECKS)
+	CHECK_DESIGN=$(LONG_NET_DEF) LONG_NET_LENGTH=800 LONG_NET_DETOUR=2.0 \
+	LONG_NET_REPORT=$(CHECKS)/long_nets.$(basename $(notdir $(LONG_NET_DEF))).rpt \
+	$(OPENROAD_RUN) scripts/long_nets.tcl > $(CHECKS)/long_nets.log 2>&1 || status=1; \
+	grep -v -E '^\[(INFO|WARNING)|^Warning' $(CHECKS)/long_nets.log; exit $${status:-0}
 
 check-liberty:
 	@mkdir -p $(CHECKS)
