@@ -142,6 +142,73 @@ proc report_stage {stage} {
 }
 
 # ------------------------------------------------------------------------------
+# SRAM column
+# ------------------------------------------------------------------------------
+
+# The column's east edge, top and bottom, and its channels from the top down
+# as {bottom top} pairs, with the SRAM halos, in database units. SRAMs whose
+# halos overlap, back to back, form one level without a channel.
+proc column_geometry {} {
+    set block [ord::get_db_block]
+    set halo [expr {round([setting MACRO_PLACE_HALO] * [$block getDbUnitsPerMicron])}]
+    set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+    set boxes {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        lappend boxes [list [expr {[$box xMax] + $halo}] [expr {[$box yMin] - $halo}] [expr {[$box yMax] + $halo}]]
+    }
+    if {![llength $boxes]} { error "no SRAM column: the block holds no macro" }
+
+    set east 0
+    set channels {}
+    set boxes [lsort -integer -decreasing -index 2 $boxes]
+    set top [lindex $boxes 0 2]
+    set bottom [lindex $boxes 0 1]
+    foreach box $boxes {
+        lassign $box x_max y_min y_max
+        set east [expr {max($east, $x_max)}]
+        if {$y_max < $bottom - $row_height} { lappend channels [list $y_max $bottom] }
+        set bottom [expr {min($bottom, $y_min)}]
+    }
+    return [dict create east $east top $top bottom $bottom channels $channels]
+}
+
+# Region of a point: north or south of the column, east of it, or in one of
+# its channels. A point over an SRAM, where global placement may leave a
+# cell, takes the nearest region, as legalization would.
+proc column_region {geometry x y} {
+    set east [dict get $geometry east]
+    if {$y >= [dict get $geometry top]} { return north }
+    if {$y < [dict get $geometry bottom]} { return south }
+    if {$x >= $east} { return east }
+
+    set best east
+    set distance [expr {$east - $x}]
+    set above north
+    set above_y [dict get $geometry top]
+    set index 0
+    foreach channel [concat [dict get $geometry channels] [list [list -1 [dict get $geometry bottom]]]] {
+        lassign $channel channel_bottom channel_top
+        if {$y >= $channel_top} {
+            set below [expr {$channel_bottom < 0 ? "south" : "channel$index"}]
+            foreach {region gap} [list $above [expr {$above_y - $y}] $below [expr {$y - $channel_top}]] {
+                if {$gap < $distance} {
+                    set best $region
+                    set distance $gap
+                }
+            }
+            return $best
+        }
+        if {$y >= $channel_bottom} { return "channel$index" }
+        set above "channel$index"
+        set above_y $channel_bottom
+        incr index
+    }
+    return $best
+}
+
+# ------------------------------------------------------------------------------
 # Placement order
 # ------------------------------------------------------------------------------
 
@@ -150,18 +217,69 @@ proc inst_center {inst} {
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# Orders {inst item} pairs along horizontal stripes of the core, from the top
-# stripe down, alternating direction, and returns the items.
+# Orders {inst item} pairs along horizontal stripes, from the top stripe
+# down, alternating direction, and returns the items. The stripes beside the
+# SRAM column cover only its east side, and each channel is taken in two
+# stripes, in from its mouth and back out, so that no two neighbours in the
+# order lie on opposite sides of an SRAM.
 proc serpentine_order {pairs {stripe_um 30.0}} {
-    set stripe [expr {round($stripe_um * [[ord::get_db_block] getDbUnitsPerMicron])}]
-    set top [[[ord::get_db_block] getCoreArea] yMax]
+    set block [ord::get_db_block]
+    set stripe [expr {round($stripe_um * [$block getDbUnitsPerMicron])}]
+    set core [$block getCoreArea]
+    set geometry [column_geometry]
+
+    # Bands from the top down: {name top bottom stripes}
+    set bands [list [list north [$core yMax] [dict get $geometry top] 0]]
+    set level_top [dict get $geometry top]
+    set index 0
+    foreach channel [dict get $geometry channels] {
+        lassign $channel channel_bottom channel_top
+        lappend bands [list level$index $level_top $channel_top 0] [list channel$index $channel_top $channel_bottom 2]
+        set level_top $channel_bottom
+        incr index
+    }
+    lappend bands [list level$index $level_top [dict get $geometry bottom] 0] \
+        [list south [dict get $geometry bottom] [$core yMin] 0]
+
+    # Each band starts on the side where the one above it ended, and the
+    # north band ends on the east side, where the column's stripes begin
     set keyed {}
+    set band_index 0
+    set east_side 1
+    foreach band $bands {
+        lassign $band name band_top band_bottom count
+        if {$count == 0} { set count [expr {max(1, ($band_top - $band_bottom + $stripe - 1) / $stripe)}] }
+        set height [expr {max(1, ($band_top - $band_bottom + $count - 1) / $count)}]
+        if {$name eq "north"} {
+            set first_west [expr {$count % 2 == 1}]
+        } elseif {[string match channel* $name]} {
+            set first_west 0
+        } else {
+            set first_west [expr {!$east_side}]
+        }
+        dict set starts $name [list $band_index $band_top $height $count $first_west]
+        set east_side [expr {($count % 2 == 1) == $first_west}]
+        incr band_index
+    }
+
     foreach pair $pairs {
         lassign $pair inst item
         lassign [inst_center $inst] x y
-        set row [expr {($top - $y) / $stripe}]
-        set along [expr {$row % 2 ? -$x : $x}]
-        lappend keyed [list $row $along $item]
+        set region [column_region $geometry $x $y]
+        if {$region eq "east"} {
+            set region south
+            foreach band $bands {
+                lassign $band name band_top band_bottom
+                if {$y < $band_top && $y >= $band_bottom && ![string match north $name]} {
+                    set region $name
+                    break
+                }
+            }
+        }
+        lassign [dict get $starts $region] band_index band_top height count first_west
+        set row [expr {min($count - 1, max(0, ($band_top - $y) / $height))}]
+        set along [expr {($row % 2 == 0) == $first_west ? $x : -$x}]
+        lappend keyed [list [expr {$band_index * 1000 + $row}] $along $item]
     }
     return [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lindex $entry 2 }]
 }

@@ -64,6 +64,17 @@ foreach bterm [$block getBTerms] {
 puts "Port buffers: $moved moved back beside their pins"
 
 # ------------------------------------------------------------------------------
+# Scan chains and tie groups on legal places
+# ------------------------------------------------------------------------------
+
+# Global placement leaves some registers over the SRAMs, and legalization
+# takes them to either side, so chains stitched on the first placement had
+# hops round the column. Both are redone once every cell has a row.
+detailed_placement
+stitch_scan_chains
+regroup_tie_loads
+
+# ------------------------------------------------------------------------------
 # Spare groups
 # ------------------------------------------------------------------------------
 

@@ -124,10 +124,25 @@ proc cut_chains {units count} {
     return $chains
 }
 
+# The port's own net, or that of its input buffer once there is one
+proc scan_input_net {block name} {
+    set net [port_net $block $name]
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} { lappend loads $iterm }
+    }
+    if {[llength $loads] == 1} {
+        set inst [[lindex $loads 0] getInst]
+        if {[regexp {^sg13g2_buf_} [[$inst getMaster] getName]]} { return [output_net $block $inst X] }
+    }
+    return $net
+}
+
 proc connect_chain {block chain index scan_enable} {
-    set previous [port_net $block "scan_in\[$index\]"]
+    set previous [scan_input_net $block "scan_in\[$index\]"]
     foreach inst $chain {
-        [$inst findITerm SCE] connect $scan_enable
+        set enable [$inst findITerm SCE]
+        if {[$enable getNet] eq "NULL"} { $enable connect $scan_enable }
         [$inst findITerm SCD] connect $previous
         set previous [output_net $block $inst Q]
     }
@@ -163,6 +178,33 @@ proc remove_idle_ties {block} {
     }
 }
 
+# A flop that no longer feeds the next one in a chain leaves a net that only
+# its own output holds, or a repair buffer that drives nothing
+proc remove_idle_scan_nets {block} {
+    set removed 1
+    while {$removed} {
+        set removed 0
+        foreach inst [$block getInsts] {
+            if {![regexp {^sg13g2_buf_} [[$inst getMaster] getName]]} continue
+            if {![regexp {^(load_slew|rebuffer|fanout|split|wire)[0-9]+$} [$inst getName]]} continue
+            set net [[$inst findITerm X] getNet]
+            if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]])} continue
+            odb::dbInst_destroy $inst
+            if {$net ne "NULL"} { odb::dbNet_destroy $net }
+            incr removed
+        }
+    }
+    foreach inst [$block getInsts] {
+        if {![is_scan_flop $inst]} continue
+        set net [[$inst findITerm Q] getNet]
+        if {$net ne "NULL" && [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+            odb::dbNet_destroy $net
+        }
+    }
+}
+
+# Chains may be stitched again on later places: each flop's scan input and
+# each scan output then move to the new order.
 proc stitch_scan_chains {} {
     set block [ord::get_db_block]
     set clocks [list [setting PIXEL_CLOCK] [setting AXI_CLOCK]]
@@ -194,4 +236,5 @@ proc stitch_scan_chains {} {
         }
     }
     remove_idle_ties $block
+    remove_idle_scan_nets $block
 }
