@@ -115,10 +115,6 @@ export PORT_BUFFER_DISTANCE := 40
 # antenna diodes beside the pins
 export EXCHANGE_EDGE_GAP    := 12
 
-# Depth from the mouth of an SRAM channel, in um, into which the channel's
-# cells with loads outside it are gathered
-export MOUTH_DEPTH       := 200
-
 # Metal-revision tie pairs and read gates, kept cell for cell
 export REVISION_CELLS    := u_register_file.u_revision_*
 

@@ -28,89 +28,11 @@ stitch_scan_chains
 regroup_tie_loads
 
 # ------------------------------------------------------------------------------
-# Channel cells with loads outside the channel
-# ------------------------------------------------------------------------------
-
-# Placement reads the SRAMs between two channels as open ground, so a cell
-# deep in one channel that drives a load in another or beyond the column
-# leaves a net that runs the channel's length twice round the SRAMs, and
-# repair buffers it on the straight line over them. Such a cell goes to the
-# mouth of its channel, into its last MOUTH_DEPTH um in the order that it
-# had, and stays there through timing-driven placement, which arranges the
-# rest round it. Capture registers of the SRAM outputs and the buffers
-# between, tie cells and clock gates stay where they are.
-proc sram_driven {net} {
-    for {set depth 0} {$depth < 8} {incr depth} {
-        set driver NULL
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} { set driver $iterm }
-        }
-        if {$driver eq "NULL"} { return 0 }
-        set master [[$driver getInst] getMaster]
-        if {[$master isBlock]} { return 1 }
-        if {![regexp {^sg13g2_(buf|inv)_} [$master getName]]} { return 0 }
-        set net [[[$driver getInst] findITerm A] getNet]
-        if {$net eq "NULL"} { return 0 }
-    }
-    return 0
-}
-
-set block [ord::get_db_block]
-set geometry [column_geometry]
-set mouth [dict get $geometry east]
-set core_west [[$block getCoreArea] xMin]
-set depth [expr {round([setting MOUTH_DEPTH] * [$block getDbUnitsPerMicron])}]
-set ties [dict keys [tie_masters]]
-set mouth_cells {}
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[$inst getPlacementStatus] ne "PLACED" || [$master isBlock] || [$master getName] in $ties} continue
-    if {[regexp {^sg13g2_(slgcp|lgcp)_} [$master getName]]} continue
-    lassign [inst_center $inst] x y
-    set region [column_region $geometry $x $y]
-    if {![string match channel* $region]} continue
-
-    set keep 0
-    set outside 0
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
-        if {[$iterm isInputSignal]} {
-            if {[sram_driven $net]} { set keep 1 }
-            continue
-        }
-        if {[llength [$net getBTerms]]} { set outside 1 }
-        foreach other [$net getITerms] {
-            if {$other eq $iterm} continue
-            if {[[$other getMTerm] getSigType] eq "CLOCK"} { set keep 1 }
-            set box [$other getBBox]
-            set load_region [column_region $geometry \
-                [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-            if {$load_region ne $region} { set outside 1 }
-        }
-    }
-    if {$keep || !$outside} continue
-
-    set channel [lindex [dict get $geometry channels] [string range $region 7 end]]
-    lassign $channel channel_bottom channel_top
-    lassign [$inst getLocation] left low
-    set deep [expr {max(0, $mouth - $left) * $depth / double($mouth - $core_west)}]
-    $inst setLocation [expr {round($mouth - [$master getWidth] - $deep)}] \
-        [expr {min(max($low, $channel_bottom), $channel_top - [$master getHeight])}]
-    $inst setPlacementStatus FIRM
-    lappend mouth_cells $inst
-}
-puts "Channel cells: [llength $mouth_cells] moved to their channel's mouth"
-
-# ------------------------------------------------------------------------------
 # Timing-driven placement and repair
 # ------------------------------------------------------------------------------
 
 buffer_ports
 global_placement -timing_driven -incremental -density [setting PLACE_DENSITY]
-foreach inst $mouth_cells {
-    $inst setPlacementStatus PLACED
-}
 
 # A port buffer that placement pulls towards a far load leaves a long wire
 # on the port's own net, which the Liberty view can only show as a pin
