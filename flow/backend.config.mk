@@ -124,6 +124,14 @@ export VIEW_CORNERS              := slow typical fast
 # Margin on the slew and load limits, in percent, for the repair on the
 # routed and extracted wires
 export ECO_REPAIR_MARGIN         := 5
+# Drivers of loads that the transition report's timer reads over the data
+# limit, less the margin above, are sized in rounds on the routed block:
+# the number of rounds, that timer, and the neighbours that a sized driver
+# may push along its row
+export ECO_SLEW_ROUNDS           := 3
+export SLEW_TIMER                := sta -no_init -no_splash -exit -threads 4
+export ECO_SHIFT_CELLS           := 40
+
 # Setup slack that the ECO repair leaves on the extracted wires, in ns
 export ECO_SETUP_MARGIN          := 0.30
 # Hold slack at the fast corner that the ECO repair leaves on the extracted

@@ -183,6 +183,221 @@ global_connect
 check_placement
 
 detailed_route -output_drc [file join $reports eco.drc.rpt] -verbose 1
+
+# ------------------------------------------------------------------------------
+# Drivers of slow loads by the transition report's timer
+# ------------------------------------------------------------------------------
+
+# The flow's timer reads some long routed nets far faster than the timer of
+# the transition report, on the same parasitics (0.437 against 0.794 ns on
+# one load), so its repairs leave them. The routed block is extracted as
+# finish extracts it and handed to that report, and the driver of each load
+# over the limit, less the ECO's margin, takes the next size up where it
+# fits in its row. Only the nets of the sized cells and of the few
+# neighbours that make room are routed again, so that no other route moves.
+proc extract_slow_corner {netlist spef} {
+    set fill_masters {}
+    foreach lib [[ord::get_db] getLibs] {
+        foreach master [$lib getMasters] {
+            foreach pattern [setting FILL_CELLS] {
+                if {[string match $pattern [$master getName]]} { lappend fill_masters [$master getName] }
+            }
+        }
+    }
+    write_verilog -remove_cells $fill_masters $netlist
+
+    extract_parasitics -ext_model_file [setting RCX_RULES]
+    set nominal [file rootname $spef]_nominal.spef
+    write_spef $nominal
+    set channel [open $nominal]
+    set text [read $channel]
+    close $channel
+    file delete $nominal
+    set scale [dict get [setting SPEF_CORNERS] slow]
+    if {![regsub {\*C_UNIT 1 PF} $text "*C_UNIT $scale PF" scaled]} {
+        error "no capacitance unit line in the extracted parasitics"
+    }
+    set channel [open [file rootname $spef]_slow.spef w]
+    puts -nonewline $channel $scaled
+    close $channel
+}
+
+proc slow_loads {limit} {
+    set netlist [stage_file eco_slew v]
+    set spef [stage_file eco_slew spef]
+    set list [stage_file eco_slew list]
+    file delete $list
+    extract_slow_corner $netlist $spef
+
+    set ::env(CHECK_CORNER) slow
+    set ::env(CHECK_NETLIST) $netlist
+    set ::env(CHECK_SPEF) $spef
+    set ::env(DATA_SLEW_LIST) $list
+    set ::env(DATA_SLEW_LIST_LIMIT) $limit
+    set log [stage_file eco_slew log]
+    catch {exec {*}[setting SLEW_TIMER] scripts/data_slew.tcl > $log 2>@1}
+    if {![file exists $list]} { error "the transition report wrote no list of loads, see $log" }
+
+    set loads {}
+    set channel [open $list]
+    foreach line [split [read $channel] "\n"] {
+        if {$line eq "" || [string match "#*" $line]} continue
+        lappend loads $line
+    }
+    close $channel
+    file delete $netlist [file rootname $spef]_slow.spef
+    return $loads
+}
+
+proc is_dont_use {name} {
+    set cells [get_lib_cells -quiet */$name]
+    return [expr {![llength $cells] || [get_property [lindex $cells 0] dont_use]}]
+}
+
+# Next drive strength of the same function that the flow may use. Scan
+# flops are barred from synthesis and repair alone, so a scan flop may take
+# a larger one.
+proc next_size {master} {
+    if {![regexp {^(.*_)([0-9]+)$} [$master getName] -> stem strength]} { return NULL }
+    set barred [is_dont_use [$master getName]]
+    set best NULL
+    foreach lib [[ord::get_db] getLibs] {
+        foreach candidate [$lib getMasters] {
+            if {![regexp {^(.*_)([0-9]+)$} [$candidate getName] -> other size]} continue
+            if {$other ne $stem || $size <= $strength} continue
+            if {[is_dont_use [$candidate getName]] && !$barred} continue
+            if {$best eq "NULL" || $size < [lindex $best 1]} { set best [list $candidate $size] }
+        }
+    }
+    return [expr {$best eq "NULL" ? "NULL" : [lindex $best 0]}]
+}
+
+# Room in the cell's own row for a larger size: the cell keeps its left
+# edge, or its right edge, and its neighbours on that side move along the
+# row as far as the next gap, at most ECO_SHIFT_CELLS of them. Returns the
+# cell's new place and the neighbours' moves, or an empty string.
+# Legalization is not run, since in full rows it pushes whole runs of cells
+# aside.
+proc make_room {inst master} {
+    set block [ord::get_db_block]
+    set box [$inst getBBox]
+    set extra [expr {[$master getWidth] - [$box getDX]}]
+    set row_low ""
+    foreach row [$block getRows] {
+        set row_box [$row getBBox]
+        if {[$row_box yMin] != [$box yMin] || [$row_box xMin] > [$box xMin] || [$row_box xMax] < [$box xMax]} continue
+        set row_low [$row_box xMin]
+        set row_high [$row_box xMax]
+    }
+    if {$row_low eq ""} { return "" }
+
+    set left {}
+    set right {}
+    foreach other [$block getInsts] {
+        if {$other eq $inst} continue
+        set other_box [$other getBBox]
+        if {[$other_box yMax] <= [$box yMin] || [$other_box yMin] >= [$box yMax]} continue
+        if {[$other_box xMax] <= [$box xMin]} {
+            lappend left [list [$other_box xMax] [$other_box xMin] $other]
+        } elseif {[$other_box xMin] >= [$box xMax]} {
+            lappend right [list [$other_box xMin] [$other_box xMax] $other]
+        } else {
+            return ""
+        }
+    }
+
+    # Right side: each neighbour moves right to clear the one before it
+    set best ""
+    set edge [expr {[$box xMax] + $extra}]
+    set moves {}
+    foreach entry [lsort -integer -index 0 $right] {
+        lassign $entry other_low other_high other
+        if {$other_low >= $edge} break
+        if {[$other getPlacementStatus] ne "PLACED" || [llength $moves] >= [setting ECO_SHIFT_CELLS]} { set edge "" ; break }
+        lappend moves $other $edge
+        set edge [expr {$edge + $other_high - $other_low}]
+    }
+    if {$edge ne "" && $edge <= $row_high} { set best [list [$box xMin] $moves] }
+
+    # Left side, when it moves fewer cells
+    set edge [expr {[$box xMin] - $extra}]
+    set moves {}
+    foreach entry [lsort -integer -decreasing -index 0 $left] {
+        lassign $entry other_high other_low other
+        if {$other_high <= $edge} break
+        if {[$other getPlacementStatus] ne "PLACED" || [llength $moves] >= [setting ECO_SHIFT_CELLS]} { set edge "" ; break }
+        set edge [expr {$edge - ($other_high - $other_low)}]
+        lappend moves $other $edge
+    }
+    if {$edge ne "" && $edge >= $row_low && ($best eq "" || [llength $moves] < [llength [lindex $best 1]])} {
+        set best [list [expr {[$box xMin] - $extra}] $moves]
+    }
+    return $best
+}
+
+set slew_limit [expr {[setting DATA_MAX_TRANSITION] * (1.0 - [setting ECO_REPAIR_MARGIN] / 100.0)}]
+set block [ord::get_db_block]
+for {set round 1} {$round <= [setting ECO_SLEW_ROUNDS]} {incr round} {
+    set loads [slow_loads $slew_limit]
+    set drivers {}
+    foreach load $loads {
+        lassign $load slew pin driver
+        puts [format "Slow load, round %d: %s %.3f ns, driver %s" $round $pin $slew $driver]
+        if {$driver eq "port"} continue
+        set inst [$block findInst [file dirname $driver]]
+        if {$inst eq "NULL" || [$inst isDoNotTouch]} continue
+        set net [[$inst findITerm [file tail $driver]] getNet]
+        if {[$net getSigType] eq "CLOCK"} continue
+        dict set drivers [$inst getName] $inst
+    }
+    if {![dict size $drivers]} break
+
+    remove_fillers
+    global_route -start_incremental
+    set changed {}
+    set sized 0
+    dict for {name inst} $drivers {
+        set bigger [next_size [$inst getMaster]]
+        set room [expr {$bigger eq "NULL" ? "" : [make_room $inst $bigger]}]
+        if {$room eq ""} {
+            puts "Slow load driver $name ([[$inst getMaster] getName]): no larger size fits in its row"
+            continue
+        }
+        lassign $room x moves
+        puts "Slow load driver $name: [[$inst getMaster] getName] to [$bigger getName], [expr {[llength $moves] / 2}] neighbours moved"
+        if {![$inst swapMaster $bigger]} { error "cannot swap $name to [$bigger getName]" }
+        $inst setLocation $x [lindex [$inst getLocation] 1]
+        lappend changed $inst
+        foreach {other other_x} $moves {
+            $other setLocation $other_x [lindex [$other getLocation] 1]
+            lappend changed $other
+        }
+        incr sized
+    }
+    if {![llength $changed]} {
+        filler_placement [setting FILL_CELLS]
+        global_route -end_incremental
+        break
+    }
+    check_placement
+    set nets {}
+    foreach inst $changed {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+            dict set nets [$net getName] $net
+        }
+    }
+    dict for {name net} $nets {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
+    puts "Slow loads, round $round: [dict size $drivers] drivers, $sized sized, [llength $changed] cells changed, [dict size $nets] nets routed again"
+    global_route -end_incremental
+    filler_placement [setting FILL_CELLS]
+    global_connect
+    detailed_route -output_drc [file join $reports eco.drc.rpt] -verbose 1
+}
 check_antennas -report_file [file join $reports eco.antennas.rpt]
 
 # ------------------------------------------------------------------------------

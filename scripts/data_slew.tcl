@@ -23,6 +23,11 @@ run_check data_slew {
     set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
     set_max_transition $limit [current_design]
 
+    # The layout's ECO takes the loads above a lower limit, with their drivers
+    set list_file  [optional_setting DATA_SLEW_LIST ""]
+    set list_limit [optional_setting DATA_SLEW_LIST_LIMIT $limit]
+    set listed {}
+
     set worst ""
     set worst_pin ""
     set over 0
@@ -32,8 +37,19 @@ run_check data_slew {
         if {$slew eq "" || $slew eq "INF"} continue
         if {$slew > $limit} { incr over }
         if {$worst eq "" || $slew > $worst} { set worst $slew; set worst_pin [get_full_name $pin] }
+        if {$list_file ne "" && $slew > $list_limit} {
+            set drivers [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+            set driver [expr {[llength $drivers] ? [get_full_name [lindex $drivers 0]] : "port"}]
+            lappend listed [format "%.4f %s %s" $slew [get_full_name $pin] $driver]
+        }
     }
     if {$worst eq ""} { error "no input pin has a transition" }
+    if {$list_file ne ""} {
+        set channel [open $list_file w]
+        puts $channel "# Written by scripts/data_slew.tcl: loads over $list_limit ns, slew, pin, driver"
+        foreach line $listed { puts $channel $line }
+        close $channel
+    }
     note [format "worst input transition %.3f ns at %s, limit %.2f ns" $worst $worst_pin $limit]
     check [expr {$over == 0}] "transition limit" "$over input pins over [format %.2f $limit] ns at the $corner corner"
 }
