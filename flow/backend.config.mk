@@ -131,6 +131,8 @@ export ECO_REPAIR_MARGIN         := 5
 export ECO_SLEW_ROUNDS           := 3
 export SLEW_TIMER                := sta -no_init -no_splash -exit -threads 4
 export ECO_SHIFT_CELLS           := 40
+# Buffer beside a slow load's driver that has no larger size
+export SLEW_BUFFER               := sg13g2_buf_4
 
 # Setup slack that the ECO repair leaves on the extracted wires, in ns
 export ECO_SETUP_MARGIN          := 0.30

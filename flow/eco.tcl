@@ -272,16 +272,15 @@ proc next_size {master} {
     return [expr {$best eq "NULL" ? "NULL" : [lindex $best 0]}]
 }
 
-# Room in the cell's own row for a larger size: the cell keeps its left
+# Room in the cell's own row for extra width: the cell keeps its left
 # edge, or its right edge, and its neighbours on that side move along the
 # row as far as the next gap, at most ECO_SHIFT_CELLS of them. Returns the
 # cell's new place and the neighbours' moves, or an empty string.
 # Legalization is not run, since in full rows it pushes whole runs of cells
 # aside.
-proc make_room {inst master} {
+proc make_room {inst extra} {
     set block [ord::get_db_block]
     set box [$inst getBBox]
-    set extra [expr {[$master getWidth] - [$box getDX]}]
     set row_low ""
     foreach row [$block getRows] {
         set row_box [$row getBBox]
@@ -335,6 +334,40 @@ proc make_room {inst master} {
     return $best
 }
 
+# A driver with no larger size gets a buffer beside it in its row, which
+# takes over the long net; the driver then sees only the buffer's input.
+proc buffer_driver {inst pin master} {
+    set block [ord::get_db_block]
+    set room [make_room $inst [$master getWidth]]
+    if {$room eq ""} { return {} }
+    lassign $room x moves
+    set iterm [$inst findITerm $pin]
+    set net [$iterm getNet]
+    set name "slew_buffer_[regsub -all {[^A-Za-z0-9_]} [$inst getName] _]"
+    set buffer [odb::dbInst_create $block $master $name]
+    set inner [odb::dbNet_create $block ${name}_net]
+    $iterm disconnect
+    $iterm connect $inner
+    set input {}
+    set output {}
+    foreach buffer_term [$buffer getITerms] {
+        set mterm [$buffer_term getMTerm]
+        if {[$mterm getSigType] in {POWER GROUND}} continue
+        if {[$mterm getIoType] eq "INPUT"} { set input $buffer_term } else { set output $buffer_term }
+    }
+    $input connect $inner
+    $output connect $net
+    set y [lindex [$inst getLocation] 1]
+    $inst setLocation $x $y
+    $buffer setOrient [$inst getOrient]
+    $buffer setLocation [expr {$x + [[$inst getMaster] getWidth]}] $y
+    $buffer setPlacementStatus PLACED
+    foreach {other other_x} $moves {
+        $other setLocation $other_x [lindex [$other getLocation] 1]
+    }
+    return [list $buffer {*}[dict keys [dict create {*}$moves]]]
+}
+
 set slew_limit [expr {[setting DATA_MAX_TRANSITION] * (1.0 - [setting ECO_REPAIR_MARGIN] / 100.0)}]
 set block [ord::get_db_block]
 for {set round 1} {$round <= [setting ECO_SLEW_ROUNDS]} {incr round} {
@@ -348,7 +381,7 @@ for {set round 1} {$round <= [setting ECO_SLEW_ROUNDS]} {incr round} {
         if {$inst eq "NULL" || [$inst isDoNotTouch]} continue
         set net [[$inst findITerm [file tail $driver]] getNet]
         if {[$net getSigType] eq "CLOCK"} continue
-        dict set drivers [$inst getName] $inst
+        dict set drivers [$inst getName] [list $inst [file tail $driver]]
     }
     if {![dict size $drivers]} break
 
@@ -356,9 +389,21 @@ for {set round 1} {$round <= [setting ECO_SLEW_ROUNDS]} {incr round} {
     global_route -start_incremental
     set changed {}
     set sized 0
-    dict for {name inst} $drivers {
+    set slew_buffer_master [[ord::get_db] findMaster [setting SLEW_BUFFER]]
+    if {$slew_buffer_master eq "NULL"} { error "no master [setting SLEW_BUFFER]" }
+    dict for {name driver} $drivers {
+        lassign $driver inst pin
         set bigger [next_size [$inst getMaster]]
-        set room [expr {$bigger eq "NULL" ? "" : [make_room $inst $bigger]}]
+        set room [expr {$bigger eq "NULL" ? "" : [make_room $inst [expr {[$bigger getWidth] - [[$inst getMaster] getWidth]}]]}]
+        if {$room eq "" && $bigger eq "NULL"} {
+            set added [buffer_driver $inst $pin $slew_buffer_master]
+            if {[llength $added]} {
+                puts "Slow load driver $name ([[$inst getMaster] getName]): no larger size, [[lindex $added 0] getName] takes its net, [expr {[llength $added] - 1}] neighbours moved"
+                lappend changed $inst {*}$added
+                incr sized
+                continue
+            }
+        }
         if {$room eq ""} {
             puts "Slow load driver $name ([[$inst getMaster] getName]): no larger size fits in its row"
             continue
