@@ -963,7 +963,8 @@ chains differ in length by at most 10%. Chains 0 to 6 hold the ``clk``
 flops and chain 7 the ``aclk`` flops, a split that follows from the flop
 counts of the two domains. In release 1.4 (run 024) the seven ``clk``
 chains hold 781 or 782 flops each and chain 7 holds 573, 6,045 scan flops
-in all with the four clocked spares (section 12.5). The 55 flops of the
+in all with the four clocked spares (section 12.5). Release 1.6's chains
+hold 786 or 787 and 578, 6,081 scan flops in all. The 55 flops of the
 spare groups stay off the chains: their clocks are tied low and they hold
 nothing until a metal fix connects one. Flops are swapped to scan flops before the floorplan sizes the
 outline and stitched by location after the first global placement. The
@@ -1694,6 +1695,13 @@ gives S at most 0.59 ns. In release 1.0, which had no such limit, the worst
 setup path (line timing to the line buffer's timers, across the SRAM
 column) moved between -0.15 and +0.8 ns from build to build through nets
 of 1.45 ns transition.
+
+The router's timer reads some long extracted nets lower than the timer of
+the transition report, so from release 1.6 the ECO extracts the routed
+block, hands it to that timer, and sizes the driver of every load over
+0.57 ns (the limit less a 5% margin), or puts a buffer beside a driver
+that has no larger size. The scan chains are stitched so that no hop runs
+round the SRAM column.
 
 
 16 Sign-off and checks

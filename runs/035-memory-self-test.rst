@@ -140,3 +140,69 @@ run 025::
 
     fail target/clk: 7.299 ns (at most 6.666), the shortest period of any mode, against the design's target_ns
     fail target/aclk: 14.598 ns (at most 13.332), the shortest period of any mode, against the design's target_ns
+
+
+Run 038: the compact layout's data transition at its cause
+==========================================================
+
+Release 1.5 left one load of the compact layout at 0.623 ns against the
+0.60 ns data transition, after four attempts that all worked the router's
+repair. The new netlist on release 1.5's flow (run 036) read 0.764 ns with
+seven loads over the limit. The cause lies in the floorplan and the scan
+order: scan hops and repair buffers on nets between the two channels run
+round the SRAM column, and the router's timer reads such long extracted
+nets lower than the report's timer, so its repairs leave them. Three
+changes were tried, first on release 1.5's netlist (trials A to F) and
+then on the new one; ``make report-long-nets`` lists the routed nets over
+800 um with their pin span.
+
+- Scan order. The chains are stitched by location on the column's east
+  side only, each channel taken in two stripes from its mouth inwards and
+  back, and stitched again after legalization with the tie groups. No
+  scan hop crosses the column any more (15 on the drop-in and 11 on the
+  compact layout before, counted at placement).
+- Channel cells at the mouth. Cells in a channel whose loads lie outside
+  it were held at the channel's mouth during placement. At 100 um from
+  the mouth the first ECO round left 20 loads over the limit (1.024 ns),
+  and at 200 um the mouth of channel 2 filled, the router ran nets with
+  pins 167 um apart for 1,711 um, 39 loads came over (1.969 ns) and the
+  drop-in's detailed route took 891 s against 173 s. The change was taken
+  out again; its cause, the bank words that cross from the capture
+  registers of channel 1 to the row selection in channel 2, stays.
+- The last drivers by the report's timer. After the ECO's detailed route
+  the block is extracted as finish extracts it and handed to the
+  transition report's timer (OpenSTA), and the driver of each load over
+  the limit less the ECO's 5% margin takes the next size where it fits in
+  its row, pushing up to 40 neighbours along it; only the nets of the
+  changed cells are destroyed and routed again, in up to three rounds. A
+  driver with no larger size gets a buffer beside it (sg13g2_buf_4) that
+  takes over its net. On release 1.5's netlist one load stayed at
+  0.646 ns behind an a221oi_1, which has no larger size, which is why the
+  buffer was added; on the new netlist the sizing alone met the limit and
+  no buffer was placed, so that branch has not run on a routed block.
+
+On the new netlist the compact layout's ECO sized five drivers in its
+first round (17 cells moved, 29 nets routed again) and one in its second,
+and the drop-in's one. The figures before and after, on sign-off's
+parasitics (``signoff run`` on both, every check passed but ``record``):
+
+==========================================  ===================  ===================  ===================
+Figure                                      Compact, run 036     Compact, run 038     Drop-in, run 038
+==========================================  ===================  ===================  ===================
+data transition, worst load                 0.764 ns (7 over)    0.566 ns             0.568 ns
+setup slack, slow                           +0.220 ns            +0.373 ns            +0.424 ns
+hold slack, fast                            +0.121 ns            +0.107 ns            +0.124 ns
+workload power, typical                     68.14 mW             67.37 mW             66.86 mW
+wire capacitance, slow                      324.6 pF             323.6 pF             298.9 pF
+nets over 800 um, final (over 2x span)      not counted          87 (51)              95 (54)
+placed cells                                34,681               35,538               34,432
+==========================================  ===================  ===================  ===================
+
+Release 1.5's final layouts held 63 nets over 800 um on the compact layout
+(18 longer than twice their pin span) and 72 (43) on the drop-in layout,
+so the count of long nets rose, while the scan hops round the column are
+gone and the worst load meets the limit on both layouts. The remaining
+detours are repair buffers on the bank words between the channels, which
+the router places on the straight line over the SRAMs. The compact
+layout now draws 0.50 mW more than the drop-in layout, against 0.76 mW
+in release 1.5.
