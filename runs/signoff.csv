@@ -1,30 +1,30 @@
 name,figure,value
 ventoux_mac,bench_strip_cycles,85031
-ventoux_mac,cell_area_um2,655407
+ventoux_mac,cell_area_um2,658257
 ventoux_mac,core_area_um2,1.98533e+06
 ventoux_mac,die_area_um2,2.04698e+06
 ventoux_mac,excepted_endpoints,0
 ventoux_mac,exceptions,4
-ventoux_mac,hold_slack_ns,0.119535
+ventoux_mac,hold_slack_ns,0.12441
 ventoux_mac,period_ns,6.666
-ventoux_mac,power_mw,66.2167
-ventoux_mac,setup_slack_ns,0.383334
-ventoux_mac,synth_cells,26042
-ventoux_mac,timed_endpoints,24778
-ventoux_mac,wire_length_um,1.68239e+06
+ventoux_mac,power_mw,66.8642
+ventoux_mac,setup_slack_ns,0.423872
+ventoux_mac,synth_cells,25515
+ventoux_mac,timed_endpoints,24930
+ventoux_mac,wire_length_um,1.79193e+06
 ventoux_mac-compact,bench_strip_cycles,85031
-ventoux_mac-compact,cell_area_um2,663807
+ventoux_mac-compact,cell_area_um2,667220
 ventoux_mac-compact,core_area_um2,1.52319e+06
 ventoux_mac-compact,die_area_um2,1.57967e+06
 ventoux_mac-compact,excepted_endpoints,0
 ventoux_mac-compact,exceptions,4
-ventoux_mac-compact,hold_slack_ns,0.117465
+ventoux_mac-compact,hold_slack_ns,0.107483
 ventoux_mac-compact,period_ns,6.666
-ventoux_mac-compact,power_mw,66.981
-ventoux_mac-compact,setup_slack_ns,0.295795
-ventoux_mac-compact,synth_cells,26042
-ventoux_mac-compact,timed_endpoints,24778
-ventoux_mac-compact,wire_length_um,1.72961e+06
+ventoux_mac-compact,power_mw,67.3658
+ventoux_mac-compact,setup_slack_ns,0.37324
+ventoux_mac-compact,synth_cells,25515
+ventoux_mac-compact,timed_endpoints,24930
+ventoux_mac-compact,wire_length_um,1.81139e+06
 ventoux_mac-eco,bench_strip_cycles,85031
 ventoux_mac-eco,cell_area_um2,652507
 ventoux_mac-eco,core_area_um2,1.98533e+06
