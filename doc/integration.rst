@@ -82,9 +82,9 @@ each edge, and each east output at exactly the offset of the west input of
 its bit. The offsets themselves differ, because the pin groups span the
 same fractions of the shorter edges, so the two layouts cannot abut each
 other. Each has its own pin-order file and hand-off views (section 7).
-The drop-in layout is release 1.4's, unchanged: its final DEF, LEF,
-Liberty models and pin-order file are byte-identical to those of release
-1.4.
+Release 1.6 builds both layouts again from its new netlist, with the
+memory self-test (section 11), in the same outlines and with the same pin
+order as release 1.5.
 
 2 Clocks
 ========
@@ -97,13 +97,16 @@ domain and its AXI domain. The chip must therefore keep their edges
 aligned at the pins of every instance. In scan shift both clocks run at
 25 MHz from the tester, edge-aligned.
 
-Release 1.4 is signed off at 6.666 ns on ``clk`` and 13.332 ns on ``aclk``
-(run 024). Run 025 timed the same layout at 7.299 and 14.598 ns, the
-specification's own 137 MHz limits, with a worst setup slack of +1.016 ns
-and a worst hold slack of +0.120 ns, so chips of either speed grade can
-use the block. The only item that run 025 fails is the one that holds
-the periods to the block's own 6.666 ns target. The figures of release 1.4
-in these notes are measured at 150 MHz.
+Release 1.6 is signed off at 6.666 ns on ``clk`` and 13.332 ns on ``aclk``
+(run 040). Run 037 timed the drop-in layout of the release 1.6 netlist
+(run 036's build) at 7.299 and 14.598 ns, the specification's own 137 MHz
+limits, with a worst setup slack of +1.104 ns and a worst hold slack of
++0.119 ns, so chips of either speed grade can use the drop-in layout. The
+only items that run 037 fails are those that hold the periods to the
+block's own 6.666 ns target. The compact layout serves the 150 MHz chip
+only and was not timed at 137 MHz. The figures of release 1.6 in these
+notes are measured at 150 MHz on the drop-in layout unless they name the
+compact layout.
 
 The clock tree of every instance has an insertion delay of 2.2 to 2.7 ns
 at the slow corner, for every sink of both clocks, with at least 50 ps to
@@ -115,11 +118,12 @@ sees the block's insertion delay behind its clock pins.
 
 The insertion delay of each clock at each corner, from the clock pin to
 every register and SRAM clock pin, is given in this table in ns. It was
-measured in run 024, the build of release 1.4, on the sign-off's
-parasitics, without derates and with no driving cell on the clock pins.
-At the slow corner the clk sinks stay 0.093 ns above the window's lower
-end and 0.148 ns below its upper end. The ten SRAM clock pins are the
-earliest clk sinks, 0.195 ns ahead of the flops' mean at the slow corner.
+measured on the drop-in layout of run 040, the build of release 1.6, on
+the sign-off's parasitics (``make check-clock-signoff`` in run 042),
+without derates and with no driving cell on the clock pins. At the slow
+corner the clk sinks stay 0.132 ns above the window's lower end and
+0.117 ns below its upper end. The ten SRAM clock pins are the earliest clk
+sinks, 0.187 ns ahead of the flops' mean at the slow corner.
 The clk tree is split at its root into a free branch and a branch behind
 the root gate (specification section 11.1). Both are balanced on one mean,
 and gated registers are balanced with the free ones, so the figures hold
@@ -128,28 +132,33 @@ for every register whether its gates are open or not.
 =====  =======  =====  =====  =====  =====
 Clock  Corner   Min    Mean   Max    Skew
 =====  =======  =====  =====  =====  =====
-clk    slow     2.293  2.492  2.552  0.259
-clk    typical  1.429  1.562  1.627  0.198
-clk    fast     0.962  1.038  1.105  0.142
-aclk   slow     2.462  2.477  2.488  0.026
-aclk   typical  1.541  1.557  1.565  0.024
-aclk   fast     1.028  1.040  1.048  0.020
+clk    slow     2.332  2.522  2.583  0.252
+clk    typical  1.471  1.591  1.631  0.160
+clk    fast     0.989  1.066  1.099  0.110
+aclk   slow     2.512  2.527  2.536  0.024
+aclk   typical  1.584  1.602  1.611  0.027
+aclk   fast     1.072  1.083  1.089  0.017
 =====  =======  =====  =====  =====  =====
 
 The two branches of clk and the exchange registers are given in this
 table, in ns, from the same run.
 
 =======  ======================  ======================  ====================
-Corner   Free branch, 183 flops  Gated branch, 5,289     Exchange flops, 132
+Corner   Free branch, 185 flops  Gated branch, 5,318     Exchange flops, 132
 =======  ======================  ======================  ====================
-slow     2.464 to 2.496          2.399 to 2.552          2.464 to 2.477
-typical  1.544 to 1.558          1.496 to 1.627          1.550 to 1.558
-fast     1.042 to 1.051          0.986 to 1.105          1.046 to 1.051
+slow     2.505 to 2.559          2.433 to 2.583          2.505 to 2.514
+typical  1.570 to 1.615          1.537 to 1.631          1.570 to 1.576
+fast     1.053 to 1.099          0.989 to 1.099          1.053 to 1.057
 =======  ======================  ======================  ====================
 
-The clock pins' input capacitance is 4.2 to 4.3 fF on ``clk`` and 3.2 to
-3.5 fF on ``aclk`` in the Liberty models of run 024, depending on the
-corner and the edge (release 1.3: 2.8 to 2.9 fF and 3.4 to 3.7 fF).
+The compact layout's clk reaches its sinks from 2.321 to 2.595 ns at the
+slow corner (mean 2.521, skew 0.274 ns), and its aclk from 2.478 to
+2.504 ns; its SRAM clock pins lead the flops' mean by 0.184 ns, and its
+exchange flops spread over 14 ps.
+
+The clock pins' input capacitance is 2.9 to 3.1 fF on ``clk`` and 3.3 to
+3.6 fF on ``aclk`` in the Liberty models of run 040, depending on the
+corner and the edge (release 1.4: 4.2 to 4.3 fF and 3.2 to 3.5 fF).
 
 Skew between the ``clk`` pins of two neighbors adds to the exchange paths
 in one direction and takes from them in the other. The two-instance run of
@@ -292,8 +301,8 @@ The clocks are propagated, for three reasons. Read flat, with the block's
 netlist and parasitics, the block's own tree then gives every register its
 real arrival, whereas an ideal clock with one ``set_clock_latency`` would
 give all of them the mean and move each port slack by its register's
-distance from the mean (in run 024 up to 0.10 ns at the registers, and
-0.21 ns at the SRAM clock pins, which run ahead). Used as the block's
+distance from the mean (in run 040 up to 0.09 ns at the registers, and
+0.19 ns at the SRAM clock pins, which run ahead). Used as the block's
 budget with the Liberty models, the insertion delay is already inside the
 models' arcs, which count from the clock pin, so a clock latency would be
 counted twice.
@@ -328,14 +337,16 @@ A driver on ``clk`` delays the whole tree, by about 28 ps with
 sg13g2_buf_4, and the block's registers with it, so the port slacks do not
 change.
 
-The reference registers of run 024 and their arrivals, in ns, are listed
-in this table. The same figures stand in the header of each file.
+The reference registers of run 040's drop-in layout and their arrivals,
+in ns, are listed in this table. The same figures stand in the header of
+each file. The compact layout's files have their own reference registers
+and arrivals (section 7).
 
 =====  =========================================================  ==========  =========  ==========  =========
 Clock  Reference register clock pin                               Slow early  Slow late  Fast early  Fast late
 =====  =========================================================  ==========  =========  ==========  =========
-clk    ``u_classifier.class_difference[31]$_DFF_P_/CLK``          2.3565      2.6046     0.9821      1.0855
-aclk   ``u_register_file.staged_q[23]$_SDFFE_PP0P_/CLK``          2.3460      2.5929     0.9861      1.0899
+clk    ``u_classifier.class_difference[34]$_DFF_P_/CLK``          2.3892      2.6407     1.0117      1.1182
+aclk   ``u_register_file.staged_q[213]$_SDFFE_PP0P_/CLK``         2.3867      2.6379     1.0255      1.1335
 =====  =========================================================  ==========  =========  ==========  =========
 
 The functional-mode file then holds the delays of this table, in ns.
@@ -343,25 +354,25 @@ The functional-mode file then holds the delays of this table, in ns.
 ===================================  =====  =======  =======  ========  ========
 Ports                                Clock  In -max  In -min  Out -max  Out -min
 ===================================  =====  =======  =======  ========  ========
-``pix_*``, ``rst_n``                 clk    6.2546   0.9821
-``res_*``                            clk                      0.2954    -0.9821
-``xw_in``, ``xe_in``                 clk    5.1546   0.9821
-``xw_out``, ``xe_out``               clk                      -0.0546   -0.9821
-``s_axi_*``, ``aresetn``             aclk   9.8929   0.9861   4.7071    -0.9861
-``scan_in[6:0]``, ``scan_out[6:0]``  clk    5.5046   0.9821   0.2954    -0.9821
-``scan_in[7]``, ``scan_out[7]``      aclk   5.4929   0.9861   0.3071    -0.9861
+``pix_*``, ``rst_n``                 clk    6.2907   1.0117
+``res_*``                            clk                      0.2593    -1.0117
+``xw_in``, ``xe_in``                 clk    5.1907   1.0117
+``xw_out``, ``xe_out``               clk                      -0.0907   -1.0117
+``s_axi_*``, ``aresetn``             aclk   9.9379   1.0255   4.6621    -1.0255
+``scan_in[6:0]``, ``scan_out[6:0]``  clk    5.5407   1.0117   0.2593    -1.0117
+``scan_in[7]``, ``scan_out[7]``      aclk   5.5379   1.0255   0.2621    -1.0255
 ===================================  =====  =======  =======  ========  ========
 
 The shift-mode file holds the same delays but for the chain ports, which
-are 18.6046 ns in and 13.3954 ns out on ``clk`` and 18.5929 ns in and
-13.4071 ns out on ``aclk``, with the same ``-min`` values.
+are 18.6407 ns in and 13.3593 ns out on ``clk`` and 18.6379 ns in and
+13.3621 ns out on ``aclk``, with the same ``-min`` values.
 
 A negative output delay is expected. The outside register that captures
-an exchange output is clocked at the mean arrival, 2.6046 ns after the edge
+an exchange output is clocked at the mean arrival, 2.6407 ns after the edge
 at the clock port, so more than the 2.55 ns budget is already spent in
-the tree, and the file gives 2.55 - 2.6046 = -0.0546 ns. Likewise the
-``-min`` of -0.9821 ns says that an output must not change until
-0.9821 ns after the edge at the clock port, when the outside register is
+the tree, and the file gives 2.55 - 2.6407 = -0.0907 ns. Likewise the
+``-min`` of -1.0117 ns says that an output must not change until
+1.0117 ns after the edge at the clock port, when the outside register is
 clocked at the fast corner.
 
 
@@ -372,12 +383,12 @@ A file carries one number for each delay, while the tree's arrival depends
 on the corner. The numbers are exact for setup at the slow corner and hold
 at the fast corner. For setup at the fast corner and hold at the slow
 corner, the reference arrival moves by the difference of the columns of
-the table in 5.2, which for ``clk`` is 1.519 ns late and 1.374 ns early.
+the table in 5.2, which for ``clk`` is 1.523 ns late and 1.378 ns early.
 The inputs are then pessimistic by that much and the outputs optimistic by
 that much, as the check of 5.4 shows. To time either case exactly, the
 chip must rewrite the delays with that corner's arrival by the formulas of
-5.2, for example an input ``-min`` of 2.3565 ns and an output ``-min`` of
--2.3565 ns on ``clk`` for hold at the slow corner.
+5.2, for example an input ``-min`` of 2.3892 ns and an output ``-min`` of
+-2.3892 ns on ``clk`` for hold at the slow corner.
 
 The derates in the files are the block's sign-off derates. Read flat, they
 apply as in the block's sign-off. With the Liberty models, which are
@@ -450,30 +461,33 @@ the functional file, one with the setup delay of ``pix_data[5]`` raised by
 0.1 ns and one with ``res_sol`` misspelled in its setup delay. The check
 must fail on both, on that port.
 
-In run 024, the build of release 1.4, every port of both modes agreed
-with the block's constraints to 0.1 ps at setup and at hold, and the two
-broken copies failed as intended. The file written on the
+In run 042, on the drop-in layout of release 1.6, every port of both
+modes agreed with the block's constraints to 0.1 ps at setup and at hold,
+and the two broken copies failed as intended. The file written on the
 sign-off's layout agreed with the sign-off's report as this table shows,
-in ps (hand-off less sign-off, functional mode). The shift mode gave the
-same figures within 0.1 ps, but 0.0 ps for the setup of the AXI outputs
-and the resets. In the shift mode the check compared no setup figure of
+in ps (hand-off less sign-off, functional mode). The setup of the pixel
+inputs sits at the 5 ps tolerance (+5.0 ps), where the two sessions
+choose different reference registers. The shift mode gave the same
+figures within 0.1 ps, but 0.0 ps for the setup of the AXI outputs and
+the resets, and +0.4 ps for the hold of the resets. The compact layout's
+files passed the same check. In the shift mode the check compared no setup figure of
 the AXI inputs with the sign-off, because the sign-off's report lists no
 worst path that starts at them.
 
 ==============  ===========  ==========
 Group           Setup, slow  Hold, fast
 ==============  ===========  ==========
-``pix_*``       +2.5         +0.8
-resets          +2.5         +0.9
-``res_*``       +0.0         -0.0
-``xw_in``       +2.5         +0.8
-``xe_in``       +2.5         +0.7
-``xw_out``      -0.0         +0.0
-``xe_out``      +0.0         -0.0
-AXI inputs      +2.4         +0.9
-AXI outputs     -0.2         -0.3
-``scan_in``     +2.5         +0.9
-``scan_out``    -0.0         -0.0
+``pix_*``       +5.0         -0.1
+resets          +4.9         -0.1
+``res_*``       -2.8         +0.7
+``xw_in``       +4.9         -0.1
+``xe_in``       +4.9         -0.0
+``xw_out``      -2.9         +0.7
+``xe_out``      -2.9         +0.6
+AXI inputs      +1.9         +0.4
+AXI outputs     +0.4         +0.2
+``scan_in``     +4.9         -0.0
+``scan_out``    -2.8         +0.6
 ==============  ===========  ==========
 
 
@@ -518,8 +532,9 @@ those pins within the other 1.5%.
 finished block and writes them under ``build/ventoux_mac/views/``, and
 ``make LAYOUT=compact views`` those of the compact layout under
 ``build/ventoux_mac-compact/views/``, with the same file names. They are
-listed in this table. The hand-off SDC files are the same for both
-layouts, since neither the ports nor the budgets differ.
+listed in this table. The hand-off SDC files of the two layouts hold the
+same commands, ports and budgets; their delays differ by the reference
+arrivals of each layout's own tree (section 5.2).
 
 ==============  =============================================================
 View            Content
@@ -638,54 +653,60 @@ of the views and passes only when the check fails on exactly that link.
 
 This table lists the figures of the finished block that the chip depends
 on, with their targets. Every figure of the drop-in layout comes from run
-024, the build of release 1.4 at 150 MHz, whose layout release 1.5's
-drop-in layout repeats byte for byte, from the sign-off command or from the
-project's own check named in the last column. The compact layout's figures
-follow the table.
+040, the release build of release 1.6 at 150 MHz, from the sign-off command
+or from the project's own check named in the last column, run on the same
+layout in run 042. The compact layout's figures follow the table.
 
 ==========================================  =======================  ================================  ==================
 Figure                                      Target                   Measured                          Source
 ==========================================  =======================  ================================  ==================
 pixel latency D                             3L + 40 cycles or less   2L + 216 cycles, on every result  testbench
 480-row strip at L = 176                    under 95,899 cycles      85,031 cycles (0.567 ms)          sign-off
-clk insertion delay, slow corner            2.2 to 2.7 ns, every     2.293 to 2.552 ns                 clock check
+clk insertion delay, slow corner            2.2 to 2.7 ns, every     2.332 to 2.583 ns                 clock check
                                             sink 50 ps inside
-aclk insertion delay, slow corner           as clk                   2.462 to 2.488 ns                 clock check
-clock skew, clk and aclk, slow corner       0.6 ns or less           0.259 ns and 0.026 ns             clock check
-exchange flops' spread, slow and fast       about 30 ps              13 ps and 6 ps                    clock check
-exchange links, setup at slow               0 ns or more             4.139 ns (netlists),              two-instance check
-                                                                     4.236 ns (models)
-exchange links, hold at fast                0 ns or more             0.446 ns (netlists),              two-instance check
-                                                                     0.521 ns (models)
-exchange links, hold at slow                0 ns or more             1.153 ns (netlists),              two-instance check
-                                                                     1.338 ns (models)
-Liberty port timing against the routed      within 3%                718 of 718 at slow, typical       Liberty check
+aclk insertion delay, slow corner           as clk                   2.512 to 2.536 ns                 clock check
+clock skew, clk and aclk, slow corner       0.6 ns or less           0.252 ns and 0.024 ns             clock check
+exchange flops' spread, slow and fast       about 30 ps              9 ps and 4 ps                     clock check
+exchange links, setup at slow               0 ns or more             4.176 ns (netlists),              two-instance check
+                                                                     4.260 ns (models)
+exchange links, hold at fast                0 ns or more             0.431 ns (netlists),              two-instance check
+                                                                     0.504 ns (models)
+exchange links, hold at slow                0 ns or more             1.100 ns (netlists),              two-instance check
+                                                                     1.281 ns (models)
+Liberty port timing against the routed      within 3%                724 of 724 at slow, typical       Liberty check
 block                                                                and fast
-static IR drop per rail, block share        1.5% or less             0.086%, worse rail                sign-off
-                                                                     (1.03 mV)
-power, workload, typical corner                                      66.2 mW                           sign-off
+static IR drop per rail, block share        1.5% or less             0.073%, worse rail                sign-off
+                                                                     (0.87 mV)
+power, workload, typical corner             69.1 mW or less          66.9 mW                           sign-off
+power, memory self-test, typical corner     69.1 mW or less          17.5 mW                           power modes
+memory self-test                            every macro and fault    5,638 cycles; 17 of 17 fault      fault bench
+                                            case found               cases on the routed netlist
 ==========================================  =======================  ================================  ==================
 
-The compact layout's figures come from run 032, its release build, by the
-same checks. They are given in this table where they differ from the
-drop-in layout's; the pixel latency, the strip's cycles and the Liberty
-arcs (718 of 718 within 3% at each corner) are the same.
+The compact layout's figures come from the same runs, by the same checks.
+They are given in this table where they differ from the drop-in layout's;
+the pixel latency, the strip's cycles, the self-test's cycles and fault
+cases and the Liberty arcs (724 of 724 within 3% at each corner) are the
+same.
 
 ==========================================  ================================
-Figure                                      Compact layout (run 032)
+Figure                                      Compact layout (run 040)
 ==========================================  ================================
-clk insertion delay, slow corner            2.299 to 2.631 ns
-aclk insertion delay, slow corner           2.500 to 2.519 ns
-clock skew, clk and aclk, slow corner       0.333 ns and 0.019 ns
-exchange flops' spread, slow and fast       14 ps and 5 ps
-exchange links, setup at slow               3.806 ns (netlists),
-                                            3.933 ns (models)
-exchange links, hold at fast                0.550 ns (netlists),
-                                            0.628 ns (models)
-static IR drop per rail, block share        0.086%, worse rail (1.03 mV)
-power, workload, typical corner             67.0 mW
-data transition, worst input, slow          0.623 ns, over the 0.60 ns
-                                            limit at one load
+clk insertion delay, slow corner            2.321 to 2.595 ns
+aclk insertion delay, slow corner           2.478 to 2.504 ns
+clock skew, clk and aclk, slow corner       0.274 ns and 0.026 ns
+exchange flops' spread, slow and fast       14 ps and 6 ps
+exchange links, setup at slow               3.994 ns (netlists),
+                                            4.094 ns (models)
+exchange links, hold at fast                0.540 ns (netlists),
+                                            0.615 ns (models)
+exchange links, hold at slow                1.369 ns (netlists),
+                                            1.570 ns (models)
+static IR drop per rail, block share        0.088%, worse rail (1.05 mV)
+power, workload, typical corner             67.4 mW
+power, memory self-test, typical corner     18.0 mW
+data transition, worst input, slow          0.566 ns (drop-in 0.568 ns),
+                                            within the 0.60 ns limit
 ==========================================  ================================
 
 The exchange-link figures are the worst of both links in both directions,
@@ -693,13 +714,16 @@ from the routed netlists with their parasitics and from the Liberty
 models (section 8). The clock pins' capacitances and the supply pins are
 given in sections 2 and 6.
 
-Every one of the 2,154 arcs of the Liberty models lies within 3% of the
-routed block's own timing. The largest error is 0.38 times the allowed
-one, on the setup of ``s_axi_araddr[3]`` at the typical corner, and no
-arc passes only on the 0.3 ps floor near zero. The models are written with
-each input of a gate timed alone, as the chip's timer times it, and with
-the port buffers within 40 um of their pins, since a model carries a
-port's own net as a lumped pin capacitance.
+Every one of the 2,172 arcs of the drop-in layout's Liberty models lies
+within 3% of the routed block's own timing. The largest error is 0.31
+times the allowed one, on the setup of ``s_axi_araddr[3]`` at the typical
+and fast corners (0.38 times on the compact layout), and no arc passes
+only on the 0.3 ps floor near zero. The models are written with each
+input of a gate timed alone, as the chip's timer times it, and with the
+port buffers within 40 um of their pins, since a model carries a port's
+own net as a lumped pin capacitance. Each corner's model is written in a
+session of its own, with only that corner loaded, so the fast model
+carries the fast corner's clock-to-output delays.
 
 
 9.1 Power by operating mode
@@ -709,14 +733,15 @@ Most of the block's power goes to its clock trees and the clock pins of its
 registers, so it depends mainly on which clock gates are open. The 34
 clock gates (specification section 11.1) pass the clock only while their
 registers can change: pixels, results or halo words in flight, a register
-write, a frame mark, or a reset. The root gate of clk closes while the
-block is disabled, and with it every clk gate below it; the tap input
-register clocks only for a line that may be accepted. Of the 6,041
-registers and the four clocked spares, 266 run on the free clocks (183 on
-clk and 83 on aclk), among them the 132 exchange pin registers and the
-spares. These registers and the free branches of the clock trees set a
-floor of about 2.7 mW when the block is disabled, which only stopping clk
-and aclk at chip level removes.
+write, a frame mark, a memory self-test, or a reset. The root gate of clk
+closes while the block is disabled, and with it every clk gate below it;
+the tap input register clocks only for a line that may be accepted. Of
+the 6,077 registers and the four clocked spares, 273 run on the free
+clocks (185 on clk and 88 on aclk), among them the 132 exchange pin
+registers, the self-test's BUSY and request registers and the spares.
+These registers and the free branches of the clock trees set a floor of
+about 2.9 mW when the block is disabled, which only stopping clk and aclk
+at chip level removes.
 
 The modes measured are listed in this table. In each of them clk runs at
 150 MHz and aclk at 75 MHz, and ``scan_en`` and ``test_mode`` are 0.
@@ -735,32 +760,40 @@ disabled           running      configured with CTRL.ENABLE 0, resets
 disabled, pixels   running      as disabled, with the same frame of pixels
                                 and exchange words arriving
 reset              running      ``rst_n`` and ``aresetn`` held low
+self-test          running      as disabled, with a memory self-test
+                                started 200 cycles before the window and
+                                running through it
 =================  ===========  ===========================================
 
 The power of each mode at the typical corner (1.20 V, 25 C) is given in this
-table, with the idle targets. "Gates open" is the share of the edges at
-its clock input that a clock gate passes, averaged over the 34 gates; a
+table, with the targets. "Gates open" is the share of the edges at
+its clock input that a clock gate passes, averaged over the 35 gates; a
 gate behind the closed root sees no edge and counts as closed. The clock
 tree share counts the clock buffers and the clock gates, and the SRAM
-share counts the five SRAMs. The last column gives release 1.3 at 137 MHz
-(run 015) for comparison.
+share counts the five SRAMs. The last column gives release 1.5's drop-in
+layout (run 032, release 1.4's layout) for comparison.
 
 =================  ==========  =====  ========  =========  =======  ==========  =====  ======  ===========
-Mode               Gates open  Total  Internal  Switching  Leakage  Clock tree  SRAMs  Target  Release 1.3
+Mode               Gates open  Total  Internal  Switching  Leakage  Clock tree  SRAMs  Target  Release 1.5
                    (%)         (mW)   (mW)      (mW)       (uW)     (%)         (%)    (mW)    (mW)
 =================  ==========  =====  ========  =========  =======  ==========  =====  ======  ===========
-workload           64.9        68.00  56.50     11.48      8.9      17.4        27.7           63.04
-blanking           8.4         3.24   2.48      0.76       8.9      50.3        0.0    4.0     3.46
-disabled           0.0         2.69   2.15      0.54       9.0      45.8        0.0    3.0     2.53
-disabled, pixels   11.8        2.98   2.41      0.57       9.0      41.7        0.0    3.5     2.80
-reset              44.1        10.91  8.90      2.00       9.0      39.0        0.0            10.28
+workload           63.0        68.67  56.92     11.75      9.0      17.9        27.4   69.1    68.00
+blanking           8.2         3.42   2.62      0.78       9.0      51.9        0.0    4.0     3.24
+disabled           0.0         2.86   2.29      0.56       9.1      47.9        0.0    3.0     2.69
+disabled, pixels   11.5        3.15   2.55      0.59       9.1      43.8        0.0    3.5     2.98
+reset              45.7        11.50  9.44      2.05       9.1      40.2        0.0            10.91
+self-test          12.7        17.53  15.02     2.49       9.1      15.3        58.1   69.1
 =================  ==========  =====  ========  =========  =======  ==========  =====  ======  ===========
 
-Every idle target is met. In blanking the root gate stays open, because a
+Every target is met. The workload target applies to sign-off's figure
+over the whole workload run (66.86 mW, below). In blanking the root gate stays open, because a
 frame mark and its column 0 can come in any cycle while the block is
 enabled, and the clock tree below it runs. In the disabled modes the free
 branch of clk, the aclk tree, the exchange pin registers and the gates'
-open registers run; in the disabled mode the clock tree draws 1.24 mW.
+open registers run; in the disabled mode the clock tree draws 1.37 mW
+(1.24 mW in release 1.5). During the self-test the five SRAMs draw
+10.19 mW, the line buffer's registers that feed and capture them most of
+the rest, and the window, fill, CORDIC and result registers stay gated.
 The spare cells' leakage is part of every figure. In reset
 every gate in front of registers that reset is open for the whole reset.
 
@@ -770,15 +803,15 @@ workload's power. The rest of the interval draws the blanking figure.
 Pixels arriving at a disabled block add 0.29 mW. It is drawn by the tap
 input register, whose gate passes only the edges after each line mark
 there, and by the input logic, the line marks and the gates' open
-registers that watch the pins. How it divides between them was not
-measured in release 1.4. In release 1.3 the tap input register drew
-0.15 mW of 0.28 mW.
+registers that watch the pins. ``make power-split`` on run 040's drop-in
+layout puts 0.17 mW of that rise in the pixel input unit, 0.11 mW in the
+logic outside the units and 0.01 mW in the clock tree.
 
 Each figure comes from a zero-delay simulation of the routed netlist with the
 kit's cell models (``make power-modes``). The testbench's own cases drive the
 block, and the simulation fails on any mismatch of the testbench up to the end
 of the window. The dump covers every cell pin over a window of 3,520 cycles
-(20 line periods), and the timing session annotates 100% of the 121,927 pins
+(20 line periods), and the timing session annotates 100% of the 122,101 pins
 from it. Power is computed with the functional constraints, the typical
 Liberty models and the routed parasitics at the typical corner. Glitches are
 not counted. The SRAM figures rest on the kit's typical Liberty model of the
@@ -787,19 +820,22 @@ gives a clock edge no power while the SRAM's ports are disabled, so the idle
 modes show only the SRAMs' leakage (0.8 uW). The clock sources, the drivers
 of the inputs and the chip's grid are outside these figures.
 
-The figures are those of run 024 (``make power-modes``). Its workload
-window gives 68.00 mW, 2.7% above the 66.22 mW that sign-off measured on the
-same build over the whole workload run, which also holds the configuration, the
+The figures are those of run 040's drop-in layout (``make power-modes``
+in run 042, and again on run 040's build). Its workload window gives
+68.67 mW, 2.7% above the 66.86 mW that sign-off measured on the same build
+over the whole workload run, which also holds the configuration, the
 pipeline fill and the tail rows at lower activity. Windows of rows 40, 200
 and 400 of an earlier build read between 1.9% and 2.6% above that build's
 sign-off figure.
 
-The compact layout (run 032) draws 3.49 mW in blanking, 2.87 mW disabled
-and 3.16 mW disabled with pixels, against the same limits of 4.0, 3.0 and
-3.5 mW. Its free-running part of the clock tree between the root delay
-and the gates draws about 0.3 mW more than the drop-in layout's, and its
-workload power is 0.76 mW higher (66.98 against 66.22 mW by sign-off),
-mostly in switching on its longer wires.
+The compact layout (run 040, ``make LAYOUT=compact power-modes`` in run
+042) draws 3.56 mW in blanking, 2.93 mW disabled, 3.22 mW disabled with
+pixels and 18.02 mW during the self-test, against the same limits of 4.0,
+3.0, 3.5 and 69.1 mW; its disabled figure lies 0.07 mW inside the limit.
+Its workload power is 0.50 mW higher than the drop-in layout's (67.37
+against 66.86 mW by sign-off), mostly in switching on its longer wires
+(323.6 against 298.9 pF at the slow corner). Its power was not split by
+unit in this release.
 
 
 10 Revisions

@@ -1502,26 +1502,29 @@ the regions about as the table planned, and each unit stayed in its band.
 Nets between the west ends of the two channels have no way over the SRAMs
 between them and run round the column's east edge, up to 2.7 mm for pins
 350 um apart, so the ECO gives each such net a buffer beside the column's
-east edge level with each end (200 nets in run 032). The placed block, the
-global-route congestion and the spare groups of run 032 are shown below.
-As in the drop-in layout, the crowded places are the mouth of channel 2
-and the strip along the west edge of the SRAM column.
+east edge level with each end (200 nets in run 032). Release 1.6 keeps
+these buffers, stitches the scan chains on the column's east side only
+(section 11) and sizes the drivers of slow loads in the ECO (section
+15.1). The placed block, the global-route congestion and the spare groups
+of release 1.6's build (run 039, drawn the same by run 040) are shown
+below. As in the drop-in layout, the crowded places are channel 2 and its
+mouth and the strip along the west edge of the SRAM column.
 
 .. figure:: images/compact_placed.png
    :width: 50%
 
-   Placed compact layout, run 032 (release 1.5).
+   Placed compact layout, run 039 (release 1.6).
 
 .. figure:: images/compact_congestion.png
    :width: 40%
 
-   Global-route congestion of the compact layout, run 032 (release 1.5).
+   Global-route congestion of the compact layout, run 039 (release 1.6).
 
 .. figure:: images/compact_spares.png
    :width: 45%
 
    Spare groups of the compact layout (red) with their 150 um reach, clocked
-   spares (blue) and revision cells (green), run 032 (release 1.5).
+   spares (blue) and revision cells (green), run 039 (release 1.6).
 
 
 13 Clock tree

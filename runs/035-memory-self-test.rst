@@ -206,3 +206,141 @@ detours are repair buffers on the bank words between the channels, which
 the router places on the straight line over the SRAMs. The compact
 layout now draws 0.50 mW more than the drop-in layout, against 0.76 mW
 in release 1.5.
+
+
+Run 039: release build
+======================
+
+Both layouts were built at commit facd48d from an empty build folder, side
+by side at 4 threads each, and came out byte for byte as run 038 (final
+DEF, routed netlist and SPEF, and the synthesized netlist). ``signoff run
+signoff/ventoux_mac.toml --record`` gave ``SIGNOFF PASS`` (29 checks).
+``make base-fingerprint`` and ``make LAYOUT=compact base-fingerprint``
+wrote ``eco/base.fingerprint`` and ``eco/compact.fingerprint`` from this
+build (commit c869726); release 1.5's fingerprints, checked against the
+new bases first, failed on 9 of their 11 sections each, as a check of a
+changed base must. ``make pictures`` wrote the pictures of the documents
+(commit 7863cd0). The machine stopped before the compact layout's record
+and the release runs, and the build folder was lost with it.
+
+
+Run 040: release build again, record and release runs
+======================================================
+
+Both layouts were built once more from an empty build folder, at commit
+7863cd0 (``make synth``, then ``make finish views`` and ``make
+LAYOUT=compact finish views`` side by side at 4 threads each: under a
+minute, 5 and 7 minutes). Final DEF, routed netlist, LEF and the Liberty
+models are identical to those of run 042's clean checkout, and ``make
+check-base`` passed there against the fingerprints of run 039, so the
+bases are run 039's. The GDS files differ from run 042's only in the
+dates of their structures. ``make pictures`` on this build drew the
+layouts picture of run 039 pixel for pixel (the PNG files differ in their
+metadata only).
+
+``signoff run ... --record`` on each configuration gave ``SIGNOFF PASS``
+(29 checks each) and wrote ``runs/signoff.csv`` (commit 1ee772e). The
+release runs, ``signoff run signoff/ventoux_mac.toml --release`` and
+``signoff run signoff/ventoux_mac_compact.toml --release``, each in a
+folder of its own, then both gave ``SIGNOFF PASS`` with 30 checks passed,
+the record among them, and exit status 0 (about 8 minutes each, side by
+side)::
+
+    SIGNOFF PASS ventoux_mac: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS ventoux_mac-compact: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The figures of both layouts, from sign-off and from the own checks of run
+042 on the same layouts, are given in this table. Clock figures are on
+sign-off's parasitics; power modes come from ``make power-modes``.
+
+==========================================  ===================  ===================
+Figure                                      Drop-in              Compact
+==========================================  ===================  ===================
+utilization at the floorplan                53.67%               69.95%
+setup slack, slow                           +0.424 ns            +0.373 ns
+hold slack, fast                            +0.124 ns            +0.107 ns
+clk insertion, slow                         2.332 to 2.583 ns    2.321 to 2.595 ns
+aclk insertion, slow                        2.512 to 2.536 ns    2.478 to 2.504 ns
+clk skew, aclk skew                         0.252, 0.024 ns      0.274, 0.026 ns
+exchange spread, slow and fast              9 and 4 ps           14 and 6 ps
+abutted links, setup at slow (netlists)     +4.176 ns            +3.994 ns
+abutted links, hold at fast (netlists)      +0.431 ns            +0.540 ns
+abutted links, hold at fast (models)        +0.504 ns            +0.615 ns
+Liberty arcs within 3%                      724 of 724, x3       724 of 724, x3
+workload power, typical (sign-off)          66.86 mW             67.37 mW
+blanking, disabled, disabled with pixels    3.42, 2.86, 3.15 mW  3.56, 2.93, 3.22 mW
+memory self-test window                     17.53 mW             18.02 mW
+IR drop, worse rail                         0.073%               0.088%
+data transition, worst load                 0.568 ns             0.566 ns
+synthesized, placed cells                   25,515, 34,432       25,515, 35,538
+wire length                                 1.792 m              1.811 m
+spare groups, farthest point                55, 134.6 um         42, 126.9 um
+nets over 800 um (over twice their span)    95 (54)              87 (51)
+coverage, lines and branches                99.71%, 97.66%       the same
+mutants, all and control                    27 of 30, 18 of 20   the same
+==========================================  ===================  ===================
+
+The worst setup path of each unit at placement (estimated parasitics) and
+on the routed block (the flow's parasitics), from ``make paths-by-unit``
+and ``make paths-by-unit UNIT_STAGE=final``, with the count of endpoints
+under +0.6 ns in brackets, is given here (review rows F2 and K4). The
+memory self-test's worst path runs from a capture register to the first
+failing address.
+
+==========================  ==============  ==============  ==============  ==============
+Unit                        Drop-in placed  Drop-in routed  Compact placed  Compact routed
+==========================  ==============  ==============  ==============  ==============
+front end                   +0.654 (0)      +0.479 (1)      +0.979 (0)      +0.613 (0)
+line buffer and SRAM read   +0.449 (160)    +0.424 (162)    +0.449 (160)    +0.297 (62)
+fill                        +0.492 (6)      +0.455 (9)      +0.499 (4)      +0.536 (4)
+CORDIC                      +0.605 (0)      +0.344 (8)      +0.645 (0)      +0.341 (8)
+result output               +1.958 (0)      +1.877 (0)      +1.476 (0)      +0.403 (7)
+memory self-test            +0.939 (0)      +0.693 (0)      +1.049 (0)      +0.367 (11)
+==========================  ==============  ==============  ==============  ==============
+
+The self-test's paths pass the +0.6 ns screen at placement on both layouts.
+On the compact layout they lose 0.68 ns to the routed block, by the flow's
+parasitics, on which sign-off's whole-block slack of +0.373 ns reads
++0.297 ns; the line buffer's SRAM read paths lie under the screen on both
+layouts from placement on, as in release 1.5 (run 032), and set the
+drop-in's slack.
+
+
+Run 041: the kit's extra DRC rules on both layouts
+==================================================
+
+``signoff run signoff/ventoux_mac_extra_rules.toml --only drc -D
+layout=ventoux_mac --out build/signoff/extra-ventoux_mac``, and the same
+with ``layout=ventoux_mac-compact``, side by side on the GDS files of run
+040, ran the kit's full deck of 862 rules with no marker, in 1,096 s (18
+minutes) on the drop-in layout and 961 s (16 minutes) on the compact
+layout::
+
+    PASS  drc          3 of 3 items passed, 1096 s
+            note: black boxes, not checked inside: RM_IHPSG13_2P_256x32_c2_bm_bist (the kit's)
+            note: density was not checked
+    PASS  drc          3 of 3 items passed, 961 s
+
+
+Run 042: make signoff from a clean checkout of 7863cd0
+======================================================
+
+``make signoff`` in a clean clone of commit 7863cd0, with an empty build
+folder, built and judged both layouts in turn in 48 minutes, beside run
+040. Every own check and self-test passed on both layouts: floorplan and
+its target self-test, clock on the flow's and on sign-off's parasitics,
+exchange, two abutted instances and its self-test, Liberty (724 arcs at
+each corner), constant registers, hand-off SDC and its self-test (58 and
+57 comparisons), base against its fingerprint, four-state reset and scan
+shift, equivalence of the routed netlist, power modes, data transition,
+antenna LEF self-test, the memory self-test's 17 fault cases on the routed
+netlist (and on the synthesized netlist), and the compact layout's pin
+order and its self-test. Sign-off failed one check on each layout,
+``record``, because the committed ``runs/signoff.csv`` still held release
+1.5's figures, and make ended with exit status 2::
+
+    SIGNOFF FAIL ventoux_mac (not signed off): 29 passed; failed: record; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF FAIL ventoux_mac-compact (not signed off): 29 passed; failed: record; not applicable: frozen, rebuilt, levels, faults
+
+The record of run 040 was committed next (1ee772e), and the clean checkout
+was run again (run 043).

@@ -68,4 +68,15 @@ run    commit     stage       WNS (ns)  TNS (ns)  hold WNS  overflow    DRC    a
 033    9e53deb    DRC         n/a       n/a       n/a       n/a         0      1,145,140    compact; kit's extra rules
 034    746eac4    sign-off    +0.383    0         +0.120    none        0      1,136,740    clean checkout, drop-in
 034    746eac4    sign-off    +0.296    0         +0.117    none        0      1,145,140    clean checkout, compact
+035    87d7289    synthesis   n/a       n/a       n/a       n/a         n/a    962,421      self-test; high effort
+036    edits      sign-off    +0.471    0         +0.119    none        0      n/a          drop-in, new netlist
+036    edits      sign-off    +0.220    0         +0.121    none        0      n/a          compact; slew 0.764 ns
+037    edits      timing      +1.104    0         +0.119    none        n/a    n/a          run 036 drop-in at 137 MHz
+038    facd48d    sign-off    +0.424    0         +0.124    none        0      1,139,590    drop-in; slew 0.568 ns
+038    facd48d    sign-off    +0.373    0         +0.107    none        0      1,148,553    compact; slew 0.566 ns
+039    facd48d    sign-off    +0.424    0         +0.124    none        0      1,139,590    release build, drop-in
+040    7863cd0    sign-off    +0.424    0         +0.124    none        0      1,139,590    release 1.6 drop-in; PASS
+040    7863cd0    sign-off    +0.373    0         +0.107    none        0      1,148,553    release 1.6 compact; PASS
+041    7863cd0    DRC         n/a       n/a       n/a       n/a         0      n/a          both; kit's extra rules
+042    7863cd0    sign-off    +0.424    0         +0.124    none        0      1,139,590    clean checkout; old record
 =====  =========  ==========  ========  ========  ========  ==========  =====  ===========  ==========================
