@@ -344,3 +344,26 @@ order and its self-test. Sign-off failed one check on each layout,
 
 The record of run 040 was committed next (1ee772e), and the clean checkout
 was run again (run 043).
+
+
+Run 043: make signoff from a clean checkout of 1ee772e
+======================================================
+
+``make signoff`` in a clean clone of commit 1ee772e, which holds run
+040's record, with an empty build folder, built and judged both layouts in
+turn in 2,787 s (46 minutes, beside other runs) and ended with exit status
+0. Both layouts came out as run 040 (final DEF, routed netlist, LEF,
+Liberty models and pin-order file identical), ``make check-base`` passed
+on each against its fingerprint, every own check and self-test passed as
+in run 042, and sign-off passed every check::
+
+    SIGNOFF PASS ventoux_mac: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS ventoux_mac-compact: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+CI (``.ci/run`` with an empty HOME) passed on the same commit: 26 passed,
+0 failed, in 330 s. The commits after 1ee772e change records and
+documents only.
+
+Not run in this release: the 137 MHz timing of the compact layout, which
+serves only the 150 MHz chip, a metal revision of either layout, and
+``make power-split`` on the compact layout.

@@ -79,4 +79,6 @@ run    commit     stage       WNS (ns)  TNS (ns)  hold WNS  overflow    DRC    a
 040    7863cd0    sign-off    +0.373    0         +0.107    none        0      1,148,553    release 1.6 compact; PASS
 041    7863cd0    DRC         n/a       n/a       n/a       n/a         0      n/a          both; kit's extra rules
 042    7863cd0    sign-off    +0.424    0         +0.124    none        0      1,139,590    clean checkout; old record
+043    1ee772e    sign-off    +0.424    0         +0.124    none        0      1,139,590    clean checkout; exit 0
+043    1ee772e    sign-off    +0.373    0         +0.107    none        0      1,148,553    clean checkout, compact
 =====  =========  ==========  ========  ========  ========  ==========  =====  ===========  ==========================

@@ -41,19 +41,24 @@ release 1.5.
 
 Both layouts meet every target of release 1.5, and the compact layout's
 one miss of release 1.5, the data transition, is closed (0.566 ns against
-0.60 ns), so `signoff/pending` is gone. The release build, run 040, was made from an empty build folder at commit
-7863cd0; it matched the base fingerprints of run 039, the build that
-wrote them and the pictures, and gave the same sign-off figures. `signoff run ... --record` wrote
+0.60 ns), so `signoff/pending` is gone. The release build, run 040, was
+made from an empty build folder at commit 7863cd0; it matched the base
+fingerprints of run 039, the build that wrote them and the pictures, and
+gave the same sign-off figures. `signoff run ... --record` wrote
 `runs/signoff.csv` (commit 1ee772e), and `signoff run
 signoff/ventoux_mac.toml --release` and `signoff run
 signoff/ventoux_mac_compact.toml --release` both gave `SIGNOFF PASS` (30
 checks each, exit 0). The kit's extra DRC rules ran once on each release
 GDS with no marker (run 041). `make signoff` from a clean checkout of
 7863cd0 (run 042, 48 minutes) passed every own check of both layouts, and
-sign-off failed only `record` there, because the record of run 040 was
-not yet committed; ⟪RUN043⟫ The tag `v1.6` is the commit that records
-run 043; the commits after 1ee772e change records and documents only. The runs are
-recorded in "Runs 035 onwards: release 1.6" under `runs/`.
+sign-off failed only `record` there, because the record of run 040 was not
+yet committed. `make signoff` from a clean checkout of 1ee772e, which
+holds the record (run 043, 46 minutes), rebuilt both layouts as run 040,
+gave `SIGNOFF PASS` on both and passed every own check, and ended with
+exit status 0; CI passed on the same commit (26 passed, 0 failed). The tag
+`v1.6` is the commit that records run 043; the commits after 1ee772e
+change records and documents only. The runs are recorded in "Runs 035
+onwards: release 1.6" under `runs/`.
 
 Release 1.6 adds this:
 
