@@ -98,11 +98,11 @@ aligned at the pins of every instance. In scan shift both clocks run at
 25 MHz from the tester, edge-aligned.
 
 Release 1.6 is signed off at 6.666 ns on ``clk`` and 13.332 ns on ``aclk``
-(run 040). Run 037 timed the drop-in layout of the release 1.6 netlist
-(run 036's build) at 7.299 and 14.598 ns, the specification's own 137 MHz
-limits, with a worst setup slack of +1.104 ns and a worst hold slack of
-+0.119 ns, so chips of either speed grade can use the drop-in layout. The
-only items that run 037 fails are those that hold the periods to the
+(run 040). Run 044 timed run 040's drop-in layout at 7.299 and
+14.598 ns, the specification's own 137 MHz limits, with a worst setup
+slack of +1.057 ns and a worst hold slack of +0.124 ns, so chips of
+either speed grade can use the drop-in layout. The only items that run
+044 fails are those that hold the periods to the
 block's own 6.666 ns target. The compact layout serves the 150 MHz chip
 only and was not timed at 137 MHz. The figures of release 1.6 in these
 notes are measured at 150 MHz on the drop-in layout unless they name the

@@ -367,3 +367,18 @@ documents only.
 Not run in this release: the 137 MHz timing of the compact layout, which
 serves only the 150 MHz chip, a metal revision of either layout, and
 ``make power-split`` on the compact layout.
+
+
+Run 044: the release layout at 137 MHz
+======================================
+
+``signoff run signoff/ventoux_mac_137mhz.toml --only timing`` on run 040's
+drop-in layout, in a folder of its own, as runs 025 and 037: setup slack
++1.057 ns at the slow corner and hold +0.124 ns at the fast corner, and
+every slack, clock, constraint and electrical check passed. The ``sdc``
+check failed on the same two items as before, which hold the periods to
+design.json's 150 MHz targets::
+
+    FAIL  sdc          19 of 21 items passed, 128 s
+    target/clk 7.299 ns (at most 6.666), the shortest period of any mode, against the design's target_ns
+    target/aclk 14.598 ns (at most 13.332), the shortest period of any mode, against the design's target_ns

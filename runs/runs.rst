@@ -81,4 +81,5 @@ run    commit     stage       WNS (ns)  TNS (ns)  hold WNS  overflow    DRC    a
 042    7863cd0    sign-off    +0.424    0         +0.124    none        0      1,139,590    clean checkout; old record
 043    1ee772e    sign-off    +0.424    0         +0.124    none        0      1,139,590    clean checkout; exit 0
 043    1ee772e    sign-off    +0.373    0         +0.107    none        0      1,148,553    clean checkout, compact
+044    1ee772e    timing      +1.057    0         +0.124    none        n/a    1,139,590    run 040 drop-in at 137 MHz
 =====  =========  ==========  ========  ========  ========  ==========  =====  ===========  ==========================

@@ -105,7 +105,7 @@ the own checks of run 042 on the same layouts.
 | outline, starting utilization | outlines as frozen; 53 +/- 1% and 70 +/- 1% | 1279.68 x 1599.60 um, 53.67% | 1124.16 x 1405.20 um, 69.95% | floorplan check, sign-off |
 | pixel clock, slow corner, 5% OCV, 0.22 ns uncertainty | 6.666 ns, setup slack +0.2 ns kept | +0.424 ns (SRAM read) | +0.373 ns (window select to window word) | sign-off |
 | hold, fast corner, 50 ps uncertainty | >= 0, +0.1 ns kept | +0.124 ns | +0.107 ns | sign-off |
-| 137 MHz, drop-in | slack checks met | setup +1.104, hold +0.119 ns (run 037) | not run (150 MHz chip only) | sign-off, `--only timing` |
+| 137 MHz, drop-in | slack checks met | setup +1.057, hold +0.124 ns (run 044) | not run (150 MHz chip only) | sign-off, `--only timing` |
 | clock insertion delay, every sink incl. 10 SRAM pins | 2.2 to 2.7 ns, 50 ps inside both ends | clk 2.332 to 2.583, aclk 2.512 to 2.536 ns | clk 2.321 to 2.595, aclk 2.478 to 2.504 ns | own clock check on sign-off's parasitics |
 | clock skew | 0.6 ns | clk 0.252, aclk 0.024 ns | clk 0.274, aclk 0.026 ns | own clock check |
 | exchange registers' spread, slow | about 30 ps | 9 ps | 14 ps | own clock check |
@@ -176,8 +176,9 @@ Known misses and weaknesses, left as they are:
   compact layout's is the window select into a window word (+0.373 ns).
   On the flow's own parasitics the self-test's paths on the compact
   layout read +0.367 ns routed against +1.049 ns placed.
-- **The 137 MHz run** (run 037, `signoff/ventoux_mac_137mhz.toml --only
-  timing`) passes every slack check; its `sdc` check fails on the clock
+- **The 137 MHz run** (run 044 on the release layout,
+  `signoff/ventoux_mac_137mhz.toml --only timing`) passes every slack
+  check; its `sdc` check fails on the clock
   targets alone, because design.json names the 150 MHz grade's 6.666 ns
   as the design's target. The compact layout, for the 150 MHz chip only,
   was not timed at 137 MHz.
