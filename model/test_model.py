@@ -236,14 +236,16 @@ class Interface(unittest.TestCase):
         after = self.stimulus.read(48, vm.REG_REVISION + 3)
         unmapped = [self.stimulus.read(56 + 8 * k, address)
                     for k, address in enumerate((0x028, 0x03C, 0x080))]
-        outcome = vm.Model(5).run(self.stimulus)
-        self.assertEqual(outcome.hazards, [])
-        self.assertEqual(written.response, vm.SLVERR)
-        self.assertEqual(vm.REVISION, 0x20)
-        self.assertEqual((same_edge.read_data, same_edge.response), (0x20, vm.OKAY))
-        self.assertEqual((after.read_data, after.response), (0x20, vm.OKAY))
-        for read in unmapped:
-            self.assertEqual((read.read_data, read.response), (0, vm.SLVERR), hex(read.address))
+        self.assertEqual((vm.TWO_PORT.revision, vm.SINGLE_PORT.revision), (0x20, 0x30))
+        for variant in (vm.TWO_PORT, vm.SINGLE_PORT):
+            with self.subTest(variant=variant.name):
+                outcome = vm.Model(5, variant).run(self.stimulus)
+                self.assertEqual(outcome.hazards, [])
+                self.assertEqual(written.response, vm.SLVERR)
+                self.assertEqual((same_edge.read_data, same_edge.response), (variant.revision, vm.OKAY))
+                self.assertEqual((after.read_data, after.response), (variant.revision, vm.OKAY))
+                for read in unmapped:
+                    self.assertEqual((read.read_data, read.response), (0, vm.SLVERR), hex(read.address))
 
     def test_fill_width_from_package(self):
         with tempfile.TemporaryDirectory() as folder:
@@ -255,6 +257,8 @@ class Interface(unittest.TestCase):
 
 
 class SelfTest(unittest.TestCase):
+    variant = vm.TWO_PORT
+
     def setUp(self):
         self.stimulus = vm.Stimulus()
         self.stimulus.pixel_reset = [(0, 0), (4, 1)]
@@ -262,6 +266,10 @@ class SelfTest(unittest.TestCase):
         for cycle, (address, data) in zip((8, 16, 24), ((vm.REG_CTRL, 7), (vm.REG_FRAME_ROWS, 4),
                                                         (vm.REG_APPLY, 1 << 31))):
             self.stimulus.write(cycle, address, data)
+        self.busy = self.variant.busy_cycles
+
+        # the first read that sees the end of a test started at 40
+        self.end = 40 + self.busy + 2
 
     def frame(self, start):
         for row in range(4):
@@ -277,14 +285,17 @@ class SelfTest(unittest.TestCase):
         return [self.stimulus.read(cycle, vm.REG_MBIST) for cycle in cycles]
 
     def run_model(self):
-        outcome = vm.Model(5).run(self.stimulus)
+        outcome = vm.Model(5, self.variant).run(self.stimulus)
         self.assertEqual(outcome.hazards, [])
         return outcome
 
+    def fail_bit(self, macro):
+        return self.variant.fail_field(1 << macro)
+
     def test_cycle_count(self):
-        self.assertEqual((vm.TEST_EDGES, vm.BUSY_CYCLES), (5637, 5638))
+        self.assertEqual((self.variant.test_edges, self.busy), (5637, 5638))
         values = []
-        for last in (40 + 5638, 40 + 5640):
+        for last in (self.end - 2, self.end):
             self.setUp()
             write = self.start(40)
             reads = self.reads(40, 44, last)
@@ -293,37 +304,53 @@ class SelfTest(unittest.TestCase):
             values.append([read.read_data for read in reads])
         self.assertEqual(values, [[0, vm.BUSY, vm.BUSY], [0, vm.BUSY, vm.DONE]])
 
+    def test_fail_bits(self):
+        self.assertEqual([self.fail_bit(macro) for macro in range(5)], [1 << bit for bit in range(2, 7)])
+        self.assertEqual(self.variant.fail_field(0x1F), 0x1F << 2)
+        self.assertEqual(self.variant.fail_field(0), 0)
+
     def test_injection_outcome(self):
-        self.assertEqual(vm.march(), (0, 0, 0))
-        for macro in range(vm.MACROS):
+        macros = self.variant.macros
+        self.assertEqual(vm.march(variant=self.variant), (0, 0, 0))
+        for macro in range(macros):
             for address in (0, 0x5A, 255):
-                self.assertEqual(vm.march(True, macro, address), (1 << macro, macro, address))
-        for macro in (5, 6, 7):
-            self.assertEqual(vm.march(True, macro, 0x81), (0, macro, 0x81))
+                self.assertEqual(vm.march(True, macro, address, variant=self.variant),
+                                 (1 << macro, macro, address))
+        for macro in range(macros, 8):
+            self.assertEqual(vm.march(True, macro, 0x81, variant=self.variant), (0, macro, 0x81))
 
         # through the register, and with the address lane not written
         self.start(40, vm.START | vm.INJECT | 3 << 2 | 0xC4 << 8)
-        self.start(40 + 5640, vm.START | vm.INJECT | 3 << 2 | 0xC4 << 8, strobe=0x1)
-        first, second = self.reads(40 + 5640, 40 + 2 * 5640)
+        self.start(self.end, vm.START | vm.INJECT | 3 << 2 | 0xC4 << 8, strobe=0x1)
+        first, second = self.reads(self.end, self.end + self.busy + 2)
         self.run_model()
-        self.assertEqual(first.read_data, vm.DONE | 1 << (vm.FAIL_SHIFT + 3) | 0xC4 << 8 | 3 << 16)
-        self.assertEqual(second.read_data, vm.DONE | 1 << (vm.FAIL_SHIFT + 3) | 3 << 16)
+        self.assertEqual(first.read_data, vm.DONE | self.fail_bit(3) | 0xC4 << 8 | 3 << 16)
+        self.assertEqual(second.read_data, vm.DONE | self.fail_bit(3) | 3 << 16)
 
     def test_stuck_bits_in_march_order(self):
         # A bit stuck at 1 fails the first read of element 1, and one stuck at
         # 0 only the read of 1 in element 2, which comes after every address
         # of element 1.
         faults = {(2, 9): (1, 0), (1, 200): (1 << 31, 1 << 31), (4, 200): (2, 2)}
-        self.assertEqual(vm.march(faults=faults), (0b10110, 1, 200))
-        self.assertEqual(vm.march(faults={(2, 9): (1, 0)}), (0b100, 2, 9))
-        self.assertEqual(vm.march(True, 0, 3, faults={(2, 9): (1, 0)}), (0b101, 0, 3))
+        self.assertEqual(vm.march(faults=faults, variant=self.variant), (0b10110, 1, 200))
+        self.assertEqual(vm.march(faults={(2, 9): (1, 0)}, variant=self.variant), (0b100, 2, 9))
+        self.assertEqual(vm.march(True, 0, 3, faults={(2, 9): (1, 0)}, variant=self.variant),
+                         (0b101, 0, 3))
+
+    def test_injection_follows_first_failure(self):
+        # A real fault found before the injected address takes FIRST_MACRO
+        # and FIRST_ADDRESS, and the injection then moves to them, so the
+        # injected macro never fails.
+        faults = {(1, 90): (1 << 7, 1 << 7)}
+        self.assertEqual(vm.march(True, 3, 200, faults=faults, variant=self.variant), (0b10, 1, 90))
+        self.assertEqual(vm.march(True, 0, 200, faults=faults, variant=self.variant), (0b10, 1, 90))
 
     def test_refused_while_busy(self):
         self.start(40)
         self.start(44)
-        self.start(40 + 5636)
-        accepted = self.start(40 + 5640)
-        reads = self.reads(44, 48, 40 + 5640, 40 + 5646)
+        self.start(self.end - 4)
+        accepted = self.start(self.end)
+        reads = self.reads(44, 48, self.end, self.end + 6)
         self.run_model()
         self.assertEqual(accepted.response, vm.OKAY)
         self.assertEqual([read.read_data for read in reads],
@@ -374,10 +401,43 @@ class SelfTest(unittest.TestCase):
         self.start(40, vm.START | vm.INJECT | 2 << 2 | 0x77 << 8)
         self.start(44)
         self.stimulus.axi_reset += [(1000, 0), (1020, 1)]
-        reads = self.reads(1024, 40 + 5640)
+        reads = self.reads(1024, self.end)
         self.run_model()
         self.assertEqual([read.read_data for read in reads],
-                         [vm.BUSY, vm.DONE | 1 << (vm.FAIL_SHIFT + 2) | 0x77 << 8 | 2 << 16])
+                         [vm.BUSY, vm.DONE | self.fail_bit(2) | 0x77 << 8 | 2 << 16])
+
+
+class SinglePortSelfTest(SelfTest):
+    variant = vm.SINGLE_PORT
+
+    def test_cycle_count(self):
+        self.assertEqual((self.variant.test_edges, self.busy), (5639, 5640))
+        values = []
+        for last in (self.end - 2, self.end):
+            self.setUp()
+            self.start(40)
+            reads = self.reads(44, last)
+            self.run_model()
+            values.append([read.read_data for read in reads])
+        self.assertEqual(values, [[vm.BUSY, vm.BUSY], [vm.BUSY, vm.DONE]])
+
+    def test_fail_bits(self):
+        super().test_fail_bits()
+        self.assertEqual(self.fail_bit(5), 1 << 19)
+        self.assertEqual(self.variant.fail_field(0x3F) & vm.REFUSED, 0)
+
+    def test_macro_five(self):
+        # FAIL at bit 19 with REFUSED clear, and a real fault of macro 5 in
+        # the compare of a lower macro's injection gives way to it
+        self.start(40, vm.START | vm.INJECT | 5 << 2 | 0xFF << 8)
+        read = self.reads(self.end)[0]
+        self.run_model()
+        self.assertEqual(read.read_data, vm.DONE | 1 << 19 | 0xFF << 8 | 5 << 16)
+        self.assertEqual(vm.march(True, 4, 9, faults={(5, 9): (1, 1)}, variant=self.variant),
+                         (0b110000, 4, 9))
+        self.assertEqual(vm.march(True, 5, 9, faults={(0, 9): (1, 1)}, variant=self.variant),
+                         (0b100001, 0, 9))
+        self.assertEqual(vm.march(True, 5, 9, variant=vm.TWO_PORT), (0, 5, 9))
 
 
 if __name__ == "__main__":

@@ -52,9 +52,7 @@ REG_THRESHOLD   = 0x040
 OKAY   = 0
 SLVERR = 2
 
-BASE_REVISION  = 2
 METAL_REVISION = 0
-REVISION       = (BASE_REVISION & 0xF) << 4 | (METAL_REVISION & 0xF)
 
 # Status events reach the AXI domain as two-cycle pulses whose exact delay
 # is left to the RTL, so the model only vouches for accesses outside these
@@ -70,14 +68,12 @@ AXI_TURNAROUND = 4
 
 
 # Memory self-test: MBIST write and read fields
-MACROS        = 5
 WORDS         = 256
 START         = 0x1
 INJECT        = 0x2
 BUSY          = 0x1
 DONE          = 0x2
 REFUSED       = 0x80
-FAIL_SHIFT    = 2
 ADDRESS_SHIFT = 8
 MACRO_SHIFT   = 16
 
@@ -96,8 +92,50 @@ MARCH = [
 # then a write or an idle edge. One idle edge comes at the start, at each
 # reversal to element 3, at the background change and at the end, and BUSY
 # falls at the edge after the last.
-TEST_EDGES    = 2 * (WORDS + 2 * WORDS * (len(MARCH) - 1)) + 5
-BUSY_CYCLES   = TEST_EDGES + 1
+MARCH_EDGES   = 2 * (WORDS + 2 * WORDS * (len(MARCH) - 1)) + 5
+
+
+# ==============================================================================
+# Variants
+# ==============================================================================
+
+@dataclass(frozen=True)
+class Variant:
+    """A build of the one RTL. test_gap is the number of idle edges between
+    March elements 0 and 1 in each background, and fail_bits gives the read
+    bit of each macro's FAIL."""
+    name: str
+    macros: int
+    base_revision: int
+    test_gap: int
+    fail_bits: tuple
+
+    @property
+    def revision(self):
+        return (self.base_revision & 0xF) << 4 | (METAL_REVISION & 0xF)
+
+    @property
+    def test_edges(self):
+        return MARCH_EDGES + 2 * self.test_gap
+
+    @property
+    def busy_cycles(self):
+        return self.test_edges + 1
+
+    def fail_field(self, fail):
+        field = 0
+        for macro, bit in enumerate(self.fail_bits):
+            if (fail >> macro) & 1:
+                field |= 1 << bit
+        return field
+
+
+# On one port element 0's last write and element 1's first read cannot share
+# an edge, so the single-port build spends one idle edge there. Bit 7 is
+# REFUSED, so macro 5's FAIL is read at bit 19.
+TWO_PORT    = Variant("two-port", 5, 2, 0, (2, 3, 4, 5, 6))
+SINGLE_PORT = Variant("single-port", 6, 3, 1, (2, 3, 4, 5, 6, 19))
+VARIANTS    = {variant.name: variant for variant in (TWO_PORT, SINGLE_PORT)}
 
 # A START is accepted once the last result of the previous frame is this
 # many cycles behind the decision edge.
@@ -189,12 +227,13 @@ def background_word(value, background, address):
     return word
 
 
-def march(inject=False, inject_macro=0, inject_address=0, faults=None):
-    """March C- on the five macros in parallel. faults maps (macro, address) to
-    (mask, value), bits stuck at value. Returns FAIL, FIRST_MACRO and
-    FIRST_ADDRESS as the test leaves them."""
+def march(inject=False, inject_macro=0, inject_address=0, faults=None, variant=TWO_PORT):
+    """March C- on the variant's macros in parallel. faults maps (macro,
+    address) to (mask, value), bits stuck at value. Returns FAIL, FIRST_MACRO
+    and FIRST_ADDRESS as the test leaves them, FAIL with bit m for macro m."""
     faults = faults or {}
-    memory = [[0] * WORDS for _ in range(MACROS)]
+    macros = variant.macros
+    memory = [[0] * WORDS for _ in range(macros)]
     fail = 0
     first_macro = inject_macro if inject else 0
     first_address = inject_address if inject else 0
@@ -210,13 +249,13 @@ def march(inject=False, inject_macro=0, inject_address=0, faults=None):
                 for kind, value in operations:
                     word = background_word(value, background, address)
                     if kind == "w":
-                        for macro in range(MACROS):
+                        for macro in range(macros):
                             store(macro, address, word)
                         continue
                     failing = []
-                    for macro in range(MACROS):
+                    for macro in range(macros):
                         expected = word
-                        if inject and macro == inject_macro and address == first_address:
+                        if inject and macro == first_macro and address == first_address:
                             expected ^= 0xFFFFFFFF
                         if memory[macro][address] != expected:
                             failing.append(macro)
@@ -522,11 +561,12 @@ class Registers:
 
 
 class Model:
-    def __init__(self, fill_width=FILL_WIDTH):
+    def __init__(self, fill_width=FILL_WIDTH, variant=TWO_PORT):
         if fill_width not in (3, 5, 7):
             raise ValueError(f"FILL_WIDTH {fill_width} not supported")
         self.fill_width = fill_width
         self.half = (fill_width - 1) // 2
+        self.variant = variant
 
     def run(self, stimulus):
         return _Simulation(self, stimulus).execute()
@@ -536,6 +576,7 @@ class _Simulation:
     def __init__(self, model, stimulus):
         self.model = model
         self.half = model.half
+        self.variant = model.variant
         self.stimulus = stimulus
         self.pixel_pin = ResetPin(stimulus.pixel_reset)
         self.axi_pin = ResetPin(stimulus.axi_reset)
@@ -837,7 +878,7 @@ class _Simulation:
         elif address == REG_FRAME_COUNT:
             op.read_data = self.count
         elif address == REG_REVISION:
-            op.read_data = REVISION
+            op.read_data = self.variant.revision
         elif address == REG_MBIST:
             op.read_data = self.test_status(op.cycle)
         else:
@@ -885,14 +926,14 @@ class _Simulation:
         test = started[-1]
         if any(test["start"] < start <= edge for start in self.pixel_reset_starts):
             return idle
-        if edge < test["start"] + BUSY_CYCLES:
+        if edge < test["start"] + self.variant.busy_cycles:
             return (1, 0, 0, 0, 0)
         return (0, 1) + test["result"]
 
     def test_status(self, edge):
         """The MBIST register read at aclk edge edge."""
         busy, done, fail, first_macro, first_address = self.test_state(edge - 1)
-        return (busy * BUSY | done * DONE | fail << FAIL_SHIFT | self.registers.refused * REFUSED
+        return (busy * BUSY | done * DONE | self.variant.fail_field(fail) | self.registers.refused * REFUSED
                 | first_address << ADDRESS_SHIFT | first_macro << MACRO_SHIFT)
 
     def frame_mark_at(self, edge):
@@ -937,7 +978,7 @@ class _Simulation:
             inject = bool(op.data & INJECT)
             macro = (op.data >> 2) & 0x7
             address = (op.data >> 8) & 0xFF if op.strobe & 0x2 else 0
-            self.tests.append({"start": edge, "result": march(inject, macro, address)})
+            self.tests.append({"start": edge, "result": march(inject, macro, address, variant=self.variant)})
         self.schedule(edge + 1, "test_answer", (accepted, op.cycle))
 
     def on_test_answer(self, edge, payload):
