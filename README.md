@@ -303,7 +303,7 @@ unless `LAYOUT=compact` names the compact layout, which builds in
 | `make eco-metal eco-views METAL_ECO=NAME` | the metal revision `eco/NAME.tcl` on the routed base, after `check-base`, and its views in `build/ventoux_mac_eco/` |
 | `make eco-signoff eco-checks` | the sign-off command with `signoff/ventoux_mac_eco.toml`, and the own checks on the ECO's build |
 | `make eco-masks eco-picture` | every layer of the base's GDS against the ECO's, and a picture of the changed nets |
-| `python3 model/gen_cases.py` | regenerates the bench cases from the reference model |
+| `python3 model/gen_cases.py` | regenerates the bench cases of both variants from the reference model (`--variant` for one) |
 
 Build output goes to `build/`. The tools that run each step, and their
 versions, are listed in [tools/README.rst](tools/README.rst). The project needs
@@ -320,7 +320,7 @@ runs the kit's extra DRC rules on either layout's GDS.
 | `rtl/` | SystemVerilog of the block, one module per file |
 | `tb/` | top-level testbench, reset, reset-case, scan, power-mode and faulty-SRAM self-test benches, CORDIC comparison |
 | `model/` | bit-exact reference model and the case generator |
-| `tests/cases/` | generated stimulus and expected results |
+| `tests/cases/`, `tests/cases_sp/` | generated stimulus and expected results of the two-port and the single-port variant |
 | `constraints/` | SDC of the func and shift modes |
 | `flow/` | floorplan, power grid, scan, placement, clock tree, routing, ECO and finish scripts; `compact.mk` holds the compact layout's settings |
 | `scripts/` | the project's own layout, timing and floorplan checks |
