@@ -1814,9 +1814,11 @@ def build(case, model):
     return outcome, stim, exp, end
 
 
-def write_cases(fill_width, variant):
+def write_cases(fill_width, variant, out=None):
     model = vm.Model(fill_width, variant)
     folder = CASES[variant][0]
+    if out:
+        folder = os.path.join(out, os.path.basename(folder))
     os.makedirs(folder, exist_ok=True)
     print(f"{os.path.relpath(folder, ROOT)}, {variant.name}")
     for run in RUNS:
@@ -1840,10 +1842,11 @@ def main(arguments):
                         help="fill width, by default the one of the RTL package")
     parser.add_argument("--variant", action="append", choices=sorted(vm.VARIANTS),
                         help="the variant to write, by default every one")
+    parser.add_argument("--out", help="folder to hold the case folders in place of tests/")
     options = parser.parse_args(arguments[1:])
     fill_width = options.fill_width or vm.read_fill_width(PACKAGE)
     for name in options.variant or [variant.name for variant in CASES]:
-        write_cases(fill_width, vm.VARIANTS[name])
+        write_cases(fill_width, vm.VARIANTS[name], options.out)
 
 
 if __name__ == "__main__":

@@ -285,6 +285,24 @@ cordic-compare:
 	bash scripts/cordic_compare.sh build/cordic_compare
 
 # ------------------------------------------------------------------------------
+# Committed bench cases against the model
+# ------------------------------------------------------------------------------
+
+# The cases of both variants are written afresh and must equal the
+# committed ones file for file, so a change of the model or the generator
+# cannot land without its cases.
+CASES_WORK ?= build/cases
+
+.PHONY: check-cases
+check-cases:
+	rm -rf $(CASES_WORK)
+	$(PYTHON) model/gen_cases.py --out $(CASES_WORK) > $(CASES_WORK).log
+	diff -r tests/cases $(CASES_WORK)/cases > $(CASES_WORK).diff && \
+	diff -r tests/cases_sp $(CASES_WORK)/cases_sp >> $(CASES_WORK).diff || \
+	{ head -n 20 $(CASES_WORK).diff; echo "FAIL check-cases: the committed cases differ from the model's"; exit 1; }
+	@echo "PASS check-cases: tests/cases and tests/cases_sp as the model writes them"
+
+# ------------------------------------------------------------------------------
 # Registers that load a constant
 # ------------------------------------------------------------------------------
 

@@ -37,6 +37,7 @@ signoff_step() {
 
 # Model and function
 step model-selftest python3 model/test_model.py
+step cases make check-cases
 step cordic-compare make cordic-compare
 step signoff-function signoff_step function --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
 
