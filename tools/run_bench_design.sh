@@ -24,28 +24,38 @@ if [ ! -f "$design" ]; then
   exit 1
 fi
 
-# sources, top and runs from the description
+# sources, top, macros and runs from the description
 listing=$(python3 -c 'import json, sys
 design = json.load(open(sys.argv[1]))
 bench = design["bench"]
 print("top", bench["top"])
 for path in design["files"] + bench["files"]:
     print("file", path)
+for name in design["macros"]:
+    print("macro", name)
 for entry in bench["plusargs"]:
     print("run", entry)' "$design") || { echo "cannot read $design"; exit 1; }
 
 top=$(sed -n 's/^top //p' <<< "$listing")
 mapfile -t sources < <(sed -n 's/^file //p' <<< "$listing")
+mapfile -t macros < <(sed -n 's/^macro //p' <<< "$listing")
 mapfile -t runs < <(sed -n 's/^run //p' <<< "$listing")
 if [ -z "$top" ] || [ ${#sources[@]} -eq 0 ] || [ ${#runs[@]} -eq 0 ]; then
   echo "no bench top, sources or runs in $design"
   exit 1
 fi
 
+# each SRAM's model from the kit, with the behavioural core of its port count
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
+for macro in "${macros[@]}"; do
+  case $macro in
+    RM_IHPSG13_1P_*) core=RM_IHPSG13_1P_core_behavioral_bm_bist.v ;;
+    RM_IHPSG13_2P_*) core=RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v ;;
+    *) echo "no simulation model known for the macro $macro"; exit 1 ;;
+  esac
+  sources+=("$kit/sg13g2_sram/verilog/$macro.v" "$kit/sg13g2_sram/verilog/$core")
+done
 sources+=(
-  "$kit/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v"
-  "$kit/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"
   "$kit/sg13g2_stdcell/verilog/sg13g2_udp.v"
   "$kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v"
 )
@@ -65,6 +75,12 @@ if ! verilator --binary --timing -j 4 --timescale 1ns/1ps \
     "${sources[@]}" > "$build/build.log" 2>&1; then
   grep -m 5 '%Error' "$build/build.log"
   echo "build failed, see $build/build.log"
+  exit 1
+fi
+
+# -Wno-fatal turns the RTL's elaboration errors into warnings, so they stop the run here.
+if grep -E '%Warning-USER(ERROR|FATAL)' "$build/build.log"; then
+  echo "elaboration errors, see $build/build.log"
   exit 1
 fi
 
