@@ -1,6 +1,7 @@
 {
   "top": "ventoux_mac",
   "files": [
+    "rtl/variant_two_port.sv",
     "rtl/ventoux_pkg.sv",
     "rtl/class_store.sv",
     "rtl/classifier.sv",

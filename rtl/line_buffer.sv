@@ -59,17 +59,20 @@ module line_buffer
   output logic [7:0]           test_address,
   output logic [7:0]           test_compare_address,
   output logic                 test_read_pending,
-  output logic [ROWS*32-1:0]   test_words,
+  output logic [BANKS*32-1:0]  test_words,
 
   // root gate terms
   output logic                 core_wake,
   output logic                 core_gates_open
 );
 
-  localparam int READ_DELAY  = FRONT_LATENCY + 162;
+  localparam int READ_DELAY  = FRONT_LATENCY + 162 + BURST_SHIFT;
   localparam int TIMER_WIDTH = $clog2(READ_DELAY + 1);
   localparam int HALO_WORDS  = 2 * H;
-  localparam int HALO_LAST   = 3 + HALO_WORDS;
+  localparam int HALO_FIRST  = SINGLE_PORT ? 1 : 4;
+  localparam int HALO_LAST   = HALO_FIRST + HALO_WORDS - 1;
+  localparam int PORT_BANKS  = SINGLE_PORT ? 0 : BANKS;
+  localparam int SHARED_BANKS = SINGLE_PORT ? BANKS : 0;
 
   // ---------------------------------------------------------------------------
   // Control clock
@@ -162,6 +165,9 @@ module line_buffer
   // Halo word k goes to the write register at edge t0+F+164+k, west words
   // first, once the exchange has settled the west halo at edge t0+F+163.
   // Each west word reaches its SRAM one cycle before the burst reads it.
+  // With one port a bank, the east words go first, from edge t0+F+161 once
+  // the east halo has settled, and every halo word is written before the
+  // burst, which starts two edges later.
   logic       halo_write;
   logic [3:0] halo_index;
 
@@ -177,8 +183,8 @@ module line_buffer
     end
   end
 
-  assign halo_write = (halo_phase_q >= 4'd4) && (halo_phase_q <= 4'(HALO_LAST));
-  assign halo_index = halo_phase_q - 4'd4;
+  assign halo_write = (halo_phase_q >= 4'(HALO_FIRST)) && (halo_phase_q <= 4'(HALO_LAST));
+  assign halo_index = halo_phase_q - 4'(HALO_FIRST);
 
   logic [31:0] halo_word;
   logic [7:0]  halo_address;
@@ -188,7 +194,13 @@ module line_buffer
     halo_address = '0;
     for (int k = 0; k < HALO_WORDS; k++) begin
       if (halo_index == 4'(k)) begin
-        if (k < H) begin
+        if (SINGLE_PORT && k < H) begin
+          halo_word    = halo_east[k*32 +: 32];
+          halo_address = 8'(COLUMNS + H + k);
+        end else if (SINGLE_PORT) begin
+          halo_word    = halo_west[(k-H)*32 +: 32];
+          halo_address = 8'(k - H);
+        end else if (k < H) begin
           halo_word    = halo_west[k*32 +: 32];
           halo_address = 8'(k);
         end else begin
@@ -203,7 +215,7 @@ module line_buffer
   // Write registers
   // ---------------------------------------------------------------------------
   // Address and data are common to the five SRAMs, the enables are not.
-  logic [ROWS-1:0] write_enable_q;
+  logic [BANKS-1:0] write_enable_q;
   logic [7:0]      write_address_q;
   logic [31:0]     write_data_q;
   logic [7:0]      read_address_q;
@@ -212,11 +224,11 @@ module line_buffer
     if (!reset_n) begin
       write_enable_q <= '0;
     end else if (solved_valid) begin
-      write_enable_q <= ROWS'(1) << own_slot;
+      write_enable_q <= BANKS'(1) << own_slot;
     end else if (halo_write) begin
-      write_enable_q <= ROWS'(1) << active_slot_q;
+      write_enable_q <= BANKS'(1) << active_slot_q;
     end else begin
-      write_enable_q <= {ROWS{test_write}};
+      write_enable_q <= {BANKS{test_write}};
     end
   end
 
@@ -226,7 +238,14 @@ module line_buffer
   logic write_open_q;
   logic write_clk;
 
-  assign write_work_next = solved_valid_early | (halo_phase_q >= 4'd3 && halo_phase_q < 4'(HALO_LAST));
+  // The first single-port halo word is loaded in the edge after the last
+  // solved word, which no phase leads.
+  if (SINGLE_PORT) begin : gen_write_work
+    assign write_work_next = solved_valid_early | (solved_valid && column_q == 8'(COLUMNS - 1))
+                           | (halo_phase_q != '0 && halo_phase_q < 4'(HALO_LAST));
+  end else begin : gen_write_work
+    assign write_work_next = solved_valid_early | (halo_phase_q >= 4'd3 && halo_phase_q < 4'(HALO_LAST));
+  end
 
   always_ff @(posedge clk) begin
     write_open_q <= write_work_next | test_wake;
@@ -285,12 +304,12 @@ module line_buffer
   // ---------------------------------------------------------------------------
   // Window row p holds row r-2+p, clamped into the frame. Its distance from
   // the newest written row is offset+2-p, limited to the rows written.
-  logic [ROWS-1:0] start_newest;
-  logic [ROWS-1:0] start_select [ROWS];
-  logic [ROWS-1:0] start_banks;
+  logic [BANKS-1:0] start_newest;
+  logic [BANKS-1:0] start_select [ROWS];
+  logic [BANKS-1:0] start_banks;
   logic [1:0]      start_class_slot;
 
-  assign start_newest = ROWS'(1) << start_slot_q;
+  assign start_newest = BANKS'(1) << start_slot_q;
 
   always_comb begin
     start_banks = '0;
@@ -303,10 +322,10 @@ module line_buffer
         distance = start_depth_q;
       end
       case (distance)
-        3'd1:    start_select[p] = {start_newest[0],   start_newest[4:1]};
-        3'd2:    start_select[p] = {start_newest[1:0], start_newest[4:2]};
-        3'd3:    start_select[p] = {start_newest[2:0], start_newest[4:3]};
-        3'd4:    start_select[p] = {start_newest[3:0], start_newest[4]};
+        3'd1:    start_select[p] = {start_newest[0],   start_newest[BANKS-1:1]};
+        3'd2:    start_select[p] = {start_newest[1:0], start_newest[BANKS-1:2]};
+        3'd3:    start_select[p] = {start_newest[2:0], start_newest[BANKS-1:3]};
+        3'd4:    start_select[p] = {start_newest[3:0], start_newest[BANKS-1:4]};
         default: start_select[p] = start_newest;
       endcase
       start_banks = start_banks | start_select[p];
@@ -327,8 +346,8 @@ module line_buffer
   // start, so two timers take the rows in turn. The row registers run on a
   // clock that opens with the registered start.
   typedef struct packed {
-    logic [ROWS*ROWS-1:0] select;
-    logic [ROWS-1:0]      banks;
+    logic [ROWS*BANKS-1:0] select;
+    logic [BANKS-1:0]      banks;
     logic [1:0]           class_slot;
     logic                 frame_first;
   } row_t;
@@ -391,8 +410,8 @@ module line_buffer
   // ---------------------------------------------------------------------------
   // Read burst
   // ---------------------------------------------------------------------------
-  logic [ROWS*ROWS-1:0] select_q;
-  logic [ROWS-1:0]      read_bank_q;
+  logic [ROWS*BANKS-1:0] select_q;
+  logic [BANKS-1:0]      read_bank_q;
   logic [1:0]           burst_class_slot_q;
   logic                 burst_frame_first_q;
   logic [7:0]           read_address_next;
@@ -442,7 +461,7 @@ module line_buffer
       read_bank_q    <= (read_address_q != 8'(WORDS - 1)) ? read_bank_q : '0;
       read_address_q <= read_address_next;
     end else begin
-      read_bank_q <= {ROWS{test_read}};
+      read_bank_q <= {BANKS{test_read}};
       if (test_address_load) begin
         read_address_q <= {8{~test_address_down}};
       end else if (test_address_step) begin
@@ -458,11 +477,27 @@ module line_buffer
   // ---------------------------------------------------------------------------
   // SRAMs
   // ---------------------------------------------------------------------------
-  logic [31:0] read_data [ROWS];
+  logic [31:0] read_data [BANKS];
 
-  for (genvar bank = 0; bank < ROWS; bank++) begin : gen_bank
+  for (genvar bank = 0; bank < PORT_BANKS; bank++) begin : gen_bank
     sram_2p_256x32 u_sram (
       .clk           (clk),
+      .reset_n       (reset_n),
+      .test_mode     (test_mode),
+      .write_enable  (write_enable_q[bank]),
+      .write_address (write_address_q),
+      .write_data    (write_data_q),
+      .read_enable   (read_bank_q[bank]),
+      .read_address  (read_address_q),
+      .read_data     (read_data[bank])
+    );
+  end
+
+  // One port a bank: a write takes the address register of its own.
+  for (genvar bank = 0; bank < SHARED_BANKS; bank++) begin : gen_sp_bank
+    sram_1p_256x32 u_sram (
+      .clk           (clk),
+      .reset_n       (reset_n),
       .test_mode     (test_mode),
       .write_enable  (write_enable_q[bank]),
       .write_address (write_address_q),
@@ -505,7 +540,7 @@ module line_buffer
   // The read takes most of the cycle, so every SRAM output is registered
   // before the window rows are selected.
   logic        capture_clk;
-  logic [31:0] capture_q [ROWS];
+  logic [31:0] capture_q [BANKS];
 
   clock_gate u_capture_gate (
     .clk       (core_clk),
@@ -518,7 +553,7 @@ module line_buffer
     capture_q <= read_data;
   end
 
-  for (genvar bank = 0; bank < ROWS; bank++) begin : gen_test_words
+  for (genvar bank = 0; bank < BANKS; bank++) begin : gen_test_words
     assign test_words[bank*32 +: 32] = capture_q[bank];
   end
 
@@ -551,8 +586,8 @@ module line_buffer
     for (int p = 0; p < ROWS; p++) begin
       logic [31:0] word;
       word = '0;
-      for (int bank = 0; bank < ROWS; bank++) begin
-        word = word | ({32{select_q[p*ROWS+bank]}} & capture_q[bank]);
+      for (int bank = 0; bank < BANKS; bank++) begin
+        word = word | ({32{select_q[p*BANKS+bank]}} & capture_q[bank]);
       end
       win_words[p*32 +: 24] <= word[23:0];
       win_words[p*32+24 +: 8] <= power_weight(word[31:24]);

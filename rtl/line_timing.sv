@@ -225,7 +225,7 @@ module line_timing
       slot_q       <= '0;
       class_slot_q <= '0;
     end else if (line_accept) begin
-      slot_q       <= (slot_q == 3'd4) ? 3'd0 : slot_q + 3'd1;
+      slot_q       <= (slot_q == 3'(BANKS - 1)) ? 3'd0 : slot_q + 3'd1;
       class_slot_q <= (class_slot_q == 2'd2) ? 2'd0 : class_slot_q + 2'd1;
     end
   end
@@ -307,12 +307,21 @@ module line_timing
   end
 
   // An in-frame row and a tail row never start together while L stays legal.
-  always_ff @(posedge clk) begin
-    if (reset_n) begin
+  // The check starts once a reset has reached the unit.
+  // synthesis translate_off
+  bit reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!reset_n) reset_seen <= 1'b1;
+  end
+
+  always @(posedge clk) begin
+    if (reset_seen && reset_n) begin
       assert (!(in_frame_output && (tail_pending_q != 2'b00) && (tail_timer_q == '0)))
         else $error("line_timing: in-frame row and tail row start in one cycle");
     end
   end
+  // synthesis translate_on
 
   // ---------------------------------------------------------------------------
   // Events

@@ -22,7 +22,7 @@ module mbist
   input  logic [7:0]           address,
   input  logic [7:0]           compare_address,
   input  logic                 read_pending,
-  input  logic [ROWS*32-1:0]   capture_words,
+  input  logic [BANKS*32-1:0]  capture_words,
   output logic                 address_load,
   output logic                 address_step,
   output logic                 address_down,
@@ -35,7 +35,7 @@ module mbist
   output logic                 test_wake,
   output logic                 busy,
   output logic                 done,
-  output logic [ROWS-1:0]      fail,
+  output logic [BANKS-1:0]     fail,
   output logic [2:0]           first_macro,
   output logic [7:0]           first_address,
   output logic                 core_gates_open
@@ -94,7 +94,9 @@ module mbist
   // nothing. Element 0 writes one address an edge, each write one edge
   // behind its address. A gap edge loads the address ahead of the first of
   // an element, so the start, the reversal to element 3, the background
-  // change and the end each cost one idle edge.
+  // change and the end each cost one idle edge. With one port a macro,
+  // element 0's deferred last write would meet element 1's first read, so
+  // a gap edge parts them as well.
   logic       background_q;
   logic [2:0] element_q;
   logic       second_q;
@@ -140,6 +142,7 @@ module mbist
         gap_q <= 1'b0;
       end else if (element_q == 3'd0) begin
         if (element_done) element_q <= 3'd1;
+        if (element_done && ventoux_variant::TEST_GAP != 0) gap_q <= 1'b1;
       end else begin
         second_q <= ~second_q;
         if (element_done) begin
@@ -193,7 +196,7 @@ module mbist
   end
 
   logic            target_address;
-  logic [ROWS-1:0] mismatch;
+  logic [BANKS-1:0] mismatch;
   logic            even_value;
   logic            odd_value;
 
@@ -201,7 +204,7 @@ module mbist
   assign even_value     = expect_value_q ^ (expect_checker_q & compare_address[0]);
   assign odd_value      = expect_value_q ^ (expect_checker_q & ~compare_address[0]);
 
-  for (genvar bank = 0; bank < ROWS; bank++) begin : gen_compare
+  for (genvar bank = 0; bank < BANKS; bank++) begin : gen_compare
     logic [15:0] even_bits;
     logic [15:0] odd_bits;
     logic        inverted;
@@ -228,7 +231,7 @@ module mbist
 
   always_comb begin
     lowest = 3'd0;
-    for (int bank = ROWS - 1; bank >= 0; bank--) begin
+    for (int bank = BANKS - 1; bank >= 0; bank--) begin
       if (mismatch[bank]) lowest = 3'(bank);
     end
   end

@@ -41,7 +41,7 @@ module register_file
   // memory self-test
   input  logic        test_busy,
   input  logic        test_done,
-  input  logic [4:0]  test_fail,
+  input  logic [BANKS-1:0] test_fail,
   input  logic [2:0]  test_first_macro,
   input  logic [7:0]  test_first_address,
   output logic        test_start,
@@ -74,9 +74,13 @@ module register_file
   localparam int BASE_BITS      = 4;
   localparam int METAL_BITS     = 4;
 
+  // Read data bits above these are always 0. Macro 5's FAIL bit takes bit
+  // 19, since the next free bit after macro 4's is REFUSED.
+  localparam int READ_BITS      = SINGLE_PORT ? 20 : 19;
+
   // BASE changes only with a new base built from the RTL, so it is a plain
   // constant. METAL sits on tie pairs, because a metal revision changes it.
-  localparam logic [BASE_BITS-1:0]  BASE_REVISION  = 4'd2;
+  localparam logic [BASE_BITS-1:0]  BASE_REVISION  = ventoux_variant::BASE_REVISION;
   localparam logic [METAL_BITS-1:0] METAL_REVISION = 4'd0;
 
   function automatic logic [31:0] merge_lanes(
@@ -305,13 +309,22 @@ module register_file
     end
   end
 
-  // The copy relies on the pulse timing of the pixel domain.
-  always_ff @(posedge clk) begin
-    if (reset_n && apply_pulse) begin
+  // The copy relies on the pulse timing of the pixel domain. The check
+  // starts once a reset has reached the unit.
+  // synthesis translate_off
+  bit reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!reset_n) reset_seen <= 1'b1;
+  end
+
+  always @(posedge clk) begin
+    if (reset_seen && reset_n && apply_pulse) begin
       assert (active_open_q)
         else $error("register_file: transfer pulse with the active clock closed");
     end
   end
+  // synthesis translate_on
 
   // A write of APPLY in the same edge as the pulse sets ARM from its data.
   always_ff @(posedge clk) begin
@@ -402,11 +415,12 @@ module register_file
   logic        rvalid_q;
   logic        rresp_error_q;
   logic        rdata_arm_q;
-  logic [18:0] rdata_q;
+  logic [READ_BITS-1:0] rdata_q;
   logic        read_accept;
   logic [9:0]  read_word;
   logic        read_arm;
-  logic [18:0] read_value;
+  logic [READ_BITS-1:0] read_value;
+  logic [READ_BITS-1:0] test_status;
   logic        read_error;
   logic        revision_read_q;
   logic [METAL_BITS-1:0] metal_value;
@@ -414,7 +428,8 @@ module register_file
   assign s_axi_arready = reset_n & ~rvalid_q;
   assign s_axi_rvalid  = reset_n & rvalid_q;
   assign s_axi_rresp   = rresp_error_q ? RESPONSE_SLVERR : RESPONSE_OKAY;
-  assign s_axi_rdata   = {rdata_arm_q, 12'b0, rdata_q[18:METAL_BITS], rdata_q[METAL_BITS-1:0] | metal_value};
+  assign s_axi_rdata   = {rdata_arm_q, (31 - READ_BITS)'(0), rdata_q[READ_BITS-1:METAL_BITS],
+                          rdata_q[METAL_BITS-1:0] | metal_value};
 
   assign read_accept = s_axi_arvalid & s_axi_arready;
   assign read_word   = s_axi_araddr[11:2];
@@ -430,8 +445,15 @@ module register_file
   revision_bit #(.VALUE(METAL_REVISION[2])) u_revision_2 (.select(revision_read_q), .value(metal_value[2]));
   revision_bit #(.VALUE(METAL_REVISION[3])) u_revision_3 (.select(revision_read_q), .value(metal_value[3]));
 
+  if (SINGLE_PORT) begin : gen_test_status
+    assign test_status = {test_fail[5], test_first_macro, test_first_address, refused_q,
+                          test_fail[4:0], test_done, 1'b0};
+  end else begin : gen_test_status
+    assign test_status = {test_first_macro, test_first_address, refused_q, test_fail, test_done, 1'b0};
+  end
+
   always_comb begin
-    read_value = 19'b0;
+    read_value = '0;
     read_error = 1'b0;
     if (read_word[9:4] == THRESHOLD_BLOCK) begin
       read_value[THRESHOLD_BITS-1:0] = staged_view.threshold[THRESHOLD_BITS*read_word[3:0] +: THRESHOLD_BITS];
@@ -446,9 +468,7 @@ module register_file
         LATENCY_WORD:     read_value[7:0]   = 8'(LATENCY_C);
         FRAME_COUNT_WORD: read_value[15:0]  = frame_count;
         REVISION_WORD:    read_value[BASE_BITS+METAL_BITS-1:METAL_BITS] = BASE_REVISION;
-        MBIST_WORD:       read_value        = test_busy ? {11'b0, refused_q, 7'b1}
-                                                        : {test_first_macro, test_first_address, refused_q,
-                                                           test_fail, test_done, 1'b0};
+        MBIST_WORD:       read_value        = test_busy ? READ_BITS'({refused_q, 7'b1}) : test_status;
         default:          read_error        = 1'b1;
       endcase
     end
@@ -460,7 +480,7 @@ module register_file
       rvalid_q      <= 1'b0;
       rresp_error_q <= 1'b0;
       rdata_arm_q   <= 1'b0;
-      rdata_q       <= 19'b0;
+      rdata_q       <= '0;
       revision_read_q <= 1'b0;
     end else if (read_accept) begin
       rvalid_q      <= 1'b1;

@@ -193,10 +193,22 @@ module result_output
 
   always_ff @(posedge clk) begin
     previous_valid_q <= pad_valid[RESULT_PAD];
-    if (reset_n && mark_fire) begin
+  end
+
+  // The check starts once a reset has reached the unit.
+  // synthesis translate_off
+  bit reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!reset_n) reset_seen <= 1'b1;
+  end
+
+  always @(posedge clk) begin
+    if (reset_seen && reset_n && mark_fire) begin
       assert (pad_valid[RESULT_PAD] && !previous_valid_q)
         else $error("result_output: row mark and first result disagree");
     end
   end
+  // synthesis translate_on
 
 endmodule

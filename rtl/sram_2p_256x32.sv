@@ -4,6 +4,9 @@
 
 module sram_2p_256x32 (
   input  logic        clk,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic        reset_n,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic        test_mode,
   input  logic        write_enable,
   input  logic [7:0]  write_address,
@@ -61,11 +64,20 @@ module sram_2p_256x32 (
 
   // Port B returns the old or the new word when it reads the address that
   // port A writes in the same cycle, so the schedule must never do that.
-  always_ff @(posedge clk) begin
-    if (write_select && read_select) begin
+  // The check starts once a reset has reached the enable registers.
+  // synthesis translate_off
+  bit reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!reset_n) reset_seen <= 1'b1;
+  end
+
+  always @(posedge clk) begin
+    if (reset_seen && write_select && read_select) begin
       assert (write_address != read_address)
         else $error("sram_2p_256x32: read and write of address %0d in one cycle", read_address);
     end
   end
+  // synthesis translate_on
 
 endmodule

@@ -146,14 +146,23 @@ module ventoux_mac
                          | solver_gates_open | exchange_gates_open | buffer_gates_open
                          | fill_gates_open | cordic_gates_open | result_gates_open | test_gates_open;
 
-  // The check covers reset too. It waits for a known reset, which a
-  // four-state simulation only has once the synchronizer has filled.
-  always_ff @(posedge clk) begin
-    if (!scan_en && (pixel_reset_n == 1'b1 || pixel_reset_n == 1'b0)) begin
+  // The check covers reset too. It waits for a reset at the pin and for a
+  // known synchronized reset, which a four-state simulation only has once
+  // the synchronizer has filled.
+  // synthesis translate_off
+  bit reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) reset_seen <= 1'b1;
+  end
+
+  always @(posedge clk) begin
+    if (reset_seen && !scan_en && (pixel_reset_n == 1'b1 || pixel_reset_n == 1'b0)) begin
       assert (root_enable || !(core_gates_open || tap_needed))
         else $error("ventoux_mac: clock gate enabled below a closed root gate");
     end
   end
+  // synthesis translate_on
 
   // ---------------------------------------------------------------------------
   // Registers
@@ -173,7 +182,7 @@ module ventoux_mac
   logic [7:0]  test_inject_address;
   logic        test_busy;
   logic        test_done;
-  logic [4:0]  test_fail;
+  logic [BANKS-1:0] test_fail;
   logic [2:0]  test_first_macro;
   logic [7:0]  test_first_address;
 
@@ -413,7 +422,7 @@ module ventoux_mac
   logic [7:0]           test_address;
   logic [7:0]           test_compare_address;
   logic                 test_read_pending;
-  logic [ROWS*32-1:0]   test_words;
+  logic [BANKS*32-1:0]  test_words;
   logic [7:0]           fill_conf_floor;
 
   line_buffer u_line_buffer (

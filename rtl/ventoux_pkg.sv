@@ -14,6 +14,13 @@ package ventoux_pkg;
   localparam int ROWS       = 5;
 
   // -------------------------------------------------------------------------
+  // Line-buffer variant
+  // -------------------------------------------------------------------------
+  localparam bit SINGLE_PORT = ventoux_variant::SINGLE_PORT;
+  localparam int BANKS       = ventoux_variant::BANKS;
+  localparam int BURST_SHIFT = ventoux_variant::BURST_SHIFT;
+
+  // -------------------------------------------------------------------------
   // Line timing
   // -------------------------------------------------------------------------
   localparam int MIN_LINE  = 176;
@@ -28,7 +35,7 @@ package ventoux_pkg;
   localparam int CORDIC_LATENCY = 13;
 
   // window register of address 0, in edges after the line start
-  localparam int WINDOW_EDGE = FRONT_LATENCY + 168;
+  localparam int WINDOW_EDGE = FRONT_LATENCY + 168 + BURST_SHIFT;
 
   // result stages between the phase unit and the output register
   localparam int RESULT_PAD = LATENCY_C - 1 - WINDOW_EDGE - 2 * H - FILL_LATENCY - CORDIC_LATENCY;
