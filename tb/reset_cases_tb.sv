@@ -13,7 +13,7 @@ module reset_cases_tb;
   localparam int H_WORDS      = 3;
   localparam int FRAME_WORDS  = ROWS * H_WORDS;
   localparam int FRAME_RESULTS = ROWS * COLUMNS;
-  localparam int READ_DELAY   = ventoux_pkg::FRONT_LATENCY + 162;
+  localparam int READ_DELAY   = ventoux_pkg::FRONT_LATENCY + 162 + ventoux_pkg::BURST_SHIFT;
   localparam int WATCHDOG     = 200000;
 
   localparam logic [11:0] CTRL        = 12'h000;
@@ -271,7 +271,14 @@ module reset_cases_tb;
                 | dut.u_line_buffer.read1_q | dut.u_line_buffer.read2_q
                 | dut.u_line_buffer.solved_valid_early | dut.u_line_buffer.solved_valid
                 | (halo_phase != 4'd0);
-    write_now   = dut.u_line_buffer.solved_valid_early | (halo_phase >= 4'd3 && halo_phase <= 4'd8);
+    // Single-port halo words are loaded from the edge after the last solved
+    // word, at phases 1 to 6, and two-port ones at phases 4 to 9.
+    if (ventoux_pkg::SINGLE_PORT)
+      write_now = dut.u_line_buffer.solved_valid_early
+                | (dut.u_line_buffer.solved_valid && dut.u_line_buffer.column_q == 8'd159)
+                | (halo_phase >= 4'd1 && halo_phase <= 4'd5);
+    else
+      write_now = dut.u_line_buffer.solved_valid_early | (halo_phase >= 4'd3 && halo_phase <= 4'd8);
     fill_now    = dut.u_fill.win_valid | (|dut.u_fill.valid_pipe[ventoux_pkg::FILL_LATENCY-1:1]);
 
     control_term[1] = control_term[0];
