@@ -50,11 +50,12 @@ make_copy() {
   done
 }
 
-# sources_of COPY UNIT...: the package first, then the units
+# sources_of COPY UNIT...: the packages first, then the units
 sources_of() {
   local copy=$work/copies/$1
   shift
-  echo "$copy/ventoux_pkg.sv"
+  python3 "$root/scripts/design_sources.py" "$root/${DESIGN_FILE:-design.json}" --rtl --rtl-dir "$copy" \
+    | grep -E '/(variant_[a-z_]+|ventoux_pkg)\.sv$'
   local unit
   for unit in "$@"; do
     echo "$copy/$unit"

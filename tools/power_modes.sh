@@ -52,10 +52,7 @@ stim=$cases/workload.stim
 expected=$cases/workload.exp
 sources=(
   "$netlist"
-  "$kit/sg13g2_stdcell/verilog/sg13g2_udp.v"
-  "$kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v"
-  "$kit/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v"
-  "$kit/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"
+  $(python3 scripts/design_sources.py "${DESIGN_FILE:-design.json}" --cells --macros)
   tb/ventoux_mac_tb.sv
   tb/power_modes_tb.sv
 )

@@ -37,27 +37,19 @@ fail() {
 [ -n "${PDK_ROOT:-}" ] || fail "PDK_ROOT is not set"
 command -v "$simulator" > /dev/null || fail "$simulator not found"
 
-# sources, package first, then the kit's models and the bench
-kit=$PDK_ROOT/ihp-sg13g2/libs.ref
-sources=("$rtl_dir/ventoux_pkg.sv")
-for file in "$rtl_dir"/*.sv; do
-  [ "$file" = "$rtl_dir/ventoux_pkg.sv" ] || sources+=("$file")
-done
-sources+=(
-  "$kit/sg13g2_stdcell/verilog/sg13g2_udp.v"
-  "$kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v"
-  "$kit/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v"
-  "$kit/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"
-  tb/reset_cases_tb.sv
-)
+# sources of the design file, then the kit's models and the bench
+design=${DESIGN_FILE:-design.json}
+mapfile -t sources < <(python3 scripts/design_sources.py "$design" --rtl --rtl-dir "$rtl_dir" --cells --macros) \
+  || fail "no sources from $design"
+sources+=(tb/reset_cases_tb.sv)
 for file in "${sources[@]}"; do
   [ -f "$file" ] || fail "missing source $file"
 done
 
 mkdir -p "$work"
 log=$work/$simulator.log
-period_ns=$(python3 -c 'import json
-print([c["period_ns"] for c in json.load(open("design.json"))["clocks"] if c["port"] == "clk"][0])') || fail "no clk period in design.json"
+period_ns=$(python3 -c 'import json, sys
+print([c["period_ns"] for c in json.load(open(sys.argv[1]))["clocks"] if c["port"] == "clk"][0])' "$design") || fail "no clk period in design.json"
 
 # ------------------------------------------------------------------------------
 # Run

@@ -44,13 +44,9 @@ if ! command -v poppy > /dev/null; then
 fi
 
 # kit models: cells, clock gate cell and SRAM macro
-kit=$PDK_ROOT/ihp-sg13g2/libs.ref
-models=(
-  "$kit/sg13g2_stdcell/verilog/sg13g2_udp.v"
-  "$kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v"
-  "$kit/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v"
-  "$kit/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"
-)
+design=${DESIGN_FILE:-design.json}
+mapfile -t models < <(python3 scripts/design_sources.py "$design" --cells --macros)
+[ ${#models[@]} -gt 0 ] || { echo "no kit models for $design"; echo "FAIL"; exit 1; }
 
 mkdir -p "$work"
 
@@ -94,12 +90,7 @@ run_target() {
 }
 
 rtl_sources() {
-  local directory=$1
-  local file
-  echo "$directory/ventoux_pkg.sv"
-  for file in "$directory"/*.sv; do
-    [ "$file" = "$directory/ventoux_pkg.sv" ] || echo "$file"
-  done
+  python3 scripts/design_sources.py "$design" --rtl --rtl-dir "$1"
 }
 
 # ------------------------------------------------------------------------------

@@ -93,12 +93,11 @@ max_length=$((flops + 64))
 
 list=$work/files.f
 log=$work/scan_shift.log
-printf '%s\n' "$netlist" \
-  "$kit/sg13g2_stdcell/verilog/sg13g2_udp.v" \
-  "$kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v" \
-  "$kit/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v" \
-  "$kit/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v" \
-  tb/scan_shift_tb.sv > "$list"
+{
+  echo "$netlist"
+  python3 scripts/design_sources.py "${DESIGN_FILE:-design.json}" --cells --macros || fail "no kit models"
+  echo tb/scan_shift_tb.sv
+} > "$list"
 
 poppy sim -f "$list" --top scan_shift_tb --seed "$seed" -nospecify +max_length="$max_length" \
   --threads 4 --build-threads 4 > "$log" 2>&1
