@@ -509,6 +509,49 @@ module line_buffer
   end
 
   // ---------------------------------------------------------------------------
+  // Row order check
+  // ---------------------------------------------------------------------------
+  // Each write stamps its word with the row that the bank holds, a new row
+  // starting at own column 0, and a burst must read in each bank the words
+  // of the row that the bank held when the burst started. This covers halo
+  // words written too late and own words overwritten too early. The check
+  // starts once a reset has reached the unit.
+  // synthesis translate_off
+  bit reset_seen = 1'b0;
+  int rows_started = 0;
+  int bank_row  [BANKS];
+  int read_row  [BANKS];
+  int word_row  [BANKS][WORDS];
+
+  always @(posedge clk) begin
+    if (!reset_n) reset_seen <= 1'b1;
+
+    for (int bank = 0; bank < BANKS; bank++) begin
+      if (reset_seen && reset_n && read_enable_q && read_bank_q[bank] && !test_mode
+          && int'(read_address_q) < WORDS) begin
+        assert (word_row[bank][read_address_q] == read_row[bank])
+          else $error("line_buffer: burst reads address %0d of bank %0d before its row's word is written",
+                      read_address_q, bank);
+      end
+    end
+
+    if (burst_fire) begin
+      read_row = bank_row;
+    end
+
+    for (int bank = 0; bank < BANKS; bank++) begin
+      if (write_enable_q[bank] && !test_mode && int'(write_address_q) < WORDS) begin
+        if (write_address_q == 8'(H)) begin
+          rows_started++;
+          bank_row[bank] = rows_started;
+        end
+        word_row[bank][write_address_q] = bank_row[bank];
+      end
+    end
+  end
+  // synthesis translate_on
+
+  // ---------------------------------------------------------------------------
   // Address flags down the read pipeline
   // ---------------------------------------------------------------------------
   logic [2:0] flags;
