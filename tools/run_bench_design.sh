@@ -24,41 +24,27 @@ if [ ! -f "$design" ]; then
   exit 1
 fi
 
-# sources, top, macros and runs from the description
+# sources, top and runs from the description
 listing=$(python3 -c 'import json, sys
 design = json.load(open(sys.argv[1]))
 bench = design["bench"]
 print("top", bench["top"])
 for path in design["files"] + bench["files"]:
     print("file", path)
-for name in design["macros"]:
-    print("macro", name)
 for entry in bench["plusargs"]:
     print("run", entry)' "$design") || { echo "cannot read $design"; exit 1; }
 
 top=$(sed -n 's/^top //p' <<< "$listing")
 mapfile -t sources < <(sed -n 's/^file //p' <<< "$listing")
-mapfile -t macros < <(sed -n 's/^macro //p' <<< "$listing")
 mapfile -t runs < <(sed -n 's/^run //p' <<< "$listing")
 if [ -z "$top" ] || [ ${#sources[@]} -eq 0 ] || [ ${#runs[@]} -eq 0 ]; then
   echo "no bench top, sources or runs in $design"
   exit 1
 fi
 
-# each SRAM's model from the kit, with the behavioural core of its port count
-kit=$PDK_ROOT/ihp-sg13g2/libs.ref
-for macro in "${macros[@]}"; do
-  case $macro in
-    RM_IHPSG13_1P_*) core=RM_IHPSG13_1P_core_behavioral_bm_bist.v ;;
-    RM_IHPSG13_2P_*) core=RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v ;;
-    *) echo "no simulation model known for the macro $macro"; exit 1 ;;
-  esac
-  sources+=("$kit/sg13g2_sram/verilog/$macro.v" "$kit/sg13g2_sram/verilog/$core")
-done
-sources+=(
-  "$kit/sg13g2_stdcell/verilog/sg13g2_udp.v"
-  "$kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v"
-)
+# the kit's models of the description's SRAMs and of the cells
+models=$(python3 scripts/design_sources.py "$design" --macros --cells) || exit 1
+mapfile -t -O ${#sources[@]} sources <<< "$models"
 for file in "${sources[@]}"; do
   if [ ! -f "$file" ]; then
     echo "missing source $file"
