@@ -607,8 +607,24 @@ def run_period(fill_width, variant):
     case.write(cycle, REG_STATUS, vm.SHORT_LINE | vm.PERIOD_CHANGE)
 
     last = starts[-1] + 2 * LINE + vm.LATENCY_C + COLUMNS
-    case.reads(even(last + 20), [REG_STATUS, REG_FRAME_COUNT])
+    cycle = case.reads(even(last + 20), [REG_STATUS, REG_FRAME_COUNT])
+
+    # The single-port build writes the newest row's halo words before its
+    # burst, which the line period moves against the next row's writes.
+    if case.variant is vm.SINGLE_PORT:
+        directed_periods(case, cycle, config)
     return case
+
+
+def directed_periods(case, cycle, config):
+    """Whole frames at line periods 198, 331 and 332, each after its own
+    blanking, with PERIOD_CHANGE read and cleared after each."""
+    for period in (198, 331, 332):
+        start = even(tail_end([cycle], LINE) + 200)
+        starts = case.frame(start, period, case.mixed_rows(config.rows()), config)
+        cycle = case.read(even(tail_end(starts, period) + 20), REG_STATUS)
+        cycle = case.write(cycle, REG_STATUS, vm.PERIOD_CHANGE)
+    return case.reads(cycle, [REG_STATUS, REG_FRAME_COUNT])
 
 
 def run_pixreset(fill_width, variant):
@@ -934,7 +950,13 @@ def run_longline(fill_width, variant):
         case.read(cycle + 4, REG_MBIST)
 
     last = starts[-1] + 2 * long_gap + vm.LATENCY_C + COLUMNS
-    case.reads(even(last + 20), [REG_STATUS, REG_FRAME_COUNT])
+    cycle = case.reads(even(last + 20), [REG_STATUS, REG_FRAME_COUNT])
+
+    # On the single-port build, a frame whose every line is the longest that
+    # the line timing measures exactly
+    if case.variant is vm.SINGLE_PORT:
+        starts = case.frame(even(cycle + 200), vm.MAX_LINE, case.mixed_rows(4), config)
+        case.reads(even(tail_end(starts, vm.MAX_LINE) + 20), [REG_STATUS, REG_FRAME_COUNT])
     return case
 
 
