@@ -216,7 +216,7 @@ def shot_noise_thresholds():
 # ==============================================================================
 
 class Case:
-    def __init__(self, name, fill_width, seed, variant):
+    def __init__(self, name, fill_width, seed, variant=vm.TWO_PORT):
         self.name = name
         self.fill_width = fill_width
         self.half = (fill_width - 1) // 2
