@@ -227,6 +227,7 @@ class Case:
         # and the first read that sees DONE
         self.busy = variant.busy_cycles
         self.test_end = variant.busy_cycles + 2
+
         self.stimulus = vm.Stimulus()
         self.stimulus.pixel_reset = [(0, 0), (4, 1)]
         self.stimulus.axi_reset = [(0, 0), (4, 1)]
