@@ -32,6 +32,14 @@ are given in "ventoux-mac interface". Results are bit-exact against the
 reference model, which is written from this specification.
 Rounding is to nearest with ties away from zero, and results saturate.
 
+The block is built from one RTL in two variants. The two-port variant,
+with five two-port line-buffer SRAMs, is the block of sections 2 to 16
+and has two layouts, the drop-in layout of section 12 and the compact
+layout of section 12.7. The single-port derivative of release 1.7 holds
+its line buffer in six single-port SRAMs and is the same block at its
+ports, with its own schedule inside the line buffer and its own layout
+(section 17).
+
 
 2 Data flow and units
 =====================
@@ -66,8 +74,9 @@ Every library or macro cell that the RTL names sits in one of four
 wrappers. ``sram_2p_256x32`` holds one RM_IHPSG13_2P_256x32_c2_bm_bist
 macro with its BIST inputs tied inactive, A_BM and B_BM tied to all ones,
 A_DLY and B_DLY tied to 1, and the memory enables held off while
-``test_mode`` is 1. ``clock_gate`` holds sg13g2_slgcp_1 with its test
-enable on ``scan_en``. ``reset_sync`` holds the two reset flip-flops of a
+``test_mode`` is 1. The single-port derivative has ``sram_1p_256x32``
+in its place (section 17.2). ``clock_gate`` holds sg13g2_slgcp_1 with its
+test enable on ``scan_en``. ``reset_sync`` holds the two reset flip-flops of a
 clock domain. ``revision_bit`` holds the tie pair and the read gate of one
 METAL bit (section 8.4).
 
@@ -291,7 +300,8 @@ P                               4       result pad, at least 2
 
 The fill, the CORDIC and the result register take 24 edges, two below the
 budget, so P = 4. The confidence and the class travel with the pixel through
-the fill and the CORDIC.
+the fill and the CORDIC. The single-port derivative starts its read burst
+two edges later and has P = 2 (section 17.4).
 
 
 5 Line buffer
@@ -305,7 +315,9 @@ line counter modulo 5 that continues across frames. Each word is
 {confidence[7:0], Q[11:0], I[11:0]}, with I and Q in two's complement.
 Addresses 0 to H - 1 hold the west halo, H to H + 159 the own columns
 and H + 160 to WORDS - 1 the east halo. Port A writes and port B reads.
-The SRAM clocks are not gated.
+The SRAM clocks are not gated. Sections 5.1 to 5.6 describe the two-port
+variant, and section 17 gives the line buffer and the self-test of the
+single-port derivative.
 
 5.2 Write schedule
 ------------------
@@ -757,8 +769,17 @@ numbers the bases built from the RTL, and METAL, in bits 3 to 0, numbers
 the metal revisions of one base. Release 1.4 is a new base and reads
 BASE = 1 and METAL = 0, and release 1.6, which adds the memory self-test,
 is the next base and reads BASE = 2 and METAL = 0. BASE is the constant ``BASE_REVISION`` of
-``register_file`` on the ordinary read path, because it changes only with
-new base masks.
+the variant package (section 17.1), read by ``register_file`` on the
+ordinary read path, because it changes only with new base masks.
+
+BASE numbers are unique across both variants, so REVISION alone tells
+which variant and base a part carries. The two-port bases keep the
+numbers 0 to 2 as released, and release 1.7's two-port layouts are
+release 1.6's bases and read 0x20. The single-port derivative is base 3
+and reads REVISION = 0x30. A later base of either variant takes the next
+free number, and a change that alters the two-port netlist is a new
+two-port base with a number of its own, never a rebuild of base 2. METAL
+numbers count the metal revisions within one base.
 
 Each METAL bit n is the instance ``u_register_file.u_revision_n`` of
 module ``revision_bit``. It holds a tie-high cell ``u_high``
@@ -1527,6 +1548,25 @@ mouth and the strip along the west edge of the SRAM column.
    spares (blue) and revision cells (green), run 039 (release 1.6).
 
 
+12.8 Single-port outline and area
+---------------------------------
+
+The outline of the single-port derivative and its area table, by unit
+and by macro, will be entered here from the derivative's release run.
+
+12.9 Single-port floorplan
+--------------------------
+
+The floorplan of the single-port derivative and its figures will be
+entered here from the derivative's release run.
+
+12.10 Single-port pictures
+--------------------------
+
+The pictures of the single-port derivative's placed block, congestion and
+spare groups will be entered here from the derivative's release run.
+
+
 13 Clock tree
 =============
 
@@ -1711,7 +1751,14 @@ round the SRAM column.
 ======================
 
 The sign-off command checks the level ``ventoux_mac`` with the block's
-configuration, which includes the locked limits of this specification. The
+configuration, which includes the locked limits of this specification.
+Each layout has a configuration of its own: ``ventoux_mac`` for the
+drop-in layout, ``ventoux_mac-compact`` for the compact layout and
+``ventoux_mac-sp`` (``signoff/ventoux_mac_sp.toml``) for the single-port
+derivative, each with the same locked limits. The read data bits that
+are always 0 differ between the variants (bits 19 to 30 in the two-port
+variant, 20 to 30 in the derivative), so each configuration lists its
+own constant outputs. The
 corners are the kit's slow (1.08 V, 125 C), typical and fast, with 5% OCV.
 The command runs the testbench on the RTL and the netlists with coverage
 and mutants, equivalence, clock-domain crossings, setup and hold in both
@@ -1751,3 +1798,243 @@ GDS and runs outside CI. A target that the full run misses is listed as
 pending with its figure until it is met. Figures that rest on an abstract
 or typical-only SRAM model are estimates, and the run records say which
 checks ran and which did not.
+
+
+17 Single-port derivative
+=========================
+
+The single-port derivative is a third build of the block, for a
+cost-reduced chip at 150 MHz. Its line buffer holds six
+RM_IHPSG13_1P_256x32_c2_bm_bist macros of 416.64 x 118.78 um
+(49,489 um2 each, 296,931 um2 in all) in place of the five two-port
+macros (481,333 um2). At its ports it is the block of sections 1 to 16:
+the pins, the register map, C = 216, MIN_LINE, the strip's cycle count,
+every result bit, the exchange words and their cycles, the resets, the
+idle behaviour and the self-test's refusal rules are unchanged. It
+differs in the line buffer's banks and schedule (sections 17.2 to 17.5),
+in the self-test's fields for a sixth macro and its cycle count (section
+17.6), in REVISION (section 8.4) and in its layout (sections 12.8 to
+12.10).
+
+17.1 Variants
+-------------
+
+The two variants are built from one RTL. A package, ``ventoux_variant``,
+holds the constants that tell them apart and is defined twice, once in
+each variant's package file. The design file of a build lists exactly one
+package file and the SRAM wrapper of that variant, and every unit takes
+its sizes from the package, so no unit is copied and the top level stays
+``ventoux_mac``. The design files are listed in this table.
+
+===========  ==================  ===============================  ================  =====================================
+Variant      Design file         Package file                     SRAM wrapper      Layouts
+===========  ==================  ===============================  ================  =====================================
+two-port     ``design.json``     ``rtl/variant_two_port.sv``      sram_2p_256x32    drop-in (``make``), compact
+                                                                                    (``make LAYOUT=compact``)
+single-port  ``design_sp.json``  ``rtl/variant_single_port.sv``   sram_1p_256x32    single-port (``make LAYOUT=sp``)
+===========  ==================  ===============================  ================  =====================================
+
+The constants of the package are given in this table.
+
+=============  ========  ===========  ==================================================
+Constant       Two-port  Single-port  Use
+=============  ========  ===========  ==================================================
+SINGLE_PORT    0         1            selects the line buffer's and the register file's
+                                      generate branches
+BANKS          5         6            line-buffer banks, self-test macros and FAIL bits
+BURST_SHIFT    0         2            edges by which the read burst starts later
+TEST_GAP       0         1            idle edges between March elements 0 and 1
+BASE_REVISION  2         3            BASE field of REVISION
+=============  ========  ===========  ==================================================
+
+The single-port logic sits in generate branches and terms chosen by these
+constants, so the two-port elaboration is release 1.6's. The two-port
+design file must synthesize to a netlist byte-identical to release 1.6's,
+whose sha256 is
+c90dd52088f306b8516398f2d9db4d62c33a4bb752c4133e14d2500b7c43da97, so the
+two layouts of release 1.6 stay as released. The SRAM instances are
+``u_line_buffer.gen_bank[0..4].u_sram.u_macro`` in the two-port variant
+and ``u_line_buffer.gen_sp_bank[0..5].u_sram.u_macro`` in the derivative.
+
+The derivative is built by ``make LAYOUT=sp`` in ``build/ventoux_mac-sp``
+and judged by the configuration ``ventoux_mac-sp``. The locked testbench
+runs it unchanged, since the top and its ports are the same, with the
+reference model's case files of the derivative given by ``+cases``.
+
+17.2 Organization
+-----------------
+
+The input rows are written to six banks in turn, chosen by a running line
+counter modulo 6 that continues across frames. The word and its address
+layout are those of section 5.1. Output row r reads rows r - 2 to r + 2
+from five banks, and the sixth takes row r + 3 while that burst runs, so
+the bank being written is always one that no burst reads.
+
+Each bank is one ``sram_1p_256x32`` wrapper. It holds one macro with its
+BIST inputs tied inactive, A_BM tied to all ones and A_DLY tied to 1, and
+its memory, write and read enables held off while ``test_mode`` is 1. The
+one port does one access an edge. It takes its address from the shared
+write address register in an edge with a write and from the shared read
+address register otherwise. The write address, write data and read
+address registers stay common to all six banks, the enables are one per
+bank, and the SRAM clocks are not gated.
+
+17.3 Write schedule
+-------------------
+
+The own row is written as in section 5.2, column c at address H + c at
+edge t0 + 16 + c, from t0 + 16 to t0 + 175. The 2H halo words follow in
+the next 2H edges through the same write registers, the east halo first.
+East halo word j is written at t0 + 176 + j to address H + 160 + j, and
+west halo word j at t0 + 176 + H + j to address j. The write register
+takes each word one edge before its write.
+
+The east halo goes first because it is stable from t0 + 174, when own
+column 159 replaces it at an end or after a failed link, while the west
+halo is stable only from t0 + 177, after the link check (section 4). The
+writes at H = 3 are given in this table.
+
+================  ==========  ======================  ================  ================
+SRAM write        Addresses   Words                   Write register    Source stable
+================  ==========  ======================  ================  ================
+t0+16 to t0+175   3 to 162    own columns 0 to 159    t0+15 to t0+174   front end
+t0+176 to t0+178  163 to 165  east halo words 0 to 2  t0+175 to t0+177  from t0+174
+t0+179 to t0+181  0 to 2      west halo words 0 to 2  t0+178 to t0+180  from t0+177
+================  ==========  ======================  ================  ================
+
+Every halo word is taken by the write register at least one edge after
+its halo register has settled, and the halo registers hold until
+t0 + L + 15. At H = 3 the writes fill every edge from t0 + 16 to
+t0 + 181, the edge before the burst's first read, so the schedule has no
+spare edge.
+
+17.4 Read schedule
+------------------
+
+The burst starts BURST_SHIFT = 2 edges later than in section 5.3, and
+every stage of the read side follows it. The stages for address a of the
+burst of output row r are given in this table, with the edges counted from
+t0 = t0(r + 2).
+
+====================  =================================================
+Edge                  Register or event
+====================  =================================================
+t0 + 181 + a          SRAM read-address register
+t0 + 182 + a          the bank reads address a
+t0 + 183 + a          SRAM output register
+t0 + 184 + a          window register
+t0 + 184 + 2H + c     last column of center c's window
+t0 + 216 + c          result output register (C = 216)
+====================  =================================================
+
+The two edges are taken from the result pad. With the window register at
+t0 + 184 + a, the budget of section 4 becomes::
+
+    184 + 2H + FILL_LATENCY + CORDIC_LATENCY + 1 + P = 216,    P >= 2
+
+so the derivative has P = 2 at FILL_WIDTH 7, the least that the result
+gate and the root gate's wake term allow, and C stays 216. The
+derivative leaves no pad stage spare, and a stage added to the fill or
+the CORDIC would not fit in it. The burst reads addresses 0 to
+WORDS - 1 from t0 + 182 to t0 + 181 + WORDS (t0 + 347), and the next
+burst starts at t0 + L + 182. The fill copy of section 8.3 is taken at
+the window register of address 2H, now t0(2) + 184 + 2H, and every
+interval that section 8.3 counts between window registers stays as it is.
+
+Each bank takes at most one access an edge. Row r + 2's last halo word is
+written at t0 + 181, one edge before the burst's first read. While the
+burst runs, from t0 + 182 to t0 + 347, the only writes are row r + 3's
+own words, from t0 + L + 16 to t0 + L + 175, into the sixth bank, and its
+halo words start at t0 + L + 176, after the burst has ended for every L
+of MIN_LINE or more. The self-test never meets a burst (section 5.6).
+
+The newest row, r + 2, is read from the bank that it was written to in
+the same line. Its own words are written 166 + H cycles before they are
+read, its west halo word j 6 - H edges before (t0 + 176 + H + j against
+t0 + 182 + j, three edges at H = 3), and its east halo word j 166 + H
+edges before. Every halo word is therefore in its bank before its first
+read.
+
+The single-port wrapper asserts in simulation that no bank is read and
+written in one edge. That assertion, the two-port wrapper's and the other
+assertions of the design start once a reset has reached their unit, in
+simulation-only code, and add no flop or reset to the netlist. From a
+random start before reset the enable registers hold arbitrary values, and
+one of the six banks then has both enables set in about 82% of the edges
+(1 - (3/4)^6), which says nothing about the design.
+
+17.5 Read before overwrite
+--------------------------
+
+A bank that holds row k is overwritten by row k + 6. Row k is last read
+by output row k + 2, in the burst that starts in the line of row k + 4.
+Counted from t0 = t0(k + 4), own address a is read at t0 + 182 + a and
+overwritten at t0 + 2L + 16 + a - H, so the read precedes the overwrite
+by 2L - 166 - H cycles. The east halo has the same margin and the west
+halo 2L - 6 + H. The schedule of the newest row and the margin at
+L = 176 are given in this table for the three fill widths.
+
+==========  ===  =====  ==================  ===================  ===================  ==================  ======
+FILL_WIDTH  H    WORDS  Own writes          East halo writes     West halo writes     Reads               Margin
+==========  ===  =====  ==================  ===================  ===================  ==================  ======
+3           1    162    t0+16 to t0+175     t0+176               t0+177               t0+182 to t0+343       185
+                        (1 to 160)          (161)                (0)                  (0 to 161)
+5           2    164    t0+16 to t0+175     t0+176 to t0+177     t0+178 to t0+179     t0+182 to t0+345       184
+                        (2 to 161)          (162 to 163)         (0 to 1)             (0 to 163)
+7           3    166    t0+16 to t0+175     t0+176 to t0+178     t0+179 to t0+181     t0+182 to t0+347       183
+                        (3 to 162)          (163 to 165)         (0 to 2)             (0 to 165)
+==========  ===  =====  ==================  ===================  ===================  ==================  ======
+
+The addresses are given in parentheses and the margin is in cycles. With
+a sixth bank the SRAMs no longer set the line buffer's overwrite margin.
+
+The class store of section 5.5 keeps its three rows and sets the margin
+instead. Its write of row r + 2 starts at t0 + 15 and its read of row
+r - 1 at the window register of address H, t0 - L + 184 + H, so the read
+starts L - 169 - H cycles before the write, 4 at L = 176 and
+FILL_WIDTH 7, against L - 167 - H (6) in the two-port variant. The store
+needs only that the read starts no later than the write, so the margin
+stays positive for every L of MIN_LINE or more.
+
+17.6 Memory self-test
+---------------------
+
+The derivative runs the self-test of section 5.6 on its six macros at
+once, with the same elements, backgrounds, compares, injection, wake and
+gating terms and refusal rules. Writes pass the shared write address and
+write data registers and reads the shared read address register, through
+the one port of each macro, and each word is compared after the capture
+register that the window reads.
+
+In the two-port variant element 0's last write (address 255) shares its
+edge with element 1's first read (address 0). One port cannot take both,
+so the derivative adds one idle edge to the sequence between elements 0
+and 1 in each background (TEST_GAP). The idle edge loads the read address
+register with the address before element 1's first, as the other idle
+edges do, and element 1 and all that follows it move by one edge. Element
+0's last write then has its edge alone, element 1 reads address 0 in the
+edge after it, and no edge both reads and writes a macro. The figures of
+both variants are given in this table.
+
+====================================  ===============  ===============
+Figure                                Two-port         Single-port
+====================================  ===============  ===============
+macros tested                         5                6
+idle edges between elements 0 and 1   0                1 in each
+                                                       background
+cycles of one background              2,817            2,818
+cycles of a test                      5,638            5,640
+test at 150 MHz                       37.6 us          37.6 us
+MBIST read bits of FAIL               6 to 2           6 to 2, and 19
+                                                       for macro 5
+FIRST_MACRO and INJECT_MACRO          0 to 4           0 to 5
+flip-flops of ``mbist``               31               32
+====================================  ===============  ===============
+
+A test thus takes 2 x 2,818 + 4 = 5,640 cycles. FAIL of macro m
+(m = 0 to 4) stays at read bit 2 + m, and macro 5's FAIL takes read bit
+19, because bit 7, the next after macro 4's, is REFUSED. The MBIST
+register of both variants is given in "ventoux-mac interface", section
+5.3. The unit's extra flip-flop is macro 5's FAIL bit, behind the test's
+gate with the other 29 gated flops, and every flip-flop of the unit is on
+the scan chains. ``test_mode`` keeps the six macros disabled.
