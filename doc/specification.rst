@@ -1908,6 +1908,20 @@ t0 + L + 15. At H = 3 the writes fill every edge from t0 + 16 to
 t0 + 181, the edge before the burst's first read, so the schedule has no
 spare edge.
 
+The halo words need no store or write path beside the shared write
+registers. In the two-port variant the write port is idle from t0 + 176
+to t0 + 178 and writes its first halo word at t0 + 179, so four edges,
+t0 + 176 to t0 + 179, lie between the last own word and that variant's
+first read at t0 + 180. The two pad stages above the least P = 2 move the
+burst by two edges more (section 17.4), which gives the six edges that
+the six halo words need before the burst. Holding the halo words and writing
+them back between bursts, with the burst at its two-port edges, does not
+fit through the shared registers. Their bank is free from the end of one
+burst (t0 + 345) to the start of the next (t0 + L + 180), but the
+registers carry the next row's own words until t0 + L + 175, so at
+L = 176 four edges are left for six words, and fewer than six for every L
+up to 331.
+
 17.4 Read schedule
 ------------------
 
