@@ -17,7 +17,9 @@ edges are numbered as in "ventoux-mac specification", section 3.2. An
 input in cycle N is sampled at edge N, an output in cycle N is the value
 that a flip-flop took at edge N, and ``aclk`` rises at every even ``clk``
 edge. The timing budgets of the ports are given in "ventoux-mac
-specification", section 15.
+specification", section 15. The two-port variant and the single-port
+derivative ("ventoux-mac specification", section 17) have the same ports,
+and their registers differ only as section 5.3 gives.
 
 1.1 Clocks and resets
 ---------------------
@@ -299,20 +301,24 @@ FRAME_COUNT    15:0     FRAME_COUNT          0  pixel-domain frame count, cleare
                                                 only
 REVISION       3:0      METAL                0  metal revision of the base, set by tie
                                                 cells
-REVISION       7:4      BASE                 2  base revision, a constant of the RTL
+REVISION       7:4      BASE                 2  base revision, a constant of the RTL (3 in
+                                                the single-port derivative)
 MBIST          0        START                0  write: 1 starts a self-test (section 5.2)
 MBIST          1        INJECT               0  write: the test expects the inverted word at
                                                 one macro and address
 MBIST          4:2      INJECT_MACRO         0  write: macro of the injected fault, 0 to 4 (5
-                                                to 7 select none)
+                                                to 7 select none), 0 to 5 in the derivative
 MBIST          15:8     INJECT_ADDRESS       0  write: address of the injected fault
 MBIST          0        BUSY                 0  read: a self-test is running
 MBIST          1        DONE                 0  read: the last self-test ran to its end
 MBIST          6:2      FAIL                 0  read: bit 2 + m is set when macro m failed
+                                                (m = 0 to 4)
 MBIST          7        REFUSED              0  read: a START was refused, sticky
 MBIST          15:8     FIRST_ADDRESS        0  read: address of the first failing compare
 MBIST          18:16    FIRST_MACRO          0  read: lowest failing macro at the first
                                                 failing compare
+MBIST          19       FAIL                 0  read: set when macro 5 failed, in the single-port
+                                                derivative only (0 in the two-port variant)
 THRESHOLD k    12:0     THRESHOLD           64  threshold for threshold index k
 =============  =======  ===============  =====  ===================================================
 
@@ -332,7 +338,8 @@ accepted staged write, sets it.
 --------------------
 
 MBIST runs the memory self-test of "ventoux-mac specification", section
-5.6, over the five line-buffer SRAMs. Its writes and reads see different
+5.6, over the five line-buffer SRAMs, or the six of the single-port
+derivative (section 5.3). Its writes and reads see different
 fields. A write with START = 1 and the strobe of byte lane 0 requests a
 test, and carries INJECT, INJECT_MACRO and INJECT_ADDRESS with it
 (INJECT_ADDRESS is taken as 0 when the strobe of lane 1 is 0). A write with
@@ -363,7 +370,9 @@ FRAME_ROWS rows therefore refuses every START until the next frame mark or
 a pixel-domain reset. The pipeline is idle from the first edge after a
 pixel-domain reset.
 
-An accepted test runs for 5,638 ``clk`` cycles. BUSY falls at ``clk``
+An accepted test runs for 5,638 ``clk`` cycles in the two-port variant,
+and the edges below are those of that variant (section 5.3 gives the
+derivative's). BUSY falls at ``clk``
 edge w + 5,639, where DONE rises and FAIL, FIRST_MACRO and FIRST_ADDRESS
 hold the result, so a read accepted at ``aclk`` edge w + 5,640 or later
 returns it. While BUSY reads 1, DONE, FAIL, FIRST_MACRO and FIRST_ADDRESS
@@ -379,7 +388,7 @@ faults the first read of INJECT_ADDRESS therefore fails, and the test ends
 with only FAIL bit INJECT_MACRO set, FIRST_MACRO = INJECT_MACRO and
 FIRST_ADDRESS = INJECT_ADDRESS. A real fault found earlier takes FIRST_MACRO
 and FIRST_ADDRESS, and the injection then follows them. An INJECT_MACRO of 5
-to 7 injects nothing. FIRST_MACRO and FIRST_ADDRESS carry a failure only
+to 7 injects nothing, or of 6 and 7 in the derivative. FIRST_MACRO and FIRST_ADDRESS carry a failure only
 when some FAIL bit is 1.
 
 While BUSY is 1 a frame mark is counted in FRAME_COUNT and can transfer
@@ -394,6 +403,68 @@ SRAM contents are undefined. An AXI-domain reset alone leaves a running
 test to finish with the injection it started with, and resets REFUSED to 0.
 The results of a test stay readable until the next accepted START or
 pixel-domain reset.
+
+5.3 Variants
+------------
+
+The single-port derivative tests six macros and reads REVISION as base 3.
+Its other registers, fields and outcomes are those of the two-port
+variant. The read view of MBIST is given for both variants in this table.
+
+=======  ==============================  ==============================
+Bits     Two-port variant                Single-port derivative
+=======  ==============================  ==============================
+0        BUSY                            BUSY
+1        DONE                            DONE
+6:2      FAIL of macros 0 to 4           FAIL of macros 0 to 4
+         (bit 2 + m)                     (bit 2 + m)
+7        REFUSED                         REFUSED
+15:8     FIRST_ADDRESS                   FIRST_ADDRESS
+18:16    FIRST_MACRO, 0 to 4             FIRST_MACRO, 0 to 5
+19       0                               FAIL of macro 5
+31:20    0                               0
+=======  ==============================  ==============================
+
+Macro 5's FAIL bit lies at bit 19 because bit 7, the next after macro 4's,
+is REFUSED. On the write side INJECT_MACRO selects macros 0 to 4 in the
+two-port variant and 0 to 5 in the derivative, and every other value
+injects nothing. Over all registers, read data bits 19 to 30 are always 0
+in the two-port variant and bits 20 to 30 in the derivative, and bit 31
+carries APPLY.ARM.
+
+The REVISION values are given in this table.
+
+=======================  ====  =====  ========
+Variant                  BASE  METAL  REVISION
+=======================  ====  =====  ========
+two-port (base 2)        2     0      0x20
+single-port derivative   3     0      0x30
+=======================  ====  =====  ========
+
+The derivative's test adds one idle edge in each background, so it runs
+two cycles longer, and every edge of section 5.2 from the end of the test
+on moves by two. The edges of both variants are given in this table, for
+a START written at ``aclk`` edge w and accepted.
+
+===============================================  ================  ================
+Event                                            Two-port          Single-port
+===============================================  ================  ================
+cycles of the test                               5,638             5,640
+BUSY set (``clk`` edge)                          w + 1             w + 1
+BUSY falls and DONE rises (``clk`` edge)         w + 5,639         w + 5,641
+MBIST reads BUSY 1 (``aclk`` edges)              w + 2 to          w + 2 to
+                                                 w + 5,638         w + 5,640
+first read that returns the result               w + 5,640         w + 5,642
+(``aclk`` edge)
+last cycle of BUSY, in which a frame mark is     w + 5,638         w + 5,640
+ignored
+first cycle whose frame mark is taken as usual   w + 5,639         w + 5,641
+last START refused for BUSY (``aclk`` edge)      w + 5,638         w + 5,640
+first START decided as any other (``aclk``       w + 5,640         w + 5,642
+edge)
+===============================================  ================  ================
+
+At 150 MHz both tests take 37.6 us.
 
 
 6 AXI4-Lite behavior
@@ -568,12 +639,21 @@ near a matching ``pix_sof`` at edge e        is made for an even e and lost for 
                                              k = e + 1 on it is made. A lost transfer leaves
                                              ARM at 1 and the active set as it was
 own and halo writes on SRAM port A           the own row first (t0 + 16 to t0 + 175), then
-                                             the 2H halo words from t0 + 179, west before
+(two-port variant)                           the 2H halo words from t0 + 179, west before
                                              east, one word per edge and never two in one
                                              cycle
 SRAM port B read and port A write of one     never in one cycle by schedule, and every word
-address                                      of the newest row is written at least one edge
+address (two-port variant)                   of the newest row is written at least one edge
                                              before it is read
+own and halo writes of one single-port bank  the own row first (t0 + 16 to t0 + 175), then
+(derivative)                                 the 2H halo words from t0 + 176 to
+                                             t0 + 175 + 2H, east before west, one word per
+                                             edge
+read and write of one single-port bank       never in one edge by schedule. The newest
+(derivative)                                 row's last halo word is written at
+                                             t0 + 175 + 2H, before the burst reads from
+                                             t0 + 182, and a row written during a burst
+                                             goes to the one bank that no burst reads
 exchange word outside the expected cycles    ignored
 tail row of one frame and output rows of     never overlap, because a clashing tail row is
 the next                                     cancelled by an overrun or a period change
@@ -595,5 +675,6 @@ MBIST read while a test starts or ends       returns the value before the edge: 
                                              w + 5,638, the result from w + 5,640
 ===========================================  ================================================
 
-The SRAM schedule behind the two port cases is derived in "ventoux-mac
-specification", section 5.
+The MBIST edges of this table are those of the two-port variant, and
+section 5.3 gives the derivative's. The SRAM schedule behind the SRAM cases
+is derived in "ventoux-mac specification", sections 5 and 17.
