@@ -63,19 +63,31 @@ every other field does (section 4).
 1.3 Layouts
 -----------
 
-The block comes in two layouts of the one cell ``ventoux_mac``, built from
-the same RTL and the same synthesized netlist, so their function, ports,
-registers, latency and constraints are the same, and REVISION reads the
-same value in both (section 10). They differ in outline, and a chip
-uses one of them for all four instances. This table gives which layout
-serves which chip.
+The block comes in three layouts of the one cell ``ventoux_mac``. The
+drop-in and compact layouts are built from the two-port variant and the
+same synthesized netlist, so their function, ports, registers, latency and
+constraints are the same, and REVISION reads the same value in both
+(section 10). The single-port layout is built from the single-port
+derivative ("ventoux-mac specification", section 17), which holds its line
+buffer in six single-port SRAMs. It has the same ports, registers, latency
+and results as the other two, and differs in its self-test's fields for a
+sixth macro and its cycle count (section 11) and in REVISION. This table
+gives which layout serves which chip.
 
-=========  ======================  ===================  =====================================
-Layout     Outline (um)            Die area (mm2)       Chip
-=========  ======================  ===================  =====================================
-drop-in    1279.68 x 1599.60       2.047                the 137 MHz and 150 MHz chips
-compact    1124.16 x 1405.20       1.580                the cost-reduced 150 MHz chip
-=========  ======================  ===================  =====================================
+============  ======================  ===================  =====================================
+Layout        Outline (um)            Die area (mm2)       Chip
+============  ======================  ===================  =====================================
+drop-in       1279.68 x 1599.60       2.047                the 137 MHz and 150 MHz chips
+compact       1124.16 x 1405.20       1.580                the cost-reduced 150 MHz chip
+single-port   from the derivative's   from the             the cost-reduced 150 MHz chip with
+              release run             derivative's         six single-port SRAMs
+                                      release run
+============  ======================  ===================  =====================================
+
+A chip uses one layout for all four instances. The netlists of both
+variants carry the cell name ``ventoux_mac``, so a chip holds one variant
+only, never both: two cells of one name cannot be told apart by the chip's
+netlist, timing or LVS.
 
 Both keep the pins on the same edges and layers, in the same order along
 each edge, and each east output at exactly the offset of the west input of
@@ -529,10 +541,12 @@ those pins within the other 1.5%.
 ================
 
 ``make views`` builds the hand-off views of the drop-in layout from the
-finished block and writes them under ``build/ventoux_mac/views/``, and
-``make LAYOUT=compact views`` those of the compact layout under
-``build/ventoux_mac-compact/views/``, with the same file names. They are
-listed in this table. The hand-off SDC files of the two layouts hold the
+finished block and writes them under ``build/ventoux_mac/views/``.
+``make LAYOUT=compact views`` writes those of the compact layout under
+``build/ventoux_mac-compact/views/``, and ``make LAYOUT=sp views`` those
+of the single-port derivative under ``build/ventoux_mac-sp/views/``. The
+three folders hold the same set of views under the same file names, which
+are listed in this table. The hand-off SDC files of the layouts hold the
 same commands, ports and budgets; their delays differ by the reference
 arrivals of each layout's own tree (section 5.2).
 
@@ -838,6 +852,14 @@ against 66.86 mW by sign-off), mostly in switching on its longer wires
 unit in this release.
 
 
+9.2 Single-port derivative
+--------------------------
+
+The figures of the single-port derivative, with its area and power against
+the drop-in layout's, will be entered here from the derivative's release
+run.
+
+
 10 Revisions
 ============
 
@@ -859,13 +881,20 @@ Release  REVISION  BASE  METAL  Made as
 1.4      0x10      1     0      base
 1.5      0x10      1     0      base, drop-in and compact layouts
 1.6      0x20      2     0      base, drop-in and compact layouts
+1.7      0x20      2     0      release 1.6's bases, drop-in and
+                                compact layouts
+1.7      0x30      3     0      base, single-port derivative
 =======  ========  ====  =====  ===================================
 
 Release 1.5's drop-in layout is release 1.4's layout, and its compact
 layout is built from the same RTL, so both read 0x10. Release 1.6 adds the
 memory self-test to the RTL and rebuilds both layouts from the new
-netlist, so both read 0x20. REVISION tells the function of a part, not its
-layout; the chip's own identification tells the layouts apart.
+netlist, so both read 0x20. Release 1.7 keeps both as released and adds
+the single-port derivative as base 3, which reads 0x30. BASE numbers are
+unique across both variants, so REVISION tells a two-port part from a
+single-port one. Within one variant REVISION tells the function of a part,
+not its layout; the chip's own identification tells the drop-in and
+compact layouts apart.
 
 STATUS.STAGED_LOCKED is present in release 1.3.1 and from release 1.4 on,
 and reads 0 in release 1.3. MBIST at 0x024 is present from release 1.6
@@ -901,7 +930,9 @@ then never uses. Each layout has its own base masks and its own
 fingerprint, ``eco/base.fingerprint`` for the drop-in layout and
 ``eco/compact.fingerprint`` for the compact layout (``make LAYOUT=compact
 check-base``), and the compact layout's 42 spare groups lie within 135 um
-of every point of its rows.
+of every point of its rows. Metal revisions of base 3, the single-port
+derivative, start from its own base, with a fingerprint of its own taken
+from its release build, and are numbered in a sequence of their own.
 
 A metal revision of the drop-in layout is written as two files, ``eco/NAME.tcl``
 (the change on the routed database) and ``eco/NAME.patch`` (its RTL, model
@@ -941,7 +972,7 @@ address arcs that release 1.3 had outside 3% away from zero.
 11 Production test
 ==================
 
-Scan does not reach the five line-buffer SRAMs, so the production test
+Scan does not reach the line-buffer SRAMs, so the production test
 runs the block's memory self-test ("ventoux-mac specification", section
 5.6) in every instance, after the scan patterns, with ``scan_en`` and
 ``test_mode`` at 0 and both clocks running in ``func`` mode. The test runs
@@ -974,3 +1005,35 @@ injected fault. A write of 0x0000_FF13 (START, INJECT, INJECT_MACRO 4,
 INJECT_ADDRESS 255) must end with 0x0004_FF42 (DONE, FAIL bit 4,
 FIRST_ADDRESS 255, FIRST_MACRO 4), and a write of 0x0000_0003 (macro 0,
 address 0) with 0x0000_0006.
+
+11.1 Single-port derivative
+---------------------------
+
+The single-port derivative tests its six macros in the same way. Its
+test runs 5,640 pixel clocks, two more than the two-port variant's, so the
+result can be read from the 5,642nd cycle after the START
+("ventoux-mac interface", section 5.3). The sequence for each instance is
+given in this table.
+
+====  =====================================================  ======================================
+Step  Action                                                 Expected
+====  =====================================================  ======================================
+1     hold ``rst_n`` and ``aresetn`` low for at least four   every register at its reset value
+      cycles of each clock, then release them (section 3)
+2     read REVISION (0x020)                                  0x0000_0030: BASE 3, METAL 0
+3     keep the pixel inputs idle and CTRL.ENABLE at 0, its   no frame in progress
+      reset value
+4     write 0x0000_0001 to MBIST (0x024), START alone        OKAY
+5     wait at least 5,642 ``clk`` cycles (37.6 us at
+      150 MHz)
+6     read MBIST                                             0x0000_0002: DONE, FAIL bits 2 to 6
+                                                             and 19 all 0, BUSY and REFUSED 0
+====  =====================================================  ======================================
+
+Any other value in step 6 fails the part, and bit 19 set names macro 5.
+Step 2 tells the derivative from a two-port part, which reads 0x0000_0020.
+The fail path is checked as above. A write of 0x0000_FF17 (START, INJECT,
+INJECT_MACRO 5, INJECT_ADDRESS 255) must end with 0x000D_FF02 (DONE, FAIL
+bit 19, FIRST_ADDRESS 255, FIRST_MACRO 5), a write of 0x0000_FF13 with
+0x0004_FF42 and a write of 0x0000_0003 with 0x0000_0006, as in the
+two-port variant.
