@@ -85,9 +85,9 @@ single-port   from the derivative's   from the             the cost-reduced 150 
 ============  ======================  ===================  =====================================
 
 A chip uses one layout for all four instances. The netlists of both
-variants carry the cell name ``ventoux_mac``, so a chip holds one variant
-only, never both: two cells of one name cannot be told apart by the chip's
-netlist, timing or LVS.
+variants carry the cell name ``ventoux_mac``, and the chip's netlist,
+timing and LVS cannot tell two cells of one name apart, so a chip holds
+one variant only, never both.
 
 Both keep the pins on the same edges and layers, in the same order along
 each edge, and each east output at exactly the offset of the west input of
@@ -893,7 +893,7 @@ netlist, so both read 0x20. Release 1.7 keeps both as released and adds
 the single-port derivative as base 3, which reads 0x30. BASE numbers are
 unique across both variants, so REVISION tells a two-port part from a
 single-port one. Within one variant REVISION tells the function of a part,
-not its layout; the chip's own identification tells the drop-in and
+not its layout, and the chip's own identification tells the drop-in and
 compact layouts apart.
 
 STATUS.STAGED_LOCKED is present in release 1.3.1 and from release 1.4 on,

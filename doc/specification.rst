@@ -1752,7 +1752,7 @@ round the SRAM column.
 
 The sign-off command checks the level ``ventoux_mac`` with the block's
 configuration, which includes the locked limits of this specification.
-Each layout has a configuration of its own: ``ventoux_mac`` for the
+Each layout has a configuration of its own, ``ventoux_mac`` for the
 drop-in layout, ``ventoux_mac-compact`` for the compact layout and
 ``ventoux_mac-sp`` (``signoff/ventoux_mac_sp.toml``) for the single-port
 derivative, each with the same locked limits. The read data bits that
@@ -1868,7 +1868,7 @@ The input rows are written to six banks in turn, chosen by a running line
 counter modulo 6 that continues across frames. The word and its address
 layout are those of section 5.1. Output row r reads rows r - 2 to r + 2
 from five banks, and the sixth takes row r + 3 while that burst runs, so
-the bank being written is always one that no burst reads.
+no bank is written while a burst reads it.
 
 Each bank is one ``sram_1p_256x32`` wrapper. It holds one macro with its
 BIST inputs tied inactive, A_BM tied to all ones and A_DLY tied to 1, and
@@ -1914,9 +1914,9 @@ to t0 + 178 and writes its first halo word at t0 + 179, so four edges,
 t0 + 176 to t0 + 179, lie between the last own word and that variant's
 first read at t0 + 180. The two pad stages above the least P = 2 move the
 burst by two edges more (section 17.4), which gives the six edges that
-the six halo words need before the burst. Holding the halo words and writing
-them back between bursts, with the burst at its two-port edges, does not
-fit through the shared registers. Their bank is free from the end of one
+the six halo words need before the burst. Holding the halo words and
+writing them back between bursts, with the burst at its two-port edges,
+does not fit through the shared registers. Their bank is free from the end of one
 burst (t0 + 345) to the start of the next (t0 + L + 180), but the
 registers carry the next row's own words until t0 + L + 175, so at
 L = 176 four edges are left for six words, and fewer than six for every L
