@@ -9,14 +9,18 @@ module mbist_fault_tb;
 
   import sram_fault_pkg::*;
 
-  localparam int MACROS   = 5;
-  localparam int WORDS    = 256;
-  localparam int WATCHDOG = 30000;
+  localparam int MAX_MACROS = 6;
+  localparam int WORDS      = 256;
+  localparam int WATCHDOG   = 30000;
 
   localparam logic [11:0] MBIST = 12'h024;
 
-  // cycle count of the specification: BUSY from edge T = w + 1 to T + 5638
-  localparam int BUSY_EDGES = 5638;
+  // Variant under test: five two-port or six single-port macros. BUSY runs
+  // from edge T = w + 1 to T + 5638, or T + 5640 on single-port macros,
+  // whose test idles one more edge in each background.
+  bit single_port = 1'b0;
+  int macros      = 5;
+  int busy_edges  = 5638;
 
   // ===========================================================================
   // Design under test
@@ -144,7 +148,12 @@ module mbist_fault_tb;
       $display("MISMATCH cycle %0d: %s", cycle, text);
   endtask
 
+  // FAIL is printed from the highest macro down. Macro 5's bit is read bit
+  // 19, since bit 7 is REFUSED.
   function automatic string status_text(input logic [31:0] word);
+    if (single_port)
+      return $sformatf("BUSY %b DONE %b FAIL %b REFUSED %b FIRST_ADDRESS %0d FIRST_MACRO %0d other %h", word[0],
+                       word[1], {word[19], word[6:2]}, word[7], word[15:8], word[18:16], word[31:20]);
     return $sformatf("BUSY %b DONE %b FAIL %b REFUSED %b FIRST_ADDRESS %0d FIRST_MACRO %0d other %h", word[0],
                      word[1], word[6:2], word[7], word[15:8], word[18:16], word[31:19]);
   endfunction
@@ -218,11 +227,11 @@ module mbist_fault_tb;
   endtask
 
   // ===========================================================================
-  // Expected result: March C- on a model of the five arrays
+  // Expected result: March C- on a model of the arrays
   // ===========================================================================
 
-  logic [31:0] model       [MACROS][WORDS];
-  bit          model_known [MACROS][WORDS];
+  logic [31:0] model       [MAX_MACROS][WORDS];
+  bit          model_known [MAX_MACROS][WORDS];
 
   function automatic bit faulty_macro(input int macro);
     return fault.kind != FAULT_NONE && macro == fault.macro;
@@ -289,13 +298,14 @@ module mbist_fault_tb;
   // the read. The injected inversion follows the first failure registers,
   // which hold the target until a compare fails.
   function automatic logic [31:0] march(input bit inject, input int inject_macro, input int inject_address);
-    logic [MACROS-1:0] failed;
-    logic [MACROS-1:0] mismatch;
-    logic [31:0]       expected;
-    int                first_macro;
-    int                first_address;
-    int                address;
-    bit                read_value;
+    logic [MAX_MACROS-1:0] failed;
+    logic [MAX_MACROS-1:0] mismatch;
+    logic [31:0]           expected;
+    logic [31:0]           result;
+    int                    first_macro;
+    int                    first_address;
+    int                    address;
+    bit                    read_value;
 
     failed        = '0;
     first_macro   = inject ? inject_macro : 0;
@@ -303,7 +313,7 @@ module mbist_fault_tb;
 
     for (int checkerboard = 0; checkerboard < 2; checkerboard++) begin
       for (int a = 0; a < WORDS; a++)
-        for (int m = 0; m < MACROS; m++)
+        for (int m = 0; m < macros; m++)
           model_write(m, a, pattern(1'b0, checkerboard[0], a));
 
       for (int element = 1; element <= 5; element++) begin
@@ -311,7 +321,7 @@ module mbist_fault_tb;
         for (int step = 0; step < WORDS; step++) begin
           address  = element <= 2 ? step : WORDS - 1 - step;
           mismatch = '0;
-          for (int m = 0; m < MACROS; m++) begin
+          for (int m = 0; m < macros; m++) begin
             expected = pattern(read_value, checkerboard[0], address);
             if (inject && address == first_address && m == first_macro)
               expected = ~expected;
@@ -320,19 +330,26 @@ module mbist_fault_tb;
           end
           if (failed == '0 && mismatch != '0) begin
             first_address = address;
-            for (int m = MACROS - 1; m >= 0; m--)
+            for (int m = macros - 1; m >= 0; m--)
               if (mismatch[m])
                 first_macro = m;
           end
           failed = failed | mismatch;
           if (element < 5)
-            for (int m = 0; m < MACROS; m++)
+            for (int m = 0; m < macros; m++)
               model_write(m, address, pattern(~read_value, checkerboard[0], address));
         end
       end
     end
 
-    return {13'd0, 3'(first_macro), 8'(first_address), 1'b0, failed, 1'b1, 1'b0};
+    result        = 32'h0;
+    result[1]     = 1'b1;
+    result[6:2]   = failed[4:0];
+    result[15:8]  = 8'(first_address);
+    result[18:16] = 3'(first_macro);
+    if (single_port)
+      result[19] = failed[5];
+    return result;
   endfunction
 
   // ===========================================================================
@@ -343,6 +360,12 @@ module mbist_fault_tb;
   int inject_macro   = 0;
   int inject_address = 0;
   bit wrong          = 1'b0;
+
+  // A write with START = 0 during the test carries other injection fields,
+  // which the running test must ignore.
+  bit retarget         = 1'b0;
+  int retarget_macro   = 0;
+  int retarget_address = 0;
 
   // Test 1 reads two edges before DONE can show, test 2 at the first edge
   // that must show it. A read is accepted two aclk edges after the last at
@@ -367,16 +390,18 @@ module mbist_fault_tb;
     write_data_at[w] = command;
     read_expected_at[w + 2]         = busy_word;
     read_label_at[w + 2]            = $sformatf("test %0d after START", index);
+    if (retarget)
+      write_data_at[w + 20] = {16'd0, 8'(retarget_address), 3'd0, 3'(retarget_macro), 1'b1, 1'b0};
     if (read_early) begin
-      read_expected_at[w + BUSY_EDGES]     = busy_word;
-      read_label_at[w + BUSY_EDGES]        = $sformatf("test %0d at START + %0d", index, BUSY_EDGES);
-      read_expected_at[w + BUSY_EDGES + 4] = final_word;
-      read_label_at[w + BUSY_EDGES + 4]    = $sformatf("test %0d at START + %0d", index, BUSY_EDGES + 4);
-      run_until(w + BUSY_EDGES + 6);
+      read_expected_at[w + busy_edges]     = busy_word;
+      read_label_at[w + busy_edges]        = $sformatf("test %0d at START + %0d", index, busy_edges);
+      read_expected_at[w + busy_edges + 4] = final_word;
+      read_label_at[w + busy_edges + 4]    = $sformatf("test %0d at START + %0d", index, busy_edges + 4);
+      run_until(w + busy_edges + 6);
     end else begin
-      read_expected_at[w + BUSY_EDGES + 2] = final_word;
-      read_label_at[w + BUSY_EDGES + 2]    = $sformatf("test %0d at START + %0d", index, BUSY_EDGES + 2);
-      run_until(w + BUSY_EDGES + 4);
+      read_expected_at[w + busy_edges + 2] = final_word;
+      read_label_at[w + busy_edges + 2]    = $sformatf("test %0d at START + %0d", index, busy_edges + 2);
+      run_until(w + busy_edges + 4);
     end
     $display("test %0d: START at edge %0d, expected %s", index, w, status_text(final_word));
   endtask
@@ -389,14 +414,27 @@ module mbist_fault_tb;
 
   initial begin : run
     fault = fault_from_plusargs();
+    single_port = $test$plusargs("single_port");
+    if (single_port) begin
+      macros     = 6;
+      busy_edges = 5640;
+    end
+    if (fault.kind != FAULT_NONE && (fault.macro < 0 || fault.macro >= macros))
+      $fatal(1, "fault_macro must be 0 to %0d", macros - 1);
     void'($value$plusargs("period_ns=%f", period_ns));
     void'($value$plusargs("model=%s", model_name));
     if ($value$plusargs("inject_macro=%d", inject_macro))
       inject = 1'b1;
     void'($value$plusargs("inject_address=%d", inject_address));
     wrong = $test$plusargs("wrong_expectation");
-    $display("fault: %s, core model %s%s", fault_text(fault), model_name,
-             inject ? $sformatf(", injection at macro %0d address %0d", inject_macro, inject_address) : "");
+    if ($value$plusargs("retarget_macro=%d", retarget_macro))
+      retarget = 1'b1;
+    void'($value$plusargs("retarget_address=%d", retarget_address));
+    $display("%0d %s macros, fault: %s, core model %s%s%s", macros, single_port ? "single-port" : "two-port",
+             fault_text(fault), model_name,
+             inject ? $sformatf(", injection at macro %0d address %0d", inject_macro, inject_address) : "",
+             retarget ? $sformatf(", rewritten to macro %0d address %0d during the test", retarget_macro,
+                                  retarget_address) : "");
 
     if (model_name != "kit" && model_name != "fault")
       $fatal(1, "model must be kit or fault, not %s", model_name);
@@ -417,8 +455,8 @@ module mbist_fault_tb;
     run_until(44);
 
     // every core in place, the fault in exactly one
-    if (model_name == "fault" && cores_seen != MACROS)
-      fail($sformatf("%0d faulty-core instances, expected %0d", cores_seen, MACROS));
+    if (model_name == "fault" && cores_seen != macros)
+      fail($sformatf("%0d faulty-core instances, expected %0d", cores_seen, macros));
     if (model_name == "kit" && cores_seen != 0)
       fail($sformatf("%0d faulty-core instances in a run of the kit's core", cores_seen));
     if (cores_armed != (fault.kind == FAULT_NONE ? 0 : 1))

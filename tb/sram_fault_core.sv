@@ -60,89 +60,36 @@ module SRAM_2P_behavioral_bm_bist (
   // ---------------------------------------------------------------------------
   // Fault of this instance
   // ---------------------------------------------------------------------------
-  // The macro number is the index of the enclosing bank generate block, which
-  // keeps its name as an escaped instance name in a flat netlist.
   fault_t fault;
   bit     armed = 1'b0;
-  int     bank  = -1;
 
   initial begin
-    string path;
-    int    number;
-
     fault = fault_from_plusargs();
-    path  = $sformatf("%m");
-    for (int i = 0; i + 5 < path.len(); i++) begin
-      if (path.substr(i, i + 4) == "bank[" && $sscanf(path.substr(i + 5, path.len() - 1), "%d", number) == 1)
-        bank = number;
-    end
     cores_seen++;
-    if (fault.kind != FAULT_NONE && bank == fault.macro) begin
+    if (fault.kind != FAULT_NONE && bank_of_path($sformatf("%m")) == fault.macro) begin
       armed = 1'b1;
       cores_armed++;
-      $display("fault placed in %s: %s", path, fault_text(fault));
+      $display("fault placed in %m: %s", fault_text(fault));
     end
   end
 
   // ---------------------------------------------------------------------------
   // Array
   // ---------------------------------------------------------------------------
-  // A entry counts as known once written, so a transition is only seen on a
-  // entry that holds a written value, in four-state and two-state simulation.
   logic [P_DATA_WIDTH-1:0] memory [WORDS];
   bit                      known  [WORDS];
 
   function automatic int cell_of(input logic [P_ADDR_WIDTH-1:0] address);
-    if (armed && fault.kind == FAULT_ALIAS && int'(address) == fault.partner)
-      return fault.address;
-    return int'(address);
+    return fault_entry(fault, armed, address);
   endfunction
 
   function automatic logic [P_DATA_WIDTH-1:0] cell_word(input int entry);
-    logic [P_DATA_WIDTH-1:0] word;
-    word = memory[entry];
-    if (armed && fault.kind == FAULT_STUCK && entry == fault.address)
-      word[fault.bit_index] = fault.value;
-    return word;
+    return fault_stored(fault, armed, entry, memory[entry]);
   endfunction
 
-  // The word that a write leaves in its entry
   function automatic logic [P_DATA_WIDTH-1:0] written_word(input int entry, input logic [P_DATA_WIDTH-1:0] data,
                                                            input logic [P_DATA_WIDTH-1:0] mask);
-    logic [P_DATA_WIDTH-1:0] old_word;
-    logic [P_DATA_WIDTH-1:0] word;
-    int                      b;
-    logic                    from;
-    logic                    to;
-
-    old_word = cell_word(entry);
-    word     = (old_word & ~mask) | (data & mask);
-    if (!armed || entry != fault.address)
-      return word;
-
-    b    = fault.bit_index;
-    from = fault.rise ? 1'b0 : 1'b1;
-    to   = ~from;
-    case (fault.kind)
-      FAULT_STUCK: begin
-        word[b] = fault.value;
-      end
-      FAULT_TRANSITION: begin
-        if (known[entry] && old_word[b] === from && word[b] === to)
-          word[b] = from;
-      end
-      FAULT_COUPLING: begin
-        if (known[entry] && old_word[b] === from && word[b] === to) begin
-          case (fault.effect)
-            EFFECT_FLIP:    word[b + 1] = ~word[b + 1];
-            EFFECT_FORCE_0: word[b + 1] = 1'b0;
-            default:        word[b + 1] = 1'b1;
-          endcase
-        end
-      end
-      default: ;
-    endcase
-    return word;
+    return fault_written(fault, armed, entry, known[entry], cell_word(entry), data, mask);
   endfunction
 
   // ---------------------------------------------------------------------------
@@ -218,12 +165,8 @@ module SRAM_2P_behavioral_bm_bist (
   logic [P_DATA_WIDTH-1:0] b_out;
 
   always_comb begin
-    a_out = a_read_q;
-    b_out = b_read_q;
-    if (armed && fault.kind == FAULT_READ_STUCK) begin
-      a_out[fault.bit_index] = fault.value;
-      b_out[fault.bit_index] = fault.value;
-    end
+    a_out = fault_output(fault, armed, a_read_q);
+    b_out = fault_output(fault, armed, b_read_q);
   end
 
   assign A_DOUT = a_out;

@@ -92,6 +92,87 @@ package sram_fault_pkg;
     return fault;
   endfunction
 
+  // ---------------------------------------------------------------------------
+  // Array behaviour of a faulty core
+  // ---------------------------------------------------------------------------
+  // An entry counts as known once written, so a transition is only seen on
+  // an entry that holds a written value, in four-state and two-state
+  // simulation.
+
+  // The macro number is the index of the enclosing bank generate block, which
+  // keeps its name as an escaped instance name in a flat netlist.
+  function automatic int bank_of_path(input string path);
+    int bank;
+    int number;
+    bank = -1;
+    for (int i = 0; i + 5 < path.len(); i++) begin
+      if (path.substr(i, i + 4) == "bank[" && $sscanf(path.substr(i + 5, path.len() - 1), "%d", number) == 1)
+        bank = number;
+    end
+    return bank;
+  endfunction
+
+  function automatic int fault_entry(input fault_t fault, input bit armed, input logic [7:0] address);
+    if (armed && fault.kind == FAULT_ALIAS && int'(address) == fault.partner)
+      return fault.address;
+    return int'(address);
+  endfunction
+
+  function automatic logic [31:0] fault_stored(input fault_t fault, input bit armed, input int entry,
+                                               input logic [31:0] stored);
+    logic [31:0] word;
+    word = stored;
+    if (armed && fault.kind == FAULT_STUCK && entry == fault.address)
+      word[fault.bit_index] = fault.value;
+    return word;
+  endfunction
+
+  // The word that a write leaves in its entry, from the word read there
+  function automatic logic [31:0] fault_written(input fault_t fault, input bit armed, input int entry,
+                                                input bit known, input logic [31:0] old_word,
+                                                input logic [31:0] data, input logic [31:0] mask);
+    logic [31:0] word;
+    int          b;
+    logic        from;
+    logic        to;
+
+    word = (old_word & ~mask) | (data & mask);
+    if (!armed || entry != fault.address)
+      return word;
+
+    b    = fault.bit_index;
+    from = fault.rise ? 1'b0 : 1'b1;
+    to   = ~from;
+    case (fault.kind)
+      FAULT_STUCK: begin
+        word[b] = fault.value;
+      end
+      FAULT_TRANSITION: begin
+        if (known && old_word[b] === from && word[b] === to)
+          word[b] = from;
+      end
+      FAULT_COUPLING: begin
+        if (known && old_word[b] === from && word[b] === to) begin
+          case (fault.effect)
+            EFFECT_FLIP:    word[b + 1] = ~word[b + 1];
+            EFFECT_FORCE_0: word[b + 1] = 1'b0;
+            default:        word[b + 1] = 1'b1;
+          endcase
+        end
+      end
+      default: ;
+    endcase
+    return word;
+  endfunction
+
+  function automatic logic [31:0] fault_output(input fault_t fault, input bit armed, input logic [31:0] word);
+    logic [31:0] pins;
+    pins = word;
+    if (armed && fault.kind == FAULT_READ_STUCK)
+      pins[fault.bit_index] = fault.value;
+    return pins;
+  endfunction
+
   function automatic string fault_text(input fault_t fault);
     string edge_name;
     edge_name = fault.rise ? "rise" : "fall";
