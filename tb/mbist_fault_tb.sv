@@ -441,13 +441,8 @@ module mbist_fault_tb;
     if (model_name == "kit" && fault.kind != FAULT_NONE)
       $fatal(1, "the kit's core carries no fault");
 
-    // The design's assertions are held off until its resets have acted,
-    // because from a random start they see random reset synchronizers.
-    $assertoff(0, dut);
     clock_ready = 1'b1;
     drive(0);
-    run_until(12);
-    $asserton(0, dut);
 
     // status after reset
     read_expected_at[40] = 32'h0;
