@@ -8,7 +8,7 @@ XCHECK_WORK ?= $(BUILD_DIR)/simchecks/reset_xcheck
 
 .PHONY: reset-xcheck reset-xcheck-final reset-xcheck-selftest scan-shift reset-cases \
         reset-cases-verilator mutant-tests mbist-faults mbist-faults-selftest mbist-faults-synth \
-        mbist-faults-final mbist-faults-verilator
+        mbist-faults-final mbist-faults-verilator mbist-faults-collision mbist-faults-mutants
 
 # ------------------------------------------------------------------------------
 # Four-state reset check
@@ -54,21 +54,45 @@ mutant-tests:
 # Memory self-test against faulty SRAM cores
 # ------------------------------------------------------------------------------
 
-mbist-faults:
-	tools/mbist_faults.sh --seed $(SIM_SEED) --work build/simchecks/mbist_faults rtl
+# The design file picks the variant: the two-port layouts run design.json,
+# LAYOUT=sp the single-port derivative's design_sp.json.
+MBIST_DESIGN := $(or $(DESIGN_FILE),$(if $(filter sp,$(LAYOUT)),design_sp.json,design.json))
+MBIST_WORK   := build/simchecks/$(subst design,mbist_faults,$(basename $(notdir $(MBIST_DESIGN))))
+MBIST_RUN    := tools/mbist_faults.sh --design $(MBIST_DESIGN) --seed $(SIM_SEED)
 
-# The RTL cases in Verilator, as sign-off runs benches, from a random start
+mbist-faults:
+	$(MBIST_RUN) --work $(MBIST_WORK) rtl
+
+# The RTL cases in Verilator, as sign-off runs benches, each from a random
+# start of its own seed, with every assertion on from the first edge
 mbist-faults-verilator:
-	tools/mbist_faults.sh --verilator --seed $(SIM_SEED) --work build/simchecks/mbist_faults_verilator rtl
+	$(MBIST_RUN) --verilator --work $(MBIST_WORK)_verilator rtl
 
 # A run told to expect a wrong FIRST_ADDRESS, which must fail
 mbist-faults-selftest:
-	tools/mbist_faults.sh --seed $(SIM_SEED) --work build/simchecks/mbist_faults selftest
+	$(MBIST_RUN) --work $(MBIST_WORK) selftest
+
+# One forced read-and-write edge on a single-port bank after a random start,
+# which must fail on the wrapper's assertion
+mbist-faults-collision:
+	$(MBIST_RUN) --verilator --work $(MBIST_WORK)_verilator collision
+
+# Copies of the RTL with the injection target held or taken from the
+# request, and on the derivative without its gap edge, each of which must
+# fail
+mbist-faults-mutants:
+	$(MBIST_RUN) --work $(MBIST_WORK) mutants
 
 mbist-faults-synth: $(SYNTH_DIR)/synth.v
-	tools/mbist_faults.sh --seed $(SIM_SEED) --work $(SYNTH_DIR)/simchecks/mbist_faults --synth $< synth
+	$(MBIST_RUN) --work $(SYNTH_DIR)/simchecks/mbist_faults --synth $< synth
 
 # Routed netlist of the current LAYOUT
 mbist-faults-final: $(BUILD_DIR)/final.odb
-	tools/mbist_faults.sh --seed $(SIM_SEED) --work $(BUILD_DIR)/simchecks/mbist_faults \
-	    --final $(BUILD_DIR)/final.v final
+	$(MBIST_RUN) --work $(BUILD_DIR)/simchecks/mbist_faults --final $(BUILD_DIR)/final.v final
+
+# The fault cases that make signoff runs on each layout: the derivative
+# brings its own RTL and synthesized netlist
+MBIST_SIGNOFF_TARGETS := mbist-faults-final \
+                         $(if $(filter dropin sp,$(LAYOUT)),mbist-faults-synth) \
+                         $(if $(filter sp,$(LAYOUT)),mbist-faults mbist-faults-verilator mbist-faults-collision \
+                             mbist-faults-mutants)
