@@ -190,7 +190,7 @@ signoff-layout: $(SIGNOFF_TARGETS)
 	    check-abutted check-liberty check-constant-flops \
 	    check-handoff-sdc check-handoff-sdc-selftest check-base check-base-selftest \
 	    reset-xcheck reset-xcheck-final scan-shift equivalence EQUIV_STAGE=final power-modes report-data-slew \
-	    mbist-faults-final $(if $(filter dropin,$(LAYOUT)),mbist-faults-synth) \
+	    $(MBIST_SIGNOFF_TARGETS) \
 	    reset-xcheck-selftest check-abutted-selftest check-antenna-lef-selftest \
 	    $(if $(filter compact,$(LAYOUT)),check-pin-order check-pin-order-selftest) || status=1; \
 	if [ -n "$(METAL_ECO)" ] && [ "$(LAYOUT)" = dropin ]; then \

@@ -50,6 +50,14 @@ step mutant-proofs make mutant-proofs
 step mbist-faults make mbist-faults
 step mbist-faults-verilator make mbist-faults-verilator
 step mbist-faults-selftest make mbist-faults-selftest
+step mbist-faults-mutants make mbist-faults-mutants
+
+# The same on the single-port derivative, with its forced collision
+step sp-mbist-faults make LAYOUT=sp mbist-faults
+step sp-mbist-faults-verilator make LAYOUT=sp mbist-faults-verilator
+step sp-mbist-faults-collision make LAYOUT=sp mbist-faults-collision
+step sp-mbist-faults-mutants make LAYOUT=sp mbist-faults-mutants
+step sp-mbist-faults-synth make LAYOUT=sp mbist-faults-synth
 
 # Flow through placement, then its netlist
 step flow make ci-flow
