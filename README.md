@@ -150,12 +150,12 @@ Known misses and weaknesses, left as they are:
   fail two macros in one compare or at a second address, so the lowest
   failing macro's priority and the March order of FIRST_ADDRESS are
   checked only by the faulty-SRAM bench, which counts at no sign-off bar.
-  A hand-made mutant that stops the injection from following FIRST_MACRO
-  and FIRST_ADDRESS after a real fault is not caught by either bench.
-- **The design's own assertions and a random start.** In Verilator from a
-  random start state, two assertions of the RTL (the top's and the
-  register file's) fire before reset has acted, so the fault bench holds
-  assertions off for its first 12 edges.
+  Hand-made mutants that keep the injection at INJECT_MACRO, or take its
+  address from the request, after a real fault are caught by the
+  faulty-SRAM bench on both variants (`make mbist-faults-mutants`). One
+  that ends the injection at the first real fault cannot be caught at the
+  register, because the injection then only touches the macro whose FAIL
+  bit is already set.
 - **Self-test behavior that the interface defines but a test program may
   trip on.** An enabled frame that stops short of FRAME_ROWS refuses every
   START until the next frame mark or pixel-domain reset. A frame mark
@@ -289,7 +289,8 @@ unless `LAYOUT=compact` names the compact layout, which builds in
 | `make report-data-slew` | worst input transition of the routed block against the flow's 0.60 ns |
 | `make report-long-nets` | routed nets over 800 um, with their pin span and detour |
 | `make paths-by-unit` | the worst setup paths of every unit, the memory self-test among them, at placement (`UNIT_STAGE=final` on the routed block) |
-| `make mbist-faults`, `make mbist-faults-verilator`, `make mbist-faults-selftest` | the memory self-test against faulty SRAM cores on the RTL, the same in Verilator from a random start, and a run told to expect a wrong first address, which must fail |
+| `make mbist-faults`, `make mbist-faults-verilator`, `make mbist-faults-selftest` | the memory self-test against faulty SRAM cores on the RTL, the same in Verilator from a random start for each case, and a run told to expect a wrong first address, which must fail (`LAYOUT=sp` runs the single-port derivative) |
+| `make mbist-faults-collision`, `make mbist-faults-mutants` | a forced read and write of one single-port bank in one edge, which must fail on the wrapper's check; copies of the RTL with the injection target held after a real fault, or without the derivative's gap edge, which must fail |
 | `make mbist-faults-synth`, `make mbist-faults-final` | the same fault cases on the synthesized netlist and on the routed netlist of the layout |
 | `make report-liberty-paths` | the two AXI input paths of the Liberty check, in the model writer's and the check's sessions |
 | `make base-fingerprint`, `make check-base` | checksums of the routed base's cells and base layers into `eco/base.fingerprint` (`eco/compact.fingerprint` with `LAYOUT=compact`), and the rebuilt base against them |
