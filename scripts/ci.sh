@@ -40,7 +40,7 @@ step model-selftest python3 model/test_model.py
 step cases make check-cases
 step cordic-compare make cordic-compare
 step signoff-function signoff_step function --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
-step sp-bench make bench DESIGN_FILE=design_sp.json
+step sp-bench make LAYOUT=sp bench
 
 # Resets at a frame mark, and release 1.4's mutant survivors
 step reset-cases make reset-cases
