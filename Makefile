@@ -15,31 +15,42 @@ OPENROAD     ?= openroad
 
 export NUM_THREADS FLOW_HOME PDK_ROOT
 
-# Two layouts of the one cell from one synthesized netlist: the drop-in
-# layout of the specification's outline (section 12) and the compact
-# derivative (section 12.7), each in a build folder and sign-off
-# configuration of its own: make LAYOUT=compact ...
+# Three layouts of the one cell. The drop-in layout of the specification's
+# outline (section 12) and the compact layout (section 12.7) share the
+# two-port netlist; the single-port derivative (section 12.8) synthesizes
+# its own netlist from its own design file. Each layout has a build folder
+# and sign-off configuration of its own: make LAYOUT=compact ...
 LAYOUT       ?= dropin
-LAYOUTS      := dropin compact
+LAYOUTS      := dropin compact sp
 ifeq ($(filter $(LAYOUT),$(LAYOUTS)),)
 $(error LAYOUT is $(LAYOUT); it must be one of: $(LAYOUTS))
 endif
 LAYOUT_NAME_dropin   := $(DESIGN)
 LAYOUT_NAME_compact  := $(DESIGN)-compact
+LAYOUT_NAME_sp       := $(DESIGN)-sp
 CONFIG_NAME_dropin   := $(DESIGN)
 CONFIG_NAME_compact  := $(DESIGN)_compact
+CONFIG_NAME_sp       := $(DESIGN)_sp
+DESIGN_FILE_dropin   := design.json
+DESIGN_FILE_compact  := design.json
+DESIGN_FILE_sp       := design_sp.json
+SYNTH_NAME_dropin    := $(DESIGN)
+SYNTH_NAME_compact   := $(DESIGN)
+SYNTH_NAME_sp        := $(DESIGN)_sp
 export LAYOUT
-export SYNTH_DIR     := build/$(DESIGN)
+export DESIGN_FILE   := $(DESIGN_FILE_$(LAYOUT))
+export SYNTH_DIR     := build/$(SYNTH_NAME_$(LAYOUT))
 export BUILD_DIR     := build/$(LAYOUT_NAME_$(LAYOUT))
 SIGNOFF_CONFIG       := signoff/$(CONFIG_NAME_$(LAYOUT)).toml
 BASE_FINGERPRINT_dropin  := eco/base.fingerprint
 BASE_FINGERPRINT_compact := eco/compact.fingerprint
+BASE_FINGERPRINT_sp      := eco/sp.fingerprint
 SIGNOFF_NAME         := $(LAYOUT_NAME_$(LAYOUT))
 
 include flow/config.mk
 include tools/tools.mk
 
-RTL_FILES    := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+RTL_FILES    := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_FILE))
 LOGS         := $(BUILD_DIR)/logs
 STAMPS       := $(BUILD_DIR)/stamps
 
@@ -63,7 +74,7 @@ PLATFORM_SETTINGS := DESIGN_TOP SDC_FILE SRAM_MASTER TECH_LEF SC_LEF MACRO_LEF_F
 LAYOUT_SCRIPTS    := flow/common.tcl $(SETRC_FILE) $(SDC_FILE)
 LAYOUT_SETTINGS   := PNR_RUN PIXEL_CLOCK AXI_CLOCK SCAN_ENABLE DATA_MAX_TRANSITION AXI_INPUT_PATH
 
-SYNTH_INPUTS      := $(RTL_FILES) design.json $(SYNTH_SCRIPT) $(SDC_FILE)
+SYNTH_INPUTS      := $(RTL_FILES) $(DESIGN_FILE) $(SYNTH_SCRIPT) $(SDC_FILE)
 FLOORPLAN_INPUTS  := flow/floorplan.tcl flow/ties.tcl flow/scan_replace.tcl $(PDN_TCL) $(LAYOUT_SCRIPTS)
 PLACE_INPUTS      := flow/place.tcl flow/ties.tcl flow/scan_stitch.tcl flow/clocks.tcl flow/exchange.tcl flow/gate_tree.tcl \
                      flow/spares.tcl \
@@ -71,7 +82,7 @@ PLACE_INPUTS      := flow/place.tcl flow/ties.tcl flow/scan_stitch.tcl flow/cloc
 
 SYNTH_SETTINGS     := SYNTH_RUN SYNTH_EFFORT SDC_HELPER_DIR
 FLOORPLAN_SETTINGS := CORE_UTILIZATION DIE_ASPECT_RATIO DIE_WIDTH CORE_MARGIN PLACE_SITE NORTH_BAND_SHARE \
-                      SRAM_CHANNEL SRAM_BACK_GAP MACRO_PLACE_HALO TIE_MAX_FANOUT PIN_TRACKS_NORTH \
+                      SRAM_ORIENTATIONS SRAM_CHANNEL SRAM_BACK_GAP MACRO_PLACE_HALO TIE_MAX_FANOUT PIN_TRACKS_NORTH \
                       PIN_TRACKS_SOUTH PIN_TRACKS_SIDE REVISION_CELLS
 PLACE_SETTINGS     := PLACE_DENSITY PORT_BUFFER_DISTANCE EXCHANGE_REGISTERS EXCHANGE_EDGE_GAP PIXEL_CLOCK AXI_CLOCK SCAN_ENABLE RESET_PORTS SCAN_CHAINS_PIXEL \
                       SCAN_CHAINS_AXI MIN_ROUTING_LAYER MAX_ROUTING_LAYER REVISION_CELLS SPARE_REACH SPARE_CELLS \
@@ -107,7 +118,7 @@ $(SYNTH_DIR)/synth.files: FORCE
 	@printf '%s\n' $(RTL_FILES) > $@.new.$$$$; \
 	if cmp -s $@.new.$$$$ $@; then rm $@.new.$$$$; else mv $@.new.$$$$ $@; fi
 
-# The one synthesized netlist of both layouts
+# The synthesized netlist of the variant
 $(SYNTH_DIR)/synth.v: $(SYNTH_DIR)/stamps/synth $(SYNTH_DIR)/synth.files
 	@mkdir -p $(SYNTH_DIR)/logs
 	SYNTH_FILE_LIST=$(SYNTH_DIR)/synth.files SYNTH_SDC=$(SDC_FILE) SYNTH_NETLIST=$@ \
@@ -134,9 +145,13 @@ $(BUILD_DIR)/%.png: $(BUILD_DIR)/%.odb flow/picture.tcl
 # Clock tree, routing, finish and hand-off views
 include flow/backend.mk
 
-# Settings of the compact layout over those of the drop-in layout
+# Settings of the compact layout and of the single-port derivative over
+# those of the drop-in layout
 ifeq ($(LAYOUT),compact)
 include flow/compact.mk
+endif
+ifeq ($(LAYOUT),sp)
+include flow/sp.mk
 endif
 
 # Release 1.3.1: the metal-only change on the routed base
@@ -192,7 +207,7 @@ signoff-layout: $(SIGNOFF_TARGETS)
 	    reset-xcheck reset-xcheck-final scan-shift equivalence EQUIV_STAGE=final power-modes report-data-slew \
 	    mbist-faults-final $(if $(filter dropin,$(LAYOUT)),mbist-faults-synth) \
 	    reset-xcheck-selftest check-abutted-selftest check-antenna-lef-selftest \
-	    $(if $(filter compact,$(LAYOUT)),check-pin-order check-pin-order-selftest) || status=1; \
+	    $(if $(filter compact sp,$(LAYOUT)),check-pin-order check-pin-order-selftest) || status=1; \
 	if [ -n "$(METAL_ECO)" ] && [ "$(LAYOUT)" = dropin ]; then \
 	    $(MAKE) eco-signoff || status=1; \
 	    $(MAKE) -k eco-checks eco-masks eco-picture || status=1; \

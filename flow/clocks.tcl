@@ -29,7 +29,8 @@ proc sram_clock_pins {} {
     foreach inst [[ord::get_db_block] getInsts] {
         if {[[$inst getMaster] getName] ne [setting SRAM_MASTER]} continue
         foreach term {A_CLK B_CLK} {
-            lappend pins [$inst findITerm $term]
+            set iterm [$inst findITerm $term]
+            if {$iterm ne "NULL"} { lappend pins $iterm }
         }
     }
     return $pins

@@ -25,6 +25,7 @@ export PLATFORM_DIR      ?= $(FLOW_HOME)/platforms/ihp-sg13g2
 KIT_DIR                  := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 export SRAM_MASTER       := RM_IHPSG13_2P_256x32_c2_bm_bist
 SRAM                     := $(SRAM_MASTER)
+export SRAM_CLOCK_PINS   := A_CLK B_CLK
 
 # Cells and technology as the platform gives them, which sign-off reads too;
 # the two-port SRAM comes from the kit.
@@ -73,6 +74,8 @@ export PLACE_SITE        := CoreSite
 
 # North band share of the core height, above the SRAM column
 export NORTH_BAND_SHARE  := 0.30
+# SRAMs of the column from the top, by orientation
+export SRAM_ORIENTATIONS := R0 MX R0 MX R0
 export SRAM_CHANNEL      := 75.6
 export SRAM_BACK_GAP     := 7.56
 export MACRO_PLACE_HALO  := 5.04

@@ -37,8 +37,9 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + $area}]
     }
 }
-if {[llength $srams] != 5} {
-    error "expected 5 instances of $sram_master, found [llength $srams]"
+set orientations [setting SRAM_ORIENTATIONS]
+if {[llength $srams] != [llength $orientations]} {
+    error "expected [llength $orientations] instances of $sram_master, found [llength $srams]"
 }
 
 # ------------------------------------------------------------------------------
@@ -98,10 +99,12 @@ make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
 # SRAM column
 # ------------------------------------------------------------------------------
 
-# The column stands against the west core edge below the north band. From the
-# top: S0 R0, S1 MX, S2 R0, S3 MX, S4 R0. The pins lie on the bottom edge in
-# R0, so S0 and S1 face one channel, S2 and S3 a second, and S4 the south
-# band; S1 and S2, and S3 and S4, stand back to back.
+# The column stands against the west core edge below the north band, its
+# SRAMs from the top in instance order with the orientations of
+# SRAM_ORIENTATIONS. The pins lie on the bottom edge in R0, so an R0 macro
+# above an MX macro faces it across a channel, and an MX macro above an R0
+# macro stands back to back with it. Two-port: S0 R0, S1 MX, S2 R0, S3 MX,
+# S4 R0, so S4 faces the south band.
 set row_height [expr {[[[lindex [$block getRows] 0] getSite] getHeight] / double($dbu)}]
 proc snap_row {y} {
     return [expr {$::core_y0 + floor(($y - $::core_y0) / $::row_height) * $::row_height}]
@@ -116,8 +119,11 @@ set srams [lmap pair [lsort -dictionary -index 0 [lmap sram $srams { list [$sram
     lindex $pair 1
 }]
 set top [expr {$core_y1 - $north_band}]
-set gaps [list $channel $back_gap $channel $back_gap]
-foreach sram $srams orientation {R0 MX R0 MX R0} gap [concat $gaps 0] {
+set gaps {}
+foreach upper [lrange $orientations 0 end-1] lower [lrange $orientations 1 end] {
+    lappend gaps [expr {$upper eq "R0" && $lower eq "MX" ? $channel : $back_gap}]
+}
+foreach sram $srams orientation $orientations gap [concat $gaps 0] {
     set y [snap_row [expr {$top - $sram_height}]]
     place_macro -macro_name [$sram getName] -location [list $core_x0 $y] -orientation $orientation -exact
     puts [format "%s %s at (%.2f, %.2f)" [$sram getName] $orientation $core_x0 $y]

@@ -18,17 +18,19 @@ from collections import defaultdict
 ASPECT_RATIO = 1.25
 UTILIZATION_TOLERANCE_PCT = 1.0
 
-# Each layout's starting utilization, and the distance within which every
-# point of its rows must find a spare group (None: SPARE_REACH)
+# Each layout's starting utilization, the distance within which every
+# point of its rows must find a spare group (None: SPARE_REACH), and the
+# orientations of its SRAM column from the top
+TWO_PORT_COLUMN = ["N", "FS", "N", "FS", "N"]
+SINGLE_PORT_COLUMN = ["N", "FS", "N", "FS", "N", "FS"]
 LAYOUT_TARGETS = {
-    "dropin": {"utilization": 53.0, "spare_distance": None},
-    "compact": {"utilization": 70.0, "spare_distance": 135.0},
+    "dropin": {"utilization": 53.0, "spare_distance": None, "column": TWO_PORT_COLUMN},
+    "compact": {"utilization": 70.0, "spare_distance": 135.0, "column": TWO_PORT_COLUMN},
+    "sp": {"utilization": 53.0, "spare_distance": 135.0, "column": SINGLE_PORT_COLUMN},
 }
 SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
 EXCHANGE_LAYER = "Metal3"
 EXCHANGE_BITS = 33
-SRAM_COUNT = 5
-SRAM_ORIENTATIONS = ["N", "FS", "N", "FS", "N"]
 SCAN_CHAINS = 8
 PIXEL_CHAIN_SPREAD = 0.10
 
@@ -451,10 +453,10 @@ def find_srams(design, settings):
     return [name for name, component in design.components.items() if component["master"] == master]
 
 
-def check_srams(report, design, library, settings, sites):
+def check_srams(report, design, library, settings, sites, expected):
     srams = find_srams(design, settings)
-    if not report.result(len(srams) == SRAM_COUNT, "SRAM count",
-                         f"{len(srams)} instances of {settings['SRAM_MASTER']}"):
+    if not report.result(len(srams) == len(expected), "SRAM count",
+                         f"{len(srams)} instances of {settings['SRAM_MASTER']}, {len(expected)} expected"):
         return None
     unplaced = [unescape(name) for name in srams if design.components[name]["status"] != "FIXED"]
     report.result(not unplaced, "SRAM status", "all FIXED" if not unplaced else f"not FIXED: {', '.join(unplaced)}")
@@ -468,10 +470,10 @@ def check_srams(report, design, library, settings, sites):
         report.info(f"S{index} {unescape(name)} {orientations[index]} "
                     f"({DEF_ORIENTATION_NAMES.get(orientations[index], '?')}) at "
                     f"({design.um(boxes[name][0]):.2f}, {design.um(boxes[name][1]):.2f})")
-    report.result(orientations == SRAM_ORIENTATIONS, "SRAM orientation",
-                  f"top to bottom {' '.join(orientations)}, expected {' '.join(SRAM_ORIENTATIONS)}")
+    report.result(orientations == expected, "SRAM orientation",
+                  f"top to bottom {' '.join(orientations)}, expected {' '.join(expected)}")
     by_name = sorted(srams, key=lambda name: natural_key(unescape(name)))
-    report.result(by_name == column, "SRAM order", "S0 to S4 top to bottom in instance order"
+    report.result(by_name == column, "SRAM order", f"S0 to S{len(column) - 1} top to bottom in instance order"
                   if by_name == column else f"top to bottom {[unescape(n) for n in column]}")
 
     core = rows_extent(design, sites)
@@ -491,11 +493,12 @@ def check_srams(report, design, library, settings, sites):
     channel = round(float(settings["SRAM_CHANNEL"]) * design.dbu)
     back_gap = round(float(settings["SRAM_BACK_GAP"]) * design.dbu)
     gaps_ok = True
-    for index in range(SRAM_COUNT - 1):
+    for index in range(len(column) - 1):
         upper, lower = boxes[column[index]], boxes[column[index + 1]]
         gap = upper[1] - lower[3]
-        wanted = channel if index % 2 == 0 else back_gap
-        kind = "channel" if index % 2 == 0 else "back gap"
+        facing = expected[index] == "N" and expected[index + 1] == "FS"
+        wanted = channel if facing else back_gap
+        kind = "channel" if facing else "back gap"
         ok = wanted <= gap < wanted + row_height
         gaps_ok &= ok
         report.info(f"S{index}-S{index + 1} {kind} {design.um(gap):.2f} um, setting {design.um(wanted):.2f} um")
@@ -1175,7 +1178,7 @@ def main():
 
     try:
         check_outline(report, design, settings)
-        srams = check_srams(report, design, library, settings, sites)
+        srams = check_srams(report, design, library, settings, sites, target["column"])
         if srams:
             check_keepouts(report, design, library, settings, sites, srams[1], "placed")
         check_pins(report, design, srams)

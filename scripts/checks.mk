@@ -4,7 +4,7 @@
 
 BUILD           ?= $(BUILD_DIR)
 CHECKS          ?= $(BUILD)/checks
-SETTINGS        ?= flow/config.mk $(if $(filter compact,$(LAYOUT)),flow/compact.mk)
+SETTINGS        ?= flow/config.mk $(if $(filter compact,$(LAYOUT)),flow/compact.mk) $(if $(filter sp,$(LAYOUT)),flow/sp.mk)
 PYTHON          ?= python3
 OPENROAD        ?= openroad
 STA             ?= sta
@@ -59,8 +59,10 @@ check-floorplan-selftest:
 	else \
 	    echo "FAIL check-floorplan-selftest: the check missed the turned SRAM, the moved pin or the spare group"; exit 1; fi
 
-# Each layout held to the other's targets must fail on its utilization
-OTHER_LAYOUT    = $(firstword $(filter-out $(LAYOUT),$(LAYOUTS)))
+# Each layout held to another layout's targets must fail on its
+# utilization: the drop-in layout and the derivative, both at 53%, against
+# the compact layout's, and the compact layout against the drop-in's
+OTHER_LAYOUT    = $(if $(filter compact,$(LAYOUT)),dropin,compact)
 
 check-floorplan-target-selftest:
 	@mkdir -p $(CHECKS)
@@ -154,7 +156,8 @@ check-exchange:
 	grep -v -E '^\[(INFO|WARNING)|^  ' $(CHECKS)/exchange.log
 
 # ------------------------------------------------------------------------------
-# Pin order of the compact layout against the drop-in layout's
+# Pin order of the compact layout and the derivative against the drop-in
+# layout's
 # ------------------------------------------------------------------------------
 
 PIN_ORDER_REFERENCE ?= build/$(DESIGN)/views/$(DESIGN_TOP).pins

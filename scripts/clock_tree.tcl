@@ -170,7 +170,9 @@ run_check clock_tree {
     set sram_pins {}
     foreach cell [get_cells -quiet -filter "ref_name == $sram_master" *] {
         foreach pin_name {A_CLK B_CLK} {
-            lappend sram_pins [get_full_name $cell]/$pin_name
+            if {[llength [get_pins -quiet [get_full_name $cell]/$pin_name]]} {
+                lappend sram_pins [get_full_name $cell]/$pin_name
+            }
         }
     }
     puts "SRAM clock pins"
@@ -185,8 +187,9 @@ run_check clock_tree {
         lappend sram_values $value
         note [format "%-44s %s %8.3f" $name $clock $value]
     }
-    check [expr {[llength $sram_values] == 10}] "SRAM clock pins" \
-        "[llength $sram_values] of [llength $sram_pins] on a clock, 10 expected"
+    set sram_expected [expr {[llength [setting SRAM_ORIENTATIONS]] * [llength [setting SRAM_CLOCK_PINS]]}]
+    check [expr {[llength $sram_pins] == $sram_expected && [llength $sram_values] == $sram_expected}] \
+        "SRAM clock pins" "[llength $sram_values] of [llength $sram_pins] on a clock, $sram_expected expected"
     if {[llength $sram_values] && [dict exists $arrival clk]} {
         lassign [spread $sram_values] sram_min sram_max sram_mean
         set flop_values {}

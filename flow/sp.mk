@@ -1,0 +1,35 @@
+# ==============================================================================
+# sp.mk : settings of the single-port derivative (section 12.8)
+# ==============================================================================
+
+# Read after the drop-in layout's settings, over which these stand. The
+# derivative has its own netlist, from design_sp.json, with the clocks,
+# constraints and pins of the drop-in layout.
+
+# ------------------------------------------------------------------------------
+# Line-buffer SRAM
+# ------------------------------------------------------------------------------
+
+export SRAM_MASTER          := RM_IHPSG13_1P_256x32_c2_bm_bist
+SRAM                        := $(SRAM_MASTER)
+export SRAM_CLOCK_PINS      := A_CLK
+export MACRO_LEF_FILES      := $(KIT_DIR)/sg13g2_sram/lef/$(SRAM).lef
+export MACRO_LIB_FILES      := $(KIT_DIR)/sg13g2_sram/lib/$(SRAM)_slow_1p08V_125C.lib
+export MACRO_FAST_LIB_FILES := $(KIT_DIR)/sg13g2_sram/lib/$(SRAM)_fast_1p32V_m55C.lib
+export MACRO_TYP_LIB_FILES  := $(KIT_DIR)/sg13g2_sram/lib/$(SRAM)_typ_1p20V_25C.lib
+export GDS_FILES            := $(KIT_DIR)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+                               $(KIT_DIR)/sg13g2_sram/gds/$(SRAM).gds
+
+# ------------------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------------------
+
+# 53% starting utilization of the derivative's netlist, height 1.25 times
+# the width, the drop-in layout's margins
+export CORE_UTILIZATION     := 53
+export DIE_WIDTH            :=
+
+# Six macros in one column, three channels of two facing macros each
+export SRAM_ORIENTATIONS    := R0 MX R0 MX R0 MX
+export SRAM_CHANNEL         := 68.04
+export NORTH_BAND_SHARE     := 0.24
