@@ -59,13 +59,6 @@ input_ns  = [0.0, 7.3]
 output_ns = [0.0, 7.3]
 
 # ------------------------------------------------------------------------------
-# Macros
-# ------------------------------------------------------------------------------
-
-[[macro]]
-name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
-
-# ------------------------------------------------------------------------------
 # Scan
 # ------------------------------------------------------------------------------
 
@@ -99,14 +92,6 @@ names  = ["s_axi_arprot", "s_axi_awprot", "s_axi_araddr[0]", "s_axi_araddr[1]",
           "s_axi_wdata[26]", "s_axi_wdata[27]", "s_axi_wdata[28]", "s_axi_wdata[29]",
           "s_axi_wdata[30]", "s_axi_wstrb[2]"]
 reason = "AXI4-Lite protection is not used, address bits 1 and 0 select no register, and no register takes a written bit from 16 to 30, so byte lane 2 and those data bits are never stored"
-
-[[allow]]
-what   = "constant_output"
-names  = ["s_axi_bresp[0]", "s_axi_rresp[0]", "s_axi_rdata[19]", "s_axi_rdata[20]",
-          "s_axi_rdata[21]", "s_axi_rdata[22]", "s_axi_rdata[23]", "s_axi_rdata[24]",
-          "s_axi_rdata[25]", "s_axi_rdata[26]", "s_axi_rdata[27]", "s_axi_rdata[28]",
-          "s_axi_rdata[29]", "s_axi_rdata[30]"]
-reason = "responses are OKAY or SLVERR only, and no register reads a bit from 19 to 30, so those read data bits are always 0"
 
 # ------------------------------------------------------------------------------
 # Coverage

@@ -2,7 +2,8 @@
 # ventoux_mac.toml : sign-off configuration of the block
 # ==============================================================================
 
-include = ["signoff/ventoux_mac.limits.toml", "signoff/ventoux_mac.common.toml"]
+include = ["signoff/ventoux_mac.limits.toml", "signoff/ventoux_mac.common.toml",
+           "signoff/ventoux_mac.two_port.toml"]
 design  = "design.json"
 
 [files]

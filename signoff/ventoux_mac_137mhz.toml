@@ -4,7 +4,8 @@
 
 # The same layout as signoff/ventoux_mac.toml, timed at 7.299 and 14.598 ns
 # to show which chips the release serves. Run with --only timing.
-include = ["signoff/ventoux_mac.limits.toml", "signoff/ventoux_mac.common.toml"]
+include = ["signoff/ventoux_mac.limits.toml", "signoff/ventoux_mac.common.toml",
+           "signoff/ventoux_mac.two_port.toml"]
 name    = "ventoux_mac-137mhz"
 design  = "design.json"
 

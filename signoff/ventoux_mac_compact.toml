@@ -4,7 +4,8 @@
 
 # The compact layout of the block (specification section 12.7): the netlist,
 # modes and limits of the drop-in layout in a smaller outline
-include = ["signoff/ventoux_mac.limits.toml", "signoff/ventoux_mac.common.toml"]
+include = ["signoff/ventoux_mac.limits.toml", "signoff/ventoux_mac.common.toml",
+           "signoff/ventoux_mac.two_port.toml"]
 name    = "ventoux_mac-compact"
 design  = "design.json"
 

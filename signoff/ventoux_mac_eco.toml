@@ -2,7 +2,8 @@
 # ventoux_mac_eco.toml : sign-off configuration of a metal revision
 # ==============================================================================
 
-include = ["signoff/ventoux_mac.limits.toml", "signoff/ventoux_mac.common.toml"]
+include = ["signoff/ventoux_mac.limits.toml", "signoff/ventoux_mac.common.toml",
+           "signoff/ventoux_mac.two_port.toml"]
 name    = "ventoux_mac-eco"
 design  = "build/ventoux_mac_eco/source/design.json"
 
