@@ -24,12 +24,16 @@ export GDS_FILES            := $(KIT_DIR)/sg13g2_stdcell/gds/sg13g2_stdcell.gds 
 # Floorplan
 # ------------------------------------------------------------------------------
 
-# 53% starting utilization of the derivative's netlist, height 1.25 times
-# the width, the drop-in layout's margins
+# 53% starting utilization of the derivative's first netlist (53.1%),
+# height 1.25 times the width, the drop-in layout's margins; frozen with
+# the derivative's RTL at 1170.24 x 1462.80 um
 export CORE_UTILIZATION     := 53
-export DIE_WIDTH            :=
+export DIE_WIDTH            := 1170.24
 
 # Six macros in one column, three channels of two facing macros each
 export SRAM_ORIENTATIONS    := R0 MX R0 MX R0 MX
 export SRAM_CHANNEL         := 68.04
 export NORTH_BAND_SHARE     := 0.24
+
+# Groups that the tile grid of SPARE_REACH leaves on this floorplan
+export SPARE_GROUPS         := 52
