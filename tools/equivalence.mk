@@ -5,7 +5,7 @@
 EQUIV_STAGE        ?= place
 EQUIV_NETLIST      ?= $(BUILD_DIR)/$(EQUIV_STAGE).odb
 EQUIV_WALL_S       ?= 900
-EQUIV_DESIGN       ?= design.json
+EQUIV_DESIGN       ?= $(DESIGN_FILE)
 
 # Scan is held off and its outputs are left out, since the RTL ties them low.
 EQUIV_OPTIONS       = --clock $(PIXEL_CLOCK) --clock $(AXI_CLOCK) \
