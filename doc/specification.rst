@@ -1527,6 +1527,206 @@ mouth and the strip along the west edge of the SRAM column.
    spares (blue) and revision cells (green), run 039 (release 1.6).
 
 
+12.8 Single-port derivative
+---------------------------
+
+The single-port derivative is a third layout of ``ventoux_mac`` for a
+cost-reduced chip. Its line buffer holds six single-port macros
+(RM_IHPSG13_1P_256x32_c2_bm_bist) in place of the five two-port macros, and
+its netlist is synthesized from its own design file, ``design_sp.json``.
+Its pins, clocks, constraints, port budgets and latency are those of the
+drop-in layout, and every target of the drop-in layout holds for it. The
+flow builds it with ``make LAYOUT=sp`` into ``build/ventoux_mac_sp``
+(synthesis) and ``build/ventoux_mac-sp`` (layout and hand-off views), and
+``signoff/ventoux_mac_sp.toml`` judges it.
+
+The outline follows the rule of section 12.1, 53% starting utilization and
+a height of 1.25 times the width, with the derivative's first netlist and
+the drop-in layout's margins. It is then frozen like the other two. This
+table gives its sizes.
+
+=========================================  ===============================  ==================
+Quantity                                   Value                            Basis
+=========================================  ===============================  ==================
+standard cells placed, with 6,051 scan     579,666 um2                      derivative netlist
+flops and 1,420 tie cells
+six SRAMs of 416.64 x 118.78 um            296,931 um2                      macro
+placed area                                876,597 um2                      derivative netlist
+margins, x and y                           10.08 um and 11.34 um            setting
+core                                       1150.08 x 1436.40 um (380 rows)  derived
+core area                                  1,651,975 um2                    derived
+utilization at the floorplan               53.06%                           derivative netlist
+frozen outline (die)                       1170.24 x 1462.80 um             frozen
+die area                                   1,711,828 um2                    frozen
+=========================================  ===============================  ==================
+
+The die is 16.4% smaller than the drop-in layout's 2,046,976 um2. The
+standard cells take almost the same area as in the two-port netlist
+(481,436 um2 before scan replacement against 481,088 um2), so the
+difference is the 184,402 um2 of macros, divided by 0.53. The tie cells
+are fewer, because a single-port macro has 110 tied inputs where a
+two-port macro has 254.
+
+12.8.1 SRAM column
+~~~~~~~~~~~~~~~~~~
+
+The single-port macro keeps the two-port macro's pin side: all 186 signal
+pins lie on one long edge, on Metal2, from 3.3 to 413.4 um along it, with
+the clock, enables and address near its middle (x = 200 to 230 um). The
+supply pins run upright on Metal4 at its east end. The macro is 40% shorter
+and 13% lower than the two-port macro, and six of them must fit where five
+stood. Three arrangements were compared with the outline above. This table
+gives their figures, with the channels and back gaps as placed (70.22 um
+and 9.74 um).
+
+=======================================  ===========  ==========  ==========  ===========
+Arrangement                              Column       Bands left  Pin rows    Farthest
+                                         height (um)  (um)        apart (um)  pin (um)
+=======================================  ===========  ==========  ==========  ===========
+one column, three channels (chosen)      942.8        493.6       705.3       418
+one column, S0 and S5 facing the bands   882.3        554.1       882.3       418
+three levels of two macros side by side  436.3        1000.1      317.5       835
+=======================================  ===========  ==========  ==========  ===========
+
+The pin rows apart are the height between the highest and the lowest row
+of macro pins, and the farthest pin is the distance of the westmost macro
+pin from the east column's edge.
+
+The window reads all six banks every edge of a burst, so the capture
+registers of all six macros feed one set of rotation multiplexers and the
+window register east of the column. With three channels every macro faces
+a channel, and the pin rows lie within 705 um of height, where the
+two-port column spreads them over 726 um. Turning S0 to face the north band
+saves 60 um of column but spreads the pins over the whole column and puts
+the registers of S0 and S5 into the two bands, among the front end and the
+CORDIC. Two macros side by side leave the bands most of the height, but the
+west macros' pins then lie 835 um from the window, every channel serves
+four macros through one mouth, and the east column narrows to 312 um. The chosen column is the drop-in layout's column with
+one more macro, so the flow's column scripts serve it unchanged.
+
+From the top the SRAMs are placed as listed in this table, all against
+the west core edge.
+
+====  ===========  ==========================================
+SRAM  Orientation  Pin edge faces
+====  ===========  ==========================================
+S0    R0           channel 1, shared with S1
+S1    MX           channel 1, shared with S0
+S2    R0           channel 2, shared with S3
+S3    MX           channel 2, shared with S2
+S4    R0           channel 3, shared with S5
+S5    MX           channel 3, shared with S4
+====  ===========  ==========================================
+
+A channel holds the capture registers of its two macros and a tie cell
+beside every tied input (220 ties). The write data, the write and read
+addresses and the enables come from registers shared by all six banks,
+and each bank's address is selected between them in front of its macro.
+The channel's pins are 0.89 per um of its length, against 1.06 in a
+two-port channel, so the channel is set a little lower than the two-port
+channel's 75.6 um, at 68.04 um (18 rows). Placed, it is 70.22 um and its
+rows hold 9,100 to 12,000 um2 (38% to 50%), about the fill of the two-port
+channels. The core from north to south, in die coordinates, is given in
+this table.
+
+==========  ===================  ===========
+Part        y (um)               Height (um)
+==========  ===================  ===========
+north band  1103.00 to 1447.74        344.74
+S0          982.80 to 1101.58         118.78
+channel 1   912.58 to 982.80           70.22
+S1          793.80 to 912.58          118.78
+gap         784.06 to 793.80            9.74
+S2          665.28 to 784.06          118.78
+channel 2   595.06 to 665.28           70.22
+S3          476.28 to 595.06          118.78
+gap         466.54 to 476.28            9.74
+S4          347.76 to 466.54          118.78
+channel 3   277.54 to 347.76           70.22
+S5          158.76 to 277.54          118.78
+south band  11.34 to 158.76           147.42
+==========  ===================  ===========
+
+12.8.2 Bands and placement
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The column takes 942.8 um of the core's 1436.4 um, and the two bands share
+the 493.6 um that remain. The north band is set to 24% of the core height
+(344.74 um), so that the south band keeps 147.4 um under the result pins
+for the CORDIC and the result output, as in the compact layout. The east
+column is 728 um wide, against 557 um in the drop-in layout, and the front
+end continues into its upper part. The placement density stays at the
+drop-in layout's 0.60. This table gives the rows of each region and the
+cells that the first placement (commit c96c08e) put into it.
+
+===========  ============  ==========================================  ===========  =========
+Region       Rows (um2)    Units                                       Placed       Density
+                                                                       (um2)
+===========  ============  ==========================================  ===========  =========
+north band   391,257       pixel input, consistency check, solver,      201,837      51.6%
+                           register file, exchange registers
+channel 1    23,909        capture registers of S0 and S1                 9,108      38.1%
+channel 2    23,909        capture registers of S2 and S3                11,971      50.1%
+channel 3    23,909        capture registers of S4 and S5                10,208      42.7%
+east column  693,657       window, fill, line buffer control, rest of   326,236      47.0%
+                           the solver
+south band   163,603       CORDIC, result output                         60,358      36.9%
+all rows     1,320,245                                                  619,719      46.9%
+===========  ============  ==========================================  ===========  =========
+
+The pins keep the drop-in layout's edges, layers, counts and order along
+each edge, and their groups span the same fractions of each edge, so only
+their offsets differ. Each east output sits at exactly the offset of the
+west input of its bit and the reverse. The derivative has a pin-order file
+of its own, which the pin-order check compares with the drop-in layout's
+edge by edge. The power grid is that of section 12.4, with the Metal5
+straps of the SRAM grid crossing each macro's Metal4 supply pins.
+
+Spare groups are tiled as in section 12.5, from SPARE_REACH 150 um. The
+core takes 7 x 8 tiles of 164.3 x 179.6 um, of which four have no free rows
+under their centre, so the derivative holds 52 groups. Every point of its
+rows lies within 122.5 um of a group centre, against 135 um required, and
+the nearest groups lie 138.2 to 164.3 um apart. The four clocked spares
+stand beside the register file and the line timing, and the twelve
+metal-revision cells in four abutting rows, as in the drop-in layout. The
+scan chains are stitched as in section 11, seven of 782 or 783 flops on
+``clk`` and one of 579 flops on ``aclk``, and enter each channel from its
+mouth and leave it the same way, so no hop crosses the column.
+
+12.8.3 Judged at placement and global route
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At placement every unit's worst setup path meets the screen of +0.6 ns on
+estimated wires and ideal clocks, except four paths from the macros' read
+data to their capture registers at +0.598 ns. The macro's read takes most
+of the cycle there, and the clock tree brings the SRAM clock pins 0.20 ns
+ahead of the registers (section 13), which the placement screen does not
+count. The two-port layouts had 160 such paths at +0.449 ns. This table
+gives each unit's worst path.
+
+===========================  ===============
+Unit                         Worst slack (ns)
+===========================  ===============
+front end                    +0.960
+line buffer and SRAM read    +0.598 (4 paths)
+fill                         +0.708
+CORDIC                       +0.724
+result output                +2.307
+memory self-test             +1.023
+register file                +3.177
+ports and top level          +1.056
+===========================  ===============
+
+The global route of the routing stage ends with no overflow. 193 gcells
+stand above their adjusted capacity, 164 of them at the mouth of channel 2
+and in the strip along the column's east edge beside it, where the shared
+address and write-data nets of the middle banks meet the read data leaving
+channel 2. The routed block has 72 nets over 800 um, 38 of them more than
+twice the span of their pins. Most of these are repair buffers between the
+middle of one channel and the middle of the next, whose wire runs out of
+one channel's mouth and into the other's.
+
+
 13 Clock tree
 =============
 

@@ -72,5 +72,14 @@ step compact-signoff-early signoff_step compact-early --early build/ventoux_mac-
 step compact-floorplan-rules make LAYOUT=compact check-floorplan
 step compact-floorplan-targets-selftest make LAYOUT=compact check-floorplan-target-selftest
 
+# The single-port derivative through placement, from its own netlist
+config=signoff/ventoux_mac_sp.toml
+step sp-flow make LAYOUT=sp ci-flow
+step sp-equivalence make LAYOUT=sp equivalence
+step sp-scan-shift make LAYOUT=sp scan-shift
+step sp-signoff-early signoff_step sp-early --early build/ventoux_mac-sp/place.def
+step sp-floorplan-rules make LAYOUT=sp check-floorplan
+step sp-floorplan-targets-selftest make LAYOUT=sp check-floorplan-target-selftest
+
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
