@@ -1,5 +1,5 @@
 # ==============================================================================
-# sp.mk : settings of the single-port derivative (section 12.8)
+# sp.mk : settings of the single-port derivative (sections 12.8, 12.9)
 # ==============================================================================
 
 # Read after the drop-in layout's settings, over which these stand. The

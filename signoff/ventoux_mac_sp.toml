@@ -3,7 +3,7 @@
 # ==============================================================================
 
 # The derivative with six single-port line-buffer SRAMs (specification
-# section 12.8): its own netlist and outline, the modes and limits of the
+# sections 12.8 and 12.9): its own netlist and outline, the modes and limits of the
 # drop-in layout
 include = ["signoff/ventoux_mac.limits.toml", "signoff/ventoux_mac.common.toml",
            "signoff/ventoux_mac.single_port.toml"]
