@@ -3,8 +3,8 @@
 # ==============================================================================
 
 # The derivative with six single-port line-buffer SRAMs (specification
-# sections 12.8 and 12.9): its own netlist and outline, the modes and limits of the
-# drop-in layout
+# sections 12.8 and 12.9): its own netlist and outline, the modes and
+# limits of the drop-in layout
 include = ["signoff/ventoux_mac.limits.toml", "signoff/ventoux_mac.common.toml",
            "signoff/ventoux_mac.single_port.toml"]
 name    = "ventoux_mac-sp"
@@ -26,6 +26,15 @@ sdc  = ["constraints/ventoux_mac.func.sdc"]
 [[mode]]
 name = "shift"
 sdc  = ["constraints/ventoux_mac.shift.sdc"]
+
+# ------------------------------------------------------------------------------
+# Goals of the derivative
+# ------------------------------------------------------------------------------
+
+# outline at 53% starting utilization of the derivative's netlist: 1170.24 x 1462.80 um
+[[goal]]
+figure = "die_area_um2"
+max = 1711828
 
 # ------------------------------------------------------------------------------
 # Decks
