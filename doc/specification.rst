@@ -1753,6 +1753,37 @@ twice the span of their pins. Most of these are repair buffers between the
 middle of one channel and the middle of the next, whose wire runs out of
 one channel's mouth and into the other's.
 
+12.9.4 Routed block
+~~~~~~~~~~~~~~~~~~~
+
+The first routed build of the derivative (commit c96c08e, ``make LAYOUT=sp
+finish views``) was judged by the sign-off command's timing, electrical,
+clock and layout checks and by the project's own checks. This table gives
+its figures against the drop-in layout's targets. The workload and idle
+powers were measured by the power-mode check in windows of 3,520 cycles
+at the typical corner, with the two-port cases, whose pin activity the
+derivative shares, before the derivative's own cases existed. They are
+estimates, and the sign-off command's workload figure is still to come.
+
+==============================  =====================  =================================
+Target                          Required               Derivative, first routed build
+==============================  =====================  =================================
+setup, slow corner              +0.2 ns or more        +0.592 ns
+hold, fast corner               +0.1 ns or more        +0.119 ns
+insertion delay, ``clk``        2.2 to 2.7 ns, 50 ps   2.313 to 2.572 ns, SRAM pins
+                                inside both ends       included
+skew                            0.6 ns or less         0.259 ns
+exchange registers' spread      about 30 ps            11 ps
+data transition, slow corner    0.60 ns or less        0.565 ns
+placed cells                    62,000 or fewer        33,543
+router markers, antennas        none                   none
+Liberty views against block     within 3%              0.40 to 0.49 of the allowed error
+two abutted instances           setup and hold met     +4.35 ns setup, +0.40 ns hold
+workload power (estimate)       69.1 mW or less        68.4 mW
+blanking, disabled, disabled    4.0, 3.0, 3.5 mW       3.45, 2.92, 3.23 mW
+with pixels (estimate)
+==============================  =====================  =================================
+
 12.10 Single-port pictures
 --------------------------
 
