@@ -214,20 +214,25 @@ signoff-layout: $(SIGNOFF_TARGETS)
 	fi; \
 	exit $$status
 
-# Pictures of the documents from both layouts' builds, at one scale
-# (ImageMagick): make pictures after both layouts' finish and route
+# Pictures of the documents from the three layouts' builds, at one scale
+# (ImageMagick): make pictures after every layout's finish and route
 PICTURE_SCALE := 42.64%
 DROPIN_BUILD  := build/$(LAYOUT_NAME_dropin)
 COMPACT_BUILD := build/$(LAYOUT_NAME_compact)
+SP_BUILD      := build/$(LAYOUT_NAME_sp)
 
 .PHONY: pictures
 pictures:
 	convert $(DROPIN_BUILD)/final.png -resize $(PICTURE_SCALE) \( -size 24x1 xc:black \) \
-	    \( $(COMPACT_BUILD)/final.png -resize $(PICTURE_SCALE) \) -background black -gravity south \
+	    \( $(COMPACT_BUILD)/final.png -resize $(PICTURE_SCALE) \) \( -size 24x1 xc:black \) \
+	    \( $(SP_BUILD)/final.png -resize $(PICTURE_SCALE) \) -background black -gravity south \
 	    +append -colors 256 PNG8:doc/images/layouts.png
 	convert $(COMPACT_BUILD)/place.png -resize $(PICTURE_SCALE) -colors 256 PNG8:doc/images/compact_placed.png
 	convert $(COMPACT_BUILD)/route.congestion.png -resize 50% doc/images/compact_congestion.png
 	cp $(COMPACT_BUILD)/spares.png doc/images/compact_spares.png
+	convert $(SP_BUILD)/place.png -resize $(PICTURE_SCALE) -colors 256 PNG8:doc/images/sp_placed.png
+	convert $(SP_BUILD)/route.congestion.png -resize 50% doc/images/sp_congestion.png
+	cp $(SP_BUILD)/spares.png doc/images/sp_spares.png
 
 # The testbench alone
 bench:
