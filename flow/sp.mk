@@ -37,3 +37,10 @@ export NORTH_BAND_SHARE     := 0.24
 
 # Groups that the tile grid of SPARE_REACH leaves on this floorplan
 export SPARE_GROUPS         := 52
+
+# ------------------------------------------------------------------------------
+# Checks
+# ------------------------------------------------------------------------------
+
+# The derivative's own cases, with its self-test cycle count
+POWER_CASES                 := tests/cases_sp
