@@ -1981,9 +1981,10 @@ drop-in layout, ``ventoux_mac-compact`` for the compact layout and
 ``ventoux_mac-sp`` (``signoff/ventoux_mac_sp.toml``) for the single-port
 derivative, each with the same locked limits. The read data bits that
 are always 0 differ between the variants (bits 19 to 30 in the two-port
-variant, 20 to 30 in the derivative), so each configuration lists its
-own constant outputs. The
-corners are the kit's slow (1.08 V, 125 C), typical and fast, with 5% OCV.
+variant, 20 to 30 in the derivative), so each configuration includes
+the list of its variant, with its SRAM macro, from a file of its own
+(``signoff/ventoux_mac.two_port.toml`` or
+``signoff/ventoux_mac.single_port.toml``). The corners are the kit's slow (1.08 V, 125 C), typical and fast, with 5% OCV.
 The command runs the testbench on the RTL and the netlists with coverage
 and mutants, equivalence, clock-domain crossings, setup and hold in both
 modes with extracted parasitics, port budgets and skew at the port
