@@ -39,6 +39,18 @@ export NORTH_BAND_SHARE     := 0.24
 export SPARE_GROUPS         := 52
 
 # ------------------------------------------------------------------------------
+# ECO
+# ------------------------------------------------------------------------------
+
+# Repair puts some buffers of the shared write data and addresses into the
+# west end of another channel than their loads' (16 inputs of S4 and S5
+# from channel 2 in the first build), and their wires run round the
+# column's east edge. Every such net over 0.30 ns at slow is buffered at the
+# column's east edge, as in the compact layout: 72 routed nets over 800 um
+# became 37, and those over twice their pins' span 38 became 9.
+export SRAM_ROUND_SLEW      := 0.30
+
+# ------------------------------------------------------------------------------
 # Checks
 # ------------------------------------------------------------------------------
 
