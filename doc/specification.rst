@@ -1748,38 +1748,47 @@ The global route of the routing stage ends with no overflow. 193 gcells
 stand above their adjusted capacity, 164 of them at the mouth of channel 2
 and in the strip along the column's east edge beside it, where the shared
 address and write-data nets of the middle banks meet the read data leaving
-channel 2. The routed block has 72 nets over 800 um, 38 of them more than
-twice the span of their pins. Most of these are repair buffers between the
-middle of one channel and the middle of the next, whose wire runs out of
-one channel's mouth and into the other's.
+channel 2, and 25 of the rest in the die's margin west of channel 2.
+The first routed build had 72 nets over 800 um, 38 of them more
+than twice the span of their pins. Repair had put buffers of the shared
+write data and addresses for S4 and S5 into the west end of channel 2
+(16 macro inputs), and their wires ran out of channel 2's mouth, round
+the column and into channel 3. As in the compact layout (section 12.7),
+the ECO now gives every net that crosses the column and reaches 0.30 ns at
+the slow corner a buffer beside the column's east edge level with each
+end (SRAM_ROUND_SLEW). It buffered 120 nets, and the routed block has 37
+nets over 800 um, 9 of them more than twice their span.
 
 12.9.4 Routed block
 ~~~~~~~~~~~~~~~~~~~
 
-The first routed build of the derivative (commit c96c08e, ``make LAYOUT=sp
+The routed build of the derivative at commit 9316500 (``make LAYOUT=sp
 finish views``) was judged by the sign-off command's timing, electrical,
-clock and layout checks and by the project's own checks. This table gives
-its figures against the drop-in layout's targets. The workload and idle
-powers were measured by the power-mode check in windows of 3,520 cycles
-at the typical corner, with the two-port cases, whose pin activity the
-derivative shares, before the derivative's own cases existed. They are
-estimates, and the sign-off command's workload figure is still to come.
+clock, placement and routing checks and by the project's own checks. A
+second build from an empty folder gave the same base, cell for cell and
+layer for layer. This table gives its figures against the drop-in
+layout's targets. The workload and idle powers were measured by the
+power-mode check in windows of 3,520 cycles at the typical corner, with
+the two-port cases, whose pin activity the derivative shares, before the
+derivative's own cases existed. They are estimates, and the sign-off
+command's workload figure is still to come.
 
 ==============================  =====================  =================================
-Target                          Required               Derivative, first routed build
+Target                          Required               Derivative, commit 9316500
 ==============================  =====================  =================================
-setup, slow corner              +0.2 ns or more        +0.592 ns
-hold, fast corner               +0.1 ns or more        +0.119 ns
-insertion delay, ``clk``        2.2 to 2.7 ns, 50 ps   2.313 to 2.572 ns, SRAM pins
-                                inside both ends       included
+setup, slow corner              +0.2 ns or more        +0.586 ns
+hold, fast corner               +0.1 ns or more        +0.122 ns
+insertion delay, ``clk``        2.2 to 2.7 ns, 50 ps   2.313 to 2.572 ns, 0.113 ns and
+                                inside both ends       0.128 ns inside
+SRAM clock pins                 0.20 ns ahead          2.313 to 2.321 ns, 0.192 ns ahead
 skew                            0.6 ns or less         0.259 ns
 exchange registers' spread      about 30 ps            11 ps
 data transition, slow corner    0.60 ns or less        0.565 ns
-placed cells                    62,000 or fewer        33,543
+placed cells                    62,000 or fewer        33,783
 router markers, antennas        none                   none
-Liberty views against block     within 3%              0.40 to 0.49 of the allowed error
+Liberty views against block     within 3%              0.30 to 0.40 of the allowed error
 two abutted instances           setup and hold met     +4.35 ns setup, +0.40 ns hold
-workload power (estimate)       69.1 mW or less        68.4 mW
+workload power (estimate)       69.1 mW or less        68.6 mW
 blanking, disabled, disabled    4.0, 3.0, 3.5 mW       3.45, 2.92, 3.23 mW
 with pixels (estimate)
 ==============================  =====================  =================================
