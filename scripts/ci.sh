@@ -84,6 +84,7 @@ step compact-floorplan-targets-selftest make LAYOUT=compact check-floorplan-targ
 
 # The single-port derivative through placement, from its own netlist
 config=signoff/ventoux_mac_sp.toml
+step sp-signoff-function signoff_step sp-function --only lock,design,bench,coverage,mutants --out build/signoff/ci-sp-function
 step sp-flow make LAYOUT=sp ci-flow
 step sp-equivalence make LAYOUT=sp equivalence
 step sp-scan-shift make LAYOUT=sp scan-shift
