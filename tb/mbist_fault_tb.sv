@@ -30,6 +30,7 @@ module mbist_fault_tb;
   logic        aclk          = 1'b0;
   logic        rst_n         = 1'b0;
   logic        aresetn       = 1'b0;
+  logic        test_mode     = 1'b0;
   logic [11:0] s_axi_awaddr  = '0;
   logic        s_axi_awvalid = 1'b0;
   logic        s_axi_awready;
@@ -87,7 +88,7 @@ module mbist_fault_tb;
     .s_axi_rvalid  (s_axi_rvalid),
     .s_axi_rready  (s_axi_rready),
     .scan_en       (1'b0),
-    .test_mode     (1'b0),
+    .test_mode     (test_mode),
     .scan_in       (8'h00),
     .scan_out      (scan_out),
     .res_phase     (res_phase),
@@ -360,6 +361,7 @@ module mbist_fault_tb;
   int inject_macro   = 0;
   int inject_address = 0;
   bit wrong          = 1'b0;
+  bit test_mode_run  = 1'b0;
 
   // A write with START = 0 during the test carries other injection fields,
   // which the running test must ignore.
@@ -406,6 +408,27 @@ module mbist_fault_tb;
     $display("test %0d: START at edge %0d, expected %s", index, w, status_text(final_word));
   endtask
 
+  // A self-test with test_mode held writes and reads through the line
+  // buffer's registers as usual, and no macro may see an enable.
+  task automatic run_in_test_mode();
+    int w;
+
+    w = cycle + 4;
+    if (w % 2 != 0)
+      w++;
+    test_mode      = 1'b1;
+    test_mode_held = 1'b1;
+    write_data_at[w]        = 32'h0000_0001;
+    read_expected_at[w + 2] = 32'h0000_0001;
+    read_label_at[w + 2]    = "test-mode run after START";
+    run_until(w + busy_edges + 4);
+    test_mode_held = 1'b0;
+    test_mode      = 1'b0;
+    if (test_mode_accesses != 0)
+      fail($sformatf("%0d macro edges with an enable while test_mode was held", test_mode_accesses));
+    $display("test-mode run: START at edge %0d, %0d macro edges with an enable", w, test_mode_accesses);
+  endtask
+
   // ===========================================================================
   // Run
   // ===========================================================================
@@ -427,6 +450,9 @@ module mbist_fault_tb;
       inject = 1'b1;
     void'($value$plusargs("inject_address=%d", inject_address));
     wrong = $test$plusargs("wrong_expectation");
+    test_mode_run = $test$plusargs("test_mode");
+    if (test_mode_run && model_name != "fault")
+      $fatal(1, "the test-mode run counts macro enables in the fault cores: give +model=fault");
     if ($value$plusargs("retarget_macro=%d", retarget_macro))
       retarget = 1'b1;
     void'($value$plusargs("retarget_address=%d", retarget_address));
@@ -457,8 +483,12 @@ module mbist_fault_tb;
     if (cores_armed != (fault.kind == FAULT_NONE ? 0 : 1))
       fail($sformatf("fault placed in %0d macros", cores_armed));
 
-    run_test(1, 1'b1);
-    run_test(2, 1'b0);
+    if (test_mode_run) begin
+      run_in_test_mode();
+    end else begin
+      run_test(1, 1'b1);
+      run_test(2, 1'b0);
+    end
 
     $display("summary: %0d mismatches, %0d cycles", errors, cycle + 1);
     if (errors == 0) begin

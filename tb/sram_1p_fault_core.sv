@@ -72,6 +72,11 @@ module SRAM_1P_behavioral_bm_bist (
   // A read in the edge of a write returns the word written, as in the kit's
   // model, so a read that shares an edge with a write is lost.
   always @(posedge clock) begin
+    if (test_mode_held && enable === 1'b1)
+      test_mode_accesses++;
+  end
+
+  always @(posedge clock) begin
     logic [P_DATA_WIDTH-1:0] word;
     int                      entry;
     if (enable === 1'b1 && write === 1'b1) begin

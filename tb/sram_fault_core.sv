@@ -108,6 +108,11 @@ module SRAM_2P_behavioral_bm_bist (
   // Writes land after the edge, so a read of the other port at the same edge
   // sees the old word, as in the kit's model.
   always @(posedge a_clock) begin
+    if (test_mode_held && a_enable === 1'b1)
+      test_mode_accesses++;
+  end
+
+  always @(posedge a_clock) begin
     logic [P_DATA_WIDTH-1:0] word;
     int                      entry;
     if (a_enable === 1'b1 && a_write === 1'b1) begin
@@ -138,6 +143,11 @@ module SRAM_2P_behavioral_bm_bist (
   wire [P_DATA_WIDTH-1:0] b_mask    = B_BIST_EN ? B_BIST_BM   : B_BM;
 
   logic [P_DATA_WIDTH-1:0] b_read_q;
+
+  always @(posedge b_clock) begin
+    if (test_mode_held && b_enable === 1'b1)
+      test_mode_accesses++;
+  end
 
   always @(posedge b_clock) begin
     logic [P_DATA_WIDTH-1:0] word;

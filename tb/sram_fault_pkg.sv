@@ -36,6 +36,10 @@ package sram_fault_pkg;
   int cores_seen  = 0;
   int cores_armed = 0;
 
+  // Macro edges with an enable while the bench holds test_mode
+  bit test_mode_held     = 1'b0;
+  int test_mode_accesses = 0;
+
   function automatic fault_t fault_from_plusargs();
     fault_t fault;
     string  text;
