@@ -114,6 +114,7 @@ if [ $variant = two_port ]; then
     "same_compare     fault  +fault=alias +fault_macro=2 +fault_address=33 +fault_partner=158 +inject_macro=4 +inject_address=158"
     "follow_fault     fault  +fault=stuck +fault_value=1 +fault_macro=3 +fault_address=10 +fault_bit=4 +inject_macro=4 +inject_address=100"
     "held_injection   kit    +inject_macro=3 +inject_address=60 +retarget_macro=1 +retarget_address=20"
+    "test_mode        fault  +fault=none +test_mode"
   )
 else
   # every fault kind at each of the six macros, each kind at addresses 0 and
@@ -164,6 +165,7 @@ else
     "same_compare     fault  +fault=alias +fault_macro=2 +fault_address=33 +fault_partner=158 +inject_macro=5 +inject_address=158"
     "follow_fault     fault  +fault=stuck +fault_value=1 +fault_macro=3 +fault_address=10 +fault_bit=4 +inject_macro=5 +inject_address=100"
     "held_injection   kit    +inject_macro=5 +inject_address=60 +retarget_macro=1 +retarget_address=20"
+    "test_mode        fault  +fault=none +test_mode"
   )
 fi
 
@@ -358,6 +360,9 @@ mutants=(
 )
 if [ $variant = single_port ]; then
   mutants+=("gap_removed  variant_single_port.sv clean")
+  mutants+=("write_in_test sram_1p_256x32.sv test_mode")
+else
+  mutants+=("write_in_test sram_2p_256x32.sv test_mode")
 fi
 
 mutant_edits() {
@@ -374,6 +379,9 @@ mutant_edits() {
       ;;
     gap_removed)
       echo 's/(TEST_GAP\s*=\s*)1;/${1}0;/'
+      ;;
+    write_in_test)
+      echo "s/assign write_select = write_enable & ~test_mode;/assign write_select = write_enable \& 1'b1;/"
       ;;
   esac
 }
