@@ -38,3 +38,16 @@ ventoux_mac-eco,setup_slack_ns,0.580363
 ventoux_mac-eco,synth_cells,25756
 ventoux_mac-eco,timed_endpoints,24476
 ventoux_mac-eco,wire_length_um,1.70996e+06
+ventoux_mac-sp,bench_strip_cycles,85031
+ventoux_mac-sp,cell_area_um2,652531
+ventoux_mac-sp,core_area_um2,1.65197e+06
+ventoux_mac-sp,die_area_um2,1.71183e+06
+ventoux_mac-sp,excepted_endpoints,0
+ventoux_mac-sp,exceptions,4
+ventoux_mac-sp,hold_slack_ns,0.122369
+ventoux_mac-sp,period_ns,6.666
+ventoux_mac-sp,power_mw,66.8634
+ventoux_mac-sp,setup_slack_ns,0.585955
+ventoux_mac-sp,synth_cells,25756
+ventoux_mac-sp,timed_endpoints,24826
+ventoux_mac-sp,wire_length_um,1.65571e+06
