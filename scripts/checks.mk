@@ -332,3 +332,16 @@ paths-by-unit:
 	$(PNR_RUN) scripts/paths_by_unit.tcl > $(UNIT_WORK)/paths.log 2>&1
 	$(PYTHON) scripts/paths_by_unit.py --clocks $(UNIT_WORK)/ends.rpt.clocks $(UNIT_STAGE)=$(UNIT_WORK)/ends.rpt \
 	    | tee $(UNIT_WORK)/units.txt
+
+# ------------------------------------------------------------------------------
+# Directed line periods on the layout's variant
+# ------------------------------------------------------------------------------
+
+LINE_PERIODS_WORK := build/line_periods$(subst design,,$(basename $(DESIGN_FILE)))
+
+.PHONY: line-periods
+line-periods:
+	@mkdir -p $(LINE_PERIODS_WORK)
+	python3 scripts/line_periods.py --out $(LINE_PERIODS_WORK)/cases --design $(DESIGN_FILE) \
+	    --bench-design $(LINE_PERIODS_WORK)/design.json
+	bash tools/run_bench_design.sh $(LINE_PERIODS_WORK)/design.json $(LINE_PERIODS_WORK)/bench

@@ -41,6 +41,8 @@ step cases make check-cases
 step cordic-compare make cordic-compare
 step signoff-function signoff_step function --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
 step sp-bench make LAYOUT=sp bench
+step line-periods make line-periods
+step sp-line-periods make LAYOUT=sp line-periods
 
 # Resets at a frame mark, and release 1.4's mutant survivors
 step reset-cases make reset-cases

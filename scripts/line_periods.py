@@ -4,6 +4,7 @@
 # ==============================================================================
 
 import argparse
+import json
 import os
 import sys
 
@@ -43,6 +44,8 @@ def period_case(period, fill_width):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--out", required=True, help="folder for the case files")
+    parser.add_argument("--design", help="design file whose bench runs the cases")
+    parser.add_argument("--bench-design", help="design file to write, with the cases as its runs")
     arguments = parser.parse_args()
 
     fill_width = vm.read_fill_width(gc.PACKAGE)
@@ -56,6 +59,15 @@ def main():
             with open(os.path.join(arguments.out, case.name + suffix), "w") as handle:
                 handle.write("\n".join(lines) + "\n")
         print(f"{case.name:12s} cycles {end:7d}  results {len(outcome.results):6d}")
+
+    # The bench's runs of the design file, replaced by these cases
+    if arguments.design and arguments.bench_design:
+        with open(arguments.design) as handle:
+            design = json.load(handle)
+        design["bench"]["plusargs"] = [f"+test=period_{period} +cases={arguments.out}" for period in PERIODS]
+        design["bench"]["data"] = [arguments.out]
+        with open(arguments.bench_design, "w") as handle:
+            json.dump(design, handle, indent=2)
 
 
 if __name__ == "__main__":
