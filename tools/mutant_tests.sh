@@ -28,6 +28,7 @@ mutants=(
   "95 survives line_timing.sv"
   "pulse_reset caught pixel_input.sv"
   "active_reset caught register_file.sv"
+  "halo_late caught line_buffer.sv"
 )
 
 # mutant_edits NUMBER: one Perl substitution a line
@@ -56,6 +57,10 @@ mutant_edits() {
       ;;
     pulse_reset)
       echo "s/if \(!reset_n\) begin\n\s*event_first_q <= '0;\n\s*event_held_q  <= '0;\n\s*end else begin/begin/"
+      ;;
+    halo_late)
+      # two-port halo words two phases late, which the row-order check must see
+      echo "s/HALO_FIRST  = SINGLE_PORT \? 1 : 4;/HALO_FIRST  = SINGLE_PORT ? 1 : 6;/"
       ;;
     active_reset)
       echo "s/if \(!reset_n\) begin\n\s*active_q <= CONFIG_RESET;\n\s*end else if \(apply_pulse\)/if (apply_pulse)/"
@@ -122,6 +127,14 @@ for entry in "${mutants[@]}"; do
     outcome=survives
   else
     echo "$label: the run failed without a failing case, see $work/$number.out"
+    failed=1
+    continue
+  fi
+
+  # A planted fault aimed at a simulation-only check must show that check's message.
+  if [ "$number" = halo_late ] && [ "$outcome" = caught ] \
+      && ! grep -q "before its row's word is written" "$work/$number"/*.log; then
+    echo "$label: caught, but the row-order check did not fire"
     failed=1
     continue
   fi
