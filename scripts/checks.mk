@@ -345,3 +345,17 @@ line-periods:
 	python3 scripts/line_periods.py --out $(LINE_PERIODS_WORK)/cases --design $(DESIGN_FILE) \
 	    --bench-design $(LINE_PERIODS_WORK)/design.json
 	bash tools/run_bench_design.sh $(LINE_PERIODS_WORK)/design.json $(LINE_PERIODS_WORK)/bench
+
+# ------------------------------------------------------------------------------
+# Placed area by unit and macro, the three layouts side by side
+# ------------------------------------------------------------------------------
+
+AREA_MACROS := RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
+
+.PHONY: report-area-split
+report-area-split:
+	@mkdir -p build/reports
+	python3 scripts/area_split.py --lef $(SC_LEF) $(foreach macro,$(AREA_MACROS),$(KIT_DIR)/sg13g2_sram/lef/$(macro).lef) \
+	    --macro $(AREA_MACROS) --layout drop-in build/$(LAYOUT_NAME_dropin)/final.def \
+	    --layout compact build/$(LAYOUT_NAME_compact)/final.def --layout derivative build/$(LAYOUT_NAME_sp)/final.def \
+	    | tee build/reports/area_split.txt
