@@ -434,48 +434,49 @@ M5    Taken literally, element 2's last write and     low          Each address'
       and the SRAM returns the old or the new word.                each reversal and background change. The    the RTL and in the faulty-
                                                                    one edge that both reads and writes         SRAM bench
                                                                    (element 1's first) addresses 0 and 255.
-N1    With six single-port banks the newest row's     high         No write-back. The east halo, stable from   the single-port wrapper's
-      six halo words cannot be written while the                   t0 + 174, is written first at t0 + 176 to   assertion in +test=period
-      burst reads their bank, so the plan held them                t0 + 178, then the west halo at t0 + 179    and +test=longline on the
-      and wrote them back between bursts through the               to t0 + 181, through the shared write       derivative (pending the
-      shared write registers. At L = 176 the bank is               registers. The burst starts two edges       release run), directed runs
-      free from t0 + 346 to t0 + 355, but those                    later, paid by two of the four result pad   at L = 176, 177, 198, 331,
-      registers carry the next row's own words until               stages (P = 2, C = 216), so all six words   332 and the longest line (to
-      t0 + 351, which leaves 4 edges for 6 words.                  are in the bank before its first read, and  be run)
+N1    With six single-port banks the newest row's     high         No write-back. The east halo, stable from   the single-port wrapper's assertion and the
+      six halo words cannot be written while the                   t0 + 174, is written first at t0 + 176 to   line buffer's row-order check in all twelve
+      burst reads their bank, so the plan held them                t0 + 178, then the west halo at t0 + 179    locked runs on the derivative, whose period
+      and wrote them back between bursts through the               to t0 + 181, through the shared write       and longline runs hold whole frames at L =
+      shared write registers. At L = 176 the bank is               registers. The burst starts two edges       198, 331, 332 and 4095 (run 048, bench 16 of
+      free from t0 + 346 to t0 + 355, but those                    later, paid by two of the four result pad   16), and make line-periods at L = 176, 177,
+      registers carry the next row's own words until               stages (P = 2, C = 216), so all six words   198, 331, 332 and 4095 on both variants (6
+      t0 + 351, which leaves 4 edges for 6 words.                  are in the bank before its first read, and  of 6 each)
       The usable edges are max(0, L - 330) + 4, too                the row written during a burst goes to the
       few for every L from 176 to 331.                             sixth bank.
-N2    In release 1.6 element 0's last write (address  medium       The derivative adds one idle edge between   the locked bench's self-test
-      255) shares its edge with element 1's first                  elements 0 and 1 in each background, set    cases on the derivative with
-      read (address 0), once in each background. One               by a constant of the variant package, so    FAIL = 0 and the wrapper's
-      port takes only one of them, so a fault-free                 its test takes 5,640 cycles. The two-port   assertion silent, the
-      derivative would report FAIL on all six macros               variant keeps 5,638 cycles and its          faulty-SRAM bench at
-      with FIRST_ADDRESS 0, and the wrapper's                      netlist.                                    addresses 0 and 255 on the
-      assertion would fire.                                                                                    single-port model (pending
-                                                                                                               the release run)
-N3    The single-port wrapper's check (no bank read   medium       Every assertion of the design, the new one  the faulty-SRAM bench on the
-      and written in one edge) has no address term,                and release 1.6's included, starts once a   single-port RTL from several
-      the enable registers reset only through their                reset has reached its unit, in              random starts with no masked
-      D input, and the wrapper has no reset. In an                 simulation-only code. No flop or reset      edge, and one forced
-      edge before reset acts, one of six banks has                 enters the netlist.                         read-and-write edge that the
-      both enables set with a probability of                                                                   assertion must catch (to be
-      1 - (3/4)^6, about 82%, so most random-start                                                             run)
+N2    In release 1.6 element 0's last write (address  medium       The derivative adds one idle edge between   the locked bench's self-test cases on the
+      255) shares its edge with element 1's first                  elements 0 and 1 in each background, set    derivative with FAIL = 0 and the wrapper's
+      read (address 0), once in each background. One               by a constant of the variant package, so    assertion silent (run 048), the faulty-SRAM
+      port takes only one of them, so a fault-free                 its test takes 5,640 cycles. The two-port   bench at addresses 0 and 255 on the
+      derivative would report FAIL on all six macros               variant keeps 5,638 cycles and its          single-port model (46 of 46 cases), and a
+      with FIRST_ADDRESS 0, and the wrapper's                      netlist.                                    copy without the gap edge, which reads FAIL
+      assertion would fire.                                                                                    = 111111 at FIRST_ADDRESS 0 (make mbist-
+                                                                                                               faults-mutants)
+N3    The single-port wrapper's check (no bank read   medium       Every assertion of the design, the new one  the faulty-SRAM bench on the single-port RTL
+      and written in one edge) has no address term,                and release 1.6's included, starts once a   in Verilator, each case from a random start
+      the enable registers reset only through their                reset has reached its unit, in              of its own with no masked edge, and make
+      D input, and the wrapper has no reset. In an                 simulation-only code. No flop or reset      mbist-faults-collision, whose forced read-
+      edge before reset acts, one of six banks has                 enters the netlist.                         and-write edge fails on the wrapper's
+      both enables set with a probability of                                                                   assertion alone
+      1 - (3/4)^6, about 82%, so most random-start
       runs of the single-port RTL fail without the
       fault bench's masked edges.
-N4    The plan edited units that both variants share  medium       The two-port elaboration does not change.   two-port synthesis
-      (line buffer, self-test, register file,                      The single-port logic sits in new modules   byte-identical to release
-      package) and, if the two-port netlist moved,                 and generate branches chosen by the         1.6's (sha256 c90dd520...,
-      rebuilt both release 1.6 layouts with new                    variant package, and the fallback is        seen on the derivative's
-      fingerprints. They would read REVISION 0x20 on               dropped. A change that cannot avoid the     first RTL), make check-base
-      base layers that were never made, the metal                  two-port netlist is a new two-port base     on both release 1.6 layouts
-      revision's frozen start would no longer be the               with a number of its own. The derivative    from a clean checkout and an
-      released base, and the revision rule would                   is base 3 (0x30), and BASE numbers stay     equivalence proof against
-      give that new base the number planned for the                unique across both variants.                release 1.6's netlist
-      derivative.                                                                                              (pending the release run)
-N5    Release 1.6 puts FAIL of macro m at read bit    low          Macro 5's FAIL bit is read bit 19 and       a locked-bench case on the
-      2 + m, so macro 5 would take bit 7, which is                 REFUSED stays at bit 7. The list of         derivative that injects at
-      REFUSED. Bits 0 to 18 are taken, and the                     constant outputs moves into each            macro 5 and reads bit 19,
-      sign-off settings that every configuration                   configuration, bits 19 to 30 for the        sign-off's structure check
-      shares declare read data bits 19 to 30 always                two-port layouts and 20 to 30 for the       on all three configurations
-      0, so a derivative that includes them cannot                 derivative.                                 (pending the release run)
+N4    The plan edited units that both variants share  medium       The two-port elaboration does not change.   two-port synthesis byte-identical to release
+      (line buffer, self-test, register file,                      The single-port logic sits in new modules   1.6's (sha256 c90dd520...) at every commit
+      package) and, if the two-port netlist moved,                 and generate branches chosen by the         of release 1.7, make check-base on both
+      rebuilt both release 1.6 layouts with new                    variant package, and the fallback is        release 1.6 layouts rebuilt from release
+      fingerprints. They would read REVISION 0x20 on               dropped. A change that cannot avoid the     1.7's sources (11 sections each, runs 046
+      base layers that were never made, the metal                  two-port netlist is a new two-port base     and 052), and make equivalence-synth against
+      revision's frozen start would no longer be the               with a number of its own. The derivative    the release 1.7 RTL (EQUIVALENT, run 046)
+      released base, and the revision rule would                   is base 3 (0x30), and BASE numbers stay
+      give that new base the number planned for the                unique across both variants.
+      derivative.
+N5    Release 1.6 puts FAIL of macro m at read bit    low          Macro 5's FAIL bit is read bit 19 and       a locked-bench case on the derivative that
+      2 + m, so macro 5 would take bit 7, which is                 REFUSED stays at bit 7. The list of         injects at macro 5 and reads bit 19 beside
+      REFUSED. Bits 0 to 18 are taken, and the                     constant outputs moves into each            REFUSED (+test=axi), and sign-off's
+      sign-off settings that every configuration                   configuration, bits 19 to 30 for the        structure check on all three configurations
+      shares declare read data bits 19 to 30 always                two-port layouts and 20 to 30 for the       (runs 048 and 049)
+      0, so a derivative that includes them cannot                 derivative.
       read macro 5's FAIL bit.
 ====  ==============================================  ===========  ==========================================  ============================
+

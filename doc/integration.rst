@@ -79,9 +79,8 @@ Layout        Outline (um)            Die area (mm2)       Chip
 ============  ======================  ===================  =====================================
 drop-in       1279.68 x 1599.60       2.047                the 137 MHz and 150 MHz chips
 compact       1124.16 x 1405.20       1.580                the cost-reduced 150 MHz chip
-single-port   from the derivative's   from the             the cost-reduced 150 MHz chip with
-              release run             derivative's         six single-port SRAMs
-                                      release run
+single-port   1170.24 x 1462.80       1.712                the cost-reduced 150 MHz chip with
+                                                           six single-port SRAMs
 ============  ======================  ===================  =====================================
 
 A chip uses one layout for all four instances. The netlists of both
@@ -855,9 +854,17 @@ unit in this release.
 9.2 Single-port derivative
 --------------------------
 
-The figures of the single-port derivative, with its area and power against
-the drop-in layout's, will be entered here from the derivative's release
-run.
+The single-port derivative (run 048, ``make LAYOUT=sp power-modes`` on the
+same build) draws 66.86 mW in the workload by sign-off, the same as the
+drop-in layout, and 3.45 mW in blanking, 2.92 mW disabled, 3.23 mW
+disabled with pixels and 26.85 mW during the self-test, against the limits
+of 4.0, 3.0, 3.5 and 69.1 mW. Its disabled figure lies 0.08 mW inside the
+limit. Its six macros take 20.18 mW of the workload window against the
+drop-in's 18.85 mW, and 19.58 mW of the self-test window against 10.19 mW.
+Its placed area is 948,536 um2 against the drop-in's 1,138,632 um2, of
+which 296,930 um2 and 481,335 um2 are macros ("ventoux-mac specification",
+section 12.8). Setup slack reads +0.586 ns at the slow corner and hold
++0.122 ns at the fast corner, and the static IR drop 0.051%.
 
 
 10 Revisions

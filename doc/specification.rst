@@ -1588,8 +1588,38 @@ difference is the 184,402 um2 of macros, divided by 0.53. The tie cells
 are fewer, because a single-port macro has 110 tied inputs where a
 two-port macro has 254.
 
-The derivative's area table, by unit and by macro, will be entered here
-from the derivative's release run.
+The placed area of the drop-in layout and the derivative by unit and by
+macro is given in this table, from one run of ``make report-area-split``
+on the release builds of commit a14a651 (runs 046 and 048). Registers and
+named cells carry their unit in the flat netlist. The combinational logic,
+the clock tree, repair buffers, ties and spare cells have no unit name and
+are counted together. Fill, decap and antenna cells are left out.
+
+===============================================  ===========  ===========
+Unit or macro                                    Drop-in      Derivative
+                                                 (um2)        (um2)
+===============================================  ===========  ===========
+line buffer registers (u_line_buffer)            97,223       100,456
+fill (u_fill)                                    86,242       86,244
+CORDIC (u_cordic)                                39,625       39,625
+register file (u_register_file)                  36,671       36,734
+solver (u_solver)                                36,257       36,257
+pixel input (u_pixel_input)                      30,413       30,413
+edge exchange (u_edge_exchange)                  23,780       23,780
+consistency check (u_consistency_check)          17,558       17,558
+result output (u_result_output)                  13,238       8,221
+classifier (u_classifier)                        3,778        3,778
+memory self-test (u_mbist)                       1,999        2,063
+resets and root gate                             323          321
+unnamed logic, clock tree, repair, ties, spares  270,193      266,156
+SRAM macros, each                                96,267       49,488
+SRAM macros, all                                 481,335      296,930
+total                                            1,138,632    948,536
+===============================================  ===========  ===========
+
+The derivative's line buffer gains a sixth capture register and loses
+nothing, and its result output loses two pad stages (38 bits each). The
+placed total is 190,096 um2 smaller, almost all of it in the macros.
 
 12.9 Single-port floorplan
 --------------------------
@@ -1767,11 +1797,10 @@ finish views``) was judged by the sign-off command's timing, electrical,
 clock, placement and routing checks and by the project's own checks. A
 second build from an empty folder gave the same base, cell for cell and
 layer for layer. This table gives its figures against the drop-in
-layout's targets. The workload and idle powers were measured by the
-power-mode check in windows of 3,520 cycles at the typical corner, with
-the two-port cases, whose pin activity the derivative shares, before the
-derivative's own cases existed. They are estimates, and the sign-off
-command's workload figure is still to come.
+layout's targets. The release build of commit a14a651 (run 048) has the
+same base, and its figures are given beside them. The idle and self-test
+powers of run 048 were measured by the power-mode check in windows of
+3,520 cycles at the typical corner, with the derivative's own cases.
 
 ==============================  =====================  =================================
 Target                          Required               Derivative, commit 9316500
@@ -1788,16 +1817,34 @@ placed cells                    62,000 or fewer        33,783
 router markers, antennas        none                   none
 Liberty views against block     within 3%              0.30 to 0.40 of the allowed error
 two abutted instances           setup and hold met     +4.35 ns setup, +0.40 ns hold
-workload power (estimate)       69.1 mW or less        68.6 mW
-blanking, disabled, disabled    4.0, 3.0, 3.5 mW       3.45, 2.92, 3.23 mW
-with pixels (estimate)
+workload power, sign-off        69.1 mW or less        66.86 mW (run 048)
+blanking, disabled, disabled    4.0, 3.0, 3.5 mW       3.45, 2.92, 3.23 mW (run 048)
+with pixels
+self-test at 150 MHz            69.1 mW or less        26.85 mW (run 048)
+static IR drop                  1.5% or less           0.051% (run 048)
 ==============================  =====================  =================================
 
 12.10 Single-port pictures
 --------------------------
 
-The pictures of the single-port derivative's placed block, congestion and
-spare groups will be entered here from the derivative's release run.
+The single-port derivative's placed block, its global-route congestion
+and its spare groups are shown below, from the release build of commit
+a14a651 (run 048, ``make pictures``).
+
+.. figure:: images/sp_placed.png
+   :width: 60%
+
+   Placed block of the single-port derivative, run 048.
+
+.. figure:: images/sp_congestion.png
+   :width: 50%
+
+   Global-route congestion of the single-port derivative, run 048.
+
+.. figure:: images/sp_spares.png
+   :width: 50%
+
+   Spare groups of the single-port derivative and their reach, run 048.
 
 
 13 Clock tree
