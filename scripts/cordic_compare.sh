@@ -25,7 +25,7 @@ grep -q '^module cordic_reference (' "$work/cordic_reference.sv" || {
 
 if ! verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
     --top-module cordic_compare_tb --Mdir "$work/obj" -o cordic_compare_tb \
-    rtl/ventoux_pkg.sv rtl/clock_gate.sv "$design" "$work/cordic_reference.sv" \
+    rtl/variant_two_port.sv rtl/ventoux_pkg.sv rtl/clock_gate.sv "$design" "$work/cordic_reference.sv" \
     tb/cordic_compare_tb.sv "$kit/sg13g2_udp.v" "$kit/sg13g2_stdcell.v" > "$work/build.log" 2>&1; then
   grep -m 5 '%Error' "$work/build.log"
   echo "FAIL cordic-compare: build failed, see $work/build.log"
