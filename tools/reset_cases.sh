@@ -38,6 +38,7 @@ fail() {
 command -v "$simulator" > /dev/null || fail "$simulator not found"
 
 # sources of the design file, then the kit's models and the bench
+kit=$PDK_ROOT/ihp-sg13g2/libs.ref
 design=${DESIGN_FILE:-design.json}
 mapfile -t sources < <(python3 scripts/design_sources.py "$design" --rtl --rtl-dir "$rtl_dir" --cells --macros) \
   || fail "no sources from $design"
