@@ -82,4 +82,17 @@ run    commit     stage       WNS (ns)  TNS (ns)  hold WNS  overflow    DRC    a
 043    1ee772e    sign-off    +0.424    0         +0.124    none        0      1,139,590    clean checkout; exit 0
 043    1ee772e    sign-off    +0.373    0         +0.107    none        0      1,148,553    clean checkout, compact
 044    1ee772e    timing      +1.057    0         +0.124    none        n/a    1,139,590    run 040 drop-in at 137 MHz
+045    6d5394a    synthesis   n/a       n/a       n/a       n/a         n/a    778,367      single-port; trial
+046    c9a52cc    finish      n/a       n/a       n/a       n/a         n/a    n/a          release 1.6 layouts; bases match
+047    9316500    finish      +0.586    0         +0.122    none        0      n/a          single-port; long nets 37
+048    a14a651    sign-off    +0.586    0         +0.122    none        0      949,462      single-port; record; PASS
+049    0facc84    sign-off    +0.424    0         +0.124    none        0      1,139,590    drop-in; record; PASS
+049    0facc84    sign-off    +0.373    0         +0.107    none        0      1,148,553    compact; record; PASS
+050    a14a651    DRC         n/a       n/a       n/a       n/a         0      n/a          single-port; extra rules
+051    75a7514    sign-off    +0.586    0         +0.122    none        0      949,462      single-port; release; PASS
+051    75a7514    sign-off    +0.424    0         +0.124    none        0      1,139,590    drop-in; release; PASS
+051    75a7514    sign-off    +0.373    0         +0.107    none        0      1,148,553    compact; release; PASS
+052    0facc84    sign-off    +0.424    0         +0.124    none        0      1,139,590    clean checkout, drop-in; exit 0
+052    0facc84    sign-off    +0.373    0         +0.107    none        0      1,148,553    clean checkout, compact
+052    0facc84    sign-off    +0.586    0         +0.122    none        0      949,462      clean checkout, single-port
 =====  =========  ==========  ========  ========  ========  ==========  =====  ===========  ==========================

@@ -5,129 +5,185 @@ ventoux-mac detects and corrects motion artifacts in one 160-column strip of a
 from two subframes and leaves as a 16-bit phase, a 12-bit amplitude, an 8-bit
 confidence and a 2-bit class, one pixel per cycle of the 150 MHz pixel clock.
 A consistency check and a classifier mark each pixel static or moving, a
-weighted solver re-estimates I and Q from the consistent tap pairs, five
-line-buffer SRAMs hold a 5 x 7 window in which low-confidence pixels are filled
-from their neighbours, and a CORDIC gives phase and amplitude. A memory
-self-test, started over AXI4-Lite, tests the five SRAMs in production. The block is
-hardened once in IHP SG13G2 and abutted four times on the chip, exchanging halo
-columns with its neighbours over flop-to-flop links on its west and east edges.
+weighted solver re-estimates I and Q from the consistent tap pairs, a
+line buffer of SRAMs holds a 5 x 7 window in which low-confidence pixels are
+filled from their neighbours, and a CORDIC gives phase and amplitude. A memory
+self-test, started over AXI4-Lite, tests the line-buffer SRAMs in production.
+The block is hardened once in IHP SG13G2 and abutted four times on the chip,
+exchanging halo columns with its neighbours over flop-to-flop links on its
+west and east edges.
 
-![The two layouts at one scale](doc/images/layouts.png)
+![The three layouts at one scale](doc/images/layouts.png)
 
-The picture shows the two routed layouts of release 1.6 at one scale: the
-drop-in layout on the left and the compact layout on the right, from the
-release build (run 039; run 040 drew the same picture pixel for pixel). Each has
-the SRAM column on the west edge, the pixel input, AXI4-Lite and scan pins
-on the north edge, the exchange pins and their registers at matched
-heights on the west and east edges, and the results on the south edge.
+The picture shows the three routed layouts of release 1.7 at one scale, from
+the builds of commit a14a651 (runs 046 and 048): the drop-in layout and the
+compact layout with five two-port SRAMs, as released in 1.6, and the
+single-port derivative with six single-port SRAMs on the right. Each has the
+SRAM column on the west edge, the pixel input, AXI4-Lite and scan pins on
+the north edge, the exchange pins and their registers at matched heights on
+the west and east edges, and the results on the south edge.
 
 ## Status
 
-This is **release 1.6** of the block (tag `v1.6`). It adds a memory
-built-in self-test (MBIST) of the five line-buffer SRAMs, started and read
-over AXI4-Lite, and rebuilds both layouts of the one cell `ventoux_mac`
-from the new netlist. REVISION reads 0x20 (BASE 2) in both layouts; the
-pixel latency C stays 216, and the pins, pin order and outlines stay as in
-release 1.5.
+This is **release 1.7** of the block (tag `v1.7`). It adds the **single-port
+derivative**, a third build of the one RTL for a cost-reduced chip, with six
+single-port line-buffer SRAMs (RM_IHPSG13_1P_256x32_c2_bm_bist) in place of
+the five two-port ones, in an outline of its own. The variant is chosen by
+the design file (`design.json` or `design_sp.json`), and REVISION reads 0x30
+(BASE 3) in the derivative. Its pins, pin order, register map, latency
+C = 216, results and exchange timing are those of release 1.6. Both netlists
+carry the cell name `ventoux_mac`, so a chip uses one variant only.
 
-- The **drop-in layout** (`make`, `signoff/ventoux_mac.toml`) keeps the
-  outline of the requirements, 1279.68 x 1599.60 um, now at 53.67%
-  utilization at the floorplan, for the 137 MHz and 150 MHz chips.
-- The **compact layout** (`make LAYOUT=compact`,
-  `signoff/ventoux_mac_compact.toml`) keeps its outline of
-  1124.16 x 1405.20 um (1.580 mm2), now at 69.95%, for a cost-reduced
-  150 MHz chip with four compact instances abutted (specification section
-  12.7).
+- The **drop-in layout** (`make`, `signoff/ventoux_mac.toml`) and the
+  **compact layout** (`make LAYOUT=compact`,
+  `signoff/ventoux_mac_compact.toml`) are release 1.6's. The two-port
+  synthesized netlist is byte-identical to release 1.6's (sha256
+  c90dd520...), both layouts rebuilt from release 1.7's sources match
+  their base fingerprints (`make check-base`, 11 sections), and the netlist
+  is proved equal to the release 1.7 RTL (run 046).
+- The **single-port derivative** (`make LAYOUT=sp`,
+  `signoff/ventoux_mac_sp.toml`) has an outline of 1170.24 x 1462.80 um
+  (1.712 mm2, 53.06% at the floorplan), 16.4% smaller than the drop-in
+  (specification sections 12.8, 12.9 and 17).
 
-Both layouts meet every target of release 1.5, and the compact layout's
-one miss of release 1.5, the data transition, is closed (0.566 ns against
-0.60 ns), so `signoff/pending` is gone. The release build, run 040, was
-made from an empty build folder at commit 7863cd0; it matched the base
-fingerprints of run 039, the build that wrote them and the pictures, and
-gave the same sign-off figures. `signoff run ... --record` wrote
-`runs/signoff.csv` (commit 1ee772e), and `signoff run
-signoff/ventoux_mac.toml --release` and `signoff run
-signoff/ventoux_mac_compact.toml --release` both gave `SIGNOFF PASS` (30
-checks each, exit 0). The kit's extra DRC rules ran once on each release
-GDS with no marker (run 041). `make signoff` from a clean checkout of
-7863cd0 (run 042, 48 minutes) passed every own check of both layouts, and
-sign-off failed only `record` there, because the record of run 040 was not
-yet committed. `make signoff` from a clean checkout of 1ee772e, which
-holds the record (run 043, 46 minutes), rebuilt both layouts as run 040,
-gave `SIGNOFF PASS` on both and passed every own check, and ended with
-exit status 0; CI passed on the same commit (26 passed, 0 failed). The tag
-`v1.6` is the commit that records run 043; the commits after 1ee772e
-change records and documents only. The runs are recorded in "Runs 035
-onwards: release 1.6" under `runs/`.
+The derivative's release build, run 048, was made from an empty build
+folder at commit a14a651 and matched its base fingerprint from run 047.
+`signoff run signoff/ventoux_mac_sp.toml --record` gave `SIGNOFF PASS` and
+wrote its rows of `runs/signoff.csv` (commit 0facc84); the record runs of
+the two-port layouts gave `SIGNOFF PASS` and left their rows unchanged (run
+049). `signoff run ... --release` gave `SIGNOFF PASS` on all three
+configurations (30 checks each, exit 0, run 051). The kit's extra DRC
+rules ran once on the derivative's GDS with no marker (run 050). `make signoff` from clean
+checkouts of 0facc84 (run 052, its three layouts' parts side by side in
+three clones to save time) rebuilt every layout and gave `SIGNOFF PASS` on
+all three configurations; the drop-in part, own checks included, ended
+with exit status 0, and the own checks of the compact and single-port
+parts had not finished when this release landed (see "Known misses").
+CI (`.ci/run`, empty HOME) passed 43 of 43 steps at commit 8003daf, which
+the commits after it change in records and documents only.
+The runs are recorded in "Runs 045 onwards: release 1.7" under `runs/`.
 
-Release 1.6 adds this:
+Release 1.7 adds this:
 
-- **The memory self-test** (specification section 5.6, interface section
-  5.2, integration notes section 11). The unit `mbist` (31 flops, about
-  4,965 um2 with scan flops) runs March C- on all five macros at once, at
-  the pixel clock, once with a solid background and once with a
-  checkerboard, in 5,638 cycles (37.6 us at 150 MHz). It writes through the
-  line buffer's shared write-address and write-data registers and reads
-  through its read-address register, and compares each word after the
-  capture register that the window reads, so the register-to-macro paths
-  that scan cannot observe are tested at speed. The MBIST register at 0x024
-  holds START, INJECT and the injection target, and reads BUSY, DONE, a
-  FAIL bit per macro, the first failing macro and address, and a sticky
-  REFUSED. START is taken only while the pixel pipeline is idle, and a
-  frame mark in the edge that decides it wins. The macros' own BIST inputs
-  stay tied.
-- **Model and cases.** The reference model gives the register over time,
-  and the locked bench runs 11 self-tests in six of its twelve runs:
-  after reset with the block disabled, reads in the first cycle after each
-  reset, START from two edges before to two after a frame mark and during
-  a pixel reset, injection at each macro and at addresses 0 and 255, and a
-  frame after a test.
-- **A faulty-SRAM bench** (`tb/mbist_fault_tb.sv`): stuck-at 0 and 1,
-  aliased addresses, coupling and transition faults and a stuck read bit
-  at each macro, each against the FAIL bit and first address that its
-  March order predicts, and a fault-free run, on the RTL, the synthesized
-  netlist and both routed netlists (`make mbist-faults`,
-  `mbist-faults-synth`, `mbist-faults-final`).
-- **Area (review row M1).** The unit alone took the drop-in to 54.04%;
-  synthesis at high effort recovers 7,306 um2 of the whole netlist
-  (run 035), so the drop-in reads 53.67% and the compact layout 69.95%.
-- **The compact layout's data transition at its cause** (run 038). The scan
-  chains are stitched on the east side of the SRAM column, so no scan hop
-  crosses it, and the ECO sizes the last drivers of slow loads from the
-  sign-off timer's slews on the routed database and routes only their nets
-  again. Both layouts read under 0.60 ns.
+- **Six single-port banks** (specification section 17). Each row goes to
+  the bank that no burst reads, the banks rotate modulo 6, and the newest
+  row's six halo words are written at t0 + 176 to t0 + 181 through the
+  shared write registers, before a read burst that starts two edges later
+  than in the two-port variant. The result pad shrinks from 4 to 2 stages,
+  so C stays 216. No bank is read and written in one edge. The two spare
+  pad stages make the write-back path of review row N1 unnecessary.
+- **The self-test on six macros** (specification section 17.6, interface
+  section 5.3). One idle edge parts March elements 0 and 1 in each
+  background (5,640 cycles), FIRST_MACRO reads 0 to 5, and macro 5's FAIL
+  bit is read bit 19.
+- **Checks.** Every RTL assertion starts once a reset has reached its unit,
+  in simulation-only code. A simulation-only row-order check stamps every
+  SRAM word with its bank's row and fails a burst that reads another row's
+  word. The locked bench runs the derivative from `tests/cases_sp` (12 of 12
+  runs), directed cases run both variants at line periods 176, 177, 198,
+  331, 332 and 4095 (`scripts/line_periods.py`), and the faulty-SRAM bench
+  runs 45 cases on the derivative, from random starts with no masked edge,
+  with a forced read and write of one bank that must fail.
 
-The targets against the measured figures of run 040 are given below, with
-the own checks of run 042 on the same layouts.
+The targets against the measured figures are given below. The two-port
+columns are run 040's figures, which the record runs of this release
+(run 049) gave again; the derivative's column is run 048's sign-off
+figures with the own checks of the build at commit 9316500, which has the
+same base (run 047).
 
-| target | limit | drop-in (run 040) | compact (run 040) | source |
-|---|---|---|---|---|
-| outline, starting utilization | outlines as frozen; 53 +/- 1% and 70 +/- 1% | 1279.68 x 1599.60 um, 53.67% | 1124.16 x 1405.20 um, 69.95% | floorplan check, sign-off |
-| pixel clock, slow corner, 5% OCV, 0.22 ns uncertainty | 6.666 ns, setup slack +0.2 ns kept | +0.424 ns (SRAM read) | +0.373 ns (window select to window word) | sign-off |
-| hold, fast corner, 50 ps uncertainty | >= 0, +0.1 ns kept | +0.124 ns | +0.107 ns | sign-off |
-| 137 MHz, drop-in | slack checks met | setup +1.057, hold +0.124 ns (run 044) | not run (150 MHz chip only) | sign-off, `--only timing` |
-| clock insertion delay, every sink incl. 10 SRAM pins | 2.2 to 2.7 ns, 50 ps inside both ends | clk 2.332 to 2.583, aclk 2.512 to 2.536 ns | clk 2.321 to 2.595, aclk 2.478 to 2.504 ns | own clock check on sign-off's parasitics |
-| clock skew | 0.6 ns | clk 0.252, aclk 0.024 ns | clk 0.274, aclk 0.026 ns | own clock check |
-| exchange registers' spread, slow | about 30 ps | 9 ps | 14 ps | own clock check |
-| pins, port budgets | release 1.5's edges, layers, counts, order; budgets met | as release 1.5; hand-off SDC within 5 ps of sign-off | same edges, layers, order; offsets matched | floorplan, pin-order and hand-off checks, sign-off |
-| two abutted instances, exchange links, 150 MHz | setup and hold met | setup +4.176 / +4.260 ns; hold at fast +0.431 / +0.504 ns | setup +3.994 / +4.094 ns; hold at fast +0.540 / +0.615 ns | own abutted check (netlists / models) |
-| Liberty views, three corners | within 3% | 724 of 724 at each corner | 724 of 724 at each corner | own Liberty check |
-| workload power, sign-off's figure | 69.1 mW | 66.86 mW | 67.37 mW (+0.50 mW) | sign-off |
-| blanking, disabled, disabled with pixels | 4.0, 3.0, 3.5 mW | 3.42, 2.86, 3.15 mW | 3.56, 2.93, 3.22 mW | `make power-modes` |
-| memory self-test at 150 MHz | 69.1 mW | 17.53 mW | 18.02 mW | `make power-modes` |
-| static IR drop | 1.5% per rail | 0.073% | 0.088% | sign-off |
-| data transition | 0.60 ns | 0.568 ns | 0.566 ns | own transition report |
-| throughput, latency | < 95,899 cycles; C = 216 | 85,031 cycles; 2L + 216 | the same netlist | bench, sign-off |
-| cells | at most 62,000 | 25,515 synthesized, 34,432 placed | 25,515 synthesized, 35,538 placed | sign-off |
-| ECO readiness | groups within 150 / 135 um; 4 clocked spares; REVISION tie pairs; fingerprint | 55 groups, 134.6 um; `eco/base.fingerprint` | 42 groups, 126.9 um; `eco/compact.fingerprint` | floorplan check, `make check-base` and its self-test |
-| memory self-test | every fault case found, fault-free run passes | 17 of 17 cases on the routed and the synthesized netlist | 17 of 17 on the routed netlist | `make mbist-faults-final`, `mbist-faults-synth` |
-| self-test paths at placement | +0.6 ns screen | +0.939 ns | +1.049 ns | `make paths-by-unit` |
-| DRC with the kit's extra rules | clean | 0 markers, 862 rules (run 041) | 0 markers, 862 rules (run 041) | sign-off, `--only drc` |
-| coverage, mutants | lines and branches 90%; mutants 85%, control 70% | 99.71 / 97.66%; 27 of 30 / 18 of 20 | the same | sign-off |
-| equivalence, reset, scan shift | pass | pass | pass | own checks, sign-off |
-| DRC, LVS, antennas, routing | clean | clean | clean | sign-off |
+| target | limit | drop-in | compact | single-port derivative | source |
+|---|---|---|---|---|---|
+| outline, starting utilization | frozen outlines; 53 +/- 1% (compact 70 +/- 1%) | 1279.68 x 1599.60 um, 53.67% | 1124.16 x 1405.20 um, 69.95% | 1170.24 x 1462.80 um, 53.06% | floorplan check, sign-off |
+| pixel clock, slow corner, 5% OCV, 0.22 ns uncertainty | 6.666 ns, setup slack +0.2 ns kept | +0.424 ns | +0.373 ns | +0.586 ns | sign-off |
+| hold, fast corner, 50 ps uncertainty | >= 0, +0.1 ns kept | +0.124 ns | +0.107 ns | +0.122 ns | sign-off |
+| clock insertion delay, every sink incl. SRAM clock pins | 2.2 to 2.7 ns, 50 ps inside both ends | clk 2.332 to 2.583 ns | clk 2.321 to 2.595 ns | clk 2.313 to 2.572 ns | own clock check on sign-off's parasitics |
+| clock skew | 0.6 ns | 0.252 ns | 0.274 ns | 0.259 ns | own clock check |
+| exchange registers' spread, slow | about 30 ps | 9 ps | 14 ps | 11 ps | own clock check |
+| pins, port budgets | release 1.5's edges, layers, counts, order; budgets met | as release 1.5 | same order, offsets matched | same order, offsets matched | pin-order check, sign-off |
+| two abutted instances, 150 MHz | setup and hold met | setup +4.176 ns, hold +0.431 ns | setup +3.994 ns, hold +0.540 ns | setup +4.35 ns, hold +0.40 ns | own abutted check |
+| Liberty views, three corners | within 3% | 724 of 724 | 724 of 724 | within 0.30 to 0.40 of the allowed error | own Liberty check |
+| workload power, sign-off's figure | 69.1 mW | 66.86 mW | 67.37 mW | 66.86 mW | sign-off |
+| blanking, disabled, disabled with pixels | 4.0, 3.0, 3.5 mW | 3.42, 2.86, 3.15 mW | 3.56, 2.93, 3.22 mW | 3.45, 2.92, 3.23 mW | `make power-modes` |
+| memory self-test at 150 MHz | 69.1 mW | 17.53 mW | 18.02 mW | 26.85 mW | `make power-modes` |
+| static IR drop | 1.5% per rail | 0.073% | 0.088% | 0.051% | sign-off |
+| data transition | 0.60 ns | 0.568 ns | 0.566 ns | 0.565 ns | own transition report |
+| throughput, latency | < 95,899 cycles; C = 216 | 85,031 cycles | the same netlist | 85,031 cycles | bench, sign-off |
+| cells | at most 62,000 | 25,515 synthesized, 34,432 placed | 25,515 synthesized, 35,538 placed | 25,756 synthesized, 33,783 placed | sign-off |
+| ECO readiness | groups within 150 / 135 um; 4 clocked spares; REVISION tie pairs; fingerprint | 55 groups, 134.6 um | 42 groups, 126.9 um | 52 groups, 122.5 um; `eco/sp.fingerprint` | floorplan check, `make check-base` |
+| memory self-test fault cases | every fault found, fault-free run passes | 20 of 20 | 20 of 20 | 46 of 46 | `make mbist-faults*` |
+| DRC with the kit's extra rules | clean | 0 markers, 862 rules (run 041) | 0 markers, 862 rules (run 041) | 0 markers, 862 rules (run 050) | sign-off, `--only drc` |
+| coverage, mutants | lines and branches 90%; mutants 85%, control 70% | 99.71 / 97.66%; 27 of 30 / 18 of 20 | the same | 99.72 / 98.03%; 27 of 30 / 18 of 20 | sign-off |
+| DRC, LVS, antennas, routing | clean | clean | clean | clean | sign-off |
+
+The derivative's area and power against the drop-in layout's, by unit and
+by macro, are given below. Area is from one run of `make
+report-area-split` on the release builds of commit a14a651 (runs 046 and
+048); power is from `make power-split` on the same builds, in windows of
+3,520 cycles at the typical corner (68.67 and 68.64 mW in the workload
+window, against sign-off's 66.86 mW for the whole run on each).
+Registers and named cells carry their unit in the flat netlist; the
+combinational logic, repair buffers, ties and spares are counted together.
+
+| unit or macro | area, drop-in (um2) | area, derivative (um2) | workload, drop-in (mW) | workload, derivative (mW) | self-test, drop-in (mW) | self-test, derivative (mW) |
+|---|---|---|---|---|---|---|
+| SRAM macros, each | 96,267 | 49,488 | 3.77 | 3.33 to 3.39 | 2.04 | 3.26 |
+| SRAM macros, all | 481,335 (5) | 296,930 (6) | 18.85 | 20.18 | 10.19 | 19.58 |
+| line buffer registers | 97,223 | 100,456 | 5.35 | 5.51 | 1.64 | 1.77 |
+| fill | 86,242 | 86,244 | 10.17 | 10.17 | 0.01 | 0.02 |
+| CORDIC | 39,625 | 39,625 | 5.28 | 5.26 | 0.01 | 0.01 |
+| solver | 36,257 | 36,257 | 4.08 | 4.06 | 0.02 | 0.02 |
+| register file | 36,671 | 36,734 | 0.28 | 0.29 | 0.28 | 0.29 |
+| pixel input | 30,413 | 30,413 | 1.03 | 1.03 | 0.07 | 0.07 |
+| edge exchange | 23,780 | 23,780 | 1.04 | 1.04 | 0.88 | 0.88 |
+| consistency check | 17,558 | 17,558 | 2.18 | 2.17 | 0.02 | 0.02 |
+| result output | 13,238 | 8,221 | 1.62 | 1.00 | 0.02 | 0.02 |
+| classifier, self-test, resets | 6,100 | 6,162 | 0.52 | 0.53 | 0.26 | 0.26 |
+| clock tree | in unnamed | in unnamed | 12.13 | 11.70 | 2.58 | 2.58 |
+| unnamed logic, tree, repair, ties, spares | 270,193 | 266,156 | 6.15 | 5.71 | 1.54 | 1.34 |
+| total | 1,138,632 | 948,536 | 68.67 | 68.64 | 17.53 | 26.85 |
+
+The derivative saves 190,096 um2 of placed area (16.7%), 184,405 um2 of it
+in the macros, and draws the same workload power: its six macros take
+1.33 mW more than the five two-port macros, and its shorter result pad
+and clock tree give most of that back. Its self-test draws 9.3 mW more, all of it
+in the macros by the kit's power models (19.58 against 10.19 mW).
 
 Known misses and weaknesses, left as they are:
+
+- **The derivative's thin margins.** Hold reads +0.122 ns against the
+  +0.1 ns kept (22 ps), its disabled power 2.92 mW against 3.0 mW, and the
+  SRAM clock pins lead the flops by 0.19 ns.
+  Its workload power equals the drop-in's (66.86 mW): the six single-port
+  macros draw 19.73 mW in the workload, and the saving is area only.
+- **An injection mutant that no test can see.** Ending the self-test's
+  injection at the first real fault changes nothing at the register,
+  because the injection then only touches the macro whose FAIL bit is
+  already set and whose first failure is frozen. A sequential equivalence
+  proof of the unit against that mutant ended undecided (exit 2, with and
+  without free unset registers), so it rests on reasoning. The other
+  injection mutants, and a wrapper write select that ignores test_mode,
+  are caught by the faulty-SRAM bench on both variants, which counts at no
+  sign-off bar.
+- **The derivative's shared write and address registers.** All six banks
+  take their write data and addresses from one set of registers, and each
+  bank selects its address in front of its macro, so repair buffers these
+  nets across the channels. The ECO buffers nets round the SRAM column from
+  0.30 ns, which left 37 routed nets over 800 um, 9 of them more than twice
+  their pin span (specification section 12.9.3).
+- **Checks of the derivative that rest on the RTL alone.** The row-order
+  check and the wrappers' assertions are simulation-only and run on the
+  RTL; the netlist runs judge the results. The forced read-and-write edge
+  is one bank at one edge, and the fault bench is told the variant by a
+  plusarg. The directed line periods exist twice, as whole frames in
+  `tests/cases_sp` (which count at sign-off) and as back-to-back frames in
+  `make line-periods` (which do not).
+- **The clean-checkout run is not complete.** In run 052 the compact and
+  single-port parts of `make signoff` gave `SIGNOFF PASS`, but their own
+  checks were still running at landing, so neither part has an exit status.
+  The same own checks passed on the release builds of a14a651 (run 048 and
+  the flow's runs), whose layouts the clean builds match.
+- **Not run on the derivative.** 137 MHz timing (the derivative is for a
+  150 MHz chip), a metal revision, and `make report-liberty-paths`.
 
 - **Thin margins.** The compact layout's hold slack is +0.107 ns against
   the +0.1 ns kept (7 ps), and its disabled power 2.93 mW against 3.0 mW.
@@ -246,7 +302,9 @@ Known misses and weaknesses, left as they are:
   (integration notes, section 10.2).
 
 Earlier releases are rebuilt from their tags in a clean clone with
-`git checkout TAG` and `make signoff`: release 1.5 is commit f47b4c7
+`git checkout TAG` and `make signoff`: release 1.6 is commit edc6186
+(`v1.6`; run 043 gave `SIGNOFF PASS` on both layouts and exit status 0 that
+way on 1ee772e, whose layouts it holds), release 1.5 is commit f47b4c7
 (`v1.5`; run 034 rebuilt it that way with exit status 2 on its one pending
 target), release 1.4 is commit d07a588
 (`v1.4`, the drop-in layout alone; run 026 gave `SIGNOFF PASS` and exit
@@ -262,10 +320,10 @@ Liberty arcs (runs 011, 016 and 018).
 
 The test command is `make ci`. It runs the model's self-checks, the CORDIC
 comparison, the sign-off command on the design, the testbench, its coverage
-and mutants, the reset cases, the mutant copies and proofs, the memory self-test's
+and mutants (on both variants), the directed line periods, the reset cases, the mutant copies and proofs, the memory self-test's
 fault cases on the RTL (in the simulator and in Verilator) and on the
 synthesized netlist with their self-test, the flow through
-global placement of both layouts, the equivalence proof of each placed
+global placement of the three layouts, the equivalence proof of each placed
 netlist against the RTL, the check for registers that load a constant, the
 four-state reset and scan shift simulations, the early sign-off run of the
 placed constraints and the floorplan rule checks with their self-tests, and
@@ -273,7 +331,10 @@ prints `N passed, N failed`.
 
 Every target builds or judges the drop-in layout in `build/ventoux_mac/`
 unless `LAYOUT=compact` names the compact layout, which builds in
-`build/ventoux_mac-compact/` from the same synthesized netlist.
+`build/ventoux_mac-compact/` from the same synthesized netlist, or
+`LAYOUT=sp` the single-port derivative, which synthesizes its own netlist
+from `design_sp.json` into `build/ventoux_mac_sp/` and builds in
+`build/ventoux_mac-sp/`.
 
 | command | what it does |
 |---|---|
@@ -297,7 +358,8 @@ unless `LAYOUT=compact` names the compact layout, which builds in
 | `make check-floorplan`, `make check-floorplan-target-selftest` | the placed layout against its floorplan, scan and spare targets, and against the other layout's, which must fail |
 | `make LAYOUT=compact check-pin-order` | the compact layout's pin order against the drop-in's, edge by edge |
 | `make reset-cases`, `make mutant-tests`, `make mutant-proofs` | resets at a frame mark with the line buffer's gate checks; release 1.4's mutant survivors on copies of the RTL; the two equivalent survivors proved |
-| `make pictures` | the pictures of the documents from both layouts' builds |
+| `make pictures` | the pictures of the documents from the three layouts' builds |
+| `make line-periods` | the bench at line periods 176, 177, 198, 331, 332 and 4095, two frames back to back (`LAYOUT=sp` for the derivative) |
 | `make cordic-compare` | the CORDIC against release 1.3.1's on every input and a random stream |
 | `make check-constant-flops` | no register of the synthesized netlist loads a constant |
 | `make eco-bench METAL_ECO=NAME` | the sources patched with `eco/NAME.patch` and the bench on them |
@@ -309,10 +371,13 @@ unless `LAYOUT=compact` names the compact layout, which builds in
 Build output goes to `build/`. The tools that run each step, and their
 versions, are listed in [tools/README.rst](tools/README.rst). The project needs
 the installed sign-off command `signoff`, which judges the drop-in layout
-from `signoff/ventoux_mac.toml` and the compact layout from
-`signoff/ventoux_mac_compact.toml`, both with the locked limits in
-`signoff/ventoux_mac.limits.toml`; `signoff/ventoux_mac_extra_rules.toml`
-runs the kit's extra DRC rules on either layout's GDS.
+from `signoff/ventoux_mac.toml`, the compact layout from
+`signoff/ventoux_mac_compact.toml` and the single-port derivative from
+`signoff/ventoux_mac_sp.toml`, each with the locked limits in
+`signoff/ventoux_mac.limits.toml` and its variant's macro and constant read
+bits in `signoff/ventoux_mac.two_port.toml` or
+`signoff/ventoux_mac.single_port.toml`; `signoff/ventoux_mac_extra_rules.toml`
+runs the kit's extra DRC rules on any layout's GDS.
 
 ## Contents
 
@@ -323,10 +388,10 @@ runs the kit's extra DRC rules on either layout's GDS.
 | `model/` | bit-exact reference model and the case generator |
 | `tests/cases/`, `tests/cases_sp/` | generated stimulus and expected results of the two-port and the single-port variant |
 | `constraints/` | SDC of the func and shift modes |
-| `flow/` | floorplan, power grid, scan, placement, clock tree, routing, ECO and finish scripts; `compact.mk` holds the compact layout's settings |
+| `flow/` | floorplan, power grid, scan, placement, clock tree, routing, ECO and finish scripts; `compact.mk` and `sp.mk` hold the compact layout's and the derivative's settings |
 | `scripts/` | the project's own layout, timing and floorplan checks |
-| `signoff/` | sign-off configurations of both layouts, the locked limits and the pending list |
-| `eco/` | fingerprints of both layouts' released bases; a metal revision's patch and script go here |
+| `signoff/` | sign-off configurations of the three layouts, the variants' settings and the locked limits |
+| `eco/` | fingerprints of the three layouts' released bases; a metal revision's patch and script go here |
 | `doc/` | specification, interface, integration notes and design review |
 | `runs/` | table of runs and a record of each run that decided something |
 | `tools/` | tool commands, synthesis script and tool notes |
