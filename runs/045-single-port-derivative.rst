@@ -191,9 +191,16 @@ The results are given in this table.
 Layout        Sign-off in the part         Own checks and exit status of the part
 ============  ===========================  ==========================================
 drop-in       SIGNOFF PASS, 30 checks      passed, exit status 0
-compact       SIGNOFF PASS, 30 checks      still running at landing, no exit status
-single-port   SIGNOFF PASS, 30 checks      still running at landing, no exit status
+compact       SIGNOFF PASS, 30 checks      all passed but pin order, exit status 2
+single-port   SIGNOFF PASS, 30 checks      all passed but pin order, exit status 2
 ============  ===========================  ==========================================
+
+``check-pin-order`` and its self-test read the drop-in's pin-order file
+from the part's own build folder, which only a sequential ``make signoff``
+fills, so both failed there on a missing file. Given the clean drop-in
+clone's file (``PIN_ORDER_REFERENCE``), both passed in each clone: 233,
+66, 41 and 66 pins in the same order on the north, east, south and west
+edges.
 
 The own checks' FAIL lines in the logs are those of the self-tests, whose
 planted faults must fail (the floorplan against the other layout's

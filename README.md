@@ -56,9 +56,11 @@ configurations (30 checks each, exit 0, run 051). The kit's extra DRC
 rules ran once on the derivative's GDS with no marker (run 050). `make signoff` from clean
 checkouts of 0facc84 (run 052, its three layouts' parts side by side in
 three clones to save time) rebuilt every layout and gave `SIGNOFF PASS` on
-all three configurations; the drop-in part, own checks included, ended
-with exit status 0, and the own checks of the compact and single-port
-parts had not finished when this release landed (see "Known misses").
+all three configurations; the drop-in part ended with exit status 0, and
+the compact and single-port parts passed every own check but the pin-order
+pair, which reads the drop-in's views from the same build folder and so
+cannot run in a clone of its own; run against the clean drop-in clone's
+views, both passed (see "Known misses").
 CI (`.ci/run`, empty HOME) passed 43 of 43 steps at commit 8003daf, which
 the commits after it change in records and documents only.
 The runs are recorded in "Runs 045 onwards: release 1.7" under `runs/`.
@@ -177,11 +179,12 @@ Known misses and weaknesses, left as they are:
   plusarg. The directed line periods exist twice, as whole frames in
   `tests/cases_sp` (which count at sign-off) and as back-to-back frames in
   `make line-periods` (which do not).
-- **The clean-checkout run is not complete.** In run 052 the compact and
-  single-port parts of `make signoff` gave `SIGNOFF PASS`, but their own
-  checks were still running at landing, so neither part has an exit status.
-  The same own checks passed on the release builds of a14a651 (run 048 and
-  the flow's runs), whose layouts the clean builds match.
+- **No single `make signoff` exit status for release 1.7.** Run 052 ran the
+  three layouts' parts in three clones side by side for time. The compact
+  and single-port parts ended with exit status 2 only because their
+  pin-order checks read the drop-in's views from their own build folder,
+  which a sequential `make signoff` fills first; those checks passed when
+  given the clean drop-in clone's views.
 - **Not run on the derivative.** 137 MHz timing (the derivative is for a
   150 MHz chip), a metal revision, and `make report-liberty-paths`.
 
