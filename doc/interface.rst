@@ -324,8 +324,9 @@ THRESHOLD k    12:0     THRESHOLD           64  threshold for threshold index k
 
 A read of a staged register returns the staged value. STATUS bits are set
 by the events of "ventoux-mac specification", section 10, and stay 1 until
-a write of 1 clears them. A bit is set by the second ``aclk`` edge after
-the ``clk`` edge at which its event is detected. A line-timing error is
+a write of 1 clears them. A bit is set at the first ``aclk`` edge at least
+two ``clk`` edges after the ``clk`` edge d at which its event is detected,
+d + 2 for an even d and d + 3 for an odd d. A line-timing error is
 detected at the edge that samples the offending ``pix_sol`` or
 ``pix_sof``, and a link error at edge t0 + 177 of the row. STAGED_LOCKED
 is set at the ``aclk`` edge at which a write to a staged register is
@@ -346,8 +347,8 @@ test, and carries INJECT, INJECT_MACRO and INJECT_ADDRESS with it
 START = 0 changes nothing, and every write to MBIST completes with OKAY.
 
 A START written at ``aclk`` edge w is decided as this table gives. The
-pixel domain decides it at ``clk`` edge w + 1, and REFUSED shows the
-decision from ``aclk`` edge w + 2.
+pixel domain decides it at ``clk`` edge w + 1, and REFUSED changes at
+``aclk`` edge w + 2.
 
 =================================================  =====================================================
 State when the START is decided                    Outcome
@@ -359,15 +360,19 @@ a frame mark (``pix_sof`` with ``pix_sol`` and     refused, REFUSED set at edge 
 a frame being received, a tail row pending, or     refused, REFUSED set at edge w + 2
 the last result of the previous frame in cycle w
 or later
+a row without an output row, until its last halo   refused, REFUSED set at edge w + 2, for a START
+write                                              written up to ``aclk`` edge t0 + 182 of that row
 any other                                          accepted: BUSY from ``clk`` edge w + 1, REFUSED
                                                    cleared at edge w + 2
 =================================================  =====================================================
 
 A frame is being received from its accepted ``pix_sof`` until its last row
 (FRAME_ROWS) is accepted, however long its lines are, and its tail rows are
-pending until the second has started. An enabled frame that stops short of
-FRAME_ROWS rows therefore refuses every START until the next frame mark or
-a pixel-domain reset. The pipeline is idle from the first edge after a
+pending until the second has started. A disabled frame is never being
+received, and a frame abandoned by a short line has ended. An enabled
+frame that stops short of FRAME_ROWS rows without being abandoned
+therefore refuses every START until the next frame mark or a pixel-domain
+reset. The pipeline is idle from the first edge after a
 pixel-domain reset.
 
 An accepted test runs for 5,638 ``clk`` cycles in the two-port variant,
@@ -409,7 +414,8 @@ pixel-domain reset.
 
 The single-port derivative tests six macros and reads REVISION as base 3.
 Its other registers, fields and outcomes are those of the two-port
-variant. The read view of MBIST is given for both variants in this table.
+variant, at the edges of the second table below. The read view of MBIST
+is given for both variants in this table.
 
 =======  ==============================  ==============================
 Bits     Two-port variant                Single-port derivative
@@ -429,8 +435,8 @@ Macro 5's FAIL bit lies at bit 19 because bit 7, the next after macro 4's,
 is REFUSED. On the write side INJECT_MACRO selects macros 0 to 4 in the
 two-port variant and 0 to 5 in the derivative, and every other value
 injects nothing. Over all registers, read data bits 19 to 30 are always 0
-in the two-port variant and bits 20 to 30 in the derivative, and bit 31
-carries APPLY.ARM.
+in the two-port variant and bits 20 to 30 in the derivative, and bit 31 is
+0 in every register but APPLY, where it is ARM.
 
 The REVISION values are given in this table.
 
@@ -444,7 +450,8 @@ single-port derivative   3     0      0x30
 The derivative's test adds one idle edge in each background, so it runs
 two cycles longer, and every edge of section 5.2 from the end of the test
 on moves by two. The edges of both variants are given in this table, for
-a START written at ``aclk`` edge w and accepted.
+a START written at ``aclk`` edge w and accepted, or in a row that starts
+at t0.
 
 ===============================================  ================  ================
 Event                                            Two-port          Single-port
@@ -462,6 +469,8 @@ first cycle whose frame mark is taken as usual   w + 5,639         w + 5,641
 last START refused for BUSY (``aclk`` edge)      w + 5,638         w + 5,640
 first START decided as any other (``aclk``       w + 5,640         w + 5,642
 edge)
+last START refused for a row without an output   t0 + 182          t0 + 179
+row (``aclk`` edge)
 ===============================================  ================  ================
 
 At 150 MHz both tests take 37.6 us.
@@ -485,9 +494,9 @@ AWREADY and WREADY are 0 meanwhile.
 
 Whether a write takes effect, and its response, are decided at the edge at
 which it is performed, from the registers as they were before that edge.
-For example, a write to a staged register whose address was accepted
-before ARM was set completes with SLVERR if ARM is 1 at the edge that
-accepts its data.
+For example, a write to a staged register whose address is accepted while
+ARM is 1 and whose data arrive after the transfer edge completes with
+OKAY.
 
 ARREADY is 1 whenever the AXI domain is out of reset and no read response
 is pending. A read samples the register values at the accepting edge, as
@@ -595,8 +604,8 @@ bit at the same ``aclk`` edge                other bits written 1 are cleared
 STATUS write of 1 to STAGED_LOCKED and a     never at one edge, because one write is
 refused staged write                         performed per edge. A clear at a later edge
                                              clears the bit
-read of STATUS or FRAME_COUNT at the edge    the read returns the value before the edge
-at which it changes
+read of STATUS, FRAME_COUNT or MBIST at the  the read returns the value before the edge
+edge at which it changes
 write to a staged register while ARM is 1    SLVERR and the register unchanged, whatever
                                              the strobes, and STAGED_LOCKED set at that edge
 APPLY write at the edge of a ``pix_sof``     the match uses ARM and FRAME as registered
@@ -619,17 +628,21 @@ read of APPLY or a staged register at the    the read returns the value before t
 transfer edge
 staging transfer and a ``pix_sof``           a matching ``pix_sof`` takes the staged set
                                              itself and never waits for the transfer, and
-                                             any other ``pix_sof`` takes the active set as
-                                             registered before its edge, so one sampled
-                                             before the transfer edge takes the previous set
+                                             any other ``pix_sof`` at edge e takes the
+                                             active set as registered before ``clk`` edge
+                                             e + 1: one sampled before the transfer edge
+                                             takes the previous set, and one sampled at it
+                                             the new set
 APPLY match at an ignored (short)            the transfer is made and the front end is not
 ``pix_sof``                                  loaded, so the next accepted frame takes the
                                              new active set
 event or transfer pulse while the AXI        lost
 domain is in reset
-AXI-domain reset in effect from the          the front-end copy, loaded at ``clk`` edge e + 1
-``aclk`` edge of a ``pix_sof`` edge e        from the sets as registered before that edge,
-                                             takes the reset values, and the frame is disabled
+AXI-domain reset in effect from an ``aclk``  the front-end copy, loaded at ``clk`` edge e + 1
+edge at or before a ``pix_sof`` edge e       from the sets as registered before that edge,
+                                             takes the reset values, and the frame is
+                                             disabled. In effect from a later ``aclk`` edge:
+                                             the frame keeps its set
 read of FRAME_COUNT after a ``pix_sof``      the count changes at ``clk`` edge e + 1, so a
 edge e                                       read accepted at e + 1 returns the number of the
                                              frame that started at e, and one from e + 2 on
@@ -638,6 +651,8 @@ edge e                                       read accepted at e + 1 returns the 
 near a matching ``pix_sof`` at edge e        is made for an even e and lost for an odd e; from
                                              k = e + 1 on it is made. A lost transfer leaves
                                              ARM at 1 and the active set as it was
+STATUS event detected at ``clk`` edge d and  lost for k = d - 1, and for k = d when d is
+``rst_n`` sampled low at edge k              odd
 own and halo writes on SRAM port A           the own row first (t0 + 16 to t0 + 175), then
 (two-port variant)                           the 2H halo words from t0 + 179, west before
                                              east, one word per edge and never two in one

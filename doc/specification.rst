@@ -193,7 +193,7 @@ the limit of 95,899 cycles, which is 0.7 ms at 137 MHz. Times are given at
 L      Input cycles  Input     Last result after    Time
 =====  ============  ========  ===================  ==========
 176          84,480  0.563 ms  85,031 cycles        0.567 ms
-198          95,040  0.634 ms  95,613 cycles        0.638 ms
+198          95,040  0.634 ms  95,613 cycles        0.637 ms
 =====  ============  ========  ===================  ==========
 
 The last result leaves 481L + 375 cycles after the first pixel, so the
@@ -912,9 +912,10 @@ table. Every STATUS bit is sticky until it is cleared by a write of 1.
 Error            Case                                    STATUS bit      Result
 ===============  ======================================  ==============  ==========================================
 short line       a ``pix_sol`` or ``pix_sof`` less than  SHORT_LINE      the line or frame start is ignored, the
-                 176 cycles after the previous                           frame is abandoned, and every output row
-                 accepted ``pix_sol``, of this frame or                  not yet started is cancelled
-                 the previous one
+                 176 cycles after the last accepted                      frame is abandoned, and every output row
+                 ``pix_sol``, of this frame or an                        not yet started is cancelled. The row in
+                 earlier enabled one, whatever                           progress completes, with its exchange
+                 disabled frames came between                            words and link check
 period change    an interval of 176 or more within a     PERIOD_CHANGE   the line is accepted, Lm takes the new
                  frame that differs from a known Lm                      value, and the previous frame's output
                                                                          rows not yet started are cancelled
@@ -1979,19 +1980,20 @@ the other 1.5%. The sign-off command holds the block to its 1.5% share.
 
 Timing budgets count from the mean clock arrival at the registers. This
 table gives the external delay of every interface at the slow corner and
-the time that remains inside the block after the setup uncertainty of
-0.22 ns. Minimum input and output delays are 0 ns, and the hold uncertainty
-is 50 ps. Every input is driven as by sg13g2_buf_4 and every output drives
+the time that remains inside the block at the sign-off periods of
+section 11 (6.666 and 13.332 ns) after the setup uncertainty of 0.22 ns.
+Minimum input and output delays are 0 ns, and the hold uncertainty is
+50 ps. Every input is driven as by sg13g2_buf_4 and every output drives
 10 fF.
 
 =================  ======  ==============  ==============  ================
 Interface          Clock   Direction       External delay  Left in block
 =================  ======  ==============  ==============  ================
-pixel input        clk     input           3.65 ns         3.429 ns
-results            clk     output          2.9 ns          4.179 ns
-west exchange      clk     each way        2.55 ns         4.529 ns
-east exchange      clk     each way        2.55 ns         4.529 ns
-AXI4-Lite          aclk    each way        7.3 ns          7.078 ns
+pixel input        clk     input           3.65 ns         2.796 ns
+results            clk     output          2.9 ns          3.546 ns
+west exchange      clk     each way        2.55 ns         3.896 ns
+east exchange      clk     each way        2.55 ns         3.896 ns
+AXI4-Lite          aclk    each way        7.3 ns          5.812 ns
 scan (shift)       both    each way        16 ns           23.78 ns
 =================  ======  ==============  ==============  ================
 
@@ -2091,7 +2093,9 @@ RM_IHPSG13_1P_256x32_c2_bm_bist macros of 416.64 x 118.78 um
 macros (481,333 um2). At its ports it is the block of sections 1 to 16:
 the pins, the register map, C = 216, MIN_LINE, the strip's cycle count,
 every result bit, the exchange words and their cycles, the resets, the
-idle behaviour and the self-test's refusal rules are unchanged. It
+idle behaviour and the self-test's refusal rules are unchanged, but a
+row without an output row refuses a START until its last halo write,
+which comes three edges earlier ("ventoux-mac interface", section 5.3). It
 differs in the line buffer's banks and schedule (sections 17.2 to 17.5),
 in the self-test's fields for a sixth macro and its cycle count (section
 17.6), in REVISION (section 8.4) and in its layout (sections 12.8 to

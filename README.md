@@ -216,8 +216,9 @@ Known misses and weaknesses, left as they are:
   register, because the injection then only touches the macro whose FAIL
   bit is already set.
 - **Self-test behavior that the interface defines but a test program may
-  trip on.** An enabled frame that stops short of FRAME_ROWS refuses every
-  START until the next frame mark or pixel-domain reset. A frame mark
+  trip on.** An enabled frame that stops short of FRAME_ROWS without being
+  abandoned by a short line refuses every START until the next frame mark
+  or pixel-domain reset. A frame mark
   during BUSY still transfers a staged set (APPLY). FIRST_MACRO and
   FIRST_ADDRESS hold the injection target when INJECT_MACRO is 5 to 7 or
   no FAIL bit is set. REFUSED lives in the AXI domain, so an AXI reset
@@ -251,8 +252,7 @@ Known misses and weaknesses, left as they are:
   survivors on copies of the RTL and `make mutant-proofs` proves two
   equivalent; `make
   report-liberty-paths` reports release 1.4's two AXI input paths; an AXI
-  reset one edge after an odd frame mark is not asserted, since the
-  interface does not define that edge.
+  reset one edge after an odd frame mark is not asserted.
 - A pixel-domain reset sampled at a matching frame mark, or one edge
   before it, can cut the transfer pulse, which leaves ARM at 1 (interface
   section 9, review row V1); software applies again after every
@@ -269,9 +269,10 @@ Known misses and weaknesses, left as they are:
   plan's 0.3 to 0.4 ns, because a larger lead does not fit the window with
   the flops' spread.
 - The CORDIC is exactly as specified, with 4 guard bits, so its phase error
-  grows at small amplitude: at most 2.6 LSB of a 2^-16 turn above an
-  amplitude of 2,048, 36.7 LSB between 64 and 127, and up to 805 LSB
-  (4.4 degrees) at amplitudes below 8 (`python3 model/cordic_error.py`).
+  grows at small amplitude: at most about 2.71 LSB of a 2^-16 turn above
+  an amplitude of 2,048, 36.7 LSB between 64 and 127, and up to 805 LSB
+  (4.4 degrees) at amplitudes below 8, taken over every input pair
+  (`python3 model/cordic_error.py`).
 - In functional mode some scan_out pins of the routed netlist stay unknown
   after reset, because the stitched chains end on datapath flops without
   a reset. The four-state check leaves scan_out out on the routed netlist
