@@ -201,7 +201,7 @@ signoff:
 signoff-layout: $(SIGNOFF_TARGETS)
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) || status=1; \
-	$(MAKE) -k check-floorplan check-floorplan-target-selftest check-clock check-clock-signoff check-exchange \
+	$(MAKE) -k check-floorplan check-floorplan-target-selftest check-clock check-clock-signoff report-domain-skew check-exchange \
 	    check-abutted check-liberty check-constant-flops \
 	    check-handoff-sdc check-handoff-sdc-selftest check-base check-base-selftest \
 	    reset-xcheck reset-xcheck-final scan-shift equivalence EQUIV_STAGE=final power-modes report-data-slew \

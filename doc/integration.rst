@@ -105,8 +105,34 @@ order as release 1.5.
 rises with every even ``clk`` edge. The block times the two as synchronous
 clocks, with single-cycle paths and no synchronizer between its pixel
 domain and its AXI domain. The chip must therefore keep their edges
-aligned at the pins of every instance. In scan shift both clocks run at
-25 MHz from the tester, edge-aligned.
+aligned at the pins of every instance, within the skew between the
+``clk`` and ``aclk`` pins of one instance that this table gives in ns.
+The Liberty models carry port arcs only, so the chip's timing does not see
+these paths. In scan shift both clocks run at 25 MHz from the tester,
+edge-aligned.
+
+===========  =======  ===================  ===================
+Layout       Corner   ``aclk`` later by    ``clk`` later by
+===========  =======  ===================  ===================
+drop-in      slow     0.538                0.413
+drop-in      fast     0.176                0.150
+compact      slow     0.615                0.404
+compact      fast     0.201                0.160
+derivative   slow     0.662                0.423
+derivative   fast     0.200                0.154
+===========  =======  ===================  ===================
+
+Each figure is the worst slack of the paths between the domains that the
+skew takes from, with the sign-off constraints' uncertainty (0.22 ns
+setup, 50 ps hold) and 5% derates already counted: a later ``aclk`` takes
+from the hold of the ``clk`` to ``aclk`` paths and the setup of the
+``aclk`` to ``clk`` paths, a later ``clk`` from the other two. Hold binds
+in every row, so on any layout ``aclk`` may arrive at most 0.176 ns after
+``clk`` and ``clk`` at most 0.150 ns after ``aclk``, the drop-in layout's
+fast corner. The figures come
+from ``make report-domain-skew`` on the sign-off's parasitics of each
+layout (run 053), which also applies each figure as source latency and
+finds the paths met there and missed at 10 ps more.
 
 Release 1.6 is signed off at 6.666 ns on ``clk`` and 13.332 ns on ``aclk``
 (run 040). Run 044 timed run 040's drop-in layout at 7.299 and

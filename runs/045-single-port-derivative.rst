@@ -211,3 +211,49 @@ CI (``.ci/run`` with an empty HOME) passed 43 of 43 steps at commit
 8003daf; at ca8feb1 it had failed the CORDIC comparison and the reset
 cases in Verilator on the two new variant files, fixed in the two commits
 that followed.
+
+
+Run 053: skew between the clock pins on the three layouts
+=========================================================
+
+The three layouts were built again from commit 33893de (release 1.7) in an
+empty build folder, at 4 threads each, side by side. ``make check-base``
+found each equal to its release fingerprint (11 sections match, 0 differ),
+and ``signoff run`` on each configuration gave SIGNOFF PASS with 30
+checks and the figures of run 051 (setup +0.424, +0.373 and +0.586 ns,
+hold +0.124, +0.107 and +0.122 ns for the drop-in, compact and
+single-port layouts).
+
+``make report-domain-skew`` then timed the paths between the two clock
+domains in the func mode on each layout's final DEF and the sign-off's
+parasitics, one corner per session, with the committed SDC read after
+the tree. Its session gives the same whole-block worst setup (slow) and
+hold (fast) slack as sign-off on all three layouts. 273 endpoints (274 in
+the derivative) are reached from ``clk`` to ``aclk`` and 316 from
+``aclk`` to ``clk``. The worst slacks are given in this table, in ns.
+
+===========  =======  =====================  =====================
+Layout       Corner   clk to aclk            aclk to clk
+                      setup / hold           setup / hold
+===========  =======  =====================  =====================
+drop-in      slow     +2.560 / +0.538        +1.466 / +0.413
+drop-in      fast     +4.971 / +0.176        +4.509 / +0.150
+compact      slow     +2.087 / +0.615        +0.965 / +0.404
+compact      fast     +4.760 / +0.201        +4.298 / +0.160
+single-port  slow     +2.904 / +0.662        +1.576 / +0.423
+single-port  fast     +5.083 / +0.200        +4.520 / +0.154
+===========  =======  =====================  =====================
+
+The worst hold paths are ``u_pixel_input.frame_count[14]`` to
+``u_register_file.rdata_q[14]`` (clk to aclk) and
+``u_register_file.active_q`` to ``u_pixel_input.front_cfg`` (aclk to
+clk). Hold binds the tolerated skew in both directions at both corners,
+so the tolerance is the hold slack: ``aclk`` later by 0.176, 0.201 and
+0.200 ns, ``clk`` later by 0.150, 0.160 and 0.154 ns at the fast corner.
+With each figure applied as source latency on the later clock the worst
+slack between the domains was 0.000 or +0.001 ns, and at 10 ps more
+-0.010 ns, in all twelve cases. A copy of the script that took the setup
+slack alone as the ``aclk`` tolerance was seen to fail that step on the
+drop-in layout (-4.332 ns). The shift mode's SDC, timed the same way on
+the drop-in layout at the fast corner, gives the same hold figures
+(+0.176 and +0.150 ns).

@@ -95,4 +95,7 @@ run    commit     stage       WNS (ns)  TNS (ns)  hold WNS  overflow    DRC    a
 052    0facc84    sign-off    +0.424    0         +0.124    none        0      1,139,590    clean checkout, drop-in; exit 0
 052    0facc84    sign-off    +0.373    0         +0.107    none        0      1,148,553    clean checkout, compact
 052    0facc84    sign-off    +0.586    0         +0.122    none        0      949,462      clean checkout, single-port
+053    33893de    sign-off    +0.424    0         +0.124    none        0      1,139,590    drop-in; pin skew 0.176/0.150
+053    33893de    sign-off    +0.373    0         +0.107    none        0      1,148,553    compact; pin skew 0.201/0.160
+053    33893de    sign-off    +0.586    0         +0.122    none        0      949,462      single-port; 0.200/0.154
 =====  =========  ==========  ========  ========  ========  ==========  =====  ===========  ==========================

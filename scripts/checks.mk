@@ -29,7 +29,7 @@ LIBERTY_CORNERS ?= slow typical fast
 OPENROAD_RUN    = $(OPENROAD) -no_init -no_splash -exit -threads $(CHECK_THREADS)
 STA_RUN         = $(STA) -no_init -no_splash -exit -threads $(CHECK_THREADS)
 
-.PHONY: check-floorplan check-floorplan-selftest check-floorplan-target-selftest check-clock check-clock-signoff check-clock-selftest report-sram-pins report-gate-enables report-liberty-paths report-data-slew report-long-nets \
+.PHONY: check-floorplan check-floorplan-selftest check-floorplan-target-selftest check-clock check-clock-signoff check-clock-selftest report-sram-pins report-domain-skew report-gate-enables report-liberty-paths report-data-slew report-long-nets \
         check-exchange check-pin-order check-pin-order-selftest check-abutted check-liberty base-fingerprint check-base check-base-selftest
 
 # ------------------------------------------------------------------------------
@@ -109,6 +109,24 @@ check-clock-signoff:
 	    CHECK_CORNER=$$corner CHECK_DESIGN=$(CLOCK_DEF) CHECK_SPEF=$$spef \
 	    $(OPENROAD_RUN) scripts/clock_tree.tcl > $(CHECKS)/signoff/clock_tree.$$corner.log 2>&1 || status=1; \
 	    grep -v -E '^\[(INFO|WARNING)|^  ' $(CHECKS)/signoff/clock_tree.$$corner.log || true; \
+	done; \
+	exit $$status
+
+# Skew between the clk and aclk pins of one instance that the paths between
+# the domains tolerate, in each direction, at the slow and fast corners, on
+# the sign-off's parasitics; run after it
+report-domain-skew:
+	@mkdir -p $(CHECKS)/signoff
+	status=0; \
+	for corner in slow fast; do \
+	    case $$corner in \
+	        slow) spef=$(SIGNOFF_PARASITICS)/slow_1p08V_125C.spef ;; \
+	        fast) spef=$(SIGNOFF_PARASITICS)/fast_1p32V_m40C.spef ;; \
+	    esac; \
+	    if [ ! -f $$spef ]; then echo "FAIL report-domain-skew: no $$spef"; status=1; continue; fi; \
+	    CHECK_CORNER=$$corner CHECK_LAYOUT=$(LAYOUT) CHECK_DESIGN=$(FINAL_DEF) CHECK_SPEF=$$spef \
+	    $(OPENROAD_RUN) scripts/domain_skew.tcl > $(CHECKS)/signoff/domain_skew.$$corner.log 2>&1 || status=1; \
+	    grep -v -E '^\[(INFO|WARNING)|^Warning' $(CHECKS)/signoff/domain_skew.$$corner.log || true; \
 	done; \
 	exit $$status
 

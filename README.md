@@ -60,7 +60,12 @@ all three configurations; the drop-in part ended with exit status 0, and
 the compact and single-port parts passed every own check but the pin-order
 pair, which reads the drop-in's views from the same build folder and so
 cannot run in a clone of its own; run against the clean drop-in clone's
-views, both passed (see "Known misses").
+views, both passed (see "Known misses"). Run 053 rebuilt the three
+layouts from commit 33893de (bases match, `SIGNOFF PASS` on each) and
+measured the skew between the clk and aclk pins of one instance that
+each tolerates, at most 0.176 ns with aclk later and 0.150 ns with clk
+later on any layout (`make report-domain-skew`, integration notes
+section 2).
 CI (`.ci/run`, empty HOME) passed 43 of 43 steps at commit 8003daf, which
 the commits after it change in records and documents only.
 The runs are recorded in "Runs 045 onwards: release 1.7" under `runs/`.
@@ -351,6 +356,7 @@ from `design_sp.json` into `build/ventoux_mac_sp/` and builds in
 | `make power-split` | power of each mode by unit, clock gate, register group and clock-tree level |
 | `make report-gate-enables` | setup and hold slack at every clock-gate enable |
 | `make report-sram-pins` | setup and hold slack at the SRAM pins |
+| `make report-domain-skew` | the skew between the clk and aclk pins of one instance that the paths between the domains tolerate, each way, at the slow and fast corners on the sign-off's parasitics, applied as source latency: met at the figure, missed at 10 ps more |
 | `make report-data-slew` | worst input transition of the routed block against the flow's 0.60 ns |
 | `make report-long-nets` | routed nets over 800 um, with their pin span and detour |
 | `make paths-by-unit` | the worst setup paths of every unit, the memory self-test among them, at placement (`UNIT_STAGE=final` on the routed block) |
