@@ -66,7 +66,7 @@ measured the skew between the clk and aclk pins of one instance that
 each tolerates, at most 0.176 ns with aclk later and 0.150 ns with clk
 later on any layout (`make report-domain-skew`, integration notes
 section 2).
-CI (`.ci/run`, empty HOME) passed 43 of 43 steps at commit 8003daf, which
+CI (`.ci/run`, empty HOME) passed 43 of 43 steps at commit e95f732, which
 the commits after it change in records and documents only.
 The runs are recorded in "Runs 045 onwards: release 1.7" under `runs/`.
 
